@@ -1,0 +1,7 @@
+.. ===========================================================================
+.. 01-overview.rst : subsystem overview
+.. ===========================================================================
+
+1 Overview
+==========
+

@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. 04-core-algorithm.rst : disparity core algorithm, bit-exact
+.. ===========================================================================
+
+4 Disparity Core Algorithm
+==========================
+
+This section defines every output bit of the disparity core. The C++ model
+(``model/``) implements it and is the reference for the RTL and for every
+accuracy figure. Integer arithmetic is used throughout and nothing multiplies.
+
+4.1 Image Pyramid
+-----------------
+
+Each eye has three levels. The sizes are given in the following table.
+
+=====  ===========  ======  ======  ==================
+Level  Name         Width   Height  Disparities
+=====  ===========  ======  ======  ==================
+0      full         1280    800     0 to 4N-1
+1      half         640     400     0 to 2N-1
+2      quarter      320     200     0 to N-1
+=====  ===========  ======  ======  ==================
+
+N is the coarse disparity count, a parameter of the core (``COARSE_DISP``),
+64 in the first release and 70 after the range change of section 4.9. A pixel
+of level k+1 is the rounded mean of four pixels of level k::
+
+   P[k+1](x, y) = (P[k](2x, 2y) + P[k](2x+1, 2y) + P[k](2x, 2y+1) + P[k](2x+1, 2y+1) + 2) >> 2
+
+4.2 Window and Border
+---------------------
+
+Every level uses a 7x7 window centred on the pixel, offsets dx and dy from -3
+to +3. A window position outside the image takes the value of the nearest
+image pixel, that is, x and y are clamped to [0, W-1] and [0, H-1]
+independently (edge replication).
+
+4.3 Rank Transform
+------------------
+
+The rank R(x, y) is the number of the 48 window pixels, centre excluded, whose
+value is strictly less than the centre value. R ranges from 0 to 48 and is
+held in 6 bits.
+
+4.4 Sparse Census Transform
+---------------------------
+
+The sparse census S(x, y) is a 24-bit word over the window positions whose
+offset sum dx+dy is even, the centre excluded. The bit is set when the
+neighbour is greater than or equal to the centre, after Eq. 3 of the
+reference paper (Santos, Ferreira and Matos, *Scalable hardware architecture
+for disparity map computation and object location in real-time*, section 2.1),
+restricted to the sparse positions.
+
+Bits are numbered in raster order of the window, dy outer from -3 to +3 and dx
+inner from -3 to +3, skipping the odd positions and the centre. Bit 0 is the
+neighbour at (dx, dy) = (-3, -3) and bit 23 the neighbour at (+3, +3). The
+positions are listed in the following table.
+
+====  =====================================
+dy    dx of bits, lowest bit first
+====  =====================================
+-3    -3, -1, +1, +3      (bits 0 to 3)
+-2    -2, 0, +2           (bits 4 to 6)
+-1    -3, -1, +1, +3      (bits 7 to 10)
+0     -2, +2              (bits 11, 12)
++1    -3, -1, +1, +3      (bits 13 to 16)
++2    -2, 0, +2           (bits 17 to 19)
++3    -3, -1, +1, +3      (bits 20 to 23)
+====  =====================================
+
+The transform word of a pixel is 30 bits, rank in bits 29:24 and census in
+bits 23:0. Trace and model dump files carry it in the low 30 bits of a 32-bit
+word.
+
+4.5 Matching Cost
+-----------------
+
+The cost of matching transform words a and b is::
+
+   C(a, b) = H(a.census, b.census) + (|a.rank - b.rank| >> 1)
+
+H is the Hamming distance, the number of differing bits. Note that the prose of
+the reference paper (section 2.1) calls the Hamming distance the number of
+equal bits, which would make Eq. 2 a similarity. The standard definition,
+differing bits, is used because Eq. 2 is a dissimilarity. C ranges from 0 to
+48 and is held in 6 bits. A candidate whose column lies outside the other
+image gets the cost 63 (``COST_OFF``), which is above every real cost, so it
+can never win against a candidate inside the image.
+
+Disparity d relates left column x to right column x - d. For the left
+reference at (x, y) the candidate of disparity d is the right pixel (x - d, y),
+outside the image when x - d < 0. For the right reference at (x, y) the
+candidate is the left pixel (x + d, y), outside when x + d > W - 1.
+
+4.6 Coarse Search
+-----------------
+
+At the quarter level every disparity from 0 to N-1 is a candidate. The
+disparity of a pixel is the argmin of the cost over the candidates, and a tie
+goes to the lower disparity. This is done for both references::
+
+   DL2(x, y) = argmin_d C(TL2(x, y), TR2(x - d, y))
+   DR2(x, y) = argmin_d C(TR2(x, y), TL2(x + d, y))
+
+d = 0 is always inside the image, so every quarter pixel has a disparity.
+
+4.7 Seeded Search
+-----------------
+
+The half level (k = 1, Dmax = 2N) and the full level (k = 0, Dmax = 4N) use the
+same rule. For each pixel and reference the seed s is the disparity of the
+same reference one level coarser at (x >> 1, y >> 1). The window is the 16
+consecutive disparities from::
+
+   lo = clamp(2s - 7, 0, Dmax - 16)
+
+to lo + 15. The disparity is the argmin of the cost over the window, ties to
+the lower disparity, with the off-image rule of section 4.5. When every
+candidate of the window lies outside the image, all costs are 63 and the tie
+rule returns lo. The pixel is then marked as having no candidate. The value lo
+is still passed on as the seed of the next level, where it is a valid seed
+like any other.
+
+4.8 Validation and Output Word
+------------------------------
+
+Validation runs on the full-resolution left-reference disparity DL0 and uses
+the full-resolution right-reference disparity DR0. The checks and their reason
+codes are listed in the following table in priority order. The first check
+that fails gives the reason code, and the pixel is valid only when none fails.
+
+====  ==============  ==============================================================
+Code  Name            Condition on left pixel (x, y) with d = DL0(x, y)
+====  ==============  ==============================================================
+0     valid           no check below fails
+1     no candidate    every candidate of the full-level window is outside the image
+2     out of view     x - d < 0
+3     left-right      abs(DR0(x - d, y) - d) > LR_THRESHOLD (default 1)
+4     median          abs(d - median3x3(DL0)(x, y)) > MEDIAN_THRESHOLD (default 2)
+====  ==============  ==============================================================
+
+Codes 5 to 7 are reserved. The median is taken over the 3x3 neighbourhood of
+raw DL0 values, with the edge replication of section 4.2 (the fifth of the
+nine sorted values). Code 2 can only occur together with code 1, because an
+in-image candidate always beats an off-image one. It is kept as its own check
+so that the left-right rule stands as specified.
+
+The output word of each pixel is 16 bits as shown in the following table.
+
+=======  ===========  ====================================================
+Bits     Field        Value
+=======  ===========  ====================================================
+8:0      disparity    DL0(x, y), also when the pixel is invalid
+11:9     reserved     zero
+14:12    reason       reason code of the table above
+15       valid        1 when the reason code is 0
+=======  ===========  ====================================================
+
+4.9 Range Change
+----------------
+
+The later range change sets N = 70. Dmax becomes 140 at half and 280 at full
+resolution, and the disparity still fits the 9-bit field. Nothing else in
+this section changes.

@@ -1,0 +1,122 @@
+.. ===========================================================================
+.. 05-core-schedule.rst : disparity core interface and row schedule
+.. ===========================================================================
+
+5 Disparity Core Interface and Row Schedule
+===========================================
+
+5.1 Replay Stream
+-----------------
+
+The core is driven by the replay stream in clk_core. A frame is 833 line
+periods, 800 active and 33 blank, and a line period is 2,000 cycles. The ports
+are listed in the following table.
+
+===================  =====  ======  =============================================================
+Port                 Dir    Width   Meaning
+===================  =====  ======  =============================================================
+in_line_start        in     1       one-cycle pulse in cycle 0 of every line period, blank lines too
+in_frame_start       in     1       with in_line_start of line 0
+in_frame_count       in     32      trigger count of the pair, valid with in_frame_start
+in_frame_abort       in     1       one-cycle pulse, the frame ends at once and is not completed
+in_pixel_valid       in     1       pixel pair present
+in_pixel_left        in     8       left pixel
+in_pixel_right       in     8       right pixel
+===================  =====  ======  =============================================================
+
+In an active line, pixel pair i (0 to 1279) is presented in cycle
+5 * (i >> 2) + (i & 3) of the line period, so four cycles in five carry a
+pixel and the row ends in cycle 1598. Cycles 1600 to 1999 are line blanking.
+The core relies on at least 2,000 cycles between in_line_start pulses and on
+at least 22 blank line periods after row 799. A reduced configuration used in
+CI (parameters ``WIDTH``, ``HEIGHT``, ``LINE_CYCLES``) keeps the same cadence
+and the same rule with its own figures.
+
+5.2 Output Stream
+-----------------
+
+The output ports are listed in the following table.
+
+===================  =====  ======  =============================================================
+Port                 Dir    Width   Meaning
+===================  =====  ======  =============================================================
+out_valid            out    1       output word present
+out_word             out    16      output word of section 4.8
+out_row_start        out    1       with the first word of a row
+out_row              out    10      row number, valid with out_row_start
+out_frame_end        out    1       with the last word of row 799
+out_frame_count      out    32      trigger count of the frame, valid with out_row_start
+out_frame_abort      out    1       one-cycle pulse when an aborted frame had rows out
+===================  =====  ======  =============================================================
+
+Output row f leaves in line period f + 20 as 1,280 words on consecutive
+cycles. Rows are never reordered and a frame never interleaves with the next.
+
+5.3 Row Schedule
+----------------
+
+Line periods are counted from 0 at in_frame_start. Full row f arrives in
+period f. Each engine processes one row in one line period, reading rows that
+were complete at the end of an earlier period, so the engines meet only at
+row buffers. The schedule is given in the following table.
+
+================================  =================  ==================================================
+Step                              Period             Input complete by the end of period
+================================  =================  ==================================================
+half pixel row h (pyramid)        2h + 1             full rows 2h and 2h+1 arrive in 2h, 2h+1
+quarter pixel row q (pyramid)     4q + 3             half rows 2q, 2q+1 complete in 4q+1, 4q+3
+quarter transform and coarse q    4q + 16            quarter row q+3 complete in 4q+15
+half transform and match h        2h + 17            half row h+3 in 2h+7, coarse row h>>1 in 2h+16
+full transform and match f        f + 18             full row f+3 in f+3, half row f>>1 in f+17
+validation and output f           f + 20             full match rows f+1 in f+19
+================================  =================  ==================================================
+
+Rows beyond the image are not read. The transform engines replicate the last
+row, as section 4.2 states, so blank line periods are clocked through like
+active ones. The last output row, 799, leaves in period 819, which needs 20
+blank periods beyond row 799 plus the two periods of slack that section 5.1
+requires.
+
+The row buffers that follow from the schedule are listed in the following
+table.
+
+===================================  ==================  ==================================
+Buffer                               Rows held           Content
+===================================  ==================  ==================================
+full pixel delay, both eyes          16 full rows        row f+3 read while f+18 is written
+half pixel delay, both eyes          6 half rows         row h+3 read while h+8 is written
+quarter pixel buffer, both eyes      2 quarter rows      row q+3 read while q+4 is written
+transform window lines, per level    6 rows              7x7 window
+coarse disparities, both refs        2 quarter rows      seeds for half rows
+half disparities, both refs          2 half rows         seeds for full rows
+full disparities, left ref           3 full rows         median window
+full disparities, right ref          2 full rows         left-right check
+===================================  ==================  ==================================
+
+5.4 Clocking Inside the Core
+----------------------------
+
+The quarter transform and the coarse matcher run on clk_core_div2 from the
+divider cell of section 6 and take one quarter pixel per divided cycle. Every
+port between clk_core and the divided domain carries the divided clock or its
+phase signal PH. A clk_core register that feeds the divided domain changes
+only on edges where PH is high, which are the edges on which the divided clock
+falls. RTL simulation, where the divided edge follows the core edge by a delta
+cycle, and the FPGA build, where the divided domain becomes an enable, then
+sample the same value.
+
+The coarse matcher is clock-gated outside its periods, and the half matcher
+outside the periods in which it has a row. Gating never changes a result.
+
+5.5 Configuration
+-----------------
+
+The configuration inputs are sampled at in_frame_start and hold for the
+frame. They are listed in the following table.
+
+=======================  ======  =======  =======================================
+Input                    Width   Default  Meaning
+=======================  ======  =======  =======================================
+cfg_lr_threshold         4       1        left-right threshold of section 4.8
+cfg_median_threshold     4       2        median threshold of section 4.8
+=======================  ======  =======  =======================================

@@ -1,0 +1,7 @@
+.. ===========================================================================
+.. 08-output.rst : disparity packets on gigabit Ethernet
+.. ===========================================================================
+
+8 Output Bridge
+===============
+

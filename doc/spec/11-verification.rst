@@ -1,0 +1,7 @@
+.. ===========================================================================
+.. 11-verification.rst : verification plan and results
+.. ===========================================================================
+
+11 Verification
+===============
+
