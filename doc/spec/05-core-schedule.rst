@@ -120,3 +120,35 @@ Input                    Width   Default  Meaning
 cfg_lr_threshold         4       1        left-right threshold of section 4.8
 cfg_median_threshold     4       2        median threshold of section 4.8
 =======================  ======  =======  =======================================
+
+5.6 Transform Streams
+---------------------
+
+The front end of the core (``depth_front``: pyramid, pixel delays and the
+three transform engines) hands the transform words of both eyes to the
+matchers (``depth_match``) as three row streams. The ports of one stream are
+listed in the following table, with ``<lvl>`` one of ``full``, ``half`` and
+``quarter``.
+
+=======================  =====  ======  ====================================================
+Port                     Dir    Width   Meaning
+=======================  =====  ======  ====================================================
+<lvl>_row_start          out    1       with the word of column 0
+<lvl>_row                out    10      row number at that level, valid with <lvl>_row_start
+<lvl>_valid              out    1       word present
+<lvl>_left               out    30      left-eye transform word of section 4.4
+<lvl>_right              out    30      right-eye transform word of the same column
+=======================  =====  ======  ====================================================
+
+Columns come in order, 0 to W-1, on consecutive cycles, both eyes of one
+column together. The full stream carries row f in period f + 18 and the half
+stream row h in period 2h + 17, both in clk_core. The quarter stream carries
+row q in period 4q + 16 in the divided domain, one word per divided cycle, and
+its ports change only on divided clock edges. Every stream starts within the
+first 64 cycles of its period, counted in clk_core cycles from in_line_start,
+so it ends before cycle 64 + W (64 + 2W for the quarter stream).
+
+``depth_front`` also passes the line period on to the matchers with the ports
+``period_start`` (one cycle, aligned with in_line_start delayed by a fixed
+number of cycles that the front end states), ``period_index`` (10 bits,
+0 at the first period of a frame) and ``frame_active``.
