@@ -22,7 +22,8 @@ Level  Name         Width   Height  Disparities
 2      quarter      320     200     0 to N-1
 =====  ===========  ======  ======  ==================
 
-N is the coarse disparity count, a parameter of the core (``COARSE_DISP``),
+N is the coarse disparity count, a parameter of the core (``COARSE_DISP``) from
+8 to 128, so that the half window fits (2N >= 16) and 4N - 1 fits 9 bits. It is
 64 in the first release and 70 after the range change of section 4.9. A pixel
 of level k+1 is the rounded mean of four pixels of level k::
 
@@ -122,6 +123,14 @@ candidate of the window lies outside the image, all costs are 63 and the tie
 rule returns lo. The pixel is then marked as having no candidate. The value lo
 is still passed on as the seed of the next level, where it is a valid seed
 like any other.
+
+Note that the complete pipeline never produces a pixel without a candidate.
+A left-reference disparity chosen at any level is at most x, because an
+in-image candidate always wins, so the next level's window starts at or below
+2(x >> 1) - 7 and its lowest candidate lies inside the image. The same holds
+for the right reference with W - 1 - x. The rule still decides every window
+that is partly outside the image, and it is kept whole so that no buffer word
+outside the image can ever win, whatever the seed.
 
 4.8 Validation and Output Word
 ------------------------------

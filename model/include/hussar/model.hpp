@@ -68,6 +68,13 @@ struct Result {
 
 Result run(const Image &left, const Image &right, const Config &cfg);
 
+// Input checks; an empty string accepts the input, and run() throws
+// std::invalid_argument with the same text otherwise
+constexpr int kMinCoarseDisp = 8;      // half level needs Dmax >= 16
+constexpr int kMaxCoarseDisp = 128;    // 4N-1 fits the 9-bit field
+constexpr int kMaxThreshold = 15;      // 4-bit configuration inputs
+std::string input_error(const Image &left, const Image &right, const Config &cfg);
+
 // Files: binary PGM, 8 bit or 16 bit (big-endian as the format requires);
 // words as raw little-endian 32-bit, row-major
 bool read_pgm(const std::string &path, Image &img);
@@ -75,5 +82,9 @@ bool write_pgm(const std::string &path, const Image &img);
 bool read_pgm16(const std::string &path, Plane<uint16_t> &img);
 bool write_pgm16(const std::string &path, const Plane<uint16_t> &img);
 bool write_words(const std::string &path, const Words &words);
+
+// Same readers with the cause of a failure in error
+bool read_pgm(const std::string &path, Image &img, std::string &error);
+bool read_pgm16(const std::string &path, Plane<uint16_t> &img, std::string &error);
 
 }  // namespace hussar

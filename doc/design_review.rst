@@ -1,0 +1,126 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their coverage
+.. ===========================================================================
+
+##############
+Design Review
+##############
+
+1 Method
+========
+
+The plan was reviewed against the requirements before any design work, by
+readings that had no part in writing it and worked concrete cases through it
+step by step. Only faults shown with a failing case are listed. A second
+reading of the plan added cases S1 and S2. Each row below gives the failing
+case, its severity, the fix now in the specification and the test or run that
+covers it. A test named as not yet written is listed in the known issues of
+the README.
+
+2 Findings
+==========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The watchdog held a stopped pixel domain in reset, which also stopped
+       the clock-presence divider in that domain, so the eye never recovered
+       when PCLK returned, and the reset cleared the FIFO write pointer while
+       clk_sys was reading.
+     - high
+     - The watchdog never resets a pixel domain. A loss makes capture
+       resynchronize at the next FV after a trigger (section 10).
+     - tb_top_pclk_stop (not yet written)
+   * - R2
+     - A register access that timed out left a toggle request pending, so a
+       later reset of the target performed a write the host was told had
+       failed, or a clk_usb reset created phantom accesses.
+     - high
+     - Tagged four-phase handshakes. A side leaving reset ignores a request
+       until it sees it low or a new tag (section 2).
+     - tb_regbus unit testbench, tb_top_domain_resets (not yet written)
+   * - R3
+     - A 16-bit trigger count wrapped every 18.2 minutes. 65,536 is not a
+       multiple of 3, so counts 65,535 and 0 shared slot 0 and the replay
+       rule stalled or double-forwarded.
+     - high
+     - 32-bit count, separate modulo-3 slot counter, serial-number
+       comparison (section 3).
+     - tb_top_count_wrap (not yet written), slot table Murphi model
+   * - R4
+     - A 1 ms frame-start timeout flagged every healthy sensor with a longer
+       trigger-to-FV latency as lost.
+     - high
+     - One programmed latency limit serves tagging and loss detection
+       (section 10).
+     - tb_top_long_latency (not yet written)
+   * - R5
+     - Status packets every 33.3 ms reported a loss up to two frame times
+       late.
+     - medium
+     - A status packet every trigger period and at once when a flag sets
+       (section 8).
+     - tb_top_loss_status (not yet written)
+   * - R6
+     - A clk_sys reset mid-frame left a partly forwarded frame with nothing
+       to mark it incomplete.
+     - medium
+     - End-of-frame flag, abort packet, and a frame counts as forwarded only
+       at its end-of-frame packet (section 8).
+     - tb_top_abort (not yet written)
+   * - R7
+     - A constraint fault (clk_core at 5 MHz instead of 50 MHz) passed CI,
+       because routed timing runs outside it.
+     - medium
+     - A constraint check in CI compares every FREQUENCY, LOCATE and IO_TYPE
+       line and every PLL parameter with the specification.
+     - constraint check and its planted fault (not yet written)
+   * - R8
+     - A slot-level ring guard left 0.67 ms of margin, so eye latencies 1 ms
+       apart dropped every odd left frame.
+     - medium
+     - Per-line guard, the reader at least 6 ms ahead at the default latency
+       limit (section 3).
+     - tb_top_latency_skew (not yet written), slot table Murphi model
+   * - R9
+     - Seeded windows entirely off the image (x = 5, half seed 60) read stale
+       or unwritten buffer words.
+     - medium
+     - Off-image candidates cost 63 at every level, and a pixel with no
+       candidate is invalid with reason code 1 (section 4).
+     - model unit tests, tb_core edge scene (not yet written)
+   * - R10
+     - Pixels whose match lies outside the other image counted as misses, so
+       a plane at d = 150 could not reach 90%.
+     - medium
+     - Such pixels are occluded in the renderer's masks (section 11).
+     - accuracy run, edge scene
+   * - S1
+     - After a register access times out, an acknowledge of the old request
+       that arrives after the next request has risen is taken as the answer
+       to the next access, so a read returns the wrong register and a write
+       reported as failed can take effect.
+     - high
+     - Register accesses carry a tag that the acknowledge echoes. An
+       acknowledge with a stale tag is discarded, and after a timeout the
+       domain takes no new access until the old request is acknowledged or
+       withdrawn (section 2).
+     - tb_regbus late acknowledge case (not yet written)
+   * - S2
+     - A second trace capture that triggers before the ring has wrapped
+       leaves data of the first capture behind the trigger, which the host
+       reads as pre-trigger history.
+     - medium
+     - The trace records its start address and a wrapped flag with the
+       trigger address, and the post-trigger count is limited to the ring
+       size (section 9). The trace unit is not built yet.
+     - test plan entry tb_trace_rearm (not yet written)

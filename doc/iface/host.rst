@@ -1,0 +1,1 @@
+.. host.rst : placeholder until the section is written

@@ -1,0 +1,1 @@
+.. ordering.rst : placeholder until the section is written

@@ -1,0 +1,1 @@
+.. packets.rst : placeholder until the section is written

@@ -1,0 +1,1 @@
+.. pins.rst : placeholder until the section is written

@@ -1,0 +1,1 @@
+.. registers.rst : placeholder until the section is written

@@ -1,0 +1,1 @@
+.. sdram.rst : placeholder until the section is written
