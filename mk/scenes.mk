@@ -1,0 +1,85 @@
+# ===========================================================================
+# scenes.mk : model unit tests, scene renderer and accuracy runs
+# ===========================================================================
+
+SCENES_DIR      := $(BUILD)/scenes
+SCENE_FILES     := $(wildcard tests/cases/scenes/*.json)
+SCENE_SCRIPTS   := $(wildcard scripts/scenes/*.py)
+MODEL_TEST_BIN  := $(SCENES_DIR)/test_model_unit
+COMPARE_BIN     := $(SCENES_DIR)/compare_reference
+MODEL_TEST_SRCS := tests/model/test_model.cpp tests/model/reference.hpp
+
+# Keep NumPy to one thread so a run stays within its job slot
+SCENES_PYTHON   := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON)
+
+CI_TESTS  += test-model-unit test-model-cli test-model-scenes test-scenes-render test-scenes-score
+FULL_RUNS += full-accuracy full-model-scenes
+
+.PHONY: test-model-unit test-model-cli test-model-scenes test-scenes-render test-scenes-score \
+        full-accuracy full-model-scenes check-accuracy
+
+# ---------------------------------------------------------------------------
+# Model unit and command-line tests
+# ---------------------------------------------------------------------------
+
+$(MODEL_TEST_BIN): $(MODEL_TEST_SRCS) $(MODEL_LIB) $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_INC) -Itests/model \
+	  tests/model/test_model.cpp $(MODEL_LIB) -o $@
+
+test-model-unit: $(MODEL_TEST_BIN)
+	@mkdir -p $(SCENES_DIR)/unit
+	$(MODEL_TEST_BIN) --scratch $(SCENES_DIR)/unit
+
+test-model-cli: $(MODEL_TOOL)
+	$(PYTHON) tests/model/test_cli.py $(MODEL_TOOL) $(SCENES_DIR)/cli
+
+# Model output on rendered scenes against the second reading in reference.hpp
+$(COMPARE_BIN): tests/model/compare_reference.cpp tests/model/reference.hpp $(MODEL_LIB) $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_INC) -Itests/model \
+	  tests/model/compare_reference.cpp $(MODEL_LIB) -o $@
+
+define compare_scenes
+	@test -n "$(SCENE_FILES)" || { echo "no scene files"; exit 1; }
+	@set -e; for scene in $(SCENE_FILES); do \
+	  dir=$(SCENES_DIR)/$(1)/$$(basename $$scene .json); \
+	  $(SCENES_PYTHON) scripts/scenes/render.py $$scene --out $$dir $(3); \
+	  $(MODEL_TOOL) --left $$dir/left.pgm --right $$dir/right.pgm --out $$dir/model --coarse-disp $(2); \
+	  $(COMPARE_BIN) $$dir/left.pgm $$dir/right.pgm $$dir/model/out.pgm $(2); \
+	done
+endef
+
+test-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
+	$(call compare_scenes,compare_small,16,--size 320x200)
+
+full-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
+	$(call compare_scenes,compare_full,64,)
+
+# ---------------------------------------------------------------------------
+# Renderer and scoring
+# ---------------------------------------------------------------------------
+
+test-scenes-render:
+	$(SCENES_PYTHON) scripts/scenes/test_render.py tests/cases/scenes $(SCENES_DIR)/test_render
+
+test-scenes-score:
+	$(SCENES_PYTHON) scripts/scenes/test_accuracy.py $(SCENES_DIR)/test_accuracy
+
+# Reduced scenes for testbenches: $(BUILD)/scenes/small/<scene>/left.pgm
+$(SCENES_DIR)/small/%/left.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
+	$(SCENES_PYTHON) scripts/scenes/render.py $< --out $(@D) --size 160x96
+
+# ---------------------------------------------------------------------------
+# Full-size accuracy
+# ---------------------------------------------------------------------------
+
+# The run writes the record and fails only when a scene cannot be scored.
+# The check then fails when a scene misses the 90% target.
+full-accuracy: $(MODEL_TOOL)
+	$(SCENES_PYTHON) scripts/scenes/accuracy.py run --tool $(MODEL_TOOL) --work $(SCENES_DIR)/accuracy \
+	  --coarse-disp 64 --jobs 3 --record runs/accuracy.md
+	$(SCENES_PYTHON) scripts/scenes/accuracy.py check --work $(SCENES_DIR)/accuracy
+
+check-accuracy:
+	$(SCENES_PYTHON) scripts/scenes/accuracy.py check --work $(SCENES_DIR)/accuracy

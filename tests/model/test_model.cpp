@@ -1,0 +1,847 @@
+// ===========================================================================
+// test_model.cpp : unit tests of the core model
+// ===========================================================================
+#include <algorithm>
+#include <cstdint>
+#include <fstream>
+#include <iostream>
+#include <iterator>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+#include "hussar/model.hpp"
+#include "reference.hpp"
+
+using namespace hussar;
+
+namespace {
+
+// ---------------------------------------------------------------------------
+// Checks
+// ---------------------------------------------------------------------------
+
+int check_count = 0;
+int failure_count = 0;
+std::string scratch_dir = "/tmp";
+
+void expect_equal(long long actual, long long expected, const char *text, int line) {
+    ++check_count;
+    if (actual == expected)
+        return;
+    ++failure_count;
+    std::cout << "  line " << line << ": " << text << " is " << actual << ", expected " << expected << "\n";
+}
+
+#define EXPECT_EQ(actual, expected) \
+    expect_equal(static_cast<long long>(actual), static_cast<long long>(expected), #actual, __LINE__)
+#define EXPECT_TRUE(condition) expect_equal((condition) ? 1 : 0, 1, #condition, __LINE__)
+
+// ---------------------------------------------------------------------------
+// Words and images
+// ---------------------------------------------------------------------------
+
+constexpr uint32_t kCensusAll = 0xFFFFFF;
+
+uint32_t word(int rank, uint32_t census) { return uint32_t(rank) << 24 | census; }
+
+uint32_t census_without(const std::vector<int> &bits) {
+    uint32_t census = kCensusAll;
+    for (int bit : bits)
+        census &= ~(1u << bit);
+    return census;
+}
+
+// Census with the low k bits set and rank 0 costs exactly k against the zero word.
+uint32_t costing(int k) { return (1u << k) - 1; }
+
+// Offsets of census bits 0 to 23
+const int kCensusOffsets[24][2] = {
+    {-3, -3}, {-1, -3}, {+1, -3}, {+3, -3},
+    {-2, -2}, {0, -2},  {+2, -2},
+    {-3, -1}, {-1, -1}, {+1, -1}, {+3, -1},
+    {-2, 0},  {+2, 0},
+    {-3, +1}, {-1, +1}, {+1, +1}, {+3, +1},
+    {-2, +2}, {0, +2},  {+2, +2},
+    {-3, +3}, {-1, +3}, {+1, +3}, {+3, +3},
+};
+
+int census_bit(int dx, int dy) {
+    for (int bit = 0; bit < 24; ++bit)
+        if (kCensusOffsets[bit][0] == dx && kCensusOffsets[bit][1] == dy)
+            return bit;
+    return -1;
+}
+
+uint32_t random_state = 12345;
+
+uint32_t random_next() {
+    random_state = random_state * 1664525u + 1013904223u;
+    return random_state >> 8;
+}
+
+// Smooth random texture with detail at every pyramid level
+Image texture(int width, int height, uint32_t seed) {
+    random_state = seed;
+    Image img(width, height);
+    std::vector<int> fine(size_t(width) * height);
+    for (int &value : fine)
+        value = int(random_next() % 256);
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            int sum = 0;
+            for (int k = 0; k < 3; ++k)
+                sum += fine[size_t(y) * width + std::min(x + k, width - 1)];
+            img.at(x, y) = uint8_t(sum / 3);
+        }
+    return img;
+}
+
+Words zero_words(int width, int height) { return Words(width, height, 0); }
+Words flat_words(int width, int height, uint32_t value) { return Words(width, height, value); }
+
+// ---------------------------------------------------------------------------
+// Pyramid
+// ---------------------------------------------------------------------------
+
+void test_pyramid_rounding() {
+    struct Block {
+        int values[4];
+        int mean;
+    };
+    const Block blocks[8] = {
+        {{1, 2, 2, 2}, 2},     {{0, 0, 0, 1}, 0},         {{0, 0, 1, 1}, 1},         {{1, 1, 1, 2}, 1},
+        {{0, 0, 0, 2}, 1},     {{255, 255, 255, 255}, 255}, {{254, 255, 255, 255}, 255}, {{10, 20, 30, 41}, 25},
+    };
+    Image in(8, 4, 0);
+    for (int i = 0; i < 8; ++i) {
+        int x = 2 * (i % 4);
+        int y = 2 * (i / 4);
+        in.at(x, y) = uint8_t(blocks[i].values[0]);
+        in.at(x + 1, y) = uint8_t(blocks[i].values[1]);
+        in.at(x, y + 1) = uint8_t(blocks[i].values[2]);
+        in.at(x + 1, y + 1) = uint8_t(blocks[i].values[3]);
+    }
+
+    Image out = downscale(in);
+    EXPECT_EQ(out.width, 4);
+    EXPECT_EQ(out.height, 2);
+    if (out.width != 4 || out.height != 2)
+        return;
+    for (int i = 0; i < 8; ++i)
+        EXPECT_EQ(out.at(i % 4, i / 4), blocks[i].mean);
+}
+
+// ---------------------------------------------------------------------------
+// Transforms
+// ---------------------------------------------------------------------------
+
+// Flat image of 100 with one pixel of 50. The marker is seen at every window
+// position that the border clamps onto it.
+void test_edge_replication() {
+    struct Case {
+        int centre_x, centre_y, marker_x, marker_y, rank;
+        std::vector<int> cleared;
+    };
+    const Case cases[] = {
+        {5, 0, 6, 0, 4, {2, 9}},               // top
+        {5, 8, 4, 8, 4, {14, 21}},             // bottom
+        {0, 4, 0, 5, 4, {13, 14}},             // left
+        {9, 4, 9, 3, 4, {9, 10}},              // right
+        {1, 1, 0, 0, 9, {0, 1, 4, 7, 8}},      // top left
+        {9, 0, 9, 1, 4, {15, 16}},             // top right
+        {0, 8, 0, 7, 4, {7, 8}},               // bottom left
+        {8, 7, 9, 8, 9, {15, 16, 19, 22, 23}}, // bottom right
+    };
+    for (const Case &c : cases) {
+        Image img(10, 9, 100);
+        img.at(c.marker_x, c.marker_y) = 50;
+        uint32_t expected = word(c.rank, census_without(c.cleared));
+        EXPECT_EQ(transform_at(img, c.centre_x, c.centre_y), expected);
+        Words words = transform(img);
+        EXPECT_EQ(words.at(c.centre_x, c.centre_y), expected);
+    }
+}
+
+void test_rank_strictly_less() {
+    Image img(9, 9, 200);
+    img.at(4, 4) = 100;
+    img.at(3, 3) = 99;    // bit 8
+    img.at(5, 3) = 100;   // bit 9, equal
+    img.at(4, 2) = 101;   // bit 5
+    img.at(2, 4) = 100;   // bit 11, equal
+    img.at(6, 4) = 99;    // bit 12
+    img.at(3, 4) = 99;    // odd offset, rank only
+    img.at(8, 4) = 0;     // outside the window
+    img.at(0, 0) = 0;     // outside the window
+    EXPECT_EQ(transform_at(img, 4, 4), word(3, census_without({8, 12})));
+
+    Image flat(9, 9, 77);
+    EXPECT_EQ(transform_at(flat, 4, 4), word(0, kCensusAll));
+
+    Image peak(9, 9, 0);
+    peak.at(4, 4) = 255;
+    EXPECT_EQ(transform_at(peak, 4, 4), word(48, 0));
+
+    Image pit(9, 9, 255);
+    pit.at(4, 4) = 0;
+    EXPECT_EQ(transform_at(pit, 4, 4), word(0, kCensusAll));
+}
+
+void test_census_equal_sets_bit() {
+    Image img(9, 9, 100);
+    for (int bit = 0; bit < 24; ++bit)
+        img.at(4 + kCensusOffsets[bit][0], 4 + kCensusOffsets[bit][1]) = uint8_t(bit % 2 ? 100 : 101);
+    EXPECT_EQ(transform_at(img, 4, 4), word(0, kCensusAll));
+
+    img.at(4, 4) = 101;
+    uint32_t census = 0;
+    for (int bit = 0; bit < 24; bit += 2)
+        census |= 1u << bit;
+    EXPECT_EQ(transform_at(img, 4, 4), word(36, census));
+}
+
+void test_census_bit_order() {
+    for (int dy = -3; dy <= 3; ++dy)
+        for (int dx = -3; dx <= 3; ++dx) {
+            if (dx == 0 && dy == 0)
+                continue;
+            Image img(9, 9, 100);
+            img.at(4 + dx, 4 + dy) = 50;
+            int bit = census_bit(dx, dy);
+            uint32_t census = bit < 0 ? kCensusAll : census_without({bit});
+            EXPECT_EQ(transform_at(img, 4, 4), word(1, census));
+        }
+
+    struct Named {
+        int dx, dy, bit;
+    };
+    for (const Named &n : {Named{-3, -3, 0}, Named{-2, 0, 11}, Named{2, 0, 12}, Named{3, 3, 23}}) {
+        Image img(9, 9, 100);
+        img.at(4 + n.dx, 4 + n.dy) = 50;
+        EXPECT_EQ(transform_at(img, 4, 4) & kCensusAll, kCensusAll & ~(1u << n.bit));
+    }
+}
+
+void test_transform_plane() {
+    Image img = texture(23, 17, 7);
+    Words words = transform(img);
+    EXPECT_EQ(words.width, 23);
+    EXPECT_EQ(words.height, 17);
+    if (words.width != 23 || words.height != 17)
+        return;
+    int mismatches = 0;
+    for (int y = 0; y < 17; ++y)
+        for (int x = 0; x < 23; ++x)
+            if (words.at(x, y) != reference::transform_at(img, x, y) || transform_at(img, x, y) != words.at(x, y))
+                ++mismatches;
+    EXPECT_EQ(mismatches, 0);
+}
+
+// ---------------------------------------------------------------------------
+// Cost
+// ---------------------------------------------------------------------------
+
+void test_cost() {
+    EXPECT_EQ(cost(word(10, 0), word(13, 0)), 1);
+    EXPECT_EQ(cost(word(13, 0), word(10, 0)), 1);
+    EXPECT_EQ(cost(word(10, 0), word(11, 0)), 0);
+    EXPECT_EQ(cost(word(10, 0), word(12, 0)), 1);
+    EXPECT_EQ(cost(word(0, 0xB), word(5, 0x6)), 5);
+    EXPECT_EQ(cost(word(0, 0), word(48, kCensusAll)), 48);
+    EXPECT_EQ(cost(word(17, 0x5A5A5A), word(17, 0x5A5A5A)), 0);
+    EXPECT_EQ(cost(word(48, 0x800001), word(1, 0x000001)), 24);
+    EXPECT_EQ(kCostOff, 63);
+}
+
+// ---------------------------------------------------------------------------
+// Coarse search
+// ---------------------------------------------------------------------------
+
+void test_coarse_tie_lower() {
+    Words left = zero_words(16, 1);
+    Words right = flat_words(16, 1, costing(24));
+    right.at(10, 0) = costing(3);   // d = 2 from x = 12
+    right.at(7, 0) = costing(3);    // d = 5
+    right.at(6, 0) = costing(4);    // d = 6
+    Disp disp_left(16, 1), disp_right(16, 1);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(12, 0), 2);
+
+    right.at(10, 0) = costing(4);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(12, 0), 5);
+
+    Words right_ref = zero_words(16, 1);
+    Words left_ref = flat_words(16, 1, costing(24));
+    left_ref.at(4, 0) = costing(2);   // d = 1 from x = 3
+    left_ref.at(7, 0) = costing(2);   // d = 4
+    coarse_search(left_ref, right_ref, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(3, 0), 1);
+}
+
+void test_coarse_range() {
+    Words left = zero_words(16, 1);
+    Words right = flat_words(16, 1, costing(24));
+    right.at(10, 0) = costing(3);   // d = 2 from x = 12
+    right.at(3, 0) = 0;             // d = 9, beyond N = 8
+    Disp disp_left(16, 1), disp_right(16, 1);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(12, 0), 2);
+    coarse_search(left, right, 10, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(12, 0), 9);
+}
+
+// In-image candidates cost 48, and every column that a wrapped or zeroed read
+// could reach would cost 0.
+void test_coarse_off_image() {
+    Words left = zero_words(8, 1);
+    Words right = zero_words(8, 1);
+    right.at(0, 0) = word(48, kCensusAll);
+    right.at(1, 0) = word(48, kCensusAll);
+    Disp disp_left(8, 1), disp_right(8, 1);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(1, 0), 0);
+    EXPECT_EQ(disp_left.at(0, 0), 0);
+
+    left = zero_words(8, 1);
+    right = zero_words(8, 1);
+    left.at(6, 0) = word(48, kCensusAll);
+    left.at(7, 0) = word(48, kCensusAll);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(6, 0), 0);
+    EXPECT_EQ(disp_right.at(7, 0), 0);
+}
+
+void test_coarse_shift() {
+    const int width = 40, shift = 5;
+    Words left(width, 2), right(width, 2);
+    random_state = 99;
+    for (int y = 0; y < 2; ++y)
+        for (int x = 0; x < width; ++x)
+            left.at(x, y) = word(int(random_next() % 49), random_next() & kCensusAll);
+    for (int y = 0; y < 2; ++y)
+        for (int x = 0; x < width; ++x)
+            right.at(x, y) = x + shift < width ? left.at(x + shift, y) : word(0, random_next() & kCensusAll);
+
+    Disp disp_left(width, 2), disp_right(width, 2);
+    coarse_search(left, right, 16, disp_left, disp_right);
+    int wrong_left = 0, wrong_right = 0;
+    for (int y = 0; y < 2; ++y)
+        for (int x = 0; x < width; ++x) {
+            if (x >= shift && disp_left.at(x, y) != shift)
+                ++wrong_left;
+            if (x + shift < width && disp_right.at(x, y) != shift)
+                ++wrong_right;
+        }
+    EXPECT_EQ(wrong_left, 0);
+    EXPECT_EQ(wrong_right, 0);
+}
+
+// ---------------------------------------------------------------------------
+// Seeded search
+// ---------------------------------------------------------------------------
+
+void test_window_low() {
+    EXPECT_EQ(window_low(0, 128), 0);
+    EXPECT_EQ(window_low(3, 128), 0);
+    EXPECT_EQ(window_low(4, 128), 1);
+    EXPECT_EQ(window_low(20, 128), 33);
+    EXPECT_EQ(window_low(59, 128), 111);
+    EXPECT_EQ(window_low(60, 128), 112);
+    EXPECT_EQ(window_low(63, 128), 112);
+    EXPECT_EQ(window_low(123, 256), 239);
+    EXPECT_EQ(window_low(124, 256), 240);
+    EXPECT_EQ(window_low(127, 256), 240);
+    EXPECT_EQ(window_low(139, 280), 264);
+}
+
+struct Seeded {
+    Words left, right;
+    Disp seed_left, seed_right;
+    Disp disp_left, disp_right;
+    Flags none_left, none_right;
+
+    Seeded(int width, int height, uint32_t left_fill, uint32_t right_fill)
+        : left(width, height, left_fill), right(width, height, right_fill), seed_left(width / 2, height / 2, 0),
+          seed_right(width / 2, height / 2, 0), disp_left(width, height), disp_right(width, height),
+          none_left(width, height, 0), none_right(width, height, 0) {}
+
+    void search(int dmax) {
+        seeded_search(left, right, seed_left, seed_right, dmax, disp_left, disp_right, none_left, none_right);
+    }
+};
+
+// Seed 20 gives the window 33 to 48.
+void test_seeded_window() {
+    Seeded s(200, 4, 0, costing(24));
+    s.seed_left.at(90, 1) = 20;
+    s.right.at(150, 3) = 0;            // x 180: d 30, below the window
+    s.right.at(140, 3) = costing(2);   // x 180: d 40
+    s.right.at(136, 3) = costing(2);   // x 180: d 44
+    s.right.at(131, 3) = 0;            // x 180: d 49, above the window
+    s.right.at(148, 3) = 0;            // x 180: d 32, x 181: d 33
+    s.search(128);
+    EXPECT_EQ(s.disp_left.at(180, 3), 40);
+    EXPECT_EQ(s.disp_left.at(181, 3), 33);
+    EXPECT_EQ(s.none_left.at(180, 3), 0);
+
+    // Row 1 reads seed row 0, whose seed 0 gives the window 0 to 15.
+    s.right.at(170, 1) = costing(1);   // x 180: d 10
+    s.right.at(150, 1) = 0;            // x 180: d 30
+    s.search(128);
+    EXPECT_EQ(s.disp_left.at(180, 1), 10);
+
+    Seeded r(200, 2, costing(24), 0);
+    r.seed_right.at(5, 0) = 20;
+    r.left.at(40, 0) = 0;              // x 10: d 30, below the window
+    r.left.at(50, 0) = costing(2);     // x 10: d 40
+    r.left.at(52, 0) = costing(2);     // x 10: d 42
+    r.left.at(60, 0) = 0;              // x 10: d 50, above the window
+    r.search(128);
+    EXPECT_EQ(r.disp_right.at(10, 0), 40);
+    EXPECT_EQ(r.none_right.at(10, 0), 0);
+}
+
+void test_seeded_clamps() {
+    Seeded low(200, 2, 0, costing(24));
+    low.seed_left.at(95, 0) = 2;         // 2s - 7 = -3, window 0 to 15
+    low.right.at(190, 0) = costing(3);   // d 0
+    low.right.at(175, 0) = costing(1);   // d 15
+    low.right.at(174, 0) = 0;            // d 16
+    low.search(128);
+    EXPECT_EQ(low.disp_left.at(190, 0), 15);
+
+    Seeded high(200, 2, 0, costing(24));
+    high.seed_left.at(95, 0) = 63;        // 2s - 7 = 119, window 112 to 127
+    high.right.at(78, 0) = costing(2);    // d 112
+    high.right.at(79, 0) = 0;             // d 111
+    high.right.at(63, 0) = costing(1);    // d 127
+    high.right.at(62, 0) = 0;             // d 128
+    high.right.at(60, 0) = 0;             // d 130, inside an unclamped window
+    high.search(128);
+    EXPECT_EQ(high.disp_left.at(190, 0), 127);
+
+    Seeded full(300, 2, 0, costing(24));
+    full.seed_left.at(145, 0) = 127;      // 2s - 7 = 247, window 240 to 255
+    full.right.at(50, 0) = costing(1);    // d 240
+    full.right.at(34, 0) = costing(1);    // d 256
+    full.right.at(45, 0) = costing(2);    // d 245
+    full.search(256);
+    EXPECT_EQ(full.disp_left.at(290, 0), 240);
+    full.right.at(50, 0) = costing(3);
+    full.search(256);
+    EXPECT_EQ(full.disp_left.at(290, 0), 245);
+}
+
+void test_seeded_no_candidate() {
+    Seeded s(200, 2, 0, costing(24));
+    s.seed_left.at(2, 0) = 60;           // window 112 to 127, none in the image from x 5
+    s.seed_left.at(60, 0) = 60;          // x 120: d 112 to 120 in the image
+    s.right.at(7, 0) = costing(5);       // x 120: d 113
+    s.right.at(0, 0) = costing(4);       // x 120: d 120
+    for (int x = 193; x < 200; ++x)      // reached by a wrapped read
+        s.right.at(x, 0) = 0;
+    s.search(128);
+    EXPECT_EQ(s.disp_left.at(5, 0), 112);
+    EXPECT_EQ(s.none_left.at(5, 0), 1);
+    EXPECT_EQ(s.disp_left.at(120, 0), 120);
+    EXPECT_EQ(s.none_left.at(120, 0), 0);
+
+    Seeded r(200, 2, costing(24), 0);
+    r.seed_right.at(97, 0) = 60;         // x 194: window 112 to 127 all beyond 199
+    r.seed_right.at(40, 0) = 60;         // x 80: d 112 to 119 in the image
+    r.left.at(199, 0) = costing(1);      // x 80: d 119
+    for (int x = 0; x < 8; ++x)          // reached by a wrapped read
+        r.left.at(x, 0) = 0;
+    r.search(128);
+    EXPECT_EQ(r.disp_right.at(194, 0), 112);
+    EXPECT_EQ(r.none_right.at(194, 0), 1);
+    EXPECT_EQ(r.disp_right.at(80, 0), 119);
+    EXPECT_EQ(r.none_right.at(80, 0), 0);
+}
+
+// ---------------------------------------------------------------------------
+// Validation and output word
+// ---------------------------------------------------------------------------
+
+void test_median() {
+    Disp interior(5, 5, 0);
+    const int values[9] = {7, 3, 9, 1, 5, 8, 2, 6, 4};
+    for (int i = 0; i < 9; ++i)
+        interior.at(1 + i % 3, 1 + i / 3) = uint16_t(values[i]);
+    EXPECT_EQ(median3x3(interior, 2, 2), 5);
+
+    // Corner (0, 0) sees pixel (0, 0) four times and its two neighbours twice.
+    Disp corner(4, 3, 90);
+    corner.at(0, 0) = 10;
+    corner.at(1, 0) = 20;
+    corner.at(0, 1) = 30;
+    corner.at(1, 1) = 40;
+    EXPECT_EQ(median3x3(corner, 0, 0), 20);
+
+    Disp edge(5, 3, 0);
+    const int top[3] = {10, 50, 60};
+    const int next[3] = {20, 30, 40};
+    for (int i = 0; i < 3; ++i) {
+        edge.at(1 + i, 0) = uint16_t(top[i]);
+        edge.at(1 + i, 1) = uint16_t(next[i]);
+    }
+    EXPECT_EQ(median3x3(edge, 2, 0), 40);
+
+    Disp bottom_right(4, 3, 0);
+    bottom_right.at(3, 2) = 200;
+    bottom_right.at(2, 2) = 100;
+    bottom_right.at(3, 1) = 100;
+    EXPECT_EQ(median3x3(bottom_right, 3, 2), 100);
+}
+
+struct Validation {
+    Disp left, right;
+    Flags none;
+    Config cfg;
+
+    Validation(int width, int d) : left(width, 8, uint16_t(d)), right(width, 8, uint16_t(d)), none(width, 8, 0) {}
+    uint16_t at(int x, int y) { return validate(left, right, none, cfg).at(x, y); }
+};
+
+void test_validate_left_right() {
+    Validation v(64, 20);
+    EXPECT_EQ(v.at(40, 4), 0x8000 | 20);
+
+    const int partner[4][2] = {{22, 0x3000 | 20}, {21, 0x8000 | 20}, {18, 0x3000 | 20}, {19, 0x8000 | 20}};
+    for (const auto &p : partner) {
+        v.right.at(20, 4) = uint16_t(p[0]);
+        EXPECT_EQ(v.at(40, 4), p[1]);
+    }
+
+    v.cfg.lr_threshold = 2;
+    v.right.at(20, 4) = 22;
+    EXPECT_EQ(v.at(40, 4), 0x8000 | 20);
+    v.right.at(20, 4) = 23;
+    EXPECT_EQ(v.at(40, 4), 0x3000 | 20);
+}
+
+void test_validate_median() {
+    Validation v(64, 20);
+    v.left.at(40, 4) = 23;
+    v.right.at(17, 4) = 23;
+    EXPECT_EQ(v.at(40, 4), 0x4000 | 23);
+
+    v.cfg.median_threshold = 3;
+    EXPECT_EQ(v.at(40, 4), 0x8000 | 23);
+
+    Validation w(64, 20);
+    w.left.at(40, 4) = 22;
+    w.right.at(18, 4) = 22;
+    EXPECT_EQ(w.at(40, 4), 0x8000 | 22);
+
+    // Neighbours that fail the left-right check still count in the median.
+    Validation n(64, 20);
+    for (int x = 39; x <= 41; ++x)
+        n.left.at(x, 3) = 30;
+    n.left.at(39, 4) = 30;
+    n.left.at(41, 4) = 30;
+    EXPECT_EQ(n.at(41, 4) >> 12, 3);
+    EXPECT_EQ(n.at(40, 4), 0x4000 | 20);
+}
+
+void test_validate_priority() {
+    Validation v(64, 20);
+    v.none.at(40, 4) = 1;
+    EXPECT_EQ(v.at(40, 4), 0x1000 | 20);
+
+    v.none.at(5, 4) = 1;
+    EXPECT_EQ(v.at(5, 4), 0x1000 | 20);
+    EXPECT_EQ(v.at(6, 4), 0x2000 | 20);
+
+    // Left-right before median
+    Validation lr(64, 20);
+    lr.left.at(40, 4) = 30;
+    EXPECT_EQ(lr.at(40, 4), 0x3000 | 30);
+
+    // Out of view before median
+    Validation view(64, 20);
+    view.left.at(10, 4) = 30;
+    EXPECT_EQ(view.at(10, 4), 0x2000 | 30);
+
+    // Out of view exactly at x - d = -1 and in view at x - d = 0
+    EXPECT_EQ(view.at(19, 2), 0x2000 | 20);
+    EXPECT_EQ(view.at(20, 2), 0x8000 | 20);
+}
+
+void test_output_word() {
+    Validation v(300, 279);
+    EXPECT_EQ(v.at(290, 4), 0x8117);
+    EXPECT_EQ(v.at(100, 4), 0x2117);
+    v.none.at(100, 4) = 1;
+    EXPECT_EQ(v.at(100, 4), 0x1117);
+    v.left.at(290, 4) = 276;
+    EXPECT_EQ(v.at(290, 4), 0x3114);
+
+    Validation z(64, 0);
+    EXPECT_EQ(z.at(0, 0), 0x8000);
+    EXPECT_EQ(z.at(63, 7), 0x8000);
+}
+
+// ---------------------------------------------------------------------------
+// Whole core
+// ---------------------------------------------------------------------------
+
+struct Pair {
+    Image left, right;
+};
+
+// Right view of a texture shifted by 12, with a nearer band shifted by 20
+Pair stereo_pair(int width, int height) {
+    Image scene = texture(width + 32, height, 3);
+    Image band = texture(width + 32, height, 4);
+    Pair pair{Image(width, height), Image(width, height)};
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            bool near_left = y >= height / 3 && y < 2 * height / 3 && x >= width / 2;
+            pair.left.at(x, y) = near_left ? band.at(x, y) : scene.at(x, y);
+            bool near_right = y >= height / 3 && y < 2 * height / 3 && x + 20 >= width / 2 && x + 20 < width + 32;
+            pair.right.at(x, y) = near_right ? band.at(x + 20, y) : scene.at(x + 12, y);
+        }
+    return pair;
+}
+
+bool same(const Plane<uint16_t> &a, const Plane<uint16_t> &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+bool same_bytes(const Plane<uint8_t> &a, const Plane<uint8_t> &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+bool same_words(const Words &a, const Words &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+
+void test_run_steps() {
+    Pair pair = stereo_pair(160, 96);
+    Config cfg;
+    cfg.coarse_disp = 8;
+    Result result = run(pair.left, pair.right, cfg);
+
+    for (int eye = 0; eye < 2; ++eye) {
+        EXPECT_TRUE(same_bytes(result.pyramid[eye][0], eye ? pair.right : pair.left));
+        for (int level = 1; level < 3; ++level)
+            EXPECT_TRUE(same_bytes(result.pyramid[eye][level], downscale(result.pyramid[eye][level - 1])));
+        for (int level = 0; level < 3; ++level)
+            EXPECT_TRUE(same_words(result.transform[eye][level], transform(result.pyramid[eye][level])));
+    }
+    EXPECT_EQ(result.pyramid[0][2].width, 40);
+    EXPECT_EQ(result.pyramid[0][2].height, 24);
+
+    Disp coarse_left(40, 24), coarse_right(40, 24);
+    coarse_search(result.transform[0][2], result.transform[1][2], 8, coarse_left, coarse_right);
+    EXPECT_TRUE(same(result.disp[0][2], coarse_left));
+    EXPECT_TRUE(same(result.disp[1][2], coarse_right));
+
+    for (int level = 1; level >= 0; --level) {
+        int width = 160 >> level, height = 96 >> level;
+        Disp disp_left(width, height), disp_right(width, height);
+        Flags none_left(width, height), none_right(width, height);
+        seeded_search(result.transform[0][level], result.transform[1][level], result.disp[0][level + 1],
+                      result.disp[1][level + 1], 8 << (2 - level), disp_left, disp_right, none_left, none_right);
+        EXPECT_TRUE(same(result.disp[0][level], disp_left));
+        EXPECT_TRUE(same(result.disp[1][level], disp_right));
+        EXPECT_TRUE(same_bytes(result.none[0][level], none_left));
+        EXPECT_TRUE(same_bytes(result.none[1][level], none_right));
+    }
+
+    EXPECT_TRUE(same(result.out, validate(result.disp[0][0], result.disp[1][0], result.none[0][0], cfg)));
+    int out_of_view = 0;
+    for (uint16_t w : result.out.data)
+        out_of_view += (w >> 12 & 7) == 2;
+    EXPECT_EQ(out_of_view, 0);
+}
+
+void test_run_against_reference() {
+    Pair pair = stereo_pair(160, 96);
+    const int counts[2] = {8, 16};
+    for (int coarse_disp : counts) {
+        Config cfg;
+        cfg.coarse_disp = coarse_disp;
+        Result result = run(pair.left, pair.right, cfg);
+        Plane<uint16_t> expected = reference::run(pair.left, pair.right, coarse_disp, 1, 2);
+        EXPECT_TRUE(same(result.out, expected));
+        int valid = 0;
+        for (uint16_t w : expected.data)
+            valid += w >> 15;
+        EXPECT_TRUE(valid > 160 * 96 / 2);
+    }
+
+    Pair shifted = stereo_pair(160, 96);
+    Config cfg;
+    cfg.coarse_disp = 16;
+    cfg.lr_threshold = 0;
+    cfg.median_threshold = 0;
+    Result result = run(shifted.left, shifted.right, cfg);
+    EXPECT_TRUE(same(result.out, reference::run(shifted.left, shifted.right, 16, 0, 0)));
+}
+
+// ---------------------------------------------------------------------------
+// Input checks and files
+// ---------------------------------------------------------------------------
+
+void test_input_checks() {
+    Image left(1280, 800, 0), right(1280, 800, 0);
+    Config cfg;
+    EXPECT_TRUE(input_error(left, right, cfg).empty());
+
+    Image narrow(1276, 800, 0);
+    EXPECT_TRUE(!input_error(left, narrow, cfg).empty());
+
+    const int counts[4][2] = {{7, 0}, {8, 1}, {128, 1}, {129, 0}};
+    for (const auto &c : counts) {
+        Config bad;
+        bad.coarse_disp = c[0];
+        EXPECT_EQ(input_error(left, right, bad).empty(), c[1]);
+    }
+
+    Config lr;
+    lr.lr_threshold = 16;
+    EXPECT_TRUE(!input_error(left, right, lr).empty());
+    Config median;
+    median.median_threshold = -1;
+    EXPECT_TRUE(!input_error(left, right, median).empty());
+
+    bool thrown = false;
+    try {
+        run(left, narrow, cfg);
+    } catch (const std::invalid_argument &) {
+        thrown = true;
+    }
+    EXPECT_TRUE(thrown);
+}
+
+void write_file(const std::string &path, const std::string &bytes) {
+    std::ofstream out(path, std::ios::binary);
+    out << bytes;
+}
+
+std::string read_file(const std::string &path) {
+    std::ifstream in(path, std::ios::binary);
+    return std::string(std::istreambuf_iterator<char>(in), std::istreambuf_iterator<char>());
+}
+
+void test_files() {
+    const std::string base = scratch_dir + "/test_model_";
+
+    Image img(3, 2);
+    for (int i = 0; i < 6; ++i)
+        img.data[size_t(i)] = uint8_t(40 * i + 1);
+    EXPECT_TRUE(write_pgm(base + "eight.pgm", img));
+    std::string eight = read_file(base + "eight.pgm");
+    EXPECT_TRUE(eight.size() > 6 && eight.compare(0, 2, "P5") == 0);
+    EXPECT_TRUE(eight.size() > 6 && eight.substr(eight.size() - 6) == "\x01\x29\x51\x79\xa1\xc9");
+    Image back;
+    EXPECT_TRUE(read_pgm(base + "eight.pgm", back));
+    EXPECT_TRUE(same_bytes(back, img));
+
+    write_file(base + "sixteen.pgm", std::string("P5\n2 1\n65535\n\x01\x02\x00\x10", 17));
+    Plane<uint16_t> wide;
+    EXPECT_TRUE(read_pgm16(base + "sixteen.pgm", wide));
+    EXPECT_EQ(wide.width, 2);
+    if (wide.data.size() == 2) {
+        EXPECT_EQ(wide.data[0], 0x0102);
+        EXPECT_EQ(wide.data[1], 0x0010);
+    }
+    EXPECT_TRUE(write_pgm16(base + "sixteen_out.pgm", wide));
+    std::string sixteen = read_file(base + "sixteen_out.pgm");
+    EXPECT_TRUE(sixteen.size() > 4 && sixteen.substr(sixteen.size() - 4) == std::string("\x01\x02\x00\x10", 4));
+
+    Words words(2, 1);
+    words.at(0, 0) = 0x3A123456;
+    words.at(1, 0) = 0x00000001;
+    EXPECT_TRUE(write_words(base + "words.bin", words));
+    EXPECT_TRUE(read_file(base + "words.bin") == std::string("\x56\x34\x12\x3a\x01\x00\x00\x00", 8));
+
+    Image bad;
+    std::string error;
+    EXPECT_TRUE(!read_pgm(base + "missing.pgm", bad));
+    write_file(base + "magic.pgm", "P2\n3 2\n255\n1 2 3 4 5 6\n");
+    EXPECT_TRUE(!read_pgm(base + "magic.pgm", bad, error));
+    EXPECT_TRUE(!error.empty());
+    write_file(base + "short.pgm", std::string("P5\n3 2\n255\n\x01\x02\x03", 14));
+    EXPECT_TRUE(!read_pgm(base + "short.pgm", bad));
+    write_file(base + "header.pgm", "P5\n3\n");
+    EXPECT_TRUE(!read_pgm(base + "header.pgm", bad));
+}
+
+// ---------------------------------------------------------------------------
+// Runner
+// ---------------------------------------------------------------------------
+
+struct Test {
+    const char *name;
+    void (*function)();
+};
+
+const Test kTests[] = {
+    {"pyramid_rounding", test_pyramid_rounding},
+    {"edge_replication", test_edge_replication},
+    {"rank_strictly_less", test_rank_strictly_less},
+    {"census_equal_sets_bit", test_census_equal_sets_bit},
+    {"census_bit_order", test_census_bit_order},
+    {"transform_plane", test_transform_plane},
+    {"cost", test_cost},
+    {"coarse_tie_lower", test_coarse_tie_lower},
+    {"coarse_range", test_coarse_range},
+    {"coarse_off_image", test_coarse_off_image},
+    {"coarse_shift", test_coarse_shift},
+    {"window_low", test_window_low},
+    {"seeded_window", test_seeded_window},
+    {"seeded_clamps", test_seeded_clamps},
+    {"seeded_no_candidate", test_seeded_no_candidate},
+    {"median", test_median},
+    {"validate_left_right", test_validate_left_right},
+    {"validate_median", test_validate_median},
+    {"validate_priority", test_validate_priority},
+    {"output_word", test_output_word},
+    {"run_steps", test_run_steps},
+    {"run_against_reference", test_run_against_reference},
+    {"input_checks", test_input_checks},
+    {"files", test_files},
+};
+
+}  // namespace
+
+int main(int argc, char **argv) {
+    std::vector<std::string> selected;
+    for (int i = 1; i < argc; ++i) {
+        std::string arg = argv[i];
+        if (arg == "--scratch" && i + 1 < argc)
+            scratch_dir = argv[++i];
+        else
+            selected.push_back(arg);
+    }
+
+    int failed_tests = 0, run_tests = 0;
+    for (const Test &test : kTests) {
+        if (!selected.empty() && std::find(selected.begin(), selected.end(), test.name) == selected.end())
+            continue;
+        int failures_before = failure_count;
+        int checks_before = check_count;
+        try {
+            test.function();
+        } catch (const std::exception &e) {
+            ++failure_count;
+            std::cout << "  exception: " << e.what() << "\n";
+        }
+        bool passed = failure_count == failures_before && check_count > checks_before;
+        std::cout << (passed ? "PASS  " : "FAIL  ") << test.name << " (" << check_count - checks_before
+                  << " checks)\n";
+        ++run_tests;
+        failed_tests += passed ? 0 : 1;
+    }
+
+    if (run_tests == 0 || (!selected.empty() && run_tests != int(selected.size()))) {
+        std::cout << "unknown test name\n";
+        return 2;
+    }
+    std::cout << run_tests - failed_tests << " passed, " << failed_tests << " failed, " << check_count
+              << " checks\n";
+    return failed_tests ? 1 : 0;
+}
