@@ -19,7 +19,7 @@ Level  Name         Width   Height  Disparities
 =====  ===========  ======  ======  ==================
 0      full         1280    800     0 to 4N-1
 1      half         640     400     0 to 2N-1
-2      quarter      320     200     0 to N-1
+2      quarter      320     200     0 to N  
 =====  ===========  ======  ======  ==================
 
 N is the coarse disparity count, a parameter of the core (``COARSE_DISP``) from
@@ -86,50 +86,70 @@ H is the Hamming distance, the number of differing bits. Note that the prose of
 the reference paper (section 2.1) calls the Hamming distance the number of
 equal bits, which would make Eq. 2 a similarity. The standard definition,
 differing bits, is used because Eq. 2 is a dissimilarity. C ranges from 0 to
-48 and is held in 6 bits. A candidate whose column lies outside the other
-image gets the cost 63 (``COST_OFF``), which is above every real cost, so it
-can never win against a candidate inside the image.
+48 and is held in 6 bits.
 
 Disparity d relates left column x to right column x - d. For the left
 reference at (x, y) the candidate of disparity d is the right pixel (x - d, y),
 outside the image when x - d < 0. For the right reference at (x, y) the
 candidate is the left pixel (x + d, y), outside when x + d > W - 1.
 
+Every level matches with the cost summed over three horizontally adjacent
+reference pixels at the same disparity. For reference pixel (x, y) and
+disparity d the three terms are taken at the reference columns
+xi = clamp(x + i, 0, W - 1) for i = -1, 0, +1, each against its own candidate
+column (xi - d for the left reference, xi + d for the right)::
+
+   term(i)  = C(T_ref(xi, y), T_other(candidate column of xi, y))   candidate column inside
+            = 63                                                    candidate column outside
+   A(x, d)  = term(-1) + term(0) + term(+1)                         candidate of x inside
+            = 255                                                   candidate of x outside
+
+A ranges from 0 to 189 for a candidate whose own column lies inside the image
+and is 255 (``COST_OFF``) otherwise, so such a candidate can never win against
+one inside. A is held in 8 bits.
+
 4.6 Coarse Search
 -----------------
 
-At the quarter level every disparity from 0 to N-1 is a candidate. The
-disparity of a pixel is the argmin of the cost over the candidates, and a tie
-goes to the lower disparity. This is done for both references::
+At the quarter level every disparity from 0 to N, N + 1 candidates, is
+searched. The candidate N lets the top of the full-resolution range, up to
+4N - 1, find a coarse candidate within half a quarter pixel. The disparity of a
+pixel is the argmin of A over the candidates, and a tie goes to the lower
+disparity. The left reference uses A as defined in section 4.5. The right
+reference reuses the left-reference sums along the diagonal::
 
-   DL2(x, y) = argmin_d C(TL2(x, y), TR2(x - d, y))
-   DR2(x, y) = argmin_d C(TR2(x, y), TL2(x + d, y))
+   DL2(x, y) = argmin_d AL(x, y, d)            d = 0 .. N
+   DR2(x, y) = argmin_d AL(x + d, y, d)        d = 0 .. N, x + d <= W - 1
 
-d = 0 is always inside the image, so every quarter pixel has a disparity.
+AL is the left-reference sum of section 4.5 at the quarter level. A right
+candidate with x + d > W - 1 does not take part. d = 0 is always inside the
+image, so every quarter pixel has a disparity in both references.
 
 4.7 Seeded Search
 -----------------
 
 The half level (k = 1, Dmax = 2N) and the full level (k = 0, Dmax = 4N) use the
-same rule. For each pixel and reference the seed s is the disparity of the
-same reference one level coarser at (x >> 1, y >> 1). The window is the 16
-consecutive disparities from::
+same rule. For each pixel and reference the seed s is the median of the 3x3
+neighbourhood of (x >> 1, y >> 1) in the disparity map of the same reference
+one level coarser, with the edge replication of section 4.2 (the fifth of the
+nine sorted values). The window is the 16 consecutive disparities from::
 
    lo = clamp(2s - 7, 0, Dmax - 16)
 
-to lo + 15. The disparity is the argmin of the cost over the window, ties to
-the lower disparity, with the off-image rule of section 4.5. When every
-candidate of the window lies outside the image, all costs are 63 and the tie
-rule returns lo. The pixel is then marked as having no candidate. The value lo
-is still passed on as the seed of the next level, where it is a valid seed
-like any other.
+to lo + 15. The disparity is the argmin of A of section 4.5 over the window,
+with terms and candidates taken in the pixel's own reference, and ties go to
+the lower disparity. When the candidate of every disparity of the window lies
+outside the image, all sums are 255 and the tie rule returns lo. The pixel is
+then marked as having no candidate. The value lo is still passed on to the
+next level, where it takes part in the seed median like any other.
 
 Note that the complete pipeline never produces a pixel without a candidate.
 A left-reference disparity chosen at any level is at most x, because an
-in-image candidate always wins, so the next level's window starts at or below
-2(x >> 1) - 7 and its lowest candidate lies inside the image. The same holds
-for the right reference with W - 1 - x. The rule still decides every window
-that is partly outside the image, and it is kept whole so that no buffer word
+in-image candidate always wins. The seed median is then at most (x >> 1) + 1,
+so the next level's window starts at or below 2((x >> 1) + 1) - 7, which is
+below x, and its lowest candidate lies inside the image. The same holds for
+the right reference with W - 1 - x. The rule still decides every window that
+is partly outside the image, and it is kept whole so that no buffer word
 outside the image can ever win, whatever the seed.
 
 4.8 Validation and Output Word
@@ -170,6 +190,21 @@ Bits     Field        Value
 4.9 Range Change
 ----------------
 
-The later range change sets N = 70. Dmax becomes 140 at half and 280 at full
-resolution, and the disparity still fits the 9-bit field. Nothing else in
-this section changes.
+The later range change sets N = 70. The coarse search then has 71
+candidates, and Dmax becomes 140 at half and 280 at full resolution. The
+disparity still fits the 9-bit field. Nothing else in this section changes.
+
+4.10 Changes From the Plan
+--------------------------
+
+The plan matched single pixels, searched 64 coarse candidates and seeded each
+window with the co-sited coarser disparity. On the project's rendered scenes
+that scored 43% to 84% against the requirement of 90%, because the quarter
+and half images of the two eyes are not plain shifts of each other unless the
+disparity is a multiple of 4, and a single wrong seed could not be recovered
+(``runs/accuracy.md``). Three changes were made, each of which raised the
+score on every scene. Costs are summed over three adjacent pixels, the seed
+is the median of the 3x3 coarser neighbourhood, and the coarse search
+includes disparity N. The seed medians lengthen the row schedule of section
+5.3 by six line periods.
+

@@ -28,7 +28,7 @@ In an active line, pixel pair i (0 to 1279) is presented in cycle
 5 * (i >> 2) + (i & 3) of the line period, so four cycles in five carry a
 pixel and the row ends in cycle 1598. Cycles 1600 to 1999 are line blanking.
 The core relies on at least 2,000 cycles between in_line_start pulses and on
-at least 22 blank line periods after row 799. A reduced configuration used in
+at least 28 blank line periods after row 799. A reduced configuration used in
 CI (parameters ``WIDTH``, ``HEIGHT``, ``LINE_CYCLES``) keeps the same cadence
 and the same rule with its own figures.
 
@@ -49,7 +49,7 @@ out_frame_count      out    32      trigger count of the frame, valid with out_r
 out_frame_abort      out    1       one-cycle pulse when an aborted frame had rows out
 ===================  =====  ======  =============================================================
 
-Output row f leaves in line period f + 20 as 1,280 words on consecutive
+Output row f leaves in line period f + 26 as 1,280 words on consecutive
 cycles. Rows are never reordered and a frame never interleaves with the next.
 
 5.3 Row Schedule
@@ -60,38 +60,40 @@ period f. Each engine processes one row in one line period, reading rows that
 were complete at the end of an earlier period, so the engines meet only at
 row buffers. The schedule is given in the following table.
 
-================================  =================  ==================================================
+================================  =================  ========================================================
 Step                              Period             Input complete by the end of period
-================================  =================  ==================================================
+================================  =================  ========================================================
 half pixel row h (pyramid)        2h + 1             full rows 2h and 2h+1 arrive in 2h, 2h+1
 quarter pixel row q (pyramid)     4q + 3             half rows 2q, 2q+1 complete in 4q+1, 4q+3
 quarter transform and coarse q    4q + 16            quarter row q+3 complete in 4q+15
-half transform and match h        2h + 17            half row h+3 in 2h+7, coarse row h>>1 in 2h+16
-full transform and match f        f + 18             full row f+3 in f+3, half row f>>1 in f+17
-validation and output f           f + 20             full match rows f+1 in f+19
-================================  =================  ==================================================
+half transform and match h        2h + 21            half row h+3 in 2h+7, coarse row (h>>1)+1 in 2h+20
+full transform and match f        f + 24             full row f+3 in f+3, half row (f>>1)+1 in f+23
+validation and output f           f + 26             full match row f+1 in f+25
+================================  =================  ========================================================
 
-Rows beyond the image are not read. The transform engines replicate the last
-row, as section 4.2 states, so blank line periods are clocked through like
-active ones. The last output row, 799, leaves in period 819, which needs 20
-blank periods beyond row 799 plus the two periods of slack that section 5.1
-requires.
+The seed of a half row needs the coarse row below its own for the 3x3 seed
+median, and the seed of a full row needs the half row below, which sets the
+periods of the two matchers. Rows beyond the image are not read. The transform
+engines and the seed medians replicate the last row, as section 4.2 states,
+so blank line periods are clocked through like active ones. The last output
+row, 799, leaves in period 825, which needs 26 blank periods beyond row 799
+plus the two periods of slack that section 5.1 requires. The replay gives 33.
 
 The row buffers that follow from the schedule are listed in the following
 table.
 
-===================================  ==================  ==================================
+===================================  ==================  =========================================
 Buffer                               Rows held           Content
-===================================  ==================  ==================================
-full pixel delay, both eyes          16 full rows        row f+3 read while f+18 is written
-half pixel delay, both eyes          6 half rows         row h+3 read while h+8 is written
+===================================  ==================  =========================================
+full pixel delay, both eyes          22 full rows        row f+3 read while f+24 is written
+half pixel delay, both eyes          8 half rows         row h+3 read while h+10 is written
 quarter pixel buffer, both eyes      2 quarter rows      row q+3 read while q+4 is written
 transform window lines, per level    6 rows              7x7 window
-coarse disparities, both refs        2 quarter rows      seeds for half rows
-half disparities, both refs          2 half rows         seeds for full rows
-full disparities, left ref           3 full rows         median window
+coarse disparities, both refs        4 quarter rows      seed medians of half rows
+half disparities, both refs          4 half rows         seed medians of full rows
+full disparities, left ref           4 full rows         median test
 full disparities, right ref          2 full rows         left-right check
-===================================  ==================  ==================================
+===================================  ==================  =========================================
 
 5.4 Clocking Inside the Core
 ----------------------------
@@ -141,8 +143,8 @@ Port                     Dir    Width   Meaning
 =======================  =====  ======  ====================================================
 
 Columns come in order, 0 to W-1, on consecutive cycles, both eyes of one
-column together. The full stream carries row f in period f + 18 and the half
-stream row h in period 2h + 17, both in clk_core. The quarter stream carries
+column together. The full stream carries row f in period f + 24 and the half
+stream row h in period 2h + 21, both in clk_core. The quarter stream carries
 row q in period 4q + 16 in the divided domain, one word per divided cycle, and
 its ports change only on divided clock edges. Every stream starts within the
 first 64 cycles of its period, counted in clk_core cycles from in_line_start,

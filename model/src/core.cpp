@@ -53,7 +53,7 @@ int candidate_column(Reference reference, int x, int d)
     return reference == kLeft ? x - d : x + d;
 }
 
-// Argmin over disparities lo to lo+count-1, ties to the lower disparity
+// Argmin of the summed cost over disparities lo to lo+count-1, ties to the lower disparity
 Match search_window(const Words &own, const Words &other, Reference reference, int x, int y, int lo, int count)
 {
     Match best{lo, false};
@@ -61,11 +61,10 @@ Match search_window(const Words &own, const Words &other, Reference reference, i
 
     for (int d = lo; d < lo + count; ++d) {
         int column = candidate_column(reference, x, d);
-        bool inside = column >= 0 && column <= other.width - 1;
-        int candidate_cost = inside ? cost(own.at(x, y), other.at(column, y)) : kCostOff;
-
-        if (inside)
+        if (column >= 0 && column <= other.width - 1)
             best.inside = true;
+
+        int candidate_cost = summed_cost(own, other, reference == kRight, x, y, d);
         if (candidate_cost < best_cost) {
             best_cost = candidate_cost;
             best.disparity = d;
@@ -172,6 +171,24 @@ int cost(uint32_t a, uint32_t b)
     return hamming + (std::abs(rank_a - rank_b) >> 1);
 }
 
+int summed_cost(const Words &own, const Words &other, bool right_reference, int x, int y, int d)
+{
+    Reference reference = right_reference ? kRight : kLeft;
+    int own_column = candidate_column(reference, x, d);
+    if (own_column < 0 || own_column > other.width - 1)
+        return kCostOff;
+
+    // Three terms at clamped reference columns, each against its own candidate
+    int sum = 0;
+    for (int i = -1; i <= 1; ++i) {
+        int xi = clamp_index(x + i, own.width);
+        int column = candidate_column(reference, xi, d);
+        bool inside = column >= 0 && column <= other.width - 1;
+        sum += inside ? cost(own.at(xi, y), other.at(column, y)) : kTermOff;
+    }
+    return sum;
+}
+
 // ---------------------------------------------------------------------------
 // Coarse search
 // ---------------------------------------------------------------------------
@@ -186,8 +203,19 @@ void coarse_search(const Words &left, const Words &right, int ndisp, Disp &disp_
 
     for (int y = 0; y < left.height; ++y)
         for (int x = 0; x < left.width; ++x) {
-            disp_left.at(x, y) = uint16_t(search_window(left, right, kLeft, x, y, 0, ndisp).disparity);
-            disp_right.at(x, y) = uint16_t(search_window(right, left, kRight, x, y, 0, ndisp).disparity);
+            disp_left.at(x, y) = uint16_t(search_window(left, right, kLeft, x, y, 0, ndisp + 1).disparity);
+
+            // Right reference along the diagonal of the left-reference sums
+            int best_cost = kCostOff + 1;
+            int best = 0;
+            for (int d = 0; d <= ndisp && x + d <= left.width - 1; ++d) {
+                int candidate_cost = summed_cost(left, right, false, x + d, y, d);
+                if (candidate_cost < best_cost) {
+                    best_cost = candidate_cost;
+                    best = d;
+                }
+            }
+            disp_right.at(x, y) = uint16_t(best);
         }
 }
 
@@ -217,8 +245,8 @@ void seeded_search(const Words &left, const Words &right, const Disp &seed_left,
 
     for (int y = 0; y < left.height; ++y)
         for (int x = 0; x < left.width; ++x) {
-            int lo_left = window_low(seed_left.at(x >> 1, y >> 1), dmax);
-            int lo_right = window_low(seed_right.at(x >> 1, y >> 1), dmax);
+            int lo_left = window_low(seed_at(seed_left, x >> 1, y >> 1), dmax);
+            int lo_right = window_low(seed_at(seed_right, x >> 1, y >> 1), dmax);
             Match match_left = search_window(left, right, kLeft, x, y, lo_left, kWindow);
             Match match_right = search_window(right, left, kRight, x, y, lo_right, kWindow);
 
@@ -244,6 +272,11 @@ uint16_t median3x3(const Disp &disp, int x, int y)
 
     std::sort(values.begin(), values.end());
     return values[4];
+}
+
+uint16_t seed_at(const Disp &coarser, int x, int y)
+{
+    return median3x3(coarser, x, y);
 }
 
 Plane<uint16_t> validate(const Disp &disp_left, const Disp &disp_right, const Flags &none_left,

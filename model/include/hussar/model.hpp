@@ -27,7 +27,8 @@ using Words = Plane<uint32_t>;   // transform words, rank in 29:24, census in 23
 using Disp  = Plane<uint16_t>;   // disparities
 using Flags = Plane<uint8_t>;    // 1 where a pixel has no candidate in the image
 
-constexpr int kCostOff = 63;
+constexpr int kTermOff = 63;     // term whose candidate column is outside the image
+constexpr int kCostOff = 255;    // candidate whose own column is outside the image
 constexpr int kWindow = 16;
 
 enum Reason : uint16_t {
@@ -49,6 +50,9 @@ Image downscale(const Image &in);
 uint32_t transform_at(const Image &img, int x, int y);
 Words transform(const Image &img);
 int cost(uint32_t a, uint32_t b);
+int summed_cost(const Words &own, const Words &other, bool right_reference, int x, int y, int d);
+uint16_t seed_at(const Disp &coarser, int x, int y);
+// Candidates 0 to ndisp inclusive
 void coarse_search(const Words &left, const Words &right, int ndisp, Disp &disp_left, Disp &disp_right);
 int window_low(int seed, int dmax);
 void seeded_search(const Words &left, const Words &right, const Disp &seed_left, const Disp &seed_right,
