@@ -124,3 +124,63 @@ The findings are listed in the following table.
        trigger address, and the post-trigger count is limited to the ring
        size (section 9). The trace unit is not built yet.
      - test plan entry tb_trace_rearm (not yet written)
+
+3 Review of the Algorithm Change
+================================
+
+The change of specification section 4.10 (summed costs, seed medians, coarse
+candidate N) and the longer row schedule were reviewed in the same way, by a
+reading that had no part in the change and got only the requirements, the
+plan and the two revised sections. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The summed cost of one left pixel at x = 100 with lo = 0 needs the
+       other-eye columns 84 to 101, 18 words, but banks 4 and 5 of the
+       16-bank buffer would each have to give two words in one cycle.
+     - high
+     - Pixels 2m and 2m + 1 share a window and are matched together, with the
+       19 words read over two cycles by 32 cost units per reference
+       (section 5.7).
+     - tb_core against the model (not yet written for the revised matcher)
+   * - A2
+     - Two rows of DR0 were too few. With d = 255 the full matcher writes row
+       f + 2 into the slot of row f before the validation has read it, so the
+       left-right check reads the wrong row.
+     - high
+     - Three rows of DR0 (section 5.3).
+     - tb_core against the model (not yet written for the revised matcher)
+   * - A3
+     - The LUT estimates were not derived again for the summed costs.
+     - medium
+     - Derived in section 5.7. The seeded and coarse units are timed again
+       out of context.
+     - out-of-context runs of the revised matchers (not yet run)
+   * - A4
+     - The coarse right reference along the left-reference diagonal differs
+       from the right-reference sum at right pixel 0 and where x + d = W - 1.
+     - low
+     - Stated as a property of the coarse level in section 4.6. The model
+       and the RTL share it.
+     - model unit tests
+   * - A5
+     - The stated range of the summed cost, 0 to 189, cannot be reached. The
+       maximum for an in-image candidate is 159.
+     - low
+     - Corrected in section 4.5.
+     - none needed
+   * - A6
+     - Section 5.3 claimed every engine reads only complete rows, which the
+       pyramid does not, and gave a wrong reason for the quarter buffer.
+     - low
+     - Reworded.
+     - none needed

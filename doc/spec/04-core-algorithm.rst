@@ -104,9 +104,10 @@ column (xi - d for the left reference, xi + d for the right)::
    A(x, d)  = term(-1) + term(0) + term(+1)                         candidate of x inside
             = 255                                                   candidate of x outside
 
-A ranges from 0 to 189 for a candidate whose own column lies inside the image
-and is 255 (``COST_OFF``) otherwise, so such a candidate can never win against
-one inside. A is held in 8 bits.
+A ranges from 0 to 159 for a candidate whose own column lies inside the image,
+because at most one of its terms can then lie outside (the term at x - 1 when
+x = d for the left reference). It is 255 (``COST_OFF``) otherwise, so such a
+candidate can never win against one inside. A is held in 8 bits.
 
 4.6 Coarse Search
 -----------------
@@ -124,6 +125,14 @@ reference reuses the left-reference sums along the diagonal::
 AL is the left-reference sum of section 4.5 at the quarter level. A right
 candidate with x + d > W - 1 does not take part. d = 0 is always inside the
 image, so every quarter pixel has a disparity in both references.
+
+Note that AL(x + d, d) equals the right-reference sum of section 4.5 except at
+the two row ends. At right pixel 0 the term at i = -1 is 63 in AL, where the
+right-reference sum would repeat the centre term, and where x + d = W - 1 the
+term at i = +1 repeats the centre term in AL, where the right-reference sum
+would be 63. The diagonal form is kept because it needs no second set of cost
+units. The bias moves at most a few right-reference pixels at the row ends,
+and the half and full levels use the right-reference sum itself.
 
 4.7 Seeded Search
 -----------------

@@ -56,9 +56,11 @@ cycles. Rows are never reordered and a frame never interleaves with the next.
 ----------------
 
 Line periods are counted from 0 at in_frame_start. Full row f arrives in
-period f. Each engine processes one row in one line period, reading rows that
-were complete at the end of an earlier period, so the engines meet only at
-row buffers. The schedule is given in the following table.
+period f. The pyramid builds each half and quarter row while its last source
+row arrives. Every other engine processes one row in one line period and
+reads only rows that were complete at the end of an earlier period, so these
+engines meet only at row buffers. The schedule is given in the following
+table.
 
 ================================  =================  ========================================================
 Step                              Period             Input complete by the end of period
@@ -87,12 +89,12 @@ Buffer                               Rows held           Content
 ===================================  ==================  =========================================
 full pixel delay, both eyes          22 full rows        row f+3 read while f+24 is written
 half pixel delay, both eyes          8 half rows         row h+3 read while h+10 is written
-quarter pixel buffer, both eyes      2 quarter rows      row q+3 read while q+4 is written
+quarter pixel buffer, both eyes      2 quarter rows      row q+3 read in 4q+16, q+4 made in 4q+19  
 transform window lines, per level    6 rows              7x7 window
 coarse disparities, both refs        4 quarter rows      seed medians of half rows
 half disparities, both refs          4 half rows         seed medians of full rows
 full disparities, left ref           4 full rows         median test
-full disparities, right ref          2 full rows         left-right check
+full disparities, right ref          3 full rows         left-right check
 ===================================  ==================  =========================================
 
 5.4 Clocking Inside the Core
@@ -154,3 +156,47 @@ so it ends before cycle 64 + W (64 + 2W for the quarter stream).
 ``period_start`` (one cycle, aligned with in_line_start delayed by a fixed
 number of cycles that the front end states), ``period_index`` (10 bits,
 0 at the first period of a frame) and ``frame_active``.
+
+5.7 Matcher Organization
+------------------------
+
+The coarse matcher takes one quarter pixel per divided cycle. N + 1 cost units
+compute C of the new left word against the last N + 1 right words of a shift
+register, a two-deep delay per disparity forms the three-pixel sum, and a
+pipelined argmin tree of N + 1 inputs gives DL2. The right reference takes the
+same sums into an (N + 1)-entry running-minimum array along the diagonal.
+
+In the seeded matchers the two pixels 2m and 2m + 1 share one seed and one
+window, so they are matched together. The pair needs the reference words of
+columns 2m - 1 to 2m + 2 and the 19 consecutive other-eye words that their
+candidates reach, 64 costs in all. The other eye's words sit in a 512-word
+circular buffer of 16 banks indexed by column mod 16, and the 19 words are
+read over two cycles with at most two reads of one bank, one in each cycle.
+32 cost units per reference compute the 64 costs in the same two cycles, so a
+matcher keeps a rate of one pixel per cycle. Each bank's cost units tag their
+results with their own disparity, so no rotation network is needed. The left
+reference streams and the right reference runs Dmax + 19 columns behind. A
+full row then takes about 1,620 cycles at N = 64 and 1,640 at N = 70, and a
+half row about 850, of the 2,000 cycles of a line period.
+
+The seed medians read three rows of the coarser map at a time, so each row of
+the coarse and half disparity buffers is a macro of its own. The estimates of
+the matchers and their buffers are derived in the following table, at about
+70 LUTs for one cost unit (24 XOR, a 24-bit popcount and the rank term).
+
+=================================  ===========================================  =======  =====
+Part                               Derivation                                   LUTs     EBR
+=================================  ===========================================  =======  =====
+coarse cost units                  65 x 70                                      4,550    0
+coarse sums, argmin, diagonal      65 sums, 64-node tree, 65-entry array         4,100    0
+coarse and half disparity rows     4 + 4 rows, both references                   0        8
+seeded cost units                  2 levels x 2 references x 32 x 70             8,960    0
+seeded sums and argmin trees       2 x 2 x (32 sums, two 16-input trees)         3,800    0
+seed medians                       4 median-of-9 units                           1,800    0
+circular buffers                   full in block RAM, half in LUT RAM            1,000    32
+full disparity rows                4 left, 3 right                               0        7
+validation                         left-right check, median of 9                 1,500    0
+=================================  ===========================================  =======  =====
+
+This is about 25,700 LUTs for the matchers and validation, against 29,500 in
+the requirement's table, and 47 block RAMs against 56.
