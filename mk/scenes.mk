@@ -40,21 +40,32 @@ $(COMPARE_BIN): tests/model/compare_reference.cpp tests/model/reference.hpp $(MO
 	$(MODEL_CXX) -std=c++17 -O2 -Wall -Wextra -Werror -I$(MODEL_INC) -Itests/model \
 	  tests/model/compare_reference.cpp $(MODEL_LIB) -o $@
 
+# Renders are made by pattern rules, three at a time, then each scene is run
+# through the model and the second reading at every coarse count given. The
+# rules name layers.pgm because render.py writes it last.
 define compare_scenes
 	@test -n "$(SCENE_FILES)" || { echo "no scene files"; exit 1; }
+	$(MAKE) --no-print-directory -j3 $(patsubst tests/cases/scenes/%.json,$(SCENES_DIR)/$(1)/%/layers.pgm,$(SCENE_FILES))
 	@set -e; for scene in $(SCENE_FILES); do \
 	  dir=$(SCENES_DIR)/$(1)/$$(basename $$scene .json); \
-	  $(SCENES_PYTHON) scripts/scenes/render.py $$scene --out $$dir $(3); \
-	  $(MODEL_TOOL) --left $$dir/left.pgm --right $$dir/right.pgm --out $$dir/model --coarse-disp $(2); \
-	  $(COMPARE_BIN) $$dir/left.pgm $$dir/right.pgm $$dir/model/out.pgm $(2); \
+	  for count in $(2); do \
+	    $(MODEL_TOOL) --left $$dir/left.pgm --right $$dir/right.pgm --out $$dir/model_$$count --coarse-disp $$count; \
+	    $(COMPARE_BIN) $$dir/left.pgm $$dir/right.pgm $$dir/model_$$count/out.pgm $$count; \
+	  done; \
 	done
 endef
 
+$(SCENES_DIR)/compare_small/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
+	$(SCENES_PYTHON) scripts/scenes/render.py $< --out $(@D) --size 160x96
+
+$(SCENES_DIR)/compare_full/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
+	$(SCENES_PYTHON) scripts/scenes/render.py $< --out $(@D)
+
 test-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
-	$(call compare_scenes,compare_small,16,--size 320x200)
+	$(call compare_scenes,compare_small,8 16)
 
 full-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
-	$(call compare_scenes,compare_full,64,)
+	$(call compare_scenes,compare_full,64 70)
 
 # ---------------------------------------------------------------------------
 # Renderer and scoring
@@ -74,12 +85,23 @@ $(SCENES_DIR)/small/%/left.pgm: tests/cases/scenes/%.json scripts/scenes/render.
 # Full-size accuracy
 # ---------------------------------------------------------------------------
 
-# The run writes the record and fails only when a scene cannot be scored.
-# The check then fails when a scene misses the 90% target.
+# Both runs write the record first and fail only when a scene cannot be
+# scored. The checks then fail when a scene misses the 90% target.
+ACCURACY_RUNS := 64:accuracy:results 70:accuracy_70:results-70
+
 full-accuracy: $(MODEL_TOOL)
-	$(SCENES_PYTHON) scripts/scenes/accuracy.py run --tool $(MODEL_TOOL) --work $(SCENES_DIR)/accuracy \
-	  --coarse-disp 64 --jobs 3 --record runs/accuracy.md
-	$(SCENES_PYTHON) scripts/scenes/accuracy.py check --work $(SCENES_DIR)/accuracy
+	@status=0; for run in $(ACCURACY_RUNS); do \
+	  IFS=: read count work block <<< "$$run"; \
+	  echo "accuracy.py run, coarse count $$count"; \
+	  $(SCENES_PYTHON) scripts/scenes/accuracy.py run --tool $(MODEL_TOOL) --work $(SCENES_DIR)/$$work \
+	    --coarse-disp $$count --jobs 3 --record runs/accuracy.md --block $$block || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-accuracy || status=1; \
+	exit $$status
 
 check-accuracy:
-	$(SCENES_PYTHON) scripts/scenes/accuracy.py check --work $(SCENES_DIR)/accuracy
+	@status=0; for run in $(ACCURACY_RUNS); do \
+	  IFS=: read count work block <<< "$$run"; \
+	  $(SCENES_PYTHON) scripts/scenes/accuracy.py check --work $(SCENES_DIR)/$$work || status=1; \
+	done; \
+	exit $$status

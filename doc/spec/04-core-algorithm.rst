@@ -211,9 +211,10 @@ window with the co-sited coarser disparity. On the project's rendered scenes
 that scored 43% to 84% against the requirement of 90%, because the quarter
 and half images of the two eyes are not plain shifts of each other unless the
 disparity is a multiple of 4, and a single wrong seed could not be recovered
-(``runs/accuracy.md``). Three changes were made, each of which raised the
-score on every scene. Costs are summed over three adjacent pixels, the seed
-is the median of the 3x3 coarser neighbourhood, and the coarse search
-includes disparity N. The seed medians lengthen the row schedule of section
+(``runs/accuracy.md``). The candidate changes were compared on three scenes
+(``runs/algorithm-study.md``), and three were kept. Costs are summed over three
+adjacent pixels, the seed is the median of the 3x3 coarser neighbourhood, and
+the coarse search includes disparity N. Together they raise every scene to
+96% or more. The seed medians lengthen the row schedule of section
 5.3 by six line periods.
 

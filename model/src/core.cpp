@@ -245,8 +245,8 @@ void seeded_search(const Words &left, const Words &right, const Disp &seed_left,
 
     for (int y = 0; y < left.height; ++y)
         for (int x = 0; x < left.width; ++x) {
-            int lo_left = window_low(seed_at(seed_left, x >> 1, y >> 1), dmax);
-            int lo_right = window_low(seed_at(seed_right, x >> 1, y >> 1), dmax);
+            int lo_left = window_low(seed_at(seed_left, x, y), dmax);
+            int lo_right = window_low(seed_at(seed_right, x, y), dmax);
             Match match_left = search_window(left, right, kLeft, x, y, lo_left, kWindow);
             Match match_right = search_window(right, left, kRight, x, y, lo_right, kWindow);
 
@@ -276,7 +276,7 @@ uint16_t median3x3(const Disp &disp, int x, int y)
 
 uint16_t seed_at(const Disp &coarser, int x, int y)
 {
-    return median3x3(coarser, x, y);
+    return median3x3(coarser, x >> 1, y >> 1);
 }
 
 Plane<uint16_t> validate(const Disp &disp_left, const Disp &disp_right, const Flags &none_left,

@@ -26,8 +26,9 @@ REASONS = {1: "no candidate", 2: "out of view", 3: "left-right", 4: "median"}
 ERROR_BINS = [(16, 32, "1 to 2"), (32, 64, "2 to 4"), (64, 256, "4 to 16"), (256, None, "over 16")]
 PLACES = ["layer border", "image edge", "elsewhere"]
 
-BEGIN_MARK = "<!-- accuracy.py results: begin -->"
-END_MARK = "<!-- accuracy.py results: end -->"
+# Each run replaces the block between "<!-- accuracy.py NAME: begin -->" and
+# "<!-- accuracy.py NAME: end -->" in the record, NAME given by --block.
+MARK = "<!-- accuracy.py {name}: {side} -->"
 
 
 class ScoreError(Exception):
@@ -317,20 +318,26 @@ def results_markdown(summary):
     return "\n\n".join(parts) + "\n"
 
 
-def update_record(path, block):
-    text = ""
-    if os.path.exists(path):
-        with open(path) as handle:
-            text = handle.read()
-    generated = f"{BEGIN_MARK}\n\n{block}\n{END_MARK}"
-    if BEGIN_MARK in text and END_MARK in text:
-        head, rest = text.split(BEGIN_MARK, 1)
-        tail = rest.split(END_MARK, 1)[1]
-        text = head + generated + tail
-    else:
-        text = "# Scene Accuracy of the Core Model\n\n" + generated + "\n"
+def update_record(path, name, block):
+    begin = MARK.format(name=name, side="begin")
+    end = MARK.format(name=name, side="end")
+    generated = f"{begin}\n\n{block}\n{end}"
+    if not os.path.exists(path):
+        with open(path, "w") as handle:
+            handle.write("# Scene Accuracy of the Core Model\n\n" + generated + "\n")
+        return True
+
+    # Leave a hand-written record alone unless it holds the block.
+    with open(path) as handle:
+        text = handle.read()
+    if text.count(begin) != 1 or text.count(end) != 1 or text.index(begin) > text.index(end):
+        print(f"accuracy.py: {path} holds no single block {name!r}, record not changed")
+        return False
+    head, rest = text.split(begin, 1)
+    tail = rest.split(end, 1)[1]
     with open(path, "w") as handle:
-        handle.write(text)
+        handle.write(head + generated + tail)
+    return True
 
 
 # ---------------------------------------------------------------------------
@@ -370,15 +377,14 @@ def mode_run(args):
     block = results_markdown(summary)
     with open(os.path.join(args.work, "results.md"), "w") as handle:
         handle.write(block)
-    if args.record:
-        update_record(args.record, block)
+    recorded = update_record(args.record, args.block, block) if args.record else True
 
     for r in results:
         if "error" in r:
             print(f"{r['scene']:16s} not scored: {r['error']}")
         else:
             print(f"{r['scene']:16s} {r['score']:6.2f}%  {r['hits']:,} of {r['counted']:,}")
-    return 1 if any("error" in r for r in results) else 0
+    return 1 if any("error" in r for r in results) or not recorded else 0
 
 
 def mode_check(args):
@@ -433,6 +439,7 @@ def main():
     run.add_argument("--size", help="WIDTHxHEIGHT passed to render.py")
     run.add_argument("--jobs", type=int, default=3)
     run.add_argument("--record", help="markdown record whose results block is replaced")
+    run.add_argument("--block", default="results", help="name of that block")
     run.add_argument("--no-dump", action="store_true", help="skip the per-level disparity figures")
 
     check = modes.add_parser("check", help="fail unless every scene was scored and meets the target")

@@ -13,7 +13,7 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from accuracy import ScoreError, score  # noqa: E402
+from accuracy import ScoreError, score, update_record  # noqa: E402
 from render import write_pgm  # noqa: E402
 
 ACCURACY = os.path.join(HERE, "accuracy.py")
@@ -183,6 +183,38 @@ def check_modes(scratch):
     expect(result.returncode == 1, "run mode with unrenderable scenes and a failing tool fails")
 
 
+def check_record(scratch):
+    path = os.path.join(scratch, "record.md")
+    text = ("# Record\n\nHand-written text.\n\n<!-- accuracy.py results: begin -->\nold 64\n"
+            "<!-- accuracy.py results: end -->\n\nMiddle.\n\n<!-- accuracy.py results-70: begin -->\nold 70\n"
+            "<!-- accuracy.py results-70: end -->\n\nTail.\n")
+    with open(path, "w") as handle:
+        handle.write(text)
+
+    def read():
+        with open(path) as handle:
+            return handle.read()
+
+    expect(update_record(path, "results-70", "new 70\n"), "record: named block replaced")
+    expected = text.replace("\nold 70\n", "\n\nnew 70\n\n")
+    expect(read() == expected, "record: only the named block changes")
+    expect(update_record(path, "results", "new 64\n"), "record: second block replaced")
+    expect("new 64" in read() and "new 70" in read() and "old" not in read() and read().endswith("Tail.\n"),
+           "record: both blocks and the hand-written text kept")
+
+    before = read()
+    expect(not update_record(path, "results-80", "new 80\n"), "record: missing block is refused")
+    expect(read() == before, "record: refused update leaves the file alone")
+    with open(path, "a") as handle:
+        handle.write("<!-- accuracy.py results: begin -->\n")
+    before = read()
+    expect(not update_record(path, "results", "twice\n"), "record: repeated marker is refused")
+    expect(read() == before, "record: refused update leaves the file alone")
+
+    path = os.path.join(scratch, "fresh.md")
+    expect(update_record(path, "results", "first\n") and "first" in read(), "record: a new file is written")
+
+
 def main():
     if len(sys.argv) != 2:
         print("usage: test_accuracy.py SCRATCH_DIR")
@@ -193,6 +225,7 @@ def main():
 
     check_scores(scratch)
     check_modes(scratch)
+    check_record(scratch)
 
     print(f"{checks - failures} passed, {failures} failed")
     return 1 if failures or not checks else 0

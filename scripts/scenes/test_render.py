@@ -3,6 +3,7 @@
 # test_render.py : checks of the scene renderer
 # ===========================================================================
 
+import concurrent.futures
 import glob
 import json
 import os
@@ -14,7 +15,7 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
-from render import Scene, read_pgm  # noqa: E402
+from render import Scene, SceneError, load_scene, read_pgm  # noqa: E402
 
 RENDER = os.path.join(HERE, "render.py")
 OUTPUTS = {"left": np.uint8, "right": np.uint8, "truth": np.uint16, "occluded": np.uint8, "layers": np.uint8}
@@ -43,6 +44,11 @@ def render_file(scene_file, out, size=None):
     return subprocess.run(command, capture_output=True, text=True, timeout=600)
 
 
+# Renderer processes, two at a time, while the caller goes on
+def start_renders(pool, jobs):
+    return [pool.submit(render_file, *job) for job in jobs]
+
+
 def mean_step(image):
     return float(np.abs(np.diff(image.astype(np.int64), axis=1)).mean())
 
@@ -56,34 +62,32 @@ def downscale(image):
 # Checks
 # ---------------------------------------------------------------------------
 
+# Each scene is rendered once by the command and once in this process, and
+# the two must agree to the byte.
 def check_scene_files(scratch):
     files = sorted(glob.glob(os.path.join(sys.argv[1], "*.json")))
     expect(len(files) >= 6, f"at least six scene files, found {len(files)}")
-    for scene_file in files:
-        name = os.path.splitext(os.path.basename(scene_file))[0]
+    names = [os.path.splitext(os.path.basename(scene_file))[0] for scene_file in files]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        futures = start_renders(pool, [(scene_file, os.path.join(scratch, name), "160x96")
+                                       for scene_file, name in zip(files, names)])
+        renders = [load_scene(scene_file, (160, 96)).render() for scene_file in files]
+        results = [future.result() for future in futures]
+
+    for scene_file, name, result, again in zip(files, names, results, renders):
         with open(scene_file) as handle:
             spec = json.load(handle)
         expect((spec.get("width"), spec.get("height")) == (1280, 800), f"{name}: full size is 1280x800")
-
-        outputs = []
-        for copy in ("a", "b"):
-            out = os.path.join(scratch, f"{name}_{copy}")
-            result = render_file(scene_file, out, "160x96")
-            expect(result.returncode == 0, f"{name}: renders at 160x96 ({result.stderr.strip()})")
-            if result.returncode != 0:
-                break
-            outputs.append(out)
-        if len(outputs) != 2:
+        expect(result.returncode == 0, f"{name}: renders at 160x96 ({result.stderr.strip()})")
+        if result.returncode != 0:
             continue
 
         images = {}
         for key, dtype in OUTPUTS.items():
-            path = os.path.join(outputs[0], key + ".pgm")
-            with open(path, "rb") as first, open(os.path.join(outputs[1], key + ".pgm"), "rb") as second:
-                expect(first.read() == second.read(), f"{name}: {key}.pgm is the same on a second render")
-            images[key] = read_pgm(path)
+            images[key] = read_pgm(os.path.join(scratch, name, key + ".pgm"))
             expect(images[key].shape == (96, 160) and images[key].dtype == dtype,
                    f"{name}: {key}.pgm is 160x96 with {np.dtype(dtype).itemsize * 8}-bit samples")
+            expect(np.array_equal(images[key], again[key]), f"{name}: {key}.pgm is the same on a second render")
 
         expect(set(np.unique(images["occluded"]).tolist()) <= {0, 255}, f"{name}: occluded.pgm holds 0 or 255")
         expect(int(images["layers"].max()) < len(spec["layers"]), f"{name}: layer indices in range")
@@ -161,20 +165,18 @@ def check_noise():
     expect(abs(correlation) < 0.1, f"noise of the two eyes is independent (correlation {correlation:.2f})")
 
 
+# Geometry and disparities scale with the output width, here 1/8.
 def check_size(scratch):
     scene_file = os.path.join(sys.argv[1], "layers.json")
-    if not os.path.exists(scene_file):
-        expect(False, "layers.json present for the size check")
+    truth_file = os.path.join(scratch, "layers", "truth.pgm")
+    if not os.path.exists(scene_file) or not os.path.exists(truth_file):
+        expect(False, "layers.json and its render at 160x96 present for the size check")
         return
-    out = os.path.join(scratch, "layers_half")
-    result = render_file(scene_file, out, "640x400")
-    expect(result.returncode == 0, "layers renders at 640x400")
-    if result.returncode == 0:
-        with open(scene_file) as handle:
-            top = max(layer["disparity"][0] for layer in json.load(handle)["layers"])
-        truth = read_pgm(os.path.join(out, "truth.pgm"))
-        expect(truth.shape == (400, 640) and int(truth.max()) == int(round(16 * top / 2)),
-               f"half size halves the disparities (largest {truth.max() / 16})")
+    with open(scene_file) as handle:
+        top = max(layer["disparity"][0] for layer in json.load(handle)["layers"])
+    truth = read_pgm(truth_file)
+    expect(int(truth.max()) == int(round(16 * top / 8)), f"160x96 scales the disparities by 1/8 "
+           f"(largest {truth.max() / 16})")
 
 
 def check_bad_inputs(scratch):
@@ -190,19 +192,26 @@ def check_bad_inputs(scratch):
         "supersample 2": plain_scene([good], 32, 16) | {"supersample": 2},
     }
     for name, spec in cases.items():
-        path = os.path.join(scratch, "bad.json")
-        with open(path, "w") as handle:
-            json.dump(spec, handle)
-        result = render_file(path, os.path.join(scratch, "bad"))
-        expect(result.returncode == 1 and "render.py" in result.stderr, f"bad scene ({name}) is refused")
+        try:
+            Scene(spec).render()
+            expect(False, f"bad scene ({name}) is refused")
+        except SceneError:
+            expect(True, f"bad scene ({name}) is refused")
 
+    # The command reports a refused scene with exit code 1.
+    with open(os.path.join(scratch, "bad.json"), "w") as handle:
+        json.dump(cases["slope of 1"], handle)
     with open(os.path.join(scratch, "broken.json"), "w") as handle:
         handle.write("{ not json")
-    for path in (os.path.join(scratch, "broken.json"), os.path.join(scratch, "absent.json")):
-        result = render_file(path, os.path.join(scratch, "bad"))
-        expect(result.returncode == 1, f"unreadable scene {os.path.basename(path)} is refused")
-    result = render_file(os.path.join(scratch, "bad.json"), os.path.join(scratch, "bad"), "16by8")
-    expect(result.returncode != 0, "malformed --size is refused")
+    jobs = [(os.path.join(scratch, name), os.path.join(scratch, "bad"), None)
+            for name in ("bad.json", "broken.json", "absent.json")]
+    jobs.append((os.path.join(scratch, "bad.json"), os.path.join(scratch, "bad"), "16by8"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        results = [future.result() for future in start_renders(pool, jobs)]
+    for (path, _, _), result in zip(jobs[:3], results):
+        expect(result.returncode == 1 and "render.py" in result.stderr,
+               f"scene {os.path.basename(path)} is refused by the command")
+    expect(results[3].returncode != 0, "malformed --size is refused")
 
 
 def main():

@@ -73,41 +73,58 @@ inline int cost(uint32_t a, uint32_t b) {
 }
 
 // ---------------------------------------------------------------------------
-// Search, one reference at a time
+// Summed cost
 // ---------------------------------------------------------------------------
 
-// A null seed plane searches disparities 0 to count-1 (coarse level).
-inline void search(const Words &own, const Words &other, const Disp *seed, int count, int dmax, bool right_reference,
-                   Disp &disp, Flags &none) {
-    disp = Disp(own.width, own.height);
-    none = Flags(own.width, own.height);
-    for (int y = 0; y < own.height; ++y)
-        for (int x = 0; x < own.width; ++x) {
-            int low = 0;
-            if (seed)
-                low = clamp(2 * seed->at(x >> 1, y >> 1) - 7, 0, dmax - 16);
-            int best = low;
-            int best_cost = 64;
-            bool inside = false;
-            for (int d = low; d < low + count; ++d) {
-                int column = right_reference ? x + d : x - d;
-                int c = 63;
-                if (column >= 0 && column < own.width) {
-                    c = reference::cost(own.at(x, y), other.at(column, y));
-                    inside = true;
+inline bool inside(int column, int width) { return column >= 0 && column < width; }
+
+inline int summed_cost(const Words &own, const Words &other, bool right_reference, int x, int y, int d) {
+    int step = right_reference ? d : -d;
+    if (!inside(x + step, own.width))
+        return 255;
+    int sum = 0;
+    for (int i = -1; i <= 1; ++i) {
+        int column = clamp(x + i, 0, own.width - 1);
+        int candidate = column + step;
+        sum += inside(candidate, own.width) ? reference::cost(own.at(column, y), other.at(candidate, y)) : 63;
+    }
+    return sum;
+}
+
+// ---------------------------------------------------------------------------
+// Coarse search, candidates 0 to count
+// ---------------------------------------------------------------------------
+
+inline void coarse_search(const Words &left, const Words &right, int count, Disp &disp_left, Disp &disp_right) {
+    disp_left = Disp(left.width, left.height);
+    disp_right = Disp(left.width, left.height);
+    for (int y = 0; y < left.height; ++y)
+        for (int x = 0; x < left.width; ++x) {
+            int best_left = 0, best_right = 0;
+            int cost_left = 256, cost_right = 256;
+            for (int d = 0; d <= count; ++d) {
+                int a = reference::summed_cost(left, right, false, x, y, d);
+                if (a < cost_left) {
+                    cost_left = a;
+                    best_left = d;
                 }
-                if (c < best_cost) {
-                    best_cost = c;
-                    best = d;
+
+                // Right reference along the diagonal of the left-reference sums
+                if (x + d > left.width - 1)
+                    continue;
+                a = reference::summed_cost(left, right, false, x + d, y, d);
+                if (a < cost_right) {
+                    cost_right = a;
+                    best_right = d;
                 }
             }
-            disp.at(x, y) = uint16_t(best);
-            none.at(x, y) = inside ? 0 : 1;
+            disp_left.at(x, y) = uint16_t(best_left);
+            disp_right.at(x, y) = uint16_t(best_right);
         }
 }
 
 // ---------------------------------------------------------------------------
-// Validation
+// Seeded search, one reference at a time
 // ---------------------------------------------------------------------------
 
 inline int median3x3(const Disp &disp, int x, int y) {
@@ -119,6 +136,34 @@ inline int median3x3(const Disp &disp, int x, int y) {
     std::sort(values, values + 9);
     return values[4];
 }
+
+inline void seeded_search(const Words &own, const Words &other, const Disp &coarser, int dmax, bool right_reference,
+                          Disp &disp, Flags &none) {
+    disp = Disp(own.width, own.height);
+    none = Flags(own.width, own.height);
+    for (int y = 0; y < own.height; ++y)
+        for (int x = 0; x < own.width; ++x) {
+            int seed = reference::median3x3(coarser, x >> 1, y >> 1);
+            int low = clamp(2 * seed - 7, 0, dmax - 16);
+            int best = low;
+            int best_cost = 256;
+            bool any_inside = false;
+            for (int d = low; d < low + 16; ++d) {
+                int a = reference::summed_cost(own, other, right_reference, x, y, d);
+                any_inside |= inside(right_reference ? x + d : x - d, own.width);
+                if (a < best_cost) {
+                    best_cost = a;
+                    best = d;
+                }
+            }
+            disp.at(x, y) = uint16_t(best);
+            none.at(x, y) = any_inside ? 0 : 1;
+        }
+}
+
+// ---------------------------------------------------------------------------
+// Validation
+// ---------------------------------------------------------------------------
 
 inline hussar::Plane<uint16_t> validate(const Disp &left, const Disp &right, const Flags &none_left,
                                         int lr_threshold, int median_threshold) {
@@ -157,14 +202,12 @@ inline hussar::Plane<uint16_t> run(const Image &left, const Image &right, int co
 
     Disp disp[2][3];
     Flags none[2][3];
-    for (int ref = 0; ref < 2; ++ref)
-        reference::search(words[ref][2], words[1 - ref][2], nullptr, coarse_disp, coarse_disp, ref == 1, disp[ref][2],
-               none[ref][2]);
+    reference::coarse_search(words[0][2], words[1][2], coarse_disp, disp[0][2], disp[1][2]);
     for (int level = 1; level >= 0; --level) {
         int dmax = coarse_disp << (2 - level);
         for (int ref = 0; ref < 2; ++ref)
-            reference::search(words[ref][level], words[1 - ref][level], &disp[ref][level + 1], 16, dmax, ref == 1,
-                   disp[ref][level], none[ref][level]);
+            reference::seeded_search(words[ref][level], words[1 - ref][level], disp[ref][level + 1], dmax, ref == 1,
+                                     disp[ref][level], none[ref][level]);
     }
 
     return reference::validate(disp[0][0], disp[1][0], none[0][0], lr_threshold, median_threshold);

@@ -100,6 +100,16 @@ Image texture(int width, int height, uint32_t seed) {
 Words zero_words(int width, int height) { return Words(width, height, 0); }
 Words flat_words(int width, int height, uint32_t value) { return Words(width, height, value); }
 
+bool same(const Plane<uint16_t> &a, const Plane<uint16_t> &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+bool same_bytes(const Plane<uint8_t> &a, const Plane<uint8_t> &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+bool same_words(const Words &a, const Words &b) {
+    return a.width == b.width && a.height == b.height && a.data == b.data;
+}
+
 // ---------------------------------------------------------------------------
 // Pyramid
 // ---------------------------------------------------------------------------
@@ -251,49 +261,159 @@ void test_cost() {
     EXPECT_EQ(cost(word(0, 0), word(48, kCensusAll)), 48);
     EXPECT_EQ(cost(word(17, 0x5A5A5A), word(17, 0x5A5A5A)), 0);
     EXPECT_EQ(cost(word(48, 0x800001), word(1, 0x000001)), 24);
-    EXPECT_EQ(kCostOff, 63);
+    EXPECT_EQ(kTermOff, 63);
+    EXPECT_EQ(kCostOff, 255);
+}
+
+// Left column a holds a + 1 census bits from bit 12 and right column b holds
+// b + 1 bits from bit 0, so an in-image term costs a + b + 2 in either
+// reference. Row 0 is all zero.
+void test_summed_cost() {
+    Words left(8, 2, 0), right(8, 2, 0);
+    for (int x = 0; x < 8; ++x) {
+        left.at(x, 1) = costing(x + 1) << 12;
+        right.at(x, 1) = costing(x + 1);
+    }
+
+    struct Case {
+        int x, d, sum;
+    };
+
+    // Left reference, terms at left columns xi against right columns xi - d
+    const Case left_cases[] = {
+        {4, 2, 24},     // columns 3, 4, 5 against 1, 2, 3
+        {0, 0, 8},      // columns 0, 0, 1 against 0, 0, 1
+        {7, 0, 46},     // columns 6, 7, 7 against 6, 7, 7
+        {7, 2, 40},     // columns 6, 7, 7 against 4, 5, 5
+        {2, 2, 73},     // term -1 off the image
+        {3, 3, 75},     // term -1 off the image
+        {1, 2, 255},    // candidate of x off the image
+        {0, 1, 255},
+        {7, 8, 255},
+    };
+    for (const Case &c : left_cases)
+        EXPECT_EQ(summed_cost(left, right, false, c.x, 1, c.d), c.sum);
+
+    // Right reference, terms at right columns xi against left columns xi + d
+    const Case right_cases[] = {
+        {2, 1, 21},     // columns 1, 2, 3 against 2, 3, 4
+        {0, 0, 8},      // columns 0, 0, 1 against 0, 0, 1
+        {7, 0, 46},     // columns 6, 7, 7 against 6, 7, 7
+        {0, 3, 17},     // columns 0, 0, 1 against 3, 3, 4
+        {5, 2, 89},     // term +1 off the image
+        {4, 3, 87},     // term +1 off the image
+        {6, 2, 255},    // candidate of x off the image
+        {5, 3, 255},
+        {0, 8, 255},
+    };
+    for (const Case &c : right_cases)
+        EXPECT_EQ(summed_cost(right, left, true, c.x, 1, c.d), c.sum);
+
+    EXPECT_EQ(summed_cost(left, right, false, 4, 0, 2), 0);
+    EXPECT_EQ(summed_cost(right, left, true, 2, 0, 1), 0);
+
+    // Highest sum with the candidate inside: one term off and two at 48
+    Words high(4, 1, word(48, kCensusAll));
+    Words low(4, 1, 0);
+    EXPECT_EQ(summed_cost(high, low, false, 1, 0, 1), 159);
+    EXPECT_EQ(summed_cost(low, high, true, 2, 0, 1), 159);
 }
 
 // ---------------------------------------------------------------------------
 // Coarse search
 // ---------------------------------------------------------------------------
 
+// Columns first to first + count - 1 of row y cost k each against a zero word.
+void set_costs(Words &words, int y, int first, int count, int k) {
+    for (int x = first; x < first + count; ++x)
+        words.at(x, y) = costing(k);
+}
+
+// With a zero left row, AL(x, d) is the sum of the right-row costs at x - 1 - d
+// to x + 1 - d, and with a zero right row it is the sum of the left-row costs
+// at x - 1 to x + 1.
 void test_coarse_tie_lower() {
-    Words left = zero_words(16, 1);
-    Words right = flat_words(16, 1, costing(24));
-    right.at(10, 0) = costing(3);   // d = 2 from x = 12
-    right.at(7, 0) = costing(3);    // d = 5
-    right.at(6, 0) = costing(4);    // d = 6
-    Disp disp_left(16, 1), disp_right(16, 1);
-    coarse_search(left, right, 8, disp_left, disp_right);
-    EXPECT_EQ(disp_left.at(12, 0), 2);
+    Words left = zero_words(32, 1);
+    Words right = flat_words(32, 1, costing(16));
+    set_costs(right, 0, 20, 3, 0);     // x 25: d 4 sums to 0
+    set_costs(right, 0, 13, 3, 0);     // x 25: d 11 sums to 0
+    Disp disp_left(32, 1), disp_right(32, 1);
+    coarse_search(left, right, 16, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(25, 0), 4);
 
-    right.at(10, 0) = costing(4);
-    coarse_search(left, right, 8, disp_left, disp_right);
-    EXPECT_EQ(disp_left.at(12, 0), 5);
+    right.at(22, 0) = costing(1);
+    coarse_search(left, right, 16, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(25, 0), 11);
 
-    Words right_ref = zero_words(16, 1);
-    Words left_ref = flat_words(16, 1, costing(24));
-    left_ref.at(4, 0) = costing(2);   // d = 1 from x = 3
-    left_ref.at(7, 0) = costing(2);   // d = 4
-    coarse_search(left_ref, right_ref, 8, disp_left, disp_right);
-    EXPECT_EQ(disp_right.at(3, 0), 1);
+    Words left_ref = flat_words(32, 1, costing(16));
+    Words right_ref = zero_words(32, 1);
+    set_costs(left_ref, 0, 8, 3, 0);   // x 5: AL(9, 4) is 0
+    set_costs(left_ref, 0, 15, 3, 0);  // x 5: AL(16, 11) is 0
+    coarse_search(left_ref, right_ref, 16, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(5, 0), 4);
+
+    left_ref.at(10, 0) = costing(1);
+    coarse_search(left_ref, right_ref, 16, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(5, 0), 11);
 }
 
+// N itself is a candidate in both references.
 void test_coarse_range() {
-    Words left = zero_words(16, 1);
-    Words right = flat_words(16, 1, costing(24));
-    right.at(10, 0) = costing(3);   // d = 2 from x = 12
-    right.at(3, 0) = 0;             // d = 9, beyond N = 8
-    Disp disp_left(16, 1), disp_right(16, 1);
+    Words left = zero_words(32, 1);
+    Words right = flat_words(32, 1, costing(16));
+    set_costs(right, 0, 16, 3, 0);     // x 25: d 8 sums to 0, d 7 to 16
+    Disp disp_left(32, 1), disp_right(32, 1);
     coarse_search(left, right, 8, disp_left, disp_right);
-    EXPECT_EQ(disp_left.at(12, 0), 2);
-    coarse_search(left, right, 10, disp_left, disp_right);
-    EXPECT_EQ(disp_left.at(12, 0), 9);
+    EXPECT_EQ(disp_left.at(25, 0), 8);
+    coarse_search(left, right, 7, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(25, 0), 7);
+
+    right = flat_words(32, 1, costing(16));
+    set_costs(right, 0, 15, 3, 0);     // x 25: d 9 sums to 0, d 8 to 16
+    set_costs(right, 0, 22, 3, 1);     // x 25: d 2 sums to 3
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(25, 0), 2);
+    coarse_search(left, right, 9, disp_left, disp_right);
+    EXPECT_EQ(disp_left.at(25, 0), 9);
+
+    Words left_ref = flat_words(32, 1, costing(16));
+    Words right_ref = zero_words(32, 1);
+    set_costs(left_ref, 0, 12, 3, 0);  // x 5: AL(13, 8) is 0, AL(12, 7) is 16
+    coarse_search(left_ref, right_ref, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(5, 0), 8);
+    coarse_search(left_ref, right_ref, 7, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(5, 0), 7);
 }
 
-// In-image candidates cost 48, and every column that a wrapped or zeroed read
-// could reach would cost 0.
+// The right reference takes AL(x + d, d), whose term -1 lies off the image at
+// x = 0 for every d above 0. The right-reference sum AR(0, 3) would be 0.
+void test_coarse_diagonal() {
+    Words left = flat_words(16, 1, costing(16));
+    Words right = zero_words(16, 1);
+    set_costs(left, 0, 0, 2, 20);
+    set_costs(left, 0, 3, 2, 0);
+    Disp disp_left(16, 1), disp_right(16, 1);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(0, 0), 0);     // AL(0, 0) 60, AL(3, 3) 63
+    EXPECT_EQ(disp_right.at(1, 0), 2);     // AL(3, 2) and AL(4, 3) both 16
+}
+
+// Only d with x + d <= W - 1 takes part in the right reference. Left and
+// right words use separate census bits, so their costs add.
+void test_coarse_right_edge() {
+    Words left(16, 1, costing(8) << 12);
+    Words right(16, 1, costing(8));
+    right.at(13, 0) = costing(4);
+    right.at(6, 0) = 0;
+    right.at(7, 0) = 0;
+    Disp disp_left(16, 1), disp_right(16, 1);
+    coarse_search(left, right, 8, disp_left, disp_right);
+    EXPECT_EQ(disp_right.at(13, 0), 2);    // AL(15, 2) 40, a clamped AL(15, 8) would be 24
+    EXPECT_EQ(disp_right.at(15, 0), 0);
+}
+
+// In-image candidates cost 48 a term, and every column that a wrapped or
+// zeroed read could reach would cost 0.
 void test_coarse_off_image() {
     Words left = zero_words(8, 1);
     Words right = zero_words(8, 1);
@@ -301,8 +421,8 @@ void test_coarse_off_image() {
     right.at(1, 0) = word(48, kCensusAll);
     Disp disp_left(8, 1), disp_right(8, 1);
     coarse_search(left, right, 8, disp_left, disp_right);
-    EXPECT_EQ(disp_left.at(1, 0), 0);
-    EXPECT_EQ(disp_left.at(0, 0), 0);
+    EXPECT_EQ(disp_left.at(1, 0), 0);      // AL 96, 159, then 255
+    EXPECT_EQ(disp_left.at(0, 0), 0);      // AL 144, then 255
 
     left = zero_words(8, 1);
     right = zero_words(8, 1);
@@ -324,18 +444,62 @@ void test_coarse_shift() {
         for (int x = 0; x < width; ++x)
             right.at(x, y) = x + shift < width ? left.at(x + shift, y) : word(0, random_next() & kCensusAll);
 
+    // The sums at x = shift (left) and x = 0 (right) carry an off-image term.
     Disp disp_left(width, 2), disp_right(width, 2);
     coarse_search(left, right, 16, disp_left, disp_right);
     int wrong_left = 0, wrong_right = 0;
     for (int y = 0; y < 2; ++y)
         for (int x = 0; x < width; ++x) {
-            if (x >= shift && disp_left.at(x, y) != shift)
+            if (x > shift && disp_left.at(x, y) != shift)
                 ++wrong_left;
-            if (x + shift < width && disp_right.at(x, y) != shift)
+            if (x > 0 && x + shift < width && disp_right.at(x, y) != shift)
                 ++wrong_right;
         }
     EXPECT_EQ(wrong_left, 0);
     EXPECT_EQ(wrong_right, 0);
+}
+
+// ---------------------------------------------------------------------------
+// Seed median
+// ---------------------------------------------------------------------------
+
+void test_seed_at() {
+    Disp interior(5, 4, 0);
+    const int values[9] = {7, 3, 9, 1, 5, 8, 2, 6, 4};
+    for (int i = 0; i < 9; ++i)
+        interior.at(1 + i % 3, i / 3) = uint16_t(values[i]);
+    EXPECT_EQ(seed_at(interior, 4, 2), 5);
+    EXPECT_EQ(seed_at(interior, 5, 3), 5);
+    EXPECT_EQ(seed_at(interior, 4, 4), 2);     // 1 5 8 2 6 4 0 0 0
+
+    Disp outlier(5, 4, 30);
+    outlier.at(2, 1) = 90;
+    EXPECT_EQ(seed_at(outlier, 4, 2), 30);
+
+    // Corner (0, 0) sees pixel (0, 0) four times and its two neighbours twice.
+    Disp corner(4, 3, 90);
+    corner.at(0, 0) = 10;
+    corner.at(1, 0) = 20;
+    corner.at(0, 1) = 30;
+    corner.at(1, 1) = 40;
+    EXPECT_EQ(seed_at(corner, 0, 0), 20);
+    EXPECT_EQ(seed_at(corner, 1, 1), 20);
+
+    Disp bottom_right(4, 3, 0);
+    bottom_right.at(3, 2) = 200;
+    bottom_right.at(2, 2) = 100;
+    bottom_right.at(3, 1) = 100;
+    EXPECT_EQ(seed_at(bottom_right, 7, 5), 100);
+    EXPECT_EQ(seed_at(bottom_right, 6, 4), 100);
+
+    Disp top(5, 3, 0);
+    const int row0[3] = {10, 50, 60};
+    const int row1[3] = {20, 30, 40};
+    for (int i = 0; i < 3; ++i) {
+        top.at(1 + i, 0) = uint16_t(row0[i]);
+        top.at(1 + i, 1) = uint16_t(row1[i]);
+    }
+    EXPECT_EQ(seed_at(top, 4, 1), 40);
 }
 
 // ---------------------------------------------------------------------------
@@ -367,98 +531,203 @@ struct Seeded {
           seed_right(width / 2, height / 2, 0), disp_left(width, height), disp_right(width, height),
           none_left(width, height, 0), none_right(width, height, 0) {}
 
+    void seeds(int value) {
+        seed_left = Disp(seed_left.width, seed_left.height, uint16_t(value));
+        seed_right = Disp(seed_right.width, seed_right.height, uint16_t(value));
+    }
+
     void search(int dmax) {
         seeded_search(left, right, seed_left, seed_right, dmax, disp_left, disp_right, none_left, none_right);
     }
 };
 
-// Seed 20 gives the window 33 to 48.
+// Seed 20 gives the window 33 to 48. Three zero-cost columns sum to 0 at their
+// centre and to 16 one disparity either side.
 void test_seeded_window() {
-    Seeded s(200, 4, 0, costing(24));
-    s.seed_left.at(90, 1) = 20;
-    s.right.at(150, 3) = 0;            // x 180: d 30, below the window
-    s.right.at(140, 3) = costing(2);   // x 180: d 40
-    s.right.at(136, 3) = costing(2);   // x 180: d 44
-    s.right.at(131, 3) = 0;            // x 180: d 49, above the window
-    s.right.at(148, 3) = 0;            // x 180: d 32, x 181: d 33
+    Seeded s(200, 4, 0, costing(16));
+    s.seeds(20);
+    s.seed_left.at(90, 1) = 60;            // co-sited outlier, median still 20
+    for (int x = 0; x < 100; ++x)
+        s.seed_left.at(x, 0) = 0;
+    set_costs(s.right, 3, 147, 3, 0);      // x 180: d 32 sums to 0, x 181: d 33
+    set_costs(s.right, 3, 139, 3, 1);      // x 180: d 40 sums to 3
+    set_costs(s.right, 3, 135, 3, 1);      // x 180: d 44 sums to 3
+    set_costs(s.right, 3, 130, 3, 0);      // x 180: d 49 sums to 0
     s.search(128);
     EXPECT_EQ(s.disp_left.at(180, 3), 40);
     EXPECT_EQ(s.disp_left.at(181, 3), 33);
     EXPECT_EQ(s.none_left.at(180, 3), 0);
 
-    // Row 1 reads seed row 0, whose seed 0 gives the window 0 to 15.
-    s.right.at(170, 1) = costing(1);   // x 180: d 10
-    s.right.at(150, 1) = 0;            // x 180: d 30
+    // Row 1 takes the median over seed rows 0, 0 and 1, which is 0, so its
+    // window is 0 to 15. Row 3 takes rows 0, 1 and 1.
+    set_costs(s.right, 1, 169, 3, 1);      // x 180: d 10 sums to 3
+    set_costs(s.right, 1, 149, 3, 0);      // x 180: d 30 sums to 0
     s.search(128);
     EXPECT_EQ(s.disp_left.at(180, 1), 10);
 
-    Seeded r(200, 2, costing(24), 0);
-    r.seed_right.at(5, 0) = 20;
-    r.left.at(40, 0) = 0;              // x 10: d 30, below the window
-    r.left.at(50, 0) = costing(2);     // x 10: d 40
-    r.left.at(52, 0) = costing(2);     // x 10: d 42
-    r.left.at(60, 0) = 0;              // x 10: d 50, above the window
+    Seeded r(200, 2, costing(16), 0);
+    r.seeds(20);
+    r.seed_right.at(5, 0) = 0;             // co-sited outlier
+    set_costs(r.left, 0, 39, 3, 0);        // x 10: d 30 sums to 0
+    set_costs(r.left, 0, 49, 3, 1);        // x 10: d 40 sums to 3
+    set_costs(r.left, 0, 53, 3, 1);        // x 10: d 44 sums to 3
+    set_costs(r.left, 0, 59, 3, 0);        // x 10: d 50 sums to 0
     r.search(128);
     EXPECT_EQ(r.disp_right.at(10, 0), 40);
     EXPECT_EQ(r.none_right.at(10, 0), 0);
 }
 
 void test_seeded_clamps() {
-    Seeded low(200, 2, 0, costing(24));
-    low.seed_left.at(95, 0) = 2;         // 2s - 7 = -3, window 0 to 15
-    low.right.at(190, 0) = costing(3);   // d 0
-    low.right.at(175, 0) = costing(1);   // d 15
-    low.right.at(174, 0) = 0;            // d 16
+    // 2s - 7 = -3, window 0 to 15
+    Seeded low(200, 2, 0, costing(16));
+    low.seeds(2);
+    low.seed_left.at(95, 0) = 63;          // co-sited outlier
+    set_costs(low.right, 0, 189, 3, 1);    // x 190: d 0 sums to 3
+    set_costs(low.right, 0, 173, 2, 0);
+    set_costs(low.right, 0, 175, 2, 1);    // d 15 sums to 2, d 16 to 1
     low.search(128);
     EXPECT_EQ(low.disp_left.at(190, 0), 15);
 
-    Seeded high(200, 2, 0, costing(24));
-    high.seed_left.at(95, 0) = 63;        // 2s - 7 = 119, window 112 to 127
-    high.right.at(78, 0) = costing(2);    // d 112
-    high.right.at(79, 0) = 0;             // d 111
-    high.right.at(63, 0) = costing(1);    // d 127
-    high.right.at(62, 0) = 0;             // d 128
-    high.right.at(60, 0) = 0;             // d 130, inside an unclamped window
+    // 2s - 7 = 119, window 112 to 127
+    Seeded high(200, 2, 0, costing(16));
+    high.seeds(63);
+    high.seed_left.at(95, 0) = 2;          // co-sited outlier
+    set_costs(high.right, 0, 77, 3, 1);    // x 190: d 112 sums to 3
+    high.right.at(80, 0) = 0;              // d 111 sums to 2
+    set_costs(high.right, 0, 59, 4, 0);
+    set_costs(high.right, 0, 63, 2, 1);    // d 127 sums to 2, d 128 to 1, d 129 and 130 to 0
     high.search(128);
     EXPECT_EQ(high.disp_left.at(190, 0), 127);
 
-    Seeded full(300, 2, 0, costing(24));
-    full.seed_left.at(145, 0) = 127;      // 2s - 7 = 247, window 240 to 255
-    full.right.at(50, 0) = costing(1);    // d 240
-    full.right.at(34, 0) = costing(1);    // d 256
-    full.right.at(45, 0) = costing(2);    // d 245
+    // 2s - 7 = 247, window 240 to 255
+    Seeded full(300, 2, 0, costing(16));
+    full.seeds(127);
+    set_costs(full.right, 0, 49, 3, 1);    // x 290: d 240 sums to 3
+    set_costs(full.right, 0, 33, 3, 1);    // d 256 sums to 3
+    set_costs(full.right, 0, 44, 3, 2);    // d 245 sums to 6
     full.search(256);
     EXPECT_EQ(full.disp_left.at(290, 0), 240);
-    full.right.at(50, 0) = costing(3);
+    set_costs(full.right, 0, 49, 3, 3);    // d 240 sums to 9
     full.search(256);
     EXPECT_EQ(full.disp_left.at(290, 0), 245);
+
+    // Range change: 2s - 7 = 271, window 264 to 279
+    Seeded wide(300, 2, 0, costing(16));
+    wide.seeds(139);
+    set_costs(wide.right, 0, 10, 3, 1);    // x 290: d 279 sums to 3
+    wide.right.at(9, 0) = 0;               // d 280 sums to 2
+    set_costs(wide.right, 0, 26, 3, 0);    // d 263 sums to 0, d 264 to 16
+    wide.search(280);
+    EXPECT_EQ(wide.disp_left.at(290, 0), 279);
+
+    // Right reference, window 112 to 127
+    Seeded right(200, 2, costing(16), 0);
+    right.seeds(63);
+    set_costs(right.left, 0, 121, 3, 1);   // x 10: d 112 sums to 3
+    right.left.at(120, 0) = 0;             // d 111 sums to 2
+    set_costs(right.left, 0, 136, 2, 1);
+    set_costs(right.left, 0, 138, 4, 0);   // d 127 sums to 2, d 128 to 1
+    right.search(128);
+    EXPECT_EQ(right.disp_right.at(10, 0), 127);
 }
 
 void test_seeded_no_candidate() {
-    Seeded s(200, 2, 0, costing(24));
-    s.seed_left.at(2, 0) = 60;           // window 112 to 127, none in the image from x 5
-    s.seed_left.at(60, 0) = 60;          // x 120: d 112 to 120 in the image
-    s.right.at(7, 0) = costing(5);       // x 120: d 113
-    s.right.at(0, 0) = costing(4);       // x 120: d 120
-    for (int x = 193; x < 200; ++x)      // reached by a wrapped read
-        s.right.at(x, 0) = 0;
+    // Window 112 to 127
+    Seeded s(200, 2, 0, costing(16));
+    s.seeds(60);
+    set_costs(s.right, 0, 80, 6, 0);       // reached by a wrapped read from x 5
+    set_costs(s.right, 0, 6, 3, 5);        // x 120: d 113 sums to 15
+    set_costs(s.right, 0, 0, 2, 0);        // x 120: d 120 sums to 63, d 119 to 16
     s.search(128);
     EXPECT_EQ(s.disp_left.at(5, 0), 112);
     EXPECT_EQ(s.none_left.at(5, 0), 1);
-    EXPECT_EQ(s.disp_left.at(120, 0), 120);
+    EXPECT_EQ(s.disp_left.at(120, 0), 113);
     EXPECT_EQ(s.none_left.at(120, 0), 0);
+    EXPECT_EQ(s.disp_left.at(111, 0), 112);
+    EXPECT_EQ(s.none_left.at(111, 0), 1);
+    EXPECT_EQ(s.disp_left.at(112, 0), 112);  // only d 112 inside, sum 63
+    EXPECT_EQ(s.none_left.at(112, 0), 0);
 
-    Seeded r(200, 2, costing(24), 0);
-    r.seed_right.at(97, 0) = 60;         // x 194: window 112 to 127 all beyond 199
-    r.seed_right.at(40, 0) = 60;         // x 80: d 112 to 119 in the image
-    r.left.at(199, 0) = costing(1);      // x 80: d 119
-    for (int x = 0; x < 8; ++x)          // reached by a wrapped read
-        r.left.at(x, 0) = 0;
+    Seeded r(200, 2, costing(16), 0);
+    r.seeds(60);
+    set_costs(r.left, 0, 113, 5, 0);       // reached by a wrapped read from x 194
+    set_costs(r.left, 0, 191, 3, 6);       // x 80: d 112 sums to 18
+    set_costs(r.left, 0, 198, 2, 0);       // x 80: d 119 sums to 63, d 118 to 16
     r.search(128);
     EXPECT_EQ(r.disp_right.at(194, 0), 112);
     EXPECT_EQ(r.none_right.at(194, 0), 1);
-    EXPECT_EQ(r.disp_right.at(80, 0), 119);
+    EXPECT_EQ(r.disp_right.at(80, 0), 118);
     EXPECT_EQ(r.none_right.at(80, 0), 0);
+    EXPECT_EQ(r.none_right.at(87, 0), 0);   // only d 112 inside
+    EXPECT_EQ(r.none_right.at(88, 0), 1);
+}
+
+// Seeds of 60 in the corner of the seed plane fill six of the nine replicated
+// values, so the corner pixels get the window 112 to 127 and no candidate. A
+// zero border would give the median 20.
+void test_seeded_edge_seeds() {
+    Seeded s(200, 4, 0, costing(16));
+    s.seeds(20);
+    s.seed_left.at(0, 0) = 60;
+    s.seed_left.at(1, 0) = 60;
+    s.seed_right.at(99, 1) = 60;
+    s.seed_right.at(98, 1) = 60;
+    s.search(128);
+    EXPECT_EQ(s.disp_left.at(0, 0), 112);
+    EXPECT_EQ(s.none_left.at(0, 0), 1);
+    EXPECT_EQ(s.disp_left.at(1, 1), 112);
+    EXPECT_EQ(s.disp_left.at(2, 0), 33);   // four of nine are 60
+    EXPECT_EQ(s.none_left.at(2, 0), 1);
+    EXPECT_EQ(s.disp_right.at(199, 3), 112);
+    EXPECT_EQ(s.none_right.at(199, 3), 1);
+    EXPECT_EQ(s.disp_right.at(197, 3), 33);
+}
+
+// Random words and seeds against the second reading, windows partly off the
+// image included
+void test_search_against_reference() {
+    const int width = 48, height = 6;
+    random_state = 4242;
+    Words left(width, height), right(width, height);
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            left.at(x, y) = word(int(random_next() % 49), random_next() & kCensusAll);
+            right.at(x, y) = word(int(random_next() % 49), random_next() & kCensusAll);
+        }
+
+    int differ = 0;
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x)
+            for (int d = 0; d < 40; ++d) {
+                differ += summed_cost(left, right, false, x, y, d) != reference::summed_cost(left, right, false, x, y, d);
+                differ += summed_cost(right, left, true, x, y, d) != reference::summed_cost(right, left, true, x, y, d);
+            }
+    EXPECT_EQ(differ, 0);
+
+    Disp disp_left(width, height), disp_right(width, height), expect_left, expect_right;
+    coarse_search(left, right, 12, disp_left, disp_right);
+    reference::coarse_search(left, right, 12, expect_left, expect_right);
+    EXPECT_TRUE(same(disp_left, expect_left));
+    EXPECT_TRUE(same(disp_right, expect_right));
+
+    const int dmax = 64;
+    Disp seed_left(width / 2, height / 2), seed_right(width / 2, height / 2);
+    for (uint16_t &value : seed_left.data)
+        value = uint16_t(random_next() % (dmax / 2));
+    for (uint16_t &value : seed_right.data)
+        value = uint16_t(random_next() % (dmax / 2));
+    Flags none_left(width, height), none_right(width, height), expect_none_left, expect_none_right;
+    seeded_search(left, right, seed_left, seed_right, dmax, disp_left, disp_right, none_left, none_right);
+    reference::seeded_search(left, right, seed_left, dmax, false, expect_left, expect_none_left);
+    reference::seeded_search(right, left, seed_right, dmax, true, expect_right, expect_none_right);
+    EXPECT_TRUE(same(disp_left, expect_left));
+    EXPECT_TRUE(same(disp_right, expect_right));
+    EXPECT_TRUE(same_bytes(none_left, expect_none_left));
+    EXPECT_TRUE(same_bytes(none_right, expect_none_right));
+    int none = 0;
+    for (uint8_t flag : expect_none_left.data)
+        none += flag;
+    EXPECT_TRUE(none > 0);
 }
 
 // ---------------------------------------------------------------------------
@@ -605,16 +874,6 @@ Pair stereo_pair(int width, int height) {
             pair.right.at(x, y) = near_right ? band.at(x + 20, y) : scene.at(x + 12, y);
         }
     return pair;
-}
-
-bool same(const Plane<uint16_t> &a, const Plane<uint16_t> &b) {
-    return a.width == b.width && a.height == b.height && a.data == b.data;
-}
-bool same_bytes(const Plane<uint8_t> &a, const Plane<uint8_t> &b) {
-    return a.width == b.width && a.height == b.height && a.data == b.data;
-}
-bool same_words(const Words &a, const Words &b) {
-    return a.width == b.width && a.height == b.height && a.data == b.data;
 }
 
 void test_run_steps() {
@@ -787,14 +1046,20 @@ const Test kTests[] = {
     {"census_bit_order", test_census_bit_order},
     {"transform_plane", test_transform_plane},
     {"cost", test_cost},
+    {"summed_cost", test_summed_cost},
     {"coarse_tie_lower", test_coarse_tie_lower},
     {"coarse_range", test_coarse_range},
+    {"coarse_diagonal", test_coarse_diagonal},
+    {"coarse_right_edge", test_coarse_right_edge},
     {"coarse_off_image", test_coarse_off_image},
     {"coarse_shift", test_coarse_shift},
+    {"seed_at", test_seed_at},
     {"window_low", test_window_low},
     {"seeded_window", test_seeded_window},
     {"seeded_clamps", test_seeded_clamps},
     {"seeded_no_candidate", test_seeded_no_candidate},
+    {"seeded_edge_seeds", test_seeded_edge_seeds},
+    {"search_against_reference", test_search_against_reference},
     {"median", test_median},
     {"validate_left_right", test_validate_left_right},
     {"validate_median", test_validate_median},

@@ -51,6 +51,7 @@ uint32_t transform_at(const Image &img, int x, int y);
 Words transform(const Image &img);
 int cost(uint32_t a, uint32_t b);
 int summed_cost(const Words &own, const Words &other, bool right_reference, int x, int y, int d);
+// Seed of pixel (x, y) of the finer level: median of the 3x3 around (x >> 1, y >> 1)
 uint16_t seed_at(const Disp &coarser, int x, int y);
 // Candidates 0 to ndisp inclusive
 void coarse_search(const Words &left, const Words &right, int ndisp, Disp &disp_left, Disp &disp_right);

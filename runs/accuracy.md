@@ -1,9 +1,10 @@
 # Scene Accuracy of the Core Model
 
 The bit-exact core model is scored on seven rendered scenes at full size
-(1280x800) with a coarse disparity count of 64. The requirement is that, in
-every scene, 90% of the pixels that are not occluded are valid and lie within
-one disparity of the truth.
+(1280x800), with the coarse disparity count of the first release (64) and of
+the later range change (70). The requirement is that, in every scene, 90% of
+the pixels that are not occluded are valid and lie within one disparity of
+the truth.
 
 ## 1 Method
 
@@ -51,151 +52,261 @@ truth, over blocks that are not occluded and lie on one layer.
 
 ### 1.3 Running
 
-`make full-accuracy` runs the two modes of `scripts/scenes/accuracy.py` in
-turn:
+`make full-accuracy` runs `scripts/scenes/accuracy.py` in `run` mode twice,
+with `--coarse-disp 64` and `--coarse-disp 70`, and then in `check` mode on
+both results:
 
 - `run` renders every scene in `tests/cases/scenes`, runs the model
-  (`--coarse-disp 64 --dump`), scores it and rewrites section 2 of this
-  record. It exits non-zero only when a scene cannot be scored: a missing
-  file, a failing renderer or model, or an output word with reserved bits
-  set, a reserved reason code or a valid bit that disagrees with the reason.
-  Such a scene is listed as not scored.
+  (`--dump`), scores it and rewrites one results block of this record
+  (section 3 for 64, section 4 for 70). It exits non-zero when a scene
+  cannot be scored (a missing file, a failing renderer or model, or an
+  output word with reserved bits set, a reserved reason code or a valid bit
+  that disagrees with the reason) or when the record has no such block. A
+  scene that cannot be scored is listed as not scored.
 - `check` reads the results of the last run and exits non-zero when a scene
   scores below 90%, was not scored, or when the results do not cover every
-  scene file. `make check-accuracy` runs it alone.
+  scene file. `make check-accuracy` runs it alone on both results.
 
-## 2 Results
+`make full-model-scenes` compares the model's output words with the second
+reading of the algorithm (`tests/model/reference.hpp`) on every scene at both
+counts.
+
+## 2 First Run With the Planned Algorithm
+
+The first run, at commit c0427fa-dirty, scored the algorithm of the plan:
+costs of single pixels, 64 coarse candidates (0 to 63) and each seeded window
+placed by the co-sited disparity of the coarser level. No scene reached 90%. The scores are given
+in the following table.
+
+| Scene         | Score  | Left-right share of misses |
+|---------------|--------|----------------------------|
+| fronto        | 47.58% | 89.0%                      |
+| full_range    | 42.77% | 90.2%                      |
+| layers        | 83.56% | 90.1%                      |
+| left_edge     | 57.94% | 89.7%                      |
+| low_contrast  | 61.93% | 92.0%                      |
+| slanted       | 56.86% | 90.4%                      |
+| small_objects | 62.01% | 89.4%                      |
+
+The model agreed with the second reading on every pixel, so the algorithm was
+the cause. The quarter-level images of the two eyes are plain shifts of each
+other only when the disparity is a multiple of 4. Otherwise the 2x2 means
+cover different parts of the texture in each eye, the census words of the
+true match differ in several bits, and another of the 64 candidates often
+costs less. A window of 16 disparities cannot recover from a wrong seed, and
+the two references erred independently, so most such pixels failed the
+left-right check. On copies of the fronto scene at whole disparities from 36
+to 40, the scene scored 95.4% and 95.1% at 36 and 40 and 56.5% to 61.9% in
+between. The near object of full_range, at 255, lay beyond the last coarse
+candidate (63.75 at the quarter level) and scored 3.7%.
+
+This run led to the revision recorded in section 4.10 of the specification:
+costs summed over three adjacent pixels, the 3x3 median of the coarser map as
+the seed, and coarse candidates from 0 to N inclusive.
+
+## 3 Results at 64 Coarse Disparities
 
 <!-- accuracy.py results: begin -->
 
-Run at commit c0427fa-dirty with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md`, coarse disparity count 64, image size as in the scene file.
+Run at commit 6e6cf11-dirty with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md --block results`, coarse disparity count 64, image size as in the scene file.
 
 The scores of the scenes are given in the following table.
 
 | Scene         | Counted | Occluded | Hits    | Score  | Target met |
 |---------------|---------|----------|---------|--------|------------|
-| fronto        | 993,600 | 3.0%     | 472,770 | 47.58% | no         |
-| full_range    | 934,278 | 8.8%     | 399,612 | 42.77% | no         |
-| layers        | 928,819 | 9.3%     | 776,143 | 83.56% | no         |
-| left_edge     | 912,746 | 10.9%    | 528,818 | 57.94% | no         |
-| low_contrast  | 990,000 | 3.3%     | 613,134 | 61.93% | no         |
-| slanted       | 976,975 | 4.6%     | 555,510 | 56.86% | no         |
-| small_objects | 983,385 | 4.0%     | 609,832 | 62.01% | no         |
+| fronto        | 993,600 | 3.0%     | 963,429 | 96.96% | yes        |
+| full_range    | 934,278 | 8.8%     | 898,340 | 96.15% | yes        |
+| layers        | 928,819 | 9.3%     | 893,802 | 96.23% | yes        |
+| left_edge     | 912,746 | 10.9%    | 885,402 | 97.00% | yes        |
+| low_contrast  | 990,000 | 3.3%     | 956,223 | 96.59% | yes        |
+| slanted       | 976,975 | 4.6%     | 958,461 | 98.10% | yes        |
+| small_objects | 983,385 | 4.0%     | 951,136 | 96.72% | yes        |
 
 The misses are counted by cause in the following table. Invalid pixels are listed by reason code and wrong valid pixels by the size of the error in disparities.
 
-| Scene         | Misses  | no candidate | out of view | left-right | median | wrong 1 to 2 | wrong 2 to 4 | wrong 4 to 16 | wrong over 16 |
-|---------------|---------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
-| fronto        | 520,830 | 0            | 0           | 463,478    | 22,816 | 24,330       | 1,677        | 2,317         | 6,212         |
-| full_range    | 534,666 | 0            | 0           | 482,246    | 23,800 | 12,247       | 1,008        | 1,456         | 13,909        |
-| layers        | 152,676 | 0            | 0           | 137,629    | 9,484  | 2,363        | 186          | 397           | 2,617         |
-| left_edge     | 383,928 | 0            | 0           | 344,239    | 17,127 | 14,202       | 935          | 1,485         | 5,940         |
-| low_contrast  | 376,866 | 0            | 0           | 346,666    | 20,315 | 4,171        | 508          | 2,258         | 2,948         |
-| slanted       | 421,465 | 0            | 0           | 381,005    | 17,421 | 14,305       | 1,091        | 1,308         | 6,335         |
-| small_objects | 373,553 | 0            | 0           | 334,112    | 17,363 | 15,656       | 1,060        | 1,514         | 3,848         |
+| Scene         | Misses | no candidate | out of view | left-right | median | wrong 1 to 2 | wrong 2 to 4 | wrong 4 to 16 | wrong over 16 |
+|---------------|--------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
+| fronto        | 30,171 | 0            | 0           | 26,152     | 3,540  | 308          | 88           | 59            | 24            |
+| full_range    | 35,938 | 0            | 0           | 34,114     | 1,226  | 284          | 24           | 53            | 237           |
+| layers        | 35,017 | 0            | 0           | 32,251     | 1,398  | 159          | 64           | 85            | 1,060         |
+| left_edge     | 27,344 | 0            | 0           | 24,618     | 1,837  | 200          | 40           | 59            | 590           |
+| low_contrast  | 33,777 | 0            | 0           | 30,013     | 2,060  | 1,024        | 60           | 127           | 493           |
+| slanted       | 18,514 | 0            | 0           | 17,198     | 1,030  | 154          | 46           | 30            | 56            |
+| small_objects | 32,249 | 0            | 0           | 28,507     | 2,275  | 313          | 52           | 62            | 1,040         |
 
 The misses are placed in the following table, with a reach of 12 pixels from a layer border or an image edge. Each figure is the share of the pixels of that kind that are missed.
 
-| Scene         | layer border              | image edge               | elsewhere                  |
-|---------------|---------------------------|--------------------------|----------------------------|
-| fronto        | 0 of 0                    | 29,231 of 48,432 (60.4%) | 491,599 of 945,168 (52.0%) |
-| full_range    | 23,609 of 26,776 (88.2%)  | 30,063 of 48,646 (61.8%) | 480,994 of 858,856 (56.0%) |
-| layers        | 59,943 of 122,172 (49.1%) | 5,430 of 46,848 (11.6%)  | 87,303 of 759,799 (11.5%)  |
-| left_edge     | 24,249 of 35,852 (67.6%)  | 24,211 of 47,268 (51.2%) | 335,468 of 829,626 (40.4%) |
-| low_contrast  | 29,786 of 48,876 (60.9%)  | 22,456 of 48,744 (46.1%) | 324,624 of 892,380 (36.4%) |
-| slanted       | 0 of 0                    | 25,349 of 48,296 (52.5%) | 396,116 of 928,679 (42.7%) |
-| small_objects | 32,889 of 57,826 (56.9%)  | 12,256 of 48,594 (25.2%) | 328,408 of 876,965 (37.4%) |
+| Scene         | layer border              | image edge              | elsewhere                |
+|---------------|---------------------------|-------------------------|--------------------------|
+| fronto        | 0 of 0                    | 5,816 of 48,432 (12.0%) | 24,355 of 945,168 (2.6%) |
+| full_range    | 8,632 of 26,776 (32.2%)   | 6,230 of 48,646 (12.8%) | 21,076 of 858,856 (2.5%) |
+| layers        | 25,066 of 122,172 (20.5%) | 1,175 of 46,848 (2.5%)  | 8,776 of 759,799 (1.2%)  |
+| left_edge     | 9,634 of 35,852 (26.9%)   | 5,544 of 47,268 (11.7%) | 12,166 of 829,626 (1.5%) |
+| low_contrast  | 11,277 of 48,876 (23.1%)  | 2,600 of 48,744 (5.3%)  | 19,900 of 892,380 (2.2%) |
+| slanted       | 0 of 0                    | 5,278 of 48,296 (10.9%) | 13,236 of 928,679 (1.4%) |
+| small_objects | 13,729 of 57,826 (23.7%)  | 2,520 of 48,594 (5.2%)  | 16,000 of 876,965 (1.8%) |
 
 The scores of the layers and the share of level pixels whose disparity lies within one disparity of that level's truth are given in the following table. Layers that each cover less than 1% of the image are merged into one row.
 
 | Scene         | Layer             | Disparity      | Counted | Score | Quarter level | Half level |
 |---------------|-------------------|----------------|---------|-------|---------------|------------|
-| fronto        | plane             | 37.4 to 37.4   | 993,600 | 47.6% | 70.6%         | 66.7%      |
-| fronto        | all               |                | 993,600 | 47.6% | 70.6%         | 66.7%      |
-| full_range    | plane             | 0.0 to 254.9   | 857,278 | 46.3% | 67.6%         | 62.0%      |
-| full_range    | near              | 255.0 to 255.0 | 77,000  | 3.7%  | 17.4%         | 12.6%      |
-| full_range    | all               |                | 934,278 | 42.8% | 63.5%         | 57.9%      |
-| layers        | background        | 12.0 to 12.0   | 509,013 | 92.9% | 96.7%         | 95.9%      |
-| layers        | panel             | 46.5 to 51.5   | 131,600 | 49.9% | 70.7%         | 64.6%      |
-| layers        | box               | 80.0 to 80.0   | 177,085 | 90.2% | 95.1%         | 94.6%      |
-| layers        | disc              | 120.0 to 120.0 | 79,121  | 86.6% | 93.3%         | 91.8%      |
-| layers        | post              | 150.0 to 150.0 | 32,000  | 30.0% | 45.6%         | 48.7%      |
-| layers        | all               |                | 928,819 | 83.6% | 90.7%         | 89.3%      |
-| left_edge     | background        | 30.0 to 58.8   | 723,466 | 60.4% | 78.6%         | 73.8%      |
-| left_edge     | near              | 148.1 to 200.0 | 189,280 | 48.5% | 70.8%         | 66.0%      |
-| left_edge     | all               |                | 912,746 | 57.9% | 77.0%         | 72.2%      |
-| low_contrast  | background        | 25.0 to 25.0   | 734,000 | 62.9% | 78.8%         | 67.8%      |
-| low_contrast  | dim               | 60.0 to 60.0   | 256,000 | 59.1% | 88.2%         | 83.5%      |
-| low_contrast  | all               |                | 990,000 | 61.9% | 81.2%         | 71.9%      |
-| slanted       | plane             | 20.0 to 143.1  | 976,975 | 56.9% | 76.1%         | 71.0%      |
-| slanted       | all               |                | 976,975 | 56.9% | 76.1%         | 71.0%      |
-| small_objects | background        | 20.0 to 40.0   | 965,913 | 62.6% | 79.9%         | 76.2%      |
-| small_objects | 24 smaller layers | 40.0 to 109.0  | 17,472  | 30.0% |               |            |
-| small_objects | all               |                | 983,385 | 62.0% | 79.4%         | 75.6%      |
+| fronto        | plane             | 37.4 to 37.4   | 993,600 | 97.0% | 91.6%         | 98.2%      |
+| fronto        | all               |                | 993,600 | 97.0% | 91.6%         | 98.2%      |
+| full_range    | plane             | 0.0 to 254.9   | 857,278 | 96.8% | 90.4%         | 96.6%      |
+| full_range    | near              | 255.0 to 255.0 | 77,000  | 89.2% | 93.0%         | 80.8%      |
+| full_range    | all               |                | 934,278 | 96.2% | 90.6%         | 95.3%      |
+| layers        | background        | 12.0 to 12.0   | 509,013 | 97.6% | 98.1%         | 98.2%      |
+| layers        | panel             | 46.5 to 51.5   | 131,600 | 91.8% | 88.8%         | 93.0%      |
+| layers        | box               | 80.0 to 80.0   | 177,085 | 98.6% | 98.5%         | 99.1%      |
+| layers        | disc              | 120.0 to 120.0 | 79,121  | 97.1% | 98.0%         | 98.3%      |
+| layers        | post              | 150.0 to 150.0 | 32,000  | 76.6% | 65.4%         | 83.7%      |
+| layers        | all               |                | 928,819 | 96.2% | 95.7%         | 97.2%      |
+| left_edge     | background        | 30.0 to 58.8   | 723,466 | 97.4% | 93.9%         | 97.5%      |
+| left_edge     | near              | 148.1 to 200.0 | 189,280 | 95.6% | 92.9%         | 96.6%      |
+| left_edge     | all               |                | 912,746 | 97.0% | 93.7%         | 97.3%      |
+| low_contrast  | background        | 25.0 to 25.0   | 734,000 | 99.0% | 96.7%         | 95.1%      |
+| low_contrast  | dim               | 60.0 to 60.0   | 256,000 | 89.7% | 96.9%         | 97.7%      |
+| low_contrast  | all               |                | 990,000 | 96.6% | 96.7%         | 95.8%      |
+| slanted       | plane             | 20.0 to 143.1  | 976,975 | 98.1% | 93.8%         | 98.0%      |
+| slanted       | all               |                | 976,975 | 98.1% | 93.8%         | 98.0%      |
+| small_objects | background        | 20.0 to 40.0   | 965,913 | 97.4% | 94.6%         | 97.6%      |
+| small_objects | 24 smaller layers | 40.0 to 109.0  | 17,472  | 57.7% |               |            |
+| small_objects | all               |                | 983,385 | 96.7% | 94.1%         | 97.0%      |
 
 <!-- accuracy.py results: end -->
 
-## 3 Causes of the Misses
+## 4 Results at 70 Coarse Disparities
 
-The algorithm as specified does not reach 90% on any of the seven scenes. The
-model is not the cause, because its output words agree with a second,
-separate reading of the algorithm (`tests/model/reference.hpp`) on every
-pixel of all seven scenes (`make full-model-scenes`).
+<!-- accuracy.py results-70: begin -->
 
-The main cause is the coarse search. The quarter-level images of the two eyes
-are related by a plain shift only when the disparity is a multiple of 4.
-Otherwise the 2x2 means of the pyramid cover different parts of the texture
-in each eye, the census words of the true match differ in several bits, and
-one of the 64 candidates often costs less. The seeded windows of 16
-disparities cannot recover from a wrong seed. Both references err
-independently, so the left-right check marks most of these pixels invalid,
-and left-right failures make up 89% to 92% of the misses in every scene.
+Run at commit 6e6cf11-dirty with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy_70 --coarse-disp 70 --jobs 3 --record runs/accuracy.md --block results-70`, coarse disparity count 70, image size as in the scene file.
 
-The layers scene shows the effect within one image. Its layers at disparities
-12, 80 and 120 score 92.9%, 90.2% and 86.6%, while the panel at 46.5 to 51.5
-scores 49.9% and the post at 150 scores 30.0%. To confirm the cause, the
-fronto scene was also run with its disparity set to each whole value from 36
-to 40, on copies of `fronto.json` that are not kept. The results are given in
-the following table, where the offset is the distance from the true
-quarter-level disparity to the nearest coarse candidate.
+The scores of the scenes are given in the following table.
 
-| Disparity     | Offset | Quarter level within one | Score |
-|---------------|--------|--------------------------|-------|
-| 36            | 0      | 98.8%                    | 95.4% |
-| 37            | 0.25   | 79.0%                    | 61.5% |
-| 37.4 (fronto) | 0.35   | 70.6%                    | 47.6% |
-| 38            | 0.5    | 65.8%                    | 56.5% |
-| 39            | 0.25   | 79.8%                    | 61.9% |
-| 40            | 0      | 98.7%                    | 95.1% |
+| Scene         | Counted | Occluded | Hits    | Score  | Target met |
+|---------------|---------|----------|---------|--------|------------|
+| fronto        | 993,600 | 3.0%     | 962,317 | 96.85% | yes        |
+| full_range    | 934,278 | 8.8%     | 902,174 | 96.56% | yes        |
+| layers        | 928,819 | 9.3%     | 893,123 | 96.16% | yes        |
+| left_edge     | 912,746 | 10.9%    | 884,921 | 96.95% | yes        |
+| low_contrast  | 990,000 | 3.3%     | 955,813 | 96.55% | yes        |
+| slanted       | 976,975 | 4.6%     | 958,039 | 98.06% | yes        |
+| small_objects | 983,385 | 4.0%     | 950,127 | 96.62% | yes        |
 
-Smaller causes add to this in particular scenes:
+The misses are counted by cause in the following table. Invalid pixels are listed by reason code and wrong valid pixels by the size of the error in disparities.
 
-- The near object of full_range, at disparity 255, scores 3.7%. Its
-  quarter-level disparity of 63.75 lies beyond the last coarse candidate, so
-  the best candidate is 0.75 of a quarter pixel off, and its half-level
-  disparity of 127.5 likewise lies half a pixel beyond the last half-level
-  candidate.
-- The dim panel of low_contrast lies at disparity 60, a multiple of 4, and
-  88.2% of its quarter level is right. It still scores only 59.1%, against
-  90.2% for the textured box at 80 in the layers scene, because the sensor
-  noise of 1 grey level flips census bits of a texture with a deviation of 6
-  grey levels at full resolution.
-- Near layer borders the windows cover both layers. In the layers scene 49.1%
-  of the pixels within 12 pixels of a border are missed, against 11.5%
-  elsewhere.
-- The 24 squares of small_objects score 30.0% together. The smallest are 2 or
-  3 pixels wide at the quarter level, well below the 7x7 window.
+| Scene         | Misses | no candidate | out of view | left-right | median | wrong 1 to 2 | wrong 2 to 4 | wrong 4 to 16 | wrong over 16 |
+|---------------|--------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
+| fronto        | 31,283 | 0            | 0           | 27,244     | 3,562  | 308          | 88           | 56            | 25            |
+| full_range    | 32,104 | 0            | 0           | 30,428     | 1,081  | 287          | 25           | 30            | 253           |
+| layers        | 35,696 | 0            | 0           | 32,995     | 1,373  | 152          | 55           | 77            | 1,044         |
+| left_edge     | 27,825 | 0            | 0           | 25,112     | 1,831  | 195          | 39           | 53            | 595           |
+| low_contrast  | 34,187 | 0            | 0           | 30,456     | 2,047  | 1,024        | 61           | 126           | 473           |
+| slanted       | 18,936 | 0            | 0           | 17,605     | 1,045  | 154          | 46           | 30            | 56            |
+| small_objects | 33,258 | 0            | 0           | 29,503     | 2,281  | 310          | 50           | 60            | 1,054         |
 
-Wrong valid pixels make up at most 6.6% of the misses of a scene and
-median-test failures at most 6.2%. No counted pixel has reason code 1 or 2, because every
-pixel whose match lies outside the right image is occluded by definition.
+The misses are placed in the following table, with a reach of 12 pixels from a layer border or an image edge. Each figure is the share of the pixels of that kind that are missed.
 
-No fix has been applied. The scenes were not changed to pass, and the 90%
-target stays missed until the algorithm of the specification changes.
+| Scene         | layer border              | image edge              | elsewhere                |
+|---------------|---------------------------|-------------------------|--------------------------|
+| fronto        | 0 of 0                    | 5,922 of 48,432 (12.2%) | 25,361 of 945,168 (2.7%) |
+| full_range    | 7,311 of 26,776 (27.3%)   | 6,240 of 48,646 (12.8%) | 18,553 of 858,856 (2.2%) |
+| layers        | 25,411 of 122,172 (20.8%) | 1,194 of 46,848 (2.5%)  | 9,091 of 759,799 (1.2%)  |
+| left_edge     | 9,624 of 35,852 (26.8%)   | 5,631 of 47,268 (11.9%) | 12,570 of 829,626 (1.5%) |
+| low_contrast  | 11,438 of 48,876 (23.4%)  | 2,770 of 48,744 (5.7%)  | 19,979 of 892,380 (2.2%) |
+| slanted       | 0 of 0                    | 5,244 of 48,296 (10.9%) | 13,692 of 928,679 (1.5%) |
+| small_objects | 14,075 of 57,826 (24.3%)  | 2,533 of 48,594 (5.2%)  | 16,650 of 876,965 (1.9%) |
 
-## 4 Not Checked
+The scores of the layers and the share of level pixels whose disparity lies within one disparity of that level's truth are given in the following table. Layers that each cover less than 1% of the image are merged into one row.
 
-- The range change to a coarse disparity count of 70 was not run.
+| Scene         | Layer             | Disparity      | Counted | Score | Quarter level | Half level |
+|---------------|-------------------|----------------|---------|-------|---------------|------------|
+| fronto        | plane             | 37.4 to 37.4   | 993,600 | 96.9% | 91.2%         | 98.1%      |
+| fronto        | all               |                | 993,600 | 96.9% | 91.2%         | 98.1%      |
+| full_range    | plane             | 0.0 to 254.9   | 857,278 | 96.8% | 90.1%         | 96.5%      |
+| full_range    | near              | 255.0 to 255.0 | 77,000  | 94.4% | 92.9%         | 91.2%      |
+| full_range    | all               |                | 934,278 | 96.6% | 90.3%         | 96.1%      |
+| layers        | background        | 12.0 to 12.0   | 509,013 | 97.6% | 98.1%         | 98.2%      |
+| layers        | panel             | 46.5 to 51.5   | 131,600 | 91.5% | 88.6%         | 92.9%      |
+| layers        | box               | 80.0 to 80.0   | 177,085 | 98.6% | 98.5%         | 99.1%      |
+| layers        | disc              | 120.0 to 120.0 | 79,121  | 97.1% | 97.9%         | 98.3%      |
+| layers        | post              | 150.0 to 150.0 | 32,000  | 76.9% | 64.6%         | 83.4%      |
+| layers        | all               |                | 928,819 | 96.2% | 95.6%         | 97.1%      |
+| left_edge     | background        | 30.0 to 58.8   | 723,466 | 97.3% | 93.6%         | 97.3%      |
+| left_edge     | near              | 148.1 to 200.0 | 189,280 | 95.7% | 92.7%         | 96.7%      |
+| left_edge     | all               |                | 912,746 | 97.0% | 93.4%         | 97.2%      |
+| low_contrast  | background        | 25.0 to 25.0   | 734,000 | 98.9% | 96.5%         | 95.1%      |
+| low_contrast  | dim               | 60.0 to 60.0   | 256,000 | 89.7% | 96.9%         | 97.7%      |
+| low_contrast  | all               |                | 990,000 | 96.5% | 96.6%         | 95.7%      |
+| slanted       | plane             | 20.0 to 143.1  | 976,975 | 98.1% | 93.5%         | 97.9%      |
+| slanted       | all               |                | 976,975 | 98.1% | 93.5%         | 97.9%      |
+| small_objects | background        | 20.0 to 40.0   | 965,913 | 97.3% | 94.4%         | 97.5%      |
+| small_objects | 24 smaller layers | 40.0 to 109.0  | 17,472  | 56.4% |               |            |
+| small_objects | all               |                | 983,385 | 96.6% | 93.8%         | 96.9%      |
+
+<!-- accuracy.py results-70: end -->
+
+## 5 Causes of the Misses
+
+Every scene now meets the target at both coarse counts. The scores before
+and after the revision are compared in the following table.
+
+| Scene         | Planned, 64 | Revised, 64 | Revised, 70 |
+|---------------|-------------|-------------|-------------|
+| fronto        | 47.58%      | 96.96%      | 96.85%      |
+| full_range    | 42.77%      | 96.15%      | 96.56%      |
+| layers        | 83.56%      | 96.23%      | 96.16%      |
+| left_edge     | 57.94%      | 97.00%      | 96.95%      |
+| low_contrast  | 61.93%      | 96.59%      | 96.55%      |
+| slanted       | 56.86%      | 98.10%      | 98.06%      |
+| small_objects | 62.01%      | 96.72%      | 96.62%      |
+
+The model's output words agree with the second reading on every pixel of all
+seven scenes at both counts (`make full-model-scenes`), so the misses below
+belong to the algorithm.
+
+Left-right failures are still most of the misses (87% to 95% of each scene's
+misses at 64), but there are 4 to 22 times fewer of them. The quarter level
+now lies within one disparity of the truth on 90.6% to 96.7% of the clean
+blocks of a scene and the half level on 95.3% to 98.2%. Misses gather at
+layer borders, where 20.5% to 32.2% of the pixels are missed at 64, against
+1.2% to 2.6% away from borders and image edges. A window near a border covers
+both layers, and the summed cost widens it by one pixel on each side at
+every level.
+
+The weak layers are these:
+
+- The post of the layers scene (40 pixels wide at disparity 150) scores
+  76.6%. Its inner 16 columns score 94.8% and the 12 columns at each side
+  64.5%, nearly all of them left-right failures.
+- Of the 24 squares of small_objects, those of 16 pixels or less score 0% to
+  13% and those of 24 to 48 pixels 2% to 94%, 57.7% together. The smallest
+  are 2 to 4 pixels wide at the quarter level, below the 7x7 window and the
+  three summed columns, so the background wins.
+- The dim panel of low_contrast (texture deviation 6 grey levels) scores
+  89.7% although 96.9% of its quarter level and 97.7% of its half level are
+  right. At full resolution the sensor noise of 1 grey level flips census
+  bits of so faint a texture.
+- The near object of full_range, at 255, scores 89.2% at 64 and 94.4% at 70.
+  At 64 its half-level disparity of 127.5 lies at the top of the half-level
+  range (0 to 127), so 80.8% of its half pixels take 127 and the clamped
+  window cannot centre on the match. At 70 the half-level range reaches 139,
+  and 46.4% of its half pixels take 127 and 44.8% take 128.
+
+The range change lowers the other six scenes by 0.04 to 0.11 points, as
+more coarse candidates compete with the true one. No other layer lies near
+the top of either range.
+
+No counted pixel has reason code 1 or 2, as section 4.7 of the specification
+expects. Wrong valid pixels are at most 5.0% of a scene's misses. In
+small_objects, 737 of the 1,040 pixels more than 16 off lie on the squares.
+
+## 6 Not Checked
+
+- The three changes of the revision were scored together. No run scored
+  each change alone.
+- The fronto variants at whole disparities from 36 to 40 were not rerun
+  with the revised algorithm.
 - Only the model is scored. The RTL is compared with the model by the
   top-level testbench.
 - The scenes have no lens blur, vignetting, exposure difference between the
