@@ -6,12 +6,12 @@ FRONT_DIR      := $(BUILD)/core_front
 FRONT_RTL      := rtl/core/depth_front.sv rtl/core/front_pyramid.sv \
                   rtl/core/front_transform.sv rtl/core/front_census.sv
 FRONT_HARNESS  := rtl/core/front_ooc.sv
-FRONT_MACROS   := 320x18 320x96 640x16 640x18 640x96 1280x96 3840x16 20480x16
+FRONT_MACROS   := 320x18 320x96 640x16 640x18 640x96 1280x96 5120x16 28160x16
 FRONT_MODELS   ?= rtl/cells
 FRONT_WRAPPERS ?= fpga/cells
 FRONT_CELLS    := $(FRONT_MODELS)/cells_pkg.sv $(FRONT_MACROS:%=$(FRONT_MODELS)/sram2p_%.sv)
 FRONT_SRAMS    := $(FRONT_MACROS:%=$(FRONT_WRAPPERS)/sram2p_%.sv)
-FRONT_EBR      := 45
+FRONT_EBR      := 54
 FRONT_FREQ     := 67
 FRONT_SEEDS    ?= 1
 

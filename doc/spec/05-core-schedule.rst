@@ -152,10 +152,18 @@ its ports change only on divided clock edges. Every stream starts within the
 first 64 cycles of its period, counted in clk_core cycles from in_line_start,
 so it ends before cycle 64 + W (64 + 2W for the quarter stream).
 
-``depth_front`` also passes the line period on to the matchers with the ports
-``period_start`` (one cycle, aligned with in_line_start delayed by a fixed
-number of cycles that the front end states), ``period_index`` (10 bits,
-0 at the first period of a frame) and ``frame_active``.
+``depth_front`` also passes the line period on to the matchers.
+``period_start`` is in_line_start delayed by one clk_core cycle.
+``period_index`` (10 bits) and ``frame_active`` change on the same edge, so
+both are valid with ``period_start``. ``period_index`` is 0 in the period that
+starts with in_frame_start and counts the periods of the frame.
+``frame_active`` is high from period 0 through period HEIGHT + 27 (827 at full
+size), the shortest frame that section 5.1 allows, which ends two periods
+after the last output row. It then falls, and ``period_index`` holds until the
+next in_frame_start. An in_frame_abort clears ``frame_active`` in the next
+cycle. Counted in clk_core cycles from in_line_start, the full and half
+streams start in cycle 14 of their periods and the quarter stream in cycle 26
+or 27, depending on the phase of the divided clock.
 
 5.7 Matcher Organization
 ------------------------

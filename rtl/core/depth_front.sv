@@ -47,23 +47,45 @@ module depth_front #(
     output logic [29:0] quarter_right
 );
 
-    localparam int HALF_WIDTH    = WIDTH / 2;
-    localparam int QUARTER_WIDTH = WIDTH / 4;
+    localparam int HALF_WIDTH     = WIDTH / 2;
+    localparam int QUARTER_WIDTH  = WIDTH / 4;
 
-    localparam int FULL_BITS     = 15;
-    localparam int HALF_BITS     = 12;
-    localparam int QUARTER_BITS  = 10;
+    // Stream periods of row 0 at each level
+    localparam int FULL_OFFSET    = 24;
+    localparam int HALF_OFFSET    = 21;
+    localparam int QUARTER_OFFSET = 16;
+
+    // A pixel delay holds every row from the one read, three below the
+    // output row, to the one written in the same period.
+    localparam int FULL_SLOTS     = FULL_OFFSET - 2;
+    localparam int HALF_SLOTS     = (HALF_OFFSET - 5) / 2;
+
+    localparam int FULL_BITS      = 15;
+    localparam int HALF_BITS      = 13;
+    localparam int QUARTER_BITS   = 10;
+
+    // frame_active spans the shortest frame that the replay may send, which
+    // ends two periods after the period of the last output row.
+    localparam int OUTPUT_OFFSET  = FULL_OFFSET + 2;
+    localparam int FRAME_PERIODS  = HEIGHT + OUTPUT_OFFSET + 2;
 
     if (WIDTH % 4 != 0 || WIDTH < 16 || WIDTH > 1280 ||
-        HEIGHT % 4 != 0 || HEIGHT < 16 || HEIGHT > 1004) begin : g_size_check
+        HEIGHT % 4 != 0 || HEIGHT < 16 || FRAME_PERIODS > 1024) begin : g_size_check
         $error("depth_front: unsupported image size %0dx%0d", WIDTH, HEIGHT);
+    end
+
+    // The quarter buffer alternates two slots, which holds only for the
+    // quarter offset of 16.
+    if (FULL_SLOTS * WIDTH > 28160 || HALF_SLOTS * HALF_WIDTH > 5120 || FULL_OFFSET < 4 ||
+        HALF_OFFSET % 2 != 1 || HALF_OFFSET < 9 || QUARTER_OFFSET != 16) begin : g_schedule_check
+        $error("depth_front: stream offsets do not fit the row buffers");
     end
 
     // ------------------------------------------------------------------------
     // Line periods
     // ------------------------------------------------------------------------
 
-    localparam logic [9:0] LAST_PERIOD = 10'(HEIGHT + 19);
+    localparam logic [9:0] LAST_PERIOD = 10'(FRAME_PERIODS - 1);
 
     always_ff @(posedge clk_core or negedge rst_n) begin
         if (!rst_n) begin
@@ -90,24 +112,26 @@ module depth_front #(
     // Row schedule
     // ------------------------------------------------------------------------
 
+    // Each engine reads the row three below its output row, so it starts
+    // three rows early at its own level and fetches no row past the last.
     localparam logic [9:0] ROWS          = 10'(HEIGHT);
-    localparam logic [9:0] FULL_FIRST    = 10'd15;
-    localparam logic [9:0] FULL_EMIT     = 10'd18;
-    localparam logic [9:0] FULL_LAST     = 10'(HEIGHT + 17);
-    localparam logic [9:0] FULL_FETCH    = 10'(HEIGHT + 14);
-    localparam logic [9:0] HALF_FIRST    = 10'd11;
-    localparam logic [9:0] HALF_EMIT     = 10'd17;
-    localparam logic [9:0] HALF_LAST     = 10'(HEIGHT + 15);
-    localparam logic [9:0] HALF_FETCH    = 10'(HEIGHT + 9);
-    localparam logic [9:0] QUARTER_FIRST = 10'd4;
-    localparam logic [9:0] QUARTER_EMIT  = 10'd16;
-    localparam logic [9:0] QUARTER_LAST  = 10'(HEIGHT + 12);
-    localparam logic [9:0] QUARTER_FETCH = 10'(HEIGHT);
+    localparam logic [9:0] FULL_FIRST    = 10'(FULL_OFFSET - 3);
+    localparam logic [9:0] FULL_EMIT     = 10'(FULL_OFFSET);
+    localparam logic [9:0] FULL_LAST     = 10'(HEIGHT - 1 + FULL_OFFSET);
+    localparam logic [9:0] FULL_FETCH    = 10'(HEIGHT - 1 + FULL_OFFSET - 3);
+    localparam logic [9:0] HALF_FIRST    = 10'(HALF_OFFSET - 6);
+    localparam logic [9:0] HALF_EMIT     = 10'(HALF_OFFSET);
+    localparam logic [9:0] HALF_LAST     = 10'(HEIGHT - 2 + HALF_OFFSET);
+    localparam logic [9:0] HALF_FETCH    = 10'(HEIGHT - 2 + HALF_OFFSET - 6);
+    localparam logic [9:0] QUARTER_FIRST = 10'(QUARTER_OFFSET - 12);
+    localparam logic [9:0] QUARTER_EMIT  = 10'(QUARTER_OFFSET);
+    localparam logic [9:0] QUARTER_LAST  = 10'(HEIGHT - 4 + QUARTER_OFFSET);
+    localparam logic [9:0] QUARTER_FETCH = 10'(HEIGHT - 4 + QUARTER_OFFSET - 12);
 
     localparam logic [FULL_BITS-1:0]    FULL_STEP    = FULL_BITS'(WIDTH);
-    localparam logic [FULL_BITS-1:0]    FULL_TOP     = FULL_BITS'(15 * WIDTH);
+    localparam logic [FULL_BITS-1:0]    FULL_TOP     = FULL_BITS'((FULL_SLOTS - 1) * WIDTH);
     localparam logic [HALF_BITS-1:0]    HALF_STEP    = HALF_BITS'(HALF_WIDTH);
-    localparam logic [HALF_BITS-1:0]    HALF_TOP     = HALF_BITS'(5 * HALF_WIDTH);
+    localparam logic [HALF_BITS-1:0]    HALF_TOP     = HALF_BITS'((HALF_SLOTS - 1) * HALF_WIDTH);
     localparam logic [QUARTER_BITS-1:0] QUARTER_STEP = QUARTER_BITS'(QUARTER_WIDTH);
 
     logic [9:0] period;
@@ -155,8 +179,8 @@ module depth_front #(
             sum_half     <= active && period < ROWS && period[1:0] == 2'd1;
             make_quarter <= active && period < ROWS && period[1:0] == 2'd3;
 
-            // Row f is written to slot f mod 16 and row f-15 is read from the
-            // next slot, so a read never meets a write.
+            // Row f is written to slot f mod FULL_SLOTS and row f-FULL_SLOTS+1
+            // is read from the next slot, so a read never meets a write.
             if (period == '0) begin
                 full_write_base <= '0;
                 full_read_base  <= FULL_STEP;
@@ -165,8 +189,8 @@ module depth_front #(
                 full_read_base  <= (full_read_base == FULL_TOP)  ? '0 : full_read_base + FULL_STEP;
             end
 
-            // Half row h is written to slot h mod 6 in period 2h+1 and read
-            // five half rows later from the next slot.
+            // Half row h is written to slot h mod HALF_SLOTS in period 2h+1
+            // and read HALF_SLOTS-1 half rows later from the next slot.
             if (period == '0) begin
                 half_write_base <= '0;
                 half_read_base  <= HALF_STEP;
@@ -346,7 +370,7 @@ module depth_front #(
     logic [QUARTER_BITS-1:0] quarter_ra;
     logic [15:0]             quarter_rd;
 
-    sram2p_20480x16 u_full_delay (
+    sram2p_28160x16 u_full_delay (
         .WCLK (clk_core),
         .WE   (full_we),
         .WA   (full_wa),
@@ -357,7 +381,7 @@ module depth_front #(
         .RD   (full_rd)
     );
 
-    sram2p_3840x16 u_half_delay (
+    sram2p_5120x16 u_half_delay (
         .WCLK (clk_core),
         .WE   (half_we),
         .WA   (half_wa),
@@ -369,8 +393,8 @@ module depth_front #(
     );
 
     // Quarter row q is written in period 4q+3 and read from clk_div in period
-    // 4q+16 or later, and no quarter row is written in a period in which one
-    // is read, so no read meets a write in progress.
+    // 4q+4, and no quarter row is written in a period in which one is read,
+    // so no read meets a write in progress.
     sram2p_640x16 u_quarter_buffer (
         .WCLK (clk_core),
         .WE   (quarter_we),

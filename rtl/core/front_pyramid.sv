@@ -5,7 +5,7 @@
 module front_pyramid #(
     parameter int WIDTH        = 1280,
     parameter int FULL_BITS    = 15,
-    parameter int HALF_BITS    = 12,
+    parameter int HALF_BITS    = 13,
     parameter int QUARTER_BITS = 10
 ) (
     input  logic                    clk,
