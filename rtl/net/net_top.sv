@@ -1,0 +1,229 @@
+// ===========================================================================
+// net_top.sv : output bridge, framer and Ethernet transmit
+// ===========================================================================
+
+module net_top
+    import net_pkg::*;
+#(
+    parameter int WIDTH          = 1280,
+    parameter int STATUS_TIMEOUT = 1 << 22
+) (
+    // Core output stream
+    input  logic        clk_core,
+    input  logic        core_rst_n,
+    input  logic        core_valid,
+    input  logic [15:0] core_word,
+    input  logic        core_row_start,
+    input  logic [9:0]  core_row,
+    input  logic        core_frame_end,
+    input  logic [31:0] core_frame_count,
+    input  logic        core_frame_abort,
+
+    // Status sources
+    input  logic        clk_sys,
+    input  logic        sys_rst_n,
+    input  logic        sys_trigger,
+    input  logic [31:0] sys_trigger_count,
+    input  logic [15:0] sys_status_flags,
+    input  logic [15:0] sys_losses_left,
+    input  logic [15:0] sys_losses_right,
+    input  logic [15:0] sys_drops_left,
+    input  logic [15:0] sys_drops_right,
+    input  logic [15:0] sys_untagged_left,
+    input  logic [15:0] sys_untagged_right,
+    input  logic [15:0] sys_pairs_passed,
+
+    // Transmit
+    input  logic        clk_tx,
+    input  logic        tx_rst_n,
+    input  logic        cfg_enable,
+    input  logic [47:0] cfg_mac,
+    input  logic [31:0] cfg_ip,
+    input  logic [47:0] cfg_dest_mac,
+    input  logic [31:0] cfg_dest_ip,
+    input  logic [15:0] cfg_udp_source,
+    input  logic [15:0] cfg_udp_dest,
+    output logic        evt_packet,
+    output logic        evt_pair_forwarded,
+    output logic        evt_abort_sent,
+    output logic        evt_status_packet,
+    output logic        evt_overrun,
+    output logic [3:0]  txd_rise,
+    output logic [3:0]  txd_fall,
+    output logic        txctl_rise,
+    output logic        txctl_fall,
+
+    // Receive, reserved for the receive path
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        clk_rx,
+    input  logic        rx_rst_n,
+    input  logic [3:0]  rxd_rise,
+    input  logic [3:0]  rxd_fall,
+    input  logic        rxctl_rise,
+    input  logic        rxctl_fall
+    /* verilator lint_on UNUSEDSIGNAL */
+);
+
+    // ---------------------------------------------------------------------
+    // Bridge and clock crossing
+    // ---------------------------------------------------------------------
+
+    logic        bridge_valid;
+    logic        bridge_ready;
+    logic [35:0] bridge_data;
+    logic        entry_valid;
+    logic        entry_ready;
+    logic [35:0] entry_data;
+
+    net_bridge #(.WIDTH(WIDTH)) u_bridge (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .core_valid       (core_valid),
+        .core_word        (core_word),
+        .core_row_start   (core_row_start),
+        .core_row         (core_row),
+        .core_frame_end   (core_frame_end),
+        .core_frame_count (core_frame_count),
+        .core_frame_abort (core_frame_abort),
+        .fifo_valid       (bridge_valid),
+        .fifo_ready       (bridge_ready),
+        .fifo_data        (bridge_data)
+    );
+
+    cdc_fifo #(
+        .DEPTH (512),
+        .WIDTH (36)
+    ) u_fifo (
+        .wclk    (clk_core),
+        .wrst_n  (core_rst_n),
+        .w_valid (bridge_valid),
+        .w_ready (bridge_ready),
+        .w_data  (bridge_data),
+        .rclk    (clk_tx),
+        .rrst_n  (tx_rst_n),
+        .r_valid (entry_valid),
+        .r_ready (entry_ready),
+        .r_data  (entry_data)
+    );
+
+    // ---------------------------------------------------------------------
+    // Framer and packet buffer
+    // ---------------------------------------------------------------------
+
+    logic        buffer_we;
+    logic [11:0] buffer_wa;
+    logic [15:0] buffer_wd;
+    logic        buffer_re;
+    logic [11:0] buffer_ra;
+    logic [15:0] buffer_rd;
+    logic        queue_valid;
+    segment_t    queue_head;
+    logic        queue_pop;
+    logic [15:0] rows_broken;
+
+    net_framer #(.WIDTH(WIDTH)) u_framer (
+        .clk         (clk_tx),
+        .rst_n       (tx_rst_n),
+        .cfg_enable  (cfg_enable),
+        .fifo_valid  (entry_valid),
+        .fifo_ready  (entry_ready),
+        .fifo_data   (entry_data),
+        .buffer_we   (buffer_we),
+        .buffer_wa   (buffer_wa),
+        .buffer_wd   (buffer_wd),
+        .queue_valid (queue_valid),
+        .queue_head  (queue_head),
+        .queue_pop   (queue_pop),
+        .rows_broken (rows_broken),
+        .evt_overrun (evt_overrun)
+    );
+
+    sram2p_4096x16 u_buffer (
+        .WCLK (clk_tx),
+        .WE   (buffer_we),
+        .WA   (buffer_wa),
+        .WD   (buffer_wd),
+        .RCLK (clk_tx),
+        .RE   (buffer_re),
+        .RA   (buffer_ra),
+        .RD   (buffer_rd)
+    );
+
+    // ---------------------------------------------------------------------
+    // Status
+    // ---------------------------------------------------------------------
+
+    snapshot_t   snapshot;
+    logic [15:0] link_flags;
+    logic        status_due;
+    logic        status_taken;
+
+    net_status #(.TIMEOUT(STATUS_TIMEOUT)) u_status (
+        .clk_sys            (clk_sys),
+        .sys_rst_n          (sys_rst_n),
+        .sys_trigger        (sys_trigger),
+        .sys_trigger_count  (sys_trigger_count),
+        .sys_status_flags   (sys_status_flags),
+        .sys_losses_left    (sys_losses_left),
+        .sys_losses_right   (sys_losses_right),
+        .sys_drops_left     (sys_drops_left),
+        .sys_drops_right    (sys_drops_right),
+        .sys_untagged_left  (sys_untagged_left),
+        .sys_untagged_right (sys_untagged_right),
+        .sys_pairs_passed   (sys_pairs_passed),
+        .clk_tx             (clk_tx),
+        .tx_rst_n           (tx_rst_n),
+        .snapshot           (snapshot),
+        .link_flags         (link_flags),
+        .status_due         (status_due),
+        .status_taken       (status_taken)
+    );
+
+    // ---------------------------------------------------------------------
+    // MAC and RGMII
+    // ---------------------------------------------------------------------
+
+    logic       tx_en;
+    logic [7:0] tx_data;
+
+    net_mac_tx #(.WIDTH(WIDTH)) u_mac (
+        .clk                (clk_tx),
+        .rst_n              (tx_rst_n),
+        .cfg_enable         (cfg_enable),
+        .cfg_mac            (cfg_mac),
+        .cfg_ip             (cfg_ip),
+        .cfg_dest_mac       (cfg_dest_mac),
+        .cfg_dest_ip        (cfg_dest_ip),
+        .cfg_udp_source     (cfg_udp_source),
+        .cfg_udp_dest       (cfg_udp_dest),
+        .queue_valid        (queue_valid),
+        .queue_head         (queue_head),
+        .queue_pop          (queue_pop),
+        .status_due         (status_due),
+        .status_snapshot    (snapshot),
+        .status_link_flags  (link_flags),
+        .rows_broken        (rows_broken),
+        .status_taken       (status_taken),
+        .buffer_re          (buffer_re),
+        .buffer_ra          (buffer_ra),
+        .buffer_rd          (buffer_rd),
+        .tx_en              (tx_en),
+        .tx_data            (tx_data),
+        .evt_packet         (evt_packet),
+        .evt_pair_forwarded (evt_pair_forwarded),
+        .evt_abort_sent     (evt_abort_sent),
+        .evt_status_packet  (evt_status_packet)
+    );
+
+    net_rgmii_tx u_rgmii (
+        .clk        (clk_tx),
+        .rst_n      (tx_rst_n),
+        .tx_en      (tx_en),
+        .tx_data    (tx_data),
+        .txd_rise   (txd_rise),
+        .txd_fall   (txd_fall),
+        .txctl_rise (txctl_rise),
+        .txctl_fall (txctl_fall)
+    );
+
+endmodule
