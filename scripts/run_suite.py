@@ -2,10 +2,6 @@
 # ===========================================================================
 # run_suite.py : run make targets as checks and count them
 # ===========================================================================
-"""Runs each named make target as one check, in parallel, keeps its log in
-build/logs, and closes with the line 'N passed, N failed'. A target that
-cannot run counts as failed."""
-
 import argparse
 import concurrent.futures
 import os
@@ -43,13 +39,15 @@ def main():
     log_dir = os.path.join("build", "logs")
     os.makedirs(log_dir, exist_ok=True)
 
+    known = read_known_misses("tests/known_misses.txt")
+
     passed, failed = [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_target, t, log_dir) for t in args.targets]
         for future in concurrent.futures.as_completed(futures):
             target, code, seconds, log_path = future.result()
-            status = "PASS" if code == 0 else "FAIL"
-            print(f"{status}  {target:40s} {seconds:7.1f} s  {log_path}", flush=True)
+            status = "PASS" if code == 0 else ("KNOWN" if target in known else "FAIL")
+            print(f"{status:5s}  {target:40s} {seconds:7.1f} s  {log_path}", flush=True)
             (passed if code == 0 else failed).append((target, log_path))
 
     for target, log_path in failed:
@@ -57,8 +55,34 @@ def main():
         with open(log_path, errors="replace") as log:
             print("".join(log.readlines()[-25:]), end="")
 
+    # Known misses count as failed, but only an unlisted failure or a listed
+    # check that now passes fails the suite, so the list stays exact
+    unexpected = [t for t, _ in failed if t not in known]
+    stale = [t for t, _ in passed if t in known]
+    for target in failed:
+        if target[0] in known:
+            print(f"known miss: {target[0]}: {known[target[0]]}")
+    for target in stale:
+        print(f"listed as a known miss but passes, remove it from the list: {target}")
+
     print(f"\n{len(passed)} passed, {len(failed)} failed")
-    return 0 if not failed else 1
+    return 1 if unexpected or stale else 0
+
+
+def read_known_misses(path):
+    known = {}
+    if not os.path.exists(path):
+        return known
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            target, _, reason = line.partition(":")
+            if not reason.strip():
+                sys.exit(f"{path}:{number}: a known miss needs a reason")
+            known[target.strip()] = reason.strip()
+    return known
 
 
 if __name__ == "__main__":
