@@ -1,0 +1,160 @@
+# verif-core: disparity core against the model
+
+The testbenches in `tests/unit/core` drive `depth_front`, `depth_match` and
+`depth_core` in Verilator 5.046 and compare every word they produce with
+`hussar::run` on the same image pair and configuration. The replay stream
+follows specification section 5.1 (pixel i in cycle 5(i >> 2) + (i & 3), a
+frame start with its trigger count, 33 blank lines unless stated, random
+values on every input that is not valid). Output row f is expected in line
+period f + 26 as W consecutive words (section 5.2), and the transform streams
+of `depth_front` in the periods and cycle windows of section 5.6. The trace
+taps carry no row number, so their words are taken in raster order from the
+start of each frame. Undriven state starts random (`--x-initial unique`,
+seed 7). The four-state run uses Icarus Verilog 13.
+
+The configurations are listed in the following table. The specification
+gives no line length for reduced frames, so one was chosen per width with
+room for the matchers.
+
+| Configuration | Width x height | COARSE_DISP | Line cycles | Used by |
+|---|---|---|---|---|
+| small | 128 x 64 | 8 | 400 | front, match, core scenarios, planted faults |
+| scene | 160 x 96 | 16 | 480 | seven rendered scenes, back to back |
+| xprop | 64 x 16 | 8 | 200 | Icarus four-state run |
+| full | 1280 x 800 | 64 | 2,000 | seven rendered scenes, one run each |
+
+Commands: `make test-core-front test-core-match test-core-frames
+test-core-edges test-core-abort test-core-reset test-core-scenes
+test-core-checks test-core-xprop` and `make full-core-scenes`.
+
+## Reduced frames
+
+Every Verilator scenario passes with no mismatching word, output or tap. The
+scenarios and their figures are listed in the following table (cycles of
+clk_core and wall time of the simulation).
+
+| Run | Frames | Content | Cycles | Wall | Result |
+|---|---|---|---|---|---|
+| front random | 6 | textures, flat areas, noise, ramp 0 to 4N-1, saturated | 234,413 | 0.6 s | pass |
+| front edges | 3 | 4N-1 and 4N-3 against the edges | 118,013 | 0.3 s | pass |
+| front abort | 6 | aborts at periods 10, 58 and 30, then good frames | 159,231 | 0.4 s | pass |
+| front reset | 4 | clk_core resets at periods 47 and 84 | 131,866 | 0.4 s | pass |
+| match random, edges, abort, reset | 19 | as above, streams from the model | 643,523 | 7.0 s | pass |
+| match jitter | 6 | stream starts drawn from cycles 0 to 63 | 234,413 | 2.9 s | pass |
+| core frames | 6 | thresholds (0,0), (15,15), (3,1), others, changed mid-frame in two | 234,413 | 4.7 s | pass |
+| core frames, 28 blank lines | 6 | the same with the shortest frame | 222,413 | 2.2 s | pass |
+| core edges | 3 | design review R9 case | 118,013 | 2.0 s | pass |
+| core abort | 6 | no rows out, 33 rows out with the row cut, at a line start | 159,231 | 2.7 s | pass |
+| core reset | 4 | reset with rows out and in blanking, frame start in the first cycle after release | 131,866 | 2.1 s | pass |
+| core scenes | 7 | rendered scenes at 160 x 96 | 435,373 | 6.2 s | pass |
+
+The aborted frames behave as section 5.2 states. The frame aborted in period
+58 had 33 rows out, the row in progress was cut and one out_frame_abort
+followed. The frame aborted in period 10 had no rows out and no pulse. The
+stream timing seen in the small configuration is shown below.
+
+    period_start follows in_line_start by 1 cycles
+    full stream rows start in cycles 14 to 14 and end in cycles 141 to 141 of their periods
+    half stream rows start in cycles 14 to 14 and end in cycles 77 to 77 of their periods
+    quarter stream rows start in cycles 26 to 26 and end in cycles 88 to 88 of their periods
+    output rows start in cycles 13 to 13 and end in cycles 140 to 140 of their periods
+
+The core also passes the random scenario with 200-cycle lines at 128 x 64,
+the same ratio of line to width as the full frame. The core scenarios pass
+again with the image seeds 2 to 6, 8 and 9, and with the seeds 2 to 6, 8, 9
+and 11 for the random initial state.
+
+## Full-size scenes
+
+Each scene of `tests/cases/scenes` was rendered at 1280 x 800 and run as one
+frame with COARSE_DISP 64, three runs at a time. Every output word and every
+tap word matches the model. The results are listed in the following table.
+
+| Scene | Cycles | Wall | Valid | Left-right | Median | Result |
+|---|---|---|---|---|---|---|
+| fronto | 1,674,013 | 30.2 s | 964,453 | 55,835 | 3,712 | pass |
+| full_range | 1,674,013 | 34.3 s | 899,735 | 122,747 | 1,518 | pass |
+| layers | 1,674,013 | 29.8 s | 897,592 | 124,385 | 2,023 | pass |
+| left_edge | 1,674,013 | 30.7 s | 886,996 | 134,947 | 2,057 | pass |
+| low_contrast | 1,674,013 | 24.9 s | 958,224 | 63,655 | 2,121 | pass |
+| slanted | 1,674,013 | 31.2 s | 959,207 | 63,609 | 1,184 | pass |
+| small_objects | 1,674,013 | 20.2 s | 953,769 | 67,664 | 2,567 | pass |
+
+The simulation runs at 49,000 to 83,000 cycles per second, depending on the
+load of the shared machine, so one 1,666,000-cycle frame takes 20 s to 35 s.
+The runs include 8,013 cycles of reset and drain around the frame. Output rows start in cycle 13 and end in
+cycle 1,292 of their periods.
+
+## Four-state run after reset
+
+`test-core-xprop` fails, because Icarus does not elaborate `match_search`.
+
+    rtl/core/match_search.sv:351: error: the type of the variable 'bank_word' doesn't match the context type.
+    rtl/core/match_search.sv:360: error: the type of the variable 'bank_word' doesn't match the context type.
+
+Both lines assign the whole array `bank_word`, whose elements are driven by
+module ports, to a flop array. Icarus 13 treats it as a net array and refuses
+the assignment. Verilator and read_slang accept it. With a copy of the file in
+the build folder that assigns the 16 elements in a loop, the run passes, as
+shown in the following table.
+
+| match_search | Elaboration | Unknown control outputs after reset | Words checked | Result |
+|---|---|---|---|---|
+| as committed | 8 errors | not run | none | fail |
+| element-wise copy | clean | 0 | 1,024 of 1,024, all equal to the model | pass |
+
+The testbench first used `$isunknown` on the concatenated control outputs.
+Icarus then reported unknown values in the cycle after each failed word
+compare, while the same signals printed as known. The check now reduces the
+bits with XOR and compares the result with x. Forcing out_valid to x for one
+cycle (`+inject_x`) is reported as expected.
+
+    ERROR cycle 15: unknown control output: out_valid x out_row_start 0 out_frame_end 0 out_frame_abort 0
+    FAIL: 1 errors
+
+## Cell models and reset
+
+`rtl/cells/macros.txt` lists sram2p_320x9, 640x9, 1280x9 and 1280x32, which
+`match_rows` uses, but their models were not generated in `rtl/cells`, so every
+build of `depth_match` and `depth_core` stops with MODMISSING. The runs above
+used models written by `scripts/gen_cells.py --rtl-dir` into the build folder
+(`VC_CELL_DIR`).
+
+In the two-state simulation an asynchronous reset that is low from time 0
+never reaches the flops on clk_div, because the divider holds clk_div low and
+no falling edge of the reset is seen. The first runs showed quarter rows
+outside any frame for this reason. The testbenches now start with the reset
+high for one evaluation, as a four-state reset from x does.
+
+With the initial state seed 2, the model of sram2p_320x9 reported a write
+beyond its last word at time 0, before any clock edge. The address is that of
+the model's own randomized write stamp, so reports from time 0 are now left
+out of the count and every later one fails the run.
+
+## Checks that were seen to fail
+
+`test-core-checks` plants one wrong expectation in the last frame of the
+random scenario and requires an error that names it. The planted faults are
+listed in the following table.
+
+| Fault | Testbench | Error |
+|---|---|---|
+| output bit 2 at row 32, column 65 | core | mismatch output frame 5 row 32 column 65 expected 0x8004 got 0x8000 |
+| half right disparity at row 16, column 32 | core | mismatch half right frame 5 row 16 column 32 expected 0x1 got 0x0 |
+| no-candidate flag, full left | core | mismatch full left frame 5 row 32 column 65 expected 0x200 got 0x0 |
+| trigger count bit 31 | core | frame 5 row 0 carries count 0x95fb9e5c, expected 0x15fb9e5c |
+| output one period late | core | frame 0 row 0 starts in cycle -387 of period 27 |
+| quarter right transform bit 24 | front | mismatch quarter transform right frame 5 row 8 column 16 |
+
+A truncated PGM stops the scene testbench with exit code 2, and a wrong
+location in the planted table makes `test-core-checks` fail.
+
+## Not checked
+
+Reason codes 1 (no candidate) and 2 (out of view) never occur at the core
+ports. Every frame above reports no window without a candidate, as section
+4.7 predicts, so the no-candidate path of the seeded matchers is not exercised
+by these testbenches. The taps are checked for order and value, not for
+timing, and frame_active only for being high up to period H + 25, because the
+specification defines neither further. The COARSE_DISP 70 configuration was
+not run.
