@@ -1,1 +1,189 @@
-.. registers.rst : placeholder until the section is written
+.. ===========================================================================
+.. registers.rst : register map
+.. ===========================================================================
+
+3 Register Map
+==============
+
+3.1 Addressing
+--------------
+
+Registers are 32 bits wide and are addressed by a 16-bit byte address. Bits
+14:12 select the clock domain (its index in section 2.1 of the
+specification), bits 11:2 the register and bits 1:0 must be zero. An address
+with bit 15 set, a domain without registers (2, clk_sdram_phase, and 5,
+clk_rx), a misaligned address or an unmapped register returns "bad address".
+A write to a read-only register also returns "bad address" and changes
+nothing. Each register lives in the domain given by its address, and a
+register of a domain in reset returns "in reset" (section 4.5).
+
+The access types are listed in the following table.
+
+======  ==========================================================================
+Access  Meaning
+======  ==========================================================================
+RW      read and write
+RO      read only
+W1C     sticky flags, set by events, cleared by writing 1, an event wins a clear
+WO      command bits, act once per write of 1, read as zero
+RSV     reserved, reads zero, writes are ignored, status ok
+======  ==========================================================================
+
+Counters are 32 bits wide, wrap, and are cleared by CONTROL.CLEAR_COUNTERS of
+their domain or by its reset. Every register returns to its reset value when
+its domain is reset. Unused bits read as zero.
+
+3.2 Host Port Registers, clk_usb
+--------------------------------
+
+The registers of the host port are listed in the following table.
+
+======  ============  ======  ============  ==============================================================
+Addr    Name          Access  Reset         Fields
+======  ============  ======  ============  ==============================================================
+0x0000  ID            RO      0x48535052    identification
+0x0004  VERSION       RO      0x00010001    map revision in 31:16, design version in 15:0
+0x0008  SCRATCH       RW      0             free for bus tests
+0x000C  SYS_RESET     RW      0             one bit per domain index, 1 holds the domain in reset.
+                                            Bit 0 (usb) resets the host port after the response and
+                                            reads as zero.
+0x0010  RESET_STATUS  RO      live          one bit per domain index, 1 when the domain is in reset
+0x0014  HOST_STICKY   W1C     0             TIMEOUT per domain in 7:0, REFUSED (domain in reset) per
+                                            domain in 15:8, BAD_COMMAND in 16, DISCARD (bytes dropped
+                                            before a sync byte) in 17
+0x0018  BUS_CLEAN     RO      live          one bit per domain index, 1 when the channel is clean
+0x001C  TIMEOUTS      RO      0             accesses that timed out
+0x0020  DISCARDS      RO      0             bytes dropped while searching for a sync byte
+======  ============  ======  ============  ==============================================================
+
+3.3 System Registers, clk_sys
+-----------------------------
+
+The registers of clk_sys are listed in the following table. The port of each
+field is named in parentheses.
+
+======  =================  ======  ==========  ==================================================================
+Addr    Name               Access  Reset       Fields
+======  =================  ======  ==========  ==================================================================
+0x1000  SCRATCH            RW      0           free for bus tests
+0x1004  CONTROL            WO      0           CLEAR_COUNTERS in 0, TRIGGER_PRESET in 1 (cmd_trigger_preset),
+                                               CLEAR_SDRAM_STATS in 2
+0x1010  STATUS             RO      live        SENSOR_LOST_L in 0, SENSOR_LOST_R in 1 (sensor_lost_l, _r)
+0x1014  STICKY             W1C     0           LOSS_L in 0, LOSS_R in 1, DROP_L in 2, DROP_R in 3,
+                                               UNTAGGED_L in 4, UNTAGGED_R in 5
+0x1020  TRIGGER_PERIOD     RW      2,083,333   clk_sys cycles between triggers (cfg_trigger_period)
+0x1024  LATENCY_LIMIT      RW      1,500,000   trigger-to-FV limit in clk_sys cycles, clamped to 1,950,000
+                                               on write (cfg_latency_limit)
+0x1028  TRIGGER_ENABLE     RW      1           ENABLE in 0 (cfg_trigger_enable)
+0x102C  TRIGGER_COUNT      RO      live        trigger count (trigger_count)
+0x1030  TRIGGER_PRESET     RW      0           loaded into the trigger count by CONTROL.TRIGGER_PRESET
+                                               (cfg_trigger_preset)
+0x1040  FRAMES_L           RO      0           left frames written complete (evt_frame_l)
+0x1044  FRAMES_R           RO      0           right frames written complete (evt_frame_r)
+0x1048  DROPS_L            RO      0           left frames dropped by the guard (evt_drop_l)
+0x104C  DROPS_R            RO      0           right frames dropped by the guard (evt_drop_r)
+0x1050  UNTAGGED_L         RO      0           left frame starts outside the latency limit (evt_untagged_l)
+0x1054  UNTAGGED_R         RO      0           right frame starts outside the latency limit (evt_untagged_r)
+0x1058  LOSSES_L           RO      0           left sensor loss events (evt_loss_l)
+0x105C  LOSSES_R           RO      0           right sensor loss events (evt_loss_r)
+0x1060  PAIRS_REPLAYED     RO      0           pairs replayed to the core (evt_pair_replayed)
+0x1064  PAIRS_PASSED       RO      0           complete pairs passed over by the replay (evt_pair_passed)
+0x1080  SDRAM_CYCLES       RO      0           clk_sys cycles since the statistics were cleared
+0x1084  SDRAM_BUSY         RO      0           cycles with a command or data on the bus (sdram_busy)
+0x1088  SDRAM_DATA         RO      0           cycles with a data word on the bus (sdram_data)
+0x108C  SDRAM_REFRESHES    RO      0           refresh commands (sdram_refresh)
+0x1090  GRANTS_CAPTURE_L   RO      0           grants to the left capture port (sdram_grant[0])
+0x1094  GRANTS_CAPTURE_R   RO      0           grants to the right capture port (sdram_grant[1])
+0x1098  GRANTS_REPLAY      RO      0           grants to the replay (sdram_grant[2])
+0x109C  GRANTS_TRACE       RO      0           grants to the trace writer (sdram_grant[3])
+0x10A0  GRANTS_HOST        RO      0           grants to the host block read (sdram_grant[4])
+0x10A4  SDRAM_WAIT_MAX     RO      0           longest wait for a grant in cycles, 15:0 (sdram_wait, valid
+                                               with a grant)
+0x10C0  I2C_DIVIDER        RW      312         clk_sys cycles per quarter SCL period, 15:0 (cfg_i2c_divider)
+0x10C4  I2C_COMMAND        WO      0           DATA in 7:0, START in 8, STOP in 9, WRITE in 10, READ in 11,
+                                               NACK in 12 (i2c_cmd_*). A write with any of 11:8 set issues
+                                               one command (i2c_cmd_valid).
+0x10C8  I2C_STATUS         RO      live        BUSY in 0, NACK in 1, LOST in 2, read byte in 15:8
+0x1100  trace writer       RSV                 0x1100 to 0x113C, section 9.4 of the specification
+======  =================  ======  ==========  ==================================================================
+
+The SDRAM statistics are cleared by CONTROL.CLEAR_SDRAM_STATS, and the
+efficiency over a window is SDRAM_DATA / SDRAM_CYCLES.
+
+3.4 Core Registers, clk_core
+----------------------------
+
+The registers of clk_core are listed in the following table.
+
+======  ================  ======  ==========  ==================================================================
+Addr    Name              Access  Reset       Fields
+======  ================  ======  ==========  ==================================================================
+0x3000  SCRATCH           RW      0           free for bus tests
+0x3004  CONTROL           WO      0           CLEAR_COUNTERS in 0
+0x3010  STATUS            RO      live        BUSY in 0, a frame is in the core (core_busy)
+0x3014  STICKY            W1C     0           UNDERRUN in 0, ABORT in 1, TRACE_OVERFLOW in 2 (reads 0 until
+                                              the trace unit is built)
+0x3020  THRESHOLDS        RW      0x00000201  LR_THRESHOLD in 3:0, reset 1 (cfg_lr_threshold),
+                                              MEDIAN_THRESHOLD in 11:8, reset 2 (cfg_median_threshold)
+0x3040  FRAMES_DONE       RO      0           frames completed by the core (evt_frame_done)
+0x3044  UNDERRUNS         RO      0           replay underruns (evt_underrun)
+0x3048  ABORTS            RO      0           frames aborted (evt_abort)
+0x304C  LAST_FRAME        RO      live        trigger count of the last frame started (last_frame_count)
+0x3100  trace capture     RSV                 0x3100 to 0x313C, section 9.4 of the specification
+======  ================  ======  ==========  ==================================================================
+
+The core samples the thresholds at in_frame_start, as section 5.5 of the
+specification states.
+
+3.5 Transmit Registers, clk_tx
+------------------------------
+
+The registers of clk_tx are listed in the following table. Addresses are sent
+most significant byte first on the wire, and the register holds them as one
+number (for example, IP address 192.168.1.10 is 0xC0A8010A).
+
+======  ================  ======  ==============  ==============================================================
+Addr    Name              Access  Reset           Fields
+======  ================  ======  ==============  ==============================================================
+0x4000  SCRATCH           RW      0               free for bus tests
+0x4004  CONTROL           WO      0               CLEAR_COUNTERS in 0
+0x4010  STATUS            RO      live            LINK_UP in 0 (link_up)
+0x4014  STICKY            W1C     0               OVERRUN in 0, ABORT_SENT in 1
+0x4020  MAC_LOW           RW      0x00000001      MAC address bits 31:0 (cfg_mac)
+0x4024  MAC_HIGH          RW      0x00000200      MAC address bits 47:32 in 15:0
+0x4028  IP_ADDRESS        RW      0xC0A8010A      own IP address (cfg_ip)
+0x402C  UDP_PORTS         RW      0x13881388      source port in 15:0 (cfg_udp_source), destination port in
+                                                  31:16 (cfg_udp_dest), both 5000
+0x4030  DEST_IP           RW      0xC0A80101      destination IP address (cfg_dest_ip)
+0x4034  DEST_MAC_LOW      RW      0xFFFFFFFF      destination MAC bits 31:0 (cfg_dest_mac)
+0x4038  DEST_MAC_HIGH     RW      0x0000FFFF      destination MAC bits 47:32 in 15:0
+0x4040  PAIRS_FORWARDED   RO      0               frames closed by an end-of-frame packet (evt_pair_forwarded)
+0x4044  PACKETS_SENT      RO      0               disparity packets sent (evt_packet)
+0x4048  ABORTS_SENT       RO      0               abort packets sent (evt_abort_sent)
+0x404C  STATUS_PACKETS    RO      0               status packets sent (evt_status_packet)
+======  ================  ======  ==============  ==============================================================
+
+The receive side uses MAC_LOW, MAC_HIGH and IP_ADDRESS for ARP. The host
+changes them only while no frame is being forwarded, because clk_rx takes them
+as quasi-static values.
+
+3.6 Pixel Registers, clk_pix_l and clk_pix_r
+--------------------------------------------
+
+Each eye has the registers of the following table, at base 0x6000 for the left
+eye and 0x7000 for the right eye. Their clock is the sensor's PCLK, so they
+return "timeout" while the sensor clock is absent.
+
+======  ================  ======  ==========  ==================================================================
+Offset  Name              Access  Reset       Fields
+======  ================  ======  ==========  ==================================================================
+0x000   SCRATCH           RW      0           free for bus tests
+0x004   CONTROL           WO      0           CLEAR_COUNTERS in 0
+0x010   STATUS            RO      live        IN_FRAME in 0 (in_frame), RESYNC in 1 (resync)
+0x014   STICKY            W1C     0           OVERRUN in 0, BAD_FRAME in 1
+0x020   GEOMETRY          RW      0x03200500  WIDTH in 10:0, reset 1280 (cfg_width), HEIGHT in 25:16,
+                                              reset 800 (cfg_height)
+0x040   FRAMES            RO      0           frame starts seen (evt_frame)
+0x044   BAD_FRAMES        RO      0           frames marked bad (evt_bad)
+0x048   OVERRUNS          RO      0           words lost to a full capture FIFO (evt_overrun)
+======  ================  ======  ==========  ==================================================================

@@ -5,3 +5,302 @@
 2 Clocks and Resets
 ===================
 
+2.1 Clock Domains
+-----------------
+
+One EHXPLLL in the FPGA top level, fed by the 25 MHz oscillator, runs its VCO
+at 500 MHz and gives the internal clocks. The other clocks arrive on
+clock-capable pins. The domains are listed in the following table. The index
+is used by the reset register and by the register addresses of section 9.
+
+=====  ===============  =======================  ============  ==========================================================
+Index  Clock            Source                   Frequency     Contents
+=====  ===============  =======================  ============  ==========================================================
+0      clk_usb          bridge CLKOUT pin        60 MHz        host port, register bus requester, local registers
+1      clk_sys          PLL CLKOP, divide 4      125 MHz       SDRAM controller and arbiter, input bridge write side,
+                                                               replay read side, trigger generator, sensor watchdog,
+                                                               trace writer, I2C and MDIO masters
+2      clk_sdram_phase  PLL CLKOS, divide 4      125 MHz       SDRAM clock pin and read capture, programmable phase
+3      clk_core         PLL CLKOS2, divide 10    50 MHz        disparity core, replay output side, output bridge input
+                                                               side, trace capture
+4      clk_tx           PLL CLKOS3, divide 4     125 MHz       MAC transmit and framer
+5      clk_rx           RGMII RXC pin            125 MHz       MAC receive
+6      clk_pix_l        left PCLK pin            up to 80 MHz  left capture
+7      clk_pix_r        right PCLK pin           up to 80 MHz  right capture
+\-     clk_core_div2    ckdiv2_x1 in the core    25 MHz        quarter transforms and coarse matcher, reset with clk_core
+=====  ===============  =======================  ============  ==========================================================
+
+Every pair of domains is asynchronous. No path crosses between two domains
+except through the blocks of section 2.4, and every crossing is listed in
+section 11.
+
+2.2 Reset Sources
+-----------------
+
+Each domain has its own reset synchronizer in ``rst_ctrl``. Its reset asserts
+asynchronously and is released by two flops of the domain's own clock. A
+domain without a running clock therefore stays in reset until its clock
+returns. Reset is active low and named ``rst_n`` or ``<domain>_rst_n``.
+
+A domain is reset by any of the following sources:
+
+* power-on (``por_n`` low) or PLL lock low,
+* the board reset input,
+* its own bit of SYS_RESET (section 9), held for as long as the bit is 1.
+
+Bit 0 of SYS_RESET resets the usb domain, which contains the register itself.
+The host port acts on it only after the response to that write has been
+passed to the bridge, and a counter outside the usb reset then holds the
+domain in reset for 16 clk_usb cycles. The usb reset clears SYS_RESET, so it
+also releases every domain that the host was holding.
+
+2.3 Reset of One Domain
+-----------------------
+
+A reset of one domain alone leaves every other domain running. No port accepts
+a transfer while the logic behind it is in reset, and every crossing resumes
+without a phantom or a lost transfer that is not counted. The following table
+states, per domain, what its reset alone clears and what each neighbour sees.
+
+===============  ===========================================  ===============================================================
+Domain           Cleared by its reset                         Seen by the neighbours
+===============  ===========================================  ===============================================================
+clk_usb          host port, request parser, bridge buffers,   Requests in flight are withdrawn without commit, so a write
+                 SYS_RESET, usb-local registers               that had not been committed never lands. A request or response
+                                                              cut by the reset is lost, and the host resynchronizes on the
+                                                              next request sync byte. Domains held by SYS_RESET are
+                                                              released.
+clk_sys          slot table (every slot free), replay read    Capture FIFOs refuse writes until their pointer reset
+                 side, SDRAM controller and arbiter, trigger  completes, and the pixel side counts the lost words as an
+                 generator (count 0, slot counter 0),         overrun and marks the frame bad. The replay aborts the frame
+                 watchdog, trace writer, I2C master, sys      in progress (in_frame_abort) and the output bridge closes it
+                 registers                                    with an abort packet. SDRAM contents are not relied on after
+                                                              the reset, since refresh stops while it lasts. Register
+                                                              accesses return "in reset".
+clk_sdram_phase  read capture alignment                       The SDRAM controller holds off commands until the phase
+                                                              domain is out of reset.
+clk_core         disparity core, replay output side, output   The replay sees no line acknowledge and stops at a line
+                 bridge input side, trace capture, core       boundary. The pair in progress is passed over and counted.
+                 registers (thresholds to defaults)           The output FIFO and trace FIFO are flushed by their pointer
+                                                              reset. The framer closes a frame in progress with an abort
+                                                              packet.
+clk_tx           MAC transmit, framer, tx registers (network  The output FIFO refuses writes until its pointer reset
+                 addresses to defaults)                       completes. The core drops the rows of the frame in progress,
+                                                              which is not forwarded.
+clk_rx           MAC receive, ARP responder                   ARP requests during the reset are not answered.
+clk_pix_l/_r     capture of that eye, clock presence          The watchdog sees no toggle and flags the loss. The capture
+                 divider, capture FIFO write side, pixel      FIFO is flushed. The frame in progress is marked bad and its
+                 registers (geometry to defaults)             pair is dropped. The other eye, the core and the link run on.
+===============  ===========================================  ===============================================================
+
+The watchdog never resets a pixel domain. A lost sensor is handled as section
+10 states.
+
+2.4 Crossing Blocks
+-------------------
+
+Every crossing uses one of the blocks in ``rtl/common``, listed in the
+following table.
+
+==================  ============================================================================
+Block               Behaviour
+==================  ============================================================================
+cdc_reset_sync      Reset synchronizer, asynchronous assertion, release after two clock edges.
+cdc_bit_sync        Two-flop synchronizer per bit, with a reset value per bit. Only for levels
+                    that change one bit at a time (Gray codes, flags, quasi-static values).
+cdc_pulse           Event transfer on a four-phase handshake (section 2.5).
+cdc_fifo            Asynchronous FIFO on an SRAM macro with Gray pointers (section 2.6).
+rst_ctrl            Reset controller of section 2.2.
+==================  ============================================================================
+
+Multi-bit data crosses only as data bundled with a synchronized level, and is
+held stable from one cycle before the level changes until the handshake has
+completed. The routed delay of every bundled path must stay below one period
+of the destination clock, which the crossing check of section 11 confirms.
+
+2.5 Event Transfer
+------------------
+
+``cdc_pulse`` carries single-cycle events. The source raises a level request,
+the destination answers with a level acknowledge and emits one pulse, and
+each side drops its level after seeing the other's. The ports are listed in
+the following table.
+
+===========  =====  ==========================================================================
+Port         Dir    Meaning
+===========  =====  ==========================================================================
+src_pulse    in     event, one cycle of the source clock
+src_busy     out    a transfer or a queued event is pending
+src_lost     out    one cycle, an event was merged into a queued one or its transfer timed out
+dst_pulse    out    event, one cycle of the destination clock
+===========  =====  ==========================================================================
+
+One event can wait while another is in flight. A round trip takes about five
+cycles of each clock. The destination's request synchronizer resets high, so
+a destination leaving reset does not act on a request until it has seen it
+low. The source abandons a request after ``TIMEOUT`` source cycles (1,024 by
+default) and reports it with src_lost. The event may still have been
+delivered in that case.
+
+2.6 Asynchronous FIFO
+---------------------
+
+``cdc_fifo`` has the parameters ``DEPTH`` (a power of two of at least 4) and
+``WIDTH``, and stores its words in the macro ``sram2p_<DEPTH>x<WIDTH>``. The
+write port is a valid and ready pair. The read port is show-ahead: r_data
+holds the oldest word while r_valid is high and moves on in the cycle after
+r_valid and r_ready are both high. The FIFO holds DEPTH words, and a word
+written on one write edge is presented at the read port after the third read
+edge that follows.
+
+The pointers have no asynchronous reset, because a reset on one side must not
+move a pointer that the other side is still comparing. They are cleared by a
+request and acknowledge handshake that runs only while both clocks are
+present.
+
+1. The read side raises the flush request when it leaves reset, or when the
+   write side signals that it has been reset.
+2. The write side, on seeing the request, stops writing, clears its pointer
+   and raises the acknowledge.
+3. The read side, on seeing the acknowledge, clears its pointer, waits two
+   cycles and drops the request.
+4. The write side drops the acknowledge and resumes two cycles later. The read
+   side resumes two cycles after seeing the acknowledge low.
+
+Both ports refuse transfers while their own side is in reset and while the
+handshake is in progress. The contents are discarded by every flush. A reset
+of one side is seen by the other within three of its cycles, and words read in
+that time are words written before the reset.
+
+2.7 Register Bus Handshake
+--------------------------
+
+The host port in clk_usb requests every register access of another domain
+through one channel per target (sys, core, tx, pix_l, pix_r). The usb-local
+registers are accessed directly. A channel carries the signals of the
+following table.
+
+===========  ===================  ====================================================================
+Signal       Direction            Meaning
+===========  ===================  ====================================================================
+req          to target            level, an access is requested
+tag          to target            4-bit Gray code, advanced by one for every new access
+write        to target            bundled with req
+offset       to target            word offset in the domain, bundled with req
+wdata        to target            bundled with req
+commit       to target            level, the requester has accepted the acknowledge
+ack          to requester         level, the target has read the register
+ack tag      to requester         tag of the acknowledged request, set one cycle before ack
+error        to requester         bad offset, bundled with ack
+rdata        to requester         register value at the time of the access, bundled with ack
+seen req     to requester         last stable request level seen by the target
+seen tag     to requester         last stable tag seen by the target
+===========  ===================  ====================================================================
+
+The target treats a sample of req and tag as valid only when it repeats in two
+successive cycles, and takes bundled signals directly. An access runs in the
+following order.
+
+1. The requester waits until the channel is clean (below), advances the tag,
+   sets write, offset and wdata, and raises req one cycle later.
+2. The target sees req high and reads the register. It sets rdata, error and
+   the ack tag, then raises ack.
+3. The requester sees ack with the current tag and reports the result to the
+   host. It raises commit, and drops req one cycle later.
+4. The target sees req low in two successive samples. Commit rose a cycle
+   before req fell, so its synchronized value has settled by then. For a
+   write without error the target writes the register if commit is high, and
+   in the same cycle drops ack and reports seen req low with the tag.
+5. The requester drops commit after ack has fallen.
+
+A channel is clean when the requester sees ack low, seen req low and seen tag
+equal to its own tag in two successive cycles. The target can then no longer
+act on any earlier request.
+
+The requester returns an error code instead of waiting in two cases.
+
+* The target domain is in reset, as seen through a synchronizer of its reset.
+  The access returns "in reset" at once, or withdraws its request if it was
+  already raised.
+* 1,024 clk_usb cycles have passed since the channel took the access, counting
+  the wait for a clean channel. The access returns "timeout" and withdraws its
+  request.
+
+A withdrawal always drops req with commit low, so the target never writes.
+
+After a withdrawal the channel refuses new accesses until it is clean again,
+that is, until the old request has been acknowledged and released or the
+target has confirmed that it saw the request low. An acknowledge whose tag is
+not the current one is discarded. A target leaving reset reports seen req
+high, ignores a request until it has seen it low or with a new tag, and so
+never performs an access that was raised before its reset.
+
+The outcomes at a target whose clock stops or which is reset are listed in
+the following table.
+
+===================================================  ====================  ==============================
+Event                                                Host sees             Register
+===================================================  ====================  ==============================
+target clock stopped before the access               timeout               unchanged
+target reset before the acknowledge is seen          in reset or timeout   reset value
+target clock stops between ack and commit            ok                    written when the clock returns
+target reset between ack and commit                  ok                    reset value
+usb reset during an access                           no response           unchanged, or written if the
+                                                                           commit had been seen
+===================================================  ====================  ==============================
+
+The case that motivates the tag and the commit is run as the directed test
+``late restart`` of the register bus testbench. The left pixel clock (80 MHz)
+is stopped and the host reads register A of the pix_l domain, with the read of
+register B queued behind it. The clock restarts shortly before the timeout, so
+that the target samples A's request 5 ns before it is withdrawn. The host
+reports a timeout for A and takes B. Without the clean rule, B's request would
+rise about 17 ns after the withdrawal, the target would acknowledge A about
+20 ns after it, and the host would see that acknowledge about 50 ns after it
+and return A's value as B's. Here B's request rises only when the channel is
+clean, and an acknowledge carrying A's tag is discarded, so B returns B's
+value. A request seen high in a single sample is not taken at all. When A is a
+write, the target commits it only if it was reported ok.
+
+The testbench sweeps the first edge of the restarted clock from 150 ns before
+to 20 ns after the withdrawal in 1 ns steps, for a read and for a write. A
+completes when the restart comes more than about 95 ns before the withdrawal
+and times out otherwise. In every step B returns B's value, and the target
+commits the write exactly when A is reported ok.
+
+2.8 Model Check of the Handshake
+--------------------------------
+
+The handshake of section 2.7 is model-checked in Murphi (``rtl/host/reg_bus.m``,
+``make model-host``). The model steps the requester and one target on
+independent clock edges. A flop resolves to the old or the new value of a
+signal that changed at the other side's latest edge, each tag bit on its own,
+and samples every earlier change correctly. The host issues up to three reads
+or writes. The target can stop for any time and is reset once, and the usb
+domain is reset once. A timeout can expire on any cycle of a pending access.
+
+The model checks the following properties:
+
+* a read answered "ok" returns the value read for that access,
+* a write answered with an error is never committed,
+* no write is committed twice or without an "ok" answer,
+* a write answered "ok" is committed before the channel is clean again,
+  unless a target reset cleared it after the target had taken it,
+* the channel can always return to idle with no access pending (liveness).
+
+The safety properties are checked with three accesses (1,498,090 states) and
+the liveness property with two (251,055 states), each in under a minute on
+three threads.
+
+The first run found that a target reset just after the acknowledge cleared the
+read value while the requester's synchronized ack still showed 1 for two of its
+cycles, so the host was answered "ok" with the reset value. The target now
+holds its response (read value, error and ack tag) through a reset, and the
+directed test ``reset after ack`` of the register bus testbench covers the
+case.
+
+The model leaves out the following: the 1,024-cycle timer (a timeout may occur
+on any cycle instead), the extra read cycles of regs_sys, tag wrap (the model
+uses 2-bit tags and at most three accesses, the design 4-bit tags), and the
+bundled data, which is assumed stable by the time the target takes it
+(section 2.4).

@@ -1,0 +1,253 @@
+// ===========================================================================
+// regs_sys.sv : clk_sys register file
+// ===========================================================================
+
+module regs_sys
+    import host_pkg::reg_req_t, host_pkg::reg_rsp_t, host_pkg::OFFSET_BITS;
+(
+    input  logic        clk,
+    input  logic        rst_n,
+    input  reg_req_t    bus_req,
+    output reg_rsp_t    bus_rsp,
+
+    // Trigger generator
+    output logic [31:0] cfg_trigger_period,
+    output logic [31:0] cfg_latency_limit,
+    output logic        cfg_trigger_enable,
+    output logic [31:0] cfg_trigger_preset,
+    output logic        cmd_trigger_preset,
+    input  logic [31:0] trigger_count,
+
+    // Watchdog, slot table and replay
+    input  logic        sensor_lost_l,
+    input  logic        sensor_lost_r,
+    input  logic        evt_frame_l,
+    input  logic        evt_frame_r,
+    input  logic        evt_drop_l,
+    input  logic        evt_drop_r,
+    input  logic        evt_untagged_l,
+    input  logic        evt_untagged_r,
+    input  logic        evt_loss_l,
+    input  logic        evt_loss_r,
+    input  logic        evt_pair_replayed,
+    input  logic        evt_pair_passed,
+
+    // SDRAM arbiter
+    input  logic        sdram_busy,
+    input  logic        sdram_data,
+    input  logic        sdram_refresh,
+    input  logic [4:0]  sdram_grant,
+    input  logic [15:0] sdram_wait,
+
+    // I2C master
+    output logic [15:0] cfg_i2c_divider,
+    output logic        i2c_cmd_valid,
+    output logic [7:0]  i2c_cmd_data,
+    output logic        i2c_cmd_start,
+    output logic        i2c_cmd_stop,
+    output logic        i2c_cmd_write,
+    output logic        i2c_cmd_read,
+    output logic        i2c_cmd_nack,
+    input  logic        i2c_busy,
+    input  logic        i2c_nack,
+    input  logic        i2c_lost,
+    input  logic [7:0]  i2c_rdata
+);
+
+    localparam logic [31:0] LATENCY_MAX = 32'd1_950_000;
+
+    logic [OFFSET_BITS-1:0] offset;
+    logic                   write;
+    logic [31:0]            wdata;
+    logic [31:0]            rdata;
+    logic                   bad;
+    logic                   wr_en;
+
+    logic [31:0] scratch;
+    logic [5:0]  sticky;
+    logic        clear_counters;
+    logic        clear_stats;
+    logic [31:0] count [10];
+    logic [31:0] stat [9];
+    logic [15:0] wait_max;
+    logic [31:0] count_read;
+    logic [31:0] stat_read;
+
+    reg_target #(.READ_CYCLES(3)) u_target (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .bus_req    (bus_req),
+        .bus_rsp    (bus_rsp),
+        .acc_offset (offset),
+        .acc_write  (write),
+        .acc_wdata  (wdata),
+        .acc_rdata  (rdata),
+        .acc_bad    (bad),
+        .wr_en      (wr_en)
+    );
+
+    // ---------------------------------------------------------------------
+    // Writes
+    // ---------------------------------------------------------------------
+
+    wire write_control = wr_en && offset == 10'h001;
+    wire write_sticky  = wr_en && offset == 10'h005;
+    wire write_i2c     = wr_en && offset == 10'h031;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scratch            <= '0;
+            cfg_trigger_period <= 32'd2_083_333;
+            cfg_latency_limit  <= 32'd1_500_000;
+            cfg_trigger_enable <= 1'b1;
+            cfg_trigger_preset <= '0;
+            cfg_i2c_divider    <= 16'd312;
+        end else if (wr_en) begin
+            case (offset)
+                10'h000: scratch            <= wdata;
+                10'h008: cfg_trigger_period <= wdata;
+                10'h009: cfg_latency_limit  <= (wdata > LATENCY_MAX) ? LATENCY_MAX : wdata;
+                10'h00A: cfg_trigger_enable <= wdata[0];
+                10'h00C: cfg_trigger_preset <= wdata;
+                10'h030: cfg_i2c_divider    <= wdata[15:0];
+                default: ;
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_counters     <= 1'b1;
+            clear_stats        <= 1'b1;
+            cmd_trigger_preset <= 1'b0;
+            i2c_cmd_valid      <= 1'b0;
+            i2c_cmd_data       <= '0;
+            i2c_cmd_start      <= 1'b0;
+            i2c_cmd_stop       <= 1'b0;
+            i2c_cmd_write      <= 1'b0;
+            i2c_cmd_read       <= 1'b0;
+            i2c_cmd_nack       <= 1'b0;
+        end else begin
+            clear_counters     <= write_control && wdata[0];
+            cmd_trigger_preset <= write_control && wdata[1];
+            clear_stats        <= write_control && wdata[2];
+            i2c_cmd_valid      <= write_i2c && |wdata[11:8];
+            if (write_i2c) begin
+                i2c_cmd_data  <= wdata[7:0];
+                i2c_cmd_start <= wdata[8];
+                i2c_cmd_stop  <= wdata[9];
+                i2c_cmd_write <= wdata[10];
+                i2c_cmd_read  <= wdata[11];
+                i2c_cmd_nack  <= wdata[12];
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Sticky flags and counters
+    // ---------------------------------------------------------------------
+
+    wire [5:0] sticky_set = {evt_untagged_r, evt_untagged_l, evt_drop_r, evt_drop_l,
+                             evt_loss_r, evt_loss_l};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)            sticky <= '0;
+        else if (write_sticky) sticky <= (sticky & ~wdata[5:0]) | sticky_set;
+        else                   sticky <= sticky | sticky_set;
+    end
+
+    reg_counters #(.COUNT(10)) u_counters (
+        .clk         (clk),
+        .clear       (clear_counters),
+        .event_pulse ({evt_pair_passed, evt_pair_replayed, evt_loss_r, evt_loss_l,
+                       evt_untagged_r, evt_untagged_l, evt_drop_r, evt_drop_l,
+                       evt_frame_r, evt_frame_l}),
+        .value       (count)
+    );
+
+    reg_counters #(.COUNT(9)) u_stats (
+        .clk         (clk),
+        .clear       (clear_stats),
+        .event_pulse ({sdram_grant, sdram_refresh, sdram_data, sdram_busy, 1'b1}),
+        .value       (stat)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)                                    wait_max <= '0;
+        else if (clear_stats)                          wait_max <= '0;
+        else if (|sdram_grant && sdram_wait > wait_max) wait_max <= sdram_wait;
+    end
+
+    // ---------------------------------------------------------------------
+    // Reads
+    // ---------------------------------------------------------------------
+
+    // The read mux works from a local copy of the offset, because the
+    // target's copy drives every write decode as well and sits far away. Its
+    // first level is registered, and the target waits two extra cycles. The
+    // value is selected by the low offset bits, since an error carries no
+    // value. All of this closes at 167 MHz.
+    logic [OFFSET_BITS-1:0] read_offset;
+    logic                   read_write;
+    logic [31:0] register_read;
+    logic        read_counters;
+    logic        read_stats;
+    logic        read_bad;
+    wire         in_counters = read_offset >= 10'h010 && read_offset <= 10'h019;
+    wire         in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
+    wire         in_trace    = read_offset >= 10'h040 && read_offset <= 10'h04F;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_offset <= '0;
+            read_write  <= 1'b0;
+        end else begin
+            read_offset <= offset;
+            read_write  <= write;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_read    <= '0;
+            stat_read     <= '0;
+            register_read <= '0;
+            read_counters <= 1'b0;
+            read_stats    <= 1'b0;
+            read_bad      <= 1'b0;
+        end else begin
+            read_counters <= in_counters;
+            read_stats    <= in_stats;
+            case (read_offset)
+                10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00C,
+                10'h030, 10'h031:                   read_bad <= 1'b0;
+                10'h004, 10'h00B, 10'h029, 10'h032: read_bad <= read_write;
+                default: read_bad <= in_counters || in_stats ? read_write : !in_trace;
+            endcase
+            count_read <= (read_offset[3:0] < 4'd10) ? count[read_offset[3:0]] : '0;
+            stat_read  <= (read_offset[3:0] < 4'd9)  ? stat[read_offset[3:0]]  : '0;
+            case (read_offset[6:0])
+                7'h00:   register_read <= scratch;
+                7'h04:   register_read <= {30'd0, sensor_lost_r, sensor_lost_l};
+                7'h05:   register_read <= {26'd0, sticky};
+                7'h08:   register_read <= cfg_trigger_period;
+                7'h09:   register_read <= cfg_latency_limit;
+                7'h0A:   register_read <= {31'd0, cfg_trigger_enable};
+                7'h0B:   register_read <= trigger_count;
+                7'h0C:   register_read <= cfg_trigger_preset;
+                7'h29:   register_read <= {16'd0, wait_max};
+                7'h30:   register_read <= {16'd0, cfg_i2c_divider};
+                7'h32:   register_read <= {16'd0, i2c_rdata, 5'd0, i2c_lost, i2c_nack, i2c_busy};
+                default: register_read <= '0;
+            endcase
+        end
+    end
+
+    always_comb begin
+        bad = read_bad;
+        if (read_counters)   rdata = count_read;
+        else if (read_stats) rdata = stat_read;
+        else                 rdata = register_read;
+    end
+
+endmodule
