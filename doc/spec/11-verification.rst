@@ -5,3 +5,51 @@
 11 Verification
 ===============
 
+The C++ model of section 4 is the reference for every output bit. Each
+testbench is written from this specification by an engineer who did not
+write the unit under test, and every check is shown to fail once on a bad
+input. A check that cannot run fails.
+
+11.1 Accuracy
+-------------
+
+The renderer (``scripts/scenes/render.py``) draws textured planar layers with
+known disparity from parameter files in ``tests/cases/scenes``. A left pixel is
+occluded when its true match lies outside the right image (x - d < 0) or when
+the right image shows a nearer layer there. Occluded pixels are not counted.
+A counted pixel is a hit when it is valid and its disparity lies within one
+disparity of the truth. An invalid pixel is a miss. The model must hit 90% of
+the counted pixels of every scene at N = 64, and again at N = 70. The misses
+are listed by cause and place in the accuracy record.
+
+11.2 Checks in CI
+-----------------
+
+``make ci`` runs the checks of the following table on reduced frames.
+
+==============================  =================================================================
+Group                           Checks
+==============================  =================================================================
+lint                            Verilator -Wall and read_slang on every unit, document parse
+model                           hand-computed unit tests, bad inputs, second reading on scenes
+cells                           SRAM model, clock conversion RTL against netlist, bad clock case
+units                           SDRAM model and controller, CDC library, register bus, host port,
+                                output bridge, core front end, matchers, core
+core against model              back-to-back frames, thresholds, edges, aborts, resets, scenes
+four-state                      core, host port and output bridge after reset (Icarus)
+top level                       main path and the design review scenarios on short frames
+synthesis                       whole design, clock check, packing, constraint check
+planted faults                  ``tests/faults/table.csv``, each caught by its checks
+==============================  =================================================================
+
+A check that fails stays in and is listed with its reason in
+``tests/known_misses.txt``. The suite counts it as failed and stops only on a
+failure that is not listed, or on a listed check that passes.
+
+11.3 Full-Size Runs
+-------------------
+
+``make full`` runs the checks that do not fit in CI: the accuracy of section
+11.1, the core at 1280x800 against the model on every scene, the full-length
+top-level run, out-of-context timing of every unit, and place and route of
+the whole design with the bitstream pack.
