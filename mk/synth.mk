@@ -16,7 +16,7 @@ OOC_SOURCES  ?= $(SYN_RTL) $(filter fpga/cells/%,$(SYN_FPGA))
 OOC_DIR       = $(BUILD)/ooc/$(UNIT)
 NEXTPNR_OOC  := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer $(PLACER)
 
-SYNTH_RUNS += synth-check ooc-cells
+SYNTH_RUNS += ooc-cells
 
 .PHONY: synth-check ooc ooc-cells
 

@@ -1,0 +1,137 @@
+# ===========================================================================
+# top.mk : subsystem and FPGA top level, constraints, place and route
+# ===========================================================================
+
+TOP_DIR      := $(BUILD)/top
+TOP_MODELS   ?= rtl/cells
+TOP_WRAPPERS ?= fpga/cells
+TOP_PKGS     := rtl/host/host_pkg.sv rtl/net/net_pkg.sv
+TOP_UNITS    := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge
+TOP_LIBS     := $(foreach dir,$(wildcard $(TOP_UNITS)),-y $(dir))
+TOP_RTL      := $(TOP_PKGS) rtl/top/hussar_subsystem.sv
+TOP_FPGA     := fpga/hussar_fpga_top.sv
+TOP_LPF      := fpga/hussar.lpf
+TOP_SEED     ?= 1
+NEXTPNR_TOP  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
+CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst \
+                --clocks doc/spec/02-clocks-resets.rst
+
+LINT_RUNS  += lint-top
+CI_TESTS   += check-constraints test-constraints-bad
+SYNTH_RUNS += synth-top
+FULL_RUNS  += full-pnr
+
+.PHONY: lint-top check-constraints test-constraints-bad synth-top full-pnr
+
+# ---------------------------------------------------------------------------
+# Lint and parse
+# ---------------------------------------------------------------------------
+
+# Modules are found by file name in the unit folders, so a unit's harnesses
+# and unused files are never read.
+lint-top:
+	@mkdir -p $(TOP_DIR)
+	verilator --lint-only -Wall --top-module hussar_subsystem -y $(TOP_MODELS) $(TOP_LIBS) \
+	  $(TOP_MODELS)/cells_pkg.sv $(TOP_RTL)
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module hussar_fpga_top \
+	  -y sim/primitives -y $(TOP_MODELS) $(TOP_LIBS) $(TOP_MODELS)/cells_pkg.sv $(TOP_RTL) $(TOP_FPGA)
+	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
+	  > $(TOP_DIR)/lint_io_cells.v
+	TMPDIR=/tmp yosys -q -l $(TOP_DIR)/slang.log \
+	  -p "read_slang --top hussar_fpga_top -v $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v \
+	      -v $(TOP_DIR)/lint_io_cells.v -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA); \
+	      hierarchy -check -top hussar_fpga_top"
+
+# ---------------------------------------------------------------------------
+# Constraint check, and the same check on planted faults
+# ---------------------------------------------------------------------------
+
+check-constraints:
+	$(CONSTRAINTS) --lpf $(TOP_LPF) --top $(TOP_FPGA)
+
+# Each case copies one input, changes it with one sed expression that must
+# change it, and expects the check to fail with the given message. The
+# inputs are the LPF, the top level, the pin document and the clock table.
+TOP_BAD_CASES := \
+  core-5mhz   lpf    's/"clk_core" *50 MHz/"clk_core" 5 MHz/'            'FREQUENCY NET clk_core is 5.0' \
+  pclk-ball   lpf    's/SITE "F2"/SITE "F3"/'                            'sensor_l_pclk: LOCATE gives F3' \
+  rgmii-type  lpf    's/"rgmii_txc" *IO_TYPE=LVCMOS25/"rgmii_txc" IO_TYPE=LVCMOS33/' 'rgmii_txc: IO_TYPE is LVCMOS33' \
+  no-rule     lpf    's/^FREQUENCY NET  "clk_tx"/FREQUENCY NETS "clk_tx"/'  'unparsed line' \
+  core-div    top    's/CLKOS2_DIV *(10)/CLKOS2_DIV      (8)/'            'CLKOS2_DIV is 8, expected 10' \
+  sdram-phase top    's/CLKOS_CPHASE *(5)/CLKOS_CPHASE    (3)/'            'do not give 180 degrees' \
+  wrong-bank  pins   's/^sensor_r_trig  out    G1    6 /sensor_r_trig  out    G1    7 /' 'ball G1 is in bank 6' \
+  core-40mhz  clocks 's/PLL CLKOS2, divide 10    50 MHz/PLL CLKOS2, divide 10    40 MHz/' 'FREQUENCY NET clk_core is 50.0'
+
+TOP_CHECK_INPUTS := lpf=$(TOP_LPF) top=$(TOP_FPGA) pins=doc/iface/pins.rst \
+                    clocks=doc/spec/02-clocks-resets.rst
+
+test-constraints-bad:
+	@mkdir -p $(TOP_DIR)/bad
+	set -- $(TOP_BAD_CASES); \
+	while [ $$# -ge 4 ]; do \
+	  $(foreach input,$(TOP_CHECK_INPUTS),$(input);) \
+	  eval original=\$$$$2; copy=$(TOP_DIR)/bad/$$1.$${original##*.}; \
+	  sed "$$3" $$original > $$copy; \
+	  cmp -s $$copy $$original && { echo "$$1: the expression changed nothing"; exit 1; }; \
+	  eval $$2=$$copy; \
+	  if $(PYTHON) scripts/check_constraints.py --lpf $$lpf --top $$top --pins $$pins \
+	    --clocks $$clocks > $(TOP_DIR)/bad/$$1.log; then echo "$$1: the check passed"; exit 1; fi; \
+	  grep -qF "$$4" $(TOP_DIR)/bad/$$1.log || { echo "$$1: no '$$4'"; cat $(TOP_DIR)/bad/$$1.log; exit 1; }; \
+	  echo "$$1: caught, $$(grep -c FAIL $(TOP_DIR)/bad/$$1.log) errors"; \
+	  shift 4; \
+	done
+
+# ---------------------------------------------------------------------------
+# Synthesis and packing
+# ---------------------------------------------------------------------------
+
+# The flow reads the ECP5 cell library as black boxes, which lacks the
+# tristate buffer, so BB is declared here and mapped by synth_ecp5.
+synth-top:
+	@mkdir -p $(TOP_DIR)/synth
+	rm -f $(TOP_DIR)/synth/netlist.json $(TOP_DIR)/synth/pack.log
+	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
+	  > $(TOP_DIR)/synth/io_cells.v
+	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth \
+	  SOURCES="-v $(TOP_DIR)/synth/io_cells.v -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA)" \
+	  yosys -q -l $(TOP_DIR)/synth/yosys.log -c syn/synth.tcl
+	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|EHXPLLL|TRELLIS_IO)$$" \
+	  $(TOP_DIR)/synth/stat.txt
+	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --pack-only \
+	  -l $(TOP_DIR)/synth/pack.log --quiet
+	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL):" $(TOP_DIR)/synth/pack.log
+
+# ---------------------------------------------------------------------------
+# Place and route of the whole design
+# ---------------------------------------------------------------------------
+
+# nextpnr fails a clock that misses its FREQUENCY or a hold check, and the
+# figures, the placement picture and the bitstream are still written before
+# the target fails. nextpnr names every hold violation and is silent when
+# there is none.
+full-pnr: synth-top
+	@mkdir -p $(TOP_DIR)/pnr
+	rm -f $(TOP_DIR)/pnr/report.json $(TOP_DIR)/pnr/hussar.config $(TOP_DIR)/pnr/hussar.bit \
+	  $(TOP_DIR)/pnr/placed.svg $(TOP_DIR)/pnr/placement.png $(TOP_DIR)/pnr/summary.txt
+	status=0; \
+	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --placer static \
+	  --seed $(TOP_SEED) --threads 3 --report $(TOP_DIR)/pnr/report.json --detailed-timing-report \
+	  --placed-svg $(TOP_DIR)/pnr/placed.svg --textcfg $(TOP_DIR)/pnr/hussar.config \
+	  -l $(TOP_DIR)/pnr/nextpnr.log --quiet || status=$$?; \
+	$(PYTHON) syn/ooc_summary.py $(TOP_DIR)/pnr/report.json --unit hussar_fpga_top --freq lpf \
+	  --seed $(TOP_SEED) --output $(TOP_DIR)/pnr/summary.txt || exit 1; \
+	awk '/^Info: Routing complete/ { routed = 1 } \
+	     routed && /Max frequency for clock|Hold\/min time violation/' $(TOP_DIR)/pnr/nextpnr.log \
+	  > $(TOP_DIR)/pnr/routed.txt; \
+	grep -q "Max frequency for clock" $(TOP_DIR)/pnr/routed.txt || exit 1; \
+	cat $(TOP_DIR)/pnr/routed.txt >> $(TOP_DIR)/pnr/summary.txt; \
+	echo "hold violations: $$(grep -c 'Hold/min time violation for' $(TOP_DIR)/pnr/routed.txt)" \
+	  >> $(TOP_DIR)/pnr/summary.txt; \
+	cat $(TOP_DIR)/pnr/summary.txt; \
+	grep -v 'fill="none"' $(TOP_DIR)/pnr/placed.svg \
+	  | sed -E 's/width="0\.[0-9]+" height="0\.[0-9]+"/width="12" height="12"/; s/#FF(3030|8080)/#B00000/g' \
+	  > $(TOP_DIR)/pnr/cells.svg; \
+	magick $(TOP_DIR)/pnr/cells.svg -resize 900x -colors 16 $(TOP_DIR)/pnr/placement.png || exit 1; \
+	test $$(stat -c %s $(TOP_DIR)/pnr/placement.png) -lt 204800 || exit 1; \
+	ecppack --compress $(TOP_DIR)/pnr/hussar.config $(TOP_DIR)/pnr/hussar.bit || exit 1; \
+	exit $$status

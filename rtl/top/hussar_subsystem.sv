@@ -1,0 +1,498 @@
+// ===========================================================================
+// hussar_subsystem.sv : depth subsystem between the I/O ring and pins
+// ===========================================================================
+
+module hussar_subsystem
+    import host_pkg::reg_req_t, host_pkg::reg_rsp_t;
+(
+    // Clocks and reset sources
+    input  logic        clk_usb,
+    input  logic        clk_sys,
+    input  logic        clk_sdram_phase,
+    input  logic        clk_core,
+    input  logic        clk_tx,
+    input  logic        clk_rx,
+    input  logic        clk_pix_l,
+    input  logic        clk_pix_r,
+    input  logic        por_n,
+    input  logic        pll_lock,
+    input  logic        board_rst_n,
+
+    // Sensors, registered in the I/O ring on their own PCLK
+    input  logic [7:0]  pix_l_data,
+    input  logic        pix_l_lv,
+    input  logic        pix_l_fv,
+    output logic        pix_l_trig,
+    input  logic [7:0]  pix_r_data,
+    input  logic        pix_r_lv,
+    input  logic        pix_r_fv,
+    output logic        pix_r_trig,
+
+    // Sensor I2C, open drain
+    input  logic        i2c_scl_in,
+    output logic        i2c_scl_low,
+    input  logic        i2c_sda_in,
+    output logic        i2c_sda_low,
+
+    // SDRAM
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    output logic [3:0]  sdram_dqm,
+    output logic [31:0] sdram_dq_out,
+    output logic        sdram_dq_oe,
+    input  logic [31:0] sdram_dq_in,
+
+    // RGMII, both halves of every clock cycle
+    output logic [3:0]  rgmii_txd_rise,
+    output logic [3:0]  rgmii_txd_fall,
+    output logic        rgmii_txctl_rise,
+    output logic        rgmii_txctl_fall,
+    input  logic [3:0]  rgmii_rxd_rise,
+    input  logic [3:0]  rgmii_rxd_fall,
+    input  logic        rgmii_rxctl_rise,
+    input  logic        rgmii_rxctl_fall,
+
+    // PHY management
+    output logic        phy_mdc,
+    input  logic        phy_mdio_in,
+    output logic        phy_mdio_out,
+    output logic        phy_mdio_oe,
+    output logic        phy_rst_n,
+
+    // USB FIFO bridge
+    input  logic [7:0]  usb_d_in,
+    output logic [7:0]  usb_d_out,
+    output logic        usb_d_oe,
+    input  logic        usb_rxf_n,
+    input  logic        usb_txe_n,
+    output logic        usb_rd_n,
+    output logic        usb_wr_n,
+    output logic        usb_oe_n,
+
+    // Board
+    output logic        status
+);
+
+    // -----------------------------------------------------------------------
+    // Resets
+    // -----------------------------------------------------------------------
+
+    logic [7:0] sw_reset;
+    logic [7:0] domain_rst_n;
+    logic       usb_rst_n, sys_rst_n, core_rst_n, tx_rst_n, rx_rst_n;
+    logic       pix_l_rst_n, pix_r_rst_n;
+
+    // The phase domain holds no logic yet, because the SDRAM read capture
+    // runs in clk_sys.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       sdram_rst_n;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    rst_ctrl u_rst_ctrl (
+        .por_n           (por_n),
+        .pll_lock        (pll_lock),
+        .board_rst_n     (board_rst_n),
+        .sw_reset        (sw_reset),
+        .clk_usb         (clk_usb),
+        .clk_sys         (clk_sys),
+        .clk_sdram_phase (clk_sdram_phase),
+        .clk_core        (clk_core),
+        .clk_tx          (clk_tx),
+        .clk_rx          (clk_rx),
+        .clk_pix_l       (clk_pix_l),
+        .clk_pix_r       (clk_pix_r),
+        .usb_rst_n       (usb_rst_n),
+        .sys_rst_n       (sys_rst_n),
+        .sdram_rst_n     (sdram_rst_n),
+        .core_rst_n      (core_rst_n),
+        .tx_rst_n        (tx_rst_n),
+        .rx_rst_n        (rx_rst_n),
+        .pix_l_rst_n     (pix_l_rst_n),
+        .pix_r_rst_n     (pix_r_rst_n),
+        .domain_rst_n    (domain_rst_n)
+    );
+
+    // A domain whose clock is missing stays in reset, so the pin shows that
+    // every clock runs as well.
+    assign status = &domain_rst_n;
+
+    // The PHY follows power-on only, so that no domain reset drops the link.
+    assign phy_rst_n = por_n;
+
+    // -----------------------------------------------------------------------
+    // Host port and register bus
+    // -----------------------------------------------------------------------
+
+    reg_req_t sys_req, core_req, tx_req, pix_l_req, pix_r_req;
+    reg_rsp_t sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp;
+
+    host_port u_host (
+        .clk           (clk_usb),
+        .rst_n         (usb_rst_n),
+        .usb_d_in      (usb_d_in),
+        .usb_d_out     (usb_d_out),
+        .usb_d_oe      (usb_d_oe),
+        .usb_rxf_n     (usb_rxf_n),
+        .usb_txe_n     (usb_txe_n),
+        .usb_rd_n      (usb_rd_n),
+        .usb_wr_n      (usb_wr_n),
+        .usb_oe_n      (usb_oe_n),
+        .domain_rst_n  (domain_rst_n),
+        .sw_reset      (sw_reset),
+        .sys_bus_req   (sys_req),
+        .sys_bus_rsp   (sys_rsp),
+        .core_bus_req  (core_req),
+        .core_bus_rsp  (core_rsp),
+        .tx_bus_req    (tx_req),
+        .tx_bus_rsp    (tx_rsp),
+        .pix_l_bus_req (pix_l_req),
+        .pix_l_bus_rsp (pix_l_rsp),
+        .pix_r_bus_req (pix_r_req),
+        .pix_r_bus_rsp (pix_r_rsp)
+    );
+
+    // -----------------------------------------------------------------------
+    // Units not built yet
+    // -----------------------------------------------------------------------
+
+    // Sensor capture, input bridge, trigger generator, watchdog and replay
+    // are not in the tree yet. Their outputs are held idle here: no trigger
+    // pulse, no replay stream, no events and no SDRAM request. The pixel
+    // buses and the configuration meant for them are left open.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [7:0]  capture_l_bus, capture_r_bus;
+    logic [1:0]  capture_l_sync, capture_r_sync;
+    logic [10:0] cfg_width_l, cfg_width_r;
+    logic [9:0]  cfg_height_l, cfg_height_r;
+    logic [31:0] cfg_trigger_period, cfg_latency_limit, cfg_trigger_preset;
+    logic        cfg_trigger_enable, cmd_trigger_preset;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign capture_l_bus  = pix_l_data;
+    assign capture_l_sync = {pix_l_fv, pix_l_lv};
+    assign capture_r_bus  = pix_r_data;
+    assign capture_r_sync = {pix_r_fv, pix_r_lv};
+
+    assign pix_l_trig = 1'b0;
+    assign pix_r_trig = 1'b0;
+
+    logic        replay_line_start, replay_frame_start, replay_frame_abort;
+    logic        replay_valid;
+    logic [31:0] replay_frame_count;
+    logic [7:0]  replay_left, replay_right;
+
+    assign replay_line_start  = 1'b0;
+    assign replay_frame_start = 1'b0;
+    assign replay_frame_abort = 1'b0;
+    assign replay_valid       = 1'b0;
+    assign replay_frame_count = '0;
+    assign replay_left        = '0;
+    assign replay_right       = '0;
+
+    // The I2C master is not built. Both lines stay released and its status
+    // reads zero.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [15:0] cfg_i2c_divider;
+    logic        i2c_cmd_valid, i2c_cmd_start, i2c_cmd_stop;
+    logic        i2c_cmd_write, i2c_cmd_read, i2c_cmd_nack;
+    logic [7:0]  i2c_cmd_data;
+    logic [1:0]  i2c_lines;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign i2c_lines   = {i2c_sda_in, i2c_scl_in};
+    assign i2c_scl_low = 1'b0;
+    assign i2c_sda_low = 1'b0;
+
+    // The MDIO master is not built. MDC stays low and MDIO released.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic mdio_line;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign mdio_line    = phy_mdio_in;
+    assign phy_mdc      = 1'b0;
+    assign phy_mdio_out = 1'b0;
+    assign phy_mdio_oe  = 1'b0;
+
+    // -----------------------------------------------------------------------
+    // System registers
+    // -----------------------------------------------------------------------
+
+    logic        sdram_busy, sdram_data, sdram_refresh;
+    logic [4:0]  sdram_grant;
+    logic [15:0] sdram_wait;
+
+    regs_sys u_regs_sys (
+        .clk                (clk_sys),
+        .rst_n              (sys_rst_n),
+        .bus_req            (sys_req),
+        .bus_rsp            (sys_rsp),
+        .cfg_trigger_period (cfg_trigger_period),
+        .cfg_latency_limit  (cfg_latency_limit),
+        .cfg_trigger_enable (cfg_trigger_enable),
+        .cfg_trigger_preset (cfg_trigger_preset),
+        .cmd_trigger_preset (cmd_trigger_preset),
+        .trigger_count      (32'd0),
+        .sensor_lost_l      (1'b0),
+        .sensor_lost_r      (1'b0),
+        .evt_frame_l        (1'b0),
+        .evt_frame_r        (1'b0),
+        .evt_drop_l         (1'b0),
+        .evt_drop_r         (1'b0),
+        .evt_untagged_l     (1'b0),
+        .evt_untagged_r     (1'b0),
+        .evt_loss_l         (1'b0),
+        .evt_loss_r         (1'b0),
+        .evt_pair_replayed  (1'b0),
+        .evt_pair_passed    (1'b0),
+        .sdram_busy         (sdram_busy),
+        .sdram_data         (sdram_data),
+        .sdram_refresh      (sdram_refresh),
+        .sdram_grant        (sdram_grant),
+        .sdram_wait         (sdram_wait),
+        .cfg_i2c_divider    (cfg_i2c_divider),
+        .i2c_cmd_valid      (i2c_cmd_valid),
+        .i2c_cmd_data       (i2c_cmd_data),
+        .i2c_cmd_start      (i2c_cmd_start),
+        .i2c_cmd_stop       (i2c_cmd_stop),
+        .i2c_cmd_write      (i2c_cmd_write),
+        .i2c_cmd_read       (i2c_cmd_read),
+        .i2c_cmd_nack       (i2c_cmd_nack),
+        .i2c_busy           (1'b0),
+        .i2c_nack           (1'b0),
+        .i2c_lost           (1'b0),
+        .i2c_rdata          (8'd0)
+    );
+
+    // -----------------------------------------------------------------------
+    // SDRAM controller
+    // -----------------------------------------------------------------------
+
+    // Clients in arbiter order: capture left, capture right, replay, trace
+    // writer, host block read. None of them is built, so every request is
+    // tied off and the controller only initializes and refreshes.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]       sdram_req_ready, sdram_wr_pop, sdram_rd_valid;
+    logic [4:0][31:0] sdram_rd_data;
+    logic             sdram_init_done;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sdram_ctrl u_sdram (
+        .clk_sys      (clk_sys),
+        .sys_rst_n    (sys_rst_n),
+        .req_valid    (5'd0),
+        .req_ready    (sdram_req_ready),
+        .req_write    (5'd0),
+        .req_addr     ('0),
+        .wr_pop       (sdram_wr_pop),
+        .wr_data      ('0),
+        .rd_valid     (sdram_rd_valid),
+        .rd_data      (sdram_rd_data),
+        .sdram_cke    (sdram_cke),
+        .sdram_cs_n   (sdram_cs_n),
+        .sdram_ras_n  (sdram_ras_n),
+        .sdram_cas_n  (sdram_cas_n),
+        .sdram_we_n   (sdram_we_n),
+        .sdram_ba     (sdram_ba),
+        .sdram_a      (sdram_a),
+        .sdram_dqm    (sdram_dqm),
+        .sdram_dq_out (sdram_dq_out),
+        .sdram_dq_oe  (sdram_dq_oe),
+        .sdram_dq_in  (sdram_dq_in),
+        .init_done    (sdram_init_done),
+        .stat_grant   (sdram_grant),
+        .stat_busy    (sdram_busy),
+        .stat_data    (sdram_data),
+        .stat_refresh (sdram_refresh),
+        .stat_wait    (sdram_wait)
+    );
+
+    // -----------------------------------------------------------------------
+    // Disparity core
+    // -----------------------------------------------------------------------
+
+    logic [3:0]  cfg_lr_threshold, cfg_median_threshold;
+    logic        core_out_valid, core_row_start, core_frame_end, core_frame_abort;
+    logic [15:0] core_word;
+    logic [9:0]  core_row;
+    logic [31:0] core_frame_count;
+
+    // The taps feed the trace capture, which is not built.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       tap_coarse_left_valid, tap_coarse_right_valid;
+    logic [8:0] tap_coarse_left, tap_coarse_right;
+    logic       tap_half_left_valid, tap_half_right_valid;
+    logic [9:0] tap_half_left, tap_half_right;
+    logic       tap_full_left_valid, tap_full_right_valid;
+    logic [9:0] tap_full_left, tap_full_right;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    depth_core u_core (
+        .clk_core               (clk_core),
+        .core_rst_n             (core_rst_n),
+        .in_line_start          (replay_line_start),
+        .in_frame_start         (replay_frame_start),
+        .in_frame_count         (replay_frame_count),
+        .in_frame_abort         (replay_frame_abort),
+        .in_pixel_valid         (replay_valid),
+        .in_pixel_left          (replay_left),
+        .in_pixel_right         (replay_right),
+        .cfg_lr_threshold       (cfg_lr_threshold),
+        .cfg_median_threshold   (cfg_median_threshold),
+        .out_valid              (core_out_valid),
+        .out_word               (core_word),
+        .out_row_start          (core_row_start),
+        .out_row                (core_row),
+        .out_frame_end          (core_frame_end),
+        .out_frame_count        (core_frame_count),
+        .out_frame_abort        (core_frame_abort),
+        .tap_coarse_left_valid  (tap_coarse_left_valid),
+        .tap_coarse_left        (tap_coarse_left),
+        .tap_coarse_right_valid (tap_coarse_right_valid),
+        .tap_coarse_right       (tap_coarse_right),
+        .tap_half_left_valid    (tap_half_left_valid),
+        .tap_half_left          (tap_half_left),
+        .tap_half_right_valid   (tap_half_right_valid),
+        .tap_half_right         (tap_half_right),
+        .tap_full_left_valid    (tap_full_left_valid),
+        .tap_full_left          (tap_full_left),
+        .tap_full_right_valid   (tap_full_right_valid),
+        .tap_full_right         (tap_full_right)
+    );
+
+    // Busy, last frame, underrun and abort come from the replay output side,
+    // which is not built, so they read zero.
+    regs_core u_regs_core (
+        .clk                  (clk_core),
+        .rst_n                (core_rst_n),
+        .bus_req              (core_req),
+        .bus_rsp              (core_rsp),
+        .cfg_lr_threshold     (cfg_lr_threshold),
+        .cfg_median_threshold (cfg_median_threshold),
+        .core_busy            (1'b0),
+        .last_frame_count     (32'd0),
+        .evt_frame_done       (core_out_valid && core_frame_end),
+        .evt_underrun         (1'b0),
+        .evt_abort            (1'b0)
+    );
+
+    // -----------------------------------------------------------------------
+    // Output bridge and Ethernet transmit
+    // -----------------------------------------------------------------------
+
+    logic [47:0] cfg_mac, cfg_dest_mac;
+    logic [31:0] cfg_ip, cfg_dest_ip;
+    logic [15:0] cfg_udp_source, cfg_udp_dest;
+    logic        evt_packet, evt_pair_forwarded, evt_abort_sent;
+    logic        evt_status_packet, evt_overrun;
+
+    // The status inputs come from the trigger generator and the slot table
+    // counters, which are not built, so status packets carry zeros. The
+    // transmit registers have no enable field, so the link is always
+    // enabled.
+    net_top u_net (
+        .clk_core           (clk_core),
+        .core_rst_n         (core_rst_n),
+        .core_valid         (core_out_valid),
+        .core_word          (core_word),
+        .core_row_start     (core_row_start),
+        .core_row           (core_row),
+        .core_frame_end     (core_frame_end),
+        .core_frame_count   (core_frame_count),
+        .core_frame_abort   (core_frame_abort),
+        .clk_sys            (clk_sys),
+        .sys_rst_n          (sys_rst_n),
+        .sys_trigger        (1'b0),
+        .sys_trigger_count  (32'd0),
+        .sys_status_flags   (16'd0),
+        .sys_losses_left    (16'd0),
+        .sys_losses_right   (16'd0),
+        .sys_drops_left     (16'd0),
+        .sys_drops_right    (16'd0),
+        .sys_untagged_left  (16'd0),
+        .sys_untagged_right (16'd0),
+        .sys_pairs_passed   (16'd0),
+        .clk_tx             (clk_tx),
+        .tx_rst_n           (tx_rst_n),
+        .cfg_enable         (1'b1),
+        .cfg_mac            (cfg_mac),
+        .cfg_ip             (cfg_ip),
+        .cfg_dest_mac       (cfg_dest_mac),
+        .cfg_dest_ip        (cfg_dest_ip),
+        .cfg_udp_source     (cfg_udp_source),
+        .cfg_udp_dest       (cfg_udp_dest),
+        .evt_packet         (evt_packet),
+        .evt_pair_forwarded (evt_pair_forwarded),
+        .evt_abort_sent     (evt_abort_sent),
+        .evt_status_packet  (evt_status_packet),
+        .evt_overrun        (evt_overrun),
+        .txd_rise           (rgmii_txd_rise),
+        .txd_fall           (rgmii_txd_fall),
+        .txctl_rise         (rgmii_txctl_rise),
+        .txctl_fall         (rgmii_txctl_fall),
+        .clk_rx             (clk_rx),
+        .rx_rst_n           (rx_rst_n),
+        .rxd_rise           (rgmii_rxd_rise),
+        .rxd_fall           (rgmii_rxd_fall),
+        .rxctl_rise         (rgmii_rxctl_rise),
+        .rxctl_fall         (rgmii_rxctl_fall)
+    );
+
+    // The receive path would report the link from the in-band status, and it
+    // is not built, so LINK_UP reads zero.
+    regs_tx u_regs_tx (
+        .clk                (clk_tx),
+        .rst_n              (tx_rst_n),
+        .bus_req            (tx_req),
+        .bus_rsp            (tx_rsp),
+        .cfg_mac            (cfg_mac),
+        .cfg_ip             (cfg_ip),
+        .cfg_udp_source     (cfg_udp_source),
+        .cfg_udp_dest       (cfg_udp_dest),
+        .cfg_dest_ip        (cfg_dest_ip),
+        .cfg_dest_mac       (cfg_dest_mac),
+        .link_up            (1'b0),
+        .evt_pair_forwarded (evt_pair_forwarded),
+        .evt_packet         (evt_packet),
+        .evt_abort_sent     (evt_abort_sent),
+        .evt_status_packet  (evt_status_packet),
+        .evt_overrun        (evt_overrun)
+    );
+
+    // -----------------------------------------------------------------------
+    // Pixel registers
+    // -----------------------------------------------------------------------
+
+    regs_pix u_regs_pix_l (
+        .clk         (clk_pix_l),
+        .rst_n       (pix_l_rst_n),
+        .bus_req     (pix_l_req),
+        .bus_rsp     (pix_l_rsp),
+        .cfg_width   (cfg_width_l),
+        .cfg_height  (cfg_height_l),
+        .in_frame    (1'b0),
+        .resync      (1'b0),
+        .evt_frame   (1'b0),
+        .evt_bad     (1'b0),
+        .evt_overrun (1'b0)
+    );
+
+    regs_pix u_regs_pix_r (
+        .clk         (clk_pix_r),
+        .rst_n       (pix_r_rst_n),
+        .bus_req     (pix_r_req),
+        .bus_rsp     (pix_r_rsp),
+        .cfg_width   (cfg_width_r),
+        .cfg_height  (cfg_height_r),
+        .in_frame    (1'b0),
+        .resync      (1'b0),
+        .evt_frame   (1'b0),
+        .evt_bad     (1'b0),
+        .evt_overrun (1'b0)
+    );
+
+endmodule
