@@ -149,7 +149,8 @@ delivered in that case.
 ``WIDTH``, and stores its words in the macro ``sram2p_<DEPTH>x<WIDTH>``. The
 write port is a valid and ready pair. The read port is show-ahead: r_data
 holds the oldest word while r_valid is high and moves on in the cycle after
-r_valid and r_ready are both high. The FIFO holds DEPTH words, and a word
+r_valid and r_ready are both high. The FIFO holds DEPTH + 1 words, DEPTH in
+the macro and one in the show-ahead register, and a word
 written on one write edge is presented at the read port after the third read
 edge that follows.
 

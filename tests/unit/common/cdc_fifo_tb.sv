@@ -263,15 +263,16 @@ module cdc_fifo_tb;
     repeat (3) @(posedge rclk);
     #0.1 rrst_n = 1'b1;
 
-    // Full: the reader stops and exactly DEPTH words fit
+    // Full: the reader stops and exactly DEPTH + 1 words fit, one of them in
+    // the show-ahead register
     write_percent = 100;
     read_percent  = 0;
     repeat (40) @(posedge rclk);
     wait (next_seq >= 1);
     repeat (3 * DEPTH) @(posedge wclk);
     accepted = next_seq - last_read - 1;
-    if (accepted != DEPTH)
-      fail($sformatf("%0d words held when full, expected %0d", accepted, DEPTH));
+    if (accepted != DEPTH + 1)
+      fail($sformatf("%0d words held when full, expected %0d", accepted, DEPTH + 1));
     if (w_ready)
       fail("w_ready high when full");
 
