@@ -207,4 +207,8 @@ validation                         left-right check, median of 9                
 =================================  ===========================================  =======  =====
 
 This is about 25,700 LUTs for the matchers and validation, against 29,500 in
-the requirement's table, and 47 block RAMs against 56.
+the requirement's table, and 47 block RAMs against 56. The built matchers
+take about 42,700 LUTs and 57 block RAMs (``runs/ooc-core-match.md``), because
+a cost unit with its bank-word select takes 80 to 94 LUTs rather than 70 and
+each disparity row is a macro of its own. The 512-word circular buffer limits
+the RTL to N of at most 115, which covers the range change to 70.
