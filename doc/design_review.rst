@@ -14,8 +14,9 @@ readings that had no part in writing it and worked concrete cases through it
 step by step. Only faults shown with a failing case are listed. A second
 reading of the plan added cases S1 and S2. Each row below gives the failing
 case, its severity, the fix now in the specification and the test or run that
-covers it. A test named as not yet written is listed in the known issues of
-the README.
+covers it. Names of the form tb_top_<case> are scenarios of the top-level
+testbench, whose state the README gives. A test named as not yet written is
+listed in the known issues of the README.
 
 2 Findings
 ==========
@@ -39,7 +40,7 @@ The findings are listed in the following table.
      - high
      - The watchdog never resets a pixel domain. A loss makes capture
        resynchronize at the next FV after a trigger (section 10).
-     - tb_top_pclk_stop (not yet written)
+     - tb_top_pclk_stop
    * - R2
      - A register access that timed out left a toggle request pending, so a
        later reset of the target performed a write the host was told had
@@ -47,7 +48,7 @@ The findings are listed in the following table.
      - high
      - Tagged four-phase handshakes. A side leaving reset ignores a request
        until it sees it low or a new tag (section 2).
-     - tb_regbus unit testbench, tb_top_domain_resets (not yet written)
+     - test-host-regbus, test-regbus, tb_top_domain_resets
    * - R3
      - A 16-bit trigger count wrapped every 18.2 minutes. 65,536 is not a
        multiple of 3, so counts 65,535 and 0 shared slot 0 and the replay
@@ -55,55 +56,55 @@ The findings are listed in the following table.
      - high
      - 32-bit count, separate modulo-3 slot counter, serial-number
        comparison (section 3).
-     - tb_top_count_wrap (not yet written), slot table Murphi model
+     - tb_top_count_wrap, model-slot-table
    * - R4
      - A 1 ms frame-start timeout flagged every healthy sensor with a longer
        trigger-to-FV latency as lost.
      - high
      - One programmed latency limit serves tagging and loss detection
        (section 10).
-     - tb_top_long_latency (not yet written)
+     - tb_top_long_latency
    * - R5
      - Status packets every 33.3 ms reported a loss up to two frame times
        late.
      - medium
      - A status packet every trigger period and at once when a flag sets
        (section 8).
-     - tb_top_loss_status (not yet written)
+     - test-net (flag to link), tb_top_loss_status
    * - R6
      - A clk_sys reset mid-frame left a partly forwarded frame with nothing
        to mark it incomplete.
      - medium
      - End-of-frame flag, abort packet, and a frame counts as forwarded only
        at its end-of-frame packet (section 8).
-     - tb_top_abort (not yet written)
+     - test-net (abort packets), tb_top_abort
    * - R7
      - A constraint fault (clk_core at 5 MHz instead of 50 MHz) passed CI,
        because routed timing runs outside it.
      - medium
      - A constraint check in CI compares every FREQUENCY, LOCATE and IO_TYPE
        line and every PLL parameter with the specification.
-     - constraint check and its planted fault (not yet written)
+     - check-constraints, test-constraints-bad, planted fault F05
    * - R8
      - A slot-level ring guard left 0.67 ms of margin, so eye latencies 1 ms
        apart dropped every odd left frame.
      - medium
      - Per-line guard, the reader at least 6 ms ahead at the default latency
        limit (section 3).
-     - tb_top_latency_skew (not yet written), slot table Murphi model
+     - tb_top_latency_skew, tb_top_guard_drop, model-slot-table
    * - R9
      - Seeded windows entirely off the image (x = 5, half seed 60) read stale
        or unwritten buffer words.
      - medium
      - Off-image candidates cost 63 at every level, and a pixel with no
        candidate is invalid with reason code 1 (section 4).
-     - model unit tests, tb_core edge scene (not yet written)
+     - test-model-unit, test-core-edges
    * - R10
      - Pixels whose match lies outside the other image counted as misses, so
        a plane at d = 150 could not reach 90%.
      - medium
      - Such pixels are occluded in the renderer's masks (section 11).
-     - accuracy run, edge scene
+     - full-accuracy (scene left_edge)
    * - S1
      - After a register access times out, an acknowledge of the old request
        that arrives after the next request has risen is taken as the answer
@@ -114,7 +115,7 @@ The findings are listed in the following table.
        acknowledge with a stale tag is discarded, and after a timeout the
        domain takes no new access until the old request is acknowledged or
        withdrawn (section 2).
-     - tb_regbus late acknowledge case (not yet written)
+     - test-host-regbus and test-regbus (late restart swept in 1 ns steps)
    * - S2
      - A second trace capture that triggers before the ring has wrapped
        leaves data of the first capture behind the trigger, which the host
@@ -123,7 +124,7 @@ The findings are listed in the following table.
      - The trace records its start address and a wrapped flag with the
        trigger address, and the post-trigger count is limited to the ring
        size (section 9). The trace unit is not built yet.
-     - test plan entry tb_trace_rearm (not yet written)
+     - tb_trace_rearm (not yet written, the trace unit is not built)
 
 3 Review of the Algorithm Change
 ================================
@@ -151,20 +152,20 @@ table.
      - Pixels 2m and 2m + 1 share a window and are matched together, with the
        19 words read over two cycles by 32 cost units per reference
        (section 5.7).
-     - tb_core against the model (not yet written for the revised matcher)
+     - test-core-frames, test-core-scenes, full-core-scenes
    * - A2
      - Two rows of DR0 were too few. With d = 255 the full matcher writes row
        f + 2 into the slot of row f before the validation has read it, so the
        left-right check reads the wrong row.
      - high
      - Three rows of DR0 (section 5.3).
-     - tb_core against the model (not yet written for the revised matcher)
+     - test-core-frames, test-core-scenes, full-core-scenes
    * - A3
      - The LUT estimates were not derived again for the summed costs.
      - medium
      - Derived in section 5.7. The seeded and coarse units are timed again
        out of context.
-     - out-of-context runs of the revised matchers (not yet run)
+     - ooc-core-match (runs/ooc-core-match.md)
    * - A4
      - The coarse right reference along the left-reference diagonal differs
        from the right-reference sum at right pixel 0 and where x + d = W - 1.
