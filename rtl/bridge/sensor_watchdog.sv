@@ -1,0 +1,139 @@
+// ===========================================================================
+// sensor_watchdog.sv : sensor clock and cable loss detection, one eye
+// ===========================================================================
+
+module sensor_watchdog #(
+    parameter int CLOCK_TIMEOUT = 8000
+) (
+    input  logic clk,
+    input  logic rst_n,
+
+    // Pixel domain levels, not synchronized
+    input  logic presence,
+    input  logic alive,
+    input  logic stalled,
+    input  logic resync_ack,
+    output logic resync_req,
+
+    // Trigger generator
+    input  logic trigger,
+    input  logic window_close,
+
+    // Frame writer
+    input  logic frame_tagged,
+    output logic discard,
+    output logic abandon,
+
+    output logic sensor_lost,
+    output logic evt_loss
+);
+
+    localparam int CW = $clog2(CLOCK_TIMEOUT + 1);
+
+    // ---------------------------------------------------------------------
+    // Synchronizers
+    // ---------------------------------------------------------------------
+
+    // The acknowledge resets high, so no request rises before the pixel
+    // side has been seen.
+    logic presence_sync;
+    logic alive_sync;
+    logic ack_sync;
+    logic stalled_sync;
+
+    cdc_bit_sync #(.WIDTH(4), .RESET_VALUE(4'b0010)) u_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     ({stalled, alive, resync_ack, presence}),
+        .q     ({stalled_sync, alive_sync, ack_sync, presence_sync})
+    );
+
+    // ---------------------------------------------------------------------
+    // Clock presence
+    // ---------------------------------------------------------------------
+
+    logic          presence_prev;
+    logic          seen_alive;
+    logic [CW-1:0] quiet;
+
+    wire toggled  = presence_sync != presence_prev;
+    wire clock_ok = quiet != CW'(CLOCK_TIMEOUT);
+
+    // A pixel domain that goes into reset counts as a missing clock at once.
+    // One that has not left reset since clk_sys did is only timed, so the
+    // order in which the domains leave power-on reset does not matter.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            presence_prev <= 1'b0;
+            seen_alive    <= 1'b0;
+            quiet         <= '0;
+        end else begin
+            presence_prev <= presence_sync;
+            seen_alive    <= seen_alive || alive_sync;
+            if (seen_alive && !alive_sync) quiet <= CW'(CLOCK_TIMEOUT);
+            else if (toggled)              quiet <= '0;
+            else if (clock_ok)             quiet <= quiet + 1'b1;
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Cable checks
+    // ---------------------------------------------------------------------
+
+    logic awaiting;
+    logic want_resync;
+
+    wire release_now  = trigger && want_resync && resync_req && ack_sync && clock_ok;
+    wire start_missed = window_close && awaiting;
+    wire line_missed  = stalled_sync && clock_ok;
+    wire loss_now     = !clock_ok || start_missed || line_missed;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            awaiting <= 1'b0;
+        end else begin
+            if (trigger)           awaiting <= !want_resync || release_now;
+            else if (frame_tagged) awaiting <= 1'b0;
+            else if (start_missed) awaiting <= 1'b0;
+        end
+    end
+
+    // ---------------------------------------------------------------------
+    // Loss state and resynchronization
+    // ---------------------------------------------------------------------
+
+    // Four-phase request: it rises only once the acknowledge is low and is
+    // released at a trigger, so the capture takes the next frame start.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sensor_lost <= 1'b0;
+            want_resync <= 1'b1;
+            resync_req  <= 1'b0;
+            evt_loss    <= 1'b0;
+            abandon     <= 1'b0;
+        end else begin
+            evt_loss <= 1'b0;
+            abandon  <= 1'b0;
+
+            if (loss_now && !sensor_lost) begin
+                sensor_lost <= 1'b1;
+                evt_loss    <= 1'b1;
+                abandon     <= 1'b1;
+            end else if (frame_tagged) begin
+                sensor_lost <= 1'b0;
+            end
+
+            // A clock that stops again while the eye is lost restarts the
+            // resynchronization, without a second event, because words of a
+            // frame cut by the stop may still follow.
+            if (loss_now && !sensor_lost) want_resync <= 1'b1;
+            else if (!clock_ok)           want_resync <= 1'b1;
+            else if (release_now)         want_resync <= 1'b0;
+
+            resync_req <= want_resync && !release_now && (resync_req || !ack_sync);
+        end
+    end
+
+    assign discard = want_resync;
+
+endmodule
