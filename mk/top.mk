@@ -5,13 +5,15 @@
 TOP_DIR      := $(BUILD)/top
 TOP_MODELS   ?= rtl/cells
 TOP_WRAPPERS ?= fpga/cells
-TOP_PKGS     := rtl/host/host_pkg.sv rtl/net/net_pkg.sv
+TOP_PKGS     := rtl/host/host_pkg.sv rtl/net/net_pkg.sv rtl/bridge/bridge_pkg.sv
 TOP_UNITS    := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge
 TOP_LIBS     := $(foreach dir,$(wildcard $(TOP_UNITS)),-y $(dir))
 TOP_RTL      := $(TOP_PKGS) rtl/top/hussar_subsystem.sv
 TOP_FPGA     := fpga/hussar_fpga_top.sv
 TOP_LPF      := fpga/hussar.lpf
 TOP_SEED     ?= 1
+TOP_THREADS  ?= 3
+TOP_PNR      := $(TOP_DIR)/pnr/seed$(TOP_SEED)
 NEXTPNR_TOP  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst \
                 --clocks doc/spec/02-clocks-resets.rst
@@ -21,7 +23,7 @@ CI_TESTS   += check-constraints test-constraints-bad
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
-.PHONY: lint-top check-constraints test-constraints-bad synth-top full-pnr
+.PHONY: lint-top check-constraints test-constraints-bad synth-top full-pnr pnr-top
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -110,28 +112,34 @@ synth-top:
 # the target fails. nextpnr names every hold violation and is silent when
 # there is none.
 full-pnr: synth-top
-	@mkdir -p $(TOP_DIR)/pnr
-	rm -f $(TOP_DIR)/pnr/report.json $(TOP_DIR)/pnr/hussar.config $(TOP_DIR)/pnr/hussar.bit \
-	  $(TOP_DIR)/pnr/placed.svg $(TOP_DIR)/pnr/placement.png $(TOP_DIR)/pnr/summary.txt
+	$(MAKE) --no-print-directory pnr-top
+
+# Runs on the last netlist, so that other seeds (TOP_SEED, TOP_THREADS) can
+# run side by side, each in its own folder.
+pnr-top:
+	@test -f $(TOP_DIR)/synth/netlist.json || { echo "pnr-top: no netlist, run make synth-top"; exit 1; }
+	@mkdir -p $(TOP_PNR)
+	rm -f $(TOP_PNR)/report.json $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit \
+	  $(TOP_PNR)/placed.svg $(TOP_PNR)/placement.png $(TOP_PNR)/summary.txt
 	status=0; \
 	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --placer static \
-	  --seed $(TOP_SEED) --threads 3 --report $(TOP_DIR)/pnr/report.json --detailed-timing-report \
-	  --placed-svg $(TOP_DIR)/pnr/placed.svg --textcfg $(TOP_DIR)/pnr/hussar.config \
-	  -l $(TOP_DIR)/pnr/nextpnr.log --quiet || status=$$?; \
-	$(PYTHON) syn/ooc_summary.py $(TOP_DIR)/pnr/report.json --unit hussar_fpga_top --freq lpf \
-	  --seed $(TOP_SEED) --output $(TOP_DIR)/pnr/summary.txt || exit 1; \
+	  --seed $(TOP_SEED) --threads $(TOP_THREADS) --report $(TOP_PNR)/report.json --detailed-timing-report \
+	  --placed-svg $(TOP_PNR)/placed.svg --textcfg $(TOP_PNR)/hussar.config \
+	  -l $(TOP_PNR)/nextpnr.log --quiet || status=$$?; \
+	$(PYTHON) syn/ooc_summary.py $(TOP_PNR)/report.json --unit hussar_fpga_top --freq lpf \
+	  --seed $(TOP_SEED) --output $(TOP_PNR)/summary.txt || exit 1; \
 	awk '/^Info: Routing complete/ { routed = 1 } \
-	     routed && /Max frequency for clock|Hold\/min time violation/' $(TOP_DIR)/pnr/nextpnr.log \
-	  > $(TOP_DIR)/pnr/routed.txt; \
-	grep -q "Max frequency for clock" $(TOP_DIR)/pnr/routed.txt || exit 1; \
-	cat $(TOP_DIR)/pnr/routed.txt >> $(TOP_DIR)/pnr/summary.txt; \
-	echo "hold violations: $$(grep -c 'Hold/min time violation for' $(TOP_DIR)/pnr/routed.txt)" \
-	  >> $(TOP_DIR)/pnr/summary.txt; \
-	cat $(TOP_DIR)/pnr/summary.txt; \
-	grep -v 'fill="none"' $(TOP_DIR)/pnr/placed.svg \
+	     routed && /Max frequency for clock|Hold\/min time violation/' $(TOP_PNR)/nextpnr.log \
+	  > $(TOP_PNR)/routed.txt; \
+	grep -q "Max frequency for clock" $(TOP_PNR)/routed.txt || exit 1; \
+	cat $(TOP_PNR)/routed.txt >> $(TOP_PNR)/summary.txt; \
+	echo "hold violations: $$(grep -c 'Hold/min time violation for' $(TOP_PNR)/routed.txt)" \
+	  >> $(TOP_PNR)/summary.txt; \
+	cat $(TOP_PNR)/summary.txt; \
+	grep -v 'fill="none"' $(TOP_PNR)/placed.svg \
 	  | sed -E 's/width="0\.[0-9]+" height="0\.[0-9]+"/width="12" height="12"/; s/#FF(3030|8080)/#B00000/g' \
-	  > $(TOP_DIR)/pnr/cells.svg; \
-	magick $(TOP_DIR)/pnr/cells.svg -resize 900x -colors 16 $(TOP_DIR)/pnr/placement.png || exit 1; \
-	test $$(stat -c %s $(TOP_DIR)/pnr/placement.png) -lt 204800 || exit 1; \
-	ecppack --compress $(TOP_DIR)/pnr/hussar.config $(TOP_DIR)/pnr/hussar.bit || exit 1; \
+	  > $(TOP_PNR)/cells.svg; \
+	magick $(TOP_PNR)/cells.svg -resize 900x -colors 16 $(TOP_PNR)/placement.png || exit 1; \
+	test $$(stat -c %s $(TOP_PNR)/placement.png) -lt 204800 || exit 1; \
+	ecppack --compress $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit || exit 1; \
 	exit $$status

@@ -4,7 +4,18 @@
 
 module hussar_subsystem
     import host_pkg::reg_req_t, host_pkg::reg_rsp_t;
-(
+#(
+    parameter int WIDTH          = 1280,
+    parameter int HEIGHT         = 800,
+    parameter int COARSE_DISP    = 64,
+    parameter int LINE_CYCLES    = 2000,
+    parameter int BLANK_LINES    = 33,
+    parameter int POWERUP_CYCLES = 25000,
+    parameter int CLOCK_TIMEOUT  = 8000,
+    parameter int LINE_TIMEOUT   = 6400,
+    parameter int PULSE_CYCLES   = 125,
+    parameter int STATUS_TIMEOUT = 1 << 22
+) (
     // Clocks and reset sources
     input  logic        clk_usb,
     input  logic        clk_sys,
@@ -157,42 +168,132 @@ module hussar_subsystem
     );
 
     // -----------------------------------------------------------------------
-    // Units not built yet
+    // Input bridge
     // -----------------------------------------------------------------------
 
-    // Sensor capture, input bridge, trigger generator, watchdog and replay
-    // are not in the tree yet. Their outputs are held idle here: no trigger
-    // pulse, no replay stream, no events and no SDRAM request. The pixel
-    // buses and the configuration meant for them are left open.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [7:0]  capture_l_bus, capture_r_bus;
-    logic [1:0]  capture_l_sync, capture_r_sync;
     logic [10:0] cfg_width_l, cfg_width_r;
     logic [9:0]  cfg_height_l, cfg_height_r;
+    logic        pix_in_frame_l, pix_resync_l, pix_evt_frame_l, pix_evt_bad_l, pix_evt_overrun_l;
+    logic        pix_in_frame_r, pix_resync_r, pix_evt_frame_r, pix_evt_bad_r, pix_evt_overrun_r;
+
     logic [31:0] cfg_trigger_period, cfg_latency_limit, cfg_trigger_preset;
     logic        cfg_trigger_enable, cmd_trigger_preset;
+    logic        trigger;
+    logic [31:0] trigger_count;
+    logic        sensor_lost_l, sensor_lost_r;
+    logic        evt_frame_l, evt_frame_r, evt_drop_l, evt_drop_r;
+    logic        evt_untagged_l, evt_untagged_r, evt_loss_l, evt_loss_r;
+    logic        evt_pair_replayed, evt_pair_passed;
+
+    // No register counts unpaired frames, and the slot table reports them
+    // through its drop and pass events as well.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        evt_unpaired_l, evt_unpaired_r;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign capture_l_bus  = pix_l_data;
-    assign capture_l_sync = {pix_l_fv, pix_l_lv};
-    assign capture_r_bus  = pix_r_data;
-    assign capture_r_sync = {pix_r_fv, pix_r_lv};
-
-    assign pix_l_trig = 1'b0;
-    assign pix_r_trig = 1'b0;
+    logic [2:0]       bridge_req_valid, bridge_req_ready, bridge_req_write;
+    logic [2:0][18:0] bridge_req_addr;
+    logic [1:0]       bridge_wr_pop;
+    logic [1:0][31:0] bridge_wr_data;
 
     logic        replay_line_start, replay_frame_start, replay_frame_abort;
     logic        replay_valid;
     logic [31:0] replay_frame_count;
     logic [7:0]  replay_left, replay_right;
+    logic        core_busy;
+    logic [31:0] last_frame_count;
+    logic        evt_underrun, evt_abort;
 
-    assign replay_line_start  = 1'b0;
-    assign replay_frame_start = 1'b0;
-    assign replay_frame_abort = 1'b0;
-    assign replay_valid       = 1'b0;
-    assign replay_frame_count = '0;
-    assign replay_left        = '0;
-    assign replay_right       = '0;
+    // The handshakes of clients 3 and 4 and the read data of the capture
+    // clients have no consumer.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]       sdram_req_ready, sdram_wr_pop, sdram_rd_valid;
+    logic [4:0][31:0] sdram_rd_data;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    input_bridge #(
+        .WIDTH         (WIDTH),
+        .HEIGHT        (HEIGHT),
+        .BLANK_LINES   (BLANK_LINES),
+        .LINE_CYCLES   (LINE_CYCLES),
+        .LINE_TIMEOUT  (LINE_TIMEOUT),
+        .CLOCK_TIMEOUT (CLOCK_TIMEOUT),
+        .PULSE_CYCLES  (PULSE_CYCLES)
+    ) u_bridge (
+        .clk_pix_l          (clk_pix_l),
+        .pix_l_rst_n        (pix_l_rst_n),
+        .pix_l_d            (pix_l_data),
+        .pix_l_lv           (pix_l_lv),
+        .pix_l_fv           (pix_l_fv),
+        .cfg_width_l        (cfg_width_l),
+        .cfg_height_l       (cfg_height_l),
+        .pix_in_frame_l     (pix_in_frame_l),
+        .pix_resync_l       (pix_resync_l),
+        .pix_evt_frame_l    (pix_evt_frame_l),
+        .pix_evt_bad_l      (pix_evt_bad_l),
+        .pix_evt_overrun_l  (pix_evt_overrun_l),
+        .clk_pix_r          (clk_pix_r),
+        .pix_r_rst_n        (pix_r_rst_n),
+        .pix_r_d            (pix_r_data),
+        .pix_r_lv           (pix_r_lv),
+        .pix_r_fv           (pix_r_fv),
+        .cfg_width_r        (cfg_width_r),
+        .cfg_height_r       (cfg_height_r),
+        .pix_in_frame_r     (pix_in_frame_r),
+        .pix_resync_r       (pix_resync_r),
+        .pix_evt_frame_r    (pix_evt_frame_r),
+        .pix_evt_bad_r      (pix_evt_bad_r),
+        .pix_evt_overrun_r  (pix_evt_overrun_r),
+        .clk_sys            (clk_sys),
+        .sys_rst_n          (sys_rst_n),
+        .trig_l             (pix_l_trig),
+        .trig_r             (pix_r_trig),
+        .cfg_trigger_period (cfg_trigger_period),
+        .cfg_latency_limit  (cfg_latency_limit),
+        .cfg_trigger_enable (cfg_trigger_enable),
+        .cfg_trigger_preset (cfg_trigger_preset),
+        .cmd_trigger_preset (cmd_trigger_preset),
+        .trigger            (trigger),
+        .trigger_count      (trigger_count),
+        .sensor_lost_l      (sensor_lost_l),
+        .sensor_lost_r      (sensor_lost_r),
+        .evt_frame_l        (evt_frame_l),
+        .evt_frame_r        (evt_frame_r),
+        .evt_drop_l         (evt_drop_l),
+        .evt_drop_r         (evt_drop_r),
+        .evt_untagged_l     (evt_untagged_l),
+        .evt_untagged_r     (evt_untagged_r),
+        .evt_loss_l         (evt_loss_l),
+        .evt_loss_r         (evt_loss_r),
+        .evt_unpaired_l     (evt_unpaired_l),
+        .evt_unpaired_r     (evt_unpaired_r),
+        .evt_pair_replayed  (evt_pair_replayed),
+        .evt_pair_passed    (evt_pair_passed),
+        .req_valid          (bridge_req_valid),
+        .req_ready          (bridge_req_ready),
+        .req_write          (bridge_req_write),
+        .req_addr           (bridge_req_addr),
+        .wr_pop             (bridge_wr_pop),
+        .wr_data            (bridge_wr_data),
+        .rd_valid           (sdram_rd_valid[2]),
+        .rd_data            (sdram_rd_data[2]),
+        .clk_core           (clk_core),
+        .core_rst_n         (core_rst_n),
+        .in_line_start      (replay_line_start),
+        .in_frame_start     (replay_frame_start),
+        .in_frame_count     (replay_frame_count),
+        .in_frame_abort     (replay_frame_abort),
+        .in_pixel_valid     (replay_valid),
+        .in_pixel_left      (replay_left),
+        .in_pixel_right     (replay_right),
+        .core_busy          (core_busy),
+        .last_frame_count   (last_frame_count),
+        .evt_underrun       (evt_underrun),
+        .evt_abort          (evt_abort)
+    );
+
+    assign bridge_req_ready = sdram_req_ready[2:0];
+    assign bridge_wr_pop    = sdram_wr_pop[1:0];
 
     // The I2C master is not built. Both lines stay released and its status
     // reads zero.
@@ -236,19 +337,19 @@ module hussar_subsystem
         .cfg_trigger_enable (cfg_trigger_enable),
         .cfg_trigger_preset (cfg_trigger_preset),
         .cmd_trigger_preset (cmd_trigger_preset),
-        .trigger_count      (32'd0),
-        .sensor_lost_l      (1'b0),
-        .sensor_lost_r      (1'b0),
-        .evt_frame_l        (1'b0),
-        .evt_frame_r        (1'b0),
-        .evt_drop_l         (1'b0),
-        .evt_drop_r         (1'b0),
-        .evt_untagged_l     (1'b0),
-        .evt_untagged_r     (1'b0),
-        .evt_loss_l         (1'b0),
-        .evt_loss_r         (1'b0),
-        .evt_pair_replayed  (1'b0),
-        .evt_pair_passed    (1'b0),
+        .trigger_count      (trigger_count),
+        .sensor_lost_l      (sensor_lost_l),
+        .sensor_lost_r      (sensor_lost_r),
+        .evt_frame_l        (evt_frame_l),
+        .evt_frame_r        (evt_frame_r),
+        .evt_drop_l         (evt_drop_l),
+        .evt_drop_r         (evt_drop_r),
+        .evt_untagged_l     (evt_untagged_l),
+        .evt_untagged_r     (evt_untagged_r),
+        .evt_loss_l         (evt_loss_l),
+        .evt_loss_r         (evt_loss_r),
+        .evt_pair_replayed  (evt_pair_replayed),
+        .evt_pair_passed    (evt_pair_passed),
         .sdram_busy         (sdram_busy),
         .sdram_data         (sdram_data),
         .sdram_refresh      (sdram_refresh),
@@ -273,23 +374,32 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     // Clients in arbiter order: capture left, capture right, replay, trace
-    // writer, host block read. None of them is built, so every request is
-    // tied off and the controller only initializes and refreshes.
+    // writer, host block read. The trace writer and the host block read are
+    // not built, so their requests are tied off.
+    logic [4:0]       sdram_req_valid, sdram_req_write;
+    logic [4:0][18:0] sdram_req_addr;
+    logic [4:0][31:0] sdram_wr_data;
+
+    assign sdram_req_valid = {2'b00, bridge_req_valid};
+    assign sdram_req_write = {2'b00, bridge_req_write};
+    assign sdram_req_addr  = {38'd0, bridge_req_addr};
+    assign sdram_wr_data   = {96'd0, bridge_wr_data};
+
+    // The controller grants nothing before its initialization has finished,
+    // so init_done needs no consumer.
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]       sdram_req_ready, sdram_wr_pop, sdram_rd_valid;
-    logic [4:0][31:0] sdram_rd_data;
-    logic             sdram_init_done;
+    logic sdram_init_done;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    sdram_ctrl u_sdram (
+    sdram_ctrl #(.POWERUP_CYCLES(POWERUP_CYCLES)) u_sdram (
         .clk_sys      (clk_sys),
         .sys_rst_n    (sys_rst_n),
-        .req_valid    (5'd0),
+        .req_valid    (sdram_req_valid),
         .req_ready    (sdram_req_ready),
-        .req_write    (5'd0),
-        .req_addr     ('0),
+        .req_write    (sdram_req_write),
+        .req_addr     (sdram_req_addr),
         .wr_pop       (sdram_wr_pop),
-        .wr_data      ('0),
+        .wr_data      (sdram_wr_data),
         .rd_valid     (sdram_rd_valid),
         .rd_data      (sdram_rd_data),
         .sdram_cke    (sdram_cke),
@@ -331,7 +441,11 @@ module hussar_subsystem
     logic [9:0] tap_full_left, tap_full_right;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    depth_core u_core (
+    depth_core #(
+        .WIDTH       (WIDTH),
+        .HEIGHT      (HEIGHT),
+        .COARSE_DISP (COARSE_DISP)
+    ) u_core (
         .clk_core               (clk_core),
         .core_rst_n             (core_rst_n),
         .in_line_start          (replay_line_start),
@@ -364,8 +478,6 @@ module hussar_subsystem
         .tap_full_right         (tap_full_right)
     );
 
-    // Busy, last frame, underrun and abort come from the replay output side,
-    // which is not built, so they read zero.
     regs_core u_regs_core (
         .clk                  (clk_core),
         .rst_n                (core_rst_n),
@@ -373,11 +485,11 @@ module hussar_subsystem
         .bus_rsp              (core_rsp),
         .cfg_lr_threshold     (cfg_lr_threshold),
         .cfg_median_threshold (cfg_median_threshold),
-        .core_busy            (1'b0),
-        .last_frame_count     (32'd0),
+        .core_busy            (core_busy),
+        .last_frame_count     (last_frame_count),
         .evt_frame_done       (core_out_valid && core_frame_end),
-        .evt_underrun         (1'b0),
-        .evt_abort            (1'b0)
+        .evt_underrun         (evt_underrun),
+        .evt_abort            (evt_abort)
     );
 
     // -----------------------------------------------------------------------
@@ -390,11 +502,18 @@ module hussar_subsystem
     logic        evt_packet, evt_pair_forwarded, evt_abort_sent;
     logic        evt_status_packet, evt_overrun;
 
-    // The status inputs come from the trigger generator and the slot table
-    // counters, which are not built, so status packets carry zeros. The
+    // The system register file does not export STICKY or its counters, so
+    // the packet carries the live STATUS bits and zero in their place. The
     // transmit registers have no enable field, so the link is always
     // enabled.
-    net_top u_net (
+    logic [15:0] status_flags;
+
+    assign status_flags = {6'd0, sensor_lost_r, sensor_lost_l, 8'd0};
+
+    net_top #(
+        .WIDTH          (WIDTH),
+        .STATUS_TIMEOUT (STATUS_TIMEOUT)
+    ) u_net (
         .clk_core           (clk_core),
         .core_rst_n         (core_rst_n),
         .core_valid         (core_out_valid),
@@ -406,9 +525,9 @@ module hussar_subsystem
         .core_frame_abort   (core_frame_abort),
         .clk_sys            (clk_sys),
         .sys_rst_n          (sys_rst_n),
-        .sys_trigger        (1'b0),
-        .sys_trigger_count  (32'd0),
-        .sys_status_flags   (16'd0),
+        .sys_trigger        (trigger),
+        .sys_trigger_count  (trigger_count),
+        .sys_status_flags   (status_flags),
         .sys_losses_left    (16'd0),
         .sys_losses_right   (16'd0),
         .sys_drops_left     (16'd0),
@@ -474,11 +593,11 @@ module hussar_subsystem
         .bus_rsp     (pix_l_rsp),
         .cfg_width   (cfg_width_l),
         .cfg_height  (cfg_height_l),
-        .in_frame    (1'b0),
-        .resync      (1'b0),
-        .evt_frame   (1'b0),
-        .evt_bad     (1'b0),
-        .evt_overrun (1'b0)
+        .in_frame    (pix_in_frame_l),
+        .resync      (pix_resync_l),
+        .evt_frame   (pix_evt_frame_l),
+        .evt_bad     (pix_evt_bad_l),
+        .evt_overrun (pix_evt_overrun_l)
     );
 
     regs_pix u_regs_pix_r (
@@ -488,11 +607,11 @@ module hussar_subsystem
         .bus_rsp     (pix_r_rsp),
         .cfg_width   (cfg_width_r),
         .cfg_height  (cfg_height_r),
-        .in_frame    (1'b0),
-        .resync      (1'b0),
-        .evt_frame   (1'b0),
-        .evt_bad     (1'b0),
-        .evt_overrun (1'b0)
+        .in_frame    (pix_in_frame_r),
+        .resync      (pix_resync_r),
+        .evt_frame   (pix_evt_frame_r),
+        .evt_bad     (pix_evt_bad_r),
+        .evt_overrun (pix_evt_overrun_r)
     );
 
 endmodule
