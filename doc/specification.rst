@@ -9,7 +9,6 @@ hussar-proto Depth Subsystem Specification
 .. include:: spec/01-overview.rst
 .. include:: spec/02-clocks-resets.rst
 .. include:: spec/03-capture-ring-replay.rst
-.. include:: spec/03b-slot-table.rst
 .. include:: spec/04-core-algorithm.rst
 .. include:: spec/05-core-schedule.rst
 .. include:: spec/06-cells.rst

@@ -28,8 +28,33 @@ PLANTS = {
     ),
     "pipeline-trigger-no-wait": (
         "slot_pipeline.m",
-        "    if update.op = OP_NONE then\n      decide_trigger(next);",
-        "    if true then\n      decide_trigger(next);",
+        "    if update.op = OP_NONE & !count_moved then",
+        "    if true then",
+    ),
+    "pipeline-trigger-after-step": (
+        "slot_pipeline.m",
+        "    if update.op = OP_NONE & !count_moved then",
+        "    if update.op = OP_NONE then",
+    ),
+    "pipeline-trigger-no-hold": (
+        "slot_pipeline.m",
+        "  elsif update.op = OP_TRIGGER | update.op = OP_PRESET then",
+        "  elsif update.op = OP_PRESET then",
+    ),
+    "pipeline-preset-no-hold": (
+        "slot_pipeline.m",
+        "  elsif update.op = OP_TRIGGER | update.op = OP_PRESET then",
+        "  elsif update.op = OP_TRIGGER then",
+    ),
+    "pipeline-preset-no-fence": (
+        "slot_pipeline.m",
+        "  FENCE      : 1;",
+        "  FENCE      : 0;",
+    ),
+    "pipeline-preset-keeps-writing": (
+        "slot_pipeline.m",
+        "          if entry[s][e].state != FREE then\n            entry_drop(s, e);",
+        "          if entry[s][e].state = COMPLETE then\n            entry_drop(s, e);",
     ),
     "no-line-guard": (
         "slot_messages.m",
@@ -45,6 +70,17 @@ PLANTS = {
         "slot_messages.m",
         'rule "table: frame done"\n  reader.phase = R_DRAINED',
         'rule "table: frame done"\n  false',
+    ),
+    "preset-keeps-pairs": (
+        "slot_messages.m",
+        "      if entry[s][e].state != FREE then\n        entry_drop(s, e, FREE);",
+        "      if entry[s][e].state = WRITING then\n        entry_drop(s, e, FREE);",
+    ),
+    "preset-keeps-last": (
+        "slot_messages.m",
+        "  last_valid := false;\n  undefine last;\n  for e: eye_t do\n"
+        "    armed[e] := false;\n    if writer[e].phase",
+        "  for e: eye_t do\n    armed[e] := false;\n    if writer[e].phase",
     ),
     "no-last-aging": (
         "slot_messages.m",

@@ -15,11 +15,12 @@ const
   NOW        : 0;       -- count of the latest trigger
   CURRENT    : 0;       -- slot of the latest trigger
   STALE      : 8;       -- line holding nothing the checker follows
+  HELD       : 9;       -- line of the pair the replay held at a preset
   NO_PREV    : 4;       -- checker age meaning no earlier pair within reach
 
 type
   count_t  : 0..COUNT_MOD-1;
-  data_t   : 0..STALE;
+  data_t   : 0..HELD;
   age_t    : 0..NO_PREV;
   slot_t   : 0..SLOTS-1;
   choice_t : 0..SLOTS;
@@ -39,10 +40,11 @@ type
   writer_phase_t : enum { W_IDLE, W_GUARD, W_WRITE };
 
   writer_t : record
-    phase : writer_phase_t;
-    count : count_t;
-    slot  : slot_t;
-    line  : line_t;
+    phase   : writer_phase_t;
+    count   : count_t;
+    slot    : slot_t;
+    line    : line_t;
+    dropped : boolean;
   end;
 
   reader_phase_t : enum { R_IDLE, R_READING, R_DRAINED };
@@ -50,7 +52,7 @@ type
   reader_t : record
     phase   : reader_phase_t;
     slot    : slot_t;
-    count   : count_t;
+    count   : data_t;
     line    : line_t;
     aborted : boolean;
   end;
@@ -72,6 +74,7 @@ var
   -- checker state, not part of the design
   memory     : array [slot_t] of array [eye_t] of array [line_t] of data_t;
   frame_good : array [slot_t] of array [eye_t] of boolean;
+  replayed   : array [slot_t] of boolean;
   prev_age   : age_t;
   calm       : boolean;
   fresh      : boolean;
@@ -136,7 +139,7 @@ begin
   assert !(reading(s) & k = reader.line) "line written while being read";
 end;
 
-procedure check_read(s: slot_t; k: line_t; n: count_t);
+procedure check_read(s: slot_t; k: line_t; n: data_t);
 begin
   assert !being_written(s, k) "line read while being written";
   for e: eye_t do
@@ -147,6 +150,8 @@ end;
 procedure check_pair(r: slot_t; n: count_t);
 var age: count_t;
 begin
+  assert !replayed[r] "pair taken twice";
+  replayed[r] := true;
   for e: eye_t do
     assert frame_good[r][e] "pair formed from a frame that was not good";
     for k: line_t do
@@ -190,6 +195,7 @@ begin
   undefine writer[e].count;
   undefine writer[e].slot;
   undefine writer[e].line;
+  writer[e].dropped := false;
 end;
 
 procedure reader_idle();
@@ -225,6 +231,7 @@ begin
         memory[s][e][k] := STALE;
       end;
     end;
+    replayed[s] := false;
   end;
   replay_active := false;
   undefine replay_slot;
@@ -258,6 +265,9 @@ procedure settle();
 begin
   fresh := false;
   for s: slot_t do
+    if exists e: eye_t do entry[s][e].state != COMPLETE end then
+      replayed[s] := false;
+    end;
     for e: eye_t do
       if entry[s][e].state = FREE then
         frame_good[s][e] := false;
@@ -296,11 +306,14 @@ var
   old_entry  : array [slot_t] of array [eye_t] of entry_t;
   old_memory : array [slot_t] of array [eye_t] of array [line_t] of data_t;
   old_good   : array [slot_t] of array [eye_t] of boolean;
+  old_taken  : array [slot_t] of boolean;
 begin
   old_entry := entry;
   old_memory := memory;
   old_good := frame_good;
+  old_taken := replayed;
   for s: slot_t do
+    replayed[before(s)] := old_taken[s];
     for e: eye_t do
       entry[before(s)][e] := old_entry[s][e];
       if !isundefined(old_entry[s][e].count) then
@@ -308,8 +321,8 @@ begin
       end;
       frame_good[before(s)][e] := old_good[s][e];
       for k: line_t do
-        if old_memory[s][e][k] = STALE then
-          memory[before(s)][e][k] := STALE;
+        if old_memory[s][e][k] >= STALE then
+          memory[before(s)][e][k] := old_memory[s][e][k];
         else
           memory[before(s)][e][k] := older(old_memory[s][e][k]);
         end;
@@ -318,12 +331,16 @@ begin
   end;
   for e: eye_t do
     if writer[e].phase != W_IDLE then
-      writer[e].count := older(writer[e].count);
+      if !writer[e].dropped then
+        writer[e].count := older(writer[e].count);
+      end;
       writer[e].slot := before(writer[e].slot);
     end;
   end;
   if reader.phase != R_IDLE then
-    reader.count := older(reader.count);
+    if reader.count != HELD then
+      reader.count := older(reader.count);
+    end;
     reader.slot := before(reader.slot);
   end;
   if replay_active then
@@ -339,7 +356,7 @@ end;
 function writers_in_step(): boolean;
 begin
   return forall e: eye_t do
-           writer[e].phase = W_IDLE | writer[e].count = NOW
+           writer[e].phase = W_IDLE | writer[e].dropped | writer[e].count = NOW
          end;
 end;
 
@@ -369,11 +386,14 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- A frame start asks for line 0, and a guard request for a later line
--- also reports the line before it as written.
+-- also reports the line before it as written. A frame that a preset has
+-- dropped finds its entry BAD and is denied.
 procedure guard(e: eye_t);
 begin
   alias w: writer[e] do
-    if replay_active & replay_slot = w.slot & replay_lines <= w.line then
+    if entry[w.slot][e].state != WRITING then
+      writer_idle(e);
+    elsif replay_active & replay_slot = w.slot & replay_lines <= w.line then
       entry_drop(w.slot, e, FREE);
       writer_idle(e);
     else
@@ -408,8 +428,10 @@ ruleset e: eye_t do
   ==>
   begin
     alias w: writer[e]; x: entry[writer[e].slot][e] do
-      assert x.state = WRITING & x.count = w.count
+      assert w.dropped | (x.state = WRITING & x.count = w.count)
         "guard request for a line the table does not expect";
+      assert !w.dropped | x.state != WRITING
+        "frame dropped by a preset still written";
     end;
     guard(e);
     settle();
@@ -422,10 +444,17 @@ ruleset e: eye_t do
   ==>
   begin
     alias w: writer[e]; x: entry[writer[e].slot][e] do
-      memory[w.slot][e][w.line] := w.count;
+      if w.dropped then
+        memory[w.slot][e][w.line] := STALE;
+      else
+        memory[w.slot][e][w.line] := w.count;
+      end;
       if w.line + 1 < LINES then
         w.line := w.line + 1;
         w.phase := W_GUARD;
+      elsif w.dropped then
+        assert x.state != WRITING "frame dropped by a preset completes";
+        writer_idle(e);
       else
         assert x.state = WRITING & x.count = w.count
           "frame end that the table does not expect";
@@ -446,18 +475,68 @@ ruleset e: eye_t do
   ==>
   begin
     alias w: writer[e]; x: entry[writer[e].slot][e] do
-      assert x.state = WRITING & x.count = w.count
-        "frame end that the table does not expect";
-      if w.phase = W_WRITE then
-        memory[w.slot][e][w.line] := w.count;
+      if w.dropped then
+        assert x.state != WRITING "frame dropped by a preset still written";
+        if w.phase = W_WRITE then
+          memory[w.slot][e][w.line] := STALE;
+        end;
+      else
+        assert x.state = WRITING & x.count = w.count
+          "frame end that the table does not expect";
+        if w.phase = W_WRITE then
+          memory[w.slot][e][w.line] := w.count;
+        end;
+        entry_drop(w.slot, e, FREE);
       end;
-      entry_drop(w.slot, e, FREE);
     end;
     armed[e] := false;
     writer_idle(e);
     settle();
   end;
 
+end;
+
+-- ---------------------------------------------------------------------------
+-- Preset
+-- ---------------------------------------------------------------------------
+
+-- The preset leaves no count in the table. Every entry is freed or, while
+-- written, made BAD, and last is dropped, so the value loaded is never
+-- compared with a count from before it and the model keeps the count as it
+-- is. The checker marks the lines of the pair that the replay holds and
+-- starts the order check afresh.
+rule "table: preset"
+  !calm
+==>
+begin
+  for s: slot_t do
+    for e: eye_t do
+      if entry[s][e].state != FREE then
+        entry_drop(s, e, FREE);
+      end;
+    end;
+  end;
+  last_valid := false;
+  undefine last;
+  for e: eye_t do
+    armed[e] := false;
+    if writer[e].phase != W_IDLE then
+      writer[e].dropped := true;
+      undefine writer[e].count;
+    end;
+  end;
+  if reader.phase != R_IDLE then
+    for e: eye_t do
+      for k: line_t do
+        if memory[reader.slot][e][k] = reader.count then
+          memory[reader.slot][e][k] := HELD;
+        end;
+      end;
+    end;
+    reader.count := HELD;
+  end;
+  prev_age := NO_PREV;
+  settle();
 end;
 
 -- ---------------------------------------------------------------------------

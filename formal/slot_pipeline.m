@@ -15,16 +15,23 @@ const
   NOW        : 0;       -- count of the latest trigger
   CURRENT    : 0;       -- slot of the latest trigger
   STALE      : 8;       -- line holding nothing the checker follows
+  HELD       : 9;       -- line of the pair the replay held at a preset
   NO_PREV    : 4;       -- checker age meaning no earlier pair within reach
 
   -- Parts that the driver can leave out to keep a run short
   OVERLAP    : 1;       -- a frame may end after the next trigger
   BAD_ENDS   : 1;       -- a frame may end bad
+  PRESETS    : 1;       -- the count may be preset
   PROGRESS   : 1;       -- check that the replay takes new pairs
+  CHECKS     : 1;       -- follow line contents and replayed pairs
+
+  -- A frame whose START the table has not taken by the preset is ended at
+  -- once by its writer
+  FENCE      : 1;
 
 type
   count_t  : 0..COUNT_MOD-1;
-  data_t   : 0..STALE;
+  data_t   : 0..HELD;
   age_t    : 0..NO_PREV;
   slot_t   : 0..SLOTS-1;
   choice_t : 0..SLOTS;
@@ -32,6 +39,7 @@ type
   line_t   : 0..LINES-1;
   lines_t  : 0..LINES;
   input_t  : 0..2;
+  event_t  : 0..4;
 
   -- The design marks a dropped entry BAD for the status registers. No
   -- decision reads the difference from FREE, so the model keeps it FREE.
@@ -44,9 +52,12 @@ type
 
   -- Requests, as the clients hold them and the update stage carries them
   operation_t : enum {
-    OP_NONE, OP_TRIGGER, OP_START, OP_GUARD, OP_END_GOOD, OP_END_BAD,
-    OP_SELECT, OP_LINE_DONE, OP_RELEASE
+    OP_NONE, OP_TRIGGER, OP_PRESET, OP_START, OP_GUARD, OP_END_GOOD,
+    OP_END_BAD, OP_SELECT, OP_LINE_DONE, OP_RELEASE
   };
+
+  -- Checker view of a frame against the latest preset
+  epoch_t : enum { E_CURRENT, E_BEFORE, E_DROPPED };
 
   update_t : record
     op     : operation_t;
@@ -57,10 +68,12 @@ type
     age    : boolean;
     slot   : choice_t;
     count  : count_t;
+    epoch  : epoch_t;
   end;
 
   writer_phase_t : enum {
-    W_IDLE, W_START, W_GUARD, W_ANSWER, W_WRITE, W_END_GOOD, W_END_BAD
+    W_IDLE, W_TAGGED, W_START, W_GUARD, W_ANSWER, W_WRITE, W_END_GOOD,
+    W_END_BAD
   };
 
   writer_t : record
@@ -68,6 +81,7 @@ type
     count : count_t;
     slot  : slot_t;
     line  : line_t;
+    epoch : epoch_t;
   end;
 
   reader_phase_t : enum {
@@ -77,7 +91,7 @@ type
   reader_t : record
     phase   : reader_phase_t;
     slot    : slot_t;
-    count   : count_t;
+    count   : data_t;
     line    : line_t;
     aborted : boolean;
   end;
@@ -85,7 +99,7 @@ type
   read_t : record
     busy  : boolean;
     slot  : slot_t;
-    count : count_t;
+    count : data_t;
     line  : line_t;
   end;
 
@@ -101,8 +115,19 @@ var
   -- update stage, written at the end of the decide cycle
   update : update_t;
 
-  -- agents
+  -- trigger generator and the registers of the arbiter. The count of the
+  -- generator is NOW, or NOW + 1 from its step to the update of its
+  -- trigger, and is unknown from a preset to the update of the preset.
+  gen_ahead       : boolean;
+  gen_unknown     : boolean;
   trigger_request : boolean;
+  preset_request  : boolean;
+  count_moved     : boolean;
+  near_current    : boolean;
+  near_staged     : boolean;
+  selected        : boolean;
+
+  -- agents
   armed           : array [eye_t] of boolean;
   writer          : array [eye_t] of writer_t;
   reader          : reader_t;
@@ -111,6 +136,7 @@ var
   sdram_read : read_t;
   memory     : array [slot_t] of array [eye_t] of array [line_t] of data_t;
   frame_good : array [slot_t] of array [eye_t] of boolean;
+  replayed   : array [slot_t] of boolean;
   prev_age   : age_t;
   calm       : boolean;
   fresh      : boolean;
@@ -183,9 +209,12 @@ begin
     "line written while being read";
 end;
 
-procedure check_read(s: slot_t; k: line_t; n: count_t);
+procedure check_read(s: slot_t; k: line_t; n: data_t);
 begin
   assert !being_written(s, k) "line read while being written";
+  if CHECKS = 0 then
+    return;
+  end;
   for e: eye_t do
     assert memory[s][e][k] = n "replayed line not written for its count";
   end;
@@ -215,6 +244,11 @@ end;
 procedure check_pair(r: slot_t; n: count_t);
 var age: count_t;
 begin
+  if CHECKS = 0 then
+    return;
+  end;
+  assert !replayed[r] "pair taken twice";
+  replayed[r] := true;
   for e: eye_t do
     assert frame_good[r][e] "pair formed from a frame that was not good";
     for k: line_t do
@@ -262,6 +296,7 @@ begin
   undefine u.age;
   undefine u.slot;
   undefine u.count;
+  undefine u.epoch;
 end;
 
 procedure writer_idle(e: eye_t);
@@ -270,6 +305,7 @@ begin
   undefine writer[e].count;
   undefine writer[e].slot;
   undefine writer[e].line;
+  writer[e].epoch := E_CURRENT;
 end;
 
 procedure reader_idle();
@@ -297,6 +333,7 @@ begin
         memory[s][e][k] := STALE;
       end;
     end;
+    replayed[s] := false;
   end;
   replay_active := false;
   undefine replay_slot;
@@ -304,7 +341,14 @@ begin
   last_valid := false;
   undefine last;
   update_clear(update);
+  gen_ahead := false;
+  gen_unknown := false;
   trigger_request := false;
+  preset_request := false;
+  count_moved := true;
+  near_current := false;
+  near_staged := false;
+  selected := false;
   for e: eye_t do
     armed[e] := false;
     writer_idle(e);
@@ -338,6 +382,9 @@ procedure settle();
 begin
   fresh := false;
   for s: slot_t do
+    if exists e: eye_t do entry[s][e].state != COMPLETE end then
+      replayed[s] := false;
+    end;
     for e: eye_t do
       if entry[s][e].state = FREE then
         frame_good[s][e] := false;
@@ -357,10 +404,10 @@ end;
 -- Trigger count
 -- ---------------------------------------------------------------------------
 
--- Counts and slots are kept relative to the latest trigger, so the update
--- of a trigger moves every stored count and slot back by one. The design
--- uses only differences and equality of counts, so this covers every
--- absolute count, the wrap included.
+-- Counts and slots are kept relative to the latest trigger that the table
+-- has updated, so the update of a trigger moves every stored count and slot
+-- back by one. The design uses only differences and equality of counts, so
+-- this covers every absolute count, the wrap included.
 function older(n: count_t): count_t;
 begin
   return (n + COUNT_MOD - 1) % COUNT_MOD;
@@ -371,16 +418,35 @@ begin
   return (s + SLOTS - 1) % SLOTS;
 end;
 
+function gen_count(): count_t;
+begin
+  if gen_ahead then
+    return (NOW + 1) % COUNT_MOD;
+  end;
+  return NOW;
+end;
+
+function gen_slot(): slot_t;
+begin
+  if gen_ahead then
+    return (CURRENT + 1) % SLOTS;
+  end;
+  return CURRENT;
+end;
+
 procedure advance();
 var
   old_entry  : array [slot_t] of array [eye_t] of entry_t;
   old_memory : array [slot_t] of array [eye_t] of array [line_t] of data_t;
   old_good   : array [slot_t] of array [eye_t] of boolean;
+  old_taken  : array [slot_t] of boolean;
 begin
   old_entry := entry;
   old_memory := memory;
   old_good := frame_good;
+  old_taken := replayed;
   for s: slot_t do
+    replayed[before(s)] := old_taken[s];
     for e: eye_t do
       entry[before(s)][e] := old_entry[s][e];
       if !isundefined(old_entry[s][e].count) then
@@ -388,8 +454,8 @@ begin
       end;
       frame_good[before(s)][e] := old_good[s][e];
       for k: line_t do
-        if old_memory[s][e][k] = STALE then
-          memory[before(s)][e][k] := STALE;
+        if old_memory[s][e][k] >= STALE then
+          memory[before(s)][e][k] := old_memory[s][e][k];
         else
           memory[before(s)][e][k] := older(old_memory[s][e][k]);
         end;
@@ -398,16 +464,22 @@ begin
   end;
   for e: eye_t do
     if writer[e].phase != W_IDLE then
-      writer[e].count := older(writer[e].count);
+      if !isundefined(writer[e].count) then
+        writer[e].count := older(writer[e].count);
+      end;
       writer[e].slot := before(writer[e].slot);
     end;
   end;
   if !isundefined(reader.count) then
-    reader.count := older(reader.count);
+    if reader.count != HELD then
+      reader.count := older(reader.count);
+    end;
     reader.slot := before(reader.slot);
   end;
   if sdram_read.busy then
-    sdram_read.count := older(sdram_read.count);
+    if sdram_read.count != HELD then
+      sdram_read.count := older(sdram_read.count);
+    end;
     sdram_read.slot := before(sdram_read.slot);
   end;
   if replay_active then
@@ -419,6 +491,42 @@ begin
   if prev_age < NO_PREV then
     prev_age := prev_age + 1;
   end;
+  gen_ahead := false;
+end;
+
+-- After a preset no field of the table holds a count, so the value loaded
+-- is never compared with a count from before it, and the model takes the
+-- count it has. The lines of the pair that the replay holds are marked,
+-- and the order check starts afresh.
+procedure rebase();
+begin
+  if !isundefined(reader.count) then
+    for e: eye_t do
+      for k: line_t do
+        if memory[reader.slot][e][k] = reader.count then
+          memory[reader.slot][e][k] := HELD;
+        end;
+      end;
+    end;
+    reader.count := HELD;
+  end;
+  if sdram_read.busy then
+    for e: eye_t do
+      if memory[sdram_read.slot][e][sdram_read.line] = sdram_read.count then
+        memory[sdram_read.slot][e][sdram_read.line] := HELD;
+      end;
+    end;
+    sdram_read.count := HELD;
+  end;
+  for e: eye_t do
+    if writer[e].epoch = E_BEFORE then
+      writer[e].epoch := E_DROPPED;
+      undefine writer[e].count;
+    end;
+  end;
+  prev_age := NO_PREV;
+  gen_unknown := false;
+  gen_ahead := trigger_request;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -448,15 +556,30 @@ begin
   end;
 end;
 
--- Trigger, read the slot of the next count and the age of last
+-- Trigger, retire the slot of the stepped count and age last with the
+-- comparison registered in the cycle before
 procedure decide_trigger(var u: update_t);
+var near: boolean;
 begin
   u.op := OP_TRIGGER;
   for e: eye_t do
-    u.retire[e] := entry[(CURRENT + 1) % SLOTS][e].state = COMPLETE;
+    assert entry[gen_slot()][e].state != WRITING
+      "trigger reaches an entry being written";
+    u.retire[e] := entry[gen_slot()][e].state = COMPLETE;
   end;
-  u.age := last_valid & distance((NOW + 1) % COUNT_MOD, last) >= LAST_AGE;
+  if selected then
+    near := near_staged;
+  else
+    near := near_current;
+  end;
+  u.age := last_valid & !near;
   trigger_request := false;
+end;
+
+procedure decide_preset(var u: update_t);
+begin
+  u.op := OP_PRESET;
+  preset_request := false;
 end;
 
 procedure decide_writer(e: eye_t; var u: update_t);
@@ -464,14 +587,23 @@ begin
   u.op := writer_request(e);
   u.eye := e;
   u.slot := writer[e].slot;
-  u.count := writer[e].count;
+  if !isundefined(writer[e].count) then
+    u.count := writer[e].count;
+  end;
   u.line := writer[e].line;
+  u.epoch := writer[e].epoch;
   switch writer[e].phase
-    case W_START, W_GUARD:
+    case W_START:
       u.grant := !(replay_active & replay_slot = writer[e].slot
                    & replay_lines <= writer[e].line);
       writer[e].phase := W_ANSWER;
+    case W_GUARD:
+      u.grant := entry[writer[e].slot][e].state = WRITING
+                 & !(replay_active & replay_slot = writer[e].slot
+                     & replay_lines <= writer[e].line);
+      writer[e].phase := W_ANSWER;
     case W_END_GOOD, W_END_BAD:
+      u.grant := entry[writer[e].slot][e].state = WRITING;
       writer_idle(e);
   end;
 end;
@@ -493,7 +625,9 @@ begin
           end;
         end;
       end;
-      assert best = expected_slot()
+      assert !(update.op = OP_PRESET & best != SLOTS)
+        "pair completed before a preset taken after it";
+      assert CHECKS = 0 | best = expected_slot()
         "pair select differs from the selection rule";
       u.slot := best;
       if best != SLOTS then
@@ -533,26 +667,54 @@ begin
         if u.retire[e] then
           entry_drop(CURRENT, e);
         end;
-        armed[e] := true;
       end;
       if u.age then
         last_valid := false;
         undefine last;
       end;
 
+    -- COMPLETE and BAD entries become FREE and WRITING ones BAD, which the
+    -- model keeps as FREE
+    case OP_PRESET:
+      for s: slot_t do
+        for e: eye_t do
+          if entry[s][e].state != FREE then
+            entry_drop(s, e);
+          end;
+        end;
+      end;
+      last_valid := false;
+      undefine last;
+      rebase();
+
+    -- A granted guard writes WRITING again, as the state machine does
     case OP_START, OP_GUARD:
       alias x: entry[u.slot][u.eye] do
         if u.op = OP_START then
+          assert FENCE = 1 | u.epoch != E_DROPPED
+            "frame tagged before a preset started after it";
           assert x.state != WRITING "frame start on an entry being written";
           x.state := WRITING;
-          x.count := u.count;
+          if isundefined(u.count) then
+            -- a frame from before a preset, ended at once, so any count
+            x.count := NOW;
+          else
+            x.count := u.count;
+          end;
         else
-          assert x.state = WRITING & x.count = u.count
+          assert u.epoch = E_DROPPED | (x.state = WRITING & x.count = u.count)
             "guard request for a line the table does not expect";
         end;
-        if u.grant then
+        if u.grant & u.op = OP_START & u.epoch = E_DROPPED then
+          -- the writer ends the frame without writing a line
+          x.state := WRITING;
+          writer[u.eye].phase := W_END_BAD;
+        elsif u.grant then
+          assert u.epoch != E_DROPPED
+            "frame dropped by a preset still written";
           check_write(u.slot, u.line);
           frame_good[u.slot][u.eye] := false;
+          x.state := WRITING;
           writer[u.eye].phase := W_WRITE;
         else
           entry_drop(u.slot, u.eye);
@@ -562,11 +724,12 @@ begin
 
     case OP_END_GOOD, OP_END_BAD:
       alias x: entry[u.slot][u.eye] do
-        assert x.state = WRITING & x.count = u.count
+        assert u.epoch = E_DROPPED | (x.state = WRITING & x.count = u.count)
           "frame end that the table does not expect";
-        if u.op = OP_END_GOOD then
+        if u.op = OP_END_GOOD & u.grant then
+          assert u.epoch != E_DROPPED "frame dropped by a preset completes";
           x.state := COMPLETE;
-        else
+        elsif u.grant then
           entry_drop(u.slot, u.eye);
         end;
       end;
@@ -605,23 +768,34 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- A frame ends, or is cut by the watchdog, before the second trigger after
--- its own, and triggers are far apart, so only one is ever in flight.
+-- its own, and triggers are far apart, so only one is ever in flight. A
+-- trigger between a preset and its update is left out. A frame dropped by
+-- a preset no longer counts once its entry is BAD.
 function trigger_allowed(): boolean;
 begin
-  return !trigger_request & update.op != OP_TRIGGER
+  return !gen_ahead & !gen_unknown
          & (forall e: eye_t do
               writer[e].phase = W_IDLE
-              | (OVERLAP = 1 & writer[e].count = NOW)
+              | (writer[e].epoch = E_DROPPED
+                 & writer[e].phase != W_START & writer[e].phase != W_ANSWER
+                 & entry[writer[e].slot][e].state != WRITING)
+              | (writer[e].epoch != E_DROPPED & OVERLAP = 1
+                 & writer[e].count = NOW)
             end);
 end;
 
--- Inputs of one cycle: 0 nothing, 1 the next normal step, 2 a fault
+function preset_allowed(): boolean;
+begin
+  return PRESETS = 1 & !calm & !gen_unknown;
+end;
+
+-- Inputs of one cycle: 0 nothing, 1 the next normal step, 2 a fault. A
+-- frame start is tagged while the window of the latest trigger is open.
 function writer_input_allowed(e: eye_t; input: input_t): boolean;
 begin
   switch input
     case 0: return true;
-    case 1: return (writer[e].phase = W_IDLE & armed[e]
-                    & update.op != OP_TRIGGER)
+    case 1: return (writer[e].phase = W_IDLE & armed[e])
                    | writer[e].phase = W_WRITE;
     case 2: return BAD_ENDS = 1 & !calm & writer[e].phase = W_WRITE;
   end;
@@ -638,6 +812,8 @@ begin
   end;
 end;
 
+-- A tagged frame reaches the writer a cycle later, and its START request a
+-- cycle after that, with the count and slot of the cycle of the tag.
 -- A malformed frame, a lost sensor and a pixel domain reset all end the
 -- frame bad, the reset through the capture FIFO reset. The line in
 -- progress is left looking complete, so that only the entry state keeps
@@ -647,21 +823,30 @@ begin
   alias w: writer[e] do
     if input = 1 & w.phase = W_IDLE then
       armed[e] := false;
-      w.phase := W_START;
-      w.count := NOW;
-      w.slot := CURRENT;
+      w.phase := W_TAGGED;
+      w.count := gen_count();
+      w.slot := gen_slot();
       w.line := 0;
+      w.epoch := E_CURRENT;
     elsif input = 1 then
-      memory[w.slot][e][w.line] := w.count;
+      if w.epoch = E_DROPPED | CHECKS = 0 then
+        memory[w.slot][e][w.line] := STALE;
+      else
+        memory[w.slot][e][w.line] := w.count;
+      end;
       if w.line + 1 < LINES then
         w.line := w.line + 1;
         w.phase := W_GUARD;
       else
-        frame_good[w.slot][e] := true;
+        frame_good[w.slot][e] := CHECKS = 1;
         w.phase := W_END_GOOD;
       end;
     elsif input = 2 then
-      memory[w.slot][e][w.line] := w.count;
+      if w.epoch = E_DROPPED | CHECKS = 0 then
+        memory[w.slot][e][w.line] := STALE;
+      else
+        memory[w.slot][e][w.line] := w.count;
+      end;
       w.phase := W_END_BAD;
     end;
   end;
@@ -700,35 +885,75 @@ begin
   end;
 end;
 
+-- The preset loads the count and closes the window. Every frame tagged
+-- until then is a frame before the preset. One that has not reached its
+-- writer's request is dropped by the writer, and one whose START has not
+-- been taken is ended with END_BAD once the START is answered.
+procedure preset_input(handed: array [eye_t] of boolean);
+begin
+  for e: eye_t do
+    armed[e] := false;
+    if FENCE = 1 & (handed[e] | writer[e].phase = W_TAGGED) then
+      writer_idle(e);
+    elsif writer[e].phase != W_IDLE & writer[e].epoch = E_CURRENT then
+      writer[e].epoch := E_BEFORE;
+    end;
+  end;
+  gen_unknown := true;
+end;
+
 -- ---------------------------------------------------------------------------
 -- Clock
 -- ---------------------------------------------------------------------------
 
--- One clk_sys cycle. The arbiter serves the trigger, then the replay, then
--- the writers. The decide stage works on the state at the start of the
--- cycle, and the update stage writes at its end. The update of a trigger
--- moves the newly decided counts and slots as well.
-procedure cycle(first: eye_t; second: eye_t; tick: boolean;
-                first_input: input_t; second_input: input_t;
+-- Whether a cycle has a free choice: the order of a trigger and a preset
+-- that wait together, or the comparison of an unknown count with last
+function choice_open(): boolean;
+begin
+  return (gen_unknown & trigger_request
+          & (last_valid | update.op = OP_SELECT))
+         | (trigger_request & preset_request & update.op = OP_NONE
+            & !count_moved);
+end;
+
+-- One clk_sys cycle. The arbiter serves the trigger and the preset, then
+-- the replay, then the writers. The decide stage works on the state at the
+-- start of the cycle, and the update stage writes at its end. The update of
+-- a trigger moves the newly decided counts and slots as well.
+procedure cycle(first: eye_t; second: eye_t; tick: boolean; preset: boolean;
+                choice: boolean; first_input: input_t; second_input: input_t;
                 reader_in: input_t);
 var
   current      : update_t;
   next         : update_t;
   new_select   : boolean;
   reader_phase : reader_phase_t;
+  tagged       : array [eye_t] of boolean;
 begin
   current := update;
   update_clear(next);
   reader_phase := reader.phase;
+  for e: eye_t do
+    tagged[e] := writer[e].phase = W_TAGGED;
+  end;
 
   -- decide
-  if trigger_request then
-    -- A trigger reads last, which a pair select in the update stage may be
-    -- about to write, so the trigger waits for that stage to be empty and
-    -- nothing else is accepted meanwhile.
-    if update.op = OP_NONE then
-      decide_trigger(next);
+  if trigger_request | preset_request then
+    -- The trigger reads last through a comparison registered in the cycle
+    -- before, so it waits for a cycle after one in which the count did not
+    -- move, and for an empty update stage. The preset waits the same way.
+    -- Nothing else is accepted meanwhile.
+    if update.op = OP_NONE & !count_moved then
+      if trigger_request & !(preset_request & choice) then
+        decide_trigger(next);
+      else
+        decide_preset(next);
+      end;
     end;
+  elsif update.op = OP_TRIGGER | update.op = OP_PRESET then
+    -- A select would still see the pairs that the update is retiring, and
+    -- a request of a writer the entries that it is dropping, so nothing is
+    -- decided in this cycle.
   elsif reader_request() != OP_NONE then
     decide_reader(next);
   elsif writer_request(first) != OP_NONE then
@@ -737,13 +962,45 @@ begin
     decide_writer(second, next);
   end;
 
+  -- Registered comparisons of the count with last. Only a waiting trigger
+  -- reads them, so the model keeps them at zero otherwise.
+  if trigger_request | tick then
+    selected := update.op = OP_SELECT & update.slot != SLOTS;
+    near_current := last_valid
+                    & (gen_unknown & choice
+                       | !gen_unknown
+                         & distance(gen_count(), last) < LAST_AGE);
+    near_staged := selected
+                   & (gen_unknown & choice
+                      | !gen_unknown
+                        & distance(gen_count(), update.count) < LAST_AGE);
+  else
+    selected := false;
+    near_current := false;
+    near_staged := false;
+  end;
+  count_moved := tick | preset;
+
   -- inputs
-  if tick then
-    trigger_request := true;
+  for e: eye_t do
+    if tagged[e] then
+      writer[e].phase := W_START;
+    end;
   end;
   writer_input(first, first_input);
   writer_input(second, second_input);
   reader_input(reader_in, reader_phase);
+  if tick then
+    trigger_request := true;
+    gen_ahead := true;
+    for e: eye_t do
+      armed[e] := true;
+    end;
+  end;
+  if preset then
+    preset_request := true;
+    preset_input(tagged);
+  end;
 
   -- update
   new_select := current.op = OP_SELECT & current.slot != SLOTS;
@@ -758,22 +1015,43 @@ begin
       end;
     end;
   end;
+  if current.op = OP_PRESET & !isundefined(next.epoch) then
+    if next.epoch = E_BEFORE then
+      next.epoch := E_DROPPED;
+    end;
+  end;
   update := next;
   settle();
   fresh := calm & new_select;
 end;
 
-ruleset first: eye_t; second: eye_t; tick: boolean;
+-- Events of the generator and free choices of one cycle: 0 none, 1 a
+-- trigger, 2 a preset, 3 both, 4 the choice. A choice is only ever open
+-- while the count is unknown or both requests wait, when neither a trigger
+-- nor a preset can come.
+function event_allowed(event: event_t): boolean;
+begin
+  switch event
+    case 0: return true;
+    case 1: return trigger_allowed();
+    case 2: return preset_allowed();
+    case 3: return trigger_allowed() & preset_allowed();
+    case 4: return choice_open();
+  end;
+end;
+
+ruleset first: eye_t; second: eye_t; event: event_t;
         first_input: input_t; second_input: input_t; reader_in: input_t do
   rule "clk_sys cycle"
     first != second
-    & (!tick | trigger_allowed())
+    & event_allowed(event)
     & writer_input_allowed(first, first_input)
     & writer_input_allowed(second, second_input)
     & reader_input_allowed(reader_in)
   ==>
   begin
-    cycle(first, second, tick, first_input, second_input, reader_in);
+    cycle(first, second, event = 1 | event = 3, event = 2 | event = 3,
+          event = 4, first_input, second_input, reader_in);
   end;
 end;
 

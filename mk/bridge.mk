@@ -97,3 +97,78 @@ ooc-bridge: synth-bridge
 	    --freq sdc --seed $$seed --output $(BRIDGE_DIR)/ooc-$$seed.txt || exit 1; \
 	  grep -q " met$$" $(BRIDGE_DIR)/ooc-$$seed.txt || exit 1; \
 	done
+
+# ---------------------------------------------------------------------------
+# Mutants that the testbenches must reject
+# ---------------------------------------------------------------------------
+
+# Each mutant copies the sources, applies one sed expression that must change
+# the named file, and expects the testbench to report FAIL.
+define bridge_mutant
+	@mkdir -p $(BRIDGE_DIR)/mutant-$(1)/src
+	rm -rf $(BRIDGE_DIR)/mutant-$(1)/src/* $(BRIDGE_DIR)/mutant-$(1)/tb
+	cp $(3) $(BRIDGE_DIR)/mutant-$(1)/src/
+	sed -i -e $(5) $(BRIDGE_DIR)/mutant-$(1)/src/$(4)
+	! cmp -s $(filter %/$(4),$(3)) $(BRIDGE_DIR)/mutant-$(1)/src/$(4)
+	verilator $(BRIDGE_VFLAGS) --top-module $(2) --Mdir $(BRIDGE_DIR)/mutant-$(1) -o tb \
+	  $(addprefix $(BRIDGE_DIR)/mutant-$(1)/src/,$(notdir $(3))) \
+	  > $(BRIDGE_DIR)/mutant-$(1)/build.log 2>&1 || { tail -20 $(BRIDGE_DIR)/mutant-$(1)/build.log; exit 1; }
+	timeout 600 $(BRIDGE_DIR)/mutant-$(1)/tb > $(BRIDGE_DIR)/mutant-$(1)/run.log 2>&1; \
+	  grep -m 3 ERROR $(BRIDGE_DIR)/mutant-$(1)/run.log; \
+	  test "$$(grep -E '^(PASS|FAIL)' $(BRIDGE_DIR)/mutant-$(1)/run.log | tail -1)" = FAIL
+	@echo "mutant $(1) rejected"
+endef
+
+BRIDGE_CAPTURE_SOURCES := $(BRIDGE_MODELS) $(BRIDGE_COMMON) $(BRIDGE_RTL) \
+                          rtl/bridge/tb/sensor_model.sv rtl/bridge/tb/tb_capture.sv
+BRIDGE_REPLAY_SOURCES  := $(BRIDGE_MODELS) $(BRIDGE_COMMON) $(BRIDGE_RTL) \
+                          rtl/bridge/tb/tb_replay_stream.sv
+BRIDGE_TOP_SOURCES     := $(BRIDGE_MODELS) $(BRIDGE_COMMON) $(BRIDGE_RTL) \
+                          rtl/sdram/sdram_arbiter.sv rtl/sdram/sdram_ctrl.sv tests/models/sdram_model.sv \
+                          rtl/bridge/tb/sensor_model.sv rtl/bridge/tb/tb_bridge.sv
+
+# The line guard never denies
+MUTANT_NO_GUARD   := 's/guard\[e\] = replay_active \&\&/guard[e] = 1'"'"'b0 \&\& replay_active \&\&/'
+# The replay presents byte 1 of a word in place of byte 0
+MUTANT_CADENCE    := 's/3.d3: begin byte_index = 2.d0;/3'"'"'d3: begin byte_index = 2'"'"'d1;/'
+# A stopped pixel clock is never seen
+MUTANT_NO_CLOCK   := 's/absent <= quiet == CW.(CLOCK_TIMEOUT - 1);/absent <= 1'"'"'b0;/'
+# The capture no longer checks the line length
+MUTANT_LINE_CHECK := 's/wire line_short  = line_ends \&\& pixel != 11.(WIDTH);/wire line_short  = 1'"'"'b0;/'
+# The latency window gets no allowance for the path from the FV pin
+MUTANT_ALLOWANCE  := 's/localparam int ALLOWANCE = .*;/localparam int ALLOWANCE = 0;/'
+# A count preset leaves COMPLETE entries in the table
+MUTANT_PRESET     := 's/ || take_preset) \&\&/) \&\&/'
+
+CI_TESTS += test-bridge-mutants
+
+.PHONY: test-bridge-mutants
+
+test-bridge-mutants:
+	$(call bridge_mutant,no-guard,tb_bridge,$(BRIDGE_TOP_SOURCES),slot_table.sv,$(MUTANT_NO_GUARD))
+	$(call bridge_mutant,cadence,tb_replay_stream,$(BRIDGE_REPLAY_SOURCES),replay_stream.sv,$(MUTANT_CADENCE))
+	$(call bridge_mutant,no-clock,tb_capture,$(BRIDGE_CAPTURE_SOURCES),sensor_watchdog.sv,$(MUTANT_NO_CLOCK))
+	$(call bridge_mutant,line-check,tb_capture,$(BRIDGE_CAPTURE_SOURCES),capture.sv,$(MUTANT_LINE_CHECK))
+	$(call bridge_mutant,allowance,tb_capture,$(BRIDGE_CAPTURE_SOURCES),trigger_gen.sv,$(MUTANT_ALLOWANCE))
+	$(call bridge_mutant,preset,tb_bridge,$(BRIDGE_TOP_SOURCES),slot_table.sv,$(MUTANT_PRESET))
+
+# ---------------------------------------------------------------------------
+# Full-size frames, outside CI
+# ---------------------------------------------------------------------------
+
+FULL_RUNS += test-bridge-full
+
+.PHONY: test-bridge-full
+
+# Fourteen triggers of 1280 x 800 frames: capture, pairing and replay at the
+# full cadence, about three minutes
+test-bridge-full:
+	@mkdir -p $(BRIDGE_DIR)/full
+	rm -f $(BRIDGE_DIR)/full/tb $(BRIDGE_DIR)/full/run.log
+	verilator $(BRIDGE_VFLAGS) --top-module tb_bridge --Mdir $(BRIDGE_DIR)/full -o tb \
+	  -GWIDTH=1280 -GHEIGHT=800 -GBLANK_LINES=33 -GLINE_CYCLES=2000 -GLINE_TOTAL=1600 \
+	  -GSENSOR_ROWS=833 $(BRIDGE_TOP_SOURCES) > $(BRIDGE_DIR)/full/build.log 2>&1 \
+	  || { tail -20 $(BRIDGE_DIR)/full/build.log; exit 1; }
+	timeout 1800 $(BRIDGE_DIR)/full/tb +steady > $(BRIDGE_DIR)/full/run.log 2>&1; \
+	  tail -5 $(BRIDGE_DIR)/full/run.log; \
+	  test "$$(grep -E '^(PASS|FAIL)' $(BRIDGE_DIR)/full/run.log | tail -1)" = PASS

@@ -42,17 +42,19 @@ Request      Client, carries      Condition                   Effect            
 TRIGGER      trigger generator,   none                        the entries of slot s that are COMPLETE  none
              new count n and                                  or BAD become FREE, and last_valid is
              slot s                                           cleared if (n - last) mod 2^32 >= 4
+PRESET       trigger generator    none                        every COMPLETE or BAD entry becomes      none
+                                                              FREE, every WRITING entry becomes BAD,
+                                                              and last_valid is cleared
 START        frame writer e,      entry (s, e) not WRITING    entry (s, e) becomes WRITING with count  line 0
              tag n and s                                      n, then line 0 is guarded as in GUARD    granted or
                                                                                                        denied
-GUARD        frame writer e,      entry (s, e) WRITING with   line k of slot s is denied when          line k
-             line k >= 1          count n                     replay_active, replay_slot = s and       granted or
-                                                              replay_lines <= k, and the entry then    denied
-                                                              becomes BAD
-END_GOOD     frame writer e       entry (s, e) WRITING with   the entry becomes COMPLETE               none
-                                  count n
-END_BAD      frame writer e       entry (s, e) WRITING with   the entry becomes BAD                    none
-                                  count n
+GUARD        frame writer e,      entry (s, e) WRITING with   line k of slot s is denied when the      line k
+             line k >= 1          count n, or BAD after a     entry is BAD, or when replay_active,     granted or
+                                  PRESET                      replay_slot = s and replay_lines <= k,   denied
+                                                              and the entry then becomes BAD
+END_GOOD     frame writer e       as GUARD                    a WRITING entry becomes COMPLETE, and a  none
+                                                              BAD one stays BAD
+END_BAD      frame writer e       as GUARD                    the entry becomes BAD                    none
 SELECT       replay               replay_active = 0           the pair of the selection rule is taken  slot and
                                                               with replay_active = 1, replay_slot,     count, or
                                                               replay_lines = 0, last = its count and   none
@@ -108,6 +110,30 @@ changes a selection, and dropping it keeps every serial comparison of last
 below 2^31 however long the replay stalls. The TRIGGER request must be
 decided before any START that carries count n (section 3.6.3).
 
+Preset. CONTROL.TRIGGER_PRESET loads the count (section 3.2), and the
+trigger generator then sends PRESET. The preset closes the latency window
+of the latest trigger, so every frame start after it is untagged until the
+next trigger. Every frame tagged before the preset is dropped. A frame whose
+START the table has taken by the end of the load cycle p (the cycle after
+the command, or the one after that when a trigger falls in it, section 3.2)
+is WRITING when PRESET is decided. PRESET marks it dropped for its eye, and
+the writer's next request makes it BAD. A GUARD is denied, and END_GOOD or
+END_BAD is accepted and leaves it BAD. The writer discards the rest of the
+frame up to the end marker. A frame
+start that reaches the writer in that cycle is dropped without a request. A
+frame whose START is raised but not yet taken keeps it, because the table
+decides it only after PRESET, and the writer ends the frame with END_BAD as
+soon as START is granted, without writing a line. Every such drop counts
+once in DROPS_L or DROPS_R of its eye.
+
+After PRESET no field of the table holds a count, so the value loaded is
+never compared with a count from before it. The pair that the replay holds
+keeps its guard and ends or is aborted as usual, but its entries are FREE
+and it is never taken again. The first pair completed after the preset,
+which has count P + 1 for a preset value P, is the first pair that can
+qualify, and it is taken as soon as the replay is idle. No pair is
+replayed twice.
+
 3.6.2 Resets, Drops and Counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -128,7 +154,9 @@ pixel of eye e  unchanged                     the frame writer of that eye ends 
 clk_core        unchanged                     the replay sees the refused line, lets its
                                               line read end and sends RELEASE. last keeps
                                               the aborted count, so the next pair taken is
-                                              at least two counts later.
+                                              at least two counts later. A pair taken
+                                              while clk_core is held in reset is aborted
+                                              by the line 0 timeout and becomes last.
 ==============  ============================  ==============================================
 
 A frame is lost before it reaches the table when it is untagged, counted in
@@ -139,12 +167,13 @@ which are read through the register file.
 ===================  ===============================================================
 Counter              Counts
 ===================  ===============================================================
-GUARD_DROPS_LEFT     left frames denied by the guard
-GUARD_DROPS_RIGHT    right frames denied by the guard
-UNPAIRED_LEFT        COMPLETE left entries retired by a trigger while the right entry
+DROPS_L              left frames denied by the guard or dropped by a preset
+DROPS_R              right frames denied by the guard or dropped by a preset
+UNPAIRED_L           COMPLETE left entries retired by a trigger while the right entry
                      of the slot was not COMPLETE with the same count
-UNPAIRED_RIGHT       the same for right entries
-SKIPPED_PAIRS        qualifying pairs passed over at a select for a newer one
+UNPAIRED_R           the same for right entries
+PAIRS_PASSED         qualifying pairs passed over at a select for a newer one, and
+                     pairs aborted after they were taken
 ===================  ===============================================================
 
 Bad frames, underruns and aborts are counted where they are found (sections
@@ -163,38 +192,74 @@ one before, so the table takes one request per cycle, and a request decided
 in that cycle reads the fields before the write.
 
 The arbiter serves the trigger generator first, then the replay, then the
-left and the right frame writer. A TRIGGER request is decided only in a
-cycle in which the update stage is empty, and no other request is decided
-while it waits, so it waits one cycle at most. There is no other stall and
-no bypass. Each client holds one request until it is decided, and a client
-that expects an answer waits for it before its next request. The trigger
-generator raises TRIGGER in the cycle in which the count steps, so the
-priority decides it before any START that carries the new count.
+left and the right frame writer. The trigger generator raises TRIGGER in the
+cycle after the step of the count, and PRESET in the cycle after the count
+is loaded. Each of them is decided only in a cycle with an empty update
+stage that follows a cycle in which the count neither stepped nor was
+loaded. No other request is decided while one of them waits, nor in its
+update cycle. A TRIGGER is therefore decided two cycles after the step at
+the earliest, and later only if a preset moves the count again. When
+TRIGGER and PRESET wait together they are decided in either order with the
+same result. There is no other stall and no bypass. Each client holds one
+request until it is decided, and a client that expects an answer waits for
+it before its next request.
 
-The wait is needed because TRIGGER reads last, which a SELECT in the update
-stage may be about to write. Every other request that reads the fields
-early is safe. A SELECT or GUARD that reads the replay fields before a
-LINE_DONE or RELEASE is written sees fewer lines read, or the replay still
-active, and can only deny more. A SELECT never meets a START on a COMPLETE
-entry, because the slot of a START was retired by its trigger. The writes of
-START, GUARD, END_GOOD and END_BAD touch only the entry of their own writer.
+The timing of the first requests after a trigger at the edge that ends
+cycle T is given in the following table.
+
+=====  ===========================================================================
+Cycle  Event
+=====  ===========================================================================
+T      ``trigger`` is high, and the count and slot step at the end of the cycle
+T + 1  TRIGGER is raised and waits. The comparison of the new count with last is
+       registered, and the intake can tag a frame start with the new count
+T + 2  TRIGGER is decided, unless a preset loaded the count in T + 1
+T + 3  update of TRIGGER, in which nothing else is decided. The earliest START with
+       the new count is raised
+T + 4  the earliest START with the new count is decided
+=====  ===========================================================================
+
+TRIGGER reads last through the registered comparison, which must not be
+older than the count, and a SELECT in the update stage may be about to
+write last, so the comparison is registered both for last and for the count
+of that SELECT. The cycle after a TRIGGER is held because a SELECT decided
+in it would still see the pair that the TRIGGER retires and could take it,
+while the START of the new count in that slot, decided one cycle later,
+would read replay_active before the SELECT has written it (counterexample 3
+of section 3.6.4). The cycle after a PRESET is held because a GUARD or
+END_GOOD decided in it would still see its entry WRITING and write it back
+over the BAD of the preset, and a SELECT would take a pair that the preset
+frees (counterexample 4).
+
+Every other request that reads the fields early is safe. A SELECT or GUARD
+that reads the replay fields before a LINE_DONE or RELEASE is written sees
+fewer lines read, or the replay still active, and can only deny more. A
+SELECT never meets a START on a COMPLETE entry, because the slot of a START
+was retired by its trigger before the SELECT could be decided. The writes
+of START, GUARD, END_GOOD and END_BAD touch only the entry of their own
+writer.
 
 3.6.4 Protocol Models
 ~~~~~~~~~~~~~~~~~~~~~
 
-The protocol was model-checked in Murphi before the RTL was written. Two
-models in ``formal/`` are run by ``formal/run_model.py`` under ``make
-model``. ``slot_messages.m`` takes every request as one atomic step of the
-table and lets the clients interleave freely. A request that waits for the
-table is the same as one sent later, because no client acts on the table
-while its request waits. ``slot_pipeline.m`` runs the
-state machine of section 3.6.3 cycle by cycle, with all its fields, the
-update stage register, the arbiter and the trigger wait, with client inputs
-taken at every clock edge. Both use three slots, two eyes, trigger counts
-modulo 8 with a serial limit of 4, and three lines a frame in the message
-model and two in the pipeline model, the smallest size at which a writer
-and the replay meet inside a frame. They include guard drops, bad frame
-ends, replay aborts and clk_sys resets at any point. The properties are
+The protocol was model-checked in Murphi before the RTL was written, and
+again for the registered trigger wait and the preset request. Two models in
+``formal/`` are run by ``formal/run_model.py`` under ``make model``.
+``slot_messages.m`` takes every request as one atomic step of the table and
+lets the clients interleave freely. A request that waits for the table is
+the same as one sent later, because no client acts on the table while its
+request waits. ``slot_pipeline.m`` runs the state machine of section 3.6.3
+cycle by cycle, with all its fields, the update stage register, the
+arbiter, the registered comparison of the count with last and the hold
+after TRIGGER and PRESET, with client inputs taken at every clock edge. Its
+trigger generator steps or loads the count at the end of a cycle and raises
+the request in the next, and a frame start tagged in a cycle raises its
+START two cycles later with the count of that cycle, as the intake and the
+writer do. Both models use three slots, two eyes, trigger counts modulo 8
+with a serial limit of 4, and three lines a frame in the message model and
+two in the pipeline model, the smallest size at which a writer and the
+replay meet inside a frame. They include guard drops, bad frame ends,
+replay aborts, presets and clk_sys resets at any point. The properties are
 checked as given in the following table.
 
 =============  =========================================================================
@@ -207,7 +272,12 @@ pairing        a pair is taken only from two good frames of its count, every lin
                present, so a dropped frame drops its pair
 order          every pair taken is at least two triggers after the one before, counted
                in trigger periods without wrap, and the selection equals the rule of
-               section 3.6.1 restated in those terms
+               section 3.6.1 restated in those terms. After a preset the first select
+               that finds a complete pair takes the newest one
+once           no pair is taken twice
+preset         a frame tagged before a preset writes no line and is not completed
+               after PRESET is decided, and no pair completed before it is taken
+               after it
 messages       every request finds the table in a state that expects it
 progress       from every state, once faults stop and both eyes deliver good frames,
                the replay can take a new pair, and no state is a deadlock
@@ -218,46 +288,71 @@ The models leave out the following, each for the reason given.
 * Counts are stored relative to the latest trigger. The design uses only
   differences and equality of counts, so this covers every absolute count,
   the wrap included.
+* The preset leaves the count of the model unchanged. PRESET frees every
+  entry that holds a count and clears last, and a frame with an older count
+  that starts after it is ended at once, which the preset property checks. So no count
+  from before the preset is ever compared with one after it, and the value
+  loaded cannot change a decision. The checker marks the lines of the pair
+  that the replay holds at the preset as a count of their own and starts
+  the order check afresh.
+* In the pipeline model a trigger is not stepped between a preset command
+  and the update of its PRESET, because the relation of the two counts is
+  then unknown. A preset in the cycles after a trigger, and in the same
+  cycle, is modelled, and the registered comparison of an unknown count is
+  a free choice.
 * A BAD entry is kept as FREE, since no decision tells them apart, and the
   counters are not modelled.
 * A sensor loss, a malformed frame and a pixel domain reset are one bad
   frame end. An underrun and a clk_core reset are one abort. The line buffer
   and the clk_core handshake are reduced to frame done and abort.
-* Untagged frames never reach the table, and the count preset is not
-  modelled. A preset moves the count away from last, so the trigger after a
-  preset drops last unless the new count lies within four of it.
+* Untagged frames never reach the table, and the end of the latency window
+  is the same as a frame start that does not come.
 * In the message model the good frame end is taken with the last line, which
   the table cannot tell apart.
 * Both models assume the timing of section 3.6.1, that a frame ends before the
   second trigger after its own.
-* The pipeline run that checks progress leaves out bad frame ends and
-  frames that run past the next trigger, to finish within five minutes. A
-  second pipeline run keeps both and checks everything but progress.
+* Each pipeline run leaves out part of the model to finish within five
+  minutes. The run that checks progress leaves out bad frame ends, frames
+  that run past the next trigger and presets. A second run keeps bad ends
+  and overlapping frames without presets, and a third keeps presets without
+  the other two. Neither of these checks progress, which the message model
+  checks with all of them.
 
 The results are listed in the following table.
 
-==========================  ==========================  ========  =======  =========
-Run                         Configuration               States    Time     Result
-==========================  ==========================  ========  =======  =========
-model-slot-table            message model, 3 lines      178,274   35 s     no error
-model-slot-pipeline         no overlap, no bad ends     470,484   211 s    no error
-model-slot-pipeline-full    everything but progress     734,384   184 s    no error
-==========================  ==========================  ========  =======  =========
+==========================  ================================  =========  =======  =========
+Run                         Configuration                     States     Time     Result
+==========================  ================================  =========  =======  =========
+model-slot-table            message model, 3 lines            216,631    45 s     no error
+model-slot-pipeline         progress, no overlap, no bad       643,619    266 s    no error
+                            ends, no presets, no data checks
+model-slot-pipeline-full    no progress, no presets           980,231    157 s    no error
+model-slot-pipeline-preset  no progress, no overlap, no bad   945,574    173 s    no error
+                            ends
+==========================  ================================  =========  =======  =========
 
-The times are for one verifier thread, with two runs at a time. Each model
-was shown to fail on planted bugs, which ``make model`` plants again on every
-run. They are listed in the following table.
+The message model ran with one verifier thread and the pipeline runs with
+two, beside one other run. Each model was shown to fail on planted bugs, which ``make
+model`` plants again on every run. They are listed in the following table.
 
-==========================  ========  ==============================================
-Planted bug                 Model     Found as
-==========================  ========  ==============================================
-no line guard               both      line overwritten before the replay read it
-last never dropped          message   select differs from the selection rule
-frame done never taken      message   progress violated
-writer stuck in a line      message   deadlock
-no trigger wait             pipeline  select differs from the selection rule
-abort without drain         pipeline  line read after the replay let go of the slot
-==========================  ========  ==============================================
+=============================  ========  ==============================================
+Planted bug                    Model     Found as
+=============================  ========  ==============================================
+no line guard                  both      line overwritten before the replay read it
+last never dropped             message   select differs from the selection rule
+frame done never taken         message   progress violated
+writer stuck in a line         message   deadlock
+preset keeps complete pairs    message   pair taken twice
+preset keeps last              message   select differs from the selection rule
+no trigger wait                pipeline  select differs from the selection rule
+trigger decided right after    pipeline  select differs from the selection rule
+the step
+no hold after TRIGGER          pipeline  line overwritten before the replay read it
+abort without drain            pipeline  replayed line not written for its count
+no hold after PRESET           pipeline  frame dropped by a preset still written
+no writer drop at a preset     pipeline  frame tagged before a preset started after it
+preset keeps WRITING entries   pipeline  frame dropped by a preset still written
+=============================  ========  ==============================================
 
 The following had to be decided, and each point is part of the protocol.
 
@@ -273,8 +368,13 @@ The following had to be decided, and each point is part of the protocol.
   before it as written, so "line written" needs no request of its own.
 * An aborted replay lets its line read in flight end before it releases the
   slot, or a writer could be granted that line while it is read.
-* Only the trigger waits in the state machine, for the reasons of section
-  3.6.3.
+* Only TRIGGER and PRESET wait, and the state machine holds in their update
+  cycles, for the reasons of section 3.6.3.
+* The comparison of the count with last is registered, so TRIGGER waits for
+  a cycle after one without a step or a preset of the count.
+* A preset drops every frame tagged before it, also one whose START is still
+  on its way to the table, so that no count from before the preset meets one
+  after it (counterexample 5).
 
 Counterexample 1, message model. The trigger was a separate request taken
 later than the count step, and last was ignored at a select once four counts
@@ -289,6 +389,33 @@ The trigger read last as n - 2, found it four counts back, and cleared
 last_valid one cycle after the select had written n. A clk_core reset then
 aborted pair n, and the next select, with no last, took pair n a second
 time. The trigger wait of section 3.6.3 removed it.
+
+Counterexample 3, pipeline model with the frame start timing as built and
+no hold after TRIGGER. The replay asked for a pair in the cycle in which
+TRIGGER n was decided, and pair n - 3 was the only one that qualified. The select was
+decided in the update cycle of the trigger, still saw pair n - 3, and took
+it from the slot that the trigger was retiring. A frame of count n had been
+tagged in the cycle of the TRIGGER decision, and its START in that slot was
+decided in the next cycle, while the select was still in the update stage.
+It read replay_active as 0 and granted line 0, which the replay had still
+to read. The earlier pipeline model missed it, because it raised a START
+only after the TRIGGER had been written. The hold after TRIGGER of section
+3.6.3 removed it.
+
+Counterexample 4, pipeline model without the hold after PRESET. The left
+frame of count n was started in the cycle of the preset command, and line 0
+was granted. PRESET was decided two cycles later. The GUARD of line 1 was
+decided in the update cycle of PRESET, found the entry still WRITING and
+was granted, and its update wrote WRITING back over the BAD of the preset,
+so the dropped frame went on. The hold after PRESET removed it.
+
+Counterexample 5, pipeline model in which the preset drops only WRITING
+entries. A right frame start was tagged with count n in the cycle after the
+step, and the count was preset in the next cycle. The START reached the
+table while PRESET waited and was decided after it, so a frame of a count
+from before the preset was started after it and could have completed a pair
+that the preset was meant to remove. The writer now ends such a frame as
+soon as its START is granted (section 3.6.1).
 
 3.6.5 Tests From the Models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,10 +433,27 @@ testbench, listed below with what it must show.
   pair is two counts after it.
 * ``tb_top_guard_drop``: the replay is held back so that frame n + 3 reaches
   a line of its slot that pair n has not read. The writer drops the frame,
-  GUARD_DROPS of its eye counts it, pair n is replayed intact, and pair
+  DROPS_L or DROPS_R of its eye counts it, pair n is replayed intact, and pair
   n + 3 is never replayed.
 * ``tb_top_abort_mid_read``: clk_core is reset while a line read is in the
   SDRAM, with the next frame of that slot waiting for the same line. The
   line is written only after the read has ended and the slot is released.
 * ``tb_top_last_aging``: after a pair is replayed, the count is preset to
   2^31 past it. The first complete pair after the preset is replayed.
+* ``tb_top_trigger_wait``: trigger n steps the count to four past last,
+  once alone and once with a preset in the next cycle. TRIGGER is decided
+  two cycles after the step, or two cycles after the preset, drops last in
+  the first case, and is decided before every START of count n.
+* ``tb_top_trigger_hold``: the replay asks for a pair in the cycle in which
+  TRIGGER n is decided, with pair n - 3 the only one that qualifies, and a
+  frame of count n is tagged in the cycle after the step. Pair n - 3 is not
+  taken, and line 0 of its slot is written without a guard conflict.
+* ``tb_top_preset_drop``: the count is preset while a frame of each eye is
+  written, a complete pair is held and another pair is replayed. Both frames
+  are dropped and counted in DROPS_L or DROPS_R, the held pair is never replayed,
+  the replayed pair ends normally, and pair P + 1 is the next one replayed.
+* ``tb_top_preset_hold``: a writer raises GUARD in the cycle in which PRESET
+  is decided. The guard is denied, and the frame is never completed.
+* ``tb_top_preset_in_flight``: the count is preset in the cycle after a
+  frame start is tagged in each eye. Both frames are dropped without
+  reaching the table, and pair P + 1 is the first pair replayed.

@@ -6,8 +6,8 @@
 =========================
 
 Each eye has a watchdog (``sensor_watchdog``) in clk_sys. It watches the
-pixel clock through a presence toggle, and the cable through the frame starts
-and line ends that the frame writer takes from the capture FIFO. A loss is
+pixel clock through a presence toggle, and the cable through the tagged
+frame starts of the frame intake and a line watch in the capture. A loss is
 flagged once per outage. The capture is then resynchronized through a level
 handshake and the frame writer discards the frame in progress, while the
 other eye, the replay, the core and the link run on. The watchdog never
@@ -28,17 +28,18 @@ Loss        Condition                                                           
 ==========  ======================================================================  =============
 clock       no presence toggle for ``CLOCK_TIMEOUT`` clk_sys cycles (8,000,         always
             64 us), or the pixel domain has gone into reset
-frame       no tagged frame start before the latency window of a trigger closes     clock present
+frame       no tagged frame start before the latency window of a trigger closes,    clock present
+            unless the trigger released a resynchronization (section 10.4) or
+            a count preset shut the window first
 line        ``stalled``: no LV rising edge for ``LINE_TIMEOUT`` PCLK cycles         clock present
-            (6,400, four line times) between a frame start and the last of the
-            programmed lines
+            (6,400, four line times) between a frame start and line HEIGHT - 1
 ==========  ======================================================================  =============
 
 The frame and line checks are the cable checks. The capture expects lines
-from a frame start until it has counted the programmed height, whatever FV
+from a frame start until it has counted HEIGHT lines, whatever FV
 does, so a cable pulled mid-frame is found by the line check although FV
 falls with it. The line check counts PCLK cycles, so its bound is four line
-times at any pixel clock. A frame start that misses the window (section 3.4)
+times at any pixel clock. A frame start that misses the window (section 3.2.2)
 does not satisfy the frame check, so a sensor that does not follow its
 trigger is reported lost, and its late frame starts are counted as untagged.
 
@@ -51,18 +52,20 @@ without a clock at power-on is flagged 64 us after clk_sys leaves reset.
 
 The bounds at the full-size figures (79.97 MHz PCLK, 1,600 PCLK cycles a
 line, 800 active lines, 16.667 ms trigger period, latency limit L_lim,
-trigger-to-FV latency L) are derived in the following table.
+trigger-to-FV latency L, window allowance A of section 3.2.2) are derived in
+the following table.
 
 =============================  =================================================  ===============
 Bound                          Derivation                                         Value
 =============================  =================================================  ===============
 presence toggle period         256 / 79.97 MHz                                    3.20 us
 slowest clock seen present     256 cycles in 64 us                                4.0 MHz
-clock loss flagged             last toggle 3.20 us + 64.0 us + 3 clk_sys cycles   at most 67.3 us
-line loss flagged              6,400 / 79.97 MHz + 3 clk_sys cycles after the     at most 80.1 us
+clock loss flagged             last toggle 3.20 us + 64.0 us + 4 clk_sys cycles   at most 67.3 us
+line loss flagged              6,400 / 79.97 MHz + 5 clk_sys cycles after the     at most 80.1 us
                                last line start
-loss in blanking flagged       16.667 - 16.0 ms + L_lim - L after the last line   at most 12.7 ms
-same, at the largest limit     0.667 ms + 15.6 ms                                 at most 16.3 ms
+loss in blanking flagged       16.667 - 16.0 ms + L_lim + A - L after the last    at most 12.7 ms
+                               line
+same, at the largest limit     0.667 ms + 15.6 ms + 0.83 us                       at most 16.3 ms
 =============================  =================================================  ===============
 
 A good frame starts a line every 1,600 PCLK cycles, so it never trips the
@@ -71,10 +74,10 @@ times of FV.
 
 A cable pulled in blanking after frame n is flagged when the window of
 trigger n+1 closes. The last line of frame n is seen at t_n + L + 16.0 ms and
-that window closes at t_n + 16.667 ms + L_lim. The 15.6 ms ceiling of
+that window closes at t_n + 16.667 ms + L_lim + A. The 15.6 ms ceiling of
 LATENCY_LIMIT keeps this within one frame time (16.667 ms) for any latency.
 A cable pulled before the frame start is flagged when that window closes, at
-most L_lim after the trigger.
+most L_lim + A after the trigger.
 
 10.3 Reaction
 -------------
@@ -87,8 +90,9 @@ clk_sys cycle:
 * ``evt_loss`` pulses once. It sets STICKY.LOSS and counts in LOSSES, and the
   sticky flag makes the output bridge send a status packet at once
   (section 8).
-* ``abandon`` pulses. The frame writer ends the frame in progress as bad, so
-  its slot entry becomes BAD and its pair is never formed (section 3.5).
+* ``abandon`` pulses. The frame intake ends the frame in progress and the
+  writer sends END_BAD, so its slot entry becomes BAD and its pair is never
+  formed (section 3.5).
 * ``discard`` rises, and the resynchronization request of section 10.4
   starts.
 
@@ -108,19 +112,25 @@ are listed below.
    progress with a bad end marker, ignores its input and raises the
    acknowledge, which is the synchronized request itself.
 3. At the first trigger at which the clock is present and the acknowledge is
-   seen high, the watchdog drops the request and the frame writer stops
+   seen high, the watchdog drops the request and the frame intake stops
    discarding.
 4. The capture sees the request low, waits for FV low, and takes the next FV
    rising edge as a frame start.
 
-While ``discard`` is high the frame writer drops every FIFO word, so words
+While ``discard`` is high the frame intake drops every FIFO word, so words
 written before the loss, and words written while the request was still on
-its way, never reach the SDRAM. The first frame that the writer takes after
+its way, never reach the SDRAM. The first frame that the intake takes after
 the release is the first frame start that follows the releasing trigger, and
-it is tagged with that trigger's count like any other. The capture sees the
-release about three PCLK cycles after the trigger, so a sensor whose FV rises
-less than 100 ns after TRIG loses that one frame. Pairing resumes on its own
-when both eyes carry the same count again.
+it is tagged with that trigger's count like any other. The request falls one
+clk_sys cycle after TRIG rises, and the capture sees it low at the second,
+or after metastability the third, PCLK edge after that, where it samples FV
+for step 4. A frame whose FV rises less than 8 ns plus one PCLK cycle after
+TRIG is therefore always lost, and one whose FV rises more than 8 ns plus
+three PCLK cycles after TRIG (45.5 ns at 80 MHz) is always taken. Between
+the two the outcome depends on the phase of PCLK. The frame check skips the
+window of the releasing trigger, or a sensor that lost that frame would be
+flagged lost again and lose the next frame as well. Pairing resumes on its
+own when both eyes carry the same count again.
 
 The request synchronizer in the pixel domain resets high, so a capture
 leaving its own reset waits for a release. The watchdog's ``discard`` is high

@@ -4,8 +4,7 @@
 
 package bridge_pkg;
 
-    // Capture FIFO word. An end marker carries no pixels and has the line
-    // count of the frame in its data.
+    // Capture FIFO word. An end marker carries no pixels.
     typedef struct packed {
         logic        bad;
         logic        frame_end;
@@ -17,7 +16,7 @@ package bridge_pkg;
     // Slot table requests
     typedef enum logic [3:0] {
         OP_NONE, OP_TRIGGER, OP_START, OP_GUARD, OP_END_GOOD, OP_END_BAD,
-        OP_SELECT, OP_LINE_DONE, OP_RELEASE
+        OP_SELECT, OP_LINE_DONE, OP_RELEASE, OP_PRESET
     } table_op_t;
 
 endpackage

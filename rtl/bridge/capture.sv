@@ -5,6 +5,8 @@
 module capture
     import bridge_pkg::capture_word_t;
 #(
+    parameter int WIDTH        = 1280,
+    parameter int HEIGHT       = 800,
     parameter int LINE_TIMEOUT = 6400
 ) (
     input  logic        clk,
@@ -13,9 +15,6 @@ module capture
     input  logic [7:0]  pix_d,
     input  logic        pix_lv,
     input  logic        pix_fv,
-
-    input  logic [10:0] cfg_width,
-    input  logic [9:0]  cfg_height,
 
     input  logic        resync_req,
     output logic        resync_ack,
@@ -69,27 +68,37 @@ module capture
 
     typedef enum logic [1:0] {WAIT_LOW, WAIT_RISE, FRAME, SKIP} state_t;
 
+    localparam logic [10:0] LAST_PIXEL = 11'(WIDTH - 1);
+
     state_t      state;
     logic        fv_prev;
     logic        lv_prev;
     logic [10:0] pixel;
     logic [9:0]  line;
-    logic        first_word;
     logic [23:0] packed_low;
     logic        marker_pending;
     logic        marker_bad;
+    logic        room;
 
     wire line_ends   = lv_prev && !(pix_lv && pix_fv);
-    wire line_short  = line_ends && pixel != cfg_width;
+    wire line_short  = line_ends && pixel != 11'(WIDTH);
     wire line_start  = pix_fv && pix_lv && !lv_prev;
-    wire too_many    = line_start && line == cfg_height;
-    wire too_long    = pix_fv && pix_lv && pixel == cfg_width;
+    wire too_many    = line_start && line == 10'(HEIGHT);
+    wire too_long    = pix_fv && pix_lv && pixel == 11'(WIDTH);
     wire frame_ends  = !pix_fv;
-    wire lines_wrong = frame_ends && (line + 10'(line_ends) != cfg_height);
+    wire lines_wrong = frame_ends && (line + 10'(line_ends) != 10'(HEIGHT));
+
+    // The frame start marker goes into the FIFO register in the cycle after
+    // FV is seen high, so clk_sys times the frame from FV and not from its
+    // first line. A frame whose marker finds the end marker before it still
+    // waiting is skipped as malformed, as it could not be announced.
+    wire frame_opens = state == WAIT_RISE && !resync && pix_fv && !fv_prev;
+    wire announced   = frame_opens && room && !marker_pending;
+    wire unannounced = frame_opens && !announced;
 
     wire word_due    = state == FRAME && pix_fv && pix_lv && !too_many && !too_long &&
                        pixel[1:0] == 2'd3;
-    wire word_lost   = word_due && (marker_pending || !fifo_ready);
+    wire word_lost   = word_due && (marker_pending || !room);
     wire malformed   = state == FRAME &&
                        (line_short || too_many || too_long || lines_wrong || word_lost);
 
@@ -97,11 +106,11 @@ module capture
     // End markers
     // ---------------------------------------------------------------------
 
-    // A marker that meets a full FIFO waits for it. A pixel word due in the
-    // same cycle is lost, which ends that frame too.
+    // A marker that finds no room waits for it. A pixel word that falls due
+    // meanwhile is lost, which ends that frame too.
     wire end_good   = state == FRAME && frame_ends && !malformed;
     wire marker_due = end_good || malformed || (state == FRAME && resync);
-    wire marker_out = marker_pending && fifo_ready;
+    wire marker_out = marker_pending && room;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -126,7 +135,6 @@ module capture
             lv_prev    <= 1'b0;
             pixel      <= '0;
             line       <= '0;
-            first_word <= 1'b0;
             packed_low <= '0;
         end else begin
             fv_prev <= pix_fv;
@@ -138,9 +146,8 @@ module capture
                 case (state)
                     WAIT_LOW:  if (!pix_fv) state <= WAIT_RISE;
                     WAIT_RISE: if (pix_fv && !fv_prev) begin
-                        state      <= FRAME;
-                        line       <= '0;
-                        first_word <= 1'b1;
+                        state <= room && !marker_pending ? FRAME : SKIP;
+                        line  <= '0;
                     end
                     FRAME: begin
                         if (malformed)       state <= frame_ends ? WAIT_RISE : SKIP;
@@ -163,7 +170,6 @@ module capture
                 pixel <= '0;
             end
             if (line_ends) line <= line + 1'b1;
-            if (word_due && !word_lost) first_word <= 1'b0;
         end
     end
 
@@ -179,8 +185,6 @@ module capture
     logic          expecting;
     logic [TW-1:0] idle;
 
-    wire frame_opens = state == WAIT_RISE && !resync && pix_fv && !fv_prev;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             expecting <= 1'b0;
@@ -191,7 +195,7 @@ module capture
                 expecting <= 1'b0;
             end else if (frame_opens) begin
                 expecting <= 1'b1;
-            end else if (line_ends && line + 1'b1 >= cfg_height) begin
+            end else if (line_ends && line + 1'b1 >= 10'(HEIGHT)) begin
                 expecting <= 1'b0;
             end
 
@@ -206,24 +210,43 @@ module capture
     // FIFO words
     // ---------------------------------------------------------------------
 
+    // The FIFO is written from a register, so the path from the pin
+    // registers to the block RAM is cut once. A word finds room when the
+    // register is empty or drains in the same cycle.
     capture_word_t word;
+    capture_word_t out_word;
+    logic          out_valid;
 
     always_comb begin
-        word       = '0;
-        fifo_valid = 1'b0;
+        word = '0;
         if (marker_out) begin
-            fifo_valid     = 1'b1;
             word.bad       = marker_bad;
             word.frame_end = 1'b1;
-        end else if (word_due && !malformed) begin
-            fifo_valid       = 1'b1;
-            word.line_end    = pixel == cfg_width - 11'd1;
-            word.frame_start = first_word;
-            word.data        = {pix_d, packed_low};
+        end else if (frame_opens) begin
+            word.frame_start = 1'b1;
+            word.frame_end   = 1'b1;
+        end else begin
+            word.line_end = pixel == LAST_PIXEL;
+            word.data     = {pix_d, packed_low};
         end
     end
 
-    assign fifo_data = word;
+    wire load = marker_out || announced || (word_due && !malformed);
+
+    assign room = !out_valid || fifo_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_word  <= '0;
+        end else begin
+            if (load) out_word <= word;
+            out_valid <= load || (out_valid && !fifo_ready);
+        end
+    end
+
+    assign fifo_valid = out_valid;
+    assign fifo_data  = out_word;
 
     // ---------------------------------------------------------------------
     // Status and events
@@ -231,7 +254,7 @@ module capture
 
     assign in_frame    = state == FRAME;
     assign evt_frame   = frame_opens;
-    assign evt_bad     = marker_due && (!end_good || resync);
-    assign evt_overrun = word_lost;
+    assign evt_bad     = (marker_due && (!end_good || resync)) || unannounced;
+    assign evt_overrun = word_lost || unannounced;
 
 endmodule

@@ -18,6 +18,7 @@ module frame_intake
 
     // Trigger generator
     input  logic        trigger,
+    input  logic        preset,
     input  logic        window_open,
     input  logic [31:0] trigger_count,
     input  logic [1:0]  trigger_slot,
@@ -80,33 +81,42 @@ module frame_intake
 
     state_t            state;
     logic              armed;
-    logic              fresh;
+    logic              judged;
     logic [WORD_W-1:0] column;
     logic [9:0]        line;
     logic              line_first;
     logic              line_done;
     logic              all_lines;
 
-    wire marker    = held && word.frame_end;
-    wire pixels    = held && !word.frame_end;
-    wire opening   = pixels && word.frame_start;
-    wire tag_ok    = window_open && armed;
-    wire take      = state == IDLE && !discard && opening && start_ready;
-    wire restart   = state == FRAME && opening && !fresh;
+    wire start_mark = held && word.frame_end && word.frame_start;
+    wire end_mark   = held && word.frame_end && !word.frame_start;
+    wire pixels     = held && !word.frame_end;
+    wire tag_ok     = window_open && armed;
+
+    // A frame start marker is judged against the window in its first idle
+    // cycle at the head, whatever the writer is doing, and a tagged one
+    // then waits there for the writer. A preset while it waits drops it,
+    // because the count that it carries has been replaced.
+    wire judge     = state == IDLE && start_mark && !judged;
+    wire tag_now   = judge && !discard && tag_ok;
+    wire untag_now = judge && (discard || !tag_ok);
+    wire withdrawn = state == IDLE && start_mark && judged && (discard || preset);
+    wire take      = state == IDLE && start_mark && judged && !discard && !preset && start_ready;
+    wire restart   = state == FRAME && start_mark;
     wire cut       = state == FRAME && (abandon || discard || restart);
     wire misplaced = word.line_end != line_done || all_lines;
-    wire forward   = state == FRAME && pixels && !cut && !misplaced;
+    wire forward   = state == FRAME && pixels && !misplaced;
     wire malformed = state == FRAME && pixels && !cut && misplaced;
 
-    // A tagged frame start stays at the head until the frame is open, and a
-    // frame start inside a frame stays until the frame in progress has
-    // ended. A frame start also waits while the writer finishes the frame
-    // before. Every other word is taken, and dropped unless forwarded.
+    // A frame start inside a frame stays at the head until the frame in
+    // progress has ended. Every other word is taken, and dropped unless
+    // forwarded. A word offered in the cycle of a loss may still be
+    // written, because the writer ends that frame as bad.
     always_comb begin
         case (state)
-            IDLE:    consume = !(opening && !discard && (tag_ok || !start_ready));
+            IDLE:    consume = !start_mark || discard || (judged ? preset || start_ready : !tag_ok);
             FRAME:   consume = !cut && (!forward || word_ready);
-            default: consume = !(opening && !discard && !abandon);
+            default: consume = !(start_mark && !discard && !abandon);
         endcase
     end
 
@@ -115,20 +125,26 @@ module frame_intake
         if (!rst_n) begin
             state      <= IDLE;
             armed      <= 1'b0;
-            fresh      <= 1'b0;
+            judged     <= 1'b0;
             column     <= '0;
             line       <= '0;
             line_first <= 1'b1;
             line_done  <= WORDS == 1;
             all_lines  <= 1'b0;
         end else begin
-            if (trigger)             armed <= 1'b1;
-            else if (take && tag_ok) armed <= 1'b0;
+            if (trigger)      armed <= 1'b1;
+            else if (tag_now) armed <= 1'b0;
 
+            if (tag_now)                judged <= 1'b1;
+            else if (withdrawn || take) judged <= 1'b0;
+
+            // The position of a frame is cleared in every idle cycle, so the
+            // frame start drives only the state.
             case (state)
-                IDLE: if (take) begin
-                    state      <= tag_ok ? FRAME : SKIP;
-                    fresh      <= 1'b1;
+                IDLE: begin
+                    if (take)                        state <= FRAME;
+                    else if (untag_now && !discard) state <= SKIP;
+                    else if (withdrawn && !discard) state <= SKIP;
                     column     <= '0;
                     line       <= '0;
                     line_first <= 1'b1;
@@ -136,14 +152,13 @@ module frame_intake
                     all_lines  <= 1'b0;
                 end
                 FRAME: begin
-                    if (cut || marker)  state <= IDLE;
-                    else if (malformed) state <= SKIP;
+                    if (cut || end_mark) state <= IDLE;
+                    else if (malformed)  state <= SKIP;
                 end
-                default: if (discard || abandon || marker || opening) state <= IDLE;
+                default: if (discard || abandon || end_mark || start_mark) state <= IDLE;
             endcase
 
             if (forward && word_ready) begin
-                fresh      <= 1'b0;
                 line_first <= line_done;
                 if (line_done) begin
                     column    <= '0;
@@ -162,23 +177,31 @@ module frame_intake
     // Frame writer side
     // ---------------------------------------------------------------------
 
-    assign frame_start = take && tag_ok;
-    assign frame_count = trigger_count;
-    assign frame_slot  = trigger_slot;
     assign word_valid  = forward;
     assign word_data   = word.data;
     assign word_first  = line_first;
     assign word_line   = line;
 
-    // The frame end reaches the writer a cycle later. No word of the frame
-    // follows it, and the next frame start waits for the writer to be idle.
+    // The count and slot follow the latest trigger until a frame start is
+    // tagged, and then hold. Frame start and end reach the writer a cycle
+    // later. The writer takes no word before it has seen the start, no word
+    // of a frame follows its end, and the next frame start waits for the
+    // writer to be idle.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            frame_end  <= 1'b0;
-            frame_good <= 1'b0;
+            frame_start <= 1'b0;
+            frame_count <= '0;
+            frame_slot  <= '0;
+            frame_end   <= 1'b0;
+            frame_good  <= 1'b0;
         end else begin
-            frame_end  <= cut || (state == FRAME && (marker || malformed));
-            frame_good <= state == FRAME && marker && !cut && !word.bad && all_lines;
+            frame_start <= take;
+            if (state == IDLE && !judged) begin
+                frame_count <= trigger_count;
+                frame_slot  <= trigger_slot;
+            end
+            frame_end  <= cut || (state == FRAME && (end_mark || malformed));
+            frame_good <= state == FRAME && end_mark && !cut && !word.bad && all_lines;
         end
     end
 
@@ -186,7 +209,7 @@ module frame_intake
     // Watchdog and events
     // ---------------------------------------------------------------------
 
-    assign frame_tagged = take && tag_ok;
-    assign evt_untagged = state == IDLE && opening && (discard || (start_ready && !tag_ok));
+    assign frame_tagged = tag_now;
+    assign evt_untagged = untag_now || (withdrawn && preset);
 
 endmodule

@@ -26,6 +26,7 @@ module frame_writer
 
     // Trigger generator
     input  logic        trigger,
+    input  logic        preset,
 
     // Slot table
     output logic        table_req,
@@ -44,7 +45,9 @@ module frame_writer
     output logic [31:0] stage_data,
     output logic [18:0] stage_addr,
     output logic        stage_flush,
-    input  logic        stage_empty
+    input  logic        stage_empty,
+
+    output logic        evt_drop
 );
 
     typedef enum logic [2:0] {IDLE, REQUEST, ANSWER, WRITE, FINISH, DROP} state_t;
@@ -55,6 +58,8 @@ module frame_writer
     logic [4:0]  column;
     logic [1:0]  triggers;
     logic        fresh_line;
+    logic        next_line;
+    logic        stale;
 
     // ---------------------------------------------------------------------
     // Frame end and cut
@@ -65,12 +70,25 @@ module frame_writer
     wire live      = state == REQUEST || state == ANSWER || state == WRITE;
     wire overdue   = triggers == 2'd2;
     wire end_bad   = frame_end && !frame_good;
-    wire next_line = word_valid && word_first && !fresh_line;
 
+    // A frame tagged before a count preset whose START the table has not
+    // taken by the preset cycle would be decided after the PRESET, which
+    // cannot drop it. The writer drops it itself: at once if it has not
+    // asked yet, or with END_BAD once the START is granted.
+    wire late_start = preset && ((state == IDLE && frame_start) ||
+                                 (state == REQUEST && table_op == OP_START && !table_taken));
+
+    // The first word of the next line is held until its guard is granted,
+    // and the guard request follows a cycle after the word is seen.
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)                           triggers <= '0;
-        else if (state == IDLE)               triggers <= '0;
-        else if (trigger && triggers != 2'd2) triggers <= triggers + 1'b1;
+        if (!rst_n) begin
+            triggers  <= '0;
+            next_line <= 1'b0;
+        end else begin
+            if (state == IDLE)                    triggers <= '0;
+            else if (trigger && triggers != 2'd2) triggers <= triggers + 1'b1;
+            next_line <= state == WRITE && word_valid && word_first && !fresh_line;
+        end
     end
 
     // ---------------------------------------------------------------------
@@ -91,14 +109,20 @@ module frame_writer
             stage_addr  <= '0;
             column      <= '0;
             fresh_line  <= 1'b0;
+            stale       <= 1'b0;
         end else begin
             if (frame_start)    intake_open <= 1'b1;
             else if (frame_end) intake_open <= 1'b0;
 
             if (table_taken) table_req <= 1'b0;
 
+            if (state == IDLE)   stale <= 1'b0;
+            else if (late_start) stale <= 1'b1;
+
             case (state)
-                IDLE: if (frame_start) begin
+                IDLE: if (frame_start && late_start) begin
+                    state <= DROP;
+                end else if (frame_start) begin
                     state       <= REQUEST;
                     ending      <= 1'b0;
                     table_req   <= 1'b1;
@@ -115,7 +139,7 @@ module frame_writer
                 // A request that expects an answer waits for it, and a frame
                 // end meanwhile is kept until the answer has come.
                 REQUEST: begin
-                    if (end_bad || (live && overdue)) ending <= 1'b1;
+                    if (end_bad || (live && overdue) || late_start) ending <= 1'b1;
                     if (table_taken) begin
                         if (table_op == OP_START || table_op == OP_GUARD) state <= ANSWER;
                         else state <= (intake_open && !frame_end) ? DROP : IDLE;
@@ -180,11 +204,18 @@ module frame_writer
     // of a partly staged burst may follow a cycle later, since no word is
     // taken outside WRITE.
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) stage_flush <= 1'b0;
-        else        stage_flush <= (state == WRITE || state == ANSWER) && (end_bad || overdue);
+        if (!rst_n) begin
+            stage_flush <= 1'b0;
+            evt_drop    <= 1'b0;
+        end else begin
+            stage_flush <= (state == WRITE || state == ANSWER) && (end_bad || overdue);
+            evt_drop    <= (state == IDLE && frame_start && late_start) ||
+                           (state == ANSWER && table_answer && table_grant && stale);
+        end
     end
 
     assign start_ready = state == IDLE;
+
     // A line's words are taken from its first one, which the guard has
     // passed, up to the first word of the next line.
     assign stage_valid = state == WRITE && word_valid && (fresh_line || !word_first) && !overdue;

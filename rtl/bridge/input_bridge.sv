@@ -19,8 +19,12 @@ module input_bridge
     input  logic [7:0]        pix_l_d,
     input  logic              pix_l_lv,
     input  logic              pix_l_fv,
+    // GEOMETRY is read-only and shows WIDTH and HEIGHT. These inputs are
+    // left unconnected inside until the register file stops driving them.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [10:0]       cfg_width_l,
     input  logic [9:0]        cfg_height_l,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic              pix_in_frame_l,
     output logic              pix_resync_l,
     output logic              pix_evt_frame_l,
@@ -33,8 +37,10 @@ module input_bridge
     input  logic [7:0]        pix_r_d,
     input  logic              pix_r_lv,
     input  logic              pix_r_fv,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [10:0]       cfg_width_r,
     input  logic [9:0]        cfg_height_r,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic              pix_in_frame_r,
     output logic              pix_resync_r,
     output logic              pix_evt_frame_r,
@@ -100,9 +106,13 @@ module input_bridge
 
     logic       window_open;
     logic       window_close;
+    logic       preset;
     logic [1:0] trigger_slot;
 
-    trigger_gen #(.PULSE_CYCLES(PULSE_CYCLES)) u_trigger (
+    trigger_gen #(
+        .PULSE_CYCLES  (PULSE_CYCLES),
+        .CLOCK_TIMEOUT (CLOCK_TIMEOUT)
+    ) u_trigger (
         .clk                (clk_sys),
         .rst_n              (sys_rst_n),
         .cfg_trigger_period (cfg_trigger_period),
@@ -113,6 +123,7 @@ module input_bridge
         .trig_l             (trig_l),
         .trig_r             (trig_r),
         .trigger            (trigger),
+        .preset             (preset),
         .trigger_count      (trigger_count),
         .trigger_slot       (trigger_slot),
         .window_open        (window_open),
@@ -128,8 +139,6 @@ module input_bridge
     logic [1:0][7:0]  pix_d;
     logic [1:0]       pix_lv;
     logic [1:0]       pix_fv;
-    logic [1:0][10:0] cfg_width;
-    logic [1:0][9:0]  cfg_height;
     logic [1:0]       in_frame;
     logic [1:0]       resync;
     logic [1:0]       evt_pix_frame;
@@ -144,8 +153,6 @@ module input_bridge
     assign pix_d      = {pix_r_d, pix_l_d};
     assign pix_lv     = {pix_r_lv, pix_l_lv};
     assign pix_fv     = {pix_r_fv, pix_l_fv};
-    assign cfg_width  = {cfg_width_r, cfg_width_l};
-    assign cfg_height = {cfg_height_r, cfg_height_l};
 
     assign {pix_in_frame_r, pix_in_frame_l}       = in_frame;
     assign {pix_resync_r, pix_resync_l}           = resync;
@@ -166,6 +173,12 @@ module input_bridge
     logic [1:0]  writer_taken;
     logic [1:0]  writer_answer;
     logic [1:0]  writer_grant;
+    logic [1:0]  writer_drop;
+    logic [1:0]  table_drop;
+
+    // A frame that a preset drops is counted by its writer when the table
+    // could not see it, and by the table otherwise, never by both
+    assign {evt_drop_r, evt_drop_l} = table_drop | writer_drop;
 
     for (genvar e = 0; e < 2; e++) begin : g_eye
 
@@ -179,14 +192,16 @@ module input_bridge
         logic        capture_ready;
         logic [35:0] capture_data;
 
-        capture #(.LINE_TIMEOUT(LINE_TIMEOUT)) u_capture (
+        capture #(
+            .WIDTH        (WIDTH),
+            .HEIGHT       (HEIGHT),
+            .LINE_TIMEOUT (LINE_TIMEOUT)
+        ) u_capture (
             .clk         (clk_pix[e]),
             .rst_n       (pix_rst_n[e]),
             .pix_d       (pix_d[e]),
             .pix_lv      (pix_lv[e]),
             .pix_fv      (pix_fv[e]),
-            .cfg_width   (cfg_width[e]),
-            .cfg_height  (cfg_height[e]),
             .resync_req  (resync_req),
             .resync_ack  (resync_ack),
             .presence    (presence),
@@ -262,6 +277,7 @@ module input_bridge
             .fifo_ready    (fifo_ready),
             .fifo_data     (fifo_data),
             .trigger       (trigger),
+            .preset        (preset),
             .window_open   (window_open),
             .trigger_count (trigger_count),
             .trigger_slot  (trigger_slot),
@@ -305,6 +321,7 @@ module input_bridge
             .frame_end     (frame_end),
             .frame_good    (frame_good),
             .trigger       (trigger),
+            .preset        (preset),
             .table_req     (writer_req[e]),
             .table_op      (writer_op[e]),
             .table_slot    (writer_slot[e]),
@@ -319,7 +336,8 @@ module input_bridge
             .stage_data    (stage_data),
             .stage_addr    (stage_addr),
             .stage_flush   (stage_flush),
-            .stage_empty   (stage_empty)
+            .stage_empty   (stage_empty),
+            .evt_drop      (writer_drop[e])
         );
 
         write_stage u_stage (
@@ -355,11 +373,13 @@ module input_bridge
     logic [1:0]  reader_slot;
     logic [31:0] reader_count;
     logic        table_changed;
+    logic        pair_aborted;
 
     slot_table u_table (
         .clk             (clk_sys),
         .rst_n           (sys_rst_n),
         .trigger         (trigger),
+        .preset          (preset),
         .trigger_count   (trigger_count),
         .trigger_slot    (trigger_slot),
         .writer_req      (writer_req),
@@ -380,10 +400,11 @@ module input_bridge
         .reader_slot     (reader_slot),
         .reader_count    (reader_count),
         .changed         (table_changed),
+        .pair_aborted    (pair_aborted),
         .evt_frame_l     (evt_frame_l),
         .evt_frame_r     (evt_frame_r),
-        .evt_drop_l      (evt_drop_l),
-        .evt_drop_r      (evt_drop_r),
+        .evt_drop_l      (table_drop[0]),
+        .evt_drop_r      (table_drop[1]),
         .evt_unpaired_l  (evt_unpaired_l),
         .evt_unpaired_r  (evt_unpaired_r),
         .evt_pair_passed (evt_pair_passed)
@@ -437,7 +458,8 @@ module input_bridge
         .line_count        (line_count),
         .line_ack          (line_ack),
         .line_refused      (line_refused),
-        .evt_pair_replayed (evt_pair_replayed)
+        .evt_pair_replayed (evt_pair_replayed),
+        .evt_pair_aborted  (pair_aborted)
     );
 
     assign req_write[2] = 1'b0;

@@ -44,7 +44,8 @@ module replay_reader
     input  logic        line_ack,
     input  logic        line_refused,
 
-    output logic        evt_pair_replayed
+    output logic        evt_pair_replayed,
+    output logic        evt_pair_aborted
 );
 
     localparam int WORDS         = WIDTH / 4;
@@ -100,6 +101,7 @@ module replay_reader
             table_op          <= OP_NONE;
             table_line        <= '0;
             line              <= '0;
+            last_line         <= 1'b0;
             left_line         <= '0;
             right_line        <= '0;
             line_req          <= 1'b0;
@@ -108,8 +110,10 @@ module replay_reader
             line_count        <= '0;
             timer             <= '0;
             evt_pair_replayed <= 1'b0;
+            evt_pair_aborted  <= 1'b0;
         end else begin
             evt_pair_replayed <= 1'b0;
+            evt_pair_aborted  <= 1'b0;
             if (table_taken) table_req <= 1'b0;
 
             case (state)
@@ -126,6 +130,7 @@ module replay_reader
                         state      <= READ;
                         line_count <= table_count;
                         line       <= '0;
+                        last_line  <= HEIGHT == 1;
                         left_line  <= {3'd0, table_slot, 1'b0, 13'd0};
                         right_line <= {3'd0, table_slot, 1'b1, 13'd0};
                     end else begin
@@ -159,13 +164,15 @@ module replay_reader
                         line_req  <= 1'b0;
                         line_half <= !line_half;
                         if (!ack_sync || line_refused || last_line) begin
-                            state     <= RELEASE;
-                            table_req <= 1'b1;
-                            table_op  <= OP_RELEASE;
+                            state             <= RELEASE;
+                            table_req         <= 1'b1;
+                            table_op          <= OP_RELEASE;
                             evt_pair_replayed <= ack_sync && !line_refused;
+                            evt_pair_aborted  <= !ack_sync || line_refused;
                         end else begin
                             state      <= READ;
                             line       <= line + 1'b1;
+                            last_line  <= line == 10'(HEIGHT - 2);
                             left_line  <= left_line + 19'(BURSTS);
                             right_line <= right_line + 19'(BURSTS);
                         end
@@ -178,7 +185,6 @@ module replay_reader
         end
     end
 
-    assign last_line = line == 10'(HEIGHT - 1);
 
     // ---------------------------------------------------------------------
     // SDRAM reads
@@ -186,12 +192,12 @@ module replay_reader
 
     // The bursts of a line are requested once the half that they go to has
     // been released by clk_core, that is once the handshake before is clean.
-    // Both addresses are registers that step with each burst and word.
-    wire reading = state == READ && clean;
-    wire entering = (state == ANSWER && table_answer && table_found) ||
-                    (state == HOLD && ack_sync && !line_refused && !last_line);
-    wire        next_half = (state == HOLD) ? !line_half : line_half;
-    wire [10:0] half_base = next_half ? 11'd640 : 11'd0;
+    // Both addresses are registers. They are loaded in the first cycle of
+    // a line read, from the line registers that the sequence has just
+    // stepped, and then step with each burst and word.
+    logic       start_line;
+    wire [10:0] half_base = line_half ? 11'd640 : 11'd0;
+    wire        reading   = state == READ && clean && !start_line;
 
     assign req_valid = reading && issued != 6'(2 * BURSTS);
     assign buffer_we = state == READ && rd_valid;
@@ -199,16 +205,20 @@ module replay_reader
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            issued    <= '0;
-            received  <= '0;
-            req_addr  <= '0;
-            buffer_wa <= '0;
-        end else if (entering) begin
-            issued    <= '0;
-            received  <= '0;
-            req_addr  <= (state == ANSWER) ? {3'd0, table_slot, 1'b0, 13'd0} : left_line + 19'(BURSTS);
-            buffer_wa <= half_base;
-        end else if (state == READ) begin
+            start_line <= 1'b0;
+            issued     <= '0;
+            received   <= '0;
+            req_addr   <= '0;
+            buffer_wa  <= '0;
+        end else if (state != READ) begin
+            start_line <= 1'b1;
+            issued     <= '0;
+            received   <= '0;
+        end else if (start_line) begin
+            start_line <= 1'b0;
+            req_addr   <= left_line;
+            buffer_wa  <= half_base;
+        end else begin
             if (req_valid && req_ready) begin
                 issued   <= issued + 1'b1;
                 req_addr <= (issued == 6'(BURSTS - 1)) ? right_line : req_addr + 1'b1;

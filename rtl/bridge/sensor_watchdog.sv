@@ -19,7 +19,7 @@ module sensor_watchdog #(
     input  logic trigger,
     input  logic window_close,
 
-    // Frame writer
+    // Frame intake
     input  logic frame_tagged,
     output logic discard,
     output logic abandon,
@@ -55,9 +55,10 @@ module sensor_watchdog #(
     logic          presence_prev;
     logic          seen_alive;
     logic [CW-1:0] quiet;
+    logic          absent;
 
     wire toggled  = presence_sync != presence_prev;
-    wire clock_ok = quiet != CW'(CLOCK_TIMEOUT);
+    wire clock_ok = !absent;
 
     // A pixel domain that goes into reset counts as a missing clock at once.
     // One that has not left reset since clk_sys did is only timed, so the
@@ -67,12 +68,19 @@ module sensor_watchdog #(
             presence_prev <= 1'b0;
             seen_alive    <= 1'b0;
             quiet         <= '0;
+            absent        <= 1'b0;
         end else begin
             presence_prev <= presence_sync;
             seen_alive    <= seen_alive || alive_sync;
-            if (seen_alive && !alive_sync) quiet <= CW'(CLOCK_TIMEOUT);
-            else if (toggled)              quiet <= '0;
-            else if (clock_ok)             quiet <= quiet + 1'b1;
+            if (seen_alive && !alive_sync) begin
+                absent <= 1'b1;
+            end else if (toggled) begin
+                quiet  <= '0;
+                absent <= 1'b0;
+            end else if (!absent) begin
+                quiet  <= quiet + 1'b1;
+                absent <= quiet == CW'(CLOCK_TIMEOUT - 1);
+            end
         end
     end
 
@@ -80,21 +88,35 @@ module sensor_watchdog #(
     // Cable checks
     // ---------------------------------------------------------------------
 
+    // Trigger, window end and frame start are taken a cycle late, all three
+    // alike, so their order is kept. A frame tagged in the last cycle of its
+    // window satisfies that window. The window of the trigger that releases
+    // a resynchronization is not checked, because a sensor that raises FV
+    // within a few PCLK cycles of TRIG has started that frame before the
+    // capture sees the release, and would be flagged lost again.
+    logic trigger_seen;
+    logic close_seen;
+    logic tagged_seen;
     logic awaiting;
     logic want_resync;
 
-    wire release_now  = trigger && want_resync && resync_req && ack_sync && clock_ok;
-    wire start_missed = window_close && awaiting;
+    wire release_now  = trigger_seen && want_resync && resync_req && ack_sync && clock_ok;
+    wire start_missed = close_seen && awaiting && !tagged_seen;
     wire line_missed  = stalled_sync && clock_ok;
     wire loss_now     = !clock_ok || start_missed || line_missed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            awaiting <= 1'b0;
+            trigger_seen <= 1'b0;
+            close_seen   <= 1'b0;
+            tagged_seen  <= 1'b0;
+            awaiting     <= 1'b0;
         end else begin
-            if (trigger)           awaiting <= !want_resync || release_now;
-            else if (frame_tagged) awaiting <= 1'b0;
-            else if (start_missed) awaiting <= 1'b0;
+            trigger_seen <= trigger;
+            close_seen   <= window_close;
+            tagged_seen  <= frame_tagged;
+            if (trigger_seen)                     awaiting <= !want_resync;
+            else if (tagged_seen || start_missed) awaiting <= 1'b0;
         end
     end
 
@@ -119,7 +141,7 @@ module sensor_watchdog #(
                 sensor_lost <= 1'b1;
                 evt_loss    <= 1'b1;
                 abandon     <= 1'b1;
-            end else if (frame_tagged) begin
+            end else if (tagged_seen) begin
                 sensor_lost <= 1'b0;
             end
 

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module trigger_gen #(
-    parameter int PULSE_CYCLES = 125
+    parameter int PULSE_CYCLES  = 125,
+    parameter int CLOCK_TIMEOUT = 8000
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -18,6 +19,7 @@ module trigger_gen #(
     output logic        trig_r,
 
     output logic        trigger,
+    output logic        preset,
     output logic [31:0] trigger_count,
     output logic [1:0]  trigger_slot,
     output logic        window_open,
@@ -26,37 +28,58 @@ module trigger_gen #(
 
     localparam int PW = $clog2(PULSE_CYCLES + 1);
 
+    // Cycles that a frame start spends between the FV pin and the head of
+    // the frame intake: three PCLK cycles at the slowest clock that the
+    // watchdog accepts, and the FIFO pointer synchronizer and read.
+    localparam int ALLOWANCE = 3 * ((CLOCK_TIMEOUT + 255) / 256) + 8;
+
     // ---------------------------------------------------------------------
     // Period
     // ---------------------------------------------------------------------
 
+    // The last count of a period is kept in a register, so the compare is
+    // one carry chain. A period of 0 acts as 1.
     logic [31:0] elapsed;
+    logic [31:0] last_count;
 
-    wire period_done = cfg_trigger_enable && elapsed + 32'd1 >= cfg_trigger_period;
+    wire period_done = cfg_trigger_enable && elapsed >= last_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            elapsed <= '0;
-            trigger <= 1'b0;
+            elapsed    <= '0;
+            last_count <= '1;
+            trigger    <= 1'b0;
         end else begin
-            trigger <= period_done;
+            last_count <= cfg_trigger_period == '0 ? '0 : cfg_trigger_period - 1'b1;
+            trigger    <= period_done;
             if (!cfg_trigger_enable || period_done) elapsed <= '0;
             else                                    elapsed <= elapsed + 1'b1;
         end
     end
 
     // ---------------------------------------------------------------------
-    // Count and slot
+    // Count, slot and preset
     // ---------------------------------------------------------------------
 
-    // A preset in the cycle of a trigger wins, and the trigger keeps its slot
+    // A preset command is applied in the next cycle without a trigger, so
+    // the count never takes both in one cycle and the trigger keeps its own
+    // count. The applied preset is a register, as it fans out widely.
+    logic preset_wait;
+
+    wire preset_due = cmd_trigger_preset || preset_wait;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            preset        <= 1'b0;
+            preset_wait   <= 1'b0;
             trigger_count <= '0;
             trigger_slot  <= '0;
         end else begin
-            if (cmd_trigger_preset) trigger_count <= cfg_trigger_preset;
-            else if (trigger)       trigger_count <= trigger_count + 1'b1;
+            preset      <= preset_due && !period_done;
+            preset_wait <= preset_due && period_done;
+
+            if (preset)       trigger_count <= cfg_trigger_preset;
+            else if (trigger) trigger_count <= trigger_count + 1'b1;
             if (trigger) trigger_slot <= (trigger_slot == 2'd2) ? 2'd0 : trigger_slot + 1'b1;
         end
     end
@@ -84,26 +107,41 @@ module trigger_gen #(
     // Latency window
     // ---------------------------------------------------------------------
 
-    // The window of a trigger opens in the cycle after it and stays open for
-    // cfg_latency_limit cycles. window_close marks the last cycle of a
-    // window, which is the cycle of the next trigger if that comes first.
-    // The window counts down, so its end needs no carry chain.
+    // The window of a trigger opens in the cycle after it, together with
+    // the TRIG pins, and stays open for the limit plus the allowance.
+    // window_close marks the last cycle of a window, which is the cycle of
+    // the next trigger if that comes first. A preset command shuts the
+    // window at once without window_close, so that no frame start is
+    // tagged with the count that it replaces and the watchdog sees no
+    // missed window. A trigger in that time opens none.
+    logic [31:0] span;
     logic [31:0] remaining;
+    logic        last_cycle;
+    logic        shut;
 
-    wire expiring = remaining == 32'd1;
-
-    assign window_close = window_open && (trigger || expiring);
+    assign window_close = window_open && (trigger || last_cycle);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            span        <= 32'(ALLOWANCE);
+            shut        <= 1'b1;
             remaining   <= '0;
+            last_cycle  <= 1'b0;
             window_open <= 1'b0;
-        end else if (trigger) begin
-            remaining   <= cfg_latency_limit;
-            window_open <= cfg_latency_limit != '0;
-        end else if (window_open) begin
-            remaining   <= remaining - 1'b1;
-            window_open <= !expiring;
+        end else begin
+            span <= cfg_latency_limit + 32'(ALLOWANCE);
+            shut <= cfg_latency_limit == '0;
+            if (preset_due) begin
+                window_open <= 1'b0;
+            end else if (trigger) begin
+                remaining   <= span;
+                last_cycle  <= 1'b0;
+                window_open <= !shut;
+            end else if (window_open) begin
+                remaining   <= remaining - 1'b1;
+                last_cycle  <= remaining == 32'd2;
+                window_open <= !last_cycle;
+            end
         end
     end
 

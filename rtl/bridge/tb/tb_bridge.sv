@@ -3,17 +3,20 @@
 // tb_bridge.sv : input bridge from sensors through SDRAM to the replay
 // ===========================================================================
 
-module tb_bridge;
+// The default is the reduced frame of CI. The full-size run overrides the
+// geometry and stops after the steady state (+steady).
+module tb_bridge #(
+    parameter int WIDTH       = 128,
+    parameter int HEIGHT      = 64,
+    parameter int BLANK_LINES = 3,
+    parameter int LINE_CYCLES = 200,
+    parameter int LINE_TOTAL  = 160,
+    parameter int SENSOR_ROWS = HEIGHT + 4
+);
 
-    localparam int WIDTH       = 128;
-    localparam int HEIGHT      = 64;
-    localparam int BLANK_LINES = 3;
-    localparam int LINE_CYCLES = 200;
-    localparam int LINE_TOTAL  = 160;
-    localparam int SENSOR_ROWS = HEIGHT + 4;
-    localparam int PERIOD      = SENSOR_ROWS * LINE_TOTAL * 25 / 2 / 8;
-    localparam int LIMIT       = PERIOD * 72 / 100;
-    localparam int POWERUP     = 100;
+    localparam int PERIOD  = SENSOR_ROWS * LINE_TOTAL * 25 / 16;
+    localparam int LIMIT   = PERIOD * 72 / 100;
+    localparam int POWERUP = 100;
 
     int failures = 0;
 
@@ -111,7 +114,7 @@ module tb_bridge;
     logic        sensor_lost_l, sensor_lost_r;
     logic        evt_frame_l, evt_frame_r, evt_drop_l, evt_drop_r;
     logic        evt_untagged_l, evt_untagged_r, evt_loss_l, evt_loss_r;
-    logic        evt_pair_replayed, evt_pair_passed;
+    logic        evt_pair_replayed, evt_pair_passed, evt_unpaired_l, evt_unpaired_r;
     logic        pix_in_frame_l, pix_resync_l, pix_evt_frame_l, pix_evt_bad_l, pix_evt_overrun_l;
     logic        pix_in_frame_r, pix_resync_r, pix_evt_frame_r, pix_evt_bad_r, pix_evt_overrun_r;
 
@@ -184,6 +187,8 @@ module tb_bridge;
         .evt_untagged_r     (evt_untagged_r),
         .evt_loss_l         (evt_loss_l),
         .evt_loss_r         (evt_loss_r),
+        .evt_unpaired_l     (evt_unpaired_l),
+        .evt_unpaired_r     (evt_unpaired_r),
         .evt_pair_replayed  (evt_pair_replayed),
         .evt_pair_passed    (evt_pair_passed),
         .req_valid          (req_valid),
@@ -316,6 +321,8 @@ module tb_bridge;
     int          order_epoch = 0;
     int          seen_epoch  = 0;
     int          frames_done = 0;
+    bit          started [int];
+    logic [31:0] starts [$];
     int          aborts      = 0;
     int          frame_errors = 0;
 
@@ -341,6 +348,13 @@ module tb_bridge;
                     if (any_done && seen_epoch == order_epoch &&
                         (in_frame_count - last_done - 32'd2) >= 32'h7FFF_FFFE)
                         fail($sformatf("frame %0d after frame %0d", in_frame_count, last_done));
+                    if (index_of.exists(in_frame_count)) begin
+                        if (started.exists(index_of[in_frame_count]))
+                            fail($sformatf("sensor frame %0d (count %0d) started twice",
+                                           index_of[in_frame_count], in_frame_count));
+                        started[index_of[in_frame_count]] = 1'b1;
+                    end
+                    starts.push_back(in_frame_count);
                     seen_epoch <= order_epoch;
                     line_number  <= 0;
                     frame_count  <= in_frame_count;
@@ -403,6 +417,8 @@ module tb_bridge;
     int untagged  = 0;
     int replayed  = 0;
     int passed    = 0;
+    int unpaired_l = 0;
+    int unpaired_r = 0;
     int written   = 0;
     int underruns = 0;
 
@@ -418,6 +434,8 @@ module tb_bridge;
         untagged <= untagged + int'(evt_untagged_l) + int'(evt_untagged_r);
         replayed <= replayed + int'(evt_pair_replayed);
         passed   <= passed + int'(evt_pair_passed);
+        unpaired_l <= unpaired_l + int'(evt_unpaired_l);
+        unpaired_r <= unpaired_r + int'(evt_unpaired_r);
         written  <= written + int'(evt_frame_l) + int'(evt_frame_r);
     end
 
@@ -439,6 +457,9 @@ module tb_bridge;
     int done_before;
     int drops_before;
     int losses_before;
+    int passed_before;
+    int unpaired_before;
+    logic [31:0] preset_value;
 
     initial begin
         verbose = $test$plusargs("verbose");
@@ -457,6 +478,13 @@ module tb_bridge;
         if (frames_done < 4) fail($sformatf("%0d frames replayed in 14 triggers", frames_done));
         if (drops != 0 || losses != 0 || aborts != 0) fail("drops, losses or aborts in steady state");
         if (trigger_count > 32'd20) fail($sformatf("trigger count %0d has not wrapped", trigger_count));
+        if ($test$plusargs("steady")) begin
+            $display("tb_bridge: %0d frames, %0d SDRAM model errors", frames_done, model_errors);
+            if (cells_pkg::sram_errors != 0 || model_errors != 0) fail("SRAM or SDRAM errors");
+            if (failures == 0) $display("PASS");
+            else               $display("FAIL");
+            $finish;
+        end
 
         // Latency skew of 0 and about the limit for ten pairs
         latency_l = 0;
@@ -473,10 +501,15 @@ module tb_bridge;
         wait_triggers(1);
         #(1ns * (40 * 12.5 + 10.5 * LINE_TOTAL * 12.5));
         losses_before = losses;
+        unpaired_before = unpaired_r;
         pix_l_on = 1'b0;
         wait_triggers(6);
         pix_l_on = 1'b1;
         if (losses != losses_before + 1) fail($sformatf("%0d losses for a stopped clock", losses - losses_before));
+        // Right frames 2 to 5 of the stop find no left partner
+        if (unpaired_r - unpaired_before < 3 || unpaired_l != 0)
+            fail($sformatf("%0d right and %0d left entries unpaired while the left clock stopped",
+                           unpaired_r - unpaired_before, unpaired_l));
         done_before = frames_done;
         wait_triggers(10);
         report("clock stop");
@@ -504,11 +537,40 @@ module tb_bridge;
         report("pix_r reset");
 
         #(1ns * PERIOD * 8 / 2);
+        passed_before = passed;
         core_rst_n = 1'b0;
         #300ns;
         core_rst_n = 1'b1;
         wait_triggers(8);
         report("core reset");
+        if (passed == passed_before) fail("pair aborted by the core reset not counted as passed");
+
+        // Count preset in mid-frame with pairs held and the replay running.
+        // Both writers are inside a frame, which the preset drops, and the
+        // first pair after it is the next one replayed.
+        wait_triggers(1);
+        #(1ns * PERIOD * 8 / 2);
+        drops_before = drops;
+        preset_value = trigger_count + 32'h8000_0000;
+        order_epoch++;
+        @(posedge clk_sys);
+        cfg_trigger_preset <= preset_value;
+        cmd_trigger_preset <= 1'b1;
+        starts.delete();
+        @(posedge clk_sys);
+        cmd_trigger_preset <= 1'b0;
+        wait_triggers(8);
+        report("preset");
+        if (drops - drops_before != 2)
+            fail($sformatf("%0d frames dropped by a preset in mid-frame of both eyes", drops - drops_before));
+        // A pair that the replay had taken before the preset may still
+        // start. Every later one follows the preset, the first being P + 1.
+        while (starts.size() != 0 && starts[0] - preset_value - 32'd1 >= 32'h8000_0000) begin
+            $display("preset: pair %0h taken before the preset starts after it", starts[0]);
+            starts.pop_front();
+        end
+        if (starts.size() < 2 || starts[0] != preset_value + 32'd1 || starts[1] != preset_value + 32'd3)
+            fail($sformatf("pairs replayed after the preset to %0h: %p", preset_value, starts));
 
         #(1ns * PERIOD * 8 / 4);
         sys_rst_n = 1'b0;
@@ -539,7 +601,7 @@ module tb_bridge;
     end
 
     initial begin
-        #200ms;
+        #(1ns * 8.0 * PERIOD * 160);
         fail("time-out");
         $display("FAIL");
         $finish;

@@ -86,14 +86,16 @@ module tb_capture;
     logic [35:0] cap_data;
     logic        in_frame_pix, resync, evt_frame, evt_bad, evt_overrun;
 
-    capture #(.LINE_TIMEOUT(4 * LINE_TOTAL)) u_capture (
+    capture #(
+        .WIDTH        (WIDTH),
+        .HEIGHT       (HEIGHT),
+        .LINE_TIMEOUT (4 * LINE_TOTAL)
+    ) u_capture (
         .clk         (pclk),
         .rst_n       (pix_rst_n),
         .pix_d       (reg_d),
         .pix_lv      (reg_lv),
         .pix_fv      (reg_fv),
-        .cfg_width   (11'(WIDTH)),
-        .cfg_height  (10'(HEIGHT)),
         .resync_req  (resync_req),
         .resync_ack  (resync_ack),
         .presence    (presence),
@@ -125,7 +127,7 @@ module tb_capture;
         .r_data  (r_data)
     );
 
-    logic        trigger, window_open, window_close;
+    logic        trigger, applied, window_open, window_close;
     logic [31:0] trigger_count;
     logic [1:0]  trigger_slot;
     logic [31:0] preset_value = '0;
@@ -142,6 +144,7 @@ module tb_capture;
         .trig_l             (trig_l),
         .trig_r             (trig_r),
         .trigger            (trigger),
+        .preset             (applied),
         .trigger_count      (trigger_count),
         .trigger_slot       (trigger_slot),
         .window_open        (window_open),
@@ -163,6 +166,7 @@ module tb_capture;
         .fifo_ready    (r_ready),
         .fifo_data     (r_data),
         .trigger       (trigger),
+        .preset        (applied),
         .window_open   (window_open),
         .trigger_count (trigger_count),
         .trigger_slot  (trigger_slot),
@@ -257,6 +261,45 @@ module tb_capture;
     always_ff @(posedge pclk) if (evt_bad) pix_bad <= pix_bad + 1;
 
     // ---------------------------------------------------------------------
+    // Latency window at its edge
+    // ---------------------------------------------------------------------
+
+    // While probing, each FV rise at the sensor pins is timed from the TRIG
+    // rise before it and matched with the verdict of the intake. An FV no
+    // later than LIMIT clk_sys cycles after TRIG must be tagged.
+    localparam real LIMIT_NS = LIMIT * 8.0;
+
+    bit   probing   = 1'b0;
+    real  trig_time = 0.0;
+    real  fv_times [$];
+    real  delays [$];
+    int   probed    = 0;
+    int   near_edge = 0;
+    int   lag_max   = 0;
+
+    always @(posedge trig_l) trig_time = $realtime;
+    always @(posedge pix_fv) if (probing) begin
+        fv_times.push_back($realtime);
+        delays.push_back($realtime - trig_time);
+    end
+
+    always_ff @(posedge clk_sys) begin
+        if (probing && (frame_tagged || evt_untagged)) begin
+            if (delays.size() == 0) begin
+                fail("verdict without an FV rise");
+            end else begin
+                automatic real delay = delays.pop_front();
+                automatic int  lag   = int'(($realtime - fv_times.pop_front()) / 8.0);
+                if (delay <= LIMIT_NS && !frame_tagged)
+                    fail($sformatf("FV %0.1f ns after TRIG, limit %0.1f ns, not tagged", delay, LIMIT_NS));
+                if (delay <= LIMIT_NS && delay > LIMIT_NS - 12.5) near_edge++;
+                if (lag > lag_max) lag_max = lag;
+                probed++;
+            end
+        end
+    end
+
+    // ---------------------------------------------------------------------
     // Scenario
     // ---------------------------------------------------------------------
 
@@ -349,6 +392,24 @@ module tb_capture;
         wait_triggers(4);
         #50us;
         if (sensor_lost) fail("loss status stays after the latency returns");
+
+        // FV at the limit, stepped across it one PCLK cycle at a time
+        for (int step = 0; step < 4; step++) begin
+            latency = int'(LIMIT_NS / 12.5) - 3 + step;
+            wait_triggers(1);
+            probing = 1'b1;
+            wait_triggers(3);
+            #50us;
+            probing = 1'b0;
+            fv_times.delete();
+            delays.delete();
+        end
+        $display("window edge: %0d frame starts probed, %0d within a PCLK cycle below the limit, lag at most %0d cycles",
+                 probed, near_edge, lag_max);
+        if (near_edge == 0) fail("no frame start probed within a PCLK cycle below the limit");
+        latency = 800;
+        wait_triggers(2);
+        #50us;
 
         // Trigger count preset six triggers before the wrap
         preset_value = 32'hFFFF_FFFA;

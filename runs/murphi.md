@@ -103,3 +103,78 @@ Not checked: the count preset, the counters, untagged frames and the
 clk_core side of the line handshake, which the models reduce to frame done
 and abort. The abort drain is checked only in the cycle model, because the
 message model has no read in flight apart from the reader.
+
+## 5 Trigger Wait and Preset
+
+The slot table now compares the count with last in a register, so TRIGGER
+waits for a cycle after one without a step or a preset of the count, and the
+count preset became a table request, PRESET. Both were added to the models.
+The cycle model now raises a START two cycles after its frame start is
+tagged, with the count of the cycle of the tag, as the intake and the writer
+do, and its trigger generator steps the count a cycle before the request.
+Counts stay relative to the latest trigger that the table has written. The
+preset leaves the count of the model as it is, because PRESET frees every
+entry that holds a count and clears last, and the checker marks the lines
+of the pair held by the replay as a count of their own.
+
+The START timing alone broke the earlier design. With the trigger wait as
+specified, the cycle model stopped after 79,241 states (32 s):
+
+    Assertion failed: slot_pipeline.m:201.3-205.48: line overwritten before the replay read it
+
+A select decided in the update cycle of TRIGGER n took pair n - 3 from the
+slot being retired, and the START of count n in that slot, decided a cycle
+later, read replay_active before the select had written it. The earlier
+model raised a START only after the TRIGGER update and never met this. The
+state machine now holds in the update cycle of TRIGGER. This is
+counterexample 3 of the specification.
+
+The preset as first stated, with the WRITING entries made BAD, failed in
+two ways within a second each. A GUARD decided in the update cycle of
+PRESET saw its entry still WRITING and wrote it back (815 states,
+counterexample 4), and a START raised for a frame tagged just before the
+preset command was decided after PRESET (996 states, counterexample 5). The
+state machine now holds in the update cycle of PRESET as well. A frame
+start that reaches its writer in the preset cycle is dropped there, and a
+frame whose START has not been taken by then is ended with END_BAD as soon
+as START is granted, as the writer RTL does.
+
+The first full cycle run with presets reached 841,794 states in 409 s, over
+the limit. Keeping the registered comparisons at zero when no trigger waits,
+and folding the generator events and the free choice into one rule
+parameter, brought it down, and the cycle model is now run in three cut
+configurations.
+
+| Run                                   | States    | Time   | Result                 |
+|---------------------------------------|-----------|--------|------------------------|
+| cycle model, earlier hold rules       | 79,241    | 32 s   | counterexample 3       |
+| preset without hold after PRESET      | 815       | 0 s    | counterexample 4       |
+| preset without dropping START         | 996       | 0 s    | counterexample 5       |
+| presets, no overlap, no bad ends      | 841,794   | 409 s  | no error, too long     |
+| no presets, overlap and bad ends      | 980,231   | 437 s  | no error, too long     |
+| progress, no overlap, no bad ends, no presets | 680,152 | 361 s | no error, too long |
+| final `model-slot-pipeline`, no data checks | 643,619 | 266 s | no error     |
+| final `model-slot-pipeline-full`      | 980,231   | 157 s  | no error               |
+| final `model-slot-pipeline-preset`    | 945,574   | 173 s  | no error               |
+| final `model-slot-table`              | 216,631   | 45 s   | no error               |
+
+The plants now include the preset and the trigger wait:
+
+    PASS  slot_messages-preset-keeps-pairs: 6807 states in 0 s, planted bug caught: ... pair taken twice
+    PASS  slot_messages-preset-keeps-last: 138165 states in 4 s, planted bug caught: ... pair select differs from the selection rule
+    PASS  slot_pipeline-pipeline-trigger-no-wait: 529206 states in 80 s, planted bug caught: ... pair select differs from the selection rule
+    PASS  slot_pipeline-pipeline-trigger-after-step: 591502 states in 80 s, planted bug caught: ... pair select differs from the selection rule
+    PASS  slot_pipeline-pipeline-trigger-no-hold: 116189 states in 18 s, planted bug caught: ... line overwritten before the replay read it
+    PASS  slot_pipeline-pipeline-preset-no-hold: 1047 states in 0 s, planted bug caught: ... frame dropped by a preset still written
+    PASS  slot_pipeline-pipeline-preset-no-fence: 99 states in 0 s, planted bug caught: ... frame tagged before a preset started after it
+    PASS  slot_pipeline-pipeline-preset-keeps-writing: 1576 states in 0 s, planted bug caught: ... frame dropped by a preset still written
+
+The progress run leaves out the data checks, which the other two cycle runs
+make, and still takes 266 s of its 300 s limit on a loaded machine. The
+pipeline runs use two verifier threads, the others one.
+
+Not checked: a trigger stepped between a preset command and the update of
+its PRESET, progress in the cycle model with presets, bad ends or
+overlapping frames (the message model checks progress with all of them),
+and the counters. The hold in the update cycle of TRIGGER is modelled as
+specified and was not yet in the slot table RTL at the time of these runs.
