@@ -66,6 +66,8 @@ HOST_REGBUS_SOURCES := rtl/host/host_pkg.sv rtl/common/cdc_bit_sync.sv rtl/host/
                        rtl/host/reg_target.sv rtl/host/reg_counters.sv rtl/host/regs_pix.sv \
                        rtl/host/tb/tb_reg_bus.sv
 HOST_PORT_SOURCES   := $(HOST_COMMON) $(HOST_RTL) rtl/host/tb/tb_host_port.sv
+HOST_SYNC_SOURCES   := rtl/common/cdc_bit_sync.sv rtl/common/cdc_reset_sync.sv rtl/common/cdc_pulse.sv \
+                       rtl/common/rst_ctrl.sv tests/unit/common/cdc_sync_tb.sv
 
 test-host-cdc:
 	$(call host_bench,tb_cdc,$(HOST_CDC_SOURCES))
@@ -119,6 +121,11 @@ MUTANT_RESPONSE  := 's/^        if (state == T_READ \&\& read_wait == .0) begin/
 MUTANT_FULL      := 's/{~r_gray_sync\[AW:AW-1\], r_gray_sync\[AW-2:0\]}/r_gray_sync/'
 # The pointer reset handshake leaves the read pointer alone
 MUTANT_FLUSH     := 's/if (r_clear) begin/if (1 == 0) begin/'
+# The status packet takes the right loss counter for the left one
+MUTANT_STATUS    := 's/status_losses_l     = count\[6\]/status_losses_l     = count[7]/'
+# The event acknowledge rises with the pulse, so a destination reset in that
+# cycle loses the event unreported
+MUTANT_PULSE_ACK := 's/ack       <= ack ? req_sync : dst_pulse;/ack       <= ack ? req_sync : (armed \&\& req_sync);/'
 
 test-host-mutants:
 	$(call host_mutant,no-commit,tb_reg_bus,$(HOST_REGBUS_SOURCES),reg_target.sv,$(MUTANT_NO_COMMIT))
@@ -127,6 +134,8 @@ test-host-mutants:
 	$(call host_mutant,bridge,tb_host_port,$(HOST_PORT_SOURCES),host_bridge.sv,$(MUTANT_BRIDGE))
 	$(call host_mutant,full,tb_cdc,$(HOST_CDC_SOURCES),cdc_fifo.sv,$(MUTANT_FULL))
 	$(call host_mutant,flush,tb_cdc,$(HOST_CDC_SOURCES),cdc_fifo.sv,$(MUTANT_FLUSH))
+	$(call host_mutant,status,tb_host_port,$(HOST_PORT_SOURCES),regs_sys.sv,$(MUTANT_STATUS))
+	$(call host_mutant,pulse-ack,cdc_sync_tb,$(HOST_SYNC_SOURCES),cdc_pulse.sv,$(MUTANT_PULSE_ACK))
 
 # ---------------------------------------------------------------------------
 # Synthesis and out-of-context timing

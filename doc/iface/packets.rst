@@ -123,8 +123,10 @@ Offset  Bytes  Field               Value
 
 Offsets count from the first payload byte, offset 58 of the frame. The
 register fields are those of the clk_sys registers in section 3.3, and each
-counter is the low 16 bits of its register, so it wraps. They are taken
-together in clk_sys and belong to one instant. The restart flag is set in
+counter is the low 16 bits of its register, so it wraps and is cleared with
+it. The status flags thus hold SENSOR_LOST_L and _R in bits 8 and 9, and
+the sticky flags from LOSS_L in bit 0 to UNPAIRED_R in bit 7. The fields are
+taken together in clk_sys and belong to one instant. The restart flag is set in
 the first status packet after clk_tx leaves reset. The stale flag is set when
 no snapshot has reached the link side in the last 2^22 clk_tx cycles
 (33.6 ms), or none since clk_tx left reset, and the register fields then hold

@@ -70,7 +70,8 @@ Addr    Name               Access  Reset       Fields
                                                CLEAR_SDRAM_STATS in 2
 0x1010  STATUS             RO      live        SENSOR_LOST_L in 0, SENSOR_LOST_R in 1 (sensor_lost_l, _r)
 0x1014  STICKY             W1C     0           LOSS_L in 0, LOSS_R in 1, DROP_L in 2, DROP_R in 3,
-                                               UNTAGGED_L in 4, UNTAGGED_R in 5
+                                               UNTAGGED_L in 4, UNTAGGED_R in 5, UNPAIRED_L in 6,
+                                               UNPAIRED_R in 7
 0x1020  TRIGGER_PERIOD     RW      2,083,333   clk_sys cycles between triggers (cfg_trigger_period)
 0x1024  LATENCY_LIMIT      RW      1,500,000   trigger-to-FV limit in clk_sys cycles, clamped to 1,950,000
                                                on write (cfg_latency_limit)
@@ -80,14 +81,22 @@ Addr    Name               Access  Reset       Fields
                                                (cfg_trigger_preset)
 0x1040  FRAMES_L           RO      0           left frames written complete (evt_frame_l)
 0x1044  FRAMES_R           RO      0           right frames written complete (evt_frame_r)
-0x1048  DROPS_L            RO      0           left frames dropped by the guard (evt_drop_l)
-0x104C  DROPS_R            RO      0           right frames dropped by the guard (evt_drop_r)
-0x1050  UNTAGGED_L         RO      0           left frame starts outside the latency limit (evt_untagged_l)
-0x1054  UNTAGGED_R         RO      0           right frame starts outside the latency limit (evt_untagged_r)
+0x1048  DROPS_L            RO      0           left frames dropped by the line guard or by a preset
+                                               (evt_drop_l)
+0x104C  DROPS_R            RO      0           right frames dropped by the line guard or by a preset
+                                               (evt_drop_r)
+0x1050  UNTAGGED_L         RO      0           left frame starts outside the latency limit, or dropped by a count
+                                               preset before the writer took them (evt_untagged_l)
+0x1054  UNTAGGED_R         RO      0           the same for the right eye (evt_untagged_r)
 0x1058  LOSSES_L           RO      0           left sensor loss events (evt_loss_l)
 0x105C  LOSSES_R           RO      0           right sensor loss events (evt_loss_r)
 0x1060  PAIRS_REPLAYED     RO      0           pairs replayed to the core (evt_pair_replayed)
-0x1064  PAIRS_PASSED       RO      0           complete pairs passed over by the replay (evt_pair_passed)
+0x1064  PAIRS_PASSED       RO      0           pairs passed over at a select and pairs aborted after they were
+                                               taken (evt_pair_passed)
+0x1068  UNPAIRED_L         RO      0           complete left frames retired without their pair
+                                               (evt_unpaired_l)
+0x106C  UNPAIRED_R         RO      0           complete right frames retired without their pair
+                                               (evt_unpaired_r)
 0x1080  SDRAM_CYCLES       RO      0           clk_sys cycles since the statistics were cleared
 0x1084  SDRAM_BUSY         RO      0           cycles with a command or data on the bus (sdram_busy)
 0x1088  SDRAM_DATA         RO      0           cycles with a data word on the bus (sdram_data)
@@ -106,6 +115,10 @@ Addr    Name               Access  Reset       Fields
 0x10C8  I2C_STATUS         RO      live        BUSY in 0, NACK in 1, LOST in 2, read byte in 15:8
 0x1100  trace writer       RSV                 0x1100 to 0x113C, section 9.4 of the specification
 ======  =================  ======  ==========  ==================================================================
+
+Each STICKY flag is set by the event that its counter counts (LOSS_L by
+evt_loss_l, for example). STATUS, STICKY and seven of the counters are sent in every
+status packet (section 5.4).
 
 The SDRAM statistics are cleared by CONTROL.CLEAR_SDRAM_STATS, and the
 efficiency over a window is SDRAM_DATA / SDRAM_CYCLES.
@@ -161,6 +174,7 @@ Addr    Name              Access  Reset           Fields
 0x4044  PACKETS_SENT      RO      0               disparity packets sent (evt_packet)
 0x4048  ABORTS_SENT       RO      0               abort packets sent (evt_abort_sent)
 0x404C  STATUS_PACKETS    RO      0               status packets sent (evt_status_packet)
+0x4050  ROWS_BROKEN       RO      0               rows of open frames discarded by the framer (evt_overrun)
 ======  ================  ======  ==============  ==============================================================
 
 The receive side uses MAC_LOW, MAC_HIGH and IP_ADDRESS for ARP. The host
@@ -182,7 +196,8 @@ Offset  Name              Access  Reset       Fields
 0x010   STATUS            RO      live        IN_FRAME in 0 (in_frame), RESYNC in 1 (resync)
 0x014   STICKY            W1C     0           OVERRUN in 0, BAD_FRAME in 1
 0x020   GEOMETRY          RW      0x03200500  WIDTH in 10:0, reset 1280 (cfg_width), HEIGHT in 25:16,
-                                              reset 800 (cfg_height)
+                                              reset 800 (cfg_height). Held for software only: the capture
+                                              checks the synthesized size (section 3.1 of the specification)
 0x040   FRAMES            RO      0           frame starts seen (evt_frame)
 0x044   BAD_FRAMES        RO      0           frames marked bad (evt_bad)
 0x048   OVERRUNS          RO      0           words lost to a full capture FIFO (evt_overrun)

@@ -51,7 +51,8 @@ A domain is reset by any of the following sources:
 Bit 0 of SYS_RESET resets the usb domain, which contains the register itself.
 The host port acts on it only after the response to that write has been
 passed to the bridge, and a counter outside the usb reset then holds the
-domain in reset for 16 clk_usb cycles. The usb reset clears SYS_RESET, so it
+reset source of the domain low for 16 clk_usb cycles. The domain leaves reset
+two edges later through its synchronizer, 18 cycles in all. The usb reset clears SYS_RESET, so it
 also releases every domain that the host was holding.
 
 2.3 Reset of One Domain
@@ -77,10 +78,10 @@ clk_sys          slot table (every slot free), replay read    Capture FIFOs refu
                  registers                                    with an abort packet. SDRAM contents are not relied on after
                                                               the reset, since refresh stops while it lasts. Register
                                                               accesses return "in reset".
-clk_sdram_phase  read capture alignment                       The SDRAM controller holds off commands until the phase
-                                                              domain is out of reset.
+clk_sdram_phase  no logic in this release, because the read   The SDRAM controller issues no command, refresh included,
+                 capture runs in clk_sys                      until the phase domain is out of reset (section 2.3.1).
 clk_core         disparity core, replay output side, output   The replay sees no line acknowledge and stops at a line
-                 bridge input side, trace capture, core       boundary. The pair in progress is passed over and counted.
+                 bridge input side, trace capture, core       boundary. The pair in progress is passed over and counted in PAIRS_PASSED.
                  registers (thresholds to defaults)           The output FIFO and trace FIFO are flushed by their pointer
                                                               reset. The framer closes a frame in progress with an abort
                                                               packet.
@@ -95,6 +96,39 @@ clk_pix_l/_r     capture of that eye, clock presence          The watchdog sees 
 
 The watchdog never resets a pixel domain. A lost sensor is handled as section
 10 states.
+
+2.3.1 SDRAM Phase Hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The reset of clk_sdram_phase reaches the SDRAM controller through a
+``cdc_bit_sync`` in clk_sys as ``phase_hold``, within three clk_sys cycles.
+The controller completes the grant that is selected or running, which takes
+at most 39 cycles (section 7.9), and then decides nothing until the hold
+ends. Its last command therefore leaves at most 43 cycles (0.35 us) after
+the reset asserts. A hold during initialization starts the initialization
+again from the power-up wait.
+
+Requests that are pending when the hold begins, or raised during it, wait
+with req_valid high and get no req_ready, so no request is lost. The refresh
+timer keeps running, and each refresh that falls due during the hold is
+owed, up to 1,023. When the hold ends the owed refreshes are issued back to
+back, 8 cycles each, ahead of every client, and the clients are then served
+in their usual order.
+
+The device keeps its contents while every row is refreshed within the 64 ms
+refresh period of section 7.1, and it accepts postponed refreshes issued as a
+burst (assumed, as the other device figures). The timer refreshes each row
+every 8,192 x 900 cycles (58.98 ms), and a hold delays a row by at most the
+length of the hold. A hold shorter than 5.0 ms therefore keeps the SDRAM
+contents. A longer hold may lose them, the pairs in the ring and the trace
+included. The gap between two AUTO REFRESH commands exceeds the 976 cycles of
+tREFI whenever a refresh falls due during a hold.
+
+The clients wait for the whole hold and for the owed refreshes. A hold longer
+than about 20 us can overrun a capture FIFO, which holds at most 70 of its
+512 words in normal operation (section 7.9), and the frame in progress is
+then marked bad. A replay line that is late makes the core abort its frame
+(section 3.9).
 
 2.4 Crossing Blocks
 -------------------
@@ -135,12 +169,37 @@ src_lost     out    one cycle, an event was merged into a queued one or its tran
 dst_pulse    out    event, one cycle of the destination clock
 ===========  =====  ==========================================================================
 
-One event can wait while another is in flight. A round trip takes about five
-cycles of each clock. The destination's request synchronizer resets high, so
-a destination leaving reset does not act on a request until it has seen it
+One event can wait while another is in flight. A round trip takes about six
+cycles of each clock. The destination raises its acknowledge in the cycle
+after its pulse, so an acknowledge is only ever seen for a pulse that has
+been taken. The destination's request synchronizer resets high, so a
+destination leaving reset does not act on a request until it has seen it
 low. The source abandons a request after ``TIMEOUT`` source cycles (1,024 by
-default) and reports it with src_lost. The event may still have been
-delivered in that case.
+default) and reports it with src_lost.
+
+Every event is either delivered exactly once or reported with src_lost. An
+event can be both, when its acknowledge is lost, and no event is delivered
+twice. src_lost reports one event a cycle, so a timeout that falls in a
+cycle in which an event is merged waits one cycle. The outcomes are listed in
+the following table.
+
+==============================================  ==============================================
+Case                                            Outcome
+==============================================  ==============================================
+event while one is in flight and one waits      merged into the waiting one, src_lost
+no acknowledge in ``TIMEOUT`` source cycles,    request withdrawn, src_lost
+destination clock stopped or in reset
+destination reset during its pulse              not delivered, the request is never
+                                                acknowledged and times out with src_lost
+destination reset after its pulse               delivered, and src_lost as well if the
+                                                acknowledge falls before the source sees it
+source reset                                    events waiting or in flight are dropped with
+                                                the source's own state, and none is made up
+==============================================  ==============================================
+
+The user of a transfer must act on src_lost. The status transfer of section
+8.7 takes a new snapshot, so the next one carries the state that the lost
+event would have carried.
 
 2.6 Asynchronous FIFO
 ---------------------

@@ -179,6 +179,11 @@ are under the 976 cycles of tREFI, and the refresh rule applies from the end
 of initialization. A ``REFRESH_INTERVAL`` above 926 would break the second
 bound.
 
+These bounds hold while ``phase_hold`` is low. During a hold of the phase
+domain the controller decides nothing, the refreshes that fall due are owed
+and are issued back to back when the hold ends (section 2.3.1), so the gap
+across a hold exceeds tREFI.
+
 7.8 Arbitration and Ordering
 ----------------------------
 

@@ -37,7 +37,8 @@ module cdc_pulse #(
         .q     (ack_sync)
     );
 
-    wire send = !req && !ack_sync && (pending || src_pulse);
+    wire send  = !req && !ack_sync && (pending || src_pulse);
+    wire merge = src_pulse && pending && !send;
 
     always_ff @(posedge src_clk or negedge src_rst_n) begin
         if (!src_rst_n) begin
@@ -58,15 +59,17 @@ module cdc_pulse #(
                 pending <= 1'b1;
             end
 
-            // Close or abandon the handshake
+            // Close or abandon the handshake. A timeout waits for a cycle
+            // without a merged event, because src_lost reports one loss a
+            // cycle.
             if (req && ack_sync) begin
                 req <= 1'b0;
             end else if (req && TIMEOUT != 0) begin
-                if (timer == TW'(TIMEOUT - 1)) begin
+                if (timer != TW'(TIMEOUT - 1)) begin
+                    timer <= timer + 1'b1;
+                end else if (!merge) begin
                     req      <= 1'b0;
                     src_lost <= 1'b1;
-                end else begin
-                    timer <= timer + 1'b1;
                 end
             end
         end
@@ -87,6 +90,10 @@ module cdc_pulse #(
         .q     (req_sync)
     );
 
+    // The acknowledge rises one cycle after the pulse, once the pulse has
+    // been taken. A destination reset that cuts the pulse short therefore
+    // leaves the request unanswered, and the source reports the event lost
+    // when its timer expires.
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin
         if (!dst_rst_n) begin
             armed     <= 1'b0;
@@ -94,8 +101,8 @@ module cdc_pulse #(
             dst_pulse <= 1'b0;
         end else begin
             if (!req_sync) armed <= 1'b1;
-            dst_pulse <= !ack && armed && req_sync;
-            ack       <= ack ? req_sync : (armed && req_sync);
+            dst_pulse <= !ack && !dst_pulse && armed && req_sync;
+            ack       <= ack ? req_sync : dst_pulse;
         end
     end
 

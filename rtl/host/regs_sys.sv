@@ -29,8 +29,20 @@ module regs_sys
     input  logic        evt_untagged_r,
     input  logic        evt_loss_l,
     input  logic        evt_loss_r,
+    input  logic        evt_unpaired_l,
+    input  logic        evt_unpaired_r,
     input  logic        evt_pair_replayed,
     input  logic        evt_pair_passed,
+
+    // Status packet fields, the counters in their low 16 bits
+    output logic [7:0]  status_sticky,
+    output logic [15:0] status_losses_l,
+    output logic [15:0] status_losses_r,
+    output logic [15:0] status_drops_l,
+    output logic [15:0] status_drops_r,
+    output logic [15:0] status_untagged_l,
+    output logic [15:0] status_untagged_r,
+    output logic [15:0] status_pairs_passed,
 
     // SDRAM arbiter
     input  logic        sdram_busy,
@@ -64,10 +76,10 @@ module regs_sys
     logic                   wr_en;
 
     logic [31:0] scratch;
-    logic [5:0]  sticky;
+    logic [7:0]  sticky;
     logic        clear_counters;
     logic        clear_stats;
-    logic [31:0] count [10];
+    logic [31:0] count [12];
     logic [31:0] stat [9];
     logic [15:0] wait_max;
     logic [31:0] count_read;
@@ -147,23 +159,33 @@ module regs_sys
     // Sticky flags and counters
     // ---------------------------------------------------------------------
 
-    wire [5:0] sticky_set = {evt_untagged_r, evt_untagged_l, evt_drop_r, evt_drop_l,
-                             evt_loss_r, evt_loss_l};
+    wire [7:0] sticky_set = {evt_unpaired_r, evt_unpaired_l, evt_untagged_r, evt_untagged_l,
+                             evt_drop_r, evt_drop_l, evt_loss_r, evt_loss_l};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)            sticky <= '0;
-        else if (write_sticky) sticky <= (sticky & ~wdata[5:0]) | sticky_set;
+        else if (write_sticky) sticky <= (sticky & ~wdata[7:0]) | sticky_set;
         else                   sticky <= sticky | sticky_set;
     end
 
-    reg_counters #(.COUNT(10)) u_counters (
+    reg_counters #(.COUNT(12)) u_counters (
         .clk         (clk),
         .clear       (clear_counters),
-        .event_pulse ({evt_pair_passed, evt_pair_replayed, evt_loss_r, evt_loss_l,
-                       evt_untagged_r, evt_untagged_l, evt_drop_r, evt_drop_l,
-                       evt_frame_r, evt_frame_l}),
+        .event_pulse ({evt_unpaired_r, evt_unpaired_l, evt_pair_passed, evt_pair_replayed,
+                       evt_loss_r, evt_loss_l, evt_untagged_r, evt_untagged_l,
+                       evt_drop_r, evt_drop_l, evt_frame_r, evt_frame_l}),
         .value       (count)
     );
+
+    // Status packet fields
+    assign status_sticky       = sticky;
+    assign status_drops_l      = count[2][15:0];
+    assign status_drops_r      = count[3][15:0];
+    assign status_untagged_l   = count[4][15:0];
+    assign status_untagged_r   = count[5][15:0];
+    assign status_losses_l     = count[6][15:0];
+    assign status_losses_r     = count[7][15:0];
+    assign status_pairs_passed = count[9][15:0];
 
     reg_counters #(.COUNT(9)) u_stats (
         .clk         (clk),
@@ -193,7 +215,7 @@ module regs_sys
     logic        read_counters;
     logic        read_stats;
     logic        read_bad;
-    wire         in_counters = read_offset >= 10'h010 && read_offset <= 10'h019;
+    wire         in_counters = read_offset >= 10'h010 && read_offset <= 10'h01B;
     wire         in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
     wire         in_trace    = read_offset >= 10'h040 && read_offset <= 10'h04F;
 
@@ -224,12 +246,12 @@ module regs_sys
                 10'h004, 10'h00B, 10'h029, 10'h032: read_bad <= read_write;
                 default: read_bad <= in_counters || in_stats ? read_write : !in_trace;
             endcase
-            count_read <= (read_offset[3:0] < 4'd10) ? count[read_offset[3:0]] : '0;
+            count_read <= (read_offset[3:0] < 4'd12) ? count[read_offset[3:0]] : '0;
             stat_read  <= (read_offset[3:0] < 4'd9)  ? stat[read_offset[3:0]]  : '0;
             case (read_offset[6:0])
                 7'h00:   register_read <= scratch;
                 7'h04:   register_read <= {30'd0, sensor_lost_r, sensor_lost_l};
-                7'h05:   register_read <= {26'd0, sticky};
+                7'h05:   register_read <= {24'd0, sticky};
                 7'h08:   register_read <= cfg_trigger_period;
                 7'h09:   register_read <= cfg_latency_limit;
                 7'h0A:   register_read <= {31'd0, cfg_trigger_enable};

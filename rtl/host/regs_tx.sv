@@ -35,7 +35,7 @@ module regs_tx
     logic [31:0] scratch;
     logic [1:0]  sticky;
     logic        clear_counters;
-    logic [31:0] count [4];
+    logic [31:0] count [5];
 
     reg_target #(.READ_CYCLES(2)) u_target (
         .clk        (clk),
@@ -95,10 +95,11 @@ module regs_tx
         else                   sticky <= sticky | sticky_set;
     end
 
-    reg_counters #(.COUNT(4)) u_counters (
+    reg_counters #(.COUNT(5)) u_counters (
         .clk         (clk),
         .clear       (clear_counters),
-        .event_pulse ({evt_status_packet, evt_abort_sent, evt_packet, evt_pair_forwarded}),
+        .event_pulse ({evt_overrun, evt_status_packet, evt_abort_sent, evt_packet,
+                       evt_pair_forwarded}),
         .value       (count)
     );
 
@@ -130,13 +131,15 @@ module regs_tx
                 5'h11:   rdata <= count[1];
                 5'h12:   rdata <= count[2];
                 5'h13:   rdata <= count[3];
+                5'h14:   rdata <= count[4];
                 default: rdata <= '0;
             endcase
 
             case (offset)
                 10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00B,
                 10'h00C, 10'h00D, 10'h00E:                   bad <= 1'b0;
-                10'h004, 10'h010, 10'h011, 10'h012, 10'h013: bad <= write;
+                10'h004, 10'h010, 10'h011, 10'h012, 10'h013,
+                10'h014:                                     bad <= write;
                 default:                                     bad <= 1'b1;
             endcase
         end

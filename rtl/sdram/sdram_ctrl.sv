@@ -11,6 +11,9 @@ module sdram_ctrl #(
   input  logic                     clk_sys,
   input  logic                     sys_rst_n,
 
+  // clk_sdram_phase in reset, synchronized to clk_sys
+  input  logic                     phase_hold,
+
   // Clients: capture left, capture right, replay, trace, host
   input  logic [CLIENTS-1:0]       req_valid,
   output logic [CLIENTS-1:0]       req_ready,
@@ -87,6 +90,7 @@ module sdram_ctrl #(
 
   localparam int WAIT_BITS    = $clog2(POWERUP_CYCLES + 1);
   localparam int REFRESH_BITS = $clog2(REFRESH_INTERVAL);
+  localparam int OWED_BITS    = 10;
 
   typedef enum logic [1:0] {INIT, IDLE, TAKE, RUN} state_t;
 
@@ -102,6 +106,9 @@ module sdram_ctrl #(
   logic [3:0]               command;
 
   logic [REFRESH_BITS-1:0]  refresh_count;
+  logic [OWED_BITS-1:0]     refresh_owed;
+  logic [OWED_BITS-1:0]     owed_next;
+  logic                     refresh_tick;
   logic                     refresh_due;
   logic                     take_refresh;
   logic                     take_client;
@@ -133,7 +140,7 @@ module sdram_ctrl #(
   ) arbiter (
     .clk_sys      (clk_sys),
     .sys_rst_n    (sys_rst_n),
-    .decide       (state == IDLE),
+    .decide       (state == IDLE && !phase_hold),
     .refresh_due  (refresh_due),
     .request      (req_valid),
     .take_refresh (take_refresh),
@@ -141,19 +148,31 @@ module sdram_ctrl #(
     .winner       (winner)
   );
 
-  // Free-running after init, so the mean interval never drifts with load
+  // Free-running after init, so the mean interval never drifts with load.
+  // Refreshes that fall due during a phase hold are owed and issued back to
+  // back once it ends, which keeps every row within the refresh period for
+  // holds shorter than 5.0 ms.
+  assign refresh_tick = state != INIT && refresh_count == '0;
+
+  always_comb begin
+    owed_next = refresh_owed;
+    if (refresh_tick && !take_refresh && refresh_owed != '1) owed_next = refresh_owed + 1'b1;
+    else if (take_refresh && !refresh_tick)                   owed_next = refresh_owed - 1'b1;
+  end
+
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
+      refresh_owed  <= '0;
       refresh_due   <= 1'b0;
-    end else if (state != INIT) begin
-      if (refresh_count == '0) begin
+    end else begin
+      if (refresh_tick) begin
         refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
-        refresh_due   <= 1'b1;
-      end else begin
+      end else if (state != INIT) begin
         refresh_count <= refresh_count - 1'b1;
-        if (take_refresh) refresh_due <= 1'b0;
       end
+      refresh_owed <= owed_next;
+      refresh_due  <= owed_next != '0;
     end
   end
 
@@ -230,9 +249,13 @@ module sdram_ctrl #(
 
       case (state)
 
-        // Power-up wait, precharge all, refreshes, mode register
+        // Power-up wait, precharge all, refreshes, mode register. A phase
+        // hold starts the sequence again from the wait.
         INIT: begin
-          if (wait_count != '0) begin
+          if (phase_hold) begin
+            wait_count <= WAIT_BITS'(POWERUP_CYCLES - 1);
+            init_step  <= '0;
+          end else if (wait_count != '0) begin
             wait_count <= wait_count - 1'b1;
           end else begin
             init_step <= init_step + 1'b1;

@@ -97,12 +97,7 @@ module hussar_subsystem
     logic [7:0] domain_rst_n;
     logic       usb_rst_n, sys_rst_n, core_rst_n, tx_rst_n, rx_rst_n;
     logic       pix_l_rst_n, pix_r_rst_n;
-
-    // The phase domain holds no logic yet, because the SDRAM read capture
-    // runs in clk_sys.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic       sdram_rst_n;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     rst_ctrl u_rst_ctrl (
         .por_n           (por_n),
@@ -183,13 +178,8 @@ module hussar_subsystem
     logic        sensor_lost_l, sensor_lost_r;
     logic        evt_frame_l, evt_frame_r, evt_drop_l, evt_drop_r;
     logic        evt_untagged_l, evt_untagged_r, evt_loss_l, evt_loss_r;
-    logic        evt_pair_replayed, evt_pair_passed;
-
-    // No register counts unpaired frames, and the slot table reports them
-    // through its drop and pass events as well.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic        evt_unpaired_l, evt_unpaired_r;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        evt_pair_replayed, evt_pair_passed;
 
     logic [2:0]       bridge_req_valid, bridge_req_ready, bridge_req_write;
     logic [2:0][18:0] bridge_req_addr;
@@ -326,47 +316,60 @@ module hussar_subsystem
     logic        sdram_busy, sdram_data, sdram_refresh;
     logic [4:0]  sdram_grant;
     logic [15:0] sdram_wait;
+    logic [7:0]  status_sticky;
+    logic [15:0] status_losses_l, status_losses_r, status_drops_l, status_drops_r;
+    logic [15:0] status_untagged_l, status_untagged_r, status_pairs_passed;
 
     regs_sys u_regs_sys (
-        .clk                (clk_sys),
-        .rst_n              (sys_rst_n),
-        .bus_req            (sys_req),
-        .bus_rsp            (sys_rsp),
-        .cfg_trigger_period (cfg_trigger_period),
-        .cfg_latency_limit  (cfg_latency_limit),
-        .cfg_trigger_enable (cfg_trigger_enable),
-        .cfg_trigger_preset (cfg_trigger_preset),
-        .cmd_trigger_preset (cmd_trigger_preset),
-        .trigger_count      (trigger_count),
-        .sensor_lost_l      (sensor_lost_l),
-        .sensor_lost_r      (sensor_lost_r),
-        .evt_frame_l        (evt_frame_l),
-        .evt_frame_r        (evt_frame_r),
-        .evt_drop_l         (evt_drop_l),
-        .evt_drop_r         (evt_drop_r),
-        .evt_untagged_l     (evt_untagged_l),
-        .evt_untagged_r     (evt_untagged_r),
-        .evt_loss_l         (evt_loss_l),
-        .evt_loss_r         (evt_loss_r),
-        .evt_pair_replayed  (evt_pair_replayed),
-        .evt_pair_passed    (evt_pair_passed),
-        .sdram_busy         (sdram_busy),
-        .sdram_data         (sdram_data),
-        .sdram_refresh      (sdram_refresh),
-        .sdram_grant        (sdram_grant),
-        .sdram_wait         (sdram_wait),
-        .cfg_i2c_divider    (cfg_i2c_divider),
-        .i2c_cmd_valid      (i2c_cmd_valid),
-        .i2c_cmd_data       (i2c_cmd_data),
-        .i2c_cmd_start      (i2c_cmd_start),
-        .i2c_cmd_stop       (i2c_cmd_stop),
-        .i2c_cmd_write      (i2c_cmd_write),
-        .i2c_cmd_read       (i2c_cmd_read),
-        .i2c_cmd_nack       (i2c_cmd_nack),
-        .i2c_busy           (1'b0),
-        .i2c_nack           (1'b0),
-        .i2c_lost           (1'b0),
-        .i2c_rdata          (8'd0)
+        .clk                 (clk_sys),
+        .rst_n               (sys_rst_n),
+        .bus_req             (sys_req),
+        .bus_rsp             (sys_rsp),
+        .cfg_trigger_period  (cfg_trigger_period),
+        .cfg_latency_limit   (cfg_latency_limit),
+        .cfg_trigger_enable  (cfg_trigger_enable),
+        .cfg_trigger_preset  (cfg_trigger_preset),
+        .cmd_trigger_preset  (cmd_trigger_preset),
+        .trigger_count       (trigger_count),
+        .sensor_lost_l       (sensor_lost_l),
+        .sensor_lost_r       (sensor_lost_r),
+        .evt_frame_l         (evt_frame_l),
+        .evt_frame_r         (evt_frame_r),
+        .evt_drop_l          (evt_drop_l),
+        .evt_drop_r          (evt_drop_r),
+        .evt_untagged_l      (evt_untagged_l),
+        .evt_untagged_r      (evt_untagged_r),
+        .evt_loss_l          (evt_loss_l),
+        .evt_loss_r          (evt_loss_r),
+        .evt_unpaired_l      (evt_unpaired_l),
+        .evt_unpaired_r      (evt_unpaired_r),
+        .evt_pair_replayed   (evt_pair_replayed),
+        .evt_pair_passed     (evt_pair_passed),
+        .status_sticky       (status_sticky),
+        .status_losses_l     (status_losses_l),
+        .status_losses_r     (status_losses_r),
+        .status_drops_l      (status_drops_l),
+        .status_drops_r      (status_drops_r),
+        .status_untagged_l   (status_untagged_l),
+        .status_untagged_r   (status_untagged_r),
+        .status_pairs_passed (status_pairs_passed),
+        .sdram_busy          (sdram_busy),
+        .sdram_data          (sdram_data),
+        .sdram_refresh       (sdram_refresh),
+        .sdram_grant         (sdram_grant),
+        .sdram_wait          (sdram_wait),
+        .cfg_i2c_divider     (cfg_i2c_divider),
+        .i2c_cmd_valid       (i2c_cmd_valid),
+        .i2c_cmd_data        (i2c_cmd_data),
+        .i2c_cmd_start       (i2c_cmd_start),
+        .i2c_cmd_stop        (i2c_cmd_stop),
+        .i2c_cmd_write       (i2c_cmd_write),
+        .i2c_cmd_read        (i2c_cmd_read),
+        .i2c_cmd_nack        (i2c_cmd_nack),
+        .i2c_busy            (1'b0),
+        .i2c_nack            (1'b0),
+        .i2c_lost            (1'b0),
+        .i2c_rdata           (8'd0)
     );
 
     // -----------------------------------------------------------------------
@@ -391,9 +394,21 @@ module hussar_subsystem
     logic sdram_init_done;
     /* verilator lint_on UNUSEDSIGNAL */
 
+    // The phase domain holds no logic, because the read capture runs in
+    // clk_sys, but the controller issues no command while it is in reset.
+    logic sdram_phase_ready;
+
+    cdc_bit_sync u_phase_sync (
+        .clk   (clk_sys),
+        .rst_n (sys_rst_n),
+        .d     (sdram_rst_n),
+        .q     (sdram_phase_ready)
+    );
+
     sdram_ctrl #(.POWERUP_CYCLES(POWERUP_CYCLES)) u_sdram (
         .clk_sys      (clk_sys),
         .sys_rst_n    (sys_rst_n),
+        .phase_hold   (!sdram_phase_ready),
         .req_valid    (sdram_req_valid),
         .req_ready    (sdram_req_ready),
         .req_write    (sdram_req_write),
@@ -502,13 +517,11 @@ module hussar_subsystem
     logic        evt_packet, evt_pair_forwarded, evt_abort_sent;
     logic        evt_status_packet, evt_overrun;
 
-    // The system register file does not export STICKY or its counters, so
-    // the packet carries the live STATUS bits and zero in their place. The
-    // transmit registers have no enable field, so the link is always
+    // The transmit registers have no enable field, so the link is always
     // enabled.
     logic [15:0] status_flags;
 
-    assign status_flags = {6'd0, sensor_lost_r, sensor_lost_l, 8'd0};
+    assign status_flags = {6'd0, sensor_lost_r, sensor_lost_l, status_sticky};
 
     net_top #(
         .WIDTH          (WIDTH),
@@ -528,13 +541,13 @@ module hussar_subsystem
         .sys_trigger        (trigger),
         .sys_trigger_count  (trigger_count),
         .sys_status_flags   (status_flags),
-        .sys_losses_left    (16'd0),
-        .sys_losses_right   (16'd0),
-        .sys_drops_left     (16'd0),
-        .sys_drops_right    (16'd0),
-        .sys_untagged_left  (16'd0),
-        .sys_untagged_right (16'd0),
-        .sys_pairs_passed   (16'd0),
+        .sys_losses_left    (status_losses_l),
+        .sys_losses_right   (status_losses_r),
+        .sys_drops_left     (status_drops_l),
+        .sys_drops_right    (status_drops_r),
+        .sys_untagged_left  (status_untagged_l),
+        .sys_untagged_right (status_untagged_r),
+        .sys_pairs_passed   (status_pairs_passed),
         .clk_tx             (clk_tx),
         .tx_rst_n           (tx_rst_n),
         .cfg_enable         (1'b1),

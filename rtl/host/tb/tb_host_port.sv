@@ -99,8 +99,11 @@ module tb_host_port;
         .pix_r_bus_rsp (pix_r_rsp)
     );
 
-    logic evt_loss_l = 1'b0;
-    logic i2c_cmd_valid;
+    logic        evt_loss_l = 1'b0;
+    logic        evt_unpaired_r = 1'b0;
+    logic [7:0]  status_sticky;
+    logic [15:0] status_losses_l, status_unused [6];
+    logic        i2c_cmd_valid;
     int   i2c_commands = 0;
     always @(posedge clk_sys) if (i2c_cmd_valid) i2c_commands++;
 
@@ -112,7 +115,12 @@ module tb_host_port;
         .evt_frame_l (1'b0), .evt_frame_r (1'b0), .evt_drop_l (1'b0), .evt_drop_r (1'b0),
         .evt_untagged_l (1'b0), .evt_untagged_r (1'b0),
         .evt_loss_l (evt_loss_l), .evt_loss_r (1'b0),
+        .evt_unpaired_l (1'b0), .evt_unpaired_r (evt_unpaired_r),
         .evt_pair_replayed (1'b0), .evt_pair_passed (1'b0),
+        .status_sticky (status_sticky), .status_losses_l (status_losses_l),
+        .status_losses_r (status_unused[0]), .status_drops_l (status_unused[1]),
+        .status_drops_r (status_unused[2]), .status_untagged_l (status_unused[3]),
+        .status_untagged_r (status_unused[4]), .status_pairs_passed (status_unused[5]),
         .sdram_busy (1'b0), .sdram_data (1'b0), .sdram_refresh (1'b0),
         .sdram_grant (5'd0), .sdram_wait (16'd0),
         .cfg_i2c_divider (), .i2c_cmd_valid (i2c_cmd_valid), .i2c_cmd_data (),
@@ -360,6 +368,8 @@ module tb_host_port;
             expect_read(16'h4FFC, ST_BAD_ADDRESS, 0, "unmapped tx");
             expect_read(16'h4018, ST_BAD_ADDRESS, 0, "tx hole");
             expect_write(16'h4040, 32'h1, ST_BAD_ADDRESS, "write to tx counter");
+            expect_read(16'h4050, ST_OK, 32'h0, "broken rows");
+            expect_read(16'h4054, ST_BAD_ADDRESS, 0, "after the tx counters");
             expect_read(16'h4024, ST_OK, 32'h0000_0200, "mac high");
             expect_command(8'h7F, '{1, 2, 3}, ST_BAD_COMMAND, "unknown command");
             expect_command(CMD_READ, '{0, 0, 0}, ST_BAD_COMMAND, "read with 3 bytes");
@@ -390,15 +400,31 @@ module tb_host_port;
         latency = first_out_cycle - last_in_cycle;
         $display("remote read latency: %0d clk_usb cycles from last request byte to first response byte", latency);
 
-        // Sticky flag and counter
+        // Sticky flags, counters and their status packet fields
         @(negedge clk_sys) evt_loss_l = 1'b1;
         @(negedge clk_sys) evt_loss_l = 1'b0;
-        expect_read(16'h1014, ST_OK, 32'h1, "sticky set");
+        repeat (2) begin
+            @(negedge clk_sys) evt_unpaired_r = 1'b1;
+            @(negedge clk_sys) evt_unpaired_r = 1'b0;
+        end
+        expect_read(16'h1014, ST_OK, 32'h81, "sticky set");
         expect_read(16'h1058, ST_OK, 32'h1, "loss counter");
+        expect_read(16'h1068, ST_OK, 32'h0, "left unpaired counter");
+        expect_read(16'h106C, ST_OK, 32'h2, "right unpaired counter");
+        expect_write(16'h106C, 32'h0, ST_BAD_ADDRESS, "write to unpaired counter");
+        expect_read(16'h1070, ST_BAD_ADDRESS, 0, "after the counters");
+        checks++;
+        if (status_sticky != 8'h81 || status_losses_l != 16'd1)
+            fail($sformatf("status fields: sticky %02x, losses %0d", status_sticky, status_losses_l));
         expect_write(16'h1014, 32'h1, ST_OK, "sticky clear");
-        expect_read(16'h1014, ST_OK, 32'h0, "sticky cleared");
+        expect_read(16'h1014, ST_OK, 32'h80, "sticky cleared");
+        expect_write(16'h1014, 32'h80, ST_OK, "sticky clear");
         expect_write(16'h1004, 32'h1, ST_OK, "clear counters");
         expect_read(16'h1058, ST_OK, 32'h0, "counter cleared");
+        expect_read(16'h106C, ST_OK, 32'h0, "unpaired counter cleared");
+        checks++;
+        if (status_sticky != 8'h00 || status_losses_l != 16'd0)
+            fail($sformatf("status fields cleared: sticky %02x, losses %0d", status_sticky, status_losses_l));
         expect_write(16'h10C4, 32'h0000_0512, ST_OK, "i2c command");
         checks++;
         if (i2c_commands != 1) fail($sformatf("%0d i2c commands", i2c_commands));

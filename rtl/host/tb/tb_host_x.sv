@@ -35,6 +35,8 @@ module tb_host_x;
     logic [15:0] cfg_udp_source, cfg_udp_dest;
     logic [10:0] cfg_width_l, cfg_width_r;
     logic [9:0]  cfg_height_l, cfg_height_r;
+    logic [7:0]  sys_sticky;
+    logic [6:0][15:0] sys_counts;
 
     host_ooc u_host (
         .clk_usb (clk_usb), .clk_sys (clk_sys), .clk_sdram_phase (clk_sys),
@@ -48,7 +50,8 @@ module tb_host_x;
         .cfg_trigger_period (cfg_trigger_period), .cfg_latency_limit (cfg_latency_limit),
         .cfg_trigger_enable (cfg_trigger_enable), .cfg_trigger_preset (cfg_trigger_preset),
         .cmd_trigger_preset (cmd_trigger_preset), .trigger_count (32'd0),
-        .sys_events (12'd0), .sdram_busy (1'b0), .sdram_data (1'b0),
+        .sys_events (14'd0), .sys_sticky (sys_sticky), .sys_counts (sys_counts),
+        .sdram_busy (1'b0), .sdram_data (1'b0),
         .sdram_refresh (1'b0), .sdram_grant (5'd0), .sdram_wait (16'd0),
         .cfg_i2c_divider (cfg_i2c_divider), .i2c_cmd_valid (i2c_cmd_valid),
         .i2c_cmd_data (i2c_cmd_data), .i2c_cmd_flags (i2c_cmd_flags), .i2c_status (11'd0),
@@ -103,6 +106,7 @@ module tb_host_x;
         check("network config",    ^({cfg_mac, cfg_ip, cfg_udp_source, cfg_udp_dest,
                                                cfg_dest_ip, cfg_dest_mac}));
         check("geometry",          ^({cfg_width_l, cfg_height_l, cfg_width_r, cfg_height_r}));
+        check("status fields",     ^({sys_sticky, sys_counts}));
         check("fifo flags",        ^({w_ready, r_valid}));
         if (domain_rst_n !== 8'hFF) begin
             errors++;

@@ -80,6 +80,7 @@ module sdram_ctrl_tb;
   ) u_dut (
     .clk_sys      (clk),
     .sys_rst_n    (sys_rst_n),
+    .phase_hold   (1'b0),
     .req_valid    (req_valid),
     .req_ready    (req_ready),
     .req_write    (req_write),
