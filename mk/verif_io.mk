@@ -99,9 +99,11 @@ test-cdc-fifo:
 	$(call vio_build,cdc_fifo,$(VIO_FIFO_SOURCES),cdc_fifo_tb,)
 	$(call vio_runs,cdc_fifo,$(VIO_FIFO_RUNS))
 
+VIO_SYNC_RUNS := $(foreach seed,1 2 3 4 5 6 7 8 9 10,+seed=$(seed))
+
 test-cdc-sync:
 	$(call vio_build,cdc_sync,$(VIO_SYNC_SOURCES),cdc_sync_tb,)
-	$(call vio_runs,cdc_sync,+seed=1 +seed=2)
+	$(call vio_runs,cdc_sync,$(VIO_SYNC_RUNS))
 
 # ---------------------------------------------------------------------------
 # Register bus and host port

@@ -19,6 +19,12 @@ module cdc_sync_tb;
     return int'(rnd() % limit);
   endfunction
 
+  // A write that follows a zero delay can leave a continuous assignment
+  // stale in Verilator 5.046, so a random pause never ends on zero.
+  task automatic short_pause;
+    #(0.1 + real'(below(50)) / 10.0);
+  endtask
+
   task automatic fail(input string message);
     failures = failures + 1;
     if (failures <= 30)
@@ -179,6 +185,18 @@ module cdc_sync_tb;
       fail($sformatf("cdc_bit_sync: 0x%h in reset, reset value 0xa", bit_q));
     @(posedge clk_b);
     #0.2 bit_rst_n = 1'b1;
+
+    // Release: reset value for one more edge, then the input
+    @(posedge clk_b);
+    #0.1;
+    if (bit_q !== 4'b1010)
+      fail($sformatf("cdc_bit_sync: 0x%h one edge after release, reset value 0xa", bit_q));
+    @(posedge clk_b);
+    #0.1;
+    if (bit_q !== bit_d)
+      fail($sformatf("cdc_bit_sync: 0x%h two edges after release, input 0x%h", bit_q, bit_d));
+
+    // New values, each from a settled chain
     for (int round = 0; round < 20; round++) begin
       logic [3:0] value;
       @(posedge clk_b);
@@ -285,7 +303,7 @@ module cdc_sync_tb;
     pulse_percent    = 10;
     for (int round = 0; round < 30; round++) begin
       repeat (50 + below(1500)) @(posedge clk_a);
-      #(real'(below(50)) / 10.0);
+      short_pause();
       dst_rst_n = 1'b0;
       repeat (1 + below(5)) @(posedge clk_b);
       #0.2 dst_rst_n = 1'b1;
@@ -305,7 +323,7 @@ module cdc_sync_tb;
     pulse_percent    = 10;
     for (int round = 0; round < 30; round++) begin
       repeat (50 + below(400)) @(posedge clk_a);
-      #(real'(below(50)) / 10.0);
+      short_pause();
       src_rst_n = 1'b0;
       repeat (1 + below(5)) @(posedge clk_a);
       #0.2 src_rst_n = 1'b1;
@@ -333,7 +351,7 @@ module cdc_sync_tb;
 
     // Each hard source resets every domain at once
     for (int source = 0; source < 3; source++) begin
-      #(real'(below(50)) / 10.0);
+      short_pause();
       case (source)
         0: por_n = 1'b0;
         1: pll_lock = 1'b0;
