@@ -110,9 +110,35 @@ synth-top:
 # nextpnr fails a clock that misses its FREQUENCY or a hold check, and the
 # figures, the placement picture and the bitstream are still written before
 # the target fails. nextpnr names every hold violation and is silent when
-# there is none.
+# there is none. The committed seed and three others run side by side, one
+# thread each, and the crossing check reads each routed result. The release
+# rule needs every clock met on the committed seed and on one other.
+TOP_SEEDS ?= 1 2 3 4
+
 full-pnr: synth-top
-	$(MAKE) --no-print-directory pnr-top
+	@rm -f $(TOP_DIR)/pnr/status.txt; mkdir -p $(TOP_DIR)/pnr
+	@for seed in $(TOP_SEEDS); do \
+	  ( $(MAKE) --no-print-directory pnr-top TOP_SEED=$$seed TOP_THREADS=1 \
+	      > $(TOP_DIR)/pnr/seed$$seed.out 2>&1; \
+	    echo "$$seed pnr $$?" >> $(TOP_DIR)/pnr/status.txt ) & \
+	done; wait
+	@for seed in $(TOP_SEEDS); do \
+	  $(MAKE) --no-print-directory check-crossings SEED=$$seed CROSSINGS_RUN=$(TOP_DIR) \
+	    > $(TOP_DIR)/pnr/crossings$$seed.out 2>&1; \
+	  echo "$$seed crossings $$?" >> $(TOP_DIR)/pnr/status.txt; \
+	done
+	@for seed in $(TOP_SEEDS); do \
+	  echo "seed $$seed:"; grep -E "^(unit=|hold violations)" $(TOP_DIR)/pnr/seed$$seed/summary.txt \
+	    || echo "  no summary, see $(TOP_DIR)/pnr/seed$$seed.out"; \
+	  tail -n 1 $(TOP_DIR)/pnr/crossings$$seed.out; \
+	done
+	@sort $(TOP_DIR)/pnr/status.txt; \
+	first=$(firstword $(TOP_SEEDS)); \
+	grep -qx "$$first pnr 0" $(TOP_DIR)/pnr/status.txt || { echo "full-pnr: committed seed $$first misses"; exit 1; }; \
+	others=$$(grep -cE "^[0-9]+ pnr 0$$" $(TOP_DIR)/pnr/status.txt); \
+	[ $$others -ge 2 ] || { echo "full-pnr: no other seed meets every clock"; exit 1; }; \
+	! grep -qE "crossings [1-9]" $(TOP_DIR)/pnr/status.txt || { echo "full-pnr: crossing check failed"; exit 1; }; \
+	[ $$(grep -c crossings $(TOP_DIR)/pnr/status.txt) -eq $(words $(TOP_SEEDS)) ] || { echo "full-pnr: a crossing check did not run"; exit 1; }
 
 # Runs on the last netlist, so that other seeds (TOP_SEED, TOP_THREADS) can
 # run side by side, each in its own folder.

@@ -39,6 +39,8 @@ core against model              back-to-back frames, thresholds, edges, aborts, 
 four-state                      core, host port and output bridge after reset (Icarus)
 top level                       main path and the design review scenarios on short frames
 synthesis                       whole design, clock check, packing, constraint check
+crossing check                  hand-made netlists with an unsynchronized crossing, an over-long
+                                bundled path and a skewed Gray pointer, each failing the check
 planted faults                  ``tests/faults/table.csv``, each caught by its checks
 ==============================  =================================================================
 
@@ -51,5 +53,15 @@ failure that is not listed, or on a listed check that passes.
 
 ``make full`` runs the checks that do not fit in CI: the accuracy of section
 11.1, the core at 1280x800 against the model on every scene, the full-length
-top-level run, out-of-context timing of every unit, and place and route of
-the whole design with the bitstream pack.
+top-level run, testbench line coverage, out-of-context timing of every unit,
+and place and route of the whole design with the bitstream pack.
+
+Place and route runs on the committed seed 1 and on seeds 2, 3 and 4 side by
+side. Every clock must meet its FREQUENCY with no hold violation on seed 1 and
+on at least one other seed, and all four are reported. The crossing check
+(``scripts/check_crossings.py``) then reads the netlist and each routed
+report. It finds every path between flops of different clocks, classifies it
+by the crossing block of section 2.4 that it enters, and fails on a crossing
+through no listed block, on a bundled path or Gray pointer bus whose routed
+delay is not below one period of the destination clock, and on a Gray
+pointer whose bits spread by more than the faster period.
