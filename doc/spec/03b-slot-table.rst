@@ -423,14 +423,16 @@ soon as its START is granted (section 3.6.1).
 Each counterexample and each planted bug becomes a test of the top-level
 testbench, listed below with what it must show.
 
-* ``tb_top_trigger_retire``: the replay is kept idle until the count is
-  four past last while the pair one count after last is complete, and is
-  released in the cycle of the trigger that retires that pair's slot. The
-  pair one count after last is never replayed.
-* ``tb_top_trigger_after_select``: a select is decided in the cycle before a
-  trigger four counts past the previous last, and clk_core is reset during
-  line 0 of the pair taken. That pair is not started again, and the next
-  pair is two counts after it.
+* ``tb_top_trigger_retire``: pairs n + 2 and n + 3 are made malformed, so
+  nothing qualifies while the count moves four past last with the pair one
+  count after last complete. The pair one count after last is never
+  replayed, and pair n + 4 is the next one taken.
+* ``tb_top_trigger_after_select``: the left frame of m + 2 is malformed and
+  the right frame of m + 3 ends 0.5 to 0.1 us before trigger m + 4, so the
+  select of pair m + 3 falls within a few cycles of the trigger decision, on
+  either side of it over five rounds. clk_core is reset during line 0 of the
+  pair taken. That pair is not started again, and the next pair is two
+  counts after it.
 * ``tb_top_guard_drop``: the replay is held back so that frame n + 3 reaches
   a line of its slot that pair n has not read. The writer drops the frame,
   DROPS_L or DROPS_R of its eye counts it, pair n is replayed intact, and pair
@@ -438,8 +440,11 @@ testbench, listed below with what it must show.
 * ``tb_top_abort_mid_read``: clk_core is reset while a line read is in the
   SDRAM, with the next frame of that slot waiting for the same line. The
   line is written only after the read has ended and the slot is released.
-* ``tb_top_last_aging``: after a pair is replayed, the count is preset to
-  2^31 past it. The first complete pair after the preset is replayed.
+* ``tb_top_last_aging``: after a pair is replayed with the ring idle, the
+  count is preset to 2^31 past it, and the first complete pair after the
+  preset is replayed. The count is then preset to j while the replay holds
+  pair j and both eyes write frame j + 2. Both frames are dropped, pair j
+  ends normally, and j + 1 of the new count is the next pair forwarded.
 * ``tb_top_trigger_wait``: trigger n steps the count to four past last,
   once alone and once with a preset in the next cycle. TRIGGER is decided
   two cycles after the step, or two cycles after the preset, drops last in

@@ -1,0 +1,289 @@
+# tbtop: subsystem testbench against the model
+
+The testbench in `tests/top` drives `hussar_subsystem` at its pins in
+Verilator 5.046 with `--timing`. Two triggered sensor models run on their own
+drifting pixel clocks, `tests/models/sdram_model.sv` sits on the SDRAM pads
+and checks every device timing, a USB sync FIFO host model speaks the host
+protocol with random stalls, and a PHY model takes the RGMII transmit
+halves. The C++ side parses every Ethernet frame (preamble, FCS, IPv4 header
+checksum, UDP lengths, packet header), rebuilds the disparity frames by
+trigger count and compares every word of each frame closed by end-of-frame
+with `hussar::run` on the pair that the sensors sent for that count. A count
+that restarts after a clk_sys reset or jumps at a preset starts a new image
+epoch, so a stale frame from the SDRAM can never match.
+
+Commands: `make tb_top_<scenario>` for one scenario, `python3
+scripts/run_suite.py --jobs 3 tb_top_main ... tb_top_checks` for the CI set,
+`make full-top` for the full-length run and `make tbtop-coverage` for line
+coverage.
+
+## 1 Short frame
+
+The reduced frame keeps the sensor line of 1.25 times the active width and
+the 33 blank replay lines. The figures are listed in the following table.
+One trigger period is one frame time, and every time limit of the full
+frame is scaled by it (12 ms becomes 144 us).
+
+| Quantity | Full frame | Short frame |
+|---|---|---|
+| width x height, COARSE_DISP | 1280 x 800, 64 | 128 x 64, 8 |
+| replay line, blank lines | 2,000 cycles, 33 | 200 cycles, 33 |
+| trigger period | 2,083,333 cycles (16.67 ms) | 25,000 cycles (200 us) |
+| pixel clocks | 79.97 MHz | 56.0 and 57.5 MHz, drifting |
+| latency limit | 1,500,000 cycles | 18,000 cycles |
+| clock and line timeouts | 8,000 and 6,400 | 2,000 and 640 |
+| status timeout | 2^22 clk_tx cycles | 50,331 clk_tx cycles |
+
+The replay frame of 97 lines takes 388 us of the 400 us in two trigger
+periods. The 128-pixel sensor frame reads out in 183 us of its 200 us.
+
+## 2 Build and run time
+
+The short-frame build took 7 min 30 s with three jobs, and the CI set 12 min
+5 s. Verilator inlines every task at its call, so all 18 scenarios, with the
+host protocol inlined at several hundred register accesses, ended up in one
+coroutine of 87,165 lines in a 6.0 MB file. g++ compiled that file alone for
+all but a minute of the build (541 s at -O2 when timed on its own).
+
+Three changes were made, none of which removes a scenario or a check:
+
+* Each scenario is started by an `initial` block of its own, and every
+  register access is passed to one process that runs the host protocol. The
+  largest generated file is now 1.5 MB and the largest function 12,136
+  lines, and the files compile in parallel.
+* The generated code is compiled at -O1 rather than -O2. This halves the g++
+  time and costs about 6% of simulation speed (edges: 13.8 s against
+  13.1 s). -O0 on the slow-path files gained nothing (2 min 24 s against
+  2 min 20 s at -O2).
+* The trigger wait and the access handoff use events, and the waits for a
+  sensor state poll on clk_sys. Verilator evaluates a suspended `wait
+  (expression)` again in every scheduling iteration. One such wait left
+  pending for a whole run made it three times slower, and the sensor waits
+  took a third of guard_drop (32.7 s, now 22.2 s).
+
+The times before and after are listed in the following table, measured on
+the shared machine with a load of 7 to 12.
+
+| Item | Before | After |
+|---|---|---|
+| Verilator build, short frame, three jobs | 7 min 30 s | 1 min 11 s to 1 min 28 s |
+| largest generated file, largest function | 6.0 MB, 87,165 lines | 1.5 MB, 12,136 lines |
+| edges scenario alone | 18.1 s | 13.8 s |
+| CI set, 18 targets, three jobs | 12 min 5 s | 6 min 53 s |
+
+The set time follows the load of the machine. The scenarios take 520 s of
+simulation and `tb_top_checks` another 158 s, so the set is bound by CPU
+with three jobs. In `make ci` every scenario waits for the one build under a
+lock and then runs in parallel with the others. The path through this unit
+is then the build and `tb_top_checks` (ten runs in turn), about 4 min in
+all, well inside the 16 min of the longest other target.
+
+## 3 Results
+
+The final run rebuilt the testbench from the checkout, with the RTL
+changes of the bridge, the top level and the register file in place, and
+ran the CI set with three jobs in 6 min 53 s, of which 88 s is the build.
+The scenarios are listed in the following table with their simulated time
+and the wall time of the simulation.
+
+| Scenario | Content | Simulated | Wall | Result |
+|---|---|---|---|---|
+| main | both eyes, rendered scenes, frames 1 to 13 forwarded | 3.45 ms | 27.5 s | pass |
+| stalls | USB flags held 35% of cycles, trace client loading the SDRAM | 2.73 ms | 21.1 s | pass |
+| drift | pixel clocks 62.5 and 56.2 MHz with 4,000 and 3,000 ppm drift, RXC 200 ppm | 3.05 ms | 26.7 s | pass |
+| drops | one skipped trigger, two short lines, one long line | 4.05 ms | 31.9 s | pass |
+| edges | largest disparities against both edges (R9) | 2.65 ms | 20.7 s | pass |
+| pclk_stop | R1, PCLK stopped mid-line for 60 us | 2.81 ms | 22.1 s | pass |
+| domain_resets | R2, each domain reset alone | 5.74 ms | 44.8 s | pass |
+| count_wrap | R3, preset to 2^32 - 6, frames 4294967291 to 9 forwarded | 3.85 ms | 29.9 s | pass |
+| long_latency | R4, 10 ms latency, cable pulled in blanking | 4.20 ms | 31.4 s | pass |
+| loss_status | R5, three losses timed to their status packet | 4.67 ms | 35.6 s | pass |
+| abort | R6, clk_sys and clk_core reset mid-frame | 3.14 ms | 24.9 s | pass |
+| latency_skew | R8, latencies 0 and 12 ms at the default limit, replay held back | 5.37 ms | 46.8 s | pass (rerun alone, see section 5) |
+| trigger_retire | counterexample 1, three release offsets | 5.15 ms | 32.1 s | pass |
+| trigger_after_select | counterexample 2, five frame-end offsets | 8.45 ms | 53.0 s | pass |
+| guard_drop | guard drop with pair n intact | 3.63 ms | 22.1 s | pass |
+| abort_mid_read | clk_core reset with the writer one line behind | 3.60 ms | 23.5 s | pass |
+| last_aging | preset with the ring idle, then with frames in flight | 4.73 ms | 35.6 s | pass |
+| checks | ten planted faults in the testbench's own view | 10 runs | 158 s | pass |
+
+Every frame forwarded in every scenario matched the model in all 8,192
+words, and the SDRAM model reported no timing error. The status flags and
+counters now reach the status packets, and the SDRAM stays idle while
+clk_sdram_phase is held in reset, so the four scenarios that failed on them
+pass. The loss figures are shown below, each against one frame time of
+200 us.
+
+    left PCLK stopped, STICKY.LOSS: status packet 13.2 us after the loss
+    right cable pulled mid-frame, STICKY.LOSS: status packet 11.1 us after the loss
+    left cable pulled in blanking, STICKY.LOSS: status packet 156.3 us after the loss
+    right cable pulled in blanking, STICKY.LOSS: status packet 67.6 us after the loss (10 ms latency)
+
+The controller kept 79.7% to 81.4% of its busy cycles as data, against the
+70% of the budget.
+
+## 4 Expectations checked against the specification
+
+**tb_top_trigger_after_select.** The scenario held clk_core in reset to keep
+the replay idle, released it just before trigger m + 4 and expected pair
+m + 3 to be taken. The reader in clk_sys selects whether or not clk_core is
+in reset (sections 3.7 and 3.10). During the hold it took pair m + 2 when
+that pair completed, offered line 0, which was never acked, withdrew it
+after (BLANK_LINES + 4) x LINE_CYCLES x 5 cycles (296 us) and released the
+pair with last at m + 2. The next qualifying pair was then m + 4, taken when
+it completed 192 us after the release, which is what the design did. The
+test was wrong. It now makes the left frame of m + 2 malformed, so the
+reader has nothing to take until pair m + 3 completes, and sets the right
+latency so that the right frame of m + 3 ends just before TRIG of m + 4.
+clk_core is reset as soon as LAST_FRAME shows the pair. The five rounds
+gave the following.
+
+    round 0: right frame 6 ended 0.521 us before trigger 7, pair 6 cut
+    round 1: right frame 13 ended 0.268 us before trigger 14, pair 13 cut
+    round 2: right frame 20 ended 0.153 us before trigger 21, pair 20 cut
+    round 3: right frame 27 ended 0.125 us before trigger 28, pair 27 cut
+    round 4: right frame 34 ended 0.098 us before trigger 35, pair 34 cut
+
+The good end reaches the table about 0.1 us after FV falls (the path of
+section 3.2.2 and the staging), so the last rounds bring the select within
+a few cycles of the trigger decision, on either side of it. In each round
+the cut pair was not replayed and the next one forwarded was two counts
+after it. The order of the select and the trigger decision is not visible
+at the pins, so the rounds bracket the cycle rather than prove that it was
+hit.
+
+**tb_top_latency_skew.** The limit is now the default 12 ms (18,000 cycles
+and the allowance of 32), with the right FV 12 ms after TRIG less a
+fraction of a PCLK cycle. The left FV rises two to three PCLK cycles (36 to
+54 ns) after TRIG. Section 10.4 makes the first frame after the releasing
+trigger certain to be lost only below 8 ns plus one PCLK cycle (25.9 ns) and
+certain to be taken only above 8 ns plus three PCLK cycles (61.6 ns), with
+the outcome set by the phase of PCLK in between. The scenario expected pair
+2 first, which the specification does not require in that band. It now
+accepts pair 1 or pair 2 as the first frame forwarded, and keeps every other
+check: LOSSES_L 0, no untagged frame, no drop, and every second pair
+forwarded after the first.
+
+**tb_top_last_aging.** The preset rule retires the ring, so the scenario
+was rewritten. After pair 5 is replayed with the ring idle, the count is
+preset to 2^31 past it, and the first frame forwarded after the preset must
+be P + 1. The count is then preset to j while the replay holds pair j and
+both eyes write frame j + 2 (left line 4). DROPS_L and DROPS_R must each
+rise by one, pair j must be forwarded, and the next frame forwarded must be
+j + 1 of the new count, one past the pair held, which only the preset rule
+allows. The link checker fails any frame sent twice.
+
+**tb_top_count_wrap.** The count is preset before the first trigger, with
+the table empty and no window open, so the preset rule changes nothing and
+the scenario is unchanged.
+
+**tb_top_trigger_retire.** The clk_core hold does not keep the reader idle
+either, but with pairs n + 2 and n + 3 malformed nothing qualifies during
+the hold, and pair n + 4 is still the next one taken. The expectation holds.
+
+## 5 Failures
+
+No scenario fails. latency_skew failed in the final run of the CI set on
+the expectation of section 4, and passed when rerun alone after the
+correction, with pair 1 forwarded first.
+
+    scenario latency_skew: 23 triggers, 23 pairs sent whole, 10 frames forwarded (counts 1 3 5 7 9 11 13 17 19 21)
+    3922.095 us: dropped by the writer: 1 left, 1 right
+    latency_skew: exit 0, PASS
+
+## 6 Checks of the checks
+
+`tb_top_checks` plants one fault per run in the testbench's own view and
+expects the run to fail with the message that the fault causes. The ten
+planted faults are listed in the following table, and every one is caught.
+
+| Fault | Scenario | First error |
+|---|---|---|
+| one model word flipped | main | frame 3 row 32 column 65 word 0x8017, model 0x8016 |
+| sensor counts one ahead from trigger 3 | main | frame 3 forwarded, but no sensor sent a frame with that trigger count |
+| one data packet dropped | main | frame 1 sent row 5 segment 0, expected row 4 segment 1 |
+| trigger period expected one cycle longer | main | trigger: 25000 cycles after the one before, expected 25001 |
+| one received bit flipped | smoke | FCS 0x9d688b31, expected 0x2709adfe |
+| header byte changed, FCS recomputed | smoke | IPv4 header checksum 0xb74a does not sum to 0xffff |
+| identification moved on | smoke | identification 2, expected 1 |
+| response tag changed | smoke | response command 0x01 tag 0x13, expected 0x01 tag 0x12 |
+| pair after the preset expected two counts later | last_aging | frame 2147483659 forwarded after pair 2147483658 and the preset to 2147483658, expected 2147483661 |
+| pair after the cut expected four counts later | trigger_after_select | pair 8 replayed after the cut of pair 6, expected 10 |
+
+The new checks of this round were seen to fail as follows. The first-pair
+check of latency_skew failed on the design while it still demanded pair 2
+(section 4). The
+check that a pair starts after trigger m + 3 failed in round 2 while the
+poll still ended one frame time after that trigger, before the select that
+falls after trigger m + 4. The coverage report fails on a point that it
+cannot parse (one garbled line added to a data file), on a run that leaves
+no data, and below 90% (86.2% with the drift scenario alone). The checks
+of last_aging and the check that the next pair after the cut is two counts
+later are planted in the last two rows of the table.
+
+## 7 Line coverage
+
+`make tbtop-coverage` runs the 17 scenarios on a build with
+`--coverage-line`, merges the data with `verilator_coverage` and counts a
+source line as covered when any statement block or branch arm that holds it
+was reached in any instance. The results are listed in the following table.
+The behavioural models of the ASIC cells in `rtl/cells` are listed but left
+out of the total, because the FPGA wrappers and the cell library replace
+them, and so are the testbench and the models under `tests/`.
+
+| Unit | Lines | Covered | Percent |
+|---|---|---|---|
+| rtl/bridge | 810 | 794 | 98.0% |
+| rtl/common | 119 | 113 | 95.0% |
+| rtl/core | 872 | 866 | 99.3% |
+| rtl/host | 518 | 436 | 84.2% |
+| rtl/net | 380 | 380 | 100.0% |
+| rtl/sdram | 181 | 179 | 98.9% |
+| total | 2,880 | 2,768 | 96.1% |
+| rtl/cells, not in the total | 397 | 199 | 50.1% |
+
+The run took 5 min 17 s with three jobs, and the latency_skew scenario
+failed in it as in section 5.
+
+The release needs 90% and the total meets it. The host unit is below it.
+Most of its misses are registers that no scenario reads or writes (the MAC
+and IP settings, the I2C registers, the core and pixel counters and sticky
+flags), the answers of the host port to a bad address, a block read and the
+status command, and the "in reset" answer of a channel whose target enters
+reset while the access waits. Files that hold only instances and assignments
+(such as `hussar_subsystem`, `input_bridge`, `depth_core` and `net_top`)
+have no line points, and the out-of-context wrappers and the full-size macro models are
+not part of the short-frame design. The lines not reached are listed in
+`build/tbtop/coverage/missed.txt`.
+
+## 8 Full-length run
+
+`make full-top` replays the seven rendered scenes at 1280 x 800 with
+COARSE_DISP 64, the pixel clocks at 79.97 and 80.03 MHz and the full
+trigger period, for ten triggers. It was not run again in this round, and
+its last result is the following, on the RTL before this round's changes.
+
+    input: 10 triggers, mean period 16666.664 us, 60.00 pairs a second, 10 pairs sent whole
+    output: 5 frames forwarded, mean interval 33333.330 us, 30.00 frames a second
+    link: 523.1 Mb/s on the wire, 491.5 Mb/s of pixel payload, 52.3% of 1000 Mb/s
+    compared 5120000 words in 5 forwarded frames, 0 frames with mismatches
+    simulated 220007.617 us in 1543.3 s
+
+The five forwarded frames (counts 1 to 9) matched the model in every word,
+and the rates equal the 60 fps, 30 fps, 523.0 Mb/s and 491.5 Mb/s of the
+rate table within the rounding of the measurement. The full configuration
+builds with the changed testbench.
+
+## 9 Not covered
+
+The SDRAM cannot be stalled from its pins. The load comes from bursts forced
+onto the trace writer's client, which is tied off in the top level, with
+constant forces on the falling edge because Verilator follows a forced
+expression one edge late. The FPGA top level was not simulated, because its
+power-on counter alone takes 10.5 ms. The I2C and MDIO pins, the RGMII
+receive path and the trace unit are not built and not tested. The usb
+domain reset accepts a write answered "ok" that the reset then clears, as
+the specification allows, so that case checks only that the register holds
+zero or the written value. The tests of counterexample 2 and of an abort
+during a line read cannot time the select or the read to a cycle from the
+pins, and sweep the frame end or the reset over several offsets instead.
