@@ -30,7 +30,7 @@ CI_TESTS += test-sdram-model test-sdram-ctrl test-cdc-fifo test-cdc-sync test-re
         test-verif-io-mutants
 
 # ---------------------------------------------------------------------------
-# Build and run helpers
+# Build and run macros
 # ---------------------------------------------------------------------------
 
 # Build $(2) with top $(3) into $(VIO_DIR)/$(1), extra flags in $(4)
