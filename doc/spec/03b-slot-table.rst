@@ -43,8 +43,9 @@ TRIGGER      trigger generator,   none                        the entries of slo
              new count n and                                  or BAD become FREE, and last_valid is
              slot s                                           cleared if (n - last) mod 2^32 >= 4
 PRESET       trigger generator    none                        every COMPLETE or BAD entry becomes      none
-                                                              FREE, every WRITING entry becomes BAD,
-                                                              and last_valid is cleared
+                                                              FREE, every WRITING entry is marked
+                                                              dropped and becomes BAD at its writer's
+                                                              next request, and last_valid is cleared
 START        frame writer e,      entry (s, e) not WRITING    entry (s, e) becomes WRITING with count  line 0
              tag n and s                                      n, then line 0 is guarded as in GUARD    granted or
                                                                                                        denied
@@ -199,10 +200,23 @@ stage that follows a cycle in which the count neither stepped nor was
 loaded. No other request is decided while one of them waits, nor in its
 update cycle. A TRIGGER is therefore decided two cycles after the step at
 the earliest, and later only if a preset moves the count again. When
-TRIGGER and PRESET wait together they are decided in either order with the
-same result. There is no other stall and no bypass. Each client holds one
-request until it is decided, and a client that expects an answer waits for
-it before its next request.
+TRIGGER and PRESET wait together, TRIGGER is decided first, as section 3.2.1
+states. The order is visible, because only a TRIGGER decided before the
+PRESET counts a lone COMPLETE entry in UNPAIRED. There is no other stall and
+no bypass. Each client holds one request until it is decided, and a client
+that expects an answer waits for it before its next request.
+
+At the ports, ``*_taken`` is high in the decide cycle of a request, and the
+answer is a one-cycle pulse (``*_answer``) two cycles later, with
+``writer_grant`` or ``reader_found``, ``reader_slot`` and ``reader_count``
+valid with it. The output ``changed``, which tells the idle replay that a
+SELECT may now find a pair, is set by a clk_sys reset and in the update
+cycle of every TRIGGER and every END_GOOD, a preset dropped one included.
+It is cleared when a SELECT is decided, unless such an update falls in the
+same cycle. The replay raises
+SELECT at the earliest two cycles after the update of its RELEASE, and
+LINE_DONE of line k + 1 at the earliest two cycles after the update of
+LINE_DONE of line k. The RTL asserts both spacings in simulation.
 
 The timing of the first requests after a trigger at the edge that ends
 cycle T is given in the following table.
@@ -231,9 +245,9 @@ END_GOOD decided in it would still see its entry WRITING and write it back
 over the BAD of the preset, and a SELECT would take a pair that the preset
 frees (counterexample 4).
 
-Every other request that reads the fields early is safe. A SELECT or GUARD
-that reads the replay fields before a LINE_DONE or RELEASE is written sees
-fewer lines read, or the replay still active, and can only deny more. A
+Every other request that reads the fields early is safe. A GUARD that
+reads the replay fields before a LINE_DONE or RELEASE is written sees fewer
+lines read, or the replay still active, and can only deny more. A
 SELECT never meets a START on a COMPLETE entry, because the slot of a START
 was retired by its trigger before the SELECT could be decided. The writes
 of START, GUARD, END_GOOD and END_BAD touch only the entry of their own
@@ -420,8 +434,14 @@ soon as its START is granted (section 3.6.1).
 3.6.5 Tests From the Models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each counterexample and each planted bug becomes a test of the top-level
-testbench, listed below with what it must show.
+Each counterexample and each planted bug becomes a test, listed below with
+what it must show. The tests named tb_top_* run in the top-level testbench,
+which cannot time a request to a cycle from the pins, so it brackets the
+cycle over several offsets. The tests named tb_slot_* drive the ports of
+``slot_table`` cycle by cycle against a reference model of this section
+(``make test-slot-table``), and also cover counterexamples 1 and 2 at every
+cycle from a few before the trigger to a few after it
+(tb_slot_trigger_retire, tb_slot_trigger_after_select).
 
 * ``tb_top_trigger_retire``: pairs n + 2 and n + 3 are made malformed, so
   nothing qualifies while the count moves four past last with the pair one
@@ -445,20 +465,20 @@ testbench, listed below with what it must show.
   preset is replayed. The count is then preset to j while the replay holds
   pair j and both eyes write frame j + 2. Both frames are dropped, pair j
   ends normally, and j + 1 of the new count is the next pair forwarded.
-* ``tb_top_trigger_wait``: trigger n steps the count to four past last,
+* ``tb_slot_trigger_wait``: trigger n steps the count to four past last,
   once alone and once with a preset in the next cycle. TRIGGER is decided
   two cycles after the step, or two cycles after the preset, drops last in
   the first case, and is decided before every START of count n.
-* ``tb_top_trigger_hold``: the replay asks for a pair in the cycle in which
+* ``tb_slot_trigger_hold``: the replay asks for a pair in the cycle in which
   TRIGGER n is decided, with pair n - 3 the only one that qualifies, and a
   frame of count n is tagged in the cycle after the step. Pair n - 3 is not
   taken, and line 0 of its slot is written without a guard conflict.
-* ``tb_top_preset_drop``: the count is preset while a frame of each eye is
+* ``tb_slot_preset_drop``: the count is preset while a frame of each eye is
   written, a complete pair is held and another pair is replayed. Both frames
   are dropped and counted in DROPS_L or DROPS_R, the held pair is never replayed,
   the replayed pair ends normally, and pair P + 1 is the next one replayed.
-* ``tb_top_preset_hold``: a writer raises GUARD in the cycle in which PRESET
+* ``tb_slot_preset_hold``: a writer raises GUARD in the cycle in which PRESET
   is decided. The guard is denied, and the frame is never completed.
-* ``tb_top_preset_in_flight``: the count is preset in the cycle after a
+* ``tb_slot_preset_in_flight``: the count is preset in the cycle after a
   frame start is tagged in each eye. Both frames are dropped without
   reaching the table, and pair P + 1 is the first pair replayed.
