@@ -101,10 +101,11 @@ The watchdog never resets a pixel domain. A lost sensor is handled as section
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The reset of clk_sdram_phase reaches the SDRAM controller through a
-``cdc_bit_sync`` in clk_sys as ``phase_hold``, within three clk_sys cycles.
+``cdc_bit_sync`` in clk_sys as ``phase_hold`` and one more register in the
+controller, within four clk_sys cycles.
 The controller completes the grant that is selected or running, which takes
 at most 39 cycles (section 7.9), and then decides nothing until the hold
-ends. Its last command therefore leaves at most 43 cycles (0.35 us) after
+ends. Its last command therefore leaves at most 44 cycles (0.35 us) after
 the reset asserts. A hold during initialization starts the initialization
 again from the power-up wait.
 

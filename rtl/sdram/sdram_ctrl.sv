@@ -111,6 +111,7 @@ module sdram_ctrl #(
   logic                     refresh_tick;
   logic                     refresh_due;
   logic                     take_refresh;
+  logic                     hold;
   logic                     take_client;
   logic [CLIENTS-1:0]       winner;
 
@@ -140,13 +141,21 @@ module sdram_ctrl #(
   ) arbiter (
     .clk_sys      (clk_sys),
     .sys_rst_n    (sys_rst_n),
-    .decide       (state == IDLE && !phase_hold),
+    .decide       (state == IDLE && !hold),
     .refresh_due  (refresh_due),
     .request      (req_valid),
     .take_refresh (take_refresh),
     .take_client  (take_client),
     .winner       (winner)
   );
+
+  // The hold arrives from a synchronizer in the subsystem top and is
+  // registered here once more, because its route would otherwise join the
+  // arbiter decision in the same cycle.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) hold <= 1'b0;
+    else            hold <= phase_hold;
+  end
 
   // Free-running after init, so the mean interval never drifts with load.
   // Refreshes that fall due during a phase hold are owed and issued back to
@@ -160,6 +169,10 @@ module sdram_ctrl #(
     else if (take_refresh && !refresh_tick)                   owed_next = refresh_owed - 1'b1;
   end
 
+  // refresh_due equals owed_next != 0, derived from the registered count so
+  // that take_refresh reaches it through one gate rather than the adder.
+  wire owed_many = |refresh_owed[OWED_BITS-1:1];
+
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       refresh_count <= REFRESH_BITS'(REFRESH_INTERVAL - 1);
@@ -172,7 +185,7 @@ module sdram_ctrl #(
         refresh_count <= refresh_count - 1'b1;
       end
       refresh_owed <= owed_next;
-      refresh_due  <= owed_next != '0;
+      refresh_due  <= refresh_tick || owed_many || (refresh_due && !take_refresh);
     end
   end
 
@@ -252,7 +265,7 @@ module sdram_ctrl #(
         // Power-up wait, precharge all, refreshes, mode register. A phase
         // hold starts the sequence again from the wait.
         INIT: begin
-          if (phase_hold) begin
+          if (hold) begin
             wait_count <= WAIT_BITS'(POWERUP_CYCLES - 1);
             init_step  <= '0;
           end else if (wait_count != '0) begin
