@@ -15,7 +15,7 @@ CI_TESTS += test-slot-table test-slot-table-mutants
 .PHONY: test-slot-table test-slot-table-mutants
 
 # ---------------------------------------------------------------------------
-# Build and run helpers
+# Build and run macros
 # ---------------------------------------------------------------------------
 
 # Build the testbench in $(1) from the table sources $(2)
