@@ -12,3 +12,4 @@ hussar-proto Depth Subsystem Interface
 .. include:: iface/host.rst
 .. include:: iface/packets.rst
 .. include:: iface/ordering.rst
+.. include:: iface/timing.rst

@@ -94,7 +94,7 @@ synth-top:
 	rm -f $(TOP_DIR)/synth/netlist.json $(TOP_DIR)/synth/pack.log
 	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
 	  > $(TOP_DIR)/synth/io_cells.v
-	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth \
+	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth PINS=doc/iface/pins.rst \
 	  SOURCES="-v $(TOP_DIR)/synth/io_cells.v -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA)" \
 	  yosys -q -l $(TOP_DIR)/synth/yosys.log -c syn/synth.tcl
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|EHXPLLL|TRELLIS_IO)$$" \

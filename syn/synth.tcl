@@ -42,6 +42,14 @@ yosys write_verilog -noexpr -noattr $out/converted.v
 # ---------------------------------------------------------------------------
 
 yosys synth_ecp5 -top $top -nowidelut -run map_ram:
+
+# Pad registers named by the pin tables go into the I/O cells, for the
+# device top level only (PINS names the pin document).
+if {[info exists ::env(PINS)]} {
+    yosys plugin -i $flow/io_registers.py
+    yosys io_registers -pins $::env(PINS)
+    yosys opt_clean
+}
 yosys tee -q -o $out/stat.txt stat
 yosys write_json $out/netlist.json
 yosys write_verilog -noattr $out/netlist.v

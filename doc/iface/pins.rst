@@ -108,36 +108,36 @@ Each sensor port carries an 8-bit pixel bus with line and frame valid, sampled
 on the rising PCLK edge by a register in the top level, and a trigger output.
 The pins are listed in the following table.
 
-=============  =====  ====  ====  ========  ==========
-Port           Dir    Ball  Bank  I/O type  Note
-=============  =====  ====  ====  ========  ==========
-sensor_l_pclk  in     F2    7     LVCMOS18  clk_pix_l
-sensor_l_d[0]  in     C1    7     LVCMOS18
-sensor_l_d[1]  in     D1    7     LVCMOS18
-sensor_l_d[2]  in     D2    7     LVCMOS18
-sensor_l_d[3]  in     E1    7     LVCMOS18
-sensor_l_d[4]  in     H4    7     LVCMOS18
-sensor_l_d[5]  in     G5    7     LVCMOS18
-sensor_l_d[6]  in     H5    7     LVCMOS18
-sensor_l_d[7]  in     H3    7     LVCMOS18
-sensor_l_lv    in     G3    7     LVCMOS18
-sensor_l_fv    in     F3    7     LVCMOS18
+=============  =====  ====  ====  ========  =====================  ==========
+Port           Dir    Ball  Bank  I/O type  Register               Note
+=============  =====  ====  ====  ========  =====================  ==========
+sensor_l_pclk  in     F2    7     LVCMOS18                         clk_pix_l
+sensor_l_d[0]  in     C1    7     LVCMOS18  input
+sensor_l_d[1]  in     D1    7     LVCMOS18  input
+sensor_l_d[2]  in     D2    7     LVCMOS18  input
+sensor_l_d[3]  in     E1    7     LVCMOS18  input
+sensor_l_d[4]  in     H4    7     LVCMOS18  input
+sensor_l_d[5]  in     G5    7     LVCMOS18  input
+sensor_l_d[6]  in     H5    7     LVCMOS18  input
+sensor_l_d[7]  in     H3    7     LVCMOS18  input
+sensor_l_lv    in     G3    7     LVCMOS18  input
+sensor_l_fv    in     F3    7     LVCMOS18  input
 sensor_l_trig  out    E2    7     LVCMOS18
-sensor_scl     bidir  A2    7     LVCMOS18  open drain
-sensor_sda     bidir  C2    7     LVCMOS18  open drain
-sensor_r_pclk  in     H2    6     LVCMOS18  clk_pix_r
-sensor_r_d[0]  in     J4    6     LVCMOS18
-sensor_r_d[1]  in     J5    6     LVCMOS18
-sensor_r_d[2]  in     J3    6     LVCMOS18
-sensor_r_d[3]  in     K3    6     LVCMOS18
-sensor_r_d[4]  in     K2    6     LVCMOS18
-sensor_r_d[5]  in     J1    6     LVCMOS18
-sensor_r_d[6]  in     H1    6     LVCMOS18
-sensor_r_d[7]  in     K1    6     LVCMOS18
-sensor_r_lv    in     G2    6     LVCMOS18
-sensor_r_fv    in     F1    6     LVCMOS18
+sensor_scl     bidir  A2    7     LVCMOS18                         open drain
+sensor_sda     bidir  C2    7     LVCMOS18                         open drain
+sensor_r_pclk  in     H2    6     LVCMOS18                         clk_pix_r
+sensor_r_d[0]  in     J4    6     LVCMOS18  input
+sensor_r_d[1]  in     J5    6     LVCMOS18  input
+sensor_r_d[2]  in     J3    6     LVCMOS18  input
+sensor_r_d[3]  in     K3    6     LVCMOS18  input
+sensor_r_d[4]  in     K2    6     LVCMOS18  input
+sensor_r_d[5]  in     J1    6     LVCMOS18  input
+sensor_r_d[6]  in     H1    6     LVCMOS18  input
+sensor_r_d[7]  in     K1    6     LVCMOS18  input
+sensor_r_lv    in     G2    6     LVCMOS18  input
+sensor_r_fv    in     F1    6     LVCMOS18  input
 sensor_r_trig  out    G1    6     LVCMOS18
-=============  =====  ====  ====  ========  ==========
+=============  =====  ====  ====  ========  =====================  ==========
 
 1.5 SDRAM
 ---------
@@ -145,68 +145,68 @@ sensor_r_trig  out    G1    6     LVCMOS18
 The SDRAM pins and the oscillator are listed in the following table. DQ is
 driven through BB cells while ``sdram_dq_oe`` is high.
 
-============  =====  ====  ====  ========  ===============================
-Port          Dir    Ball  Bank  I/O type  Note
-============  =====  ====  ====  ========  ===============================
-osc_clk       in     C18   2     LVCMOS33  oscillator, PLL reference
-sdram_dq[0]   bidir  E16   2     LVCMOS33
-sdram_dq[1]   bidir  F16   2     LVCMOS33
-sdram_dq[2]   bidir  D18   2     LVCMOS33
-sdram_dq[3]   bidir  E17   2     LVCMOS33
-sdram_dq[4]   bidir  E18   2     LVCMOS33
-sdram_dq[5]   bidir  F18   2     LVCMOS33
-sdram_dq[6]   bidir  F17   2     LVCMOS33
-sdram_dq[7]   bidir  G18   2     LVCMOS33
-sdram_dq[8]   bidir  G16   2     LVCMOS33
-sdram_dq[9]   bidir  H16   2     LVCMOS33
-sdram_dq[10]  bidir  H18   2     LVCMOS33
-sdram_dq[11]  bidir  H17   2     LVCMOS33
-sdram_dq[12]  bidir  J17   2     LVCMOS33
-sdram_dq[13]  bidir  J16   2     LVCMOS33
-sdram_dq[14]  bidir  K16   2     LVCMOS33
-sdram_dq[15]  bidir  K17   2     LVCMOS33
-sdram_dqm[0]  out    C20   2     LVCMOS33
-sdram_dqm[1]  out    D19   2     LVCMOS33
-sdram_clk     out    E19   2     LVCMOS33  clk_sdram_phase through ODDRX1F
+============  =====  ====  ====  ========  =====================  ===============================
+Port          Dir    Ball  Bank  I/O type  Register               Note
+============  =====  ====  ====  ========  =====================  ===============================
+osc_clk       in     C18   2     LVCMOS33                         oscillator, PLL reference
+sdram_dq[0]   bidir  E16   2     LVCMOS33  input, output, enable
+sdram_dq[1]   bidir  F16   2     LVCMOS33  input, output, enable
+sdram_dq[2]   bidir  D18   2     LVCMOS33  input, output, enable
+sdram_dq[3]   bidir  E17   2     LVCMOS33  input, output, enable
+sdram_dq[4]   bidir  E18   2     LVCMOS33  input, output, enable
+sdram_dq[5]   bidir  F18   2     LVCMOS33  input, output, enable
+sdram_dq[6]   bidir  F17   2     LVCMOS33  input, output, enable
+sdram_dq[7]   bidir  G18   2     LVCMOS33  input, output, enable
+sdram_dq[8]   bidir  G16   2     LVCMOS33  input, output, enable
+sdram_dq[9]   bidir  H16   2     LVCMOS33  input, output, enable
+sdram_dq[10]  bidir  H18   2     LVCMOS33  input, output, enable
+sdram_dq[11]  bidir  H17   2     LVCMOS33  input, output, enable
+sdram_dq[12]  bidir  J17   2     LVCMOS33  input, output, enable
+sdram_dq[13]  bidir  J16   2     LVCMOS33  input, output, enable
+sdram_dq[14]  bidir  K16   2     LVCMOS33  input, output, enable
+sdram_dq[15]  bidir  K17   2     LVCMOS33  input, output, enable
+sdram_dqm[0]  out    C20   2     LVCMOS33  output
+sdram_dqm[1]  out    D19   2     LVCMOS33  output
+sdram_clk     out    E19   2     LVCMOS33                         clk_sdram_phase through ODDRX1F
 sdram_cke     out    E20   2     LVCMOS33
-sdram_cs_n    out    F19   2     LVCMOS33
-sdram_ras_n   out    F20   2     LVCMOS33
-sdram_cas_n   out    G20   2     LVCMOS33
-sdram_we_n    out    G19   2     LVCMOS33
-sdram_ba[0]   out    H20   2     LVCMOS33
-sdram_ba[1]   out    J18   2     LVCMOS33
-sdram_a[0]    out    K18   2     LVCMOS33
-sdram_a[1]    out    J19   2     LVCMOS33
-sdram_a[2]    out    K19   2     LVCMOS33
-sdram_a[3]    out    J20   2     LVCMOS33
-sdram_a[4]    out    K20   2     LVCMOS33
-sdram_a[5]    out    L20   3     LVCMOS33
-sdram_a[6]    out    M20   3     LVCMOS33
-sdram_a[7]    out    L19   3     LVCMOS33
-sdram_a[8]    out    M19   3     LVCMOS33
-sdram_a[9]    out    L16   3     LVCMOS33
-sdram_a[10]   out    L17   3     LVCMOS33
-sdram_a[11]   out    L18   3     LVCMOS33
-sdram_a[12]   out    M18   3     LVCMOS33
-sdram_dq[16]  bidir  N17   3     LVCMOS33
-sdram_dq[17]  bidir  R16   3     LVCMOS33
-sdram_dq[18]  bidir  R17   3     LVCMOS33
-sdram_dq[19]  bidir  T16   3     LVCMOS33
-sdram_dq[20]  bidir  N19   3     LVCMOS33
-sdram_dq[21]  bidir  N20   3     LVCMOS33
-sdram_dq[22]  bidir  P19   3     LVCMOS33
-sdram_dq[23]  bidir  P18   3     LVCMOS33
-sdram_dq[24]  bidir  P20   3     LVCMOS33
-sdram_dq[25]  bidir  R20   3     LVCMOS33
-sdram_dq[26]  bidir  T20   3     LVCMOS33
-sdram_dq[27]  bidir  U20   3     LVCMOS33
-sdram_dq[28]  bidir  T19   3     LVCMOS33
-sdram_dq[29]  bidir  R18   3     LVCMOS33
-sdram_dq[30]  bidir  U19   3     LVCMOS33
-sdram_dq[31]  bidir  T18   3     LVCMOS33
-sdram_dqm[2]  out    U18   3     LVCMOS33
-sdram_dqm[3]  out    U17   3     LVCMOS33
-============  =====  ====  ====  ========  ===============================
+sdram_cs_n    out    F19   2     LVCMOS33  output
+sdram_ras_n   out    F20   2     LVCMOS33  output
+sdram_cas_n   out    G20   2     LVCMOS33  output
+sdram_we_n    out    G19   2     LVCMOS33  output
+sdram_ba[0]   out    H20   2     LVCMOS33  output
+sdram_ba[1]   out    J18   2     LVCMOS33  output
+sdram_a[0]    out    K18   2     LVCMOS33  output
+sdram_a[1]    out    J19   2     LVCMOS33  output
+sdram_a[2]    out    K19   2     LVCMOS33  output
+sdram_a[3]    out    J20   2     LVCMOS33  output
+sdram_a[4]    out    K20   2     LVCMOS33  output
+sdram_a[5]    out    L20   3     LVCMOS33  output
+sdram_a[6]    out    M20   3     LVCMOS33  output
+sdram_a[7]    out    L19   3     LVCMOS33  output
+sdram_a[8]    out    M19   3     LVCMOS33  output
+sdram_a[9]    out    L16   3     LVCMOS33  output
+sdram_a[10]   out    L17   3     LVCMOS33  output
+sdram_a[11]   out    L18   3     LVCMOS33  output
+sdram_a[12]   out    M18   3     LVCMOS33  output
+sdram_dq[16]  bidir  N17   3     LVCMOS33  input, output, enable
+sdram_dq[17]  bidir  R16   3     LVCMOS33  input, output, enable
+sdram_dq[18]  bidir  R17   3     LVCMOS33  input, output, enable
+sdram_dq[19]  bidir  T16   3     LVCMOS33  input, output, enable
+sdram_dq[20]  bidir  N19   3     LVCMOS33  input, output, enable
+sdram_dq[21]  bidir  N20   3     LVCMOS33  input, output, enable
+sdram_dq[22]  bidir  P19   3     LVCMOS33  input, output, enable
+sdram_dq[23]  bidir  P18   3     LVCMOS33  input, output, enable
+sdram_dq[24]  bidir  P20   3     LVCMOS33  input, output, enable
+sdram_dq[25]  bidir  R20   3     LVCMOS33  input, output, enable
+sdram_dq[26]  bidir  T20   3     LVCMOS33  input, output, enable
+sdram_dq[27]  bidir  U20   3     LVCMOS33  input, output, enable
+sdram_dq[28]  bidir  T19   3     LVCMOS33  input, output, enable
+sdram_dq[29]  bidir  R18   3     LVCMOS33  input, output, enable
+sdram_dq[30]  bidir  U19   3     LVCMOS33  input, output, enable
+sdram_dq[31]  bidir  T18   3     LVCMOS33  input, output, enable
+sdram_dqm[2]  out    U18   3     LVCMOS33  output
+sdram_dqm[3]  out    U17   3     LVCMOS33  output
+============  =====  ====  ====  ========  =====================  ===============================
 
 The device samples commands and write data on the rising edge of sdram_clk,
 and the controller samples read data on the clk_sys edge, which needs the
@@ -236,25 +236,25 @@ and 2.5 ns of hold, before the input cell's own requirements.
 
 The RGMII and PHY management pins are listed in the following table.
 
-============  =====  ====  ====  ========  ======================
-Port          Dir    Ball  Bank  I/O type  Note
-============  =====  ====  ====  ========  ======================
-rgmii_rxc     in     B12   1     LVCMOS25  clk_rx
+============  =====  ====  ====  ========  =====================  ======================
+Port          Dir    Ball  Bank  I/O type  Register               Note
+============  =====  ====  ====  ========  =====================  ======================
+rgmii_rxc     in     B12   1     LVCMOS25                         clk_rx
 rgmii_rx_ctl  in     C12   1     LVCMOS25
 rgmii_rxd[0]  in     D12   1     LVCMOS25
 rgmii_rxd[1]  in     E12   1     LVCMOS25
 rgmii_rxd[2]  in     D11   1     LVCMOS25
 rgmii_rxd[3]  in     E11   1     LVCMOS25
-rgmii_txc     out    A12   1     LVCMOS25  clk_tx through ODDRX1F
+rgmii_txc     out    A12   1     LVCMOS25                         clk_tx through ODDRX1F
 rgmii_tx_ctl  out    A13   1     LVCMOS25
 rgmii_txd[0]  out    B13   1     LVCMOS25
 rgmii_txd[1]  out    C13   1     LVCMOS25
 rgmii_txd[2]  out    D13   1     LVCMOS25
 rgmii_txd[3]  out    E13   1     LVCMOS25
 phy_mdc       out    A14   1     LVCMOS25
-phy_mdio      bidir  C14   1     LVCMOS25  open drain
+phy_mdio      bidir  C14   1     LVCMOS25                         open drain
 phy_rst_n     out    D14   1     LVCMOS25
-============  =====  ====  ====  ========  ======================
+============  =====  ====  ====  ========  =====================  ======================
 
 TXD, TX_CTL and TXC leave through ODDRX1F cells as section 8.6 of the
 specification states. RXD and RX_CTL pass a DELAYG cell and an IDDRX1F
@@ -271,26 +271,26 @@ no clock tree delay to derive it from.
 The USB bridge, board reset and status pins are listed in the following
 table. D is driven through BB cells while ``usb_d_oe`` is high.
 
-============  =====  ====  ====  ========  =========
-Port          Dir    Ball  Bank  I/O type  Note
-============  =====  ====  ====  ========  =========
-usb_clkout    in     B11   0     LVCMOS33  clk_usb
-usb_d[0]      bidir  A10   0     LVCMOS33
-usb_d[1]      bidir  A11   0     LVCMOS33
-usb_d[2]      bidir  A9    0     LVCMOS33
-usb_d[3]      bidir  B10   0     LVCMOS33
-usb_d[4]      bidir  B9    0     LVCMOS33
-usb_d[5]      bidir  C10   0     LVCMOS33
-usb_d[6]      bidir  D10   0     LVCMOS33
-usb_d[7]      bidir  E10   0     LVCMOS33
-usb_rxf_n     in     C9    0     LVCMOS33
-usb_txe_n     in     D9    0     LVCMOS33
-usb_rd_n      out    E9    0     LVCMOS33
+============  =====  ====  ====  ========  =====================  =========
+Port          Dir    Ball  Bank  I/O type  Register               Note
+============  =====  ====  ====  ========  =====================  =========
+usb_clkout    in     B11   0     LVCMOS33                         clk_usb
+usb_d[0]      bidir  A10   0     LVCMOS33  input
+usb_d[1]      bidir  A11   0     LVCMOS33  input
+usb_d[2]      bidir  A9    0     LVCMOS33  input
+usb_d[3]      bidir  B10   0     LVCMOS33  input
+usb_d[4]      bidir  B9    0     LVCMOS33  input
+usb_d[5]      bidir  C10   0     LVCMOS33  input
+usb_d[6]      bidir  D10   0     LVCMOS33  input
+usb_d[7]      bidir  E10   0     LVCMOS33  input
+usb_rxf_n     in     C9    0     LVCMOS33  input
+usb_txe_n     in     D9    0     LVCMOS33  input
+usb_rd_n      out    E9    0     LVCMOS33  output
 usb_wr_n      out    A7    0     LVCMOS33
-usb_oe_n      out    A8    0     LVCMOS33
-board_rst_n   in     C8    0     LVCMOS33  pulled up
+usb_oe_n      out    A8    0     LVCMOS33  output
+board_rst_n   in     C8    0     LVCMOS33                         pulled up
 board_status  out    B8    0     LVCMOS33
-============  =====  ====  ====  ========  =========
+============  =====  ====  ====  ========  =====================  =========
 
 1.8 Pins of Units Not Built
 ---------------------------
@@ -301,9 +301,58 @@ table states.
 ============================  ========================  ====================================
 Pins                          Unit                      State
 ============================  ========================  ====================================
-sensor_l_trig, sensor_r_trig  trigger generator         low
-sensor D, LV and FV           capture                   registered, unused
 sensor_scl, sensor_sda        I2C master                released
 phy_mdc, phy_mdio             MDIO master               MDC low, MDIO released
 rgmii_rx_ctl, rgmii_rxd       receive path              sampled by the IDDRX1F cells, unused
 ============================  ========================  ====================================
+
+1.9 Registers in the I/O Cells
+------------------------------
+
+The column Register of the pin tables names the registers that are placed
+in the IOLOGIC of their pin, so that their delay to the ball does not depend
+on placement. An input register is fed by the input buffer alone, an output
+register drives the output buffer alone, and an enable register drives the
+tristate control of one pin. The synthesis step ``io_registers``
+(``syn/io_registers.py``) runs on the mapped netlist and marks each of them
+with ``syn_useioff`` and with its direction (``ioff_dir``). nextpnr then packs
+every marked register into the IOLOGIC of its pin, or stops with an error.
+The step fails the synthesis when a named register is missing, when the pin
+feeds other logic besides its input register, or when the registers of one
+pin cannot share the cell.
+
+The step changes the netlist in the cases listed in the following table. No
+change alters the value of any register in any cycle.
+
+==========================================  ==========================================  ====================
+Case                                        Change                                      Pins
+==========================================  ==========================================  ====================
+register drives several pins, or also       a copy drives the pin, and the original     sdram_dqm, usb_rd_n
+other logic                                 keeps its other loads
+enable register drives the tristate         each pin takes a copy that holds the        sdram_dq
+controls of a bus through an inverter       inverse, with inverted input and reset
+                                            value
+output register with a clock enable in the  the copy in the I/O cell has no enable and  sdram_dq
+cell of an enable register without one      takes the new word or the output of the
+                                            original, which stays in the fabric
+register without reset in the cell of one   the reset input tied low is removed         sdram_dq
+with a reset
+==========================================  ==========================================  ====================
+
+The output and enable registers of one pin share the clock enable, clock
+polarity and reset mode of the output side of the cell. nextpnr takes these
+settings from the register that it packs last and does not compare them, so
+the step compares them itself and removes the clock enable as the table
+states. nextpnr also tries a marked register as an input register first, so
+that an output register loaded straight from an input pin would land in that
+pin's cell. The direction attribute prevents this.
+
+The following pins carry no register in the I/O cell. The clock inputs, the
+SDRAM clock and the RGMII pins use their own cells (sections 1.2 and 1.6).
+``sdram_cke`` is tied high. D of the USB bridge, its enable and WR# are
+decoded from the state of the host port after its registers (section 7.4).
+The reset, status, PHY management and I2C pins are static or slow and have
+no timing budget. The sensor triggers are slow pulses with no timing budget
+either, and their registers stay in the fabric, because the left-edge I/O
+cells of both triggers are far from the trigger generator and a register
+there lengthened clk_sys paths beyond its period (runs/io-timing.md).
