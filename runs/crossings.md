@@ -14,11 +14,11 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The run checked here is the whole-design run in
-`/var/cache/pnr-a/build/top`, synthesized from commit 0c930c2 with the input
-bridge changes then in the working tree (`rtl/bridge`), and placed and routed
-on seeds 1 to 4 with `make pnr-top`. Seed 1 meets every clock (clk_sys at
-128.7 MHz) with no hold violation.
+The run checked here is run 6 of the run record Whole Design on the
+LFE5U-85F, the committed RTL of commit 2378563 with the pad registers in the
+I/O cells, seeds 1 to 4, which `make full-pnr` now checks after routing.
+The figures of the first version of this record, on run 2 of that record,
+are kept below under Earlier Runs.
 
 ## Rules Applied
 
@@ -40,7 +40,33 @@ needed one.
 
 ## Result
 
-Seed 1 has 92 crossings between 32 pairs of clocks and no unknown one.
+Every seed of run 6 has 92 crossings between 33 pairs of clocks, no unknown
+one and none over its bound. The phase hold of the SDRAM controller adds the
+pair clk_sdram_phase to clk_sys (one level synchronizer) to the pairs of run
+2. The tightest crossing on each seed is listed below.
+
+| Seed | Crossing | Routed | Bound | Margin |
+|---|---|---|---|---|
+| 1 | replay line request, clk_core to clk_sys (`replay_reader.sv:97`), bundled | 5.68* ns | 8.00 ns | 2.32 ns |
+| 2 | the same | 5.11* ns | 8.00 ns | 2.89 ns |
+| 3 | reset synchronizer of clk_rx | 5.38* ns | 8.00 ns | 2.62 ns |
+| 4 | replay line request | 5.95* ns | 8.00 ns | 2.05 ns |
+
+```
+check_crossings:   16 reset sync
+check_crossings:   43 level sync
+check_crossings:    2 pulse
+check_crossings:    6 gray pointer
+check_crossings:   21 bundled
+check_crossings:    3 fifo memory
+check_crossings:    1 memory read
+check_crossings: 92 crossings between 33 pairs of clocks, 0 failures
+```
+
+## Earlier Runs
+
+Run 2, with the revised bridge before the final changes, had 92 crossings
+between 32 pairs of clocks and no unknown one on each of its four seeds.
 
 ```
 check_crossings:   16 reset sync
@@ -73,7 +99,7 @@ enters a 125 MHz domain. The tightest crossing is the bundled replay line
 request from clk_core into clk_sys (`replay_reader.sv:96`, qualified by
 `u_bridge.u_reader.u_ack_sync`), 1.13 to 1.77 ns inside its bound.
 
-The crossings per pair of clocks of seed 1 are listed below. The reset
+The crossings per pair of clocks of seed 1 of run 2 are listed below. The reset
 synchronizers take the power-on counter of the oscillator domain and the
 SYS_RESET bits of clk_usb, and the level synchronizers into clk_usb include
 the reset status of every domain.
@@ -101,8 +127,6 @@ the reset status of every domain.
 The LPF names the clocks that arrive on pins by their ports (usb_clkout,
 rgmii_rxc, sensor_l_pclk, sensor_r_pclk, osc_clk), and the table in
 `build/signoff/crossings.txt` keeps those names.
-
-## Earlier Run
 
 The check was first run on the place-and-route output of the run recorded in
 Whole Design on the LFE5U-85F (seed 1, before the input bridge changes). It

@@ -30,7 +30,22 @@ register bus testbench is the longest).
 - Three rows planting the F02 fault but naming test-net as their check end as
   MISSED and the run exits 1.
 
-## Open
+## Constraint row
 
-The constraint or flow-setting row is drawn once the constraint check and the
-pin file are committed.
+Row F05 was drawn at commit 29b9cce from `fpga/hussar.lpf`, once the
+constraint check and the pin file were committed. It changes one IO_TYPE,
+and check-constraints catches it.
+
+## Run after the refresh timer rewrite
+
+The phase hold of the SDRAM controller rewrote the refresh timer, and the
+line of F02 became `if (refresh_tick) begin`, the same condition (the timer
+at zero) in its own signal. The row follows the line with the same operator.
+In the clean-checkout CI run of commit 2378563 all five rows were caught.
+
+    F01  CAUGHT  rtl/core/front_census.sv  plus_to_minus
+    F02  CAUGHT  rtl/sdram/sdram_ctrl.sv  invert_if
+    F03  CAUGHT  rtl/host/reg_channel.sv  invert_if
+    F04  CAUGHT  rtl/net/net_framer.sv  eq_to_ne
+    F05  CAUGHT  fpga/hussar.lpf  iotype_change
+    5 caught, 0 not caught

@@ -260,19 +260,19 @@ not part of the short-frame design. The lines not reached are listed in
 
 `make full-top` replays the seven rendered scenes at 1280 x 800 with
 COARSE_DISP 64, the pixel clocks at 79.97 and 80.03 MHz and the full
-trigger period, for ten triggers. It was not run again in this round, and
-its last result is the following, on the RTL before this round's changes.
+trigger period, for ten triggers. It was run on the sources of commit
+2378563.
 
+    sdram: data in 31.9% of 20833436 cycles, busy 39.5%, efficiency 80.8% of busy cycles
+    compared 5120000 words in 5 forwarded frames, 0 frames with mismatches
     input: 10 triggers, mean period 16666.664 us, 60.00 pairs a second, 10 pairs sent whole
     output: 5 frames forwarded, mean interval 33333.330 us, 30.00 frames a second
     link: 523.1 Mb/s on the wire, 491.5 Mb/s of pixel payload, 52.3% of 1000 Mb/s
-    compared 5120000 words in 5 forwarded frames, 0 frames with mismatches
-    simulated 220007.617 us in 1543.3 s
+    simulated 220009.500 us in 1660.4 s
 
-The five forwarded frames (counts 1 to 9) matched the model in every word,
-and the rates equal the 60 fps, 30 fps, 523.0 Mb/s and 491.5 Mb/s of the
-rate table within the rounding of the measurement. The full configuration
-builds with the changed testbench.
+The five forwarded frames (counts 1, 3, 5, 7 and 9) matched the model in
+every word, and the rates equal the 60 fps, 30 fps, 523.0 Mb/s and 491.5
+Mb/s of the rate table within the rounding of the measurement.
 
 ## 9 Not covered
 
