@@ -84,7 +84,7 @@ of the sources it was made from.
 | register access after a timeout never completes the wrong access | late-restart case swept in 1 ns steps | test-host-regbus, test-regbus, 25e0db8 |
 | constraint check catches a planted fault | eight bad cases, planted fault F05 | test-constraints-bad, runs/faults.md |
 | planted faults caught by CI | 5 of 5 | runs/faults.md, 2378563 |
-| CI on a clean checkout within about twenty minutes | 76 checks passed, none failed, in 15 min 47 s | .ci/run, 2378563 |
+| CI on a clean checkout within about twenty minutes | 76 checks passed, none failed, in 13 min 15 s | .ci/run, 352754a |
 
 ### Open
 
