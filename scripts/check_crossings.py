@@ -15,6 +15,8 @@ import re
 import sys
 from collections import defaultdict
 
+from check_constraints import Report, read_lpf
+
 # ---------------------------------------------------------------------------
 # Waived crossings
 # ---------------------------------------------------------------------------
@@ -55,34 +57,16 @@ CONE_LIMIT = 50000
 # Flop names that synthesis builds from a net name and the cells on the way
 AUTO_SUFFIX = re.compile(r"_(?:TRELLIS_FF|LUT4|CCU2C|TRELLIS_DPR16X4|DP16KD)_")
 
-FREQUENCY_LINE = re.compile(r'^FREQUENCY\s+(NET|PORT)\s+"([^"]+)"\s+([0-9]+(?:\.[0-9]+)?)\s*MHz\s*;$')
 EVENT = re.compile(r"^(?:posedge|negedge) (?:\$glbnet\$)?(.+?)(?:\$TRELLIS_IO_IN)?$")
-
-
-class Problems:
-    def __init__(self):
-        self.errors = []
-
-    def fail(self, message):
-        self.errors.append(message)
 
 
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
 
-def read_lpf(path, problems):
-    clocks = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.split("#", 1)[0].strip()
-            if not text.upper().startswith("FREQUENCY"):
-                continue
-            match = FREQUENCY_LINE.match(text)
-            if not match:
-                problems.fail(f"{path}:{number}: unparsed line '{text}'")
-                continue
-            clocks[match.group(2)] = float(match.group(3))
+def read_clocks(path, problems):
+    _, _, frequency, _ = read_lpf(path, problems)
+    clocks = {name: value for (_, name), value in frequency.items()}
     if not clocks:
         problems.fail(f"{path}: no FREQUENCY line")
     return clocks
@@ -760,9 +744,9 @@ def main():
     parser.add_argument("--output", help="file for the table of crossings")
     args = parser.parse_args()
 
-    problems = Problems()
+    problems = Report()
     try:
-        clocks = read_lpf(args.lpf, problems)
+        clocks = read_clocks(args.lpf, problems)
         with open(args.netlist) as handle:
             design = json.load(handle)
         with open(args.report) as handle:
