@@ -187,8 +187,10 @@ watchdog accepts a pixel clock only with a presence toggle every
 CLOCK_TIMEOUT cycles, which is 256 PCLK cycles, so N is below
 CLOCK_TIMEOUT / 256 (31.25 at 8,000). A is set to 3 x ceil(CLOCK_TIMEOUT /
 256) + 8, which is 104 cycles (0.83 us) at full size and 32 in the short
-frame of the testbench, with two cycles to spare. The bound that follows is
-given in the following table.
+frame of the testbench, with two cycles to spare. The cycle in which an
+untagged marker then leaves the head (section 3.3) follows the judgement
+and is not part of A. The bound that follows is given in the following
+table.
 
 ========================================================  ==============
 FV at the pin, after TRIG rises                           Frame start
@@ -214,10 +216,15 @@ every second cycle. A start marker is judged in its first cycle at the head
 while the intake is idle, whatever the writer is doing. It is tagged when
 the latency window is open and no other frame of that eye has been tagged
 since the trigger, and it then carries the count and slot of the latest
-trigger. Every other frame start is untagged. It counts in UNTAGGED, and
-the frame is dropped up to its end marker. A tagged start marker waits at
-the head until the writer has finished the frame before, and a preset in
-that time drops it as untagged (section 3.2.1).
+trigger. Every other frame start is untagged. It counts in UNTAGGED in its
+judgement cycle, leaves the head in the next cycle, and the frame is
+dropped up to its end marker. A tagged start marker waits at the head until
+the writer has finished the frame before, and a preset in that time drops
+it as untagged (section 3.2.1). The verdict is registered, and no start
+marker leaves the head in its judgement cycle, so the latency window never
+reaches the head register within one cycle. The exception is a marker that
+meets ``discard``, which is dropped at once like every other word in that
+state.
 
 The intake checks the word sequence against WIDTH and HEIGHT as well: every
 line must have WIDTH/4 words with line_end on the last one, and the end

@@ -82,13 +82,15 @@ module frame_intake
     state_t            state;
     logic              armed;
     logic              judged;
+    logic              refused;
     logic [WORD_W-1:0] column;
     logic [9:0]        line;
     logic              line_first;
     logic              line_done;
     logic              all_lines;
 
-    wire start_mark = held && word.frame_end && word.frame_start;
+    wire head_start = word.frame_end && word.frame_start;
+    wire start_mark = held && head_start;
     wire end_mark   = held && word.frame_end && !word.frame_start;
     wire pixels     = held && !word.frame_end;
     wire tag_ok     = window_open && armed;
@@ -96,8 +98,11 @@ module frame_intake
     // A frame start marker is judged against the window in its first idle
     // cycle at the head, whatever the writer is doing, and a tagged one
     // then waits there for the writer. A preset while it waits drops it,
-    // because the count that it carries has been replaced.
-    wire judge     = state == IDLE && start_mark && !judged;
+    // because the count that it carries has been replaced. An untagged
+    // marker leaves the head in the cycle after its judgement, so the
+    // window verdict never reaches the head register in the cycle that
+    // forms it.
+    wire judge     = state == IDLE && start_mark && !judged && !refused;
     wire tag_now   = judge && !discard && tag_ok;
     wire untag_now = judge && (discard || !tag_ok);
     wire withdrawn = state == IDLE && start_mark && judged && (discard || preset);
@@ -111,12 +116,15 @@ module frame_intake
     // A frame start inside a frame stays at the head until the frame in
     // progress has ended. Every other word is taken, and dropped unless
     // forwarded. A word offered in the cycle of a loss may still be
-    // written, because the writer ends that frame as bad.
+    // written, because the writer ends that frame as bad. consume is read
+    // only while the head is full, so it is decoded from the word alone and
+    // held stays out of its cone.
     always_comb begin
         case (state)
-            IDLE:    consume = !start_mark || discard || (judged ? preset || start_ready : !tag_ok);
-            FRAME:   consume = !cut && (!forward || word_ready);
-            default: consume = !(start_mark && !discard && !abandon);
+            IDLE:    consume = !head_start || discard || refused || (judged && (preset || start_ready));
+            FRAME:   consume = !(abandon || discard || head_start) &&
+                               (word.frame_end || misplaced || word_ready);
+            default: consume = !(head_start && !discard && !abandon);
         endcase
     end
 
@@ -126,6 +134,7 @@ module frame_intake
             state      <= IDLE;
             armed      <= 1'b0;
             judged     <= 1'b0;
+            refused    <= 1'b0;
             column     <= '0;
             line       <= '0;
             line_first <= 1'b1;
@@ -137,13 +146,14 @@ module frame_intake
 
             if (tag_now)                judged <= 1'b1;
             else if (withdrawn || take) judged <= 1'b0;
+            refused <= untag_now && !discard;
 
             // The position of a frame is cleared in every idle cycle, so the
             // frame start drives only the state.
             case (state)
                 IDLE: begin
-                    if (take)                        state <= FRAME;
-                    else if (untag_now && !discard) state <= SKIP;
+                    if (take)                       state <= FRAME;
+                    else if (refused && !discard)   state <= SKIP;
                     else if (withdrawn && !discard) state <= SKIP;
                     column     <= '0;
                     line       <= '0;

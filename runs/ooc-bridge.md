@@ -152,3 +152,54 @@ overwritten by the next step.
   before the last step, `make ooc-bridge BRIDGE_SEEDS=1`, with three
   threads, repeated the figures of seed 1 exactly (174.1 MHz). The final
   seeds were not repeated through the target.
+
+## Untagged start marker leaves the head a cycle later
+
+Run 6 of the whole-design place and route missed clk_sys on seeds 1, 3 and
+4 on one loop of the intake, from the head register `held` through the
+judgement of a start marker against the latency window and back into
+`held`. An untagged marker was dropped in its judgement cycle, so whether
+the head was read depended on the window and the tag state in that cycle.
+The verdict is now a register (`refused`), and an untagged marker leaves
+the head in the next cycle. The read term is decoded from the word alone,
+because it only matters while the head is full. Source: uncommitted, on
+top of 1e504ca.
+
+The judgement, the tag and the hand-over of a tagged start keep their
+cycles, so the allowance of section 3.2.2 of the specification is
+unchanged, and the slot table sees every request in the cycle it did
+before. tb_bridge and tb_capture were run with a print of every tag,
+untagged event, frame start and table request, on the old and the new
+intake. The 15,092 and 104 lines are identical, and tb_capture still
+measures at most 9 cycles from the FV pin to the judgement. A copy of the
+intake whose `refused` is never set fails tb_capture (742,482 untagged
+events, pixel mismatches).
+
+The LUT levels into `held` were counted in the mapped netlist of eye 0, as
+listed in the following table.
+
+| Netlist | held to held | window_open to held | Deepest input of held |
+|---|---|---|---|
+| 1e504ca | 4 | 4 | 5 |
+| this change | 1 | none | 5 (intake state, writer state, word fields) |
+
+The four seeds were run from one netlist with the nextpnr command line of
+`make ooc-bridge`, one thread each, side by side. The clk_sys figures
+before are those of the last row of the table above, from the same RTL as
+1e504ca, and were not run again. Every clock meets on every seed.
+
+| Seed | clk_sys before | clk_sys after | clk_pix_l | clk_pix_r | clk_core | Critical clk_sys path after |
+|---|---|---|---|---|---|---|
+| 1 | 177.1 | 172.4 | 146.7 | 155.4 | 148.8 | trigger count into the table's count comparison |
+| 2 | 172.9 | 180.9 | 160.8 | 166.7 | 142.1 | writer request through the table arbitration |
+| 3 | 178.1 | 175.6 | 173.1 | 154.2 | 153.8 | staging fill count through the writer |
+| 4 | 172.8 | 169.4 | 157.5 | 159.5 | 156.6 | staging fill count through the writer |
+
+    unit=input_bridge freq=sdc seed=4 luts=4386 ffs=2284 ebr=7 dsp=0 fmax_mhz
+    clk_core=156.6/66.6667 clk_pix_l=157.5/106.667 clk_pix_r=159.5/106.667
+    clk_sys=169.4/166.667 met
+
+No intake path is the critical path on any seed. The whole design has not
+been placed and routed with this change, so the loop of run 6 is removed
+in the netlist but not yet timed in the full device. The paths into `held`
+from the intake and writer states are still five LUTs deep.
