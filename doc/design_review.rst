@@ -123,8 +123,8 @@ The findings are listed in the following table.
      - medium
      - The trace records its start address and a wrapped flag with the
        trigger address, and the post-trigger count is limited to the ring
-       size (section 9). The trace unit is not built yet.
-     - tb_trace_rearm (not yet written, the trace unit is not built)
+       size (section 9.5).
+     - tb_top_trace_rearm, test-trace-wrap
 
 3 Review of the Algorithm Change
 ================================
@@ -185,3 +185,88 @@ table.
      - low
      - Reworded.
      - none needed
+
+4 Review of the Peripheral Units and Later Changes
+==================================================
+
+The plans of the receive path with ARP (specification section 8.9), the I2C
+master (9.3), the MDIO master and PHY reset (9.4), the trace unit (9.5) and
+the SDRAM block read (9.6) were reviewed before their RTL was written,
+together with the architecture changes made since the first review: the
+count preset as a slot-table operation, the trigger wait, the pad registers
+in the I/O cells and the register stage of the intake judgement. The reading
+had no part in these plans and got only the requirements and the sections
+named. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A clk_sys reset after 4 of the 16 data bits of a write of 0x1140 to
+       BMCR cut the MDIO frame. Clause 22 has no abort, so the next frame's
+       preamble completed the write as 0x1FFF, which powers the PHY down,
+       and the shortened preamble made the next read report an absent PHY.
+     - high
+     - The frame sequencer is reset at power-on only and finishes a frame
+       that a clk_sys or board reset cuts. Commands wait for it (section
+       9.4).
+     - tb_top_mdio_reset, unit testbench of the MDIO master
+   * - P2
+     - START, repeated START and STOP moved SDA HIGH/2 cycles into the SCL
+       high phase, 2.5 us at 100 kHz against the 4.7 us START setup and the
+       4.0 us hold and STOP setup of the standard, and 0.5 us against 0.6 us
+       at 400 kHz. The bus-free time after a STOP was not kept, and LOST
+       fired on every acknowledge.
+     - medium
+     - START and STOP take an SCL high phase of 2 x HIGH with SDA moving at
+       HIGH, the bus is kept free for LOW cycles after a STOP, and LOST
+       checks only bits the master sends as 1 (section 9.3).
+     - timing checks of the I2C sensor model in the I2C unit testbench and
+       in tb_top_i2c at 100 and 400 kHz
+   * - P3
+     - Five ARP requests for the own IP arriving back to back while segment
+       0 waits filled the four-entry reply queue, and the fifth, left
+       unacknowledged, timed out in cdc_pulse after 8.2 us. It was neither
+       answered nor counted in RX_DROPS.
+     - low
+     - clk_tx acknowledges every request at once and counts a request that
+       finds the queue full in ARP_DROPS. RX_DROPS counts requests that find
+       the crossing busy and events reported lost (section 8.9).
+     - tb_top_arp (back-to-back burst), unit testbench of the receive path
+   * - P4
+     - The register map said that clk_rx and pixel registers return
+       "timeout" while their clock is stopped, the pin plan said that a
+       domain stays in reset while its clock is absent, and the host
+       protocol answered "in reset" for a domain in reset. A read of FRAMES_L
+       with the sensor cable pulled had no single expected answer.
+     - low
+     - A stopped clock does not reset its domain. Accesses time out until
+       the clock returns, and only a reset source asserted while the clock
+       was absent holds the domain in reset (interface sections 1.3 and
+       4.5).
+     - tb_top_pclk_stop, tb_top_rx_clock
+   * - P5
+     - PHY_CONTROL.RESET held the PHY reset pin low in the register map,
+       while the pin plan had phy_rst_n follow por_n only.
+     - low
+     - phy_rst_n is low while por_n is low or PHY_CONTROL.RESET is set,
+       stated in interface section 1.3.
+     - tb_top_mdio (writes the bit and checks the pin)
+
+The reading recomputed and found sound the SDRAM demand with the trace at
+50 MB/s (234.3 MB/s, 57.6% of what the controller moves), the arbiter's worst
+wait and per-client floor, the trace FIFO peak for stream 0 at its full
+window (about 275 of 512 words), the ring size and the clamp of the
+post-trigger count, the pre- and post-trigger address rules with their
+example, the Ethernet rates, the packet buffer peak with an ARP reply ahead
+(1,564 of 8,192 bytes with the status packet of that time, 1,575 with the wider one), the MDIO and I2C data timing, the pins and banks, and
+the block-read pacing. For the intake judgement stage it found that the
+stage must come before the window comparison and the count tag, because the
+pipeline model and the preset drop rule assume START two cycles after the
+tag. The stage was placed so, and the tag and START keep their cycles.

@@ -60,6 +60,25 @@ module hussar_fpga_top (
 );
 
     // -----------------------------------------------------------------------
+    // Sizes
+    // -----------------------------------------------------------------------
+
+    // The full-size values, which only a testbench overrides. They are
+    // declared here rather than in a parameter list, because the constraint
+    // check reads the port list of the module header.
+    parameter int WIDTH          = 1280;
+    parameter int HEIGHT         = 800;
+    parameter int COARSE_DISP    = 64;
+    parameter int LINE_CYCLES    = 2000;
+    parameter int BLANK_LINES    = 33;
+    parameter int POWERUP_CYCLES = 25000;
+    parameter int CLOCK_TIMEOUT  = 8000;
+    parameter int LINE_TIMEOUT   = 6400;
+    parameter int PULSE_CYCLES   = 125;
+    parameter int STATUS_TIMEOUT = 1 << 22;
+    parameter int POWER_ON_BITS  = 18;
+
+    // -----------------------------------------------------------------------
     // Clocks
     // -----------------------------------------------------------------------
 
@@ -131,17 +150,18 @@ module hussar_fpga_top (
     // -----------------------------------------------------------------------
 
     // Configuration clears the counter, and the PHY needs its reset for at
-    // least 10 ms after power-up, which 2^18 oscillator cycles cover.
-    logic [18:0] power_count;
-    logic        por_n;
+    // least 10 ms after power-up, which 2^18 oscillator cycles cover. Only
+    // a testbench shortens the count.
+    logic [POWER_ON_BITS:0] power_count;
+    logic                   por_n;
 
     initial power_count = '0;
 
     always_ff @(posedge osc_clk)
-        if (!power_count[18])
+        if (!power_count[POWER_ON_BITS])
             power_count <= power_count + 1'b1;
 
-    assign por_n = power_count[18];
+    assign por_n = power_count[POWER_ON_BITS];
 
     // -----------------------------------------------------------------------
     // Sensor input registers
@@ -228,10 +248,8 @@ module hussar_fpga_top (
     // -----------------------------------------------------------------------
 
     // RX_DELAY taps on the data inputs offset the insertion delay of the RXC
-    // clock tree. The value stays 0 until the receive path and its timing
-    // budget exist, and the cells are kept meanwhile so that placement
-    // checks these pins.
-    localparam int RX_DELAY = 0;
+    // clock tree, as the receive budget of the interface document derives.
+    localparam int RX_DELAY = 30;
 
     logic [4:0] rx_pins, rx_delayed, rx_rise, rx_fall;
 
@@ -269,18 +287,58 @@ module hussar_fpga_top (
     // USB FIFO bridge
     // -----------------------------------------------------------------------
 
-    logic [7:0] usb_d_in, usb_d_out;
-    logic       usb_d_oe;
+    // The inputs pass a fixed delay in their input cells, because the
+    // bridge's shortest clock-to-out is less than the CLKOUT tree delay
+    // (section 7.4 of the interface document).
+    localparam int USB_DELAY = 80;
+
+    logic [7:0] usb_d_out, usb_d_pin, usb_d_in;
+    logic       usb_d_oe, usb_rxf_delayed, usb_txe_delayed;
 
     for (genvar i = 0; i < 8; i++) begin : g_usb_d
-        BB u_d (.I(usb_d_out[i]), .T(!usb_d_oe), .O(usb_d_in[i]), .B(usb_d[i]));
+        BB u_d (.I(usb_d_out[i]), .T(!usb_d_oe), .O(usb_d_pin[i]), .B(usb_d[i]));
+
+        DELAYG #(
+            .DEL_MODE  ("USER_DEFINED"),
+            .DEL_VALUE (USB_DELAY)
+        ) u_delay (
+            .A (usb_d_pin[i]),
+            .Z (usb_d_in[i])
+        );
     end
+
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (USB_DELAY)
+    ) u_rxf_delay (
+        .A (usb_rxf_n),
+        .Z (usb_rxf_delayed)
+    );
+
+    DELAYG #(
+        .DEL_MODE  ("USER_DEFINED"),
+        .DEL_VALUE (USB_DELAY)
+    ) u_txe_delay (
+        .A (usb_txe_n),
+        .Z (usb_txe_delayed)
+    );
 
     // -----------------------------------------------------------------------
     // Subsystem
     // -----------------------------------------------------------------------
 
-    hussar_subsystem u_subsystem (
+    hussar_subsystem #(
+        .WIDTH          (WIDTH),
+        .HEIGHT         (HEIGHT),
+        .COARSE_DISP    (COARSE_DISP),
+        .LINE_CYCLES    (LINE_CYCLES),
+        .BLANK_LINES    (BLANK_LINES),
+        .POWERUP_CYCLES (POWERUP_CYCLES),
+        .CLOCK_TIMEOUT  (CLOCK_TIMEOUT),
+        .LINE_TIMEOUT   (LINE_TIMEOUT),
+        .PULSE_CYCLES   (PULSE_CYCLES),
+        .STATUS_TIMEOUT (STATUS_TIMEOUT)
+    ) u_subsystem (
         .clk_usb          (usb_clkout),
         .clk_sys          (clk_sys),
         .clk_sdram_phase  (clk_sdram_phase),
@@ -331,8 +389,8 @@ module hussar_fpga_top (
         .usb_d_in         (usb_d_in),
         .usb_d_out        (usb_d_out),
         .usb_d_oe         (usb_d_oe),
-        .usb_rxf_n        (usb_rxf_n),
-        .usb_txe_n        (usb_txe_n),
+        .usb_rxf_n        (usb_rxf_delayed),
+        .usb_txe_n        (usb_txe_delayed),
         .usb_rd_n         (usb_rd_n),
         .usb_wr_n         (usb_wr_n),
         .usb_oe_n         (usb_oe_n),

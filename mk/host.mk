@@ -11,10 +11,12 @@ HOST_COMMON   := rtl/common/cdc_bit_sync.sv rtl/common/cdc_reset_sync.sv \
                  rtl/common/cdc_fifo.sv rtl/common/rst_ctrl.sv
 HOST_RTL      := rtl/host/host_pkg.sv rtl/host/reg_target.sv rtl/host/reg_channel.sv \
                  rtl/host/reg_counters.sv rtl/host/regs_usb.sv rtl/host/regs_sys.sv \
-                 rtl/host/regs_core.sv rtl/host/regs_tx.sv rtl/host/regs_pix.sv \
-                 rtl/host/host_bridge.sv rtl/host/host_port.sv
+                 rtl/host/regs_core.sv rtl/host/regs_tx.sv rtl/host/regs_rx.sv \
+                 rtl/host/regs_pix.sv rtl/host/host_bridge.sv rtl/host/host_read.sv \
+                 rtl/host/host_port.sv
 HOST_HARNESS  := rtl/host/host_ooc.sv
-HOST_TOPS     := host_port regs_sys regs_core regs_tx regs_pix host_ooc cdc_pulse rst_ctrl
+HOST_TOPS     := regs_sys regs_core regs_tx regs_rx regs_pix cdc_pulse rst_ctrl
+HOST_MEM_TOPS := host_read host_port host_ooc
 HOST_SEEDS    ?= 1
 HOST_VFLAGS   := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-STMTDLY
 
@@ -36,11 +38,15 @@ lint-host:
 	for top in $(HOST_TOPS); do \
 	  verilator --lint-only -Wall --top-module $$top $(HOST_COMMON) $(HOST_RTL) $(HOST_HARNESS) || exit 1; \
 	done
+	for top in $(HOST_MEM_TOPS); do \
+	  verilator --lint-only -Wall --top-module $$top $(HOST_MODELS) $(HOST_COMMON) $(HOST_RTL) \
+	    $(HOST_HARNESS) || exit 1; \
+	done
 	for size in "512 36" "512 32" "4096 16"; do set -- $$size; \
 	  verilator --lint-only -Wall --top-module cdc_fifo -GDEPTH=$$1 -GWIDTH=$$2 \
 	    $(HOST_MODELS) $(HOST_COMMON) || exit 1; \
 	done
-	for top in $(HOST_TOPS) cdc_fifo; do \
+	for top in $(HOST_TOPS) $(HOST_MEM_TOPS) cdc_fifo; do \
 	  TMPDIR=/tmp yosys -q -l $(HOST_DIR)/slang-$$top.log -p "read_slang --top $$top \
 	    $(HOST_WRAPPERS) $(HOST_COMMON) $(HOST_RTL) $(HOST_HARNESS); \
 	    hierarchy -check -top $$top; proc; check -assert" || exit 1; \
@@ -65,7 +71,7 @@ HOST_CDC_SOURCES    := $(HOST_MODELS) $(HOST_COMMON) rtl/common/tb/tb_cdc.sv
 HOST_REGBUS_SOURCES := rtl/host/host_pkg.sv rtl/common/cdc_bit_sync.sv rtl/host/reg_channel.sv \
                        rtl/host/reg_target.sv rtl/host/reg_counters.sv rtl/host/regs_pix.sv \
                        rtl/host/tb/tb_reg_bus.sv
-HOST_PORT_SOURCES   := $(HOST_COMMON) $(HOST_RTL) rtl/host/tb/tb_host_port.sv
+HOST_PORT_SOURCES   := $(HOST_MODELS) $(HOST_COMMON) $(HOST_RTL) rtl/host/tb/tb_host_port.sv
 HOST_SYNC_SOURCES   := rtl/common/cdc_bit_sync.sv rtl/common/cdc_reset_sync.sv rtl/common/cdc_pulse.sv \
                        rtl/common/rst_ctrl.sv tests/unit/common/cdc_sync_tb.sv
 
@@ -126,6 +132,10 @@ MUTANT_STATUS    := 's/status_losses_l     = count\[6\]/status_losses_l     = co
 # The event acknowledge rises with the pulse, so a destination reset in that
 # cycle loses the event unreported
 MUTANT_PULSE_ACK := 's/ack       <= ack ? req_sync : dst_pulse;/ack       <= ack ? req_sync : (armed \&\& req_sync);/'
+# The block read engine requests bursts without the 320-cycle pace
+MUTANT_PACE      := 's/pace        <= PW.(PACE - 1);/pace        <= 0;/'
+# The block read engine keeps the words before the start address
+MUTANT_SKIP      := 's/skip           <= next_address\[4:0\];/skip           <= 0;/'
 
 test-host-mutants:
 	$(call host_mutant,no-commit,tb_reg_bus,$(HOST_REGBUS_SOURCES),reg_target.sv,$(MUTANT_NO_COMMIT))
@@ -136,6 +146,8 @@ test-host-mutants:
 	$(call host_mutant,flush,tb_cdc,$(HOST_CDC_SOURCES),cdc_fifo.sv,$(MUTANT_FLUSH))
 	$(call host_mutant,status,tb_host_port,$(HOST_PORT_SOURCES),regs_sys.sv,$(MUTANT_STATUS))
 	$(call host_mutant,pulse-ack,cdc_sync_tb,$(HOST_SYNC_SOURCES),cdc_pulse.sv,$(MUTANT_PULSE_ACK))
+	$(call host_mutant,pace,tb_host_port,$(HOST_PORT_SOURCES),host_read.sv,$(MUTANT_PACE))
+	$(call host_mutant,skip,tb_host_port,$(HOST_PORT_SOURCES),host_read.sv,$(MUTANT_SKIP))
 
 # ---------------------------------------------------------------------------
 # Synthesis and out-of-context timing
@@ -145,7 +157,7 @@ synth-host:
 	@mkdir -p $(HOST_DIR)/synth
 	rm -f $(HOST_DIR)/synth/stat.txt $(HOST_DIR)/synth/netlist.json
 	TMPDIR=/tmp TOP=host_ooc OUT=$(HOST_DIR)/synth \
-	  SOURCES="$(HOST_COMMON) $(HOST_RTL) $(HOST_HARNESS)" \
+	  SOURCES="$(HOST_WRAPPERS) $(HOST_COMMON) $(HOST_RTL) $(HOST_HARNESS)" \
 	  yosys -q -l $(HOST_DIR)/synth/yosys.log -c syn/synth.tcl
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(HOST_DIR)/synth/stat.txt
 

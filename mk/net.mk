@@ -3,9 +3,11 @@
 # ===========================================================================
 
 NET_DIR      := $(BUILD)/net
+NET_RX_RTL   := rtl/net/net_rx.sv rtl/net/net_arp_queue.sv rtl/net/net_rx_clock.sv
+NET_RX_UNITS := net_rx net_arp_queue net_rx_clock
 NET_RTL      := rtl/net/net_pkg.sv rtl/net/net_bridge.sv rtl/net/net_framer.sv \
                 rtl/net/net_mac_tx.sv rtl/net/net_status.sv rtl/net/net_rgmii_tx.sv \
-                rtl/net/net_top.sv
+                $(NET_RX_RTL) rtl/net/net_top.sv
 NET_COMMON   := rtl/common/cdc_bit_sync.sv rtl/common/cdc_pulse.sv \
                 rtl/common/cdc_fifo.sv rtl/common/cdc_fifo_ram.sv
 NET_MODELS   := rtl/cells/cells_pkg.sv rtl/cells/sram2p_512x36.sv rtl/cells/sram2p_4096x16.sv
@@ -13,12 +15,12 @@ NET_WRAPPERS := fpga/cells/sram2p_512x36.sv fpga/cells/sram2p_4096x16.sv
 NET_TB       := rtl/net/tb/net_tb_top.sv rtl/net/tb/net_tb.cpp
 NET_SEEDS    ?= 1 2 3 4
 
-LINT_RUNS  += lint-net
+LINT_RUNS  += lint-net lint-net-rx
 CI_TESTS   += test-net xcheck-net
 SYNTH_RUNS += synth-net
-FULL_RUNS  += test-net-full ooc-net
+FULL_RUNS  += test-net-full ooc-net ooc-net-rx
 
-.PHONY: lint-net test-net xcheck-net test-net-full synth-net ooc-net
+.PHONY: lint-net lint-net-rx test-net xcheck-net test-net-full synth-net ooc-net ooc-net-rx
 
 # ---------------------------------------------------------------------------
 # Lint
@@ -28,6 +30,15 @@ lint-net:
 	verilator --lint-only -Wall --top-module net_top $(NET_MODELS) $(NET_COMMON) $(NET_RTL)
 	verilator --lint-only -Wall --top-module net_tb_top $(NET_MODELS) $(NET_COMMON) $(NET_RTL) rtl/net/tb/net_tb_top.sv
 	TMPDIR=/tmp yosys -q -p "read_slang --top net_top $(NET_WRAPPERS) $(NET_COMMON) $(NET_RTL); hierarchy -check -top net_top"
+
+# The receive units alone, with the package parameters that they do not use
+lint-net-rx:
+	for unit in $(NET_RX_UNITS); do \
+	  verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$unit rtl/net/net_pkg.sv $(NET_COMMON) $(NET_RX_RTL) \
+	    || exit 1; \
+	  TMPDIR=/tmp yosys -q -p "read_slang --top $$unit rtl/net/net_pkg.sv $(NET_COMMON) $(NET_RX_RTL); \
+	    hierarchy -check -top $$unit; proc; check -assert" || exit 1; \
+	done
 
 # ---------------------------------------------------------------------------
 # Testbench, reduced rows in CI and full rows outside it
@@ -76,7 +87,7 @@ synth-net:
 # raised.
 ooc-net: synth-net
 	printf '%s\n' 'ctx.addClock("clk_tx", 167)' 'ctx.addClock("clk_sys", 167)' 'ctx.addClock("clk_core", 67)' \
-	  > $(NET_DIR)/clocks.py
+	  'ctx.addClock("clk_rx", 167)' > $(NET_DIR)/clocks.py
 	rm -f $(NET_DIR)/ooc-*.json
 	for seed in $(NET_SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed $$seed \
@@ -86,3 +97,11 @@ ooc-net: synth-net
 	    || echo "nextpnr seed $$seed exited with $$?"; \
 	done
 	python3 rtl/net/tb/ooc_report.py $(foreach seed,$(NET_SEEDS),$(NET_DIR)/ooc-$(seed).json)
+
+# The receive units on their own, every clock at 167 MHz
+ooc-net-rx:
+	for unit in $(NET_RX_UNITS); do \
+	  for seed in $(NET_SEEDS); do \
+	    $(MAKE) --no-print-directory ooc UNIT=$$unit FREQ=167 SEED=$$seed BUILD=$(BUILD)/net-rx-$$seed || exit 1; \
+	  done; \
+	done

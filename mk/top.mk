@@ -6,7 +6,7 @@ TOP_DIR      := $(BUILD)/top
 TOP_MODELS   ?= rtl/cells
 TOP_WRAPPERS ?= fpga/cells
 TOP_PKGS     := rtl/host/host_pkg.sv rtl/net/net_pkg.sv rtl/bridge/bridge_pkg.sv
-TOP_UNITS    := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge
+TOP_UNITS    := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge rtl/trace
 TOP_LIBS     := $(foreach dir,$(wildcard $(TOP_UNITS)),-y $(dir))
 TOP_RTL      := $(TOP_PKGS) rtl/top/hussar_subsystem.sv
 TOP_FPGA     := fpga/hussar_fpga_top.sv
@@ -88,10 +88,15 @@ test-constraints-bad:
 # ---------------------------------------------------------------------------
 
 # The flow reads the ECP5 cell library as black boxes, which lacks the
-# tristate buffer, so BB is declared here and mapped by synth_ecp5.
+# tristate buffer, so BB is declared here and mapped by synth_ecp5. The
+# testbench of the FPGA top level shortens the power-on count, so the
+# netlist's count is checked against the pin document, and once against a
+# copy with another count that the check must reject.
+POWER_ON_CHECK := $(PYTHON) tests/fpga/check_power_on.py --netlist $(TOP_DIR)/synth/netlist.json
+
 synth-top:
 	@mkdir -p $(TOP_DIR)/synth
-	rm -f $(TOP_DIR)/synth/netlist.json $(TOP_DIR)/synth/pack.log
+	rm -f $(TOP_DIR)/synth/netlist.json $(TOP_DIR)/synth/pack.log $(TOP_DIR)/synth/packed.json
 	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
 	  > $(TOP_DIR)/synth/io_cells.v
 	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth PINS=doc/iface/pins.rst \
@@ -100,8 +105,18 @@ synth-top:
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|EHXPLLL|TRELLIS_IO)$$" \
 	  $(TOP_DIR)/synth/stat.txt
 	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --pack-only \
-	  -l $(TOP_DIR)/synth/pack.log --quiet
+	  --write $(TOP_DIR)/synth/packed.json -l $(TOP_DIR)/synth/pack.log --quiet
 	grep -E "^Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_IO|EHXPLLL):" $(TOP_DIR)/synth/pack.log
+	$(PYTHON) scripts/unit_usage.py $(TOP_DIR)/synth/packed.json --table $(TOP_DIR)/synth/units.md
+	! $(PYTHON) scripts/unit_usage.py $(TOP_DIR)/synth/packed.json --png $(TOP_DIR)/synth/units.png \
+	  > $(TOP_DIR)/synth/units_unplaced.log 2>&1
+	grep -q "not routed" $(TOP_DIR)/synth/units_unplaced.log
+	$(POWER_ON_CHECK) --pins doc/iface/pins.rst
+	sed -E 's/counter of 2\^[0-9]+ oscillator/counter of 2^30 oscillator/' doc/iface/pins.rst \
+	  > $(TOP_DIR)/synth/pins_long_count.rst
+	! cmp -s $(TOP_DIR)/synth/pins_long_count.rst doc/iface/pins.rst
+	! $(POWER_ON_CHECK) --pins $(TOP_DIR)/synth/pins_long_count.rst > $(TOP_DIR)/synth/power_on_bad.log
+	grep "FAIL: the synthesized power-on count" $(TOP_DIR)/synth/power_on_bad.log
 
 # ---------------------------------------------------------------------------
 # Place and route of the whole design
@@ -146,11 +161,12 @@ pnr-top:
 	@test -f $(TOP_DIR)/synth/netlist.json || { echo "pnr-top: no netlist, run make synth-top"; exit 1; }
 	@mkdir -p $(TOP_PNR)
 	rm -f $(TOP_PNR)/report.json $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit \
-	  $(TOP_PNR)/placed.svg $(TOP_PNR)/placement.png $(TOP_PNR)/summary.txt
+	  $(TOP_PNR)/placed.svg $(TOP_PNR)/placement.png $(TOP_PNR)/summary.txt $(TOP_PNR)/routed.json \
+	  $(TOP_PNR)/units.md $(TOP_PNR)/units.png $(TOP_PNR)/units.txt
 	status=0; \
 	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --placer static \
 	  --seed $(TOP_SEED) --threads $(TOP_THREADS) --report $(TOP_PNR)/report.json --detailed-timing-report \
-	  --placed-svg $(TOP_PNR)/placed.svg --textcfg $(TOP_PNR)/hussar.config \
+	  --placed-svg $(TOP_PNR)/placed.svg --textcfg $(TOP_PNR)/hussar.config --write $(TOP_PNR)/routed.json \
 	  -l $(TOP_PNR)/nextpnr.log --quiet || status=$$?; \
 	$(PYTHON) syn/ooc_summary.py $(TOP_PNR)/report.json --unit hussar_fpga_top --freq lpf \
 	  --seed $(TOP_SEED) --output $(TOP_PNR)/summary.txt || exit 1; \
@@ -167,5 +183,7 @@ pnr-top:
 	  > $(TOP_PNR)/cells.svg; \
 	magick $(TOP_PNR)/cells.svg -resize 900x -colors 16 $(TOP_PNR)/placement.png || exit 1; \
 	test $$(stat -c %s $(TOP_PNR)/placement.png) -lt 204800 || exit 1; \
+	$(PYTHON) scripts/unit_usage.py $(TOP_PNR)/routed.json --table $(TOP_PNR)/units.md \
+	  --png $(TOP_PNR)/units.png > $(TOP_PNR)/units.txt || exit 1; \
 	ecppack --compress $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit || exit 1; \
 	exit $$status

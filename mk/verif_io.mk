@@ -16,7 +16,9 @@ VIO_HOST    := rtl/host/host_pkg.sv rtl/common/cdc_bit_sync.sv rtl/common/cdc_re
                rtl/common/cdc_pulse.sv rtl/common/rst_ctrl.sv rtl/host/reg_target.sv \
                rtl/host/reg_channel.sv rtl/host/reg_counters.sv rtl/host/regs_usb.sv \
                rtl/host/regs_sys.sv rtl/host/regs_core.sv rtl/host/regs_tx.sv rtl/host/regs_pix.sv \
-               rtl/host/host_bridge.sv rtl/host/host_port.sv
+               rtl/host/regs_rx.sv rtl/host/host_bridge.sv rtl/host/host_read.sv rtl/host/host_port.sv \
+               rtl/cells/cells_pkg.sv rtl/cells/sram2p_512x36.sv rtl/common/cdc_fifo_ram.sv \
+               rtl/common/cdc_fifo.sv
 
 VIO_CTRL_SOURCES   := tests/unit/sdram/sdram_ctrl_tb.sv $(VIO_MODEL) $(VIO_SDRAM)
 VIO_FIFO_SOURCES   := tests/unit/common/cdc_fifo_tb.sv $(VIO_FIFO)

@@ -10,10 +10,11 @@ from pyosys import libyosys as ys
 FF = "\\TRELLIS_FF"
 LUT = "\\LUT4"
 BUFFER = "\\TRELLIS_IO"
+DELAY = "\\DELAYG"
 ROLES = ("input", "output", "enable")
 
 # Cell outputs of the types this pass reads; every other connection is a load
-OUTPUTS = {FF: ("Q",), LUT: ("Z",), BUFFER: ("O",)}
+OUTPUTS = {FF: ("Q",), LUT: ("Z",), BUFFER: ("O",), DELAY: ("Z",)}
 
 
 def port(name):
@@ -319,6 +320,10 @@ class IoRegisters(ys.Pass):
             net = self.net(self.pin_of(buffer, "O"))
         loads = [(cell, name) for cell, name in self.loads.get(net, [])
                  if not (buffer is not None and same(cell, buffer) and name == "B")]
+
+        # A DELAYG between buffer and register sits in the same I/O cell
+        if len(loads) == 1 and loads[0][0].type.str() == DELAY and loads[0][1] == "A":
+            loads = self.loads.get(self.net(self.pin_of(loads[0][0], "Z")), [])
         if len(loads) != 1 or loads[0][0].type.str() != FF or loads[0][1] != "DI":
             found = ", ".join(f"{cell.type.str()[1:]}.{name}" for cell, name in loads) or "nothing"
             ys.log_error(f"io_registers: {pin} must feed one register alone, it feeds {found}\n")

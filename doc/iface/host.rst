@@ -32,6 +32,12 @@ rise on any edge and the transfer then pauses without loss. The FPGA also
 pauses on its own side. It stops reading when its request buffer is nearly
 full and stops writing when it has no response byte.
 
+WR#, D and the drive enable leave from registers in the output cells, and
+TXE# reaches the FPGA too late in a cycle to decide the next edge's WR#. The
+FPGA therefore asserts WR# on every second edge at most and sends the next
+byte only after it has seen whether the previous one moved. The FPGA to host
+direction carries at most 30 MB/s, and the host to FPGA direction 60 MB/s.
+
 4.2 Frames
 ----------
 
@@ -77,8 +83,8 @@ Code   Command     Request payload               Response payload (status ok)
 =====  ==========  ============================  =====================================
 0x01   read        address, 2 bytes              register value, 4 bytes
 0x02   write       address 2 bytes, value 4      none
-0x03   block read  SDRAM byte address 4 bytes,   not built, returns "not supported"
-                   word count 2 bytes
+0x03   block read  SDRAM byte address 4 bytes,   word count, words and trailer
+                   word count 2 bytes            (section 4.6)
 0x04   status      none                          status word, 4 bytes
 =====  ==========  ============================  =====================================
 
@@ -112,9 +118,8 @@ Code   Name             Meaning
 0x02   in reset         the domain is in reset, nothing written
 0x03   bad command      unknown command or wrong payload length, nothing done
 0x04   bad address      address outside the map, misaligned, or write to a read-only register
-0x05   not supported    the command is not built in this release
-0x06   busy             block read of the trace ring while a capture runs (not returned by
-                        this release)
+0x05   not supported    not returned by this release
+0x06   busy             block read while a trace capture runs
 =====  ===============  ===================================================================
 
 4.5 Outcomes at a Domain Boundary
@@ -132,7 +137,69 @@ answered. A write answered "ok" can still be lost if its domain is reset
 before the write lands, together with every other register of that domain.
 Accesses to different domains are independent.
 
+A domain whose clock stops is not reset by the stop. Its accesses return
+"timeout", and the channel stays unclean (BUS_CLEAN) until the clock returns
+and the domain has seen the withdrawn request low, which takes a few of its
+cycles. Its accesses then complete as usual. A domain is in reset, and
+answers "in reset", only while one of its reset sources of section 2.2 of the
+specification is asserted, or after one was asserted while its clock was
+absent, since its reset synchronizer releases only on its own clock. The
+sensor watchdog never resets a pixel domain, so a lost sensor gives
+"timeout". The same holds for clk_rx while RXC is stopped.
+
 A write of 1 to SYS_RESET bit 0 is answered "ok", and the host port then
 resets itself for 16 clk_usb cycles. Requests sent during the reset may be
 lost. The host should wait 1 us after that response before it sends the next
 request.
+
+4.6 Block Read
+--------------
+
+A block read returns words of the SDRAM. The address must be a multiple of 4
+and the range must end at or below 64 MiB, and the word count must be 1 to
+65,535. A count of zero is answered "bad command", and otherwise an address
+or range outside these limits is answered "bad address". Every response to
+command 0x03 differs from the frame of section 4.2 after the status byte,
+also when the status is not ok, as the following table shows.
+
+========  ========  ===============================================================
+Byte      Field     Value
+========  ========  ===============================================================
+0 to 3    header    sync, cmd, tag and status as in section 4.2
+4, 5      count     word count of the request when the status is ok, otherwise 0
+6...      data      count words, each little-endian, in address order
+last      trailer   only when the status is ok: end code of the read
+========  ========  ===============================================================
+
+The status is decided when clk_sys takes the request. It is "busy" when a
+trace capture is running (TRACE_STATUS.RUNNING) or is armed in that cycle,
+whatever the address, and "in reset" when clk_sys is in reset. It is
+"timeout" when clk_sys has not taken the request within 1,024 clk_usb
+cycles. A status of "timeout" or "in reset" sets the clk_sys bit of
+HOST_STICKY.TIMEOUT or HOST_STICKY.REFUSED, as a register access would.
+
+With status ok the words stream at up to 30 MB/s, the rate of the bridge in
+this direction (section 4.1), and never faster than 50 MB/s from the SDRAM. The
+trailer is one of the status codes and tells the host how far the data can
+be trusted, as listed in the following table. The words after an early end
+are sent as zero, so the frame length is always known from the count. Words
+are never cut, so each word of the response is either a word of the SDRAM or
+zero.
+
+=====================================  ========  ===============================================
+Event during the read                  Trailer   Data
+=====================================  ========  ===============================================
+none                                   ok        every word read from the SDRAM
+a trace capture is armed               busy      words up to the arm, then zero
+clk_sys reset                          in reset  words up to the reset, then zero
+no word for 1,024 clk_usb cycles       timeout   words up to the gap, then zero
+=====================================  ========  ===============================================
+
+The 1,024 cycles are counted only while the host port waits for the next
+word, so a host that reads slowly never causes a timeout.
+
+The read takes its share of the SDRAM as the trace writer would and never
+makes a capture port drop a frame or the replay underrun (section 9.6 of the
+specification). Sensor writes and the replay go on during the read, so a
+read of a pair slot may return words of two frames. A clk_usb reset cuts the
+response. The host then resynchronizes on the next response sync byte.

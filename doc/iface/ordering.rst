@@ -39,7 +39,32 @@ is stated once, in the section named.
      - The per-line guard drops the frame rather than write a line that the
        replay has not yet read.
      - specification section 3.6
-   * - trace ring and readback
-     - Readback only while the capture is stopped. A block read of the ring
-       during a capture returns "busy".
+   * - SDRAM, block read and trace writer
+     - A block read taken while a capture runs returns "busy". A capture
+       armed during a block read ends the read, whose trailer is then "busy"
+       and whose remaining words are zero. The capture is never delayed.
+     - interface section 4.6
+   * - SDRAM, block read and the pair ring
+     - Free order at the arbiter. A read of a pair slot may return words of
+       two frames. No frame is dropped and no line underruns for the read.
+     - specification section 9.6
+   * - Ethernet transmit, ARP reply and UDP packets
+     - A status packet that is due goes first, then the data queue head, and
+       an ARP reply only when neither waits. A reply starts only in the gap
+       after a packet, so it delays a data packet by at most 0.67 us.
+     - specification section 8.9
+   * - ARP reply queue
+     - Four replies wait in request order. A request that finds the queue
+       full, or the crossing busy, is dropped and counted in RX_DROPS.
+     - specification section 8.9
+   * - I2C master, command while busy
+     - The command is discarded and I2C_STATUS.REJECTED is set. The command
+       in progress completes unchanged.
+     - specification section 9.3
+   * - MDIO master, command while busy
+     - The command is discarded and MDIO_STATUS.REJECTED is set. The frame in
+       progress completes unchanged.
      - specification section 9.4
+   * - trace writer, event and core word in one cycle
+     - The event word is written first.
+     - specification section 9.5

@@ -10,9 +10,9 @@ packet carries one 16-byte packet header after the UDP header, followed by
 pixels or status fields. There are three kinds of packet: a data packet with
 half a disparity row, an abort packet that closes a frame that will not be
 completed, and a status packet. Multi-byte fields are sent in network order,
-most significant byte first. The receive path is not built in
-this release, so no ARP request is answered and the receiver needs a static
-ARP entry for the source address.
+most significant byte first. The subsystem also answers ARP requests for its
+own IP address (section 5.6), so a host finds its MAC address in the usual
+way.
 
 5.1 Frame Layout
 ----------------
@@ -62,7 +62,7 @@ from the first byte of the header, offset 42 of the frame.
 Offset  Bytes  Field           Value
 ======  =====  ==============  ==========================================================
 0       2      magic           0x4853
-2       1      version         1
+2       1      version         2
 3       1      flags           bit 0 end of frame, bit 1 abort, bit 2 status, others zero
 4       4      trigger count   frame count of the pair, or the snapshot's trigger count
 8       2      row             row number, 0 to 799, zero in abort and status packets
@@ -99,9 +99,9 @@ An abort packet has no payload. Its IPv4 total length is 44, its UDP length
 24, and the frame is padded with two zero bytes to 60 bytes before the FCS.
 The trigger count names the frame that is closed.
 
-A status packet carries the 26-byte payload shown in the following table. The
+A status packet carries the 40-byte payload shown in the following table. The
 trigger count of its header is the trigger count of the snapshot. The IPv4
-total length is 70, the UDP length 50 and the frame 88 bytes including the
+total length is 84, the UDP length 64 and the frame 102 bytes including the
 FCS.
 
 ======  =====  ==================  ===========================================================
@@ -109,23 +109,25 @@ Offset  Bytes  Field               Value
 ======  =====  ==================  ===========================================================
 0       2      status flags        clk_sys STATUS bits 7:0 in 15:8, STICKY bits 7:0 in 7:0
 2       2      link flags          bit 0 restart, bit 1 stale, others zero
-4       2      losses, left        LOSSES_L
-6       2      losses, right       LOSSES_R
-8       2      drops, left         DROPS_L
-10      2      drops, right        DROPS_R
-12      2      untagged, left      UNTAGGED_L
-14      2      untagged, right     UNTAGGED_R
-16      2      pairs passed        PAIRS_PASSED
-18      4      frames forwarded    end-of-frame packets sent since clk_tx left reset
-22      2      frames aborted      abort packets sent since clk_tx left reset
-24      2      rows broken         rows of open frames discarded since clk_tx left reset
+4       4      losses, left        LOSSES_L
+8       4      losses, right       LOSSES_R
+12      4      drops, left         DROPS_L
+16      4      drops, right        DROPS_R
+20      4      untagged, left      UNTAGGED_L
+24      4      untagged, right     UNTAGGED_R
+28      4      pairs passed        PAIRS_PASSED
+32      4      frames forwarded    end-of-frame packets sent since clk_tx left reset
+36      2      frames aborted      abort packets sent since clk_tx left reset
+38      2      rows broken         rows of open frames discarded since clk_tx left reset
 ======  =====  ==================  ===========================================================
 
 Offsets count from the first payload byte, offset 58 of the frame. The
-register fields are those of the clk_sys registers in section 3.3, and each
-counter is the low 16 bits of its register, so it wraps and is cleared with
-it. The status flags thus hold SENSOR_LOST_L and _R in bits 8 and 9, and
-the sticky flags from LOSS_L in bit 0 to UNPAIRED_R in bit 7. The fields are
+register fields are those of the clk_sys registers in section 3.3. The status
+flags thus hold SENSOR_LOST_L and _R in bits 8 and 9, and the sticky flags
+from LOSS_L in bit 0 to UNPAIRED_R in bit 7. Each counter carries all 32 bits
+of its register. At no more than 60 events a second a counter takes over two
+years to wrap, so a value below that of the previous status packet means that
+the counters were cleared (CONTROL.CLEAR_COUNTERS). The fields are
 taken together in clk_sys and belong to one instant. The restart flag is set in
 the first status packet after clk_tx leaves reset. The stale flag is set when
 no snapshot has reached the link side in the last 2^22 clk_tx cycles
@@ -138,9 +140,10 @@ the last snapshot received, or zero.
 A receiver rebuilds frames by trigger count. The following rules hold on the
 wire and are what a packet checker must verify.
 
-1. The identification field counts packets of every kind. It is zero in the
-   first packet after clk_tx leaves reset and increments by one, modulo 2^16,
-   with each packet.
+1. The identification field counts UDP packets of every kind. It is zero in
+   the first packet after clk_tx leaves reset and increments by one, modulo
+   2^16, with each packet. ARP replies carry no identification and do not
+   advance it.
 2. The packets of one frame are data packets in row order from row 0, each
    row as segment 0 then segment 1, with no row missing. Packets of two
    frames never interleave.
@@ -161,3 +164,38 @@ wire and are what a packet checker must verify.
    placed between any two other packets.
 7. No packet is sent while cfg_enable is clear, except the data and abort
    packets of a frame opened before it was cleared.
+8. An ARP reply can be placed between any two other packets. It is sent only
+   while no status, data or abort packet is waiting, so it delays a packet by
+   at most its own 84 bytes on the wire.
+
+5.6 ARP Reply
+-------------
+
+An ARP request for the own IP address (IP_ADDRESS), received with a good FCS
+and addressed to the own MAC address or to broadcast, is answered with one
+ARP reply. The reply is sent with the preamble, padding, FCS and gap of
+section 5.1 and is laid out as shown in the following table. The requester's
+addresses are the sender hardware and protocol addresses of the request.
+
+======  =====  ========================  ====================================================
+Offset  Bytes  Field                     Value
+======  =====  ========================  ====================================================
+0       6      destination MAC           requester's MAC address
+6       6      source MAC                own MAC address (MAC_HIGH, MAC_LOW)
+12      2      EtherType                 0x0806
+14      2      hardware type             1, Ethernet
+16      2      protocol type             0x0800
+18      1      hardware address length   6
+19      1      protocol address length   4
+20      2      operation                 2, reply
+22      6      sender MAC                own MAC address
+28      4      sender IP                 own IP address
+32      6      target MAC                requester's MAC address
+38      4      target IP                 requester's IP address
+42      18     padding                   zero
+======  =====  ========================  ====================================================
+
+The frame is 64 bytes with the FCS and 84 bytes on the wire. Requests that
+arrive faster than the replies can leave are held in a queue of four, and a
+request that finds it full is counted in ARP_DROPS and not answered. No other
+received frame is acted on.

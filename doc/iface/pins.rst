@@ -95,11 +95,13 @@ pll_lock     EHXPLLL LOCK                                  until the PLL locks, 
 board_rst_n  board pin, pulled up                          while the board drives it low
 ===========  ============================================  ==========================================
 
-The PHY reset (phy_rst_n) follows por_n only, so the PHY leaves reset once
-after power-up and no domain reset takes the link down. The status pin
+The PHY reset (phy_rst_n) is low while por_n is low or PHY_CONTROL.RESET is
+set, so the PHY leaves reset once after power-up, the host can reset it on
+purpose, and no domain reset takes the link down. The status pin
 (board_status) is high while all eight domains are out of reset. A domain
-stays in reset while its clock is absent, so the pin also shows that every
-clock runs.
+whose reset was asserted while its clock was absent stays in reset until the
+clock runs, so after power-up the pin also shows that every clock has run. A
+clock that stops later does not reset its domain.
 
 1.4 Sensor Ports
 ----------------
@@ -261,49 +263,53 @@ specification states. RXD and RX_CTL pass a DELAYG cell and an IDDRX1F
 clocked by rgmii_rxc, whose rise and fall halves go to the receive ports of
 ``net_top``. The PHY's internal receive clock delay (assumed enabled) centres
 RXC in the data window at the pins. The DELAYG value (RX_DELAY in the top
-level) is meant to offset the insertion delay of the RXC clock tree. It is 0
-in this release, because the receive path is not built and nextpnr reports
-no clock tree delay to derive it from.
+level, 30 taps) offsets the insertion delay of the RXC clock tree and is
+derived in section 7.6.
 
 1.7 USB Bridge and Board
 ------------------------
 
 The USB bridge, board reset and status pins are listed in the following
-table. D is driven through BB cells while ``usb_d_oe`` is high.
+table. D is driven through BB cells while ``usb_d_oe`` is high. D, RXF# and
+TXE# pass a DELAYG of 80 taps (USB_DELAY in the top level) on the way to
+their input registers, which nextpnr places in the same I/O cell. The delay
+is derived in section 7.4.
 
 ============  =====  ====  ====  ========  =====================  =========
 Port          Dir    Ball  Bank  I/O type  Register               Note
 ============  =====  ====  ====  ========  =====================  =========
 usb_clkout    in     B11   0     LVCMOS33                         clk_usb
-usb_d[0]      bidir  A10   0     LVCMOS33  input
-usb_d[1]      bidir  A11   0     LVCMOS33  input
-usb_d[2]      bidir  A9    0     LVCMOS33  input
-usb_d[3]      bidir  B10   0     LVCMOS33  input
-usb_d[4]      bidir  B9    0     LVCMOS33  input
-usb_d[5]      bidir  C10   0     LVCMOS33  input
-usb_d[6]      bidir  D10   0     LVCMOS33  input
-usb_d[7]      bidir  E10   0     LVCMOS33  input
+usb_d[0]      bidir  A10   0     LVCMOS33  input, output, enable
+usb_d[1]      bidir  A11   0     LVCMOS33  input, output, enable
+usb_d[2]      bidir  A9    0     LVCMOS33  input, output, enable
+usb_d[3]      bidir  B10   0     LVCMOS33  input, output, enable
+usb_d[4]      bidir  B9    0     LVCMOS33  input, output, enable
+usb_d[5]      bidir  C10   0     LVCMOS33  input, output, enable
+usb_d[6]      bidir  D10   0     LVCMOS33  input, output, enable
+usb_d[7]      bidir  E10   0     LVCMOS33  input, output, enable
 usb_rxf_n     in     C9    0     LVCMOS33  input
 usb_txe_n     in     D9    0     LVCMOS33  input
 usb_rd_n      out    E9    0     LVCMOS33  output
-usb_wr_n      out    A7    0     LVCMOS33
+usb_wr_n      out    A7    0     LVCMOS33  output
 usb_oe_n      out    A8    0     LVCMOS33  output
 board_rst_n   in     C8    0     LVCMOS33                         pulled up
 board_status  out    B8    0     LVCMOS33
 ============  =====  ====  ====  ========  =====================  =========
 
-1.8 Pins of Units Not Built
----------------------------
+1.8 Open-Drain and Management Pins
+----------------------------------
 
-The pins whose units are not built in this release are held as the following
-table states.
+The sensor I2C lines and MDIO are driven as the following table states. The
+pull-ups are on the board.
 
 ============================  ========================  ====================================
-Pins                          Unit                      State
+Pins                          Unit                      Drive
 ============================  ========================  ====================================
-sensor_scl, sensor_sda        I2C master                released
-phy_mdc, phy_mdio             MDIO master               MDC low, MDIO released
-rgmii_rx_ctl, rgmii_rxd       receive path              sampled by the IDDRX1F cells, unused
+sensor_scl, sensor_sda        I2C master                low or released, released in reset
+phy_mdc                       MDIO master               push-pull, low in idle and reset
+phy_mdio                      MDIO master               driven only during a frame
+phy_rst_n                     subsystem                 low while por_n is low or
+                                                        PHY_CONTROL.RESET is set
 ============================  ========================  ====================================
 
 1.9 Registers in the I/O Cells
@@ -319,7 +325,8 @@ with ``syn_useioff`` and with its direction (``ioff_dir``). nextpnr then packs
 every marked register into the IOLOGIC of its pin, or stops with an error.
 The step fails the synthesis when a named register is missing, when the pin
 feeds other logic besides its input register, or when the registers of one
-pin cannot share the cell.
+pin cannot share the cell. An input register may sit behind a DELAYG, which
+belongs to the same I/O cell.
 
 The step changes the netlist in the cases listed in the following table. No
 change alters the value of any register in any cycle.
@@ -327,9 +334,9 @@ change alters the value of any register in any cycle.
 ==========================================  ==========================================  ====================
 Case                                        Change                                      Pins
 ==========================================  ==========================================  ====================
-register drives several pins, or also       a copy drives the pin, and the original     sdram_dqm, usb_rd_n
-other logic                                 keeps its other loads
-enable register drives the tristate         each pin takes a copy that holds the        sdram_dq
+register drives several pins, or also       a copy drives the pin, and the original     sdram_dqm, usb_rd_n,
+other logic                                 keeps its other loads                       usb_wr_n
+enable register drives the tristate         each pin takes a copy that holds the        sdram_dq, usb_d
 controls of a bus through an inverter       inverse, with inverted input and reset
                                             value
 output register with a clock enable in the  the copy in the I/O cell has no enable and  sdram_dq
@@ -349,10 +356,9 @@ pin's cell. The direction attribute prevents this.
 
 The following pins carry no register in the I/O cell. The clock inputs, the
 SDRAM clock and the RGMII pins use their own cells (sections 1.2 and 1.6).
-``sdram_cke`` is tied high. D of the USB bridge, its enable and WR# are
-decoded from the state of the host port after its registers (section 7.4).
-The reset, status, PHY management and I2C pins are static or slow and have
-no timing budget. The sensor triggers are slow pulses with no timing budget
-either, and their registers stay in the fabric, because the left-edge I/O
-cells of both triggers are far from the trigger generator and a register
-there lengthened clk_sys paths beyond its period (runs/io-timing.md).
+``sdram_cke`` is tied high. The reset, status, PHY management and I2C pins
+are static or slow and have no timing budget. The sensor triggers are slow
+pulses with no timing budget either, and their registers stay in the fabric,
+because the left-edge I/O cells of both triggers are far from the trigger
+generator and a register there lengthened clk_sys paths beyond its period
+(runs/io-timing.md).

@@ -11,8 +11,7 @@
 Registers are 32 bits wide and are addressed by a 16-bit byte address. Bits
 14:12 select the clock domain (its index in section 2.1 of the
 specification), bits 11:2 the register and bits 1:0 must be zero. An address
-with bit 15 set, a domain without registers (2, clk_sdram_phase, and 5,
-clk_rx), a misaligned address or an unmapped register returns "bad address".
+with bit 15 set, the domain without registers (2, clk_sdram_phase), a misaligned address or an unmapped register returns "bad address".
 A write to a read-only register also returns "bad address" and changes
 nothing. Each register lives in the domain given by its address, and a
 register of a domain in reset returns "in reset" (section 4.5).
@@ -42,7 +41,7 @@ The registers of the host port are listed in the following table.
 Addr    Name          Access  Reset         Fields
 ======  ============  ======  ============  ==============================================================
 0x0000  ID            RO      0x48535052    identification
-0x0004  VERSION       RO      0x00010001    map revision in 31:16, design version in 15:0
+0x0004  VERSION       RO      0x00020002    map revision in 31:16, design version in 15:0
 0x0008  SCRATCH       RW      0             free for bus tests
 0x000C  SYS_RESET     RW      0             one bit per domain index, 1 holds the domain in reset.
                                             Bit 0 (usb) resets the host port after the response and
@@ -108,12 +107,33 @@ Addr    Name               Access  Reset       Fields
 0x10A0  GRANTS_HOST        RO      0           grants to the host block read (sdram_grant[4])
 0x10A4  SDRAM_WAIT_MAX     RO      0           longest wait for a grant in cycles, 15:0 (sdram_wait, valid
                                                with a grant)
-0x10C0  I2C_DIVIDER        RW      312         clk_sys cycles per quarter SCL period, 15:0 (cfg_i2c_divider)
+0x10C0  I2C_TIMING         RW      0x02710271  LOW in 15:0 (SCL low, clk_sys cycles), HIGH in 31:16 (SCL high),
+                                               both 625 (cfg_i2c_low, cfg_i2c_high)
 0x10C4  I2C_COMMAND        WO      0           DATA in 7:0, START in 8, STOP in 9, WRITE in 10, READ in 11,
                                                NACK in 12 (i2c_cmd_*). A write with any of 11:8 set issues
                                                one command (i2c_cmd_valid).
-0x10C8  I2C_STATUS         RO      live        BUSY in 0, NACK in 1, LOST in 2, read byte in 15:8
-0x1100  trace writer       RSV                 0x1100 to 0x113C, section 9.4 of the specification
+0x10C8  I2C_STATUS         RO      0           BUSY in 0, NACK in 1, LOST in 2, TIMEOUT in 3, REJECTED in 4,
+                                               OWNED in 5 (the bus is owned), read byte in 15:8
+0x10CC  I2C_TIMEOUT        RW      1,250,000   clk_sys cycles that SCL may be held low (cfg_i2c_timeout)
+0x10E0  MDIO_COMMAND       WO      0           REGISTER in 4:0, PHY in 9:5, WRITE in 10 (0 read, 1 write),
+                                               START in 11. A write with START set issues one frame.
+0x10E4  MDIO_DATA          RW      0           write data in 15:0 (cfg_mdio_data)
+0x10E8  MDIO_STATUS        RO      0           BUSY in 0, ABSENT in 1, REJECTED in 2, read data in 31:16
+0x10EC  PHY_CONTROL        RW      0           RESET in 0, 1 holds the PHY reset pin low (cfg_phy_reset)
+0x1100  TRACE_CONTROL      WO      0           ARM in 0, STOP in 1, FORCE in 2 (cmd_trace_arm, _stop, _force)
+0x1104  TRACE_STATUS       RO      0           RUNNING in 0, TRIGGERED in 1, WRAPPED in 2 (trace_running,
+                                               trace_triggered, trace_wrapped)
+0x1108  TRACE_TRIGGER      RW      0           source mask in 5:0, section 9.5 of the specification
+                                               (cfg_trace_trigger)
+0x1110  TRACE_POST_COUNT   RW      0           words from TRACE_TRIG_ADDR on, clamped to 15,204,320 on write
+                                               (cfg_trace_post_count)
+0x1114  TRACE_START_ADDR   RO      0x00600000  byte address where the last capture was armed (trace_start_addr)
+0x1118  TRACE_TRIG_ADDR    RO      0x00600000  byte address of the first word at or after the trigger, the
+                                               write address until then (trace_trig_addr)
+0x111C  TRACE_END_ADDR     RO      0x00600000  byte address where the last capture stopped (trace_end_addr)
+0x1120  TRACE_WRITE_ADDR   RO      0x00600000  byte address of the next word, live (trace_write_addr)
+0x1124  TRACE_EVENTS       RW      0           ENABLE in 0 (cfg_trace_events)
+0x1128  TRACE_WORDS        RO      0           words written to the ring, fill words included (evt_trace_word)
 ======  =================  ======  ==========  ==================================================================
 
 Each STICKY flag is set by the event that its counter counts (LOSS_L by
@@ -134,15 +154,21 @@ Addr    Name              Access  Reset       Fields
 0x3000  SCRATCH           RW      0           free for bus tests
 0x3004  CONTROL           WO      0           CLEAR_COUNTERS in 0
 0x3010  STATUS            RO      live        BUSY in 0, a frame is in the core (core_busy)
-0x3014  STICKY            W1C     0           UNDERRUN in 0, ABORT in 1, TRACE_OVERFLOW in 2 (reads 0 until
-                                              the trace unit is built)
+0x3014  STICKY            W1C     0           UNDERRUN in 0, ABORT in 1, TRACE_OVERFLOW in 2 (evt_trace_lost)
 0x3020  THRESHOLDS        RW      0x00000201  LR_THRESHOLD in 3:0, reset 1 (cfg_lr_threshold),
                                               MEDIAN_THRESHOLD in 11:8, reset 2 (cfg_median_threshold)
 0x3040  FRAMES_DONE       RO      0           frames completed by the core (evt_frame_done)
 0x3044  UNDERRUNS         RO      0           replay underruns (evt_underrun)
 0x3048  ABORTS            RO      0           frames aborted (evt_abort)
 0x304C  LAST_FRAME        RO      live        trigger count of the last frame started (last_frame_count)
-0x3100  trace capture     RSV                 0x3100 to 0x313C, section 9.4 of the specification
+0x3100  TRACE_SOURCE      RW      0           SELECT in 2:0 (cfg_trace_select), ENABLE in 4 (cfg_trace_enable)
+0x3104  TRACE_WINDOW_X    RW      0x04FF0000  x0 in 10:0, reset 0, x1 in 26:16, reset 1279 (cfg_trace_x0, _x1)
+0x3108  TRACE_WINDOW_Y    RW      0x031F0000  y0 in 9:0, reset 0, y1 in 25:16, reset 799 (cfg_trace_y0, _y1)
+0x310C  TRACE_DECIMATION  RW      0           D - 1 in 3:0 (cfg_trace_decimation)
+0x3110  TRACE_FRAME       RW      0           trigger count that sets the frame match bit of the row markers
+                                              (cfg_trace_frame)
+0x3140  TRACE_LOST        RO      0           trace words lost to a full FIFO or staging register
+                                              (evt_trace_lost)
 ======  ================  ======  ==========  ==================================================================
 
 The core samples the thresholds at in_frame_start, as section 5.5 of the
@@ -160,7 +186,7 @@ Addr    Name              Access  Reset           Fields
 ======  ================  ======  ==============  ==============================================================
 0x4000  SCRATCH           RW      0               free for bus tests
 0x4004  CONTROL           WO      0               CLEAR_COUNTERS in 0
-0x4010  STATUS            RO      live            LINK_UP in 0 (link_up)
+0x4010  STATUS            RO      live            LINK_UP in 0 (link_up), RX_CLOCK in 1 (rx_clock)
 0x4014  STICKY            W1C     0               OVERRUN in 0, ABORT_SENT in 1
 0x4020  MAC_LOW           RW      0x00000001      MAC address bits 31:0 (cfg_mac)
 0x4024  MAC_HIGH          RW      0x00000200      MAC address bits 47:32 in 15:0
@@ -175,13 +201,36 @@ Addr    Name              Access  Reset           Fields
 0x4048  ABORTS_SENT       RO      0               abort packets sent (evt_abort_sent)
 0x404C  STATUS_PACKETS    RO      0               status packets sent (evt_status_packet)
 0x4050  ROWS_BROKEN       RO      0               rows of open frames discarded by the framer (evt_overrun)
+0x4054  ARP_REPLIES       RO      0               ARP replies sent (evt_arp_reply)
+0x4058  ARP_DROPS         RO      0               ARP requests dropped because the reply queue was full
+                                                  (evt_arp_drop)
 ======  ================  ======  ==============  ==============================================================
 
-The receive side uses MAC_LOW, MAC_HIGH and IP_ADDRESS for ARP. The host
-changes them only while no frame is being forwarded, because clk_rx takes them
-as quasi-static values.
+The receive side uses MAC_LOW, MAC_HIGH and IP_ADDRESS for its address
+filter and for ARP. The host changes them only while no frame is being
+forwarded, because clk_rx takes them as quasi-static values.
 
-3.6 Pixel Registers, clk_pix_l and clk_pix_r
+3.6 Receive Registers, clk_rx
+-----------------------------
+
+The registers of clk_rx are listed in the following table. Their clock is the
+PHY's RXC, so they return "timeout" while RXC is stopped.
+
+======  ================  ======  ==========  ==================================================================
+Addr    Name              Access  Reset       Fields
+======  ================  ======  ==========  ==================================================================
+0x5000  SCRATCH           RW      0           free for bus tests
+0x5004  CONTROL           WO      0           CLEAR_COUNTERS in 0
+0x5010  STATUS            RO      live        in-band status: LINK in 0, SPEED in 2:1, DUPLEX in 3
+0x5014  STICKY            W1C     0           FCS_ERROR in 0, DROP in 1
+0x5040  RX_FRAMES         RO      0           frames accepted by the address filter with a good FCS
+0x5044  RX_FCS_ERRORS     RO      0           frames with a bad FCS, RX_ER or no start frame delimiter
+0x5048  RX_DROPS          RO      0           runts, oversize frames and ARP requests that found the previous
+                                              request still crossing to clk_tx
+0x504C  ARP_REQUESTS      RO      0           ARP requests for the own IP address passed to the reply queue
+======  ================  ======  ==========  ==================================================================
+
+3.7 Pixel Registers, clk_pix_l and clk_pix_r
 --------------------------------------------
 
 Each eye has the registers of the following table, at base 0x6000 for the left
@@ -195,9 +244,9 @@ Offset  Name              Access  Reset       Fields
 0x004   CONTROL           WO      0           CLEAR_COUNTERS in 0
 0x010   STATUS            RO      live        IN_FRAME in 0 (in_frame), RESYNC in 1 (resync)
 0x014   STICKY            W1C     0           OVERRUN in 0, BAD_FRAME in 1
-0x020   GEOMETRY          RW      0x03200500  WIDTH in 10:0, reset 1280 (cfg_width), HEIGHT in 25:16,
-                                              reset 800 (cfg_height). Held for software only: the capture
-                                              checks the synthesized size (section 3.1 of the specification)
+0x020   GEOMETRY          RO      0x03200500  WIDTH in 10:0 (1280), HEIGHT in 25:16 (800). The synthesized
+                                              frame size, which the capture checks (section 3.1 of the
+                                              specification)
 0x040   FRAMES            RO      0           frame starts seen (evt_frame)
 0x044   BAD_FRAMES        RO      0           frames marked bad (evt_bad)
 0x048   OVERRUNS          RO      0           words lost to a full capture FIFO (evt_overrun)

@@ -40,17 +40,16 @@ following cycle. wr_pop starts 3 cycles after req_ready, and rd_valid starts
 In ``sdram_ctrl`` each signal is a vector with one element per client
 (``req_addr[client]``, ``wr_data[client]``), indexed as in the following
 table. rd_data carries the same word on every element, and rd_valid says
-whose it is. The top level ties off a client that is not built with
-req_valid low and leaves its outputs open.
+whose it is. A client that never writes has its wr_data tied to zero.
 
 =====  ========================  ========================
-Index  Client                    Built
+Index  Client                    Direction
 =====  ========================  ========================
-0      capture, left eye         yes
-1      capture, right eye        yes
-2      replay                    yes
-3      trace writer              no, tied off
-4      host block read           no, tied off
+0      capture, left eye         write
+1      capture, right eye        write
+2      replay                    read
+3      trace writer              write
+4      host block read           read
 =====  ========================  ========================
 
 No request is taken while ``sys_rst_n`` is low or while the power-up sequence

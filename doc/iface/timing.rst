@@ -9,7 +9,10 @@ Each external interface is timed from the clock edge that launches a signal
 to the edge that captures it at the receiving device. A budget adds the terms
 along the data path and the clock path and gives the setup and hold slack
 that remains. nextpnr times no path that enters or leaves the device, so the
-budgets are kept here and no tool checks them.
+budgets are kept here. The check ``check-io-budgets``
+(``scripts/check_io_budgets.py``) reads the term tables of this section,
+computes every slack and fails when a slack is negative or differs from the
+slack tables below.
 
 The terms inside the FPGA come from two sources. The routed delay between an
 I/O cell and a register in the fabric, the register's clock-to-output
@@ -18,8 +21,9 @@ report and is marked R. It is taken from seed 1 of the whole-design run that
 the run record Pad Registers in the I/O Cells names. A register placed in
 the IOLOGIC of its pin (section 1.9) is joined to the buffer by a dedicated
 connection that the report does not list, so its routed term is 0. The I/O
-buffers, the clock tree from a pin or the PLL to the registers and the
-register setup and hold are not reported by nextpnr and are assumed. Every
+buffers, the input delay cells, the clock tree from a pin or the PLL to the
+registers and the register setup and hold are not reported by nextpnr and
+are assumed. Every
 figure that is not taken from a report of this project is marked A, the
 datasheet figures of the external parts included. A negative slack means
 that the interface does not work with the assumed figures.
@@ -38,6 +42,7 @@ Term                                             Min (ns)  Max (ns)  Mark
 output buffer, LVCMOS33, output cell to ball     1.5       2.5       A
 input buffer, LVCMOS33, ball to input cell       0.5       1.0       A
 input buffer, LVCMOS18, ball to input cell       0.6       1.2       A
+input buffer, LVCMOS25, ball to input cell       0.5       1.0       A
 clock tree, PCLK ball to registers               1.5       2.0       A
 register setup, fabric or I/O cell                         0.2       A
 register hold, fabric or I/O cell                          0.1       A
@@ -121,11 +126,19 @@ PLL output jitter, one edge                                   0.1       A
 The figures marked RGMII are those of the Reduced Gigabit Media Independent
 Interface specification, version 2.0, in its table of timing figures. The
 skew between TXC and data at the PHY balls is at most 0.35 ns, inside the
-TskewT of 0.5 ns by 0.15 ns. Behind the 2.0 ns internal delay the PHY sees
-the data 0.55 ns before its setup limit and 0.35 ns after its hold limit.
-With the internal delay at its low end of 1.5 ns the setup slack
-falls by 0.5 ns and the hold slack grows by the same. The receive path is
-not built in this release and has no budget (section 1.6).
+TskewT of 0.5 ns by 0.15 ns. The PHY samples each nibble its internal delay
+after the TXC edge. Setup is taken with the shortest internal delay of
+1.5 ns and hold with the longest of 2.0 ns, which gives the slack of the
+following table.
+
+=============================  ===============  ===============
+Path                           Setup (ns)       Hold (ns)
+=============================  ===============  ===============
+TXD and TX_CTL at the PHY      0.05             0.35
+=============================  ===============  ===============
+
+The setup slack is small but rests on the PHY's own delay, which the strap
+sets. The receive direction is budgeted in section 7.6.
 
 7.4 USB Bridge
 --------------
@@ -133,11 +146,10 @@ not built in this release and has no budget (section 1.6).
 The bridge is an FT232H-class device in FT245 synchronous FIFO mode. It
 drives CLKOUT at 60 MHz, changes RXF#, TXE# and read data after each CLKOUT
 rising edge, and samples RD#, WR#, OE# and write data on that edge. CLKOUT
-enters on PCLKT0_0 and clocks the host port. RXF#, TXE# and read data are
-captured, and RD# and OE# launched, by registers in the I/O cells. Write
-data, its enable and WR# are decoded from the host port's state after its
-registers and leave from logic in the fabric. The terms are listed in the
-following table.
+enters on PCLKT0_0 and clocks the host port. Every USB signal has its
+register in the I/O cell of its pin: RXF#, TXE# and read data are captured
+behind a DELAYG, and RD#, OE#, WR#, write data and its enable are launched
+with no logic behind them. The terms are listed in the following table.
 
 ===================================================  ========  ========  ====
 Term                                                 Min (ns)  Max (ns)  Mark
@@ -147,50 +159,50 @@ CLKOUT to RXF#, TXE# and read data, bridge           1.0       7.15      A
 setup of RD#, WR#, OE# and write data, bridge        8.0                 A
 hold of RD#, WR#, OE# and write data, bridge         0.0                 A
 board flight, each way                               0.5       0.5       A
+input delay, DELAYG of 80 taps                       1.6       2.4       A
 input cell to register, D, RXF# and TXE#             0         0         R
-register to output cell, RD# and OE#                 0         0         R
-logic to output cell, D                              3.39      7.59      R
-logic to output cell, D enable                       1.31      2.00      R
-logic to output cell, WR#                            4.54      8.62      R
+register to output cell, every output                0         0         R
 ===================================================  ========  ========  ====
 
 An output launched by a CLKOUT edge must reach the bridge 8.0 ns before the
 next edge, that is 8.67 ns after the launching edge at the bridge, and it
-travels the board twice, the clock tree, the routed path and the output
-buffer on the way. An input has the bridge's clock-to-out and the input path
-against a full period. The slack is listed in the following table, with the
-figures of the run with the pad registers in the fabric for comparison.
+travels the board twice, the clock tree and the output buffer on the way.
+An input has the bridge's clock-to-out, the input buffer and the input
+delay against a full period. The slack is listed in the following table.
 
-=============================  ===============  ===============  ===============  ===============
-Signal                         Setup (ns)       Hold (ns)        Setup, fabric    Hold, fabric
-=============================  ===============  ===============  ===============  ===============
-D, write to bridge             -4.62            7.19             -2.00            6.26
-D enable                       0.97             5.11             -2.00            6.26
-WR#                            -5.65            8.34             -2.16            7.10
-RD#                            2.97             3.80             0.89             5.81
-OE#                            2.97             3.80             1.01             5.69
-D, read from bridge            9.62             -0.80            8.55             -0.02
-RXF#                           9.62             -0.80            8.53             0.29
-TXE#                           9.62             -0.80            7.98             0.84
-=============================  ===============  ===============  ===============  ===============
+=============================  ===============  ===============
+Signal                         Setup (ns)       Hold (ns)
+=============================  ===============  ===============
+D, write to bridge             2.97             3.80
+D enable                       2.97             3.80
+WR#                            2.97             3.80
+RD#                            2.97             3.80
+OE#                            2.97             3.80
+D, read from bridge            7.22             0.80
+RXF#                           7.22             0.80
+TXE#                           7.22             0.80
+=============================  ===============  ===============
 
-RD# and OE# now close with margin on both sides. Write data and WR# fail
-setup, because the round trip of CLKOUT and the bridge's 8 ns setup leave
-8.67 ns for a path that spends 5.5 ns in the board, the clock tree and the
-output buffer alone, and these signals still pass logic and fabric routing
-after their registers. They close only when the host port launches them
-from registers with no logic behind them, which can then be placed in the
-output cells, or from a clock that leads CLKOUT. This is open in the host
-port.
+Without the input delay the three inputs fail hold by 0.80 ns, because the
+bridge's minimum clock-to-out of 1.0 ns, the board and the input buffer
+bring a changing input to the input cell 2.0 ns after the CLKOUT edge at the
+bridge, while the clock reaches the register up to 2.5 ns after that edge.
+DELAYG (USB_DELAY in the top level) adds 80 taps of 25 ps (assumed), 2.0 ns,
+and the table takes a spread of 20% either way (assumed), 1.6 to 2.4 ns. The
+setup slack of 9.62 ns without the delay leaves room for all 127 taps. The
+value of 80 keeps the hold slack at 0.80 ns with the shortest taps, and the
+cell's own delay at zero taps, which is not known, only adds to it. The tap
+delay must be taken from the data sheet before the budget is relied on.
 
-The three inputs fail hold by 0.80 ns. The bridge's minimum clock-to-out of
-1.0 ns, the board and the input buffer bring a changing input to the I/O
-cell register 2.0 ns after the CLKOUT edge at the bridge, while the clock
-reaches the register up to 2.5 ns after that edge. The fabric routing that
-the registers had before added the missing delay by chance. The input cells
-can delay the data (DELAYG), and the 9.62 ns of setup slack leaves room for
-a fixed delay of 1 to 2 ns on D, RXF# and TXE#. The tap delay must be taken
-from the data sheet before the value is set in the top level.
+The write path cannot react to TXE# of the edge before. TXE# of one edge
+reaches the input cell as late as 7.15 + 0.5 + 1.0 = 8.65 ns after that
+edge at the bridge, while write data for the next edge must leave the
+output cell by 8.67 - 2.5 - 0.5 = 5.67 ns after it. A byte moves only where
+WR# and TXE# are both low (section 4.1), so the host port learns whether a
+byte was taken one cycle after the next WR# has been launched. The bridge interface
+therefore drives WR# low on every second edge at most and presents the next
+byte only once the outcome of the last one is known. Writes run at up to
+30 MB/s, half the bus rate, and reads are not affected.
 
 7.5 Sensor Ports
 ----------------
@@ -225,40 +237,87 @@ right  2.95           3.35           -1.97          6.05
 Both ports close on the rising edge. The sensor's output edge is still to
 be confirmed against its own datasheet.
 
-7.6 Open Paths
---------------
+7.6 RGMII Receive
+-----------------
 
-With the pad registers in the I/O cells the SDRAM, RGMII transmit and
-sensor budgets close. The paths that still fail are listed in the following
-table.
+The PHY drives RXD[3:0] and RX_CTL with RXC at 125 MHz, one nibble in each
+half period. Its internal receive clock delay, assumed enabled by its strap
+as on the transmit side, moves the RXC edges into the data window at the
+balls. RXC enters on PCLKT1_0 and clocks the IDDRX1F cell of each data pin
+through the global clock network. Each data pin passes a DELAYG of 30 taps
+(RX_DELAY in the top level) on the way to its IDDRX1F in the same I/O cell.
+The path from the IDDRX1F outputs to the input registers of ``net_rx`` is
+timed by nextpnr within clk_rx. The terms are listed in the following table.
 
-==================================  ========  ===============  ================================================
-Path                                Check     Slack (ns)       Cause
-==================================  ========  ===============  ================================================
-USB write data                      setup     -4.62            logic and fabric routing after the host port's
-                                                               registers
-USB WR#                             setup     -5.65            logic and fabric routing after the host port's
-                                                               registers
-USB read data, RXF# and TXE#        hold      -0.80            clock tree longer than the bridge's minimum
-                                                               clock-to-out, no input delay set
-==================================  ========  ===============  ================================================
+==================================================  ========  ========  ====
+Term                                                Min (ns)  Max (ns)  Mark
+==================================================  ========  ========  ====
+half period of clk_rx                               4.0       4.0
+PHY internal receive clock delay                    1.5       2.0       A
+PHY output skew before its delay, TskewT            -0.5      0.5       RGMII
+duty-cycle distortion of RXC at the input cells               0.2       A
+board traces, RXC against data, mismatch                      0.1       A
+input delay, DELAYG of 30 taps                      0.6       0.9       A
+input cell to IDDRX1F, RXD and RX_CTL               0         0         R
+RXC jitter, one edge                                          0.1       A
+==================================================  ========  ========  ====
 
-The registers in the I/O cells also move timing inside the device. On
-routed seed 1 the left and right pixel clocks reach only 75.2 and 69.3 MHz
-of their 80 MHz, because the capture uses D, LV and FV in logic in the
-cycle after the input cell, across half the device, and seeds 2 and 3 miss
-them too. clk_sys reaches 111.1 MHz of 125 MHz on seed 1, on a path inside
-the SDRAM controller that is drawn towards its pins, and meets 125 MHz on
-seeds 2 and 3.
-The run record Pad Registers in the I/O Cells gives the figures.
+The data of one half period leave the PHY within TskewT of its internal
+clock edge, and RXC follows them by the internal delay. At the IDDRX1F the
+data are later by the input buffer and the DELAYG, and RXC by the clock
+tree of section 7.1. Setup is taken with the shortest clock delays and the
+longest data delays, and hold with the reverse, which gives the slack of the
+following table. It holds for the rising and the falling edge alike.
 
-7.7 What Is Not Analysed
+=============================  ===============  ===============
+Path                           Setup (ns)       Hold (ns)
+=============================  ===============  ===============
+RXD and RX_CTL at the IDDRX1F  0.20             0.10
+=============================  ===============  ===============
+
+Without the DELAYG the hold slack is -0.50 ns, because the clock tree adds
+up to 2.0 ns to the PHY's delay of up to 2.0 ns and so brings the capture
+edge too close to the end of the 4 ns window. The taps are taken as 25 ps
+(assumed, as in section 7.4) with a spread of 20% either way. Setup allows
+up to 36 taps and hold needs at least 25, and 30 taps sit near the middle.
+The tap delay, the clock tree delay and the PHY's delay must be taken from
+their data sheets before the budget is relied on.
+
+7.7 Routed Figures
+------------------
+
+Every budget of this section closes with the assumed figures. The routed
+terms (R) are those of seed 1 of the run that the run record Pad Registers
+in the I/O Cells names. The rows whose logic has changed since that run
+need the routed figures and the pack log of the next whole-design run, and
+are listed in the following table. A register that nextpnr packs into its
+I/O cell has a routed term of 0 by construction, so these rows hold once
+the pack log names the register of each pin.
+
+==================================  ============================================================
+Rows                                Change since the routed run
+==================================  ============================================================
+USB D write, D enable and WR#       launched from output and enable registers in the I/O cells
+USB D read, RXF# and TXE#           DELAYG of 80 taps in the input cells
+RGMII RXD and RX_CTL                DELAYG of 30 taps, and the receive path behind the IDDRX1F
+                                    cells, which the routed run did not contain
+==================================  ============================================================
+
+The SDRAM, RGMII transmit and sensor rows, and USB RD# and OE#, are
+unchanged and rest on that run.
+
+The pixel clock and clk_sys misses of that run inside the device are
+covered by the run record Pad Registers in the I/O Cells and by the
+whole-design runs that followed it.
+
+7.8 What Is Not Analysed
 ------------------------
 
 nextpnr times no I/O constraint, so every slack above rests on the assumed
-figures and on the routed figures of one seed. The clock tree delay from a
+figures and on the routed figures of one seed. The check recomputes the
+slack from the tables and reads no report. The clock tree delay from a
 pin or the PLL to a register, the output and input buffers, the
 simultaneous switching of a bank and the signal integrity of the board are
-not analysed. The RGMII receive path, MDIO, I2C, the triggers and the board
-status pin have no budget. The first three are slow or not built, and the
-last two are static against their clocks.
+not analysed. MDIO, I2C, the triggers and the board status pin have no
+budget, because MDIO and I2C are slow and the other two are static against
+their clocks.

@@ -40,7 +40,7 @@ core_frame_abort      in     1       out_frame_abort
 
 The status sources are listed in the following table. They are in clk_sys and
 are driven by the system registers of the interface document, section 3.3,
-each counter by the low 16 bits of its register.
+each counter by its whole register.
 
 ====================  =====  ======  ==================================================
 Port                  Dir    Width   Meaning
@@ -49,13 +49,13 @@ clk_sys, sys_rst_n    in     1       system clock and its reset
 sys_trigger           in     1       one-cycle pulse with every trigger
 sys_trigger_count     in     32      TRIGGER_COUNT, valid from the cycle after the pulse
 sys_status_flags      in     16      STICKY bits 7:0 in 7:0, STATUS bits 7:0 in 15:8
-sys_losses_left       in     16      LOSSES_L
-sys_losses_right      in     16      LOSSES_R
-sys_drops_left        in     16      DROPS_L
-sys_drops_right       in     16      DROPS_R
-sys_untagged_left     in     16      UNTAGGED_L
-sys_untagged_right    in     16      UNTAGGED_R
-sys_pairs_passed      in     16      PAIRS_PASSED
+sys_losses_left       in     32      LOSSES_L
+sys_losses_right      in     32      LOSSES_R
+sys_drops_left        in     32      DROPS_L
+sys_drops_right       in     32      DROPS_R
+sys_untagged_left     in     32      UNTAGGED_L
+sys_untagged_right    in     32      UNTAGGED_R
+sys_pairs_passed      in     32      PAIRS_PASSED
 ====================  =====  ======  ==================================================
 
 The transmit side is listed in the following table. The configuration inputs
@@ -87,8 +87,7 @@ txctl_fall          out    1       TX_CTL in the second half, TX_EN xor TX_ER
 ==================  =====  ======  ====================================================
 
 The receive ports (clk_rx, rx_rst_n, rxd_rise, rxd_fall, rxctl_rise,
-rxctl_fall) are reserved for the receive path of section 8.9 and are not
-used in this release.
+rxctl_fall) feed the receive path of section 8.9.
 
 8.2 Bridge and FIFO Entries
 ---------------------------
@@ -168,16 +167,18 @@ the framer, which then stops reading the FIFO.
 
 The MAC takes a new packet in the idle cycle that ends the gap after the
 previous one. A status packet that is due goes first, then the queue head,
-which is a data packet or an abort packet. A status packet is due after
-every snapshot from clk_sys, after the stale timeout of section 8.7, and
-after clk_tx leaves reset. It starts only while cfg_enable is set. Data and
-abort packets are sent whatever cfg_enable is, because a frame opens only
-while it is set.
+which is a data packet or an abort packet, and then the head of the ARP
+reply queue of section 8.9. A status packet is due after every snapshot
+from clk_sys, after the stale timeout of section 8.7, and after clk_tx
+leaves reset. Status packets and ARP replies start only while cfg_enable is
+set. Data and abort packets are sent whatever cfg_enable is, because a frame
+opens only while it is set.
 
 A packet is sent as the byte sequence of the interface document, section
-5.1, one byte a clk_tx cycle, with exactly 12 idle cycles between packets
-when packets are waiting. The identification field counts packets from zero
-after clk_tx leaves reset. The seven variable words of the IPv4 header are
+5.1 or 5.6, one byte a clk_tx cycle, with exactly 12 idle cycles between
+packets when packets are waiting. The identification field counts UDP
+packets from zero after clk_tx leaves reset, and an ARP reply does not
+advance it. The seven variable words of the IPv4 header are
 summed one a cycle during the preamble and folded twice before the checksum
 byte is sent. Payload words are read from the packet buffer three cycles
 before their first byte.
@@ -196,9 +197,9 @@ data packet time             1,362 x 8 ns                                       
 row on the wire              2 packets of the 40 us line period                  21.79 us
 payload                      1280 x 800 x 2 bytes x 8 x 30                       491.5 Mb/s
 data on the wire             1,600 packets x 1,362 bytes x 8 x 30                523.0 Mb/s
-status packets               60 x (8 + 88 + 12) bytes x 8                        0.05 Mb/s
+status packets               60 x (8 + 102 + 12) bytes x 8                       0.06 Mb/s
 abort packet on the wire     8 + 64 + 12 bytes                                   84 bytes
-link load                    (523.0 + 0.05) / 1000                               52.3%
+link load                    (523.0 + 0.06) / 1000                               52.3%
 ===========================  ==================================================  =============
 
 The buffer peak is derived in the following table. The core writes a row as
@@ -212,10 +213,10 @@ occupancy only falls, and segment 0 has left before segment 1 is complete.
 Quantity                       Derivation                                 Value
 =============================  =========================================  ===========
 segment complete in clk_tx     12.8 us + FIFO crossing                    12.9 us
-status and abort packet ahead  (108 + 84) bytes x 8 ns                    1.54 us
+status and abort packet ahead  (122 + 84) bytes x 8 ns                    1.65 us
 preamble and headers           66 bytes x 8 ns                            0.53 us
-bytes waiting, peak            1,280 + 100 MB/s x (0.1 + 1.54 + 0.53) us  1,497 bytes
-segment 0 gone                 12.9 + 1.54 + 0.53 + 10.24 us              25.2 us
+bytes waiting, peak            1,280 + 100 MB/s x (0.1 + 1.65 + 0.53) us  1,508 bytes
+segment 0 gone                 12.9 + 1.65 + 0.53 + 10.24 us              25.3 us
 packet buffer                  4,096 words of 16 bits, 4 EBR              8,192 bytes
 async FIFO                     512 entries of 36 bits, 1 EBR              2,048 bytes
 =============================  =========================================  ===========
@@ -239,13 +240,13 @@ with its whole payload buffered, so txctl_fall equals txctl_rise. Only
 -------------------
 
 In clk_sys a snapshot is taken of the trigger count, the flags and the seven
-counters together, into a held register without reset. A snapshot is due
-after every sys_trigger pulse, after any bit of sys_status_flags rises, and
-after a transfer that timed out. It is taken when the event handshake
-(``cdc_pulse``) is idle, and its event is sent in the same cycle. The held
-register then stays unchanged until the handshake has closed, and clk_tx
-copies it when the event arrives, at least two synchronizer stages after it
-changed.
+32-bit counters together, into a held register of 272 bits without reset. A
+snapshot is due after every sys_trigger pulse, after any bit of
+sys_status_flags rises, and after a transfer that timed out. It is taken when
+the event handshake (``cdc_pulse``) is idle, and its event is sent in the same
+cycle. The held register then stays unchanged until the handshake has closed,
+and clk_tx copies it when the event arrives, at least two synchronizer stages
+after it changed.
 
 The clk_tx copy is cleared by tx_rst_n. When no snapshot has arrived for
 STATUS_TIMEOUT cycles (33.6 ms, just over two trigger periods), a status
@@ -291,11 +292,126 @@ it has seen the request low after its own reset.
 8.9 Receive Path
 ----------------
 
-The receive path, with the FCS check and the ARP answer for cfg_src_ip, is
-not built in this release. Its ports are reserved on ``net_top`` so that the
-FPGA top level can connect the RGMII receive pins through IDDRX1F cells now,
-and adding the path later changes no pin. Until then the receiver of the
-packets needs a static ARP entry.
+The receive path (``net_rx``, clk_rx) takes the RGMII receive halves from the
+IDDRX1F cells of the FPGA top level, checks each frame and answers ARP
+requests for the own IP address through the transmit MAC. It exists so that
+a host can reach the subsystem without a static ARP entry. It receives no
+other traffic. The crossing and the reply queue are ``net_arp_queue``, and
+the clock presence detector is ``net_rx_clock``.
+
+The receive ports of ``net_top`` and the outputs that it adds for the tx
+registers are listed in the following table. Events are one-cycle pulses in
+the domain of the port.
+
+==================  =====  ======  =====  ==============================================
+Port                Dir    Width   Clock  Meaning
+==================  =====  ======  =====  ==============================================
+clk_rx, rx_rst_n    in     1       rx     receive clock (RXC) and its reset
+rxd_rise            in     4       rx     RXD sampled on the rising RXC edge
+rxd_fall            in     4       rx     RXD sampled on the falling RXC edge
+rxctl_rise          in     1       rx     RX_CTL on the rising edge, RX_DV
+rxctl_fall          in     1       rx     RX_CTL on the falling edge, RX_DV xor RX_ER
+rx_evt_frame        out    1       rx     RX_FRAMES
+rx_evt_fcs_error    out    1       rx     RX_FCS_ERRORS
+rx_evt_drop         out    1       rx     RX_DROPS
+rx_evt_arp_request  out    1       rx     ARP_REQUESTS
+rx_link             out    1       rx     in-band link bit, STATUS.LINK of clk_rx
+rx_speed            out    2       rx     in-band speed, STATUS.SPEED of clk_rx
+rx_duplex           out    1       rx     in-band duplex bit, STATUS.DUPLEX of clk_rx
+evt_arp_reply       out    1       tx     ARP_REPLIES
+evt_arp_drop        out    1       tx     ARP_DROPS
+link_up             out    1       tx     STATUS.LINK_UP of clk_tx
+rx_clock            out    1       tx     STATUS.RX_CLOCK of clk_tx
+==================  =====  ======  =====  ==============================================
+
+Each clk_rx cycle carries one byte, the rise half in bits 3:0 and the fall
+half in bits 7:4. RX_DV is rxctl_rise and RX_ER is rxctl_rise xor
+rxctl_fall. While RX_DV is low and RX_ER is low, RXD holds the PHY's in-band
+status (link in bit 0, speed in bits 2:1, 2'b10 for 1000 Mb/s, full duplex
+in bit 3, assumed as the PHY's behaviour). The path keeps the last status it
+saw, taken from the rise half, and reports it in the rx register file.
+
+A frame starts with RX_DV, any number of preamble bytes (0x55) and the start
+frame delimiter (0xD5). Its bytes after the delimiter, including the FCS,
+are counted and run through the CRC-32, and the frame ends when RX_DV falls.
+The checks and their outcomes are listed in the following table, in order.
+A frame is counted once, by the first row that applies.
+
+=====================================  =======================  =============================
+Condition                              Outcome                  Counter
+=====================================  =======================  =============================
+fewer than 64 bytes                    dropped (runt)           RX_DROPS
+more than 1,518 bytes                  dropped (oversize)       RX_DROPS
+RX_ER during the frame, or the CRC     dropped                  RX_FCS_ERRORS
+residue differs from 0xDEBB20E3
+destination neither own MAC nor        ignored                  none
+broadcast
+ARP request for the own IP address,    answered                 RX_FRAMES, ARP_REQUESTS
+crossing free
+ARP request for the own IP address,    dropped                  RX_FRAMES, RX_DROPS
+previous request still crossing
+any other frame                        accepted, not used       RX_FRAMES
+=====================================  =======================  =============================
+
+An ARP request is an accepted frame with EtherType 0x0806, hardware type 1,
+protocol type 0x0800, lengths 6 and 4, operation 1 and target IP equal to
+IP_ADDRESS. The requester's addresses are its sender MAC and sender IP
+fields. The frame is checked to its end before it is answered, so a
+request with a bad FCS is never answered. The counter events of a frame
+follow four clk_rx cycles after RX_DV is low at the ports. A frame that starts without a
+delimiter, or whose first byte after RX_DV is not preamble, is counted as an
+FCS error. After a clk_rx reset the path waits for RX_DV low before it
+accepts a frame, so it never starts in the middle of one.
+
+The own MAC and IP addresses are registers of clk_tx (MAC_LOW, MAC_HIGH and
+IP_ADDRESS). They reach clk_rx through ``cdc_bit_sync`` stages as
+quasi-static values. The host changes them only while the link is idle, and
+a frame that arrives within four clk_rx cycles of a change may be filtered or
+answered with either address.
+
+A request to answer holds the requester's MAC and IP address (80 bits). It
+crosses to clk_tx as a bundle held in clk_rx with a ``cdc_pulse`` event. While
+the event is in flight the held bundle is busy, and a request that finds it
+busy is dropped and counted in RX_DROPS. clk_tx acknowledges every event at
+once and copies the bundle into a reply queue of four entries. When the queue
+is full it drops the request and counts it in ARP_DROPS of clk_tx. The event
+never waits for room, so it cannot time out while the link is busy. An
+event reported with src_lost (section 2.5), which happens only while clk_tx is
+in reset or its clock is absent, is counted in RX_DROPS as well. When such a
+loss falls in the cycle in which a frame is dropped, one of the two is
+counted a cycle later, so neither is missed. A clk_tx
+reset empties the queue, so such a request is never answered, and every
+request is either answered or counted once as dropped until a reset clears
+the counters.
+
+The MAC sends an ARP reply only when no status packet is due and the data
+queue is empty, so a reply never delays a data or abort packet by more than
+its own 84 bytes on the wire (0.67 us). A row leaves the link idle for at
+least 18 us of every 40 us line period, so a queued reply waits at most
+about 22 us. The reply is the 42-byte ARP frame padded to 60 bytes, with
+destination the requester's MAC, source the own MAC, operation 2, sender the
+own MAC and IP, and target the requester's MAC and IP. ARP_REPLIES in clk_tx
+counts the replies sent. The added wait moves the buffer peak of section 8.5
+by 100 MB/s x 0.67 us = 67 bytes, to 1,575 bytes. Segment 0 is then gone
+after 26.0 us, just after segment 1 is complete at 25.7 us, when about 1,310
+bytes wait, so the buffer sizes stand.
+
+A clock presence divider in clk_rx toggles a bit every 64 receive clocks,
+and clk_tx reports RX_CLOCK in its STATUS register while it has seen a toggle
+within 1,024 of its own cycles. LINK_UP in the same register is the in-band
+link bit taken through a ``cdc_bit_sync``, gated with RX_CLOCK. Transmit does
+not depend on either. The divider is cleared by rx_rst_n, so RX_CLOCK and
+LINK_UP read zero while clk_rx is held in reset, and both rise within about
+1 us after RXC runs again. A stopped RXC does not reset clk_rx. The receive path
+and the rx registers keep their state, register accesses to clk_rx return
+"timeout" (section 4.5 of the interface document), and the transmit side runs
+on. When RXC returns, a frame cut by the stop ends with a bad FCS or as a
+runt and is counted as such, and the path then waits for RX_DV low.
+
+A clk_rx reset alone clears the frame in progress, the held request that has
+not been delivered, the in-band status and the rx registers. A request in
+flight is delivered once or lost, as section 2.5 states. The reply queue in
+clk_tx is not touched. A clk_tx reset empties the reply queue.
 
 8.10 Clock Crossings
 --------------------
@@ -314,6 +430,12 @@ clk_core to clk_tx     FIFO entries                         SRAM, read only behi
                                                             write pointer
 clk_sys to clk_tx      snapshot event                       ``cdc_pulse`` request
 clk_tx to clk_sys      snapshot acknowledge                 ``cdc_pulse`` acknowledge
-clk_sys to clk_tx      held snapshot, 160 bits              stable while the event is in flight,
+clk_sys to clk_tx      held snapshot                        stable while the event is in flight,
                                                             routed delay below one clk_tx period
+clk_rx to clk_tx       ARP request event, clock presence    ``cdc_pulse`` request, ``cdc_bit_sync``
+clk_tx to clk_rx       ARP request acknowledge              ``cdc_pulse`` acknowledge
+clk_rx to clk_tx       held requester MAC and IP, 80 bits   stable while the event is in flight,
+                                                            routed delay below one clk_tx period
+clk_rx to clk_tx       in-band link status                  ``cdc_bit_sync``
+clk_tx to clk_rx       own MAC and IP address, 80 bits      ``cdc_bit_sync``, quasi-static
 =====================  ===================================  ===========================================

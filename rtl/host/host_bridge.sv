@@ -28,6 +28,7 @@ module host_bridge (
     typedef enum logic [1:0] {M_IDLE, M_READ, M_TURN, M_WRITE} mode_t;
 
     mode_t      mode;
+    mode_t      mode_next;
     logic [7:0] d_in_q;
     logic       rxf_q;
     logic       txe_q;
@@ -124,49 +125,57 @@ module host_bridge (
     assign tx_ready = tx_count != 4'd8;
     assign tx_empty = tx_count == '0 && mode != M_WRITE;
 
-    // WR# and D follow the outcome of the last edge through a mux, so a
-    // byte is presented on every cycle while TXE# stays low.
-    assign d_out = tx_mem[tx_rptr + {2'd0, byte_out}];
-    assign wr_n  = !(mode == M_WRITE && tx_left != '0);
-    assign d_oe  = mode == M_WRITE;
+    // The outcome of an edge is known only after the next one, too late for
+    // the WR# of that next edge, so WR# is low on every second edge at most
+    // and each write waits for the outcome of the one before.
+    wire tx_next = mode_next == M_WRITE && wr_n && tx_left != '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            d_out <= '0;
+            d_oe  <= 1'b0;
+            wr_n  <= 1'b1;
+        end else begin
+            d_out <= tx_mem[tx_rptr + {2'd0, byte_out}];
+            d_oe  <= mode_next == M_WRITE;
+            wr_n  <= !tx_next;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Bus direction
     // ---------------------------------------------------------------------
 
+    always_comb begin
+        mode_next = mode;
+        case (mode)
+            M_IDLE: begin
+                if (tx_count != '0)
+                    mode_next = M_WRITE;
+                else if (!rxf_q && rx_room)
+                    mode_next = M_READ;
+            end
+
+            M_READ: if (tx_count != '0 || rxf_q || !rx_room) mode_next = M_TURN;
+
+            M_TURN: mode_next = M_IDLE;
+
+            M_WRITE: if (tx_left == '0) mode_next = M_IDLE;
+
+            default: mode_next = M_IDLE;
+        endcase
+    end
+
+    // OE# leads RD# by one cycle
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             mode <= M_IDLE;
             oe_n <= 1'b1;
             rd_n <= 1'b1;
         end else begin
-            case (mode)
-                M_IDLE: begin
-                    if (tx_count != '0) begin
-                        mode <= M_WRITE;
-                    end else if (!rxf_q && rx_room) begin
-                        mode <= M_READ;
-                        oe_n <= 1'b0;
-                    end
-                end
-
-                // OE# leads RD# by one cycle
-                M_READ: begin
-                    if (tx_count != '0 || rxf_q || !rx_room) begin
-                        mode <= M_TURN;
-                        oe_n <= 1'b1;
-                        rd_n <= 1'b1;
-                    end else begin
-                        rd_n <= 1'b0;
-                    end
-                end
-
-                M_TURN: mode <= M_IDLE;
-
-                M_WRITE: if (tx_left == '0) mode <= M_IDLE;
-
-                default: mode <= M_IDLE;
-            endcase
+            mode <= mode_next;
+            oe_n <= mode_next != M_READ;
+            rd_n <= !(mode == M_READ && mode_next == M_READ);
         end
     end
 

@@ -27,7 +27,7 @@ module host_ooc
     output logic        usb_wr_n,
     output logic        usb_oe_n,
 
-    // Resets of domains without registers
+    // Resets
     output logic [7:0]  domain_rst_n,
     output logic        sdram_rst_n,
     output logic        rx_rst_n,
@@ -41,17 +41,43 @@ module host_ooc
     input  logic [31:0] trigger_count,
     input  logic [13:0] sys_events,
     output logic [7:0]  sys_sticky,
-    output logic [6:0][15:0] sys_counts,
+    output logic [6:0][31:0] sys_counts,
     input  logic        sdram_busy,
     input  logic        sdram_data,
     input  logic        sdram_refresh,
     input  logic [4:0]  sdram_grant,
     input  logic [15:0] sdram_wait,
-    output logic [15:0] cfg_i2c_divider,
+    input  logic        trace_running,
+    input  logic        trace_arm,
+    output logic        read_req_valid,
+    input  logic        read_req_ready,
+    output logic [18:0] read_req_addr,
+    input  logic        read_rd_valid,
+    input  logic [31:0] read_rd_data,
+    output logic [15:0] cfg_i2c_low,
+    output logic [15:0] cfg_i2c_high,
+    output logic [31:0] cfg_i2c_timeout,
     output logic        i2c_cmd_valid,
     output logic [7:0]  i2c_cmd_data,
     output logic [4:0]  i2c_cmd_flags,
-    input  logic [10:0] i2c_status,
+    input  logic [13:0] i2c_status,
+    output logic        mdio_cmd_valid,
+    output logic [4:0]  mdio_cmd_register,
+    output logic [4:0]  mdio_cmd_phy,
+    output logic        mdio_cmd_write,
+    output logic [15:0] cfg_mdio_data,
+    output logic        cfg_phy_reset,
+    input  logic [18:0] mdio_status,
+    output logic        cmd_trace_arm,
+    output logic        cmd_trace_stop,
+    output logic        cmd_trace_force,
+    output logic [5:0]  cfg_trace_trigger,
+    output logic [23:0] cfg_trace_post_count,
+    output logic        cfg_trace_events,
+    input  logic        trace_triggered,
+    input  logic        trace_wrapped,
+    input  logic [3:0][25:0] trace_addresses,
+    input  logic        evt_trace_word,
 
     // clk_core units
     output logic [3:0]  cfg_lr_threshold,
@@ -59,6 +85,15 @@ module host_ooc
     input  logic        core_busy,
     input  logic [31:0] last_frame_count,
     input  logic [2:0]  core_events,
+    output logic [2:0]  cfg_trace_select,
+    output logic        cfg_trace_enable,
+    output logic [10:0] cfg_trace_x0,
+    output logic [10:0] cfg_trace_x1,
+    output logic [9:0]  cfg_trace_y0,
+    output logic [9:0]  cfg_trace_y1,
+    output logic [3:0]  cfg_trace_decimation,
+    output logic [31:0] cfg_trace_frame,
+    input  logic        evt_trace_lost,
 
     // clk_tx units
     output logic [47:0] cfg_mac,
@@ -68,7 +103,14 @@ module host_ooc
     output logic [31:0] cfg_dest_ip,
     output logic [47:0] cfg_dest_mac,
     input  logic        link_up,
-    input  logic [4:0]  tx_events,
+    input  logic        rx_clock,
+    input  logic [6:0]  tx_events,
+
+    // clk_rx units
+    input  logic        rx_link,
+    input  logic        rx_duplex,
+    input  logic [1:0]  rx_speed,
+    input  logic [3:0]  rx_events,
 
     // Pixel units
     output logic [10:0] cfg_width_l,
@@ -82,8 +124,8 @@ module host_ooc
     logic [7:0] sw_reset;
     logic       usb_rst_n, sys_rst_n, core_rst_n;
     logic       tx_rst_n, pix_l_rst_n, pix_r_rst_n;
-    reg_req_t   sys_req, core_req, tx_req, pix_l_req, pix_r_req;
-    reg_rsp_t   sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp;
+    reg_req_t   sys_req, core_req, tx_req, rx_req, pix_l_req, pix_r_req;
+    reg_rsp_t   sys_rsp, core_rsp, tx_rsp, rx_rsp, pix_l_rsp, pix_r_rsp;
 
     rst_ctrl u_rst_ctrl (
         .por_n           (por_n),
@@ -131,7 +173,17 @@ module host_ooc
         .pix_l_bus_req (pix_l_req),
         .pix_l_bus_rsp (pix_l_rsp),
         .pix_r_bus_req (pix_r_req),
-        .pix_r_bus_rsp (pix_r_rsp)
+        .pix_r_bus_rsp (pix_r_rsp),
+        .rx_bus_req    (rx_req),
+        .rx_bus_rsp    (rx_rsp),
+        .clk_sys       (clk_sys),
+        .trace_running (trace_running),
+        .trace_arm     (trace_arm),
+        .req_valid     (read_req_valid),
+        .req_ready     (read_req_ready),
+        .req_addr      (read_req_addr),
+        .rd_valid      (read_rd_valid),
+        .rd_data       (read_rd_data)
     );
 
     regs_sys u_sys (
@@ -172,7 +224,9 @@ module host_ooc
         .sdram_refresh      (sdram_refresh),
         .sdram_grant        (sdram_grant),
         .sdram_wait         (sdram_wait),
-        .cfg_i2c_divider    (cfg_i2c_divider),
+        .cfg_i2c_low        (cfg_i2c_low),
+        .cfg_i2c_high       (cfg_i2c_high),
+        .cfg_i2c_timeout    (cfg_i2c_timeout),
         .i2c_cmd_valid      (i2c_cmd_valid),
         .i2c_cmd_data       (i2c_cmd_data),
         .i2c_cmd_start      (i2c_cmd_flags[0]),
@@ -183,7 +237,34 @@ module host_ooc
         .i2c_busy           (i2c_status[0]),
         .i2c_nack           (i2c_status[1]),
         .i2c_lost           (i2c_status[2]),
-        .i2c_rdata          (i2c_status[10:3])
+        .i2c_timeout        (i2c_status[3]),
+        .i2c_rejected       (i2c_status[4]),
+        .i2c_owned          (i2c_status[5]),
+        .i2c_rdata          (i2c_status[13:6]),
+        .mdio_cmd_valid     (mdio_cmd_valid),
+        .mdio_cmd_register  (mdio_cmd_register),
+        .mdio_cmd_phy       (mdio_cmd_phy),
+        .mdio_cmd_write     (mdio_cmd_write),
+        .cfg_mdio_data      (cfg_mdio_data),
+        .mdio_busy          (mdio_status[0]),
+        .mdio_absent        (mdio_status[1]),
+        .mdio_rejected      (mdio_status[2]),
+        .mdio_rdata         (mdio_status[18:3]),
+        .cfg_phy_reset      (cfg_phy_reset),
+        .cmd_trace_arm        (cmd_trace_arm),
+        .cmd_trace_stop       (cmd_trace_stop),
+        .cmd_trace_force      (cmd_trace_force),
+        .cfg_trace_trigger    (cfg_trace_trigger),
+        .cfg_trace_post_count (cfg_trace_post_count),
+        .cfg_trace_events     (cfg_trace_events),
+        .trace_running        (trace_running),
+        .trace_triggered      (trace_triggered),
+        .trace_wrapped        (trace_wrapped),
+        .trace_start_addr     (trace_addresses[0]),
+        .trace_trig_addr      (trace_addresses[1]),
+        .trace_end_addr       (trace_addresses[2]),
+        .trace_write_addr     (trace_addresses[3]),
+        .evt_trace_word       (evt_trace_word)
     );
 
     regs_core u_core (
@@ -197,7 +278,16 @@ module host_ooc
         .last_frame_count     (last_frame_count),
         .evt_frame_done       (core_events[0]),
         .evt_underrun         (core_events[1]),
-        .evt_abort            (core_events[2])
+        .evt_abort            (core_events[2]),
+        .cfg_trace_select     (cfg_trace_select),
+        .cfg_trace_enable     (cfg_trace_enable),
+        .cfg_trace_x0         (cfg_trace_x0),
+        .cfg_trace_x1         (cfg_trace_x1),
+        .cfg_trace_y0         (cfg_trace_y0),
+        .cfg_trace_y1         (cfg_trace_y1),
+        .cfg_trace_decimation (cfg_trace_decimation),
+        .cfg_trace_frame      (cfg_trace_frame),
+        .evt_trace_lost       (evt_trace_lost)
     );
 
     regs_tx u_tx (
@@ -212,11 +302,28 @@ module host_ooc
         .cfg_dest_ip        (cfg_dest_ip),
         .cfg_dest_mac       (cfg_dest_mac),
         .link_up            (link_up),
+        .rx_clock           (rx_clock),
         .evt_pair_forwarded (tx_events[0]),
         .evt_packet         (tx_events[1]),
         .evt_abort_sent     (tx_events[2]),
         .evt_status_packet  (tx_events[3]),
-        .evt_overrun        (tx_events[4])
+        .evt_overrun        (tx_events[4]),
+        .evt_arp_reply      (tx_events[5]),
+        .evt_arp_drop       (tx_events[6])
+    );
+
+    regs_rx u_rx (
+        .clk             (clk_rx),
+        .rst_n           (rx_rst_n),
+        .bus_req         (rx_req),
+        .bus_rsp         (rx_rsp),
+        .link            (rx_link),
+        .duplex          (rx_duplex),
+        .speed           (rx_speed),
+        .evt_frame       (rx_events[0]),
+        .evt_fcs_error   (rx_events[1]),
+        .evt_drop        (rx_events[2]),
+        .evt_arp_request (rx_events[3])
     );
 
     regs_pix u_pix_l (

@@ -47,7 +47,7 @@ package host_pkg;
     localparam int DOM_PIX_R = 7;
 
     // Domains with a register target
-    localparam logic [7:0] TARGET_MASK = 8'b1101_1011;
+    localparam logic [7:0] TARGET_MASK = 8'b1111_1011;
 
     // -----------------------------------------------------------------------
     // Host protocol
@@ -67,9 +67,10 @@ package host_pkg;
     localparam logic [7:0] ST_BAD_COMMAND   = 8'h03;
     localparam logic [7:0] ST_BAD_ADDRESS   = 8'h04;
     localparam logic [7:0] ST_NOT_SUPPORTED = 8'h05;
+    localparam logic [7:0] ST_BUSY          = 8'h06;
 
     localparam logic [31:0] ID_VALUE      = 32'h4853_5052;
-    localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
+    localparam logic [31:0] VERSION_VALUE = 32'h0002_0002;
 
     function automatic logic [TAG_BITS-1:0] gray_next(input logic [TAG_BITS-1:0] gray);
         logic [TAG_BITS-1:0] binary;

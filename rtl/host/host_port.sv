@@ -34,7 +34,19 @@ module host_port
     output reg_req_t   pix_l_bus_req,
     input  reg_rsp_t   pix_l_bus_rsp,
     output reg_req_t   pix_r_bus_req,
-    input  reg_rsp_t   pix_r_bus_rsp
+    input  reg_rsp_t   pix_r_bus_rsp,
+    output reg_req_t   rx_bus_req,
+    input  reg_rsp_t   rx_bus_rsp,
+
+    // Block read, SDRAM client 4 in clk_sys
+    input  logic        clk_sys,
+    input  logic        trace_running,
+    input  logic        trace_arm,
+    output logic        req_valid,
+    input  logic        req_ready,
+    output logic [18:0] req_addr,
+    input  logic        rd_valid,
+    input  logic [31:0] rd_data
 );
 
     // ---------------------------------------------------------------------
@@ -73,7 +85,9 @@ module host_port
     // Request fields
     // ---------------------------------------------------------------------
 
-    typedef enum logic [2:0] {P_SYNC, P_CMD, P_TAG, P_LEN, P_BODY, P_EXEC, P_WAIT, P_RESP} state_t;
+    typedef enum logic [3:0] {
+        P_SYNC, P_CMD, P_TAG, P_LEN, P_BODY, P_EXEC, P_WAIT, P_RESP, P_READ, P_BLOCK
+    } state_t;
 
     state_t      state;
     logic [7:0]  command;
@@ -106,6 +120,14 @@ module host_port
     wire        is_block    = command == CMD_BLOCK_READ && length == 8'd6;
     wire        is_status   = command == CMD_STATUS && length == 8'd0;
     wire        take        = rx_valid && rx_ready;
+
+    // Every response to a block read has the block read frame
+    wire        block_frame = command == CMD_BLOCK_READ;
+    wire [31:0] block_address = {body[3], body[2], body[1], body[0]};
+    wire [15:0] block_count   = {body[5], body[4]};
+    wire [24:0] block_end     = {1'b0, block_address[25:2]} + {9'd0, block_count};
+    wire        block_ok      = block_address[31:26] == '0 && block_address[1:0] == 2'b00 &&
+                                block_end <= 25'h100_0000;
 
     // ---------------------------------------------------------------------
     // Register bus channels
@@ -161,15 +183,59 @@ module host_port
     assign tx_bus_req    = bus_req[DOM_TX];
     assign pix_l_bus_req = bus_req[DOM_PIX_L];
     assign pix_r_bus_req = bus_req[DOM_PIX_R];
+    assign rx_bus_req    = bus_req[DOM_RX];
 
     assign bus_rsp[DOM_USB]   = '0;
     assign bus_rsp[DOM_SYS]   = sys_bus_rsp;
     assign bus_rsp[DOM_SDRAM] = '0;
     assign bus_rsp[DOM_CORE]  = core_bus_rsp;
     assign bus_rsp[DOM_TX]    = tx_bus_rsp;
-    assign bus_rsp[DOM_RX]    = '0;
+    assign bus_rsp[DOM_RX]    = rx_bus_rsp;
     assign bus_rsp[DOM_PIX_L] = pix_l_bus_rsp;
     assign bus_rsp[DOM_PIX_R] = pix_r_bus_rsp;
+
+    // ---------------------------------------------------------------------
+    // Block read
+    // ---------------------------------------------------------------------
+
+    logic       read_start;
+    logic       read_answer;
+    logic [7:0] read_status;
+    logic       read_byte_valid;
+    logic [7:0] read_byte_data;
+    logic       read_byte_last;
+    logic       read_byte_ready;
+
+    host_read #(.TIMEOUT(TIMEOUT)) u_read (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .start         (read_start),
+        .start_address (block_address[25:2]),
+        .start_count   (block_count),
+        .sys_in_reset  (domain_in_reset[DOM_SYS]),
+        .answer        (read_answer),
+        .answer_status (read_status),
+        .byte_valid    (read_byte_valid),
+        .byte_data     (read_byte_data),
+        .byte_last     (read_byte_last),
+        .byte_ready    (read_byte_ready),
+        .clk_sys       (clk_sys),
+        .sys_rst_n     (domain_rst_n[DOM_SYS]),
+        .trace_running (trace_running),
+        .trace_arm     (trace_arm),
+        .req_valid     (req_valid),
+        .req_ready     (req_ready),
+        .req_addr      (req_addr),
+        .rd_valid      (rd_valid),
+        .rd_data       (rd_data)
+    );
+
+    // The header goes out first, then the count, words and trailer that
+    // the block read engine supplies
+    wire block_body = state == P_BLOCK && resp_index == 4'd4;
+
+    assign read_start      = state == P_EXEC && is_block && block_count != '0 && block_ok;
+    assign read_byte_ready = block_body && tx_ready;
 
     // ---------------------------------------------------------------------
     // Request parser and response builder
@@ -259,8 +325,13 @@ module host_port
                         end else begin
                             state <= P_WAIT;
                         end
+                    end else if (is_block && block_count == '0) begin
+                        resp_status     <= ST_BAD_COMMAND;
+                        evt_bad_command <= 1'b1;
+                    end else if (is_block && !block_ok) begin
+                        resp_status <= ST_BAD_ADDRESS;
                     end else if (is_block) begin
-                        resp_status <= ST_NOT_SUPPORTED;
+                        state <= P_READ;
                     end else if (is_status) begin
                         resp_status <= ST_OK;
                         resp_data   <= status_word;
@@ -284,7 +355,19 @@ module host_port
 
                 P_RESP: if (tx_ready) begin
                     resp_index <= resp_index + 1'b1;
-                    if (resp_index == 4'd4 + {1'b0, resp_length}) state <= P_SYNC;
+                    if (resp_index == 4'd4 + {1'b0, resp_length} + {3'd0, block_frame}) state <= P_SYNC;
+                end
+
+                P_READ: if (read_answer) begin
+                    state       <= P_BLOCK;
+                    resp_status <= read_status;
+                    evt_timeout[DOM_SYS] <= read_status == ST_TIMEOUT;
+                    evt_refused[DOM_SYS] <= read_status == ST_IN_RESET;
+                end
+
+                P_BLOCK: begin
+                    if (!block_body && tx_ready) resp_index <= resp_index + 1'b1;
+                    if (block_body && read_byte_valid && read_byte_last && tx_ready) state <= P_SYNC;
                 end
 
                 default: state <= P_SYNC;
@@ -298,7 +381,8 @@ module host_port
             4'd1:    tx_data = command;
             4'd2:    tx_data = tag;
             4'd3:    tx_data = resp_status;
-            4'd4:    tx_data = {5'd0, resp_length};
+            4'd4:    tx_data = block_body ? read_byte_data :
+                               block_frame ? 8'd0 : {5'd0, resp_length};
             4'd5:    tx_data = resp_data[7:0];
             4'd6:    tx_data = resp_data[15:8];
             4'd7:    tx_data = resp_data[23:16];
@@ -306,7 +390,7 @@ module host_port
         endcase
     end
 
-    assign tx_valid = state == P_RESP;
+    assign tx_valid = state == P_RESP || (state == P_BLOCK && (!block_body || read_byte_valid));
 
     // ---------------------------------------------------------------------
     // Local registers and resets

@@ -4,7 +4,10 @@
 
 module regs_pix
     import host_pkg::reg_req_t, host_pkg::reg_rsp_t, host_pkg::OFFSET_BITS;
-(
+#(
+    parameter int WIDTH  = 1280,
+    parameter int HEIGHT = 800
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  reg_req_t    bus_req,
@@ -52,18 +55,17 @@ module regs_pix
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scratch        <= '0;
-            cfg_width      <= 11'd1280;
-            cfg_height     <= 10'd800;
             clear_counters <= 1'b1;
         end else begin
             clear_counters <= wr_en && offset == 10'h001 && wdata[0];
             if (wr_en && offset == 10'h000) scratch <= wdata;
-            if (wr_en && offset == 10'h008) begin
-                cfg_width  <= wdata[10:0];
-                cfg_height <= wdata[25:16];
-            end
         end
     end
+
+    // The capture checks the synthesized frame size, so GEOMETRY only
+    // reports it
+    assign cfg_width  = 11'(WIDTH);
+    assign cfg_height = 10'(HEIGHT);
 
     // ---------------------------------------------------------------------
     // Sticky flags and counters
@@ -97,7 +99,7 @@ module regs_pix
             10'h001: rdata = '0;
             10'h004: begin rdata = {30'd0, resync, in_frame}; bad = write; end
             10'h005: rdata = {30'd0, sticky};
-            10'h008: rdata = {6'd0, cfg_height, 5'd0, cfg_width};
+            10'h008: begin rdata = {6'd0, cfg_height, 5'd0, cfg_width}; bad = write; end
             10'h010: begin rdata = count[0]; bad = write; end
             10'h011: begin rdata = count[1]; bad = write; end
             10'h012: begin rdata = count[2]; bad = write; end

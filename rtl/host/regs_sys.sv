@@ -34,15 +34,15 @@ module regs_sys
     input  logic        evt_pair_replayed,
     input  logic        evt_pair_passed,
 
-    // Status packet fields, the counters in their low 16 bits
+    // Status packet fields
     output logic [7:0]  status_sticky,
-    output logic [15:0] status_losses_l,
-    output logic [15:0] status_losses_r,
-    output logic [15:0] status_drops_l,
-    output logic [15:0] status_drops_r,
-    output logic [15:0] status_untagged_l,
-    output logic [15:0] status_untagged_r,
-    output logic [15:0] status_pairs_passed,
+    output logic [31:0] status_losses_l,
+    output logic [31:0] status_losses_r,
+    output logic [31:0] status_drops_l,
+    output logic [31:0] status_drops_r,
+    output logic [31:0] status_untagged_l,
+    output logic [31:0] status_untagged_r,
+    output logic [31:0] status_pairs_passed,
 
     // SDRAM arbiter
     input  logic        sdram_busy,
@@ -52,7 +52,9 @@ module regs_sys
     input  logic [15:0] sdram_wait,
 
     // I2C master
-    output logic [15:0] cfg_i2c_divider,
+    output logic [15:0] cfg_i2c_low,
+    output logic [15:0] cfg_i2c_high,
+    output logic [31:0] cfg_i2c_timeout,
     output logic        i2c_cmd_valid,
     output logic [7:0]  i2c_cmd_data,
     output logic        i2c_cmd_start,
@@ -63,10 +65,42 @@ module regs_sys
     input  logic        i2c_busy,
     input  logic        i2c_nack,
     input  logic        i2c_lost,
-    input  logic [7:0]  i2c_rdata
+    input  logic        i2c_timeout,
+    input  logic        i2c_rejected,
+    input  logic        i2c_owned,
+    input  logic [7:0]  i2c_rdata,
+
+    // MDIO master and PHY reset
+    output logic        mdio_cmd_valid,
+    output logic [4:0]  mdio_cmd_register,
+    output logic [4:0]  mdio_cmd_phy,
+    output logic        mdio_cmd_write,
+    output logic [15:0] cfg_mdio_data,
+    input  logic        mdio_busy,
+    input  logic        mdio_absent,
+    input  logic        mdio_rejected,
+    input  logic [15:0] mdio_rdata,
+    output logic        cfg_phy_reset,
+
+    // Trace writer
+    output logic        cmd_trace_arm,
+    output logic        cmd_trace_stop,
+    output logic        cmd_trace_force,
+    output logic [5:0]  cfg_trace_trigger,
+    output logic [23:0] cfg_trace_post_count,
+    output logic        cfg_trace_events,
+    input  logic        trace_running,
+    input  logic        trace_triggered,
+    input  logic        trace_wrapped,
+    input  logic [25:0] trace_start_addr,
+    input  logic [25:0] trace_trig_addr,
+    input  logic [25:0] trace_end_addr,
+    input  logic [25:0] trace_write_addr,
+    input  logic        evt_trace_word
 );
 
     localparam logic [31:0] LATENCY_MAX = 32'd1_950_000;
+    localparam logic [31:0] POST_MAX    = 32'd15_204_320;
 
     logic [OFFSET_BITS-1:0] offset;
     logic                   write;
@@ -83,6 +117,7 @@ module regs_sys
     logic [31:0] stat [9];
     logic [15:0] wait_max;
     logic [31:0] count_read;
+    logic [31:0] trace_words [1];
     logic [31:0] stat_read;
 
     reg_target #(.READ_CYCLES(3)) u_target (
@@ -105,6 +140,8 @@ module regs_sys
     wire write_control = wr_en && offset == 10'h001;
     wire write_sticky  = wr_en && offset == 10'h005;
     wire write_i2c     = wr_en && offset == 10'h031;
+    wire write_mdio    = wr_en && offset == 10'h038;
+    wire write_trace   = wr_en && offset == 10'h040;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -113,7 +150,14 @@ module regs_sys
             cfg_latency_limit  <= 32'd1_500_000;
             cfg_trigger_enable <= 1'b1;
             cfg_trigger_preset <= '0;
-            cfg_i2c_divider    <= 16'd312;
+            cfg_i2c_low          <= 16'd625;
+            cfg_i2c_high         <= 16'd625;
+            cfg_i2c_timeout      <= 32'd1_250_000;
+            cfg_mdio_data        <= '0;
+            cfg_phy_reset        <= 1'b0;
+            cfg_trace_trigger    <= '0;
+            cfg_trace_post_count <= '0;
+            cfg_trace_events     <= 1'b0;
         end else if (wr_en) begin
             case (offset)
                 10'h000: scratch            <= wdata;
@@ -121,7 +165,16 @@ module regs_sys
                 10'h009: cfg_latency_limit  <= (wdata > LATENCY_MAX) ? LATENCY_MAX : wdata;
                 10'h00A: cfg_trigger_enable <= wdata[0];
                 10'h00C: cfg_trigger_preset <= wdata;
-                10'h030: cfg_i2c_divider    <= wdata[15:0];
+                10'h030: begin
+                    cfg_i2c_low  <= wdata[15:0];
+                    cfg_i2c_high <= wdata[31:16];
+                end
+                10'h033: cfg_i2c_timeout    <= wdata;
+                10'h039: cfg_mdio_data      <= wdata[15:0];
+                10'h03B: cfg_phy_reset      <= wdata[0];
+                10'h042: cfg_trace_trigger  <= wdata[5:0];
+                10'h044: cfg_trace_post_count <= (wdata > POST_MAX) ? POST_MAX[23:0] : wdata[23:0];
+                10'h049: cfg_trace_events   <= wdata[0];
                 default: ;
             endcase
         end
@@ -139,11 +192,27 @@ module regs_sys
             i2c_cmd_write      <= 1'b0;
             i2c_cmd_read       <= 1'b0;
             i2c_cmd_nack       <= 1'b0;
+            mdio_cmd_valid     <= 1'b0;
+            mdio_cmd_register  <= '0;
+            mdio_cmd_phy       <= '0;
+            mdio_cmd_write     <= 1'b0;
+            cmd_trace_arm      <= 1'b0;
+            cmd_trace_stop     <= 1'b0;
+            cmd_trace_force    <= 1'b0;
         end else begin
             clear_counters     <= write_control && wdata[0];
             cmd_trigger_preset <= write_control && wdata[1];
             clear_stats        <= write_control && wdata[2];
             i2c_cmd_valid      <= write_i2c && |wdata[11:8];
+            mdio_cmd_valid     <= write_mdio && wdata[11];
+            cmd_trace_arm      <= write_trace && wdata[0];
+            cmd_trace_stop     <= write_trace && wdata[1];
+            cmd_trace_force    <= write_trace && wdata[2];
+            if (write_mdio) begin
+                mdio_cmd_register <= wdata[4:0];
+                mdio_cmd_phy      <= wdata[9:5];
+                mdio_cmd_write    <= wdata[10];
+            end
             if (write_i2c) begin
                 i2c_cmd_data  <= wdata[7:0];
                 i2c_cmd_start <= wdata[8];
@@ -179,13 +248,20 @@ module regs_sys
 
     // Status packet fields
     assign status_sticky       = sticky;
-    assign status_drops_l      = count[2][15:0];
-    assign status_drops_r      = count[3][15:0];
-    assign status_untagged_l   = count[4][15:0];
-    assign status_untagged_r   = count[5][15:0];
-    assign status_losses_l     = count[6][15:0];
-    assign status_losses_r     = count[7][15:0];
-    assign status_pairs_passed = count[9][15:0];
+    assign status_drops_l      = count[2];
+    assign status_drops_r      = count[3];
+    assign status_untagged_l   = count[4];
+    assign status_untagged_r   = count[5];
+    assign status_losses_l     = count[6];
+    assign status_losses_r     = count[7];
+    assign status_pairs_passed = count[9];
+
+    reg_counters #(.COUNT(1)) u_trace_words (
+        .clk         (clk),
+        .clear       (clear_counters),
+        .event_pulse (evt_trace_word),
+        .value       (trace_words)
+    );
 
     reg_counters #(.COUNT(9)) u_stats (
         .clk         (clk),
@@ -217,7 +293,6 @@ module regs_sys
     logic        read_bad;
     wire         in_counters = read_offset >= 10'h010 && read_offset <= 10'h01B;
     wire         in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
-    wire         in_trace    = read_offset >= 10'h040 && read_offset <= 10'h04F;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -242,9 +317,12 @@ module regs_sys
             read_stats    <= in_stats;
             case (read_offset)
                 10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00C,
-                10'h030, 10'h031:                   read_bad <= 1'b0;
-                10'h004, 10'h00B, 10'h029, 10'h032: read_bad <= read_write;
-                default: read_bad <= in_counters || in_stats ? read_write : !in_trace;
+                10'h030, 10'h031, 10'h033, 10'h038, 10'h039, 10'h03B,
+                10'h040, 10'h042, 10'h044, 10'h049: read_bad <= 1'b0;
+                10'h004, 10'h00B, 10'h029, 10'h032, 10'h03A,
+                10'h041, 10'h045, 10'h046, 10'h047, 10'h048,
+                10'h04A:                            read_bad <= read_write;
+                default: read_bad <= in_counters || in_stats ? read_write : 1'b1;
             endcase
             count_read <= (read_offset[3:0] < 4'd12) ? count[read_offset[3:0]] : '0;
             stat_read  <= (read_offset[3:0] < 4'd9)  ? stat[read_offset[3:0]]  : '0;
@@ -258,8 +336,22 @@ module regs_sys
                 7'h0B:   register_read <= trigger_count;
                 7'h0C:   register_read <= cfg_trigger_preset;
                 7'h29:   register_read <= {16'd0, wait_max};
-                7'h30:   register_read <= {16'd0, cfg_i2c_divider};
-                7'h32:   register_read <= {16'd0, i2c_rdata, 5'd0, i2c_lost, i2c_nack, i2c_busy};
+                7'h30:   register_read <= {cfg_i2c_high, cfg_i2c_low};
+                7'h32:   register_read <= {16'd0, i2c_rdata, 2'd0, i2c_owned, i2c_rejected, i2c_timeout,
+                                           i2c_lost, i2c_nack, i2c_busy};
+                7'h33:   register_read <= cfg_i2c_timeout;
+                7'h39:   register_read <= {16'd0, cfg_mdio_data};
+                7'h3A:   register_read <= {mdio_rdata, 13'd0, mdio_rejected, mdio_absent, mdio_busy};
+                7'h3B:   register_read <= {31'd0, cfg_phy_reset};
+                7'h41:   register_read <= {29'd0, trace_wrapped, trace_triggered, trace_running};
+                7'h42:   register_read <= {26'd0, cfg_trace_trigger};
+                7'h44:   register_read <= {8'd0, cfg_trace_post_count};
+                7'h45:   register_read <= {6'd0, trace_start_addr};
+                7'h46:   register_read <= {6'd0, trace_trig_addr};
+                7'h47:   register_read <= {6'd0, trace_end_addr};
+                7'h48:   register_read <= {6'd0, trace_write_addr};
+                7'h49:   register_read <= {31'd0, cfg_trace_events};
+                7'h4A:   register_read <= trace_words[0];
                 default: register_read <= '0;
             endcase
         end

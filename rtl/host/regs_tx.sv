@@ -18,11 +18,14 @@ module regs_tx
     output logic [47:0] cfg_dest_mac,
 
     input  logic        link_up,
+    input  logic        rx_clock,
     input  logic        evt_pair_forwarded,
     input  logic        evt_packet,
     input  logic        evt_abort_sent,
     input  logic        evt_status_packet,
-    input  logic        evt_overrun
+    input  logic        evt_overrun,
+    input  logic        evt_arp_reply,
+    input  logic        evt_arp_drop
 );
 
     logic [OFFSET_BITS-1:0] offset;
@@ -35,7 +38,7 @@ module regs_tx
     logic [31:0] scratch;
     logic [1:0]  sticky;
     logic        clear_counters;
-    logic [31:0] count [5];
+    logic [31:0] count [7];
 
     reg_target #(.READ_CYCLES(2)) u_target (
         .clk        (clk),
@@ -95,11 +98,11 @@ module regs_tx
         else                   sticky <= sticky | sticky_set;
     end
 
-    reg_counters #(.COUNT(5)) u_counters (
+    reg_counters #(.COUNT(7)) u_counters (
         .clk         (clk),
         .clear       (clear_counters),
-        .event_pulse ({evt_overrun, evt_status_packet, evt_abort_sent, evt_packet,
-                       evt_pair_forwarded}),
+        .event_pulse ({evt_arp_drop, evt_arp_reply, evt_overrun, evt_status_packet,
+                       evt_abort_sent, evt_packet, evt_pair_forwarded}),
         .value       (count)
     );
 
@@ -118,7 +121,7 @@ module regs_tx
         end else begin
             case (offset[4:0])
                 5'h00:   rdata <= scratch;
-                5'h04:   rdata <= {31'd0, link_up};
+                5'h04:   rdata <= {30'd0, rx_clock, link_up};
                 5'h05:   rdata <= {30'd0, sticky};
                 5'h08:   rdata <= cfg_mac[31:0];
                 5'h09:   rdata <= {16'd0, cfg_mac[47:32]};
@@ -132,6 +135,8 @@ module regs_tx
                 5'h12:   rdata <= count[2];
                 5'h13:   rdata <= count[3];
                 5'h14:   rdata <= count[4];
+                5'h15:   rdata <= count[5];
+                5'h16:   rdata <= count[6];
                 default: rdata <= '0;
             endcase
 
@@ -139,7 +144,7 @@ module regs_tx
                 10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00B,
                 10'h00C, 10'h00D, 10'h00E:                   bad <= 1'b0;
                 10'h004, 10'h010, 10'h011, 10'h012, 10'h013,
-                10'h014:                                     bad <= write;
+                10'h014, 10'h015, 10'h016:                   bad <= write;
                 default:                                     bad <= 1'b1;
             endcase
         end

@@ -28,6 +28,11 @@ module net_mac_tx
     input  logic [15:0] rows_broken,
     output logic        status_taken,
 
+    input  logic        reply_valid,
+    input  logic [47:0] reply_mac,
+    input  logic [31:0] reply_ip,
+    output logic        reply_pop,
+
     output logic        buffer_re,
     output logic [11:0] buffer_ra,
     input  logic [15:0] buffer_rd,
@@ -38,13 +43,15 @@ module net_mac_tx
     output logic        evt_packet,
     output logic        evt_pair_forwarded,
     output logic        evt_abort_sent,
-    output logic        evt_status_packet
+    output logic        evt_status_packet,
+    output logic        evt_arp_reply
 );
 
     localparam int SEGMENT     = WIDTH / 2;
     localparam int DATA_BYTES  = 2 * SEGMENT;
     localparam int FIXED_BYTES = HEADER_BYTES + STATUS_BYTES;
     localparam int FIXED_WORDS = (FIXED_BYTES + 7) / 8;
+    localparam int ARP_WORDS   = 5;
 
     // Untagged frames of at most 1,518 bytes with the FCS
     initial begin
@@ -74,6 +81,7 @@ module net_mac_tx
     logic        is_data;
     logic        is_abort;
     logic        is_status;
+    logic        is_arp;
     logic        end_of_frame;
     logic [15:0] next_identification;
     logic [31:0] frames_forwarded;
@@ -106,33 +114,38 @@ module net_mac_tx
     // taken, except by cfg_enable, which is then a cycle late.
     logic want_status;
     logic want_queue;
+    logic want_arp;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             want_status <= 1'b0;
             want_queue  <= 1'b0;
+            want_arp    <= 1'b0;
         end else begin
             want_status <= status_due && cfg_enable && !status_taken;
             want_queue  <= queue_valid && !queue_pop;
+            want_arp    <= reply_valid && cfg_enable && !reply_pop;
         end
     end
 
     wire idle        = phase == PHASE_IDLE;
     wire take_status = idle && want_status;
     wire take_queue  = idle && !want_status && want_queue;
-    wire start       = take_status || take_queue;
+    wire take_arp    = idle && !want_status && !want_queue && want_arp;
+    wire start       = take_status || take_queue || take_arp;
     wire take_data   = take_queue && !queue_head.abort_frame;
     wire take_abort  = take_queue && queue_head.abort_frame;
 
     assign status_taken = take_status;
     assign queue_pop    = take_queue;
+    assign reply_pop    = take_arp;
 
     always_ff @(posedge clk) begin
         if (start) begin
-            dst_mac        <= cfg_dest_mac;
+            dst_mac        <= take_arp ? reply_mac : cfg_dest_mac;
             src_mac        <= cfg_mac;
             src_ip         <= cfg_ip;
-            dst_ip         <= cfg_dest_ip;
+            dst_ip         <= take_arp ? reply_ip : cfg_dest_ip;
             src_port       <= cfg_udp_source;
             dst_port       <= cfg_udp_dest;
             identification <= next_identification;
@@ -193,6 +206,7 @@ module net_mac_tx
             is_data             <= 1'b0;
             is_abort            <= 1'b0;
             is_status           <= 1'b0;
+            is_arp              <= 1'b0;
             end_of_frame        <= 1'b0;
             next_identification <= '0;
             frames_forwarded    <= '0;
@@ -201,11 +215,13 @@ module net_mac_tx
             evt_pair_forwarded  <= 1'b0;
             evt_abort_sent      <= 1'b0;
             evt_status_packet   <= 1'b0;
+            evt_arp_reply       <= 1'b0;
         end else begin
             evt_packet         <= 1'b0;
             evt_pair_forwarded <= 1'b0;
             evt_abort_sent     <= 1'b0;
             evt_status_packet  <= 1'b0;
+            evt_arp_reply      <= 1'b0;
             count <= (last || phase == PHASE_IDLE) ? '0 : count + 1'b1;
             last  <= last_next;
             case (phase)
@@ -214,11 +230,12 @@ module net_mac_tx
                     is_data             <= take_data;
                     is_abort            <= take_abort;
                     is_status           <= take_status;
+                    is_arp              <= take_arp;
                     end_of_frame        <= take_data && queue_head.end_of_frame;
-                    next_identification <= next_identification + 1'b1;
-                    if (take_data)       frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
-                    else if (take_abort) frame_second_last <= 11'(MIN_FRAME - 2);
-                    else                 frame_second_last <= 11'(FIXED_BYTES - 2);
+                    if (!take_arp) next_identification <= next_identification + 1'b1;
+                    if (take_data)                   frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
+                    else if (take_abort || take_arp) frame_second_last <= 11'(MIN_FRAME - 2);
+                    else                             frame_second_last <= 11'(FIXED_BYTES - 2);
                 end
                 PHASE_PREAMBLE: if (last) phase <= PHASE_FRAME;
                 PHASE_FRAME:    if (last) phase <= PHASE_FCS;
@@ -228,6 +245,7 @@ module net_mac_tx
                     evt_pair_forwarded <= is_data && end_of_frame;
                     evt_abort_sent     <= is_abort;
                     evt_status_packet  <= is_status;
+                    evt_arp_reply      <= is_arp;
                     if (is_data && end_of_frame) frames_forwarded <= frames_forwarded + 1'b1;
                     if (is_abort)                frames_aborted   <= frames_aborted + 1'b1;
                 end
@@ -341,11 +359,22 @@ module net_mac_tx
         status_payload, {8*(8*FIXED_WORDS-FIXED_BYTES){1'b0}}
     };
 
+    // ARP reply, words 1 to 5 after the shared first word, then padding
+    wire [64*ARP_WORDS-1:0] arp = {
+        src_mac[31:0], 16'h0806, 16'h0001,
+        16'h0800, 8'd6, 8'd4, 16'h0002, src_mac[47:32],
+        src_mac[31:0], src_ip,
+        dst_mac, dst_ip[31:16],
+        dst_ip[15:0], 48'h0
+    };
+
     // The fixed bytes are picked in two registered steps, word then byte,
     // from an offset that runs two cycles ahead of the frame offset. The
     // word is chosen by a one-hot register, which keeps the select short.
+    // An ARP reply shares word 0 and then moves to its own one-hot register.
     logic [6:0]  ahead;
     logic [FIXED_WORDS-1:0] word_hot;
+    logic [ARP_WORDS-1:0]   arp_hot;
     logic [63:0] fixed_word;
     logic [2:0]  fixed_lane;
     logic [7:0]  fixed_byte;
@@ -353,13 +382,21 @@ module net_mac_tx
     always_ff @(posedge clk) begin
         ahead <= start ? 7'(-6) : ahead + 1'b1;
 
-        if (start)                    word_hot <= '0;
-        else if (ahead == 7'h7F)      word_hot <= FIXED_WORDS'(1);
-        else if (ahead[2:0] == 3'd7)  word_hot <= word_hot << 1;
+        if (start) begin
+            word_hot <= '0;
+            arp_hot  <= '0;
+        end else if (ahead == 7'h7F) begin
+            word_hot <= FIXED_WORDS'(1);
+        end else if (ahead[2:0] == 3'd7) begin
+            word_hot <= is_arp ? '0 : word_hot << 1;
+            arp_hot  <= {arp_hot[ARP_WORDS-2:0], is_arp && word_hot[0]};
+        end
 
         fixed_word <= '0;
         for (int i = 0; i < FIXED_WORDS; i++)
             if (word_hot[i]) fixed_word <= fixed[64*(FIXED_WORDS-1-i) +: 64];
+        for (int i = 0; i < ARP_WORDS; i++)
+            if (arp_hot[i]) fixed_word <= arp[64*(ARP_WORDS-1-i) +: 64];
 
         fixed_lane <= ahead[2:0];
         fixed_byte <= fixed_word[8*(7 - 32'(fixed_lane)) +: 8];

@@ -30,13 +30,13 @@ package net_pkg;
     typedef struct packed {
         logic [31:0] trigger_count;
         logic [15:0] flags;
-        logic [15:0] losses_left;
-        logic [15:0] losses_right;
-        logic [15:0] drops_left;
-        logic [15:0] drops_right;
-        logic [15:0] untagged_left;
-        logic [15:0] untagged_right;
-        logic [15:0] pairs_passed;
+        logic [31:0] losses_left;
+        logic [31:0] losses_right;
+        logic [31:0] drops_left;
+        logic [31:0] drops_right;
+        logic [31:0] untagged_left;
+        logic [31:0] untagged_right;
+        logic [31:0] pairs_passed;
     } snapshot_t;
 
     // -----------------------------------------------------------------------
@@ -44,7 +44,7 @@ package net_pkg;
     // -----------------------------------------------------------------------
 
     localparam logic [15:0] MAGIC   = 16'h4853;
-    localparam logic [7:0]  VERSION = 8'd1;
+    localparam logic [7:0]  VERSION = 8'd2;
 
     localparam int FLAG_END_OF_FRAME = 0;
     localparam int FLAG_ABORT        = 1;
@@ -54,7 +54,7 @@ package net_pkg;
     localparam int LINK_STALE   = 1;
 
     localparam int HEADER_BYTES = 58;
-    localparam int STATUS_BYTES = 26;
+    localparam int STATUS_BYTES = 40;
     localparam int MIN_FRAME    = 60;
     localparam int GAP_BYTES    = 12;
 

@@ -1,5 +1,5 @@
 // ===========================================================================
-// net_top.sv : output bridge, framer and Ethernet transmit
+// net_top.sv : output bridge, Ethernet transmit and ARP receive
 // ===========================================================================
 
 module net_top
@@ -25,13 +25,13 @@ module net_top
     input  logic        sys_trigger,
     input  logic [31:0] sys_trigger_count,
     input  logic [15:0] sys_status_flags,
-    input  logic [15:0] sys_losses_left,
-    input  logic [15:0] sys_losses_right,
-    input  logic [15:0] sys_drops_left,
-    input  logic [15:0] sys_drops_right,
-    input  logic [15:0] sys_untagged_left,
-    input  logic [15:0] sys_untagged_right,
-    input  logic [15:0] sys_pairs_passed,
+    input  logic [31:0] sys_losses_left,
+    input  logic [31:0] sys_losses_right,
+    input  logic [31:0] sys_drops_left,
+    input  logic [31:0] sys_drops_right,
+    input  logic [31:0] sys_untagged_left,
+    input  logic [31:0] sys_untagged_right,
+    input  logic [31:0] sys_pairs_passed,
 
     // Transmit
     input  logic        clk_tx,
@@ -52,16 +52,25 @@ module net_top
     output logic [3:0]  txd_fall,
     output logic        txctl_rise,
     output logic        txctl_fall,
+    output logic        evt_arp_reply,
+    output logic        evt_arp_drop,
+    output logic        link_up,
+    output logic        rx_clock,
 
-    // Receive, reserved for the receive path
-    /* verilator lint_off UNUSEDSIGNAL */
+    // Receive
     input  logic        clk_rx,
     input  logic        rx_rst_n,
     input  logic [3:0]  rxd_rise,
     input  logic [3:0]  rxd_fall,
     input  logic        rxctl_rise,
-    input  logic        rxctl_fall
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic        rxctl_fall,
+    output logic        rx_evt_frame,
+    output logic        rx_evt_fcs_error,
+    output logic        rx_evt_drop,
+    output logic        rx_evt_arp_request,
+    output logic        rx_link,
+    output logic        rx_duplex,
+    output logic [1:0]  rx_speed
 );
 
     // ---------------------------------------------------------------------
@@ -180,6 +189,83 @@ module net_top
     );
 
     // ---------------------------------------------------------------------
+    // Receive and ARP
+    // ---------------------------------------------------------------------
+
+    // The own addresses cross as quasi-static values, because the host
+    // changes them only while the link is idle.
+    logic [47:0] rx_own_mac;
+    logic [31:0] rx_own_ip;
+
+    cdc_bit_sync #(.WIDTH(80)) u_own_sync (
+        .clk   (clk_rx),
+        .rst_n (rx_rst_n),
+        .d     ({cfg_mac, cfg_ip}),
+        .q     ({rx_own_mac, rx_own_ip})
+    );
+
+    logic        request_valid;
+    logic [47:0] request_mac;
+    logic [31:0] request_ip;
+    logic        request_busy;
+    logic        request_lost;
+
+    net_rx u_rx (
+        .clk             (clk_rx),
+        .rst_n           (rx_rst_n),
+        .rxd_rise        (rxd_rise),
+        .rxd_fall        (rxd_fall),
+        .rxctl_rise      (rxctl_rise),
+        .rxctl_fall      (rxctl_fall),
+        .own_mac         (rx_own_mac),
+        .own_ip          (rx_own_ip),
+        .request_valid   (request_valid),
+        .request_mac     (request_mac),
+        .request_ip      (request_ip),
+        .request_busy    (request_busy),
+        .request_lost    (request_lost),
+        .evt_frame       (rx_evt_frame),
+        .evt_fcs_error   (rx_evt_fcs_error),
+        .evt_drop        (rx_evt_drop),
+        .evt_arp_request (rx_evt_arp_request),
+        .link            (rx_link),
+        .duplex          (rx_duplex),
+        .speed           (rx_speed)
+    );
+
+    logic        reply_valid;
+    logic [47:0] reply_mac;
+    logic [31:0] reply_ip;
+    logic        reply_pop;
+
+    net_arp_queue u_arp_queue (
+        .clk_rx        (clk_rx),
+        .rx_rst_n      (rx_rst_n),
+        .request_valid (request_valid),
+        .request_mac   (request_mac),
+        .request_ip    (request_ip),
+        .request_busy  (request_busy),
+        .request_lost  (request_lost),
+        .clk_tx        (clk_tx),
+        .tx_rst_n      (tx_rst_n),
+        .reply_valid   (reply_valid),
+        .reply_mac     (reply_mac),
+        .reply_ip      (reply_ip),
+        .reply_pop     (reply_pop),
+        .evt_arp_drop  (evt_arp_drop)
+    );
+
+    net_rx_clock u_rx_clock (
+        .clk_rx   (clk_rx),
+        .rx_rst_n (rx_rst_n),
+        .rx_link  (rx_link),
+        .clk_tx   (clk_tx),
+        .tx_rst_n (tx_rst_n),
+        .rx_clock (rx_clock),
+        .link_up  (link_up)
+    );
+
+    // ---------------------------------------------------------------------
     // MAC and RGMII
     // ---------------------------------------------------------------------
 
@@ -204,6 +290,10 @@ module net_top
         .status_link_flags  (link_flags),
         .rows_broken        (rows_broken),
         .status_taken       (status_taken),
+        .reply_valid        (reply_valid),
+        .reply_mac          (reply_mac),
+        .reply_ip           (reply_ip),
+        .reply_pop          (reply_pop),
         .buffer_re          (buffer_re),
         .buffer_ra          (buffer_ra),
         .buffer_rd          (buffer_rd),
@@ -212,7 +302,8 @@ module net_top
         .evt_packet         (evt_packet),
         .evt_pair_forwarded (evt_pair_forwarded),
         .evt_abort_sent     (evt_abort_sent),
-        .evt_status_packet  (evt_status_packet)
+        .evt_status_packet  (evt_status_packet),
+        .evt_arp_reply      (evt_arp_reply)
     );
 
     net_rgmii_tx u_rgmii (

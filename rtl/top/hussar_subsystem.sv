@@ -127,15 +127,39 @@ module hussar_subsystem
     // every clock runs as well.
     assign status = &domain_rst_n;
 
-    // The PHY follows power-on only, so that no domain reset drops the link.
-    assign phy_rst_n = por_n;
+    // The PHY follows power-on and PHY_CONTROL.RESET only, so that no
+    // domain reset drops the link.
+    logic cfg_phy_reset;
+
+    assign phy_rst_n = por_n && !cfg_phy_reset;
+
+    // Power-on reset in clk_sys for the MDIO frame sequencer, which must
+    // finish a frame that a clk_sys or board reset cuts
+    logic sys_por_rst_n;
+
+    cdc_reset_sync u_sys_por_sync (
+        .clk    (clk_sys),
+        .arst_n (por_n && pll_lock),
+        .rst_n  (sys_por_rst_n)
+    );
 
     // -----------------------------------------------------------------------
     // Host port and register bus
     // -----------------------------------------------------------------------
 
-    reg_req_t sys_req, core_req, tx_req, pix_l_req, pix_r_req;
-    reg_rsp_t sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp;
+    reg_req_t sys_req, core_req, tx_req, rx_req, pix_l_req, pix_r_req;
+    reg_rsp_t sys_rsp, core_rsp, tx_rsp, rx_rsp, pix_l_rsp, pix_r_rsp;
+
+    logic        trace_running, trace_arm;
+    logic        read_req_valid;
+    logic [18:0] read_req_addr;
+    // Only the replay and the block read take read data, and only the
+    // capture ports and the trace writer pop write data.
+    logic [4:0]       sdram_req_ready;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [4:0]       sdram_wr_pop, sdram_rd_valid;
+    logic [4:0][31:0] sdram_rd_data;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     host_port u_host (
         .clk           (clk_usb),
@@ -159,7 +183,17 @@ module hussar_subsystem
         .pix_l_bus_req (pix_l_req),
         .pix_l_bus_rsp (pix_l_rsp),
         .pix_r_bus_req (pix_r_req),
-        .pix_r_bus_rsp (pix_r_rsp)
+        .pix_r_bus_rsp (pix_r_rsp),
+        .rx_bus_req    (rx_req),
+        .rx_bus_rsp    (rx_rsp),
+        .clk_sys       (clk_sys),
+        .trace_running (trace_running),
+        .trace_arm     (trace_arm),
+        .req_valid     (read_req_valid),
+        .req_ready     (sdram_req_ready[4]),
+        .req_addr      (read_req_addr),
+        .rd_valid      (sdram_rd_valid[4]),
+        .rd_data       (sdram_rd_data[4])
     );
 
     // -----------------------------------------------------------------------
@@ -194,12 +228,6 @@ module hussar_subsystem
     logic [31:0] last_frame_count;
     logic        evt_underrun, evt_abort;
 
-    // The handshakes of clients 3 and 4 and the read data of the capture
-    // clients have no consumer.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [4:0]       sdram_req_ready, sdram_wr_pop, sdram_rd_valid;
-    logic [4:0][31:0] sdram_rd_data;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     input_bridge #(
         .WIDTH         (WIDTH),
@@ -285,40 +313,85 @@ module hussar_subsystem
     assign bridge_req_ready = sdram_req_ready[2:0];
     assign bridge_wr_pop    = sdram_wr_pop[1:0];
 
-    // The I2C master is not built. Both lines stay released and its status
-    // reads zero.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [15:0] cfg_i2c_divider;
+    // -----------------------------------------------------------------------
+    // Sensor I2C and PHY management
+    // -----------------------------------------------------------------------
+
+    logic [15:0] cfg_i2c_low, cfg_i2c_high;
+    logic [31:0] cfg_i2c_timeout;
     logic        i2c_cmd_valid, i2c_cmd_start, i2c_cmd_stop;
     logic        i2c_cmd_write, i2c_cmd_read, i2c_cmd_nack;
     logic [7:0]  i2c_cmd_data;
-    logic [1:0]  i2c_lines;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        i2c_busy, i2c_nack, i2c_lost, i2c_timeout, i2c_rejected, i2c_owned;
+    logic [7:0]  i2c_rdata;
 
-    assign i2c_lines   = {i2c_sda_in, i2c_scl_in};
-    assign i2c_scl_low = 1'b0;
-    assign i2c_sda_low = 1'b0;
+    i2c_master u_i2c (
+        .clk         (clk_sys),
+        .rst_n       (sys_rst_n),
+        .cfg_low     (cfg_i2c_low),
+        .cfg_high    (cfg_i2c_high),
+        .cfg_timeout (cfg_i2c_timeout),
+        .cmd_valid   (i2c_cmd_valid),
+        .cmd_data    (i2c_cmd_data),
+        .cmd_start   (i2c_cmd_start),
+        .cmd_stop    (i2c_cmd_stop),
+        .cmd_write   (i2c_cmd_write),
+        .cmd_read    (i2c_cmd_read),
+        .cmd_nack    (i2c_cmd_nack),
+        .busy        (i2c_busy),
+        .nack        (i2c_nack),
+        .lost        (i2c_lost),
+        .timeout     (i2c_timeout),
+        .rejected    (i2c_rejected),
+        .owned       (i2c_owned),
+        .rdata       (i2c_rdata),
+        .scl_in      (i2c_scl_in),
+        .sda_in      (i2c_sda_in),
+        .scl_low     (i2c_scl_low),
+        .sda_low     (i2c_sda_low)
+    );
 
-    // The MDIO master is not built. MDC stays low and MDIO released.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic mdio_line;
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic        mdio_cmd_valid, mdio_cmd_write;
+    logic [4:0]  mdio_cmd_register, mdio_cmd_phy;
+    logic [15:0] cfg_mdio_data;
+    logic        mdio_busy, mdio_absent, mdio_rejected;
+    logic [15:0] mdio_rdata;
 
-    assign mdio_line    = phy_mdio_in;
-    assign phy_mdc      = 1'b0;
-    assign phy_mdio_out = 1'b0;
-    assign phy_mdio_oe  = 1'b0;
+    mdio_master u_mdio (
+        .clk          (clk_sys),
+        .rst_n        (sys_rst_n),
+        .por_rst_n    (sys_por_rst_n),
+        .cmd_valid    (mdio_cmd_valid),
+        .cmd_register (mdio_cmd_register),
+        .cmd_phy      (mdio_cmd_phy),
+        .cmd_write    (mdio_cmd_write),
+        .cmd_data     (cfg_mdio_data),
+        .busy         (mdio_busy),
+        .absent       (mdio_absent),
+        .rejected     (mdio_rejected),
+        .rdata        (mdio_rdata),
+        .mdc          (phy_mdc),
+        .mdio_in      (phy_mdio_in),
+        .mdio_out     (phy_mdio_out),
+        .mdio_oe      (phy_mdio_oe)
+    );
 
     // -----------------------------------------------------------------------
     // System registers
     // -----------------------------------------------------------------------
 
+    logic        cmd_trace_arm, cmd_trace_stop, cmd_trace_force, cfg_trace_events;
+    logic [5:0]  cfg_trace_trigger;
+    logic [23:0] cfg_trace_post_count;
+    logic        trace_triggered, trace_wrapped, evt_trace_word;
+    logic [25:0] trace_start_addr, trace_trig_addr, trace_end_addr, trace_write_addr;
+
     logic        sdram_busy, sdram_data, sdram_refresh;
     logic [4:0]  sdram_grant;
     logic [15:0] sdram_wait;
     logic [7:0]  status_sticky;
-    logic [15:0] status_losses_l, status_losses_r, status_drops_l, status_drops_r;
-    logic [15:0] status_untagged_l, status_untagged_r, status_pairs_passed;
+    logic [31:0] status_losses_l, status_losses_r, status_drops_l, status_drops_r;
+    logic [31:0] status_untagged_l, status_untagged_r, status_pairs_passed;
 
     regs_sys u_regs_sys (
         .clk                 (clk_sys),
@@ -358,18 +431,47 @@ module hussar_subsystem
         .sdram_refresh       (sdram_refresh),
         .sdram_grant         (sdram_grant),
         .sdram_wait          (sdram_wait),
-        .cfg_i2c_divider     (cfg_i2c_divider),
-        .i2c_cmd_valid       (i2c_cmd_valid),
-        .i2c_cmd_data        (i2c_cmd_data),
-        .i2c_cmd_start       (i2c_cmd_start),
-        .i2c_cmd_stop        (i2c_cmd_stop),
-        .i2c_cmd_write       (i2c_cmd_write),
-        .i2c_cmd_read        (i2c_cmd_read),
-        .i2c_cmd_nack        (i2c_cmd_nack),
-        .i2c_busy            (1'b0),
-        .i2c_nack            (1'b0),
-        .i2c_lost            (1'b0),
-        .i2c_rdata           (8'd0)
+        .cfg_i2c_low          (cfg_i2c_low),
+        .cfg_i2c_high         (cfg_i2c_high),
+        .cfg_i2c_timeout      (cfg_i2c_timeout),
+        .i2c_cmd_valid        (i2c_cmd_valid),
+        .i2c_cmd_data         (i2c_cmd_data),
+        .i2c_cmd_start        (i2c_cmd_start),
+        .i2c_cmd_stop         (i2c_cmd_stop),
+        .i2c_cmd_write        (i2c_cmd_write),
+        .i2c_cmd_read         (i2c_cmd_read),
+        .i2c_cmd_nack         (i2c_cmd_nack),
+        .i2c_busy             (i2c_busy),
+        .i2c_nack             (i2c_nack),
+        .i2c_lost             (i2c_lost),
+        .i2c_timeout          (i2c_timeout),
+        .i2c_rejected         (i2c_rejected),
+        .i2c_owned            (i2c_owned),
+        .i2c_rdata            (i2c_rdata),
+        .mdio_cmd_valid       (mdio_cmd_valid),
+        .mdio_cmd_register    (mdio_cmd_register),
+        .mdio_cmd_phy         (mdio_cmd_phy),
+        .mdio_cmd_write       (mdio_cmd_write),
+        .cfg_mdio_data        (cfg_mdio_data),
+        .mdio_busy            (mdio_busy),
+        .mdio_absent          (mdio_absent),
+        .mdio_rejected        (mdio_rejected),
+        .mdio_rdata           (mdio_rdata),
+        .cfg_phy_reset        (cfg_phy_reset),
+        .cmd_trace_arm        (cmd_trace_arm),
+        .cmd_trace_stop       (cmd_trace_stop),
+        .cmd_trace_force      (cmd_trace_force),
+        .cfg_trace_trigger    (cfg_trace_trigger),
+        .cfg_trace_post_count (cfg_trace_post_count),
+        .cfg_trace_events     (cfg_trace_events),
+        .trace_running        (trace_running),
+        .trace_triggered      (trace_triggered),
+        .trace_wrapped        (trace_wrapped),
+        .trace_start_addr     (trace_start_addr),
+        .trace_trig_addr      (trace_trig_addr),
+        .trace_end_addr       (trace_end_addr),
+        .trace_write_addr     (trace_write_addr),
+        .evt_trace_word       (evt_trace_word)
     );
 
     // -----------------------------------------------------------------------
@@ -377,16 +479,18 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     // Clients in arbiter order: capture left, capture right, replay, trace
-    // writer, host block read. The trace writer and the host block read are
-    // not built, so their requests are tied off.
+    // writer, host block read
     logic [4:0]       sdram_req_valid, sdram_req_write;
     logic [4:0][18:0] sdram_req_addr;
     logic [4:0][31:0] sdram_wr_data;
+    logic             trace_req_valid;
+    logic [18:0]      trace_req_addr;
+    logic [31:0]      trace_wr_data;
 
-    assign sdram_req_valid = {2'b00, bridge_req_valid};
-    assign sdram_req_write = {2'b00, bridge_req_write};
-    assign sdram_req_addr  = {38'd0, bridge_req_addr};
-    assign sdram_wr_data   = {96'd0, bridge_wr_data};
+    assign sdram_req_valid = {read_req_valid, trace_req_valid, bridge_req_valid};
+    assign sdram_req_write = {2'b01, bridge_req_write};
+    assign sdram_req_addr  = {read_req_addr, trace_req_addr, bridge_req_addr};
+    assign sdram_wr_data   = {32'd0, trace_wr_data, 32'd0, bridge_wr_data};
 
     // The controller grants nothing before its initialization has finished,
     // so init_done needs no consumer.
@@ -441,20 +545,24 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     logic [3:0]  cfg_lr_threshold, cfg_median_threshold;
+    logic [2:0]  cfg_trace_select;
+    logic        cfg_trace_enable;
+    logic [10:0] cfg_trace_x0, cfg_trace_x1;
+    logic [9:0]  cfg_trace_y0, cfg_trace_y1;
+    logic [3:0]  cfg_trace_decimation;
+    logic [31:0] cfg_trace_frame;
+    logic        evt_trace_lost;
     logic        core_out_valid, core_row_start, core_frame_end, core_frame_abort;
     logic [15:0] core_word;
     logic [9:0]  core_row;
     logic [31:0] core_frame_count;
 
-    // The taps feed the trace capture, which is not built.
-    /* verilator lint_off UNUSEDSIGNAL */
     logic       tap_coarse_left_valid, tap_coarse_right_valid;
     logic [8:0] tap_coarse_left, tap_coarse_right;
     logic       tap_half_left_valid, tap_half_right_valid;
     logic [9:0] tap_half_left, tap_half_right;
     logic       tap_full_left_valid, tap_full_right_valid;
     logic [9:0] tap_full_left, tap_full_right;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     depth_core #(
         .WIDTH       (WIDTH),
@@ -504,7 +612,89 @@ module hussar_subsystem
         .last_frame_count     (last_frame_count),
         .evt_frame_done       (core_out_valid && core_frame_end),
         .evt_underrun         (evt_underrun),
-        .evt_abort            (evt_abort)
+        .evt_abort            (evt_abort),
+        .cfg_trace_select     (cfg_trace_select),
+        .cfg_trace_enable     (cfg_trace_enable),
+        .cfg_trace_x0         (cfg_trace_x0),
+        .cfg_trace_x1         (cfg_trace_x1),
+        .cfg_trace_y0         (cfg_trace_y0),
+        .cfg_trace_y1         (cfg_trace_y1),
+        .cfg_trace_decimation (cfg_trace_decimation),
+        .cfg_trace_frame      (cfg_trace_frame),
+        .evt_trace_lost       (evt_trace_lost)
+    );
+
+    // -----------------------------------------------------------------------
+    // Trace
+    // -----------------------------------------------------------------------
+
+    trace_unit #(
+        .WIDTH  (WIDTH),
+        .HEIGHT (HEIGHT)
+    ) u_trace (
+        .clk_core               (clk_core),
+        .core_rst_n             (core_rst_n),
+        .cfg_trace_select       (cfg_trace_select),
+        .cfg_trace_enable       (cfg_trace_enable),
+        .cfg_trace_x0           (cfg_trace_x0),
+        .cfg_trace_x1           (cfg_trace_x1),
+        .cfg_trace_y0           (cfg_trace_y0),
+        .cfg_trace_y1           (cfg_trace_y1),
+        .cfg_trace_decimation   (cfg_trace_decimation),
+        .cfg_trace_frame        (cfg_trace_frame),
+        .in_frame_start         (replay_frame_start),
+        .in_frame_abort         (replay_frame_abort),
+        .in_line_start          (replay_line_start),
+        .in_frame_count         (replay_frame_count),
+        .in_pixel_valid         (replay_valid),
+        .in_pixel_left          (replay_left),
+        .in_pixel_right         (replay_right),
+        .tap_coarse_left_valid  (tap_coarse_left_valid),
+        .tap_coarse_left        (tap_coarse_left),
+        .tap_coarse_right_valid (tap_coarse_right_valid),
+        .tap_coarse_right       (tap_coarse_right),
+        .tap_half_left_valid    (tap_half_left_valid),
+        .tap_half_left          (tap_half_left),
+        .tap_half_right_valid   (tap_half_right_valid),
+        .tap_half_right         (tap_half_right),
+        .tap_full_left_valid    (tap_full_left_valid),
+        .tap_full_left          (tap_full_left),
+        .tap_full_right_valid   (tap_full_right_valid),
+        .tap_full_right         (tap_full_right),
+        .out_valid              (core_out_valid),
+        .out_word               (core_word),
+        .out_row_start          (core_row_start),
+        .out_row                (core_row),
+        .out_frame_end          (core_frame_end),
+        .evt_underrun           (evt_underrun),
+        .evt_abort              (evt_abort),
+        .evt_trace_lost         (evt_trace_lost),
+        .clk_sys                (clk_sys),
+        .sys_rst_n              (sys_rst_n),
+        .cmd_trace_arm          (cmd_trace_arm),
+        .cmd_trace_stop         (cmd_trace_stop),
+        .cmd_trace_force        (cmd_trace_force),
+        .cfg_trace_trigger      (cfg_trace_trigger),
+        .cfg_trace_post_count   (cfg_trace_post_count),
+        .cfg_trace_events       (cfg_trace_events),
+        .evt_loss_l             (evt_loss_l),
+        .evt_loss_r             (evt_loss_r),
+        .evt_drop_l             (evt_drop_l),
+        .evt_drop_r             (evt_drop_r),
+        .trace_running          (trace_running),
+        .trace_triggered        (trace_triggered),
+        .trace_wrapped          (trace_wrapped),
+        .trace_start_addr       (trace_start_addr),
+        .trace_trig_addr        (trace_trig_addr),
+        .trace_end_addr         (trace_end_addr),
+        .trace_write_addr       (trace_write_addr),
+        .evt_trace_word         (evt_trace_word),
+        .trace_arm              (trace_arm),
+        .req_valid              (trace_req_valid),
+        .req_ready              (sdram_req_ready[3]),
+        .req_addr               (trace_req_addr),
+        .wr_pop                 (sdram_wr_pop[3]),
+        .wr_data                (trace_wr_data)
     );
 
     // -----------------------------------------------------------------------
@@ -516,6 +706,10 @@ module hussar_subsystem
     logic [15:0] cfg_udp_source, cfg_udp_dest;
     logic        evt_packet, evt_pair_forwarded, evt_abort_sent;
     logic        evt_status_packet, evt_overrun;
+    logic        evt_arp_reply, evt_arp_drop, link_up, rx_clock;
+    logic        rx_evt_frame, rx_evt_fcs_error, rx_evt_drop, rx_evt_arp_request;
+    logic        rx_link, rx_duplex;
+    logic [1:0]  rx_speed;
 
     // The transmit registers have no enable field, so the link is always
     // enabled.
@@ -571,11 +765,20 @@ module hussar_subsystem
         .rxd_rise           (rgmii_rxd_rise),
         .rxd_fall           (rgmii_rxd_fall),
         .rxctl_rise         (rgmii_rxctl_rise),
-        .rxctl_fall         (rgmii_rxctl_fall)
+        .rxctl_fall         (rgmii_rxctl_fall),
+        .evt_arp_reply      (evt_arp_reply),
+        .evt_arp_drop       (evt_arp_drop),
+        .link_up            (link_up),
+        .rx_clock           (rx_clock),
+        .rx_evt_frame       (rx_evt_frame),
+        .rx_evt_fcs_error   (rx_evt_fcs_error),
+        .rx_evt_drop        (rx_evt_drop),
+        .rx_evt_arp_request (rx_evt_arp_request),
+        .rx_link            (rx_link),
+        .rx_duplex          (rx_duplex),
+        .rx_speed           (rx_speed)
     );
 
-    // The receive path would report the link from the in-band status, and it
-    // is not built, so LINK_UP reads zero.
     regs_tx u_regs_tx (
         .clk                (clk_tx),
         .rst_n              (tx_rst_n),
@@ -587,19 +790,36 @@ module hussar_subsystem
         .cfg_udp_dest       (cfg_udp_dest),
         .cfg_dest_ip        (cfg_dest_ip),
         .cfg_dest_mac       (cfg_dest_mac),
-        .link_up            (1'b0),
+        .link_up            (link_up),
+        .rx_clock           (rx_clock),
         .evt_pair_forwarded (evt_pair_forwarded),
         .evt_packet         (evt_packet),
         .evt_abort_sent     (evt_abort_sent),
         .evt_status_packet  (evt_status_packet),
-        .evt_overrun        (evt_overrun)
+        .evt_overrun        (evt_overrun),
+        .evt_arp_reply      (evt_arp_reply),
+        .evt_arp_drop       (evt_arp_drop)
+    );
+
+    regs_rx u_regs_rx (
+        .clk             (clk_rx),
+        .rst_n           (rx_rst_n),
+        .bus_req         (rx_req),
+        .bus_rsp         (rx_rsp),
+        .link            (rx_link),
+        .duplex          (rx_duplex),
+        .speed           (rx_speed),
+        .evt_frame       (rx_evt_frame),
+        .evt_fcs_error   (rx_evt_fcs_error),
+        .evt_drop        (rx_evt_drop),
+        .evt_arp_request (rx_evt_arp_request)
     );
 
     // -----------------------------------------------------------------------
     // Pixel registers
     // -----------------------------------------------------------------------
 
-    regs_pix u_regs_pix_l (
+    regs_pix #(.WIDTH(WIDTH), .HEIGHT(HEIGHT)) u_regs_pix_l (
         .clk         (clk_pix_l),
         .rst_n       (pix_l_rst_n),
         .bus_req     (pix_l_req),
@@ -613,7 +833,7 @@ module hussar_subsystem
         .evt_overrun (pix_evt_overrun_l)
     );
 
-    regs_pix u_regs_pix_r (
+    regs_pix #(.WIDTH(WIDTH), .HEIGHT(HEIGHT)) u_regs_pix_r (
         .clk         (clk_pix_r),
         .rst_n       (pix_r_rst_n),
         .bus_req     (pix_r_req),

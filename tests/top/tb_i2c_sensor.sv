@@ -158,21 +158,38 @@ module tb_i2c_sensor #(
     end
 
     // SDA changes output_delay_ps after the SCL fall, and a newer request
-    // overrides one still pending.
+    // overrides one still pending. When the sensor lets SDA go, a rise that
+    // follows within the slowest rise time is its own change. A release
+    // while the master holds SDA low makes no edge, and a later rise is the
+    // master's.
+    localparam longint OWN_RISE_PS = 1000000;
+
+    bit     own_release    = 1'b0;
+    longint own_release_at = 0;
+
     task automatic drive_sda(input logic value);
         drive_index++;
         fork
             automatic int index = drive_index;
             begin
                 #(output_delay_ps);
-                if (index == drive_index)
+                if (index == drive_index) begin
+                    if (sda_low && value) begin
+                        own_release    = 1'b1;
+                        own_release_at = $time;
+                    end
                     sda_low = !value;
+                end
             end
         join_none
     endtask
 
     task automatic release_sda();
         drive_index++;
+        if (sda_low) begin
+            own_release    = 1'b1;
+            own_release_at = $time;
+        end
         sda_low = 1'b0;
     endtask
 
@@ -383,14 +400,18 @@ module tb_i2c_sensor #(
 
     task automatic data_edge(input logic level, input longint at);
         bit inside_byte;
+        bit own_edge;
 
+        own_edge    = level && own_release && at <= own_release_at + OWN_RISE_PS;
+        own_release = 1'b0;
         sda_change_at = at;
         if (!scl_seen) begin
             if (fall_at >= 0)
                 check_time(CHECK_THD_DAT, at - fall_at, "data hold");
-            // Changes before the sensor's own SDA output has settled do not
-            // count, and a master that waits changes SDA once at most.
-            if (stretching && at > fall_at + output_delay_ps) begin
+            // Changes before the sensor's own SDA output has settled and the
+            // rise after its own release do not count, and a master that
+            // waits changes SDA once at most.
+            if (stretching && !own_edge && at > fall_at + output_delay_ps) begin
                 stretch_changes++;
                 if (checking && stretch_changes == 2)
                     flag(CHECK_STRETCH, "SDA changed twice while the sensor held SCL low");

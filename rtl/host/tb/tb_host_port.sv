@@ -37,6 +37,7 @@ module tb_host_port;
     end
 
     logic [7:0] sw_reset;
+    logic       sys_hold = 1'b0;
     logic [7:0] domain_rst_n;
     logic       usb_rst_n, sys_rst_n, sdram_rst_n, core_rst_n;
     logic       tx_rst_n, rx_rst_n, pix_l_rst_n, pix_r_rst_n;
@@ -45,7 +46,7 @@ module tb_host_port;
         .por_n           (por_n),
         .pll_lock        (1'b1),
         .board_rst_n     (1'b1),
-        .sw_reset        (sw_reset),
+        .sw_reset        (sw_reset | {6'd0, sys_hold, 1'b0}),
         .clk_usb         (clk_usb),
         .clk_sys         (clk_sys),
         .clk_sdram_phase (clk_sdram),
@@ -71,8 +72,13 @@ module tb_host_port;
 
     logic [7:0] usb_d_in, usb_d_out;
     logic       usb_d_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
-    reg_req_t   sys_req, core_req, tx_req, pix_l_req, pix_r_req;
-    reg_rsp_t   sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp;
+    reg_req_t   sys_req, core_req, tx_req, rx_req, pix_l_req, pix_r_req;
+    reg_rsp_t   sys_rsp, core_rsp, tx_rsp, rx_rsp, pix_l_rsp, pix_r_rsp;
+    logic        trace_running = 1'b0;
+    logic        trace_arm = 1'b0;
+    logic        read_req_valid, read_req_ready, read_rd_valid;
+    logic [18:0] read_req_addr;
+    logic [31:0] read_rd_data;
 
     host_port u_host (
         .clk           (clk_usb),
@@ -96,13 +102,23 @@ module tb_host_port;
         .pix_l_bus_req (pix_l_req),
         .pix_l_bus_rsp (pix_l_rsp),
         .pix_r_bus_req (pix_r_req),
-        .pix_r_bus_rsp (pix_r_rsp)
+        .pix_r_bus_rsp (pix_r_rsp),
+        .rx_bus_req    (rx_req),
+        .rx_bus_rsp    (rx_rsp),
+        .clk_sys       (clk_sys),
+        .trace_running (trace_running),
+        .trace_arm     (trace_arm),
+        .req_valid     (read_req_valid),
+        .req_ready     (read_req_ready),
+        .req_addr      (read_req_addr),
+        .rd_valid      (read_rd_valid),
+        .rd_data       (read_rd_data)
     );
 
     logic        evt_loss_l = 1'b0;
     logic        evt_unpaired_r = 1'b0;
     logic [7:0]  status_sticky;
-    logic [15:0] status_losses_l, status_unused [6];
+    logic [31:0] status_losses_l, status_unused [6];
     logic        i2c_cmd_valid;
     int   i2c_commands = 0;
     always @(posedge clk_sys) if (i2c_cmd_valid) i2c_commands++;
@@ -123,25 +139,44 @@ module tb_host_port;
         .status_untagged_r (status_unused[4]), .status_pairs_passed (status_unused[5]),
         .sdram_busy (1'b0), .sdram_data (1'b0), .sdram_refresh (1'b0),
         .sdram_grant (5'd0), .sdram_wait (16'd0),
-        .cfg_i2c_divider (), .i2c_cmd_valid (i2c_cmd_valid), .i2c_cmd_data (),
+        .cfg_i2c_low (), .cfg_i2c_high (), .cfg_i2c_timeout (),
+        .i2c_cmd_valid (i2c_cmd_valid), .i2c_cmd_data (),
         .i2c_cmd_start (), .i2c_cmd_stop (), .i2c_cmd_write (), .i2c_cmd_read (),
         .i2c_cmd_nack (), .i2c_busy (1'b0), .i2c_nack (1'b0), .i2c_lost (1'b0),
-        .i2c_rdata (8'h00)
+        .i2c_timeout (1'b0), .i2c_rejected (1'b0), .i2c_owned (1'b0), .i2c_rdata (8'h00),
+        .mdio_cmd_valid (), .mdio_cmd_register (), .mdio_cmd_phy (), .mdio_cmd_write (),
+        .cfg_mdio_data (), .mdio_busy (1'b0), .mdio_absent (1'b0), .mdio_rejected (1'b0),
+        .mdio_rdata (16'h0000), .cfg_phy_reset (),
+        .cmd_trace_arm (), .cmd_trace_stop (), .cmd_trace_force (), .cfg_trace_trigger (),
+        .cfg_trace_post_count (), .cfg_trace_events (), .trace_running (trace_running),
+        .trace_triggered (1'b0), .trace_wrapped (1'b0), .trace_start_addr (26'd0),
+        .trace_trig_addr (26'd0), .trace_end_addr (26'd0), .trace_write_addr (26'd0),
+        .evt_trace_word (1'b0)
     );
 
     regs_core u_core (
         .clk (clk_core), .rst_n (core_rst_n), .bus_req (core_req), .bus_rsp (core_rsp),
         .cfg_lr_threshold (), .cfg_median_threshold (),
         .core_busy (1'b0), .last_frame_count (32'd0),
-        .evt_frame_done (1'b0), .evt_underrun (1'b0), .evt_abort (1'b0)
+        .evt_frame_done (1'b0), .evt_underrun (1'b0), .evt_abort (1'b0),
+        .cfg_trace_select (), .cfg_trace_enable (), .cfg_trace_x0 (), .cfg_trace_x1 (),
+        .cfg_trace_y0 (), .cfg_trace_y1 (), .cfg_trace_decimation (), .cfg_trace_frame (),
+        .evt_trace_lost (1'b0)
     );
 
     regs_tx u_tx (
         .clk (clk_tx), .rst_n (tx_rst_n), .bus_req (tx_req), .bus_rsp (tx_rsp),
         .cfg_mac (), .cfg_ip (), .cfg_udp_source (), .cfg_udp_dest (),
         .cfg_dest_ip (), .cfg_dest_mac (),
-        .link_up (1'b1), .evt_pair_forwarded (1'b0), .evt_packet (1'b0),
-        .evt_abort_sent (1'b0), .evt_status_packet (1'b0), .evt_overrun (1'b0)
+        .link_up (1'b1), .rx_clock (1'b1), .evt_pair_forwarded (1'b0), .evt_packet (1'b0),
+        .evt_abort_sent (1'b0), .evt_status_packet (1'b0), .evt_overrun (1'b0),
+        .evt_arp_reply (1'b0), .evt_arp_drop (1'b0)
+    );
+
+    regs_rx u_rx (
+        .clk (clk_rx), .rst_n (rx_rst_n), .bus_req (rx_req), .bus_rsp (rx_rsp),
+        .link (1'b1), .duplex (1'b1), .speed (2'd2),
+        .evt_frame (1'b0), .evt_fcs_error (1'b0), .evt_drop (1'b0), .evt_arp_request (1'b0)
     );
 
     regs_pix u_pix_l (
@@ -155,6 +190,81 @@ module tb_host_port;
         .cfg_width (), .cfg_height (), .in_frame (1'b0), .resync (1'b0),
         .evt_frame (1'b0), .evt_bad (1'b0), .evt_overrun (1'b0)
     );
+
+    // ---------------------------------------------------------------------
+    // SDRAM client model, reads only
+    // ---------------------------------------------------------------------
+
+    // Each word holds a value made from its own word address. A grant comes
+    // 1 to 60 cycles after the request, its words 10 cycles later.
+    function automatic logic [31:0] memory_word(input logic [23:0] word_address);
+        return {word_address[7:0], word_address} ^ 32'h5A3C_9600;
+    endfunction
+
+    bit      sdram_stall = 1'b0;
+    int      grants = 0;
+    longint  sys_cycle = 0;
+    longint  last_grant = -1000;
+    longint  closest_grants = 1000;
+
+    initial begin
+        read_req_ready = 1'b0;
+        read_rd_valid  = 1'b0;
+        read_rd_data   = '0;
+    end
+
+    always @(posedge clk_sys) sys_cycle++;
+
+    initial begin
+        logic [18:0] burst;
+        forever begin
+            @(posedge clk_sys);
+            if (read_req_valid && !sdram_stall && sys_rst_n) begin
+                repeat (1 + $urandom % 60) @(posedge clk_sys);
+                burst = read_req_addr;
+                #1 read_req_ready = 1'b1;
+                @(posedge clk_sys);
+                #1 read_req_ready = 1'b0;
+                grants++;
+                if (sys_cycle - last_grant < closest_grants) closest_grants = sys_cycle - last_grant;
+                last_grant = sys_cycle;
+                repeat (10) @(posedge clk_sys);
+                for (int i = 0; i < 32; i++) begin
+                    #1;
+                    read_rd_valid = 1'b1;
+                    read_rd_data  = memory_word({burst, 5'(i)});
+                    @(posedge clk_sys);
+                end
+                #1 read_rd_valid = 1'b0;
+            end
+        end
+    end
+
+    // Early ends, 3,000 clk_sys cycles into a block read
+    typedef enum {CUT_NONE, CUT_ARM, CUT_RESET, CUT_STALL} cut_t;
+
+    cut_t cut = CUT_NONE;
+
+    initial begin
+        forever begin
+            wait (cut != CUT_NONE);
+            repeat (3000) @(posedge clk_sys);
+            case (cut)
+                CUT_ARM: begin
+                    #1 trace_arm = 1'b1;
+                    @(posedge clk_sys);
+                    #1 trace_arm = 1'b0;
+                end
+                CUT_RESET: begin
+                    sys_hold = 1'b1;
+                    repeat (20) @(posedge clk_sys);
+                    sys_hold = 1'b0;
+                end
+                default: sdram_stall = 1'b1;
+            endcase
+            cut = CUT_NONE;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Bridge model
@@ -260,6 +370,85 @@ module tb_host_port;
 
     byte unsigned next_tag = 0;
 
+    // A block read response has a two-byte count after the status, the
+    // count's words and a trailer when the status is ok
+    task automatic block_read(input logic [31:0] address, input int count, input int length,
+                              output byte unsigned status, output int got_count,
+                              output logic [31:0] words [$], output byte unsigned trailer);
+        bytes_t payload;
+        int     waited = 0;
+        int     total;
+        next_tag++;
+        payload = '{address[7:0], address[15:8], address[23:16], address[31:24],
+                    count[7:0], count[15:8]};
+        while (payload.size() > length) void'(payload.pop_back());
+        send(CMD_BLOCK_READ, next_tag, payload);
+        words.delete();
+        trailer = 8'hFF;
+        while (to_host.size() < 6 && waited < 200000) begin
+            @(negedge clk_usb);
+            waited++;
+        end
+        if (to_host.size() < 6) begin
+            fail("no block read response");
+            status    = 8'hFF;
+            got_count = 0;
+            return;
+        end
+        if (to_host[0] != 8'h5A) fail($sformatf("block response sync %02x", to_host[0]));
+        if (to_host[1] != CMD_BLOCK_READ) fail($sformatf("block response command %02x", to_host[1]));
+        if (to_host[2] != next_tag) fail($sformatf("block response tag %02x, expected %02x", to_host[2], next_tag));
+        status    = to_host[3];
+        got_count = {to_host[5], to_host[4]};
+        total     = (status == ST_OK) ? 7 + 4 * got_count : 6;
+        waited    = 0;
+        while (to_host.size() < total && waited < 4000000) begin
+            @(negedge clk_usb);
+            waited++;
+        end
+        if (to_host.size() < total) begin
+            fail($sformatf("block response cut at %0d of %0d bytes", to_host.size(), total));
+            to_host.delete();
+            return;
+        end
+        for (int i = 0; i < got_count && status == ST_OK; i++)
+            words.push_back({to_host[9 + 4*i], to_host[8 + 4*i], to_host[7 + 4*i], to_host[6 + 4*i]});
+        if (status == ST_OK) trailer = to_host[total - 1];
+        repeat (total) void'(to_host.pop_front());
+    endtask
+
+    // Words before an early end must match the memory, and every word after
+    // the first zero word must be zero
+    task automatic expect_block(input logic [31:0] address, input int count, input int length,
+                                input byte unsigned want_status, input byte unsigned want_trailer,
+                                input string text);
+        byte unsigned status, trailer;
+        int           got_count;
+        logic [31:0]  words [$];
+        int           good = 0;
+        block_read(address, count, length, status, got_count, words, trailer);
+        checks++;
+        if (status != want_status) begin
+            fail($sformatf("%s: status %0d, expected %0d", text, status, want_status));
+            return;
+        end
+        if (got_count != ((status == ST_OK) ? count : 0))
+            fail($sformatf("%s: count field %0d", text, got_count));
+        if (status != ST_OK) return;
+        if (trailer != want_trailer)
+            fail($sformatf("%s: trailer %0d, expected %0d", text, trailer, want_trailer));
+        while (good < words.size() && words[good] == memory_word(24'(address[25:2] + good))) good++;
+        for (int i = good; i < words.size(); i++) begin
+            if (want_trailer == ST_OK || words[i] != 0) begin
+                fail($sformatf("%s: word %0d = %08x, expected %08x", text, i, words[i],
+                               memory_word(24'(address[25:2] + i))));
+                break;
+            end
+        end
+        if (want_trailer != ST_OK)
+            $display("%s: %0d of %0d words before the early end", text, good, count);
+    endtask
+
     task automatic read(input logic [15:0] address, output byte unsigned status, output logic [31:0] data);
         next_tag++;
         send(CMD_READ, next_tag, address_bytes(address));
@@ -317,14 +506,15 @@ module tb_host_port;
             2:       return 16'h3000;
             3:       return 16'h4000;
             4:       return 16'h6000;
-            default: return 16'h7000;
+            5:       return 16'h7000;
+            default: return 16'h5000;
         endcase
     endfunction
 
     initial begin
         byte unsigned status;
         logic [31:0]  data;
-        logic [31:0]  values [6];
+        logic [31:0]  values [7];
         longint       latency;
 
         #100 por_n = 1'b1;
@@ -344,6 +534,9 @@ module tb_host_port;
             expect_read(16'h4028, ST_OK, 32'hC0A8_010A, "ip address");
             expect_read(16'h6020, ST_OK, 32'h0320_0500, "left geometry");
             expect_read(16'h7020, ST_OK, 32'h0320_0500, "right geometry");
+            expect_write(16'h6020, 32'h0190_0280, ST_BAD_ADDRESS, "left geometry write");
+            expect_write(16'h7020, 32'h0190_0280, ST_BAD_ADDRESS, "right geometry write");
+            expect_read(16'h6020, ST_OK, 32'h0320_0500, "left geometry after the write");
 
             // Scratch registers in every domain
             foreach (values[i]) begin
@@ -357,7 +550,9 @@ module tb_host_port;
 
             // Address and command errors
             expect_read(16'h2000, ST_BAD_ADDRESS, 0, "sdram domain");
-            expect_read(16'h5000, ST_BAD_ADDRESS, 0, "rx domain");
+            expect_read(16'h5010, ST_OK, 32'h0000_000D, "rx status");
+            expect_write(16'h5010, 32'h1, ST_BAD_ADDRESS, "write to rx status");
+            expect_read(16'h5050, ST_BAD_ADDRESS, 0, "after the rx counters");
             expect_read(16'h9000, ST_BAD_ADDRESS, 0, "bit 15");
             expect_read(16'h1002, ST_BAD_ADDRESS, 0, "misaligned");
             expect_read(16'h13FC, ST_BAD_ADDRESS, 0, "unmapped sys");
@@ -369,11 +564,12 @@ module tb_host_port;
             expect_read(16'h4018, ST_BAD_ADDRESS, 0, "tx hole");
             expect_write(16'h4040, 32'h1, ST_BAD_ADDRESS, "write to tx counter");
             expect_read(16'h4050, ST_OK, 32'h0, "broken rows");
-            expect_read(16'h4054, ST_BAD_ADDRESS, 0, "after the tx counters");
+            expect_read(16'h4058, ST_OK, 32'h0, "arp drops");
+            expect_read(16'h405C, ST_BAD_ADDRESS, 0, "after the tx counters");
             expect_read(16'h4024, ST_OK, 32'h0000_0200, "mac high");
             expect_command(8'h7F, '{1, 2, 3}, ST_BAD_COMMAND, "unknown command");
             expect_command(CMD_READ, '{0, 0, 0}, ST_BAD_COMMAND, "read with 3 bytes");
-            expect_command(CMD_BLOCK_READ, '{0, 0, 0, 0, 16, 0}, ST_NOT_SUPPORTED, "block read");
+            expect_block(32'h0, 16, 6, ST_OK, ST_OK, "block read");
             expect_command(CMD_STATUS, '{}, ST_OK, "status");
 
             // Bytes before the sync byte are dropped and counted
@@ -382,11 +578,11 @@ module tb_host_port;
             expect_read(16'h0000, ST_OK, ID_VALUE, "id after junk");
 
             // Requests sent back to back are answered in order
-            for (int i = 0; i < 12; i++) send(CMD_READ, byte'(100 + i), address_bytes(scratch(i % 6)));
-            for (int i = 0; i < 12; i++) begin
+            for (int i = 0; i < 14; i++) send(CMD_READ, byte'(100 + i), address_bytes(scratch(i % 7)));
+            for (int i = 0; i < 14; i++) begin
                 receive(CMD_READ, byte'(100 + i), status, data);
                 checks++;
-                if (status != ST_OK || data != values[i % 6])
+                if (status != ST_OK || data != values[i % 7])
                     fail($sformatf("pipelined read %0d: status %0d data %08x", i, status, data));
             end
         end
@@ -414,7 +610,7 @@ module tb_host_port;
         expect_write(16'h106C, 32'h0, ST_BAD_ADDRESS, "write to unpaired counter");
         expect_read(16'h1070, ST_BAD_ADDRESS, 0, "after the counters");
         checks++;
-        if (status_sticky != 8'h81 || status_losses_l != 16'd1)
+        if (status_sticky != 8'h81 || status_losses_l != 32'd1)
             fail($sformatf("status fields: sticky %02x, losses %0d", status_sticky, status_losses_l));
         expect_write(16'h1014, 32'h1, ST_OK, "sticky clear");
         expect_read(16'h1014, ST_OK, 32'h80, "sticky cleared");
@@ -423,7 +619,7 @@ module tb_host_port;
         expect_read(16'h1058, ST_OK, 32'h0, "counter cleared");
         expect_read(16'h106C, ST_OK, 32'h0, "unpaired counter cleared");
         checks++;
-        if (status_sticky != 8'h00 || status_losses_l != 16'd0)
+        if (status_sticky != 8'h00 || status_losses_l != 32'd0)
             fail($sformatf("status fields cleared: sticky %02x, losses %0d", status_sticky, status_losses_l));
         expect_write(16'h10C4, 32'h0000_0512, ST_OK, "i2c command");
         checks++;
@@ -460,6 +656,78 @@ module tb_host_port;
         expect_read(16'h0014, ST_OK, 32'h0003_4A40, "host sticky");
         expect_write(16'h0014, 32'h0003_FFFF, ST_OK, "host sticky clear");
         expect_read(16'h0014, ST_OK, 32'h0, "host sticky cleared");
+
+        // Block read checks and answers
+        expect_block(32'h0000_1234, 100, 6, ST_OK, ST_OK, "block read inside bursts");
+        expect_block(32'h03FF_FFF0, 4, 6, ST_OK, ST_OK, "block read to the top");
+        expect_block(32'h03FF_FFF0, 5, 6, ST_BAD_ADDRESS, ST_OK, "block read past the top");
+        expect_block(32'h0400_0000, 1, 6, ST_BAD_ADDRESS, ST_OK, "block read above the top");
+        expect_block(32'h0000_0102, 1, 6, ST_BAD_ADDRESS, ST_OK, "misaligned block read");
+        expect_block(32'h0000_0100, 0, 6, ST_BAD_COMMAND, ST_OK, "block read of no words");
+        expect_block(32'h0000_0100, 1, 5, ST_BAD_COMMAND, ST_OK, "block read with 5 bytes");
+        expect_read(16'h0000, ST_OK, ID_VALUE, "id after the block read errors");
+        trace_running = 1'b1;
+        expect_block(32'h0000_0100, 8, 6, ST_BUSY, ST_OK, "block read while the trace runs");
+        trace_running = 1'b0;
+
+        // A long read paced by a slow bridge, with a register read behind it
+        tx_stall = 70;
+        grants = 0;
+        closest_grants = 1000;
+        send(CMD_BLOCK_READ, 8'hED, '{8'h00, 8'h00, 8'h10, 8'h00, 8'hD0, 8'h07});
+        send(CMD_READ, 8'hEE, address_bytes(16'h0008));
+        begin
+            byte unsigned block_status, block_trailer;
+            int           block_count;
+            logic [31:0]  block_words [$];
+            int           waited = 0;
+            while (to_host.size() < 7 + 4 * 2000 && waited < 4000000) begin
+                @(negedge clk_usb);
+                waited++;
+            end
+            checks++;
+            if (to_host.size() < 7 + 4 * 2000) begin
+                fail("long block read did not complete");
+            end else begin
+                for (int i = 0; i < 2000; i++)
+                    block_words.push_back({to_host[9 + 4*i], to_host[8 + 4*i], to_host[7 + 4*i], to_host[6 + 4*i]});
+                if (to_host[2] != 8'hED || to_host[3] != ST_OK || {to_host[5], to_host[4]} != 16'd2000 ||
+                    to_host[6 + 8000] != ST_OK)
+                    fail($sformatf("long block read: tag %02x status %0d count %0d trailer %0d", to_host[2],
+                                   to_host[3], {to_host[5], to_host[4]}, to_host[6 + 8000]));
+                foreach (block_words[i]) begin
+                    if (block_words[i] != memory_word(24'h04_0000 + 24'(i))) begin
+                        fail($sformatf("long block read: word %0d = %08x", i, block_words[i]));
+                        break;
+                    end
+                end
+                repeat (7 + 4 * 2000) void'(to_host.pop_front());
+            end
+            receive(CMD_READ, 8'hEE, status, data);
+            checks++;
+            if (status != ST_OK) fail("register read behind the long block read");
+        end
+        checks++;
+        if (grants != 63 || closest_grants < 320)
+            fail($sformatf("long block read: %0d grants, closest %0d cycles apart", grants, closest_grants));
+        $display("long block read: %0d grants, closest %0d clk_sys cycles apart", grants, closest_grants);
+        tx_stall = 0;
+
+        // Early ends: a capture armed, clk_sys reset, no word from the SDRAM
+        cut = CUT_ARM;
+        expect_block(32'h0000_2000, 600, 6, ST_OK, ST_BUSY, "block read cut by an arm");
+        cut = CUT_RESET;
+        expect_block(32'h0000_2000, 600, 6, ST_OK, ST_IN_RESET, "block read cut by a clk_sys reset");
+        cut = CUT_STALL;
+        expect_block(32'h0000_2000, 600, 6, ST_OK, ST_TIMEOUT, "block read without words");
+        sdram_stall = 1'b0;
+        expect_block(32'h0000_3000, 40, 6, ST_OK, ST_OK, "block read after the early ends");
+        sys_hold = 1'b1;
+        repeat (10) @(posedge clk_sys);
+        expect_block(32'h0000_3000, 40, 6, ST_IN_RESET, ST_OK, "block read with clk_sys in reset");
+        sys_hold = 1'b0;
+        expect_read(16'h0014, ST_OK, 32'h0001_0200, "host sticky after the block reads");
+        expect_write(16'h0014, 32'h0003_FFFF, ST_OK, "host sticky clear");
 
         // Host port resets itself after answering
         expect_write(16'h000C, 32'h1, ST_OK, "usb self reset");

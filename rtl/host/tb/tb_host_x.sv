@@ -25,7 +25,14 @@ module tb_host_x;
     logic        sdram_rst_n, rx_rst_n;
     logic [31:0] cfg_trigger_period, cfg_latency_limit, cfg_trigger_preset;
     logic        cfg_trigger_enable, cmd_trigger_preset;
-    logic [15:0] cfg_i2c_divider;
+    logic [15:0] cfg_i2c_low, cfg_i2c_high;
+    logic [31:0] cfg_i2c_timeout;
+    logic        mdio_cmd_valid, mdio_cmd_write, cfg_phy_reset;
+    logic [4:0]  mdio_cmd_register, mdio_cmd_phy;
+    logic [15:0] cfg_mdio_data;
+    logic        cmd_trace_arm, cmd_trace_stop, cmd_trace_force, cfg_trace_events;
+    logic [5:0]  cfg_trace_trigger;
+    logic [23:0] cfg_trace_post_count;
     logic        i2c_cmd_valid;
     logic [7:0]  i2c_cmd_data;
     logic [4:0]  i2c_cmd_flags;
@@ -36,7 +43,15 @@ module tb_host_x;
     logic [10:0] cfg_width_l, cfg_width_r;
     logic [9:0]  cfg_height_l, cfg_height_r;
     logic [7:0]  sys_sticky;
-    logic [6:0][15:0] sys_counts;
+    logic [6:0][31:0] sys_counts;
+    logic        read_req_valid;
+    logic [2:0]  cfg_trace_select;
+    logic        cfg_trace_enable;
+    logic [10:0] cfg_trace_x0, cfg_trace_x1;
+    logic [9:0]  cfg_trace_y0, cfg_trace_y1;
+    logic [3:0]  cfg_trace_decimation;
+    logic [31:0] cfg_trace_frame;
+    logic [18:0] read_req_addr;
 
     host_ooc u_host (
         .clk_usb (clk_usb), .clk_sys (clk_sys), .clk_sdram_phase (clk_sys),
@@ -53,13 +68,31 @@ module tb_host_x;
         .sys_events (14'd0), .sys_sticky (sys_sticky), .sys_counts (sys_counts),
         .sdram_busy (1'b0), .sdram_data (1'b0),
         .sdram_refresh (1'b0), .sdram_grant (5'd0), .sdram_wait (16'd0),
-        .cfg_i2c_divider (cfg_i2c_divider), .i2c_cmd_valid (i2c_cmd_valid),
-        .i2c_cmd_data (i2c_cmd_data), .i2c_cmd_flags (i2c_cmd_flags), .i2c_status (11'd0),
+        .trace_running (1'b0), .trace_arm (1'b0), .read_req_valid (read_req_valid),
+        .read_req_ready (1'b0), .read_req_addr (read_req_addr), .read_rd_valid (1'b0),
+        .read_rd_data (32'd0),
+        .cfg_i2c_low (cfg_i2c_low), .cfg_i2c_high (cfg_i2c_high), .cfg_i2c_timeout (cfg_i2c_timeout),
+        .i2c_cmd_valid (i2c_cmd_valid), .i2c_cmd_data (i2c_cmd_data), .i2c_cmd_flags (i2c_cmd_flags),
+        .i2c_status (14'd0),
+        .mdio_cmd_valid (mdio_cmd_valid), .mdio_cmd_register (mdio_cmd_register),
+        .mdio_cmd_phy (mdio_cmd_phy), .mdio_cmd_write (mdio_cmd_write),
+        .cfg_mdio_data (cfg_mdio_data), .cfg_phy_reset (cfg_phy_reset), .mdio_status (19'd0),
+        .cmd_trace_arm (cmd_trace_arm), .cmd_trace_stop (cmd_trace_stop),
+        .cmd_trace_force (cmd_trace_force), .cfg_trace_trigger (cfg_trace_trigger),
+        .cfg_trace_post_count (cfg_trace_post_count), .cfg_trace_events (cfg_trace_events),
+        .trace_triggered (1'b0), .trace_wrapped (1'b0), .trace_addresses ('0),
+        .evt_trace_word (1'b0),
         .cfg_lr_threshold (cfg_lr_threshold), .cfg_median_threshold (cfg_median_threshold),
         .core_busy (1'b0), .last_frame_count (32'd0), .core_events (3'd0),
+        .cfg_trace_select (cfg_trace_select), .cfg_trace_enable (cfg_trace_enable),
+        .cfg_trace_x0 (cfg_trace_x0), .cfg_trace_x1 (cfg_trace_x1),
+        .cfg_trace_y0 (cfg_trace_y0), .cfg_trace_y1 (cfg_trace_y1),
+        .cfg_trace_decimation (cfg_trace_decimation), .cfg_trace_frame (cfg_trace_frame),
+        .evt_trace_lost (1'b0),
         .cfg_mac (cfg_mac), .cfg_ip (cfg_ip), .cfg_udp_source (cfg_udp_source),
         .cfg_udp_dest (cfg_udp_dest), .cfg_dest_ip (cfg_dest_ip), .cfg_dest_mac (cfg_dest_mac),
-        .link_up (1'b0), .tx_events (5'd0),
+        .link_up (1'b0), .rx_clock (1'b0), .tx_events (7'd0),
+        .rx_link (1'b0), .rx_duplex (1'b0), .rx_speed (2'd0), .rx_events (4'd0),
         .cfg_width_l (cfg_width_l), .cfg_height_l (cfg_height_l), .pix_l_events (5'd0),
         .cfg_width_r (cfg_width_r), .cfg_height_r (cfg_height_r), .pix_r_events (5'd0)
     );
@@ -100,14 +133,22 @@ module tb_host_x;
         check("trigger config",    ^({cfg_trigger_period, cfg_latency_limit,
                                                cfg_trigger_enable, cfg_trigger_preset,
                                                cmd_trigger_preset}));
-        check("i2c command",       ^({cfg_i2c_divider, i2c_cmd_valid, i2c_cmd_data,
-                                               i2c_cmd_flags}));
+        check("i2c command",       ^({cfg_i2c_low, cfg_i2c_high, cfg_i2c_timeout, i2c_cmd_valid,
+                                      i2c_cmd_data, i2c_cmd_flags}));
+        check("mdio command",      ^({mdio_cmd_valid, mdio_cmd_register, mdio_cmd_phy,
+                                      mdio_cmd_write, cfg_mdio_data, cfg_phy_reset}));
+        check("trace command",     ^({cmd_trace_arm, cmd_trace_stop, cmd_trace_force,
+                                      cfg_trace_trigger, cfg_trace_post_count, cfg_trace_events}));
         check("core config",       ^({cfg_lr_threshold, cfg_median_threshold}));
+        check("trace config",      ^({cfg_trace_select, cfg_trace_enable, cfg_trace_x0, cfg_trace_x1,
+                                      cfg_trace_y0, cfg_trace_y1, cfg_trace_decimation,
+                                      cfg_trace_frame}));
         check("network config",    ^({cfg_mac, cfg_ip, cfg_udp_source, cfg_udp_dest,
                                                cfg_dest_ip, cfg_dest_mac}));
         check("geometry",          ^({cfg_width_l, cfg_height_l, cfg_width_r, cfg_height_r}));
         check("status fields",     ^({sys_sticky, sys_counts}));
         check("fifo flags",        ^({w_ready, r_valid}));
+        check("block read request", ^({read_req_valid, read_req_addr}));
         if (domain_rst_n !== 8'hFF) begin
             errors++;
             $display("ERROR: domains still in reset: %b", domain_rst_n);

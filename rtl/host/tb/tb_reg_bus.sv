@@ -10,7 +10,7 @@ module tb_reg_bus;
 
     localparam int   TIMEOUT  = 1024;
     localparam real  USB_HALF = 8.333;
-    localparam logic [31:0] GEOMETRY_RESET = {6'd0, 10'd800, 5'd0, 11'd1280};
+    localparam logic [31:0] GEOMETRY_VALUE = {6'd0, 10'd800, 5'd0, 11'd1280};
 
     // ---------------------------------------------------------------------
     // Clocks and resets
@@ -225,7 +225,7 @@ module tb_reg_bus;
             if (commits - commits_before != (a_result == ST_OK ? 1 : 0))
                 fail($sformatf("shift %0.1f: %0d commits", shift, commits - commits_before));
         end else begin
-            if (a_result == ST_OK && a_data != GEOMETRY_RESET)
+            if (a_result == ST_OK && a_data != GEOMETRY_VALUE)
                 fail($sformatf("shift %0.1f: A read %08x", shift, a_data));
             if (b_data != previous)
                 fail($sformatf("shift %0.1f: B read %08x, expected %08x", shift, b_data, previous));
@@ -425,7 +425,7 @@ module tb_reg_bus;
         settle(10);
 
         // Plain accesses
-        expect_ok(1'b0, 10'h008, 0, GEOMETRY_RESET, "geometry reset value");
+        expect_ok(1'b0, 10'h008, 0, GEOMETRY_VALUE, "geometry");
         expect_ok(1'b1, 10'h000, 32'hCAFE_F00D, 0, "scratch write");
         expect_ok(1'b0, 10'h000, 0, 32'hCAFE_F00D, "scratch read");
         access(1'b0, 10'h3FF, 0, result, data);
@@ -434,6 +434,10 @@ module tb_reg_bus;
         access(1'b1, 10'h010, 32'h5, result, data);
         checks++;
         if (result != ST_BAD_ADDRESS) fail($sformatf("counter write status %0d", result));
+        access(1'b1, 10'h008, 32'h0190_0280, result, data);
+        checks++;
+        if (result != ST_BAD_ADDRESS) fail($sformatf("geometry write status %0d", result));
+        expect_ok(1'b0, 10'h008, 0, GEOMETRY_VALUE, "geometry after the write");
 
         // Target held in reset answers at once
         pix_rst_n = 1'b0;

@@ -57,6 +57,12 @@ uint16_t pixel(uint32_t count, int row, int column) {
     return static_cast<uint16_t>(h);
 }
 
+// Status counter i of a snapshot, both halves changing with the trigger count
+uint32_t counter(int i, uint32_t count) {
+    const uint32_t factors[7] = {3, 5, 7, 11, 13, 17, 19};
+    return count * factors[i] * 0x0001'0001u + factors[i];
+}
+
 uint32_t crc32(const std::vector<uint8_t>& bytes, size_t begin, size_t end) {
     uint32_t crc = 0xFFFFFFFFu;
     for (size_t i = begin; i < end; i++) {
@@ -211,7 +217,7 @@ struct Checker {
         last_id = id;
 
         // Packet header
-        if (be(p, head, 2) != 0x4853 || p[head + 2] != 1 || p[head + 11] != 0)
+        if (be(p, head, 2) != 0x4853 || p[head + 2] != 2 || p[head + 11] != 0)
             fail(time, "packet header magic, version or reserved", "");
         uint8_t  flags   = p[head + 3];
         uint32_t count   = be(p, head + 4, 4);
@@ -289,7 +295,7 @@ struct Checker {
     void status(uint64_t time, const std::vector<uint8_t>& p, size_t body, uint8_t flags, uint32_t count,
                 int row, int segment, uint32_t column, uint32_t pixels, size_t payload) {
         status_packets++;
-        if (flags != 0x04 || payload != 26 || row != 0 || segment != 0 || column != 0 || pixels != 0)
+        if (flags != 0x04 || payload != 40 || row != 0 || segment != 0 || column != 0 || pixels != 0)
             fail(time, "status packet fields", "");
         uint16_t status_flags = static_cast<uint16_t>(be(p, body, 2));
         uint16_t link         = static_cast<uint16_t>(be(p, body + 2, 2));
@@ -309,14 +315,12 @@ struct Checker {
 
         // Counters of one snapshot belong to its trigger count
         if (!stale) {
-            uint16_t c = static_cast<uint16_t>(count);
-            const int factors[7] = {3, 5, 7, 11, 13, 17, 19};
             for (int i = 0; i < 7; i++)
-                if (be(p, body + 4 + 2 * i, 2) != static_cast<uint16_t>(c * factors[i]))
+                if (be(p, body + 4 + 4 * i, 4) != counter(i, count))
                     fail(time, "status snapshot torn at trigger count", std::to_string(count));
         }
-        if (be(p, body + 18, 4) != forwarded_since_restart || be(p, body + 22, 2) != (aborted_since_restart & 0xFFFF))
-            fail(time, "status frame counters", std::to_string(be(p, body + 18, 4)));
+        if (be(p, body + 32, 4) != forwarded_since_restart || be(p, body + 36, 2) != (aborted_since_restart & 0xFFFF))
+            fail(time, "status frame counters", std::to_string(be(p, body + 32, 4)));
         if (status_flags != last_flags && !first_flag_time) first_flag_time = packet_start;
         last_flags = status_flags;
 
@@ -424,13 +428,13 @@ int main(int argc, char** argv) {
 
     auto drive_counters = [&]() {
         top->sys_trigger_count = trigger_count;
-        top->sys_losses_left    = static_cast<uint16_t>(trigger_count * 3);
-        top->sys_losses_right   = static_cast<uint16_t>(trigger_count * 5);
-        top->sys_drops_left     = static_cast<uint16_t>(trigger_count * 7);
-        top->sys_drops_right    = static_cast<uint16_t>(trigger_count * 11);
-        top->sys_untagged_left  = static_cast<uint16_t>(trigger_count * 13);
-        top->sys_untagged_right = static_cast<uint16_t>(trigger_count * 17);
-        top->sys_pairs_passed   = static_cast<uint16_t>(trigger_count * 19);
+        top->sys_losses_left    = counter(0, trigger_count);
+        top->sys_losses_right   = counter(1, trigger_count);
+        top->sys_drops_left     = counter(2, trigger_count);
+        top->sys_drops_right    = counter(3, trigger_count);
+        top->sys_untagged_left  = counter(4, trigger_count);
+        top->sys_untagged_right = counter(5, trigger_count);
+        top->sys_pairs_passed   = counter(6, trigger_count);
     };
     drive_counters();
 

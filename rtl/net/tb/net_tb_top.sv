@@ -21,13 +21,13 @@ module net_tb_top #(
     input  logic        sys_trigger,
     input  logic [31:0] sys_trigger_count,
     input  logic [15:0] sys_status_flags,
-    input  logic [15:0] sys_losses_left,
-    input  logic [15:0] sys_losses_right,
-    input  logic [15:0] sys_drops_left,
-    input  logic [15:0] sys_drops_right,
-    input  logic [15:0] sys_untagged_left,
-    input  logic [15:0] sys_untagged_right,
-    input  logic [15:0] sys_pairs_passed,
+    input  logic [31:0] sys_losses_left,
+    input  logic [31:0] sys_losses_right,
+    input  logic [31:0] sys_drops_left,
+    input  logic [31:0] sys_drops_right,
+    input  logic [31:0] sys_untagged_left,
+    input  logic [31:0] sys_untagged_right,
+    input  logic [31:0] sys_pairs_passed,
 
     input  logic        clk_tx,
     input  logic        tx_rst_n,
@@ -51,18 +51,32 @@ module net_tb_top #(
     output int unsigned sram_errors
 );
 
+    // The receive side is idle and its outputs are left open
+    /* verilator lint_off PINCONNECTEMPTY */
     net_top #(
         .WIDTH          (WIDTH),
         .STATUS_TIMEOUT (STATUS_TIMEOUT)
     ) u_net (
-        .clk_rx     (1'b0),
-        .rx_rst_n   (1'b0),
-        .rxd_rise   (4'h0),
-        .rxd_fall   (4'h0),
-        .rxctl_rise (1'b0),
-        .rxctl_fall (1'b0),
+        .clk_rx             (1'b0),
+        .rx_rst_n           (1'b0),
+        .rxd_rise           (4'h0),
+        .rxd_fall           (4'h0),
+        .rxctl_rise         (1'b0),
+        .rxctl_fall         (1'b0),
+        .evt_arp_reply      (),
+        .evt_arp_drop       (),
+        .link_up            (),
+        .rx_clock           (),
+        .rx_evt_frame       (),
+        .rx_evt_fcs_error   (),
+        .rx_evt_drop        (),
+        .rx_evt_arp_request (),
+        .rx_link            (),
+        .rx_duplex          (),
+        .rx_speed           (),
         .*
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     assign sram_errors = cells_pkg::sram_errors;
 

@@ -47,14 +47,16 @@ module regbus_tb;
 
   localparam real USB_PERIOD = 16.667;
 
-  // Configuration register of each target, its reset value and field mask
+  // Configuration register of each target, its reset value and field mask.
+  // The pixel domains have no writable register with an output, so their
+  // SCRATCH stands in.
   function automatic logic [15:0] cfg_address(input int domain);
     case (domain)
       SYS:     return 16'h1020;
       CORE:    return 16'h3020;
       TX:      return 16'h4028;
-      PIX_L:   return 16'h6020;
-      default: return 16'h7020;
+      PIX_L:   return 16'h6000;
+      default: return 16'h7000;
     endcase
   endfunction
 
@@ -63,18 +65,18 @@ module regbus_tb;
       SYS:     return 32'd2083333;
       CORE:    return 32'h0000_0201;
       TX:      return 32'hC0A8_010A;
-      default: return 32'h0320_0500;
+      default: return 32'h0;
     endcase
   endfunction
 
   function automatic logic [31:0] cfg_mask(input int domain);
     case (domain)
-      SYS:     return 32'hFFFF_FFFF;
       CORE:    return 32'h0000_0F0F;
-      TX:      return 32'hFFFF_FFFF;
-      default: return 32'h03FF_07FF;
+      default: return 32'hFFFF_FFFF;
     endcase
   endfunction
+
+  localparam logic [31:0] GEOMETRY_VALUE = {6'd0, 10'd800, 5'd0, 11'd1280};
 
   function automatic logic [15:0] scratch_address(input int domain);
     return (domain == USB) ? 16'h0008 : 16'((domain << 12));
@@ -153,8 +155,13 @@ module regbus_tb;
   logic       usb_wr_n;
   logic       usb_oe_n;
 
-  reg_req_t   sys_req, core_req, tx_req, pix_l_req, pix_r_req;
-  reg_rsp_t   sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp;
+  reg_req_t   sys_req, core_req, tx_req, pix_l_req, pix_r_req, rx_req;
+  reg_rsp_t   sys_rsp, core_rsp, tx_rsp, pix_l_rsp, pix_r_rsp, rx_rsp;
+
+  // The block read sees a capture running, so it answers "busy" without
+  // an SDRAM behind it.
+  logic        read_req_valid;
+  logic [18:0] read_req_addr;
 
   host_port u_host (
     .clk           (clk_usb),
@@ -178,15 +185,52 @@ module regbus_tb;
     .pix_l_bus_req (pix_l_req),
     .pix_l_bus_rsp (pix_l_rsp),
     .pix_r_bus_req (pix_r_req),
-    .pix_r_bus_rsp (pix_r_rsp)
+    .pix_r_bus_rsp (pix_r_rsp),
+    .rx_bus_req    (rx_req),
+    .rx_bus_rsp    (rx_rsp),
+    .clk_sys       (clk_sys),
+    .trace_running (1'b1),
+    .trace_arm     (1'b0),
+    .req_valid     (read_req_valid),
+    .req_ready     (1'b0),
+    .req_addr      (read_req_addr),
+    .rd_valid      (1'b0),
+    .rd_data       (32'h0)
+  );
+
+  regs_rx u_rx (
+    .clk              (clk_rx),
+    .rst_n            (rx_rst_n),
+    .bus_req          (rx_req),
+    .bus_rsp          (rx_rsp),
+    .link             (1'b1),
+    .duplex           (1'b1),
+    .speed            (2'b10),
+    .evt_frame        (1'b0),
+    .evt_fcs_error    (1'b0),
+    .evt_drop         (1'b0),
+    .evt_arp_request  (1'b0)
   );
 
   logic [31:0] cfg_trigger_period, cfg_latency_limit, cfg_trigger_preset, cfg_ip, cfg_dest_ip;
   logic        cfg_trigger_enable, cmd_trigger_preset;
-  logic [15:0] cfg_i2c_divider, cfg_udp_source, cfg_udp_dest;
+  logic [15:0] cfg_i2c_low, cfg_i2c_high, cfg_udp_source, cfg_udp_dest;
+  logic [31:0] cfg_i2c_timeout;
+  logic        mdio_cmd_valid, mdio_cmd_write, cfg_phy_reset;
+  logic [4:0]  mdio_cmd_register, mdio_cmd_phy;
+  logic [15:0] cfg_mdio_data;
+  logic        cmd_trace_arm, cmd_trace_stop, cmd_trace_force, cfg_trace_events;
+  logic [5:0]  cfg_trace_trigger;
+  logic [23:0] cfg_trace_post_count;
   logic        i2c_cmd_valid, i2c_cmd_start, i2c_cmd_stop, i2c_cmd_write, i2c_cmd_read, i2c_cmd_nack;
   logic [7:0]  i2c_cmd_data;
   logic [3:0]  cfg_lr_threshold, cfg_median_threshold;
+  logic [2:0]  cfg_trace_select;
+  logic        cfg_trace_enable;
+  logic [10:0] cfg_trace_x0, cfg_trace_x1;
+  logic [9:0]  cfg_trace_y0, cfg_trace_y1;
+  logic [3:0]  cfg_trace_decimation;
+  logic [31:0] cfg_trace_frame;
   logic [47:0] cfg_mac, cfg_dest_mac;
   logic [10:0] cfg_width_l, cfg_width_r;
   logic [9:0]  cfg_height_l, cfg_height_r;
@@ -219,7 +263,9 @@ module regbus_tb;
     .sdram_refresh      (1'b0),
     .sdram_grant        (5'h0),
     .sdram_wait         (16'h0),
-    .cfg_i2c_divider    (cfg_i2c_divider),
+    .cfg_i2c_low        (cfg_i2c_low),
+    .cfg_i2c_high       (cfg_i2c_high),
+    .cfg_i2c_timeout    (cfg_i2c_timeout),
     .i2c_cmd_valid      (i2c_cmd_valid),
     .i2c_cmd_data       (i2c_cmd_data),
     .i2c_cmd_start      (i2c_cmd_start),
@@ -230,7 +276,34 @@ module regbus_tb;
     .i2c_busy           (1'b0),
     .i2c_nack           (1'b0),
     .i2c_lost           (1'b0),
-    .i2c_rdata          (8'h0)
+    .i2c_timeout        (1'b0),
+    .i2c_rejected       (1'b0),
+    .i2c_owned          (1'b0),
+    .i2c_rdata          (8'h0),
+    .mdio_cmd_valid     (mdio_cmd_valid),
+    .mdio_cmd_register  (mdio_cmd_register),
+    .mdio_cmd_phy       (mdio_cmd_phy),
+    .mdio_cmd_write     (mdio_cmd_write),
+    .cfg_mdio_data      (cfg_mdio_data),
+    .mdio_busy          (1'b0),
+    .mdio_absent        (1'b0),
+    .mdio_rejected      (1'b0),
+    .mdio_rdata         (16'h0),
+    .cfg_phy_reset      (cfg_phy_reset),
+    .cmd_trace_arm      (cmd_trace_arm),
+    .cmd_trace_stop     (cmd_trace_stop),
+    .cmd_trace_force    (cmd_trace_force),
+    .cfg_trace_trigger  (cfg_trace_trigger),
+    .cfg_trace_post_count (cfg_trace_post_count),
+    .cfg_trace_events   (cfg_trace_events),
+    .trace_running      (1'b0),
+    .trace_triggered    (1'b0),
+    .trace_wrapped      (1'b0),
+    .trace_start_addr   (26'h0),
+    .trace_trig_addr    (26'h0),
+    .trace_end_addr     (26'h0),
+    .trace_write_addr   (26'h0),
+    .evt_trace_word     (1'b0)
   );
 
   regs_core u_core (
@@ -244,7 +317,16 @@ module regbus_tb;
     .last_frame_count     (32'h0),
     .evt_frame_done       (1'b0),
     .evt_underrun         (1'b0),
-    .evt_abort            (1'b0)
+    .evt_abort            (1'b0),
+    .cfg_trace_select     (cfg_trace_select),
+    .cfg_trace_enable     (cfg_trace_enable),
+    .cfg_trace_x0         (cfg_trace_x0),
+    .cfg_trace_x1         (cfg_trace_x1),
+    .cfg_trace_y0         (cfg_trace_y0),
+    .cfg_trace_y1         (cfg_trace_y1),
+    .cfg_trace_decimation (cfg_trace_decimation),
+    .cfg_trace_frame      (cfg_trace_frame),
+    .evt_trace_lost       (1'b0)
   );
 
   regs_tx u_tx (
@@ -472,6 +554,24 @@ module regbus_tb;
     end
     status = from_fpga[3];
     length = int'(from_fpga[4]);
+    // A block read carries a 2-byte word count, which is zero unless the
+    // status is ok, and then its words and a trailer byte.
+    if (command == CMD_BLOCK_READ) begin
+      while (from_fpga.size() < 6 && waited < limit) begin
+        @(posedge clk_usb);
+        waited = waited + 1;
+      end
+      if (from_fpga.size() < 6 || from_fpga[4] != 8'h00 || from_fpga[5] != 8'h00 || status == ST_OK) begin
+        fail($sformatf("block read response to tag 0x%02h: status %0d, count bytes %02h %02h", tag, status,
+                       from_fpga[4], from_fpga[5]));
+        from_fpga.delete();
+        return;
+      end
+      for (int i = 0; i < 6; i++)
+        void'(from_fpga.pop_front());
+      responses = responses + 1;
+      return;
+    end
     while (from_fpga.size() < 5 + length && waited < limit) begin
       @(posedge clk_usb);
       waited = waited + 1;
@@ -547,8 +647,8 @@ module regbus_tb;
   assign cfg_value[CORE]  = {20'h0, cfg_median_threshold, 4'h0, cfg_lr_threshold};
   assign cfg_value[TX]    = cfg_ip;
   assign cfg_value[RX]    = '0;
-  assign cfg_value[PIX_L] = {6'h0, cfg_height_l, 5'h0, cfg_width_l};
-  assign cfg_value[PIX_R] = {6'h0, cfg_height_r, 5'h0, cfg_width_r};
+  assign cfg_value[PIX_L] = u_pix_l.scratch;
+  assign cfg_value[PIX_R] = u_pix_r.scratch;
 
   logic [31:0] cfg_seen [8];
   logic        rst_seen [8];
@@ -668,7 +768,7 @@ module regbus_tb;
 
     // Identification and reset values
     expect_read(16'h0000, 32'h4853_5052, "ID");
-    expect_read(16'h0004, 32'h0001_0001, "VERSION");
+    expect_read(16'h0004, 32'h0002_0002, "VERSION");
     expect_read(16'h0008, 32'h0, "usb SCRATCH reset");
     for (int d = 1; d < 8; d++)
       if (d != SDRAM && d != RX) begin
@@ -714,10 +814,19 @@ module regbus_tb;
     // Addresses outside the map
     expect_status(CMD_READ, 8'd2, 48'h8000, ST_BAD_ADDRESS, "bit 15");
     expect_status(CMD_READ, 8'd2, 48'h2000, ST_BAD_ADDRESS, "sdram domain");
-    expect_status(CMD_READ, 8'd2, 48'h5000, ST_BAD_ADDRESS, "rx domain");
+    expect_read(16'h5010, 32'h0000_000D, "rx STATUS, in-band link at 1000 Mb/s full duplex");
+    expect_status(CMD_READ, 8'd2, 48'h5008, ST_BAD_ADDRESS, "unmapped rx register");
     expect_status(CMD_READ, 8'd2, 48'h1002, ST_BAD_ADDRESS, "misaligned");
     expect_status(CMD_READ, 8'd2, 48'h1FFC, ST_BAD_ADDRESS, "unmapped");
     expect_status(CMD_WRITE, 8'd6, {32'h1234_5678, 16'h0000}, ST_BAD_ADDRESS, "write to ID");
+
+    // GEOMETRY shows the synthesized size and refuses writes
+    for (int d = PIX_L; d <= PIX_R; d++) begin
+      expect_read(16'((d << 12) | 'h020), GEOMETRY_VALUE, {domain_name(d), " GEOMETRY"});
+      expect_status(CMD_WRITE, 8'd6, {32'h0190_0280, 16'((d << 12) | 'h020)}, ST_BAD_ADDRESS,
+                    {"write to ", domain_name(d), " GEOMETRY"});
+      expect_read(16'((d << 12) | 'h020), GEOMETRY_VALUE, {domain_name(d), " GEOMETRY after the write"});
+    end
     expect_read(16'h0000, 32'h4853_5052, "ID after write");
     expect_status(CMD_WRITE, 8'd6, {32'h1234_5678, 16'h6040}, ST_BAD_ADDRESS, "write to FRAMES");
     expect_read(16'h6040, 32'h0, "FRAMES after write");
@@ -727,7 +836,8 @@ module regbus_tb;
     expect_status(8'h09, 8'd3, 48'h00A5_A5A5, ST_BAD_COMMAND, "unknown command with payload");
     expect_status(CMD_READ, 8'd3, 48'h00_1000, ST_BAD_COMMAND, "read with 3 bytes");
     expect_status(CMD_WRITE, 8'd4, 48'h0000_1000, ST_BAD_COMMAND, "write with 4 bytes");
-    expect_status(CMD_BLOCK_READ, 8'd6, 48'h0010_0000_0000, ST_NOT_SUPPORTED, "block read");
+    expect_status(CMD_BLOCK_READ, 8'd6, 48'h0010_0000_0000, ST_BUSY, "block read during a capture");
+    expect_status(CMD_BLOCK_READ, 8'd6, 48'h0000_0000_0000, ST_BAD_COMMAND, "block read of no words");
     expect_status(CMD_STATUS, 8'd0, 48'h0, ST_OK, "status");
     expect_read(16'h0000, 32'h4853_5052, "ID after bad commands");
 
@@ -1148,11 +1258,10 @@ module regbus_tb;
     realtime     rise;
     realtime     fall;
 
-    // Known values in A (GEOMETRY) and B (SCRATCH), then the clock stops
-    b_value = rnd();
-    reg_write(16'h6000, b_value, status);
+    // Known values in A (SCRATCH) and B (GEOMETRY), then the clock stops
+    b_value = GEOMETRY_VALUE;
     a_old = fresh_value(PIX_L);
-    reg_write(16'h6020, a_old, status);
+    reg_write(16'h6000, a_old, status);
     usb_cycles(20);
     a_new = fresh_value(PIX_L);
     @(negedge clk_pix_l);
@@ -1165,10 +1274,10 @@ module regbus_tb;
 
     // A, with B queued behind it
     if (write)
-      send_write(16'h6020, a_new, tag_a);
+      send_write(16'h6000, a_new, tag_a);
     else
-      send_read(16'h6020, tag_a);
-    send_read(16'h6000, tag_b);
+      send_read(16'h6000, tag_a);
+    send_read(16'h6020, tag_b);
     wait (pix_l_req.req);
     rise = $realtime;
     forked_done = 1'b0;
@@ -1211,7 +1320,7 @@ module regbus_tb;
       if (domain_landings(PIX_L) - prior != (a_ok ? 1 : 0))
         fail($sformatf("late restart %0.0f ns: write reported %0d landed %0d times", offset,
                        status_a, domain_landings(PIX_L) - prior));
-      expect_read(16'h6020, a_ok ? a_new : a_old,
+      expect_read(16'h6000, a_ok ? a_new : a_old,
                   $sformatf("late restart %0.0f ns, A after the write", offset));
     end else if (domain_landings(PIX_L) != prior) begin
       fail($sformatf("late restart %0.0f ns: a read changed the register", offset));
@@ -1223,9 +1332,9 @@ module regbus_tb;
   logic [31:0] direct_seen = '0;
 
   always @(posedge clk_direct) begin
-    if (direct_rst_n && {6'h0, cfg_height_d, 5'h0, cfg_width_d} != direct_seen && direct_seen != '0)
+    if (direct_rst_n && u_direct_pix.scratch != direct_seen && direct_seen != '0)
       direct_landings = direct_landings + 1;
-    direct_seen = direct_rst_n ? {6'h0, cfg_height_d, 5'h0, cfg_width_d} : '0;
+    direct_seen = direct_rst_n ? u_direct_pix.scratch : '0;
   end
 
   task automatic direct_begin(input logic write, input logic [OFFSET_BITS-1:0] offset,
@@ -1277,11 +1386,10 @@ module regbus_tb;
     realtime     rise;
 
     // SCRATCH is word 0 and GEOMETRY word 8 of the pixel registers
-    b_value = rnd();
-    direct_access(1'b1, 10'd0, b_value, status, value);
-    a_old = {6'h0, 10'(rnd()), 5'h0, 11'(rnd())};
-    direct_access(1'b1, 10'd8, a_old, status, value);
-    do a_new = {6'h0, 10'(rnd()), 5'h0, 11'(rnd())}; while (a_new == a_old);
+    b_value = GEOMETRY_VALUE;
+    do a_old = rnd(); while (a_old == '0);
+    direct_access(1'b1, 10'd0, a_old, status, value);
+    do a_new = rnd(); while (a_new == a_old || a_new == '0);
     usb_cycles(20);
     if (status != ST_OK)
       fail($sformatf("direct channel: setup status %0d", status));
@@ -1293,7 +1401,7 @@ module regbus_tb;
     // A, then B in the cycle after A ends
     @(posedge clk_usb);
     #0.1;
-    direct_begin(write, 10'd8, a_new);
+    direct_begin(write, 10'd0, a_new);
     wait (direct_req.req);
     rise = $realtime;
     forked_done = 1'b0;
@@ -1311,7 +1419,7 @@ module regbus_tb;
       end
     join_none
     direct_end(status_a, value_a);
-    direct_begin(1'b0, 10'd0, 32'h0);
+    direct_begin(1'b0, 10'd8, 32'h0);
     direct_end(status_b, value_b);
     wait (forked_done);
     usb_cycles(30);
@@ -1331,7 +1439,7 @@ module regbus_tb;
       if (direct_landings - prior != (a_ok ? 1 : 0))
         fail($sformatf("direct late restart %0.0f ns: write reported %0d landed %0d times", offset,
                        status_a, direct_landings - prior));
-      direct_access(1'b0, 10'd8, 32'h0, status, value);
+      direct_access(1'b0, 10'd0, 32'h0, status, value);
       if (value !== (a_ok ? a_new : a_old))
         fail($sformatf("direct late restart %0.0f ns: A reads 0x%08h after the write", offset, value));
     end else if (direct_landings != prior) begin

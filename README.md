@@ -104,10 +104,6 @@ port's SDRAM block read answers "not supported".
 
 ### Known issues
 
-- The GEOMETRY register of each pixel domain is still read and written, but
-  the capture checks the synthesized frame size (section 3.1 of the
-  specification), so a write changes no check. It is kept writable because
-  the register bus tests use it as the writable register of that domain.
 - The host unit reaches 84.2% line coverage alone: no scenario touches the
   MAC, IP and I2C registers or the host port's error answers. The total of
   96.1% meets the target.

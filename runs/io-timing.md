@@ -198,9 +198,105 @@ The synthesis step runs only when PINS names the pin document, which only
 `make synth-top` sets. The unit synthesis runs, whose ports are not pins,
 failed the step in a CI run before this was added.
 
+## USB Write Path and Input Delay
+
+Write data, its enable and WR# were decoded after the host port's registers
+and missed setup at the bridge by 4.62 and 5.65 ns. Registering them alone
+does not work, because a byte moves only on an edge at which WR# and TXE#
+are both low, and TXE# of one edge reaches the input cell up to 8.65 ns
+after that edge, while the next write must leave the output cell 5.67 ns
+after it (interface section 7.4). The bridge interface now launches D, its
+enable and WR# from registers with no logic behind them and drives WR# low
+on every second edge at most, presenting the next byte once the outcome of
+the last one is known. Writes to the host therefore run at up to 30 MB/s,
+and no byte can be lost or repeated whatever TXE# does. A faster scheme
+would have to guess the outcome, and a byte refused while the next one is
+taken would reach the host out of order.
+
+The pin tables now name output and enable registers for D and an output
+register for WR#. RXF#, TXE# and read data pass a DELAYG of 80 taps in the
+top level, 2.0 ns with the assumed tap of 25 ps, and the synthesis step
+`io_registers` follows an input through a DELAYG to its register. nextpnr
+places the DELAYG and the register in one I/O cell, as a test design
+showed:
+
+```
+Info: IOLOGIC component u_d connected to PIO Bel X54/Y0/PIOA
+a$tr_io$IOL SIOLOGIC  FF.INREGMODE FF  DELAY.DEL_VALUE 40  MODE IREG_OREG
+```
+
+The whole design was synthesized with `make BUILD=/var/cache/hb-h2
+synth-top` on the working tree of this change (12 min 3 s of Yosys). The
+pass marked 168 registers on 88 pins, among them every USB register:
+
+```
+usb_d[0]          input   \u_subsystem.u_host.u_bridge.d_in_q_TRELLIS_FF_Q_7
+usb_d[0]          output  \u_subsystem.u_host.u_bridge.d_out_TRELLIS_FF_Q_1
+usb_d[0]          enable  $io_registers$enable$207 inverted copy of \usb_wr_n_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_DI
+usb_rxf_n         input   \u_subsystem.u_host.u_bridge.rxf_n_TRELLIS_FF_DI
+usb_wr_n          output  $io_registers$pad$228 copy of \usb_wr_n_TRELLIS_FF_Q
+Marked 168 registers on 88 pins.
+```
+
+The enable register is named after a net of WR#'s input logic, which it
+feeds. In the packed netlist (`nextpnr-ecp5 --pack-only --write`) each of
+the eight D cells holds an input, an output and an enable register and a
+delay of 80 taps, RXF# and TXE# hold their input register and the delay,
+and WR# its output register:
+
+```
+g_usb_d[4].u_d$IOL X58/Y0/SIOLOGICA  MODE IREG_OREG  FF.INREGMODE FF  OUTREG.OUTREGMODE FF  TSREG.OUTREGMODE FF  DELAY.DEL_VALUE 80
+usb_txe_n$tr_io$IOL X20/Y0/SIOLOGICA FF.INREGMODE FF  DELAY.DEL_VALUE 80
+usb_wr_n$tr_io$IOL X18/Y0/SIOLOGICA  OUTREG.OUTREGMODE FF
+```
+
+The interface budgets are now computed by `scripts/check_io_budgets.py`
+(`make check-io-budgets`) from the term tables of interface section 7. The
+USB rows change as follows, and every other row is unchanged.
+
+| Path                     | Setup before | Hold before | Setup after | Hold after |
+|--------------------------|--------------|-------------|-------------|------------|
+| USB D, write to bridge   | -4.62        | 7.19        | 2.97        | 3.80       |
+| USB D enable             | 0.97         | 5.11        | 2.97        | 3.80       |
+| USB WR#                  | -5.65        | 8.34        | 2.97        | 3.80       |
+| USB D, read from bridge  | 9.62         | -0.80       | 7.22        | 0.80       |
+| USB RXF#                 | 9.62         | -0.80       | 7.22        | 0.80       |
+| USB TXE#                 | 9.62         | -0.80       | 7.22        | 0.80       |
+
+The figures after the change are not routed. The output rows assume that
+nextpnr packs each register into its I/O cell, which makes the routed term
+0, and the input rows assume a tap delay of 20 to 30 ps. Both need the
+pack log and the data sheet before they are relied on.
+
+The host port tests pass with the bridge models' own timing: `test-host-port`
+(154 checks, remote read 15 clk_usb cycles from the last request byte to
+the first response byte), `test-host-xcheck`, the mutant that presents the
+byte just taken again (rejected), and `tb_top_main` and `tb_top_stalls` of
+the top-level testbench, whose bridge model raises TXE# on 35% of the
+cycles at random.
+
+```
+scenario main: 14 triggers, 14 pairs sent whole, 7 frames forwarded (counts 1 3 5 7 9 11 13), ...
+compared 57344 words in 7 forwarded frames, 0 frames with mismatches
+scenario stalls: 10 triggers, 10 pairs sent whole, 5 frames forwarded (counts 1 3 5 7 9), ...
+compared 40960 words in 5 forwarded frames, 0 frames with mismatches
+```
+
+### Checks seen to fail
+
+The budget check stopped on each of four changed copies of the chapter:
+
+```
+no-delay: caught, FAIL: 7.4 RXF#: slack 9.62 ns setup, -0.80 ns hold
+stale-row: caught, FAIL: 7.4 TXE#: document gives 7.20 and 0.80, computed 7.22 and 0.80
+lost-term: caught, FAIL: section 7.4: no term 'register to output cell, every output'
+slow-sdram: caught, FAIL: 7.2 read data at capture register: slack -0.30 ns setup, 2.20 ns hold
+```
+
 ## Not Done
 
-The USB input delay is not set, because its tap delay is not known. The
-host port's write data, enable and WR# remain in the fabric. The interface
-slack rests on the assumed figures of interface section 7.1 and on the
-routed pin delays of one seed.
+No place and route was run for this change, so the pack log does not yet
+show the new USB registers in their I/O cells, and the USB rows rest on the
+assumed figures. The tap delay of DELAYG is assumed. The interface slack
+rests on the assumed figures of interface section 7.1 and on the routed pin
+delays of one seed.
