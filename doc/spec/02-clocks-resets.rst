@@ -214,6 +214,17 @@ the macro and one in the show-ahead register, and a word
 written on one write edge is presented at the read port after the third read
 edge that follows.
 
+The full flag is a register, and w_ready is decoded from registers only. On
+every write edge the flag compares the write pointer after that edge with the
+synchronized read pointer before it. It therefore rises on the write that
+fills the last place, and the FIFO never takes more than DEPTH + 1 words. It
+can fall one write cycle late, which is safe because the read pointer only
+advances. A place freed on a read edge is offered on w_ready after the third
+write edge that follows (the fourth when a synchronizer resolves late). The
+cost is the places freed in one write cycle, at most two for a capture FIFO
+(read at 125 MHz, written at 80 MHz). The capture FIFOs never come near full
+(section 7.9), so their margin is unchanged.
+
 The pointers have no asynchronous reset, because a reset on one side must not
 move a pointer that the other side is still comparing. They are cleared by a
 request and acknowledge handshake that runs only while both clocks are

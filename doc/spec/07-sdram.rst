@@ -260,6 +260,11 @@ a reset waits out any write recovery and precharge in progress. Refresh
 stops during the reset and the wait, so SDRAM contents are not relied on
 after a clk_sys reset.
 
+The controller takes ``sys_rst_n`` through a ``cdc_reset_sync`` of its own
+in the subsystem, so that the reset of its I/O cell registers starts close
+to them. It asserts with ``sys_rst_n`` and releases two clk_sys cycles
+after it, within the power-up wait.
+
 Because the reset arrives asynchronously, the device can sample a changing
 command in the cycle in which it asserts. The reset only raises the command
 pins, so that command can never become LOAD MODE REGISTER, and the sequence

@@ -46,6 +46,7 @@ module cdc_fifo #(
     logic [AW:0] w_gray;
     logic [AW:0] r_gray;
     logic [AW:0] r_gray_sync;
+    logic [AW:0] w_gray_next;
     logic      w_full;
     logic      w_push;
 
@@ -63,7 +64,6 @@ module cdc_fifo #(
         .q     (r_gray_sync)
     );
 
-    assign w_full  = w_gray == {~r_gray_sync[AW:AW-1], r_gray_sync[AW-2:0]};
     assign w_ready = (w_state == W_RUN) && !flush_req_sync && !w_full;
     assign w_push  = w_valid && w_ready;
     wire   w_clear = flush_req_sync && !w_ack;
@@ -109,6 +109,15 @@ module cdc_fifo #(
             w_gray <= to_gray(w_bin + 1'b1);
         end
     end
+
+    // The full flag is registered from the next pointer to keep the compare
+    // out of the writer's paths. Against the read pointer of the cycle before
+    // it can fall one cycle late, never rise late. It needs no reset, because
+    // the state holds w_ready low until the handshake is done.
+    assign w_gray_next = w_clear ? '0 : w_push ? to_gray(w_bin + 1'b1) : w_gray;
+
+    always_ff @(posedge wclk)
+        w_full <= w_gray_next == {~r_gray_sync[AW:AW-1], r_gray_sync[AW-2:0]};
 
     // ---------------------------------------------------------------------
     // Read side

@@ -509,9 +509,21 @@ module hussar_subsystem
         .q     (sdram_phase_ready)
     );
 
+    // The controller's registers include those in the SDRAM pins' I/O
+    // cells on the far side of the device, so it takes its reset from a
+    // synchronizer of its own, which the placer puts near them. It leaves
+    // reset two cycles after the rest of clk_sys and asserts it with it.
+    logic sdram_ctrl_rst_n;
+
+    cdc_reset_sync u_sdram_reset (
+        .clk    (clk_sys),
+        .arst_n (sys_rst_n),
+        .rst_n  (sdram_ctrl_rst_n)
+    );
+
     sdram_ctrl #(.POWERUP_CYCLES(POWERUP_CYCLES)) u_sdram (
         .clk_sys      (clk_sys),
-        .sys_rst_n    (sys_rst_n),
+        .sys_rst_n    (sdram_ctrl_rst_n),
         .phase_hold   (!sdram_phase_ready),
         .req_valid    (sdram_req_valid),
         .req_ready    (sdram_req_ready),
