@@ -78,7 +78,7 @@ define models_fault
 	sed -i -e $(5) $(MODELS_DIR)/fault-$(1)/src/$(notdir $(4))
 	! cmp -s $(4) $(MODELS_DIR)/fault-$(1)/src/$(notdir $(4))
 	$(call models_build,fault-$(1),$(subst $(4),$(MODELS_DIR)/fault-$(1)/src/$(notdir $(4)),$(3)),$(2),$(MODELS_QUICK) \
-	  -CFLAGS "-std=c++17 -I$(MODELS_DIR)/fault-$(1)/src -I$(CURDIR)/$(MODELS_TOP)")
+	  -CFLAGS "-std=c++17 -I$(abspath $(MODELS_DIR))/fault-$(1)/src -I$(CURDIR)/$(MODELS_TOP)")
 	$(call models_run,fault-$(1)) > $(MODELS_DIR)/fault-$(1)/run.log 2>&1; \
 	  grep -m 3 -E $(6) $(MODELS_DIR)/fault-$(1)/run.log && \
 	  test "$$(grep -E '^(PASS|FAIL)' $(MODELS_DIR)/fault-$(1)/run.log | tail -1 | cut -c1-4)" = FAIL

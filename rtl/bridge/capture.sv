@@ -146,11 +146,11 @@ module capture
                 case (state)
                     WAIT_LOW:  if (!pix_fv) state <= WAIT_RISE;
                     WAIT_RISE: if (pix_fv && !fv_prev) begin
-                        state <= room && !marker_pending ? FRAME : SKIP;
+                        state <= state_t'(room && !marker_pending ? FRAME : SKIP);
                         line  <= '0;
                     end
                     FRAME: begin
-                        if (malformed)       state <= frame_ends ? WAIT_RISE : SKIP;
+                        if (malformed)       state <= state_t'(frame_ends ? WAIT_RISE : SKIP);
                         else if (frame_ends) state <= WAIT_RISE;
                     end
                     SKIP: if (frame_ends) state <= WAIT_RISE;

@@ -142,14 +142,14 @@ module frame_writer
                     if (end_bad || (live && overdue) || late_start) ending <= 1'b1;
                     if (table_taken) begin
                         if (table_op == OP_START || table_op == OP_GUARD) state <= ANSWER;
-                        else state <= (intake_open && !frame_end) ? DROP : IDLE;
+                        else state <= state_t'((intake_open && !frame_end) ? DROP : IDLE);
                     end
                 end
 
                 ANSWER: begin
                     if (table_answer) begin
                         if (!table_grant) begin
-                            state <= (intake_open && !frame_end) ? DROP : IDLE;
+                            state <= state_t'((intake_open && !frame_end) ? DROP : IDLE);
                         end else if (ending || end_bad || overdue) begin
                             state     <= REQUEST;
                             table_req <= 1'b1;

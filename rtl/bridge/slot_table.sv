@@ -172,8 +172,8 @@ module slot_table
             guard[e] = replay_active && replay_slot == writer_slot[e] && replay_lines <= writer_line[e];
             deny[e]  = guard[e] || dropped[e];
             case (writer_op[e])
-                OP_START, OP_GUARD: writer_value[e] = deny[e] ? BAD : WRITING;
-                OP_END_GOOD:        writer_value[e] = dropped[e] ? BAD : COMPLETE;
+                OP_START, OP_GUARD: writer_value[e] = entry_t'(deny[e] ? BAD : WRITING);
+                OP_END_GOOD:        writer_value[e] = entry_t'(dropped[e] ? BAD : COMPLETE);
                 default:            writer_value[e] = BAD;
             endcase
         end
@@ -293,7 +293,7 @@ module slot_table
         guard_q        <= guard[eye];
         dropped_q      <= dropped[eye];
         writing_q      <= writing;
-        entry_value_q  <= take_control ? FREE : writer_value[eye];
+        entry_value_q  <= entry_t'(take_control ? FREE : writer_value[eye]);
         found_q        <= |qualify;
         best_slot_q    <= best_slot;
         best_q         <= best_slot == 2'd0 ? 3'b001 : best_slot == 2'd1 ? 3'b010 : 3'b100;
@@ -425,11 +425,12 @@ module slot_table
 
     always_comb begin
         for (int s = 0; s < 3; s++) begin
-            automatic logic after_best = 1'b0;
+            logic after_best;
+            after_best = 1'b0;
             for (int t = 0; t < 3; t++)
                 if (t != s && best_q[t] && newer[s][t] && !succ[s][t]) after_best = 1'b1;
             for (int e = 0; e < 2; e++)
-                state_next[s][e] = entry_write_q[s][e] ? entry_value_q : state[s][e];
+                state_next[s][e] = entry_t'(entry_write_q[s][e] ? entry_value_q : state[s][e]);
             same_next[s] = count_write_q[s][0] ? equal_right[s] :
                            count_write_q[s][1] ? equal_left[s]  : same[s];
             if (select_q)                 fresh_next[s] = after_best;
@@ -460,7 +461,7 @@ module slot_table
             last_valid    <= 1'b0;
             last_next     <= 32'd1;
         end else begin
-            state      <= state_next;
+            for (int s = 0; s < 3; s++) for (int e = 0; e < 2; e++) state[s][e] <= state_next[s][e];
             same       <= same_next;
             fresh      <= fresh_next;
             last_valid <= last_valid_next;
@@ -573,10 +574,10 @@ module slot_table
             if (writer_op[eye] == OP_START && state[writer_slot[eye]][eye] == WRITING)
                 $error("slot_table: START on entry %0d/%0d, which is WRITING", writer_slot[eye], eye);
             // A preset may have made the entry BAD under its writer
-            if (writer_op[eye] != OP_START && (!(state[writer_slot[eye]][eye] inside {WRITING, BAD}) ||
+            if (writer_op[eye] != OP_START && (!(state[writer_slot[eye]][eye] == WRITING || state[writer_slot[eye]][eye] == BAD) ||
                                                count[writer_slot[eye]][eye] != writer_count[eye]))
-                $error("slot_table: request %s for entry %0d/%0d that is not WRITING count %0d",
-                       writer_op[eye].name(), writer_slot[eye], eye, writer_count[eye]);
+                $error("slot_table: request %0d for entry %0d/%0d that is not WRITING count %0d",
+                       writer_op[eye], writer_slot[eye], eye, writer_count[eye]);
         end
         if (take_reader) begin
             if (reader_op == OP_SELECT && replay_active)

@@ -128,7 +128,7 @@ module i2c_master (
 
     always_comb begin
         go_low      = 1'b0;
-        go_kind     = BIT;
+        go_kind     = kind_t'(BIT);
         go_hold     = 1'b0;
         go_free     = 1'b0;
         go_start    = 1'b0;
@@ -143,14 +143,14 @@ module i2c_master (
                     go_free = 1'b1;
                 end else if (accept) begin
                     go_low  = 1'b1;
-                    go_kind = cmd_start ? START : cmd_write || cmd_read ? BIT : STOP;
+                    go_kind = kind_t'(cmd_start ? START : cmd_write || cmd_read ? BIT : STOP);
                 end
             end
 
             FREE: begin
                 if (last) begin
                     go_low  = !sda_seen;
-                    go_kind = CLEAR;
+                    go_kind = kind_t'(CLEAR);
                 end
             end
 
@@ -169,7 +169,7 @@ module i2c_master (
                     case (kind)
                         START: begin
                             go_low  = want_byte || want_stop;
-                            go_kind = want_byte ? BIT : STOP;
+                            go_kind = kind_t'(want_byte ? BIT : STOP);
                             go_hold = !want_byte && !want_stop;
                         end
 
@@ -182,7 +182,7 @@ module i2c_master (
                         CLEAR: begin
                             go_start    = sda_seen;
                             go_low      = !sda_seen && pulses != 4'(CLEAR_PULSES);
-                            go_kind     = CLEAR;
+                            go_kind     = kind_t'(CLEAR);
                             go_release  = !sda_seen && pulses == 4'(CLEAR_PULSES);
                             set_timeout = go_release;
                         end
@@ -190,7 +190,7 @@ module i2c_master (
                         default: begin
                             set_nack = bit_index == 4'd8 && !reading && sda_seen;
                             go_low   = bit_index != 4'd8 || (want_stop && !set_nack);
-                            go_kind  = bit_index != 4'd8 ? BIT : STOP;
+                            go_kind  = kind_t'(bit_index != 4'd8 ? BIT : STOP);
                             go_hold  = !go_low;
                         end
                     endcase

@@ -191,7 +191,7 @@ module trace_capture #(
     end
 
     always_ff @(posedge clk) begin
-        value_q <= pick_value;
+        value_q[0] <= pick_value[0]; value_q[1] <= pick_value[1];
         row_q   <= out_row;
     end
 
@@ -396,7 +396,7 @@ module trace_capture #(
         end
     end
 
-    always_ff @(posedge clk) stage_word <= stage_next;
+    always_ff @(posedge clk) for (int i = 0; i < 2; i++) for (int j = 0; j < 2; j++) stage_word[i][j] <= stage_next[i][j];
 
     // ---------------------------------------------------------------------
     // Lost words
