@@ -52,13 +52,18 @@ replay_stream        clk_core     replay stream of section 5.1
 3.1 Capture
 -----------
 
-The FPGA top level registers D, LV and FV in the I/O cells on PCLK, so the
-capture (``capture``, one per eye) sees them one cycle late and glitch-free.
-A frame is the time FV is high, and a pixel is valid in every cycle with both
-LV and FV high. The capture checks every frame against the WIDTH and HEIGHT
-parameters, which the ring, the replay and the core are built for. The
-GEOMETRY register of each eye is read-only and shows the same two values.
-The checks are listed in the following table.
+The FPGA top level registers D, LV and FV in the I/O cells on PCLK, and the
+capture (``capture``, one per eye) registers them once more next to its
+checks, because the I/O cells sit at the edge of the device. The capture
+therefore sees the pins two PCLK cycles late and glitch-free, and its words,
+markers and events follow the pins by one cycle more than the I/O registers
+alone would give. Its request synchronizer has three stages to match, so the
+request keeps its timing against FV (section 10.4). A frame is the time FV
+is high, and a pixel is valid in every cycle with both LV and FV high. The
+capture checks every frame against the WIDTH and HEIGHT parameters, which
+the ring, the replay and the core are built for. The GEOMETRY register of
+each eye is read-only and shows the same two values. The checks are listed
+in the following table.
 
 ==============================  ======================================================
 Check                           Malformed when
@@ -164,7 +169,7 @@ is P + 1.
 
 The latency window of a trigger opens in the cycle after it, the cycle in
 which TRIG rises at the pins, and lasts LATENCY_LIMIT plus A cycles
-(1,500,104 by default). It closes early at the next trigger if
+(1,500,136 by default). It closes early at the next trigger if
 TRIGGER_PERIOD is programmed below that. The allowance A covers the path
 from the FV pin to the cycle in which the intake judges the start marker,
 as derived in the following table for a pixel clock period of N clk_sys
@@ -174,6 +179,7 @@ cycles.
 Step                                Delay                                       At most
 ==================================  ==========================================  ==============
 I/O register of FV                  first PCLK edge after FV rises              N
+capture input register              next PCLK edge                              N
 start marker into the FIFO          the cycle after FV is seen high             N
 FIFO write and pointer step         next PCLK edge                              N
 pointer synchronizer                first clk_sys edge, one more for            3 cycles
@@ -181,12 +187,12 @@ pointer synchronizer                first clk_sys edge, one more for            
 FIFO read and head register         show-ahead read, then the head              2 cycles
 ==================================  ==========================================  ==============
 
-The judgement cycle therefore begins at most 3 x N + 5 cycles after FV
-rises, and the window must last LATENCY_LIMIT + 3 x N + 6 cycles. The
+The judgement cycle therefore begins at most 4 x N + 5 cycles after FV
+rises, and the window must last LATENCY_LIMIT + 4 x N + 6 cycles. The
 watchdog accepts a pixel clock only with a presence toggle every
 CLOCK_TIMEOUT cycles, which is 256 PCLK cycles, so N is below
-CLOCK_TIMEOUT / 256 (31.25 at 8,000). A is set to 3 x ceil(CLOCK_TIMEOUT /
-256) + 8, which is 104 cycles (0.83 us) at full size and 32 in the short
+CLOCK_TIMEOUT / 256 (31.25 at 8,000). A is set to 4 x ceil(CLOCK_TIMEOUT /
+256) + 8, which is 136 cycles (1.09 us) at full size and 40 in the short
 frame of the testbench, with two cycles to spare. The cycle in which an
 untagged marker then leaves the head (section 3.3) follows the judgement
 and is not part of A. The bound that follows is given in the following
@@ -204,7 +210,7 @@ The bound assumes that the capture FIFO holds no word of the frame before
 when FV rises. Those words leave it within the longest SDRAM wait after FV
 falls (section 3.11), well inside the frame blanking. The testbench of the
 capture steps FV across the limit one PCLK cycle at a time at 80 MHz, and
-measures at most 9 cycles from the FV pin to the judgement.
+measures at most 11 cycles from the FV pin to the judgement.
 
 3.3 Frame Intake
 ----------------

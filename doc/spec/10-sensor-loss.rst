@@ -65,7 +65,7 @@ line loss flagged              6,400 / 79.97 MHz + 5 clk_sys cycles after the   
                                last line start
 loss in blanking flagged       16.667 - 16.0 ms + L_lim + A - L after the last    at most 12.7 ms
                                line
-same, at the largest limit     0.667 ms + 15.6 ms + 0.83 us                       at most 16.3 ms
+same, at the largest limit     0.667 ms + 15.6 ms + 1.09 us                       at most 16.3 ms
 =============================  =================================================  ===============
 
 A good frame starts a line every 1,600 PCLK cycles, so it never trips the

@@ -52,8 +52,10 @@ module capture
     end
 
     // The request synchronizer resets high, so the capture leaves its own
-    // reset waiting for a frame start that clk_sys has released.
-    cdc_bit_sync #(.RESET_VALUE(1'b1)) u_resync_sync (
+    // reset waiting for a frame start that clk_sys has released. Its third
+    // stage matches the input stage below, so the request keeps its timing
+    // against FV.
+    cdc_bit_sync #(.STAGES(3), .RESET_VALUE(1'b1)) u_resync_sync (
         .clk   (clk),
         .rst_n (rst_n),
         .d     (resync_req),
@@ -61,6 +63,29 @@ module capture
     );
 
     assign resync_ack = resync;
+
+    // ---------------------------------------------------------------------
+    // Input stage
+    // ---------------------------------------------------------------------
+
+    // D, LV and FV are registered once more next to the capture logic,
+    // because the I/O registers sit at the edge of the device and their
+    // outputs would otherwise cross it inside the frame checks.
+    logic [7:0] in_d;
+    logic       in_lv;
+    logic       in_fv;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_d  <= '0;
+            in_lv <= 1'b0;
+            in_fv <= 1'b0;
+        end else begin
+            in_d  <= pix_d;
+            in_lv <= pix_lv;
+            in_fv <= pix_fv;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Frame and line checks
@@ -80,23 +105,23 @@ module capture
     logic        marker_bad;
     logic        room;
 
-    wire line_ends   = lv_prev && !(pix_lv && pix_fv);
+    wire line_ends   = lv_prev && !(in_lv && in_fv);
     wire line_short  = line_ends && pixel != 11'(WIDTH);
-    wire line_start  = pix_fv && pix_lv && !lv_prev;
+    wire line_start  = in_fv && in_lv && !lv_prev;
     wire too_many    = line_start && line == 10'(HEIGHT);
-    wire too_long    = pix_fv && pix_lv && pixel == 11'(WIDTH);
-    wire frame_ends  = !pix_fv;
+    wire too_long    = in_fv && in_lv && pixel == 11'(WIDTH);
+    wire frame_ends  = !in_fv;
     wire lines_wrong = frame_ends && (line + 10'(line_ends) != 10'(HEIGHT));
 
     // The frame start marker goes into the FIFO register in the cycle after
     // FV is seen high, so clk_sys times the frame from FV and not from its
     // first line. A frame whose marker finds the end marker before it still
     // waiting is skipped as malformed, as it could not be announced.
-    wire frame_opens = state == WAIT_RISE && !resync && pix_fv && !fv_prev;
+    wire frame_opens = state == WAIT_RISE && !resync && in_fv && !fv_prev;
     wire announced   = frame_opens && room && !marker_pending;
     wire unannounced = frame_opens && !announced;
 
-    wire word_due    = state == FRAME && pix_fv && pix_lv && !too_many && !too_long &&
+    wire word_due    = state == FRAME && in_fv && in_lv && !too_many && !too_long &&
                        pixel[1:0] == 2'd3;
     wire word_lost   = word_due && (marker_pending || !room);
     wire malformed   = state == FRAME &&
@@ -137,15 +162,15 @@ module capture
             line       <= '0;
             packed_low <= '0;
         end else begin
-            fv_prev <= pix_fv;
-            lv_prev <= pix_lv && pix_fv;
+            fv_prev <= in_fv;
+            lv_prev <= in_lv && in_fv;
 
             if (resync) begin
                 state <= WAIT_LOW;
             end else begin
                 case (state)
-                    WAIT_LOW:  if (!pix_fv) state <= WAIT_RISE;
-                    WAIT_RISE: if (pix_fv && !fv_prev) begin
+                    WAIT_LOW:  if (!in_fv) state <= WAIT_RISE;
+                    WAIT_RISE: if (in_fv && !fv_prev) begin
                         state <= state_t'(room && !marker_pending ? FRAME : SKIP);
                         line  <= '0;
                     end
@@ -158,12 +183,12 @@ module capture
             end
 
             // Pixel and line counters
-            if (pix_lv && pix_fv) begin
+            if (in_lv && in_fv) begin
                 pixel <= pixel + 1'b1;
                 case (pixel[1:0])
-                    2'd0:    packed_low[7:0]   <= pix_d;
-                    2'd1:    packed_low[15:8]  <= pix_d;
-                    2'd2:    packed_low[23:16] <= pix_d;
+                    2'd0:    packed_low[7:0]   <= in_d;
+                    2'd1:    packed_low[15:8]  <= in_d;
+                    2'd2:    packed_low[23:16] <= in_d;
                     default: ;
                 endcase
             end else begin
@@ -227,7 +252,7 @@ module capture
             word.frame_end   = 1'b1;
         end else begin
             word.line_end = pixel == LAST_PIXEL;
-            word.data     = {pix_d, packed_low};
+            word.data     = {in_d, packed_low};
         end
     end
 

@@ -31,7 +31,7 @@ module trigger_gen #(
     // Cycles that a frame start spends between the FV pin and the head of
     // the frame intake: three PCLK cycles at the slowest clock that the
     // watchdog accepts, and the FIFO pointer synchronizer and read.
-    localparam int ALLOWANCE = 3 * ((CLOCK_TIMEOUT + 255) / 256) + 8;
+    localparam int ALLOWANCE = 4 * ((CLOCK_TIMEOUT + 255) / 256) + 8;
 
     // ---------------------------------------------------------------------
     // Period
