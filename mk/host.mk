@@ -135,7 +135,7 @@ MUTANT_PULSE_ACK := 's/ack       <= ack ? req_sync : dst_pulse;/ack       <= ack
 # The block read engine requests bursts without the 320-cycle pace
 MUTANT_PACE      := 's/pace        <= PW.(PACE - 1);/pace        <= 0;/'
 # The block read engine keeps the words before the start address
-MUTANT_SKIP      := 's/skip           <= next_address\[4:0\];/skip           <= 0;/'
+MUTANT_SKIP      := 's/skip           <= next_address\[4:0\];/skip           <= 0;/;s/skipping       <= next_address\[4:0\] != .0;/skipping       <= 0;/'
 
 test-host-mutants:
 	$(call host_mutant,no-commit,tb_reg_bus,$(HOST_REGBUS_SOURCES),reg_target.sv,$(MUTANT_NO_COMMIT))

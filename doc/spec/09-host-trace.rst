@@ -428,12 +428,15 @@ The engine requests a burst only when the FIFO has room for it and at most
 once every 320 clk_sys cycles, so the readback never exceeds 50 MB/s and
 never takes more of the SDRAM than the trace would. The room is granted by
 clk_usb. Once it has taken the status entry, it grants one burst of room for
-every 32 free entries, up to 15 bursts (480 entries) ahead of the words it has
-taken, and it passes the number of grants as a 4-bit Gray count through
+every 32 free entries, up to 15 bursts (480 entries) ahead of the words it
+has taken, and it passes the number of grants as a 4-bit Gray count through
 ``cdc_bit_sync``. clk_sys keeps one burst in flight at a time and requests
-the next one while its count of requests differs from the grant count. A
-grant costs the other clients at most one grant's wait, as for the trace
-writer. The readback runs at the rate of the FIFO bridge when that is lower.
+the next one while its count of requests differs from the grant count. The
+decision to request is registered, so ``req_valid`` rises one clk_sys cycle
+after its conditions hold. A withdrawn level, a new request or ARM in that
+cycle still cancels the request. A grant costs the other clients at most one
+grant's wait, as for the trace writer. The readback runs at the rate of the
+FIFO bridge when that is lower.
 
 A read is ended early by a capture that starts while it runs (ARM), by a
 clk_sys reset, or by 1,024 clk_usb cycles in which the host port waits for a

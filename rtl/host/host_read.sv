@@ -325,15 +325,18 @@ module host_read
     logic [18:0]   burst_addr;
     logic [11:0]   bursts_left;
     logic [4:0]    skip;
+    logic          skipping;
     logic [15:0]   sys_words_left;
+    logic          words_remain;
+    logic          one_word;
     logic [3:0]    used;
     logic [5:0]    burst_words;
     logic [PW-1:0] pace;
 
     wire engine_idle = !req_valid && burst_words == '0;
-    wire in_range    = rd_valid && skip == '0 && sys_words_left != '0;
+    wire in_range    = rd_valid && !skipping && words_remain;
     wire push_word   = sys_state == S_READ && in_range;
-    wire last_word   = push_word && sys_words_left == 16'd1;
+    wire last_word   = push_word && one_word;
     wire [7:0] verdict = (trace_running || trace_arm) ? ST_BUSY : ST_OK;
     wire [11:0] bursts = 12'((17'(next_address[4:0]) + 17'(next_count) + 17'd31) >> 5);
 
@@ -358,7 +361,9 @@ module host_read
     end
 
     // A new request or a withdrawn one ends the read in progress. Its
-    // bursts still complete and their words are dropped.
+    // bursts still complete and their words are dropped. The skip and word
+    // counts carry their compares as flags, to keep the counters off the
+    // path from rd_valid into the FIFO pointers.
     always_ff @(posedge clk_sys or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
             sys_state      <= S_IDLE;
@@ -370,7 +375,10 @@ module host_read
             burst_addr     <= '0;
             bursts_left    <= '0;
             skip           <= '0;
+            skipping       <= 1'b0;
             sys_words_left <= '0;
+            words_remain   <= 1'b0;
+            one_word       <= 1'b0;
         end else begin
             if (taken) begin
                 pending      <= 1'b1;
@@ -384,8 +392,14 @@ module host_read
                 bursts_left <= bursts_left - 1'b1;
             end
 
-            if (push_word) sys_words_left <= sys_words_left - 1'b1;
-            else if (sys_state == S_READ && rd_valid && skip != '0) skip <= skip - 1'b1;
+            if (push_word) begin
+                sys_words_left <= sys_words_left - 1'b1;
+                words_remain   <= !one_word;
+                one_word       <= sys_words_left == 16'd2;
+            end else if (sys_state == S_READ && rd_valid && skipping) begin
+                skip     <= skip - 1'b1;
+                skipping <= skip != 5'd1;
+            end
 
             case (sys_state)
                 S_IDLE: if (pending && !taken && engine_idle) begin
@@ -395,7 +409,10 @@ module host_read
                     burst_addr     <= next_address[23:5];
                     bursts_left    <= bursts;
                     skip           <= next_address[4:0];
+                    skipping       <= next_address[4:0] != '0;
                     sys_words_left <= next_count;
+                    words_remain   <= next_count != '0;
+                    one_word       <= next_count == 16'd1;
                 end
 
                 S_STATUS: if (w_ready) begin
@@ -422,17 +439,30 @@ module host_read
 
     // One burst at a time, at most one every PACE cycles and only with a
     // credit from clk_usb. A request once raised is held until taken.
-    wire may_request = sys_state == S_READ && !pending && active_sync && !trace_arm &&
-                       engine_idle && bursts_left != '0 && pace == '0 && credit_sync != used;
+    //
+    // The decision is registered and acted on a cycle later, so the
+    // counters and the credit compare never reach the request registers in
+    // the same cycle. While the engine is idle its terms can only move
+    // towards a request, except the three that end the read, and these are
+    // checked again at the request. A due decision is never followed by
+    // another, so a request is not raised twice.
+    logic request_due;
+
+    wire request_ok  = sys_state == S_READ && engine_idle && !request_due &&
+                       bursts_left != '0 && pace == '0 && credit_sync != used;
+    wire may_request = request_due && !pending && active_sync && !trace_arm;
 
     always_ff @(posedge clk_sys or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
+            request_due <= 1'b0;
             req_valid   <= 1'b0;
             req_addr    <= '0;
             used        <= '0;
             burst_words <= '0;
             pace        <= '0;
         end else begin
+            request_due <= request_ok;
+
             if (pace != '0) pace <= pace - 1'b1;
 
             if (sys_state == S_IDLE && pending && !taken && engine_idle) used <= '0;

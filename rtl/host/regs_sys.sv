@@ -284,24 +284,72 @@ module regs_sys
     // target's copy drives every write decode as well and sits far away. Its
     // first level is registered, and the target waits two extra cycles. The
     // value is selected by the low offset bits, since an error carries no
-    // value. All of this closes at 167 MHz.
-    logic [OFFSET_BITS-1:0] read_offset;
-    logic                   read_write;
-    logic [31:0] register_read;
-    logic        read_counters;
-    logic        read_stats;
-    logic        read_bad;
-    wire         in_counters = read_offset >= 10'h010 && read_offset <= 10'h01B;
-    wire         in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
+    // value. The register select is decoded into the first level as one
+    // flag per register, which leaves a plain AND-OR for the second.
+    localparam int READABLE = 24;
+
+    logic [OFFSET_BITS-1:0]    read_offset;
+    logic                      read_write;
+    logic [READABLE-1:0]       read_select;
+    logic [READABLE-1:0][31:0] read_values;
+    logic [31:0]               register_value;
+    logic [31:0]               register_read;
+    logic                      read_counters;
+    logic                      read_stats;
+    logic                      read_bad;
+    wire                       in_counters = read_offset >= 10'h010 && read_offset <= 10'h01B;
+    wire                       in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
+    wire [6:0]                 at          = offset[6:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_offset <= '0;
             read_write  <= 1'b0;
+            read_select <= '0;
         end else begin
             read_offset <= offset;
             read_write  <= write;
+            read_select <= {
+                at == 7'h4A, at == 7'h49, at == 7'h48, at == 7'h47, at == 7'h46, at == 7'h45,
+                at == 7'h44, at == 7'h42, at == 7'h41, at == 7'h3B, at == 7'h3A, at == 7'h39,
+                at == 7'h33, at == 7'h32, at == 7'h30, at == 7'h29, at == 7'h0C, at == 7'h0B,
+                at == 7'h0A, at == 7'h09, at == 7'h08, at == 7'h05, at == 7'h04, at == 7'h00
+            };
         end
+    end
+
+    // Values in the order of read_select, highest offset first
+    assign read_values = {
+        trace_words[0],
+        {31'd0, cfg_trace_events},
+        {6'd0, trace_write_addr},
+        {6'd0, trace_end_addr},
+        {6'd0, trace_trig_addr},
+        {6'd0, trace_start_addr},
+        {8'd0, cfg_trace_post_count},
+        {26'd0, cfg_trace_trigger},
+        {29'd0, trace_wrapped, trace_triggered, trace_running},
+        {31'd0, cfg_phy_reset},
+        {mdio_rdata, 13'd0, mdio_rejected, mdio_absent, mdio_busy},
+        {16'd0, cfg_mdio_data},
+        cfg_i2c_timeout,
+        {16'd0, i2c_rdata, 2'd0, i2c_owned, i2c_rejected, i2c_timeout, i2c_lost, i2c_nack, i2c_busy},
+        {cfg_i2c_high, cfg_i2c_low},
+        {16'd0, wait_max},
+        cfg_trigger_preset,
+        trigger_count,
+        {31'd0, cfg_trigger_enable},
+        cfg_latency_limit,
+        cfg_trigger_period,
+        {24'd0, sticky},
+        {30'd0, sensor_lost_r, sensor_lost_l},
+        scratch
+    };
+
+    always_comb begin
+        register_value = '0;
+        for (int i = 0; i < READABLE; i++)
+            if (read_select[i]) register_value |= read_values[i];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -326,34 +374,7 @@ module regs_sys
             endcase
             count_read <= (read_offset[3:0] < 4'd12) ? count[read_offset[3:0]] : '0;
             stat_read  <= (read_offset[3:0] < 4'd9)  ? stat[read_offset[3:0]]  : '0;
-            case (read_offset[6:0])
-                7'h00:   register_read <= scratch;
-                7'h04:   register_read <= {30'd0, sensor_lost_r, sensor_lost_l};
-                7'h05:   register_read <= {24'd0, sticky};
-                7'h08:   register_read <= cfg_trigger_period;
-                7'h09:   register_read <= cfg_latency_limit;
-                7'h0A:   register_read <= {31'd0, cfg_trigger_enable};
-                7'h0B:   register_read <= trigger_count;
-                7'h0C:   register_read <= cfg_trigger_preset;
-                7'h29:   register_read <= {16'd0, wait_max};
-                7'h30:   register_read <= {cfg_i2c_high, cfg_i2c_low};
-                7'h32:   register_read <= {16'd0, i2c_rdata, 2'd0, i2c_owned, i2c_rejected, i2c_timeout,
-                                           i2c_lost, i2c_nack, i2c_busy};
-                7'h33:   register_read <= cfg_i2c_timeout;
-                7'h39:   register_read <= {16'd0, cfg_mdio_data};
-                7'h3A:   register_read <= {mdio_rdata, 13'd0, mdio_rejected, mdio_absent, mdio_busy};
-                7'h3B:   register_read <= {31'd0, cfg_phy_reset};
-                7'h41:   register_read <= {29'd0, trace_wrapped, trace_triggered, trace_running};
-                7'h42:   register_read <= {26'd0, cfg_trace_trigger};
-                7'h44:   register_read <= {8'd0, cfg_trace_post_count};
-                7'h45:   register_read <= {6'd0, trace_start_addr};
-                7'h46:   register_read <= {6'd0, trace_trig_addr};
-                7'h47:   register_read <= {6'd0, trace_end_addr};
-                7'h48:   register_read <= {6'd0, trace_write_addr};
-                7'h49:   register_read <= {31'd0, cfg_trace_events};
-                7'h4A:   register_read <= trace_words[0];
-                default: register_read <= '0;
-            endcase
+            register_read <= register_value;
         end
     end
 

@@ -17,44 +17,53 @@ module sdram_arbiter #(
   output logic [CLIENTS-1:0] winner
 );
 
-  localparam int INDEX_BITS = $clog2(CLIENTS);
+  // The priority start is kept as a mask of the clients at or above it
+  // rather than as an index. An index compare and the decode of the pick
+  // put about ten levels between the requests and the grant registers.
+  logic [CLIENTS-1:0] above;
+  logic [CLIENTS-1:0] masked;
+  logic [CLIENTS-1:0] first_masked;
+  logic [CLIENTS-1:0] first_any;
+  logic [CLIENTS-1:0] choice;
+  logic [CLIENTS-1:0] above_next;
+  logic               seen_masked;
+  logic               seen_any;
+  logic               passed;
 
-  logic [INDEX_BITS-1:0] first;
-  logic [INDEX_BITS-1:0] pick;
-  logic                  found;
+  assign masked = request & above;
 
-  // Lowest requester at or above first, else lowest overall
+  // Lowest requester at or above the start, else lowest overall
   always_comb begin
-    pick  = '0;
-    found = 1'b0;
+    seen_masked = 1'b0;
+    seen_any    = 1'b0;
     for (int i = 0; i < CLIENTS; i++) begin
-      if (!found && request[i] && INDEX_BITS'(i) >= first) begin
-        pick  = INDEX_BITS'(i);
-        found = 1'b1;
-      end
+      first_masked[i] = masked[i] && !seen_masked;
+      first_any[i]    = request[i] && !seen_any;
+      seen_masked     = seen_masked || masked[i];
+      seen_any        = seen_any || request[i];
     end
-    for (int i = 0; i < CLIENTS; i++) begin
-      if (!found && request[i]) begin
-        pick  = INDEX_BITS'(i);
-        found = 1'b1;
-      end
-    end
+    choice = seen_masked ? first_masked : first_any;
   end
 
   assign take_refresh = decide && refresh_due;
-  assign take_client  = decide && !refresh_due && found;
-
-  always_comb begin
-    winner = '0;
-    if (take_client) winner[pick] = 1'b1;
-  end
+  assign take_client  = decide && !refresh_due && |request;
+  assign winner       = take_client ? choice : '0;
 
   // Rotate priority past the client just served
+  always_comb begin
+    passed = 1'b0;
+    for (int i = 0; i < CLIENTS; i++) begin
+      above_next[i] = passed;
+      passed        = passed || choice[i];
+    end
+    if (choice[CLIENTS-1]) above_next = '1;
+  end
+
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      first <= '0;
+      above <= '1;
     end else if (take_client) begin
-      first <= (pick == INDEX_BITS'(CLIENTS - 1)) ? '0 : pick + 1'b1;
+      above <= above_next;
     end
   end
 
