@@ -261,8 +261,11 @@ module net_mac_tx
 
     // The seven header words are summed one a cycle from the packet start,
     // then folded twice, before the checksum is sent at frame offset 24.
+    // Each word is registered before the adder, so the select and the carry
+    // chain fall in separate cycles.
     logic [3:0]  step;
     logic [15:0] term;
+    logic [15:0] addend;
     logic [18:0] sum;
     logic [16:0] fold;
 
@@ -280,14 +283,15 @@ module net_mac_tx
     end
 
     always_ff @(posedge clk) begin
-        if (start)               step <= '0;
-        else if (step != 4'd15)  step <= step + 1'b1;
+        if (start)                             step <= '0;
+        else if (step != 4'd15)                step <= step + 1'b1;
 
-        if (start)               sum <= '0;
-        else if (step < 4'd7)    sum <= sum + 19'(term);
+        addend <= term;
+        if (start)                             sum <= '0;
+        else if (step != 4'd0 && step < 4'd8)  sum <= sum + 19'(addend);
 
-        if (step == 4'd7)        fold     <= 17'(sum[15:0]) + 17'(sum[18:16]);
-        if (step == 4'd8)        checksum <= ~(fold[15:0] + 16'(fold[16]));
+        if (step == 4'd8)                      fold     <= 17'(sum[15:0]) + 17'(sum[18:16]);
+        if (step == 4'd9)                      checksum <= ~(fold[15:0] + 16'(fold[16]));
     end
 
     // ---------------------------------------------------------------------
@@ -375,9 +379,21 @@ module net_mac_tx
     logic [6:0]  ahead;
     logic [FIXED_WORDS-1:0] word_hot;
     logic [ARP_WORDS-1:0]   arp_hot;
+    logic [63:0] fixed_pick;
     logic [63:0] fixed_word;
     logic [2:0]  fixed_lane;
     logic [7:0]  fixed_byte;
+
+    // At most one bit of word_hot and arp_hot together is set, so the words
+    // are merged by AND-OR. A priority select of the 18 words was mapped to
+    // a long LUT chain, the slowest clk_tx path.
+    always_comb begin
+        fixed_pick = '0;
+        for (int i = 0; i < FIXED_WORDS; i++)
+            fixed_pick |= {64{word_hot[i]}} & fixed[64*(FIXED_WORDS-1-i) +: 64];
+        for (int i = 0; i < ARP_WORDS; i++)
+            fixed_pick |= {64{arp_hot[i]}} & arp[64*(ARP_WORDS-1-i) +: 64];
+    end
 
     always_ff @(posedge clk) begin
         ahead <= start ? 7'(-6) : ahead + 1'b1;
@@ -392,12 +408,7 @@ module net_mac_tx
             arp_hot  <= {arp_hot[ARP_WORDS-2:0], is_arp && word_hot[0]};
         end
 
-        fixed_word <= '0;
-        for (int i = 0; i < FIXED_WORDS; i++)
-            if (word_hot[i]) fixed_word <= fixed[64*(FIXED_WORDS-1-i) +: 64];
-        for (int i = 0; i < ARP_WORDS; i++)
-            if (arp_hot[i]) fixed_word <= arp[64*(ARP_WORDS-1-i) +: 64];
-
+        fixed_word <= fixed_pick;
         fixed_lane <= ahead[2:0];
         fixed_byte <= fixed_word[8*(7 - 32'(fixed_lane)) +: 8];
     end
