@@ -66,10 +66,17 @@ module net_framer
     logic       pushed;
     segment_t   pushed_entry;
 
-    // Entries are written a cycle after they are decided, and a slot is
-    // kept for the one on its way.
+    logic       room_three;
+    logic       room_four;
+
     wire [2:0] queue_used = queue_write - queue_read;
-    wire       queue_free = queue_used < (pushed ? 3'd3 : 3'd4);
+    wire       queue_take = queue_pop && queue_valid;
+    wire [2:0] used_next  = queue_write + {2'b00, pushed} - queue_read - {2'b00, queue_take};
+
+    // Entries are written a cycle after they are decided, and a slot is
+    // kept for the one on its way. The two fill tests are registered from
+    // the next pointers, so the decision sees flops only.
+    wire queue_free = pushed ? room_three : room_four;
 
     assign queue_valid = queue_used != 3'd0;
     assign queue_head  = queue[queue_read[1:0]];
@@ -79,10 +86,14 @@ module net_framer
             queue_read  <= '0;
             queue_write <= '0;
             pushed      <= 1'b0;
+            room_three  <= 1'b1;
+            room_four   <= 1'b1;
         end else begin
-            pushed <= push;
-            if (queue_pop && queue_valid) queue_read  <= queue_read + 1'b1;
-            if (pushed)                   queue_write <= queue_write + 1'b1;
+            pushed     <= push;
+            room_three <= used_next < 3'd3;
+            room_four  <= used_next < 3'd4;
+            if (queue_take) queue_read  <= queue_read + 1'b1;
+            if (pushed)     queue_write <= queue_write + 1'b1;
         end
     end
 
@@ -107,8 +118,17 @@ module net_framer
     logic        entry_valid;
     logic [35:0] entry;
     logic        consume;
+    logic        row_in_order;
+    logic        row_zero;
+    logic        segment_last;
 
-    wire move = landed && (!entry_valid || consume);
+    // An entry moves on only into an empty entry register, so the decode
+    // does not drive the entry enables. The landing register fills at most
+    // every third cycle, so this costs a cycle only after a wait for the
+    // queue. The row compares are taken from the landing register, which
+    // is exact because next_row changes only at END or ROW and an accepted
+    // ROW always follows a HEAD.
+    wire move = landed && !entry_valid;
 
     assign fifo_ready = !landed && !caught_valid;
 
@@ -128,7 +148,11 @@ module net_framer
     always_ff @(posedge clk) begin
         caught <= fifo_data;
         if (caught_valid) landing <= caught;
-        if (move)         entry   <= landing;
+        if (move) begin
+            entry        <= landing;
+            row_in_order <= landing[9:0] == next_row;
+            row_zero     <= landing[9:0] == 10'd0;
+        end
     end
 
     wire [3:0]  kind = entry[35:32];
@@ -145,9 +169,9 @@ module net_framer
     wire fits   = pixels_ok || end_ok || row_ok || starts_ok;
     wire broken = !fits && (expect_kind != EXPECT_HEAD || open);
 
-    wire segment_done = pixels_ok && half && word_count == CW'(SEGMENT - 1);
-    wire row_match    = open && same_frame && data[9:0] == next_row;
-    wire row_opens    = data[9:0] == 10'd0 && cfg_enable;
+    wire segment_done = pixels_ok && half && segment_last;
+    wire row_match    = open && same_frame && row_in_order;
+    wire row_opens    = row_zero && cfg_enable;
 
     // Every entry except a pixel word inside a segment may push one queue
     // entry, so it waits for a free slot.
@@ -213,6 +237,7 @@ module net_framer
             expect_kind    <= EXPECT_HEAD;
             half           <= 1'b0;
             word_count     <= '0;
+            segment_last   <= 1'b0;
             write_pointer  <= '0;
             commit_pointer <= '0;
             head_count     <= '0;
@@ -225,12 +250,14 @@ module net_framer
             if (pixels_ok) begin
                 half          <= !half;
                 word_count    <= word_count + 1'b1;
+                segment_last  <= word_count == CW'(SEGMENT - 2);
                 write_pointer <= write_pointer + 1'b1;
                 if (segment_done) commit_pointer <= write_pointer + 1'b1;
                 if (half && word_count == CW'(WIDTH - 1)) expect_kind <= EXPECT_END;
             end else begin
-                half       <= 1'b0;
-                word_count <= '0;
+                half         <= 1'b0;
+                word_count   <= '0;
+                segment_last <= 1'b0;
 
                 // A cut record gives back its uncommitted words
                 if (broken) begin
