@@ -5,12 +5,18 @@
 TBTOP_DIR     := $(BUILD)/tbtop
 TBTOP_SRC     := tests/top
 TBTOP_SOURCES  = $(wildcard $(TBTOP_SRC)/*.sv $(TBTOP_SRC)/*.svh $(TBTOP_SRC)/*.cpp $(TBTOP_SRC)/*.hpp)
-TBTOP_TBS     := tb_clock tb_sensor tb_usb_host tb_rgmii_rx tb_top
+TBTOP_TBS     := tb_clock tb_sensor tb_usb_host tb_rgmii_rx tb_i2c_bus tb_i2c_sensor tb_mdio_phy tb_rgmii_source tb_top
 TBTOP_CPP     := tb_top images link
-TBTOP_UNITS   := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge
+TBTOP_CPP     += trace
+TBTOP_SOURCES += tests/unit/trace/trace_reference.hpp
+TBTOP_UNITS   := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge rtl/trace
 TBTOP_PKGS     = $(filter-out rtl/cells/%,$(wildcard rtl/*/*_pkg.sv))
 TBTOP_RTL      = $(wildcard $(TBTOP_UNITS:%=%/*.sv) rtl/top/*.sv rtl/cells/*.sv)
 TBTOP_CELLS   := $(TBTOP_DIR)/cells
+
+# The top level under test, which a run against another integration of the
+# subsystem may replace
+TBTOP_SUBSYSTEM ?= rtl/top/hussar_subsystem.sv
 TBTOP_SCENES  := $(patsubst tests/cases/scenes/%.json,%,$(wildcard tests/cases/scenes/*.json))
 
 # Settings of the subsystem that short frames change. Each must be a
@@ -27,7 +33,11 @@ TBTOP_FULL  := WIDTH=1280 HEIGHT=800 COARSE_DISP=64 LINE_CYCLES=2000 BLANK_LINES
                CLOCK_TIMEOUT=8000 LINE_TIMEOUT=6400 PULSE_CYCLES=125 STATUS_TIMEOUT=4194304 TRIGGER_PERIOD=2083333
 
 TBTOP_SCENARIOS := main stalls drift drops edges pclk_stop domain_resets count_wrap long_latency loss_status \
-                   abort latency_skew trigger_retire trigger_after_select guard_drop abort_mid_read last_aging
+                   abort latency_skew trigger_retire trigger_after_select guard_drop abort_mid_read last_aging \
+                   i2c mdio mdio_reset arp rx_errors rx_clock rx_reset
+
+# Trace capture, readback and block read
+TBTOP_SCENARIOS += trace_sources trace_triggers trace_rearm trace_overflow block_read
 
 CI_TESTS  += $(TBTOP_SCENARIOS:%=tb_top_%) tb_top_checks
 FULL_RUNS += full-top tbtop-coverage
@@ -47,7 +57,7 @@ $(TBTOP_CELLS)/.done: rtl/cells/macros.txt scripts/gen_cells.py
 
 # The parameter list of the instance follows the names that
 # hussar_subsystem declares, and a missing one stops the build.
-$(TBTOP_DIR)/%/dut_parameters.svh: rtl/top/hussar_subsystem.sv mk/tbtop.mk
+$(TBTOP_DIR)/%/dut_parameters.svh: $(TBTOP_SUBSYSTEM) mk/tbtop.mk
 	@mkdir -p $(@D)
 	@missing=""; list=""; \
 	for name in $(TBTOP_DUT_PARAMETERS); do \
@@ -72,10 +82,10 @@ $(TBTOP_DIR)/$(1)/Vtb_top: $(TBTOP_DIR)/$(1)/dut_parameters.svh $(TBTOP_CELLS)/.
 	@echo "verilator tb_top $(1) in $$(@D)"
 	@$(TBTOP_VERILATOR) $(3) --Mdir $$(@D)/obj -o ../Vtb_top \
 	  $(foreach setting,$(2),-G$(setting)) -MAKEFLAGS "OPT_FAST=$(TBTOP_OPT_FAST) OPT_SLOW=$(TBTOP_OPT_SLOW)" \
-	  -CFLAGS "-std=c++17 -I$(CURDIR)/$(MODEL_INC) -I$(CURDIR)/$(TBTOP_SRC)" -LDFLAGS "$(CURDIR)/$(MODEL_LIB)" \
+	  -CFLAGS "-std=c++17 -I$(abspath $(MODEL_INC)) -I$(abspath $(TBTOP_SRC))" -LDFLAGS "$(abspath $(MODEL_LIB))" \
 	  +incdir+$$(@D) +incdir+$(TBTOP_SRC) -y rtl/cells -y $(TBTOP_CELLS) $(TBTOP_UNITS:%=-y %) \
-	  rtl/cells/cells_pkg.sv $$(TBTOP_PKGS) rtl/top/hussar_subsystem.sv tests/models/sdram_model.sv \
-	  $(TBTOP_TBS:%=$(TBTOP_SRC)/%.sv) $(TBTOP_CPP:%=$(CURDIR)/$(TBTOP_SRC)/%.cpp) \
+	  rtl/cells/cells_pkg.sv $$(TBTOP_PKGS) $(TBTOP_SUBSYSTEM) tests/models/sdram_model.sv \
+	  $(TBTOP_TBS:%=$(TBTOP_SRC)/%.sv) $(abspath $(TBTOP_CPP:%=$(TBTOP_SRC)/%.cpp)) \
 	  > $$(@D)/build.log 2>&1 || { grep -E "%Error|error" $$(@D)/build.log | head -20; exit 1; }
 endef
 
@@ -133,7 +143,16 @@ TBTOP_PLANTED := word:main:frame.3.row.32.column.65.word \
                  id:smoke:identification.2,.expected.1 \
                  usb:smoke:response.command \
                  preset:last_aging:forwarded.after.pair.[0-9]+.and.the.preset \
-                 cut:trigger_after_select:replayed.after.the.cut.of.pair
+                 cut:trigger_after_select:replayed.after.the.cut.of.pair \
+                 arp:arp:ARP.reply:.sender.IP \
+                 i2c:i2c:i2c:.sensor.0x10.register.0x3012.reads \
+                 mdio:mdio:mdio:.identifier,.PHY.1.register.2.reads
+
+# Trace readback: one expected word, the trigger word's place, one word of a
+# block read lost
+TBTOP_PLANTED += trace:trace_sources:trace.sources:.reference.0:.frame.1.row.3.word.5 \
+                 trig:trace_rearm:trace.second.capture:.TRACE_TRIG_ADDR \
+                 block:trace_sources:block.read.of.[0-9]+.words.at.0x[0-9a-f]+.returned
 
 tb_top_checks:
 	$(call tbtop_lock,small)
@@ -159,6 +178,107 @@ full-top: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	$(call tbtop_lock,full)
 	@$(call tbtop_run,full,main,main,+triggers=10 +pclk_l_ps=12505 +pclk_r_ps=12495 \
 	  +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)))
+
+# The same run with the trace writing stream 0 at 50 MB/s from the first
+# replayed pair on, the SDRAM share of every client, and the whole
+# post-trigger capture of the third replayed pair read back over USB. It
+# runs for about 14 trigger periods plus the readback, longer than the time
+# limit of the other runs.
+FULL_RUNS += full-top-trace
+.PHONY: full-top-trace
+
+full-top-trace: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
+	$(call tbtop_lock,full)
+	@log=$(TBTOP_DIR)/full/trace_full.log; \
+	timeout 10800 $(TBTOP_DIR)/full/Vtb_top +scenario=trace_full +triggers=14 +pclk_l_ps=12505 +pclk_r_ps=12495 \
+	  +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) > $$log 2>&1; code=$$?; \
+	grep -E "^(ERROR|configuration|scenario|compared|input|output|link|sdram|simulated|PASS|FAIL)|trace" \
+	  $$log | head -80; verdict=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
+	echo "trace_full: exit $$code, $${verdict:-no verdict}"; test $$code -eq 0 && test "$$verdict" = PASS
+
+# ---------------------------------------------------------------------------
+# Mutants of the trace unit and the block read
+# ---------------------------------------------------------------------------
+
+# Each mutant changes one line of a copy of one file with a sed expression
+# that must change it, builds the short-frame testbench with the copy ahead
+# of the unit's folder, and expects the scenario to end with FAIL.
+TBTOP_MUTANT_WINDOW := 's/column_now\[r\] >= x0 \&\& column_now\[r\] <= x1;/column_now[r] >= x0 \&\& column_now[r] < x1;/'
+TBTOP_MUTANT_TRIG   := 's/trigger_address <= write_address;/trigger_address <= next_address;/'
+TBTOP_MUTANT_POST   := 's/: cfg_trace_post_count - 1.b1;/: cfg_trace_post_count;/'
+TBTOP_MUTANT_GAP    := 's/lost_sum     = (gap_taken ? 31.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
+TBTOP_MUTANT_BUSY   := 's/(trace_running || trace_arm) ? ST_BUSY/(trace_arm) ? ST_BUSY/'
+
+# name:file:expression variable:scenario, for the window's last column, the
+# trigger address, the post-trigger count, the lost count after a gap
+# marker and "busy" during a capture
+TBTOP_MUTANTS := window:rtl/trace/trace_capture.sv:TBTOP_MUTANT_WINDOW:trace_sources \
+                 trig:rtl/trace/trace_writer.sv:TBTOP_MUTANT_TRIG:trace_rearm \
+                 post:rtl/trace/trace_writer.sv:TBTOP_MUTANT_POST:trace_rearm \
+                 gap:rtl/trace/trace_capture.sv:TBTOP_MUTANT_GAP:trace_overflow \
+                 busy:rtl/host/host_read.sv:TBTOP_MUTANT_BUSY:block_read
+
+tbtop_field = $(word $(2),$(subst :, ,$(1)))
+
+# $(1) name, $(2) file, $(3) expression variable, $(4) scenario
+define tbtop_mutant
+$(TBTOP_DIR)/mutant-$(1)/src/$(notdir $(2)): $(2) mk/tbtop.mk
+	@mkdir -p $$(@D)
+	sed -e $$($(3)) $$< > $$@
+	@if cmp -s $$< $$@; then echo "mutant $(1): the expression does not change $(2)"; rm -f $$@; exit 1; fi
+
+$(TBTOP_DIR)/mutant-$(1)/Vtb_top: $(TBTOP_DIR)/mutant-$(1)/src/$(notdir $(2))
+$(eval $(call tbtop_build,mutant-$(1),$(TBTOP_SMALL),-y $(TBTOP_DIR)/mutant-$(1)/src))
+
+tbtop-mutant-$(1):
+	$$(call tbtop_lock,mutant-$(1))
+	@log=$(TBTOP_DIR)/mutant-$(1)/run.log; \
+	timeout 1800 $(TBTOP_DIR)/mutant-$(1)/Vtb_top +scenario=$(4) > $$$$log 2>&1; \
+	grep -m 3 -E "^ERROR" $$$$log | cut -c1-200; \
+	verdict=$$$$(grep -E "^(PASS|FAIL)" $$$$log | tail -1 | cut -c1-4); \
+	if [ "$$$$verdict" = FAIL ]; then echo "mutant $(1) rejected by $(4)"; \
+	else echo "mutant $(1) not rejected by $(4) ($$$${verdict:-no verdict}), see $$$$log"; exit 1; fi
+endef
+
+tbtop_mutant_of = $(call tbtop_mutant,$(call tbtop_field,$(1),1),$(call tbtop_field,$(1),2),$(call tbtop_field,$(1),3),$(call tbtop_field,$(1),4))
+$(foreach mutant,$(TBTOP_MUTANTS),$(eval $(call tbtop_mutant_of,$(mutant))))
+
+# One build at a time, each with three jobs
+FULL_RUNS += tbtop-trace-mutants
+.PHONY: tbtop-trace-mutants
+
+tbtop-trace-mutants:
+	@status=0; for mutant in $(foreach mutant,$(TBTOP_MUTANTS),$(call tbtop_field,$(mutant),1)); do \
+	  $(MAKE) --no-print-directory tbtop-mutant-$$mutant || status=1; \
+	done; exit $$status
+
+# The I2C master flags REJECTED only for a command with NACK (section 9.3)
+TBTOP_MUTANT_I2C    := 's/if (cmd_valid \&\& busy) rejected/if (cmd_valid \&\& busy \&\& cmd_nack) rejected/'
+# A clk_sys reset clears the MDIO frame sequencer (section 9.4)
+TBTOP_MUTANT_MDIO   := '0,/if (!por_rst_n) begin/s/if (!por_rst_n) begin/if (!por_rst_n || !rst_n) begin/'
+# The receive filter takes frames for every MAC (section 8.9)
+TBTOP_MUTANT_FILTER := 's/wire addressed = to_own || to_all;/wire addressed = 1 == 1;/'
+# Frames of 60 bytes and more are long enough (section 8.9)
+TBTOP_MUTANT_RUNT   := 's/MIN_BYTES   = 64;/MIN_BYTES   = 60;/'
+# The ARP reply carries the low MAC bits as its operation (section 8.9)
+TBTOP_MUTANT_ARP    := 's/16.h0002, src_mac\[47:32\]/src_mac[15:0], src_mac[47:32]/'
+
+# The same for the I2C and MDIO masters and the receive path
+TBTOP_PERIPH_MUTANTS := i2c-rejected:rtl/host/i2c_master.sv:TBTOP_MUTANT_I2C:i2c \
+                        mdio-por:rtl/host/mdio_master.sv:TBTOP_MUTANT_MDIO:mdio_reset \
+                        rx-filter:rtl/net/net_rx.sv:TBTOP_MUTANT_FILTER:rx_errors \
+                        rx-runt:rtl/net/net_rx.sv:TBTOP_MUTANT_RUNT:rx_errors \
+                        arp-operation:rtl/net/net_mac_tx.sv:TBTOP_MUTANT_ARP:arp
+
+$(foreach mutant,$(TBTOP_PERIPH_MUTANTS),$(eval $(call tbtop_mutant_of,$(mutant))))
+
+FULL_RUNS += tbtop-periph-mutants
+.PHONY: tbtop-periph-mutants
+
+tbtop-periph-mutants:
+	@status=0; for mutant in $(foreach mutant,$(TBTOP_PERIPH_MUTANTS),$(call tbtop_field,$(mutant),1)); do \
+	  $(MAKE) --no-print-directory tbtop-mutant-$$mutant || status=1; \
+	done; exit $$status
 
 # ---------------------------------------------------------------------------
 # Line coverage

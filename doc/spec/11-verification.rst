@@ -34,11 +34,20 @@ lint                            Verilator -Wall and read_slang on every unit, do
 model                           hand-computed unit tests, bad inputs, second reading on scenes
 cells                           SRAM model, clock conversion RTL against netlist, bad clock case
 units                           SDRAM model and controller, CDC library, register bus, host port,
-                                output bridge, core front end, matchers, core
+                                block read, output bridge, receive path and ARP, I2C and MDIO
+                                masters, trace unit, core front end, matchers, core, each with
+                                RTL mutants
 core against model              back-to-back frames, thresholds, edges, aborts, resets, scenes
-four-state                      core, host port and output bridge after reset (Icarus)
-top level                       main path and the design review scenarios on short frames
-synthesis                       whole design, clock check, packing, constraint check
+device models                   sensor I2C port, clause-22 PHY, RGMII source, each check seen
+                                failing on a bad case
+four-state                      core, host port and output bridge after reset, and the FPGA top
+                                level from power-on with every control pin checked (Icarus)
+top level                       main path, the design review scenarios, I2C, MDIO, ARP and
+                                receive errors, trace and block read on short frames
+FPGA top level                  one pair of frames at the pins with the project's own models of
+                                the PLL, DDR and delay cells, register access over the USB pins
+synthesis                       whole design, clock check, packing, constraint check, power-on
+                                count, interface timing budgets
 crossing check                  hand-made netlists with an unsynchronized crossing, an over-long
                                 bundled path and a skewed Gray pointer, each failing the check
 planted faults                  ``tests/faults/table.csv``, each caught by its checks
@@ -53,8 +62,10 @@ failure that is not listed, or on a listed check that passes.
 
 ``make full`` runs the checks that do not fit in CI: the accuracy of section
 11.1, the core at 1280x800 against the model on every scene, the full-length
-top-level run, testbench line coverage, out-of-context timing of every unit,
-and place and route of the whole design with the bitstream pack.
+top-level run with and without the trace at 50 MB/s, testbench line
+coverage, the netlist smoke test (the synthesized FPGA top level at the short
+frame size on the testbench of its pins), out-of-context timing of every
+unit, and place and route of the whole design with the bitstream pack.
 
 Place and route runs on the committed seed 1 and on seeds 2, 3 and 4 side by
 side. Every clock must meet its FREQUENCY with no hold violation on seed 1 and

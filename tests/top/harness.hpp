@@ -103,10 +103,10 @@ enum PacketKind { kData, kAbort, kStatus };
 struct StatusFields {
     uint16_t flags = 0;
     uint16_t link = 0;
-    uint16_t losses[2] = {0, 0};
-    uint16_t drops[2] = {0, 0};
-    uint16_t untagged[2] = {0, 0};
-    uint16_t pairs_passed = 0;
+    uint32_t losses[2] = {0, 0};
+    uint32_t drops[2] = {0, 0};
+    uint32_t untagged[2] = {0, 0};
+    uint32_t pairs_passed = 0;
     uint32_t forwarded = 0;
     uint16_t aborted = 0;
     uint16_t broken = 0;
@@ -129,6 +129,20 @@ struct ClosedFrame {
     uint64_t end_ps = 0;
     bool forwarded = false;
     int mismatches = 0;
+};
+
+struct ArpReply {
+    uint64_t start_ps = 0;
+    uint32_t target_ip = 0;
+    uint64_t target_mac = 0;
+    int problems = 0;
+};
+
+struct DataPacket {
+    uint64_t start_ps = 0;
+    uint32_t count = 0;
+    int row = 0;
+    int segment = 0;
 };
 
 struct Thresholds {
@@ -154,8 +168,13 @@ public:
     // Planted faults of the testbench's own checks
     std::string perturb;
 
+    // ARP requesters that the scenario has sent, by sender IP
+    std::map<uint32_t, uint64_t> arp_requesters;
+
     // Results
     std::vector<Packet> status_packets;
+    std::vector<ArpReply> arp_replies;
+    std::vector<DataPacket> data_starts;
     std::vector<std::pair<uint64_t, int>> wire;    // start and bytes of every packet, gap included
     std::vector<ClosedFrame> closed;
     std::vector<uint32_t> abort_counts;
@@ -170,6 +189,7 @@ public:
 
 private:
     bool parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &packet);
+    void arp(std::vector<uint8_t> &bytes, uint64_t start_ps);
     void order(const Packet &packet);
     void close_open(uint64_t time_ps, const char *how);
     uint64_t key_of(uint32_t count, uint64_t time_ps) const;

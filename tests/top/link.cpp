@@ -4,6 +4,7 @@
 
 #include <cstdio>
 
+#include "arp.hpp"
 #include "harness.hpp"
 
 namespace top {
@@ -93,6 +94,10 @@ void Link::end(uint64_t start_ps, int gap)
     }
     if (gap >= 0 && gap < 12)
         error("link: %d idle cycles before the packet, at least 12 are required", gap);
+    if (arp_frame(bytes)) {
+        arp(bytes, start_ps);
+        return;
+    }
     Packet packet;
     if (!parse(bytes, start_ps, packet))
         return;
@@ -193,7 +198,7 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
     packet.row = int(big(header + 8, 2));
     packet.segment = header[10];
     uint32_t first = big(header + 12, 2), pixels = big(header + 14, 2);
-    if (big(header, 2) != 0x4853 || header[2] != 1 || header[11] != 0 || (packet.flags & 0xF8))
+    if (big(header, 2) != 0x4853 || header[2] != 2 || header[11] != 0 || (packet.flags & 0xF8))
         error("link: packet header magic %04x version %d reserved %d flags 0x%02x", big(header, 2), header[2],
               header[11], packet.flags);
     bool abort = packet.flags & 2, status = packet.flags & 4, end_of_frame = packet.flags & 1;
@@ -215,23 +220,23 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
         if (end_of_frame || packet.row != 0 || packet.segment != 0 || first != 0 || pixels != 0)
             error("link: %s packet with end of frame %d, row %d, segment %d, first column %u, %u pixels",
                   kind_name(packet.kind), end_of_frame, packet.row, packet.segment, first, pixels);
-        size_t expected = packet.kind == kStatus ? 26 : 0;
+        size_t expected = packet.kind == kStatus ? 40 : 0;
         if (payload_bytes != expected)
             error("link: %s packet with %zu payload bytes, expected %zu", kind_name(packet.kind), payload_bytes,
                   expected);
-        if (packet.kind == kStatus && payload_bytes == 26) {
+        if (packet.kind == kStatus && payload_bytes == 40) {
             StatusFields &fields = packet.status;
             fields.flags = uint16_t(big(payload, 2));
             fields.link = uint16_t(big(payload + 2, 2));
             for (int side = 0; side < 2; side++) {
-                fields.losses[side] = uint16_t(big(payload + 4 + 2 * side, 2));
-                fields.drops[side] = uint16_t(big(payload + 8 + 2 * side, 2));
-                fields.untagged[side] = uint16_t(big(payload + 12 + 2 * side, 2));
+                fields.losses[side] = big(payload + 4 + 4 * side, 4);
+                fields.drops[side] = big(payload + 12 + 4 * side, 4);
+                fields.untagged[side] = big(payload + 20 + 4 * side, 4);
             }
-            fields.pairs_passed = uint16_t(big(payload + 16, 2));
-            fields.forwarded = big(payload + 18, 4);
-            fields.aborted = uint16_t(big(payload + 22, 2));
-            fields.broken = uint16_t(big(payload + 24, 2));
+            fields.pairs_passed = big(payload + 28, 4);
+            fields.forwarded = big(payload + 32, 4);
+            fields.aborted = uint16_t(big(payload + 36, 2));
+            fields.broken = uint16_t(big(payload + 38, 2));
             if (fields.link & 0xFFFC)
                 error("link: status packet link flags 0x%04x", fields.link);
         }
@@ -253,6 +258,50 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
     }
     next_id_ = uint16_t(packet.id + 1);
     return error_count() == failures || packet.kind != kData;
+}
+
+// An ARP reply is checked field by field against the own addresses and the
+// requester named by its target IP. It carries no IPv4 identification, so
+// the packet sequence goes on around it.
+void Link::arp(std::vector<uint8_t> &bytes, uint64_t start_ps)
+{
+    if (start_ps < cut_until_ps_ && !arp_fcs_ok(bytes)) {
+        note("link: ARP frame of %zu bytes cut by the transmit reset, discarded", bytes.size());
+        return;
+    }
+    if (!arp_reply(bytes)) {
+        error("link: ARP frame of %zu bytes that is not a reply", bytes.size());
+        return;
+    }
+    if (perturb == "arp" && arp_replies.empty() && bytes.size() == 72) {
+        bytes[8 + 31] ^= 0x01;
+        uint32_t crc = crc32(bytes.data() + 8, bytes.size() - 12);
+        for (int i = 0; i < 4; i++)
+            bytes[bytes.size() - 4 + size_t(i)] = uint8_t(crc >> (8 * i));
+    }
+    ArpReply reply;
+    reply.start_ps = start_ps;
+    size_t start = arp_frame_offset(bytes);
+    if (bytes.size() >= start + 42) {
+        reply.target_mac = arp_field(bytes, start + 32, 6);
+        reply.target_ip = uint32_t(arp_field(bytes, start + 38, 4));
+    }
+    if (after_tx_reset_)
+        error("link: ARP reply to %08x is the first packet after the transmit reset", reply.target_ip);
+    auto requester = arp_requesters.find(reply.target_ip);
+    if (requester == arp_requesters.end()) {
+        error("link: ARP reply to %08x, which sent no request", reply.target_ip);
+        reply.problems++;
+    } else {
+        ArpHost own{config.source_mac, config.source_ip};
+        ArpHost asked{requester->second, requester->first};
+        for (const auto &problem : arp_reply_problems(bytes, own, asked)) {
+            error("link: %s (reply to %08x)", problem.c_str(), reply.target_ip);
+            reply.problems++;
+        }
+    }
+    note("link: ARP reply to %08x", reply.target_ip);
+    arp_replies.push_back(reply);
 }
 
 // ---------------------------------------------------------------------------
@@ -287,6 +336,7 @@ void Link::order(const Packet &packet)
     data_packets++;
     if (perturb == "row" && data_packets == 10)
         return;
+    data_starts.push_back({packet.start_ps, packet.count, packet.row, packet.segment});
     if (open_ && packet.count != open_count_) {
         error("link: data packet of frame %u row %d while frame %u is open at row %d, no abort between",
               packet.count, packet.row, open_count_, next_row_);

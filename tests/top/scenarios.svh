@@ -46,6 +46,25 @@ localparam logic [15:0] PIX_SCRATCH        = 16'h0000;
 localparam logic [15:0] PIX_STATUS         = 16'h0010;
 localparam logic [15:0] PIX_GEOMETRY       = 16'h0020;
 localparam logic [15:0] PIX_BAD_FRAMES     = 16'h0044;
+localparam logic [15:0] SYS_I2C_TIMING     = 16'h10C0;
+localparam logic [15:0] SYS_I2C_COMMAND    = 16'h10C4;
+localparam logic [15:0] SYS_I2C_STATUS     = 16'h10C8;
+localparam logic [15:0] SYS_I2C_TIMEOUT    = 16'h10CC;
+localparam logic [15:0] SYS_MDIO_COMMAND   = 16'h10E0;
+localparam logic [15:0] SYS_MDIO_DATA      = 16'h10E4;
+localparam logic [15:0] SYS_MDIO_STATUS    = 16'h10E8;
+localparam logic [15:0] SYS_PHY_CONTROL    = 16'h10EC;
+localparam logic [15:0] TX_STATUS          = 16'h4010;
+localparam logic [15:0] TX_ARP_REPLIES     = 16'h4054;
+localparam logic [15:0] TX_ARP_DROPS       = 16'h4058;
+localparam logic [15:0] RX_SCRATCH         = 16'h5000;
+localparam logic [15:0] RX_CONTROL         = 16'h5004;
+localparam logic [15:0] RX_STATUS          = 16'h5010;
+localparam logic [15:0] RX_STICKY          = 16'h5014;
+localparam logic [15:0] RX_FRAMES          = 16'h5040;
+localparam logic [15:0] RX_FCS_ERRORS      = 16'h5044;
+localparam logic [15:0] RX_DROPS           = 16'h5048;
+localparam logic [15:0] RX_ARP_REQUESTS    = 16'h504C;
 
 // Status packet flags: clk_sys STICKY in 7:0, STATUS in 15:8
 localparam int FLAG_LOSS_L = 1 << 0;
@@ -54,8 +73,10 @@ localparam int FLAG_LOSS_R = 1 << 1;
 localparam int PHASE_IDLE   = 0;
 localparam int PHASE_ACTIVE = 2;
 
-localparam byte unsigned OK       = 8'h00;
-localparam byte unsigned IN_RESET = 8'h02;
+localparam byte unsigned OK          = 8'h00;
+localparam byte unsigned TIMEOUT     = 8'h01;
+localparam byte unsigned IN_RESET    = 8'h02;
+localparam byte unsigned BAD_ADDRESS = 8'h04;
 
 // One frame time is one trigger period of the reduced frame, and every
 // time of the full frame scales with it.
@@ -213,7 +234,10 @@ task automatic power_up();
     #(300000);
     por_n    = 1'b1;
     #(200000);
-    u_usb.checking = 1'b1;
+    u_usb.checking    = 1'b1;
+    u_i2c_l.checking  = 1'b1;
+    u_i2c_r.checking  = 1'b1;
+    u_mdio.checking   = 1'b1;
     deadline    = longint'($time) + 20 * US;
     while (status !== 1'b1 && longint'($time) < deadline)
         #(100000);
@@ -260,8 +284,8 @@ task automatic configure();
     reg_write(SYS_ENABLE, 0);
     reg_write(SYS_PERIOD, TRIGGER_PERIOD);
     reg_write(SYS_LATENCY, latency_limit);
-    reg_write(PIX_L + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH);
-    reg_write(PIX_R + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH);
+    reg_check(PIX_L + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH, "left GEOMETRY");
+    reg_check(PIX_R + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH, "right GEOMETRY");
     if (lr_threshold != 1 || median_threshold != 2)
         reg_write(CORE_THRESHOLDS, (median_threshold << 8) | lr_threshold);
     tb_thresholds(lr_threshold, median_threshold);
@@ -376,7 +400,7 @@ task automatic run_drift();
     u_clk_pix_l.drift_ppm = 4000.0;
     u_clk_pix_r.drift_ppm = 3000.0;
     u_clk_pix_r.drift_us  = 90.0;
-    u_clk_rx.drift_ppm    = 200.0;
+    u_rx.u_clock.drift_ppm = 200.0;
     u_usb.u_clock.drift_ppm = 500.0;
     bring_up();
     wait_triggers(12);
@@ -390,14 +414,34 @@ task automatic run_edges();
     finish_run(3, 2);
 endtask
 
-`include "scenarios_slots.svh"
-`include "scenarios_faults.svh"
-
 // ---------------------------------------------------------------------------
 // Dispatch
 // ---------------------------------------------------------------------------
 
+// One process per scenario, so that each compiles into a function of its
+// own rather than all into one. A scenario file lists its own scenarios
+// with TB_SCENARIO after its tasks.
 bit dispatched = 1'b0;
+bit scenario_found = 1'b0;
+
+`define TB_SCENARIO(name) \
+    initial begin \
+        wait (dispatched); \
+        if (scenario == `"name`") begin \
+            scenario_found = 1'b1; \
+            run_``name(); \
+        end \
+    end
+
+`include "scenarios_slots.svh"
+`include "scenarios_faults.svh"
+`include "scenarios_periph.svh"
+`include "scenarios_net.svh"
+`include "scenarios_trace.svh"
+
+// ---------------------------------------------------------------------------
+// Start
+// ---------------------------------------------------------------------------
 
 initial begin
     longint limit_us;
@@ -433,34 +477,30 @@ initial begin
         end
     join_none
 
-    if (!(scenario inside {"main", "stalls", "drift", "edges", "drops", "pclk_stop", "domain_resets",
-                           "count_wrap", "long_latency", "loss_status", "abort", "latency_skew", "smoke",
-                           "trigger_retire", "trigger_after_select", "guard_drop", "abort_mid_read",
-                           "last_aging"})) begin
+    dispatched = 1'b1;
+    #(1);
+    if (!scenario_found) begin
         tb_fail(0, $sformatf("unknown scenario %s", scenario));
         $display("FAIL: unknown scenario");
         $finish;
     end
-    dispatched = 1'b1;
 end
 
-// One process per scenario, so that each compiles into a function of its
-// own rather than all into one
-initial begin wait (dispatched); if (scenario == "main") run_main(); end
-initial begin wait (dispatched); if (scenario == "stalls") run_stalls(); end
-initial begin wait (dispatched); if (scenario == "drift") run_drift(); end
-initial begin wait (dispatched); if (scenario == "edges") run_edges(); end
-initial begin wait (dispatched); if (scenario == "drops") run_drops(); end
-initial begin wait (dispatched); if (scenario == "pclk_stop") run_pclk_stop(); end
-initial begin wait (dispatched); if (scenario == "domain_resets") run_domain_resets(); end
-initial begin wait (dispatched); if (scenario == "count_wrap") run_count_wrap(); end
-initial begin wait (dispatched); if (scenario == "long_latency") run_long_latency(); end
-initial begin wait (dispatched); if (scenario == "loss_status") run_loss_status(); end
-initial begin wait (dispatched); if (scenario == "abort") run_abort(); end
-initial begin wait (dispatched); if (scenario == "latency_skew") run_latency_skew(); end
-initial begin wait (dispatched); if (scenario == "smoke") run_smoke(); end
-initial begin wait (dispatched); if (scenario == "trigger_retire") run_trigger_retire(); end
-initial begin wait (dispatched); if (scenario == "trigger_after_select") run_trigger_after_select(); end
-initial begin wait (dispatched); if (scenario == "guard_drop") run_guard_drop(); end
-initial begin wait (dispatched); if (scenario == "abort_mid_read") run_abort_mid_read(); end
-initial begin wait (dispatched); if (scenario == "last_aging") run_last_aging(); end
+`TB_SCENARIO(main)
+`TB_SCENARIO(stalls)
+`TB_SCENARIO(drift)
+`TB_SCENARIO(edges)
+`TB_SCENARIO(drops)
+`TB_SCENARIO(pclk_stop)
+`TB_SCENARIO(domain_resets)
+`TB_SCENARIO(count_wrap)
+`TB_SCENARIO(long_latency)
+`TB_SCENARIO(loss_status)
+`TB_SCENARIO(abort)
+`TB_SCENARIO(latency_skew)
+`TB_SCENARIO(smoke)
+`TB_SCENARIO(trigger_retire)
+`TB_SCENARIO(trigger_after_select)
+`TB_SCENARIO(guard_drop)
+`TB_SCENARIO(abort_mid_read)
+`TB_SCENARIO(last_aging)

@@ -340,14 +340,22 @@ task automatic reset_usb();
 endtask
 
 task automatic run_domain_resets();
+    logic [31:0]  value;
+    byte unsigned status;
+
     counters_exact = 1'b0;
     bring_up();
     wait_forwarded(1, 6.0);
 
-    // Pixel domains: a loss, the pair dropped, geometry back to default
+    // Pixel domains: a loss, the pair dropped, GEOMETRY still the
+    // synthesized size and read-only
     wait_mid_line(0);
     reset_alone(6, PIX_L + PIX_SCRATCH, 1'b1, 20 * US);
-    reg_write(PIX_L + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH);
+    reg_check(PIX_L + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH, "left GEOMETRY after its reset");
+    reg_access(1'b1, PIX_L + PIX_GEOMETRY, 32'h0190_0280, value, status);
+    if (status != BAD_ADDRESS)
+        tb_fail(longint'($time), $sformatf("write to left GEOMETRY: status %0d", status));
+    reg_check(PIX_L + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH, "left GEOMETRY after a write");
     wait_frames(3.0);
     wait_open_row(HEIGHT / 3, 4.0);
     reset_alone(3, CORE_SCRATCH, 1'b1, 5 * US);
@@ -357,13 +365,13 @@ task automatic run_domain_resets();
     wait_open_row(HEIGHT / 4, 4.0);
     reset_alone(4, TX_SCRATCH, 1'b1, 5 * US);
     wait_frames(2.0);
-    reset_alone(5, 16'h0000, 1'b0, 5 * US);
+    reset_alone(5, RX_SCRATCH, 1'b1, 5 * US);
     wait_frames(1.0);
     reset_alone(2, 16'h0000, 1'b0, 2 * US);
     wait_frames(2.0);
     wait_mid_line(1);
     reset_alone(7, PIX_R + PIX_SCRATCH, 1'b1, 20 * US);
-    reg_write(PIX_R + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH);
+    reg_check(PIX_R + PIX_GEOMETRY, (HEIGHT << 16) | WIDTH, "right GEOMETRY after its reset");
     wait_frames(3.0);
     wait_open_row(HEIGHT / 2, 4.0);
     reset_alone(1, SYS_SCRATCH, 1'b1, 5 * US);
@@ -502,7 +510,7 @@ task automatic run_loss_status();
     #(20 * US);
     reg_read(SYS_LOSSES_L, left);
     reg_read(SYS_LOSSES_R, right);
-    if (tb_status_field(2) != left[15:0] || tb_status_field(3) != right[15:0])
+    if (tb_status_field(2) != longint'(left) || tb_status_field(3) != longint'(right))
         tb_fail(longint'($time), $sformatf("status packet counts %0d and %0d losses, LOSSES_L and _R read %0d and %0d",
                                            tb_status_field(2), tb_status_field(3), left, right));
     finish_run(3, 0);

@@ -27,6 +27,7 @@ namespace {
 
 uint64_t current_ps = 0;
 int errors = 0;
+int model_messages = 0;
 int errors_shown = 0;
 constexpr int kErrorsShown = 40;
 
@@ -319,6 +320,99 @@ long long tb_status_field(int field)
 }
 
 // ---------------------------------------------------------------------------
+// DPI: device models and ARP
+// ---------------------------------------------------------------------------
+
+// $error messages printed by the device models, which the scenario has
+// already judged
+void tb_model_messages(int count) { model_messages += count; }
+
+void tb_arp_expect(unsigned long long mac, unsigned int ip) { state.link.arp_requesters[ip] = mac; }
+
+int tb_arp_replies() { return int(state.link.arp_replies.size()); }
+
+// Start of the first reply to that requester, or -1. A second reply to the
+// same request is an error.
+long long tb_arp_answered(unsigned int ip)
+{
+    long long first = -1;
+    int replies = 0;
+    for (const auto &reply : state.link.arp_replies)
+        if (reply.target_ip == ip) {
+            if (first < 0)
+                first = (long long)reply.start_ps;
+            replies++;
+        }
+    if (replies > 1)
+        error("arp: %d replies to %08x", replies, ip);
+    return first;
+}
+
+// Packets of every kind that started on the wire within the window
+int tb_packets_between(unsigned long long from_ps, unsigned long long to_ps)
+{
+    int number = 0;
+    for (const auto &packet : state.link.wire)
+        if (packet.first >= from_ps && packet.first < to_ps)
+            number++;
+    return number;
+}
+
+// Every data packet that starts within the window is compared with the
+// packet of the same row and segment of the reference frame, each timed
+// from the trigger of its own count. The replay paces every frame alike,
+// so the difference is the delay that other traffic on the link added.
+int tb_data_delay_check(unsigned int reference, unsigned long long from_ps, unsigned long long to_ps,
+                        long long allowance_ps)
+{
+    auto trigger_of = [](uint32_t count, uint64_t before_ps, uint64_t &time_ps) {
+        bool found = false;
+        for (const auto &trigger : state.triggers)
+            if (trigger.count == count && trigger.time_ps <= before_ps) {
+                time_ps = trigger.time_ps;
+                found = true;
+            }
+        return found;
+    };
+    std::map<std::pair<int, int>, long long> offsets;
+    for (const auto &packet : state.link.data_starts) {
+        uint64_t trigger = 0;
+        if (packet.count == reference && trigger_of(packet.count, packet.start_ps, trigger))
+            offsets[{packet.row, packet.segment}] = (long long)(packet.start_ps - trigger);
+    }
+    if (offsets.size() != size_t(state.height * 2)) {
+        error("timing: reference frame %u has %zu data packets on the link, expected %d", reference, offsets.size(),
+              state.height * 2);
+        return -1;
+    }
+    int checked = 0, late = 0;
+    long long earliest = 0, latest = 0;
+    for (const auto &packet : state.link.data_starts) {
+        if (packet.start_ps < from_ps || packet.start_ps >= to_ps || packet.count == reference)
+            continue;
+        uint64_t trigger = 0;
+        if (!trigger_of(packet.count, packet.start_ps, trigger))
+            continue;
+        long long delay = (long long)(packet.start_ps - trigger) - offsets[{packet.row, packet.segment}];
+        if (checked == 0 || delay < earliest)
+            earliest = delay;
+        if (checked == 0 || delay > latest)
+            latest = delay;
+        checked++;
+        if (delay > allowance_ps && late++ < 5)
+            error("timing: frame %u row %d segment %d starts %.3f us later than in frame %u, at most %.3f us allowed",
+                  packet.count, packet.row, packet.segment, double(delay) / 1e6, reference,
+                  double(allowance_ps) / 1e6);
+    }
+    set_time(to_ps);
+    note("timing: %d data packets against frame %u, delay %.3f to %.3f us, %d over %.3f us", checked, reference,
+         double(earliest) / 1e6, double(latest) / 1e6, late, double(allowance_ps) / 1e6);
+    if (checked == 0)
+        error("timing: no data packet between %.3f and %.3f us to time", double(from_ps) / 1e6, double(to_ps) / 1e6);
+    return checked == 0 ? -1 : late;
+}
+
+// ---------------------------------------------------------------------------
 // DPI: final checks
 // ---------------------------------------------------------------------------
 
@@ -399,6 +493,10 @@ int main(int argc, char **argv)
 {
     std::setvbuf(stdout, nullptr, _IOLBF, 0);
     auto context = std::make_unique<VerilatedContext>();
+    // The device models report each violation with $error, which the
+    // scenario judges, so those messages must not stop the run. Every other
+    // $error still fails it below.
+    context->errorLimit(1 << 30);
     context->commandArgs(argc, argv);
     context->fatalOnError(false);
     auto top_level = std::make_unique<Vtb_top>(context.get());
@@ -419,6 +517,11 @@ int main(int argc, char **argv)
     std::printf("simulated %.3f us in %.1f s\n", double(context->time()) / 1e6, seconds);
     if (!context->gotFinish()) {
         std::printf("FAIL: the simulation stopped with no event pending\n");
+        return 1;
+    }
+    int stray = int(context->errorCount()) - model_messages;
+    if (stray > 0) {
+        std::printf("FAIL: %d $error messages of the design or testbench outside the model checks\n", stray);
         return 1;
     }
     std::fflush(stdout);

@@ -45,6 +45,13 @@ module tb_top #(
     import "DPI-C" function longint tb_status_field(input int field);
     import "DPI-C" function int tb_finish(input longint unsigned time_ps, input string scenario,
                                           input int min_forwarded, input int step);
+    import "DPI-C" function void tb_model_messages(input int count);
+    import "DPI-C" function void tb_arp_expect(input longint unsigned mac, input int unsigned ip);
+    import "DPI-C" function int tb_arp_replies();
+    import "DPI-C" function longint tb_arp_answered(input int unsigned ip);
+    import "DPI-C" function int tb_packets_between(input longint unsigned from_ps, input longint unsigned to_ps);
+    import "DPI-C" function int tb_data_delay_check(input int unsigned reference_count, input longint unsigned from_ps,
+                                                    input longint unsigned to_ps, input longint allowance_ps);
 
     // -----------------------------------------------------------------------
     // Clocks
@@ -58,7 +65,6 @@ module tb_top #(
     tb_clock #(.PERIOD_PS(8000), .PHASE_PS(4000), .RUNNING(0)) u_clk_phase (.clk(clk_sdram_phase));
     tb_clock #(.PERIOD_PS(20000), .RUNNING(0))                 u_clk_core  (.clk(clk_core));
     tb_clock #(.PERIOD_PS(8000), .RUNNING(0))                  u_clk_tx    (.clk(clk_tx));
-    tb_clock #(.PERIOD_PS(8000), .PHASE_PS(1700)) u_clk_rx    (.clk(clk_rx));
     tb_clock #(.PERIOD_PS(17857), .PHASE_PS(3100)) u_clk_pix_l (.clk(clk_pix_l));
     tb_clock #(.PERIOD_PS(17391), .PHASE_PS(900)) u_clk_pix_r (.clk(clk_pix_r));
 
@@ -85,7 +91,7 @@ module tb_top #(
     logic [7:0]  pix_l_data, pix_r_data;
     logic        pix_l_lv, pix_l_fv, pix_r_lv, pix_r_fv;
     logic        pix_l_trig, pix_r_trig;
-    logic        i2c_scl_low, i2c_sda_low;
+    logic        i2c_scl_low, i2c_sda_low, i2c_scl, i2c_sda;
     logic        sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
     logic [1:0]  sdram_ba;
     logic [12:0] sdram_a;
@@ -94,7 +100,9 @@ module tb_top #(
     logic        sdram_dq_oe, model_dq_driven;
     logic [3:0]  txd_rise, txd_fall;
     logic        txctl_rise, txctl_fall;
-    logic        phy_mdc, phy_mdio_out, phy_mdio_oe, phy_rst_n;
+    logic        phy_mdc, phy_mdio_out, phy_mdio_oe, phy_rst_n, phy_mdio;
+    logic [3:0]  rxd_rise, rxd_fall;
+    logic        rxctl_rise, rxctl_fall;
     logic [7:0]  usb_d_in, usb_d_out;
     logic        usb_d_oe, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n;
 
@@ -124,9 +132,9 @@ module tb_top #(
         .pix_r_lv         (pix_r_lv),
         .pix_r_fv         (pix_r_fv),
         .pix_r_trig       (pix_r_trig),
-        .i2c_scl_in       (!i2c_scl_low),
+        .i2c_scl_in       (i2c_scl),
         .i2c_scl_low      (i2c_scl_low),
-        .i2c_sda_in       (!i2c_sda_low),
+        .i2c_sda_in       (i2c_sda),
         .i2c_sda_low      (i2c_sda_low),
         .sdram_cke        (sdram_cke),
         .sdram_cs_n       (sdram_cs_n),
@@ -143,12 +151,12 @@ module tb_top #(
         .rgmii_txd_fall   (txd_fall),
         .rgmii_txctl_rise (txctl_rise),
         .rgmii_txctl_fall (txctl_fall),
-        .rgmii_rxd_rise   (4'h0),
-        .rgmii_rxd_fall   (4'h0),
-        .rgmii_rxctl_rise (1'b0),
-        .rgmii_rxctl_fall (1'b0),
+        .rgmii_rxd_rise   (rxd_rise),
+        .rgmii_rxd_fall   (rxd_fall),
+        .rgmii_rxctl_rise (rxctl_rise),
+        .rgmii_rxctl_fall (rxctl_fall),
         .phy_mdc          (phy_mdc),
-        .phy_mdio_in      (!phy_mdio_oe || phy_mdio_out),
+        .phy_mdio_in      (phy_mdio),
         .phy_mdio_out     (phy_mdio_out),
         .phy_mdio_oe      (phy_mdio_oe),
         .phy_rst_n        (phy_rst_n),
@@ -310,6 +318,129 @@ module tb_top #(
     );
 
     // -----------------------------------------------------------------------
+    // Sensor I2C, PHY management and PHY receive side
+    // -----------------------------------------------------------------------
+
+    // Both sensors share the bus with the master
+    logic [1:0]  sensor_scl_low, sensor_sda_low;
+    int          i2c_mode_khz = 100;
+    int          i2c_transactions [2];
+    int          i2c_violations [2];
+    logic [15:0] i2c_fired [2];
+
+    tb_i2c_bus #(.DRIVERS(3), .RISE_PS(300000)) u_i2c_bus (
+        .scl_low      ({sensor_scl_low, i2c_scl_low}),
+        .sda_low      ({sensor_sda_low, i2c_sda_low}),
+        .hold_scl_low (1'b0),
+        .hold_sda_low (1'b0),
+        .scl          (i2c_scl),
+        .sda          (i2c_sda)
+    );
+
+    tb_i2c_sensor #(.ADDRESS(7'h10), .CHIP_ID(16'h0219), .NAME("left sensor")) u_i2c_l (
+        .scl          (i2c_scl),
+        .sda          (i2c_sda),
+        .scl_low      (sensor_scl_low[0]),
+        .sda_low      (sensor_sda_low[0]),
+        .mode_khz     (i2c_mode_khz),
+        .transactions (i2c_transactions[0]),
+        .violations   (i2c_violations[0]),
+        .fired        (i2c_fired[0])
+    );
+
+    tb_i2c_sensor #(.ADDRESS(7'h36), .CHIP_ID(16'h5640), .NAME("right sensor")) u_i2c_r (
+        .scl          (i2c_scl),
+        .sda          (i2c_sda),
+        .scl_low      (sensor_scl_low[1]),
+        .sda_low      (sensor_sda_low[1]),
+        .mode_khz     (i2c_mode_khz),
+        .transactions (i2c_transactions[1]),
+        .violations   (i2c_violations[1]),
+        .fired        (i2c_fired[1])
+    );
+
+    bit          phy_present = 1'b1;
+    int          mdio_frames;
+    int          mdio_violations;
+    logic [15:0] mdio_fired;
+
+    tb_mdio_phy #(.PHY_ADDRESS(5'd1)) u_mdio (
+        .mdc        (phy_mdc),
+        .mdio_out   (phy_mdio_out),
+        .mdio_oe    (phy_mdio_oe),
+        .rst_n      (phy_rst_n),
+        .present    (phy_present),
+        .mdio       (phy_mdio),
+        .frames     (mdio_frames),
+        .violations (mdio_violations),
+        .fired      (mdio_fired)
+    );
+
+    int rx_ppm      = 0;
+    bit rx_clock_on = 1'b1;
+
+    tb_rgmii_source #(.PHASE_PS(1700)) u_rx (
+        .ppm        (rx_ppm),
+        .clock_on   (rx_clock_on),
+        .clk_rx     (clk_rx),
+        .rxd_rise   (rxd_rise),
+        .rxd_fall   (rxd_fall),
+        .rxctl_rise (rxctl_rise),
+        .rxctl_fall (rxctl_fall)
+    );
+
+    // -----------------------------------------------------------------------
+    // Model checks
+    // -----------------------------------------------------------------------
+
+    // Every violation that a model reports fails the scenario, except the
+    // checks that a scenario names in the excuse mask of that model for
+    // an event that breaks the bus on purpose, such as a reset mid-byte.
+    // The models print their first 20 violations each as $error, and the
+    // simulation loop counts those messages apart from any other.
+    int          model_seen [3] = '{0, 0, 0};
+    logic [15:0] model_excused [3] = '{16'h0, 16'h0, 16'h0};
+    int          model_excused_count [3] = '{0, 0, 0};
+
+    task automatic model_report(input int index, input string name, input int violations, input logic [15:0] fired);
+        int          added, printed;
+        logic [15:0] unexpected;
+
+        added = violations - model_seen[index];
+        if (added <= 0)
+            return;
+        printed = (violations < 20 ? violations : 20) - (model_seen[index] < 20 ? model_seen[index] : 20);
+        model_seen[index] = violations;
+        tb_model_messages(printed);
+        unexpected = fired & ~model_excused[index];
+        if (unexpected != 0)
+            tb_fail(longint'($time), $sformatf("%s: %0d model violations, checks 0x%04x fired", name, added, fired));
+        else begin
+            model_excused_count[index] += added;
+            tb_note(longint'($time), $sformatf("%s: %0d model violations of excused checks 0x%04x", name, added,
+                                               fired));
+        end
+        case (index)
+            0:       u_i2c_l.clear_fired();
+            1:       u_i2c_r.clear_fired();
+            default: u_mdio.clear_fired();
+        endcase
+    endtask
+
+    // The device pins hold their random initial state until the power-on
+    // reset, so the models check from the end of power-on, as the USB host
+    // model does.
+    initial begin
+        u_i2c_l.checking = 1'b0;
+        u_i2c_r.checking = 1'b0;
+        u_mdio.checking  = 1'b0;
+    end
+
+    always @(i2c_violations[0]) model_report(0, "i2c left sensor 0x10", i2c_violations[0], i2c_fired[0]);
+    always @(i2c_violations[1]) model_report(1, "i2c right sensor 0x36", i2c_violations[1], i2c_fired[1]);
+    always @(mdio_violations)   model_report(2, "mdio phy 1", mdio_violations, mdio_fired);
+
+    // -----------------------------------------------------------------------
     // Trigger monitor
     // -----------------------------------------------------------------------
 
@@ -321,6 +452,7 @@ module tb_top #(
     int      triggers = 0;
     int      expect_period = 0;
     bit      trig_cut = 1'b0;
+    bit      trig_hold = 1'b0;
     longint  trig_times[$];
     event    trigger_seen;
 
@@ -344,7 +476,8 @@ module tb_top #(
         end
         if (pix_l_trig === 1'b1)
             trig_high++;
-        if (pix_l_trig !== 1'b1 && trig_l_before === 1'b1 && trig_high != PULSE_CYCLES && !trig_cut)
+        if (pix_l_trig !== 1'b1 && trig_l_before === 1'b1 && trig_high != PULSE_CYCLES && !trig_cut &&
+            !trig_hold)
             tb_fail(longint'($time), $sformatf("trigger: TRIG high for %0d cycles, expected %0d", trig_high,
                                                PULSE_CYCLES));
         trig_l_before = pix_l_trig;

@@ -28,6 +28,7 @@ module tb_usb_host (
     localparam byte unsigned BAD_COMMAND   = 8'h03;
     localparam byte unsigned BAD_ADDRESS   = 8'h04;
     localparam byte unsigned NOT_SUPPORTED = 8'h05;
+    localparam byte unsigned BUSY          = 8'h06;
     localparam byte unsigned NO_RESPONSE   = 8'hFF;
 
     localparam byte unsigned CMD_READ   = 8'h01;
@@ -94,12 +95,15 @@ module tb_usb_host (
         byte unsigned status;
         int           length;
         logic [31:0]  value;
+        int           count;      // block read: word count field
+        byte unsigned trailer;    // block read: end code, NO_RESPONSE without one
     } response_t;
 
     typedef struct {
         byte unsigned cmd;
         byte unsigned tag;
         bit           may_be_lost;
+        int           count;
     } request_t;
 
     request_t     sent[$];
@@ -107,12 +111,24 @@ module tb_usb_host (
     byte unsigned next_tag = 8'h10;
     int           responses = 0;
 
+    // Block read in progress. Its words leave the byte queue as they
+    // arrive, because a response can be far longer than the bridge buffer.
+    bit           block_open = 1'b0;
+    response_t    block_response;
+    int           block_left = 0;
+    logic [31:0]  block_words[$];
+
     // Whole responses leave the byte queue in order
     task automatic parse();
         response_t response;
         int        length;
 
         forever begin
+            if (block_open) begin
+                block_take();
+                if (block_open)
+                    return;
+            end
             while (from_fpga.size() != 0 && from_fpga[0] != 8'h5A) begin
                 if (!lenient)
                     tb_fail(longint'($time), $sformatf("usb: response byte 0x%02x where the sync byte was expected",
@@ -121,8 +137,15 @@ module tb_usb_host (
             end
             if (from_fpga.size() < 5)
                 return;
-            if (!lenient || (from_fpga[1] inside {[1:4]} && from_fpga[3] <= 8'h06 && from_fpga[4] inside {0, 4}))
-                break;
+            if (!lenient || (from_fpga[1] inside {[1:4]} && from_fpga[3] <= 8'h06 &&
+                             (from_fpga[1] == CMD_BLOCK || from_fpga[4] inside {0, 4}))) begin
+                if (from_fpga[1] != CMD_BLOCK)
+                    break;
+                if (from_fpga.size() < 6)
+                    return;
+                block_start();
+                continue;
+            end
             void'(from_fpga.pop_front());
         end
         length = int'(from_fpga[4]);
@@ -135,11 +158,54 @@ module tb_usb_host (
         response.status = from_fpga[3];
         response.length = length;
         response.value  = '0;
+        response.count   = 0;
+        response.trailer = NO_RESPONSE;
         for (int i = 0; i < length && i < 4; i++)
             response.value[8*i +: 8] = from_fpga[5 + i];
         for (int i = 0; i < 5 + length; i++)
             void'(from_fpga.pop_front());
         accept(response);
+    endtask
+
+    // Header and count of a block read response. A status other than ok
+    // ends the response there.
+    task automatic block_start();
+        block_response.cmd     = from_fpga[1];
+        block_response.tag     = from_fpga[2];
+        block_response.status  = from_fpga[3];
+        block_response.length  = 0;
+        block_response.value   = '0;
+        block_response.count   = int'({from_fpga[5], from_fpga[4]});
+        block_response.trailer = NO_RESPONSE;
+        repeat (6)
+            void'(from_fpga.pop_front());
+        block_words.delete();
+        block_left = block_response.count;
+        if (block_response.status != OK) begin
+            if (block_response.count != 0)
+                tb_fail(longint'($time), $sformatf("usb: block read answered with status 0x%02x and count %0d",
+                                                   block_response.status, block_response.count));
+            accept(block_response);
+            return;
+        end
+        block_open = 1'b1;
+        block_take();
+    endtask
+
+    task automatic block_take();
+        logic [31:0] word;
+
+        while (block_left != 0 && from_fpga.size() >= 4) begin
+            for (int i = 0; i < 4; i++)
+                word[8*i +: 8] = from_fpga.pop_front();
+            block_words.push_back(word);
+            block_left--;
+        end
+        if (block_left != 0 || from_fpga.size() == 0)
+            return;
+        block_response.trailer = from_fpga.pop_front();
+        block_open = 1'b0;
+        accept(block_response);
     endtask
 
     // Responses come in request order. A request sent around a usb reset may
@@ -154,6 +220,10 @@ module tb_usb_host (
         if (sent[0].tag != response.tag || sent[0].cmd != response.cmd)
             tb_fail(longint'($time), $sformatf("usb: response command 0x%02x tag 0x%02x, expected 0x%02x tag 0x%02x",
                                                response.cmd, response.tag, sent[0].cmd, sent[0].tag));
+        if (response.cmd == CMD_BLOCK && response.status == OK && sent[0].cmd == CMD_BLOCK &&
+            response.count != sent[0].count)
+            tb_fail(longint'($time), $sformatf("usb: block read of %0d words answered with count %0d",
+                                               sent[0].count, response.count));
         void'(sent.pop_front());
         if (response.status == OK && (response.cmd == CMD_READ || response.cmd == CMD_STATUS) &&
             response.length != 4)
@@ -190,7 +260,7 @@ module tb_usb_host (
         if (length == 6)
             for (int i = 0; i < 4; i++)
                 to_fpga.push_back(value[8*i +: 8]);
-        sent.push_back('{cmd: cmd, tag: tag, may_be_lost: 1'b0});
+        sent.push_back('{cmd: cmd, tag: tag, may_be_lost: 1'b0, count: 0});
         return tag;
     endfunction
 
@@ -208,14 +278,16 @@ module tb_usb_host (
             to_fpga.push_back(bytes[i]);
     endfunction
 
-    function automatic void expect_request(input byte unsigned cmd, input byte unsigned tag);
-        sent.push_back('{cmd: cmd, tag: tag, may_be_lost: 1'b0});
+    function automatic void expect_request(input byte unsigned cmd, input byte unsigned tag, input int count = 0);
+        sent.push_back('{cmd: cmd, tag: tag, may_be_lost: 1'b0, count: count});
     endfunction
 
-    // Requests still unanswered when the usb domain is reset
+    // Requests still unanswered when the usb domain is reset. A block read
+    // response that the reset cut is given up.
     function automatic void may_lose_pending();
         foreach (sent[i])
             sent[i].may_be_lost = 1'b1;
+        block_open = 1'b0;
     endfunction
 
     // Waits for the response of a tag. Every access ends within 1,024 usb
@@ -254,6 +326,54 @@ module tb_usb_host (
 
         tag = issue_write(address, value);
         collect(tag, status, unused);
+    endtask
+
+    // SDRAM block read, byte address and word count as sent
+    function automatic byte unsigned issue_block(input logic [31:0] address, input logic [15:0] count);
+        byte unsigned tag;
+
+        tag      = next_tag;
+        next_tag = next_tag + 8'd1;
+        done.delete(tag);
+        to_fpga.push_back(8'hA5);
+        to_fpga.push_back(CMD_BLOCK);
+        to_fpga.push_back(tag);
+        to_fpga.push_back(8'd6);
+        for (int i = 0; i < 4; i++)
+            to_fpga.push_back(address[8*i +: 8]);
+        to_fpga.push_back(count[7:0]);
+        to_fpga.push_back(count[15:8]);
+        sent.push_back('{cmd: CMD_BLOCK, tag: tag, may_be_lost: 1'b0, count: int'(count)});
+        return tag;
+    endfunction
+
+    // Waits for a whole block read response. A word arrives at least every
+    // 1,024 usb cycles or the read ends early, so 4,096 cycles without a byte
+    // is a failure. The words are left in block_words.
+    task automatic block_read(input logic [31:0] address, input int count, output byte unsigned status,
+                              output byte unsigned trailer);
+        byte unsigned tag;
+        longint       seen;
+        int           waited;
+
+        tag    = issue_block(address, 16'(count));
+        seen   = bytes_out;
+        waited = 0;
+        while (!done.exists(tag) && waited < 4096) begin
+            @(posedge clkout);
+            waited = bytes_out != seen ? 0 : waited + 1;
+            seen   = bytes_out;
+        end
+        if (!done.exists(tag)) begin
+            tb_fail(longint'($time), $sformatf("usb: block read tag 0x%02x stalled with %0d of %0d words", tag,
+                                               block_words.size(), count));
+            status  = NO_RESPONSE;
+            trailer = NO_RESPONSE;
+            return;
+        end
+        status  = done[tag].status;
+        trailer = done[tag].trailer;
+        done.delete(tag);
     endtask
 
     function automatic bit idle();

@@ -287,3 +287,164 @@ the specification allows, so that case checks only that the register holds
 zero or the written value. The tests of counterexample 2 and of an abort
 during a line read cannot time the select or the read to a cycle from the
 pins, and sweep the frame end or the reset over several offsets instead.
+
+## 10 Trace and block read
+
+This run was made on uncommitted sources, with the trace unit and the block
+read engine wired into the subsystem. The host model sends command 0x03 and
+takes the response of section 4.6 of the interface document as it streams
+(header, count, words, trailer), so a read of up to 65,535 words never fills
+its byte buffer. The scenario hands the words to `tests/top/trace.cpp`,
+which orders the valid data of the last capture by the rules of section 9.5
+of the specification (oldest valid word, TRACE_TRIG_ADDR, TRACE_END_ADDR,
+WRAPPED), skips the fill words and compares every core word of each
+reference with the words that `tests/unit/trace/trace_reference.hpp` gives
+for the model's streams of that frame. The streams are the replayed pixel
+pairs, the disparities of both references at each level with the
+no-candidate flag, and the output words.
+
+Each frame is traced with the settings that it sampled at its start. The
+scenario writes new settings just after LAST_FRAME shows a frame start and
+reads LAST_FRAME again afterwards, so the settings belong to the next frame
+started. A capture armed in the middle of a row begins with the end of that
+row, which is compared with the end of the row that the next row marker
+places. A frame that the core cut before its first output row has no abort
+packet (out_frame_abort of section 5), so the underrun case names the cut
+frame itself.
+
+### 10.1 Scenarios on short frames
+
+The scenarios are listed in the following table, from the CI targets with
+seed 1 on a machine load of about 10. Every scenario also passed with
+seed 2, and every forwarded frame matched the model in all 8,192 words.
+
+| Scenario | Content | Simulated | Wall | Result |
+|---|---|---|---|---|
+| trace_sources | one capture over five frames, streams 0 to 4 in turn, each with its own window and decimation D of 2 to 7 | 3.45 ms | 26.7 s | pass |
+| trace_triggers | one capture per trigger source: frame count, loss left, loss right, frame drop, underrun, overflow | 8.28 ms | 53.7 s | pass |
+| trace_rearm | design review S2 without the wrap: second capture armed while the first runs, triggered two frames later | 4.38 ms | 29.3 s | pass |
+| trace_overflow | stream 3 over the whole frame, 2 x 129 words a 200-cycle line | 3.82 ms | 24.8 s | pass |
+| block_read | refused requests, "busy" during a capture, six pair-slot eyes and 65,504 ring words during traffic | 11.80 ms | 78.8 s | pass |
+
+The readback figures are shown below. In trace_sources all 1,398 core
+words of five frames matched, with the match bit set in the row markers of
+frame 5 only. In trace_triggers TRACE_TRIG_ADDR was the address of the
+first triggering word in every case: the first row marker with the match
+bit, the event word of code 1, 2, 3 or 4 (events enabled), or the first gap
+marker.
+
+    trace sources: 1408 words from 0x0600000 to 0x0601600, 10 fill, 1398 core words in 5 and 3 frame runs
+    trace frame count: TRACE_TRIG_ADDR 0x06003fc is the first triggering word
+    trace underrun: 64 words from 0x0600a00 to 0x0600b00, 29 fill, 34 core words in 1 and 0 frame runs, events 0 0 0 1
+    trace overflow: 16512 words offered, 3584 written, 12928 lost in 8000 gap markers, TRACE_LOST 12928
+    trace second capture: 2048 words from 0x0604680 to 0x0606680, 5 fill, 2043 core words in 3 and 0 frame runs
+    trace first capture: 4512 words from 0x0600000 to 0x0604680, 24 fill, 4488 core words in 5 and 0 frame runs
+    block read: 77792 words in 10377.4 us, 30.0 MB/s, 2431 host grants
+
+In trace_rearm the second ARM left TRACE_END_ADDR unchanged, filled the
+first capture's open burst (24 fill words) and started the second capture
+at the next burst boundary, so the valid data from TRACE_START_ADDR holds
+only frames from the one running at the ARM. TRACE_END_ADDR lay exactly
+at the post-trigger count rounded up to 32 words in the frame count,
+overflow and S2 cases. In trace_overflow STICKY.TRACE_OVERFLOW was set, the
+written words of each reference came in their offered order, and the
+written words and the gap counts added up to the words offered. In
+block_read every line of the six pair-slot eyes was a whole line of one
+sensor frame, and DROPS_L, DROPS_R, UNDERRUNS and ABORTS did not move.
+
+### 10.2 Full-length run with the trace
+
+`make full-top-trace` runs the full-length configuration of section 8 with
+stream 0 traced over x = 0 to 497, D = 1 and every row, 498 data words and
+one row marker in each 40 us line period. The capture is armed before the
+first trigger and triggers on the first row marker of pair 5, the third
+replayed pair, with a post-trigger count of 399,200 words, which is that
+whole frame. The SDRAM statistics were cleared at the start of pair 1 in the
+core and read when the capture had stopped, so the window covers the
+replay of pairs 1, 3 and 5. The post-trigger data was read back while the
+sensors and the replay went on. The figures are listed in the following
+table.
+
+| Quantity | Requirement | Measured |
+|---|---|---|
+| input | 60 pairs a second | 14 triggers, mean period 16,666.664 us, 60.00 pairs a second, 14 pairs whole |
+| output | 30 frames a second | 7 frames forwarded (1 to 13), 30.00 frames a second, all 1,024,000 words of each equal to the model |
+| link | 523.0 Mb/s on the wire | 523.1 Mb/s, 491.5 Mb/s of payload |
+| capture left, right | 61.4 MB/s each | 61.6 and 61.5 MB/s (47,428 and 47,333 grants) |
+| replay | 61.4 MB/s | 62.2 MB/s (47,920 grants) |
+| trace writer | at most 50.0 MB/s | 48.6 MB/s (37,379 grants) |
+| all clients | 234.3 MB/s, 67% of 350 MB/s | 233.9 MB/s, 66.8% |
+| SDRAM_DATA / SDRAM_CYCLES | | 46.8% (busy 57.5%, 81.3% of busy cycles carry data) |
+| drops, underruns, aborts, trace words lost | none | DROPS_L and _R 0, UNDERRUNS 0, ABORTS 0, TRACE_LOST 0, core STICKY 0 |
+| readback | whole post-trigger capture equal to the model | 399,200 words in 53.2 ms (30.0 MB/s), all equal |
+
+The lines of the report are shown below.
+
+    sdram: window of 98.539 ms, data in 46.8% of 12317340 cycles (SDRAM_DATA / SDRAM_CYCLES), busy 57.5%, efficiency 81.3% of busy cycles
+    sdram share: all clients      233.9 MB/s, 66.8% of the 350 MB/s of the budget, demand 234.3 MB/s (67%)
+    trace full length: 399200 words from 0x090bb00 to 0x0a91880, 0 fill, 399200 core words in 1 and 0 frame runs
+    trace full length: TRACE_TRIG_ADDR 0x090bb00 is the first triggering word
+    compared 7168000 words in 7 forwarded frames, 0 frames with mismatches
+    simulated 286685.300 us in 2083.8 s
+
+TRACE_TRIG_ADDR lies 798,400 words past the ring base, which is frames 1
+and 3 whole. The trace writer's 48.6 MB/s is below the 49.9 MB/s of an
+active line because the 33 blank lines of each frame carry no trace words.
+The host read took no grant in the window, since it ran after the capture.
+
+### 10.3 Checks of the checks
+
+Three faults planted in the testbench's own view were added to
+`tb_top_checks`, and each was caught with the message listed in the
+following table.
+
+| Fault | Scenario | First error |
+|---|---|---|
+| one expected trace word flipped | trace_sources | frame 1 row 3 word 5 at 0x0600014 is data ref 0 value 0xf254, expected 0xf255 |
+| triggering word expected one word later | trace_rearm | TRACE_TRIG_ADDR 0x0606360, first triggering word at 0x0606364 |
+| one word of a block read lost | trace_sources | block read of 1408 words at 0x0600000 returned 1407 |
+
+`make tbtop-trace-mutants` builds the short-frame testbench five times,
+each with one line of the trace unit or the block read engine changed, and
+every mutant was rejected by its scenario, as the following table lists.
+
+| Mutant | Scenario | First error |
+|---|---|---|
+| window leaves out column x1 | trace_sources | frame 5 row 8 word 11 is a row marker, expected data value 0x000d |
+| TRACE_TRIG_ADDR one word late | trace_rearm | fill words start at 0x060666c, expected 0x0606670 |
+| one post-trigger word more | trace_rearm | fill words start at 0x0606670, expected 0x060666c |
+| lost count kept after a gap marker | trace_overflow | 56 words written and 72660187 in gap markers, 16512 offered |
+| no "busy" while a capture runs | block_read | block read during a capture: status 0x00, expected busy |
+
+The readback check was also run offline on rings built by the trace
+reference's own writer model, where a flipped word, a missing frame and a
+wrong post-trigger count each gave an error, and a capture armed
+mid-row passed.
+
+### 10.4 Not covered
+
+The ring is not wrapped in the CI scenario. Stream 0 over the whole short
+frame writes 8,256 words a replayed frame, so a wrap of the 15,204,352-word
+ring takes about 1,840 replayed frames. The CI case shows only that the
+second capture starts at its own TRACE_START_ADDR with WRAPPED clear.
+
+trace_rearm was run once with `+trace_wrap +limit_us=900000`. The first
+capture set WRAPPED at 736.96 ms, and the second ARM left TRACE_END_ADDR
+unchanged and cleared WRAPPED, which stayed clear to the end of the second
+capture, as below. Every one of the 1,846 frames forwarded matched the
+model. The readback of the second capture did not complete. After 95 min
+the run was still listing the forwarded frames for the readback, one
+lookup per frame, each walking the link's whole record (several thousand calls of
+a linear search over 3,691 frames). The readback now lists only the last 64
+frames, and the wrap case was not run again.
+
+    736964.372 us: trace rearm: the first capture has wrapped the ring
+    738052.544 us: trace rearm: first capture from 0x0600000, second from 0x0605180 to 0x060c700, trigger 0x060c39c
+
+A block read cannot be ended early by ARM from the host, because the host
+port executes one request at a time, so the "busy" and "in reset" trailers
+were not reached here. Event timestamps were checked only for order. Gap
+markers carry no reference, so with two references only the order of the
+written words and the totals were checked. Frames are matched by the low
+16 bits of their count, and the scenarios keep below 65,536 triggers. The
+full-length capture ended on a burst boundary, so it had no fill words.
