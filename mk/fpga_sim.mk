@@ -144,7 +144,9 @@ $(FPGA_NET_DIR)/synth/netlist.v: $(FPGA_NET_RTL) $(FPGA_NET_FLOW) mk/fpga_sim.mk
 # the pad cells (tests/fpga/netlist/tb_netlist.svh). Verilator rejects the
 # test of T for a floating value in the TRELLIS_IO model of Yosys, so the
 # models are copied into the build folder and that test is dropped there.
-# T is always driven in the netlist.
+# T is always driven in the netlist. The Yosys DP16KD is an empty black box
+# whose outputs read 0, so it is removed from the copy as well, and the
+# block RAMs take the model in tests/fpga/models.
 $(FPGA_NET_DIR)/Vtb_top: $(FPGA_NET_DIR)/synth/netlist.v $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) tests/top/harness.hpp \
     tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(wildcard tests/fpga/models/*.sv)
 	@$(MAKE) --no-print-directory $(MODEL_LIB)
@@ -156,6 +158,10 @@ $(FPGA_NET_DIR)/Vtb_top: $(FPGA_NET_DIR)/synth/netlist.v $(FPGA_SIM_TBS) $(FPGA_
 	  $(@D)/cells/common_sim.vh; \
 	grep -q "always @(\*) T_pd = T;" $(@D)/cells/common_sim.vh \
 	  || { echo "the TRELLIS_IO model in $$datdir has changed"; exit 1; }; \
+	grep -A1 -x "(\* blackbox \*)" $$cells | grep -qx "module DP16KD(" \
+	  || { echo "the DP16KD black box in $$datdir has changed"; exit 1; }; \
+	sed -i '/^(\* blackbox \*)$$/,/^endmodule/d' $$cells; \
+	! grep -qE "blackbox|DP16KD" $$cells || { echo "DP16KD is left in $$cells"; exit 1; }; \
 	verilator --cc --exe --build --timing --build-jobs 3 --top-module tb_fpga --prefix Vtb_top \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP --timescale 1ps/1ps \
 	  --Mdir $(@D)/obj -o ../Vtb_top \
