@@ -20,9 +20,12 @@ TBTOP_SUBSYSTEM ?= rtl/top/hussar_subsystem.sv
 TBTOP_SCENES  := $(patsubst tests/cases/scenes/%.json,%,$(wildcard tests/cases/scenes/*.json))
 
 # Settings of the subsystem that short frames change. Each must be a
-# parameter of hussar_subsystem.
+# parameter of hussar_subsystem. The trace ring size is no parameter of
+# tb_top or of the FPGA top, so it reaches the instance as the macro
+# TB_TRACE_RING_WORDS.
 TBTOP_DUT_PARAMETERS := WIDTH HEIGHT COARSE_DISP LINE_CYCLES BLANK_LINES POWERUP_CYCLES CLOCK_TIMEOUT \
-                        LINE_TIMEOUT PULSE_CYCLES STATUS_TIMEOUT
+                        LINE_TIMEOUT PULSE_CYCLES STATUS_TIMEOUT TRACE_RING_WORDS
+TBTOP_DUT_MACROS     := TRACE_RING_WORDS
 
 # Configurations, as tb_top parameters. The short frame keeps the line and
 # frame cadence of the sensors, and its frame time (one trigger period)
@@ -31,6 +34,12 @@ TBTOP_SMALL := WIDTH=128 HEIGHT=64 COARSE_DISP=8 LINE_CYCLES=200 BLANK_LINES=33 
                CLOCK_TIMEOUT=2000 LINE_TIMEOUT=640 PULSE_CYCLES=125 STATUS_TIMEOUT=50331 TRIGGER_PERIOD=25000
 TBTOP_FULL  := WIDTH=1280 HEIGHT=800 COARSE_DISP=64 LINE_CYCLES=2000 BLANK_LINES=33 POWERUP_CYCLES=100 \
                CLOCK_TIMEOUT=8000 LINE_TIMEOUT=6400 PULSE_CYCLES=125 STATUS_TIMEOUT=4194304 TRIGGER_PERIOD=2083333
+
+# Trace ring in words. Stream 0 over the whole short frame writes 8,256
+# words a replayed frame, so the short ring wraps in about eight of them,
+# where the full ring would take about 1,840.
+TBTOP_RING_SMALL := 65536
+TBTOP_RING_FULL  := 15204352
 
 TBTOP_SCENARIOS := main stalls drift drops edges pclk_stop domain_resets count_wrap long_latency loss_status \
                    abort latency_skew trigger_retire trigger_after_select guard_drop abort_mid_read last_aging \
@@ -61,7 +70,9 @@ $(TBTOP_DIR)/%/dut_parameters.svh: $(TBTOP_SUBSYSTEM) mk/tbtop.mk
 	@mkdir -p $(@D)
 	@missing=""; list=""; \
 	for name in $(TBTOP_DUT_PARAMETERS); do \
-	  if grep -qE "parameter +(int +)?$$name\b" $<; then list="$$list$${list:+, }.$$name($$name)"; \
+	  value=$$name; \
+	  case " $(TBTOP_DUT_MACROS) " in *" $$name "*) value="\`TB_$$name";; esac; \
+	  if grep -qE "parameter +(int +)?$$name\b" $<; then list="$$list$${list:+, }.$$name($$value)"; \
 	  else missing="$$missing $$name"; fi; \
 	done; \
 	if [ -n "$$missing" ]; then echo "hussar_subsystem has no parameter$$missing, which the testbench sets"; exit 1; fi; \
@@ -75,13 +86,15 @@ TBTOP_OPT_SLOW  ?= -O1
 TBTOP_VERILATOR := verilator --cc --exe --build --timing --build-jobs 3 --top-module tb_top -Wno-fatal -Wno-lint \
                    -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique
 
-# $(1) configuration name, $(2) settings, $(3) further options
+# $(1) configuration name, $(2) settings, $(3) further options, $(4) trace
+# ring in words
 define tbtop_build
 $(TBTOP_DIR)/$(1)/Vtb_top: $(TBTOP_DIR)/$(1)/dut_parameters.svh $(TBTOP_CELLS)/.done $$(TBTOP_SOURCES) \
     $$(TBTOP_RTL) tests/models/sdram_model.sv $(MODEL_LIB)
 	@echo "verilator tb_top $(1) in $$(@D)"
 	@$(TBTOP_VERILATOR) $(3) --Mdir $$(@D)/obj -o ../Vtb_top \
-	  $(foreach setting,$(2),-G$(setting)) -MAKEFLAGS "OPT_FAST=$(TBTOP_OPT_FAST) OPT_SLOW=$(TBTOP_OPT_SLOW)" \
+	  $(foreach setting,$(2),-G$(setting)) +define+TB_TRACE_RING_WORDS=$(4) \
+	  -MAKEFLAGS "OPT_FAST=$(TBTOP_OPT_FAST) OPT_SLOW=$(TBTOP_OPT_SLOW)" \
 	  -CFLAGS "-std=c++17 -I$(abspath $(MODEL_INC)) -I$(abspath $(TBTOP_SRC))" -LDFLAGS "$(abspath $(MODEL_LIB))" \
 	  +incdir+$$(@D) +incdir+$(TBTOP_SRC) -y rtl/cells -y $(TBTOP_CELLS) $(TBTOP_UNITS:%=-y %) \
 	  rtl/cells/cells_pkg.sv $$(TBTOP_PKGS) $(TBTOP_SUBSYSTEM) tests/models/sdram_model.sv \
@@ -89,9 +102,9 @@ $(TBTOP_DIR)/$(1)/Vtb_top: $(TBTOP_DIR)/$(1)/dut_parameters.svh $(TBTOP_CELLS)/.
 	  > $$(@D)/build.log 2>&1 || { grep -E "%Error|error" $$(@D)/build.log | head -20; exit 1; }
 endef
 
-$(eval $(call tbtop_build,small,$(TBTOP_SMALL)))
-$(eval $(call tbtop_build,full,$(TBTOP_FULL)))
-$(eval $(call tbtop_build,coverage,$(TBTOP_SMALL),--coverage-line))
+$(eval $(call tbtop_build,small,$(TBTOP_SMALL),,$(TBTOP_RING_SMALL)))
+$(eval $(call tbtop_build,full,$(TBTOP_FULL),,$(TBTOP_RING_FULL)))
+$(eval $(call tbtop_build,coverage,$(TBTOP_SMALL),--coverage-line,$(TBTOP_RING_SMALL)))
 
 # Several checks share a build and run_suite starts them in parallel
 tbtop_lock = @mkdir -p $(TBTOP_DIR) && flock $(TBTOP_DIR)/$(1).lock $(MAKE) --no-print-directory \
@@ -208,15 +221,20 @@ TBTOP_MUTANT_TRIG   := 's/trigger_address <= write_address;/trigger_address <= n
 TBTOP_MUTANT_POST   := 's/: cfg_trace_post_count - 1.b1;/: cfg_trace_post_count;/'
 TBTOP_MUTANT_GAP    := 's/lost_sum     = (gap_taken ? 31.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
 TBTOP_MUTANT_BUSY   := 's/(trace_running || trace_arm) ? ST_BUSY/(trace_arm) ? ST_BUSY/'
+TBTOP_MUTANT_REARM  := '/if (rearm || cmd_trace_arm) begin/,/wrapped/s/wrapped       <= 1.b0;/wrapped       <= wrapped;/'
+TBTOP_MUTANT_TOP    := 's/write_address == RING_LAST ? RING_BASE/\&write_address ? RING_BASE/'
 
 # name:file:expression variable:scenario, for the window's last column, the
 # trigger address, the post-trigger count, the lost count after a gap
-# marker and "busy" during a capture
+# marker, "busy" during a capture, WRAPPED kept by an ARM while a capture
+# runs and a writer that wraps at 64 MiB whatever the ring size
 TBTOP_MUTANTS := window:rtl/trace/trace_capture.sv:TBTOP_MUTANT_WINDOW:trace_sources \
                  trig:rtl/trace/trace_writer.sv:TBTOP_MUTANT_TRIG:trace_rearm \
                  post:rtl/trace/trace_writer.sv:TBTOP_MUTANT_POST:trace_rearm \
                  gap:rtl/trace/trace_capture.sv:TBTOP_MUTANT_GAP:trace_overflow \
-                 busy:rtl/host/host_read.sv:TBTOP_MUTANT_BUSY:block_read
+                 busy:rtl/host/host_read.sv:TBTOP_MUTANT_BUSY:block_read \
+                 rearm-wrapped:rtl/trace/trace_writer.sv:TBTOP_MUTANT_REARM:trace_rearm \
+                 ring-top:rtl/trace/trace_writer.sv:TBTOP_MUTANT_TOP:trace_rearm
 
 tbtop_field = $(word $(2),$(subst :, ,$(1)))
 
@@ -228,7 +246,7 @@ $(TBTOP_DIR)/mutant-$(1)/src/$(notdir $(2)): $(2) mk/tbtop.mk
 	@if cmp -s $$< $$@; then echo "mutant $(1): the expression does not change $(2)"; rm -f $$@; exit 1; fi
 
 $(TBTOP_DIR)/mutant-$(1)/Vtb_top: $(TBTOP_DIR)/mutant-$(1)/src/$(notdir $(2))
-$(eval $(call tbtop_build,mutant-$(1),$(TBTOP_SMALL),-y $(TBTOP_DIR)/mutant-$(1)/src))
+$(eval $(call tbtop_build,mutant-$(1),$(TBTOP_SMALL),-y $(TBTOP_DIR)/mutant-$(1)/src,$(TBTOP_RING_SMALL)))
 
 tbtop-mutant-$(1):
 	$$(call tbtop_lock,mutant-$(1))

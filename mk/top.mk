@@ -19,11 +19,11 @@ CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst
                 --clocks doc/spec/02-clocks-resets.rst
 
 LINT_RUNS  += lint-top
-CI_TESTS   += check-constraints test-constraints-bad
+CI_TESTS   += check-constraints test-constraints-bad check-trace-ring
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
-.PHONY: lint-top check-constraints test-constraints-bad synth-top full-pnr pnr-top
+.PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -82,6 +82,55 @@ test-constraints-bad:
 	  echo "$$1: caught, $$(grep -c FAIL $(TOP_DIR)/bad/$$1.log) errors"; \
 	  shift 4; \
 	done
+
+# ---------------------------------------------------------------------------
+# Trace ring size
+# ---------------------------------------------------------------------------
+
+# The top-level testbench shortens the trace ring through the subsystem's
+# TRACE_RING_WORDS, so the FPGA top must not set it, every default on the
+# way to the writer and the register clamp must equal the ring size in
+# words of section 9.5, and each instance must pass the parameter on. The
+# check also runs on a top level that sets the parameter and on a
+# specification with another size, and must reject both.
+TOP_RING_SPEC    := doc/spec/09-host-trace.rst
+TOP_RING_SOURCES := rtl/top/hussar_subsystem.sv:TRACE_RING_WORDS rtl/host/regs_sys.sv:TRACE_RING_WORDS \
+                    rtl/trace/trace_unit.sv:RING_WORDS rtl/trace/trace_writer.sv:RING_WORDS
+TOP_RING_PASSES  := rtl/top/hussar_subsystem.sv:RING_WORDS:TRACE_RING_WORDS \
+                    rtl/top/hussar_subsystem.sv:TRACE_RING_WORDS:TRACE_RING_WORDS \
+                    rtl/trace/trace_unit.sv:RING_WORDS:RING_WORDS
+
+# $(1) FPGA top, $(2) specification section
+top_ring_check = status=0; \
+	size=$$(tr '\n' ' ' < $(2) | grep -oE 'MiB or [0-9,]+ words' | head -1 | tr -dc 0-9); \
+	if [ -z "$$size" ]; then echo "FAIL: no ring size in words in $(2)"; exit 1; fi; \
+	for entry in $(TOP_RING_SOURCES); do \
+	  file=$${entry%%:*}; name=$${entry\#*:}; \
+	  value=$$(grep -oE "parameter +int +$$name *= *[0-9_]+" $$file | sed 's/.*= *//' | tr -d _); \
+	  if [ "$$value" != "$$size" ]; then \
+	    echo "FAIL: $$file: default of $$name is '$$value', the ring holds $$size words"; status=1; fi; \
+	done; \
+	for entry in $(TOP_RING_PASSES); do \
+	  IFS=: read file name value <<< "$$entry"; \
+	  grep -qE "\.$$name *\( *$$value *\)" $$file || { echo "FAIL: $$file does not pass $$value as $$name"; status=1; }; \
+	done; \
+	if grep -nE "RING_WORDS" $(1); then echo "FAIL: $(1) sets the trace ring size"; status=1; fi; \
+	test $$status -eq 0 && echo "trace ring: $$size words in $(2), every default equal, $(1) leaves it"
+
+check-trace-ring:
+	@mkdir -p $(TOP_DIR)/ring
+	@$(call top_ring_check,$(TOP_FPGA),$(TOP_RING_SPEC))
+	@sed 's/\.STATUS_TIMEOUT (STATUS_TIMEOUT)/.STATUS_TIMEOUT (STATUS_TIMEOUT),\n        .TRACE_RING_WORDS (65536)/' \
+	  $(TOP_FPGA) > $(TOP_DIR)/ring/short_ring_top.sv
+	@! cmp -s $(TOP_DIR)/ring/short_ring_top.sv $(TOP_FPGA)
+	@! ( $(call top_ring_check,$(TOP_DIR)/ring/short_ring_top.sv,$(TOP_RING_SPEC)) ) > $(TOP_DIR)/ring/short_ring_top.log
+	@grep -q "FAIL: .* sets the trace ring size" $(TOP_DIR)/ring/short_ring_top.log
+	@echo "top level with a short ring: rejected, $$(grep -c FAIL $(TOP_DIR)/ring/short_ring_top.log) errors"
+	@sed 's/15,204,352 words/15,204,320 words/' $(TOP_RING_SPEC) > $(TOP_DIR)/ring/other_size.rst
+	@! cmp -s $(TOP_DIR)/ring/other_size.rst $(TOP_RING_SPEC)
+	@! ( $(call top_ring_check,$(TOP_FPGA),$(TOP_DIR)/ring/other_size.rst) ) > $(TOP_DIR)/ring/other_size.log
+	@grep -q "FAIL: .* the ring holds 15204320 words" $(TOP_DIR)/ring/other_size.log
+	@echo "specification with another size: rejected, $$(grep -c FAIL $(TOP_DIR)/ring/other_size.log) errors"
 
 # ---------------------------------------------------------------------------
 # Synthesis and packing

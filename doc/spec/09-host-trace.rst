@@ -354,8 +354,10 @@ burst has been handed to the SDRAM controller, so a block read issued after
 that returns the written words. TRACE_END_ADDR and TRACE_START_ADDR are
 therefore multiples of 128 bytes. TRACE_STATUS.WRAPPED
 is set when the capture has written a ring's worth of words since ARM.
-TRACE_POST_COUNT is clamped to the ring size less 32 on write. A STOP, FORCE
-or trigger while no capture runs has no effect.
+TRACE_POST_COUNT is clamped to the ring size less 32 on write. The ring size
+is the parameter TRACE_RING_WORDS of the subsystem, which only a testbench
+shortens, and the clamp follows it. A STOP, FORCE or trigger while no capture
+runs has no effect.
 
 The valid data of the last capture runs from the oldest valid word to
 TRACE_END_ADDR, in ring order. The oldest valid word is at TRACE_START_ADDR

@@ -4,7 +4,9 @@
 
 module regs_sys
     import host_pkg::reg_req_t, host_pkg::reg_rsp_t, host_pkg::OFFSET_BITS;
-(
+#(
+    parameter int TRACE_RING_WORDS = 15_204_352
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  reg_req_t    bus_req,
@@ -100,7 +102,7 @@ module regs_sys
 );
 
     localparam logic [31:0] LATENCY_MAX = 32'd1_950_000;
-    localparam logic [31:0] POST_MAX    = 32'd15_204_320;
+    localparam logic [31:0] POST_MAX    = 32'(TRACE_RING_WORDS - 32);
 
     logic [OFFSET_BITS-1:0] offset;
     logic                   write;

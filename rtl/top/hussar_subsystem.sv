@@ -14,7 +14,10 @@ module hussar_subsystem
     parameter int CLOCK_TIMEOUT  = 8000,
     parameter int LINE_TIMEOUT   = 6400,
     parameter int PULSE_CYCLES   = 125,
-    parameter int STATUS_TIMEOUT = 1 << 22
+    parameter int STATUS_TIMEOUT = 1 << 22,
+
+    // Trace ring in words, which only a testbench shortens
+    parameter int TRACE_RING_WORDS = 15_204_352
 ) (
     // Clocks and reset sources
     input  logic        clk_usb,
@@ -393,7 +396,7 @@ module hussar_subsystem
     logic [31:0] status_losses_l, status_losses_r, status_drops_l, status_drops_r;
     logic [31:0] status_untagged_l, status_untagged_r, status_pairs_passed;
 
-    regs_sys u_regs_sys (
+    regs_sys #(.TRACE_RING_WORDS(TRACE_RING_WORDS)) u_regs_sys (
         .clk                 (clk_sys),
         .rst_n               (sys_rst_n),
         .bus_req             (sys_req),
@@ -641,8 +644,9 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     trace_unit #(
-        .WIDTH  (WIDTH),
-        .HEIGHT (HEIGHT)
+        .WIDTH      (WIDTH),
+        .HEIGHT     (HEIGHT),
+        .RING_WORDS (TRACE_RING_WORDS)
     ) u_trace (
         .clk_core               (clk_core),
         .core_rst_n             (core_rst_n),

@@ -3,8 +3,9 @@
 // ===========================================================================
 
 module trace_unit #(
-    parameter int WIDTH  = 1280,
-    parameter int HEIGHT = 800
+    parameter int WIDTH      = 1280,
+    parameter int HEIGHT     = 800,
+    parameter int RING_WORDS = 15_204_352
 ) (
     // clk_core side
     input  logic        clk_core,
@@ -177,7 +178,7 @@ module trace_unit #(
     // Writer, clk_sys
     // ---------------------------------------------------------------------
 
-    trace_writer u_writer (
+    trace_writer #(.RING_WORDS(RING_WORDS)) u_writer (
         .clk                  (clk_sys),
         .rst_n                (sys_rst_n),
         .cmd_trace_arm        (cmd_trace_arm),

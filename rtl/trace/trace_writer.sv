@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module trace_writer #(
-    parameter int CLOCKS_PER_US = 125
+    parameter int CLOCKS_PER_US = 125,
+    parameter int RING_WORDS    = 15_204_352
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -47,10 +48,17 @@ module trace_writer #(
     output logic [31:0] wr_data
 );
 
-    // The ring holds words 0x180000 to 0xFFFFFF, 6 MiB to 64 MiB
+    // The ring starts at word 0x180000 (6 MiB) and by default ends at
+    // 0xFFFFFF (64 MiB). Only a testbench shortens it.
     localparam logic [23:0] RING_BASE = 24'h18_0000;
+    localparam logic [23:0] RING_LAST = 24'(int'(RING_BASE) + RING_WORDS - 1);
     localparam logic [31:0] FILL_WORD = 32'h8000_0000;
     localparam int          TW        = $clog2(CLOCKS_PER_US);
+
+    initial begin
+        if (RING_WORDS < 64 || RING_WORDS % 32 != 0 || RING_WORDS > (1 << 24) - int'(RING_BASE))
+            $fatal(1, "trace_writer: RING_WORDS %0d is not a multiple of 32 up to 64 MiB", RING_WORDS);
+    end
 
     typedef enum logic [1:0] {W_IDLE, W_RUN, W_FILL, W_DRAIN} state_t;
 
@@ -230,7 +238,7 @@ module trace_writer #(
     // Capture control
     // ---------------------------------------------------------------------
 
-    wire [23:0] next_address = &write_address ? RING_BASE : write_address + 1'b1;
+    wire [23:0] next_address = write_address == RING_LAST ? RING_BASE : write_address + 1'b1;
     wire        aligned      = write_address[4:0] == '0;
 
     // The count loaded at the trigger is prepared from the register a cycle

@@ -2,9 +2,10 @@
 // scenarios_trace.svh : trace capture, readback and block read scenarios
 // ===========================================================================
 
-import "DPI-C" function void tb_trace_setup(input int width, input int height, input int coarse_disp, input int seed,
-                                            input string pattern, input string scenes, input int lr,
-                                            input int median, input string perturb);
+import "DPI-C" function void tb_trace_setup(input int width, input int height, input int coarse_disp,
+                                            input int ring_words, input int seed, input string pattern,
+                                            input string scenes, input int lr, input int median,
+                                            input string perturb);
 import "DPI-C" function void tb_trace_config(input int unsigned after_count, input int select, input int enable,
                                              input int x0, input int x1, input int y0, input int y1,
                                              input int decimation, input int unsigned frame);
@@ -16,6 +17,7 @@ import "DPI-C" function int tb_trace_check(input string label, input int unsigne
                                            input longint post, input longint first_count, input longint last_count,
                                            input int gaps);
 import "DPI-C" function longint tb_trace_first(input int what);
+import "DPI-C" function longint tb_trace_frame_seen(input int last);
 import "DPI-C" function int tb_trace_events(input int code);
 import "DPI-C" function longint tb_trace_gap_total();
 import "DPI-C" function longint tb_trace_gap_markers();
@@ -52,8 +54,11 @@ localparam logic [31:0] TRACE_ARM   = 32'h1;
 localparam logic [31:0] TRACE_STOP  = 32'h2;
 localparam logic [31:0] TRACE_FORCE = 32'h4;
 
+// The build sets the ring size of the design under test
+localparam int          RING_WORDS = `TB_TRACE_RING_WORDS;
 localparam logic [31:0] RING_BASE  = 32'h0060_0000;
-localparam logic [31:0] RING_TOP   = 32'h0400_0000;
+localparam logic [31:0] RING_TOP   = RING_BASE + 32'(4 * RING_WORDS);
+localparam logic [31:0] SDRAM_TOP  = 32'h0400_0000;
 localparam int          READ_WORDS = 65504;    // largest whole number of bursts in one block read
 
 localparam byte unsigned BAD_COMMAND = 8'h03;
@@ -148,7 +153,8 @@ endtask
 // ---------------------------------------------------------------------------
 
 task automatic trace_setup();
-    tb_trace_setup(WIDTH, HEIGHT, COARSE_DISP, seed, pattern, scenes, lr_threshold, median_threshold, perturb);
+    tb_trace_setup(WIDTH, HEIGHT, COARSE_DISP, RING_WORDS, seed, pattern, scenes, lr_threshold, median_threshold,
+                   perturb);
 endtask
 
 // Polls LAST_FRAME until the core starts its next frame
@@ -491,84 +497,124 @@ endtask
 // Design review S2: a second capture that triggers early
 // ---------------------------------------------------------------------------
 
-// The first capture runs over several frames, and a second is armed while
-// it runs and triggers on the next frame but one. The host's readback from
-// the oldest valid word holds only the second capture. The ring cannot be
-// wrapped in a short run. Stream 0 over the whole frame writes 8,256 words
-// a replayed frame, so +trace_wrap, which runs the first capture until
-// WRAPPED is set, takes about 1,840 replayed frames (0.74 s simulated, with
-// +limit_us=900000).
+// The first capture writes stream 0 over the whole frame until it has
+// written the ring once and set WRAPPED. A second capture is armed while it
+// runs and triggers on the next frame but one. The valid data from the
+// oldest word holds only the second capture, while the ring beyond
+// TRACE_END_ADDR still holds words of the first. The build shortens the
+// ring, because the full ring would take about 1,840 replayed frames.
 task automatic run_trace_rearm();
-    logic [31:0]  frame, first_end, status;
-    trace_state_t first, second;
-    int           first_frame, match;
-    bit           wrap;
+    logic [31:0]  frame, first_end, status, post_max, words_armed, words_before, words_after;
+    trace_state_t first, second, armed, beyond;
+    int           armed_frame, match;
+    longint       frame_words, deadline, seen;
+    bit           failed;
 
-    wrap = $test$plusargs("trace_wrap");
     trace_setup();
     power_up();
     sensors_setup();
     configure();
-    if (wrap)
-        trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH - 1, 0, HEIGHT - 1, 1, 0);
-    else
-        trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH / 2 - 1, 0, HEIGHT - 1, 2, 0);
+
+    // Clamp of the post-trigger count
+    reg_write(SYS_TRACE_POST_COUNT, 32'hFFFF_FFFF);
+    reg_read(SYS_TRACE_POST_COUNT, post_max);
+    if (post_max != 32'(RING_WORDS - 32))
+        tb_fail(longint'($time), $sformatf("trace rearm: TRACE_POST_COUNT reads %0d after 0xffffffff, the ring holds %0d words",
+                                           post_max, RING_WORDS));
+
+    // First capture until WRAPPED. TRACE_WORDS is read on both sides of
+    // TRACE_STATUS, so the flag must be set once the earlier count reaches
+    // the ring size and clear while the later one is below it.
+    trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH - 1, 0, HEIGHT - 1, 1, 0);
     reg_read(SYS_TRACE_END_ADDR, first_end);
+    reg_read(SYS_TRACE_WORDS, words_armed);
     trace_arm(6'h00, 0, 1'b0);
     start_triggers();
 
-    wait_core_frame(frame);
-    first_frame = int'(frame);
-    if (wrap) begin
-        trace_wait_status(3'b101, 4000.0, "wrap of the first capture", status);
-        tb_note(longint'($time), "trace rearm: the first capture has wrapped the ring");
-    end else begin
-        repeat (3)
-            wait_core_frame(frame);
-    end
+    frame_words = longint'(HEIGHT) * (WIDTH + 1);
+    deadline    = longint'($time) + (2 * (longint'(RING_WORDS) / frame_words) + 8) * FRAME_PS;
+    failed      = 1'b0;
+    do begin
+        #(FRAME_PS / 50);
+        reg_read(SYS_TRACE_WORDS, words_before);
+        reg_read(SYS_TRACE_STATUS, status);
+        reg_read(SYS_TRACE_WORDS, words_after);
+        if (!status[2] && words_before - words_armed >= 32'(RING_WORDS)) begin
+            tb_fail(longint'($time), $sformatf("trace rearm: WRAPPED clear after %0d words, the ring holds %0d",
+                                               words_before - words_armed, RING_WORDS));
+            failed = 1'b1;
+        end
+        if (status[2] && words_after - words_armed < 32'(RING_WORDS)) begin
+            tb_fail(longint'($time), $sformatf("trace rearm: WRAPPED set after %0d words, the ring holds %0d",
+                                               words_after - words_armed, RING_WORDS));
+            failed = 1'b1;
+        end
+    end while (!status[2] && !failed && longint'($time) < deadline);
+    if (!status[2] && !failed)
+        tb_fail(longint'($time), $sformatf("trace rearm: WRAPPED not set within %0d frame times, TRACE_STATUS 0x%x",
+                                           (deadline - longint'($time)) / FRAME_PS, status));
+    tb_note(longint'($time), $sformatf("trace rearm: the first capture has wrapped the ring of %0d words, WRAPPED seen after %0d to %0d words",
+                                       RING_WORDS, words_before - words_armed, words_after - words_armed));
 
     // Second capture, armed mid-frame while the first runs, triggered by the
     // first row marker of the frame after next
     wait_core_frame(frame);
-    match = int'(frame) + 4;
+    armed_frame = int'(frame);
+    match       = int'(frame) + 4;
     trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH / 2 - 1, 0, HEIGHT - 1, 2, match);
     #(FRAME_PS / 4);
     trace_state(first);
-    if (!first.status[0] || first.status[1] || first.status[2] != wrap)
-        tb_fail(longint'($time), $sformatf("trace rearm: TRACE_STATUS 0x%x while the first capture runs",
+    if (!first.status[0] || first.status[1] || !first.status[2])
+        tb_fail(longint'($time), $sformatf("trace rearm: TRACE_STATUS 0x%x while the wrapped first capture runs",
                                            first.status));
     trace_arm(6'h01, 3 * (WIDTH / 2 + 1), 1'b0);
-    trace_state(second);
-    if (second.stop != first_end)
+    trace_state(armed);
+    if (armed.stop != first_end)
         tb_fail(longint'($time), $sformatf("trace rearm: TRACE_END_ADDR 0x%07x after the second ARM, was 0x%07x",
-                                           second.stop, first_end));
-    if (second.status[2])
+                                           armed.stop, first_end));
+    if (armed.status[2])
         tb_fail(longint'($time), $sformatf("trace rearm: TRACE_STATUS 0x%x, WRAPPED still set after ARM",
-                                           second.status));
+                                           armed.status));
+    if ((armed.start - RING_BASE) % 128 != 0 || armed.start < RING_BASE || armed.start >= RING_TOP ||
+        ring_words(first.write, armed.start) > ring_words(first.write, armed.write))
+        tb_fail(longint'($time), $sformatf("trace rearm: TRACE_START_ADDR 0x%07x, the write address was 0x%07x before the ARM and 0x%07x after it",
+                                           armed.start, first.write, armed.write));
     trace_wait_status(3'b010, 6.0, "trigger of the second capture", status);
     trace_wait_status(3'b000, 1.0, "end of the second capture", status);
     trace_state(second);
-    tb_note(longint'($time), $sformatf("trace rearm: first capture from 0x%07x, second from 0x%07x to 0x%07x, trigger 0x%07x",
-                                       first.start, second.start, second.stop, second.trig));
+    tb_note(longint'($time), $sformatf("trace rearm: second capture from 0x%07x to 0x%07x, trigger 0x%07x, TRACE_STATUS 0x%x",
+                                       second.start, second.stop, second.trig, second.status));
+    if (second.start != armed.start)
+        tb_fail(longint'($time), $sformatf("trace rearm: TRACE_START_ADDR moved from 0x%07x to 0x%07x", armed.start,
+                                           second.start));
     if (second.status[2])
         tb_fail(longint'($time), $sformatf("trace rearm: TRACE_STATUS 0x%x, WRAPPED set after a short capture",
                                            second.status));
 
-    // Valid data of the second capture only, from TRACE_START_ADDR as
-    // WRAPPED is clear
-    trace_readback("second capture", second, 1'b0, 3 * (WIDTH / 2 + 1), -1, -1, wrap);
+    // Valid data from TRACE_START_ADDR, as WRAPPED is clear. It must begin
+    // in the frame that ran at the ARM.
+    trace_readback("second capture", second, 1'b0, 3 * (WIDTH / 2 + 1), -1, -1, 1'b0);
     trace_check_trigger("second capture", second, FIRST_MATCH);
-    if (tb_trace_first(FIRST_MATCH) >= 0 && ring_words(second.start, second.trig) == 0)
+    if (ring_words(second.start, second.trig) == 0)
         tb_fail(longint'($time), "trace rearm: no pre-trigger data in the second capture");
+    seen = tb_trace_frame_seen(0);
+    if (seen != longint'(armed_frame))
+        tb_fail(longint'($time), $sformatf("trace rearm: the second capture's first row marker is of frame %0d, armed in frame %0d",
+                                           seen, armed_frame));
 
-    // The first capture's words end where the second begins. The burst that
-    // the ARM closed ends in fill words, and nothing of the second capture
-    // lies ahead of it.
-    if (!wrap) begin
-        first.status = 32'h0;
-        first.stop   = second.start;
-        trace_readback("first capture", first, 1'b0, -1, first_frame, -1, 1'b0);
-    end
+    // The ring beyond TRACE_END_ADDR holds the first capture, from frames
+    // ahead of the ARM, which a readback that took WRAPPED as set would
+    // include
+    beyond.status = 32'h0;
+    beyond.start  = second.stop;
+    beyond.trig   = second.stop;
+    beyond.stop   = RING_BASE + 32'((4 * (ring_words(RING_BASE, second.stop) + 512)) % (4 * RING_WORDS));
+    beyond.write  = second.write;
+    trace_readback("first capture beyond TRACE_END_ADDR", beyond, 1'b0, -1, -1, -1, 1'b0);
+    seen = tb_trace_frame_seen(1);
+    if (seen < 0 || int'(armed_frame - int'(seen)) <= 0)
+        tb_fail(longint'($time), $sformatf("trace rearm: the words beyond TRACE_END_ADDR end in frame %0d, expected a frame before %0d",
+                                           seen, armed_frame));
     finish_run(3, 2);
 endtask
 
@@ -655,10 +701,10 @@ task automatic run_block_read();
     if (status != BAD_ADDRESS)
         tb_fail(longint'($time), $sformatf("block read at 0x%07x: status 0x%02x, expected bad address",
                                            RING_BASE + 2, status));
-    sdram_read(RING_TOP - 64, 17, status, trailer);
+    sdram_read(SDRAM_TOP - 64, 17, status, trailer);
     if (status != BAD_ADDRESS)
         tb_fail(longint'($time), $sformatf("block read past 64 MiB: status 0x%02x, expected bad address", status));
-    sdram_read(RING_TOP - 64, 16, status, trailer);
+    sdram_read(SDRAM_TOP - 64, 16, status, trailer);
     if (status != OK || trailer != OK)
         tb_fail(longint'($time), $sformatf("block read ending at 64 MiB: status 0x%02x, trailer 0x%02x", status,
                                            trailer));

@@ -45,6 +45,7 @@ struct TraceState {
     int width = 0;
     int height = 0;
     int coarse_disp = 8;
+    uint32_t ring_words = ref::kRingWords;
     std::string perturb;
     Thresholds thresholds;
     PairSource source;
@@ -61,21 +62,33 @@ struct TraceState {
     uint64_t gap_markers = 0;
     uint64_t core_written = 0;
     uint64_t core_offered = 0;
+    long long first_frame = -1;    // frames of the first and last row markers
+    long long last_frame = -1;
 };
 
 TraceState trace;
 
 int32_t after(uint32_t a, uint32_t b) { return int32_t(a - b); }
 
+// The ring of the design under test, which a testbench may shorten
+uint32_t ring_top() { return ref::kRingBase + 4 * trace.ring_words; }
+
 uint32_t ring_add(uint32_t address, uint64_t words)
 {
-    uint64_t offset = (uint64_t(address - ref::kRingBase) + 4 * words) % (uint64_t(ref::kRingWords) * 4);
+    uint64_t offset = (uint64_t(address - ref::kRingBase) + 4 * words) % (uint64_t(trace.ring_words) * 4);
     return ref::kRingBase + uint32_t(offset);
+}
+
+uint32_t ring_next(uint32_t address) { return address + 4 >= ring_top() ? ref::kRingBase : address + 4; }
+
+uint32_t ring_distance(uint32_t from, uint32_t to)
+{
+    return to >= from ? (to - from) / 4 : (ring_top() - from + to - ref::kRingBase) / 4;
 }
 
 bool in_ring(uint32_t address)
 {
-    return address >= ref::kRingBase && address < ref::kRingTop && address % 4 == 0;
+    return address >= ref::kRingBase && address < ring_top() && address % 4 == 0;
 }
 
 // ---------------------------------------------------------------------------
@@ -338,10 +351,14 @@ using namespace top;
 // DPI: setup
 // ---------------------------------------------------------------------------
 
-void tb_trace_setup(int width, int height, int coarse_disp, int seed, const char *pattern, const char *scenes,
-                    int lr, int median, const char *perturb)
+void tb_trace_setup(int width, int height, int coarse_disp, int ring_words, int seed, const char *pattern,
+                    const char *scenes, int lr, int median, const char *perturb)
 {
     trace.perturb = perturb ? perturb : "";
+    if (ring_words < 64 || ring_words % ref::kBurstWords || uint32_t(ring_words) > ref::kRingWords)
+        error("trace setup: a ring of %d words", ring_words);
+    else
+        trace.ring_words = uint32_t(ring_words);
     trace.width = width;
     trace.height = height;
     trace.coarse_disp = coarse_disp;
@@ -414,11 +431,11 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
     if (problems)
         return problems;
     const uint32_t oldest = wrapped ? end : start;
-    const uint64_t valid = wrapped ? ref::kRingWords : ref::ring_distance(oldest, end);
-    const uint64_t skipped = ref::ring_distance(oldest, from);
+    const uint64_t valid = wrapped ? trace.ring_words : ring_distance(oldest, end);
+    const uint64_t skipped = ring_distance(oldest, from);
     if (skipped > valid)
         fail("0x%07x lies outside the valid data from 0x%07x to 0x%07x", from, oldest, end);
-    if (triggered && ref::ring_distance(oldest, trig) >= valid)
+    if (triggered && ring_distance(oldest, trig) >= valid)
         fail("TRACE_TRIG_ADDR 0x%07x lies outside the valid data from 0x%07x to 0x%07x", trig, oldest, end);
     if (problems)
         return problems;
@@ -428,9 +445,10 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
     trace.words.clear();
     trace.events.clear();
     trace.gap_total = trace.gap_markers = trace.core_written = trace.core_offered = 0;
+    trace.first_frame = trace.last_frame = -1;
     uint64_t missing = 0;
     uint32_t address = from;
-    for (uint64_t i = skipped; i < valid; i++, address = ref::next_address(address)) {
+    for (uint64_t i = skipped; i < valid; i++, address = ring_next(address)) {
         auto found = trace.memory.find(address);
         if (found == trace.memory.end()) {
             if (missing++ == 0)
@@ -504,6 +522,9 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
                          ref::describe(word).c_str(), trace.addresses[i], frame[reference]);
                     return problems;
                 }
+                if (trace.first_frame < 0)
+                    trace.first_frame = count;
+                trace.last_frame = count;
                 if (!have_frame[reference] || count != frame[reference]) {
                     list.push_back(Segment{true, count, {}, {}});
                     have_frame[reference] = true;
@@ -556,6 +577,10 @@ long long tb_trace_first(int what)
     }
     return -1;
 }
+
+// Frame of the first (0) or last (1) row marker in the data last checked,
+// or -1
+long long tb_trace_frame_seen(int last) { return last ? trace.last_frame : trace.first_frame; }
 
 int tb_trace_events(int code)
 {
