@@ -568,7 +568,13 @@ class Crossings:
         elif memories:
             kind, note, via = self.memory_read(memories, destination, source)
         elif cell["type"] in ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4"):
-            pins = ["DI", "CE", "LSR"] if cell["type"] == "TRELLIS_FF" else [pin]
+            # A distributed RAM captures a bundle with its write enable
+            if cell["type"] == "TRELLIS_FF":
+                pins = ["DI", "CE", "LSR"]
+            elif cell["type"] == "TRELLIS_DPR16X4":
+                pins = [pin, "WRE"]
+            else:
+                pins = [pin]
             enable = synchronized_enable(netlist, domains, name, pins, destination, source)
             if enable:
                 kind, via = "bundled", synchronizer_name(netlist, enable[1])

@@ -225,19 +225,20 @@ previous burst would save up to 6 cycles a grant and is not needed at this
 load.
 
 The wait of a request is counted from the first cycle of ``req_valid`` to the
-cycle of ``req_ready``. Each grant takes at most 39 cycles and at most one
+cycle of ``req_ready``. The arbiter sees a request through a register, one
+cycle after it rises. Each grant takes at most 39 cycles and at most one
 refresh (8 cycles) falls in any wait. A client that requests while another
 client's grant is selected or running waits for that grant, three more and
-one refresh, which is 4 x 39 + 8 + 1 = 165 cycles (1.32 us) at most. A
+one refresh, which is 4 x 39 + 8 + 2 = 166 cycles (1.33 us) at most. A
 client that raises its next request in the first cycle of its own grant
 waits for the rest of that grant (37 cycles to the next arbitration), four
-grants and one refresh, which is 37 + 4 x 39 + 8 + 1 = 202 cycles (1.62 us)
+grants and one refresh, which is 37 + 4 x 39 + 8 + 2 = 203 cycles (1.62 us)
 at most. That is the worst wait. A client that always has a request pending
 is granted at least once in every 5 x 39 + 8 = 203 cycles, which is 128 bytes
 per 1.62 us, or 78.8 MB/s, even when all five clients are saturating the bus.
 
 A capture port writes at most 80 MB/s, 0.64 bytes a cycle. It requests when
-its FIFO holds 32 words, and during the worst wait 202 x 0.64 = 130 more
+its FIFO holds 32 words, and during the worst wait 203 x 0.64 = 130 more
 bytes arrive, so the FIFO holds at most 260 bytes when its burst starts.
 With all five clients saturating, the port falls behind by at most
 (80 - 78.8) MB/s x 16 us = 20 bytes over a 1,280-pixel line and catches up

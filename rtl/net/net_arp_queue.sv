@@ -77,8 +77,22 @@ module net_arp_queue #(
     logic [PW-1:0] read_pointer;
     logic [PW:0]   fill;
 
+    // The bundle is captured in flops on the event and written into the
+    // queue in the next cycle, so that the crossing ends at a register.
+    logic [79:0] captured;
+    logic        captured_valid;
+
+    always_ff @(posedge clk_tx) begin
+        if (arrived) captured <= held;
+    end
+
+    always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+        if (!tx_rst_n) captured_valid <= 1'b0;
+        else           captured_valid <= arrived;
+    end
+
     wire full  = fill == (PW+1)'(DEPTH);
-    wire store = arrived && !full;
+    wire store = captured_valid && !full;
 
     // Every arrival is taken at once, so the event never waits for room
     always_ff @(posedge clk_tx or negedge tx_rst_n) begin
@@ -88,7 +102,7 @@ module net_arp_queue #(
             fill          <= '0;
             evt_arp_drop  <= 1'b0;
         end else begin
-            evt_arp_drop <= arrived && full;
+            evt_arp_drop <= captured_valid && full;
             if (store)     write_pointer <= write_pointer + 1'b1;
             if (reply_pop) read_pointer  <= read_pointer + 1'b1;
             if (store && !reply_pop)      fill <= fill + 1'b1;
@@ -97,7 +111,7 @@ module net_arp_queue #(
     end
 
     always_ff @(posedge clk_tx) begin
-        if (store) entry[write_pointer] <= held;
+        if (store) entry[write_pointer] <= captured;
     end
 
     assign reply_valid = fill != '0;

@@ -136,6 +136,17 @@ module sdram_ctrl #(
   // Arbiter and refresh timer
   // ---------------------------------------------------------------------------
 
+  // Requests reach the arbiter through a register, which takes the
+  // clients' request logic out of the cycle of the decision. A request is
+  // seen one cycle after it rises. The granted one is cleared with
+  // req_ready, and the next decision comes only after TAKE and RUN.
+  logic [CLIENTS-1:0] request_seen;
+
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) request_seen <= '0;
+    else            request_seen <= req_valid & ~req_ready;
+  end
+
   sdram_arbiter #(
     .CLIENTS      (CLIENTS)
   ) arbiter (
@@ -143,7 +154,7 @@ module sdram_ctrl #(
     .sys_rst_n    (sys_rst_n),
     .decide       (state == IDLE && !hold),
     .refresh_due  (refresh_due),
-    .request      (req_valid),
+    .request      (request_seen),
     .take_refresh (take_refresh),
     .take_client  (take_client),
     .winner       (winner)

@@ -12,8 +12,8 @@ module sdram_ctrl_tb;
   localparam int RING       = 1024;
 
   // Bounds from the grant sequence, refresh and throughput rules
-  localparam int WAIT_OWN          = 202;
-  localparam int WAIT_OTHER        = 165;
+  localparam int WAIT_OWN          = 203;
+  localparam int WAIT_OTHER        = 166;
   localparam int REFRESH_GAP_MIN   = 862;
   localparam int REFRESH_GAP_MAX   = 938;
   localparam int REFRESH_FIRST_MAX = 950;
@@ -266,7 +266,9 @@ module sdram_ctrl_tb;
   logic        release_now = 1'b0;
   logic        previous_required = 1'b1;
   logic        prev_valid_any = 1'b0;
+  logic        seen_valid_any = 1'b0;   // pending for two cycles, so seen by the arbiter
   logic [CLIENTS-1:0] prev_valid = '0;
+  logic [CLIENTS-1:0] seen_valid = '0;   // requests as the arbiter saw them in the cycle of a decision
 
   // Strobe lags, learned from the first event and fixed afterwards
   int          lag_grant   = -1;
@@ -378,16 +380,17 @@ module sdram_ctrl_tb;
     grant_kind  = write ? 1 : 2;
     grant_start = a;
 
-    // Round robin from the client after the last one granted
+    // Round robin from the client after the last one granted, over the
+    // requests that the arbiter saw, which it takes one cycle after they rise
     if (last_client >= 0) begin
       int expected;
       expected = -1;
       for (int k = 1; k <= CLIENTS && expected < 0; k++)
-        if (prev_valid[(last_client + k) % CLIENTS])
+        if (seen_valid[(last_client + k) % CLIENTS])
           expected = (last_client + k) % CLIENTS;
       if (expected >= 0 && expected != x)
-        fail($sformatf("round robin after client %0d granted %0d, expected %0d (pending %b)",
-                       last_client, x, expected, prev_valid));
+        fail($sformatf("round robin after client %0d granted %0d, expected %0d (seen %b)",
+                       last_client, x, expected, seen_valid));
     end
     last_client = x;
 
@@ -640,8 +643,9 @@ module sdram_ctrl_tb;
         if (readies > 1)
           fail($sformatf("req_ready %b to several clients", req_ready));
 
-        // A grant or a refresh follows an idle cycle with a request pending
-        if (cycle - 1 >= next_free - 2 && prev_valid_any && req_ready == '0 && readies == 0)
+        // A grant or a refresh follows an idle cycle in which the arbiter saw
+        // a request, which it sees one cycle after the request rises
+        if (cycle - 1 >= next_free - 2 && seen_valid_any && req_ready == '0 && readies == 0)
           expect_refresh_at = cycle + 1;
 
         for (int x = 0; x < CLIENTS; x++)
@@ -771,7 +775,9 @@ module sdram_ctrl_tb;
     for (int x = 0; x < CLIENTS; x++)
       wr_data[x] <= write_count[x] != 0 ? write_ring[x][write_head[x]] : noise;
 
+    seen_valid     = prev_valid;
     prev_valid     = req_valid;
+    seen_valid_any = prev_valid_any && any_valid;
     prev_valid_any = any_valid;
     cycle          = cycle + 1;
   end
