@@ -32,7 +32,9 @@ $(FPGA_SIM_DIR)/Vtb_top: $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) $(FPGA_SIM_RTL) tests/t
 	@$(MAKE) --no-print-directory $(TBTOP_CELLS)/.done $(MODEL_LIB)
 	@mkdir -p $(@D)
 	@echo "verilator tb_fpga in $(@D)"
-	@verilator --cc --exe --build --timing --build-jobs 3 --top-module tb_fpga --prefix Vtb_top \
+	@# One build job: a parallel build of this model once ended in a g++
+	@# crash on a precompiled header, with no fault in the sources.
+	@verilator --cc --exe --build --timing --build-jobs 1 --top-module tb_fpga --prefix Vtb_top \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique \
 	  --Mdir $(@D)/obj -o ../Vtb_top \
 	  $(foreach setting,$(TBTOP_SMALL),-G$(setting)) \

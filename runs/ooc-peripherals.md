@@ -63,3 +63,27 @@ The clk_sys side of host_read and regs_rx was timed without the rest of the
 host port. ooc-host with all register files was run once before the last
 change of regs_sys and met every clock (clk_usb 85.8 against 80, clk_sys
 170.0, clk_rx 224.3 MHz on seed 1); it was not repeated.
+
+## Changes After the Whole-Design Runs
+
+Runs 9 and 10 of the run record Whole Design on the LFE5U-85F named the
+paths below. Each was changed at its cause and timed alone again at 167 MHz
+(107 MHz for the pixel clocks), seeds side by side. The figures are listed
+in the following table, in MHz, before and after.
+
+| Unit, clock | Path in the whole design | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| net_top, clk_tx (ooc-net) | MAC header word select, a priority chain of 18 words | AND-OR select, registered checksum addend | 161.7 to 172.0 | 160.5 to 167.7 | 164.4 to 159.9 | 168.0 to 169.1 |
+| net_top, clk_tx (ooc-net) | framer entry decode into every entry enable | registered queue-fill, segment-end and row compares | 172.0 to 170.2 | 167.7 to 174.6 | 159.9 to 171.0 | 169.1 to 170.4 |
+| host_read, clk_sys | FIFO credit to the SDRAM request | registered request decision and count compares | 149.1 to 178.6 | 130.8 to 167.9 | 145.1 to 183.9 | |
+| regs_sys, clk_sys | read select, a 24-way case mux | select decoded a stage earlier | 156.5 to 204.0 | 177.9 to 195.8 | 171.0 to 207.1 | |
+| sdram_ctrl, clk_sys | round robin from the request to the grant registers | mask-based arbiter | 208.0 to 222.3 | 195.0 to 206.3 | 188.1 to 218.4 | |
+| input_bridge, clk_pix_l | pad registers at the left edge to the capture logic | capture input register stage | 146.7 to 163.4 | 160.8 to 164.0 | 173.1 to 167.9 | 157.5 to 156.8 |
+| input_bridge, clk_pix_r | the same | the same | 155.4 to 161.1 | 166.7 to 154.3 | 154.2 to 143.3 | 159.5 to 165.4 |
+
+The generic `make ooc UNIT=net_top FREQ=167`, which times every clock of the
+unit at 167 MHz, reaches 166.6 MHz on clk_tx on seed 3 after both changes
+(the push decision of the framer, 7 LUTs); ooc-net, which times clk_core at
+its own 67 MHz, meets on all four seeds. The last change, the registered
+request vector of the SDRAM controller, was not timed alone; it removes the
+client logic from the arbitration cycle and is measured in run 11.

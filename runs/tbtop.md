@@ -277,11 +277,11 @@ Mb/s of the rate table within the rounding of the measurement.
 ## 9 Not covered
 
 The SDRAM cannot be stalled from its pins. The load comes from bursts forced
-onto the trace writer's client, which is tied off in the top level, with
-constant forces on the falling edge because Verilator follows a forced
-expression one edge late. The FPGA top level was not simulated, because its
-power-on counter alone takes 10.5 ms. The I2C and MDIO pins, the RGMII
-receive path and the trace unit are not built and not tested. The usb
+onto client 3, with constant forces on the falling edge because Verilator
+follows a forced expression one edge late. At the time of this run client 3
+was tied off, the FPGA top level was not simulated, and the I2C, MDIO,
+receive and trace units were not built; sections 10 and 11 and
+test-fpga-top cover them now. The usb
 domain reset accepts a write answered "ok" that the reset then clears, as
 the specification allows, so that case checks only that the register holds
 zero or the written value. The tests of counterexample 2 and of an abort
@@ -290,8 +290,8 @@ pins, and sweep the frame end or the reset over several offsets instead.
 
 ## 10 Trace and block read
 
-This run was made on uncommitted sources, with the trace unit and the block
-read engine wired into the subsystem. The host model sends command 0x03 and
+These runs were made with the trace unit and the block read engine wired
+into the subsystem; the scenarios are those of commit 8c1d251. The host model sends command 0x03 and
 takes the response of section 4.6 of the interface document as it streams
 (header, count, words, trailer), so a read of up to 65,535 words never fills
 its byte buffer. The scenario hands the words to `tests/top/trace.cpp`,
@@ -423,28 +423,65 @@ mid-row passed.
 
 ### 10.4 Not covered
 
-The ring is not wrapped in the CI scenario. Stream 0 over the whole short
-frame writes 8,256 words a replayed frame, so a wrap of the 15,204,352-word
-ring takes about 1,840 replayed frames. The CI case shows only that the
-second capture starts at its own TRACE_START_ADDR with WRAPPED clear.
-
-trace_rearm was run once with `+trace_wrap +limit_us=900000`. The first
-capture set WRAPPED at 736.96 ms, and the second ARM left TRACE_END_ADDR
-unchanged and cleared WRAPPED, which stayed clear to the end of the second
-capture, as below. Every one of the 1,846 frames forwarded matched the
-model. The readback of the second capture did not complete. After 95 min
-the run was still listing the forwarded frames for the readback, one
-lookup per frame, each walking the link's whole record (several thousand calls of
-a linear search over 3,691 frames). The readback now lists only the last 64
-frames, and the wrap case was not run again.
-
-    736964.372 us: trace rearm: the first capture has wrapped the ring
-    738052.544 us: trace rearm: first capture from 0x0600000, second from 0x0605180 to 0x060c700, trigger 0x060c39c
-
-A block read cannot be ended early by ARM from the host, because the host
+The ring of 15,204,352 words is wrapped at the top level only with the
+short ring of the testbench (TRACE_RING_WORDS of 65,536 words, which only
+the testbench sets; check-trace-ring confirms that the synthesized design
+keeps the specification's size). With it tb_top_trace_rearm wraps the first
+capture (WRAPPED set after 65,688 to 65,744 words), triggers the second
+early, and its readback from TRACE_START_ADDR equals the model and holds
+only frames from the second capture (6,177.6 us simulated in 38.7 s). The
+second capture does not cross the top of the ring, so the readback's split
+there is exercised by the unit test (test-trace-wrap, full ring) only. A
+block read cannot be ended early by ARM from the host, because the host
 port executes one request at a time, so the "busy" and "in reset" trailers
-were not reached here. Event timestamps were checked only for order. Gap
-markers carry no reference, so with two references only the order of the
-written words and the totals were checked. Frames are matched by the low
-16 bits of their count, and the scenarios keep below 65,536 triggers. The
-full-length capture ended on a burst boundary, so it had no fill words.
+were not reached here; test-host-port reaches both. Event timestamps were
+checked only for order. Gap markers carry no reference, so with two
+references only the order of the written words and the totals were
+checked. Frames are matched by the low 16 bits of their count, and the
+scenarios keep below 65,536 triggers. The full-length capture ended on a
+burst boundary, so it had no fill words. The stalls scenario still loads
+the SDRAM by forcing the request of client 3, which is now the trace
+writer's port; the trace is idle in that scenario.
+
+## 11 Sensor I2C, PHY management and receive path
+
+The testbench connects the project's device models to the subsystem's
+pins: two sensor register ports on one I2C bus (addresses 0x10 and 0x36,
+assumed board straps) with the bus model's pull-ups and rise time, a
+clause-22 PHY at address 1 on MDC and MDIO with the PHY reset pin, and an
+RGMII frame source on the receive pins and clk_rx. Every timing and
+protocol check of the models fails the scenario, from the end of power-on.
+The link parser recognises ARP replies and checks every field against the
+requester named by the target IP, and flags a second reply to one
+request. The scenarios are listed in the following table, from the CI
+targets of commit 8c1d251. Every forwarded frame matched the model.
+
+| Scenario | Content | Wall | Result |
+|---|---|---|---|
+| i2c | register write and read of both sensors at 100 kHz and one at 400 kHz, address NACK, clock stretching, a command while BUSY, a clk_sys reset in the middle of a read and an access in the first cycle after it | 49 s | pass |
+| mdio | PHY register write and read, an absent PHY (ABSENT, 0xFFFF), PHY_CONTROL.RESET on the PHY reset pin, a command while busy | 16 s | pass |
+| mdio_reset | a clk_sys reset in the middle of an MDIO write: 8 MDC rises during the 4 us reset, the PHY register holds the value written, the next frame is well formed | 14 s | pass |
+| arp | ARP requests in the middle of a data packet, two back to back and a burst of six while data packets wait: 5 answered, 1 in ARP_DROPS, RX_DROPS 0; data packets delayed 0 to 0.408 us against 0.768 us | 15 s | pass |
+| rx_errors | bad FCS, runt, oversize, RX_ER, a frame to another MAC, with the counters | 10 s | pass |
+| rx_clock | RXC at +100 and -100 ppm with requests answered, RXC stopped in a frame and restarted; rx registers answer "timeout" while it is stopped; RX_CLOCK and LINK_UP back 1.38 us after the restart | 12 s | pass |
+| rx_reset | clk_rx reset alone in a frame, an rx register access in the first cycle after it, the next request answered, transmit unchanged | 12 s | pass |
+
+During the clk_sys reset of the i2c scenario four checks of the sensor
+models are excused from the reset to the end of the next address byte:
+short SCL low, SCL period, data setup and SDA moving while SCL is high. The
+master releases both lines at once in the middle of a byte, as section 9.3
+of the specification states, and the bus clear and START that follow cannot
+meet those minimums. The run shows exactly three such events a sensor; any
+other check in that window still fails the run.
+
+Three planted faults of the testbench's own checks (an ARP sender IP
+changed, an I2C read value not compared, an MDIO read value not compared)
+are caught by tb_top_checks, and `make tbtop-periph-mutants` (make full)
+rejects five RTL mutants: REJECTED only with NACK, the MDIO sequencer reset
+by clk_sys, the address filter open, a runt limit of 60 and a wrong ARP
+operation code.
+
+Not covered at the top level: a request that finds the ARP crossing busy
+(legal frames are 84 clk_rx cycles apart and the crossing takes about 12),
+a frame without a start frame delimiter, and I2C TIMEOUT and LOST. The unit
+testbenches reach all of them.
