@@ -32,9 +32,7 @@ $(FPGA_SIM_DIR)/Vtb_top: $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) $(FPGA_SIM_RTL) tests/t
 	@$(MAKE) --no-print-directory $(TBTOP_CELLS)/.done $(MODEL_LIB)
 	@mkdir -p $(@D)
 	@echo "verilator tb_fpga in $(@D)"
-	@# One build job: a parallel build of this model once ended in a g++
-	@# crash on a precompiled header, with no fault in the sources.
-	@verilator --cc --exe --build --timing --build-jobs 1 --top-module tb_fpga --prefix Vtb_top \
+	@verilator --cc --exe --build --timing --build-jobs 3 --top-module tb_fpga --prefix Vtb_top \
 	  -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique \
 	  --Mdir $(@D)/obj -o ../Vtb_top \
 	  $(foreach setting,$(TBTOP_SMALL),-G$(setting)) \
@@ -50,10 +48,17 @@ $(FPGA_SIM_DIR)/Vtb_top: $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) $(FPGA_SIM_RTL) tests/t
 # Smoke test
 # ---------------------------------------------------------------------------
 
+# The smoke test and the planted faults share one model, which is built
+# under a lock, because two builds of it at once corrupt each other's
+# precompiled headers.
+fpga_sim_model = @mkdir -p $(FPGA_SIM_DIR) && flock $(FPGA_SIM_DIR).lock \
+                 $(MAKE) --no-print-directory $(FPGA_SIM_DIR)/Vtb_top
+
 # Power-on, PLL lock and clock phases, register write and read over the
 # USB pins, one pair of frames in at the sensor pins and its disparity
 # frame out at the RGMII pins, equal to the model
-test-fpga-top: $(FPGA_SIM_DIR)/Vtb_top
+test-fpga-top:
+	$(fpga_sim_model)
 	timeout 900 $(FPGA_SIM_DIR)/Vtb_top > $(FPGA_SIM_DIR)/smoke.log 2>&1; \
 	  tail -12 $(FPGA_SIM_DIR)/smoke.log; \
 	  test "$$(grep -E '^(PASS|FAIL)' $(FPGA_SIM_DIR)/smoke.log | tail -1)" = PASS
@@ -63,7 +68,8 @@ test-fpga-top: $(FPGA_SIM_DIR)/Vtb_top
 # changed on the USB pins
 FPGA_SIM_PLANTED := row:frame.1.sent.row.5.segment.0,.expected.row.4.segment.1 usb:response.command
 
-test-fpga-top-planted: $(FPGA_SIM_DIR)/Vtb_top
+test-fpga-top-planted:
+	$(fpga_sim_model)
 	@status=0; for planted in $(FPGA_SIM_PLANTED); do \
 	  IFS=: read fault pattern <<< "$$planted"; \
 	  log=$(FPGA_SIM_DIR)/planted_$$fault.log; \

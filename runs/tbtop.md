@@ -256,6 +256,22 @@ have no line points, and the out-of-context wrappers and the full-size macro mod
 not part of the short-frame design. The lines not reached are listed in
 `build/tbtop/coverage/missed.txt`.
 
+With the trace, I2C, MDIO, receive and block-read units and their 12
+scenarios (commit 0192c47, all 29 scenarios passing in the coverage build)
+the figures are those of the following table.
+
+| Unit | Lines | Covered | Percent |
+|---|---|---|---|
+| rtl/bridge | 822 | 806 | 98.1% |
+| rtl/common | 122 | 119 | 97.5% |
+| rtl/core | 872 | 866 | 99.3% |
+| rtl/host | 1,068 | 964 | 90.3% |
+| rtl/net | 600 | 589 | 98.2% |
+| rtl/sdram | 186 | 181 | 97.3% |
+| rtl/trace | 323 | 320 | 99.1% |
+| total | 3,993 | 3,845 | 96.3% |
+| rtl/cells, not in the total | 412 | 209 | 50.7% |
+
 ## 8 Full-length run
 
 `make full-top` replays the seven rendered scenes at 1280 x 800 with
@@ -354,7 +370,9 @@ sensor frame, and DROPS_L, DROPS_R, UNDERRUNS and ABORTS did not move.
 
 ### 10.2 Full-length run with the trace
 
-`make full-top-trace` runs the full-length configuration of section 8 with
+`make full-top-trace` (commit 8c1d251, rerun from a clean build with the
+same figures as a first run on the uncommitted tree before it) runs the
+full-length configuration of section 8 with
 stream 0 traced over x = 0 to 497, D = 1 and every row, 498 data words and
 one row marker in each 40 us line period. The capture is armed before the
 first trigger and triggers on the first row marker of pair 5, the third
@@ -385,7 +403,7 @@ The lines of the report are shown below.
     trace full length: 399200 words from 0x090bb00 to 0x0a91880, 0 fill, 399200 core words in 1 and 0 frame runs
     trace full length: TRACE_TRIG_ADDR 0x090bb00 is the first triggering word
     compared 7168000 words in 7 forwarded frames, 0 frames with mismatches
-    simulated 286685.300 us in 2083.8 s
+    simulated 286685.300 us in 2389.6 s
 
 TRACE_TRIG_ADDR lies 798,400 words past the ring base, which is frames 1
 and 3 whole. The trace writer's 48.6 MB/s is below the 49.9 MB/s of an
