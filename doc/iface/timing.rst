@@ -287,28 +287,26 @@ their data sheets before the budget is relied on.
 ------------------
 
 Every budget of this section closes with the assumed figures. The routed
-terms (R) are those of seed 1 of the run that the run record Pad Registers
-in the I/O Cells names. The rows whose logic has changed since that run
-need the routed figures and the pack log of the next whole-design run, and
-are listed in the following table. A register that nextpnr packs into its
-I/O cell has a routed term of 0 by construction, so these rows hold once
-the pack log names the register of each pin.
+terms (R) of the SDRAM, RGMII transmit and sensor rows, and of USB RD# and
+OE#, are those of seed 1 of the run that the run record Pad Registers in
+the I/O Cells names, and the logic behind those pins has not changed since.
+The rows listed in the following table changed after that run. Their
+registers sit in the I/O cells of their pins, where the routed term is 0 by
+construction, and the routed netlists of runs 10 and 11 of the run record
+Whole Design on the LFE5U-85F place every one of them there (13 SIOLOGIC
+cells on the USB pins, IDDRX1F cells with their DELAYG on RXD and RX_CTL).
 
 ==================================  ============================================================
-Rows                                Change since the routed run
+Rows                                Change since the routed run of the pad registers
 ==================================  ============================================================
 USB D write, D enable and WR#       launched from output and enable registers in the I/O cells
 USB D read, RXF# and TXE#           DELAYG of 80 taps in the input cells
 RGMII RXD and RX_CTL                DELAYG of 30 taps, and the receive path behind the IDDRX1F
-                                    cells, which the routed run did not contain
+                                    cells
 ==================================  ============================================================
 
-The SDRAM, RGMII transmit and sensor rows, and USB RD# and OE#, are
-unchanged and rest on that run.
-
-The pixel clock and clk_sys misses of that run inside the device are
-covered by the run record Pad Registers in the I/O Cells and by the
-whole-design runs that followed it.
+The receive budget takes the RXC clock tree from the common figures of
+section 7.1, because nextpnr reports no insertion delay for it.
 
 7.8 What Is Not Analysed
 ------------------------

@@ -40,6 +40,34 @@ needed one.
 
 ## Result
 
+With the trace, I2C, MDIO, receive and block-read units (run 10 of the
+whole-design record, commit 5839274, checked with the script of commit
+baa3876 on seeds 1 and 3) the check finds 124 crossings between 35 pairs of
+clocks and fails one. The new crossings are the trace FIFO and the
+underrun and abort events between clk_core and clk_sys, the block read's
+request bundle, credit count and word FIFO between clk_usb and clk_sys, the
+ARP request between clk_rx and clk_tx, the quasi-static own addresses from
+clk_tx into clk_rx, the RXC presence and link status, and the register
+channel of clk_rx. The failing crossing is the ARP request bundle, which
+was written straight into distributed RAM in clk_tx. nextpnr reports no
+routed arrival for the input leg of that RAM, so the bound cannot be
+checked, and the check says so rather than passing it. Commit baa3876
+captures the bundle in flops on its event, and the script now counts a RAM
+write enable as the capture enable. The whole-design run on that commit
+had not finished when this record was written.
+
+```
+check_crossings:   17 reset sync
+check_crossings:   56 level sync
+check_crossings:    8 pulse
+check_crossings:   10 gray pointer
+check_crossings:   27 bundled
+check_crossings:    5 fifo memory
+check_crossings:    1 memory read
+check_crossings: FAIL u_subsystem.u_net.u_arp_queue.entry (rgmii_rxc to clk_tx): no routed arrival in the report for u_subsystem.u_net.u_arp_queue.entry.0.0.DI0, ...
+check_crossings: 124 crossings between 35 pairs of clocks, 1 failures
+```
+
 Every seed of run 6 has 92 crossings between 33 pairs of clocks, no unknown
 one and none over its bound. The phase hold of the SDRAM controller adds the
 pair clk_sdram_phase to clk_sys (one level synchronizer) to the pairs of run
