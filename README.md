@@ -95,7 +95,7 @@ and the commit of the sources it was made from.
 
 | Target | State | Reason, run |
 |---|---|---|
-| every clock met on the committed seed and on one of three others | not met: run 10 meets every clock on seed 3; seeds 1, 2 and 4 miss only clk_sys (123.1, 119.2, 119.4 MHz against 125); no hold violation on any seed; run 7, before the peripheral units, met every clock on seeds 1 and 4 | a client's request through the SDRAM round robin into the grant and command registers; baa3876 registers the request vector; its run 11 had not finished when this table was written (runs/full-pnr.md) |
+| every clock met on the committed seed and on one of three others | not met: run 10 meets every clock on seed 3; seeds 1, 2 and 4 miss only clk_sys (123.1, 119.2, 119.4 MHz against 125); no hold violation on any seed; run 7, before the peripheral units, met every clock on seeds 1 and 4 | a client's request through the SDRAM round robin into the grant and command registers; baa3876 registers the request vector, and run 11 on it reaches 114.7 MHz on seeds 2 and 3 (seeds 1 and 4 not finished) on the next path, the block read's word FIFO write into the FIFO's registered full compare, not yet fixed (runs/full-pnr.md) |
 | clock crossings listed, synchronized and bounded in the routed delays | 124 crossings between 35 pairs in run 10, one failing: the ARP request bundle written into distributed RAM, whose input leg nextpnr does not report | captured in flops in baa3876, not yet checked in a routed run (runs/crossings.md) |
 | CI within about twenty minutes | 29 min 30 s on a clean checkout of 0fd5f43, with a four-seed place and route running on the same machine; the longest checks are the planted faults (24 min) and the whole-design synthesis (18 min) | the planted-fault runner rebuilds the testbenches of each fault's checks; not yet measured on an idle machine |
 | range change to N = 70, closed again | model and matchers run at N = 70 out of context; whole design not rebuilt at 70 | |

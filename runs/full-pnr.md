@@ -29,9 +29,11 @@ and command registers of the controller, 11 steps with 2.2 ns of logic and
 about 6 ns of routing across the right-hand side of the device. Commit
 baa3876 registers the request vector ahead of the arbiter, which removes
 the client logic and its route from that cycle (section 7.9 of the
-specification: one cycle more of wait). Run 11 on that commit was started
-and had not finished routing when this record was written, so its figures
-are not recorded here.
+specification: one cycle more of wait). Run 11 on that commit removed that
+path, and on seeds 2 and 3, the two that had finished routing when this
+record was written, clk_sys reached 114.7 MHz on the next path: the block
+read's word FIFO write into the registered full compare of cdc_fifo (see
+the table under Runs of the Peripheral Units).
 
 The device is 77% full in LUTs (65,010 of 83,640 TRELLIS_COMB), 126 of 208
 EBR. The utilisation of run 10 is listed below.
@@ -96,7 +98,7 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 8 | 3bf9482, all units | stopped in synthesis | | superseded by the fixes above |
 | 9 | 33c9596 | 111.1, 111.2, 116.8, stopped | clk_tx 105.8 to 111.4; clk_pix_r 77.0 and 78.6 | clk_tx on the MAC header select (14 to 15 LUTs); clk_sys on the block read's request and on the round robin; pixel clocks from the pad registers across the device. Fixes: AND-OR header select, registered request decision, mask arbiter, decoded register read, capture input register (28fb530 to 5839274) |
 | 10 | 5839274 | 123.1, 119.2, 134.3, 119.4 | all met | every clock met on seed 3. The other seeds missed clk_sys on the client request through the round robin into the grant and command registers. The crossing check failed on the ARP request bundle written straight into distributed RAM. Fixes: registered request vector, ARP bundle captured in flops (baa3876) |
-| 11 | baa3876 | not finished | | started with the two fixes above; not recorded |
+| 11 | baa3876 | seeds 2 and 3: 114.7 and 114.7; seeds 1 and 4 still routing when this record was written | clk_tx, clk_pix_l and clk_pix_r met on seeds 2 and 3 (144.6 to 148.5, 94.2 to 110.9 MHz), no hold violation | the request register removed the arbitration path. The next clk_sys path runs from the block read's registered request check through the write of its word FIFO into the registered full compare of cdc_fifo (10 steps, 2.0 ns of logic), because the FIFO's block RAM sits far from the SDRAM side of the block read. Not fixed: the words would enter the FIFO from a register |
 
 Run 7:
 
