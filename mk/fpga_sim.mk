@@ -7,10 +7,10 @@ FPGA_SIM_TBS   := tests/top/tb_clock.sv tests/top/tb_sensor.sv tests/top/tb_usb_
                   tests/fpga/tb_rgmii_pins.sv tests/fpga/tb_fpga.sv
 FPGA_SIM_CPP   := tests/top/tb_top.cpp tests/top/images.cpp tests/top/link.cpp
 FPGA_SIM_UNITS := rtl/common rtl/core rtl/host rtl/net rtl/sdram rtl/bridge rtl/trace
-FPGA_SIM_RTL    = $(wildcard $(FPGA_SIM_UNITS:%=%/*.sv) rtl/top/*.sv rtl/cells/*.sv fpga/*.sv tests/fpga/models/*.sv)
+FPGA_SIM_RTL    = $(wildcard $(FPGA_SIM_UNITS:%=%/*.sv) rtl/top/*.sv rtl/cells/*.sv fpga/*.sv sim/primitives/*.sv tests/fpga/models/*.sv)
 
 # The short frame of the subsystem testbench, and a power-on count of 2^7
-# oscillator cycles in place of 2^18. The count must outlast the 64 input
+# oscillator cycles in place of 2^18. The count must outlast the 32 input
 # cycles that the PLL model takes to lock, as the full count does on the
 # board, so that the SDRAM clock runs before the controller leaves reset.
 FPGA_SIM_POWER_ON_BITS := 7
@@ -39,7 +39,7 @@ $(FPGA_SIM_DIR)/Vtb_top: $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) $(FPGA_SIM_RTL) tests/t
 	  -GPOWER_ON_BITS=$(FPGA_SIM_POWER_ON_BITS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
 	  -CFLAGS "-std=c++17 -I$(abspath $(MODEL_INC)) -I$(CURDIR)/tests/top" -LDFLAGS "$(abspath $(MODEL_LIB))" \
-	  -y tests/fpga/models -y rtl/cells -y $(TBTOP_CELLS) $(FPGA_SIM_UNITS:%=-y %) \
+	  -y sim/primitives -y tests/fpga/models -y rtl/cells -y $(TBTOP_CELLS) $(FPGA_SIM_UNITS:%=-y %) \
 	  rtl/cells/cells_pkg.sv $(filter-out rtl/cells/%,$(wildcard rtl/*/*_pkg.sv)) rtl/top/hussar_subsystem.sv \
 	  fpga/hussar_fpga_top.sv tests/models/sdram_model.sv $(FPGA_SIM_TBS) $(FPGA_SIM_CPP:%=$(CURDIR)/%) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error" $(@D)/build.log | head -20; exit 1; }
@@ -124,8 +124,9 @@ test-io-budgets-bad:
 # conversion and the pad registers) and the same RTL, but it is synthesized
 # at the short frame and power-on count of the smoke test, because a
 # full-size frame is far too long to simulate at gate level. The ECP5 cell
-# models are read from the installed Yosys at run time, and the PLL, DDR and
-# delay cells come from tests/fpga/models. Every unit folder is read, so
+# models are read from the installed Yosys at run time, the PLL, DDR and
+# delay cells come from sim/primitives, and the block RAM from
+# tests/fpga/models. Every unit folder is read, so
 # units added to the subsystem are found by module name.
 FPGA_NET_DIR   := $(BUILD)/fpga_netlist
 FPGA_NET_UNITS  = $(filter-out rtl/cells,$(patsubst %/,%,$(wildcard rtl/*/)))
@@ -156,7 +157,7 @@ $(FPGA_NET_DIR)/synth/netlist.v: $(FPGA_NET_RTL) $(FPGA_NET_FLOW) mk/fpga_sim.mk
 # whose outputs read 0, so it is removed from the copy as well, and the
 # block RAMs take the model in tests/fpga/models.
 $(FPGA_NET_DIR)/Vtb_top: $(FPGA_NET_DIR)/synth/netlist.v $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) tests/top/harness.hpp \
-    tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(wildcard tests/fpga/models/*.sv)
+    tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(wildcard sim/primitives/*.sv tests/fpga/models/*.sv)
 	@$(MAKE) --no-print-directory $(MODEL_LIB)
 	@echo "verilator tb_fpga on the netlist in $(@D)"
 	@datdir=$$(yosys-config --datdir); cells=$(@D)/cells/cells_sim.v; \
@@ -176,7 +177,7 @@ $(FPGA_NET_DIR)/Vtb_top: $(FPGA_NET_DIR)/synth/netlist.v $(FPGA_SIM_TBS) $(FPGA_
 	  $(foreach setting,$(TBTOP_SMALL),-G$(setting)) -GPOWER_ON_BITS=$(FPGA_SIM_POWER_ON_BITS) \
 	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
 	  -CFLAGS "-std=c++17 -I$(abspath $(MODEL_INC)) -I$(CURDIR)/tests/top" -LDFLAGS "$(abspath $(MODEL_LIB))" \
-	  -I$(@D)/cells -y tests/fpga/models $$cells $(FPGA_NET_DIR)/synth/netlist.v \
+	  -I$(@D)/cells -y sim/primitives -y tests/fpga/models $$cells $(FPGA_NET_DIR)/synth/netlist.v \
 	  tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(FPGA_SIM_TBS) $(FPGA_SIM_CPP:%=$(CURDIR)/%) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error" $(@D)/build.log | head -20; exit 1; }
 
@@ -205,7 +206,7 @@ FPGA_X_RTL       = rtl/cells/cells_pkg.sv $(FPGA_NET_PKGS) \
                    $(filter-out %_pkg.sv,$(wildcard $(FPGA_NET_UNITS:%=%/*.sv))) fpga/hussar_fpga_top.sv
 FPGA_X_COPIES    = $(if $(FPGA_X_REPLACE),$(wildcard $(FPGA_X_REPLACE)/*.sv))
 FPGA_X_SOURCES   = $(filter-out $(FPGA_X_COPIES:$(FPGA_X_REPLACE)/%=\%/%),$(FPGA_X_RTL)) $(FPGA_X_COPIES)
-FPGA_X_ICARUS    = iverilog -g2012 -s tb_fpga_x -Y .sv -y tests/fpga/models -y tests/fpga/xcheck -y rtl/cells \
+FPGA_X_ICARUS    = iverilog -g2012 -s tb_fpga_x -Y .sv -y sim/primitives -y tests/fpga/models -y tests/fpga/xcheck -y rtl/cells \
                    -y $(TBTOP_CELLS) $(foreach setting,$(FPGA_NET_SIZES),-Ptb_fpga_x.$(setting)) \
                    -Ptb_fpga_x.RUN_US=$(FPGA_X_RUN_US)
 

@@ -7,8 +7,9 @@
 `hussar_fpga_top` runs in three testbenches, all on its pins: the RTL smoke
 test (`test-fpga-top`, CI), the four-state run (`xcheck-top`, CI) and the
 netlist smoke test (`netlist-smoke`, make full). The PLL, DDR, delay and
-block RAM cells are the project's own models in `tests/fpga/models`
-(EHXPLLL, ODDRX1F, IDDRX1F, DELAYG, BB, DP16KD). The sensor, USB host and
+block RAM cells are the project's own models: EHXPLLL, ODDRX1F, IDDRX1F,
+DELAYG and BB in `sim/primitives` (checked by test-primitives) and DP16KD in
+`tests/fpga/models`. The sensor, USB host and
 RGMII receiver models and the C++ checker of the subsystem testbench are
 reused unchanged.
 
@@ -21,7 +22,7 @@ following table.
 |---|---|---|
 | test-fpga-top | power-on count of 2^7 oscillator cycles (a parameter only the testbench sets), PLL lock and clock phases, register write and read over the USB pins, one pair of short frames in at the sensor pins | frame 1 forwarded, 8,192 words equal to the model, 966 us simulated in 11 s |
 | netlist-smoke | the same testbench on the netlist of syn/synth.tcl (clock conversion and pad registers included) synthesized at the short frame | 74,515 cells (34,058 LUT4, 33,150 TRELLIS_FF, 6,796 CCU2C, 117 DP16KD, 323 TRELLIS_DPR16X4); one frame, all 8,192 words equal to the model; 150 s of simulation after 8.5 min of synthesis and 8.8 min of Verilator build |
-| xcheck-top | Icarus Verilog, every register starting at X, from power-on through PLL lock and every domain release, sensors and USB idle | PLL lock at 2,620 ns, power-on count ends at 5,100 ns, domains released 5,112 to 5,140 ns; 84 pin bits in 27 groups sampled 17,601 times over 40 us, none X or Z after its domain left reset |
+| xcheck-top | Icarus Verilog, every register starting at X, from power-on through PLL lock and every domain release, sensors and USB idle | PLL lock at 1,340 ns with the PLL model of sim/primitives (2,620 ns with the one it replaced), power-on count ends at 5,100 ns, domains released 5,112 to 5,140 ns; 84 pin bits in 27 groups sampled 17,601 times over 40 us, none X or Z after its domain left reset |
 
 synth-top checks that the full-size netlist keeps the power-on count of the
 pin document (2^18 oscillator cycles), and fails on a copy of the document
