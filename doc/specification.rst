@@ -17,3 +17,4 @@ hussar-proto Depth Subsystem Specification
 .. include:: spec/09-host-trace.rst
 .. include:: spec/10-sensor-loss.rst
 .. include:: spec/11-verification.rst
+.. include:: spec/12-floorplan.rst

@@ -16,14 +16,15 @@ CI_TESTS  += test-crossings-bad
 # Routed design
 # ---------------------------------------------------------------------------
 
-# Reads the netlist and the report of the last place and route of the seed.
+# Reads the netlist and the report of the last place and route of the seed,
+# and writes its table beside them.
 # make full-pnr runs it on every seed after routing.
 check-crossings:
 	@mkdir -p $(SIGNOFF_DIR)
 	$(CROSSINGS) --netlist $(CROSSINGS_RUN)/synth/netlist.json \
 	  --report $(CROSSINGS_RUN)/pnr/seed$(SEED)/report.json --lpf fpga/hussar.lpf \
-	  --output $(SIGNOFF_DIR)/crossings.txt > $(SIGNOFF_DIR)/crossings.log; \
-	  status=$$?; tail -n 12 $(SIGNOFF_DIR)/crossings.log; exit $$status
+	  --output $(CROSSINGS_RUN)/pnr/seed$(SEED)/crossings.txt > $(CROSSINGS_RUN)/pnr/seed$(SEED)/crossings.log; \
+	  status=$$?; tail -n 12 $(CROSSINGS_RUN)/pnr/seed$(SEED)/crossings.log; exit $$status
 
 # ---------------------------------------------------------------------------
 # Hand-made cases, one good and the others each with one fault

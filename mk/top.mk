@@ -14,16 +14,18 @@ TOP_LPF      := fpga/hussar.lpf
 TOP_SEED     ?= 1
 TOP_THREADS  ?= 3
 TOP_PNR      := $(TOP_DIR)/pnr/seed$(TOP_SEED)
+TOP_FLOORPLAN ?= fpga/floorplan.py
 NEXTPNR_TOP  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst \
                 --clocks doc/spec/02-clocks-resets.rst
 
 LINT_RUNS  += lint-top
-CI_TESTS   += check-constraints test-constraints-bad check-trace-ring
+CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
-.PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top
+.PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top \
+        test-timing-paths
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -204,16 +206,25 @@ full-pnr: synth-top
 	! grep -qE "crossings [1-9]" $(TOP_DIR)/pnr/status.txt || { echo "full-pnr: crossing check failed"; exit 1; }; \
 	[ $$(grep -c crossings $(TOP_DIR)/pnr/status.txt) -eq $(words $(TOP_SEEDS)) ] || { echo "full-pnr: a crossing check did not run"; exit 1; }
 
+# The path listing of each seed, on a small design and on a report that
+# disagrees with itself
+test-timing-paths:
+	$(PYTHON) tests/timing/test_timing_paths.py
+
 # Runs on the last netlist, so that other seeds (TOP_SEED, TOP_THREADS) can
-# run side by side, each in its own folder.
+# run side by side, each in its own folder. The floorplan script binds the
+# clk_sys and pixel clock logic to its regions before placement, and
+# TOP_FLOORPLAN= places without it.
 pnr-top:
 	@test -f $(TOP_DIR)/synth/netlist.json || { echo "pnr-top: no netlist, run make synth-top"; exit 1; }
 	@mkdir -p $(TOP_PNR)
 	rm -f $(TOP_PNR)/report.json $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit \
 	  $(TOP_PNR)/placed.svg $(TOP_PNR)/placement.png $(TOP_PNR)/summary.txt $(TOP_PNR)/routed.json \
-	  $(TOP_PNR)/units.md $(TOP_PNR)/units.png $(TOP_PNR)/units.txt
+	  $(TOP_PNR)/units.md $(TOP_PNR)/units.png $(TOP_PNR)/units.txt $(TOP_PNR)/floorplan.txt
 	status=0; \
+	FLOORPLAN_LIST=$(TOP_PNR)/floorplan.txt \
 	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --placer static \
+	  $(if $(TOP_FLOORPLAN),--pre-place $(TOP_FLOORPLAN)) \
 	  --seed $(TOP_SEED) --threads $(TOP_THREADS) --report $(TOP_PNR)/report.json --detailed-timing-report \
 	  --placed-svg $(TOP_PNR)/placed.svg --textcfg $(TOP_PNR)/hussar.config --write $(TOP_PNR)/routed.json \
 	  -l $(TOP_PNR)/nextpnr.log --quiet || status=$$?; \
@@ -233,6 +244,9 @@ pnr-top:
 	magick $(TOP_PNR)/cells.svg -resize 900x -colors 16 $(TOP_PNR)/placement.png || exit 1; \
 	test $$(stat -c %s $(TOP_PNR)/placement.png) -lt 204800 || exit 1; \
 	$(PYTHON) scripts/unit_usage.py $(TOP_PNR)/routed.json --table $(TOP_PNR)/units.md \
-	  --png $(TOP_PNR)/units.png > $(TOP_PNR)/units.txt || exit 1; \
+	  --png $(TOP_PNR)/units.png $(if $(TOP_FLOORPLAN),--floorplan $(TOP_PNR)/floorplan.txt) \
+	  > $(TOP_PNR)/units.txt || exit 1; \
+	$(PYTHON) scripts/timing_paths.py $(TOP_PNR)/routed.json $(TOP_PNR)/report.json --count 10 \
+	  > $(TOP_PNR)/paths.txt || exit 1; \
 	ecppack --compress $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit || exit 1; \
 	exit $$status

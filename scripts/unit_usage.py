@@ -11,8 +11,6 @@ import collections
 import json
 import subprocess
 import sys
-import zlib
-import struct
 
 # ---------------------------------------------------------------------------
 # Units of the estimate table, by instance path
@@ -130,21 +128,21 @@ def assign(cells):
 # Picture
 # ---------------------------------------------------------------------------
 
-def write_png(path, width, height, pixels):
-    raw = b"".join(b"\x00" + bytes(c for px in row for c in px) for row in pixels)
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        out.write(chunk(b"IDAT", zlib.compress(raw, 9)))
-        out.write(chunk(b"IEND", b""))
+def read_regions(path):
+    """Region rectangles from the list that the floorplan step writes."""
+    regions = []
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields and fields[0] == "region":
+                regions.append((fields[1], *map(int, fields[2:6])))
+    return regions
 
 
-def draw(cells, unit, path, scale):
+def draw(cells, unit, path, scale, regions):
+    """Placement picture: one square per site in the colour of its main
+    unit, the floorplan regions outlined, and a legend in text. Written as
+    SVG and converted to PNG by ImageMagick."""
     sites = collections.defaultdict(collections.Counter)
     max_x = max_y = 0
     for name, cell in cells.items():
@@ -158,23 +156,49 @@ def draw(cells, unit, path, scale):
     if not sites:
         return False
 
-    legend_rows = len(ORDER) * 10 + 10
-    width, height = (max_x + 2) * scale, (max_y + 2) * scale + legend_rows
-    pixels = [[(255, 255, 255)] * width for _ in range(height)]
-    for (x, y), votes in sites.items():
+    line_height = 18
+    device_height = (max_y + 2) * scale
+    width = (max_x + 2) * scale
+    height = device_height + 10 + line_height * (len(ORDER) + 1)
+    svg = [f'<svg xmlns="http://www.w3.org/2000/svg" width="{width}" height="{height}">',
+           f'<rect width="{width}" height="{height}" fill="white"/>']
+    for (x, y), votes in sorted(sites.items()):
         colour = COLOURS[ORDER.index(votes.most_common(1)[0][0]) % len(COLOURS)]
-        for dy in range(scale):
-            for dx in range(scale):
-                pixels[y * scale + dy][x * scale + dx] = colour
+        svg.append(f'<rect x="{x * scale}" y="{y * scale}" width="{scale}" height="{scale}" '
+                   f'fill="rgb{colour}"/>')
 
-    # Legend as colour bars in the order of the table, one per unit
-    top = (max_y + 2) * scale + 5
+    # Floorplan regions, tile coordinates inclusive
+    # as four bars each, which every SVG renderer draws alike
+    def outline(left, top, right, bottom):
+        for x, y, w, h in ((left, top, right - left, 3), (left, bottom - 3, right - left, 3),
+                           (left, top, 3, bottom - top), (right - 3, top, 3, bottom - top)):
+            svg.append(f'<rect x="{x}" y="{y}" width="{w}" height="{h}" fill="black"/>')
+
+    for name, x0, y0, x1, y1 in regions:
+        outline(x0 * scale, y0 * scale, (x1 + 1) * scale, (y1 + 1) * scale)
+        svg.append(f'<text x="{x0 * scale + 4}" y="{y0 * scale + 16}" font-family="DejaVu Sans" '
+                   f'font-size="15" font-weight="bold">region {name}</text>')
+
+    # Legend in the order of the table
+    top = device_height + 10
     for index, name in enumerate(ORDER):
         colour = COLOURS[index % len(COLOURS)]
-        for dy in range(7):
-            for dx in range(40):
-                pixels[top + index * 10 + dy][5 + dx] = colour
-    write_png(path, width, height, pixels)
+        row = top + index * line_height
+        svg.append(f'<rect x="6" y="{row}" width="24" height="12" fill="rgb{colour}"/>')
+        svg.append(f'<text x="36" y="{row + 11}" font-family="DejaVu Sans" font-size="14">{name}</text>')
+    if regions:
+        row = top + len(ORDER) * line_height
+        outline(6, row, 30, row + 12)
+        svg.append(f'<text x="36" y="{row + 11}" font-family="DejaVu Sans" font-size="14">'
+                   f'floorplan region, named inside</text>')
+    svg.append("</svg>")
+
+    svg_path = path.rsplit(".", 1)[0] + ".svg"
+    with open(svg_path, "w") as out:
+        out.write("\n".join(svg) + "\n")
+    result = subprocess.run(["magick", svg_path, "-colors", "32", path], capture_output=True, text=True)
+    if result.returncode != 0:
+        sys.exit(f"unit_usage: magick failed: {result.stderr.strip()}")
     return True
 
 
@@ -188,6 +212,7 @@ def main():
     parser.add_argument("--table", help="Markdown table to write")
     parser.add_argument("--png", help="placement picture to write, needs a routed netlist")
     parser.add_argument("--scale", type=int, default=6)
+    parser.add_argument("--floorplan", help="region list written by the floorplan step")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -225,7 +250,8 @@ def main():
     if args.table:
         with open(args.table, "w") as out:
             out.write(table + "\n")
-    if args.png and not draw(cells, unit, args.png, args.scale):
+    regions = read_regions(args.floorplan) if args.floorplan else []
+    if args.png and not draw(cells, unit, args.png, args.scale, regions):
         sys.exit("unit_usage: no placed cell, the netlist is not routed")
 
 

@@ -1,0 +1,128 @@
+# ===========================================================================
+# floorplan.py : placement regions of the whole design, run before placement
+# ===========================================================================
+#
+# Run by nextpnr-ecp5 with --pre-place, which provides ctx. Each logic cell
+# takes the clock domain of the registers it feeds, and the cells of a
+# domain with a region are bound to it. A cell that feeds registers of two
+# domains stays free. Regions are in tile coordinates, inclusive.
+
+import os
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# clk_sys next to the SDRAM banks on the right side, the pixel clocks next
+# to the camera banks on the left side
+REGIONS = {
+    "sys":   ((94, 2, 124, 66),  ("clk_sys",)),
+    "pixel": ((2, 26, 30, 64),   ("sensor_l_pclk", "sensor_r_pclk")),
+}
+
+# Block RAMs whose other port runs on one of these clocks follow the region
+# of their fast port. The pixel FIFOs stay free between their two regions.
+SLOW_PORTS = ("clk_usb", "clk_core", "usb_clkout")
+
+LOGIC = ("TRELLIS_COMB", "TRELLIS_RAMW")
+OUTPUTS = ("F", "FCO", "OFX", "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
+PASSES = 6
+
+# ---------------------------------------------------------------------------
+# Clock domains
+# ---------------------------------------------------------------------------
+
+def clock_name(net):
+    if net is None:
+        return None
+    return net.name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def port_net(cell, port):
+    return cell.ports[port].net if port in cell.ports else None
+
+
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+domain = {}
+
+for name, cell in cells.items():
+    if cell.type == "TRELLIS_FF":
+        domain[name] = {clock_name(port_net(cell, "CLK"))}
+    elif cell.type == "TRELLIS_COMB" and port_net(cell, "WCK") is not None:
+        domain[name] = {clock_name(port_net(cell, "WCK"))}
+
+# Logic takes the domains of its loads, walked back from the registers
+for _ in range(PASSES):
+    changed = False
+    for name, cell in cells.items():
+        if cell.type not in LOGIC or (name in domain and cell.type == "TRELLIS_COMB"
+                                       and port_net(cell, "WCK") is not None):
+            continue
+        seen = set()
+        for port in OUTPUTS:
+            net = port_net(cell, port)
+            if net is None:
+                continue
+            for user in net.users:
+                seen |= domain.get(user.cell.name, set())
+        if seen and seen != domain.get(name):
+            domain[name] = seen
+            changed = True
+    if not changed:
+        break
+
+# ---------------------------------------------------------------------------
+# Binding
+# ---------------------------------------------------------------------------
+
+counts = {}
+bound = {}
+for region, ((x0, y0, x1, y1), clocks) in REGIONS.items():
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    counts[region] = 0
+
+    for name, cell in cells.items():
+        if cell.type in ("TRELLIS_FF",) + LOGIC:
+            cell_domains = domain.get(name, set())
+            if len(cell_domains) == 1 and next(iter(cell_domains)) in clocks:
+                ctx.constrainCellToRegion(name, region)
+                bound[name] = region
+                counts[region] += 1
+        elif cell.type == "DP16KD":
+            ports = {clock_name(port_net(cell, "CLKA")), clock_name(port_net(cell, "CLKB"))} - {None}
+            fast = ports - set(SLOW_PORTS)
+            if fast and fast <= set(clocks):
+                ctx.constrainCellToRegion(name, region)
+                bound[name] = region
+                counts[region] += 1
+
+# Logic and flip-flop sites of each region, for the record
+sites = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in REGIONS}
+corner = [0, 0]
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
+        continue
+    place = ctx.getBelLocation(bel)
+    corner = [max(corner[0], place.x), max(corner[1], place.y)]
+    for region, ((x0, y0, x1, y1), _) in REGIONS.items():
+        if x0 <= place.x <= x1 and y0 <= place.y <= y1:
+            sites[region][kind] += 1
+
+summary = [f"logic tiles up to x {corner[0]}, y {corner[1]}"]
+for region, count in counts.items():
+    summary.append(f"{count} cells bound to region {region} {REGIONS[region][0]}, "
+                   f"{sites[region]['TRELLIS_COMB']} logic and {sites[region]['TRELLIS_FF']} flip-flop sites")
+for line in summary:
+    print(f"floorplan: {line}")
+
+if os.environ.get("FLOORPLAN_LIST"):
+    with open(os.environ["FLOORPLAN_LIST"], "w") as handle:
+        for line in summary:
+            handle.write(f"# {line}\n")
+        for region, ((x0, y0, x1, y1), _) in REGIONS.items():
+            handle.write(f"region {region} {x0} {y0} {x1} {y1}\n")
+        for name in sorted(bound):
+            handle.write(f"{bound[name]} {name}\n")
