@@ -128,13 +128,13 @@ BRIDGE_TOP_SOURCES     := $(BRIDGE_MODELS) $(BRIDGE_COMMON) $(BRIDGE_RTL) \
                           rtl/bridge/tb/sensor_model.sv rtl/bridge/tb/tb_bridge.sv
 
 # The line guard never denies
-MUTANT_NO_GUARD   := 's/guard\[e\] = replay_active \&\&/guard[e] = 1'"'"'b0 \&\& replay_active \&\&/'
+MUTANT_NO_GUARD   := 's/wire line_reached = reached_q\[writer_eye_q\];/wire line_reached = 1'"'"'b0;/'
 # The replay presents byte 1 of a word in place of byte 0
 MUTANT_CADENCE    := 's/3.d3: begin byte_index = 2.d0;/3'"'"'d3: begin byte_index = 2'"'"'d1;/'
 # A stopped pixel clock is never seen
 MUTANT_NO_CLOCK   := 's/absent <= quiet == CW.(CLOCK_TIMEOUT - 1);/absent <= 1'"'"'b0;/'
 # The capture no longer checks the line length
-MUTANT_LINE_CHECK := 's/wire line_short  = line_ends \&\& pixel != 11.(WIDTH);/wire line_short  = 1'"'"'b0;/'
+MUTANT_LINE_CHECK := 's/wire line_short  = line_ends \&\& !pixel_full;/wire line_short  = 1'"'"'b0;/'
 # The latency window gets no allowance for the path from the FV pin
 MUTANT_ALLOWANCE  := 's/localparam int ALLOWANCE = .*;/localparam int ALLOWANCE = 0;/'
 # A count preset leaves COMPLETE entries in the table

@@ -46,7 +46,7 @@ lint-net-rx:
 
 $(NET_DIR)/tb_%/Vnet_tb_top: $(NET_RTL) $(NET_COMMON) $(NET_MODELS) $(NET_TB)
 	@mkdir -p $(@D)
-	verilator --cc --exe --build -j 3 -Wall -Wno-fatal --top-module net_tb_top -Mdir $(@D) \
+	verilator --cc --exe --build --assert -j 3 -Wall -Wno-fatal --top-module net_tb_top -Mdir $(@D) \
 	  -GWIDTH=$* -GSTATUS_TIMEOUT=$(if $(filter 1280,$*),4194304,16384) -CFLAGS "-std=c++17 -O2 -DTB_WIDTH=$*" -o Vnet_tb_top \
 	  $(NET_MODELS) $(NET_COMMON) $(NET_RTL) $(NET_TB) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }

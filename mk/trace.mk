@@ -39,40 +39,30 @@ lint-trace:
 # ---------------------------------------------------------------------------
 
 # The capture is timed at 67 MHz and the writer at 167 MHz, each on its
-# own, then the whole unit with both clocks from trace_ooc.sdc. Every seed
-# is run and listed before the verdict.
+# own, then the whole unit with both clocks from trace_ooc.sdc. Each top is
+# synthesized once, every seed is run and listed before the verdict.
+TRACE_CASES   := trace_capture:67 trace_writer:167 trace_unit:sdc
+TRACE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+                 --threads 1
+
 ooc-trace:
 	@mkdir -p $(TRACE_DIR)/ooc
 	rm -f $(TRACE_DIR)/ooc/summary.txt
 	status=0; \
-	for case in trace_capture:67 trace_writer:167; do \
-	  top=$${case%%:*}; freq=$${case##*:}; \
+	for case in $(TRACE_CASES); do \
+	  top=$${case%%:*}; freq=$${case##*:}; out=$(TRACE_DIR)/ooc/$$top; \
+	  timing="--freq $$freq"; test $$freq = sdc && timing="--sdc rtl/trace/trace_ooc.sdc"; \
+	  mkdir -p $$out; rm -f $$out/netlist.json; \
+	  TMPDIR=/tmp TOP=$$top OUT=$$out SOURCES="$(TRACE_WRAPPERS) $(TRACE_COMMON) $(TRACE_RTL)" \
+	    yosys -q -l $$out/yosys.log -c syn/synth.tcl || status=1; \
 	  for seed in $(TRACE_SEEDS); do \
-	    rm -f $(TRACE_DIR)/ooc/$$top-$$seed/summary.txt; \
-	    $(MAKE) --no-print-directory ooc UNIT=$$top FREQ=$$freq SEED=$$seed \
-	      OOC_DIR=$(TRACE_DIR)/ooc/$$top-$$seed \
-	      OOC_SOURCES="$(TRACE_WRAPPERS) $(TRACE_COMMON) $(TRACE_RTL)" \
-	      > $(TRACE_DIR)/ooc/$$top-$$seed.log 2>&1 || status=1; \
-	    if [ -s $(TRACE_DIR)/ooc/$$top-$$seed/summary.txt ]; then \
-	      cat $(TRACE_DIR)/ooc/$$top-$$seed/summary.txt >> $(TRACE_DIR)/ooc/summary.txt; \
-	    else \
-	      echo "$$top seed $$seed no summary, see $(TRACE_DIR)/ooc/$$top-$$seed.log" \
-	        >> $(TRACE_DIR)/ooc/summary.txt; status=1; \
-	    fi; \
+	    rm -f $$out/report-$$seed.json; \
+	    $(TRACE_NEXTPNR) --seed $$seed $$timing --json $$out/netlist.json \
+	      --report $$out/report-$$seed.json -l $$out/nextpnr-$$seed.log --quiet || status=1; \
+	    $(PYTHON) syn/ooc_summary.py $$out/report-$$seed.json --unit $$top --freq $$freq --seed $$seed \
+	      >> $(TRACE_DIR)/ooc/summary.txt || { status=1; \
+	      echo "$$top seed $$seed no summary, see $$out/nextpnr-$$seed.log" >> $(TRACE_DIR)/ooc/summary.txt; }; \
 	  done; \
-	done; \
-	mkdir -p $(TRACE_DIR)/ooc/trace_unit; \
-	TMPDIR=/tmp TOP=trace_unit OUT=$(TRACE_DIR)/ooc/trace_unit \
-	  SOURCES="$(TRACE_WRAPPERS) $(TRACE_COMMON) $(TRACE_RTL)" \
-	  yosys -q -l $(TRACE_DIR)/ooc/trace_unit/yosys.log -c syn/synth.tcl || status=1; \
-	for seed in $(TRACE_SEEDS); do \
-	  rm -f $(TRACE_DIR)/ooc/trace_unit/report-$$seed.json; \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
-	    --seed $$seed --sdc rtl/trace/trace_ooc.sdc --threads 3 \
-	    --json $(TRACE_DIR)/ooc/trace_unit/netlist.json --report $(TRACE_DIR)/ooc/trace_unit/report-$$seed.json \
-	    -l $(TRACE_DIR)/ooc/trace_unit/nextpnr-$$seed.log --quiet || status=1; \
-	  $(PYTHON) syn/ooc_summary.py $(TRACE_DIR)/ooc/trace_unit/report-$$seed.json --unit trace_unit \
-	    --freq sdc --seed $$seed >> $(TRACE_DIR)/ooc/summary.txt || status=1; \
 	done; \
 	cat $(TRACE_DIR)/ooc/summary.txt; \
 	! grep -q "FAILED\|no summary" $(TRACE_DIR)/ooc/summary.txt && exit $$status

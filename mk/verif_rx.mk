@@ -3,7 +3,7 @@
 # ===========================================================================
 
 RX_DIR     := $(BUILD)/verif_rx
-RX_VFLAGS  := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps
+RX_VFLAGS  := --binary --timing --assert -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY --timescale 1ps/1ps
 RX_QUICK   := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 RX_CFLAGS  := -CFLAGS "-std=c++17 -I$(CURDIR)/tests/top"
 
@@ -14,9 +14,9 @@ RX_LIBRARY := rtl/cells/cells_pkg.sv -y rtl/common -y rtl/cells
 RX_TB      := tests/top/tb_clock.sv tests/top/tb_rgmii_source.sv tests/unit/rx/rx_tb.sv \
               $(CURDIR)/tests/unit/rx/rx_tb.cpp
 
-CI_TESTS += test-rx test-rx-mutants
+CI_TESTS += test-rx test-rx-mutants test-rx-assert
 
-.PHONY: test-rx test-rx-mutants
+.PHONY: test-rx test-rx-mutants test-rx-assert
 
 # ---------------------------------------------------------------------------
 # Build and run macros
@@ -74,7 +74,7 @@ RX_MUTANT_FILTER   := 's/wire addressed = to_own || to_all;/wire addressed = to_
 # The CRC residue is not compared
 RX_MUTANT_RESIDUE  := 's/residue_ok <= crc == CRC_RESIDUE;/residue_ok <= crc == crc;/'
 # The ARP parse takes operation 2 for a request
-RX_MUTANT_OPERATION := 's/\(11.d21:  expected = 8.h0\)1;/\12;/'
+RX_MUTANT_OPERATION := 's/\(6.d21:   expected = 8.h0\)1;/\12;/'
 # RX_ER without RX_DV is taken as in-band status
 RX_MUTANT_STATUS   := 's/end else if (!valid .. !error) begin/end else if (!valid) begin/'
 # After a reset the path starts inside a frame
@@ -84,7 +84,7 @@ RX_MUTANT_LOST     := 's/2\(.\)(request_lost)/2\1(request_lost \&\& 1 == 0)/'
 # The reply queue holds eight requests
 RX_MUTANT_DEPTH    := 's/parameter int DEPTH = 4/parameter int DEPTH = 8/'
 # A reply is taken while data packets wait
-RX_MUTANT_PRIORITY := 's/take_arp    = idle .. !want_status .. !want_queue .. want_arp;/take_arp    = idle \&\& want_arp;/'
+RX_MUTANT_PRIORITY := 's/pick_arp    = !want_status .. !want_queue .. want_arp;/pick_arp    = want_arp;/'
 # The reply names the own IP address as the target
 RX_MUTANT_TARGET   := 's/dst_ip\(\[15:0\], 48.h0\)$$/src_ip\1/'
 # RX_CLOCK falls 256 clk_tx cycles after the last toggle
@@ -103,3 +103,29 @@ test-rx-mutants:
 	$(call rx_mutant,priority,net_mac_tx.sv,$(RX_MUTANT_PRIORITY))
 	$(call rx_mutant,target,net_mac_tx.sv,$(RX_MUTANT_TARGET))
 	$(call rx_mutant,window,net_rx_clock.sv,$(RX_MUTANT_WINDOW))
+
+# ---------------------------------------------------------------------------
+# Assertion of the MAC's header word select
+# ---------------------------------------------------------------------------
+
+# The header words are merged by AND-OR, which holds only while at most one
+# bit of word_hot and arp_hot is set. A copy whose word_hot keeps shifting in
+# an ARP reply must stop the run on the assertion of net_mac_tx, whatever
+# else fails.
+RX_ASSERT_HOT     := 's/word_hot <= is_arp ? .0 : word_hot << 1;/word_hot <= word_hot << 1;/'
+RX_ASSERT_MESSAGE := net_mac_tx: word_hot [01]+ and arp_hot [01]+ select more than one header word
+
+test-rx-assert:
+	@mkdir -p $(RX_DIR)/assert-hot/src
+	rm -rf $(RX_DIR)/assert-hot/src/*
+	cp $(RX_RTL) $(RX_DIR)/assert-hot/src/
+	sed -i -e $(RX_ASSERT_HOT) $(RX_DIR)/assert-hot/src/net_mac_tx.sv
+	! cmp -s rtl/net/net_mac_tx.sv $(RX_DIR)/assert-hot/src/net_mac_tx.sv
+	$(call rx_build,assert-hot,$(addprefix $(RX_DIR)/assert-hot/src/,$(notdir $(RX_RTL))),$(RX_QUICK))
+	@$(call rx_run,assert-hot); code=$$?; \
+	  grep -m 3 -E "Assertion failed|$(RX_ASSERT_MESSAGE)" $(RX_DIR)/assert-hot/run.log | cut -c1-200; \
+	  if [ $$code -ne 0 ] && grep -qE "$(RX_ASSERT_MESSAGE)" $(RX_DIR)/assert-hot/run.log; then \
+	    echo "test-rx-assert: the assertion fired on the planted fault"; \
+	  else \
+	    echo "test-rx-assert: no assertion on the planted fault (exit $$code), see $(RX_DIR)/assert-hot/run.log"; exit 1; \
+	  fi

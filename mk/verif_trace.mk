@@ -8,7 +8,7 @@ TRT_SIZE    := 128 64
 TRT_RTL     := rtl/bridge/write_stage.sv rtl/trace/trace_capture.sv rtl/trace/trace_writer.sv \
                rtl/trace/trace_unit.sv
 TRT_LIBRARY := rtl/cells/cells_pkg.sv -y rtl/common -y rtl/cells
-TRT_VFLAGS  := --cc --exe --build -j 3 --top-module trace_unit -Wno-fatal -Wno-lint -Wno-style \
+TRT_VFLAGS  := --cc --exe --build -j 2 --top-module trace_unit -Wno-fatal -Wno-lint -Wno-style \
                -GWIDTH=$(word 1,$(TRT_SIZE)) -GHEIGHT=$(word 2,$(TRT_SIZE)) \
                -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" \
                -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/$(TRT_SRC) -DTB_WIDTH=$(word 1,$(TRT_SIZE)) \
@@ -87,9 +87,13 @@ TRT_MATCH_LOW  := 's/frame_match  <= in_frame_count == cfg_trace_frame;/frame_ma
 # The window leaves out its last column
 TRT_WINDOW_X1  := 's/column_now\[r\] >= x0 \&\& column_now\[r\] <= x1;/column_now[r] >= x0 \&\& column_now[r] < x1;/'
 # A gap marker does not clear its reference's lost count
-TRT_GAP_KEEP   := 's/lost_sum     = (gap_taken ? 31.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
+TRT_GAP_KEEP   := 's/lost_sum     = (gap_taken ? 29.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
+# A gap marker names the other reference
+TRT_GAP_SWAP   := 's/offer\[0\]    = {KIND_GAP, 1.b0, 1.(r), lost\[r\]};/offer[0]    = {KIND_GAP, 1'"'"'b0, !1'"'"'(r), lost[r]};/'
+# A gap marker carries no reference
+TRT_GAP_DROP   := 's/offer\[0\]    = {KIND_GAP, 1.b0, 1.(r), lost\[r\]};/offer[0]    = {KIND_GAP, 2'"'"'b00, lost[r]};/'
 # Waiting events go highest code first
-TRT_EVENT_HIGH := 's/for (int k = 4; k >= 1; k--) begin/for (int k = 1; k <= 4; k++) begin/'
+TRT_EVENT_HIGH := 's/(k == 1 || (pending \& 5.((1 << (k - 1)) - 1)) == .0)/((pending >> k) == 5'"'"'d0)/'
 # TRACE_TRIG_ADDR takes the word after the first one at the trigger
 TRT_TRIG_NEXT  := 's/trigger_address <= write_address;/trigger_address <= next_address;/'
 # WRAPPED rises with the first word after ARM
@@ -101,6 +105,8 @@ test-trace-mutants:
 	$(call trt_mutant,match-low,trace_capture.sv,$(TRT_MATCH_LOW),sources)
 	$(call trt_mutant,window-x1,trace_capture.sv,$(TRT_WINDOW_X1),sources)
 	$(call trt_mutant,gap-keep,trace_capture.sv,$(TRT_GAP_KEEP),overflow)
+	$(call trt_mutant,gap-swap,trace_capture.sv,$(TRT_GAP_SWAP),overflow)
+	$(call trt_mutant,gap-drop,trace_capture.sv,$(TRT_GAP_DROP),overflow)
 	$(call trt_mutant,event-high,trace_writer.sv,$(TRT_EVENT_HIGH),events)
 	$(call trt_mutant,trig-next,trace_writer.sv,$(TRT_TRIG_NEXT),triggers)
 	$(call trt_mutant,wrap-early,trace_writer.sv,$(TRT_WRAP_EARLY),triggers)

@@ -339,9 +339,6 @@ other logic                                 keeps its other loads               
 enable register drives the tristate         each pin takes a copy that holds the        sdram_dq, usb_d
 controls of a bus through an inverter       inverse, with inverted input and reset
                                             value
-output register with a clock enable in the  the copy in the I/O cell has no enable and  sdram_dq
-cell of an enable register without one      takes the new word or the output of the
-                                            original, which stays in the fabric
 register without reset in the cell of one   the reset input tied low is removed         sdram_dq
 with a reset
 ==========================================  ==========================================  ====================
@@ -349,8 +346,11 @@ with a reset
 The output and enable registers of one pin share the clock enable, clock
 polarity and reset mode of the output side of the cell. nextpnr takes these
 settings from the register that it packs last and does not compare them, so
-the step compares them itself and removes the clock enable as the table
-states. nextpnr also tries a marked register as an input register first, so
+the step compares them itself. An output register with a clock enable in
+the cell of an enable register without one would get a copy without the
+enable, which takes the new word or the output of the original. No pin of
+the present design needs it, since the SDRAM controller loads its pad
+registers from plain registers. nextpnr also tries a marked register as an input register first, so
 that an output register loaded straight from an input pin would land in that
 pin's cell. The direction attribute prevents this.
 

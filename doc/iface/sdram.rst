@@ -35,7 +35,7 @@ rd_data     out    32      read word
 req_write and req_addr are held with req_valid until the cycle of req_ready,
 at whose end the request is taken. A client can raise its next request in the
 following cycle. wr_pop starts 3 cycles after req_ready, and rd_valid starts
-``READ_LATENCY`` + 5 cycles after it (9 at the default).
+``READ_LATENCY`` + 6 cycles after it (10 at the default).
 
 In ``sdram_ctrl`` each signal is a vector with one element per client
 (``req_addr[client]``, ``wr_data[client]``), indexed as in the following

@@ -112,8 +112,11 @@ frame start to the end of a good frame or the discovery of a malformed one.
 One trigger generator (``trigger_gen``) in clk_sys serves both eyes. While
 TRIGGER_ENABLE is set it raises ``trigger`` for one cycle every
 TRIGGER_PERIOD cycles, counted from the enable or from the previous trigger.
-Both TRIG outputs are registers that rise together in the cycle after
-``trigger`` and stay high for PULSE_CYCLES cycles.
+Both TRIG outputs are registers that rise together three cycles after
+``trigger`` and stay high for PULSE_CYCLES cycles. The pulse is formed in one
+register and then passes two plain registers per pin, the last of them the
+TRIG output, because the pins are on the far side of the device from the
+generator.
 
 At the end of the cycle of ``trigger``, the 32-bit trigger count and the slot
 counter step by one, the slot counter from 2 back to 0. The count of a
@@ -167,13 +170,13 @@ is P + 1.
 3.2.2 Latency Window
 ~~~~~~~~~~~~~~~~~~~~
 
-The latency window of a trigger opens in the cycle after it, the cycle in
-which TRIG rises at the pins, and lasts LATENCY_LIMIT plus A cycles
-(1,500,136 by default). It closes early at the next trigger if
-TRIGGER_PERIOD is programmed below that. The allowance A covers the path
-from the FV pin to the cycle in which the intake judges the start marker,
-as derived in the following table for a pixel clock period of N clk_sys
-cycles.
+The latency window of a trigger opens in the cycle after it, two cycles
+before TRIG rises at the pins, and ends LATENCY_LIMIT plus A cycles after
+TRIG rises (1,500,136 by default), so it lasts LATENCY_LIMIT + A + 2 cycles.
+It closes early at the next trigger if TRIGGER_PERIOD is programmed below
+that. The allowance A covers the path from the FV pin to the cycle in which
+the intake judges the start marker, as derived in the following table for a
+pixel clock period of N clk_sys cycles.
 
 ==================================  ==========================================  ==============
 Step                                Delay                                       At most
@@ -188,12 +191,14 @@ FIFO read and head register         show-ahead read, then the head              
 ==================================  ==========================================  ==============
 
 The judgement cycle therefore begins at most 4 x N + 5 cycles after FV
-rises, and the window must last LATENCY_LIMIT + 4 x N + 6 cycles. The
-watchdog accepts a pixel clock only with a presence toggle every
-CLOCK_TIMEOUT cycles, which is 256 PCLK cycles, so N is below
+rises, and the window must end at least LATENCY_LIMIT + 4 x N + 6 cycles
+after TRIG rises. The watchdog accepts a pixel clock only with a presence
+toggle every CLOCK_TIMEOUT cycles, which is 256 PCLK cycles, so N is below
 CLOCK_TIMEOUT / 256 (31.25 at 8,000). A is set to 4 x ceil(CLOCK_TIMEOUT /
 256) + 8, which is 136 cycles (1.09 us) at full size and 40 in the short
-frame of the testbench, with two cycles to spare. The cycle in which an
+frame of the testbench, with two cycles to spare. The window counter of
+``trigger_gen`` starts at the opening, so it adds the two cycles by which
+TRIG follows (``ALLOWANCE`` = A + 2). The cycle in which an
 untagged marker then leaves the head (section 3.3) follows the judgement
 and is not part of A. The bound that follows is given in the following
 table.
@@ -464,7 +469,9 @@ replay takes the pair one count older, which keeps it at every second pair.
 ----------
 
 The ports in the pixel domains are listed in the following table, for the
-left eye. The right eye has the same ports with ``_r``.
+left eye. The right eye has the same ports with ``_r``. The status and event
+outputs leave the capture from registers, one PCLK cycle after the cycle
+that sets them.
 
 ==================  =====  ======  ==========================================================
 Port                Dir    Width   Meaning

@@ -70,17 +70,20 @@ Byte address bits  req_addr  SDRAM
 7.3 Timing Convention
 ---------------------
 
-Every pad output is a register. A command is on the pads for the whole
-clk_sys cycle that begins with the edge that loads it, and cycle numbers in
-this section name those cycles. The SDRAM registers the command at its next
-clock edge, which is taken as the end of that cycle. A simulation model
-clocked by clk_sys therefore samples the command of cycle k, with the write
-word of cycle k, on the rising edge that ends cycle k.
+Every pad output is a register, loaded without a clock enable from a
+register of the sequencer, so the pads show every command, address, mask and
+write word one cycle after the sequencer has set it. A command is on the
+pads for the whole clk_sys cycle that begins with the edge that loads the pad
+register, and cycle numbers in this section name those cycles. The SDRAM
+registers the command at its next clock edge, which is taken as the end of
+that cycle. A simulation model clocked by clk_sys therefore samples the
+command of cycle k, with the write word of cycle k, on the rising edge that
+ends cycle k.
 
 7.4 Grant Sequence
 ------------------
 
-A grant is selected while the controller is idle, two cycles before its
+A grant is selected while the controller is idle, three cycles before its
 ACTIVE. Cycles are counted from ACTIVE (cycle 0) in the following table.
 Column c is column 8:5 of the burst (``req_addr[3:0]``) followed by five
 zero bits, and A10 is high only on the last column command.
@@ -88,18 +91,18 @@ zero bits, and A10 is high only on the last column command.
 =============  ======================================  ======================================
 Cycle          Read grant                              Write grant
 =============  ======================================  ======================================
--2             arbitration selects the client          arbitration selects the client
--1             req_ready, request taken at its end     req_ready, request taken at its end
+-3             arbitration selects the client          arbitration selects the client
+-2             req_ready, request taken at its end     req_ready, request taken at its end
 0              ACTIVE, bank and row                    ACTIVE, bank and row
-2 to 33                                                wr_pop, word i in cycle 2 + i
+1 to 32                                                wr_pop, word i in cycle 1 + i
 3              READ, column c                          WRITE, column c
 3 to 34                                                word i on DQ in cycle 3 + i, dq_oe high
 11             READ, column c + 8                      WRITE, column c + 8
 19             READ, column c + 16                     WRITE, column c + 16
 27             READ, column c + 24, auto-precharge     WRITE, column c + 24, auto-precharge
 RL+4 to RL+35  rd_valid, word i in cycle RL + 4 + i
-36             next arbitration
-37                                                     next arbitration
+35             next arbitration
+36                                                     next arbitration
 38             next ACTIVE or AUTO REFRESH
 39                                                     next ACTIVE or AUTO REFRESH
 =============  ======================================  ======================================
@@ -111,11 +114,11 @@ precharge starts tWR later and takes tRP. tRAS (6) and tRC (8) are met with
 a wide margin. A refresh slot puts AUTO REFRESH in its cycle 0, and the next
 command follows in cycle 8 (tRFC).
 
-The write word is registered on its way to DQ. The client shows word i on
-``wr_data`` in the cycle in which ``wr_pop`` is high, and the word is on DQ one
-cycle later. ``sdram_dq_oe`` is high in cycles 3 to 34 of a write grant and in
-no other cycle. DQM stays low after initialization, so every byte is written
-and read.
+The write word is registered twice on its way to DQ. The client shows word i
+on ``wr_data`` in the cycle in which ``wr_pop`` is high, and the word is on DQ
+two cycles later. ``sdram_dq_oe`` is high in cycles 3 to 34 of a write grant
+and in no other cycle. DQM stays low after initialization, so every byte is
+written and read.
 
 7.5 Read Latency
 ----------------
@@ -150,14 +153,14 @@ throughout.
 ============  =========================================================
 Cycle         Pads
 ============  =========================================================
-0             COMMAND INHIBIT (CS high), DQM high, as held in reset
-1 to P-1      NOP, DQM high
-P             PRECHARGE ALL (A10 high)
-P+3+8j        AUTO REFRESH, j = 0 to 7
-P+67          LOAD MODE REGISTER, BA 0, A 0x033
-P+69          DQM low, ``init_done`` high, arbitration starts
-P+70          earliest ``req_ready``
-P+71          earliest ACTIVE
+0 and 1       COMMAND INHIBIT (CS high), DQM high, as held in reset
+2 to P        NOP, DQM high
+P+1           PRECHARGE ALL (A10 high)
+P+4+8j        AUTO REFRESH, j = 0 to 7
+P+68          LOAD MODE REGISTER, BA 0, A 0x033
+P+69          ``init_done`` high, arbitration starts
+P+70          DQM low, earliest ``req_ready``
+P+72          earliest ACTIVE
 ============  =========================================================
 
 No request is accepted before cycle P+70. A request raised in the first
@@ -171,7 +174,7 @@ A refresh timer counts ``REFRESH_INTERVAL`` cycles (900 by default, 7.2 us)
 and marks a refresh due each time it expires. It starts when initialization
 ends and runs free afterwards, whatever the load, so the mean interval is
 exactly 900 cycles. A due refresh wins the next arbitration. It is issued at
-least 2 and at most 40 cycles after it becomes due, the most being when it
+least 3 and at most 41 cycles after it becomes due, the most being when it
 becomes due just after a write grant was selected. The gap between two AUTO
 REFRESH commands is therefore between 862 and 938 cycles. The first periodic
 refresh follows the last one of initialization within 950 cycles. Both bounds
@@ -225,17 +228,18 @@ previous burst would save up to 6 cycles a grant and is not needed at this
 load.
 
 The wait of a request is counted from the first cycle of ``req_valid`` to the
-cycle of ``req_ready``. The arbiter sees a request through a register, one
-cycle after it rises. Each grant takes at most 39 cycles and at most one
-refresh (8 cycles) falls in any wait. A client that requests while another
-client's grant is selected or running waits for that grant, three more and
-one refresh, which is 4 x 39 + 8 + 2 = 166 cycles (1.33 us) at most. A
-client that raises its next request in the first cycle of its own grant
-waits for the rest of that grant (37 cycles to the next arbitration), four
-grants and one refresh, which is 37 + 4 x 39 + 8 + 2 = 203 cycles (1.62 us)
-at most. That is the worst wait. A client that always has a request pending
-is granted at least once in every 5 x 39 + 8 = 203 cycles, which is 128 bytes
-per 1.62 us, or 78.8 MB/s, even when all five clients are saturating the bus.
+cycle of ``req_ready``. The arbiter sees a request through two registers, two
+cycles after it rises. Each grant takes at most 39 cycles and at most one
+refresh (8 cycles) falls in any wait. A client that requests too late for an
+arbitration, which is from the cycle before it on, waits for the grant that it
+selects, three more and one refresh, which is 4 x 39 + 8 + 2 = 166 cycles
+(1.33 us) at most. A client that raises its next request in the first cycle of
+its own grant waits for the rest of that grant (37 cycles to the next
+arbitration), four grants and one refresh, which is 37 + 4 x 39 + 8 + 2 = 203
+cycles (1.62 us) at most. That is the worst wait. A client that always has a
+request pending is granted at least once in every 5 x 39 + 8 = 203 cycles,
+which is 128 bytes per 1.62 us, or 78.8 MB/s, even when all five clients are
+saturating the bus.
 
 A capture port writes at most 80 MB/s, 0.64 bytes a cycle. It requests when
 its FIFO holds 32 words, and during the worst wait 203 x 0.64 = 130 more

@@ -181,7 +181,10 @@ packets from zero after clk_tx leaves reset, and an ARP reply does not
 advance it. The seven variable words of the IPv4 header are
 summed one a cycle during the preamble and folded twice before the checksum
 byte is sent. Payload words are read from the packet buffer three cycles
-before their first byte.
+before their first byte. The header bytes come from 8-byte words merged by
+AND-OR under one-hot word selects, so at most one select of the header words
+and the ARP reply words is set at any time, which an assertion in the MAC
+checks in simulation.
 
 8.5 Rates and Buffer Sizes
 --------------------------

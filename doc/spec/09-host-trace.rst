@@ -58,6 +58,10 @@ Events enter as single-cycle pulses in the register file's own domain. A unit
 whose event arises in another domain carries it across with ``cdc_pulse``.
 Counters are 32 bits wide and wrap. Reads have no side effects.
 
+The register files of clk_sys, clk_tx and clk_rx take a read value through
+two register stages, so their target answers two of its own cycles later
+than it would with the value taken directly.
+
 9.3 I2C Master
 --------------
 
@@ -74,9 +78,11 @@ READ receives a byte and answers it with an acknowledge, or with a NACK when
 the command's NACK bit is set. A command with only START or only STOP is
 allowed, and a command with both WRITE and READ set is a write. The host
 builds a sensor register access from a sequence of commands, each written
-after BUSY has cleared. BUSY is set in the cycle after the command. Between
-commands the master holds SCL low, and I2C_STATUS.OWNED is set, from the
-first START or byte until a STOP or an error that releases the bus.
+after BUSY has cleared. BUSY is set in the cycle after the command, and the
+master starts the bus sequence in that cycle from its own copy of the
+command. Between commands the master holds SCL low, and I2C_STATUS.OWNED is
+set, from the first START or byte until a STOP or an error that releases the
+bus.
 
 The timing is set by I2C_TIMING in clk_sys cycles. SCL is held low for LOW
 cycles and released for HIGH cycles, counted from the cycle in which the
@@ -237,8 +243,9 @@ Kind    Name         Bits 29:0
 0       data         as above
 1       row marker   frame match in 29, reference in 28, row in 25:16, low 16 bits of the
                      frame's trigger count in 15:0
-2       gap marker   number of words of one reference lost since its previous gap marker,
-                     saturating at 2^30 - 1. A gap marker with count zero is a fill word.
+2       gap marker   reference in 28, number of words of that reference lost since its
+                     previous gap marker in 27:0, saturating at 2^28 - 1, bit 29 zero. A gap
+                     marker with count zero is a fill word.
 3       event        event code in 27:24, microsecond timestamp in 23:0
 ======  ===========  ==========================================================================
 
@@ -285,12 +292,13 @@ counts it. Words are also dropped while the FIFO's pointers are being reset.
 Each reference counts its own lost words. As soon as its staging register
 has room, a gap marker with that count enters it behind the words that were
 already staged, and the next word of the reference follows the marker. A gap
-marker is never dropped itself. Because the marker carries no reference, the
-host treats the rows of both references as damaged from a gap marker up to
-their next row markers. Up to four words can be lost in one cycle, while
-TRACE_LOST counts one a cycle, so the count can lag the loss. The capture
-keeps up to 2^20 - 1 counts owed, which no window within the rate rule
-reaches.
+marker is never dropped itself. It names its reference in bit 28 as a row
+marker does, so the host treats only the rows of that reference as damaged,
+from the gap marker up to the next row marker of the same reference, and
+takes the words of the other reference as they are. Up to four words can be
+lost in one cycle, while TRACE_LOST counts one a cycle, so the count can lag
+the loss. The capture keeps up to 2^20 - 1 counts owed, which no window
+within the rate rule reaches.
 
 Triggers
 ~~~~~~~~
@@ -313,14 +321,15 @@ Bit  Source                Condition
 ===  ====================  ===================================================================
 
 Events enter the event stream whether or not their trigger bit is enabled,
-while TRACE_EVENTS.ENABLE is set and a capture runs. An event and a core word
-that reach the writer in the same cycle are written event first, and waiting
-events are written lowest code first. The timestamp is taken when the event
-arrives. A second event of a code that is still waiting is merged into it,
-so drops of both eyes in one cycle give one event word. A core underrun or
-abort that ``cdc_pulse`` merges into a waiting one still triggers and gives
-one word. One that times out was sent while clk_sys was in reset, when no
-capture runs, so src_lost is not used.
+while TRACE_EVENTS.ENABLE is set and a capture runs. The writer registers the
+event pulses at its input, so an event reaches it, takes its timestamp and
+triggers one clk_sys cycle after the pulse. An event and a core word that
+reach the writer in the same cycle are written event first, and waiting
+events are written lowest code first. A second event of a code that is still
+waiting is merged into it, so drops of both eyes in one cycle give one event
+word. A core underrun or abort that ``cdc_pulse`` merges into a waiting one
+still triggers and gives one word. One that times out was sent while clk_sys
+was in reset, when no capture runs, so src_lost is not used.
 
 A trigger of bit 0 or 5 is the word that the writer takes in that cycle, and
 it is written. TRACE_CONTROL.ARM written together with STOP or FORCE ignores

@@ -77,7 +77,7 @@ trigger n+1 closes. The last line of frame n is seen at t_n + L + 16.0 ms and
 that window closes at t_n + 16.667 ms + L_lim + A. The 15.6 ms ceiling of
 LATENCY_LIMIT keeps this within one frame time (16.667 ms) for any latency.
 A cable pulled before the frame start is flagged when that window closes, at
-most L_lim + A after the trigger.
+most L_lim + A after TRIG rises.
 
 10.3 Reaction
 -------------
@@ -122,11 +122,11 @@ written before the loss, and words written while the request was still on
 its way, never reach the SDRAM. The first frame that the intake takes after
 the release is the first frame start that follows the releasing trigger, and
 it is tagged with that trigger's count like any other. The request falls one
-clk_sys cycle after TRIG rises, and the capture sees it low at the second,
+clk_sys cycle before TRIG rises, and the capture sees it low at the second,
 or after metastability the third, PCLK edge after that, where it samples FV
-for step 4. A frame whose FV rises less than 8 ns plus one PCLK cycle after
-TRIG is therefore always lost, and one whose FV rises more than 8 ns plus
-three PCLK cycles after TRIG (45.5 ns at 80 MHz) is always taken. Between
+for step 4. A frame whose FV rises less than one PCLK cycle minus 8 ns after
+TRIG is therefore always lost, and one whose FV rises more than three PCLK
+cycles minus 8 ns after TRIG (29.5 ns at 80 MHz) is always taken. Between
 the two the outcome depends on the phase of PCLK. The frame check skips the
 window of the releasing trigger, or a sensor that lost that frame would be
 flagged lost again and lose the next frame as well. Pairing resumes on its

@@ -93,8 +93,6 @@ module capture
 
     typedef enum logic [1:0] {WAIT_LOW, WAIT_RISE, FRAME, SKIP} state_t;
 
-    localparam logic [10:0] LAST_PIXEL = 11'(WIDTH - 1);
-
     state_t      state;
     logic        fv_prev;
     logic        lv_prev;
@@ -105,13 +103,24 @@ module capture
     logic        marker_bad;
     logic        room;
 
+    // Count compares, registered with the counters from their next values,
+    // so that no compare lies in front of the frame decisions
+    //   pixel_full  pixel = WIDTH
+    //   pixel_last  pixel = WIDTH - 1
+    //   line_full   line = HEIGHT
+    //   line_last   line = HEIGHT - 1
+    logic        pixel_full;
+    logic        pixel_last;
+    logic        line_full;
+    logic        line_last;
+
     wire line_ends   = lv_prev && !(in_lv && in_fv);
-    wire line_short  = line_ends && pixel != 11'(WIDTH);
+    wire line_short  = line_ends && !pixel_full;
     wire line_start  = in_fv && in_lv && !lv_prev;
-    wire too_many    = line_start && line == 10'(HEIGHT);
-    wire too_long    = in_fv && in_lv && pixel == 11'(WIDTH);
+    wire too_many    = line_start && line_full;
+    wire too_long    = in_fv && in_lv && pixel_full;
     wire frame_ends  = !in_fv;
-    wire lines_wrong = frame_ends && (line + 10'(line_ends) != 10'(HEIGHT));
+    wire lines_wrong = frame_ends && !(line_ends ? line_last : line_full);
 
     // The frame start marker goes into the FIFO register in the cycle after
     // FV is seen high, so clk_sys times the frame from FV and not from its
@@ -159,7 +168,11 @@ module capture
             fv_prev    <= 1'b0;
             lv_prev    <= 1'b0;
             pixel      <= '0;
+            pixel_full <= 11'(WIDTH) == 11'd0;
+            pixel_last <= 11'(WIDTH - 1) == 11'd0;
             line       <= '0;
+            line_full  <= 10'(HEIGHT) == 10'd0;
+            line_last  <= 10'(HEIGHT - 1) == 10'd0;
             packed_low <= '0;
         end else begin
             fv_prev <= in_fv;
@@ -170,10 +183,7 @@ module capture
             end else begin
                 case (state)
                     WAIT_LOW:  if (!in_fv) state <= WAIT_RISE;
-                    WAIT_RISE: if (in_fv && !fv_prev) begin
-                        state <= state_t'(room && !marker_pending ? FRAME : SKIP);
-                        line  <= '0;
-                    end
+                    WAIT_RISE: if (in_fv && !fv_prev) state <= state_t'(room && !marker_pending ? FRAME : SKIP);
                     FRAME: begin
                         if (malformed)       state <= state_t'(frame_ends ? WAIT_RISE : SKIP);
                         else if (frame_ends) state <= WAIT_RISE;
@@ -184,7 +194,9 @@ module capture
 
             // Pixel and line counters
             if (in_lv && in_fv) begin
-                pixel <= pixel + 1'b1;
+                pixel      <= pixel + 1'b1;
+                pixel_full <= pixel_last;
+                pixel_last <= pixel == 11'(WIDTH - 2);
                 case (pixel[1:0])
                     2'd0:    packed_low[7:0]   <= in_d;
                     2'd1:    packed_low[15:8]  <= in_d;
@@ -192,9 +204,20 @@ module capture
                     default: ;
                 endcase
             end else begin
-                pixel <= '0;
+                pixel      <= '0;
+                pixel_full <= 11'(WIDTH) == 11'd0;
+                pixel_last <= 11'(WIDTH - 1) == 11'd0;
             end
-            if (line_ends) line <= line + 1'b1;
+
+            if (line_ends) begin
+                line      <= line + 1'b1;
+                line_full <= line_last;
+                line_last <= line == 10'(HEIGHT - 2);
+            end else if (frame_opens) begin
+                line      <= '0;
+                line_full <= 10'(HEIGHT) == 10'd0;
+                line_last <= 10'(HEIGHT - 1) == 10'd0;
+            end
         end
     end
 
@@ -237,7 +260,9 @@ module capture
 
     // The FIFO is written from a register, so the path from the pin
     // registers to the block RAM is cut once. A word finds room when the
-    // register is empty or drains in the same cycle.
+    // register is empty or drains in the same cycle. The register loads in
+    // every cycle with room, which keeps the frame decisions out of its
+    // enable. A word loaded without load is never valid.
     capture_word_t word;
     capture_word_t out_word;
     logic          out_valid;
@@ -251,7 +276,7 @@ module capture
             word.frame_start = 1'b1;
             word.frame_end   = 1'b1;
         end else begin
-            word.line_end = pixel == LAST_PIXEL;
+            word.line_end = pixel_last;
             word.data     = {in_d, packed_low};
         end
     end
@@ -265,7 +290,7 @@ module capture
             out_valid <= 1'b0;
             out_word  <= '0;
         end else begin
-            if (load) out_word <= word;
+            if (room) out_word <= word;
             out_valid <= load || (out_valid && !fifo_ready);
         end
     end
@@ -277,9 +302,19 @@ module capture
     // Status and events
     // ---------------------------------------------------------------------
 
-    assign in_frame    = state == FRAME;
-    assign evt_frame   = frame_opens;
-    assign evt_bad     = (marker_due && (!end_good || resync)) || unannounced;
-    assign evt_overrun = word_lost || unannounced;
+    // Registered, so each leaves on a flop, a cycle after its cause
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_frame    <= 1'b0;
+            evt_frame   <= 1'b0;
+            evt_bad     <= 1'b0;
+            evt_overrun <= 1'b0;
+        end else begin
+            in_frame    <= state == FRAME;
+            evt_frame   <= frame_opens;
+            evt_bad     <= (marker_due && (!end_good || resync)) || unannounced;
+            evt_overrun <= word_lost || unannounced;
+        end
+    end
 
 endmodule

@@ -89,10 +89,10 @@ module replay_reader
     logic [5:0]    issued;
     logic [9:0]    received;
     logic [TW-1:0] timer;
+    logic          expired;
     logic          last_line;
 
     wire read_done = received == 10'(2 * WORDS);
-    wire expired   = timer == '0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -109,6 +109,7 @@ module replay_reader
             line_half         <= 1'b0;
             line_count        <= '0;
             timer             <= '0;
+            expired           <= 1'b1;
             evt_pair_replayed <= 1'b0;
             evt_pair_aborted  <= 1'b0;
         end else begin
@@ -150,6 +151,7 @@ module replay_reader
                     state      <= OFFER;
                     line_first <= line == '0;
                     timer      <= (line == '0) ? TW'(FIRST_TIMEOUT) : TW'(LINE_TIMEOUT);
+                    expired    <= ((line == '0) ? TW'(FIRST_TIMEOUT) : TW'(LINE_TIMEOUT)) == '0;
                 end
                 OFFER: begin
                     state    <= HOLD;
@@ -159,7 +161,9 @@ module replay_reader
                 // A refused or timed-out line ends the pair at once, because
                 // no read is in flight while a line is offered.
                 HOLD: begin
-                    timer <= timer - 1'b1;
+                    // expired is timer = 0, registered with the count
+                    timer   <= timer - 1'b1;
+                    expired <= timer == TW'(1);
                     if (ack_sync || expired) begin
                         line_req  <= 1'b0;
                         line_half <= !line_half;

@@ -158,21 +158,26 @@ module slot_table
 
     // Writers: guard of the requested line, line 0 for a frame start. Both
     // are decoded side by side, and the arbiter only picks.
-    logic [1:0] guard;
+    logic [1:0] near;
+    logic [1:0] reached;
     logic [1:0] dropped;
-    logic [1:0] deny;
     entry_t     writer_value [2];
 
     // A frame start carries line 0. A granted guard rewrites WRITING, which
     // its entry already holds, so the write enable does not wait for the
     // guard's compare. A frame that a preset has dropped is denied at its
     // next guard, and a frame end then leaves its entry BAD.
+    //
+    // The guard is near && reached. The line compare is registered apart
+    // and joins the rest only in the update stage, so no carry chain lies
+    // in front of the arbiter's pick. writer_value leaves the guard out, and
+    // a guard that holds turns its WRITING into BAD in the update stage.
     always_comb begin
         for (int e = 0; e < 2; e++) begin
-            guard[e] = replay_active && replay_slot == writer_slot[e] && replay_lines <= writer_line[e];
-            deny[e]  = guard[e] || dropped[e];
+            near[e]    = replay_active && replay_slot == writer_slot[e];
+            reached[e] = replay_lines <= writer_line[e];
             case (writer_op[e])
-                OP_START, OP_GUARD: writer_value[e] = entry_t'(deny[e] ? BAD : WRITING);
+                OP_START, OP_GUARD: writer_value[e] = entry_t'(dropped[e] ? BAD : WRITING);
                 OP_END_GOOD:        writer_value[e] = entry_t'(dropped[e] ? BAD : COMPLETE);
                 default:            writer_value[e] = BAD;
             endcase
@@ -229,8 +234,9 @@ module slot_table
     logic        writer_eye_q;
     logic [31:0] writer_count_q;
     logic [31:0] writer_next_q;
-    logic        deny_q;
-    logic        guard_q;
+    logic        near_q;
+    logic        guarded_q;
+    logic [1:0]  reached_q;
     logic        dropped_q;
     logic [1:0]  writing_q;
     logic        found_q;
@@ -289,8 +295,10 @@ module slot_table
         writer_eye_q   <= eye;
         writer_count_q <= writer_count[eye];
         writer_next_q  <= writer_next[eye];
-        deny_q         <= deny[eye];
-        guard_q        <= guard[eye];
+        near_q         <= near[eye];
+        guarded_q      <= take_writer && near[eye] &&
+                          (writer_op[eye] == OP_START || writer_op[eye] == OP_GUARD);
+        reached_q      <= reached;
         dropped_q      <= dropped[eye];
         writing_q      <= writing;
         entry_value_q  <= entry_t'(take_control ? FREE : writer_value[eye]);
@@ -304,6 +312,12 @@ module slot_table
     end
 
     wire select_q = update_op == OP_SELECT && found_q;
+
+    // Guard of the writer request in the update stage
+    wire line_reached = reached_q[writer_eye_q];
+    wire guard_q      = near_q && line_reached;
+    wire deny_q       = guard_q || dropped_q;
+    wire guard_bad    = guarded_q && line_reached;
 
     // ---------------------------------------------------------------------
     // Field writes
@@ -430,7 +444,8 @@ module slot_table
             for (int t = 0; t < 3; t++)
                 if (t != s && best_q[t] && newer[s][t] && !succ[s][t]) after_best = 1'b1;
             for (int e = 0; e < 2; e++)
-                state_next[s][e] = entry_t'(entry_write_q[s][e] ? entry_value_q : state[s][e]);
+                state_next[s][e] = entry_t'(!entry_write_q[s][e] ? state[s][e] :
+                                            guard_bad ? BAD : entry_value_q);
             same_next[s] = count_write_q[s][0] ? equal_right[s] :
                            count_write_q[s][1] ? equal_left[s]  : same[s];
             if (select_q)                 fresh_next[s] = after_best;

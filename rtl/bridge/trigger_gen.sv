@@ -30,8 +30,10 @@ module trigger_gen #(
 
     // Cycles that a frame start spends between the FV pin and the head of
     // the frame intake: three PCLK cycles at the slowest clock that the
-    // watchdog accepts, and the FIFO pointer synchronizer and read.
-    localparam int ALLOWANCE = 4 * ((CLOCK_TIMEOUT + 255) / 256) + 8;
+    // watchdog accepts, and the FIFO pointer synchronizer and read. Two
+    // more cover the pin stages, because TRIG rises two cycles after the
+    // window opens and the window is specified from TRIG.
+    localparam int ALLOWANCE = 4 * ((CLOCK_TIMEOUT + 255) / 256) + 8 + 2;
 
     // ---------------------------------------------------------------------
     // Period
@@ -88,18 +90,31 @@ module trigger_gen #(
     // Trigger pins
     // ---------------------------------------------------------------------
 
+    // The pulse is formed in pulse_high and passes one more register per
+    // pin before the pin register. The pins are on the far side of the
+    // device, and the stages give the placer flops to bridge the distance
+    // with. A pin rises three cycles after trigger.
     logic [PW-1:0] pulse;
+    logic          pulse_high;
+    logic          trig_l_stage;
+    logic          trig_r_stage;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            pulse  <= '0;
-            trig_l <= 1'b0;
-            trig_r <= 1'b0;
+            pulse        <= '0;
+            pulse_high   <= 1'b0;
+            trig_l_stage <= 1'b0;
+            trig_r_stage <= 1'b0;
+            trig_l       <= 1'b0;
+            trig_r       <= 1'b0;
         end else begin
             if (trigger)           pulse <= PW'(PULSE_CYCLES);
             else if (pulse != '0)  pulse <= pulse - 1'b1;
-            trig_l <= trigger || pulse > PW'(1);
-            trig_r <= trigger || pulse > PW'(1);
+            pulse_high   <= trigger || pulse > PW'(1);
+            trig_l_stage <= pulse_high;
+            trig_r_stage <= pulse_high;
+            trig_l       <= trig_l_stage;
+            trig_r       <= trig_r_stage;
         end
     end
 
@@ -107,8 +122,8 @@ module trigger_gen #(
     // Latency window
     // ---------------------------------------------------------------------
 
-    // The window of a trigger opens in the cycle after it, together with
-    // the TRIG pins, and stays open for the limit plus the allowance.
+    // The window of a trigger opens in the cycle after it, two cycles ahead
+    // of the TRIG pins, and stays open for the limit plus the allowance.
     // window_close marks the last cycle of a window, which is the cycle of
     // the next trigger if that comes first. A preset command shuts the
     // window at once without window_close, so that no frame start is

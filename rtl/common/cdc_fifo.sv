@@ -42,11 +42,13 @@ module cdc_fifo #(
     logic      w_settle;
     logic      flush_req;
     logic      flush_req_sync;
-    logic [AW:0] w_bin;
+    logic [AW-1:0] w_addr;
     logic [AW:0] w_gray;
     logic [AW:0] r_gray;
     logic [AW:0] r_gray_sync;
-    logic [AW:0] w_gray_next;
+    logic [AW:0] w_bin_ahead;
+    logic [AW:0] w_gray_ahead;
+    logic [AW:0] full_gray;
     logic      w_full;
     logic      w_push;
 
@@ -100,24 +102,35 @@ module cdc_fifo #(
     // The pointers have no asynchronous reset. A domain reset on one side
     // must never move a pointer that the other side is still comparing, so
     // both are cleared only by the handshake.
+    // The pointer one ahead is kept in registers, so a push only selects
+    // between two stored values and no incrementer lies before the compare.
     always_ff @(posedge wclk) begin
         if (w_clear) begin
-            w_bin  <= '0;
-            w_gray <= '0;
+            w_addr       <= '0;
+            w_gray       <= '0;
+            w_bin_ahead  <= (AW + 1)'(1);
+            w_gray_ahead <= to_gray((AW + 1)'(1));
         end else if (w_push) begin
-            w_bin  <= w_bin + 1'b1;
-            w_gray <= to_gray(w_bin + 1'b1);
+            w_addr       <= w_bin_ahead[AW-1:0];
+            w_gray       <= w_gray_ahead;
+            w_bin_ahead  <= w_bin_ahead + 1'b1;
+            w_gray_ahead <= to_gray(w_bin_ahead + 1'b1);
         end
     end
 
     // The full flag is registered from the next pointer to keep the compare
-    // out of the writer's paths. Against the read pointer of the cycle before
-    // it can fall one cycle late, never rise late. It needs no reset, because
-    // the state holds w_ready low until the handshake is done.
-    assign w_gray_next = w_clear ? '0 : w_push ? to_gray(w_bin + 1'b1) : w_gray;
+    // out of the writer's paths. Both compares start at registers and the
+    // push only selects one. Against the read pointer of the cycle before
+    // the flag can fall one cycle late, never rise late. It needs no reset,
+    // because the state holds w_ready low until the handshake is done.
+    assign full_gray = {~r_gray_sync[AW:AW-1], r_gray_sync[AW-2:0]};
+
+    wire full_held   = w_gray == full_gray;
+    wire full_pushed = w_gray_ahead == full_gray;
+    wire full_clear  = full_gray == '0;
 
     always_ff @(posedge wclk)
-        w_full <= w_gray_next == {~r_gray_sync[AW:AW-1], r_gray_sync[AW-2:0]};
+        w_full <= w_clear ? full_clear : w_push ? full_pushed : full_held;
 
     // ---------------------------------------------------------------------
     // Read side
@@ -225,7 +238,7 @@ module cdc_fifo #(
     ) u_ram (
         .wclk    (wclk),
         .w_en    (w_push),
-        .w_addr  (w_bin[AW-1:0]),
+        .w_addr  (w_addr),
         .w_data  (w_data),
         .rclk    (rclk),
         .r_en    (r_pop),

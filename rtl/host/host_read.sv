@@ -340,25 +340,57 @@ module host_read
     wire [7:0] verdict = (trace_running || trace_arm) ? ST_BUSY : ST_OK;
     wire [11:0] bursts = 12'((17'(next_address[4:0]) + 17'(next_count) + 17'd31) >> 5);
 
+    logic        entry_valid;
+    logic [35:0] entry_data;
+
     always_comb begin
-        w_valid = 1'b0;
-        w_data  = {sys_id, K_WORD, rd_data};
+        entry_valid = 1'b0;
+        entry_data  = {sys_id, K_WORD, rd_data};
         case (sys_state)
             S_STATUS: begin
-                w_valid = 1'b1;
-                w_data  = {sys_id, K_STATUS, 24'd0, verdict};
+                entry_valid = 1'b1;
+                entry_data  = {sys_id, K_STATUS, 24'd0, verdict};
             end
             S_READ: begin
-                w_valid = push_word;
-                w_data  = {sys_id, last_word ? K_LAST : K_WORD, rd_data};
+                entry_valid = push_word;
+                entry_data  = {sys_id, last_word ? K_LAST : K_WORD, rd_data};
             end
             S_END: begin
-                w_valid = 1'b1;
-                w_data  = {sys_id, K_END, 24'd0, ST_BUSY};
+                entry_valid = 1'b1;
+                entry_data  = {sys_id, K_END, 24'd0, ST_BUSY};
             end
             default: ;
         endcase
     end
+
+    // FIFO entry stage. Entries reach the FIFO from this register, so the
+    // read data and the state decode never share a cycle with the FIFO's
+    // pointer compare. A word finds the stage free, because the credits
+    // keep room in the FIFO for every burst requested. Status and end
+    // entries wait for it.
+    wire entry_free = !w_valid || w_ready;
+
+    always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+        if (!sys_rst_n) begin
+            w_valid <= 1'b0;
+            w_data  <= '0;
+        end else if (entry_free) begin
+            w_valid <= entry_valid;
+            w_data  <= entry_data;
+        end
+    end
+
+    // The start of a read is decided a cycle ahead in the same way. In
+    // S_IDLE the engine stays idle and pending stays set, and a new bundle
+    // taken in the acting cycle cancels the start, which is decided again.
+    logic begin_due;
+    logic request_due;
+
+    wire begin_ok    = sys_state == S_IDLE && pending && !taken && engine_idle && !begin_due;
+    wire begin_read  = begin_due && !taken;
+    wire request_ok  = sys_state == S_READ && engine_idle && !request_due &&
+                       bursts_left != '0 && pace == '0 && credit_sync != used;
+    wire may_request = request_due && !pending && active_sync && !trace_arm;
 
     // A new request or a withdrawn one ends the read in progress. Its
     // bursts still complete and their words are dropped. The skip and word
@@ -387,7 +419,8 @@ module host_read
                 next_count   <= bundle_count;
             end
 
-            if (req_valid && req_ready) begin
+            // Counted when the request is raised, from registered terms
+            if (may_request) begin
                 burst_addr  <= burst_addr + 1'b1;
                 bursts_left <= bursts_left - 1'b1;
             end
@@ -402,7 +435,7 @@ module host_read
             end
 
             case (sys_state)
-                S_IDLE: if (pending && !taken && engine_idle) begin
+                S_IDLE: if (begin_read) begin
                     sys_state      <= S_STATUS;
                     pending        <= 1'b0;
                     sys_id         <= next_id;
@@ -415,7 +448,7 @@ module host_read
                     one_word       <= next_count == 16'd1;
                 end
 
-                S_STATUS: if (w_ready) begin
+                S_STATUS: if (entry_free) begin
                     if (verdict == ST_OK) sys_state <= S_READ;
                     else                  sys_state <= S_IDLE;
                 end
@@ -426,7 +459,7 @@ module host_read
                     else if (pending || !active_sync)  sys_state <= S_IDLE;
                 end
 
-                S_END: if (w_ready) sys_state <= S_IDLE;
+                S_END: if (entry_free) sys_state <= S_IDLE;
 
                 default: sys_state <= S_IDLE;
             endcase
@@ -446,14 +479,10 @@ module host_read
     // towards a request, except the three that end the read, and these are
     // checked again at the request. A due decision is never followed by
     // another, so a request is not raised twice.
-    logic request_due;
-
-    wire request_ok  = sys_state == S_READ && engine_idle && !request_due &&
-                       bursts_left != '0 && pace == '0 && credit_sync != used;
-    wire may_request = request_due && !pending && active_sync && !trace_arm;
 
     always_ff @(posedge clk_sys or negedge sys_rst_n) begin
         if (!sys_rst_n) begin
+            begin_due   <= 1'b0;
             request_due <= 1'b0;
             req_valid   <= 1'b0;
             req_addr    <= '0;
@@ -461,11 +490,12 @@ module host_read
             burst_words <= '0;
             pace        <= '0;
         end else begin
+            begin_due   <= begin_ok;
             request_due <= request_ok;
 
             if (pace != '0) pace <= pace - 1'b1;
 
-            if (sys_state == S_IDLE && pending && !taken && engine_idle) used <= '0;
+            if (begin_read) used <= '0;
 
             if (may_request) begin
                 req_valid <= 1'b1;

@@ -120,6 +120,25 @@ module i2c_master (
 
     wire accept = cmd_valid && !busy;
 
+    // The command is copied on accept, with the status, and the sequencer
+    // starts from the copy a cycle later, because the command comes from
+    // the register file, which can sit far from the pins.
+    logic launch, launch_start, launch_byte;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            launch       <= 1'b0;
+            launch_start <= 1'b0;
+            launch_byte  <= 1'b0;
+        end else begin
+            launch <= accept;
+            if (accept) begin
+                launch_start <= cmd_start;
+                launch_byte  <= cmd_write || cmd_read;
+            end
+        end
+    end
+
     // Decision at the end of a phase: another low phase, the end of the
     // command with SCL held, or a release of both lines
     logic  go_low, go_hold, go_free, go_start, go_release;
@@ -139,11 +158,11 @@ module i2c_master (
 
         case (state)
             IDLE: begin
-                if (accept && cmd_start && !owned) begin
+                if (launch && launch_start && !owned) begin
                     go_free = 1'b1;
-                end else if (accept) begin
+                end else if (launch) begin
                     go_low  = 1'b1;
-                    go_kind = kind_t'(cmd_start ? START : cmd_write || cmd_read ? BIT : STOP);
+                    go_kind = kind_t'(launch_start ? START : launch_byte ? BIT : STOP);
                 end
             end
 
@@ -205,7 +224,7 @@ module i2c_master (
     // every phase whatever comes next, which keeps the phase decision out
     // of its enable.
     wire        high_entry   = state == RISE && scl_seen;
-    wire        load         = accept || last || high_entry;
+    wire        load         = launch || last || high_entry;
     wire        long_high    = high_entry ? kind == START || kind == STOP : kind == CLEAR && sda_seen;
     wire [16:0] load_value   = high_entry && !long_high ? high_load :
                                long_high && state != IDLE ? condition_load : low_load;

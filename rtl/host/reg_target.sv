@@ -40,6 +40,8 @@ module reg_target
     logic                seen_req;
     logic [TAG_BITS-1:0] seen_tag;
     logic [1:0]          read_wait;
+    logic                tag_new;
+    logic                tag_moved;
 
     // ---------------------------------------------------------------------
     // Request synchronizers
@@ -80,10 +82,39 @@ module reg_target
         end
     end
 
+    // Under 'stable' the sample equals the previous one, so the decisions
+    // read the previous sample, and its compares with the held and the
+    // current tag are registered from the sample a cycle earlier. The held
+    // tag never changes once valid, and a tag just taken compares equal.
     wire stable   = warm[2] && (req_sync == req_prev) && (tag_sync == tag_prev);
-    wire seen_low = stable && !req_sync;
-    wire seen_new = stable && req_sync && held_valid && (tag_sync != held_tag);
-    wire accept   = stable && req_sync && ((state == T_IDLE) || (state == T_BLOCK && seen_new));
+    wire seen_low = stable && !req_prev;
+    wire waiting  = state == T_IDLE || state == T_BLOCK;
+    wire accept   = stable && req_prev && (state == T_IDLE || (state == T_BLOCK && tag_new));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_new   <= 1'b0;
+            tag_moved <= 1'b0;
+        end else begin
+            tag_new   <= held_valid && (tag_sync != held_tag);
+            tag_moved <= !accept && (tag_sync != current_tag);
+        end
+    end
+
+    // The bundled fields are taken in every cycle that could accept, which
+    // gives the same value as taking them on accept and keeps the accept
+    // decision off their enables.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            acc_offset <= '0;
+            acc_write  <= 1'b0;
+            acc_wdata  <= '0;
+        end else if (waiting) begin
+            acc_offset <= bus_req.offset;
+            acc_write  <= bus_req.write;
+            acc_wdata  <= bus_req.wdata;
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Handshake
@@ -100,9 +131,6 @@ module reg_target
             seen_tag    <= '0;
             wr_en       <= 1'b0;
             read_wait   <= '0;
-            acc_offset  <= '0;
-            acc_write   <= 1'b0;
-            acc_wdata   <= '0;
         end else begin
             wr_en <= 1'b0;
 
@@ -112,9 +140,6 @@ module reg_target
                 current_tag <= tag_sync;
                 seen_req    <= 1'b1;
                 seen_tag    <= tag_sync;
-                acc_offset  <= bus_req.offset;
-                acc_write   <= bus_req.write;
-                acc_wdata   <= bus_req.wdata;
             end else begin
                 case (state)
                     T_BLOCK: begin
@@ -155,7 +180,7 @@ module reg_target
                             seen_req <= 1'b0;
                             seen_tag <= tag_sync;
                             wr_en    <= acc_write && commit_sync && !error;
-                        end else if (stable && tag_sync != current_tag) begin
+                        end else if (stable && tag_moved) begin
                             state <= T_IDLE;
                             ack   <= 1'b0;
                         end

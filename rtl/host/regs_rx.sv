@@ -32,7 +32,7 @@ module regs_rx
     logic        clear_counters;
     logic [31:0] count [4];
 
-    reg_target #(.READ_CYCLES(2)) u_target (
+    reg_target #(.READ_CYCLES(3)) u_target (
         .clk        (clk),
         .rst_n      (rst_n),
         .bus_req    (bus_req),
@@ -83,28 +83,56 @@ module regs_rx
     // Reads
     // ---------------------------------------------------------------------
 
-    // Registered for 167 MHz, as in the clk_tx file
+    // Two registered steps, as in the clk_tx file
+    localparam int READABLE = 7;
+
+    logic [READABLE-1:0]       read_select;
+    logic [READABLE-1:0][31:0] read_values;
+    logic                      read_write;
+    logic                      read_free;
+    logic                      read_only;
+    logic [31:0]               register_value;
+    wire  [4:0]                at = offset[4:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select <= '0;
+            read_write  <= 1'b0;
+            read_free   <= 1'b0;
+            read_only   <= 1'b0;
+        end else begin
+            read_select <= {at == 5'h13, at == 5'h12, at == 5'h11, at == 5'h10,
+                            at == 5'h05, at == 5'h04, at == 5'h00};
+            read_write  <= write;
+            case (offset)
+                10'h000, 10'h001, 10'h005:                   {read_free, read_only} <= 2'b10;
+                10'h004, 10'h010, 10'h011, 10'h012, 10'h013: {read_free, read_only} <= 2'b01;
+                default:                                     {read_free, read_only} <= 2'b00;
+            endcase
+        end
+    end
+
+    // Values in the order of read_select, highest offset first
+    assign read_values = {
+        count[3], count[2], count[1], count[0],
+        {30'd0, sticky},
+        {28'd0, duplex, speed, link},
+        scratch
+    };
+
+    always_comb begin
+        register_value = '0;
+        for (int i = 0; i < READABLE; i++)
+            if (read_select[i]) register_value |= read_values[i];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
             bad   <= 1'b0;
         end else begin
-            case (offset[4:0])
-                5'h00:   rdata <= scratch;
-                5'h04:   rdata <= {28'd0, duplex, speed, link};
-                5'h05:   rdata <= {30'd0, sticky};
-                5'h10:   rdata <= count[0];
-                5'h11:   rdata <= count[1];
-                5'h12:   rdata <= count[2];
-                5'h13:   rdata <= count[3];
-                default: rdata <= '0;
-            endcase
-
-            case (offset)
-                10'h000, 10'h001, 10'h005:                   bad <= 1'b0;
-                10'h004, 10'h010, 10'h011, 10'h012, 10'h013: bad <= write;
-                default:                                     bad <= 1'b1;
-            endcase
+            rdata <= register_value;
+            bad   <= !read_free && (!read_only || read_write);
         end
     end
 

@@ -139,6 +139,22 @@ module regs_sys
     // Writes
     // ---------------------------------------------------------------------
 
+    // The clamps compare the write data a cycle ahead. The target changes
+    // the data only while it waits for a request, never in the cycle
+    // before wr_en, so the compare always sees the data of the write.
+    logic latency_over;
+    logic post_over;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            latency_over <= 1'b0;
+            post_over    <= 1'b0;
+        end else begin
+            latency_over <= wdata > LATENCY_MAX;
+            post_over    <= wdata > POST_MAX;
+        end
+    end
+
     wire write_control = wr_en && offset == 10'h001;
     wire write_sticky  = wr_en && offset == 10'h005;
     wire write_i2c     = wr_en && offset == 10'h031;
@@ -164,7 +180,7 @@ module regs_sys
             case (offset)
                 10'h000: scratch            <= wdata;
                 10'h008: cfg_trigger_period <= wdata;
-                10'h009: cfg_latency_limit  <= (wdata > LATENCY_MAX) ? LATENCY_MAX : wdata;
+                10'h009: cfg_latency_limit  <= latency_over ? LATENCY_MAX : wdata;
                 10'h00A: cfg_trigger_enable <= wdata[0];
                 10'h00C: cfg_trigger_preset <= wdata;
                 10'h030: begin
@@ -175,7 +191,7 @@ module regs_sys
                 10'h039: cfg_mdio_data      <= wdata[15:0];
                 10'h03B: cfg_phy_reset      <= wdata[0];
                 10'h042: cfg_trace_trigger  <= wdata[5:0];
-                10'h044: cfg_trace_post_count <= (wdata > POST_MAX) ? POST_MAX[23:0] : wdata[23:0];
+                10'h044: cfg_trace_post_count <= post_over ? POST_MAX[23:0] : wdata[23:0];
                 10'h049: cfg_trace_events   <= wdata[0];
                 default: ;
             endcase
@@ -272,10 +288,23 @@ module regs_sys
         .value       (stat)
     );
 
+    // The wait is registered with its grant first, as the counters
+    // register their events, so the route from the arbiter and the carry
+    // chain of the compare never share one cycle.
+    logic        wait_granted;
+    logic [15:0] wait_sample;
+
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)                                    wait_max <= '0;
-        else if (clear_stats)                          wait_max <= '0;
-        else if (|sdram_grant && sdram_wait > wait_max) wait_max <= sdram_wait;
+        if (!rst_n) begin
+            wait_granted <= 1'b0;
+            wait_sample  <= '0;
+            wait_max     <= '0;
+        end else begin
+            wait_granted <= |sdram_grant && !clear_stats;
+            wait_sample  <= sdram_wait;
+            if (clear_stats)                                 wait_max <= '0;
+            else if (wait_granted && wait_sample > wait_max) wait_max <= wait_sample;
+        end
     end
 
     // ---------------------------------------------------------------------
@@ -287,7 +316,9 @@ module regs_sys
     // first level is registered, and the target waits two extra cycles. The
     // value is selected by the low offset bits, since an error carries no
     // value. The register select is decoded into the first level as one
-    // flag per register, which leaves a plain AND-OR for the second.
+    // flag per register, which leaves a plain AND-OR for the second. The
+    // ranges of the counter banks are decoded from bit patterns, because
+    // their compares were mapped to carry chains.
     localparam int READABLE = 24;
 
     logic [OFFSET_BITS-1:0]    read_offset;
@@ -299,8 +330,11 @@ module regs_sys
     logic                      read_counters;
     logic                      read_stats;
     logic                      read_bad;
-    wire                       in_counters = read_offset >= 10'h010 && read_offset <= 10'h01B;
-    wire                       in_stats    = read_offset >= 10'h020 && read_offset <= 10'h028;
+    wire [3:0]                 bank_index  = read_offset[3:0];
+    wire                       count_in    = !(bank_index[3] && bank_index[2]);
+    wire                       stat_in     = !bank_index[3] || bank_index[2:0] == 3'd0;
+    wire                       in_counters = read_offset[9:4] == 6'h01 && count_in;
+    wire                       in_stats    = read_offset[9:4] == 6'h02 && stat_in;
     wire [6:0]                 at          = offset[6:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -374,8 +408,8 @@ module regs_sys
                 10'h04A:                            read_bad <= read_write;
                 default: read_bad <= in_counters || in_stats ? read_write : 1'b1;
             endcase
-            count_read <= (read_offset[3:0] < 4'd12) ? count[read_offset[3:0]] : '0;
-            stat_read  <= (read_offset[3:0] < 4'd9)  ? stat[read_offset[3:0]]  : '0;
+            count_read    <= count_in ? count[bank_index] : '0;
+            stat_read     <= stat_in  ? stat[bank_index]  : '0;
             register_read <= register_value;
         end
     end

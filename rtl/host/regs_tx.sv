@@ -40,7 +40,7 @@ module regs_tx
     logic        clear_counters;
     logic [31:0] count [7];
 
-    reg_target #(.READ_CYCLES(2)) u_target (
+    reg_target #(.READ_CYCLES(3)) u_target (
         .clk        (clk),
         .rst_n      (rst_n),
         .bus_req    (bus_req),
@@ -112,41 +112,70 @@ module regs_tx
 
     // The value is selected by the low offset bits alone and the full
     // offset only decides the error, since an error response carries no
-    // value. Both are registered for 167 MHz, and the target waits one
-    // extra cycle for them.
+    // value. The select is registered as one flag per register and the
+    // error as two classes, which leaves a plain AND-OR for the second
+    // step. The target waits two extra cycles for them.
+    localparam int READABLE = 17;
+
+    logic [READABLE-1:0]       read_select;
+    logic [READABLE-1:0][31:0] read_values;
+    logic                      read_write;
+    logic                      read_free;
+    logic                      read_only;
+    logic [31:0]               register_value;
+    wire  [4:0]                at = offset[4:0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_select <= '0;
+            read_write  <= 1'b0;
+            read_free   <= 1'b0;
+            read_only   <= 1'b0;
+        end else begin
+            read_select <= {
+                at == 5'h16, at == 5'h15, at == 5'h14, at == 5'h13, at == 5'h12, at == 5'h11,
+                at == 5'h10, at == 5'h0E, at == 5'h0D, at == 5'h0C, at == 5'h0B, at == 5'h0A,
+                at == 5'h09, at == 5'h08, at == 5'h05, at == 5'h04, at == 5'h00
+            };
+            read_write <= write;
+            case (offset)
+                10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00B,
+                10'h00C, 10'h00D, 10'h00E:                   {read_free, read_only} <= 2'b10;
+                10'h004, 10'h010, 10'h011, 10'h012, 10'h013,
+                10'h014, 10'h015, 10'h016:                   {read_free, read_only} <= 2'b01;
+                default:                                     {read_free, read_only} <= 2'b00;
+            endcase
+        end
+    end
+
+    // Values in the order of read_select, highest offset first
+    assign read_values = {
+        count[6], count[5], count[4], count[3], count[2], count[1], count[0],
+        {16'd0, cfg_dest_mac[47:32]},
+        cfg_dest_mac[31:0],
+        cfg_dest_ip,
+        {cfg_udp_dest, cfg_udp_source},
+        cfg_ip,
+        {16'd0, cfg_mac[47:32]},
+        cfg_mac[31:0],
+        {30'd0, sticky},
+        {30'd0, rx_clock, link_up},
+        scratch
+    };
+
+    always_comb begin
+        register_value = '0;
+        for (int i = 0; i < READABLE; i++)
+            if (read_select[i]) register_value |= read_values[i];
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= '0;
             bad   <= 1'b0;
         end else begin
-            case (offset[4:0])
-                5'h00:   rdata <= scratch;
-                5'h04:   rdata <= {30'd0, rx_clock, link_up};
-                5'h05:   rdata <= {30'd0, sticky};
-                5'h08:   rdata <= cfg_mac[31:0];
-                5'h09:   rdata <= {16'd0, cfg_mac[47:32]};
-                5'h0A:   rdata <= cfg_ip;
-                5'h0B:   rdata <= {cfg_udp_dest, cfg_udp_source};
-                5'h0C:   rdata <= cfg_dest_ip;
-                5'h0D:   rdata <= cfg_dest_mac[31:0];
-                5'h0E:   rdata <= {16'd0, cfg_dest_mac[47:32]};
-                5'h10:   rdata <= count[0];
-                5'h11:   rdata <= count[1];
-                5'h12:   rdata <= count[2];
-                5'h13:   rdata <= count[3];
-                5'h14:   rdata <= count[4];
-                5'h15:   rdata <= count[5];
-                5'h16:   rdata <= count[6];
-                default: rdata <= '0;
-            endcase
-
-            case (offset)
-                10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00B,
-                10'h00C, 10'h00D, 10'h00E:                   bad <= 1'b0;
-                10'h004, 10'h010, 10'h011, 10'h012, 10'h013,
-                10'h014, 10'h015, 10'h016:                   bad <= write;
-                default:                                     bad <= 1'b1;
-            endcase
+            rdata <= register_value;
+            bad   <= !read_free && (!read_only || read_write);
         end
     end
 

@@ -116,18 +116,26 @@ module net_framer
     logic        landed;
     logic [35:0] landing;
     logic        entry_valid;
-    logic [35:0] entry;
+    logic [31:0] entry;
     logic        consume;
-    logic        row_in_order;
     logic        row_zero;
     logic        segment_last;
+    logic        entry_pixels;
+    logic        entry_end;
+    logic        entry_row;
+    logic        entry_head;
+    logic        entry_match;
+    logic        entry_broken;
+    logic        entry_abort;
+    logic        entry_lost;
+    logic        entry_same;
 
     // An entry moves on only into an empty entry register, so the decode
     // does not drive the entry enables. The landing register fills at most
     // every third cycle, so this costs a cycle only after a wait for the
-    // queue. The row compares are taken from the landing register, which
-    // is exact because next_row changes only at END or ROW and an accepted
-    // ROW always follows a HEAD.
+    // queue. The entry is decoded from the landing register as it moves,
+    // which is exact because the record state changes only when an entry
+    // is taken, so it holds from the move until the entry is consumed.
     wire move = landed && !entry_valid;
 
     assign fifo_ready = !landed && !caught_valid;
@@ -145,18 +153,7 @@ module net_framer
         end
     end
 
-    always_ff @(posedge clk) begin
-        caught <= fifo_data;
-        if (caught_valid) landing <= caught;
-        if (move) begin
-            entry        <= landing;
-            row_in_order <= landing[9:0] == next_row;
-            row_zero     <= landing[9:0] == 10'd0;
-        end
-    end
-
-    wire [3:0]  kind = entry[35:32];
-    wire [31:0] data = entry[31:0];
+    wire [3:0] kind = landing[35:32];
 
     wire pixels_ok  = kind == ENTRY_PIXELS && expect_kind == EXPECT_PIXELS;
     wire end_ok     = kind == ENTRY_END && expect_kind == EXPECT_END;
@@ -166,26 +163,52 @@ module net_framer
 
     // Any entry that breaks the record grammar closes the open frame, and a
     // stray entry outside a record is harmless only while no frame is open.
-    wire fits   = pixels_ok || end_ok || row_ok || starts_ok;
-    wire broken = !fits && (expect_kind != EXPECT_HEAD || open);
+    wire fits      = pixels_ok || end_ok || row_ok || starts_ok;
+    wire broken    = !fits && (expect_kind != EXPECT_HEAD || open);
+    wire row_match = open && same_frame && landing[9:0] == next_row;
 
-    wire segment_done = pixels_ok && half && segment_last;
-    wire row_match    = open && same_frame && row_in_order;
+    // An ABORT entry closes the open frame whatever its count. It can be a
+    // later frame than the aborted one only after refused entries, and that
+    // frame is then lost as well.
+    wire abort_open = broken || (row_ok && !row_match && open) ||
+                      ((kind == ENTRY_ABORT || kind == ENTRY_RESTART) && open);
+
+    always_ff @(posedge clk) begin
+        caught <= fifo_data;
+        if (caught_valid) landing <= caught;
+        if (move) begin
+            entry        <= landing[31:0];
+            row_zero     <= landing[9:0] == 10'd0;
+            entry_pixels <= pixels_ok;
+            entry_end    <= end_ok;
+            entry_row    <= row_ok;
+            entry_head   <= kind == ENTRY_HEAD;
+            entry_match  <= row_match;
+            entry_broken <= broken;
+            entry_abort  <= abort_open && open;
+            entry_lost   <= (broken || (row_ok && !row_match)) && open;
+            entry_same   <= landing[31:0] == open_count;
+        end
+    end
+
+    wire [31:0] data = entry;
+
+    wire segment_done = entry_pixels && half && segment_last;
     wire row_opens    = row_zero && cfg_enable;
 
     // Every entry except a pixel word inside a segment may push one queue
     // entry, so it waits for a free slot.
-    wire may_push = !pixels_ok || segment_done;
+    wire may_push = !entry_pixels || segment_done;
     wire go       = entry_valid && (!may_push || queue_free);
 
-    assign consume = go && (!pixels_ok || half);
+    assign consume = go && (!entry_pixels || half);
 
     // Buffer writes are registered, so the decode stays off the SRAM pins.
     // A word is read at the earliest when its queue entry has reached the
     // MAC, several cycles after the write.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) buffer_we <= 1'b0;
-        else        buffer_we <= go && pixels_ok;
+        else        buffer_we <= go && entry_pixels;
     end
 
     always_ff @(posedge clk) begin
@@ -197,20 +220,13 @@ module net_framer
     // Queue entries
     // ---------------------------------------------------------------------
 
-    // An ABORT entry closes the open frame whatever its count. It can be a
-    // later frame than the aborted one only after refused entries, and that
-    // frame is then lost as well.
-    wire abort_open = broken || (row_ok && !row_match && open) ||
-                      ((kind == ENTRY_ABORT || kind == ENTRY_RESTART) && open);
-    wire abort_now  = abort_open && open;
-
     // Queue entry fields
-    assign push = go && (abort_now || segment_done || end_ok);
+    assign push = go && (entry_abort || segment_done || entry_end);
 
     always_comb begin
-        push_entry.abort_frame  = abort_now;
-        push_entry.end_of_frame = end_ok && data[0];
-        push_entry.segment      = end_ok;
+        push_entry.abort_frame  = entry_abort;
+        push_entry.end_of_frame = entry_end && data[0];
+        push_entry.segment      = entry_end;
         push_entry.row          = row_number;
         push_entry.count        = open_count;
     end
@@ -219,16 +235,13 @@ module net_framer
     // Record state
     // ---------------------------------------------------------------------
 
-    // A row of the open frame is lost
-    wire row_broken = (broken || (row_ok && !row_match)) && open;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rows_broken <= '0;
             evt_overrun <= 1'b0;
         end else begin
-            evt_overrun <= go && row_broken;
-            if (row_broken && go) rows_broken <= rows_broken + 1'b1;
+            evt_overrun <= go && entry_lost;
+            if (entry_lost && go) rows_broken <= rows_broken + 1'b1;
         end
     end
 
@@ -247,7 +260,7 @@ module net_framer
             open_count     <= '0;
             next_row       <= '0;
         end else if (go) begin
-            if (pixels_ok) begin
+            if (entry_pixels) begin
                 half          <= !half;
                 word_count    <= word_count + 1'b1;
                 segment_last  <= word_count == CW'(SEGMENT - 2);
@@ -260,23 +273,23 @@ module net_framer
                 segment_last <= 1'b0;
 
                 // A cut record gives back its uncommitted words
-                if (broken) begin
+                if (entry_broken) begin
                     write_pointer <= commit_pointer;
                     expect_kind   <= EXPECT_HEAD;
                 end
-                if (abort_open) open <= 1'b0;
+                if (entry_abort) open <= 1'b0;
 
-                if (end_ok) begin
+                if (entry_end) begin
                     commit_pointer <= write_pointer;
                     next_row       <= next_row + 1'b1;
                     expect_kind    <= EXPECT_HEAD;
                     if (data[0]) open <= 1'b0;
                 end
 
-                if (row_ok) begin
+                if (entry_row) begin
                     row_number  <= data[9:0];
                     expect_kind <= EXPECT_HEAD;
-                    if (row_match) begin
+                    if (entry_match) begin
                         expect_kind <= EXPECT_PIXELS;
                     end else if (row_opens) begin
                         open        <= 1'b1;
@@ -286,9 +299,9 @@ module net_framer
                     end
                 end
 
-                if (kind == ENTRY_HEAD) begin
+                if (entry_head) begin
                     head_count  <= data;
-                    same_frame  <= data == open_count;
+                    same_frame  <= entry_same;
                     expect_kind <= EXPECT_ROW;
                 end
             end

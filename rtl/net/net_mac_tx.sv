@@ -128,10 +128,15 @@ module net_mac_tx
         end
     end
 
+    wire pick_status = want_status;
+    wire pick_queue  = !want_status && want_queue;
+    wire pick_arp    = !want_status && !want_queue && want_arp;
+    wire pick_data   = pick_queue && !queue_head.abort_frame;
+
     wire idle        = phase == PHASE_IDLE;
-    wire take_status = idle && want_status;
-    wire take_queue  = idle && !want_status && want_queue;
-    wire take_arp    = idle && !want_status && !want_queue && want_arp;
+    wire take_status = idle && pick_status;
+    wire take_queue  = idle && pick_queue;
+    wire take_arp    = idle && pick_arp;
     wire start       = take_status || take_queue || take_arp;
     wire take_data   = take_queue && !queue_head.abort_frame;
     wire take_abort  = take_queue && queue_head.abort_frame;
@@ -140,25 +145,29 @@ module net_mac_tx
     assign queue_pop    = take_queue;
     assign reply_pop    = take_arp;
 
+    // The fields follow the packet that would be chosen in every idle
+    // cycle, which leaves them the values of the cycle that starts the
+    // packet, as an enable on start would, and keeps the packet choice off
+    // the enables of the field flops.
     always_ff @(posedge clk) begin
-        if (start) begin
-            dst_mac        <= take_arp ? reply_mac : cfg_dest_mac;
+        if (idle) begin
+            dst_mac        <= pick_arp ? reply_mac : cfg_dest_mac;
             src_mac        <= cfg_mac;
             src_ip         <= cfg_ip;
-            dst_ip         <= take_arp ? reply_ip : cfg_dest_ip;
+            dst_ip         <= pick_arp ? reply_ip : cfg_dest_ip;
             src_port       <= cfg_udp_source;
             dst_port       <= cfg_udp_dest;
             identification <= next_identification;
-            trigger_count  <= take_status ? status_snapshot.trigger_count : queue_head.count;
-            row            <= take_data ? queue_head.row : 10'd0;
-            segment        <= take_data && queue_head.segment;
-            first_column   <= (take_data && queue_head.segment) ? 16'(SEGMENT) : 16'd0;
-            pixel_count    <= take_data ? 16'(SEGMENT) : 16'd0;
+            trigger_count  <= pick_status ? status_snapshot.trigger_count : queue_head.count;
+            row            <= pick_data ? queue_head.row : 10'd0;
+            segment        <= pick_data && queue_head.segment;
+            first_column   <= (pick_data && queue_head.segment) ? 16'(SEGMENT) : 16'd0;
+            pixel_count    <= pick_data ? 16'(SEGMENT) : 16'd0;
 
-            if (take_data) begin
+            if (pick_data) begin
                 ip_length  <= 16'(44 + DATA_BYTES);
                 udp_length <= 16'(24 + DATA_BYTES);
-            end else if (take_abort) begin
+            end else if (pick_queue) begin
                 ip_length  <= 16'd44;
                 udp_length <= 16'd24;
             end else begin
@@ -169,7 +178,7 @@ module net_mac_tx
             // Zero outside a status packet, which also gives the abort
             // packet its padding
             status_payload <= '0;
-            if (take_status)
+            if (pick_status)
                 status_payload <= {status_snapshot.flags, status_link_flags,
                                    status_snapshot.losses_left, status_snapshot.losses_right,
                                    status_snapshot.drops_left, status_snapshot.drops_right,
@@ -377,6 +386,8 @@ module net_mac_tx
     // word is chosen by a one-hot register, which keeps the select short.
     // An ARP reply shares word 0 and then moves to its own one-hot register.
     logic [6:0]  ahead;
+    logic        ahead_first;
+    logic        ahead_lane;
     logic [FIXED_WORDS-1:0] word_hot;
     logic [ARP_WORDS-1:0]   arp_hot;
     logic [63:0] fixed_pick;
@@ -395,15 +406,20 @@ module net_mac_tx
             fixed_pick |= {64{arp_hot[i]}} & arp[64*(ARP_WORDS-1-i) +: 64];
     end
 
+    // The word steps are decoded from the offset a cycle early, into
+    // ahead_first (ahead is 0x7F) and ahead_lane (a word's last byte), so
+    // that the counter's carry chain stays off the word registers.
     always_ff @(posedge clk) begin
-        ahead <= start ? 7'(-6) : ahead + 1'b1;
+        ahead       <= start ? 7'(-6) : ahead + 1'b1;
+        ahead_first <= !start && ahead == 7'h7E;
+        ahead_lane  <= !start && ahead[2:0] == 3'd6;
 
         if (start) begin
             word_hot <= '0;
             arp_hot  <= '0;
-        end else if (ahead == 7'h7F) begin
+        end else if (ahead_first) begin
             word_hot <= FIXED_WORDS'(1);
-        end else if (ahead[2:0] == 3'd7) begin
+        end else if (ahead_lane) begin
             word_hot <= is_arp ? '0 : word_hot << 1;
             arp_hot  <= {arp_hot[ARP_WORDS-2:0], is_arp && word_hot[0]};
         end
@@ -412,6 +428,21 @@ module net_mac_tx
         fixed_lane <= ahead[2:0];
         fixed_byte <= fixed_word[8*(7 - 32'(fixed_lane)) +: 8];
     end
+
+`ifndef SYNTHESIS
+    // The AND-OR above holds only while at most one word is selected. The
+    // selects have no reset and are cleared by the start of a packet. The
+    // check reads a named vector, because Icarus evaluates $onehot0 of a
+    // concatenation wrongly.
+    wire [FIXED_WORDS+ARP_WORDS-1:0] word_selects = {word_hot, arp_hot};
+
+    always_ff @(posedge clk) begin
+        if (phase != PHASE_IDLE)
+            assert ($onehot0(word_selects))
+            else $error("net_mac_tx: word_hot %b and arp_hot %b select more than one header word",
+                        word_hot, arp_hot);
+    end
+`endif
 
     logic [7:0] a_byte;
     out_t       a_kind;

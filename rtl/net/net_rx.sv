@@ -140,8 +140,11 @@ module net_rx
     // The delimiter clears the frame state. Every later byte with RX_DV is
     // counted, its offset in 'count', and run through the CRC. Each byte is
     // decoded into registers first, and the frame state takes it one cycle
-    // later.
+    // later. Every decoded offset but the last is below 64, which 'head'
+    // flags, so the decode reads only the low six bits of the count.
     wire frame_start = state == STATE_PREAMBLE && valid && !error && data == 8'hD5;
+    wire [5:0] low   = count[5:0];
+    logic      head;
 
     logic       check;
     logic [7:0] expected;
@@ -160,23 +163,23 @@ module net_rx
 
     // EtherType, ARP header and operation, then the target IP
     always_comb begin
-        check    = 1'b1;
+        check    = head;
         expected = 8'h00;
-        case (count)
-            11'd12:  expected = 8'h08;
-            11'd13:  expected = 8'h06;
-            11'd14:  expected = 8'h00;
-            11'd15:  expected = 8'h01;
-            11'd16:  expected = 8'h08;
-            11'd17:  expected = 8'h00;
-            11'd18:  expected = 8'h06;
-            11'd19:  expected = 8'h04;
-            11'd20:  expected = 8'h00;
-            11'd21:  expected = 8'h01;
-            11'd38:  expected = own_ip[31:24];
-            11'd39:  expected = own_ip[23:16];
-            11'd40:  expected = own_ip[15:8];
-            11'd41:  expected = own_ip[7:0];
+        case (low)
+            6'd12:   expected = 8'h08;
+            6'd13:   expected = 8'h06;
+            6'd14:   expected = 8'h00;
+            6'd15:   expected = 8'h01;
+            6'd16:   expected = 8'h08;
+            6'd17:   expected = 8'h00;
+            6'd18:   expected = 8'h06;
+            6'd19:   expected = 8'h04;
+            6'd20:   expected = 8'h00;
+            6'd21:   expected = 8'h01;
+            6'd38:   expected = own_ip[31:24];
+            6'd39:   expected = own_ip[23:16];
+            6'd40:   expected = own_ip[15:8];
+            6'd41:   expected = own_ip[7:0];
             default: check = 1'b0;
         endcase
     end
@@ -197,13 +200,19 @@ module net_rx
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= '0;
+            head  <= 1'b1;
             first <= 1'b0;
             take  <= 1'b0;
         end else begin
             first <= frame_start;
             take  <= in_frame;
-            if (frame_start)                count <= '0;
-            else if (in_frame && count != '1) count <= count + 1'b1;
+            if (frame_start) begin
+                count <= '0;
+                head  <= 1'b1;
+            end else if (in_frame && count != '1) begin
+                count <= count + 1'b1;
+                if (low == 6'h3F) head <= 1'b0;
+            end
         end
     end
 
@@ -213,10 +222,10 @@ module net_rx
         byte_mac         <= own_mac_byte;
         byte_expected    <= expected;
         byte_check       <= check;
-        byte_destination <= count < 11'd6;
-        byte_sender_mac  <= count >= 11'd22 && count < 11'd28;
-        byte_sender_ip   <= count >= 11'd28 && count < 11'd32;
-        byte_minimum     <= count == 11'(MIN_BYTES - 1);
+        byte_destination <= head && low[5:3] == 3'd0 && !(low[2] && low[1]);
+        byte_sender_mac  <= head && (low[5:1] == 5'b01011 || low[5:2] == 4'b0110);
+        byte_sender_ip   <= head && low[5:2] == 4'b0111;
+        byte_minimum     <= head && low == 6'(MIN_BYTES - 1);
         byte_maximum     <= count == 11'(MAX_BYTES);
     end
 

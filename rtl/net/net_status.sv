@@ -29,6 +29,13 @@ module net_status
 );
 
     localparam int TW = $clog2(TIMEOUT);
+    localparam int LW = TW / 2;
+    localparam int HW = TW - LW;
+
+    initial begin
+        if (TIMEOUT < 3)
+            $fatal(1, "net_status: TIMEOUT %0d below 3", TIMEOUT);
+    end
 
     // ---------------------------------------------------------------------
     // Capture in clk_sys
@@ -93,9 +100,17 @@ module net_status
 
     logic          fresh;
     logic          restart;
-    logic [TW-1:0] age;
+    logic [LW-1:0] age_low;
+    logic [HW-1:0] age_high;
+    logic          low_full;
+    logic          expired;
 
-    wire expired = age == TW'(TIMEOUT - 1);
+    // The age counts in two halves, the high half on the wrap of the low
+    // one. The wrap and the end are decoded a cycle early, into 'low_full'
+    // and 'expired', so the next count depends on neither a carry chain nor
+    // a compare of the whole age.
+    wire [TW-1:0] age         = {age_high, age_low};
+    wire          restart_age = arrived || expired;
 
     // The held word changed with the request, two synchronizer stages
     // before the event arrives here, and it holds until the handshake has
@@ -106,9 +121,16 @@ module net_status
             fresh      <= 1'b0;
             restart    <= 1'b1;
             status_due <= 1'b1;
-            age        <= '0;
+            age_low    <= '0;
+            age_high   <= '0;
+            low_full   <= 1'b0;
+            expired    <= 1'b0;
         end else begin
-            age <= (arrived || expired) ? '0 : age + 1'b1;
+            age_low  <= restart_age ? '0 : age_low + 1'b1;
+            low_full <= !restart_age && age_low == ~LW'(1);
+            expired  <= !arrived && age == TW'(TIMEOUT - 2);
+            if (restart_age)   age_high <= '0;
+            else if (low_full) age_high <= age_high + 1'b1;
             if (status_taken) begin
                 status_due <= 1'b0;
                 restart    <= 1'b0;

@@ -25,6 +25,8 @@ module sdram_arbiter #(
   logic [CLIENTS-1:0] first_masked;
   logic [CLIENTS-1:0] first_any;
   logic [CLIENTS-1:0] choice;
+  logic [CLIENTS-1:0] pick;
+  logic               picked;
   logic [CLIENTS-1:0] above_next;
   logic               seen_masked;
   logic               seen_any;
@@ -45,18 +47,34 @@ module sdram_arbiter #(
     choice = seen_masked ? first_masked : first_any;
   end
 
+  // The pick is registered, so only a flop and a gate lie between it and
+  // the grant registers. It lags the requests by a cycle, which only delays
+  // a request that has just risen. A granted request falls in the cycle
+  // after TAKE and the start moves only with a grant, both at least seven
+  // cycles ahead of the next decision, so the pick never names a request
+  // that has gone or uses an old start.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      pick   <= '0;
+      picked <= 1'b0;
+    end else begin
+      pick   <= choice;
+      picked <= |request;
+    end
+  end
+
   assign take_refresh = decide && refresh_due;
-  assign take_client  = decide && !refresh_due && |request;
-  assign winner       = take_client ? choice : '0;
+  assign take_client  = decide && !refresh_due && picked;
+  assign winner       = take_client ? pick : '0;
 
   // Rotate priority past the client just served
   always_comb begin
     passed = 1'b0;
     for (int i = 0; i < CLIENTS; i++) begin
       above_next[i] = passed;
-      passed        = passed || choice[i];
+      passed        = passed || pick[i];
     end
-    if (choice[CLIENTS-1]) above_next = '1;
+    if (pick[CLIENTS-1]) above_next = '1;
   end
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin

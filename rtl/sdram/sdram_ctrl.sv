@@ -104,6 +104,11 @@ module sdram_ctrl #(
   logic [CLIENTS-1:0]       grant;
   logic [3:0]               grant_column;
   logic [3:0]               command;
+  logic [1:0]               bank;
+  logic [12:0]              address;
+  logic                     mask;
+  logic [31:0]              dq_word;
+  logic                     dq_drive;
 
   logic [REFRESH_BITS-1:0]  refresh_count;
   logic [OWED_BITS-1:0]     refresh_owed;
@@ -126,7 +131,7 @@ module sdram_ctrl #(
   logic                     slot_column;
   logic [1:0]               slot_group;
 
-  logic [READ_LATENCY:0][CLIENTS-1:0] read_pipe;
+  logic [READ_LATENCY+1:0][CLIENTS-1:0] read_pipe;
   logic [31:0]              dq_capture;
   logic [31:0]              read_word;
   logic [CLIENTS-1:0][15:0] wait_count_client;
@@ -137,9 +142,10 @@ module sdram_ctrl #(
   // ---------------------------------------------------------------------------
 
   // Requests reach the arbiter through a register, which takes the
-  // clients' request logic out of the cycle of the decision. A request is
-  // seen one cycle after it rises. The granted one is cleared with
-  // req_ready, and the next decision comes only after TAKE and RUN.
+  // clients' request logic out of the cycle of the decision, and the
+  // arbiter registers its pick once more. A request is seen two cycles
+  // after it rises. The granted one is cleared with req_ready, and the
+  // next decision comes only after TAKE and RUN.
   logic [CLIENTS-1:0] request_seen;
 
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
@@ -223,7 +229,7 @@ module sdram_ctrl #(
 
   // The slot flags describe the cycle after the current one, so they are
   // registered from beat + 2. This keeps the beat adder and its compares off
-  // the paths into the pad registers.
+  // the paths into the command and data registers.
   assign ahead      = beat + 6'd2;
   assign ahead_word = 5'(ahead - 6'(T_RCD));
 
@@ -264,9 +270,9 @@ module sdram_ctrl #(
       grant_column  <= '0;
       req_ready     <= '0;
       command       <= CMD_INHIBIT;
-      sdram_ba      <= '0;
-      sdram_a       <= '0;
-      sdram_dqm     <= '1;
+      bank          <= '0;
+      address       <= '0;
+      mask          <= 1'b1;
     end else begin
       command   <= CMD_NOP;
       req_ready <= '0;
@@ -285,20 +291,20 @@ module sdram_ctrl #(
             init_step <= init_step + 1'b1;
             if (init_step == 4'd0) begin
               command     <= CMD_PRECHARGE;
-              sdram_a[10] <= 1'b1;
+              address[10] <= 1'b1;
               wait_count  <= WAIT_BITS'(T_RP - 1);
             end else if (init_step <= 4'(INIT_REFRESHES)) begin
               command    <= CMD_REFRESH;
               wait_count <= WAIT_BITS'(T_RFC - 1);
             end else if (init_step == 4'(INIT_REFRESHES + 1)) begin
               command    <= CMD_MODE;
-              sdram_ba   <= '0;
-              sdram_a    <= MODE_WORD;
+              bank       <= '0;
+              address    <= MODE_WORD;
               wait_count <= WAIT_BITS'(T_MRD - 1);
             end else begin
               state     <= IDLE;
               init_done <= 1'b1;
-              sdram_dqm <= '0;
+              mask      <= 1'b0;
             end
           end
         end
@@ -325,8 +331,8 @@ module sdram_ctrl #(
             last_beat <= 6'(T_RFC - 3);
           end else begin
             command      <= CMD_ACTIVE;
-            sdram_ba     <= selected_addr[5:4];
-            sdram_a      <= selected_addr[18:6];
+            bank         <= selected_addr[5:4];
+            address      <= selected_addr[18:6];
             grant_write  <= selected_write;
             grant_column <= selected_addr[3:0];
             last_beat    <= selected_write ? 6'(WRITE_SPAN - 3) : 6'(READ_SPAN - 3);
@@ -339,15 +345,13 @@ module sdram_ctrl #(
           if (beat == last_beat) state <= IDLE;
           if (slot_column) begin
             command <= grant_write ? CMD_WRITE : CMD_READ;
-            sdram_a <= {2'b00, slot_group == 2'b11, 1'b0, grant_column, slot_group, 3'b000};
+            address <= {2'b00, slot_group == 2'b11, 1'b0, grant_column, slot_group, 3'b000};
           end
         end
 
       endcase
     end
   end
-
-  assign {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = command;
 
   // No power-down, self refresh or clock suspend is used
   assign sdram_cke = 1'b1;
@@ -359,12 +363,38 @@ module sdram_ctrl #(
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       wr_pop       <= '0;
+      dq_drive     <= 1'b0;
+      dq_word      <= '0;
+    end else begin
+      wr_pop   <= (slot_pop && grant_write) ? grant : '0;
+      dq_drive <= slot_data && grant_write;
+      if (|wr_pop) dq_word <= selected_wr_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Pad registers
+  // ---------------------------------------------------------------------------
+
+  // Every pad register is a plain copy of a fabric register, without a clock
+  // enable or logic in front. The pads sit at the device edge, far from the
+  // sequencer and the clients, and the copy leaves the whole cycle to the
+  // route. Everything on the pads is one cycle later than in the sequencer.
+  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_INHIBIT;
+      sdram_ba     <= '0;
+      sdram_a      <= '0;
+      sdram_dqm    <= '1;
       sdram_dq_oe  <= 1'b0;
       sdram_dq_out <= '0;
     end else begin
-      wr_pop      <= (slot_pop && grant_write) ? grant : '0;
-      sdram_dq_oe <= slot_data && grant_write;
-      if (|wr_pop) sdram_dq_out <= selected_wr_data;
+      {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= command;
+      sdram_ba     <= bank;
+      sdram_a      <= address;
+      sdram_dqm    <= {4{mask}};
+      sdram_dq_oe  <= dq_drive;
+      sdram_dq_out <= dq_word;
     end
   end
 
@@ -377,8 +407,8 @@ module sdram_ctrl #(
       read_pipe <= '0;
       rd_valid  <= '0;
     end else begin
-      read_pipe <= {read_pipe[READ_LATENCY-1:0], (slot_data && !grant_write) ? grant : CLIENTS'(0)};
-      rd_valid  <= read_pipe[READ_LATENCY];
+      read_pipe <= {read_pipe[READ_LATENCY:0], (slot_data && !grant_write) ? grant : CLIENTS'(0)};
+      rd_valid  <= read_pipe[READ_LATENCY+1];
     end
   end
 
@@ -416,19 +446,32 @@ module sdram_ctrl #(
     end
   end
 
+  // The grant, data and refresh strobes take one register more, which puts
+  // them in the pad cycle of their event. stat_wait holds until the next
+  // grant, so it is still valid with them.
+  logic [CLIENTS-1:0] granted;
+  logic               data_slot;
+  logic               refreshing;
+
   always_ff @(posedge clk_sys or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
+      granted      <= '0;
+      data_slot    <= 1'b0;
+      refreshing   <= 1'b0;
       stat_grant   <= '0;
       stat_busy    <= 1'b0;
       stat_data    <= 1'b0;
       stat_refresh <= 1'b0;
       stat_wait    <= '0;
     end else begin
-      stat_grant   <= req_ready;
+      granted      <= req_ready;
+      data_slot    <= slot_data;
+      refreshing   <= (state == TAKE) && grant_refresh;
+      stat_grant   <= granted;
       stat_busy    <= (state == TAKE) || (state == RUN) ||
                       ((state == IDLE) && (refresh_due || (|req_valid)));
-      stat_data    <= slot_data;
-      stat_refresh <= (state == TAKE) && grant_refresh;
+      stat_data    <= data_slot;
+      stat_refresh <= refreshing;
       if (state == TAKE && !grant_refresh) stat_wait <= granted_wait;
     end
   end

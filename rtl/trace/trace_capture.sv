@@ -324,7 +324,7 @@ module trace_capture #(
 
     logic [31:0] stage_word  [2][2];
     logic [1:0]  stage_count [2];
-    logic [29:0] lost        [2];
+    logic [27:0] lost        [2];
     logic        last_right;
 
     wire [1:0] stage_busy = {stage_count[1] != '0, stage_count[0] != '0};
@@ -337,21 +337,22 @@ module trace_capture #(
 
     logic [31:0] stage_next  [2][2];
     logic [1:0]  count_next  [2];
-    logic [29:0] lost_next   [2];
+    logic [27:0] lost_next   [2];
     logic [1:0]  dropped     [2];
 
     // Words are offered in order: the gap marker of earlier losses, the row
     // marker, the data word. A gap marker waits for room and is never
-    // dropped. A word that finds no room is lost and counted.
+    // dropped. A word that finds no room is lost and counted. The gap
+    // marker carries its reference in bit 28, as a row marker does.
     always_comb begin
         for (int r = 0; r < 2; r++) begin
             logic [31:0] offer       [3];
             logic [2:0]  offer_valid;
             logic [1:0]  fill;
             logic        gap_taken;
-            logic [30:0] lost_sum;
+            logic [28:0] lost_sum;
 
-            offer[0]    = {KIND_GAP, lost[r]};
+            offer[0]    = {KIND_GAP, 1'b0, 1'(r), lost[r]};
             offer[1]    = marker_word[r];
             offer[2]    = data_word[r];
             offer_valid = {data_q[r], marker_q[r], lost[r] != '0};
@@ -375,8 +376,8 @@ module trace_capture #(
             end
             count_next[r] = fill;
 
-            lost_sum     = (gap_taken ? 31'd0 : {1'b0, lost[r]}) + {29'd0, dropped[r]};
-            lost_next[r] = lost_sum[30] ? '1 : lost_sum[29:0];
+            lost_sum     = (gap_taken ? 29'd0 : {1'b0, lost[r]}) + {27'd0, dropped[r]};
+            lost_next[r] = lost_sum[28] ? '1 : lost_sum[27:0];
         end
     end
 

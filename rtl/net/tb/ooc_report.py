@@ -11,7 +11,7 @@ import json
 import re
 import sys
 
-CLOCKS = ("clk_tx", "clk_core", "clk_sys")
+CLOCKS = ("clk_tx", "clk_rx", "clk_core", "clk_sys")
 CELLS = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
 

@@ -9,6 +9,10 @@ module sdram_ctrl_tb;
   localparam int POWERUP    = 64;
   localparam int RL         = 4;
   localparam int INIT_END   = POWERUP + 69;
+  // The pads follow the sequencer by one cycle, and a request is taken by a
+  // decision two cycles after it rises at the earliest
+  localparam int PAD_LAG    = 1;
+  localparam int SEEN_LAG   = 2;
   localparam int RING       = 1024;
 
   // Bounds from the grant sequence, refresh and throughput rules
@@ -265,9 +269,9 @@ module sdram_ctrl_tb;
   int          first_ready_exact  = 0;
   logic        release_now = 1'b0;
   logic        previous_required = 1'b1;
-  logic        prev_valid_any = 1'b0;
-  logic        seen_valid_any = 1'b0;   // pending for two cycles, so seen by the arbiter
-  logic [CLIENTS-1:0] prev_valid = '0;
+  logic        seen_valid_any = 1'b0;   // pending for SEEN_LAG + 1 cycles, so seen by the arbiter
+  logic [SEEN_LAG-1:0] valid_run = '0;  // any request in each of the last cycles, bit 0 the latest
+  logic [CLIENTS-1:0] prev_valid [SEEN_LAG] = '{default: '0};
   logic [CLIENTS-1:0] seen_valid = '0;   // requests as the arbiter saw them in the cycle of a decision
 
   // Strobe lags, learned from the first event and fixed afterwards
@@ -368,7 +372,7 @@ module sdram_ctrl_tb;
     command_t    command;
     int          wait_cycles;
 
-    a       = g + 1;
+    a       = g + 1 + PAD_LAG;
     write   = req_write[x];
     address = req_addr[x];
     column  = {address[3:0], 5'b00000};
@@ -381,7 +385,8 @@ module sdram_ctrl_tb;
     grant_start = a;
 
     // Round robin from the client after the last one granted, over the
-    // requests that the arbiter saw, which it takes one cycle after they rise
+    // requests that the arbiter saw, which it takes SEEN_LAG cycles after
+    // they rise
     if (last_client >= 0) begin
       int expected;
       expected = -1;
@@ -413,7 +418,7 @@ module sdram_ctrl_tb;
         fail($sformatf("client %0d waited %0d cycles after another grant, bound %0d",
                        x, wait_cycles, WAIT_OTHER));
     end
-    own_span_end[x] = a + (write ? 36 : 35);
+    own_span_end[x] = a - PAD_LAG + (write ? 36 : 35);
 
     // Command sequence
     command.code = CMD_ACT;
@@ -431,7 +436,7 @@ module sdram_ctrl_tb;
     for (int i = 0; i < 32; i++) begin
       exp_data[a + 3 + i] = 1'b1;
       if (write) begin
-        exp_pop[a + 2 + i]     = x;
+        exp_pop[a - PAD_LAG + 2 + i] = x;
         exp_oe_word[a + 3 + i] = pending_words[x][i];
         ref_word[word_key(address, i)] = pending_words[x][i];
       end else begin
@@ -511,7 +516,7 @@ module sdram_ctrl_tb;
         first_ready_after_release = -1;
       end
       relative = cycle - release_cycle;
-      if (relative == INIT_END)
+      if (relative == INIT_END - SEEN_LAG)
         pending_at_start = any_valid;
 
       // No request is taken in reset or before initialization ends
@@ -522,15 +527,16 @@ module sdram_ctrl_tb;
         command_t want;
         logic [3:0] want_code;
         want_code = CMD_NOP;
-        if (relative == 0)
+        if (relative <= PAD_LAG)
           want_code = 4'b1111;
-        else if (relative == POWERUP)
+        else if (relative == POWERUP + PAD_LAG)
           want_code = CMD_PRE;
-        else if (relative >= POWERUP + 3 && relative <= POWERUP + 59 && (relative - POWERUP - 3) % 8 == 0)
+        else if (relative >= POWERUP + PAD_LAG + 3 && relative <= POWERUP + PAD_LAG + 59 &&
+                 (relative - POWERUP - PAD_LAG - 3) % 8 == 0)
           want_code = CMD_REF;
-        else if (relative == POWERUP + 67)
+        else if (relative == POWERUP + PAD_LAG + 67)
           want_code = CMD_LMR;
-        if (relative == 0 ? (sdram_cs_n !== 1'b1) : (code !== want_code))
+        if (relative <= PAD_LAG ? (sdram_cs_n !== 1'b1) : (code !== want_code))
           fail($sformatf("initialization cycle %0d: command %b, expected %b", relative, code, want_code));
         if (want_code == CMD_PRE && sdram_a[10] !== 1'b1)
           fail("PRECHARGE of initialization without A10");
@@ -538,15 +544,15 @@ module sdram_ctrl_tb;
           fail($sformatf("mode register written with BA %0d A 0x%03h", sdram_ba, sdram_a));
         if (sdram_dqm !== 4'hF)
           fail($sformatf("DQM %b in initialization cycle %0d", sdram_dqm, relative));
-        if (init_done)
-          fail($sformatf("init_done high in initialization cycle %0d", relative));
+        if (init_done !== (relative >= INIT_END))
+          fail($sformatf("init_done %b in initialization cycle %0d", init_done, relative));
         if (sdram_dq_oe || wr_pop != '0 || rd_valid != '0)
           fail("data activity during initialization");
         if (want_code == CMD_REF) begin
           last_refresh      = cycle;
           last_refresh_init = 1'b1;
         end
-        if (relative == INIT_END - 1) begin
+        if (relative == INIT_END - 1 + PAD_LAG) begin
           initializing = 1'b0;
           next_free    = cycle + 3;
           lapse_allowed <= 1'b0;
@@ -593,9 +599,9 @@ module sdram_ctrl_tb;
           grant_kind        = 3;
           grant_start       = cycle;
           exp_refresh[cycle] = 1'b1;
-          for (int t = cycle - 2; t <= cycle + 5; t++)
+          for (int t = cycle - 2 - PAD_LAG; t <= cycle + 5 - PAD_LAG; t++)
             ring_required[t % RING] = 1'b1;
-          for (int t = cycle - 42; t < cycle - 2; t++)
+          for (int t = cycle - 42 - PAD_LAG; t < cycle - 2 - PAD_LAG; t++)
             ring_allowed[t % RING] = 1'b1;
         end else if (code != CMD_NOP) begin
           fail($sformatf("unexpected command %b BA %0d A 0x%04h", code, sdram_ba, sdram_a));
@@ -644,9 +650,9 @@ module sdram_ctrl_tb;
           fail($sformatf("req_ready %b to several clients", req_ready));
 
         // A grant or a refresh follows an idle cycle in which the arbiter saw
-        // a request, which it sees one cycle after the request rises
-        if (cycle - 1 >= next_free - 2 && seen_valid_any && req_ready == '0 && readies == 0)
-          expect_refresh_at = cycle + 1;
+        // a request, which it sees SEEN_LAG cycles after the request rises
+        if (cycle - 1 >= next_free - 2 - PAD_LAG && seen_valid_any && req_ready == '0 && readies == 0)
+          expect_refresh_at = cycle + 1 + PAD_LAG;
 
         for (int x = 0; x < CLIENTS; x++)
           if (req_ready[x] && req_valid[x])
@@ -775,10 +781,12 @@ module sdram_ctrl_tb;
     for (int x = 0; x < CLIENTS; x++)
       wr_data[x] <= write_count[x] != 0 ? write_ring[x][write_head[x]] : noise;
 
-    seen_valid     = prev_valid;
-    prev_valid     = req_valid;
-    seen_valid_any = prev_valid_any && any_valid;
-    prev_valid_any = any_valid;
+    seen_valid     = prev_valid[SEEN_LAG-1];
+    for (int k = SEEN_LAG - 1; k > 0; k--)
+      prev_valid[k] = prev_valid[k-1];
+    prev_valid[0]  = req_valid;
+    seen_valid_any = &valid_run && any_valid;
+    valid_run      = {valid_run[SEEN_LAG-2:0], any_valid};
     cycle          = cycle + 1;
   end
 

@@ -1345,11 +1345,21 @@ void case_overflow(Bench &bench)
 
             const uint64_t offered_words = offered[0].size() + offered[1].size();
             const uint64_t lost = bench.lost_pulsed() - lost_before;
+            const int references = ref::two_references(select) ? 2 : 1;
             uint64_t gaps = 0, markers = 0, written = 0;
-            for (uint32_t word : ring) {
+            uint64_t markers_of[2] = {0, 0};
+            for (size_t index = 0; index < ring.size(); ++index) {
+                const uint32_t word = ring[index];
                 if (ref::kind_of(word) == ref::kGapMarker) {
                     gaps += ref::gap_count(word);
                     markers += ref::gap_count(word) != 0;
+                    if (ref::is_fill(word))
+                        continue;
+                    // Bit 29 is zero and bit 28 names a reference of the stream
+                    expect(!(word >> 29 & 1) && ref::reference_of(word) < references,
+                           "%s: ring word %zu %s names no reference of the stream", label, index,
+                           ref::describe(word).c_str());
+                    markers_of[ref::reference_of(word)] += ref::gap_count(word) != 0;
                 } else if (ref::kind_of(word) != ref::kEvent) {
                     written++;
                 }
@@ -1367,26 +1377,17 @@ void case_overflow(Bench &bench)
                 note("%zu words, trigger at word %zu", ring.size(), first);
                 continue;
             }
-            if (select == ref::kPixels) {
-                const ref::GapResult result = ref::check_with_gaps(offered[0], ring);
-                expect(result.error.empty(), "%s: %s", label, result.error.c_str());
-            } else {
-                for (int reference = 0; reference < 2; ++reference) {
-                    const auto own = ref::words_of_reference(ring, reference);
-                    // Gap markers carry no reference, so only the order of
-                    // each reference's written words is checked here
-                    size_t next = 0;
-                    for (uint32_t word : own) {
-                        while (next < offered[reference].size() && offered[reference][next] != word)
-                            next++;
-                        if (next == offered[reference].size()) {
-                            error("%s: reference %d word %s is not in the offered order", label, reference,
-                                  ref::describe(word).c_str());
-                            break;
-                        }
-                        next++;
-                    }
-                }
+
+            // Each reference on its own: its words in order, its losses in
+            // its own gap markers. Both references must lose words, so that
+            // a marker naming the other one shows.
+            for (int reference = 0; reference < references; ++reference) {
+                const ref::GapResult result = ref::check_with_gaps(offered[reference], ring, reference);
+                expect(result.error.empty(), "%s: reference %d: %s", label, reference, result.error.c_str());
+                expect(markers_of[reference] > 0, "%s: no gap marker of reference %d", label, reference);
+                note("reference %d: %llu offered, %llu written, %llu lost in %llu gap markers", reference,
+                     (unsigned long long)offered[reference].size(), (unsigned long long)result.written,
+                     (unsigned long long)result.lost, (unsigned long long)result.markers);
             }
             expect(markers > 0, "%s: no gap marker", label);
             expect(written + gaps == offered_words, "%s: %llu written and %llu in gap markers for %llu offered",
@@ -1468,9 +1469,10 @@ void case_core_reset(Bench &bench)
     expect(prefix < full.size(), "the cut frame was traced whole (%zu words)", full.size());
     expect(prefix > 0, "no word of the cut frame was written before the reset");
     const size_t offered = ref::rows_in_turn(ref::capture(schedule->sampled, schedule->offered_before(reset_cycle))).size();
-    // Up to two words may already have left the FIFO for the writer's read
-    // registers, which the pointer reset does not reach
-    expect(prefix <= taken + 2, "%zu words of the cut frame written, the writer had taken %llu at the reset: "
+    // Up to three words may already have left the FIFO for the writer's
+    // read register and its two slots, which the pointer reset does not
+    // reach
+    expect(prefix <= taken + 3, "%zu words of the cut frame written, the writer had taken %llu at the reset: "
            "the FIFO was not flushed", prefix, (unsigned long long)taken);
     expect(offered >= prefix + 100, "no backlog at the reset (%zu offered, %zu written)", offered, prefix);
     note("%zu of %zu words of the cut frame written, %zu offered and %llu taken before the reset", prefix,

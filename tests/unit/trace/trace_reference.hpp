@@ -20,7 +20,7 @@ constexpr uint32_t kRingTop    = 0x04000000;
 constexpr uint32_t kRingWords  = (kRingTop - kRingBase) / 4;
 constexpr uint32_t kBurstWords = 32;
 constexpr uint32_t kBurstBytes = kBurstWords * 4;
-constexpr uint32_t kGapLimit   = (1u << 30) - 1;
+constexpr uint32_t kGapLimit   = (1u << 28) - 1;
 
 enum Kind : uint32_t { kData = 0, kRowMarker = 1, kGapMarker = 2, kEvent = 3 };
 
@@ -46,9 +46,11 @@ inline uint32_t row_marker(bool match, int reference, int row, uint32_t count)
            ((uint32_t(row) & 0x3FF) << 16) | (count & 0xFFFF);
 }
 
-inline uint32_t gap_marker(uint64_t count)
+// Lost words of one reference, the reference in 28 as in a row marker
+inline uint32_t gap_marker(int reference, uint64_t count)
 {
-    return (uint32_t(kGapMarker) << 30) | uint32_t(count > kGapLimit ? kGapLimit : count);
+    return (uint32_t(kGapMarker) << 30) | (uint32_t(reference & 1) << 28) |
+           uint32_t(count > kGapLimit ? kGapLimit : count);
 }
 
 inline uint32_t event_word(int code, uint32_t microseconds)
@@ -83,7 +85,8 @@ inline std::string describe(uint32_t word)
         if (is_fill(word))
             std::snprintf(text, sizeof text, "fill");
         else
-            std::snprintf(text, sizeof text, "gap marker %u", gap_count(word));
+            std::snprintf(text, sizeof text, "gap marker ref %d count %u%s", reference_of(word), gap_count(word),
+                          word >> 29 & 1 ? " bit 29 set" : "");
         break;
     default:
         std::snprintf(text, sizeof text, "event code %d time %u", event_code(word), event_time(word));
@@ -205,20 +208,13 @@ inline std::vector<uint32_t> rows_in_turn(const Capture &words)
     return merged;
 }
 
-// Data and row markers of one reference, in ring order
-inline std::vector<uint32_t> words_of_reference(const std::vector<uint32_t> &ring, int reference)
-{
-    std::vector<uint32_t> words;
-    for (uint32_t word : ring)
-        if ((kind_of(word) == kData || kind_of(word) == kRowMarker) && reference_of(word) == reference)
-            words.push_back(word);
-    return words;
-}
-
 // Check the core words of one reference written to the ring against the
 // words offered. Every offered word is either written, in order, or counted
-// in a gap marker between the written words around it. Returns an empty
-// string when the words agree, otherwise the first difference.
+// in a gap marker of that reference between the written words around it.
+// Words and markers of the other reference, events and fill words are
+// passed over, so a marker that names the wrong reference leaves its count
+// with the wrong one. Returns an empty string when the words agree,
+// otherwise the first difference.
 struct GapResult {
     std::string error;
     uint64_t written = 0;
@@ -226,7 +222,8 @@ struct GapResult {
     uint64_t markers = 0;     // gap markers with a non-zero count
 };
 
-inline GapResult check_with_gaps(const std::vector<uint32_t> &offered, const std::vector<uint32_t> &ring)
+inline GapResult check_with_gaps(const std::vector<uint32_t> &offered, const std::vector<uint32_t> &ring,
+                                 int reference = 0)
 {
     GapResult result;
     uint64_t owed = 0;
@@ -234,14 +231,21 @@ inline GapResult check_with_gaps(const std::vector<uint32_t> &offered, const std
     char text[256];
     for (size_t index = 0; index < ring.size(); ++index) {
         const uint32_t word = ring[index];
+        if (kind_of(word) == kEvent || is_fill(word))
+            continue;
+        if (kind_of(word) == kGapMarker && (word >> 29 & 1)) {
+            std::snprintf(text, sizeof text, "ring word %zu %s has bit 29 set", index, describe(word).c_str());
+            result.error = text;
+            return result;
+        }
+        if (reference_of(word) != reference)
+            continue;
         if (kind_of(word) == kGapMarker) {
             owed += gap_count(word);
             result.lost += gap_count(word);
             result.markers += gap_count(word) != 0;
             continue;
         }
-        if (kind_of(word) == kEvent)
-            continue;
         if (next + owed >= offered.size()) {
             std::snprintf(text, sizeof text, "ring word %zu %s is beyond the %zu offered words", index,
                           describe(word).c_str(), offered.size());
