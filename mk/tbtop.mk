@@ -48,6 +48,11 @@ TBTOP_SCENARIOS := main stalls drift drops edges pclk_stop domain_resets count_w
 # Trace capture, readback and block read
 TBTOP_SCENARIOS += trace_sources trace_triggers trace_rearm trace_overflow block_read
 
+# Stalls with the trace capturing, readback over the top of the ring, early
+# ends of a block read, the register map, I2C bus errors and the ARP crossing
+# busy
+TBTOP_SCENARIOS += stalls_trace trace_ring_top block_read_end register_map i2c_errors arp_busy
+
 CI_TESTS  += $(TBTOP_SCENARIOS:%=tb_top_%) tb_top_checks
 FULL_RUNS += full-top tbtop-coverage
 
@@ -83,7 +88,7 @@ $(TBTOP_DIR)/%/dut_parameters.svh: $(TBTOP_SUBSYSTEM) mk/tbtop.mk
 # path gains nothing.
 TBTOP_OPT_FAST  ?= -O1
 TBTOP_OPT_SLOW  ?= -O1
-TBTOP_VERILATOR := verilator --cc --exe --build --timing --build-jobs 3 --top-module tb_top -Wno-fatal -Wno-lint \
+TBTOP_VERILATOR := verilator --cc --exe --build --timing --assert --build-jobs 3 --top-module tb_top -Wno-fatal -Wno-lint \
                    -Wno-style --timescale 1ps/1ps --x-assign unique --x-initial unique
 
 # $(1) configuration name, $(2) settings, $(3) further options, $(4) trace
@@ -104,7 +109,7 @@ endef
 
 $(eval $(call tbtop_build,small,$(TBTOP_SMALL),,$(TBTOP_RING_SMALL)))
 $(eval $(call tbtop_build,full,$(TBTOP_FULL),,$(TBTOP_RING_FULL)))
-$(eval $(call tbtop_build,coverage,$(TBTOP_SMALL),--coverage-line,$(TBTOP_RING_SMALL)))
+$(eval $(call tbtop_build,coverage,$(TBTOP_SMALL),--coverage-line --coverage-toggle --coverage-max-width 1024 $(TBTOP_DIR)/coverage.vlt,$(TBTOP_RING_SMALL)))
 
 # Several checks share a build and run_suite starts them in parallel
 tbtop_lock = @mkdir -p $(TBTOP_DIR) && flock $(TBTOP_DIR)/$(1).lock $(MAKE) --no-print-directory \
@@ -166,6 +171,16 @@ TBTOP_PLANTED := word:main:frame.3.row.32.column.65.word \
 TBTOP_PLANTED += trace:trace_sources:trace.sources:.reference.0:.frame.1.row.3.word.5 \
                  trig:trace_rearm:trace.second.capture:.TRACE_TRIG_ADDR \
                  block:trace_sources:block.read.of.[0-9]+.words.at.0x[0-9a-f]+.returned
+
+# The stall load on the trace writer's client, a readback that runs on past
+# the top of the ring, one word more kept before an early end, the second
+# request of a busy ARP crossing expected to be answered, and LOST expected
+# as TIMEOUT
+TBTOP_PLANTED += load:stalls:stalls:.GRANTS_HOST.rose.by.0 \
+                 top:trace_ring_top:trace.ring.top:.*at.0x0600000 \
+                 early:block_read_end:block.read.ended.by.ARM:.word.[0-9]+.is.0x[0-9a-f]+.after.the.end \
+                 busy:arp_busy:arp:.no.reply.to.requester.2 \
+                 lost:i2c_errors:i2c:.SDA.held.low.in.a.bit.sent.as.1,.I2C_STATUS
 
 tb_top_checks:
 	$(call tbtop_lock,small)
@@ -302,11 +317,71 @@ tbtop-periph-mutants:
 # Line coverage
 # ---------------------------------------------------------------------------
 
-# Every CI scenario on a build with line coverage, merged, and reported per
-# unit of rtl/ against the 90% of the release. The cell models are listed
-# but left out of the total.
+# Every CI scenario on a build with line and toggle coverage, merged, and
+# reported per unit of rtl/ against the 90% of the release. rtl/top holds
+# only assignments and instances, which carry no line points, so it must
+# show toggle data instead.
+TBTOP_COVERAGE_UNITS := bridge common core host net sdram trace top
+TBTOP_COVERAGE_TREE  := $(TBTOP_DIR)/coverage/tree/Vhussar_subsystem.tree.json
+tbtop_coverage        = $(PYTHON) $(TBTOP_SRC)/coverage.py --units $(call tbtop_list,$(TBTOP_COVERAGE_UNITS)) \
+                        --no-statements top
+
+CI_TESTS += tbtop-coverage-bad
+.PHONY: tbtop-coverage-bad
+
+# Only the RTL is instrumented. Toggle points on the testbench and the cell
+# models would slow every run and count towards no unit. The build raises
+# the width limit of a toggled signal from 256 to 1024 bits, because the
+# widest register arrays of the units hold up to 784.
+$(TBTOP_DIR)/coverage.vlt: mk/tbtop.mk
+	@mkdir -p $(@D)
+	@{ echo '`verilator_config'; for pattern in "tests/*" "rtl/cells/*" "$(TBTOP_CELLS)/*"; do \
+	  echo "coverage_off -file \"$$pattern\""; done; } > $@
+
+# Ports and registers of the elaborated subsystem, made with the build so
+# that both see the same sources. The DFG pass would drop wires that the
+# coverage build keeps, and the report fails on a toggle point that the
+# tree does not declare, so the pass is off here.
+$(TBTOP_DIR)/coverage/Vtb_top: $(TBTOP_DIR)/coverage.vlt $(TBTOP_COVERAGE_TREE)
+
+$(TBTOP_COVERAGE_TREE): $(TBTOP_CELLS)/.done $(TBTOP_RTL) $(TBTOP_SUBSYSTEM)
+	@mkdir -p $(@D)
+	@verilator --json-only -fno-dfg --top-module hussar_subsystem -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) \
+	  $(foreach setting,$(TBTOP_SMALL),$(if $(filter $(firstword $(subst =, ,$(setting))),$(TBTOP_DUT_PARAMETERS)),-G$(setting))) \
+	  -GTRACE_RING_WORDS=$(TBTOP_RING_SMALL) -y rtl/cells -y $(TBTOP_CELLS) $(TBTOP_UNITS:%=-y %) \
+	  rtl/cells/cells_pkg.sv $(TBTOP_PKGS) $(TBTOP_SUBSYSTEM) > $(@D)/tree.log 2>&1 || { tail -20 $(@D)/tree.log; exit 1; }
+
 tbtop-coverage: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_small/%/layers.pgm)
 	$(call tbtop_lock,coverage)
-	@$(PYTHON) $(TBTOP_SRC)/coverage.py --binary $(TBTOP_DIR)/coverage/Vtb_top --out $(TBTOP_DIR)/coverage \
-	  --jobs 3 --exclude cells $(filter-out main,$(TBTOP_SCENARIOS)) \
+	@$(tbtop_coverage) --binary $(TBTOP_DIR)/coverage/Vtb_top --out $(TBTOP_DIR)/coverage --jobs 3 \
+	  --tree $(TBTOP_COVERAGE_TREE) --listing host $(filter-out main,$(TBTOP_SCENARIOS)) \
 	  "main:+scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_small/%))"
+
+# Self-test of the check on made-up data. Every unit gets ten line points
+# with nine reached, and rtl/top one toggle bit. The good set must pass,
+# and a unit at 80%, a missing unit, rtl/top without toggle data and a
+# garbled line must each fail with their own message.
+TBTOP_COVERAGE_BAD := $(TBTOP_DIR)/coverage-bad
+tbtop_point = printf "C '\001f\002rtl/%s/part.sv\001l\002%d\001n\0023\001t\002%s\001page\002v_%s/part\001o\002%s\001h\002TOP.part' %d\n"
+
+tbtop-coverage-bad:
+	@rm -rf $(TBTOP_COVERAGE_BAD) && mkdir -p $(TBTOP_COVERAGE_BAD)
+	@cd $(TBTOP_COVERAGE_BAD) && for unit in $(TBTOP_COVERAGE_UNITS); do \
+	  if [ $$unit = top ]; then \
+	    for edge in "0->1" "1->0"; do $(tbtop_point) top 7 toggle toggle "state:$$edge" 4; done; continue; fi; \
+	  for line in $$(seq 10); do $(tbtop_point) $$unit $$line line line block $$((line < 10)); done; \
+	done > good.dat; \
+	awk '/rtl.host/ && / 1$$/ && ++reached > 8 {sub(/ 1$$/, " 0")} 1' good.dat > low.dat; \
+	grep -av "rtl/trace/" good.dat > missing.dat; \
+	grep -av "rtl/top/" good.dat > no-top.dat; \
+	{ cat good.dat; echo "C 'garbled' x"; } > garbled.dat
+	@status=0; for case in good:PASS low:rtl/host.*below missing:rtl/trace:.no.coverage.data \
+	    no-top:rtl/top:.no.coverage.data garbled:not.parsed; do \
+	  name=$${case%%:*}; expect=$${case#*:}; log=$(TBTOP_COVERAGE_BAD)/$$name.log; \
+	  $(tbtop_coverage) --out $(TBTOP_COVERAGE_BAD)/$$name --no-annotate \
+	    --data $(TBTOP_COVERAGE_BAD)/$$name.dat > $$log 2>&1; code=$$?; \
+	  if [ $$name = good ]; then ok=$$([ $$code -eq 0 ] && tail -1 $$log | grep -qx PASS && echo yes); \
+	  else ok=$$([ $$code -ne 0 ] && grep -qE "^FAIL: .*$$expect" $$log && echo yes); fi; \
+	  if [ "$$ok" = yes ]; then echo "$$name: exit $$code as expected, $$(grep -m1 -E '^FAIL: |^PASS' $$log)"; \
+	  else echo "$$name: exit $$code, not as expected, see $$log"; status=1; fi; \
+	done; exit $$status

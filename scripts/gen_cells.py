@@ -291,8 +291,12 @@ def main():
     write_file(args.list, tidy_text(macros))
     for path, text in outputs.items():
         write_file(path, text)
+    # Several builds can share a folder and remove the same stale model
     for path in stale:
-        os.remove(path)
+        try:
+            os.remove(path)
+        except FileNotFoundError:
+            pass
     print(f"gen_cells: {len(macros)} macros, {len(outputs)} files written, {len(stale)} removed")
     return 0
 

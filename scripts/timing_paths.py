@@ -12,7 +12,10 @@ to each endpoint is then traced back through the routed netlist with
 estimated delays: the cell delays that the critical paths show, and a
 routing delay fitted to the critical paths' hops against their placement
 distance. The start point and logic depth it names are therefore the
-likeliest ones, not certain ones. The worst arrival of each clock is
+likeliest ones, not certain ones. The depth is given as LUTs and carry
+cells, each half of a CCU2C counting once. Names are reduced to the RTL
+signal that yosys derived them from, which for a cell named after a net
+far from it is not the register's own name. The worst arrival of each clock is
 compared with nextpnr's critical path, and a difference of more than
 0.05 ns fails the run."""
 
@@ -213,9 +216,10 @@ class Tracer:
             steps.append((cell, source))
             _, previous = self.input_arrival(cell, source, clock)
         steps.reverse()
-        levels = sum(1 for cell, pin in steps
-                     if self.cells[cell]["type"] == "TRELLIS_COMB" and pin in ("F", "FCO", "OFX"))
-        return steps[0][0], levels, steps
+        logic = [self.cells[cell]["parameters"].get("MODE", "") for cell, pin in steps
+                 if self.cells[cell]["type"] == "TRELLIS_COMB" and pin in ("F", "FCO", "OFX")]
+        carries = sum(1 for mode in logic if mode == "CCU2")
+        return steps[0][0], (len(logic) - carries, carries), steps
 
 
 # ---------------------------------------------------------------------------
@@ -302,7 +306,8 @@ def main():
                 text = f"{short(start)} -> {short(name)}.{port}"
             else:
                 text = f"{signal(start)} -> {signal(name)}.{port}"
-            print(f"  {arrival:6.2f} ns {1000.0 / arrival:7.1f} MHz  {levels:2d} levels  {text}")
+            luts, carries = levels
+            print(f"  {arrival:6.2f} ns {1000.0 / arrival:7.1f} MHz  {luts:2d} LUT {carries:2d} carry  {text}")
             if arguments.steps:
                 for cell, pin in steps:
                     print(f"          {str(tracer.place.get(cell)):10s} {short(cell)}.{pin}")

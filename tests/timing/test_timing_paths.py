@@ -78,7 +78,7 @@ def main():
         netlist, report = design()
         result = run(netlist, report, folder)
         lines = result.stdout.splitlines()
-        expected = "2.96 ns   338.4 MHz   2 levels  u_a.start -> u_b.far.DI"
+        expected = "2.96 ns   338.4 MHz   2 LUT  0 carry  u_a.start -> u_b.far.DI"
         if result.returncode != 0 or not any(expected in line for line in lines):
             print(f"FAIL: consistent report\n{result.stdout}{result.stderr}")
             failures += 1

@@ -25,6 +25,9 @@ void error(const char *format, ...) __attribute__((format(printf, 1, 2)));
 void note(const char *format, ...) __attribute__((format(printf, 1, 2)));
 int error_count();
 
+// Image epoch of the trigger counts since the last count restart
+uint32_t current_epoch();
+
 // ---------------------------------------------------------------------------
 // Image pairs, one per trigger count
 // ---------------------------------------------------------------------------

@@ -31,6 +31,8 @@ localparam logic [15:0] SYS_PAIRS_REPLAYED = 16'h1060;
 localparam logic [15:0] SYS_SDRAM_CYCLES   = 16'h1080;
 localparam logic [15:0] SYS_SDRAM_BUSY     = 16'h1084;
 localparam logic [15:0] SYS_SDRAM_DATA     = 16'h1088;
+localparam logic [15:0] SYS_GRANTS_TRACE   = 16'h109C;
+localparam logic [15:0] SYS_GRANTS_HOST    = 16'h10A0;
 localparam logic [15:0] CORE_SCRATCH       = 16'h3000;
 localparam logic [15:0] CORE_THRESHOLDS    = 16'h3020;
 localparam logic [15:0] CORE_ABORTS        = 16'h3048;
@@ -357,16 +359,12 @@ task automatic run_main();
 endtask
 
 // Register traffic and bus stalls on every side while frames flow: the
-// USB bridge holds RXF# and TXE# high at random, and saturating bursts on
-// the trace writer's SDRAM client come and go.
-task automatic run_stalls();
-    logic [31:0] value;
-
+// USB bridge holds RXF# and TXE# high at random, and saturating read bursts
+// on the block read's SDRAM client come and go.
+task automatic stall_traffic(input int rounds);
+    logic [31:0]  value, host_before, host_after, trace_before, trace_after;
+    longint       bursts;
     byte unsigned status;
-
-    u_usb.stall_rx = 35;
-    u_usb.stall_tx = 35;
-    bring_up();
 
     // Bytes ahead of a sync byte are dropped and counted, and an unknown
     // command is skipped by its length
@@ -378,7 +376,10 @@ task automatic run_stalls();
         tb_fail(longint'($time), $sformatf("unknown command answered with status %0d", status));
     reg_check(USB_DISCARDS, 2, "DISCARDS");
 
-    repeat (10) begin
+    reg_read(SYS_GRANTS_HOST, host_before);
+    reg_read(SYS_GRANTS_TRACE, trace_before);
+    bursts = load_grants;
+    repeat (rounds) begin
         sdram_load = $urandom_range(3) != 0;
         reg_write(SYS_SCRATCH, $urandom);
         reg_read(SYS_STATUS, value);
@@ -388,8 +389,32 @@ task automatic run_stalls();
         reg_read(TX_PACKETS, value);
         wait_frames(1.0);
     end
+    sdram_load_off();
+
+    // The load went to the block read's client and to no other
+    reg_read(SYS_GRANTS_HOST, host_after);
+    reg_read(SYS_GRANTS_TRACE, trace_after);
+    bursts = load_grants - bursts;
+    tb_note(longint'($time), $sformatf("stalls: %0d bursts forced on client %0d, GRANTS_HOST rose by %0d, GRANTS_TRACE by %0d",
+                                       bursts, load_on_trace ? 3 : 4, host_after - host_before,
+                                       trace_after - trace_before));
+    if (bursts == 0 || longint'(host_after - host_before) != bursts)
+        tb_fail(longint'($time), $sformatf("stalls: GRANTS_HOST rose by %0d for %0d forced bursts",
+                                           host_after - host_before, bursts));
+endtask
+
+task automatic run_stalls();
+    logic [31:0] value;
+
+    u_usb.stall_rx = 35;
+    u_usb.stall_tx = 35;
+    load_on_trace  = perturb == "load";
+    bring_up();
+    stall_traffic(10);
+    reg_read(SYS_GRANTS_TRACE, value);
+    if (value != 0)
+        tb_fail(longint'($time), $sformatf("stalls: GRANTS_TRACE %0d with the trace idle", value));
     sdram_load = 1'b1;
-    tb_note(longint'($time), $sformatf("%0d bursts on the trace writer's client", load_grants));
     finish_run(4, 2);
 endtask
 
@@ -438,6 +463,7 @@ bit scenario_found = 1'b0;
 `include "scenarios_periph.svh"
 `include "scenarios_net.svh"
 `include "scenarios_trace.svh"
+`include "scenarios_host.svh"
 
 // ---------------------------------------------------------------------------
 // Start

@@ -179,6 +179,129 @@ task automatic run_arp();
 endtask
 
 // ---------------------------------------------------------------------------
+// ARP crossing busy
+// ---------------------------------------------------------------------------
+
+// A request for the own IP that must not be answered. A reply to it fails
+// the link checker.
+function automatic void arp_send_unanswered(input int index);
+    u_rx.send(u_rx.arp_request(requester_mac(index), requester_ip(index), OWN_IP));
+    rx_requests++;
+endfunction
+
+// Stops clk_tx between two packets on the wire
+task automatic tx_clock_stop(output longint stopped);
+    while (u_phy.in_frame)
+        @(posedge clk_tx);
+    @(posedge clk_tx);
+    u_clk_tx.running = 1'b0;
+    stopped = longint'($time);
+endtask
+
+// Requests 84 byte times apart, which legal frames cannot beat, find the
+// crossing busy only when clk_tx is slow to take the first. With clk_tx
+// stopped, the second request is dropped and counted, and the first is
+// answered once clk_tx runs again. Stopped beyond the crossing's 1,024
+// clk_rx cycles, or held in reset, the first is lost and counted as well.
+// Every request is either answered or counted once as dropped.
+task automatic run_arp_busy();
+    longint       stopped, request_end, first_end, since;
+    int           sent;
+    byte unsigned status;
+    logic [31:0]  unused, replies, arp_drops, rx_drops;
+
+    // STATUS_PACKETS restarts at the clk_tx reset
+    counters_exact = 1'b0;
+    power_up();
+    sensors_setup();
+    configure();
+
+    // Crossing free
+    arp_send(0);
+    wait_rx_idle();
+    arp_expect_reply(0, u_rx.last_end_ps, 22 * US);
+    rx_counters("one request", 1, 0, 0, 1);
+
+    // clk_tx stopped for a few microseconds: the second request of a pair
+    // finds the first still crossing
+    tx_clock_stop(stopped);
+    sent = u_rx.frames_sent;
+    arp_send(1);
+    arp_send_unanswered(2);
+    while (u_rx.frames_sent == sent)
+        @(posedge clk_rx);
+    first_end = u_rx.last_end_ps;
+    wait_rx_idle();
+    request_end = u_rx.last_end_ps;
+    #(US);
+    u_clk_tx.running = 1'b1;
+    tb_note(longint'($time), $sformatf("arp: clk_tx stopped for %.3f us, second request ended %.3f us after the first",
+                                       real'(longint'($time) - stopped) / 1.0e6,
+                                       real'(request_end - first_end) / 1.0e6));
+    if (longint'($time) - first_end > 6 * US)
+        tb_fail(longint'($time), $sformatf("arp: clk_tx ran again %.3f us after the first request, the crossing gives up after 8.2 us",
+                                           real'(longint'($time) - first_end) / 1.0e6));
+    rx_counters("second request while the first crosses", 3, 0, 1, 2);
+    arp_expect_reply(1, request_end, 22 * US);
+    if (perturb == "busy")
+        arp_expect_reply(2, request_end, 22 * US);
+    #(30 * US);
+    reg_check(TX_ARP_REPLIES, 2, "ARP_REPLIES after the busy crossing");
+    reg_check(TX_ARP_DROPS, 0, "ARP_DROPS after the busy crossing");
+
+    // clk_tx stopped for 12 us: the first request is lost when the crossing
+    // gives up, and the one behind it finds the crossing busy
+    tx_clock_stop(stopped);
+    arp_send_unanswered(3);
+    arp_send_unanswered(4);
+    wait_rx_idle();
+    #(12 * US);
+    rx_counters("clk_tx stopped past the crossing's limit", 5, 0, 3, 3);
+    u_clk_tx.running = 1'b1;
+    #(30 * US);
+    reg_check(TX_ARP_REPLIES, 2, "ARP_REPLIES after the lost request");
+
+    // clk_tx held in reset: the same, through SYS_RESET
+    since = longint'($time);
+    tb_excuse(since, since + FRAME_PS);
+    tb_tx_cut(since + 60 * US);
+    reg_access(1'b1, USB_SYS_RESET, 32'h10, unused, status);
+    tb_tx_reset($time);
+    arp_send_unanswered(5);
+    arp_send_unanswered(6);
+    wait_rx_idle();
+    #(12 * US);
+    rx_counters("clk_tx in reset", 7, 0, 5, 4);
+    reg_write(USB_SYS_RESET, 0);
+    #(30 * US);
+    reg_check(TX_ARP_REPLIES, 0, "ARP_REPLIES after the clk_tx reset");
+
+    // A request now is answered, also while frames are sent
+    arp_send(7);
+    wait_rx_idle();
+    arp_expect_reply(7, u_rx.last_end_ps, 22 * US);
+    start_triggers();
+    wait_forwarded(1, 6.0);
+    wait_data_on_wire(HEIGHT / 4);
+    arp_send(8);
+    wait_rx_idle();
+    arp_expect_reply(8, u_rx.last_end_ps, 22 * US);
+    rx_counters("requests after the clk_tx reset", 9, 0, 5, 6);
+
+    reg_read(TX_ARP_REPLIES, replies);
+    reg_read(TX_ARP_DROPS, arp_drops);
+    reg_read(RX_DROPS, rx_drops);
+    tb_note(longint'($time), $sformatf("arp: %0d requests, %0d replies on the link, RX_DROPS %0d, ARP_DROPS %0d",
+                                       rx_requests, tb_arp_replies(), rx_drops, arp_drops));
+    if (tb_arp_replies() + rx_drops + arp_drops != rx_requests)
+        tb_fail(longint'($time), $sformatf("arp: %0d replies and %0d drops for %0d requests", tb_arp_replies(),
+                                           rx_drops + arp_drops, rx_requests));
+    if (replies != 2)
+        tb_fail(longint'($time), $sformatf("arp: ARP_REPLIES %0d since the clk_tx reset, expected 2", replies));
+    finish_run(2, 2);
+endtask
+
+// ---------------------------------------------------------------------------
 // Receive errors
 // ---------------------------------------------------------------------------
 
@@ -412,6 +535,7 @@ task automatic run_rx_reset();
 endtask
 
 `TB_SCENARIO(arp)
+`TB_SCENARIO(arp_busy)
 `TB_SCENARIO(rx_errors)
 `TB_SCENARIO(rx_clock)
 `TB_SCENARIO(rx_reset)

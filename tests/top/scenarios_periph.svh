@@ -377,6 +377,175 @@ task automatic i2c_sys_reset();
 endtask
 
 // ---------------------------------------------------------------------------
+// I2C errors
+// ---------------------------------------------------------------------------
+
+int i2c_scl_rises = 0;
+
+always @(posedge i2c_scl)
+    i2c_scl_rises++;
+
+// I2C_STATUS polled until BUSY clears, after a command written with
+// reg_write
+task automatic i2c_wait_done(input string what, output logic [31:0] status);
+    longint deadline;
+
+    deadline = longint'($time) + 4000 * US;
+    reg_read(SYS_I2C_STATUS, status);
+    while (status[I2C_BUSY] && longint'($time) < deadline) begin
+        #(2 * US);
+        reg_read(SYS_I2C_STATUS, status);
+    end
+    if (status[I2C_BUSY])
+        tb_fail(longint'($time), $sformatf("i2c: %s still BUSY after 4 ms", what));
+endtask
+
+// The outcome of a command that failed, and both lines released by the
+// master
+task automatic i2c_expect_error(input string what, input logic [31:0] status, input int bit_index);
+    if (perturb == "lost" && bit_index == I2C_LOST)
+        bit_index = I2C_TIMEOUT;
+    if (status[5:0] != 6'(1 << bit_index))
+        tb_fail(longint'($time), $sformatf("i2c: %s, I2C_STATUS 0x%04x, expected bits 5:0 0x%02x", what,
+                                           status[15:0], 1 << bit_index));
+    else
+        tb_note(longint'($time), $sformatf("i2c: %s, I2C_STATUS 0x%04x", what, status[15:0]));
+    if (i2c_scl_low !== 1'b0 || i2c_sda_low !== 1'b0)
+        tb_fail(longint'($time), $sformatf("i2c: %s, the master still pulls SCL %b SDA %b", what, i2c_scl_low,
+                                           i2c_sda_low));
+endtask
+
+// TIMEOUT for a sensor that stretches SCL past I2C_TIMEOUT and for SDA held
+// low through the bus clear, LOST for SDA held low in a bit sent as 1, in
+// the high phase of a repeated START and at the end of a STOP. Every error
+// releases the bus, and the next access works. The device that holds SDA
+// lets it go only while SCL is low or after a STOP setup time, so that no
+// sensor sees a START or STOP inside a byte.
+task automatic run_i2c_errors();
+    logic [31:0] status, value;
+    longint      released, done, limit_ps;
+    int          rises;
+    logic [7:0]  read_back;
+
+    bring_up();
+    i2c_set_mode(100);
+    reg_write(SYS_I2C_TIMEOUT, 5000);
+    reg_check(SYS_I2C_TIMEOUT, 5000, "I2C_TIMEOUT");
+    limit_ps = 5000 * 8000;
+    i2c_round_trip(SENSOR_L, 16'h3012, 8'h11);
+
+    // The left sensor holds SCL for 100 us after its address, and the
+    // master gives up on the next byte after I2C_TIMEOUT cycles
+    u_i2c_l.stretch_address_ps = 100 * US;
+    i2c_command(I2C_START | I2C_WRITE | {SENSOR_L, 1'b0}, status);
+    i2c_expect("address byte before the stretch", status, 1'b0, 1'b1);
+    u_i2c_l.stretch_address_ps = 0;
+    reg_write(SYS_I2C_COMMAND, I2C_WRITE | 8'hFF);
+    while (!(i2c_scl_low === 1'b0 && u_i2c_l.stretching))
+        @(posedge clk_sys);
+    released = longint'($time);
+    i2c_wait_done("byte with SCL held by the sensor", status);
+    done = longint'($time);
+    i2c_expect_error("SCL held by the sensor", status, I2C_TIMEOUT);
+    tb_note(longint'($time), $sformatf("i2c: TIMEOUT seen %.3f us after the master let SCL go, I2C_TIMEOUT is %.3f us",
+                                       real'(done - released) / 1.0e6, real'(limit_ps) / 1.0e6));
+    if (done - released < limit_ps || done - released > limit_ps + 10 * US)
+        tb_fail(longint'($time), $sformatf("i2c: TIMEOUT seen %.3f us after SCL was let go, expected %.3f us",
+                                           real'(done - released) / 1.0e6, real'(limit_ps) / 1.0e6));
+    if (!u_i2c_l.stretching)
+        tb_fail(longint'($time), "i2c: the sensor let SCL go before the master reported TIMEOUT");
+    while (u_i2c_l.stretching)
+        @(posedge clk_sys);
+    #(10 * US);
+    i2c_round_trip(SENSOR_L, 16'h3012, 8'h22);
+
+    // SDA held low from an idle bus: nine clock pulses, then TIMEOUT. The
+    // sensors see a START and shift in zeros.
+    #(10 * US);
+    i2c_hold_sda = 1'b1;
+    rises = i2c_scl_rises;
+    i2c_command(I2C_START | I2C_WRITE | {SENSOR_R, 1'b0}, status);
+    rises = i2c_scl_rises - rises;
+    i2c_expect_error("SDA held low through the bus clear", status, I2C_TIMEOUT);
+    if (rises != 9)
+        tb_fail(longint'($time), $sformatf("i2c: %0d SCL pulses of the bus clear, expected 9", rises));
+    i2c_hold_scl = 1'b1;
+    #(3 * US);
+    i2c_hold_sda = 1'b0;
+    #(3 * US);
+    i2c_hold_scl = 1'b0;
+    #(10 * US);
+    i2c_round_trip(SENSOR_R, 16'h0301, 8'h33);
+
+    // SDA held low in the first bit of a byte of ones
+    i2c_command(I2C_START | I2C_WRITE | {SENSOR_R, 1'b0}, status);
+    i2c_expect("address byte before the held data bit", status, 1'b0, 1'b1);
+    i2c_hold_sda = 1'b1;
+    rises = i2c_scl_rises;
+    reg_write(SYS_I2C_COMMAND, I2C_WRITE | 8'hFF);
+    i2c_wait_done("byte with SDA held low", status);
+    rises = i2c_scl_rises - rises;
+    i2c_expect_error("SDA held low in a bit sent as 1", status, I2C_LOST);
+    if (rises != 1)
+        tb_fail(longint'($time), $sformatf("i2c: LOST after %0d SCL pulses, expected in the first bit", rises));
+    #(6 * US);
+    i2c_hold_sda = 1'b0;
+    #(10 * US);
+    reg_read(SYS_I2C_STATUS, value);
+    if (value[5:0] != 6'(1 << I2C_LOST))
+        tb_fail(longint'($time), $sformatf("i2c: I2C_STATUS 0x%04x 16 us after LOST, which it must hold until the next command",
+                                           value[15:0]));
+    i2c_round_trip(SENSOR_R, 16'h0302, 8'h44);
+
+    // SDA held low before a repeated START
+    i2c_command(I2C_START | I2C_WRITE | {SENSOR_L, 1'b0}, status);
+    i2c_expect("address byte before the repeated START", status, 1'b0, 1'b1);
+    i2c_hold_sda = 1'b1;
+    rises = i2c_scl_rises;
+    reg_write(SYS_I2C_COMMAND, I2C_START | I2C_WRITE | {SENSOR_L, 1'b1});
+    i2c_wait_done("repeated START with SDA held low", status);
+    rises = i2c_scl_rises - rises;
+    i2c_expect_error("SDA held low in the repeated START", status, I2C_LOST);
+    if (rises != 1)
+        tb_fail(longint'($time), $sformatf("i2c: LOST after %0d SCL pulses, expected in the START", rises));
+    #(6 * US);
+    i2c_hold_sda = 1'b0;
+    #(10 * US);
+    i2c_read_register(SENSOR_L, 16'h3012, read_back);
+    if (read_back != 8'h22)
+        tb_fail(longint'($time), $sformatf("i2c: left register 0x3012 reads 0x%02x after LOST, expected 0x22",
+                                           read_back));
+
+    // SDA held low through the STOP of a register write. The data byte
+    // has landed, and the STOP reports LOST.
+    i2c_command(I2C_START | I2C_WRITE | {SENSOR_L, 1'b0}, status);
+    i2c_command(I2C_WRITE | 8'h30, status);
+    i2c_command(I2C_WRITE | 8'h12, status);
+    i2c_command(I2C_WRITE | 8'h55, status);
+    i2c_expect("data byte before the held STOP", status, 1'b0, 1'b1);
+    reg_write(SYS_I2C_COMMAND, I2C_STOP);
+    while (!(i2c_scl === 1'b1 && i2c_sda_low === 1'b1))
+        @(posedge clk_sys);
+    i2c_hold_sda = 1'b1;
+    i2c_wait_done("STOP with SDA held low", status);
+    i2c_expect_error("SDA held low at the end of the STOP", status, I2C_LOST);
+    #(6 * US);
+    i2c_hold_sda = 1'b0;
+    #(10 * US);
+    if (u_i2c_l.peek(16'h3012) != 8'h55)
+        tb_fail(longint'($time), $sformatf("i2c: left register 0x3012 holds 0x%02x, expected 0x55",
+                                           u_i2c_l.peek(16'h3012)));
+    i2c_round_trip(SENSOR_L, 16'h3012, 8'h66);
+    i2c_round_trip(SENSOR_R, 16'h0302, 8'h77);
+    tb_note(longint'($time), $sformatf("i2c: %0d and %0d transactions, %0d and %0d model violations, left and right",
+                                       u_i2c_l.transactions, u_i2c_r.transactions, i2c_violations[0],
+                                       i2c_violations[1]));
+
+    wait_frames(1.0);
+    finish_run(3, 0);
+endtask
+
+// ---------------------------------------------------------------------------
 // MDIO scenarios
 // ---------------------------------------------------------------------------
 
@@ -549,5 +718,6 @@ task automatic run_mdio_reset();
 endtask
 
 `TB_SCENARIO(i2c)
+`TB_SCENARIO(i2c_errors)
 `TB_SCENARIO(mdio)
 `TB_SCENARIO(mdio_reset)

@@ -112,8 +112,15 @@ function automatic longint ring_words(input logic [31:0] from, input logic [31:0
     return to >= from ? longint'(to - from) / 4 : longint'(RING_TOP - from + to - RING_BASE) / 4;
 endfunction
 
+// Address `words` past `address` in the ring
+function automatic logic [31:0] ring_address(input logic [31:0] address, input int words);
+    return RING_BASE + 32'((longint'(address - RING_BASE) + 4 * longint'(words)) % (4 * longint'(RING_WORDS)));
+endfunction
+
 // Words of the ring from `from` up to `to`, excluded, handed to the
-// readback checks
+// readback checks. Every block read ends at the top of the ring, and the
+// next one starts at its base. A host that reads on past the top (the
+// planted fault "top") gets words from above the ring instead.
 task automatic ring_read(input logic [31:0] from, input logic [31:0] to);
     logic [31:0]  address;
     longint       left;
@@ -124,7 +131,7 @@ task automatic ring_read(input logic [31:0] from, input logic [31:0] to);
     left    = ring_words(from, to);
     while (left > 0) begin
         chunk = left < READ_WORDS ? int'(left) : READ_WORDS;
-        if (longint'(chunk) > longint'(RING_TOP - address) / 4)
+        if (longint'(chunk) > longint'(RING_TOP - address) / 4 && perturb != "top")
             chunk = int'((RING_TOP - address) / 4);
         sdram_read(address, chunk, status, trailer);
         if (status != OK || trailer != OK) begin
@@ -140,10 +147,8 @@ task automatic ring_read(input logic [31:0] from, input logic [31:0] to);
             return;
         end
         foreach (u_usb.block_words[i])
-            tb_trace_word(address + 32'(4 * i), u_usb.block_words[i]);
-        address = address + 32'(4 * chunk);
-        if (address == RING_TOP)
-            address = RING_BASE;
+            tb_trace_word(ring_address(address, i), u_usb.block_words[i]);
+        address = ring_address(address, chunk);
         left -= chunk;
     end
 endtask
@@ -619,6 +624,71 @@ task automatic run_trace_rearm();
 endtask
 
 // ---------------------------------------------------------------------------
+// Readback across the top of the ring
+// ---------------------------------------------------------------------------
+
+// A first capture of stream 0 over the whole frame runs the write address
+// up to within half a frame of the top of the ring and stops. A second
+// capture, armed where the first stopped, triggers two replayed frames
+// later, so its valid data runs over the top of the ring and on from its
+// base. The readback splits there and is compared word for word.
+task automatic run_trace_ring_top();
+    logic [31:0]  frame, write_address;
+    trace_state_t first, second;
+    int           match;
+    longint       frame_words, deadline, post, below, above;
+
+    trace_setup();
+    power_up();
+    sensors_setup();
+    configure();
+    frame_words = longint'(HEIGHT) * (WIDTH + 1);
+    trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH - 1, 0, HEIGHT - 1, 1, 0);
+    trace_arm(6'h00, 0, 1'b0);
+    start_triggers();
+
+    // First capture up to the last half frame below the top
+    deadline = longint'($time) + (2 * (longint'(RING_WORDS) / frame_words) + 6) * FRAME_PS;
+    reg_read(SYS_TRACE_WRITE_ADDR, write_address);
+    while (longint'(RING_TOP - write_address) / 4 > frame_words / 2 && longint'($time) < deadline) begin
+        #(FRAME_PS / 50);
+        reg_read(SYS_TRACE_WRITE_ADDR, write_address);
+    end
+    trace_control(TRACE_STOP);
+    trace_wait_status(3'b000, 1.0, "end of the first capture", first.status);
+    trace_state(first);
+    below = longint'(RING_TOP - first.stop) / 4;
+    tb_note(longint'($time), $sformatf("trace ring top: first capture from 0x%07x to 0x%07x, %0d words below the top at 0x%07x",
+                                       first.start, first.stop, below, RING_TOP));
+    if (below > frame_words / 2 || first.status[2])
+        tb_fail(longint'($time), $sformatf("trace ring top: the first capture stopped at 0x%07x, TRACE_STATUS 0x%x, expected within %0d words below 0x%07x",
+                                           first.stop, first.status, frame_words / 2, RING_TOP));
+
+    // Second capture across the top
+    wait_core_frame(frame);
+    match = int'(frame) + 4;
+    post  = 3 * (WIDTH + 1);
+    trace_program(STREAM_PIXELS, 1'b1, 0, WIDTH - 1, 0, HEIGHT - 1, 1, match);
+    trace_arm(6'h01, 32'(post), 1'b0);
+    trace_wait_status(3'b010, 6.0, "trigger of the second capture", second.status);
+    trace_wait_status(3'b000, 1.0, "end of the second capture", second.status);
+    trace_state(second);
+    below = longint'(RING_TOP - second.start) / 4;
+    above = longint'(second.stop - RING_BASE) / 4;
+    tb_note(longint'($time), $sformatf("trace ring top: second capture from 0x%07x to 0x%07x, trigger 0x%07x, %0d words below the top and %0d from the base",
+                                       second.start, second.stop, second.trig, below, above));
+    if (second.start != first.stop)
+        tb_fail(longint'($time), $sformatf("trace ring top: TRACE_START_ADDR 0x%07x, the first capture stopped at 0x%07x",
+                                           second.start, first.stop));
+    if (second.status[2] || second.stop >= second.start)
+        tb_fail(longint'($time), $sformatf("trace ring top: TRACE_STATUS 0x%x, data from 0x%07x to 0x%07x does not run over the top",
+                                           second.status, second.start, second.stop));
+    trace_readback("ring top", second, 1'b0, post, -1, -1, 1'b0);
+    trace_check_trigger("ring top", second, FIRST_MATCH);
+    finish_run(3, 2);
+endtask
+
+// ---------------------------------------------------------------------------
 // Overflow
 // ---------------------------------------------------------------------------
 
@@ -778,6 +848,70 @@ task automatic run_block_read();
 endtask
 
 // ---------------------------------------------------------------------------
+// Stalls with the trace at its full rate
+// ---------------------------------------------------------------------------
+
+// The stalls of run_stalls while stream 0 is traced at the 50 MB/s that the
+// trace may use: 500 words in each 40 us line period, scaled to the line of
+// LINE_CYCLES, row marker included. The trace writer competes with the
+// forced bursts on client 4 and with both capture ports and the replay. No
+// trace word, frame or line may be lost, and the capture read back must
+// equal the model.
+task automatic run_stalls_trace();
+    logic [31:0]  frame, value, grants_before, grants_after, words_before, words_after;
+    trace_state_t state;
+    int           first, row_words;
+
+    row_words = 500 * LINE_CYCLES / 2000;
+    u_usb.stall_rx = 35;
+    u_usb.stall_tx = 35;
+    trace_setup();
+    power_up();
+    sensors_setup();
+    configure();
+    trace_program(STREAM_PIXELS, 1'b1, 0, row_words - 2, 0, HEIGHT - 1, 1, 0);
+    reg_read(SYS_TRACE_WORDS, words_before);
+    trace_arm(6'h00, 0, 1'b0);
+    start_triggers();
+    wait_core_frame(frame);
+    first = int'(frame);
+    reg_read(SYS_GRANTS_TRACE, grants_before);
+
+    stall_traffic(10);
+
+    // The frame running now is the last one traced
+    trace_off();
+    wait_core_frame(frame);
+    trace_control(TRACE_STOP);
+    trace_wait_status(3'b000, 1.0, "end of the capture", state.status);
+    trace_state(state);
+    reg_read(SYS_GRANTS_TRACE, grants_after);
+    reg_read(SYS_TRACE_WORDS, words_after);
+    tb_note(longint'($time), $sformatf("stalls trace: %0d words written in %0d grants of the trace writer, %0d words a row",
+                                       words_after - words_before, grants_after - grants_before, row_words));
+    if (state.status[2])
+        tb_fail(longint'($time), $sformatf("stalls trace: TRACE_STATUS 0x%x, the capture wrapped", state.status));
+    if (longint'(words_after - words_before) != ring_words(state.start, state.stop))
+        tb_fail(longint'($time), $sformatf("stalls trace: TRACE_WORDS rose by %0d, the capture holds %0d words",
+                                           words_after - words_before, ring_words(state.start, state.stop)));
+
+    // Nothing lost anywhere under the load
+    reg_read(CORE_TRACE_LOST, value);
+    if (value != 0)
+        tb_fail(longint'($time), $sformatf("stalls trace: TRACE_LOST %0d", value));
+    reg_read(CORE_TRACE_STICKY, value);
+    if (value != 0)
+        tb_fail(longint'($time), $sformatf("stalls trace: core STICKY 0x%x", value));
+    counter_check(CORE_TRACE_UNDERRUNS, 0, "UNDERRUNS");
+    counter_check(CORE_ABORTS, 0, "ABORTS");
+    counter_check(SYS_DROPS_L, 0, "DROPS_L");
+    counter_check(SYS_DROPS_R, 0, "DROPS_R");
+
+    trace_readback("stalls", state, 1'b0, -1, first, int'(frame) - 1, 1'b0);
+    finish_run(4, 2);
+endtask
+
+// ---------------------------------------------------------------------------
 // Full-length run with the trace at 50 MB/s
 // ---------------------------------------------------------------------------
 
@@ -872,3 +1006,5 @@ endtask
 `TB_SCENARIO(trace_overflow)
 `TB_SCENARIO(block_read)
 `TB_SCENARIO(trace_full)
+`TB_SCENARIO(stalls_trace)
+`TB_SCENARIO(trace_ring_top)

@@ -98,6 +98,10 @@ bool excused(uint64_t time_ps)
 
 uint64_t key_of(uint32_t count) { return (uint64_t(state.epoch) << 32) | count; }
 
+// Block read data for +readback_file
+FILE *readback = nullptr;
+long long readback_words = 0;
+
 // Forwarded frames in order of their end, with the epoch of the sensors'
 // frames that they were compared against
 struct Forwarded {
@@ -148,6 +152,8 @@ void print_rates()
 }
 
 }  // namespace
+
+uint32_t current_epoch() { return state.epoch; }
 
 }  // namespace top
 
@@ -413,6 +419,28 @@ int tb_data_delay_check(unsigned int reference, unsigned long long from_ps, unsi
 }
 
 // ---------------------------------------------------------------------------
+// DPI: block read data
+// ---------------------------------------------------------------------------
+
+void tb_readback_open(const char *path)
+{
+    readback = std::fopen(path, "wb");
+    if (!readback)
+        error("readback: cannot open %s", path);
+}
+
+// Little-endian, as the word came over the bridge
+void tb_readback_word(unsigned int word)
+{
+    if (!readback)
+        return;
+    const unsigned char bytes[4] = {uint8_t(word), uint8_t(word >> 8), uint8_t(word >> 16), uint8_t(word >> 24)};
+    if (std::fwrite(bytes, 1, 4, readback) != 4)
+        error("readback: write failed after %lld words", readback_words);
+    readback_words++;
+}
+
+// ---------------------------------------------------------------------------
 // DPI: final checks
 // ---------------------------------------------------------------------------
 
@@ -509,6 +537,11 @@ int main(int argc, char **argv)
         context->time(top_level->nextTimeSlot());
     }
     top_level->final();
+    if (readback) {
+        if (std::fclose(readback) != 0)
+            error("readback: the file could not be closed");
+        std::printf("readback: %lld words of block read data written\n", readback_words);
+    }
 #if VM_COVERAGE
     // Written to +verilator+coverage+file+<name>, coverage.dat by default
     context->coveragep()->write();

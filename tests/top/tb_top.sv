@@ -224,40 +224,69 @@ module tb_top #(
 
     assign sdram_dq_in = model_dq_driven ? model_dq : dq_noise;
 
-    // The trace writer's client of the controller is tied off until the
-    // trace unit exists. Bursts forced onto it take bus time from the
-    // capture and replay clients, as the trace will, and write zeros above
-    // the ring, in four banks in turn. Verilator follows a forced
-    // expression only one edge late, so each change is forced as a
-    // constant, on the falling edge. The request stays up through the
-    // cycle of req_ready.
+    // Stall load on the SDRAM. Saturating read bursts are forced onto
+    // client 4, the host block read, which no scenario uses while the load
+    // is on. They take bus time from the capture, replay and trace writer
+    // clients, as a block read running at once with them would, and change
+    // no word of the memory. Verilator follows a forced expression only one
+    // edge late, so each change is forced as a constant, on the falling
+    // edge. The request stays up through the cycle of req_ready, and the
+    // port is released to the block read engine between bursts.
     bit     sdram_load = 1'b0;
     bit     load_valid = 1'b0;
     bit     load_taken = 1'b0;
     int     load_bank  = 0;
     longint load_grants = 0;
 
+    // The planted fault "load" puts the bursts on client 3 instead, the
+    // trace writer's port, as before the trace unit existed
+    bit     load_on_trace = 1'b0;
+
     always @(negedge clk_sys) begin
         if (load_taken) begin
             load_valid = 1'b0;
             load_taken = 1'b0;
             load_grants++;
-            force dut.sdram_req_valid[3] = 1'b0;
-        end else if (load_valid && dut.sdram_req_ready[3] === 1'b1) begin
+            if (load_on_trace) begin
+                release dut.sdram_req_valid[3];
+                release dut.sdram_req_addr[3];
+            end else begin
+                release dut.sdram_req_valid[4];
+                release dut.sdram_req_addr[4];
+            end
+        end else if (load_valid && (load_on_trace ? dut.sdram_req_ready[3] : dut.sdram_req_ready[4]) === 1'b1) begin
             load_taken = 1'b1;
         end else if (!load_valid && sdram_load) begin
             load_valid = 1'b1;
             load_bank  = (load_bank + 1) % 4;
-            case (load_bank)
-                0: force dut.sdram_req_addr[3] = 19'd49152;
-                1: force dut.sdram_req_addr[3] = 19'd49168;
-                2: force dut.sdram_req_addr[3] = 19'd49184;
-                default: force dut.sdram_req_addr[3] = 19'd49200;
-            endcase
-            force dut.sdram_req_write[3] = 1'b1;
-            force dut.sdram_req_valid[3] = 1'b1;
+            if (load_on_trace) begin
+                case (load_bank)
+                    0: force dut.sdram_req_addr[3] = 19'd49152;
+                    1: force dut.sdram_req_addr[3] = 19'd49168;
+                    2: force dut.sdram_req_addr[3] = 19'd49184;
+                    default: force dut.sdram_req_addr[3] = 19'd49200;
+                endcase
+                force dut.sdram_req_valid[3] = 1'b1;
+            end else begin
+                case (load_bank)
+                    0: force dut.sdram_req_addr[4] = 19'd49152;
+                    1: force dut.sdram_req_addr[4] = 19'd49168;
+                    2: force dut.sdram_req_addr[4] = 19'd49184;
+                    default: force dut.sdram_req_addr[4] = 19'd49200;
+                endcase
+                force dut.sdram_req_valid[4] = 1'b1;
+            end
         end
     end
+
+    // Waits until no forced burst is pending, so that the block read
+    // engine owns its port again
+    task automatic sdram_load_off();
+        sdram_load = 1'b0;
+        while (load_valid)
+            @(negedge clk_sys);
+        @(negedge clk_sys);
+    endtask
 
     // No command may reach the device while clk_sdram_phase is held in
     // reset. The scenario marks the hold, since the testbench sees no
@@ -328,11 +357,15 @@ module tb_top #(
     int          i2c_violations [2];
     logic [15:0] i2c_fired [2];
 
+    // A device that holds a line low against the master, set by the scenario
+    logic        i2c_hold_scl = 1'b0;
+    logic        i2c_hold_sda = 1'b0;
+
     tb_i2c_bus #(.DRIVERS(3), .RISE_PS(300000)) u_i2c_bus (
         .scl_low      ({sensor_scl_low, i2c_scl_low}),
         .sda_low      ({sensor_sda_low, i2c_sda_low}),
-        .hold_scl_low (1'b0),
-        .hold_sda_low (1'b0),
+        .hold_scl_low (i2c_hold_scl),
+        .hold_sda_low (i2c_hold_sda),
         .scl          (i2c_scl),
         .sda          (i2c_sda)
     );

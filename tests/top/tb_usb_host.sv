@@ -17,6 +17,8 @@ module tb_usb_host (
 );
 
     import "DPI-C" function void tb_fail(input longint unsigned time_ps, input string message);
+    import "DPI-C" function void tb_readback_open(input string path);
+    import "DPI-C" function void tb_readback_word(input int unsigned word);
 
     // -----------------------------------------------------------------------
     // Status codes and commands
@@ -97,6 +99,7 @@ module tb_usb_host (
         logic [31:0]  value;
         int           count;      // block read: word count field
         byte unsigned trailer;    // block read: end code, NO_RESPONSE without one
+        int           bytes;      // block read: bytes of the whole response
     } response_t;
 
     typedef struct {
@@ -117,6 +120,20 @@ module tb_usb_host (
     response_t    block_response;
     int           block_left = 0;
     logic [31:0]  block_words[$];
+    int           block_bytes = 0;
+
+    // +readback_file=<path> keeps the data words of every block read
+    // response, as the bytes came over the bridge
+    bit           readback_on = 1'b0;
+
+    initial begin
+        string path;
+
+        if ($value$plusargs("readback_file=%s", path)) begin
+            tb_readback_open(path);
+            readback_on = 1'b1;
+        end
+    end
 
     // Whole responses leave the byte queue in order
     task automatic parse();
@@ -160,6 +177,7 @@ module tb_usb_host (
         response.value  = '0;
         response.count   = 0;
         response.trailer = NO_RESPONSE;
+        response.bytes   = 5 + length;
         for (int i = 0; i < length && i < 4; i++)
             response.value[8*i +: 8] = from_fpga[5 + i];
         for (int i = 0; i < 5 + length; i++)
@@ -177,6 +195,7 @@ module tb_usb_host (
         block_response.value   = '0;
         block_response.count   = int'({from_fpga[5], from_fpga[4]});
         block_response.trailer = NO_RESPONSE;
+        block_response.bytes   = 6;
         repeat (6)
             void'(from_fpga.pop_front());
         block_words.delete();
@@ -199,11 +218,15 @@ module tb_usb_host (
             for (int i = 0; i < 4; i++)
                 word[8*i +: 8] = from_fpga.pop_front();
             block_words.push_back(word);
+            block_response.bytes += 4;
+            if (readback_on)
+                tb_readback_word(word);
             block_left--;
         end
         if (block_left != 0 || from_fpga.size() == 0)
             return;
         block_response.trailer = from_fpga.pop_front();
+        block_response.bytes++;
         block_open = 1'b0;
         accept(block_response);
     endtask
@@ -349,7 +372,8 @@ module tb_usb_host (
 
     // Waits for a whole block read response. A word arrives at least every
     // 1,024 usb cycles or the read ends early, so 4,096 cycles without a byte
-    // is a failure. The words are left in block_words.
+    // is a failure. The words are left in block_words and the length of the
+    // response in block_bytes.
     task automatic block_read(input logic [31:0] address, input int count, output byte unsigned status,
                               output byte unsigned trailer);
         byte unsigned tag;
@@ -371,8 +395,9 @@ module tb_usb_host (
             trailer = NO_RESPONSE;
             return;
         end
-        status  = done[tag].status;
-        trailer = done[tag].trailer;
+        status      = done[tag].status;
+        trailer     = done[tag].trailer;
+        block_bytes = done[tag].bytes;
         done.delete(tag);
     endtask
 

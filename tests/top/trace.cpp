@@ -492,6 +492,7 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
     uint32_t frame[2] = {0, 0};
     int references = 1;
     uint32_t event_time = 0;
+    uint64_t gap_of[2] = {0, 0};
     for (size_t i = 0; i < closing; i++) {
         const uint32_t word = trace.words[i];
         switch (ref::kind_of(word)) {
@@ -511,6 +512,9 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
             trace.gap_markers++;
             if (!gaps && trace.gap_markers <= 3)
                 fail("gap marker %s at 0x%07x", ref::describe(word).c_str(), trace.addresses[i]);
+            if (word >> 29 & 1)
+                fail("gap marker %s at 0x%07x has bit 29 set", ref::describe(word).c_str(), trace.addresses[i]);
+            gap_of[ref::reference_of(word)] += ref::gap_count(word);
             break;
         default: {
             const int reference = ref::reference_of(word);
@@ -543,9 +547,21 @@ int tb_trace_check(const char *label, unsigned int start, unsigned int trig, uns
     if (!segments[1].empty())
         references = 2;
 
+    // The words each reference lost are counted in its own gap markers
     Bounds bounds{first_count, last_count, gaps != 0};
-    for (int reference = 0; reference < references; reference++)
+    if (gap_of[1] && references < 2)
+        fail("gap markers of reference 1 count %llu words in a stream of one reference",
+             (unsigned long long)gap_of[1]);
+    for (int reference = 0; reference < references; reference++) {
+        const uint64_t written_before = trace.core_written;
+        const uint64_t offered_before = trace.core_offered;
         problems += check_reference(label, reference, segments[reference], bounds);
+        const uint64_t written = trace.core_written - written_before;
+        const uint64_t offered = trace.core_offered - offered_before;
+        if (gaps && offered && written + gap_of[reference] != offered)
+            fail("reference %d: %llu words written and %llu in its gap markers, %llu offered", reference,
+                 (unsigned long long)written, (unsigned long long)gap_of[reference], (unsigned long long)offered);
+    }
 
     size_t counted[6] = {0, 0, 0, 0, 0, 0};
     for (const auto &event : trace.events)
@@ -600,8 +616,9 @@ long long tb_trace_core_offered() { return (long long)trace.core_offered; }
 // ---------------------------------------------------------------------------
 
 // Every whole line read back from an eye of a pair slot must be that line
-// of the eye's image of one of the counts up to `newest`. The capture packs
-// pixel x of a line into byte x mod 4 of word x / 4.
+// of the eye's image of one of the counts up to `newest`, in the image
+// epoch of the sensors. The capture packs pixel x of a line into byte x mod
+// 4 of word x / 4.
 int tb_slot_check(unsigned int base, int words, int eye, unsigned int newest)
 {
     const int line_words = trace.width / 4;
@@ -614,7 +631,7 @@ int tb_slot_check(unsigned int base, int words, int eye, unsigned int newest)
             uint32_t count = newest - back;
             if (after(count, 1) < 0)
                 break;
-            const Pair &pair = trace.source.pair(count);
+            const Pair &pair = trace.source.pair(uint64_t(current_epoch()) << 32 | count);
             const hussar::Image &image = eye ? pair.right : pair.left;
             bool equal = true;
             for (int word = 0; word < line_words && equal; word++) {

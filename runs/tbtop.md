@@ -293,11 +293,12 @@ Mb/s of the rate table within the rounding of the measurement.
 ## 9 Not covered
 
 The SDRAM cannot be stalled from its pins. The load comes from bursts forced
-onto client 3, with constant forces on the falling edge because Verilator
-follows a forced expression one edge late. At the time of this run client 3
-was tied off, the FPGA top level was not simulated, and the I2C, MDIO,
-receive and trace units were not built; sections 10 and 11 and
-test-fpga-top cover them now. The usb
+onto one client, with constant forces on the falling edge because Verilator
+follows a forced expression one edge late. At the time of this run the load
+went to client 3, which was tied off, the FPGA top level was not simulated,
+and the I2C, MDIO, receive and trace units were not built. Sections 10 to
+12 and test-fpga-top cover them now, and section 12.6 moves the load to
+client 4. The usb
 domain reset accepts a write answered "ok" that the reset then clears, as
 the specification allows, so that case checks only that the register holds
 zero or the written value. The tests of counterexample 2 and of an abort
@@ -448,18 +449,19 @@ keeps the specification's size). With it tb_top_trace_rearm wraps the first
 capture (WRAPPED set after 65,688 to 65,744 words), triggers the second
 early, and its readback from TRACE_START_ADDR equals the model and holds
 only frames from the second capture (6,177.6 us simulated in 38.7 s). The
-second capture does not cross the top of the ring, so the readback's split
-there is exercised by the unit test (test-trace-wrap, full ring) only. A
-block read cannot be ended early by ARM from the host, because the host
-port executes one request at a time, so the "busy" and "in reset" trailers
-were not reached here; test-host-port reaches both. Event timestamps were
+second capture does not cross the top of the ring; tb_top_trace_ring_top
+(section 12.5) reads a capture back across it. A block read cannot be ended
+early by ARM from the host, because the host port executes one request at a
+time. tb_top_block_read_end (section 12.2) gives the design the effect of
+that write by a force and reaches the "busy" and "in reset" trailers. Event timestamps were
 checked only for order. Gap markers carry no reference, so with two
 references only the order of the written words and the totals were
 checked. Frames are matched by the low 16 bits of their count, and the
 scenarios keep below 65,536 triggers. The full-length capture ended on a
-burst boundary, so it had no fill words. The stalls scenario still loads
-the SDRAM by forcing the request of client 3, which is now the trace
-writer's port; the trace is idle in that scenario.
+burst boundary, so it had no fill words. At the time of these runs the
+stalls scenario loaded the SDRAM by forcing the request of client 3, the
+trace writer's port, with the trace idle. Section 12.6 describes the
+change.
 
 ## 11 Sensor I2C, PHY management and receive path
 
@@ -499,7 +501,232 @@ rejects five RTL mutants: REJECTED only with NACK, the MDIO sequencer reset
 by clk_sys, the address filter open, a runt limit of 60 and a wrong ARP
 operation code.
 
-Not covered at the top level: a request that finds the ARP crossing busy
-(legal frames are 84 clk_rx cycles apart and the crossing takes about 12),
-a frame without a start frame delimiter, and I2C TIMEOUT and LOST. The unit
-testbenches reach all of them.
+Not covered at the top level: a frame without a start frame delimiter,
+which the unit testbench reaches. A request that finds the ARP crossing busy
+(legal frames are 84 clk_rx cycles apart and the crossing takes about 12)
+and I2C TIMEOUT and LOST are covered by the scenarios of section 12.
+
+## 12 Bus errors, early ends of a block read and the ring top
+
+These scenarios reach paths that only the unit testbenches reached before:
+an ARP request that finds the crossing to clk_tx busy, the I2C outcomes
+TIMEOUT and LOST, every status and trailer of a block read, a trace
+readback across the top of the ring and the trace writer at its full rate
+under the stall load. A register map scenario reads and writes the
+registers that no other scenario touches. All of them are in
+TBTOP_SCENARIOS and run in CI.
+
+### 12.1 Scenarios
+
+The CI set (35 scenarios and tb_top_checks) was run with `make -j2` on a
+copy of the working tree, so that every scenario saw the same sources while
+the RTL of other units was being changed for timing. It took 30 min 43 s
+with the build, at a machine load of 2 to 20. Every scenario passed, all 21
+planted faults were caught, and every frame forwarded matched the model in
+all 8,192 words. The new scenarios are listed in the following table, with
+the simulated time and the wall time of the simulation. host_read.sv
+changed for timing after that run, and block_read, block_read_end,
+stalls_trace and trace_ring_top passed again on the changed file with the
+same figures.
+
+| Scenario | Content | Simulated | Wall | Result |
+|---|---|---|---|---|
+| stalls | USB flags held 35% of cycles, read bursts forced on client 4 (section 12.6) | 2.75 ms | 24.4 s | pass |
+| stalls_trace | the same with stream 0 traced at 50 MB/s throughout, readback equal to the model | 7.44 ms | 51.7 s | pass |
+| trace_ring_top | a capture from 3,936 words below the top of the ring to 12,640 words above its base, read back in two block reads | 7.28 ms | 59.9 s | pass |
+| block_read_end | "timeout" status (clk_sys stopped, twice), "timeout", "busy" and "in reset" trailers, "in reset" status, each followed by an access that works | 7.63 ms | 66.0 s | pass |
+| register_map | status command, every kind of bad address, reset values and writes of the core, pixel and transmit registers | 2.30 ms | 15.8 s | pass |
+| i2c_errors | TIMEOUT by clock stretching and by SDA held through the bus clear, LOST in a data bit, a repeated START and a STOP | 8.49 ms | 75.4 s | pass |
+| arp_busy | second request while clk_tx is stopped, a request lost with clk_tx stopped past the crossing's limit and in reset | 1.76 ms | 18.6 s | pass |
+
+### 12.2 Block read ends
+
+The host port executes one request at a time, so no register write can
+reach the design while a block read response streams. The scenario
+therefore gives the design what the write would: one clk_sys cycle of
+cmd_trace_arm, as a TRACE_CONTROL write with ARM gives it, and the clk_sys
+bit of SYS_RESET set in the register of regs_usb. Both are forced on the
+falling edge. The bit is released after the response and cleared by the
+host's own write of SYS_RESET. The other outcomes come from the pins:
+clk_sys stopped before a request and just after it acknowledged one, the
+SDRAM held by a SYS_RESET of clk_sdram_phase, and a request while SYS_RESET
+holds clk_sys. Since ARM and SYS_RESET come only from the host port, the
+"busy" and "in reset" trailers cannot occur in the subsystem as built. The
+engine handles them as section 9.6 of the specification states, and the
+scenario checks that.
+
+Every response is checked against section 4.6 of the interface document:
+the status, the count field, the length (7 bytes and 4 a word with status
+ok, 6 bytes otherwise), the trailer, the words up to the end equal to a
+reference read of the same range, and every later word zero. The reference
+is the first 2,048 words of a capture of one frame, which was compared with
+the model first. The two early ends are shown below.
+
+    block read ended by ARM: 832 words read before the end, 512 when the event came, 1216 zero words after it
+    block read ended by a clk_sys reset: 515 words read before the end, 512 when the event came, 1533 zero words after it
+
+At the ARM, clk_sys had read 320 words beyond those that the host had, as
+the room granted in the FIFO allows, and sent them before the end entry.
+The clk_sys reset flushed the FIFO, so only the words that clk_usb had
+already taken followed. The access after each end worked: with the capture
+armed by the ARM running, a read was answered "busy", and after STOP the
+range read back equal to the reference. After the reset (207 us long),
+SYS_SCRATCH read 0 and all six pair-slot eyes read back as whole lines of
+frames of the new trigger count. The reads with clk_sys stopped were
+answered "timeout" after 17.6 us, and set HOST_STICKY.TIMEOUT of clk_sys
+and TIMEOUTS. The read with the SDRAM held got status ok and 64 zero words
+with a "timeout" trailer after 26.2 us. The read while clk_sys was held
+was answered "in reset" with no count and set HOST_STICKY.REFUSED.
+
+### 12.3 ARP crossing busy
+
+Requests on the wire are at least 84 byte times (0.672 us) apart, and the
+crossing takes about 12 clk_rx cycles, so the second of two requests finds
+the crossing busy only when clk_tx is slow to take the first. The scenario
+stops clk_tx between two packets, which the specification covers as a
+clock that is absent, and expects the outcomes of section 8.9 of the
+specification listed in the following table, before the first trigger.
+
+| Case | Requests | Expected and seen |
+|---|---|---|
+| crossing free | 1 | answered, RX_FRAMES and ARP_REQUESTS 1 |
+| clk_tx stopped for 2.28 us | 2, the second 0.672 us after the first | first answered after the restart, second dropped: RX_DROPS 1, ARP_REQUESTS +1, no reply to the second |
+| clk_tx stopped for more than 12 us | 2 | first lost when the crossing gives up after 1,024 clk_rx cycles, second dropped: RX_DROPS +2, ARP_REQUESTS +1, no reply |
+| clk_tx held in reset by SYS_RESET | 2 | the same, and ARP_REPLIES back at 0 |
+| after the reset, idle and during a frame | 2 | answered, ARP_REPLIES 2 |
+
+Every request was either answered or counted once as dropped: 4 replies on
+the link, RX_DROPS 5 and ARP_DROPS 0 for 9 requests. The link checker fails
+any reply to a request that must not be answered.
+
+### 12.4 I2C errors
+
+The scenario sets I2C_TIMEOUT to 5,000 cycles (40 us) and holds the lines
+with the device models of the bus and of the sensors. The outcomes are
+listed in the following table. I2C_STATUS bits 5:0 were exactly the error
+bit, with BUSY and OWNED clear, and the master had released both lines.
+
+| Case | Stimulus | I2C_STATUS 5:0 |
+|---|---|---|
+| slave holds SCL | the left sensor stretches SCL 100 us after its address | TIMEOUT, 40.9 us after the master let SCL go, while the sensor still held it |
+| SDA stuck | SDA held low on an idle bus, then a START | TIMEOUT after exactly 9 clear pulses |
+| data bit | SDA held low before the first bit of a byte of ones | LOST in that bit, kept until the next command |
+| repeated START | SDA held low before a repeated START | LOST in its high phase |
+| STOP | SDA held low from the STOP's low phase | LOST at its end, the data byte before it written |
+
+After each error a register write and read of a sensor gave the value
+written. The device that holds SDA lets it go only while SCL is low or
+after the STOP setup time, so the sensor models saw no START or STOP inside
+a byte, and no model check was excused (0 violations).
+
+### 12.5 Readback across the top of the ring
+
+A first capture of stream 0 over the whole frame (8,256 words a replayed
+frame) runs the write address up to 3,936 words below the top of the
+short ring and stops. A second capture armed there triggers on the first
+row marker of the replayed frame after next, with a post-trigger count of
+three rows. Its valid data runs from 0x063c280 over the top at 0x0640000
+and on from the base to 0x060c580, with WRAPPED clear. The readback is
+split at the top into two block reads, and all 16,576 words were compared
+with the model of the trace, including TRACE_END_ADDR and TRACE_TRIG_ADDR
+against the first triggering word.
+
+### 12.6 Stall load
+
+The stall load used to be forced onto client 3, which has been the trace
+writer's port since the trace unit exists, with the trace idle, so the load
+wrote into the ring and would have taken the writer's port from a capture.
+Section 7.8 of the specification lists the clients as capture left and
+right, replay, trace writer and host block read. The load now goes to
+client 4, the host block read, as saturating read bursts. No scenario reads
+the SDRAM while the load is on, a read changes no word of the memory, and
+the port is released to the block read engine between bursts. stall_traffic
+checks that GRANTS_HOST rose by exactly the number of forced bursts, and
+stalls checks that GRANTS_TRACE stayed at 0. The planted fault "load" puts
+the bursts back on client 3, and the check fails. The two runs are
+compared in the following table.
+
+| Quantity | Load on client 3 (planted "load") | Load on client 4 |
+|---|---|---|
+| forced bursts | 2,992 | 3,069 |
+| GRANTS_HOST, GRANTS_TRACE | 0, 2,992 | 3,069, 0 |
+| SDRAM busy, data | 72.3%, 58.5% | 72.3%, 59.5% |
+| frames forwarded, equal to the model | 5 of 5 | 5 of 5 |
+
+In stalls_trace the capture ran from before the first trigger with stream
+0 over x = 0 to 48, D = 1 and every row, 49 data words and one row marker
+in each 4 us line period, which is the 50 MB/s of the trace's share scaled
+to the short line. The writer wrote 19,200 words in 599 grants (6 frames)
+against 4,192 forced bursts on client 4. TRACE_LOST, the core STICKY,
+UNDERRUNS, ABORTS, DROPS_L and DROPS_R stayed at 0, TRACE_WORDS rose by the
+words of the capture, and the readback of all 19,200 words equalled the
+model.
+
+### 12.7 Block read data
+
+`+readback_file=<path>` writes the data words of every block read response
+to a file, in the order received and little-endian as on the wire, so 4
+bytes a word with no header, count or trailer. The zero words after an early
+end are included, since the host receives them. The run of block_read_end
+with it wrote 28,928 words, which is the sum of the counts of its responses
+with status ok. In the file the ARM-ended read matched the reference read
+for 832 words and was zero after them, as in section 12.2.
+
+### 12.8 Checks of the checks
+
+Five faults planted in the testbench's own view were added to
+tb_top_checks, and each was caught with the message listed in the following
+table.
+
+| Fault | Scenario | First error |
+|---|---|---|
+| load forced on client 3 | stalls | GRANTS_HOST rose by 0 for 2992 forced bursts |
+| readback runs on past the top of the ring | trace_ring_top | gap marker ... at 0x0600000, a word from above the ring in place of the base |
+| one word more kept before an early end | block_read_end | word 831 is 0x00007e9e after the end at word 831, expected zero |
+| second request of the busy crossing expected to be answered | arp_busy | no reply to requester 2 within 22.0 us of its request |
+| LOST expected as TIMEOUT | i2c_errors | SDA held low in a bit sent as 1, I2C_STATUS 0x3304, expected bits 5:0 0x08 |
+
+### 12.9 Host unit lines
+
+The line coverage of section 7 was run with the 35 scenarios on an earlier
+copy of the working tree, on which the CI set had given the same figures
+(coverage.py of the tbtop-coverage target, with two jobs instead of its
+three). The 29 scenarios that existed before
+section 12 (stalls in its new form) reach 1,029 of the 1,111 line points of
+rtl/host (92.6%), and all 35 reach 1,095 (98.6%), with every scenario
+passing. The following table lists every line that the 29 scenarios leave,
+with the test that now reaches it or the reason why no top-level test can.
+The line numbers are those of the sources of that run.
+
+| File | Lines | Test, or reason |
+|---|---|---|
+| host_port.sv | 300, 335 to 338 | register_map: status command (no payload), compared with RESET_STATUS, BUS_CLEAN and HOST_STICKY |
+| host_port.sv | 317, 318 | register_map: bit 15, domain 2 and misaligned addresses answered "bad address" |
+| host_read.sv | 210 to 214 | block_read_end: read while SYS_RESET holds clk_sys, answered "in reset" |
+| host_read.sv | 229 to 234 | block_read_end: read behind one that clk_sys acknowledged just before it stopped, "timeout" in the start handshake |
+| host_read.sv | 248 to 253 | block_read_end: read with clk_sys stopped, "timeout" |
+| host_read.sv | 283 to 294 | block_read_end: early ends by ARM, clk_sys reset and no word for 1,024 cycles ("busy", "in reset", "timeout" trailers) |
+| host_read.sv | 358 to 360, 452, 453, 456 | block_read_end: end entry after ARM, read withdrawn by clk_usb |
+| i2c_master.sv | 177 to 179, 184 to 186, 293, 294 | i2c_errors: TIMEOUT with SCL held, LOST with SDA held |
+| regs_core.sv | 80 to 82 | register_map: THRESHOLDS written and read back before the first frame |
+| regs_pix.sv | 79 | register_map: STICKY cleared |
+| regs_sys.sv | 174 | i2c_errors: I2C_TIMEOUT written and read back |
+| regs_tx.sv | 75 to 82, 97 | register_map: network addresses written with their reset values, STICKY cleared |
+| regs_usb.sv | 53, 63 | register_map, block_read_end: HOST_STICKY cleared |
+| host_bridge.sv | 165 | defensive default, the 2-bit mode has no other code |
+| host_port.sv | 373 | defensive default, the state never holds the six unused codes |
+| host_read.sv | 277, 458 | defensive defaults, the 3-bit state never holds its two unused codes and the 2-bit one has none |
+| reg_channel.sv | 163 | defensive default, the state never holds its two unused codes |
+| reg_channel.sv | 118 to 121 | a clean channel with its target in reset: the target's reset sets seen_req at once, and its two-flop synchronizer reaches clk_usb in the same cycle as the reset flag, so the channel answers from L_DIRTY (108 to 111) |
+| reg_target.sv | 150 to 152 | a request still raised when the target leaves reset: the channel withdraws within 3 cycles of seeing the reset, a SYS_RESET hold lasts at least one request, and the other reset sources also reset clk_usb |
+| reg_target.sv | 183 to 185 | a new tag while the target acknowledges: the channel raises a request only when it is clean, which needs the acknowledge low |
+| reg_target.sv | 189 | defensive default, the state never holds its three unused codes |
+
+### 12.10 Not covered
+
+The ARM and the SYS_RESET bit inside a block read are forced, as section
+12.2 states, and so is the stall load. The clk_tx and clk_sys stops are
+clock stops of the testbench, which the specification treats as an absent
+clock. The toggle coverage that the line coverage report now also gives was
+not examined here. The clk_sys reset of section 12.2 happened a quarter into
+a read only, and the ARM likewise.
