@@ -193,29 +193,39 @@ netlist-smoke: $(FPGA_NET_DIR)/Vtb_top
 # ---------------------------------------------------------------------------
 
 # Icarus runs the RTL of the whole design, every register starting unknown,
-# through power-on, PLL lock and the domain reset releases, with the sizes
-# of the smoke test and sensors, bridge chip and PHY idle. Every file of the
-# unit folders is named, because Icarus does not bind a package imported in
-# a module header when it loads the module from a library folder.
+# through power-on, PLL lock and the domain reset releases, and then drives
+# one frame pair at the sensor pins, register and I2C accesses at the USB
+# pins and an ARP request at the RGMII receive pins. The sizes are those of
+# the smoke test with 16 lines in place of 64, so the frame is 128 x 16,
+# the least that the replay reader and the core accept, and the run takes
+# a few minutes. Every file of the unit
+# folders is named, because Icarus does not bind a package imported in a
+# module header when it loads the module from a library folder.
 # FPGA_X_REPLACE may name a folder whose files take the place of the RTL
-# files of the same name.
+# files of the same name. FPGA_X_RUN_US is a limit, the run ends when the
+# scenario does. Icarus reports a failed assertion of the RTL and goes on,
+# so the log is searched for those messages as well.
 FPGA_X_DIR      := $(BUILD)/fpga_xcheck
-FPGA_X_RUN_US   := 40
+FPGA_X_RUN_US   := 400
+FPGA_X_SIZES     = $(filter-out HEIGHT=%,$(FPGA_NET_SIZES)) HEIGHT=16
 FPGA_X_REPLACE  ?=
 FPGA_X_RTL       = rtl/cells/cells_pkg.sv $(FPGA_NET_PKGS) \
                    $(filter-out %_pkg.sv,$(wildcard $(FPGA_NET_UNITS:%=%/*.sv))) fpga/hussar_fpga_top.sv
 FPGA_X_COPIES    = $(if $(FPGA_X_REPLACE),$(wildcard $(FPGA_X_REPLACE)/*.sv))
 FPGA_X_SOURCES   = $(filter-out $(FPGA_X_COPIES:$(FPGA_X_REPLACE)/%=\%/%),$(FPGA_X_RTL)) $(FPGA_X_COPIES)
 FPGA_X_ICARUS    = iverilog -g2012 -s tb_fpga_x -Y .sv -y sim/primitives -y tests/fpga/models -y tests/fpga/xcheck -y rtl/cells \
-                   -y $(TBTOP_CELLS) $(foreach setting,$(FPGA_NET_SIZES),-Ptb_fpga_x.$(setting)) \
+                   -y $(TBTOP_CELLS) -y tests/models $(foreach setting,$(FPGA_X_SIZES),-Ptb_fpga_x.$(setting)) \
                    -Ptb_fpga_x.RUN_US=$(FPGA_X_RUN_US)
 
-# Each case copies one RTL file, leaves one register without reset by one
-# sed expression that must change the file, and expects the run to fail
-# with the given message.
+# Each case copies one RTL file, changes it by one sed expression that must
+# change the file, and expects the run to fail with the given message. The
+# first two leave a register without reset, the third loses the write to
+# the host port's SCRATCH register. A failing run stops 1 us after its
+# first error.
 FPGA_X_BAD := \
-  dqm  rtl/sdram/sdram_ctrl.sv  "/^ *sdram_dqm *<= '1;\$$/d"  'sdram_dqm is x' \
-  rd   rtl/host/host_bridge.sv  "/^ *rd_n <= 1'b1;\$$/d"     'usb_rd_n is x'
+  dqm      rtl/sdram/sdram_ctrl.sv  "/^ *sdram_dqm *<= '1;\$$/d"                 'sdram_dqm is x' \
+  rd       rtl/host/host_bridge.sv  "/^ *rd_n <= 1'b1;\$$/d"                    'usb_rd_n is x' \
+  scratch  rtl/host/regs_usb.sv     "/^ *10'h002: scratch <= acc_wdata;\$$/d"   'SCRATCH (0x0008) reads 0x00000000'
 
 CI_TESTS  += xcheck-top xcheck-top-bad
 FULL_RUNS += xcheck-top
@@ -231,6 +241,8 @@ xcheck-top:
 	start=$$(date +%s); timeout 1800 vvp -n $(FPGA_X_DIR)/sim > $(FPGA_X_DIR)/run.log 2>&1; \
 	  echo "vvp $$? in $$(( $$(date +%s) - start )) s"; \
 	  grep -vE "^$$|finish called" $(FPGA_X_DIR)/run.log | tail -20; \
+	  if grep -qE "^ERROR: (rtl|fpga)/" $(FPGA_X_DIR)/run.log; then \
+	    echo "assertions of the RTL failed:"; grep -m5 -E "^ERROR: (rtl|fpga)/" $(FPGA_X_DIR)/run.log; exit 1; fi; \
 	  test "$$(grep -E '^(PASS|FAIL)' $(FPGA_X_DIR)/run.log | tail -1)" = PASS
 
 xcheck-top-bad:

@@ -22,7 +22,7 @@ following table.
 |---|---|---|
 | test-fpga-top | power-on count of 2^7 oscillator cycles (a parameter only the testbench sets), PLL lock and clock phases, register write and read over the USB pins, one pair of short frames in at the sensor pins | frame 1 forwarded, 8,192 words equal to the model, 966 us simulated in 11 s |
 | netlist-smoke | the same testbench on the netlist of syn/synth.tcl (clock conversion and pad registers included) synthesized at the short frame | 74,515 cells (34,058 LUT4, 33,150 TRELLIS_FF, 6,796 CCU2C, 117 DP16KD, 323 TRELLIS_DPR16X4); one frame, all 8,192 words equal to the model; 150 s of simulation after 8.5 min of synthesis and 8.8 min of Verilator build |
-| xcheck-top | Icarus Verilog, every register starting at X, from power-on through PLL lock and every domain release, sensors and USB idle | PLL lock at 1,340 ns with the PLL model of sim/primitives (2,620 ns with the one it replaced), power-on count ends at 5,100 ns, domains released 5,112 to 5,140 ns; 84 pin bits in 27 groups sampled 17,601 times over 40 us, none X or Z after its domain left reset |
+| xcheck-top | Icarus Verilog, every register starting at X, from power-on through PLL lock and every domain release, then one pair of 128 x 16 frames at the sensor pins, register and I2C accesses at the USB pins and an ARP request at the RGMII receive pins, up to the end of the disparity frame on the transmit pins | PLL lock at 1,340 ns, power-on count ends at 5,100 ns, domains released 5,112 to 5,140 ns; 84 pin bits in 27 groups sampled 125,598 times over 227 us, none X or Z after its domain left reset; 157 to 198 s of simulation on the shared machine |
 
 synth-top checks that the full-size netlist keeps the power-on count of the
 pin document (2^18 oscillator cycles), and fails on a copy of the document
@@ -44,19 +44,87 @@ throughout; yosys had renamed their nets.
 
 ## Four-State Run
 
+The four-state run uses its own pin drivers in `tests/fpga/xcheck`, because
+the device models of the subsystem testbench call the C++ checker through
+DPI, which Icarus does not provide. The SDRAM model of the smoke test is
+reused by reference, with the same clock and read delays. The frame is 128 x 16, the
+least that the replay reader (a multiple of 128 pixels) and the core (16
+lines) accept. Icarus takes 89 s for 40 us of the idle run at 64 lines and
+24 s at 16 lines, so the line count also sets the run time.
+
+The scenario is driven on the pins as listed in the following table.
+
+| Pins | Traffic | Answer checked |
+|---|---|---|
+| USB FIFO | read of VERSION, write and read back of SCRATCH (0x0008), framed as section 4.2 of the interface document gives | 0x00020002, and the written value 0xC0DE5A3C |
+| USB FIFO, sensor I2C | I2C_TIMING of 8 cycles, then a write of 0x10DC to register 0x301A at address 0x10 as five I2C_COMMAND writes, each polled until BUSY clears | every byte acknowledged by the slave model, I2C_STATUS clear, the five bytes as sent |
+| USB FIFO, sensor pins | TRIGGER_PERIOD of 500 cycles, TRIGGER_ENABLE cleared after the first trigger; each sensor sends one frame with D, LV and FV changed on the falling PCLK edge, 24 PCLK cycles of FV lead and tail and a line total of 5/4 of the width | FRAMES_L and FRAMES_R read 1 |
+| RGMII receive | broadcast ARP request for 192.168.1.10, nibbles placed a quarter period before each RXC edge, in-band status between frames | reply to the requester with the own addresses, good preamble and FCS |
+| RGMII transmit | replay of the pair and its disparity frame | 32 data packets in row and segment order, the last with end of frame, no abort, every frame with a good FCS |
+
+The run ends when the scenario does, 1 us after the end-of-frame packet, or
+fails at the 400 us limit. It stops 1 us after the first unknown pin value
+or failed check, so a failing case ends within a few microseconds of the
+domain releases. The event times of the passing run are listed in the
+following table.
+
+| Event | Time |
+|---|---|
+| every domain out of reset (board_status) | 5,140 ns |
+| ARP reply on the transmit pins | 6,722 ns |
+| trigger | 9,124 ns |
+| both frames sent | 56,859 ns |
+| first replay read | 57,104 ns |
+| end-of-frame packet | 226,810 ns |
+
+```
+SDRAM commands: 1 precharge, 38 refresh, 1 mode, 64 activate, 128 read, 128 write
+USB: 210 bytes to the FPGA, 225 bytes back
+RGMII: 6628 bytes sent in 35 frames, 1 ARP replies, 1 frames received
+watched 84 pins in 27 groups, 125598 samples in 227 us
+PASS
+```
+
+The idle run and the run with traffic compare as follows.
+
+| Figure | Idle pins | Driven pins |
+|---|---|---|
+| frame size | 128 x 64 | 128 x 16 |
+| simulated time | 40 us | 227 us |
+| groups sampled, of 27 | 25 (sdram_dq and usb_d never driven) | 27 |
+| samples | 17,601 | 125,598 |
+| SDRAM writes and reads | 0 and 0 | 128 and 128 |
+| run time | 89 s | 157 to 198 s |
+
+A group that is never sampled now fails the run, and so does any failed
+assertion of the RTL in the log, because Icarus reports `$error` and goes
+on. Icarus 13 returns 0 from `$onehot0` and 10 from `$countones` for an
+all-zero argument, so an assertion built on them fails there although it
+holds. The header word check of `net_mac_tx` written as
+`$onehot0({word_hot, arp_hot})` reports five times in this run, and the
+same check written as `(v & (v - 1'b1)) == '0` passes.
+
+`xcheck-top-bad` changes
+one RTL file in a copy and expects the run to fail with the given message.
+Without the DQM reset it reports "sdram_dqm is xxxx", without the RD# reset
+"usb_rd_n is x", and without the write to the host port's SCRATCH register
+"SCRATCH (0x0008) reads 0x00000000". The three cases take 14 s together.
+The ARP, I2C, FCS and packet count checks were each seen to fail once on a
+changed copy of the testbench (a wrong expected address, a slave at 0x11, a
+flipped received byte, an expected count of 33). These copies are not part
+of CI.
+
 Five RTL files used constructs that Icarus 13 rejects (an initialised
 automatic variable, `inside`, enum assignments from conditionals, whole
 unpacked-array assignments, `.name()` on an array element). They were
 rewritten with unchanged behaviour, and the slot table, bridge, I2C and
-trace tests and their mutants pass on the rewrite. `xcheck-top-bad` removes
-the reset of one register in a copy of the RTL and expects the run to fail
-with the pin's name: without the DQM reset it reports "sdram_dqm is xxxx",
-without the RD# reset "usb_rd_n is x".
+trace tests and their mutants pass on the rewrite.
 
 ## Not Checked
 
-The four-state run keeps the sensors, the USB bridge and the receive pins
-idle, so no SDRAM write or USB transfer happens and the data pins while
-driven are not checked. Pins are checked from the cycle their domain
-leaves reset, with no grace cycles. The netlist was not simulated at full
+The four-state run does not compare the disparity words with the model,
+sends no MDIO frame, so the MDIO data is not checked while driven, and runs
+the I2C bus at 8 clk_sys cycles a phase rather than the 100 kHz default.
+Pins are checked from the cycle their domain leaves reset, with no grace
+cycles. The netlist was not simulated at full
 size. The smoke tests read two drive enables inside the DUT by name.
