@@ -3,9 +3,11 @@
 // ===========================================================================
 
 #include <cstdio>
+#include <string>
 
 #include "arp.hpp"
 #include "harness.hpp"
+#include "verilated.h"
 
 namespace top {
 
@@ -48,6 +50,88 @@ const char *kind_name(PacketKind kind)
     return kind == kData ? "data" : kind == kAbort ? "abort" : "status";
 }
 
+// ---------------------------------------------------------------------------
+// Capture file of +pcap=<path>
+// ---------------------------------------------------------------------------
+
+// libpcap file with nanosecond timestamps (magic 0xa1b23c4d) and
+// LINKTYPE_ETHERNET. Each record is one frame from the destination MAC to
+// the FCS, which is kept so that a reader can discard a frame cut by a
+// transmit reset as a host NIC would.
+class PcapFile {
+public:
+    void write(const std::vector<uint8_t> &bytes, uint64_t start_ps)
+    {
+        if (!opened_)
+            open();
+        if (!file_)
+            return;
+        size_t skip = 0;
+        while (skip < bytes.size() && skip < 7 && bytes[skip] == 0x55)
+            skip++;
+        if (skip < bytes.size() && bytes[skip] == 0xD5)
+            skip++;
+        else
+            skip = 0;
+        uint32_t length = uint32_t(bytes.size() - skip);
+        uint64_t nanoseconds = start_ps / 1000;
+        put32(uint32_t(nanoseconds / 1000000000ull));
+        put32(uint32_t(nanoseconds % 1000000000ull));
+        put32(length);
+        put32(length);
+        std::fwrite(bytes.data() + skip, 1, length, file_);
+        records_++;
+    }
+
+    // A run that sends no frame still leaves a file with its header
+    void flush()
+    {
+        if (!opened_)
+            open();
+        if (!file_)
+            return;
+        if (std::fflush(file_) != 0 || std::ferror(file_))
+            error("pcap: writing %s failed", path_.c_str());
+        else
+            note("pcap: %d frames written to %s", records_, path_.c_str());
+    }
+
+private:
+    void open()
+    {
+        opened_ = true;
+        const char *match = Verilated::threadContextp()->commandArgsPlusMatch("pcap=");
+        std::string argument = match ? match : "";
+        if (argument.rfind("+pcap=", 0) != 0)
+            return;
+        path_ = argument.substr(6);
+        file_ = std::fopen(path_.c_str(), "wb");
+        if (!file_) {
+            error("pcap: cannot write %s", path_.c_str());
+            return;
+        }
+        put32(0xA1B23C4Du);
+        put32(0x00040002u);
+        put32(0);
+        put32(0);
+        put32(65535);
+        put32(1);
+    }
+
+    void put32(uint32_t value)
+    {
+        uint8_t bytes[4] = {uint8_t(value), uint8_t(value >> 8), uint8_t(value >> 16), uint8_t(value >> 24)};
+        std::fwrite(bytes, 1, 4, file_);
+    }
+
+    bool opened_ = false;
+    std::FILE *file_ = nullptr;
+    std::string path_;
+    int records_ = 0;
+};
+
+PcapFile pcap_file;
+
 }  // namespace
 
 // ---------------------------------------------------------------------------
@@ -83,6 +167,7 @@ void Link::end(uint64_t start_ps, int gap)
     std::vector<uint8_t> bytes;
     bytes.swap(bytes_);
     set_time(start_ps);
+    pcap_file.write(bytes, start_ps);
     wire.push_back({start_ps, int(bytes.size()) + 12});
     if (perturb == "fcs" && wire.size() == 1 && bytes.size() > 30)
         bytes[30] ^= 0x10;
@@ -444,6 +529,7 @@ void Link::compare(uint32_t count, uint64_t time_ps)
 void Link::finish(uint64_t time_ps)
 {
     set_time(time_ps);
+    pcap_file.flush();
     if (!bytes_.empty())
         note("link: %zu bytes of a packet still on the wire at the end", bytes_.size());
     if (open_)

@@ -1,0 +1,59 @@
+# ===========================================================================
+# reader.mk : host reader of output packets and trace readback
+# ===========================================================================
+
+READER_DIR    := $(BUILD)/reader
+READER_PYTHON := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(PYTHON)
+READER_SCENES := $(patsubst tests/cases/scenes/%.json,$(READER_DIR)/scenes/%,$(wildcard tests/cases/scenes/*.json))
+
+CI_TESTS += test-reader test-reader-top test-reader-trace-top
+
+.PHONY: test-reader test-reader-top test-reader-trace-top
+
+# ---------------------------------------------------------------------------
+# Crafted packets and known trace words
+# ---------------------------------------------------------------------------
+
+test-reader:
+	$(READER_PYTHON) tests/host/test_reader.py $(READER_DIR)/unit
+	$(READER_PYTHON) tests/host/test_trace.py $(READER_DIR)/trace
+
+# ---------------------------------------------------------------------------
+# Testbench captures
+# ---------------------------------------------------------------------------
+
+# The scenes are rendered at the short frame of the testbench into a folder
+# of their own, so that these runs never race tb_top_main on its renders,
+# and under a lock, since run_suite starts both checks at once.
+reader_comma := ,
+reader_value  = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TBTOP_SMALL)))
+reader_size   = $(call reader_value,WIDTH)x$(call reader_value,HEIGHT)
+reader_list   = $(subst $(subst x, ,x),$(reader_comma),$(strip $(READER_SCENES)))
+
+$(READER_DIR)/scenes/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
+	$(READER_PYTHON) scripts/scenes/render.py $< --out $(@D) --size $(reader_size)
+
+reader_scenes = @mkdir -p $(READER_DIR) && flock $(READER_DIR)/scenes.lock $(MAKE) --no-print-directory \
+	$(READER_SCENES:%=%/layers.pgm)
+
+# The model tool is built under the lock of the short-frame testbench, which
+# builds the model library too
+reader_model  = @mkdir -p $(TBTOP_DIR) && flock $(TBTOP_DIR)/small.lock $(MAKE) --no-print-directory $(MODEL_TOOL)
+
+# Scenario main with +pcap, read back and compared with the model tool on
+# the same pairs
+test-reader-top:
+	$(reader_scenes)
+	$(reader_model)
+	$(call tbtop_lock,small)
+	$(READER_PYTHON) tests/host/end_to_end.py --binary $(TBTOP_DIR)/small/Vtb_top --model $(MODEL_TOOL) \
+	  --scenes $(reader_list) --work $(READER_DIR)/top
+
+# Scenario trace_sources with +readback_file, decoded and compared with the
+# model's streams at the traced places
+test-reader-trace-top:
+	$(reader_scenes)
+	$(reader_model)
+	$(call tbtop_lock,small)
+	$(READER_PYTHON) tests/host/trace_end_to_end.py --binary $(TBTOP_DIR)/small/Vtb_top --model $(MODEL_TOOL) \
+	  --scenes $(reader_list) --work $(READER_DIR)/trace_top
