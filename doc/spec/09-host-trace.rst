@@ -231,7 +231,8 @@ Select   Stream                               Level  Data word, bits 29:0
 0        replayed pixel pairs                 full   left pixel in 15:8, right pixel in 7:0
 1        coarse disparities, both references  1/4    reference in 28 (0 left, 1 right), tap value in 9:0
 2        half disparities, both references    1/2    reference in 28, tap value in 9:0 (no-candidate flag in 9)
-3        full raw disparities, both refs      full   reference in 28, tap value in 9:0, before validation
+3        full raw disparities, both refs      full   reference in 28, tap value in 9:0 (no-candidate flag in 9),
+                                                     before validation
 4        output words                         full   output word of section 4.8 in 15:0
 =======  ===================================  =====  ==============================================================
 
@@ -323,7 +324,8 @@ Bit  Source                Condition
 Events enter the event stream whether or not their trigger bit is enabled,
 while TRACE_EVENTS.ENABLE is set and a capture runs. The writer registers the
 event pulses at its input, so an event reaches it, takes its timestamp and
-triggers one clk_sys cycle after the pulse. An event and a core word that
+triggers one clk_sys cycle after the pulse. TRACE_TRIGGER and TRACE_EVENTS
+are registered there too and act one cycle after a write lands. An event and a core word that
 reach the writer in the same cycle are written event first, and waiting
 events are written lowest code first. A second event of a code that is still
 waiting is merged into it, so drops of both eyes in one cycle give one event

@@ -41,9 +41,15 @@ core against model              back-to-back frames, thresholds, edges, aborts, 
 device models                   sensor I2C port, clause-22 PHY, RGMII source, each check seen
                                 failing on a bad case
 four-state                      core, host port and output bridge after reset, and the FPGA top
-                                level from power-on with every control pin checked (Icarus)
+                                level from power-on with its data pins driven and every output
+                                pin checked (Icarus)
 top level                       main path, the design review scenarios, I2C, MDIO, ARP and
-                                receive errors, trace and block read on short frames
+                                receive errors, trace and block read, early-ended block reads,
+                                I2C bus errors and a busy ARP crossing on short frames, and a
+                                per-unit line coverage check on bad data
+host reader                     packet and trace decoding on crafted input, and the frames and
+                                trace readback of two scenarios against the model
+hand-off                        the file list of the hand-off document against the build
 FPGA top level                  one pair of frames at the pins with the project's own models of
                                 the PLL, DDR and delay cells, register access over the USB pins
 synthesis                       whole design, clock check, packing, constraint check, power-on
@@ -63,7 +69,7 @@ failure that is not listed, or on a listed check that passes.
 ``make full`` runs the checks that do not fit in CI: the accuracy of section
 11.1, the core at 1280x800 against the model on every scene, the full-length
 top-level run with and without the trace at 50 MB/s, testbench line
-coverage, the netlist smoke test (the synthesized FPGA top level at the short
+coverage of at least 90% in each unit with toggle coverage reported, the netlist smoke test (the synthesized FPGA top level at the short
 frame size on the testbench of its pins), out-of-context timing of every
 unit, and place and route of the whole design with the bitstream pack.
 
