@@ -184,7 +184,7 @@ responses are listed in the following table.
 Request                     Bytes or value         Expected
 ==========================  =====================  ==============================================
 read ID (0x0000)            A5 01 00 02 00 00      5A 01 00 00 04 52 50 53 48 (0x48535052)
-read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 02 00 02 00 (0x00020002)
+read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 00 01 02 00 (0x00020100)
 write HOST_STICKY (0x0014)  0x0003FFFF             status ok, clears the flags raised while the
                                                    host opened the bridge
 read RESET_STATUS (0x0010)                         bits 4:0 zero. Bits 7:5 (clk_rx and the pixel

@@ -10,14 +10,14 @@ import sys
 import time
 
 
-def run_target(target, log_dir):
+def run_target(target, log_dir, limit):
     log_path = os.path.join(log_dir, target.replace("/", "_") + ".log")
     start = time.time()
     with open(log_path, "w") as log:
         try:
             result = subprocess.run(["make", "--no-print-directory", target],
                                     stdout=log, stderr=subprocess.STDOUT,
-                                    timeout=3600)
+                                    timeout=limit)
             code = result.returncode
         except subprocess.TimeoutExpired:
             log.write("\nTIMEOUT\n")
@@ -28,6 +28,10 @@ def run_target(target, log_dir):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--limit", action="append", default=[],
+                        metavar="TARGET=SECONDS",
+                        help="time limit of one target; others have --default-limit")
+    parser.add_argument("--default-limit", type=int, default=3600)
     parser.add_argument("targets", nargs="*")
     args = parser.parse_args()
 
@@ -36,6 +40,13 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    limits = {}
+    for entry in args.limit:
+        target, _, seconds = entry.partition("=")
+        if not seconds.isdigit():
+            sys.exit(f"--limit {entry}: expected TARGET=SECONDS")
+        limits[target] = int(seconds)
+
     log_dir = os.path.join("build", "logs")
     os.makedirs(log_dir, exist_ok=True)
 
@@ -43,7 +54,8 @@ def main():
 
     passed, failed = [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_target, t, log_dir) for t in args.targets]
+        futures = [pool.submit(run_target, t, log_dir,
+                               limits.get(t, args.default_limit)) for t in args.targets]
         for future in concurrent.futures.as_completed(futures):
             target, code, seconds, log_path = future.result()
             status = "PASS" if code == 0 else ("KNOWN" if target in known else "FAIL")

@@ -41,7 +41,8 @@ The registers of the host port are listed in the following table.
 Addr    Name          Access  Reset         Fields
 ======  ============  ======  ============  ==============================================================
 0x0000  ID            RO      0x48535052    identification
-0x0004  VERSION       RO      0x00020002    map revision in 31:16, design version in 15:0
+0x0004  VERSION       RO      0x00020100    map revision in 31:16, design version in 15:0 with
+                                            the major number in 15:8 and the minor in 7:0 (1.0)
 0x0008  SCRATCH       RW      0             free for bus tests
 0x000C  SYS_RESET     RW      0             one bit per domain index, 1 holds the domain in reset.
                                             Bit 0 (usb) resets the host port after the response and
