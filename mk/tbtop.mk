@@ -126,9 +126,11 @@ $(TBTOP_DIR)/scenes_full/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/
 # ---------------------------------------------------------------------------
 
 # $(1) configuration, $(2) scenario, $(3) log name, $(4) plusargs. A run
-# passes only with exit code 0 and PASS as its last verdict.
+# passes only with exit code 0 and PASS as its last verdict, within
+# TBTOP_LIMIT seconds.
+TBTOP_LIMIT ?= 1800
 tbtop_run = log=$(TBTOP_DIR)/$(1)/$(3).log; \
-	timeout 1800 $(TBTOP_DIR)/$(1)/Vtb_top +scenario=$(2) $(4) > $$log 2>&1; code=$$?; \
+	timeout $(TBTOP_LIMIT) $(TBTOP_DIR)/$(1)/Vtb_top +scenario=$(2) $(4) > $$log 2>&1; code=$$?; \
 	grep -E "^(ERROR|configuration|scenario|compared|input|output|link|sdram|simulated|PASS|FAIL)|status packet .* after|dropped by|released" \
 	  $$log | head -60; verdict=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
 	echo "$(3): exit $$code, $${verdict:-no verdict}"; test $$code -eq 0 && test "$$verdict" = PASS
@@ -202,6 +204,9 @@ tb_top_checks:
 
 # Replayed pairs at 1280 x 800 with both sensors near 80 MHz, and the
 # measured input, output and link rates
+# It took 1,660 s on an idle machine and over 1,800 s beside the other runs
+# of make full.
+full-top: TBTOP_LIMIT = 5400
 full-top: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	$(call tbtop_lock,full)
 	@$(call tbtop_run,full,main,main,+triggers=10 +pclk_l_ps=12505 +pclk_r_ps=12495 \
@@ -234,7 +239,7 @@ full-top-trace: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 TBTOP_MUTANT_WINDOW := 's/column_now\[r\] >= x0 \&\& column_now\[r\] <= x1;/column_now[r] >= x0 \&\& column_now[r] < x1;/'
 TBTOP_MUTANT_TRIG   := 's/trigger_address <= write_address;/trigger_address <= next_address;/'
 TBTOP_MUTANT_POST   := 's/: cfg_trace_post_count - 1.b1;/: cfg_trace_post_count;/'
-TBTOP_MUTANT_GAP    := 's/lost_sum     = (gap_taken ? 31.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
+TBTOP_MUTANT_GAP    := 's/lost_sum     = (gap_taken ? 29.d0 : {1.b0, lost\[r\]})/lost_sum     = {1'"'"'b0, lost[r]}/'
 TBTOP_MUTANT_BUSY   := 's/(trace_running || trace_arm) ? ST_BUSY/(trace_arm) ? ST_BUSY/'
 TBTOP_MUTANT_REARM  := '/if (rearm || cmd_trace_arm) begin/,/wrapped/s/wrapped       <= 1.b0;/wrapped       <= wrapped;/'
 TBTOP_MUTANT_TOP    := 's/write_address == RING_LAST ? RING_BASE/\&write_address ? RING_BASE/'
