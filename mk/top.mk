@@ -20,12 +20,12 @@ CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst
                 --clocks doc/spec/02-clocks-resets.rst
 
 LINT_RUNS  += lint-top
-CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths
+CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths test-full-pnr-check-bad
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
 .PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top \
-        test-timing-paths
+        test-timing-paths full-pnr-seeds full-pnr-check test-full-pnr-check-bad
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -177,21 +177,43 @@ synth-top:
 # figures, the placement picture and the bitstream are still written before
 # the target fails. nextpnr names every hold violation and is silent when
 # there is none. The committed seed and three others run side by side, one
-# thread each, and the crossing check reads each routed result. The release
-# rule needs every clock met on the committed seed and on one other.
-TOP_SEEDS ?= 1 2 3 4
+# thread each, each within TOP_SEED_LIMIT seconds, so that a seed whose
+# placer stops making progress is a missed seed (status 124) and does not
+# hold the run. The release rule needs every clock met on the committed seed
+# and on one other, and the crossing check passing on every seed that was
+# routed. A seed with no routed result has no crossing check and is listed
+# as such; it is already a missed seed.
+TOP_SEEDS      ?= 1 2 3 4
+TOP_SEED_LIMIT ?= 10800
 
 full-pnr: synth-top
-	@rm -f $(TOP_DIR)/pnr/status.txt; mkdir -p $(TOP_DIR)/pnr
+	@$(MAKE) --no-print-directory full-pnr-seeds
+	@$(MAKE) --no-print-directory full-pnr-check
+
+full-pnr-seeds:
+	@rm -f $(TOP_DIR)/pnr/status.txt $(TOP_DIR)/pnr/crossings*.out; mkdir -p $(TOP_DIR)/pnr
 	@for seed in $(TOP_SEEDS); do \
-	  ( $(MAKE) --no-print-directory pnr-top TOP_SEED=$$seed TOP_THREADS=1 \
+	  ( timeout $(TOP_SEED_LIMIT) $(MAKE) --no-print-directory pnr-top TOP_SEED=$$seed TOP_THREADS=1 \
 	      > $(TOP_DIR)/pnr/seed$$seed.out 2>&1; \
 	    echo "$$seed pnr $$?" >> $(TOP_DIR)/pnr/status.txt ) & \
 	done; wait
+
+# The crossing check and the release rule on the results of full-pnr-seeds,
+# which can be run again on them alone
+full-pnr-check:
+	@test -f $(TOP_DIR)/pnr/status.txt || { echo "full-pnr-check: no status, run make full-pnr"; exit 1; }
+	@sed -i '/ crossings /d' $(TOP_DIR)/pnr/status.txt
 	@for seed in $(TOP_SEEDS); do \
-	  $(MAKE) --no-print-directory check-crossings SEED=$$seed CROSSINGS_RUN=$(TOP_DIR) \
-	    > $(TOP_DIR)/pnr/crossings$$seed.out 2>&1; \
-	  echo "$$seed crossings $$?" >> $(TOP_DIR)/pnr/status.txt; \
+	  grep -qE "^$$seed pnr [0-9]+$$" $(TOP_DIR)/pnr/status.txt \
+	    || { echo "full-pnr-check: seed $$seed has no place and route status"; exit 1; }; \
+	  if [ -s $(TOP_DIR)/pnr/seed$$seed/routed.json ] && [ -s $(TOP_DIR)/pnr/seed$$seed/report.json ]; then \
+	    $(MAKE) --no-print-directory check-crossings SEED=$$seed CROSSINGS_RUN=$(TOP_DIR) \
+	      > $(TOP_DIR)/pnr/crossings$$seed.out 2>&1; \
+	    echo "$$seed crossings $$?" >> $(TOP_DIR)/pnr/status.txt; \
+	  else \
+	    echo "no routed result, crossing check not run" > $(TOP_DIR)/pnr/crossings$$seed.out; \
+	    echo "$$seed crossings none" >> $(TOP_DIR)/pnr/status.txt; \
+	  fi; \
 	done
 	@for seed in $(TOP_SEEDS); do \
 	  echo "seed $$seed:"; grep -E "^(unit=|hold violations)" $(TOP_DIR)/pnr/seed$$seed/summary.txt \
@@ -204,7 +226,34 @@ full-pnr: synth-top
 	others=$$(grep -cE "^[0-9]+ pnr 0$$" $(TOP_DIR)/pnr/status.txt); \
 	[ $$others -ge 2 ] || { echo "full-pnr: no other seed meets every clock"; exit 1; }; \
 	! grep -qE "crossings [1-9]" $(TOP_DIR)/pnr/status.txt || { echo "full-pnr: crossing check failed"; exit 1; }; \
-	[ $$(grep -c crossings $(TOP_DIR)/pnr/status.txt) -eq $(words $(TOP_SEEDS)) ] || { echo "full-pnr: a crossing check did not run"; exit 1; }
+	for seed in $$(sed -nE 's/^([0-9]+) pnr 0$$/\1/p' $(TOP_DIR)/pnr/status.txt); do \
+	  grep -qx "$$seed crossings 0" $(TOP_DIR)/pnr/status.txt \
+	    || { echo "full-pnr: seed $$seed meets every clock but its crossing check did not pass"; exit 1; }; \
+	done; \
+	echo "full-pnr: release rule met: every clock on seed $$first and $$((others - 1)) other seeds, crossing check passing"
+
+# The release rule of full-pnr-check on made-up status files: the committed
+# seed missing, no other seed meeting, and a seed that meets every clock
+# with no routed result for its crossing check must each fail, and a status
+# with every seed missing its crossing check for lack of a result must too
+FULL_PNR_BAD := $(BUILD)/top-pnr-bad
+test-full-pnr-check-bad:
+	@status=0; \
+	for case in "1 pnr 124|2 pnr 0|3 pnr 0|4 pnr 0:committed seed 1 misses" \
+	            "1 pnr 0|2 pnr 1|3 pnr 124|4 pnr 1:no other seed meets" \
+	            "1 pnr 0|2 pnr 0|3 pnr 1|4 pnr 1:crossing check did not pass" \
+	            "1 pnr 0|2 pnr 0|3 pnr 0:seed 4 has no place and route status"; do \
+	  rows=$${case%%:*}; expect=$${case#*:}; \
+	  rm -rf $(FULL_PNR_BAD); mkdir -p $(FULL_PNR_BAD)/pnr; \
+	  echo "$$rows" | tr '|' '\n' > $(FULL_PNR_BAD)/pnr/status.txt; \
+	  if $(MAKE) --no-print-directory full-pnr-check TOP_DIR=$(FULL_PNR_BAD) > $(FULL_PNR_BAD).log 2>&1; then \
+	    echo "full-pnr-check passed on: $$rows"; status=1; \
+	  elif grep -q "$$expect" $(FULL_PNR_BAD).log; then \
+	    echo "full-pnr-check fails as expected: $$expect"; \
+	  else \
+	    echo "full-pnr-check failed without \"$$expect\" on: $$rows"; tail -n 3 $(FULL_PNR_BAD).log; status=1; \
+	  fi; \
+	done; exit $$status
 
 # The path listing of each seed, on a small design and on a report that
 # disagrees with itself
