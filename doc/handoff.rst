@@ -61,16 +61,23 @@ pnr/seed1/nextpnr.log             pnr-top    place and route log
 pnr/seed1/summary.txt             pnr-top    Fmax of every clock and the number of hold violations
 pnr/seed1/routed.json             pnr-top    routed netlist, read by the crossing check
 pnr/seed1/placement.png           pnr-top    placement picture
-pnr/seed1/units.md, units.png     pnr-top    logic and block RAM by unit after routing
+pnr/seed1/units.md, units.png     pnr-top    logic and block RAM by unit after routing, with the
+                                             floorplan regions outlined
+pnr/seed1/floorplan.txt           pnr-top    floorplan regions and the cells bound to each
+pnr/seed1/paths.txt               pnr-top    worst ten paths of every clock with their logic steps
+pnr/seed1/crossings.txt           full-pnr   crossing check of the seed, one line per crossing
+pnr/status.txt                    full-pnr   place and route and crossing status of every seed
 ================================  =========  ====================================================
 
 ``pnr-top`` fails when a clock misses its FREQUENCY or a hold check fails,
 and it writes the bitstream before it fails. Only a bitstream whose
 ``summary.txt`` shows every clock met and no hold violation is loaded on a
-board. In run 10 of the run record Whole Design on the LFE5U-85F, only seed 3
-met every clock, and the committed seed reached 123.1 MHz on clk_sys against
-125 MHz. The routed design of that run holds 65,010 LUTs (77% of the device)
-and 126 of the 208 block RAMs.
+board. In run 14 of the run record Whole Design on the LFE5U-85F (release
+1.0, commit 7bd8078), seeds 1, 3 and 4 met every clock with no hold
+violation, the committed seed 1 with clk_sys at 156.3 MHz against 125 MHz,
+and the crossing check passed on each; seed 2 did not finish placement. The
+routed design of that run holds 64,968 LUTs (77% of the device) and 126 of
+the 208 block RAMs.
 
 1.2 Programming
 ---------------

@@ -43,7 +43,7 @@ pixel   x 2-30, y 26-64     every cell of clk_pix_l and         the capture logi
                             pixel register files
 ======  ==================  ==================================  ===============================
 
-About 12,400 cells are bound to the sys region, which holds 14,880 logic
+About 12,700 cells are bound to the sys region, which holds 14,880 logic
 sites and as many flip-flops, and about 1,900 to the pixel region, which
 holds 8,352 of each. The
 output pads that these domains drive on other sides (the trigger outputs,

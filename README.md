@@ -18,6 +18,7 @@ synthesis pass that turns gated and divided clocks into clock enables.
 | doc/specification.rst | algorithm, row schedule, clocks and resets, units, verification |
 | doc/interface.rst | pins and banks, SDRAM port, registers, host protocol, packets, interface timing budgets |
 | doc/design_review.rst | review findings on the plan, on the algorithm change and on the peripheral units, with their tests |
+| doc/handoff.rst | for the board and lab: build, files, programming, pins, clocks and resets, bring-up; for the chip team: RTL file list, cells, clocks, resets, crossings |
 | runs/ | one record per run that decided something |
 
 ## Layout
@@ -36,6 +37,7 @@ synthesis pass that turns gated and divided clocks into clock enables.
 | syn, scripts | synthesis flow, clock conversion and checks, constraint check, fault planting |
 | tests | testbenches, device models (SDRAM, sensor I2C, PHY, RGMII source, FPGA cells), scene parameters, fault table, known misses |
 | formal | Murphi models of the slot table |
+| host | command-line reader of the UDP stream (pcap) and of the trace readback (Python, NumPy) |
 
 ## Build and test
 
@@ -69,59 +71,74 @@ and the commit of the sources it was made from.
 
 ### Met
 
+Release 1.0 is commit 7bd8078 (VERSION 0x00020100). `make full` ran on it
+(run 14 of the whole design); 19 of its 22 runs passed. full-pnr failed only
+because seed 2 never finished and the target then counted its missing
+crossing check as a failure; full-top hit the 1,800 s limit of the
+scenario runner beside the other runs, and tbtop-trace-mutants failed on a
+mutant expression left stale by the 29-bit gap count. Commits 7066c62 and
+df6b19b change only the test harness (mk/tbtop.mk, mk/top.mk): the release
+rule became its own target with a time limit per seed, full-top got 5,400 s
+and the gap mutant its new expression. On df6b19b, full-pnr-check on the
+routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
+7bd8078 differs from that of 1764508 only in the VERSION value.
+
 | Target | Figure | Run, commit |
 |---|---|---|
-| model accuracy, 90% of non-occluded pixels within one disparity | 96.2% to 98.1% on all seven scenes at N = 64, 96.2% to 98.1% at N = 70 (lowest scene 96.15% and 96.16%) | runs/accuracy.md, 6e6cf11 |
-| core output equals the model | every word and trace tap on reduced frames and on all seven scenes at 1280x800 | runs/verif-core.md, 9eb3cae |
-| whole subsystem end to end against the model on short frames | 29 scenarios: main path, stalls, drifting clocks, drops, R1 to R9, slot table counterexamples, I2C, MDIO, ARP and receive errors, RXC stops and resets, trace of all five sources and six triggers, S2 with a wrapped ring, overflow, block read; every forwarded frame equal to the model; 16 planted testbench faults caught | runs/tbtop.md, 8c1d251 and 0192c47 |
-| full-length run at 1280x800, sensors at 80 MHz, trace at 50 MB/s | 14 triggers at 60.00 pairs a second, 7 frames at 30.00 frames a second, each equal to the model in all 1,024,000 words; 523.1 Mb/s on the wire, 491.5 Mb/s of payload; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 81.3% of busy cycles; no drop, underrun or lost trace word; the 399,200-word post-trigger capture read back over USB equal to the model | runs/tbtop.md section 10.2, 8c1d251 |
-| testbench line coverage of 90% | 96.3% of 3,993 RTL lines (host 90.3%, the other units 97.3% to 99.3%) | runs/tbtop.md section 7, 0192c47 |
-| smoke test on the synthesized netlist | the netlist of the synthesis flow at the short frame forwards its frame, all 8,192 words equal to the model | runs/fpga-top-sim.md, 3677278 |
-| four-state run shows no unknown control output after reset | Icarus, FPGA top level from power-on, 84 pin bits never X or Z after their domain leaves reset | runs/fpga-top-sim.md, 27d0aac |
-| FPGA top level in simulation | PLL, DDR, delay and block RAM models of the project; one pair of frames in at the sensor pins and out at the RGMII pins equal to the model, register access over the USB pins | runs/fpga-top-sim.md, 27d0aac |
-| unit testbenches written from the specification, with mutants | trace (16 runs, full-ring wrap, 7 mutants), I2C and MDIO (33 cases, 9 mutants), receive path (12 mutants), block read in the host port tests (10 mutants), device models (3 planted faults) | tests/unit, mk/verif_*.mk, baa3876 |
-| peripheral plan reviewed before its RTL | five findings P1 to P5, each fixed and covered by a test | doc/design_review.rst section 4 |
-| core units at 67 MHz out of context | front end 93 to 104 MHz (4 seeds); coarse 166, half 107, full 116, validation 149 MHz; whole core 94 MHz | runs/ooc-core-front.md e724333, runs/ooc-core-match.md 877d112 |
-| 125 MHz units at 167 MHz out of context | input bridge clk_sys 169.4 to 181.4 MHz; SDRAM 206 to 222 MHz; output bridge with receive clk_tx 170.2 to 174.6 MHz (ooc-net); trace 181 to 185; I2C 187 to 199; MDIO 217 to 234; block read 168 to 184; register file of clk_sys 196 to 207 MHz | runs/ooc-bridge.md, runs/ooc-peripherals.md, 3bf9482 to ffecfdb |
-| interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII transmit and receive, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught); USB writes leave from output-cell registers, USB inputs pass 80-tap delays, RGMII receive data 30-tap delays; run 10 places every USB register in its I/O cell | doc/iface/timing.rst, runs/io-timing.md, 0fd5f43 |
-| block RAM within the device | 126 of 208 EBR in the routed design (estimate 132) | runs/full-pnr.md, run 10, 5839274 |
-| SDRAM efficiency of at least 70% on the traffic mix | 81.3% in the controller test and in the full-length runs | runs/verif-io.md, runs/tbtop.md |
+| every clock met, no hold violation, on the committed seed and one other | seeds 1, 3 and 4 meet every clock with no hold violation: clk_sys 156.3, 138.7, 132.6 MHz against 125; clk_tx 154.4, 138.0, 152.2; clk_core 92.2, 97.0, 95.1 against 50; clk_usb 81.0, 78.7, 84.7 against 60; pixel clocks 145.1 to 176.1 against 80; clk_rx 146.6 to 170.0; seed 2 stopped in the placer (Open) | runs/full-pnr.md run 14, 7bd8078 |
+| floorplan regions kept only where they beat four seeds without them | sys and pixel regions (specification section 12); worst clk_sys seed 97.1 MHz without, 132.5 MHz with, on the same netlist | runs/full-pnr.md runs 11 and 12, baa3876 |
+| clock crossings listed, synchronized and bounded in the routed delays | 125 crossings between 35 pairs of clocks, 0 failures, on seeds 1, 3 and 4, the ARP request bundle included (80 bits, 1.79 ns against 8.00 ns) | runs/crossings.md, run 14, 7bd8078 |
+| model accuracy, 90% of non-occluded pixels within one disparity | 96.2% to 98.1% on all seven scenes at N = 64, 96.2% to 98.1% at N = 70 | runs/accuracy.md, 7bd8078 |
+| core output equals the model | every word on all seven scenes at 1280x800 (full-core-scenes); the model at N = 64 and 70 equals the committed outputs on every scene (full-model-scenes) | make full, 7bd8078 |
+| whole subsystem end to end against the model on short frames | 35 scenarios, among them early-ended block reads, a busy ARP crossing, I2C TIMEOUT and LOST, a readback across the top of the ring, and the stalls scenario loading the capture client with the trace writing; 21 planted testbench faults caught | CI, runs/tbtop.md, 7066c62 |
+| full-length run at 1280x800, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload | full-top, df6b19b |
+| full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, each equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 80.2% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 7bd8078 |
+| testbench line coverage of 90% in each unit | 98.6% of 4,185 RTL lines; bridge 98.1%, common 97.6%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 172 of 174 bits toggled both ways; registers 78.2% of 25,055 bits | tbtop-coverage, 7bd8078, runs/coverage.md |
+| smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 7bd8078 |
+| four-state run of the FPGA top with its data pins driven | Icarus, from power-on: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 7bd8078, runs/fpga-top-sim.md |
+| unit testbenches written from the specification, with mutants | trace (7 top-level mutants rejected), I2C, MDIO and receive path (8 top-level mutants rejected), receive-path MAC select assertion seen failing on a planted fault | make full and CI, 7bd8078 |
+| core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 7bd8078 |
+| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 186.0, clk_tx 200.8, clk_rx 228.9; output bridge clk_tx 169.9 to 178.7 (4 seeds); receive 219.2 to 237.0; trace writer 195.2 to 197.1; I2C 174.8 to 198.6; MDIO 216.7 to 234.0 | ooc-* of make full, 7bd8078 |
+| interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught) | doc/iface/timing.rst, runs/io-timing.md, 7066c62 |
+| block RAM within the device | 126 of 208 EBR in the routed design (estimate 132) | runs/full-pnr.md run 14, 7bd8078 |
+| SDRAM efficiency of at least 70% on the traffic mix | 78.9% (full-top) and 80.2% (full-top-trace) of busy cycles | make full, 7bd8078 and df6b19b |
 | slot table model-checked before its RTL, counterexamples as tests | four runs, no error, 14 planted bugs caught; five counterexamples, each a test at its exact cycle | runs/murphi.md f6d2ad3, test-slot-table 41ff07a |
-| constraint check catches a planted fault | eight bad cases, planted fault F05 | test-constraints-bad, runs/faults.md |
-| planted faults caught by CI | 5 of 5 | runs/faults.md, 2378563 |
-| CI on a clean checkout with an empty HOME | 110 checks passed, none failed | .ci/run, 0fd5f43 |
+| host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 7066c62 |
+| hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 7066c62 |
+| planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 7066c62 |
+| CI on a clean checkout with an empty HOME | 124 checks passed, none failed, 1,590 s (26 min 30 s); the only other load was the last crossing checks and the stopped seed 2 of run 14 during its first minutes | .ci/run, 7066c62 |
 
 ### Open
 
 | Target | State | Reason, run |
 |---|---|---|
-| every clock met on the committed seed and on one of three others | not met: run 10 meets every clock on seed 3; seeds 1, 2 and 4 miss only clk_sys (123.1, 119.2, 119.4 MHz against 125); no hold violation on any seed; run 7, before the peripheral units, met every clock on seeds 1 and 4 | a client's request through the SDRAM round robin into the grant and command registers; baa3876 registers the request vector, and run 11 on it reaches 114.7 MHz on seeds 2 and 3 (seeds 1 and 4 not finished) on the next path, the block read's word FIFO write into the FIFO's registered full compare, not yet fixed (runs/full-pnr.md) |
-| clock crossings listed, synchronized and bounded in the routed delays | 124 crossings between 35 pairs in run 10, one failing: the ARP request bundle written into distributed RAM, whose input leg nextpnr does not report | captured in flops in baa3876, not yet checked in a routed run (runs/crossings.md) |
-| CI within about twenty minutes | 29 min 30 s on a clean checkout of 0fd5f43, with a four-seed place and route running on the same machine; the longest checks are the planted faults (24 min) and the whole-design synthesis (18 min) | the planted-fault runner rebuilds the testbenches of each fault's checks; not yet measured on an idle machine |
+| four seeds of one full-pnr run finish | seed 2 of run 14 stopped in the annealing refinement after static placement, with no output for 1 h 50 min | not found where it looped (no symbols); a per-seed limit of 10,800 s now makes such a seed a missed seed (df6b19b), runs/full-pnr.md |
+| CI within about twenty minutes | 26 min 30 s on a clean checkout on a nearly idle machine; within the 40 minutes asked for release 1.0, not within twenty | planted faults (20 min) and whole-design synthesis (15 min) are the longest checks |
 | range change to N = 70, closed again | model and matchers run at N = 70 out of context; whole design not rebuilt at 70 | |
+| margin of a third on each clock in the whole design | clk_sys 6% on seed 4 (the I2C SCL drive register into the command start register, 10 LUTs), clk_tx 9% on seed 3 | runs/full-pnr.md run 14; not changed for release 1.0 |
 
 ### Logic by unit
 
 The requirements give the LUT and block RAM counts of each unit as
 estimates, and no unit is padded or cut to match them. The following table
 sets each estimate beside the count of the routed whole design (seed 1 of
-run 10, commit 5839274, `scripts/unit_usage.py`); section 5.7 of the
-specification derives the matchers' cost. The routed design holds 65,010
+run 14, commit 7bd8078, `scripts/unit_usage.py`); section 5.7 of the
+specification derives the matchers' cost. The routed design holds 64,968
 LUTs, 77% of the device.
 
 | Unit | Count | LUTs, estimate | LUTs, design | Block RAMs, estimate | Block RAMs, design | Flip-flops |
 |---|---|---|---|---|---|---|
-| Sensor capture and input bridge | 2 | 3,200 | 4,249 | 8 | 7 | 2,239 |
-| SDRAM controller and arbiter | 1 | 2,800 | 553 | 10 | 0 | 327 |
+| Sensor capture and input bridge | 2 | 3,200 | 4,164 | 8 | 7 | 2,252 |
+| SDRAM controller and arbiter | 1 | 2,800 | 706 | 10 | 0 | 458 |
 | Pyramid downscaler, per eye | 2 | 3,000 | 648 | 12 | 48 | 310 |
-| Rank and census transform, per eye and level | 6 | 6,600 | 5,687 | 30 | 6 | 3,749 |
-| Coarse full-range matcher, both directions | 1 | 9,000 | 11,031 | 16 | 8 | 7,478 |
-| Seeded matcher, half and full resolution | 2 | 16,000 | 30,809 | 24 | 42 | 17,496 |
-| Left-right check and median filter | 1 | 4,500 | 754 | 16 | 7 | 486 |
-| Output bridge, MAC and framer | 1 | 3,000 | 2,702 | 8 | 5 | 2,664 |
-| Host port, registers, I2C, trace | 1 | 3,500 | 8,047 | 8 | 3 | 5,163 |
-| Top level, resets and I/O | 1 | 0 | 530 | 0 | 0 | 273 |
-| Total | | 51,600 | 65,010 | 132 | 126 | 40,185 |
+| Rank and census transform, per eye and level | 6 | 6,600 | 5,585 | 30 | 6 | 3,743 |
+| Coarse full-range matcher, both directions | 1 | 9,000 | 11,031 | 16 | 8 | 7,477 |
+| Seeded matcher, half and full resolution | 2 | 16,000 | 30,905 | 24 | 42 | 17,503 |
+| Left-right check and median filter | 1 | 4,500 | 768 | 16 | 7 | 493 |
+| Output bridge, MAC and framer | 1 | 3,000 | 2,481 | 8 | 5 | 2,748 |
+| Host port, registers, I2C, trace | 1 | 3,500 | 8,419 | 8 | 3 | 5,482 |
+| Top level, resets and I/O | 1 | 0 | 261 | 0 | 0 | 122 |
+| Total | | 51,600 | 64,968 | 132 | 126 | 40,588 |
 
 ### Known issues
 
@@ -129,33 +146,36 @@ LUTs, 77% of the device.
   because WR# leaves from an output register and TXE# arrives too late to
   decide the next edge (interface section 4.1). Trace readback of the whole
   58 MiB ring takes about two seconds.
-- The four-state run keeps the sensors, USB and receive pins idle, so the
-  data pins while driven are not checked; the netlist smoke test runs at
-  the short frame size only.
-- The out-of-context run of net_top with every clock at 167 MHz reaches
-  166.6 MHz on clk_tx on seed 3 (the framer's push decision); ooc-net,
-  which times clk_core at 67 MHz, meets on all four seeds.
-- The MAC's AND-OR header select relies on word_hot and arp_hot never being
-  set together. This was shown by reasoning and by an assertion in a
-  scratch copy during test-rx, not by a committed check.
 - In the i2c scenario four timing checks of the sensor models are excused
   from a clk_sys reset to the end of the next address byte, because the
   master releases the bus in the middle of a byte as specified.
-- Trace gap markers carry no reference, so with two references only the
-  order of the written words and the totals are checked.
-- Not reached at the top level, only in unit testbenches: a block read ended
-  early by ARM or a clk_sys reset, an ARP request that finds the crossing
-  busy, I2C TIMEOUT and LOST, a trace readback across the top of the ring.
 - test-slot-table cannot see at the ports whether last is dropped four
   counts on, because with legal traffic every held pair is then at least
   last + 2. The Murphi models check it.
 - The top-level testbench brackets the cycle of counterexamples 1 and 2 over
   several offsets rather than hitting it; test-slot-table hits every cycle
   around the trigger.
-- The stalls scenario loads the SDRAM by forcing client 3, which is now the
-  trace writer's port; the trace is idle in that scenario.
 - Verilator 5.046 does not update a wire after a zero-length delay in some
   cases. The synchronizer testbench keeps every pause above zero
   (tests/unit/common/cdc_sync_tb.sv).
 - The static placer was slower than the default placer on small units
   (runs/ooc-cells.md); the committed runs use it.
+- The netlist smoke test runs at the short frame size only.
+- The out-of-context run of net_top with every clock at 167 MHz was last
+  run before the fixes of commit 1764508 and was not run again; ooc-net,
+  which times clk_core at 67 MHz, meets on all four seeds of 7bd8078.
+- A block read ended by ARM or by a clk_sys reset is forced in its scenario
+  at the block read's port, because the host port serializes requests and
+  the ARM cannot reach the block read while it answers.
+- rtl/top has no line points, so its coverage is toggle data only, and the
+  register toggle figure is low in the host port (50.8%), the output bridge
+  (46.6%) and the trace (56.0%), where wide configuration and counter
+  registers keep their upper bits.
+- The floorplan costs clk_usb, clk_tx and clk_core 4 to 10 MHz at their
+  worst seed (runs/full-pnr.md, Floorplan).
+- Seed 2 of run 14 stopped in the placer's annealing refinement; the cause
+  was not found.
+- The second accuracy block of runs/accuracy.md names 7bd8078-dirty: the
+  first block of the same make full run had already written its record.
+- Pin timing is not analysed by nextpnr, and the bitstream has not been
+  loaded on a board.

@@ -14,11 +14,21 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The run checked here is run 6 of the run record Whole Design on the
-LFE5U-85F, the committed RTL of commit 2378563 with the pad registers in the
-I/O cells, seeds 1 to 4, which `make full-pnr` now checks after routing.
-The figures of the first version of this record, on run 2 of that record,
-are kept below under Earlier Runs.
+The latest run checked is run 14 of the run record Whole Design on the
+LFE5U-85F (release 1.0, commit 7bd8078, with the floorplan): 125 crossings
+between 35 pairs of clocks and no failure on seeds 1, 3 and 4, the three
+seeds that were routed; seed 2 has no routed result. The ARP request
+bundle, captured in flops on its event since commit baa3876, is checked as
+an 80-bit bundle from rgmii_rxc to clk_tx behind the request synchronizer
+of its pulse crossing, with a worst arrival of 1.79 ns against the 8.00 ns
+bound on seed 1. Runs 11 (baa3876) and 12 (the netlist of run 11 with the
+floorplan) gave 125 crossings between 35 pairs and no failure on all four
+seeds each. Run 10 (5839274) had 124 crossings and failed one, the ARP
+bundle written straight into distributed RAM, whose input leg nextpnr does
+not report. `make full-pnr-check` runs the check on every routed seed after
+place and route. The sections below describe run 6 (commit 2378563), on
+which the rules were first applied to every crossing, and the first
+version of this record, on run 2, under Earlier Runs.
 
 ## Rules Applied
 

@@ -8,87 +8,216 @@
 conversion and the step that places the pad registers named in the pin
 tables in their I/O cells, packed with the constraints of
 `fpga/hussar.lpf`, and placed and routed with nextpnr-ecp5 0.11 on the
-LFE5U-85F-8 in CABGA381 (static placer). `make full-pnr` runs the committed
-seed 1 and seeds 2, 3 and 4 side by side from one netlist, one thread each,
-then the crossing check on each. No allow-fail or allow-unconstrained option
+LFE5U-85F-8 in CABGA381 (static placer). Since run 12 the pre-placement
+script `fpga/floorplan.py` binds the clk_sys and pixel clock logic to the
+regions of section 12 of the specification. `make full-pnr` runs the
+committed seed 1 and seeds 2, 3 and 4 side by side from one netlist, one
+thread each, then the crossing check on each routed seed and the release
+rule (`make full-pnr-check`). No allow-fail or allow-unconstrained option
 was used. Each run names the commit of its sources.
 
 ## Result
 
 The release rule (every clock with no hold violation on seed 1 and on one
-other seed) is not met. The most recent complete run is run 10 (commit
-5839274). Seed 3 meets every clock. Seeds 1, 2 and 4 meet every clock but
-clk_sys, which reaches 123.1, 119.2 and 119.4 MHz against 125 MHz. No seed
-has a hold violation, and the bitstream of every seed packs. The routed
-Fmax of every clock is listed under Runs of the Peripheral Units.
+other seed, and the crossing check passing) is met by run 14, `make full`
+on commit 7bd8078 (release 1.0). Seeds 1, 3 and 4 meet every clock with no
+hold violation, and their bitstreams pack. The RTL of 7bd8078 differs from
+that of commit 1764508, which holds the last timing fixes, only in the
+VERSION value; the commits after it up to release 1.0 change the test
+harness and this record, not the design.
 
-On the three failing seeds the slowest clk_sys path runs from a client's
-request register (the replay reader's line request, or its
-acknowledge) through the round robin of the SDRAM arbiter into the grant
-and command registers of the controller, 11 steps with 2.2 ns of logic and
-about 6 ns of routing across the right-hand side of the device. Commit
-baa3876 registers the request vector ahead of the arbiter, which removes
-the client logic and its route from that cycle (section 7.9 of the
-specification: one cycle more of wait). Run 11 on that commit removed that
-path, and on seeds 2 and 3, the two that had finished routing when this
-record was written, clk_sys reached 114.7 MHz on the next path: the block
-read's word FIFO write into the registered full compare of cdc_fifo (see
-the table under Runs of the Peripheral Units).
+Seed 2 did not finish. Its static placement converged and was legalised at
+10:06, and the annealing refinement that follows printed its fifth
+iteration and then nothing more; after 1 h 56 min of processor time, 1 h
+50 min of it with no output, it was stopped by hand. The process carries
+no symbols, so where it looped was not found. nextpnr's annealer is
+documented to hang on some designs, and its strict legaliser has known
+trouble with region constraints (issues 1211 and 1784 of the nextpnr
+repository); which of them applies here was not established. Since commit
+df6b19b each seed of `make full-pnr` runs within a time limit of 10,800 s,
+so that such a seed is a missed seed and the others are still checked.
 
-The device is 77% full in LUTs (65,010 of 83,640 TRELLIS_COMB), 126 of 208
-EBR. The utilisation of run 10 is listed below.
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 156.3 | stopped | 138.7 | 132.6 |
+| clk_core | 50 MHz | 92.2 | stopped | 97.0 | 95.1 |
+| clk_tx | 125 MHz | 154.4 | stopped | 138.0 | 152.2 |
+| clk_usb | 60 MHz | 81.0 | stopped | 78.7 | 84.7 |
+| clk_pix_l | 80 MHz | 151.2 | stopped | 176.1 | 156.8 |
+| clk_pix_r | 80 MHz | 170.6 | stopped | 157.0 | 145.1 |
+| clk_sdram_phase | 125 MHz | 1416.4 | stopped | 1412.4 | 1412.4 |
+| clk_rx | 125 MHz | 163.2 | stopped | 146.6 | 170.0 |
+| oscillator | 25 MHz | 320.9 | stopped | 270.3 | 310.4 |
+| hold violations | | 0 | stopped | 0 | 0 |
+| placer estimate, clk_sys | | 127.1 | | 108.3 | 117.1 |
+| finished | | 10:39 | stopped 11:55 | 11:06 | 10:32 |
+
+Synthesis of run 14 ended at 09:50, beside the other runs of `make full`.
+The routed clk_sys figure is 23% to 28% above the placer's estimate on the
+three seeds, more than the seventh seen without the floorplan.
+
+The crossing check (`scripts/check_crossings.py` on the routed netlist and
+timing report of each seed) finds 125 crossings between 35 pairs of clocks
+on seeds 1, 3 and 4 of run 14 and no failure. Among them the ARP request
+bundle, captured in flops on its event since commit baa3876, is checked as
+an 80-bit bundle from rgmii_rxc to clk_tx behind its request synchronizer,
+with a worst arrival of 1.79 ns against the 8.00 ns bound on seed 1. Seed 2
+has no routed result and no crossing check. `runs/crossings.md` describes
+the check.
+
+The worst path of each clock on the three routed seeds of run 14
+(`paths.txt` of each seed, `scripts/timing_paths.py`) is listed below with
+its margin on the constraint.
+
+| Clock | Seed | Period | Margin | Steps | Path |
+|---|---|---|---|---|---|
+| clk_sys | 1 | 6.40 ns | 20% | 6 LUT | slot table guarded_q to staged_up |
+| clk_sys | 3, 4 | 7.21, 7.54 ns | 10%, 6% | 10 LUT | the I2C master's SCL drive register (u_scl_T, behind the T input of the SCL pad) into i2c_cmd_start of the clk_sys register file |
+| clk_tx | 1 | 6.48 ns | 19% | 5 LUT | register commit synchronizer of clk_tx to the clock enables of the ARP queue entries and cfg_mac |
+| clk_tx | 3 | 7.25 ns | 9% | 0 LUT | output buffer block RAM into the MAC's fetched register |
+| clk_usb | 1 | 12.35 ns | 26% | 5 LUT, 25 carry | host port frame body counter into the bridge's tx_push enable |
+| clk_usb | 3, 4 | 12.70, 11.81 ns | 24%, 29% | 9 LUT | block read FIFO block RAM into tx_push |
+| clk_core | 1, 3, 4 | 10.31 to 10.85 ns | 46% to 48% | 5 to 6 LUT | row delay block RAM of the half and full levels into the transform's line word |
+| clk_pix_l, clk_pix_r | 1, 3, 4 | 5.68 to 6.89 ns | 45% to 55% | 7 to 9 LUT | register request synchronizer or frame-valid input into the capture marker and register target |
+| clk_rx | 1, 3, 4 | 5.88 to 6.82 ns | 15% to 26% | 5 to 7 LUT | register target tag synchronizer into its request register |
+
+The path with the least margin is the 10-step I2C path in clk_sys on
+seeds 3 and 4, from the SCL drive register of the I2C master into the
+command start register of the clk_sys register file; where that register
+was placed was not read. It was not changed for release 1.0; registering
+the I2C master's state towards the register file would shorten it.
+
+The device is 77% full in LUTs. The utilisation of seed 1 of run 14 is
+listed below.
 
 | Resource | Used | Device | Share |
 |---|---|---|---|
-| TRELLIS_COMB | 65,010 | 83,640 | 77% |
-| TRELLIS_FF | 40,185 | 83,640 | 48% |
+| TRELLIS_COMB | 64,968 | 83,640 | 77% |
+| TRELLIS_FF | 40,588 | 83,640 | 48% |
 | TRELLIS_RAMW | 323 | 10,455 | 3% |
-| DP16KD | 126 | 208 | 61% |
+| DP16KD | 126 | 208 | 60% |
 | TRELLIS_IO | 115 | 365 | 31% |
 | IOLOGIC and SIOLOGIC | 76 and 24 | 224 and 141 | |
 | DCCA | 9 | 56 | 16% |
 | EHXPLLL | 1 | 4 | 25% |
 
-The crossing check (with the checker of commit baa3876) finds 124
-crossings between 35 pairs of clocks on seeds 1 and 3 of run 10 and fails
-one: the ARP request bundle from clk_rx was written straight into
-distributed RAM in clk_tx, and nextpnr reports no routed arrival for the
-input leg of that RAM, so the bound cannot be checked. Commit baa3876
-captures the bundle in flops on its event, which the check bounds like the
-other bundles. Every other crossing is listed, synchronized and within its
-bound.
+## Floorplan
+
+Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
+placed and routed the netlist of run 11 again with the regions of section
+12 of the specification, four seeds against the same four, and met every
+clock on every seed. The worst and mean routed Fmax of each clock are
+compared below.
+
+| Clock | Constraint | Run 11, worst / mean | Run 12 with regions, worst / mean |
+|---|---|---|---|
+| clk_sys | 125 MHz | 97.1 / 111.2 | 132.5 / 136.2 |
+| clk_pix_l | 80 MHz | 102.3 / 110.4 | 111.9 / 121.5 |
+| clk_pix_r | 80 MHz | 94.2 / 104.4 | 116.1 / 123.3 |
+| clk_core | 50 MHz | 92.7 / 94.8 | 88.4 / 91.6 |
+| clk_tx | 125 MHz | 144.6 / 150.8 | 138.6 / 145.8 |
+| clk_usb | 60 MHz | 81.0 / 86.0 | 70.6 / 75.2 |
+| clk_rx | 125 MHz | 145.8 / 154.4 | 144.4 / 156.3 |
+
+The sys region raised the worst clk_sys seed by 35 MHz and the placer's
+clk_sys estimate from 75 to 93.5 MHz to 112 to 121.5 MHz; the pixel region
+raised both pixel clocks by 10 to 20 MHz. Both regions are kept. clk_usb,
+clk_tx and clk_core lose 4 to 10 MHz at the worst seed, as their logic now
+sits around the regions; each keeps a margin of 10% or more.
+In run 12, 12,354 cells were bound to the sys region (14,880 logic and as
+many flip-flop sites) and 1,883 to the pixel region (8,352 sites).
+
+Run 11:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 97.1 FAIL | 114.7 FAIL | 114.7 FAIL | 118.3 FAIL |
+| clk_core | 50 MHz | 92.7 | 100.0 | 93.0 | 93.5 |
+| clk_tx | 125 MHz | 146.6 | 144.6 | 148.5 | 163.6 |
+| clk_usb | 60 MHz | 83.9 | 92.4 | 86.8 | 81.0 |
+| clk_pix_l | 80 MHz | 114.1 | 102.3 | 108.3 | 117.0 |
+| clk_pix_r | 80 MHz | 102.6 | 94.2 | 110.9 | 109.8 |
+| clk_rx | 125 MHz | 145.8 | 149.0 | 168.0 | 154.9 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings | | 125, 0 failures | 125, 0 failures | 125, 0 failures | 125, 0 failures |
+
+Run 12, the netlist of run 11 with the regions:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 136.2 | 132.5 | 140.1 | 136.0 |
+| clk_core | 50 MHz | 94.3 | 88.4 | 91.8 | 92.0 |
+| clk_tx | 125 MHz | 138.6 | 143.4 | 155.7 | 145.6 |
+| clk_usb | 60 MHz | 77.9 | 70.6 | 77.0 | 75.3 |
+| clk_pix_l | 80 MHz | 111.9 | 118.4 | 129.7 | 125.9 |
+| clk_pix_r | 80 MHz | 125.1 | 125.3 | 116.1 | 126.8 |
+| clk_rx | 125 MHz | 144.4 | 160.2 | 154.6 | 165.9 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossings | | 125, 0 failures | 125, 0 failures | 125, 0 failures | 125, 0 failures |
+
+## Paths of Run 11 and the Fixes of Commit 1764508
+
+The worst clk_sys paths of the four seeds of run 11, and those of the
+other clocks with less than 15% margin, were grouped by cause. Every cause
+below was fixed in one RTL change, commit 1764508, before run 13; each
+clk_sys unit changed meets 167 MHz out of context afterwards (runs of
+`make ooc`: bridge clk_sys 168 to 184 MHz and pixel clocks 211 to 235 MHz,
+SDRAM controller 198 to 226 MHz, host port clk_sys 172.9 to 203.0 MHz, trace
+writer 181 to 189 MHz, output bridge clk_tx 170 to 179 MHz).
+
+| Cause | Fix in 1764508 |
+|---|---|
+| block read words written into the word FIFO in the cycle of the request check | FIFO entry stage; begin and request decisions registered; burst count taken at the request |
+| cdc_fifo writers pushing from a client decision in the cycle of the full compare | next write pointers (binary and Gray) registered ahead, full compares precomputed |
+| slot table and replay reader decisions feeding the request vector | reached and expired flags registered |
+| arbiter pick in the cycle of the request | pick registered, two-cycle arbitration (section 7.9 of the specification) |
+| SDRAM pad outputs from logic | pads driven from plain registers, read data valid 10 cycles after the command |
+| trigger generator output logic | two more register stages, three cycles from the count to the pin |
+| capture events into the statistics and trace | events registered |
+| register reads of clk_tx and clk_rx decoded in one cycle | one-hot read select, one cycle more |
+| clk_sys register file range decodes | bit-pattern decodes |
+| I2C command fields read through the register decode | command copied into its own register |
+| status age counters in clk_tx | counted in halves |
+| framer entry and MAC field selects | entry decode registered, MAC fields prepared while idle |
+| receive header flag and register target | head flag registered, target request registered |
+| trace writer take decision over many inputs | inputs registered, one LUT decision |
+
+The MAC's one-hot header select rests on word_hot and arp_hot never being
+set together, and an assertion in the MAC checks it (test-rx-assert).
 
 ## Units and Placement
 
-The logic of seed 1 of run 10 by unit of the estimate table of the
+The logic of seed 1 of run 14 by unit of the estimate table of the
 requirements is listed in the following table (`scripts/unit_usage.py` on
 the routed netlist). Cells that the packer made, such as carry feeds, take
 the unit of their neighbours.
 
 | Unit | Count | LUTs, estimate | LUTs, design | Block RAMs, estimate | Block RAMs, design | Flip-flops |
 |---|---|---|---|---|---|---|
-| Sensor capture and input bridge | 2 | 3,200 | 4,249 | 8 | 7 | 2,239 |
-| SDRAM controller and arbiter | 1 | 2,800 | 553 | 10 | 0 | 327 |
+| Sensor capture and input bridge | 2 | 3,200 | 4,164 | 8 | 7 | 2,252 |
+| SDRAM controller and arbiter | 1 | 2,800 | 706 | 10 | 0 | 458 |
 | Pyramid downscaler, per eye | 2 | 3,000 | 648 | 12 | 48 | 310 |
-| Rank and census transform, per eye and level | 6 | 6,600 | 5,687 | 30 | 6 | 3,749 |
-| Coarse full-range matcher, both directions | 1 | 9,000 | 11,031 | 16 | 8 | 7,478 |
-| Seeded matcher, half and full resolution | 2 | 16,000 | 30,809 | 24 | 42 | 17,496 |
-| Left-right check and median filter | 1 | 4,500 | 754 | 16 | 7 | 486 |
-| Output bridge, MAC and framer | 1 | 3,000 | 2,702 | 8 | 5 | 2,664 |
-| Host port, registers, I2C, trace | 1 | 3,500 | 8,047 | 8 | 3 | 5,163 |
-| Top level, resets and I/O | 1 | 0 | 530 | 0 | 0 | 273 |
-| Total | | 51,600 | 65,010 | 132 | 126 | 40,185 |
+| Rank and census transform, per eye and level | 6 | 6,600 | 5,585 | 30 | 6 | 3,743 |
+| Coarse full-range matcher, both directions | 1 | 9,000 | 11,031 | 16 | 8 | 7,477 |
+| Seeded matcher, half and full resolution | 2 | 16,000 | 30,905 | 24 | 42 | 17,503 |
+| Left-right check and median filter | 1 | 4,500 | 768 | 16 | 7 | 493 |
+| Output bridge, MAC and framer | 1 | 3,000 | 2,481 | 8 | 5 | 2,748 |
+| Host port, registers, I2C, trace | 1 | 3,500 | 8,419 | 8 | 3 | 5,482 |
+| Top level, resets and I/O | 1 | 0 | 261 | 0 | 0 | 122 |
+| Total | | 51,600 | 64,968 | 132 | 126 | 40,588 |
 
-The placement of seed 1 of run 10 is shown in `full-pnr-placement.png`, one square
-per logic site, coloured by the unit that holds most of its cells. The
-colour bars below the device follow the order of the table: sensor capture
-and input bridge, SDRAM controller, pyramid and row delays, transforms,
-coarse matcher, seeded matchers, validation, output bridge, host port with
-registers, I2C, MDIO and trace, and the top level.
+The placement of seed 1 of run 14 is shown in `full-pnr-placement.png`,
+one square per logic site, coloured by the unit that holds most of its
+cells, with the two floorplan regions outlined and named and a legend in
+text. 12,681 cells were bound to the sys region and 1,915 to the pixel
+region. The seeded matchers fill the middle and lower part of the device,
+the coarse matcher the upper left, and the clk_sys units of the input
+bridge, the host port and the SDRAM controller the sys region at the
+SDRAM side, with the output bridge above them.
 
 ## Runs of the Peripheral Units
 
-Run 7 took the register stage of the intake judgement alone. Runs 8 to 11
+Run 7 took the register stage of the intake judgement alone. Runs 8 to 14
 carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 77% of the device. Each run below decided something.
 
@@ -98,7 +227,10 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 8 | 3bf9482, all units | stopped in synthesis | | superseded by the fixes above |
 | 9 | 33c9596 | 111.1, 111.2, 116.8, stopped | clk_tx 105.8 to 111.4; clk_pix_r 77.0 and 78.6 | clk_tx on the MAC header select (14 to 15 LUTs); clk_sys on the block read's request and on the round robin; pixel clocks from the pad registers across the device. Fixes: AND-OR header select, registered request decision, mask arbiter, decoded register read, capture input register (28fb530 to 5839274) |
 | 10 | 5839274 | 123.1, 119.2, 134.3, 119.4 | all met | every clock met on seed 3. The other seeds missed clk_sys on the client request through the round robin into the grant and command registers. The crossing check failed on the ARP request bundle written straight into distributed RAM. Fixes: registered request vector, ARP bundle captured in flops (baa3876) |
-| 11 | baa3876 | seeds 2 and 3: 114.7 and 114.7; seeds 1 and 4 still routing when this record was written | clk_tx, clk_pix_l and clk_pix_r met on seeds 2 and 3 (144.6 to 148.5, 94.2 to 110.9 MHz), no hold violation | the request register removed the arbitration path. The next clk_sys path runs from the block read's registered request check through the write of its word FIFO into the registered full compare of cdc_fifo (10 steps, 2.0 ns of logic), because the FIFO's block RAM sits far from the SDRAM side of the block read. Not fixed: the words would enter the FIFO from a register |
+| 11 | baa3876 | 97.1, 114.7, 114.7, 118.3 | all met, no hold violation | the request register removed the arbitration path. The next clk_sys paths run from the block read's request check through the write of its word FIFO into the registered full compare of cdc_fifo, and through other client decisions; the crossing check passed on every seed. Fixes: commit 1764508 (table above) |
+| 12 | netlist of run 11, with the regions of fpga/floorplan.py | 136.2, 132.5, 140.1, 136.0 | all met, no hold violation | every clock met on every seed; both regions kept (section Floorplan) |
+| 13 | 1764508, with the regions | placer estimates 116.2, 128.3, 120.6, 126.0 | not read | the machine was shut down while seed 2 was routing; seeds 1, 3 and 4 had written their summaries, which were lost with the build folder before they were read. No figure of this run is used |
+| 14 | 7bd8078 (release 1.0), with the regions, in `make full` | 156.3, stopped, 138.7, 132.6 | all met on seeds 1, 3 and 4, no hold violation | release rule met, crossing check passing on the three routed seeds. Seed 2 stopped in the annealer's refinement; per-seed time limit added (df6b19b) |
 
 Run 7:
 
