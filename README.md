@@ -98,7 +98,7 @@ routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
 | four-state run of the FPGA top with its data pins driven | Icarus, from power-on: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 7bd8078, runs/fpga-top-sim.md |
 | unit testbenches written from the specification, with mutants | trace (7 top-level mutants rejected), I2C, MDIO and receive path (8 top-level mutants rejected), receive-path MAC select assertion seen failing on a planted fault | make full and CI, 7bd8078 |
 | core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 7bd8078 |
-| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 186.0, clk_tx 200.8, clk_rx 228.9; output bridge clk_tx 169.9 to 178.7 (4 seeds); receive 219.2 to 237.0; trace writer 195.2 to 197.1; I2C 174.8 to 198.6; MDIO 216.7 to 234.0 | ooc-* of make full, 7bd8078 |
+| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 186.0, clk_tx 200.8, clk_rx 228.9; output bridge clk_tx 169.9 to 178.7 (4 seeds); receive 219.2 to 237.0; trace writer 195.2 to 197.1; I2C 174.8 to 198.6; MDIO 216.7 to 234.0; net_top with every clock at 167 MHz, clk_tx 178.3 to 194.3 (4 seeds, 360f88b) | ooc-* of make full, 7bd8078; runs/ooc-peripherals.md |
 | interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught) | doc/iface/timing.rst, runs/io-timing.md, 7066c62 |
 | block RAM within the device | 126 of 208 EBR in the routed design (estimate 132) | runs/full-pnr.md run 14, 7bd8078 |
 | SDRAM efficiency of at least 70% on the traffic mix | 78.9% (full-top) and 80.2% (full-top-trace) of busy cycles | make full, 7bd8078 and df6b19b |
@@ -161,9 +161,6 @@ LUTs, 77% of the device.
 - The static placer was slower than the default placer on small units
   (runs/ooc-cells.md); the committed runs use it.
 - The netlist smoke test runs at the short frame size only.
-- The out-of-context run of net_top with every clock at 167 MHz was last
-  run before the fixes of commit 1764508 and was not run again; ooc-net,
-  which times clk_core at 67 MHz, meets on all four seeds of 7bd8078.
 - A block read ended by ARM or by a clk_sys reset is forced in its scenario
   at the block read's port, because the host port serializes requests and
   the ARM cannot reach the block read while it answers.

@@ -87,3 +87,20 @@ unit at 167 MHz, reaches 166.6 MHz on clk_tx on seed 3 after both changes
 its own 67 MHz, meets on all four seeds. The last change, the registered
 request vector of the SDRAM controller, was not timed alone; it removes the
 client logic from the arbitration cycle and is measured in run 11.
+
+## net_top With Every Clock at 167 MHz, Commit 360f88b
+
+The generic run was repeated on commit 360f88b, which holds the fixes of
+commit 1764508, with `make ooc UNIT=net_top FREQ=167 SEED=n` for seeds 1 to
+4 side by side. Every clock meets on every seed, clk_core included at 167
+MHz. The unit takes 2,214 LUTs, 2,653 flip-flops and 5 EBR. The routed Fmax
+is listed in the following table, in MHz.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_tx | 178.3 | 192.0 | 194.3 | 192.3 |
+| clk_rx | 226.8 | 223.4 | 225.1 | 215.2 |
+| clk_sys | 279.0 | 261.9 | 280.8 | 245.3 |
+| clk_core | 242.8 | 255.2 | 248.0 | 233.3 |
+
+The clk_tx figure of seed 3 rose from 166.6 MHz to 194.3 MHz.
