@@ -106,14 +106,13 @@ routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
 | host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 7066c62 |
 | hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 7066c62 |
 | planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 7066c62 |
-| CI on a clean checkout with an empty HOME | 124 checks passed, none failed, 1,590 s (26 min 30 s); the only other load was the last crossing checks and the stopped seed 2 of run 14 during its first minutes | .ci/run, 7066c62 |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 125 checks passed, none failed, 637 s (10 min 37 s) with 15 jobs on an idle machine; the longest checks are the planted faults (498 s), tb_top_checks (363 s) and whole-design synthesis (357 s); the run of 7066c62 took 1,590 s beside the crossing checks and a placer run | .ci/run, 360f88b |
 
 ### Open
 
 | Target | State | Reason, run |
 |---|---|---|
 | four seeds of one full-pnr run finish | seed 2 of run 14 stopped in the annealing refinement after static placement, with no output for 1 h 50 min | not found where it looped (no symbols); a per-seed limit of 10,800 s now makes such a seed a missed seed (df6b19b), runs/full-pnr.md |
-| CI within about twenty minutes | 26 min 30 s on a clean checkout on a nearly idle machine; within the 40 minutes asked for release 1.0, not within twenty | planted faults (20 min) and whole-design synthesis (15 min) are the longest checks |
 | range change to N = 70, closed again | model and matchers run at N = 70 out of context; whole design not rebuilt at 70 | |
 | margin of a third on each clock in the whole design | clk_sys 6% on seed 4 (the I2C SCL drive register into the command start register, 10 LUTs), clk_tx 9% on seed 3 | runs/full-pnr.md run 14; not changed for release 1.0 |
 
