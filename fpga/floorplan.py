@@ -16,8 +16,8 @@ import os
 # clk_sys next to the SDRAM banks on the right side, the pixel clocks next
 # to the camera banks on the left side
 REGIONS = {
-    "sys":   ((94, 2, 124, 66),  ("clk_sys",)),
-    "pixel": ((2, 26, 30, 64),   ("sensor_l_pclk", "sensor_r_pclk")),
+    "sys":   ((93, 2, 124, 70),  ("clk_sys",)),
+    "pixel": ((2, 22, 29, 70),   ("sensor_l_pclk", "sensor_r_pclk")),
 }
 
 # Block RAMs whose other port runs on one of these clocks follow the region
@@ -27,6 +27,41 @@ SLOW_PORTS = ("clk_usb", "clk_core", "usb_clkout")
 LOGIC = ("TRELLIS_COMB", "TRELLIS_RAMW")
 OUTPUTS = ("F", "FCO", "OFX", "WDO0", "WDO1", "WDO2", "WDO3", "WADO0", "WADO1", "WADO2", "WADO3")
 PASSES = 6
+
+# ---------------------------------------------------------------------------
+# Region edges
+# ---------------------------------------------------------------------------
+
+# The annealer of nextpnr 0.11 moves a bound cell that the legaliser left
+# outside its region only to sites within one tile of the nearest point of
+# the region, and retries without end when none of them is a site of the
+# cell's type inside the region. Block RAM sites lie in four rows and in
+# pairs of columns, so every edge must sit on or beside a block RAM row or
+# column. The check stops the run at once rather than let a seed hang.
+BOUND_TYPES = ("TRELLIS_FF", "DP16KD") + LOGIC
+
+places = {kind: set() for kind in BOUND_TYPES}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in places:
+        place = ctx.getBelLocation(bel)
+        places[kind].add((place.x, place.y))
+
+faults = []
+for region, ((x0, y0, x1, y1), _) in REGIONS.items():
+    for kind, sites in places.items():
+        inside = {(x, y) for x, y in sites if x0 <= x <= x1 and y0 <= y <= y1}
+        for x, y in sorted(sites - inside):
+            near = (min(max(x, x0), x1), min(max(y, y0), y1))
+            if not any((near[0] + dx, near[1] + dy) in inside for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+                faults.append(f"region {region}: {kind} at x {x}, y {y} has no {kind} site of the "
+                              f"region within one tile of x {near[0]}, y {near[1]}")
+for line in faults:
+    print(f"floorplan: FAIL: {line}")
+if faults:
+    raise RuntimeError(f"floorplan: {len(faults)} tile positions outside a region cannot reach it")
+checked = sum(map(len, places.values()))
+print(f"floorplan: every region edge reaches a site of each bound type, {checked} tile positions checked")
 
 # ---------------------------------------------------------------------------
 # Clock domains

@@ -20,12 +20,13 @@ CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst
                 --clocks doc/spec/02-clocks-resets.rst
 
 LINT_RUNS  += lint-top
-CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths test-full-pnr-check-bad
+CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths test-full-pnr-check-bad \
+              test-floorplan-edges
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
 .PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top \
-        test-timing-paths full-pnr-seeds full-pnr-check test-full-pnr-check-bad
+        test-timing-paths full-pnr-seeds full-pnr-check test-full-pnr-check-bad test-floorplan-edges
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -254,6 +255,25 @@ test-full-pnr-check-bad:
 	    echo "full-pnr-check failed without \"$$expect\" on: $$rows"; tail -n 3 $(FULL_PNR_BAD).log; status=1; \
 	  fi; \
 	done; exit $$status
+
+# The region edge check of the floorplan script runs on an empty design, so
+# only the device's sites are read. The regions of run 14, whose seed 2 hung
+# in the annealer, must be rejected.
+FLOORPLAN_EDGES := $(TOP_DIR)/floorplan-edges
+
+test-floorplan-edges:
+	@mkdir -p $(FLOORPLAN_EDGES)
+	@printf '{"modules": {"empty": {"ports": {}, "cells": {}, "netnames": {}}}}\n' > $(FLOORPLAN_EDGES)/empty.json
+	@sed 's/((93, 2, 124, 70)/((94, 2, 124, 66)/; s/((2, 22, 29, 70)/((2, 26, 30, 64)/' $(TOP_FLOORPLAN) \
+	  > $(FLOORPLAN_EDGES)/run14.py
+	@! cmp -s $(FLOORPLAN_EDGES)/run14.py $(TOP_FLOORPLAN)
+	$(NEXTPNR_TOP) --json $(FLOORPLAN_EDGES)/empty.json --pre-pack $(TOP_FLOORPLAN) --pack-only \
+	  > $(FLOORPLAN_EDGES)/committed.log 2>&1 || { tail -n 5 $(FLOORPLAN_EDGES)/committed.log; exit 1; }
+	@grep "floorplan: every region edge" $(FLOORPLAN_EDGES)/committed.log
+	@! $(NEXTPNR_TOP) --json $(FLOORPLAN_EDGES)/empty.json --pre-pack $(FLOORPLAN_EDGES)/run14.py --pack-only \
+	  > $(FLOORPLAN_EDGES)/run14.log 2>&1
+	@grep -q "floorplan: FAIL: region sys: DP16KD at x 93, y 46" $(FLOORPLAN_EDGES)/run14.log
+	@echo "regions of run 14: rejected, $$(grep -oE '[0-9]+ tile positions outside' $(FLOORPLAN_EDGES)/run14.log | tail -n 1)"
 
 # The path listing of each seed, on a small design and on a report that
 # disagrees with itself
