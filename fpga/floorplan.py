@@ -14,10 +14,11 @@ import os
 # ---------------------------------------------------------------------------
 
 # clk_sys next to the SDRAM banks on the right side, the pixel clocks next
-# to the camera banks on the left side
+# to the camera banks on the left side. Each region has a box for logic and
+# flip-flops and a box for block RAMs (section Region edges).
 REGIONS = {
-    "sys":   ((93, 2, 124, 70),  ("clk_sys",)),
-    "pixel": ((2, 22, 29, 70),   ("sensor_l_pclk", "sensor_r_pclk")),
+    "sys":   ((94, 2, 124, 66),  (93, 2, 124, 70),  ("clk_sys",)),
+    "pixel": ((2, 26, 30, 64),   (2, 22, 29, 70),   ("sensor_l_pclk", "sensor_r_pclk")),
 }
 
 # Block RAMs whose other port runs on one of these clocks follow the region
@@ -36,11 +37,12 @@ PASSES = 6
 # outside its region only to sites within one tile of the nearest point of
 # the region, and retries without end when none of them is a site of the
 # cell's type inside the region. Block RAM sites lie in four rows and in
-# pairs of columns, so every edge must sit on or beside a block RAM row or
-# column. The check stops the run at once rather than let a seed hang.
-BOUND_TYPES = ("TRELLIS_FF", "DP16KD") + LOGIC
+# pairs of columns, so the block RAM box of a region ends on or beside a
+# block RAM row and column. The check stops the run at once rather than let
+# a seed hang.
+BOXES = {"logic": ("TRELLIS_FF",) + LOGIC, "ram": ("DP16KD",)}
 
-places = {kind: set() for kind in BOUND_TYPES}
+places = {kind: set() for types in BOXES.values() for kind in types}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
     if kind in places:
@@ -48,14 +50,16 @@ for bel in ctx.getBels():
         places[kind].add((place.x, place.y))
 
 faults = []
-for region, ((x0, y0, x1, y1), _) in REGIONS.items():
-    for kind, sites in places.items():
-        inside = {(x, y) for x, y in sites if x0 <= x <= x1 and y0 <= y <= y1}
-        for x, y in sorted(sites - inside):
-            near = (min(max(x, x0), x1), min(max(y, y0), y1))
-            if not any((near[0] + dx, near[1] + dy) in inside for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
-                faults.append(f"region {region}: {kind} at x {x}, y {y} has no {kind} site of the "
-                              f"region within one tile of x {near[0]}, y {near[1]}")
+for region, (logic_box, ram_box, _) in REGIONS.items():
+    for box_name, (x0, y0, x1, y1) in (("logic", logic_box), ("ram", ram_box)):
+        for kind in BOXES[box_name]:
+            sites = places[kind]
+            inside = {(x, y) for x, y in sites if x0 <= x <= x1 and y0 <= y <= y1}
+            for x, y in sorted(sites - inside):
+                near = (min(max(x, x0), x1), min(max(y, y0), y1))
+                if not any((near[0] + dx, near[1] + dy) in inside for dx in (-1, 0, 1) for dy in (-1, 0, 1)):
+                    faults.append(f"region {region}: {kind} at x {x}, y {y} has no {kind} site of the "
+                                  f"{box_name} box within one tile of x {near[0]}, y {near[1]}")
 for line in faults:
     print(f"floorplan: FAIL: {line}")
 if faults:
@@ -114,9 +118,11 @@ for _ in range(PASSES):
 
 counts = {}
 bound = {}
-for region, ((x0, y0, x1, y1), clocks) in REGIONS.items():
-    ctx.createRectangularRegion(region, x0, y0, x1, y1)
-    counts[region] = 0
+for region, (logic_box, ram_box, clocks) in REGIONS.items():
+    ram_region = f"{region}_ram"
+    ctx.createRectangularRegion(region, *logic_box)
+    ctx.createRectangularRegion(ram_region, *ram_box)
+    counts[region] = counts[ram_region] = 0
 
     for name, cell in cells.items():
         if cell.type in ("TRELLIS_FF",) + LOGIC:
@@ -129,9 +135,9 @@ for region, ((x0, y0, x1, y1), clocks) in REGIONS.items():
             ports = {clock_name(port_net(cell, "CLKA")), clock_name(port_net(cell, "CLKB"))} - {None}
             fast = ports - set(SLOW_PORTS)
             if fast and fast <= set(clocks):
-                ctx.constrainCellToRegion(name, region)
-                bound[name] = region
-                counts[region] += 1
+                ctx.constrainCellToRegion(name, ram_region)
+                bound[name] = ram_region
+                counts[ram_region] += 1
 
 # Logic and flip-flop sites of each region, for the record
 sites = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in REGIONS}
@@ -142,14 +148,15 @@ for bel in ctx.getBels():
         continue
     place = ctx.getBelLocation(bel)
     corner = [max(corner[0], place.x), max(corner[1], place.y)]
-    for region, ((x0, y0, x1, y1), _) in REGIONS.items():
+    for region, ((x0, y0, x1, y1), _, _) in REGIONS.items():
         if x0 <= place.x <= x1 and y0 <= place.y <= y1:
             sites[region][kind] += 1
 
 summary = [f"logic tiles up to x {corner[0]}, y {corner[1]}"]
-for region, count in counts.items():
-    summary.append(f"{count} cells bound to region {region} {REGIONS[region][0]}, "
+for region, (logic_box, ram_box, _) in REGIONS.items():
+    summary.append(f"{counts[region]} cells bound to region {region} {logic_box}, "
                    f"{sites[region]['TRELLIS_COMB']} logic and {sites[region]['TRELLIS_FF']} flip-flop sites")
+    summary.append(f"{counts[region + '_ram']} block RAMs bound to region {region}_ram {ram_box}")
 for line in summary:
     print(f"floorplan: {line}")
 
@@ -157,7 +164,8 @@ if os.environ.get("FLOORPLAN_LIST"):
     with open(os.environ["FLOORPLAN_LIST"], "w") as handle:
         for line in summary:
             handle.write(f"# {line}\n")
-        for region, ((x0, y0, x1, y1), _) in REGIONS.items():
-            handle.write(f"region {region} {x0} {y0} {x1} {y1}\n")
+        for region, (logic_box, ram_box, _) in REGIONS.items():
+            handle.write(f"region {region} {' '.join(map(str, logic_box))}\n")
+            handle.write(f"region {region}_ram {' '.join(map(str, ram_box))}\n")
         for name in sorted(bound):
             handle.write(f"{bound[name]} {name}\n")

@@ -257,14 +257,14 @@ test-full-pnr-check-bad:
 	done; exit $$status
 
 # The region edge check of the floorplan script runs on an empty design, so
-# only the device's sites are read. The regions of run 14, whose seed 2 hung
-# in the annealer, must be rejected.
+# only the device's sites are read. Block RAM boxes equal to the logic boxes,
+# as in run 14, whose seed 2 hung in the annealer, must be rejected.
 FLOORPLAN_EDGES := $(TOP_DIR)/floorplan-edges
 
 test-floorplan-edges:
 	@mkdir -p $(FLOORPLAN_EDGES)
 	@printf '{"modules": {"empty": {"ports": {}, "cells": {}, "netnames": {}}}}\n' > $(FLOORPLAN_EDGES)/empty.json
-	@sed 's/((93, 2, 124, 70)/((94, 2, 124, 66)/; s/((2, 22, 29, 70)/((2, 26, 30, 64)/' $(TOP_FLOORPLAN) \
+	@sed 's/(93, 2, 124, 70)/(94, 2, 124, 66)/; s/(2, 22, 29, 70)/(2, 26, 30, 64)/' $(TOP_FLOORPLAN) \
 	  > $(FLOORPLAN_EDGES)/run14.py
 	@! cmp -s $(FLOORPLAN_EDGES)/run14.py $(TOP_FLOORPLAN)
 	$(NEXTPNR_TOP) --json $(FLOORPLAN_EDGES)/empty.json --pre-pack $(TOP_FLOORPLAN) --pack-only \
