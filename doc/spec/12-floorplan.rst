@@ -28,7 +28,7 @@ the top, and the logic tiles reach x 124 and y 93.
 ======  ==================  ==================================  ===============================
 Region  Tiles               Cells                               Reason
 ======  ==================  ==================================  ===============================
-sys     x 93-124, y 2-70    every cell of clk_sys: SDRAM        the 125 MHz paths between the
+sys     x 94-124, y 2-66    every cell of clk_sys: SDRAM        the 125 MHz paths between the
                             controller and arbiter, input       SDRAM controller and its clients
                             bridge write side, slot table and   stay within about 30 columns of
                             replay reader, trigger generator,   the SDRAM pins
@@ -37,26 +37,35 @@ sys     x 93-124, y 2-70    every cell of clk_sys: SDRAM        the 125 MHz path
                             I2C and MDIO masters, and the
                             clk_sys sides of their crossing
                             FIFOs
-pixel   x 2-29, y 22-70     every cell of clk_pix_l and         the capture logic stays beside
+pixel   x 2-30, y 26-64     every cell of clk_pix_l and         the capture logic stays beside
                             clk_pix_r: capture, the write       the camera pins, and its events
                             sides of the capture FIFOs and the  do not cross the core
                             pixel register files
 ======  ==================  ==================================  ===============================
 
-About 12,700 cells are bound to the sys region, which holds 16,128 logic
+About 12,700 cells are bound to the sys region, which holds 14,880 logic
 sites and as many flip-flops, and about 1,900 to the pixel region, which
-holds 9,856 of each. The output pads that these domains drive on other sides (the trigger outputs,
+holds 8,352 of each. The output pads that these domains drive on other sides (the trigger outputs,
 the I2C lines on the camera side and the MDIO lines at the top) are not
 timed paths, and their registers stay in the sys region.
 
-Every edge of a region lies on or beside a block RAM row (y 22, 46, 70
-and 82) and a block RAM column inside the region. The legaliser of nextpnr
-0.11 can leave a bound cell just outside its region, and the annealer that
-follows then tries only the sites within one tile of the nearest point of
-the region. A bound block RAM at x 93, y 46, beside the earlier sys edge at
-x 94, found no block RAM site there and the placer never finished. The
-script checks every edge against the sites of each bound type before it
-binds a cell, and stops the run when one fails.
+The block RAMs of a region are bound to a box of their own, listed in the
+following table, whose every edge lies on or beside a block RAM row (y 22,
+46, 70 and 82) and a block RAM column inside the box. The legaliser of
+nextpnr 0.11 can leave a bound cell just outside its region, and the
+annealer that follows then tries only the sites within one tile of the
+nearest point of the region. A block RAM bound to the sys region and left
+at x 93, y 46, beside the sys edge at x 94, found no block RAM site there,
+and the placer never finished. The script checks every edge of both boxes
+against the sites of each type bound to it before it binds a cell, and
+stops the run when one fails.
+
+=========  ==================
+Box        Tiles
+=========  ==================
+sys_ram    x 93-124, y 2-70
+pixel_ram  x 2-29, y 22-70
+=========  ==================
 
 A region is kept only when four seeds with it beat four seeds without it
 on the same netlist. The comparison and the figures of each seed are in the
