@@ -81,11 +81,23 @@ df6b19b change only the test harness (mk/tbtop.mk, mk/top.mk): the release
 rule became its own target with a time limit per seed, full-top got 5,400 s
 and the gap mutant its new expression. On df6b19b, full-pnr-check on the
 routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
-7bd8078 differs from that of 1764508 only in the VERSION value.
+7bd8078 differs from that of 1764508 only in the VERSION value. `make full`
+on a clean worktree of 360f88b (run 15), whose RTL and floorplan equal those
+of 7bd8078, passed all 22 runs and reproduced every figure below that names
+7bd8078 or df6b19b; seed 2 again stopped in the placer, until its time
+limit.
+
+Since release 1.0 the floorplan binds the eight clk_sys block RAMs to a box
+of their own (1f3ceb3), which ended the placer stop, and the whole design
+was placed and routed at N = 70. The design at HEAD has not been through
+`make full`; its place and route figures are those of runs 19 and 20.
 
 | Target | Figure | Run, commit |
 |---|---|---|
-| every clock met, no hold violation, on the committed seed and one other | seeds 1, 3 and 4 meet every clock with no hold violation: clk_sys 156.3, 138.7, 132.6 MHz against 125; clk_tx 154.4, 138.0, 152.2; clk_core 92.2, 97.0, 95.1 against 50; clk_usb 81.0, 78.7, 84.7 against 60; pixel clocks 145.1 to 176.1 against 80; clk_rx 146.6 to 170.0; seed 2 stopped in the placer (Open) | runs/full-pnr.md run 14, 7bd8078 |
+| every clock met, no hold violation, on the committed seed and one other | seeds 1, 3 and 4 meet every clock with no hold violation: clk_sys 156.3, 138.7, 132.6 MHz against 125; clk_tx 154.4, 138.0, 152.2; clk_core 92.2, 97.0, 95.1 against 50; clk_usb 81.0, 78.7, 84.7 against 60; pixel clocks 145.1 to 176.1 against 80; clk_rx 146.6 to 170.0; seed 2 stopped in the placer (cause found in run 15) | runs/full-pnr.md runs 14 and 15, 7bd8078 and 360f88b |
+| every clock met with the committed floorplan (1f3ceb3) | all four seeds at N = 64 meet every clock with no hold violation: clk_sys 134.8, 127.3, 128.6, 142.6 MHz; clk_tx 144.9 to 157.2; clk_core 91.3 to 95.2; clk_usb 75.2 to 89.2; pixel clocks 152.4 to 193.7; the crossing check fails on seed 1 (Open) | runs/full-pnr.md run 19, 1f3ceb3 |
+| range change to N = 70, closed again | the core equals the model on every word of all seven scenes at 1280x800 and N = 70; the whole design (66,000 LUTs) meets the release rule: every clock on seeds 1, 2 and 3, clk_sys 126.7, 145.2, 134.6 MHz, no hold violation, crossing check passing on all four seeds; with the committed floorplan, seeds 1 and 3 meet every clock and pass the crossing check (run 20) | full-core-scenes at N = 70, runs/full-pnr.md runs 16 and 20, 360f88b and 1f3ceb3 |
+| four seeds of one full-pnr run finish | every seed of runs 16 to 20 finished; the stop of seed 2 in runs 14 and 15 was a block RAM left outside its region, which the annealer could not move back, and the block RAM boxes with their edge check (test-floorplan-edges, seen rejecting the boxes of run 14) remove it | runs/full-pnr.md, 1f3ceb3 |
 | floorplan regions kept only where they beat four seeds without them | sys and pixel regions (specification section 12); worst clk_sys seed 97.1 MHz without, 132.5 MHz with, on the same netlist | runs/full-pnr.md runs 11 and 12, baa3876 |
 | clock crossings listed, synchronized and bounded in the routed delays | 125 crossings between 35 pairs of clocks, 0 failures, on seeds 1, 3 and 4, the ARP request bundle included (80 bits, 1.79 ns against 8.00 ns) | runs/crossings.md, run 14, 7bd8078 |
 | model accuracy, 90% of non-occluded pixels within one disparity | 96.2% to 98.1% on all seven scenes at N = 64, 96.2% to 98.1% at N = 70 | runs/accuracy.md, 7bd8078 |
@@ -112,9 +124,8 @@ routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
 
 | Target | State | Reason, run |
 |---|---|---|
-| four seeds of one full-pnr run finish | seed 2 of run 14 stopped in the annealing refinement after static placement, with no output for 1 h 50 min | not found where it looped (no symbols); a per-seed limit of 10,800 s now makes such a seed a missed seed (df6b19b), runs/full-pnr.md |
-| range change to N = 70, closed again | model and matchers run at N = 70 out of context; whole design not rebuilt at 70 | |
-| margin of a third on each clock in the whole design | clk_sys 6% on seed 4 (the I2C SCL drive register into the command start register, 10 LUTs), clk_tx 9% on seed 3 | runs/full-pnr.md run 14; not changed for release 1.0 |
+| crossing check passing on every routed seed with the committed floorplan | runs 19 and 20 (1f3ceb3) fail it on one seed each, runs 17 and 18 (fec5f5f) too: the asynchronous reset input of a reset synchronizer at 8.09 to 8.46 ns against its bound of 8.00 ns; the release rule of `make full-pnr-check` is therefore not met at HEAD | one reset request net runs from the power-on counter and PLL at the top right and the board reset pin at the top left to eight synchronizers on both sides, and nextpnr does not time it; not fixed, runs/full-pnr.md |
+| margin of a third on each clock in the whole design | clk_sys 1.8% to 12% on the four seeds of run 19 and 6% on seed 4 of run 14, where the worst path is the I2C master's phase decision into its state and SCL drive registers (10 or 11 LUTs, 7.0 to 8.1 ns); clk_tx 9% on seed 3 of run 14 | runs/full-pnr.md runs 14 and 19; the I2C master was not changed |
 
 ### Logic by unit
 
@@ -169,8 +180,19 @@ LUTs, 77% of the device.
   registers keep their upper bits.
 - The floorplan costs clk_usb, clk_tx and clk_core 4 to 10 MHz at their
   worst seed (runs/full-pnr.md, Floorplan).
-- Seed 2 of run 14 stopped in the placer's annealing refinement; the cause
-  was not found.
+- The asynchronous reset input of a reset synchronizer misses the crossing
+  check's bound of one destination period on one seed of each of runs 17 to
+  20 (8.09 to 8.46 ns against 8.00 ns), so the release rule is not met with
+  the committed floorplan; the release 1.0 floorplan met it in runs 14 to
+  16 with as little as 0.27 ns to spare.
+- nextpnr 0.11's annealer loops without end on a region-bound cell that the
+  legaliser left outside its region when no site of its type lies within
+  one tile of the region's nearest point. The floorplan script refuses such
+  region edges, and a seed is still ended by its time limit.
+- The worst clk_sys path of most seeds is the I2C master's phase decision,
+  10 or 11 LUTs; seed 4 of run 17 (122.4 MHz), seed 4 of run 16 (120.2
+  MHz), seed 1 of run 18 (104.8 MHz) and seed 4 of run 20 (123.9 MHz)
+  missed clk_sys on it.
 - The second accuracy block of runs/accuracy.md names 7bd8078-dirty: the
   first block of the same make full run had already written its record.
 - Pin timing is not analysed by nextpnr, and the bitstream has not been

@@ -14,14 +14,22 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The latest run checked is run 14 of the run record Whole Design on the
-LFE5U-85F (release 1.0, commit 7bd8078, with the floorplan): 125 crossings
-between 35 pairs of clocks and no failure on seeds 1, 3 and 4, the three
-seeds that were routed; seed 2 has no routed result. The ARP request
+The latest runs checked are runs 16 to 20 of the run record Whole Design
+on the LFE5U-85F, each with 125 crossings between 35 pairs of clocks.
+Run 16 (commit 360f88b, N = 70) passed on all four seeds. Runs 17 to 20
+(commits fec5f5f and 1f3ceb3, N = 64 and 70) each failed on one seed, and
+every failure is the asynchronous reset input of a `cdc_reset_sync`: the
+clk_sys synchronizer at 8.09, 8.46 and 8.23 ns and those of
+clk_sdram_phase, clk_tx and clk_rx at 8.24 to 8.43 ns, against the 8.00 ns
+bound. The reset request that reaches them is one net spread over the
+device, which nextpnr does not time (run record, section Runs After Release
+1.0). Run 14 (release 1.0, commit 7bd8078, with the floorplan) had no
+failure on seeds 1, 3 and 4, the three seeds that were routed, and run 15
+repeated it. The ARP request
 bundle, captured in flops on its event since commit baa3876, is checked as
 an 80-bit bundle from rgmii_rxc to clk_tx behind the request synchronizer
 of its pulse crossing, with a worst arrival of 1.79 ns against the 8.00 ns
-bound on seed 1. Runs 11 (baa3876) and 12 (the netlist of run 11 with the
+bound on seed 1 of run 14. Runs 11 (baa3876) and 12 (the netlist of run 11 with the
 floorplan) gave 125 crossings between 35 pairs and no failure on all four
 seeds each. Run 10 (5839274) had 124 crossings and failed one, the ARP
 bundle written straight into distributed RAM, whose input leg nextpnr does
@@ -206,7 +214,8 @@ enabled by a level synchronized from the same source clock, not that the
 data is held stable from one cycle before that level changes, which the
 protocol testbenches and the model of section 2.8 cover. The clock tree
 insertion delay is not in the nextpnr figures. A reset synchronizer is held
-to the destination period although only its release matters. `make full`
+to the destination period although only its release matters, and it is the
+kind that fails in runs 17 to 20. `make full`
 runs check-crossings beside full-pnr, so it reads the previous place and
 route unless full-pnr has finished first. It is run after full-pnr, or by
 hand with `make check-crossings SEED=n`, and `CROSSINGS_RUN` points it at

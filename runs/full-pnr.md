@@ -10,7 +10,8 @@ tables in their I/O cells, packed with the constraints of
 `fpga/hussar.lpf`, and placed and routed with nextpnr-ecp5 0.11 on the
 LFE5U-85F-8 in CABGA381 (static placer). Since run 12 the pre-placement
 script `fpga/floorplan.py` binds the clk_sys and pixel clock logic to the
-regions of section 12 of the specification. `make full-pnr` runs the
+regions of section 12 of the specification, and since run 19 the bound block
+RAMs to boxes of their own. `make full-pnr` runs the
 committed seed 1 and seeds 2, 3 and 4 side by side from one netlist, one
 thread each, then the crossing check on each routed seed and the release
 rule (`make full-pnr-check`). No allow-fail or allow-unconstrained option
@@ -29,11 +30,8 @@ harness and this record, not the design.
 Seed 2 did not finish. Its static placement converged and was legalised at
 10:06, and the annealing refinement that follows printed its fifth
 iteration and then nothing more; after 1 h 56 min of processor time, 1 h
-50 min of it with no output, it was stopped by hand. The process carries
-no symbols, so where it looped was not found. nextpnr's annealer is
-documented to hang on some designs, and its strict legaliser has known
-trouble with region constraints (issues 1211 and 1784 of the nextpnr
-repository); which of them applies here was not established. Since commit
+50 min of it with no output, it was stopped by hand. Run 15 repeated it
+exactly and showed the cause (section Runs After Release 1.0). Since commit
 df6b19b each seed of `make full-pnr` runs within a time limit of 10,800 s,
 so that such a seed is a missed seed and the others are still checked.
 
@@ -100,6 +98,116 @@ listed below.
 | IOLOGIC and SIOLOGIC | 76 and 24 | 224 and 141 | |
 | DCCA | 9 | 56 | 16% |
 | EHXPLLL | 1 | 4 | 25% |
+
+## Runs After Release 1.0
+
+Run 15 is `make full` on a clean worktree of commit 360f88b, whose RTL and
+floorplan equal those of release 1.0. Seeds 1, 3 and 4 gave the figures of
+run 14 to the last digit, and seed 2 stopped again after the fifth
+iteration of the annealing refinement, until its time limit of 10,800 s
+ended it. The other 21 runs of `make full` passed, with the figures of run
+14 and of commit df6b19b.
+
+The stopped process was sampled with perf and read with gdb. It spun in
+the annealer's search for a random site for one cell (`random_bel_for_cell`
+of nextpnr's simulated annealing placer), with a window of one tile and a
+cell type with 208 sites, which is the block RAM. For a cell bound to a
+region the search clamps the cell's location to the region and draws sites
+around it, and it retries until it finds a site of the cell's type inside
+the region. The window started at x 93 and y 45. A clk_sys block RAM had
+been legalised outside the sys region at x 93, y 46, where the nearest
+block RAM sites are x 93 (outside, as the region starts at x 94) and x 96,
+so no draw could succeed. Block RAM sites lie only in rows 22, 46, 70 and 82
+and in pairs of columns, so a region edge between them can trap a block
+RAM that the legaliser leaves outside.
+
+Three floorplans were then placed and routed, each at N = 64 and at N = 70
+(the later range change of section 4.9 of the specification, 66,000 LUTs).
+
+| Run | Sources | Floorplan | N | clk_sys, seeds 1 to 4 | Outcome |
+|---|---|---|---|---|---|
+| 15 | 360f88b, `make full` | regions of run 12 | 64 | 156.3, stopped, 138.7, 132.6 | release rule met; crossing check passing on seeds 1, 3 and 4; seed 2 stopped at its time limit |
+| 16 | 360f88b | regions of run 12 | 70 | 126.7, 145.2, 134.6, 120.2 | release rule met: every clock on seeds 1, 2 and 3, no hold violation, crossing check passing on all four seeds |
+| 17 | fec5f5f | both regions widened to block RAM rows and columns (sys x 93-124, y 2-70; pixel x 2-29, y 22-70) | 64 | 137.0, 141.4, 146.3, 122.4 | every seed finished. Every clock met on seeds 1, 2 and 3; the crossing check failed on seed 3, the clk_sys reset synchronizer at 8.09 ns against 8.00 ns |
+| 18 | fec5f5f | as run 17 | 70 | 104.8, 141.1, 136.1, 131.3 | seed 1 missed clk_sys on the I2C path, 11 LUTs, and failed the crossing check at 8.46 ns; seeds 2, 3 and 4 passed both |
+| 19 | 1f3ceb3 | logic in the regions of run 12, bound block RAMs in boxes of their own (section 12) | 64 | 134.8, 127.3, 128.6, 142.6 | every clock met on all four seeds with no hold violation, the first run to do so. The crossing check failed on seed 1 at the reset synchronizers of clk_sdram_phase, clk_tx and clk_rx, 8.24 to 8.43 ns against 8.00 ns, and passed on seeds 2, 3 and 4 |
+| 20 | 1f3ceb3 | as run 19 | 70 | 129.6, 140.9, 142.2, 123.9 | every clock met and the crossing check passing on seeds 1 and 3; seed 2 failed the crossing check at the clk_sys reset synchronizer (8.23 ns), seed 4 missed clk_sys on the I2C path |
+
+Every seed of runs 16 to 20 finished; none stopped in the annealer. The
+committed floorplan is that of run 19 (commit 1f3ceb3). It keeps the logic
+regions that runs 12 to 16 measured and only gives the eight bound block
+RAMs a box that no legalised position can trap, and the script refuses
+region edges from which a site cannot be reached (`make
+test-floorplan-edges`, which rejects the boxes of run 14). The widened
+regions of run 17 were not kept, because they changed the logic placement
+that the region comparison measured and did no better.
+
+By the release rule of `make full-pnr-check`, which asks the crossing check
+to pass on every routed seed, runs 17 to 20 fail. Every failure is the
+asynchronous assertion of a `cdc_reset_sync`, which the check holds to one
+destination period. The reset request of a domain is one net from the
+power-on counter and the PLL lock at the top right (x 113 and 125, y 4),
+the board reset pin at the top left (x 15, y 0) and the reset register of
+the host port, combined and routed to eight synchronizers on both sides of
+the device. nextpnr does not time that net, so its length follows the
+placement of the synchronizers. On the twenty seeds of runs 16 to 20 the
+reset synchronizer with the least margin had an arrival of 5.1 to 8.5 ns;
+four seeds missed the bound and six more had less than 0.6 ns to spare. Run
+6 had 4.4 to 6.1 ns (`runs/crossings.md`). The miss is listed in the
+README; no fix was run.
+
+The worst clk_sys path of every seed of runs 19 and 20 but one is the I2C
+master's phase decision into its state and SCL drive registers, 10 or 11
+LUTs within a few tiles of each other (7.0 to 8.1 ns). Its logic was not
+changed.
+
+Run 16, N = 70, regions of run 12:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 126.7 | 145.2 | 134.6 | 120.2 FAIL |
+| clk_core | 50 MHz | 97.3 | 89.0 | 92.4 | 87.9 |
+| clk_tx | 125 MHz | 142.1 | 147.8 | 148.4 | 130.9 |
+| clk_usb | 60 MHz | 74.0 | 77.2 | 78.7 | 73.2 |
+| clk_pix_l | 80 MHz | 157.1 | 149.4 | 146.7 | 156.8 |
+| clk_pix_r | 80 MHz | 167.6 | 156.9 | 171.6 | 155.8 |
+| clk_sdram_phase | 125 MHz | 836.1 | 1282.0 | 1282.0 | 1416.4 |
+| clk_rx | 125 MHz | 161.2 | 160.5 | 177.4 | 172.2 |
+| oscillator | 25 MHz | 251.8 | 309.2 | 290.1 | 302.0 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing check | | 0 failures | 0 failures | 0 failures | 0 failures |
+
+Run 19, commit 1f3ceb3, N = 64:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 134.8 | 127.3 | 128.6 | 142.6 |
+| clk_core | 50 MHz | 93.1 | 95.2 | 95.1 | 91.3 |
+| clk_tx | 125 MHz | 157.2 | 155.1 | 144.9 | 145.6 |
+| clk_usb | 60 MHz | 75.2 | 80.0 | 85.1 | 89.2 |
+| clk_pix_l | 80 MHz | 160.3 | 152.4 | 168.6 | 165.8 |
+| clk_pix_r | 80 MHz | 193.7 | 167.9 | 168.8 | 157.7 |
+| clk_sdram_phase | 125 MHz | 1406.5 | 1418.4 | 1416.4 | 1416.4 |
+| clk_rx | 125 MHz | 170.8 | 155.8 | 171.1 | 159.5 |
+| oscillator | 25 MHz | 302.8 | 337.9 | 321.2 | 328.5 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing check | | 6 FAIL | 0 failures | 0 failures | 0 failures |
+
+Run 20, commit 1f3ceb3, N = 70:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 129.6 | 140.9 | 142.2 | 123.9 FAIL |
+| clk_core | 50 MHz | 90.7 | 82.4 | 91.4 | 87.8 |
+| clk_tx | 125 MHz | 136.5 | 149.8 | 151.1 | 145.3 |
+| clk_usb | 60 MHz | 78.2 | 80.1 | 77.7 | 71.7 |
+| clk_pix_l | 80 MHz | 152.7 | 132.5 | 149.8 | 144.2 |
+| clk_pix_r | 80 MHz | 162.9 | 165.1 | 168.5 | 167.8 |
+| clk_sdram_phase | 125 MHz | 1412.4 | 836.1 | 1029.9 | 1282.0 |
+| clk_rx | 125 MHz | 163.2 | 142.3 | 167.1 | 165.9 |
+| oscillator | 25 MHz | 251.4 | 285.0 | 304.5 | 321.3 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| crossing check | | 0 failures | 2 FAIL | 0 failures | 0 failures |
 
 ## Floorplan
 
@@ -231,6 +339,7 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 12 | netlist of run 11, with the regions of fpga/floorplan.py | 136.2, 132.5, 140.1, 136.0 | all met, no hold violation | every clock met on every seed; both regions kept (section Floorplan) |
 | 13 | 1764508, with the regions | placer estimates 116.2, 128.3, 120.6, 126.0 | not read | the machine was shut down while seed 2 was routing; seeds 1, 3 and 4 had written their summaries, which were lost with the build folder before they were read. No figure of this run is used |
 | 14 | 7bd8078 (release 1.0), with the regions, in `make full` | 156.3, stopped, 138.7, 132.6 | all met on seeds 1, 3 and 4, no hold violation | release rule met, crossing check passing on the three routed seeds. Seed 2 stopped in the annealer's refinement; per-seed time limit added (df6b19b) |
+| 15 to 20 | 360f88b, fec5f5f, 1f3ceb3, N = 64 and 70 | see section Runs After Release 1.0 | | seed 2 hang traced to a block RAM outside its region; block RAM boxes (1f3ceb3); reset synchronizer crossings over their bound on one seed of runs 17 to 20 |
 
 Run 7:
 
