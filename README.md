@@ -118,7 +118,7 @@ was placed and routed at N = 70. The design at HEAD has not been through
 | host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 7066c62 |
 | hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 7066c62 |
 | planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 7066c62 |
-| CI on a clean checkout with an empty HOME, within about twenty minutes | 125 checks passed, none failed, 637 s (10 min 37 s) with 15 jobs on an idle machine; the longest checks are the planted faults (498 s), tb_top_checks (363 s) and whole-design synthesis (357 s); the run of 7066c62 took 1,590 s beside the crossing checks and a placer run | .ci/run, 360f88b |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 126 checks passed, none failed, 716 s (11 min 56 s) with 15 jobs beside one placer run (48345c0); 125 checks in 637 s on an idle machine (360f88b); the longest checks are the planted faults (555 s), tb_top_checks and whole-design synthesis (418 s) | .ci/run, 48345c0 and 360f88b |
 
 ### Open
 
