@@ -82,8 +82,8 @@ rule became its own target with a time limit per seed, full-top got 5,400 s
 and the gap mutant its new expression. On df6b19b, full-pnr-check on the
 routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
 7bd8078 differs from that of 1764508 only in the VERSION value. `make full`
-on a clean worktree of 360f88b (run 15), whose RTL and floorplan equal those
-of 7bd8078, passed all 22 runs and reproduced every figure below that names
+on a clean worktree of 360f88b (run 15, 11,225 s), whose RTL and floorplan
+equal those of 7bd8078, passed all 22 runs and reproduced every figure below that names
 7bd8078 or df6b19b; seed 2 again stopped in the placer, until its time
 limit.
 
@@ -184,7 +184,7 @@ LUTs, 77% of the device.
   check's bound of one destination period on one seed of each of runs 17 to
   20 (8.09 to 8.46 ns against 8.00 ns), so the release rule is not met with
   the committed floorplan; the release 1.0 floorplan met it in runs 14 to
-  16 with as little as 0.27 ns to spare.
+  16 with as little as 0.04 ns to spare (seed 1 of runs 14 and 15).
 - nextpnr 0.11's annealer loops without end on a region-bound cell that the
   legaliser left outside its region when no site of its type lies within
   one tile of the region's nearest point. The floorplan script refuses such

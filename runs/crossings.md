@@ -25,7 +25,8 @@ bound. The reset request that reaches them is one net spread over the
 device, which nextpnr does not time (run record, section Runs After Release
 1.0). Run 14 (release 1.0, commit 7bd8078, with the floorplan) had no
 failure on seeds 1, 3 and 4, the three seeds that were routed, and run 15
-repeated it. The ARP request
+repeated it, with 0.04 ns to spare at the clk_sdram_phase reset
+synchronizer of seed 1. The ARP request
 bundle, captured in flops on its event since commit baa3876, is checked as
 an 80-bit bundle from rgmii_rxc to clk_tx behind the request synchronizer
 of its pulse crossing, with a worst arrival of 1.79 ns against the 8.00 ns

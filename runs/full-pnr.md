@@ -106,7 +106,7 @@ floorplan equal those of release 1.0. Seeds 1, 3 and 4 gave the figures of
 run 14 to the last digit, and seed 2 stopped again after the fifth
 iteration of the annealing refinement, until its time limit of 10,800 s
 ended it. The other 21 runs of `make full` passed, with the figures of run
-14 and of commit df6b19b.
+14 and of commit df6b19b, in 11,225 s.
 
 The stopped process was sampled with perf and read with gdb. It spun in
 the annealer's search for a random site for one cell (`random_bel_for_cell`
@@ -150,11 +150,12 @@ power-on counter and the PLL lock at the top right (x 113 and 125, y 4),
 the board reset pin at the top left (x 15, y 0) and the reset register of
 the host port, combined and routed to eight synchronizers on both sides of
 the device. nextpnr does not time that net, so its length follows the
-placement of the synchronizers. On the twenty seeds of runs 16 to 20 the
-reset synchronizer with the least margin had an arrival of 5.1 to 8.5 ns;
-four seeds missed the bound and six more had less than 0.6 ns to spare. Run
-6 had 4.4 to 6.1 ns (`runs/crossings.md`). The miss is listed in the
-README; no fix was run.
+placement of the synchronizers. On the 23 routed seeds of runs 15 to 20
+the reset synchronizer with the least margin had an arrival of 5.1 to 8.5
+ns; four seeds missed the bound and eight more had less than 0.6 ns to
+spare, among them seeds 1 and 3 of run 15 and so of release 1.0 (clk_sdram_phase at
+7.96 ns, clk_sys at 7.88 ns). Run 6 had 4.4 to 6.1 ns (`runs/crossings.md`).
+The miss is listed in the README; no fix was run.
 
 The worst clk_sys path of every seed of runs 19 and 20 but one is the I2C
 master's phase decision into its state and SCL drive registers, 10 or 11
