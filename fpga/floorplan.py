@@ -42,12 +42,14 @@ PASSES = 6
 # a seed hang.
 BOXES = {"logic": ("TRELLIS_FF",) + LOGIC, "ram": ("DP16KD",)}
 
-places = {kind: set() for types in BOXES.values() for kind in types}
+# Sites of each bound type, one entry per site, read once
+site_list = {kind: [] for types in BOXES.values() for kind in types}
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
-    if kind in places:
+    if kind in site_list:
         place = ctx.getBelLocation(bel)
-        places[kind].add((place.x, place.y))
+        site_list[kind].append((place.x, place.y))
+places = {kind: set(found) for kind, found in site_list.items()}
 
 faults = []
 for region, (logic_box, ram_box, _) in REGIONS.items():
@@ -125,7 +127,7 @@ for region, (logic_box, ram_box, clocks) in REGIONS.items():
     counts[region] = counts[ram_region] = 0
 
     for name, cell in cells.items():
-        if cell.type in ("TRELLIS_FF",) + LOGIC:
+        if cell.type in BOXES["logic"]:
             cell_domains = domain.get(name, set())
             if len(cell_domains) == 1 and next(iter(cell_domains)) in clocks:
                 ctx.constrainCellToRegion(name, region)
@@ -142,15 +144,12 @@ for region, (logic_box, ram_box, clocks) in REGIONS.items():
 # Logic and flip-flop sites of each region, for the record
 sites = {region: {"TRELLIS_COMB": 0, "TRELLIS_FF": 0} for region in REGIONS}
 corner = [0, 0]
-for bel in ctx.getBels():
-    kind = ctx.getBelType(bel)
-    if kind not in ("TRELLIS_COMB", "TRELLIS_FF"):
-        continue
-    place = ctx.getBelLocation(bel)
-    corner = [max(corner[0], place.x), max(corner[1], place.y)]
-    for region, ((x0, y0, x1, y1), _, _) in REGIONS.items():
-        if x0 <= place.x <= x1 and y0 <= place.y <= y1:
-            sites[region][kind] += 1
+for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
+    for x, y in site_list[kind]:
+        corner = [max(corner[0], x), max(corner[1], y)]
+        for region, ((x0, y0, x1, y1), _, _) in REGIONS.items():
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                sites[region][kind] += 1
 
 summary = [f"logic tiles up to x {corner[0]}, y {corner[1]}"]
 for region, (logic_box, ram_box, _) in REGIONS.items():
