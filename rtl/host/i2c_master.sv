@@ -101,7 +101,7 @@ module i2c_master (
 
     // Level that the master gives SDA in the current bit, and whether a
     // low line in its high phase means that another driver won
-    logic sda_value, checked;
+    logic sda_value, checked, guard;
 
     always_comb begin
         sda_value = 1'b1;
@@ -116,6 +116,17 @@ module i2c_master (
             STOP:    sda_value = 1'b0;
             default: sda_value = 1'b1;
         endcase
+    end
+
+    // The high phase checks a registered copy of checked. The master pulls
+    // SDA itself in the middle of a START, and a bus clear turns into a
+    // START at the end of its high phase, so in those two cycles the copy
+    // takes the value that checked will have a cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)                                        guard <= 1'b0;
+        else if (state == HIGH && middle && kind == START) guard <= 1'b0;
+        else if (state == HIGH && last && kind == CLEAR)   guard <= !sda_low;
+        else                                               guard <= checked;
     end
 
     wire accept = cmd_valid && !busy;
@@ -135,6 +146,79 @@ module i2c_master (
             if (accept) begin
                 launch_start <= cmd_start;
                 launch_byte  <= cmd_write || cmd_read;
+            end
+        end
+    end
+
+    // Step at the end of a high phase, registered for either level of SDA
+    // and indexed by it. Kind, command, bit and pulse counts hold still
+    // through a high phase of at least four cycles, so the step registered
+    // in the cycle before the last is the one that the last cycle needs,
+    // and that cycle only picks it by the sampled level. The start, nack,
+    // lost and timeout flags belong to one level each.
+    kind_t      end_kind;
+    logic [1:0] end_low, end_hold, end_release;
+    logic       end_start, end_nack, end_lost, end_timeout;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            end_kind    <= BIT;
+            end_low     <= '0;
+            end_hold    <= '0;
+            end_release <= '0;
+            end_start   <= 1'b0;
+            end_nack    <= 1'b0;
+            end_lost    <= 1'b0;
+            end_timeout <= 1'b0;
+        end else begin
+            end_kind    <= kind_t'(STOP);
+            end_low     <= '0;
+            end_hold    <= '0;
+            end_release <= '0;
+            end_start   <= 1'b0;
+            end_nack    <= 1'b0;
+            end_lost    <= 1'b0;
+            end_timeout <= 1'b0;
+
+            case (kind)
+                START: begin
+                    end_kind <= kind_t'(want_byte ? BIT : STOP);
+                    end_low  <= {2{want_byte || want_stop}};
+                    end_hold <= {2{!want_byte && !want_stop}};
+                end
+
+                STOP: begin
+                    end_release <= 2'b11;
+                    end_lost    <= 1'b1;
+                end
+
+                // SCL stays high into the START once SDA is free
+                CLEAR: begin
+                    end_kind       <= kind_t'(CLEAR);
+                    end_start      <= 1'b1;
+                    end_low[0]     <= pulses != 4'(CLEAR_PULSES);
+                    end_release[0] <= pulses == 4'(CLEAR_PULSES);
+                    end_timeout    <= pulses == 4'(CLEAR_PULSES);
+                end
+
+                default: begin
+                    if (bit_index != 4'd8) begin
+                        end_kind <= kind_t'(BIT);
+                        end_low  <= 2'b11;
+                    end else begin
+                        end_nack <= !reading;
+                        end_low  <= {want_stop && reading, want_stop};
+                        end_hold <= {!want_stop || !reading, !want_stop};
+                    end
+                end
+            endcase
+
+            // Another driver on a checked bit
+            if (checked) begin
+                end_low[0]     <= 1'b0;
+                end_hold[0]    <= 1'b0;
+                end_release[0] <= 1'b1;
+                end_lost       <= 1'b1;
             end
         end
     end
@@ -181,38 +265,18 @@ module i2c_master (
             end
 
             HIGH: begin
-                if (checked && !sda_seen) begin
+                if (last) begin
+                    go_low      = end_low[sda_seen];
+                    go_kind     = end_kind;
+                    go_hold     = end_hold[sda_seen];
+                    go_start    = end_start && sda_seen;
+                    go_release  = end_release[sda_seen];
+                    set_lost    = end_lost && !sda_seen;
+                    set_timeout = end_timeout && !sda_seen;
+                    set_nack    = end_nack && sda_seen;
+                end else if (guard && !sda_seen) begin
                     go_release = 1'b1;
                     set_lost   = 1'b1;
-                end else if (last) begin
-                    case (kind)
-                        START: begin
-                            go_low  = want_byte || want_stop;
-                            go_kind = kind_t'(want_byte ? BIT : STOP);
-                            go_hold = !want_byte && !want_stop;
-                        end
-
-                        STOP: begin
-                            go_release = 1'b1;
-                            set_lost   = !sda_seen;
-                        end
-
-                        // SCL stays high into the START once SDA is free
-                        CLEAR: begin
-                            go_start    = sda_seen;
-                            go_low      = !sda_seen && pulses != 4'(CLEAR_PULSES);
-                            go_kind     = kind_t'(CLEAR);
-                            go_release  = !sda_seen && pulses == 4'(CLEAR_PULSES);
-                            set_timeout = go_release;
-                        end
-
-                        default: begin
-                            set_nack = bit_index == 4'd8 && !reading && sda_seen;
-                            go_low   = bit_index != 4'd8 || (want_stop && !set_nack);
-                            go_kind  = kind_t'(bit_index != 4'd8 ? BIT : STOP);
-                            go_hold  = !go_low;
-                        end
-                    endcase
                 end
             end
 

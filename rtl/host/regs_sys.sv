@@ -336,15 +336,36 @@ module regs_sys
     wire                       in_counters = read_offset[9:4] == 6'h01 && count_in;
     wire                       in_stats    = read_offset[9:4] == 6'h02 && stat_in;
     wire [6:0]                 at          = offset[6:0];
+    logic                      read_open;
+    logic                      read_only;
+    logic                      read_table;
+    wire [3:0]                 next_index  = offset[3:0];
+    wire                       next_count  = offset[9:4] == 6'h01 && !(next_index[3] && next_index[2]);
+    wire                       next_stat   = offset[9:4] == 6'h02 && (!next_index[3] || next_index[2:0] == 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_offset <= '0;
             read_write  <= 1'b0;
             read_select <= '0;
+            read_open   <= 1'b0;
+            read_only   <= 1'b0;
+            read_table  <= 1'b0;
         end else begin
             read_offset <= offset;
             read_write  <= write;
+            read_table  <= next_count || next_stat;
+
+            // Offset class, decoded a cycle ahead of the error flag
+            case (offset)
+                10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00C,
+                10'h030, 10'h031, 10'h033, 10'h038, 10'h039, 10'h03B,
+                10'h040, 10'h042, 10'h044, 10'h049: {read_open, read_only} <= 2'b10;
+                10'h004, 10'h00B, 10'h029, 10'h032, 10'h03A,
+                10'h041, 10'h045, 10'h046, 10'h047, 10'h048,
+                10'h04A:                            {read_open, read_only} <= 2'b01;
+                default:                            {read_open, read_only} <= 2'b00;
+            endcase
             read_select <= {
                 at == 7'h4A, at == 7'h49, at == 7'h48, at == 7'h47, at == 7'h46, at == 7'h45,
                 at == 7'h44, at == 7'h42, at == 7'h41, at == 7'h3B, at == 7'h3A, at == 7'h39,
@@ -399,15 +420,7 @@ module regs_sys
         end else begin
             read_counters <= in_counters;
             read_stats    <= in_stats;
-            case (read_offset)
-                10'h000, 10'h001, 10'h005, 10'h008, 10'h009, 10'h00A, 10'h00C,
-                10'h030, 10'h031, 10'h033, 10'h038, 10'h039, 10'h03B,
-                10'h040, 10'h042, 10'h044, 10'h049: read_bad <= 1'b0;
-                10'h004, 10'h00B, 10'h029, 10'h032, 10'h03A,
-                10'h041, 10'h045, 10'h046, 10'h047, 10'h048,
-                10'h04A:                            read_bad <= read_write;
-                default: read_bad <= in_counters || in_stats ? read_write : 1'b1;
-            endcase
+            read_bad      <= !read_open && (read_write || !(read_only || read_table));
             count_read    <= count_in ? count[bank_index] : '0;
             stat_read     <= stat_in  ? stat[bank_index]  : '0;
             register_read <= register_value;

@@ -104,3 +104,71 @@ is listed in the following table, in MHz.
 | clk_core | 242.8 | 255.2 | 248.0 | 233.3 |
 
 The clk_tx figure of seed 3 rose from 166.6 MHz to 194.3 MHz.
+
+## I2C Master Phase Decision
+
+Runs 19 and 20 of the run record Whole Design on the LFE5U-85F name the I2C
+master's phase decision as the worst clk_sys path on most seeds, 10 or 11
+LUTs into its state and SCL drive registers (7.0 to 8.1 ns against 8.0 ns).
+The path ends at a flip-flop named after i2c_cmd_start of the register
+file, but the source attribute of that flip-flop is the sequencer of
+`i2c_master`. yosys named it after a net next to it, because the master's
+launch_start register takes i2c_cmd_start as its data. The command
+registers of `regs_sys` are 4 LUTs deep, and the register file was not
+changed.
+
+At the last cycle of a high phase the decision read the kind of phase, the
+bit and pulse counts, the command flags, the LOST check and the sampled SDA
+level, and its result then passed through the priority of the state, SCL
+and status updates. The next state and SCL drive depended on 25 and 26
+register bits. The step at the end of a high phase is now registered in
+the cycle before the last, once for either level of SDA, and the last
+cycle picks it by the sampled level. The LOST check of the other cycles
+reads a registered copy of `checked`, which takes its next value a cycle
+early at the two points where it changes inside a high phase (the master
+pulling SDA in the middle of a START, and a bus clear turning into a
+START). The next state and SCL drive now depend on 17 and 18 register
+bits. SCL, SDA and every status output are unchanged cycle for cycle.
+
+The depth was counted on the mapped netlists as the longest chain of LUT4
+cells between flip-flops, carry cells not counted. The whole design was
+synthesized with `syn/synth.tcl` as in `make synth-top`, and the unit alone
+with `make ooc-periph`. The figures are listed in the following table.
+
+| Measure | Before | After |
+|---|---|---|
+| LUT levels into flip-flops of `i2c_master`, whole design | 10 | 7 |
+| Flip-flop inputs of `i2c_master` at 8 levels or more, whole design | 10 | 0 |
+| LUT levels into flip-flops of `i2c_master`, out of context | 6 | 6 |
+| LUT levels into the I2C command registers of `regs_sys`, whole design | 4 | 4 |
+| LUTs and flip-flops of `i2c_master`, out of context | 492, 186 | 498, 197 |
+
+`make ooc-periph` times the unit at 167 MHz on seeds 1 to 3. The routed
+Fmax of `i2c_master` and the LUTs on its critical path are listed in the
+following table. `mdio_master` is unchanged at 216.7, 231.7 and 234.0 MHz.
+
+| Seed | Fmax before | Fmax after | LUTs before | LUTs after |
+|---|---|---|---|---|
+| 1 | 198.6 | 197.9 | 6 | 6 |
+| 2 | 174.8 | 221.4 | 6 | 5 |
+| 3 | 193.9 | 205.6 | 6 | 5 |
+
+```
+Info: Max frequency for clock 'clk': 174.79 MHz (PASS at 167.00 MHz)   seed 2, before
+Info: Max frequency for clock 'clk': 221.43 MHz (PASS at 167.00 MHz)   seed 2, after
+```
+
+`make lint-periph`, `make test-periph-i2c` (23 cases, output identical to
+that of the previous RTL), the five I2C mutants of `make test-periph-mutants`
+and the top-level scenarios i2c, i2c_errors and register_map pass without
+change. A lockstep comparison with the previous RTL, outside the
+repository, ran random commands, I2C_TIMING values from 0 to 40, SDA
+faults, clock stretching and resets for 8 seeds of 25 million cycles each
+and found no difference at any output. It flagged each of three faults
+planted in the new registers.
+
+The whole design was synthesized only, not placed and routed, so the
+routed depth and slack on clk_sys remain for the next whole-design run. The
+read error flag of `regs_sys` (read_bad, decoded from the read offset) is 8
+to 9 LUTs deep in the whole design. It carries no I2C signal and was left
+alone.
