@@ -7,6 +7,13 @@ BUILD      ?= build
 PYTHON     ?= python3
 JOBS       ?= $(shell nproc)
 
+# Coarse disparity count N of the product build (COARSE_DISP), 70 since the
+# range change. Synthesis of the FPGA top, the full-size top-level and core
+# runs and the model runs at full size take it. N = 64, the first release,
+# stays a supported build, which lint-top-64 elaborates in CI, because the
+# short frames of CI are too narrow for either range.
+COARSE_RANGE ?= 70
+
 CI_TESTS   :=
 FULL_RUNS  :=
 MODEL_RUNS :=
@@ -16,6 +23,16 @@ SYNTH_RUNS :=
 .PHONY: all ci test lint model synth full clean help
 
 all: ci
+
+# Rewritten only when the range changes, so that the builds that depend on
+# it are redone for another range
+COARSE_STAMP := $(BUILD)/coarse_range.txt
+
+$(COARSE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(COARSE_RANGE) | cmp -s - $@ || echo $(COARSE_RANGE) > $@
+
+FORCE:
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -46,6 +63,7 @@ FULL_LIMITS := full-pnr=14400 full-top-trace=11400 tbtop-coverage=7200 full-top=
 FULL_JOBS   ?= 8
 
 full:
+	SOURCE_MARK=$$(git rev-parse --short HEAD)$$(git status --porcelain | grep -q . && echo -dirty) \
 	$(PYTHON) scripts/run_suite.py --jobs $(FULL_JOBS) $(FULL_LIMITS:%=--limit %) \
 	  $(foreach t,$(FULL_FIRST),$(filter $(t),$(FULL_RUNS))) $(filter-out $(FULL_FIRST),$(FULL_RUNS))
 

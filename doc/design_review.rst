@@ -270,3 +270,72 @@ the block-read pacing. For the intake judgement stage it found that the
 stage must come before the window comparison and the count tag, because the
 pipeline model and the preset drop rule assume START two cycles after the
 tag. The stage was placed so, and the tag and START keep their cycles.
+
+5 Review of the Range Change and of Release 1.0
+===============================================
+
+The change to 70 coarse disparities (280 at full resolution) was read across
+the core, the model, the output path, the host reader and the build targets,
+at limits and mode changes. Release 1.0 was read, and ``make full`` was run
+once on a clean checkout. The core RTL and the model hold at 70 by their own
+parameters (tag and counter widths, seed window clamps, circular buffer
+reach, coarse row time and the 9-bit output field). The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``make full`` builds the FPGA top at 64 and runs the full-length
+       top-level, coverage and core scene runs at 64, and the netlist and
+       four-state runs at 8, so no target can sign off a 70-disparity build.
+     - high
+     - One build variable for the coarse range, passed to every run, each
+       run record naming its range.
+     - not yet built, listed in the known issues of the README
+   * - C2
+     - No simulation drives a disparity of 256 or more. Coarse candidates 65
+       to 70, the upper seed clamps, bit 8 of the disparity and the reader's
+       decode above 255 are never exercised.
+     - high
+     - A full-size scene with surfaces from 256 to 279 and a reduced core
+       configuration at 70 in CI.
+     - not yet built, listed in the known issues of the README
+   * - C3
+     - VERSION and the packet formats carry no coarse range, so a capture
+       of a 70-disparity build is compared with a model at 64.
+     - medium
+     - A read-only register gives the range, and the reader uses it.
+     - not yet built, listed in the known issues of the README
+   * - C4
+     - The reset request of each domain was the AND of power-on, PLL lock,
+       the board pin and a host bit, routed as one net to eight
+       synchronizers on both sides of the device. A lock glitch or a short
+       board pulse could reset some domains and not others, and the untimed
+       net reached 8.24 to 8.43 ns against the 8.00 ns crossing bound on
+       seed 1 of the clean-checkout run.
+     - high
+     - PLL lock and the board pin are synchronized and filtered in clk_osc,
+       each domain's request leaves a register of its own, the domains are
+       released in stages, and the floorplan script moves each request
+       register beside its synchronizer after placement (specification
+       sections 2.2 and 12).
+     - tb_top_reset_lock_glitch, tb_top_reset_lock_loss,
+       tb_top_reset_board_pulse, tb_top_reset_host_traffic, the reset
+       controller cases of test-cdc-sync, test-place-resets, and the
+       crossing check on every routed seed of full-pnr
+   * - C5
+     - The netlist smoke test synthesizes its own netlist at the short
+       frame, so the full-size netlist that place and route reads has never
+       run a frame.
+     - medium
+     - Simulate the full-size netlist through the FPGA top for a frame pair
+       from the sensor pins to the packets at the RGMII pins, every word
+       against the model.
+     - netlist-full in ``make full``

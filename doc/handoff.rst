@@ -42,6 +42,12 @@ seed (``TOP_SEED``, 1) and packs the bitstream. Another seed is built with
 ``synth-top``, then seed 1 and seeds 2, 3 and 4 side by side with one thread
 each, and then the crossing check on every seed.
 
+The coarse range of the build is the make variable ``COARSE_RANGE``, N = 70
+by default, and ``COARSE_RANGE=64`` builds the range of release 1.0. Each
+target prints it at its start (``coarse range 70``), and the bitstream
+reports it in RANGE (section 1.5.1). The place and route figures of runs 14
+and 19 below were taken at N = 64.
+
 The files are written below ``<folder>/top`` and are listed in the following
 table.
 
@@ -153,8 +159,10 @@ clk_pix_r        right sensor PCLK                      up to 80 MHz  H2
 ===============  =====================================  ============  ===================
 
 The power-on counter, the PLL lock and board_rst_n each reset every domain,
-and the host resets single domains through SYS_RESET. Each domain leaves
-reset on its own clock. A domain whose clock has not yet run therefore stays
+and the host resets single domains through SYS_RESET. The reset controller
+runs on the oscillator clock, filters the PLL lock and the board pin, and
+releases the domains in the stages of section 2.2.2 of the specification,
+clk_usb last. Each domain leaves reset on its own clock. A domain whose clock has not yet run therefore stays
 in reset, so clk_rx waits for the PHY and the pixel domains wait for their
 sensors, and board_status stays low until all of them have run.
 
@@ -186,15 +194,20 @@ until its BUSY bit is 0.
 1.5.1 Identification
 ~~~~~~~~~~~~~~~~~~~~
 
-The first step reads the identification and checks that the register bus
-reaches the domains that run from the PLL. The requests and the expected
-responses are listed in the following table.
+The first step reads the identification and the coarse range of the
+bitstream and checks that the register bus reaches the domains that run from
+the PLL. The host compares RANGE with the range that it was set up for and stops
+on a mismatch, because the disparity maps of a bitstream built for another
+range differ from the ones it expects. The requests and the expected responses are listed
+in the following table.
 
 ==========================  =====================  ==============================================
 Request                     Bytes or value         Expected
 ==========================  =====================  ==============================================
 read ID (0x0000)            A5 01 00 02 00 00      5A 01 00 00 04 52 50 53 48 (0x48535052)
-read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 00 01 02 00 (0x00020100)
+read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 00 02 03 00 (0x00030200)
+read RANGE (0x0024)         A5 01 02 02 24 00      5A 01 02 00 04 46 00 17 01 (0x01170046),
+                                                   coarse range 70, disparities 0 to 279
 write HOST_STICKY (0x0014)  0x0003FFFF             status ok, clears the flags raised while the
                                                    host opened the bridge
 read RESET_STATUS (0x0010)                         bits 4:0 zero. Bits 7:5 (clk_rx and the pixel
@@ -203,7 +216,7 @@ write, then read SCRATCH    0x5A5A0001 to 0x1000,  the value written, status ok,
                             0x3000 and 0x4000      clk_core and clk_tx. A domain that answers
                                                    02 is in reset, and one that answers 01 has
                                                    no clock.
-status command              A5 04 02 00            S[15:8] zero (every channel clean), S[16] zero
+status command              A5 04 03 00            S[15:8] zero (every channel clean), S[16] zero
 ==========================  =====================  ==============================================
 
 Until the sensors follow their triggers, the watchdog reports them lost, so
@@ -316,7 +329,10 @@ The lab host records the UDP stream to its destination port (5000 from
 reset) in a pcap file. The host reader ``python3 host/hussar_reader.py`` has
 two modes. In its frame mode it reads such a file and writes the disparity
 and validity image of every frame, the counters of the status packets and
-the number of lost and reordered packets. In its trace mode it decodes a
+the number of lost and reordered packets. It is given the value read from
+RANGE (``--range-register 0x01170046``) or the coarse range
+(``--coarse-range``, 70 by default) and counts every disparity above 4N - 1,
+which a correct stream never holds. In its trace mode it decodes a
 trace readback (section 1.5.6). A correct
 stream gives 30 frames a second of 800 rows, no lost or reordered packet, and
 no status packet with the restart or stale flag after the first one, as
@@ -562,10 +578,13 @@ clk_core and clk_core_div2           synchronous. clk_core_div2 is a clock divid
 gated clocks of the matchers         clock-gating checks at the two icg_x1 in ``depth_core``
 ===================================  ==============================================================
 
-The frame sequencer of the MDIO master is reset only at power-on, through its
-own ``cdc_reset_sync`` of por_n and the PLL lock (section 9.4 of the
-specification), so the chip must supply a power-on reset apart from the
-domain resets. The crossing check (``scripts/check_crossings.py``) applies
+The frame sequencer of the MDIO master is reset only at power-on and by a
+loss of lock, through a request register and ``cdc_reset_sync`` of its own
+(sections 2.2 and 9.4 of the specification), so the chip must supply a
+power-on reset apart from the domain resets. The reset controller runs on
+clk_osc, the 25 MHz reference, which the chip must also supply. Its request
+registers drive the synchronizers' reset pins directly and are timed as
+crossings into the destination domains. The crossing check (``scripts/check_crossings.py``) applies
 the bounds above to the routed FPGA design, and the run record Clock
 Crossings of the Routed Design lists the crossings found by kind and their
 state.

@@ -68,7 +68,7 @@ module hussar_fpga_top (
     // check reads the port list of the module header.
     parameter int WIDTH          = 1280;
     parameter int HEIGHT         = 800;
-    parameter int COARSE_DISP    = 64;
+    parameter int COARSE_DISP    = 70;
     parameter int LINE_CYCLES    = 2000;
     parameter int BLANK_LINES    = 33;
     parameter int POWERUP_CYCLES = 25000;
@@ -339,6 +339,7 @@ module hussar_fpga_top (
         .PULSE_CYCLES   (PULSE_CYCLES),
         .STATUS_TIMEOUT (STATUS_TIMEOUT)
     ) u_subsystem (
+        .clk_osc          (osc_clk),
         .clk_usb          (usb_clkout),
         .clk_sys          (clk_sys),
         .clk_sdram_phase  (clk_sdram_phase),

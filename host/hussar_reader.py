@@ -31,6 +31,8 @@ LINK_RESTART   = 0x0001
 LINK_STALE     = 0x0002
 MAX_ROWS       = 800
 MAX_WIDTH      = 1280
+COARSE_RANGE   = 70
+COARSE_LIMITS  = (8, 128)
 
 EXIT_MALFORMED = 1
 EXIT_STRICT    = 3
@@ -275,16 +277,18 @@ class Frame:
 
 
 class Reader:
-    def __init__(self, width=None, height=None, port=None, fcs="auto"):
+    def __init__(self, width=None, height=None, port=None, fcs="auto", coarse_range=COARSE_RANGE):
         self.width = width
         self.height = height
         self.port = port
         self.fcs = fcs
+        self.coarse_range = coarse_range
+        self.disparity_top = 4 * coarse_range - 1
         self.has_fcs = False
         self.messages = []
         self.counts = {name: 0 for name in ["records", "udp", "data", "abort", "status", "arp", "other", "bad_fcs",
                                             "cut_records", "lost", "reordered", "duplicated", "malformed",
-                                            "aborts_without_data", "order"]}
+                                            "aborts_without_data", "order", "above_range"]}
         self.frames = []
         self.status_rows = []
 
@@ -539,6 +543,11 @@ def write_frames(reader, out):
             if np.any(reserved) or inconsistent:
                 reader.report("word", f"frame {frame.count}: {int(np.count_nonzero(reserved))} words with reserved "
                                       f"bits set, {inconsistent} with a valid bit that disagrees with the reason")
+            above = int(np.count_nonzero(disparity > reader.disparity_top))
+            if above:
+                reader.counts["above_range"] += above
+                reader.report("range", f"frame {frame.count}: {above} words with a disparity above "
+                                       f"{reader.disparity_top}, the top of coarse range {reader.coarse_range}")
             base = os.path.join(out, frame.name())
             write_pgm(base + "_disparity.pgm", disparity, 511)
             write_pgm(base + "_valid.pgm", valid, 255)
@@ -561,7 +570,7 @@ def write_frames(reader, out):
 
 
 def frames_command(args):
-    reader = Reader(args.width, args.height, args.port, args.fcs)
+    reader = Reader(args.width, args.height, args.port, args.fcs, args.coarse_range)
     try:
         packets = reader.read(args.capture)
     except (OSError, CaptureError) as problem:
@@ -587,6 +596,8 @@ def frames_command(args):
         "frames_open_at_end": outcomes.get("open at end", 0),
         "frames_started_before": outcomes.get("started before the capture", 0),
         "aborts_without_data": counts["aborts_without_data"], "order_errors": counts["order"],
+        "coarse_range": reader.coarse_range, "disparity_top": reader.disparity_top,
+        "above_range": counts["above_range"],
     }
     with open(os.path.join(args.out, "summary.json"), "w") as out:
         json.dump(summary, out, indent=1)
@@ -596,6 +607,8 @@ def frames_command(args):
           f"{counts['abort']} abort, {counts['status']} status), {counts['arp']} ARP, {counts['other']} other, "
           f"{counts['bad_fcs']} with a bad FCS, FCS {'present' if reader.has_fcs else 'absent'}")
     print(f"geometry: {reader.width} x {reader.height}")
+    print(f"range: coarse range {reader.coarse_range}, disparities 0 to {reader.disparity_top}, "
+          f"{counts['above_range']} words above")
     print(f"frames: {summary['frames_complete']} complete and written, {summary['frames_incomplete']} incomplete, "
           f"{summary['frames_aborted']} aborted, {no_eof} without end of frame, "
           f"{summary['frames_open_at_end']} open at the end, {summary['frames_started_before']} started before "
@@ -606,7 +619,7 @@ def frames_command(args):
     if counts["malformed"]:
         return EXIT_MALFORMED
     faults = counts["lost"] + counts["reordered"] + counts["duplicated"] + counts["bad_fcs"] + counts["order"] + \
-        summary["frames_incomplete"] + no_eof
+        summary["frames_incomplete"] + no_eof + counts["above_range"]
     if args.strict and faults:
         return EXIT_STRICT
     return 0
@@ -777,6 +790,28 @@ def switch_pair(text):
     return int(count), source_name(source)
 
 
+def coarse_count(text):
+    if not text.isdigit() or not COARSE_LIMITS[0] <= int(text) <= COARSE_LIMITS[1]:
+        raise argparse.ArgumentTypeError(f"{text}: expected a coarse range from {COARSE_LIMITS[0]} to "
+                                         f"{COARSE_LIMITS[1]}")
+    return int(text)
+
+
+def range_register(text):
+    """Coarse range of a RANGE register value, N in 7:0 and 4N - 1 in 24:16."""
+    try:
+        value = int(text, 0)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text}: expected the RANGE register value, for example 0x01170046") \
+            from None
+    count, top = value & 0xFF, (value >> 16) & 0x1FF
+    if value & ~0x01FF00FF:
+        raise argparse.ArgumentTypeError(f"RANGE 0x{value:08x}: unused bits set")
+    if not COARSE_LIMITS[0] <= count <= COARSE_LIMITS[1] or top != 4 * count - 1:
+        raise argparse.ArgumentTypeError(f"RANGE 0x{value:08x}: coarse range {count} and top {top} do not agree")
+    return count
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(prog="hussar_reader.py", description="Host reader of the depth subsystem.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -790,7 +825,13 @@ def main(argv=None):
     frames.add_argument("--fcs", choices=["auto", "yes", "no"], default="auto",
                         help="whether the records end with the FCS, default decided from the capture")
     frames.add_argument("--strict", action="store_true",
-                        help="exit with 3 on lost, reordered, duplicated or bad-FCS packets and broken frames")
+                        help="exit with 3 on lost, reordered, duplicated or bad-FCS packets, broken frames and "
+                             "disparities above the range")
+    ranges = frames.add_mutually_exclusive_group()
+    ranges.add_argument("--coarse-range", type=coarse_count, metavar="N",
+                        help=f"coarse range N of the build, disparities 0 to 4N - 1, default {COARSE_RANGE}")
+    ranges.add_argument("--range-register", type=range_register, dest="coarse_range", metavar="VALUE",
+                        help="the range as read from the RANGE register (0x0024), for example 0x01170046")
     frames.set_defaults(run=frames_command)
 
     trace = commands.add_parser("trace", help="trace words of a block-read payload")
@@ -805,6 +846,8 @@ def main(argv=None):
 
     args = parser.parse_args(argv)
     if args.command == "frames":
+        if args.coarse_range is None:
+            args.coarse_range = COARSE_RANGE
         for name in ("width", "height"):
             value = getattr(args, name)
             if value is not None and (value <= 0 or (name == "width" and value % 2) or

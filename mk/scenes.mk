@@ -65,7 +65,8 @@ test-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
 	$(call compare_scenes,compare_small,8 16)
 
 full-model-scenes: $(COMPARE_BIN) $(MODEL_TOOL)
-	$(call compare_scenes,compare_full,64 70)
+	@echo "coarse range $(COARSE_RANGE)"
+	$(call compare_scenes,compare_full,$(sort 64 $(COARSE_RANGE)))
 
 # ---------------------------------------------------------------------------
 # Renderer and scoring
@@ -85,16 +86,22 @@ $(SCENES_DIR)/small/%/left.pgm: tests/cases/scenes/%.json scripts/scenes/render.
 # Full-size accuracy
 # ---------------------------------------------------------------------------
 
-# Both runs write the record first and fail only when a scene cannot be
-# scored. The checks then fail when a scene misses the 90% target.
-ACCURACY_RUNS := 64:accuracy:results 70:accuracy_70:results-70
+# The first release's range and the build's. Both runs write the record
+# first and fail only when a scene cannot be scored. The checks then fail
+# when a scene misses the 90% target. The commit is read once, by make full
+# before any run or here, because the first record already changes the
+# checkout.
+ACCURACY_RUNS := 64:accuracy:results \
+                 $(addsuffix :accuracy_$(COARSE_RANGE):results-$(COARSE_RANGE),$(filter-out 64,$(COARSE_RANGE)))
 
 full-accuracy: $(MODEL_TOOL)
-	@status=0; for run in $(ACCURACY_RUNS); do \
+	@echo "coarse range $(COARSE_RANGE)"
+	@status=0; source=$${SOURCE_MARK:-$$(git rev-parse --short HEAD)$$(git status --porcelain | grep -q . && echo -dirty)}; \
+	for run in $(ACCURACY_RUNS); do \
 	  IFS=: read count work block <<< "$$run"; \
 	  echo "accuracy.py run, coarse count $$count"; \
 	  $(SCENES_PYTHON) scripts/scenes/accuracy.py run --tool $(MODEL_TOOL) --work $(SCENES_DIR)/$$work \
-	    --coarse-disp $$count --jobs 3 --record runs/accuracy.md --block $$block || status=1; \
+	    --coarse-disp $$count --jobs 3 --record runs/accuracy.md --block $$block --source $$source || status=1; \
 	done; \
 	$(MAKE) --no-print-directory check-accuracy || status=1; \
 	exit $$status

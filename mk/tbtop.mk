@@ -32,7 +32,7 @@ TBTOP_DUT_MACROS     := TRACE_RING_WORDS
 # scales every time limit of the full frame.
 TBTOP_SMALL := WIDTH=128 HEIGHT=64 COARSE_DISP=8 LINE_CYCLES=200 BLANK_LINES=33 POWERUP_CYCLES=100 \
                CLOCK_TIMEOUT=2000 LINE_TIMEOUT=640 PULSE_CYCLES=125 STATUS_TIMEOUT=50331 TRIGGER_PERIOD=25000
-TBTOP_FULL  := WIDTH=1280 HEIGHT=800 COARSE_DISP=64 LINE_CYCLES=2000 BLANK_LINES=33 POWERUP_CYCLES=100 \
+TBTOP_FULL  := WIDTH=1280 HEIGHT=800 COARSE_DISP=$(COARSE_RANGE) LINE_CYCLES=2000 BLANK_LINES=33 POWERUP_CYCLES=100 \
                CLOCK_TIMEOUT=8000 LINE_TIMEOUT=6400 PULSE_CYCLES=125 STATUS_TIMEOUT=4194304 TRIGGER_PERIOD=2083333
 
 # Trace ring in words. Stream 0 over the whole short frame writes 8,256
@@ -52,6 +52,15 @@ TBTOP_SCENARIOS += trace_sources trace_triggers trace_rearm trace_overflow block
 # ends of a block read, the register map, I2C bus errors and the ARP crossing
 # busy
 TBTOP_SCENARIOS += stalls_trace trace_ring_top block_read_end register_map i2c_errors arp_busy
+
+# Register fields through both values: other network addresses, a full ARP
+# reply queue, trace captures at other ring addresses, changing status
+# counters and every read-write field
+TBTOP_SCENARIOS += net_addresses arp_queue trace_addresses status_drops status_untagged register_fields
+
+# Lock glitches, lock loss and board reset at the pins, and a host reset of
+# each domain with the trace capturing
+TBTOP_SCENARIOS += reset_lock_glitch reset_lock_loss reset_board_pulse reset_host_traffic
 
 CI_TESTS  += $(TBTOP_SCENARIOS:%=tb_top_%) tb_top_checks
 FULL_RUNS += full-top tbtop-coverage
@@ -109,6 +118,7 @@ endef
 
 $(eval $(call tbtop_build,small,$(TBTOP_SMALL),,$(TBTOP_RING_SMALL)))
 $(eval $(call tbtop_build,full,$(TBTOP_FULL),,$(TBTOP_RING_FULL)))
+$(TBTOP_DIR)/full/Vtb_top: $(COARSE_STAMP)
 $(eval $(call tbtop_build,coverage,$(TBTOP_SMALL),--coverage-line --coverage-toggle --coverage-max-width 1024 $(TBTOP_DIR)/coverage.vlt,$(TBTOP_RING_SMALL)))
 
 # Several checks share a build and run_suite starts them in parallel
@@ -208,6 +218,7 @@ tb_top_checks:
 # of make full.
 full-top: TBTOP_LIMIT = 5400
 full-top: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
+	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)
 	@$(call tbtop_run,full,main,main,+triggers=10 +pclk_l_ps=12505 +pclk_r_ps=12495 \
 	  +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)))
@@ -221,6 +232,7 @@ FULL_RUNS += full-top-trace
 .PHONY: full-top-trace
 
 full-top-trace: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
+	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)
 	@log=$(TBTOP_DIR)/full/trace_full.log; \
 	timeout 10800 $(TBTOP_DIR)/full/Vtb_top +scenario=trace_full +triggers=14 +pclk_l_ps=12505 +pclk_r_ps=12495 \
@@ -317,6 +329,12 @@ tbtop-periph-mutants:
 	@status=0; for mutant in $(foreach mutant,$(TBTOP_PERIPH_MUTANTS),$(call tbtop_field,$(mutant),1)); do \
 	  $(MAKE) --no-print-directory tbtop-mutant-$$mutant || status=1; \
 	done; exit $$status
+
+# RANGE with 4N as the top of the full-resolution range, against the
+# register map scenario
+TBTOP_MUTANT_RANGE := 's/(4 \* COARSE_DISP - 1)/(4 * COARSE_DISP)/'
+$(eval $(call tbtop_mutant_of,range-top:rtl/host/regs_usb.sv:TBTOP_MUTANT_RANGE:register_map))
+FULL_RUNS += tbtop-mutant-range-top
 
 # ---------------------------------------------------------------------------
 # Line coverage

@@ -15,18 +15,20 @@ TOP_SEED     ?= 1
 TOP_THREADS  ?= 3
 TOP_PNR      := $(TOP_DIR)/pnr/seed$(TOP_SEED)
 TOP_FLOORPLAN ?= fpga/floorplan.py
+TOP_RESET_PLACE ?= fpga/place_resets.py
 NEXTPNR_TOP  := nextpnr-ecp5 --85k --package CABGA381 --speed 8
 CONSTRAINTS  := $(PYTHON) scripts/check_constraints.py --pins doc/iface/pins.rst \
                 --clocks doc/spec/02-clocks-resets.rst
 
-LINT_RUNS  += lint-top
+LINT_RUNS  += lint-top lint-top-64
 CI_TESTS   += check-constraints test-constraints-bad check-trace-ring test-timing-paths test-full-pnr-check-bad \
-              test-floorplan-edges
+              test-floorplan-edges test-place-resets
 SYNTH_RUNS += synth-top
 FULL_RUNS  += full-pnr
 
-.PHONY: lint-top check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top \
-        test-timing-paths full-pnr-seeds full-pnr-check test-full-pnr-check-bad test-floorplan-edges
+.PHONY: lint-top lint-top-64 check-constraints test-constraints-bad check-trace-ring synth-top full-pnr pnr-top \
+        test-timing-paths full-pnr-seeds full-pnr-check test-full-pnr-check-bad test-floorplan-edges \
+        test-place-resets
 
 # ---------------------------------------------------------------------------
 # Lint and parse
@@ -45,6 +47,24 @@ lint-top:
 	TMPDIR=/tmp yosys -q -l $(TOP_DIR)/slang.log \
 	  -p "read_slang --top hussar_fpga_top -v $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v \
 	      -v $(TOP_DIR)/lint_io_cells.v -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA); \
+	      hierarchy -check -top hussar_fpga_top"
+
+# The FPGA top at the range of the first release, N = 64, through both
+# parsers. TOP_LINT_RANGE=129 fails here at the size checks of the matchers.
+TOP_LINT_RANGE ?= 64
+
+lint-top-64:
+	@mkdir -p $(TOP_DIR)
+	@echo "coarse range $(TOP_LINT_RANGE)"
+	verilator --lint-only -Wall --timing --timescale 1ps/1ps --top-module hussar_fpga_top \
+	  -GCOARSE_DISP=$(TOP_LINT_RANGE) -y sim/primitives -y $(TOP_MODELS) $(TOP_LIBS) $(TOP_MODELS)/cells_pkg.sv \
+	  $(TOP_RTL) $(TOP_FPGA)
+	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
+	  > $(TOP_DIR)/lint_range_io_cells.v
+	TMPDIR=/tmp yosys -q -l $(TOP_DIR)/slang_range.log \
+	  -p "read_slang --top hussar_fpga_top -G COARSE_DISP=$(TOP_LINT_RANGE) \
+	      -v $$(yosys-config --datdir)/lattice/cells_bb_ecp5.v -v $(TOP_DIR)/lint_range_io_cells.v \
+	      -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA); \
 	      hierarchy -check -top hussar_fpga_top"
 
 # ---------------------------------------------------------------------------
@@ -147,11 +167,12 @@ check-trace-ring:
 POWER_ON_CHECK := $(PYTHON) tests/fpga/check_power_on.py --netlist $(TOP_DIR)/synth/netlist.json
 
 synth-top:
+	@echo "coarse range $(COARSE_RANGE)"
 	@mkdir -p $(TOP_DIR)/synth
 	rm -f $(TOP_DIR)/synth/netlist.json $(TOP_DIR)/synth/pack.log $(TOP_DIR)/synth/packed.json
 	printf '(* blackbox *)\nmodule BB (input I, input T, output O, inout B);\nendmodule\n' \
 	  > $(TOP_DIR)/synth/io_cells.v
-	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth PINS=doc/iface/pins.rst \
+	TMPDIR=/tmp TOP=hussar_fpga_top OUT=$(TOP_DIR)/synth PINS=doc/iface/pins.rst PARAMS="COARSE_DISP=$(COARSE_RANGE)" \
 	  SOURCES="-v $(TOP_DIR)/synth/io_cells.v -y $(TOP_WRAPPERS) $(TOP_LIBS) $(TOP_RTL) $(TOP_FPGA)" \
 	  yosys -q -l $(TOP_DIR)/synth/yosys.log -c syn/synth.tcl
 	grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|EHXPLLL|TRELLIS_IO)$$" \
@@ -275,6 +296,34 @@ test-floorplan-edges:
 	@grep -q "floorplan: FAIL: region sys: DP16KD at x 93, y 46" $(FLOORPLAN_EDGES)/run14.log
 	@echo "regions of run 14: rejected, $$(grep -oE '[0-9]+ tile positions outside' $(FLOORPLAN_EDGES)/run14.log | tail -n 1)"
 
+# The reset request move runs on the reset controller with a counter per
+# domain, placed and routed out of context. Every request register must
+# land within two tiles of its synchronizer. The bad case puts a gate
+# between one request register and its synchronizer, which the script must
+# refuse.
+PLACE_RESETS := $(BUILD)/place-resets
+PLACE_RESETS_RTL := rtl/common/cdc_bit_sync.sv rtl/common/cdc_reset_sync.sv
+
+place_resets_run = TMPDIR=/tmp yosys -q -l $(PLACE_RESETS)/$(1)-yosys.log -p "read_slang --top reset_top $(2) \
+	  $(PLACE_RESETS_RTL) tests/cases/place_resets/reset_top.sv; synth_ecp5 -nowidelut -top reset_top \
+	  -json $(PLACE_RESETS)/$(1).json" && \
+	RESET_PLACE_LIST=$(PLACE_RESETS)/$(1).txt timeout 600 $(NEXTPNR_TOP) --json $(PLACE_RESETS)/$(1).json \
+	  --out-of-context --placer static --pre-route fpga/place_resets.py --quiet \
+	  -l $(PLACE_RESETS)/$(1)-nextpnr.log > $(PLACE_RESETS)/$(1).out 2>&1
+
+test-place-resets:
+	@rm -rf $(PLACE_RESETS); mkdir -p $(PLACE_RESETS)
+	$(call place_resets_run,committed,rtl/common/rst_ctrl.sv) || { tail -5 $(PLACE_RESETS)/committed.out; exit 1; }
+	@test $$(wc -l < $(PLACE_RESETS)/committed.txt) -eq 9 || { echo "place_resets: not 9 moves"; exit 1; }
+	@awk '{ gsub(",", ""); dx = $$8 - $$14; dy = $$10 - $$16; if (dx < 0) dx = -dx; if (dy < 0) dy = -dy; \
+	        if (dx > 2 || dy > 2) { print "too far: " $$0; bad = 1 } } END { exit bad }' $(PLACE_RESETS)/committed.txt
+	@cat $(PLACE_RESETS)/committed.txt
+	sed 's/\.arst_n (!request)/.arst_n (!(request \&\& por_n))/' rtl/common/rst_ctrl.sv > $(PLACE_RESETS)/rst_ctrl_gate.sv
+	@! cmp -s $(PLACE_RESETS)/rst_ctrl_gate.sv rtl/common/rst_ctrl.sv || { echo "the gate expression changed nothing"; exit 1; }
+	@if $(call place_resets_run,gate,$(PLACE_RESETS)/rst_ctrl_gate.sv); then \
+	  echo "place_resets passed with a gate ahead of a synchronizer"; exit 1; fi
+	@grep -F "is not a register driving reset pins only" $(PLACE_RESETS)/gate.out
+
 # The path listing of each seed, on a small design and on a report that
 # disagrees with itself
 test-timing-paths:
@@ -289,11 +338,12 @@ pnr-top:
 	@mkdir -p $(TOP_PNR)
 	rm -f $(TOP_PNR)/report.json $(TOP_PNR)/hussar.config $(TOP_PNR)/hussar.bit \
 	  $(TOP_PNR)/placed.svg $(TOP_PNR)/placement.png $(TOP_PNR)/summary.txt $(TOP_PNR)/routed.json \
-	  $(TOP_PNR)/units.md $(TOP_PNR)/units.png $(TOP_PNR)/units.txt $(TOP_PNR)/floorplan.txt
+	  $(TOP_PNR)/units.md $(TOP_PNR)/units.png $(TOP_PNR)/units.txt $(TOP_PNR)/floorplan.txt \
+	  $(TOP_PNR)/reset_places.txt
 	status=0; \
-	FLOORPLAN_LIST=$(TOP_PNR)/floorplan.txt \
+	FLOORPLAN_LIST=$(TOP_PNR)/floorplan.txt RESET_PLACE_LIST=$(TOP_PNR)/reset_places.txt \
 	$(NEXTPNR_TOP) --json $(TOP_DIR)/synth/netlist.json --lpf $(TOP_LPF) --placer static \
-	  $(if $(TOP_FLOORPLAN),--pre-place $(TOP_FLOORPLAN)) \
+	  $(if $(TOP_FLOORPLAN),--pre-place $(TOP_FLOORPLAN)) $(if $(TOP_RESET_PLACE),--pre-route $(TOP_RESET_PLACE)) \
 	  --seed $(TOP_SEED) --threads $(TOP_THREADS) --report $(TOP_PNR)/report.json --detailed-timing-report \
 	  --placed-svg $(TOP_PNR)/placed.svg --textcfg $(TOP_PNR)/hussar.config --write $(TOP_PNR)/routed.json \
 	  -l $(TOP_PNR)/nextpnr.log --quiet || status=$$?; \

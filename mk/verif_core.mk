@@ -17,18 +17,23 @@ VC_BUILD_JOBS ?= 3
 VC_XSEED    ?= 7
 VC_PLUSARGS  = +verilator+rand+reset+2 +verilator+seed+$(VC_XSEED)
 
-# Reduced configurations: WIDTH HEIGHT COARSE_DISP LINE_CYCLES
+# Reduced configurations: WIDTH HEIGHT COARSE_DISP LINE_CYCLES. In the wide
+# one the last full right disparity of a row leaves in cycle 720 of its
+# period, and lines of 800 cycles leave 80 to spare.
 VC_SMALL    := 128 64 8 400
 VC_SCENE    := 160 96 16 480
-VC_FULL     := 1280 800 64 2000
+VC_FULL     := 1280 800 $(COARSE_RANGE) 2000
+VC_WIDE     := 384 48 70 800
 VC_XPROP    := 64 16 8 200
 
 CI_TESTS  += test-core-front test-core-match test-core-frames test-core-edges test-core-abort \
-             test-core-reset test-core-scenes test-core-xprop test-core-checks
+             test-core-reset test-core-scenes test-core-xprop test-core-checks \
+             test-core-wide-random test-core-wide-edges test-core-wide-abort test-core-wide-reset
 FULL_RUNS += full-core-scenes
 
 .PHONY: test-core-front test-core-match test-core-frames test-core-edges test-core-abort \
-        test-core-reset test-core-scenes test-core-xprop test-core-checks full-core-scenes
+        test-core-reset test-core-scenes test-core-xprop test-core-checks full-core-scenes \
+        test-core-wide-random test-core-wide-edges test-core-wide-abort test-core-wide-reset
 
 # ---------------------------------------------------------------------------
 # Verilator builds
@@ -57,6 +62,8 @@ $(eval $(call vc_build,match,tb_match,$(VC_SMALL)))
 $(eval $(call vc_build,core,tb_core,$(VC_SMALL)))
 $(eval $(call vc_build,core_scene,tb_core,$(VC_SCENE)))
 $(eval $(call vc_build,core_full,tb_core,$(VC_FULL)))
+$(VC_DIR)/core_full/Vtb_core: $(COARSE_STAMP)
+$(eval $(call vc_build,core_wide,tb_core,$(VC_WIDE)))
 
 # $(1) build folder, $(2) wrapper
 vc_lock = @mkdir -p $(VC_DIR) && flock $(VC_DIR)/model.lock $(MAKE) --no-print-directory $(MODEL_LIB) && \
@@ -106,6 +113,19 @@ test-core-abort:
 test-core-reset:
 	$(call vc_lock,core,tb_core)
 	@$(call vc_run,core,tb_core,$(VC_SMALL_LINE),reset,--scenario reset)
+
+# ---------------------------------------------------------------------------
+# Disparities of 256 and above
+# ---------------------------------------------------------------------------
+
+# At 384 columns and 70 coarse disparities every scenario puts surfaces
+# beyond disparity 255 in view, so each run must output valid words there.
+VC_WIDE_SCENARIOS := random edges abort reset
+
+$(VC_WIDE_SCENARIOS:%=test-core-wide-%): test-core-wide-%:
+	$(call vc_lock,core_wide,tb_core)
+	@$(call vc_run,core_wide,tb_core,$(word 4,$(VC_WIDE)),$*,--scenario $* --min-high 1); \
+	  status=$$?; grep "^output words of disparity" $(VC_DIR)/core_wide/$*.log; exit $$status
 
 # ---------------------------------------------------------------------------
 # The checks themselves
@@ -158,6 +178,7 @@ test-core-scenes:
 
 # One run per scene at full size, three at a time, then a summary table
 full-core-scenes:
+	@echo "coarse range $(COARSE_RANGE)"
 	@test -n "$(VC_NAMES)" || { echo "full-core-scenes: no scene files"; exit 1; }
 	$(MAKE) --no-print-directory -j3 $(VC_NAMES:%=$(VC_DIR)/scenes_full/%/layers.pgm)
 	$(call vc_lock,core_full,tb_core)

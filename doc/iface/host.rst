@@ -147,10 +147,11 @@ absent, since its reset synchronizer releases only on its own clock. The
 sensor watchdog never resets a pixel domain, so a lost sensor gives
 "timeout". The same holds for clk_rx while RXC is stopped.
 
-A write of 1 to SYS_RESET bit 0 is answered "ok", and the host port then
-resets itself for 16 clk_usb cycles. Requests sent during the reset may be
-lost. The host should wait 1 us after that response before it sends the next
-request.
+A write of 1 to SYS_RESET bit 0 is answered "ok", and the reset controller
+then resets the host port for 8 oscillator cycles (0.32 us), which begins
+about 0.15 us after the response (section 2.2 of the specification).
+Requests sent during the reset may be lost. The host should wait 1 us after
+that response before it sends the next request.
 
 4.6 Block Read
 --------------

@@ -83,16 +83,18 @@ divided clock into an enable on clk_core, and it has no constraint.
 ----------
 
 The reset sources of the FPGA are listed in the following table. Each of them
-asserts every domain reset of section 2.2 of the specification at once, and
-each domain leaves reset on its own clock.
+resets every domain through the reset controller of section 2.2 of the
+specification, which filters the PLL lock and the board pin in the
+oscillator domain and releases the domains in stages, each on its own clock.
 
 ===========  ============================================  ==========================================
-Source       Origin                                        Held low
+Source       Origin                                        Taken when low
 ===========  ============================================  ==========================================
 por_n        counter of 2^18 oscillator cycles in the top  10.5 ms after configuration
-pll_lock     EHXPLLL LOCK                                  until the PLL locks, and whenever it
-                                                           loses lock
-board_rst_n  board pin, pulled up                          while the board drives it low
+pll_lock     EHXPLLL LOCK                                  until the PLL has been locked for 10.24 us,
+                                                           and when it loses lock for 1.28 us or more
+board_rst_n  board pin, pulled up                          for 1.28 us or more, then until the pin
+                                                           has been high for 1.28 us
 ===========  ============================================  ==========================================
 
 The PHY reset (phy_rst_n) is low while por_n is low or PHY_CONTROL.RESET is

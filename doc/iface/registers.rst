@@ -41,8 +41,9 @@ The registers of the host port are listed in the following table.
 Addr    Name          Access  Reset         Fields
 ======  ============  ======  ============  ==============================================================
 0x0000  ID            RO      0x48535052    identification
-0x0004  VERSION       RO      0x00020100    map revision in 31:16, design version in 15:0 with
-                                            the major number in 15:8 and the minor in 7:0 (1.0)
+0x0004  VERSION       RO      0x00030200    map revision in 31:16, design version in 15:0 with
+                                            the major number in 15:8 and the minor in 7:0 (2.0).
+                                            Map revision 3 adds RANGE
 0x0008  SCRATCH       RW      0             free for bus tests
 0x000C  SYS_RESET     RW      0             one bit per domain index, 1 holds the domain in reset.
                                             Bit 0 (usb) resets the host port after the response and
@@ -54,7 +55,14 @@ Addr    Name          Access  Reset         Fields
 0x0018  BUS_CLEAN     RO      live          one bit per domain index, 1 when the channel is clean
 0x001C  TIMEOUTS      RO      0             accesses that timed out
 0x0020  DISCARDS      RO      0             bytes dropped while searching for a sync byte
+0x0024  RANGE         RO      0x01170046    coarse range N (``COARSE_DISP``) in 7:0, the top of the
+                                            full-resolution range, 4N - 1, in 24:16
 ======  ============  ======  ============  ==============================================================
+
+RANGE is fixed when the design is built. The reset value is that of the
+product build (N = 70, disparities 0 to 279), and a build with the range of
+the first release (N = 64) reads 0x00FF0040. The full-resolution range is
+defined in section 4.1 of the specification.
 
 3.3 System Registers, clk_sys
 -----------------------------

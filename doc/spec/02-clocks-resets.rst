@@ -30,30 +30,98 @@ Index  Clock            Source                   Frequency     Contents
 \-     clk_core_div2    ckdiv2_x1 in the core    25 MHz        quarter transforms and coarse matcher, reset with clk_core
 =====  ===============  =======================  ============  ==========================================================
 
-Every pair of domains is asynchronous. No path crosses between two domains
-except through the blocks of section 2.4, and every crossing is listed in
-section 11.
+The oscillator clock itself (clk_osc, 25 MHz) also runs the reset
+controller of section 2.2 and nothing else, so it has no index and no reset
+bit.
 
-2.2 Reset Sources
------------------
+Every pair of domains is asynchronous, clk_osc included. No path crosses
+between two domains except through the blocks of section 2.4, and every
+crossing is listed in section 11.
 
-Each domain has its own reset synchronizer in ``rst_ctrl``. Its reset asserts
-asynchronously and is released by two flops of the domain's own clock. A
-domain without a running clock therefore stays in reset until its clock
-returns. Reset is active low and named ``rst_n`` or ``<domain>_rst_n``.
+2.2 Reset Controller
+--------------------
 
-A domain is reset by any of the following sources:
+``rst_ctrl`` forms the reset of every domain in the oscillator domain
+(clk_osc, 25 MHz, the PLL reference). Each domain has one request register
+in clk_osc and one reset synchronizer of its own clock. The synchronizer's
+reset asserts asynchronously when the request register goes low and is
+released by two edges of the domain's own clock. A domain without a running
+clock therefore stays in reset until its clock returns. Reset is active low
+and named ``rst_n`` or ``<domain>_rst_n``.
 
-* power-on (``por_n`` low) or PLL lock low,
-* the board reset input,
-* its own bit of SYS_RESET (section 9), held for as long as the bit is 1.
+No asynchronous input reaches a reset through logic. The PLL lock and the
+board reset pin pass a two-flop synchronizer in clk_osc and a filter, the
+host reset bits pass a two-flop synchronizer, and every request leaves a
+register whose input comes from another clk_osc register and whose output
+drives only the reset pin of its synchronizer. The floorplan script places
+each request register beside its synchronizer after placement (section 12),
+so that the routed delay between the two stays well below the bound of
+section 2.4. The clk_osc logic itself is reset by power-on alone, through
+its own synchronizer of por_n.
+
+2.2.1 Reset Sources
+~~~~~~~~~~~~~~~~~~~
+
+The sources and their filters are listed in the following table. Times are
+clk_osc cycles of 40 ns. The synchronizer adds up to one cycle of
+uncertainty to each window, so a pulse of one cycle less than the window is
+always ignored and one of one cycle more is always taken.
+
+=================  =====================  ===========================================================
+Source             Resets                 Filter
+=================  =====================  ===========================================================
+power-on (por_n)   every domain           none, por_n low clears the clk_osc logic at once
+PLL lock           every domain           lock low for 32 cycles (1.28 us) starts the reset, lock
+                                          high for 256 cycles (10.24 us) ends it
+board_rst_n        every domain           pin low for 32 cycles (1.28 us) starts the reset, pin
+                                          high for 32 cycles ends it
+SYS_RESET bit k    domain k (k = 1 to 7)  none, the domain is held while the synchronized bit is 1
+SYS_RESET bit 0    clk_usb                the request is held for 8 cycles (0.32 us)
+=================  =====================  ===========================================================
+
+A PLL lock glitch shorter than the filter resets nothing, and the PLL clocks
+are then assumed to have run on. After power-on the lock filter starts from
+"not locked", so every domain stays in reset until lock has been high for
+256 cycles after por_n rises.
 
 Bit 0 of SYS_RESET resets the usb domain, which contains the register itself.
 The host port acts on it only after the response to that write has been
-passed to the bridge, and a counter outside the usb reset then holds the
-reset source of the domain low for 16 clk_usb cycles. The domain leaves reset
-two edges later through its synchronizer, 18 cycles in all. The usb reset clears SYS_RESET, so it
-also releases every domain that the host was holding.
+passed to the bridge. A clk_usb register takes the request, and its rising
+edge, once synchronized, starts a hold of 8 clk_osc cycles in clk_osc. The
+usb reset clears that register and SYS_RESET, so it also releases every
+domain that the host was holding. A host bit k held for a shorter time than
+the synchronizer needs (two clk_osc cycles) may be missed, which cannot
+happen through the register bus, since a register write takes several
+microseconds.
+
+2.2.2 Release Order
+~~~~~~~~~~~~~~~~~~~
+
+When power-on, lock and board reset have all ended, the requests are
+released in the stages of the following table, 4 clk_osc cycles (160 ns)
+apart. The table counts from the clk_osc edge on which the last filter
+output changes (lock stable, or board pin released). Each domain leaves
+reset two of its own clock edges after its request register rises. The usb
+domain is released last, so that no register access reaches a domain that
+the power-on reset still holds.
+
+=====  ==========================  ==========================================
+Stage  Domains                     Request register rises, clk_osc cycles
+                                   after the last filter output changes
+=====  ==========================  ==========================================
+0      clk_sys, clk_sdram_phase    3
+1      clk_core                    7
+2      clk_tx, clk_rx              11
+3      clk_pix_l, clk_pix_r        15
+4      clk_usb                     19
+=====  ==========================  ==========================================
+
+A host reset of domain k asserts three clk_osc cycles after the bit changes
+at the synchronizer input, and ends three cycles after the bit falls, whatever
+the stage. A ninth request, power-on and lock only, resets
+the MDIO frame sequencer in clk_sys (section 9.4) and is released with
+stage 0. The board pin ``board_status`` is high while all eight domains are
+out of reset.
 
 2.3 Reset of One Domain
 -----------------------

@@ -30,7 +30,8 @@ are listed by cause and place in the accuracy record.
 ==============================  =================================================================
 Group                           Checks
 ==============================  =================================================================
-lint                            Verilator -Wall and read_slang on every unit, document parse
+lint                            Verilator -Wall and read_slang on every unit, and on the FPGA top
+                                level at N = 64, document parse
 model                           hand-computed unit tests, bad inputs, second reading on scenes
 cells                           SRAM model, clock conversion RTL against netlist, bad clock case
 units                           SDRAM model and controller, CDC library, register bus, host port,
@@ -45,8 +46,10 @@ four-state                      core, host port and output bridge after reset, a
                                 pin checked (Icarus)
 top level                       main path, the design review scenarios, I2C, MDIO, ARP and
                                 receive errors, trace and block read, early-ended block reads,
-                                I2C bus errors and a busy ARP crossing on short frames, and a
-                                per-unit line coverage check on bad data
+                                I2C bus errors, a busy ARP crossing, other network addresses, a
+                                full ARP reply queue, trace captures across the ring, changing
+                                status packet counters and every read-write register field on
+                                short frames, and a per-unit line coverage check on bad data
 host reader                     packet and trace decoding on crafted input, and the frames and
                                 trace readback of two scenarios against the model
 hand-off                        the file list of the hand-off document against the build
@@ -72,6 +75,13 @@ top-level run with and without the trace at 50 MB/s, testbench line
 coverage of at least 90% in each unit with toggle coverage reported, the netlist smoke test (the synthesized FPGA top level at the short
 frame size on the testbench of its pins), out-of-context timing of every
 unit, and place and route of the whole design with the bitstream pack.
+
+The full-size runs take the coarse range of the build, N = 70 after the range
+change of section 4.9 (make variable ``COARSE_RANGE``), and each prints it
+at its start. The accuracy and the model's second reading on the scenes run
+at N = 64 as well. The short frames of CI are too narrow for either range,
+so they run at N = 8, and the register map scenario checks that RANGE
+reports the N of the build.
 
 Place and route runs on the committed seed 1 and on seeds 2, 3 and 4 side by
 side. Every clock must meet its FREQUENCY with no hold violation on seed 1 and

@@ -2,6 +2,9 @@
 # host_ooc.sdc : out-of-context clocks, a third above the design's
 # ===========================================================================
 
+# Reset controller
+create_clock -period 30.000 [get_ports clk_osc]
+
 # Host port
 create_clock -period 12.500 [get_ports clk_usb]
 

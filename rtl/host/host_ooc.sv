@@ -5,6 +5,7 @@
 module host_ooc
     import host_pkg::reg_req_t, host_pkg::reg_rsp_t;
 (
+    input  logic        clk_osc,
     input  logic        clk_usb,
     input  logic        clk_sys,
     input  logic        clk_sdram_phase,
@@ -31,6 +32,7 @@ module host_ooc
     output logic [7:0]  domain_rst_n,
     output logic        sdram_rst_n,
     output logic        rx_rst_n,
+    output logic        sys_por_rst_n,
 
     // clk_sys units
     output logic [31:0] cfg_trigger_period,
@@ -128,6 +130,7 @@ module host_ooc
     reg_rsp_t   sys_rsp, core_rsp, tx_rsp, rx_rsp, pix_l_rsp, pix_r_rsp;
 
     rst_ctrl u_rst_ctrl (
+        .clk_osc         (clk_osc),
         .por_n           (por_n),
         .pll_lock        (pll_lock),
         .board_rst_n     (board_rst_n),
@@ -148,7 +151,8 @@ module host_ooc
         .rx_rst_n        (rx_rst_n),
         .pix_l_rst_n     (pix_l_rst_n),
         .pix_r_rst_n     (pix_r_rst_n),
-        .domain_rst_n    (domain_rst_n)
+        .domain_rst_n    (domain_rst_n),
+        .sys_por_rst_n   (sys_por_rst_n)
     );
 
     host_port u_host (

@@ -70,7 +70,7 @@ package host_pkg;
     localparam logic [7:0] ST_BUSY          = 8'h06;
 
     localparam logic [31:0] ID_VALUE      = 32'h4853_5052;
-    localparam logic [31:0] VERSION_VALUE = 32'h0002_0100;
+    localparam logic [31:0] VERSION_VALUE = 32'h0003_0200;
 
     function automatic logic [TAG_BITS-1:0] gray_next(input logic [TAG_BITS-1:0] gray);
         logic [TAG_BITS-1:0] binary;

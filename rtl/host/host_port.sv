@@ -5,7 +5,8 @@
 module host_port
     import host_pkg::*;
 #(
-    parameter int TIMEOUT = 1024
+    parameter int TIMEOUT     = 1024,
+    parameter int COARSE_DISP = 70
 ) (
     input  logic       clk,
     input  logic       rst_n,
@@ -396,7 +397,9 @@ module host_port
     // Local registers and resets
     // ---------------------------------------------------------------------
 
-    regs_usb u_regs (
+    regs_usb #(
+        .COARSE_DISP (COARSE_DISP)
+    ) u_regs (
         .clk                (clk),
         .rst_n              (rst_n),
         .acc_valid          (local_valid),

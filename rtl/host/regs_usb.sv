@@ -4,7 +4,9 @@
 
 module regs_usb
     import host_pkg::OFFSET_BITS, host_pkg::ID_VALUE, host_pkg::VERSION_VALUE;
-(
+#(
+    parameter int COARSE_DISP = 70
+) (
     input  logic                   clk,
     input  logic                   rst_n,
 
@@ -26,6 +28,9 @@ module regs_usb
     output logic                   self_reset_request,
     output logic                   sticky_any
 );
+
+    // Coarse range and the top of the full-resolution range, 4N - 1
+    localparam logic [31:0] RANGE_VALUE = {7'd0, 9'(4 * COARSE_DISP - 1), 8'd0, 8'(COARSE_DISP)};
 
     logic [31:0] scratch;
     logic [17:0] sticky;
@@ -96,6 +101,7 @@ module regs_usb
             10'h006: begin acc_rdata = {24'd0, channel_clean}; acc_bad = acc_write; end
             10'h007: begin acc_rdata = count[0]; acc_bad = acc_write; end
             10'h008: begin acc_rdata = count[1]; acc_bad = acc_write; end
+            10'h009: begin acc_rdata = RANGE_VALUE;   acc_bad = acc_write; end
             default: acc_bad = 1'b1;
         endcase
     end

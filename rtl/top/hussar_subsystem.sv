@@ -7,7 +7,7 @@ module hussar_subsystem
 #(
     parameter int WIDTH          = 1280,
     parameter int HEIGHT         = 800,
-    parameter int COARSE_DISP    = 64,
+    parameter int COARSE_DISP    = 70,
     parameter int LINE_CYCLES    = 2000,
     parameter int BLANK_LINES    = 33,
     parameter int POWERUP_CYCLES = 25000,
@@ -20,6 +20,7 @@ module hussar_subsystem
     parameter int TRACE_RING_WORDS = 15_204_352
 ) (
     // Clocks and reset sources
+    input  logic        clk_osc,
     input  logic        clk_usb,
     input  logic        clk_sys,
     input  logic        clk_sdram_phase,
@@ -101,8 +102,10 @@ module hussar_subsystem
     logic       usb_rst_n, sys_rst_n, core_rst_n, tx_rst_n, rx_rst_n;
     logic       pix_l_rst_n, pix_r_rst_n;
     logic       sdram_rst_n;
+    logic       sys_por_rst_n;
 
     rst_ctrl u_rst_ctrl (
+        .clk_osc         (clk_osc),
         .por_n           (por_n),
         .pll_lock        (pll_lock),
         .board_rst_n     (board_rst_n),
@@ -123,7 +126,8 @@ module hussar_subsystem
         .rx_rst_n        (rx_rst_n),
         .pix_l_rst_n     (pix_l_rst_n),
         .pix_r_rst_n     (pix_r_rst_n),
-        .domain_rst_n    (domain_rst_n)
+        .domain_rst_n    (domain_rst_n),
+        .sys_por_rst_n   (sys_por_rst_n)
     );
 
     // A domain whose clock is missing stays in reset, so the pin shows that
@@ -135,16 +139,6 @@ module hussar_subsystem
     logic cfg_phy_reset;
 
     assign phy_rst_n = por_n && !cfg_phy_reset;
-
-    // Power-on reset in clk_sys for the MDIO frame sequencer, which must
-    // finish a frame that a clk_sys or board reset cuts
-    logic sys_por_rst_n;
-
-    cdc_reset_sync u_sys_por_sync (
-        .clk    (clk_sys),
-        .arst_n (por_n && pll_lock),
-        .rst_n  (sys_por_rst_n)
-    );
 
     // -----------------------------------------------------------------------
     // Host port and register bus
@@ -164,7 +158,9 @@ module hussar_subsystem
     logic [4:0][31:0] sdram_rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    host_port u_host (
+    host_port #(
+        .COARSE_DISP (COARSE_DISP)
+    ) u_host (
         .clk           (clk_usb),
         .rst_n         (usb_rst_n),
         .usb_d_in      (usb_d_in),

@@ -108,7 +108,7 @@ def main():
     # Reader
     out = os.path.join(args.work, "reader")
     reader = subprocess.run([sys.executable, READER, "frames", capture, "--out", out, "--strict",
-                             "--width", str(width), "--height", str(height)],
+                             "--width", str(width), "--height", str(height), "--coarse-range", str(coarse)],
                             capture_output=True, text=True, timeout=600)
     print(reader.stdout, end="")
     if reader.returncode:
@@ -123,6 +123,9 @@ def main():
     complete = [int(row["trigger_count"]) for row in frames if row["outcome"] == "complete"]
     if complete != forwarded:
         fail(f"reader rebuilt frames {complete}, the testbench forwarded {forwarded}")
+    if summary["coarse_range"] != coarse or summary["above_range"]:
+        fail(f"reader range {summary['coarse_range']} with {summary['above_range']} words above it, the "
+             f"testbench ran coarse range {coarse}")
     if summary["status_packets"] != int(result.group(3)) or summary["udp_packets"] != int(result.group(4)):
         fail(f"reader saw {summary['status_packets']} status and {summary['udp_packets']} UDP packets, the "
              f"testbench {result.group(3)} and {result.group(4)}")

@@ -69,10 +69,11 @@ def arp_reply(fcs=True):
     return frame
 
 
-def frame_words(count, width, height):
-    """Output words of a test frame: every field in use, reserved bits zero."""
+def frame_words(count, width, height, top=279):
+    """Output words of a test frame: every field in use, disparities 0 to
+    top, reserved bits zero."""
     y, x = np.mgrid[0:height, 0:width]
-    disparity = (x * 7 + y * 13 + count * 31) % 512
+    disparity = (x * 7 + y * 13 + count * 31) % (top + 1)
     reason = (x + y + count) % 5
     valid = reason == 0
     return (disparity | (reason << 12) | (valid.astype(np.int64) << 15)).astype(np.uint16)

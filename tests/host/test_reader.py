@@ -263,6 +263,67 @@ class Faults(ReaderCase):
 
 
 # ---------------------------------------------------------------------------
+# Coarse range
+# ---------------------------------------------------------------------------
+
+def range_stream(top):
+    """Restart status and frame 1 with disparities 0 to top, top included."""
+    words = pk.frame_words(1, WIDTH, HEIGHT, top)
+    words[HEIGHT - 1, WIDTH - 1] = 0x8000 | top
+    data, _ = pk.frame_packets(1, 1, words)
+    return [pk.status_packet(0, 0, restart=True)] + data, words
+
+
+class Range(ReaderCase):
+    def test_top_of_the_default_range(self):
+        frames, words = range_stream(279)
+        code, summary = self.run_reader(frames, "--strict")
+        self.assertEqual(code, 0, self.output)
+        self.assert_counts(summary, coarse_range=70, disparity_top=279, above_range=0, frames_complete=1)
+        self.assertIn("range: coarse range 70, disparities 0 to 279, 0 words above", self.output)
+        self.assert_images("frame_0_0000000001", words)
+
+    def test_above_the_range(self):
+        frames, words = range_stream(279)
+        above = int(np.count_nonzero((words & 0x1FF) > 255))
+        code, summary = self.run_reader(frames, "--coarse-range", "64", name="above_loose")
+        self.assertEqual(code, 0, self.output)
+        self.assert_counts(summary, coarse_range=64, disparity_top=255, above_range=above)
+        code, summary = self.run_reader(frames, "--strict", "--coarse-range", "64")
+        self.assertEqual(code, 3, self.output)
+        self.assertIn(f"range: frame 1: {above} words with a disparity above 255, the top of coarse range 64",
+                      self.output)
+        self.assert_images("frame_0_0000000001", words)
+
+    def test_nine_bits(self):
+        frames, words = range_stream(511)
+        code, summary = self.run_reader(frames, "--strict", "--coarse-range", "128")
+        self.assertEqual(code, 0, self.output)
+        self.assert_counts(summary, coarse_range=128, disparity_top=511, above_range=0)
+        self.assert_images("frame_0_0000000001", words)
+
+    def test_range_register(self):
+        frames, _ = range_stream(279)
+        for value, count in (("0x01170046", 70), ("0x00FF0040", 64), ("0x001F0008", 8)):
+            code, summary = self.run_reader(frames, "--range-register", value, name=f"register_{count}")
+            self.assertEqual(code, 0, self.output)
+            self.assert_counts(summary, coarse_range=count, disparity_top=4 * count - 1)
+
+    def test_bad_range_options(self):
+        frames, _ = range_stream(279)
+        cases = [(("--range-register", "0x01180046"), "coarse range 70 and top 280 do not agree"),
+                 (("--range-register", "0x81170046"), "unused bits set"),
+                 (("--range-register", "range"), "expected the RANGE register value"),
+                 (("--coarse-range", "7"), "expected a coarse range from 8 to 128"),
+                 (("--coarse-range", "70", "--range-register", "0x01170046"), "not allowed with")]
+        for number, (options, text) in enumerate(cases):
+            code, summary = self.run_reader(frames, *options, name=f"bad_range_{number}")
+            self.assertEqual(code, 2, self.output)
+            self.assertEqual(summary, {})
+            self.assertIn(text, self.output)
+
+
+# ---------------------------------------------------------------------------
 # Packets that do not parse
 # ---------------------------------------------------------------------------
 

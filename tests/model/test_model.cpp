@@ -3,6 +3,7 @@
 // ===========================================================================
 #include <algorithm>
 #include <cstdint>
+#include <cstdlib>
 #include <fstream>
 #include <iostream>
 #include <iterator>
@@ -940,6 +941,44 @@ void test_run_against_reference() {
     EXPECT_TRUE(same(result.out, reference::run(shifted.left, shifted.right, 16, 0, 0)));
 }
 
+// Right view of a texture shifted by 264, with a band shifted by 276. Both are
+// beyond 255 and multiples of 4, so that the quarter images are plain shifts
+// as in stereo_pair.
+Pair high_pair(int width, int height) {
+    Image scene = texture(width + 288, height, 5);
+    Pair pair{Image(width, height), Image(width, height)};
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            bool band = y >= height / 3 && y < 2 * height / 3;
+            pair.left.at(x, y) = scene.at(x, y);
+            pair.right.at(x, y) = scene.at(x + (band ? 276 : 264), y);
+        }
+    return pair;
+}
+
+void test_run_high_range() {
+    const int width = 384, height = 48;
+    Pair pair = high_pair(width, height);
+    Config cfg;
+    cfg.coarse_disp = 70;
+    Result result = run(pair.left, pair.right, cfg);
+    EXPECT_TRUE(same(result.out, reference::run(pair.left, pair.right, 70, 1, 2)));
+
+    // Valid words on the shift of their row, over at least half of the
+    // pixels that see it
+    int in_view[2] = {}, found[2] = {};
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            bool band = y >= height / 3 && y < 2 * height / 3;
+            int shift = band ? 276 : 264;
+            uint16_t w = result.out.at(x, y);
+            in_view[band] += x >= shift;
+            found[band] += (w >> 15) && std::abs(int(w & 0x1FF) - shift) <= 1;
+        }
+    EXPECT_TRUE(2 * found[0] > in_view[0]);
+    EXPECT_TRUE(2 * found[1] > in_view[1]);
+}
+
 // ---------------------------------------------------------------------------
 // Input checks and files
 // ---------------------------------------------------------------------------
@@ -1067,6 +1106,7 @@ const Test kTests[] = {
     {"output_word", test_output_word},
     {"run_steps", test_run_steps},
     {"run_against_reference", test_run_against_reference},
+    {"run_high_range", test_run_high_range},
     {"input_checks", test_input_checks},
     {"files", test_files},
 };

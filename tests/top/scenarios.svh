@@ -464,6 +464,7 @@ bit scenario_found = 1'b0;
 `include "scenarios_net.svh"
 `include "scenarios_trace.svh"
 `include "scenarios_host.svh"
+`include "scenarios_reset.svh"
 
 // ---------------------------------------------------------------------------
 // Start

@@ -363,6 +363,10 @@ task automatic run_register_map();
     access_expect(1'b1, RX_FRAMES, BAD_ADDRESS, "RX_FRAMES is read-only");
     reg_check(USB_ID, 32'h4853_5052, "ID after a write");
 
+    // Coarse range of the build and the top of the full-resolution range
+    reg_check(16'h0024, 32'((4 * COARSE_DISP - 1) << 16 | COARSE_DISP), "RANGE");
+    access_expect(1'b1, 16'h0024, BAD_ADDRESS, "RANGE is read-only");
+
     // Core registers
     reg_check(CORE_SCRATCH + 16'h0004, 0, "core CONTROL");
     reg_check(CORE_SCRATCH + 16'h0010, 0, "core STATUS before the first frame");

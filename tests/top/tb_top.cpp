@@ -335,6 +335,20 @@ void tb_model_messages(int count) { model_messages += count; }
 
 void tb_arp_expect(unsigned long long mac, unsigned int ip) { state.link.arp_requesters[ip] = mac; }
 
+// Addresses that the scenario has written to the clk_tx registers while
+// the link was idle. Every later packet and ARP reply must carry them.
+void tb_link_addresses(unsigned long long mac, unsigned int ip, unsigned long long dest_mac, unsigned int dest_ip,
+                       unsigned int ports)
+{
+    LinkConfig &config = state.link.config;
+    config.source_mac = mac & 0xFFFFFFFFFFFFull;
+    config.source_ip = ip;
+    config.dest_mac = dest_mac & 0xFFFFFFFFFFFFull;
+    config.dest_ip = dest_ip;
+    config.source_port = uint16_t(ports);
+    config.dest_port = uint16_t(ports >> 16);
+}
+
 int tb_arp_replies() { return int(state.link.arp_replies.size()); }
 
 // Start of the first reply to that requester, or -1. A second reply to the

@@ -59,8 +59,9 @@ module tb_top #(
 
     // The PLL clocks start together when it locks, from one origin, as on
     // the FPGA.
-    logic clk_sys, clk_sdram_phase, clk_core, clk_tx, clk_rx, clk_pix_l, clk_pix_r, clk_usb;
+    logic clk_osc, clk_sys, clk_sdram_phase, clk_core, clk_tx, clk_rx, clk_pix_l, clk_pix_r, clk_usb;
 
+    tb_clock #(.PERIOD_PS(40000), .PHASE_PS(7300))             u_clk_osc   (.clk(clk_osc));
     tb_clock #(.PERIOD_PS(8000), .RUNNING(0))                  u_clk_sys   (.clk(clk_sys));
     tb_clock #(.PERIOD_PS(8000), .PHASE_PS(4000), .RUNNING(0)) u_clk_phase (.clk(clk_sdram_phase));
     tb_clock #(.PERIOD_PS(20000), .RUNNING(0))                 u_clk_core  (.clk(clk_core));
@@ -113,6 +114,7 @@ module tb_top #(
     hussar_subsystem #(
         `TB_DUT_PARAMETERS
     ) dut (
+        .clk_osc          (clk_osc),
         .clk_usb          (clk_usb),
         .clk_sys          (clk_sys),
         .clk_sdram_phase  (clk_sdram_phase),
@@ -522,5 +524,6 @@ module tb_top #(
     // -----------------------------------------------------------------------
 
     `include "scenarios.svh"
+    `include "scenarios_regs.svh"
 
 endmodule

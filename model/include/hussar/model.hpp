@@ -40,7 +40,7 @@ enum Reason : uint16_t {
 };
 
 struct Config {
-    int coarse_disp = 64;        // N
+    int coarse_disp = 70;        // N
     int lr_threshold = 1;
     int median_threshold = 2;
 };

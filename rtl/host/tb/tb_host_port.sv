@@ -12,11 +12,12 @@ module tb_host_port;
     // Clocks and reset controller
     // ---------------------------------------------------------------------
 
-    logic clk_usb = 0, clk_sys = 0, clk_sdram = 0, clk_core = 0;
+    logic clk_osc = 0, clk_usb = 0, clk_sys = 0, clk_sdram = 0, clk_core = 0;
     logic clk_tx = 0, clk_rx = 0, clk_pix_l = 0, clk_pix_r = 0;
     logic pix_l_run = 1'b1;
     logic por_n = 1'b0;
 
+    always #20.0  clk_osc   = !clk_osc;
     always #8.333 clk_usb   = !clk_usb;
     always #4.0   clk_sys   = !clk_sys;
     always #4.0   clk_sdram = !clk_sdram;
@@ -42,7 +43,9 @@ module tb_host_port;
     logic       usb_rst_n, sys_rst_n, sdram_rst_n, core_rst_n;
     logic       tx_rst_n, rx_rst_n, pix_l_rst_n, pix_r_rst_n;
 
-    rst_ctrl u_rst_ctrl (
+    // Short lock window, so the accesses start soon after power-on
+    rst_ctrl #(.LOCK_STABLE_CYCLES(4)) u_rst_ctrl (
+        .clk_osc         (clk_osc),
         .por_n           (por_n),
         .pll_lock        (1'b1),
         .board_rst_n     (1'b1),
@@ -518,6 +521,7 @@ module tb_host_port;
         longint       latency;
 
         #100 por_n = 1'b1;
+        wait (usb_rst_n === 1'b1);
         repeat (20) @(negedge clk_usb);
 
         for (int pass = 0; pass < 2; pass++) begin

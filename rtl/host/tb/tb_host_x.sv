@@ -6,9 +6,10 @@
 
 module tb_host_x;
 
-    logic clk_usb = 0, clk_sys = 0, clk_core = 0, clk_tx = 0, clk_pix = 0;
+    logic clk_osc = 0, clk_usb = 0, clk_sys = 0, clk_core = 0, clk_tx = 0, clk_pix = 0;
     logic por_n = 0;
 
+    always #20.0  clk_osc = !clk_osc;
     always #8.333 clk_usb = !clk_usb;
     always #4.0   clk_sys = !clk_sys;
     always #10.0  clk_core = !clk_core;
@@ -22,7 +23,7 @@ module tb_host_x;
     logic [7:0]  usb_d_out;
     logic        usb_d_oe, usb_rd_n, usb_wr_n, usb_oe_n;
     logic [7:0]  domain_rst_n;
-    logic        sdram_rst_n, rx_rst_n;
+    logic        sdram_rst_n, rx_rst_n, sys_por_rst_n;
     logic [31:0] cfg_trigger_period, cfg_latency_limit, cfg_trigger_preset;
     logic        cfg_trigger_enable, cmd_trigger_preset;
     logic [15:0] cfg_i2c_low, cfg_i2c_high;
@@ -54,7 +55,7 @@ module tb_host_x;
     logic [18:0] read_req_addr;
 
     host_ooc u_host (
-        .clk_usb (clk_usb), .clk_sys (clk_sys), .clk_sdram_phase (clk_sys),
+        .clk_osc (clk_osc), .clk_usb (clk_usb), .clk_sys (clk_sys), .clk_sdram_phase (clk_sys),
         .clk_core (clk_core), .clk_tx (clk_tx), .clk_rx (clk_tx),
         .clk_pix_l (clk_pix), .clk_pix_r (clk_pix),
         .por_n (por_n), .pll_lock (1'b1), .board_rst_n (1'b1),
@@ -62,6 +63,7 @@ module tb_host_x;
         .usb_rxf_n (1'b1), .usb_txe_n (1'b1), .usb_rd_n (usb_rd_n),
         .usb_wr_n (usb_wr_n), .usb_oe_n (usb_oe_n),
         .domain_rst_n (domain_rst_n), .sdram_rst_n (sdram_rst_n), .rx_rst_n (rx_rst_n),
+        .sys_por_rst_n (sys_por_rst_n),
         .cfg_trigger_period (cfg_trigger_period), .cfg_latency_limit (cfg_latency_limit),
         .cfg_trigger_enable (cfg_trigger_enable), .cfg_trigger_preset (cfg_trigger_preset),
         .cmd_trigger_preset (cmd_trigger_preset), .trigger_count (32'd0),
@@ -125,11 +127,13 @@ module tb_host_x;
         end
     endtask
 
+    // The controller holds every domain until lock has been high for 256
+    // clk_osc cycles after power-on, 10.24 us
     initial begin
         #200 por_n = 1'b1;
-        #2000;
+        #12500;
         check("usb strobes",       ^({usb_d_oe, usb_rd_n, usb_wr_n, usb_oe_n}));
-        check("resets",            ^({domain_rst_n, sdram_rst_n, rx_rst_n}));
+        check("resets",            ^({domain_rst_n, sdram_rst_n, rx_rst_n, sys_por_rst_n}));
         check("trigger config",    ^({cfg_trigger_period, cfg_latency_limit,
                                                cfg_trigger_enable, cfg_trigger_preset,
                                                cmd_trigger_preset}));

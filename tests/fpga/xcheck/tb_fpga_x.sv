@@ -33,7 +33,7 @@ module tb_fpga_x #(
     localparam logic [15:0] I2C_COMMAND   = 16'h10C4;
     localparam logic [15:0] I2C_STATUS    = 16'h10C8;
 
-    localparam logic [31:0] VERSION_VALUE = 32'h0002_0100;
+    localparam logic [31:0] VERSION_VALUE = 32'h0003_0200;
     localparam logic [31:0] SCRATCH_VALUE = 32'hC0DE_5A3C;
 
     localparam logic [47:0] OWN_MAC       = 48'h0200_0000_0001;

@@ -64,6 +64,7 @@ struct Options {
     int blank_lines = 33;
     uint64_t seed = 1;
     int max_reports = 12;
+    int min_high = 0;                  // least valid output words of disparity 256 or more
     bool jitter = false;
     std::vector<std::string> pairs;    // left, right, left, right ...
     std::string perturb;               // deliberately wrong expectation, for checking the checks
@@ -89,6 +90,8 @@ inline Options parse_options(int argc, char **argv)
             options.seed = std::stoull(value());
         else if (arg == "--max-reports")
             options.max_reports = std::stoi(value());
+        else if (arg == "--min-high")
+            options.min_high = std::stoi(value());
         else if (arg == "--jitter")
             options.jitter = true;
         else if (arg == "--perturb")
@@ -314,6 +317,16 @@ inline std::vector<Frame> build_scenario(const Options &options)
         painter.flat_box(right, 0, 0, w, h / 2, 255);
         add_frame(frames, "binary noise, saturated half", left, right, painter.next());
         frames.back().scramble_config = true;
+
+        // The ramp above is too steep to be matched near 4N-1, so a range
+        // that passes 255 also gets a gentle slant from 4N-1 down to 256.
+        // Right columns from w/3 on show the strip beyond the left image,
+        // which keeps the slant the only match of its left columns.
+        if (dmax > 256) {
+            auto slant = [=](int x, int) { return x < w / 3 ? dmax - 1 - x * (dmax - 257) / (w / 3) : 256; };
+            painter.shifted_pair(slant, 48, left, right);
+            add_frame(frames, "slant 4N-1 to 256", left, right, painter.next());
+        }
     } else if (options.scenario == "edges") {
         // Design review R9: the largest disparities against both image edges
         painter.shifted_pair([=](int x, int) { return x < w / 3 ? dmax - 1 : x > 2 * w / 3 ? dmax - 3 : kCoarseDisp; },
@@ -332,7 +345,7 @@ inline std::vector<Frame> build_scenario(const Options &options)
         frames.back().abort_cycle = options.line_cycles / 3;
         textured(kCoarseDisp);
         add_frame(frames, "good after an early abort", left, right, painter.next());
-        textured(2 * kCoarseDisp + 1);
+        textured(dmax - 5);
         add_frame(frames, "aborted with rows out", left, right, painter.next());
         frames.back().abort_period = kOutputOffset + h / 2;
         frames.back().abort_cycle = 64 + w / 2;
@@ -803,6 +816,11 @@ public:
                     uint32_t expected = frame.expect.out.at(column, row);
                     if (word_ != expected)
                         report_.mismatch(s, k, "output", row, column, expected, word_);
+                    if ((word_ & 0x1FF) >= 256) {
+                        ++high_words_;
+                        valid_high_words_ += word_ >> 15;
+                    }
+                    largest_ = std::max(largest_, word_ & 0x1FF);
                 })
     {
     }
@@ -882,6 +900,9 @@ public:
 
     uint64_t words() const { return rows_.words(); }
     uint64_t late_words() const { return rows_.late_words(); }
+    uint64_t high_words() const { return high_words_; }
+    uint64_t valid_high_words() const { return valid_high_words_; }
+    int largest() const { return largest_; }
     int rows_seen(size_t k) const { return rows_.rows_seen(k); }
     int abort_pulses(size_t k) const { return abort_pulses_[k]; }
     void print_timing() const { rows_.print_timing(); }
@@ -904,6 +925,9 @@ private:
     std::map<int, uint64_t> abort_seen_;
     std::set<size_t> owed_reported_;
     uint16_t word_ = 0;
+    uint64_t high_words_ = 0;
+    uint64_t valid_high_words_ = 0;
+    int largest_ = 0;
     RowChecker rows_;
 };
 

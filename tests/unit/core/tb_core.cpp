@@ -104,6 +104,12 @@ int main(int argc, char **argv)
     output.print_timing();
     std::printf("output words %llu, after an abort %llu\n", (unsigned long long)output.words(),
                 (unsigned long long)output.late_words());
+    std::printf("output words of disparity 256 or more %llu, valid %llu, largest disparity %d\n",
+                (unsigned long long)output.high_words(), (unsigned long long)output.valid_high_words(),
+                output.largest());
+    if (output.valid_high_words() < uint64_t(options.min_high))
+        report.error(cycle, "%llu valid output words of disparity 256 or more, at least %d required",
+                     (unsigned long long)output.valid_high_words(), options.min_high);
     for (auto &tap : taps)
         if (tap.ignored())
             std::printf("tap words after an abort or reset, not checked: %llu\n", (unsigned long long)tap.ignored());

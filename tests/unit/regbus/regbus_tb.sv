@@ -100,7 +100,9 @@ module regbus_tb;
   // -------------------------------------------------------------------------
 
   logic [7:0] clock_run = 8'hFF;
-  logic       clk_usb, clk_sys, clk_sdram_phase, clk_core, clk_tx, clk_rx, clk_pix_l, clk_pix_r;
+  logic       clk_osc, clk_usb, clk_sys, clk_sdram_phase, clk_core, clk_tx, clk_rx, clk_pix_l, clk_pix_r;
+
+  regbus_clock #(.PERIOD(40.0))       u_clk_osc   (.run(1'b1),             .clk(clk_osc));
 
   regbus_clock #(.PERIOD(USB_PERIOD)) u_clk_usb   (.run(clock_run[USB]),   .clk(clk_usb));
   regbus_clock #(.PERIOD(8.0))        u_clk_sys   (.run(clock_run[SYS]),   .clk(clk_sys));
@@ -113,12 +115,16 @@ module regbus_tb;
 
   logic       por_n = 1'b1;
   logic [7:0] hold = '0;
+  logic [7:0] short_reset = '0;
   logic [7:0] sw_reset;
-  logic [7:0] domain_rst_n;
+  logic [7:0] ctrl_rst_n, short_rst_n, domain_rst_n;
   logic       usb_rst_n, sys_rst_n, sdram_rst_n, core_rst_n, tx_rst_n, rx_rst_n;
   logic       pix_l_rst_n, pix_r_rst_n;
+  logic       sys_por_rst_n;
 
-  rst_ctrl u_rst (
+  // Short lock window, so that the domains leave reset soon after power-on
+  rst_ctrl #(.LOCK_STABLE_CYCLES(4)) u_rst (
+    .clk_osc         (clk_osc),
     .por_n           (por_n),
     .pll_lock        (1'b1),
     .board_rst_n     (1'b1),
@@ -131,16 +137,32 @@ module regbus_tb;
     .clk_rx          (clk_rx),
     .clk_pix_l       (clk_pix_l),
     .clk_pix_r       (clk_pix_r),
-    .usb_rst_n       (usb_rst_n),
-    .sys_rst_n       (sys_rst_n),
-    .sdram_rst_n     (sdram_rst_n),
-    .core_rst_n      (core_rst_n),
-    .tx_rst_n        (tx_rst_n),
-    .rx_rst_n        (rx_rst_n),
-    .pix_l_rst_n     (pix_l_rst_n),
-    .pix_r_rst_n     (pix_r_rst_n),
-    .domain_rst_n    (domain_rst_n)
+    .usb_rst_n       (),
+    .sys_rst_n       (),
+    .sdram_rst_n     (),
+    .core_rst_n      (),
+    .tx_rst_n        (),
+    .rx_rst_n        (),
+    .pix_l_rst_n     (),
+    .pix_r_rst_n     (),
+    .domain_rst_n    (ctrl_rst_n),
+    .sys_por_rst_n   (sys_por_rst_n)
   );
+
+  // The controller holds a domain for at least one clk_osc cycle, which
+  // the requester always sees before the release. A pulse on short_reset
+  // gives a target a reset too short for that, through a synchronizer of
+  // its own clock, so that a request can still be raised at its release.
+  logic [7:0] target_clk;
+
+  assign target_clk = {clk_pix_r, clk_pix_l, clk_rx, clk_tx, clk_core, clk_sdram_phase, clk_sys, clk_usb};
+
+  for (genvar d = 0; d < 8; d++) begin : g_short
+    cdc_reset_sync u_short (.clk(target_clk[d]), .arst_n(!short_reset[d]), .rst_n(short_rst_n[d]));
+  end
+
+  assign domain_rst_n = ctrl_rst_n & short_rst_n;
+  assign {pix_r_rst_n, pix_l_rst_n, rx_rst_n, tx_rst_n, core_rst_n, sdram_rst_n, sys_rst_n, usb_rst_n} = domain_rst_n;
 
   // -------------------------------------------------------------------------
   // Host port and register files
@@ -768,7 +790,7 @@ module regbus_tb;
 
     // Identification and reset values
     expect_read(16'h0000, 32'h4853_5052, "ID");
-    expect_read(16'h0004, 32'h0002_0100, "VERSION");
+    expect_read(16'h0004, 32'h0003_0200, "VERSION");
     expect_read(16'h0008, 32'h0, "usb SCRATCH reset");
     for (int d = 1; d < 8; d++)
       if (d != SDRAM && d != RX) begin
@@ -996,23 +1018,46 @@ module regbus_tb;
         ack_time = 0.0;
 
         // The reset lands from prior the request is parsed to after its
-        // acknowledge
+        // acknowledge. Odd steps give the target a reset of 3 to 100 ns of
+        // its own, shorter than any that the controller gives. Even steps
+        // hold the host bit, across exactly one clk_osc edge (the shortest
+        // host reset) or for 40 to 140 ns. The controller asserts the reset
+        // three to four clk_osc cycles after the bit, so those sweeps start
+        // with the request's first byte.
         send_write(cfg_address(d), data, tag);
+        hold_time   = $realtime;
         forked_done = 1'b0;
         fork
           begin
-            wait (to_fpga.size() <= 3);
-            #(real'(step) * USB_PERIOD * 0.6 + real'(below(100)) / 10.0);
-            hold[d]    = 1'b1;
-            hold_time  = $realtime;
-            #(real'(length) * USB_PERIOD * 0.06);
-            hold[d]    = 1'b0;
+            if (step % 2 == 1) begin
+              wait (to_fpga.size() <= 3);
+              #(real'(step) * USB_PERIOD * 0.6 + real'(below(100)) / 10.0);
+              short_reset[d] = 1'b1;
+              #(real'(length) * USB_PERIOD * 0.06);
+              short_reset[d] = 1'b0;
+            end else if (step % 4 == 0) begin
+              wait (to_fpga.size() <= 10);
+              #(real'(step) * USB_PERIOD * 0.6 + real'(below(100)) / 10.0);
+              @(negedge clk_osc);
+              #(19.0 - real'(below(150)) / 10.0);
+              hold[d] = 1'b1;
+              @(posedge clk_osc);
+              #(1.0 + real'(below(150)) / 10.0);
+              hold[d] = 1'b0;
+            end else begin
+              wait (to_fpga.size() <= 10);
+              #(real'(step) * USB_PERIOD * 0.6 + real'(below(100)) / 10.0);
+              hold[d] = 1'b1;
+              #(real'(length) * USB_PERIOD * 0.06 + 40.0);
+              hold[d] = 1'b0;
+            end
             forked_done = 1'b1;
           end
         join_none
         receive(CMD_WRITE, tag, RESPONSE_LIMIT, status, dummy);
         wait (forked_done);
         usb_cycles(40);
+        hold_time = reset_time[d] > hold_time ? reset_time[d] : 1.0e12;
         case (status)
           ST_OK:       outcome_ok      = outcome_ok + 1;
           ST_IN_RESET: outcome_reset   = outcome_reset + 1;
@@ -1032,12 +1077,14 @@ module regbus_tb;
         data   = fresh_value(d);
         prior = domain_landings(d);
         hold[d] = 1'b1;
-        usb_cycles(2 + below(4));
+        while (domain_reset_n(d))
+          @(posedge clk_usb);
+        usb_cycles(below(4));
         send_write(cfg_address(d), data, tag);
         forked_done = 1'b0;
         fork
           begin
-            wait (to_fpga.size() <= 4);
+            wait (to_fpga.size() <= 10);
             usb_cycles(step % 12);
             #(real'(below(170)) / 10.0);
             hold[d] = 1'b0;
@@ -1072,8 +1119,15 @@ module regbus_tb;
     end
   endtask
 
-  // First acknowledge of an access, for the reset sweep
+  // First acknowledge of an access, and the last assertion of each domain
+  // reset, for the reset sweep
   realtime ack_time = 0.0;
+  realtime reset_time [8];
+
+  for (genvar d = 0; d < 8; d++) begin : g_reset_time
+    initial reset_time[d] = 0.0;
+    always @(negedge domain_rst_n[d]) reset_time[d] = $realtime;
+  end
 
   // Rise of a request after its target left reset
   int      watch_domain = 0;
@@ -1154,9 +1208,11 @@ module regbus_tb;
       send_write(cfg_address(d), data, tag);
       wait (to_fpga.size() <= 6);
       usb_cycles(step / 2);
+      // The host port holds its request until the usb reset clears it
       @(negedge clk_usb);
       hold[USB] = 1'b1;
-      @(negedge clk_usb);
+      while (usb_rst_n)
+        @(negedge clk_osc);
       hold[USB] = 1'b0;
       drain_bridge();
       #1000;
@@ -1543,6 +1599,7 @@ module regbus_tb;
 
     #3 por_n = 1'b0;
     #200 por_n = 1'b1;
+    wait (domain_rst_n === 8'hFF);
     usb_cycles(20);
 
     case (test)

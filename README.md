@@ -59,15 +59,19 @@ Test command (CI):
 | `make full` | full-size runs: accuracy, core on every scene, full-length top level with and without the trace, line coverage, netlist smoke test, out-of-context timing, place and route of four seeds with the crossing check |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit out of context |
 
+The coarse range of the build is the make variable `COARSE_RANGE`, N = 70 by
+default (280 disparities at full resolution). `COARSE_RANGE=64` builds the
+range of release 1.0, which `make lint` elaborates on the FPGA top level.
+
 A failing check stays in and is listed in `tests/known_misses.txt`. The
 suite counts it as failed, and fails on any failure not listed there.
 
 ## Status
 
-The product is built at full size: 1280x800, 256 disparities, both eyes and
-both references, the trace unit, the sensor I2C master, the MDIO master and
-the RGMII receive path with ARP. Each figure names the run record in `runs/`
-and the commit of the sources it was made from.
+The product is built at full size: 1280x800, 280 disparities (256 in release
+1.0), both eyes and both references, the trace unit, the sensor I2C master,
+the MDIO master and the RGMII receive path with ARP. Each figure names the
+run record in `runs/` and the commit of the sources it was made from.
 
 ### Met
 

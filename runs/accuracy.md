@@ -312,3 +312,55 @@ small_objects, 737 of the 1,040 pixels more than 16 off lie on the squares.
 - The scenes have no lens blur, vignetting, exposure difference between the
   eyes or rectification error.
 - No real camera images were scored.
+
+## 7 Disparities of 256 and Above
+
+No scene of sections 3 and 4 reaches beyond 255, so the top of the range at
+N = 70 was not scored. The scene high_range places three surfaces there
+before a background at 30 to 46: a wall at 279 against the left border
+(rows 40 to 399, seen from column 279 on), a ramp from 256 to 278.9 across
+columns 720 to 1249, and a disc at 268. It was scored alone, with `--scenes`
+naming a folder that holds only its file, so the blocks of sections 3 and 4
+still cover seven scenes. At N = 70 it scores 91.84% (703,770 of 766,310
+counted pixels), and its layers score as shown in the following table.
+
+| Layer | Disparity | Counted | Score | Quarter level | Half level |
+|---|---|---|---|---|---|
+| background | 30.0 to 46.0 | 284,150 | 90.4% | 88.7% | 92.9% |
+| wall | 279.0 | 129,960 | 88.9% | 92.5% | 81.2% |
+| ramp | 256.0 to 278.9 | 307,400 | 93.9% | 90.3% | 94.4% |
+| disc | 268.0 | 44,800 | 95.1% | 97.2% | 96.6% |
+| all | | 766,310 | 91.8% | 90.5% | 91.7% |
+
+Of the 62,540 misses, 57,680 are left-right failures and 2,753 median
+failures. 141 valid pixels are 1 to 2 disparities off, 35 are 2 to 4, 236
+are 4 to 16 and 1,695 more than 16. No counted pixel has reason code 1 or 2.
+A layer border holds 33,083 misses (32.5% of its pixels), an image edge 8,450
+(18.1%) and the rest 21,007 (3.4%). The counted pixels whose truth is 256 or
+more number 482,160, of which 446,849 are hits, and the model gives 447,277
+valid words of 256 or more, the largest 279.
+
+The scene scores lower than the other seven. The wall sits at the top of
+the range, as the near object of full_range does at N = 64, and scores 88.9%
+against that object's 89.2%. Its half-level truth of 139.5 is the top of the
+half range, and 81.2% of its half pixels take 139. Away from borders and
+edges 6.0% of the wall's pixels are missed, and its first 12 columns in
+view, whose matches lie at the left border of the right image, lose 55.4%.
+The layer borders of the background, wall and ramp lose 31% to 40% of their
+pixels, at or above the top of the other scenes (20.5% to 32.2% at 64). The
+background rows 0 to 39, between the top edge and the wall, lose 10.6% of
+their pixels, three quarters of them in the 8 rows next to either.
+
+At N = 64 the scene scores 33.95%, because every near surface lies beyond
+the range. `make full-accuracy` and `make check-accuracy` will therefore
+fail on it at 64, as will the target of section 11.1 of the specification,
+which asks for 90% in every scene at both counts. The model's output agrees
+with the second reading on every word at both counts (`full-model-scenes` on
+this scene alone, 28 s).
+
+The model takes 1.7 s to 2.3 s on the scene at N = 70, and 1.8 s with
+`--dump`. The whole `accuracy.py run` of the scene took 16.2 s, 10.8 s of it
+rendering. The full-size runs find every file of `tests/cases/scenes`
+(`SCENE_FILES`, `VC_SCENES` and the default `--scenes` of `accuracy.py`), so
+the scene is part of `full-accuracy`, `full-model-scenes` and
+`full-core-scenes` without a change to the make files.

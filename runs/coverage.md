@@ -203,7 +203,101 @@ against the design tree was seen to fail on a tree made with the DFG pass on
 (129 points on wires that the pass had removed) and on a tree made after two
 files had been edited (1,078 points, all in those two files).
 
-## 7 Not Checked
+## 7 Quiet Register Bits of host, net and trace
+
+The listing of the `make full` run on 360f88b (run 15) gives the register
+figures of the following table for the three units with the lowest share.
+
+| Unit | Register bits | Both ways | Percent | Quiet |
+|---|---|---|---|---|
+| rtl/host | 3,330 | 1,690 | 50.8% | 1,640 |
+| rtl/net | 2,900 | 1,352 | 46.6% | 1,548 |
+| rtl/trace | 1,084 | 607 | 56.0% | 477 |
+
+Each quiet bit of `registers_quiet.txt` was assigned to one cause by its
+register and bit number, with the RTL as the reference. Six scenarios were
+added for the causes that carry function and that a short run can reach.
+The other causes stay, for the reason given in the last column. A counter
+bit k toggles both ways only after 2^(k+1) events, or 2^k events and a
+clear, so the upper bits of every 32-bit counter stay quiet in runs of at
+most 60 trigger periods.
+
+The quiet bits of `rtl/host` are grouped in the following table.
+
+| Group | Bits | Cause | Driven by, or why it stays quiet |
+|---|---|---|---|
+| network addresses of clk_tx | 192 | MAC, IP, UDP ports and destination kept their reset values | net_addresses |
+| configuration of clk_sys and clk_core | 172 | TRIGGER_PERIOD, LATENCY_LIMIT, TRIGGER_PRESET, I2C_TIMING, I2C_TIMEOUT, MDIO_DATA, the MDIO command fields, TRACE_TRIGGER, TRACE_POST_COUNT, THRESHOLDS, the trace window, TRACE_DECIMATION and TRACE_FRAME kept one or two values | register_fields, and trace_addresses for the window |
+| scratch registers and the rx read data | 47 | the bus tests wrote a few values only | register_fields |
+| I2C timing loads | 31 | the loads follow I2C_TIMING, which kept its two standard settings | register_fields |
+| DROPS_L, _R bits 1 to 5, UNTAGGED_L, _R bits 0 to 5, untagged event register | 23 | UNTAGGED never counted and DROPS reached 1 | status_drops, status_untagged |
+| STICKY.DROP and STICKY.UNTAGGED of clk_sys | 4 | never both set and cleared | status_drops, status_untagged |
+| ARP_REPLIES bit 3, ARP_DROPS bits 0 and 1 | 3 | at most 8 replies and 1 drop in a scenario | arp_queue |
+| TRACE_CONTROL.FORCE | 1 | no capture was forced | trace_addresses |
+| other counter bits | 1,020 | event counters of every register file, the SDRAM statistics, TRACE_WORDS, SDRAM_WAIT_MAX and the counter read registers | stays quiet, each bit k needs 2^k events |
+| bits above a clamp | 19 | LATENCY_LIMIT bits 21 to 31 (clamp 1,950,000), TRACE_POST_COUNT bits 16 to 23 (clamp 65,504 in the short ring) | constant |
+| I2C bus phase counters | 43 | the SCL hold count above 8,191 cycles and phase counts above the standard timings | stays quiet, needs a slave that holds SCL for over 65 us or a non-standard bus timing |
+| host port and block read fields | 63 | status codes above 7, command bytes above 127, timeout and refusal events of domains that never timed out or have no registers, and the low four and top two bits of block read addresses and word counts | stays quiet, the codes are constant and every block read of the scenarios covers whole 16-word blocks from a 16-word boundary |
+| sticky flags of error paths | 15 | HOST_STICKY per domain, pix OVERRUN and BAD_FRAME, core TRACE_OVERFLOW and tx OVERRUN never both set and cleared | stays quiet, each needs its fault and a clear afterwards |
+| register target and read select | 7 | a requester that changes its tag while a request is held (section 3), and the read select of SDRAM_WAIT_MAX | stays quiet, no scenario produces it |
+| total | 1,640 | | |
+
+The quiet bits of `rtl/net` are grouped in the following table.
+
+| Group | Bits | Cause | Driven by, or why it stays quiet |
+|---|---|---|---|
+| ARP reply queue, held and captured request | 447 | the requesters of the ARP scenarios differ only in their low address bits | arp_queue |
+| addresses in the packet header, IPv4 checksum and receive filter | 165 | they follow the network addresses | net_addresses |
+| IPv4 checksum carries (sum bit 18, fold bit 16) | 2 | no header sum of the scenarios carries that far | stays quiet |
+| DROPS and UNTAGGED fields and flags in the snapshot, held word and payload | 64 | never nonzero in a status packet | status_drops, status_untagged |
+| status flag bits 10 to 15 | 24 | STATUS has two bits, so 7:2 of its byte are always zero | constant |
+| other status counter bits | 625 | losses, pairs passed and the upper counter bits | stays quiet, each bit k needs 2^k events |
+| link counters since clk_tx left reset | 69 | frames forwarded, aborted, rows broken and the identification, which only a clk_tx reset clears | stays quiet, bit 11 of the identification needs 4,096 packets |
+| short-frame geometry | 132 | rows below 64, half rows of 64 pixels, the lengths of 128-byte payloads and the short frame's disparity range | full frame only |
+| framer queue states | 15 | abort and end-of-frame flags in some queue places, room flags, commit pointer | stays quiet, needs a full queue with an abort in that place |
+| receive error paths | 5 | in-band speeds other than 1000 Mb/s, a start without delimiter, drops owed | stays quiet, no scenario sends them |
+| total | 1,548 | | |
+
+The quiet bits of `rtl/trace` are grouped in the following table.
+
+| Group | Bits | Cause | Driven by, or why it stays quiet |
+|---|---|---|---|
+| TRACE_START_ADDR and TRACE_END_ADDR, word bits 5 to 15 | 11 | every capture started and stopped in the same few places of the ring | trace_addresses |
+| window, decimation, trigger mask and post count | 26 | windows inside the short frame, D up to 8, TRACE_TRIGGER bit 5 held, post counts other than 1 and 2 | trace_addresses, register_fields |
+| decimation phase of reference 1, pending overflow event | 3 | no disparity stream at D above 8, no overflow event with TRACE_EVENTS set | stays quiet |
+| start and end address bits 0 to 4 | 10 | every capture starts and ends on a 128-byte burst boundary | constant |
+| address bits above the short ring | 64 | the short ring of 65,536 words from word 0x180000 never sets word bits 16 to 23 | full ring only |
+| short-frame geometry and stream values | 172 | rows below 64, columns below 128 and the short frame's disparities in the data, marker and staged words | full frame only |
+| lost-word counts | 64 | counts of lost words between gap markers | stays quiet, each bit k needs 2^k lost words |
+| time stamps | 127 | the microsecond count above bit 12 needs 8.2 ms, and each event code is taken a few times at most | stays quiet |
+| total | 477 | | |
+
+The new scenarios are listed in the following table, with the documents
+that their checks come from and the one-line change of a copy of the RTL
+(built with that copy ahead of its unit's folder, as for the trace
+mutants) on which each was seen to fail.
+
+| Scenario | What it checks | Seen failing on |
+|---|---|---|
+| net_addresses | the address registers at the complement of their reset values and back, read back, and then in every data, status and ARP packet at the RGMII pins (interface document, sections 3.5, 5.1 and 5.6). A request for the previous IP and a frame to the previous MAC are not answered or counted (specification, section 8.9). | first byte of the sampled source MAC held at 0x02 in `net_mac_tx`: 527 errors, "ARP reply: source MAC 0x02fffffffffe, expected 0xfdfffffffffe" |
+| arp_queue | 16 requests one at a time with patterned addresses that put every bit of every queue entry through both values, then 12 back to back during a frame. At least four are answered in order, the rest count in ARP_DROPS and get no reply, and no more are answered than the four entries and the replies sent during the burst allow (interface document, section 5.6). | DEPTH 8 in `net_arp_queue`: "10 of the burst answered, the queue holds 4 and 2 replies left before the burst ended" |
+| trace_addresses | three captures that start and end at the ring base, the last burst and over the top, with windows whose word counts follow the window rule, beyond the frame and at D = 16, each read back and compared with the model (specification, section 9.5) | word bit 12 of TRACE_START_ADDR held at zero in `trace_writer`: "TRACE_START_ADDR 0x063bf80, the first capture ended at 0x063ff80" |
+| status_drops | 32 count presets in the middle of a frame, DROPS_L and _R one higher after each, and every status packet equal to the registers read before its trigger (interface document, section 5.4, specification, section 3.2.1) | DROPS_R field filled from LOSSES_R in `net_status`: 32 errors, "drops, right field 0, the register read 1" |
+| status_untagged | 32 count presets between a trigger and its frame starts, UNTAGGED_L and _R one higher after each, with the same packet check | UNTAGGED_L field filled from LOSSES_L in `net_status`: 31 errors, "untagged, left field 0, the register read 1" |
+| register_fields | every read-write register of the usb, sys, core, rx and pixel files at all ones, zero and its kept value, the clamps, and an MDIO read of an absent PHY 24 (interface document, section 3) | I2C_TIMING.HIGH cut to 15 bits in `regs_sys`: "I2C_TIMING after all ones (0x10c0) reads 2147483647" |
+
+A LATENCY_LIMIT below the sensors' latency was tried first for
+status_untagged. A frame start outside the latency window also reports the
+sensor lost (specification, section 10.1), and the reaction delayed the
+count of the first untagged frame by a trigger period, so the presets
+between trigger and frame start were used instead.
+
+net_addresses hands the addresses that it writes to the link checker
+through the DPI function `tb_link_addresses` once the registers hold them.
+The addresses change only between two status packets with the triggers
+stopped, and the scenario fails if a packet leaves while they are written.
+
+## 8 Not Checked
 
 The line figure of `rtl/top` is not measured, because Verilator has no line
 points on continuous assignments, and the check for that unit is only that

@@ -158,3 +158,63 @@ by these testbenches. The taps are checked for order and value, not for
 timing, and frame_active only for being high up to period H + 25, because the
 specification defines neither further. The COARSE_DISP 70 configuration was
 not run.
+
+## Disparities of 256 and above
+
+The configurations above stop at 4N - 1 = 255, so bit 8 of a disparity never
+reached the full matcher's rows, validation or the output word. A wide
+configuration, 384 x 48 with COARSE_DISP 70 and 800-cycle lines, now runs the
+random, edges, abort and reset scenarios of `tb_core` in CI
+(`test-core-wide-random`, `-edges`, `-abort` and `-reset`). A left pixel sees
+a surface at disparity d only from column d on, so 384 columns leave 105
+columns at 279. The last full right disparity of a row leaves in cycle 720
+of its period, so 800-cycle lines leave 80 cycles. Shorter lines were tried
+on the random scenario. Up to 683 cycles tap words fail. From 684
+to 700 cycles every tap word is right, but the left-right check of the last
+columns fails in some rows (row 0 of frame 1, columns 369 to 383, at 690
+cycles), so validation does not find those right disparities where it reads
+them. From 702 cycles on the run passes. The edges scenario passes from 684
+cycles on and does not show the second limit. At 800 cycles all four
+scenarios also pass with the image seeds 2 and 3.
+
+Two scenarios were changed so that each reaches the range. The ramp of the
+random scenario rises by 0.73 per column at this width and is not matched near
+the top, so a range that passes 255 adds a seventh frame, a slant from 4N - 1
+down to 256 in the left third of the right image. The smaller configurations
+keep their six frames. The aborted frame with rows out moves from disparity
+2N + 1 to 4N - 5 in every configuration. The testbench counts the output words
+of disparity 256 or more and fails with `--min-high 1` when no valid one
+was seen. The results are listed in the following table.
+
+| Run | Frames | Cycles | Wall | Words of 256 or more | Valid | Largest | Result |
+|---|---|---|---|---|---|---|---|
+| wide random | 7 | 456,813 | 3.2 s | 3,833 | 2,435 | 279 | pass |
+| wide edges | 3 | 197,613 | 1.5 s | 13,177 | 11,067 | 279 | pass |
+| wide abort | 6 | 273,631 | 2.0 s | 2,258 | 1,948 | 275 | pass |
+| wide reset | 4 | 221,266 | 2.4 s | 2,223 | 1,326 | 279 | pass |
+| full size, high_range, COARSE_DISP 70 | 1 | 1,674,013 | 15.1 s | 468,158 | 447,277 | 279 | pass |
+| full size, high_range, COARSE_DISP 64 | 1 | 1,674,013 | 14.2 s | 0 | 0 | 255 | pass |
+
+The four wide runs share one Verilator build of 33 s, and each took 35 s to
+37 s of wall time in a suite of the four with 4 jobs. The full-size runs used
+the `full-core-scenes` rule on the new scene alone, the first with
+`VC_FULL="1280 800 70 2000"`. After the scenario changes, `test-core-front`,
+`test-core-match`, `test-core-frames`, `test-core-edges`, `test-core-abort`,
+`test-core-reset`, `test-core-scenes` (eight scenes), `test-core-checks` and
+`test-core-xprop` pass again.
+
+Two bad cases were run. A copy of `match_validate` that writes the right
+disparity rows without bit 8 fails the wide edges run, as shown below.
+Every valid word of 256 or more becomes a left-right failure, and 464 words
+that the model marks invalid come out valid.
+
+    output words of disparity 256 or more 13177, valid 0, largest disparity 279
+    ERROR cycle 197613: 0 valid output words of disparity 256 or more, at least 1 required
+    FAIL: 11902 errors, 11901 mismatching words
+
+The small configuration cannot reach 256, and its edges run with
+`--min-high 1` fails with the same error and no mismatching word.
+
+The coarse and half taps never carry bit 8, because their ranges end at 70
+and 139. `tb_front`, `tb_match` and the four-state run were not built at
+COARSE_DISP 70.
