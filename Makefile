@@ -56,10 +56,11 @@ model:
 	$(PYTHON) scripts/run_suite.py --jobs 2 $(MODEL_RUNS)
 
 # The longest runs start first, and each has a time limit of its own: place
-# and route of four seeds from synthesis, the full-length run with the trace
-# (which limits itself to three hours) and the coverage build.
-FULL_FIRST  := full-pnr full-top-trace tbtop-coverage full-top
-FULL_LIMITS := full-pnr=14400 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200
+# and route of four seeds from synthesis, the full-size netlist run (which
+# limits itself to four hours), the full-length run with the trace (three
+# hours) and the coverage build.
+FULL_FIRST  := full-pnr netlist-full full-top-trace tbtop-coverage full-top
+FULL_LIMITS := full-pnr=14400 netlist-full=14700 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200
 FULL_JOBS   ?= 8
 
 full:

@@ -189,6 +189,99 @@ netlist-smoke: $(FPGA_NET_DIR)/Vtb_top
 	  test "$$(grep -E '^(PASS|FAIL)' $(FPGA_NET_DIR)/smoke.log | tail -1)" = PASS
 
 # ---------------------------------------------------------------------------
+# Full-size netlist
+# ---------------------------------------------------------------------------
+
+# The netlist of synth-top, made by that target in a folder of its own,
+# because full-pnr runs synth-top at the same time in make full and both
+# would write the same files. The Verilog is written from the JSON that
+# place and route reads. The testbench takes every parameter default of the
+# FPGA top level, the power-on count of 2^18 oscillator cycles included, and
+# the trigger period of the full-length run of the subsystem testbench.
+# The run takes one frame pair through about 100 ms of simulated time and
+# prints a progress line every NETLIST_FULL_PROGRESS_US of it, so a run
+# stopped by the time limit shows how far it got. NETLIST_FULL_ARGS passes
+# further plusargs, a planted fault for example.
+NETLIST_FULL_DIR         := $(BUILD)/fpga_netlist_full
+NETLIST_FULL_SYNTH       := $(NETLIST_FULL_DIR)/top/synth
+NETLIST_FULL_LIMIT       ?= 12600
+NETLIST_FULL_PROGRESS_US ?= 1000
+NETLIST_FULL_ARGS        ?=
+NETLIST_FULL_LOG         ?= $(NETLIST_FULL_DIR)/run.log
+
+FULL_RUNS += netlist-full
+
+.PHONY: netlist-full
+
+$(NETLIST_FULL_SYNTH)/netlist.json: $(FPGA_NET_RTL) $(FPGA_NET_FLOW) $(TOP_LPF) mk/top.mk
+	$(MAKE) --no-print-directory synth-top TOP_DIR=$(NETLIST_FULL_DIR)/top || { rm -f $@; exit 1; }
+
+$(NETLIST_FULL_DIR)/netlist.v: $(NETLIST_FULL_SYNTH)/netlist.json
+	rm -f $@
+	yosys -q -l $(NETLIST_FULL_DIR)/write_verilog.log -p "read_json $<; write_verilog -noattr $@"
+
+# Every parameter of the FPGA top level with its default, as a Verilator
+# option file. A parameter that the testbench lacks stops the build.
+$(NETLIST_FULL_DIR)/parameters.f: fpga/hussar_fpga_top.sv tests/fpga/tb_fpga.sv mk/fpga_sim.mk
+	@mkdir -p $(@D)
+	@sed -nE 's/^ *parameter +int +([A-Z_]+) *= *([^;]+);.*/\1 \2/p' $< > $@.list
+	@test -s $@.list || { echo "no parameters found in $<"; exit 1; }
+	@while read name value; do \
+	  grep -qE "^ *parameter +int +$$name *=" tests/fpga/tb_fpga.sv || { echo "tb_fpga has no parameter $$name" >&2; exit 1; }; \
+	  echo "-G$$name=$$(( value ))"; \
+	done < $@.list > $@.new
+	@echo "-G$(filter TRIGGER_PERIOD=%,$(TBTOP_FULL))" >> $@.new
+	@mv $@.new $@ && rm -f $@.list && tr '\n' ' ' < $@ && echo
+
+# The cell models are prepared as for netlist-smoke.
+$(NETLIST_FULL_DIR)/cells/cells_sim.v: mk/fpga_sim.mk
+	@datdir=$$(yosys-config --datdir); \
+	rm -rf $(@D); mkdir -p $(@D); \
+	cp $$datdir/ecp5/cells_sim.v $$datdir/ecp5/*.vh $(@D)/ || { echo "no ECP5 cell models in $$datdir"; exit 1; }; \
+	sed -i "s/^\(\s*\)always @(\*) if (T === 1'bz) T_pd = 1'b0; else T_pd = T;/\1always @(*) T_pd = T;/" \
+	  $(@D)/common_sim.vh; \
+	grep -q "always @(\*) T_pd = T;" $(@D)/common_sim.vh \
+	  || { echo "the TRELLIS_IO model in $$datdir has changed"; exit 1; }; \
+	grep -A1 -x "(\* blackbox \*)" $@ | grep -qx "module DP16KD(" \
+	  || { echo "the DP16KD black box in $$datdir has changed"; exit 1; }; \
+	sed -i '/^(\* blackbox \*)$$/,/^endmodule/d' $@; \
+	! grep -qE "blackbox|DP16KD" $@ || { echo "DP16KD is left in $@"; exit 1; }
+
+$(NETLIST_FULL_DIR)/Vtb_top: $(NETLIST_FULL_DIR)/netlist.v $(NETLIST_FULL_DIR)/parameters.f \
+    $(NETLIST_FULL_DIR)/cells/cells_sim.v $(FPGA_SIM_TBS) $(FPGA_SIM_CPP) tests/top/harness.hpp \
+    tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(wildcard sim/primitives/*.sv tests/fpga/models/*.sv)
+	@$(MAKE) --no-print-directory $(MODEL_LIB)
+	@echo "verilator tb_fpga on the full-size netlist in $(@D)"
+	@start=$$(date +%s); \
+	verilator --cc --exe --build --timing --build-jobs 4 --top-module tb_fpga --prefix Vtb_top \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-MODDUP --timescale 1ps/1ps \
+	  --Mdir $(@D)/obj -o ../Vtb_top -f $(NETLIST_FULL_DIR)/parameters.f \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" \
+	  -CFLAGS "-std=c++17 -I$(abspath $(MODEL_INC)) -I$(CURDIR)/tests/top" -LDFLAGS "$(abspath $(MODEL_LIB))" \
+	  -I$(@D)/cells -y sim/primitives -y tests/fpga/models $(@D)/cells/cells_sim.v $(@D)/netlist.v \
+	  tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(FPGA_SIM_TBS) $(FPGA_SIM_CPP:%=$(CURDIR)/%) \
+	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error" $(@D)/build.log | head -20; exit 1; }; \
+	echo "built in $$(( $$(date +%s) - start )) s"
+
+# A run that the time limit stops has no verdict, and its last progress
+# line is shown.
+netlist-full: $(NETLIST_FULL_DIR)/Vtb_top
+	@grep -E "^ +[0-9]+ +(cells|LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD|TRELLIS_IO|EHXPLLL|ODDRX1F|IDDRX1F|DELAYG)$$" \
+	  $(NETLIST_FULL_SYNTH)/stat.txt
+	@start=$$(date +%s); \
+	timeout $(NETLIST_FULL_LIMIT) $(NETLIST_FULL_DIR)/Vtb_top +progress_us=$(NETLIST_FULL_PROGRESS_US) \
+	  $(NETLIST_FULL_ARGS) > $(NETLIST_FULL_LOG) 2>&1; code=$$?; \
+	echo "exit $$code after $$(( $$(date +%s) - start )) s, log $(NETLIST_FULL_LOG)"; \
+	grep -vE " us: progress: " $(NETLIST_FULL_LOG) | tail -12; \
+	verdict=$$(grep -E "^(PASS|FAIL)" $(NETLIST_FULL_LOG) | tail -1); \
+	if [ -z "$$verdict" ]; then \
+	  echo "FAIL: no verdict within $(NETLIST_FULL_LIMIT) s, last progress:"; \
+	  grep " us: progress: " $(NETLIST_FULL_LOG) | tail -1; \
+	  exit 1; \
+	fi; \
+	test $$code -eq 0 && test "$$verdict" = PASS
+
+# ---------------------------------------------------------------------------
 # Four-state run of the FPGA top level
 # ---------------------------------------------------------------------------
 

@@ -73,8 +73,11 @@ failure that is not listed, or on a listed check that passes.
 11.1, the core at 1280x800 against the model on every scene, the full-length
 top-level run with and without the trace at 50 MB/s, testbench line
 coverage of at least 90% in each unit with toggle coverage reported, the netlist smoke test (the synthesized FPGA top level at the short
-frame size on the testbench of its pins), out-of-context timing of every
-unit, and place and route of the whole design with the bitstream pack.
+frame size on the testbench of its pins), the same testbench on the netlist
+that place and route reads, with one pair of 1280x800 frames from the sensor
+pins to the RGMII pins compared word for word with the model, out-of-context
+timing of every unit, and place and route of the whole design with the
+bitstream pack.
 
 The full-size runs take the coarse range of the build, N = 70 after the range
 change of section 4.9 (make variable ``COARSE_RANGE``), and each prints it

@@ -36,6 +36,8 @@ module tb_fpga #(
     import "DPI-C" function longint unsigned tb_trigger(input longint unsigned time_ps);
     import "DPI-C" function int tb_forwarded();
     import "DPI-C" function int unsigned tb_count();
+    import "DPI-C" function int tb_open_row();
+    import "DPI-C" function int tb_status_packets();
     import "DPI-C" function int tb_finish(input longint unsigned time_ps, input string scenario,
                                           input int min_forwarded, input int step);
 
@@ -327,10 +329,15 @@ module tb_fpga #(
                                                tx_period, sdram_edge - tx_edge));
     endtask
 
+    // The power-on count of the full-size netlist alone takes 10.5 ms, so
+    // the wait is twice the count and never less than 50 us, which the PLL
+    // lock and the domain releases of the short count need.
+    localparam longint POWER_ON_PS = (longint'(1) << POWER_ON_BITS) * 40000;
+
     task automatic power_up();
         longint deadline;
 
-        deadline = 50 * US;
+        deadline = 2 * POWER_ON_PS > 50 * US ? 2 * POWER_ON_PS : 50 * US;
         while (board_status !== 1'b1 && longint'($time) < deadline)
             #(100000);
         if (board_status !== 1'b1) begin
@@ -402,8 +409,27 @@ module tb_fpga #(
         $finish;
     endtask
 
+    // -----------------------------------------------------------------------
+    // Progress
+    // -----------------------------------------------------------------------
+
+    // With +progress_us=N a line every N us of simulated time, so that a run
+    // stopped from outside shows how far it got. Off by default.
+    task automatic report_progress(input longint interval_us);
+        string line;
+
+        forever begin
+            #(interval_us * US);
+            line = $sformatf("progress: board status %b, %0d triggers, sensor frames %0d and %0d", board_status,
+                             triggers, u_sensor_l.frames_started, u_sensor_r.frames_started);
+            line = {line, $sformatf(", %0d packets, %0d status packets, open frame at row %0d, %0d frames forwarded",
+                                    u_phy.u_receiver.frames, tb_status_packets(), tb_open_row(), tb_forwarded())};
+            tb_note(longint'($time), line);
+        end
+    endtask
+
     initial begin
-        longint limit_us;
+        longint limit_us, progress_us;
 
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("perturb=%s", perturb));
@@ -420,6 +446,10 @@ module tb_fpga #(
                 $finish;
             end
         join_none
+        if ($value$plusargs("progress_us=%d", progress_us) && progress_us > 0)
+            fork
+                report_progress(progress_us);
+            join_none
         run_smoke();
     end
 
