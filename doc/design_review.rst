@@ -296,9 +296,10 @@ in the following table.
        top-level, coverage and core scene runs at 64, and the netlist and
        four-state runs at 8, so no target can sign off a 70-disparity build.
      - high
-     - One build variable for the coarse range, passed to every run, each
-       run record naming its range.
-     - not yet built, listed in the known issues of the README
+     - One build variable for the coarse range (COARSE_RANGE, 70 by
+       default), passed to synthesis, the full-size top-level, core, model
+       and accuracy runs, each printing its range. 64 stays buildable.
+     - ``make full`` at 70 on the release commit, lint-top-64 in CI
    * - C2
      - No simulation drives a disparity of 256 or more. Coarse candidates 65
        to 70, the upper seed clamps, bit 8 of the disparity and the reader's
@@ -306,13 +307,18 @@ in the following table.
      - high
      - A full-size scene with surfaces from 256 to 279 and a reduced core
        configuration at 70 in CI.
-     - not yet built, listed in the known issues of the README
+     - the high_range scene in full-accuracy, full-model-scenes and
+       full-core-scenes; test-core-wide-random, -edges, -abort and -reset
+       (384x48 at 70, failing when no disparity of 256 or more is
+       produced); the high-range case of test-model-unit
    * - C3
      - VERSION and the packet formats carry no coarse range, so a capture
        of a 70-disparity build is compared with a model at 64.
      - medium
-     - A read-only register gives the range, and the reader uses it.
-     - not yet built, listed in the known issues of the README
+     - A read-only register gives the range (RANGE, 0x0024), and the
+       reader and the bring-up sequence use it.
+     - tb_top_register_map (RANGE against the built parameter, seen failing
+       on a wrong value), test-reader
    * - C4
      - The reset request of each domain was the AND of power-on, PLL lock,
        the board pin and a host bit, routed as one net to eight

@@ -78,15 +78,13 @@ pnr/status.txt                    full-pnr   place and route and crossing status
 ``pnr-top`` fails when a clock misses its FREQUENCY or a hold check fails,
 and it writes the bitstream before it fails. Only a bitstream whose
 ``summary.txt`` shows every clock met and no hold violation, and whose
-``crossings.txt`` shows no failure, is loaded on a board. In run 14 of the run record Whole Design on the LFE5U-85F (release
-1.0, commit 7bd8078), seeds 1, 3 and 4 met every clock with no hold
-violation, the committed seed 1 with clk_sys at 156.3 MHz against 125 MHz,
-and the crossing check passed on each; seed 2 did not finish placement. The
-routed design of that run holds 64,968 LUTs (77% of the device) and 126 of
-the 208 block RAMs. With the floorplan of commit 1f3ceb3 (run 19), every
-seed met every clock and seeds 2, 3 and 4 passed the crossing check, while
-seed 1 failed it at three reset synchronizers, so a bitstream of that commit
-is taken from seed 2, 3 or 4.
+``crossings.txt`` shows no failure, is loaded on a board. In run 22 of the
+run record Whole Design on the LFE5U-85F (``make full`` on commit 384c520,
+N = 70), all four seeds met every clock with no hold violation, the
+committed seed 1 with clk_sys at 146.7 MHz against 125 MHz, and the
+crossing check passed on each. The routed design of that run holds 66,047
+LUTs (79% of the device) and 126 of the 208 block RAMs. Release 1.0 (commit
+7bd8078, N = 64, run 14) met the same rule on seeds 1, 3 and 4.
 
 1.2 Programming
 ---------------

@@ -199,9 +199,52 @@ Bits     Field        Value
 4.9 Range Change
 ----------------
 
-The later range change sets N = 70. The coarse search then has 71
-candidates, and Dmax becomes 140 at half and 280 at full resolution. The
-disparity still fits the 9-bit field. Nothing else in this section changes.
+The later range change sets N = 70, which is the product's build from
+release 2.0 on (make variable ``COARSE_RANGE``). The coarse search then has
+71 candidates, and Dmax becomes 140 at half and 280 at full resolution, so
+the full-resolution disparity runs from 0 to 279. Nothing else in this
+section changes, and the effects on the schedule, the buffers, the logic and
+the output are derived below.
+
+The matchers' row times at 50 MHz follow from section 5.7. Each engine has
+one line period of 2,000 clk_core cycles per row, as listed in the following
+table.
+
+=========  ==============================  =============  =============  =================
+Level      Row time                        N = 64         N = 70         Left at N = 70
+=========  ==============================  =============  =============  =================
+coarse     2 x (320 + N + 1) cycles        770            782            1,218
+half       640 + 2N + 19 columns, piped    about 850      about 860      about 1,140
+full       1,280 + 4N + 19 columns, piped  about 1,620    about 1,640    about 360
+=========  ==============================  =============  =============  =================
+
+The full matcher's right reference runs Dmax + 19 = 299 columns behind the
+left, inside its 512-word circular buffer, which limits the RTL to N of at
+most 115. The half buffer reaches 159 columns. The disparity rows already
+hold 9 bits at every level, and the half level reaches 139, so no buffer,
+block RAM or row delay changes size. The routed design holds 126 block RAMs
+at both ranges. The cost units grow from 65 to 71 in the coarse matcher, and
+the argmin tree and the diagonal array by the same count. The seeded
+matchers keep 32 cost units per reference, because their window stays 16
+wide. Logic by unit at N = 70 is listed in the README against the estimates
+of the requirements.
+
+At the left border the window of a left pixel reaches x - d < 0 for every
+x below the disparity of its surface, so up to the first 279 columns. The
+rule of section 4.7 gives off-image candidates the maximum cost, so the
+chosen disparity is never above x. A pixel whose true match lies outside the
+right image therefore takes a smaller disparity, which the left-right check
+(code 3) usually marks invalid. Such pixels are occluded in the accuracy
+rule of section 11.1. A surface at 279 against the left edge has no true
+match in its first 279 columns, and the scene ``high_range`` tests that
+case.
+
+The output word keeps its 9-bit disparity field of section 4.8, which holds
+279. Bit 8 is set only for disparities of 256 and more. The host reads the
+range of a bitstream in the RANGE register (interface document, register
+map), and the model and the accuracy tools default to 70. Accuracy at 70 on
+every scene is recorded in the run record Accuracy of the Model, and the
+README names the run.
 
 4.10 Changes From the Plan
 --------------------------

@@ -56,7 +56,7 @@ Test command (CI):
 | `make test` | unit tests, testbenches against the model, planted faults |
 | `make synth` | unit and whole-design synthesis, packing, clock check |
 | `make model` | Murphi models of the slot table (rumur, outside CI) |
-| `make full` | full-size runs: accuracy, core on every scene, full-length top level with and without the trace, line coverage, netlist smoke test, out-of-context timing, place and route of four seeds with the crossing check |
+| `make full` | full-size runs at the coarse range `COARSE_RANGE` (70 by default): accuracy at 64 and 70, core on every scene, full-length top level with and without the trace, line coverage, netlist smoke test, the full-size netlist of place and route through one frame pair, out-of-context timing, place and route of four seeds with the crossing check |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit out of context |
 
 The coarse range of the build is the make variable `COARSE_RANGE`, N = 70 by
@@ -68,94 +68,86 @@ suite counts it as failed, and fails on any failure not listed there.
 
 ## Status
 
-The product is built at full size: 1280x800, 280 disparities (256 in release
-1.0), both eyes and both references, the trace unit, the sensor I2C master,
-the MDIO master and the RGMII receive path with ARP. Each figure names the
-run record in `runs/` and the commit of the sources it was made from.
+The product is built at full size: 1280x800, 70 coarse disparities (0 to
+279 at full resolution, `COARSE_RANGE`, 64 remains a supported build),
+both eyes and both references, the trace unit, the sensor I2C master, the
+MDIO master and the RGMII receive path with ARP. Each figure names the run
+record in `runs/` and the commit of the sources it was made from.
 
 ### Met
 
-Release 1.0 is commit 7bd8078 (VERSION 0x00020100). `make full` ran on it
-(run 14 of the whole design); 19 of its 22 runs passed. full-pnr failed only
-because seed 2 never finished and the target then counted its missing
-crossing check as a failure; full-top hit the 1,800 s limit of the
-scenario runner beside the other runs, and tbtop-trace-mutants failed on a
-mutant expression left stale by the 29-bit gap count. Commits 7066c62 and
-df6b19b change only the test harness (mk/tbtop.mk, mk/top.mk): the release
-rule became its own target with a time limit per seed, full-top got 5,400 s
-and the gap mutant its new expression. On df6b19b, full-pnr-check on the
-routed seeds of run 14, full-top and tbtop-trace-mutants passed. The RTL of
-7bd8078 differs from that of 1764508 only in the VERSION value. `make full`
-on a clean worktree of 360f88b (run 15, 11,225 s), whose RTL and floorplan
-equal those of 7bd8078, passed all 22 runs and reproduced every figure below that names
-7bd8078 or df6b19b; seed 2 again stopped in the placer, until its time
-limit.
-
-Since release 1.0 the floorplan binds the eight clk_sys block RAMs to a box
-of their own (1f3ceb3), which ended the placer stop, and the whole design
-was placed and routed at N = 70. The design at HEAD has not been through
-`make full`; its place and route figures are those of runs 19 and 20.
+Commit 384c520 (VERSION 0x00030200, design 2.0, map revision 3) is the
+design at N = 70 with the reset controller of specification section 2.2
+and the registered I2C step. `make full` ran on a clean clone of it (run 22
+of the run record Whole Design on the LFE5U-85F). NETLIST_FULL_RESULT
+Release 2.0 is not declared yet, because two items of the range change are
+open (Open table). Release 1.0 is commit 7bd8078 (N = 64); its figures are
+kept in runs/ under that commit.
 
 | Target | Figure | Run, commit |
 |---|---|---|
-| every clock met, no hold violation, on the committed seed and one other | seeds 1, 3 and 4 meet every clock with no hold violation: clk_sys 156.3, 138.7, 132.6 MHz against 125; clk_tx 154.4, 138.0, 152.2; clk_core 92.2, 97.0, 95.1 against 50; clk_usb 81.0, 78.7, 84.7 against 60; pixel clocks 145.1 to 176.1 against 80; clk_rx 146.6 to 170.0; seed 2 stopped in the placer (cause found in run 15) | runs/full-pnr.md runs 14 and 15, 7bd8078 and 360f88b |
-| every clock met with the committed floorplan (1f3ceb3) | all four seeds at N = 64 meet every clock with no hold violation: clk_sys 134.8, 127.3, 128.6, 142.6 MHz; clk_tx 144.9 to 157.2; clk_core 91.3 to 95.2; clk_usb 75.2 to 89.2; pixel clocks 152.4 to 193.7; the crossing check fails on seed 1 (Open) | runs/full-pnr.md run 19, 1f3ceb3 |
-| range change to N = 70, closed again | the core equals the model on every word of all seven scenes at 1280x800 and N = 70; the whole design (66,000 LUTs) meets the release rule: every clock on seeds 1, 2 and 3, clk_sys 126.7, 145.2, 134.6 MHz, no hold violation, crossing check passing on all four seeds; with the committed floorplan, seeds 1 and 3 meet every clock and pass the crossing check (run 20) | full-core-scenes at N = 70, runs/full-pnr.md runs 16 and 20, 360f88b and 1f3ceb3 |
-| four seeds of one full-pnr run finish | every seed of runs 16 to 20 finished; the stop of seed 2 in runs 14 and 15 was a block RAM left outside its region, which the annealer could not move back, and the block RAM boxes with their edge check (test-floorplan-edges, seen rejecting the boxes of run 14) remove it | runs/full-pnr.md, 1f3ceb3 |
-| floorplan regions kept only where they beat four seeds without them | sys and pixel regions (specification section 12); worst clk_sys seed 97.1 MHz without, 132.5 MHz with, on the same netlist | runs/full-pnr.md runs 11 and 12, baa3876 |
-| clock crossings listed, synchronized and bounded in the routed delays | 125 crossings between 35 pairs of clocks, 0 failures, on seeds 1, 3 and 4, the ARP request bundle included (80 bits, 1.79 ns against 8.00 ns) | runs/crossings.md, run 14, 7bd8078 |
-| model accuracy, 90% of non-occluded pixels within one disparity | 96.2% to 98.1% on all seven scenes at N = 64, 96.2% to 98.1% at N = 70 | runs/accuracy.md, 7bd8078 |
-| core output equals the model | every word on all seven scenes at 1280x800 (full-core-scenes); the model at N = 64 and 70 equals the committed outputs on every scene (full-model-scenes) | make full, 7bd8078 |
-| whole subsystem end to end against the model on short frames | 35 scenarios, among them early-ended block reads, a busy ARP crossing, I2C TIMEOUT and LOST, a readback across the top of the ring, and the stalls scenario loading the capture client with the trace writing; 21 planted testbench faults caught | CI, runs/tbtop.md, 7066c62 |
-| full-length run at 1280x800, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload | full-top, df6b19b |
-| full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, each equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 80.2% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 7bd8078 |
-| testbench line coverage of 90% in each unit | 98.6% of 4,185 RTL lines; bridge 98.1%, common 97.6%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 172 of 174 bits toggled both ways; registers 78.2% of 25,055 bits | tbtop-coverage, 7bd8078, runs/coverage.md |
-| smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 7bd8078 |
-| four-state run of the FPGA top with its data pins driven | Icarus, from power-on: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 7bd8078, runs/fpga-top-sim.md |
-| unit testbenches written from the specification, with mutants | trace (7 top-level mutants rejected), I2C, MDIO and receive path (8 top-level mutants rejected), receive-path MAC select assertion seen failing on a planted fault | make full and CI, 7bd8078 |
-| core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 7bd8078 |
-| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 186.0, clk_tx 200.8, clk_rx 228.9; output bridge clk_tx 169.9 to 178.7 (4 seeds); receive 219.2 to 237.0; trace writer 195.2 to 197.1; I2C 174.8 to 198.6; MDIO 216.7 to 234.0; net_top with every clock at 167 MHz, clk_tx 178.3 to 194.3 (4 seeds, 360f88b) | ooc-* of make full, 7bd8078; runs/ooc-peripherals.md |
+| every clock met, no hold violation, on the committed seed and one other | all four seeds at N = 70 (66,047 LUTs) meet every clock with no hold violation: clk_sys 146.7, 150.5, 145.7, 151.8 MHz against 125; clk_tx 139.5, 163.9, 152.3, 145.5; clk_core 90.9, 96.5, 89.5, 86.8 against 50; clk_usb 81.1, 79.7, 81.9, 71.2 against 60; pixel clocks 145.1 to 179.3 against 80; clk_rx 145.0 to 158.5 | runs/full-pnr.md run 22, 384c520 |
+| clock crossings listed, synchronized and bounded in the routed delays | 118 crossings between 35 pairs of clocks, 0 failures, on all four seeds; every reset synchronizer reached in 0.66 to 1.16 ns against its bound of one destination period (8.00 ns and more), against up to 8.43 ns before the reset redesign | runs/crossings.md, run 22, 384c520 |
+| no combinational term of asynchronous inputs at a reset, every domain's request from a register | PLL lock and board_rst_n synchronized and filtered in clk_osc (lock loss 32 cycles, lock stable 256, board pulse 32), one request register per domain moved beside its synchronizer before routing (at most 5 tiles away on run 22), release in five stages with usb last | tb_top_reset_lock_glitch, _lock_loss, _board_pulse, _host_traffic, test-cdc-sync, test-place-resets; runs/full-pnr.md runs 21 and 22 |
+| no clk_sys path of the I2C master or register file over about eight LUT levels | the I2C phase decision from 10 LUT levels to 7 in the whole design; the worst ten clk_sys paths of every seed of run 22 have at most 7 LUTs, and the worst ten clk_tx paths at most 7 | runs/ooc-peripherals.md, runs/full-pnr.md run 22, 1114c97 and 384c520 |
+| model accuracy, 90% of non-occluded pixels within one disparity | at N = 70: 91.84% (high_range, surfaces 256 to 279) to 98.06% on all eight scenes; at N = 64: 96.15% to 98.10% on the seven scenes within its range, high_range listed beyond it (33.95%) | full-accuracy, runs/accuracy.md, 384c520 |
+| core output equals the model | every word on all eight scenes at 1280x800 and N = 70 (full-core-scenes); the model at N = 64 and 70 equals the committed outputs on every scene (full-model-scenes, 16 comparisons); a core configuration of 384x48 at N = 70 produces up to 13,177 words of disparity 256 or more per run in CI | make full and CI, 384c520 |
+| whole subsystem end to end against the model on short frames | 45 scenarios, among them lock glitches, lock loss, board reset pulses and a host reset of every domain with frames, packets and the trace running, other own network addresses, a full ARP queue, trace windows at other addresses and changing status counters; 21 planted testbench faults caught | CI, runs/tbtop.md, 384c520 |
+| full-length run at 1280x800 and N = 70, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload; SDRAM efficiency 78.9% of busy cycles | full-top, 384c520 |
+| full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, 7,168,000 words equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 79.9% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 384c520 |
+| testbench line coverage of 90% in each unit | 98.7% of 4,283 RTL lines; bridge 98.5%, common 98.3%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 174 of 175 bits toggled both ways; registers 83.4% of 25,136 bits (host 65.2%, net 70.0%, trace 59.5%, against 50.8%, 46.6% and 56.0% on 360f88b) | tbtop-coverage, 384c520, runs/coverage.md |
+| smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 384c520 |
+| the netlist that place and route reads, simulated | NETLIST_FULL_ROW | netlist-full, 384c520, runs/fpga-top-sim.md |
+| four-state run of the FPGA top with its data pins driven | Icarus, from power-on through the staged reset release: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 384c520, runs/fpga-top-sim.md |
+| the range that a bitstream carries is readable | RANGE (0x0024) reads 0x01170046 (70 and 279), checked against the built parameter in tb_top_register_map and seen failing on a wrong value (tbtop-mutant-range-top); the reader decodes 9 bits and checks the range | CI and make full, 384c520 |
+| core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 384c520 |
+| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 189.9, clk_tx 211.0, clk_rx 222.8; receive 219.2 to 237.0; trace writer 195.5 to 197.1; I2C 197.9 to 221.4; MDIO 216.7 to 234.0 (3 seeds each) | ooc-* of make full, 384c520; runs/ooc-peripherals.md |
 | interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught) | doc/iface/timing.rst, runs/io-timing.md, 7066c62 |
-| block RAM within the device | 126 of 208 EBR in the routed design (estimate 132) | runs/full-pnr.md run 14, 7bd8078 |
-| SDRAM efficiency of at least 70% on the traffic mix | 78.9% (full-top) and 80.2% (full-top-trace) of busy cycles | make full, 7bd8078 and df6b19b |
+| block RAM within the device | 126 of 208 EBR in the routed design at N = 70 (estimate 132) | runs/full-pnr.md run 22, 384c520 |
 | slot table model-checked before its RTL, counterexamples as tests | four runs, no error, 14 planted bugs caught; five counterexamples, each a test at its exact cycle | runs/murphi.md f6d2ad3, test-slot-table 41ff07a |
-| host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 7066c62 |
-| hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 7066c62 |
-| planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 7066c62 |
-| CI on a clean checkout with an empty HOME, within about twenty minutes | 126 checks passed, none failed, 716 s (11 min 56 s) with 15 jobs beside one placer run (48345c0); 125 checks in 637 s on an idle machine (360f88b); the longest checks are the planted faults (555 s), tb_top_checks and whole-design synthesis (418 s) | .ci/run, 48345c0 and 360f88b |
+| host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets, the coarse range; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 384c520 |
+| hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 384c520 |
+| planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 384c520 |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 142 checks passed, none failed, in 1,286 s (21 min 26 s), run beside `make full` with its eight jobs; the longest checks are the planted faults and whole-design synthesis | .ci/run, 384c520 |
 
 ### Open
 
 | Target | State | Reason, run |
 |---|---|---|
-| crossing check passing on every routed seed with the committed floorplan | runs 19 and 20 (1f3ceb3) fail it on one seed each, runs 17 and 18 (fec5f5f) too: the asynchronous reset input of a reset synchronizer at 8.09 to 8.46 ns against its bound of 8.00 ns; the release rule of `make full-pnr-check` is therefore not met at HEAD | one reset request net runs from the power-on counter and PLL at the top right and the board reset pin at the top left to eight synchronizers on both sides, and nextpnr does not time it; not fixed, runs/full-pnr.md |
-| margin of a third on each clock in the whole design | clk_sys 1.8% to 12% on the four seeds of run 19 and 6% on seed 4 of run 14, where the worst path is the I2C master's phase decision into its state and SCL drive registers (10 or 11 LUTs, 7.0 to 8.1 ns); clk_tx 9% on seed 3 of run 14 | runs/full-pnr.md runs 14 and 19; the I2C master was not changed |
+| full-length top-level run and the reader's end-to-end test on a capture with disparities of 256 or more | not met: full-top forwards the pairs of odd trigger counts, and the testbench takes scene (count mod 8), so the forwarded frames never show high_range (scene 2); the reader's end-to-end tests run on short frames at N = 8 | the core and the model are checked above 255 at full size (full-core-scenes, full-accuracy) and in CI (test-core-wide-*), but not through the whole subsystem |
+| release 2.0 | VERSION names 2.0 in 384c520 and `make full` ran on it, but the row above is open | listed until the full-length run carries disparities of 256 or more |
+| margin of a third on each clock in the whole design | clk_sys 16.6% to 21.4% on the four seeds of run 22, clk_tx 11.6% on seed 1, where the worst clk_tx paths are the fan-out of the clk_tx reset synchronizer (1 LUT, 6.5 to 7.0 ns) and a register target's request (7.17 ns) | runs/full-pnr.md run 22 |
 
 ### Logic by unit
 
 The requirements give the LUT and block RAM counts of each unit as
 estimates, and no unit is padded or cut to match them. The following table
-sets each estimate beside the count of the routed whole design (seed 1 of
-run 14, commit 7bd8078, `scripts/unit_usage.py`); section 5.7 of the
-specification derives the matchers' cost. The routed design holds 64,968
-LUTs, 77% of the device.
+sets each estimate beside the count of the routed whole design at N = 70
+(seed 1 of run 22, commit 384c520, `scripts/unit_usage.py`); section 5.7 of
+the specification derives the matchers' cost. The routed design holds
+66,047 LUTs, 79% of the device, against 64,968 at N = 64 in release 1.0.
 
 | Unit | Count | LUTs, estimate | LUTs, design | Block RAMs, estimate | Block RAMs, design | Flip-flops |
 |---|---|---|---|---|---|---|
-| Sensor capture and input bridge | 2 | 3,200 | 4,164 | 8 | 7 | 2,252 |
-| SDRAM controller and arbiter | 1 | 2,800 | 706 | 10 | 0 | 458 |
-| Pyramid downscaler, per eye | 2 | 3,000 | 648 | 12 | 48 | 310 |
-| Rank and census transform, per eye and level | 6 | 6,600 | 5,585 | 30 | 6 | 3,743 |
-| Coarse full-range matcher, both directions | 1 | 9,000 | 11,031 | 16 | 8 | 7,477 |
-| Seeded matcher, half and full resolution | 2 | 16,000 | 30,905 | 24 | 42 | 17,503 |
-| Left-right check and median filter | 1 | 4,500 | 768 | 16 | 7 | 493 |
-| Output bridge, MAC and framer | 1 | 3,000 | 2,481 | 8 | 5 | 2,748 |
-| Host port, registers, I2C, trace | 1 | 3,500 | 8,419 | 8 | 3 | 5,482 |
-| Top level, resets and I/O | 1 | 0 | 261 | 0 | 0 | 122 |
-| Total | | 51,600 | 64,968 | 132 | 126 | 40,588 |
+| Sensor capture and input bridge | 2 | 3,200 | 4,211 | 8 | 7 | 2,275 |
+| SDRAM controller and arbiter | 1 | 2,800 | 725 | 10 | 0 | 443 |
+| Pyramid downscaler, per eye | 2 | 3,000 | 652 | 12 | 48 | 312 |
+| Rank and census transform, per eye and level | 6 | 6,600 | 5,623 | 30 | 6 | 3,744 |
+| Coarse full-range matcher, both directions | 1 | 9,000 | 12,152 | 16 | 8 | 8,189 |
+| Seeded matcher, half and full resolution | 2 | 16,000 | 30,766 | 24 | 42 | 17,469 |
+| Left-right check and median filter | 1 | 4,500 | 771 | 16 | 7 | 494 |
+| Output bridge, MAC and framer | 1 | 3,000 | 2,480 | 8 | 5 | 2,754 |
+| Host port, registers, I2C, trace | 1 | 3,500 | 8,402 | 8 | 3 | 5,484 |
+| Top level, resets and I/O | 1 | 0 | 265 | 0 | 0 | 187 |
+| Total | | 51,600 | 66,047 | 132 | 126 | 41,351 |
 
 ### Known issues
 
+- The full-length top-level runs forward the pairs of odd trigger counts,
+  and the testbench shows scene (count mod 8), so no forwarded frame of
+  full-top or full-top-trace carries the high_range scene, and the reader's
+  end-to-end tests run on short frames at N = 8. Disparities of 256 and
+  more are checked in the core, the model and the accuracy runs only.
 - The FPGA to host direction of the USB bridge carries at most 30 MB/s,
   because WR# leaves from an output register and TXE# arrives too late to
   decide the next edge (interface section 4.1). Trace readback of the whole
@@ -174,30 +166,35 @@ LUTs, 77% of the device.
   (tests/unit/common/cdc_sync_tb.sv).
 - The static placer was slower than the default placer on small units
   (runs/ooc-cells.md); the committed runs use it.
-- The netlist smoke test runs at the short frame size only.
 - A block read ended by ARM or by a clk_sys reset is forced in its scenario
   at the block read's port, because the host port serializes requests and
   the ARM cannot reach the block read while it answers.
-- rtl/top has no line points, so its coverage is toggle data only, and the
-  register toggle figure is low in the host port (50.8%), the output bridge
-  (46.6%) and the trace (56.0%), where wide configuration and counter
-  registers keep their upper bits.
+- rtl/top has no line points, so its coverage is toggle data only. Register
+  toggle coverage stays at 59.5% in the trace and 65.2% in the host port,
+  where the upper bits of counters, addresses above the short ring and
+  timestamps keep their values (runs/coverage.md, section 7).
 - The floorplan costs clk_usb, clk_tx and clk_core 4 to 10 MHz at their
   worst seed (runs/full-pnr.md, Floorplan).
-- The asynchronous reset input of a reset synchronizer misses the crossing
-  check's bound of one destination period on one seed of each of runs 17 to
-  20 (8.09 to 8.46 ns against 8.00 ns), so the release rule is not met with
-  the committed floorplan; the release 1.0 floorplan met it in runs 14 to
-  16 with as little as 0.04 ns to spare (seed 1 of runs 14 and 15).
+- The reset request registers are moved after placement to the nearest
+  free flip-flop site that the slice rules allow. In the full sys region
+  that can be several tiles away (8 tiles in run 21, 5 in run 22), and the
+  run stops when no site lies within 20 tiles. The worst clk_tx paths of
+  run 22 are now the fan-out of the clk_tx reset synchronizer.
+- With the controller's shortest host reset (one clk_osc cycle of 40 ns)
+  the register bus testbench no longer produced a request raised across a
+  target's release, so it adds a short target reset of its own beside the
+  controller for that case. Its reset run does not catch a target that
+  leaves reset in its idle state, as before the change.
+- In the 384x48 core configuration at N = 70, a row that overruns its line
+  period shows only at the output, because the tap words are not checked
+  for timing (random fails from 684 to 700 cycles a line). The random
+  textures of that testbench match poorly at N = 70 (57% of frame 0 valid),
+  which affects only how much the test exercises.
 - nextpnr 0.11's annealer loops without end on a region-bound cell that the
   legaliser left outside its region when no site of its type lies within
   one tile of the region's nearest point. The floorplan script refuses such
   region edges, and a seed is still ended by its time limit.
-- The worst clk_sys path of most seeds is the I2C master's phase decision,
-  10 or 11 LUTs; seed 4 of run 17 (122.4 MHz), seed 4 of run 16 (120.2
-  MHz), seed 1 of run 18 (104.8 MHz) and seed 4 of run 20 (123.9 MHz)
-  missed clk_sys on it.
-- The second accuracy block of runs/accuracy.md names 7bd8078-dirty: the
-  first block of the same make full run had already written its record.
+- netlist-full simulates the 2^18-cycle power-on count and one frame pair,
+  about 100 ms, at about 14 us a second, so it takes about two hours.
 - Pin timing is not analysed by nextpnr, and the bitstream has not been
   loaded on a board.

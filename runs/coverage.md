@@ -297,6 +297,24 @@ through the DPI function `tb_link_addresses` once the registers hold them.
 The addresses change only between two status packets with the triggers
 stopped, and the scenario fails if a packet leaves while they are written.
 
+The coverage build of `make full` on commit 384c520 (release 2.0, with the
+six scenarios above and the reset scenarios) gives the figures of the
+following table. Line coverage in that run is 98.7% of 4,283 lines, no unit
+below 97.7%, and 174 of the 175 port bits of the subsystem toggled both
+ways (board_rst_n now included, sdram_cke still tied).
+
+| Unit | Register bits | Both ways before (360f88b) | Both ways after (384c520) |
+|---|---|---|---|
+| rtl/host | 3,330 / 3,346 | 50.8% | 65.2% (2,181) |
+| rtl/net | 2,900 | 46.6% | 70.0% (2,030) |
+| rtl/trace | 1,084 | 56.0% | 59.5% (645) |
+| every unit | 25,055 / 25,136 | 78.2% | 83.4% (20,973) |
+
+The register count of rtl/host grew by 16 bits with the registered I2C
+step and the offset class of the sys register file, and that of rtl/common
+by 65 bits with the reset
+controller, whose register bits toggled at 98.4%.
+
 ## 8 Not Checked
 
 The line figure of `rtl/top` is not measured, because Verilator has no line

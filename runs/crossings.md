@@ -14,18 +14,28 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The latest runs checked are runs 16 to 20 of the run record Whole Design
-on the LFE5U-85F, each with 125 crossings between 35 pairs of clocks.
-Run 16 (commit 360f88b, N = 70) passed on all four seeds. Runs 17 to 20
-(commits fec5f5f and 1f3ceb3, N = 64 and 70) each failed on one seed, and
-every failure is the asynchronous reset input of a `cdc_reset_sync`: the
-clk_sys synchronizer at 8.09, 8.46 and 8.23 ns and those of
-clk_sdram_phase, clk_tx and clk_rx at 8.24 to 8.43 ns, against the 8.00 ns
-bound. The reset request that reaches them is one net spread over the
-device, which nextpnr does not time (run record, section Runs After Release
-1.0). Run 14 (release 1.0, commit 7bd8078, with the floorplan) had no
-failure on seeds 1, 3 and 4, the three seeds that were routed, and run 15
-repeated it, with 0.04 ns to spare at the clk_sdram_phase reset
+The latest run checked is run 22 of the run record Whole Design on the
+LFE5U-85F (`make full` on commit 384c520, N = 70), with 118 crossings
+between 35 pairs of clocks and no failure on any of its four seeds. The
+count fell from 125 because each domain's reset synchronizer now has one
+source, a request register of the reset controller in the oscillator
+domain, where it had a gate of the power-on counter, the PLL lock, the
+board pin and the host's reset register before. The floorplan script moves
+each request register beside its synchronizer before routing, and the
+reset synchronizer arrivals were 0.66 to 1.16 ns on run 22 and 0.67 to
+1.37 ns on run 21, against one destination period (8.00 ns and more). The
+new crossings are the host reset bits from clk_usb into clk_osc (a level
+synchronizer with a bound of 40 ns, 0.97 to 1.14 ns routed on run 22) and
+the nine reset synchronizers. The ARP request bundle (80 bits) arrived in
+1.38 to 1.57 ns on run 22.
+
+Before that change, runs 17 to 20 (commits fec5f5f and 1f3ceb3) each
+failed on one seed, and every failure was the asynchronous reset input of
+a `cdc_reset_sync`: the clk_sys synchronizer at 8.09, 8.46 and 8.23 ns and
+those of clk_sdram_phase, clk_tx and clk_rx at 8.24 to 8.43 ns, against the
+8.00 ns bound. Run 16 (360f88b, N = 70) passed on all four seeds. Run 14
+(release 1.0, commit 7bd8078) had no failure on seeds 1, 3 and 4, and run
+15 repeated it, with 0.04 ns to spare at the clk_sdram_phase reset
 synchronizer of seed 1. The ARP request
 bundle, captured in flops on its event since commit baa3876, is checked as
 an 80-bit bundle from rgmii_rxc to clk_tx behind the request synchronizer

@@ -6,7 +6,8 @@
 
 `hussar_fpga_top` runs in three testbenches, all on its pins: the RTL smoke
 test (`test-fpga-top`, CI), the four-state run (`xcheck-top`, CI) and the
-netlist smoke test (`netlist-smoke`, make full). The PLL, DDR, delay and
+netlist smoke test (`netlist-smoke`, make full), which also runs on the
+full-size netlist of synth-top (`netlist-full`, make full). The PLL, DDR, delay and
 block RAM cells are the project's own models: EHXPLLL, ODDRX1F, IDDRX1F,
 DELAYG and BB in `sim/primitives` (checked by test-primitives) and DP16KD in
 `tests/fpga/models`. The sensor, USB host and
@@ -22,6 +23,7 @@ following table.
 |---|---|---|
 | test-fpga-top | power-on count of 2^7 oscillator cycles (a parameter only the testbench sets), PLL lock and clock phases, register write and read over the USB pins, one pair of short frames in at the sensor pins | frame 1 forwarded, 8,192 words equal to the model, 966 us simulated in 11 s |
 | netlist-smoke | the same testbench on the netlist of syn/synth.tcl (clock conversion and pad registers included) synthesized at the short frame | 74,515 cells (34,058 LUT4, 33,150 TRELLIS_FF, 6,796 CCU2C, 117 DP16KD, 323 TRELLIS_DPR16X4); one frame, all 8,192 words equal to the model; 150 s of simulation after 8.5 min of synthesis and 8.8 min of Verilator build |
+| netlist-full | the same testbench on the netlist that place and route reads (synth-top, 1280 x 800, power-on count of 2^18 oscillator cycles) | 89,628 cells; one frame, all 1,024,000 words equal to the model; 100.2 ms simulated in 6,795 s after 6.9 min of synthesis and 11.6 min of Verilator build |
 | xcheck-top | Icarus Verilog, every register starting at X, from power-on through PLL lock and every domain release, then one pair of 128 x 16 frames at the sensor pins, register and I2C accesses at the USB pins and an ARP request at the RGMII receive pins, up to the end of the disparity frame on the transmit pins | PLL lock at 1,340 ns, power-on count ends at 5,100 ns, domains released 5,112 to 5,140 ns; 84 pin bits in 27 groups sampled 125,598 times over 227 us, none X or Z after its domain left reset; 157 to 198 s of simulation on the shared machine |
 
 synth-top checks that the full-size netlist keeps the power-on count of the
@@ -41,6 +43,71 @@ produces and stops on any other, the netlist passes with the same event
 times as a simulation of the netlist before mapping (`converted.v`). The
 latency window and the intake's tag logic were present in the netlist
 throughout; yosys had renamed their nets.
+
+## Full-Size Netlist
+
+`netlist-full` runs the smoke testbench on the netlist of synth-top, which
+sets no parameter, so the frame is 1280 x 800 with 64 coarse disparities,
+the SDRAM power-up wait is 25,000 cycles and the power-on count is 2^18
+oscillator cycles (10.49 ms), all simulated. The target runs synth-top into
+a folder of its own, because full-pnr runs synth-top at the same time in
+make full, and yosys writes the Verilog from the JSON. On commit 093348c
+that JSON was identical byte for byte to the one that place and route read
+in `build/top/synth` (SHA-256 da9861c4...e195). The testbench takes every
+parameter default of the FPGA top level and the trigger period of the
+full-length subsystem run (2,083,333 cycles). The build stops on a
+parameter of the top level that the testbench lacks.
+
+Two additions to the testbench leave the short run as it was. The wait for
+the board status is twice the power-on count, and never less than the
+50 us of before, and `+progress_us=N` prints the triggers, sensor frames,
+packets, the row of the open frame and the frames forwarded every N us.
+test-fpga-top, test-fpga-top-planted and netlist-smoke give the same
+figures as before: frame 1 forwarded at 762.505 us, 8,192 words equal,
+966.386 us simulated, and both planted faults caught.
+
+The figures of the run are listed in the following table.
+
+| Figure | Value |
+|---|---|
+| netlist | 89,628 cells: 40,468 LUT4, 40,756 TRELLIS_FF, 7,884 CCU2C, 323 TRELLIS_DPR16X4, 126 DP16KD, 43 TRELLIS_IO, 15 DELAYG, 7 ODDRX1F, 5 IDDRX1F, 1 EHXPLLL |
+| synthesis, packing and checks of synth-top | 6.9 min |
+| Verilog from the JSON | 6 s, 71 MB |
+| Verilator build, -O1, 4 jobs | 695 s (330 s of Verilator, 312 s of C++), 4.0 GB allocated by Verilator |
+| simulated time | 100,229 us |
+| run time | 6,795 s, 14.7 us of simulated time a second, 40 MB resident |
+| words compared | 1,024,000 in one frame, no mismatch |
+| packets on the link | 1,604, of which 4 are status packets |
+
+The event times are those of the same testbench on the RTL at the same
+settings, which a Verilator build by hand ran in 754 s. The progress lines
+of both runs, one a millisecond, are identical.
+
+| Event | Time |
+|---|---|
+| every domain out of reset (board_status) | 10,485.800 us |
+| trigger | between 27 and 28 ms |
+| first data packet | between 51 and 52 ms |
+| frame 1 forwarded, 1,024,000 words equal | 83,549.961 us |
+| end of the scenario, one frame time later | 100,229.338 us |
+
+```
+ 83549.961 us: link: frame 1 forwarded, 1024000 words equal to the model
+scenario fpga_smoke: 1 triggers, 1 pairs sent whole, 1 frames forwarded (counts 1), 0 closed without end of frame, 0 abort packets, 4 status packets, 1604 packets in all
+compared 1024000 words in 1 forwarded frames, 0 frames with mismatches
+PASS
+simulated 100229.338 us in 6795.3 s
+```
+
+The time limit of the simulation is 10,800 s, and the whole target takes
+about 2.2 h on a clean build folder. The failing cases of the following
+table were run on the same build.
+
+| Case | Result |
+|---|---|
+| time limit of 60 s | exit 124, "FAIL: no verdict within 60 s" and the last progress line, at 800 us |
+| `+limit_us=300` | "FAIL: time limit" from the testbench after 22 s |
+| `+perturb=row`, the tenth data packet dropped | PLANTED_ROW_RESULT |
 
 ## Four-State Run
 
@@ -126,5 +193,6 @@ The four-state run does not compare the disparity words with the model,
 sends no MDIO frame, so the MDIO data is not checked while driven, and runs
 the I2C bus at 8 clk_sys cycles a phase rather than the 100 kHz default.
 Pins are checked from the cycle their domain leaves reset, with no grace
-cycles. The netlist was not simulated at full
-size. The smoke tests read two drive enables inside the DUT by name.
+cycles. Both netlist runs are zero-delay, so they check the mapping and
+not the timing, which place and route covers. The smoke tests read two
+drive enables inside the DUT by name.

@@ -155,12 +155,13 @@ the reset synchronizer with the least margin had an arrival of 5.1 to 8.5
 ns; four seeds missed the bound and eight more had less than 0.6 ns to
 spare, among them seeds 1 and 3 of run 15 and so of release 1.0 (clk_sdram_phase at
 7.96 ns, clk_sys at 7.88 ns). Run 6 had 4.4 to 6.1 ns (`runs/crossings.md`).
-The miss is listed in the README; no fix was run.
+The reset controller of commit 1f89a48 removes the cause (sections Reset
+Requests in the Oscillator Domain and Run 22).
 
 The worst clk_sys path of every seed of runs 19 and 20 but one is the I2C
 master's phase decision into its state and SCL drive registers, 10 or 11
-LUTs within a few tiles of each other (7.0 to 8.1 ns). Its logic was not
-changed.
+LUTs within a few tiles of each other (7.0 to 8.1 ns). Commit 1114c97
+registers it (section Run 22).
 
 Run 16, N = 70, regions of run 12:
 
@@ -209,6 +210,91 @@ Run 20, commit 1f3ceb3, N = 70:
 | oscillator | 25 MHz | 251.4 | 285.0 | 304.5 | 321.3 |
 | hold violations | | 0 | 0 | 0 | 0 |
 | crossing check | | 0 failures | 2 FAIL | 0 failures | 0 failures |
+
+## Reset Requests in the Oscillator Domain
+
+Run 21 placed and routed commit 093348c with the reset controller of
+section 2.2 of the specification as it was later committed in 1f89a48
+(N = 64, 65,019 LUTs, 40,652 flip-flops, 126 block RAMs), and without the
+I2C change of 1114c97. Each domain's reset request leaves a register of its
+own in the oscillator domain, and `fpga/place_resets.py` moves that
+register to a free flip-flop site beside its synchronizer after placement.
+
+Seed 3 first stopped in the script: the power-on request of clk_sys had no
+free site that the slice rules allowed within six tiles of its synchronizer
+at x 94, y 15, deep in the sys region, whose slices are mostly taken by
+clk_sys flip-flops. The reach was raised to 20 tiles and seed 3 was run
+again, which put the register eight tiles away. Every other register
+landed within one to three tiles.
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 130.6 | 135.7 | 117.4 FAIL | 124.4 FAIL |
+| clk_core | 50 MHz | 87.9 | 97.5 | 88.2 | 89.4 |
+| clk_tx | 125 MHz | 149.7 | 158.8 | 141.0 | 167.4 |
+| clk_usb | 60 MHz | 80.5 | 80.7 | 75.4 | 82.6 |
+| clk_pix_l | 80 MHz | 150.9 | 162.2 | 170.1 | 159.7 |
+| clk_pix_r | 80 MHz | 170.0 | 182.8 | 168.6 | 180.4 |
+| clk_rx | 125 MHz | 162.5 | 156.0 | 178.6 | 191.9 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| reset synchronizer arrivals, ns | one destination period, 8.00 to 20.00 | 0.84 to 1.06 | 0.69 to 1.34 | 0.67 to 1.37 | 0.68 to 1.14 |
+| crossing check | | 0 failures | 0 failures | 0 failures | 0 failures |
+
+The crossing check found 118 crossings between 35 pairs of clocks on every
+seed, against 125 before, because each synchronizer now has one source
+register instead of a gate of several. The worst reset synchronizer arrival
+fell from 5.1 to 8.5 ns on the 23 seeds of runs 15 to 20 to at most 1.37
+ns. Seeds 3 and 4 missed clk_sys on the I2C master's phase decision,
+`u_i2c.set_timeout` into itself, 11 LUTs (8.52 and 8.04 ns), the path that
+commit 1114c97 registers.
+
+## Run 22: make full at N = 70
+
+Run 22 is `make full` on a clean clone of commit 384c520: N = 70 by
+default, the reset controller of run 21 with the reach of 20 tiles, and the
+registered I2C step of 1114c97. The netlist holds 66,047 LUTs, 41,351
+flip-flops and 126 block RAMs. Every seed met every clock with no hold
+violation, and the crossing check passed on all four, so `full-pnr`
+reported "release rule met: every clock on seed 1 and 3 other seeds,
+crossing check passing" in 2,847 s.
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 146.7 | 150.5 | 145.7 | 151.8 |
+| clk_core | 50 MHz | 90.9 | 96.5 | 89.5 | 86.8 |
+| clk_tx | 125 MHz | 139.5 | 163.9 | 152.3 | 145.5 |
+| clk_usb | 60 MHz | 81.1 | 79.7 | 81.9 | 71.2 |
+| clk_pix_l | 80 MHz | 174.5 | 159.0 | 149.8 | 162.6 |
+| clk_pix_r | 80 MHz | 179.3 | 145.1 | 161.7 | 157.7 |
+| clk_sdram_phase | 125 MHz | 1406.5 | 1406.5 | 1282.1 | 1270.6 |
+| clk_rx | 125 MHz | 146.7 | 155.9 | 158.5 | 145.0 |
+| oscillator | 25 MHz | 206.4 | 193.8 | 163.8 | 164.1 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| reset synchronizer arrivals, ns | one destination period | 0.83 to 1.14 | 0.66 to 1.16 | 0.69 to 1.16 | 0.84 to 1.14 |
+| request register moves, tiles from its synchronizer | | 1 to 3 | 1 to 4 | 1 to 4 | 1 to 5 |
+| crossing check | | 0 failures | 0 failures | 0 failures | 0 failures |
+
+The worst ten clk_sys and clk_tx paths of every seed were read. No clk_sys
+path of the ten has more than 7 LUTs, and the I2C master is no longer among
+them. The worst clk_sys paths are the capture FIFOs' block RAM outputs into
+the intake registers (0 LUTs, 6.6 to 6.9 ns), the trace writer's collect
+decision (7 LUTs, 6.0 to 6.8 ns) and the SDRAM reset synchronizer into a
+carry chain. The worst clk_tx paths are the fan-out of the clk_tx reset
+synchronizer to the MAC, framer and status registers (1 LUT, 5.8 to 7.0
+ns), a register target's request into its write enable (1 LUT, 7.17 ns on
+seed 1) and the MAC's status hand-off into the framer (7 LUTs, 6.6 and
+6.9 ns on seeds 3 and 4). None has more than eight logic levels.
+
+```
+== $glbnet$clk_sys: 12164 endpoints   (seed 1)
+    6.82 ns   146.7 MHz   7 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.fill_due_next.DI
+== $glbnet$clk_tx: 6007 endpoints     (seed 1)
+    7.17 ns   139.5 MHz   1 LUT  0 carry  u_regs_tx.u_target.req_sync -> u_regs_tx.u_target.acc_write.CE
+    7.00 ns   143.0 MHz   1 LUT  0 carry  u_rst_ctrl.g_domain[4].u_sync.chain -> u_net.u_status.u_event.u_req_sync.chain.LSR
+```
+
+The placement picture `runs/full-pnr-placement.png` is seed 1 of this run,
+coloured by unit with the floorplan regions outlined.
 
 ## Floorplan
 
@@ -341,6 +427,8 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 13 | 1764508, with the regions | placer estimates 116.2, 128.3, 120.6, 126.0 | not read | the machine was shut down while seed 2 was routing; seeds 1, 3 and 4 had written their summaries, which were lost with the build folder before they were read. No figure of this run is used |
 | 14 | 7bd8078 (release 1.0), with the regions, in `make full` | 156.3, stopped, 138.7, 132.6 | all met on seeds 1, 3 and 4, no hold violation | release rule met, crossing check passing on the three routed seeds. Seed 2 stopped in the annealer's refinement; per-seed time limit added (df6b19b) |
 | 15 to 20 | 360f88b, fec5f5f, 1f3ceb3, N = 64 and 70 | see section Runs After Release 1.0 | | seed 2 hang traced to a block RAM outside its region; block RAM boxes (1f3ceb3); reset synchronizer crossings over their bound on one seed of runs 17 to 20 |
+| 21 | 093348c with the reset controller, N = 64 | 130.6, 135.7, 117.4, 124.4 | all met, no hold violation | reset synchronizer arrivals at most 1.37 ns, crossing check passing on all four seeds; seeds 3 and 4 missed clk_sys on the I2C path (registered in 1114c97); seed 3 first stopped in place_resets, whose reach went from 6 to 20 tiles |
+| 22 | 384c520, N = 70, in `make full` | 146.7, 150.5, 145.7, 151.8 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 22) |
 
 Run 7:
 
