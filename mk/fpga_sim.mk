@@ -198,10 +198,11 @@ netlist-smoke: $(FPGA_NET_DIR)/Vtb_top
 # place and route reads. The testbench takes every parameter default of the
 # FPGA top level, the power-on count of 2^18 oscillator cycles included, and
 # the trigger period of the full-length run of the subsystem testbench.
-# The run takes one frame pair through about 100 ms of simulated time and
-# prints a progress line every NETLIST_FULL_PROGRESS_US of it, so a run
-# stopped by the time limit shows how far it got. NETLIST_FULL_ARGS passes
-# further plusargs, a planted fault for example.
+# The run takes one frame pair through 100 ms of simulated time and prints
+# a progress line every NETLIST_FULL_PROGRESS_US of it, so a run stopped by
+# the time limit shows how far it got. It took 6,795 s on the shared
+# machine, and the limit in seconds leaves about 85% above that.
+# NETLIST_FULL_ARGS passes further plusargs, a planted fault for example.
 NETLIST_FULL_DIR         := $(BUILD)/fpga_netlist_full
 NETLIST_FULL_SYNTH       := $(NETLIST_FULL_DIR)/top/synth
 NETLIST_FULL_LIMIT       ?= 12600
@@ -261,7 +262,7 @@ $(NETLIST_FULL_DIR)/Vtb_top: $(NETLIST_FULL_DIR)/netlist.v $(NETLIST_FULL_DIR)/p
 	  -I$(@D)/cells -y sim/primitives -y tests/fpga/models $(@D)/cells/cells_sim.v $(@D)/netlist.v \
 	  tests/models/sdram_model.sv tests/fpga/netlist/tb_netlist.svh $(FPGA_SIM_TBS) $(FPGA_SIM_CPP:%=$(CURDIR)/%) \
 	  > $(@D)/build.log 2>&1 || { grep -E "%Error|error" $(@D)/build.log | head -20; exit 1; }; \
-	echo "built in $$(( $$(date +%s) - start )) s"
+	echo "built in $$(( $$(date +%s) - start )) s"; touch $@
 
 # A run that the time limit stops has no verdict, and its last progress
 # line is shown.
@@ -276,7 +277,8 @@ netlist-full: $(NETLIST_FULL_DIR)/Vtb_top
 	verdict=$$(grep -E "^(PASS|FAIL)" $(NETLIST_FULL_LOG) | tail -1); \
 	if [ -z "$$verdict" ]; then \
 	  echo "FAIL: no verdict within $(NETLIST_FULL_LIMIT) s, last progress:"; \
-	  grep " us: progress: " $(NETLIST_FULL_LOG) | tail -1; \
+	  grep " us: progress: " $(NETLIST_FULL_LOG) | tail -1 | grep . \
+	    || echo "none, less than $(NETLIST_FULL_PROGRESS_US) us simulated"; \
 	  exit 1; \
 	fi; \
 	test $$code -eq 0 && test "$$verdict" = PASS

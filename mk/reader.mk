@@ -57,3 +57,25 @@ test-reader-trace-top:
 	$(call tbtop_lock,small)
 	$(READER_PYTHON) tests/host/trace_end_to_end.py --binary $(TBTOP_DIR)/small/Vtb_top --model $(MODEL_TOOL) \
 	  --scenes $(reader_list) --work $(READER_DIR)/trace_top
+
+# ---------------------------------------------------------------------------
+# Full-size capture
+# ---------------------------------------------------------------------------
+
+# Scenario main of the full-size build at the product's range, sensors at
+# 80 MHz as in full-top, read back and compared with the model. The
+# forwarded pairs step through every scene, high_range included, so the
+# reader must decode disparities of 256 and more.
+FULL_RUNS += test-reader-full
+
+.PHONY: test-reader-full
+
+test-reader-full:
+	@echo "coarse range $(COARSE_RANGE)"
+	@$(MAKE) --no-print-directory $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
+	$(reader_model)
+	$(call tbtop_lock,full)
+	$(READER_PYTHON) tests/host/end_to_end.py --binary $(TBTOP_DIR)/full/Vtb_top --model $(MODEL_TOOL) \
+	  --scenes $(subst $(subst x, ,x),$(reader_comma),$(strip $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%))) \
+	  --work $(READER_DIR)/full --triggers 10 --timeout 5400 --min-high 1 \
+	  --plusargs "+pclk_l_ps=12505 +pclk_r_ps=12495"

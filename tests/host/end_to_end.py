@@ -35,11 +35,13 @@ def write_pgm(path, image):
         out.write(image.astype(np.uint8).tobytes())
 
 
-# The testbench's pair of a count in its first epoch: scene count modulo the
-# number of scenes, rows rolled up by 5 for every pass through the list
+# The testbench's pair of a count in its first epoch: scene count / 2 modulo
+# the number of scenes, rows rolled up by 5 for every pass through the list
+# and by 2 more for an odd count
 def scene_pair(scenes, count, height):
-    left, right = scenes[count % len(scenes)]
-    roll = (count // len(scenes)) * 5 % height
+    step = count // 2
+    left, right = scenes[step % len(scenes)]
+    roll = ((step // len(scenes)) * 5 + (count & 1) * 2) % height
     return np.roll(left, -roll, axis=0), np.roll(right, -roll, axis=0)
 
 
@@ -63,6 +65,10 @@ def main():
     parser.add_argument("--scenes", required=True, help="scene folders, comma-separated, in +scenes order")
     parser.add_argument("--work", required=True)
     parser.add_argument("--triggers", type=int, default=14)
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds for the testbench run")
+    parser.add_argument("--plusargs", default="", help="further testbench plusargs, space-separated")
+    parser.add_argument("--min-high", type=int, default=0,
+                        help="valid disparities of 256 or more that the compared frames must hold")
     args = parser.parse_args()
 
     for tool in (args.binary, args.model):
@@ -83,8 +89,8 @@ def main():
     log_path = os.path.join(args.work, "main.log")
     with open(log_path, "w") as log:
         run = subprocess.run([args.binary, "+scenario=main", f"+triggers={args.triggers}",
-                              "+scenes=" + ",".join(folders), f"+pcap={capture}"],
-                             stdout=log, stderr=subprocess.STDOUT, timeout=1800)
+                              "+scenes=" + ",".join(folders), f"+pcap={capture}"] + args.plusargs.split(),
+                             stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
     with open(log_path) as log:
         lines = log.read().splitlines()
     verdicts = [line for line in lines if re.match(r"^(PASS|FAIL)", line)]
@@ -139,6 +145,7 @@ def main():
 
     # Model on the same pairs
     compared = 0
+    high = 0
     for row in frames:
         if row["outcome"] != "complete":
             continue
@@ -159,6 +166,7 @@ def main():
         images = {field: read_pgm(f"{base}_{field}.pgm")[0] for field in ("disparity", "valid", "reason")}
         for text in differences(f"frame {count}", expected, images):
             fail(text)
+        high += int(((images["disparity"] >= 256) & (images["valid"] == 255)).sum())
         compared += 1
 
         # One flipped bit must be found, or the comparison proves nothing
@@ -172,6 +180,9 @@ def main():
 
     print(f"compared: {compared} frames of {width} x {height} with the model, bit for bit in disparity, "
           f"validity and reason")
+    print(f"high range: {high} valid disparities of 256 or more read back, at least {args.min_high} required")
+    if high < args.min_high:
+        fail(f"{high} valid disparities of 256 or more, at least {args.min_high} required")
     if compared == 0:
         fail("no frame compared")
     print("PASS" if failures == 0 else f"FAIL: {failures} problems")

@@ -112,13 +112,15 @@ const Pair &PairSource::pair(uint64_t key)
     return cache_[key] = kind_ == "scenes" ? from_scene(key) : generate(key);
 }
 
-// Rolling the rows by the count makes every pair differ while both eyes
-// keep the scene's disparities.
+// Two consecutive counts share a scene, so that the forwarded pairs (every
+// second count) step through the whole list. Rolling the rows makes every
+// pair differ while both eyes keep the scene's disparities.
 Pair PairSource::from_scene(uint64_t key) const
 {
     uint32_t count = uint32_t(key) + 7 * uint32_t(key >> 32);
-    const Pair &scene = scenes_[count % scenes_.size()];
-    int roll = int((count / scenes_.size()) * 5 % uint32_t(height_));
+    uint32_t step = count >> 1;
+    const Pair &scene = scenes_[step % scenes_.size()];
+    int roll = int(((step / scenes_.size()) * 5 + (count & 1) * 2) % uint32_t(height_));
     Pair pair{hussar::Image(width_, height_), hussar::Image(width_, height_)};
     for (int y = 0; y < height_; y++)
         for (int x = 0; x < width_; x++) {

@@ -105,9 +105,10 @@ table were run on the same build.
 
 | Case | Result |
 |---|---|
-| time limit of 60 s | exit 124, "FAIL: no verdict within 60 s" and the last progress line, at 800 us |
+| time limit of 60 s | exit 124, "FAIL: no verdict within 60 s" and "none, less than 1000 us simulated" |
+| time limit of 120 s | exit 124, "FAIL: no verdict within 120 s" and the progress line of 1,000 us |
 | `+limit_us=300` | "FAIL: time limit" from the testbench after 22 s |
-| `+perturb=row`, the tenth data packet dropped | PLANTED_ROW_RESULT |
+| `+perturb=row`, the tenth data packet dropped | "frame 1 sent row 5 segment 0, expected row 4 segment 1" at 51,777.145 us, no frame forwarded, "FAIL: 1592 errors" at 110,495 us after 7,342 s |
 
 ## Four-State Run
 
