@@ -75,7 +75,9 @@ top-level run with and without the trace at 50 MB/s, testbench line
 coverage of at least 90% in each unit with toggle coverage reported, the netlist smoke test (the synthesized FPGA top level at the short
 frame size on the testbench of its pins), the same testbench on the netlist
 that place and route reads, with one pair of 1280x800 frames from the sensor
-pins to the RGMII pins compared word for word with the model, out-of-context
+pins to the RGMII pins compared word for word with the model, the host reader
+on the capture of the full-length run, which must hold disparities of 256 and
+more (test-reader-full), out-of-context
 timing of every unit, and place and route of the whole design with the
 bitstream pack.
 

@@ -80,8 +80,8 @@ Commit 384c520 (VERSION 0x00030200, design 2.0, map revision 3) is the
 design at N = 70 with the reset controller of specification section 2.2
 and the registered I2C step. `make full` ran on a clean clone of it (run 22
 of the run record Whole Design on the LFE5U-85F). NETLIST_FULL_RESULT
-Release 2.0 is not declared yet, because two items of the range change are
-open (Open table). Release 1.0 is commit 7bd8078 (N = 64); its figures are
+Release 2.0 is not declared yet (Open table). Release 1.0 is commit 7bd8078
+(N = 64); its figures are
 kept in runs/ under that commit.
 
 | Target | Figure | Run, commit |
@@ -95,6 +95,7 @@ kept in runs/ under that commit.
 | whole subsystem end to end against the model on short frames | 45 scenarios, among them lock glitches, lock loss, board reset pulses and a host reset of every domain with frames, packets and the trace running, other own network addresses, a full ARP queue, trace windows at other addresses and changing status counters; 21 planted testbench faults caught | CI, runs/tbtop.md, 384c520 |
 | full-length run at 1280x800 and N = 70, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload; SDRAM efficiency 78.9% of busy cycles | full-top, 384c520 |
 | full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, 7,168,000 words equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 79.9% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 384c520 |
+| full-length top-level run and the reader's end-to-end test on a capture with disparities of 256 or more | the forwarded pairs step through every scene since 3af3d85, so full-top forwards high_range; test-reader-full reads the 1280x800 capture of scenario main at N = 70 back with the host reader, 5 frames bit for bit equal to the model, 445,829 valid disparities of 256 or more, and the same check fails at the short frame, where none can occur; full-top on the same sources: 5,120,000 words equal | test-reader-full and full-top, 3af3d85 (run outside `make full`) |
 | testbench line coverage of 90% in each unit | 98.7% of 4,283 RTL lines; bridge 98.5%, common 98.3%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 174 of 175 bits toggled both ways; registers 83.4% of 25,136 bits (host 65.2%, net 70.0%, trace 59.5%, against 50.8%, 46.6% and 56.0% on 360f88b) | tbtop-coverage, 384c520, runs/coverage.md |
 | smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 384c520 |
 | the netlist that place and route reads, simulated | NETLIST_FULL_ROW | netlist-full, 384c520, runs/fpga-top-sim.md |
@@ -114,8 +115,7 @@ kept in runs/ under that commit.
 
 | Target | State | Reason, run |
 |---|---|---|
-| full-length top-level run and the reader's end-to-end test on a capture with disparities of 256 or more | not met: full-top forwards the pairs of odd trigger counts, and the testbench takes scene (count mod 8), so the forwarded frames never show high_range (scene 2); the reader's end-to-end tests run on short frames at N = 8 | the core and the model are checked above 255 at full size (full-core-scenes, full-accuracy) and in CI (test-core-wide-*), but not through the whole subsystem |
-| release 2.0 | VERSION names 2.0 in 384c520 and `make full` ran on it, but the row above is open | listed until the full-length run carries disparities of 256 or more |
+| release 2.0 | VERSION names 2.0 since 384c520, and `make full` ran on that commit (run 22). The full-length run with disparities of 256 and more and test-reader-full came with 3af3d85 and ran outside `make full`, so no `make full` has yet run on a commit that holds every check of the release | a release needs every run of `make full` on its own commit from a clean checkout |
 | margin of a third on each clock in the whole design | clk_sys 16.6% to 21.4% on the four seeds of run 22, clk_tx 11.6% on seed 1, where the worst clk_tx paths are the fan-out of the clk_tx reset synchronizer (1 LUT, 6.5 to 7.0 ns) and a register target's request (7.17 ns) | runs/full-pnr.md run 22 |
 
 ### Logic by unit
@@ -143,11 +143,6 @@ the specification derives the matchers' cost. The routed design holds
 
 ### Known issues
 
-- The full-length top-level runs forward the pairs of odd trigger counts,
-  and the testbench shows scene (count mod 8), so no forwarded frame of
-  full-top or full-top-trace carries the high_range scene, and the reader's
-  end-to-end tests run on short frames at N = 8. Disparities of 256 and
-  more are checked in the core, the model and the accuracy runs only.
 - The FPGA to host direction of the USB bridge carries at most 30 MB/s,
   because WR# leaves from an output register and TXE# arrives too late to
   decide the next edge (interface section 4.1). Trace readback of the whole

@@ -730,3 +730,35 @@ clock stops of the testbench, which the specification treats as an absent
 clock. The toggle coverage that the line coverage report now also gives was
 not examined here. The clk_sys reset of section 12.2 happened a quarter into
 a read only, and the ARM likewise.
+
+## 13 Reset Scenarios, Register Fields and the Full-Size Capture
+
+Ten scenarios were added on commit 1f89a48, all passing in CI: the four
+reset scenarios of specification section 2.2 (reset_lock_glitch,
+reset_lock_loss, reset_board_pulse, reset_host_traffic) and the six
+register scenarios of the coverage record, section 7. Each was seen failing
+on a one-line change to a copy of the RTL. The reset scenarios measured the
+release stages 4 clk_osc cycles apart (core 4, tx and rx 8, pixel clocks 12
+and usb 16 cycles after stage 0), no domain moving on lock glitches and
+board pulses of 20 and 31 cycles, every domain reset 36 cycles after a
+longer one, and a first pair written whole and forwarded after every host
+reset.
+
+Until commit 3af3d85 the testbench took scene (count mod 8) for the pair of
+a trigger count, so the forwarded pairs, which have odd counts, never showed
+scenes 0, 2, 4 and 6, and the full-length run never carried high_range.
+Two consecutive counts now share a scene, with rows rolled by 2 more for the
+odd count, so the forwarded pairs step through the whole list. On the
+sources of 3af3d85 (run outside `make full`) the runs gave the following
+figures.
+
+| Run | Result |
+|---|---|
+| full-top, N = 70 | 5 frames at 30.00 frames a second, 5,120,000 words equal to the model, 523.1 Mb/s on the wire, 491.5 Mb/s of payload, 1,321 s |
+| full-top-trace, N = 70 | 7 frames, 7,168,000 words equal, all SDRAM clients 233.9 MB/s (66.8%), efficiency 79.9%, 399,200 trace words read back in 53.2 ms, 1,710 s |
+| test-reader-full | 5 frames of 1280 x 800 rebuilt by the host reader from the capture, bit for bit equal to the model, 445,829 valid disparities of 256 or more, 1,350 s |
+
+test-reader-full fails when the capture holds no valid disparity of 256 or
+more. The same script at the short frame (N = 8, where none can occur) with
+`--min-high 1` failed with "0 valid disparities of 256 or more, at least 1
+required".
