@@ -108,7 +108,7 @@ the seed, and coarse candidates from 0 to N inclusive.
 
 <!-- accuracy.py results: begin -->
 
-Run at commit 7bd8078 with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md --block results`, coarse disparity count 64, image size as in the scene file.
+Run at commit 384c520 with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md --block results --source 384c520`, coarse disparity count 64, image size as in the scene file.
 
 The scores of the scenes are given in the following table.
 
@@ -116,6 +116,7 @@ The scores of the scenes are given in the following table.
 |---------------|---------|----------|---------|--------|------------|
 | fronto        | 993,600 | 3.0%     | 963,429 | 96.96% | yes        |
 | full_range    | 934,278 | 8.8%     | 898,340 | 96.15% | yes        |
+| high_range    | 766,310 | 25.2%    | 260,131 | 33.95% | no         |
 | layers        | 928,819 | 9.3%     | 893,802 | 96.23% | yes        |
 | left_edge     | 912,746 | 10.9%    | 885,402 | 97.00% | yes        |
 | low_contrast  | 990,000 | 3.3%     | 956,223 | 96.59% | yes        |
@@ -124,27 +125,29 @@ The scores of the scenes are given in the following table.
 
 The misses are counted by cause in the following table. Invalid pixels are listed by reason code and wrong valid pixels by the size of the error in disparities.
 
-| Scene         | Misses | no candidate | out of view | left-right | median | wrong 1 to 2 | wrong 2 to 4 | wrong 4 to 16 | wrong over 16 |
-|---------------|--------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
-| fronto        | 30,171 | 0            | 0           | 26,152     | 3,540  | 308          | 88           | 59            | 24            |
-| full_range    | 35,938 | 0            | 0           | 34,114     | 1,226  | 284          | 24           | 53            | 237           |
-| layers        | 35,017 | 0            | 0           | 32,251     | 1,398  | 159          | 64           | 85            | 1,060         |
-| left_edge     | 27,344 | 0            | 0           | 24,618     | 1,837  | 200          | 40           | 59            | 590           |
-| low_contrast  | 33,777 | 0            | 0           | 30,013     | 2,060  | 1,024        | 60           | 127           | 493           |
-| slanted       | 18,514 | 0            | 0           | 17,198     | 1,030  | 154          | 46           | 30            | 56            |
-| small_objects | 32,249 | 0            | 0           | 28,507     | 2,275  | 313          | 52           | 62            | 1,040         |
+| Scene         | Misses  | no candidate | out of view | left-right | median | wrong 1 to 2 | wrong 2 to 4 | wrong 4 to 16 | wrong over 16 |
+|---------------|---------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
+| fronto        | 30,171  | 0            | 0           | 26,152     | 3,540  | 308          | 88           | 59            | 24            |
+| full_range    | 35,938  | 0            | 0           | 34,114     | 1,226  | 284          | 24           | 53            | 237           |
+| high_range    | 506,179 | 0            | 0           | 429,408    | 23,298 | 255          | 162          | 3,251         | 49,805        |
+| layers        | 35,017  | 0            | 0           | 32,251     | 1,398  | 159          | 64           | 85            | 1,060         |
+| left_edge     | 27,344  | 0            | 0           | 24,618     | 1,837  | 200          | 40           | 59            | 590           |
+| low_contrast  | 33,777  | 0            | 0           | 30,013     | 2,060  | 1,024        | 60           | 127           | 493           |
+| slanted       | 18,514  | 0            | 0           | 17,198     | 1,030  | 154          | 46           | 30            | 56            |
+| small_objects | 32,249  | 0            | 0           | 28,507     | 2,275  | 313          | 52           | 62            | 1,040         |
 
 The misses are placed in the following table, with a reach of 12 pixels from a layer border or an image edge. Each figure is the share of the pixels of that kind that are missed.
 
-| Scene         | layer border              | image edge              | elsewhere                |
-|---------------|---------------------------|-------------------------|--------------------------|
-| fronto        | 0 of 0                    | 5,816 of 48,432 (12.0%) | 24,355 of 945,168 (2.6%) |
-| full_range    | 8,632 of 26,776 (32.2%)   | 6,230 of 48,646 (12.8%) | 21,076 of 858,856 (2.5%) |
-| layers        | 25,066 of 122,172 (20.5%) | 1,175 of 46,848 (2.5%)  | 8,776 of 759,799 (1.2%)  |
-| left_edge     | 9,634 of 35,852 (26.9%)   | 5,544 of 47,268 (11.7%) | 12,166 of 829,626 (1.5%) |
-| low_contrast  | 11,277 of 48,876 (23.1%)  | 2,600 of 48,744 (5.3%)  | 19,900 of 892,380 (2.2%) |
-| slanted       | 0 of 0                    | 5,278 of 48,296 (10.9%) | 13,236 of 928,679 (1.4%) |
-| small_objects | 13,729 of 57,826 (23.7%)  | 2,520 of 48,594 (5.2%)  | 16,000 of 876,965 (1.8%) |
+| Scene         | layer border              | image edge              | elsewhere                  |
+|---------------|---------------------------|-------------------------|----------------------------|
+| fronto        | 0 of 0                    | 5,816 of 48,432 (12.0%) | 24,355 of 945,168 (2.6%)   |
+| full_range    | 8,632 of 26,776 (32.2%)   | 6,230 of 48,646 (12.8%) | 21,076 of 858,856 (2.5%)   |
+| high_range    | 66,280 of 101,679 (65.2%) | 9,580 of 46,637 (20.5%) | 430,319 of 617,994 (69.6%) |
+| layers        | 25,066 of 122,172 (20.5%) | 1,175 of 46,848 (2.5%)  | 8,776 of 759,799 (1.2%)    |
+| left_edge     | 9,634 of 35,852 (26.9%)   | 5,544 of 47,268 (11.7%) | 12,166 of 829,626 (1.5%)   |
+| low_contrast  | 11,277 of 48,876 (23.1%)  | 2,600 of 48,744 (5.3%)  | 19,900 of 892,380 (2.2%)   |
+| slanted       | 0 of 0                    | 5,278 of 48,296 (10.9%) | 13,236 of 928,679 (1.4%)   |
+| small_objects | 13,729 of 57,826 (23.7%)  | 2,520 of 48,594 (5.2%)  | 16,000 of 876,965 (1.8%)   |
 
 The scores of the layers and the share of level pixels whose disparity lies within one disparity of that level's truth are given in the following table. Layers that each cover less than 1% of the image are merged into one row.
 
@@ -155,6 +158,11 @@ The scores of the layers and the share of level pixels whose disparity lies with
 | full_range    | plane             | 0.0 to 254.9   | 857,278 | 96.8% | 90.4%         | 96.6%      |
 | full_range    | near              | 255.0 to 255.0 | 77,000  | 89.2% | 93.0%         | 80.8%      |
 | full_range    | all               |                | 934,278 | 96.2% | 90.6%         | 95.3%      |
+| high_range    | background        | 30.0 to 46.0   | 284,150 | 91.5% | 89.1%         | 93.7%      |
+| high_range    | wall              | 279.0 to 279.0 | 129,960 | 0.0%  | 0.0%          | 0.0%       |
+| high_range    | ramp              | 256.0 to 278.9 | 307,400 | 0.0%  | 9.7%          | 0.0%       |
+| high_range    | disc              | 268.0 to 268.0 | 44,800  | 0.0%  | 0.0%          | 0.0%       |
+| high_range    | all               |                | 766,310 | 33.9% | 36.8%         | 34.7%      |
 | layers        | background        | 12.0 to 12.0   | 509,013 | 97.6% | 98.1%         | 98.2%      |
 | layers        | panel             | 46.5 to 51.5   | 131,600 | 91.8% | 88.8%         | 93.0%      |
 | layers        | box               | 80.0 to 80.0   | 177,085 | 98.6% | 98.5%         | 99.1%      |
@@ -179,7 +187,7 @@ The scores of the layers and the share of level pixels whose disparity lies with
 
 <!-- accuracy.py results-70: begin -->
 
-Run at commit 7bd8078-dirty with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy_70 --coarse-disp 70 --jobs 3 --record runs/accuracy.md --block results-70`, coarse disparity count 70, image size as in the scene file.
+Run at commit 384c520 with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy_70 --coarse-disp 70 --jobs 3 --record runs/accuracy.md --block results-70 --source 384c520`, coarse disparity count 70, image size as in the scene file.
 
 The scores of the scenes are given in the following table.
 
@@ -187,6 +195,7 @@ The scores of the scenes are given in the following table.
 |---------------|---------|----------|---------|--------|------------|
 | fronto        | 993,600 | 3.0%     | 962,317 | 96.85% | yes        |
 | full_range    | 934,278 | 8.8%     | 902,174 | 96.56% | yes        |
+| high_range    | 766,310 | 25.2%    | 703,770 | 91.84% | yes        |
 | layers        | 928,819 | 9.3%     | 893,123 | 96.16% | yes        |
 | left_edge     | 912,746 | 10.9%    | 884,921 | 96.95% | yes        |
 | low_contrast  | 990,000 | 3.3%     | 955,813 | 96.55% | yes        |
@@ -199,6 +208,7 @@ The misses are counted by cause in the following table. Invalid pixels are liste
 |---------------|--------|--------------|-------------|------------|--------|--------------|--------------|---------------|---------------|
 | fronto        | 31,283 | 0            | 0           | 27,244     | 3,562  | 308          | 88           | 56            | 25            |
 | full_range    | 32,104 | 0            | 0           | 30,428     | 1,081  | 287          | 25           | 30            | 253           |
+| high_range    | 62,540 | 0            | 0           | 57,680     | 2,753  | 141          | 35           | 236           | 1,695         |
 | layers        | 35,696 | 0            | 0           | 32,995     | 1,373  | 152          | 55           | 77            | 1,044         |
 | left_edge     | 27,825 | 0            | 0           | 25,112     | 1,831  | 195          | 39           | 53            | 595           |
 | low_contrast  | 34,187 | 0            | 0           | 30,456     | 2,047  | 1,024        | 61           | 126           | 473           |
@@ -211,6 +221,7 @@ The misses are placed in the following table, with a reach of 12 pixels from a l
 |---------------|---------------------------|-------------------------|--------------------------|
 | fronto        | 0 of 0                    | 5,922 of 48,432 (12.2%) | 25,361 of 945,168 (2.7%) |
 | full_range    | 7,311 of 26,776 (27.3%)   | 6,240 of 48,646 (12.8%) | 18,553 of 858,856 (2.2%) |
+| high_range    | 33,083 of 101,679 (32.5%) | 8,450 of 46,637 (18.1%) | 21,007 of 617,994 (3.4%) |
 | layers        | 25,411 of 122,172 (20.8%) | 1,194 of 46,848 (2.5%)  | 9,091 of 759,799 (1.2%)  |
 | left_edge     | 9,624 of 35,852 (26.8%)   | 5,631 of 47,268 (11.9%) | 12,570 of 829,626 (1.5%) |
 | low_contrast  | 11,438 of 48,876 (23.4%)  | 2,770 of 48,744 (5.7%)  | 19,979 of 892,380 (2.2%) |
@@ -226,6 +237,11 @@ The scores of the layers and the share of level pixels whose disparity lies with
 | full_range    | plane             | 0.0 to 254.9   | 857,278 | 96.8% | 90.1%         | 96.5%      |
 | full_range    | near              | 255.0 to 255.0 | 77,000  | 94.4% | 92.9%         | 91.2%      |
 | full_range    | all               |                | 934,278 | 96.6% | 90.3%         | 96.1%      |
+| high_range    | background        | 30.0 to 46.0   | 284,150 | 90.4% | 88.7%         | 92.9%      |
+| high_range    | wall              | 279.0 to 279.0 | 129,960 | 88.9% | 92.5%         | 81.2%      |
+| high_range    | ramp              | 256.0 to 278.9 | 307,400 | 93.9% | 90.3%         | 94.4%      |
+| high_range    | disc              | 268.0 to 268.0 | 44,800  | 95.1% | 97.2%         | 96.6%      |
+| high_range    | all               |                | 766,310 | 91.8% | 90.5%         | 91.7%      |
 | layers        | background        | 12.0 to 12.0   | 509,013 | 97.6% | 98.1%         | 98.2%      |
 | layers        | panel             | 46.5 to 51.5   | 131,600 | 91.5% | 88.6%         | 92.9%      |
 | layers        | box               | 80.0 to 80.0   | 177,085 | 98.6% | 98.5%         | 99.1%      |
