@@ -79,10 +79,14 @@ record in `runs/` and the commit of the sources it was made from.
 Commit 384c520 (VERSION 0x00030200, design 2.0, map revision 3) is the
 design at N = 70 with the reset controller of specification section 2.2
 and the registered I2C step. `make full` ran on a clean clone of it (run 22
-of the run record Whole Design on the LFE5U-85F). NETLIST_FULL_RESULT
+of the run record Whole Design on the LFE5U-85F). All 24 runs passed in
+8,770 s, the time of the full-size netlist run with its synthesis, build
+and 7,044 s of simulation. Commit 3af3d85 changes only the testbench's
+scene order and adds the full-size reader check, so the hardware figures
+of 384c520 hold for it.
+
 Release 2.0 is not declared yet (Open table). Release 1.0 is commit 7bd8078
-(N = 64); its figures are
-kept in runs/ under that commit.
+(N = 64), and its figures are kept in runs/ under that commit.
 
 | Target | Figure | Run, commit |
 |---|---|---|
@@ -98,7 +102,7 @@ kept in runs/ under that commit.
 | full-length top-level run and the reader's end-to-end test on a capture with disparities of 256 or more | the forwarded pairs step through every scene since 3af3d85, so full-top forwards high_range; test-reader-full reads the 1280x800 capture of scenario main at N = 70 back with the host reader, 5 frames bit for bit equal to the model, 445,829 valid disparities of 256 or more, and the same check fails at the short frame, where none can occur; full-top on the same sources: 5,120,000 words equal | test-reader-full and full-top, 3af3d85 (run outside `make full`) |
 | testbench line coverage of 90% in each unit | 98.7% of 4,283 RTL lines; bridge 98.5%, common 98.3%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 174 of 175 bits toggled both ways; registers 83.4% of 25,136 bits (host 65.2%, net 70.0%, trace 59.5%, against 50.8%, 46.6% and 56.0% on 360f88b) | tbtop-coverage, 384c520, runs/coverage.md |
 | smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 384c520 |
-| the netlist that place and route reads, simulated | NETLIST_FULL_ROW | netlist-full, 384c520, runs/fpga-top-sim.md |
+| the netlist that place and route reads, simulated | the full-size netlist of synth-top at N = 70 (91,217 cells, 41,167 LUT4, 126 DP16KD, power-on count of 2^18 oscillator cycles) forwards one 1280x800 frame pair from the sensor pins to the RGMII pins, all 1,024,000 words equal to the model; 100.2 ms simulated in 7,044 s after 869 s of Verilator build | netlist-full, 384c520, runs/fpga-top-sim.md |
 | four-state run of the FPGA top with its data pins driven | Icarus, from power-on through the staged reset release: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 384c520, runs/fpga-top-sim.md |
 | the range that a bitstream carries is readable | RANGE (0x0024) reads 0x01170046 (70 and 279), checked against the built parameter in tb_top_register_map and seen failing on a wrong value (tbtop-mutant-range-top); the reader decodes 9 bits and checks the range | CI and make full, 384c520 |
 | core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 384c520 |
@@ -109,7 +113,7 @@ kept in runs/ under that commit.
 | host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets, the coarse range; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 384c520 |
 | hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 384c520 |
 | planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 384c520 |
-| CI on a clean checkout with an empty HOME, within about twenty minutes | 142 checks passed, none failed, in 1,286 s (21 min 26 s), run beside `make full` with its eight jobs; the longest checks are the planted faults and whole-design synthesis | .ci/run, 384c520 |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 142 checks passed, none failed, in 809 s (13 min 29 s) on 3af3d85 beside the netlist run of `make full`; 1,286 s on 384c520 beside all eight jobs of `make full`; the longest checks are the planted faults (655 s), whole-design synthesis and tb_top_checks | .ci/run, 3af3d85 and 384c520 |
 
 ### Open
 

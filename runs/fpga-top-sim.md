@@ -110,6 +110,14 @@ table were run on the same build.
 | `+limit_us=300` | "FAIL: time limit" from the testbench after 22 s |
 | `+perturb=row`, the tenth data packet dropped | "frame 1 sent row 5 segment 0, expected row 4 segment 1" at 51,777.145 us, no frame forwarded, "FAIL: 1592 errors" at 110,495 us after 7,342 s |
 
+In `make full` on commit 384c520 (run 22 of the run record Whole Design on
+the LFE5U-85F), with N = 70 and the reset controller of specification
+section 2.2, the netlist had 91,217 cells (41,167 LUT4, 41,519 TRELLIS_FF,
+126 DP16KD). Frame 1 was forwarded at 83,561.201 us with all 1,024,000
+words equal to the model, and the run ended at 100,240.521 us after 7,044
+s of simulation and 869 s of Verilator build, beside the other runs of
+`make full`. The target took 8,770 s in all, within its limit of 14,700 s.
+
 ## Four-State Run
 
 The four-state run uses its own pin drivers in `tests/fpga/xcheck`, because

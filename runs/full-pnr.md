@@ -256,7 +256,8 @@ registered I2C step of 1114c97. The netlist holds 66,047 LUTs, 41,351
 flip-flops and 126 block RAMs. Every seed met every clock with no hold
 violation, and the crossing check passed on all four, so `full-pnr`
 reported "release rule met: every clock on seed 1 and 3 other seeds,
-crossing check passing" in 2,847 s.
+crossing check passing" in 2,847 s. All 24 runs of `make full` passed, in
+8,770 s.
 
 | Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
