@@ -56,7 +56,7 @@ Test command (CI):
 | `make test` | unit tests, testbenches against the model, planted faults |
 | `make synth` | unit and whole-design synthesis, packing, clock check |
 | `make model` | Murphi models of the slot table (rumur, outside CI) |
-| `make full` | full-size runs at the coarse range `COARSE_RANGE` (70 by default): accuracy at 64 and 70, core on every scene, full-length top level with and without the trace, line coverage, netlist smoke test, the full-size netlist of place and route through one frame pair, out-of-context timing, place and route of four seeds with the crossing check |
+| `make full` | full-size runs at the coarse range `COARSE_RANGE` (70 by default): accuracy at 64 and 70, core on every scene, full-length top level with and without the trace, the host reader on a full-size capture, line coverage, netlist smoke test, the full-size netlist of place and route through one frame pair, out-of-context timing, place and route of four seeds with the crossing check |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit out of context |
 
 The coarse range of the build is the make variable `COARSE_RANGE`, N = 70 by
