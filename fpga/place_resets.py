@@ -58,25 +58,22 @@ def try_site(cell, bel):
     return False
 
 
+def tiles_around(tx, ty):
+    for distance in range(REACH + 1):
+        for dx in range(-distance, distance + 1):
+            for dy in range(-distance, distance + 1):
+                if max(abs(dx), abs(dy)) == distance:
+                    yield tx + dx, ty + dy
+
+
 lines = []
 for name, driver, users in sorted(pairs, key=lambda pair: pair[0]):
     targets = [location(user) for user in users]
     tx = round(sum(x for x, _ in targets) / len(targets))
     ty = round(sum(y for _, y in targets) / len(targets))
     before = location(driver)
-    moved = None
-    for distance in range(REACH + 1):
-        ring = [(tx + dx, ty + dy) for dx in range(-distance, distance + 1)
-                for dy in range(-distance, distance + 1) if max(abs(dx), abs(dy)) == distance]
-        for tile in ring:
-            for bel in flop_sites.get(tile, []):
-                if ctx.checkBelAvail(bel) and try_site(driver, bel):
-                    moved = tile
-                    break
-            if moved:
-                break
-        if moved:
-            break
+    moved = next((tile for tile in tiles_around(tx, ty) for bel in flop_sites.get(tile, [])
+                  if ctx.checkBelAvail(bel) and try_site(driver, bel)), None)
     if moved is None:
         raise RuntimeError(f"place_resets: no free flip-flop site within {REACH} tiles of {name} at {tx}, {ty}")
     lines.append(f"{name}: x {before[0]}, y {before[1]} -> x {moved[0]}, y {moved[1]}, "

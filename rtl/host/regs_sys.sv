@@ -321,7 +321,7 @@ module regs_sys
     // their compares were mapped to carry chains.
     localparam int READABLE = 24;
 
-    logic [OFFSET_BITS-1:0]    read_offset;
+    logic [3:0]                bank_index;
     logic                      read_write;
     logic [READABLE-1:0]       read_select;
     logic [READABLE-1:0][31:0] read_values;
@@ -330,31 +330,31 @@ module regs_sys
     logic                      read_counters;
     logic                      read_stats;
     logic                      read_bad;
-    wire [3:0]                 bank_index  = read_offset[3:0];
     wire                       count_in    = !(bank_index[3] && bank_index[2]);
     wire                       stat_in     = !bank_index[3] || bank_index[2:0] == 3'd0;
-    wire                       in_counters = read_offset[9:4] == 6'h01 && count_in;
-    wire                       in_stats    = read_offset[9:4] == 6'h02 && stat_in;
     wire [6:0]                 at          = offset[6:0];
     logic                      read_open;
     logic                      read_only;
-    logic                      read_table;
+    logic                      in_counters;
+    logic                      in_stats;
     wire [3:0]                 next_index  = offset[3:0];
     wire                       next_count  = offset[9:4] == 6'h01 && !(next_index[3] && next_index[2]);
     wire                       next_stat   = offset[9:4] == 6'h02 && (!next_index[3] || next_index[2:0] == 3'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_offset <= '0;
+            bank_index  <= '0;
             read_write  <= 1'b0;
             read_select <= '0;
             read_open   <= 1'b0;
             read_only   <= 1'b0;
-            read_table  <= 1'b0;
+            in_counters <= 1'b0;
+            in_stats    <= 1'b0;
         end else begin
-            read_offset <= offset;
+            bank_index  <= offset[3:0];
             read_write  <= write;
-            read_table  <= next_count || next_stat;
+            in_counters <= next_count;
+            in_stats    <= next_stat;
 
             // Offset class, decoded a cycle ahead of the error flag
             case (offset)
@@ -420,7 +420,7 @@ module regs_sys
         end else begin
             read_counters <= in_counters;
             read_stats    <= in_stats;
-            read_bad      <= !read_open && (read_write || !(read_only || read_table));
+            read_bad      <= !read_open && (read_write || !(read_only || in_counters || in_stats));
             count_read    <= count_in ? count[bank_index] : '0;
             stat_read     <= stat_in  ? stat[bank_index]  : '0;
             register_read <= register_value;
