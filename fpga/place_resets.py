@@ -6,7 +6,7 @@
 # not time the net from a reset request register in clk_osc to the reset
 # pins of its synchronizer, so it may stretch it across the device. Each
 # request register is moved to the free flip-flop site nearest to the first
-# stage of its synchronizer before routing.
+# stage of its synchronizer before routing, unless its own site is as near.
 
 import os
 import re
@@ -66,14 +66,28 @@ def tiles_around(tx, ty):
                     yield tx + dx, ty + dy
 
 
+# In a full region the nearest free site can lie farther out than the site
+# the placer chose, so no tile at or beyond the register's own distance is
+# searched.
+def nearest_site(driver, tx, ty):
+    before = location(driver)
+    distance = max(abs(before[0] - tx), abs(before[1] - ty))
+    for tile in tiles_around(tx, ty):
+        if max(abs(tile[0] - tx), abs(tile[1] - ty)) >= distance:
+            return before
+        for bel in flop_sites.get(tile, []):
+            if ctx.checkBelAvail(bel) and try_site(driver, bel):
+                return tile
+    return None
+
+
 lines = []
 for name, driver, users in sorted(pairs, key=lambda pair: pair[0]):
     targets = [location(user) for user in users]
     tx = round(sum(x for x, _ in targets) / len(targets))
     ty = round(sum(y for _, y in targets) / len(targets))
     before = location(driver)
-    moved = next((tile for tile in tiles_around(tx, ty) for bel in flop_sites.get(tile, [])
-                  if ctx.checkBelAvail(bel) and try_site(driver, bel)), None)
+    moved = nearest_site(driver, tx, ty)
     if moved is None:
         raise RuntimeError(f"place_resets: no free flip-flop site within {REACH} tiles of {name} at {tx}, {ty}")
     lines.append(f"{name}: x {before[0]}, y {before[1]} -> x {moved[0]}, y {moved[1]}, "

@@ -298,7 +298,9 @@ test-floorplan-edges:
 
 # The reset request move runs on the reset controller with a counter per
 # domain, placed and routed out of context. Every request register must
-# land within two tiles of its synchronizer. The bad case puts a gate
+# land within two tiles of its synchronizer and never farther from it than
+# the placer left it. The bad cases are a move away from the synchronizer
+# (tests/cases/place_resets/farther.txt) and a gate
 # between one request register and its synchronizer, which the script must
 # refuse.
 PLACE_RESETS := $(BUILD)/place-resets
@@ -311,13 +313,22 @@ place_resets_run = TMPDIR=/tmp yosys -q -l $(PLACE_RESETS)/$(1)-yosys.log -p "re
 	  --out-of-context --placer static --pre-route fpga/place_resets.py --quiet \
 	  -l $(PLACE_RESETS)/$(1)-nextpnr.log > $(PLACE_RESETS)/$(1).out 2>&1
 
+# Distance in tiles from the synchronizer, before and after the move
+place_resets_check = awk 'function abs(v) { return v < 0 ? -v : v } \
+	  function reach(x, y) { return abs(x - $$14) > abs(y - $$16) ? abs(x - $$14) : abs(y - $$16) } \
+	  { gsub(",", ""); if (reach($$8, $$10) > 2) { print "too far: " $$0; bad = 1 } \
+	    if (reach($$8, $$10) > reach($$3, $$5)) { print "farther than its own site: " $$0; bad = 1 } } \
+	  END { exit bad }' $(1)
+
 test-place-resets:
 	@rm -rf $(PLACE_RESETS); mkdir -p $(PLACE_RESETS)
 	$(call place_resets_run,committed,rtl/common/rst_ctrl.sv) || { tail -5 $(PLACE_RESETS)/committed.out; exit 1; }
 	@test $$(wc -l < $(PLACE_RESETS)/committed.txt) -eq 9 || { echo "place_resets: not 9 moves"; exit 1; }
-	@awk '{ gsub(",", ""); dx = $$8 - $$14; dy = $$10 - $$16; if (dx < 0) dx = -dx; if (dy < 0) dy = -dy; \
-	        if (dx > 2 || dy > 2) { print "too far: " $$0; bad = 1 } } END { exit bad }' $(PLACE_RESETS)/committed.txt
+	@$(call place_resets_check,$(PLACE_RESETS)/committed.txt)
 	@cat $(PLACE_RESETS)/committed.txt
+	@if $(call place_resets_check,tests/cases/place_resets/farther.txt) > $(PLACE_RESETS)/farther.out; then \
+	  echo "the distance check passed a move away from the synchronizer"; exit 1; fi
+	@grep -F "farther than its own site" $(PLACE_RESETS)/farther.out
 	sed 's/\.arst_n (!request)/.arst_n (!(request \&\& por_n))/' rtl/common/rst_ctrl.sv > $(PLACE_RESETS)/rst_ctrl_gate.sv
 	@! cmp -s $(PLACE_RESETS)/rst_ctrl_gate.sv rtl/common/rst_ctrl.sv || { echo "the gate expression changed nothing"; exit 1; }
 	@if $(call place_resets_run,gate,$(PLACE_RESETS)/rst_ctrl_gate.sv); then \
