@@ -70,8 +70,9 @@ pixel_ram  x 2-29, y 22-70
 ``fpga/place_resets.py`` runs in nextpnr after placement and before
 routing. It moves each of the nine reset request registers of section 2.2
 to the nearest flip-flop site that is free and legal beside the reset pins
-that it drives, within 20 tiles, and stops the run when a register is missing, drives anything
-other than reset pins, or finds no site. The placer does not time these
+that it drives, within 20 tiles. A register that the placer left at least as
+near stays where it is. The script stops the run when a register is missing,
+drives anything other than reset pins, or finds no site. The placer does not time these
 nets, because they cross from clk_osc, and left alone it placed the request
 logic by wire length between the oscillator pin at the top right and the
 synchronizers on both sides of the device, up to 8.43 ns from some of them.
