@@ -299,7 +299,8 @@ in the following table.
      - One build variable for the coarse range (COARSE_RANGE, 70 by
        default), passed to synthesis, the full-size top-level, core, model
        and accuracy runs, each printing its range. 64 stays buildable.
-     - ``make full`` at 70 on the release commit, lint-top-64 in CI
+     - ``make full`` at 70 on the release 2.0 commit (5daa49c, run 23 of
+       the run record Whole Design on the LFE5U-85F), lint-top-64 in CI
    * - C2
      - No simulation drives a disparity of 256 or more. Coarse candidates 65
        to 70, the upper seed clamps, bit 8 of the disparity and the reader's
@@ -310,7 +311,9 @@ in the following table.
      - the high_range scene in full-accuracy, full-model-scenes and
        full-core-scenes; test-core-wide-random, -edges, -abort and -reset
        (384x48 at 70, failing when no disparity of 256 or more is
-       produced); the high-range case of test-model-unit
+       produced); the high-range case of test-model-unit; full-top and
+       test-reader-full, whose forwarded pairs include high_range (445,829
+       valid disparities of 256 or more read back by the host reader)
    * - C3
      - VERSION and the packet formats carry no coarse range, so a capture
        of a 70-disparity build is compared with a model at 64.

@@ -76,74 +76,80 @@ record in `runs/` and the commit of the sources it was made from.
 
 ### Met
 
-Commit 384c520 (VERSION 0x00030200, design 2.0, map revision 3) is the
-design at N = 70 with the reset controller of specification section 2.2
-and the registered I2C step. `make full` ran on a clean clone of it (run 22
-of the run record Whole Design on the LFE5U-85F). All 24 runs passed in
-8,770 s, the time of the full-size netlist run with its synthesis, build
-and 7,044 s of simulation. Commit 3af3d85 changes only the testbench's
-scene order and adds the full-size reader check, so the hardware figures
-of 384c520 hold for it.
+Release 2.0 is commit 5daa49c (VERSION 0x00030200, design 2.0, map
+revision 3): the design at N = 70 with the reset controller of
+specification section 2.2 and the registered I2C step. `make full` ran on a
+clean clone of it (run 23 of the run record Whole Design on the LFE5U-85F),
+and all 25 runs passed in 8,061 s, the time of the full-size netlist run
+with its synthesis, build and 6,893 s of simulation. Every figure of the
+following table comes from that run unless the row names another commit.
+The commits after 5daa49c change the placement script of the reset request
+registers and its test (run 24) and the records, not the RTL.
 
-Release 2.0 is not declared yet (Open table). Release 1.0 is commit 7bd8078
-(N = 64), and its figures are kept in runs/ under that commit.
+Release 1.0 is commit 7bd8078 (N = 64), and its figures are kept in runs/
+under that commit. Run 22 (`make full` on 384c520) is the last run before
+the release and is kept in the same records.
 
 | Target | Figure | Run, commit |
 |---|---|---|
-| every clock met, no hold violation, on the committed seed and one other | all four seeds at N = 70 (66,047 LUTs) meet every clock with no hold violation: clk_sys 146.7, 150.5, 145.7, 151.8 MHz against 125; clk_tx 139.5, 163.9, 152.3, 145.5; clk_core 90.9, 96.5, 89.5, 86.8 against 50; clk_usb 81.1, 79.7, 81.9, 71.2 against 60; pixel clocks 145.1 to 179.3 against 80; clk_rx 145.0 to 158.5 | runs/full-pnr.md run 22, 384c520 |
-| clock crossings listed, synchronized and bounded in the routed delays | 118 crossings between 35 pairs of clocks, 0 failures, on all four seeds; every reset synchronizer reached in 0.66 to 1.16 ns against its bound of one destination period (8.00 ns and more), against up to 8.43 ns before the reset redesign | runs/crossings.md, run 22, 384c520 |
-| no combinational term of asynchronous inputs at a reset, every domain's request from a register | PLL lock and board_rst_n synchronized and filtered in clk_osc (lock loss 32 cycles, lock stable 256, board pulse 32), one request register per domain moved beside its synchronizer before routing (at most 5 tiles away on run 22), release in five stages with usb last | tb_top_reset_lock_glitch, _lock_loss, _board_pulse, _host_traffic, test-cdc-sync, test-place-resets; runs/full-pnr.md runs 21 and 22 |
-| no clk_sys path of the I2C master or register file over about eight LUT levels | the I2C phase decision from 10 LUT levels to 7 in the whole design; the worst ten clk_sys paths of every seed of run 22 have at most 7 LUTs, and the worst ten clk_tx paths at most 7 | runs/ooc-peripherals.md, runs/full-pnr.md run 22, 1114c97 and 384c520 |
-| model accuracy, 90% of non-occluded pixels within one disparity | at N = 70: 91.84% (high_range, surfaces 256 to 279) to 98.06% on all eight scenes; at N = 64: 96.15% to 98.10% on the seven scenes within its range, high_range listed beyond it (33.95%) | full-accuracy, runs/accuracy.md, 384c520 |
-| core output equals the model | every word on all eight scenes at 1280x800 and N = 70 (full-core-scenes); the model at N = 64 and 70 equals the committed outputs on every scene (full-model-scenes, 16 comparisons); a core configuration of 384x48 at N = 70 produces up to 13,177 words of disparity 256 or more per run in CI | make full and CI, 384c520 |
-| whole subsystem end to end against the model on short frames | 45 scenarios, among them lock glitches, lock loss, board reset pulses and a host reset of every domain with frames, packets and the trace running, other own network addresses, a full ARP queue, trace windows at other addresses and changing status counters; 21 planted testbench faults caught | CI, runs/tbtop.md, 384c520 |
-| full-length run at 1280x800 and N = 70, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload; SDRAM efficiency 78.9% of busy cycles | full-top, 384c520 |
-| full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, 7,168,000 words equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 79.9% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 384c520 |
-| full-length top-level run and the reader's end-to-end test on a capture with disparities of 256 or more | the forwarded pairs step through every scene since 3af3d85, so full-top forwards high_range; test-reader-full reads the 1280x800 capture of scenario main at N = 70 back with the host reader, 5 frames bit for bit equal to the model, 445,829 valid disparities of 256 or more, and the same check fails at the short frame, where none can occur; full-top on the same sources: 5,120,000 words equal | test-reader-full and full-top, 3af3d85 (run outside `make full`) |
-| testbench line coverage of 90% in each unit | 98.7% of 4,283 RTL lines; bridge 98.5%, common 98.3%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 174 of 175 bits toggled both ways; registers 83.4% of 25,136 bits (host 65.2%, net 70.0%, trace 59.5%, against 50.8%, 46.6% and 56.0% on 360f88b) | tbtop-coverage, 384c520, runs/coverage.md |
-| smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 384c520 |
-| the netlist that place and route reads, simulated | the full-size netlist of synth-top at N = 70 (91,217 cells, 41,167 LUT4, 126 DP16KD, power-on count of 2^18 oscillator cycles) forwards one 1280x800 frame pair from the sensor pins to the RGMII pins, all 1,024,000 words equal to the model; 100.2 ms simulated in 7,044 s after 869 s of Verilator build | netlist-full, 384c520, runs/fpga-top-sim.md |
-| four-state run of the FPGA top with its data pins driven | Icarus, from power-on through the staged reset release: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 384c520, runs/fpga-top-sim.md |
-| the range that a bitstream carries is readable | RANGE (0x0024) reads 0x01170046 (70 and 279), checked against the built parameter in tb_top_register_map and seen failing on a wrong value (tbtop-mutant-range-top); the reader decodes 9 bits and checks the range | CI and make full, 384c520 |
-| core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 384c520 |
-| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 189.9, clk_tx 211.0, clk_rx 222.8; receive 219.2 to 237.0; trace writer 195.5 to 197.1; I2C 197.9 to 221.4; MDIO 216.7 to 234.0 (3 seeds each) | ooc-* of make full, 384c520; runs/ooc-peripherals.md |
-| interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught) | doc/iface/timing.rst, runs/io-timing.md, 7066c62 |
-| block RAM within the device | 126 of 208 EBR in the routed design at N = 70 (estimate 132) | runs/full-pnr.md run 22, 384c520 |
-| slot table model-checked before its RTL, counterexamples as tests | four runs, no error, 14 planted bugs caught; five counterexamples, each a test at its exact cycle | runs/murphi.md f6d2ad3, test-slot-table 41ff07a |
-| host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets, the coarse range; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 384c520 |
-| hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 384c520 |
-| planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 384c520 |
-| CI on a clean checkout with an empty HOME, within about twenty minutes | 142 checks passed, none failed, in 809 s (13 min 29 s) on 3af3d85 beside the netlist run of `make full`; 1,286 s on 384c520 beside all eight jobs of `make full`; the longest checks are the planted faults (655 s), whole-design synthesis and tb_top_checks | .ci/run, 3af3d85 and 384c520 |
+| every clock met, no hold violation, on the committed seed and one other | all four seeds at N = 70 (66,015 LUTs) meet every clock with no hold violation: clk_sys 143.6, 147.0, 141.8, 149.8 MHz against 125; clk_tx 136.8, 155.9, 145.8, 158.6; clk_core 91.1, 91.9, 90.3, 91.4 against 50; clk_usb 73.8, 85.6, 75.8, 69.6 against 60; pixel clocks 138.4 to 186.7 against 80; clk_rx 147.8 to 176.2 | runs/full-pnr.md run 23, 5daa49c |
+| clock crossings listed, synchronized and bounded in the routed delays | 118 crossings between 35 pairs of clocks, 0 failures, on all four seeds; every reset synchronizer reached in 0.84 to 1.85 ns against its bound of one destination period (8.00 ns and more), against up to 8.43 ns before the reset redesign | runs/crossings.md, run 23, 5daa49c |
+| no combinational term of asynchronous inputs at a reset, every domain's request from a register | PLL lock and board_rst_n synchronized and filtered in clk_osc (lock loss 32 cycles, lock stable 256, board pulse 32), one request register per domain, moved beside its synchronizer before routing, release in five stages with usb last | tb_top_reset_lock_glitch, _lock_loss, _board_pulse, _host_traffic, test-cdc-sync, test-place-resets; runs/full-pnr.md runs 21 to 23 |
+| no clk_sys path of the I2C master or register file over about eight LUT levels | the I2C phase decision from 10 LUT levels to 7 in the whole design (1114c97); the worst ten clk_sys paths of every seed of run 23 have at most 7 LUTs, and the worst ten clk_tx paths at most 7 | runs/ooc-peripherals.md, runs/full-pnr.md run 23, 5daa49c |
+| model accuracy, 90% of non-occluded pixels within one disparity | at N = 70: 91.84% (high_range, surfaces 256 to 279) to 98.06% on all eight scenes; at N = 64: 96.15% to 98.10% on the seven scenes within its range, high_range listed beyond it (33.95%) | full-accuracy, runs/accuracy.md, 5daa49c |
+| core output equals the model | every word on all eight scenes at 1280x800 and N = 70 (full-core-scenes); the model at N = 64 and 70 equals the committed outputs on every scene (full-model-scenes, 16 comparisons); a core configuration of 384x48 at N = 70 produces up to 13,177 words of disparity 256 or more per run in CI | make full and CI, 5daa49c |
+| whole subsystem end to end against the model on short frames | 45 scenarios, among them lock glitches, lock loss, board reset pulses and a host reset of every domain with frames, packets and the trace running, other own network addresses, a full ARP queue, trace windows at other addresses and changing status counters; 21 planted testbench faults caught | CI, runs/tbtop.md, 5daa49c |
+| full-length run at 1280x800 and N = 70, sensors at 80 MHz | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, every scene of the list among the pairs (high_range forwarded), all 5,120,000 words equal to the model; 523.1 Mb/s on the wire, 491.5 Mb/s of payload; SDRAM efficiency 78.9% of busy cycles | full-top, runs/tbtop.md, 5daa49c |
+| full-length run with the trace at 50 MB/s | 14 triggers, 7 frames at 30.00 frames a second, 7,168,000 words equal to the model; trace writer 48.6 MB/s; all SDRAM clients 233.9 MB/s, 66.8% of the 350 MB/s of the budget (67% required); SDRAM efficiency 79.9% of busy cycles; the 399,200-word post-trigger capture read back in 53.2 ms, equal to the model | full-top-trace, 5daa49c |
+| the reader's end-to-end test on a capture with disparities of 256 or more | test-reader-full reads the 1280x800 capture of scenario main at N = 70 back with the host reader, 5 frames bit for bit equal to the model, 445,829 valid disparities of 256 or more; the same check fails at the short frame, where none can occur | test-reader-full, 5daa49c |
+| testbench line coverage of 90% in each unit | 98.7% of 4,285 RTL lines; bridge 98.5%, common 98.3%, core 99.3%, host 98.6%, net 98.3%, SDRAM 97.7%, trace 99.2%; subsystem ports 174 of 175 bits toggled both ways; registers 83.4% of 25,131 bits (host 65.1%, net 70.0%, trace 59.5%, against 50.8%, 46.6% and 56.0% on 360f88b) | tbtop-coverage, 5daa49c, runs/coverage.md |
+| smoke test on the synthesized netlist | the netlist at the short frame forwards its frame, all 8,192 words equal to the model | netlist-smoke, 5daa49c |
+| the netlist that place and route reads, simulated | the full-size netlist of synth-top at N = 70 (91,180 cells, 41,135 LUT4, 126 DP16KD, power-on count of 2^18 oscillator cycles) forwards one 1280x800 frame pair from the sensor pins to the RGMII pins, all 1,024,000 words equal to the model; frame 1 forwarded at 83.56 ms, 100.2 ms simulated in 6,893 s after 718 s of Verilator build | netlist-full, 5daa49c, runs/fpga-top-sim.md |
+| four-state run of the FPGA top with its data pins driven | Icarus, from power-on through the staged reset release: frame pair at the sensor pins, register accesses and I2C over USB, ARP at the RGMII pins; 84 pin bits never X or Z after their domain leaves reset; three bad cases caught in CI | xcheck-top, 5daa49c, runs/fpga-top-sim.md |
+| the range that a bitstream carries is readable | RANGE (0x0024) reads 0x01170046 (70 and 279), checked against the built parameter in tb_top_register_map and seen failing on a wrong value (tbtop-mutant-range-top); the reader decodes 9 bits and checks the range | CI and make full, 5daa49c |
+| core units at 67 MHz out of context | front end 93.4 MHz; coarse 166.2 (N = 64) and 166.6 (N = 70); half 106.2 and 97.7; full 118.8 and 116.6; validation 149.3 MHz | ooc-core-front, ooc-core-match, 5daa49c |
+| 125 MHz units at 167 MHz out of context | input bridge clk_sys 168.2 MHz; SDRAM 224.3; host port clk_sys 183.2, clk_tx 183.5, clk_rx 216.3; receive 219.2 to 237.0; output bridge and MAC clk_tx 169.9 to 178.7; trace writer 195.2 to 197.1; I2C 197.9 to 221.4; MDIO 216.7 to 234.0 (3 or 4 seeds each) | ooc-* of make full, 5daa49c; runs/ooc-peripherals.md, runs/ooc-host.md |
+| interface timing budgets closed in both directions | all 15 rows of the SDRAM, RGMII, USB and sensor budgets close on their terms (check-io-budgets in CI, 5 bad cases caught) | doc/iface/timing.rst, runs/io-timing.md, 7066c62; check-io-budgets passing in CI on aa82249 |
+| block RAM within the device | 126 of 208 EBR in the routed design at N = 70 (estimate 132) | runs/full-pnr.md run 23, 5daa49c |
+| slot table model-checked before its RTL, counterexamples as tests | four runs, no error, 14 planted bugs caught; five counterexamples, each a test at its exact cycle | runs/murphi.md f6d2ad3, `make model` passing again on aa82249 (section 6); test-slot-table passing in CI on aa82249 |
+| host-side reader of the UDP stream and the trace readback | pcap to disparity and validity images, status counters, lost and reordered packets, the coarse range; trace records with gap markers; tested on top-level captures against the model | test-reader*, CI, 5daa49c |
+| hand-off document with a checked RTL file list | doc/handoff.rst; check-handoff and its bad case in CI | 5daa49c |
+| planted faults caught by CI | 5 of 5 | runs/faults.md, test-faults in CI, 5daa49c |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 142 checks passed, none failed, in 803 s (13 min 23 s) on aa82249 beside the full-size netlist run of `make full` and the four seeds of run 24; the longest checks are the planted faults (685 s), tb_top_checks and whole-design synthesis | .ci/run, aa82249 |
 
 ### Open
 
 | Target | State | Reason, run |
 |---|---|---|
-| release 2.0 | VERSION names 2.0 since 384c520, and `make full` ran on that commit (run 22). The full-length run with disparities of 256 and more and test-reader-full came with 3af3d85 and ran outside `make full`, so no `make full` has yet run on a commit that holds every check of the release | a release needs every run of `make full` on its own commit from a clean checkout |
-| margin of a third on each clock in the whole design | clk_sys 16.6% to 21.4% on the four seeds of run 22, clk_tx 11.6% on seed 1, where the worst clk_tx paths are the fan-out of the clk_tx reset synchronizer (1 LUT, 6.5 to 7.0 ns) and a register target's request (7.17 ns) | runs/full-pnr.md run 22 |
+| margin of a third on each clock in the whole design | the units keep a third out of context, and the whole device takes part of it back: clk_sys 13.4% to 19.8% above 125 MHz on the four seeds of run 23, clk_tx 9.4% on seed 1 (136.8 MHz), where the worst clk_tx paths are the MAC's status hand-off into the framer (7 LUTs, 7.31 ns) and the fan-out of the clk_tx reset synchronizer (1 LUT, up to 6.86 ns) | runs/full-pnr.md run 23 |
 
 ### Logic by unit
 
 The requirements give the LUT and block RAM counts of each unit as
 estimates, and no unit is padded or cut to match them. The following table
 sets each estimate beside the count of the routed whole design at N = 70
-(seed 1 of run 22, commit 384c520, `scripts/unit_usage.py`); section 5.7 of
+(seed 1 of run 23, commit 5daa49c, `scripts/unit_usage.py`); section 5.7 of
 the specification derives the matchers' cost. The routed design holds
-66,047 LUTs, 79% of the device, against 64,968 at N = 64 in release 1.0.
+66,015 LUTs, 79% of the device, against 64,968 at N = 64 in release 1.0.
+The script assigns a cell by the instance path in its name, and synthesis
+sometimes names a cell after a net of a neighbouring unit (the I2C master's
+phase subtraction is named after a register of regs_sys), so the split
+holds to about 200 LUTs. The SDRAM controller had 725 and the top level 265
+in run 22, on a netlist that differs only in the sys register file.
 
 | Unit | Count | LUTs, estimate | LUTs, design | Block RAMs, estimate | Block RAMs, design | Flip-flops |
 |---|---|---|---|---|---|---|
-| Sensor capture and input bridge | 2 | 3,200 | 4,211 | 8 | 7 | 2,275 |
-| SDRAM controller and arbiter | 1 | 2,800 | 725 | 10 | 0 | 443 |
-| Pyramid downscaler, per eye | 2 | 3,000 | 652 | 12 | 48 | 312 |
-| Rank and census transform, per eye and level | 6 | 6,600 | 5,623 | 30 | 6 | 3,744 |
-| Coarse full-range matcher, both directions | 1 | 9,000 | 12,152 | 16 | 8 | 8,189 |
-| Seeded matcher, half and full resolution | 2 | 16,000 | 30,766 | 24 | 42 | 17,469 |
-| Left-right check and median filter | 1 | 4,500 | 771 | 16 | 7 | 494 |
-| Output bridge, MAC and framer | 1 | 3,000 | 2,480 | 8 | 5 | 2,754 |
-| Host port, registers, I2C, trace | 1 | 3,500 | 8,402 | 8 | 3 | 5,484 |
-| Top level, resets and I/O | 1 | 0 | 265 | 0 | 0 | 187 |
-| Total | | 51,600 | 66,047 | 132 | 126 | 41,351 |
+| Sensor capture and input bridge | 2 | 3,200 | 4,136 | 8 | 7 | 2,242 |
+| SDRAM controller and arbiter | 1 | 2,800 | 566 | 10 | 0 | 385 |
+| Pyramid downscaler, per eye | 2 | 3,000 | 654 | 12 | 48 | 312 |
+| Rank and census transform, per eye and level | 6 | 6,600 | 5,663 | 30 | 6 | 3,768 |
+| Coarse full-range matcher, both directions | 1 | 9,000 | 12,077 | 16 | 8 | 8,171 |
+| Seeded matcher, half and full resolution | 2 | 16,000 | 30,788 | 24 | 42 | 17,464 |
+| Left-right check and median filter | 1 | 4,500 | 756 | 16 | 7 | 485 |
+| Output bridge, MAC and framer | 1 | 3,000 | 2,505 | 8 | 5 | 2,760 |
+| Host port, registers, I2C, trace | 1 | 3,500 | 8,444 | 8 | 3 | 5,480 |
+| Top level, resets and I/O | 1 | 0 | 426 | 0 | 0 | 279 |
+| Total | | 51,600 | 66,015 | 132 | 126 | 41,346 |
 
 ### Known issues
 
@@ -175,10 +181,17 @@ the specification derives the matchers' cost. The routed design holds
 - The floorplan costs clk_usb, clk_tx and clk_core 4 to 10 MHz at their
   worst seed (runs/full-pnr.md, Floorplan).
 - The reset request registers are moved after placement to the nearest
-  free flip-flop site that the slice rules allow. In the full sys region
-  that can be several tiles away (8 tiles in run 21, 5 in run 22), and the
-  run stops when no site lies within 20 tiles. The worst clk_tx paths of
-  run 22 are now the fan-out of the clk_tx reset synchronizer.
+  free flip-flop site that the slice rules allow, and since run 24 only
+  when that site is nearer than their own. In the full sys region it can
+  still be far (11 tiles on seed 3 of runs 23 and 24, arriving in 1.85 ns),
+  the run stops when no site lies within 20 tiles, and distance counts the
+  larger of the x and y offsets, so that register moves nine tiles sideways
+  for one tile nearer. The fan-out of the clk_tx reset synchronizer is
+  among the worst clk_tx paths (1 LUT, up to 7.00 ns in run 24).
+- The worst clk_sys path of seed 3 of run 23 (7.05 ns) runs from the
+  I2C_TIMING fields through the I2C master's clamp and subtraction into its
+  phase load registers. The fields change only between commands, but the
+  path is timed as a single cycle and was left as it is.
 - With the controller's shortest host reset (one clk_osc cycle of 40 ns)
   the register bus testbench no longer produced a request raised across a
   target's release, so it adds a short target reset of its own beside the

@@ -108,7 +108,7 @@ the seed, and coarse candidates from 0 to N inclusive.
 
 <!-- accuracy.py results: begin -->
 
-Run at commit 384c520 with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md --block results --source 384c520`, coarse disparity count 64, image size as in the scene file.
+Run at commit 5daa49c with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy --coarse-disp 64 --jobs 3 --record runs/accuracy.md --block results --source 5daa49c`, coarse disparity count 64, image size as in the scene file.
 
 The scores of the scenes are given in the following table.
 
@@ -187,7 +187,7 @@ The scores of the layers and the share of level pixels whose disparity lies with
 
 <!-- accuracy.py results-70: begin -->
 
-Run at commit 384c520 with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy_70 --coarse-disp 70 --jobs 3 --record runs/accuracy.md --block results-70 --source 384c520`, coarse disparity count 70, image size as in the scene file.
+Run at commit 5daa49c with `accuracy.py run --tool build/model/hussar_model --work build/scenes/accuracy_70 --coarse-disp 70 --jobs 3 --record runs/accuracy.md --block results-70 --source 5daa49c`, coarse disparity count 70, image size as in the scene file.
 
 The scores of the scenes are given in the following table.
 

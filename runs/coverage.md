@@ -315,6 +315,22 @@ step and the offset class of the sys register file, and that of rtl/common
 by 65 bits with the reset
 controller, whose register bits toggled at 98.4%.
 
+The coverage build of `make full` on commit 5daa49c (release 2.0, run 23)
+gives 98.7% of 4,285 lines, no unit below 97.7%, and the same 174 of 175
+port bits. The sys register file of 5daa49c decodes its counter range once,
+so rtl/host holds 5 register bits fewer.
+
+| Unit | Lines | Lines covered | Register bits | Both ways |
+|---|---|---|---|---|
+| rtl/bridge | 857 | 98.5% | 1,810 | 90.4% |
+| rtl/common | 177 | 98.3% | 490 | 98.4% |
+| rtl/core | 872 | 99.3% | 15,097 | 90.5% |
+| rtl/host | 1,164 | 98.6% | 3,341 | 65.1% |
+| rtl/net | 631 | 98.3% | 2,900 | 70.0% |
+| rtl/sdram | 217 | 97.7% | 409 | 82.4% |
+| rtl/trace | 367 | 99.2% | 1,084 | 59.5% |
+| every unit | 4,285 | 98.7% | 25,131 | 83.4% |
+
 ## 8 Not Checked
 
 The line figure of `rtl/top` is not measured, because Verilator has no line

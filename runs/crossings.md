@@ -14,9 +14,12 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The latest run checked is run 22 of the run record Whole Design on the
-LFE5U-85F (`make full` on commit 384c520, N = 70), with 118 crossings
-between 35 pairs of clocks and no failure on any of its four seeds. The
+The latest run checked is run 23 of the run record Whole Design on the
+LFE5U-85F (`make full` on commit 5daa49c, release 2.0, N = 70), with 118
+crossings between 35 pairs of clocks and no failure on any of its four
+seeds. Its reset synchronizer arrivals were 0.84 to 1.85 ns, the host reset
+bits into clk_osc 0.94 to 1.02 ns and the ARP request bundle 1.53 to 1.66
+ns. Run 22 (commit 384c520) gave the same count, also with no failure. The
 count fell from 125 because each domain's reset synchronizer now has one
 source, a request register of the reset controller in the oscillator
 domain, where it had a gate of the power-on counter, the PLL lock, the

@@ -118,6 +118,13 @@ words equal to the model, and the run ended at 100,240.521 us after 7,044
 s of simulation and 869 s of Verilator build, beside the other runs of
 `make full`. The target took 8,770 s in all, within its limit of 14,700 s.
 
+In `make full` on commit 5daa49c (release 2.0, run 23) the netlist had
+91,180 cells (41,135 LUT4, 41,514 TRELLIS_FF, 126 DP16KD) and was built by
+Verilator in 718 s. Frame 1 was forwarded at 83,561.201 us with all
+1,024,000 words equal to the model, as in run 22, and the run ended at
+100,240.521 us after 6,893 s of simulation. The target took 8,061 s, the
+longest run of `make full`.
+
 ## Four-State Run
 
 The four-state run uses its own pin drivers in `tests/fpga/xcheck`, because

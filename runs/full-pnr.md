@@ -20,8 +20,15 @@ was used. Each run names the commit of its sources.
 ## Result
 
 The release rule (every clock with no hold violation on seed 1 and on one
-other seed, and the crossing check passing) is met by run 14, `make full`
-on commit 7bd8078 (release 1.0). Seeds 1, 3 and 4 meet every clock with no
+other seed, and the crossing check passing) is met by run 23, `make full`
+on commit 5daa49c (release 2.0, N = 70). All four seeds meet every clock
+with no hold violation, the crossing check passes on each, and their
+bitstreams pack. Its figures are in section Run 23: Release 2.0.
+
+### Release 1.0
+
+The release rule was met by run 14, `make full` on commit 7bd8078
+(release 1.0). Seeds 1, 3 and 4 meet every clock with no
 hold violation, and their bitstreams pack. The RTL of 7bd8078 differs from
 that of commit 1764508, which holds the last timing fixes, only in the
 VERSION value; the commits after it up to release 1.0 change the test
@@ -294,8 +301,115 @@ seed 1) and the MAC's status hand-off into the framer (7 LUTs, 6.6 and
     7.00 ns   143.0 MHz   1 LUT  0 carry  u_rst_ctrl.g_domain[4].u_sync.chain -> u_net.u_status.u_event.u_req_sync.chain.LSR
 ```
 
+## Run 23: Release 2.0
+
+Run 23 is `make full` on a clean clone of commit 5daa49c, the release 2.0
+commit (N = 70). Against run 22 it adds the scene order of 3af3d85 and the
+full-size reader check in the test harness, and in the design only the
+register file change of 5daa49c, which decodes the counter and statistics
+ranges of the clk_sys registers once. The netlist holds 66,015 LUTs, 41,346
+flip-flops and 126 block RAMs. Every seed met every clock with no hold
+violation, and the crossing check passed on all four, so `full-pnr`
+reported "release rule met: every clock on seed 1 and 3 other seeds,
+crossing check passing". Synthesis ended 414 s after the start of `make
+full`, the four seeds ran side by side for 22 to 29 minutes each, and
+`full-pnr` ended with the crossing checks at 2,339 s. All 25 runs of
+`make full` passed in 8,061 s, the longest being the full-size netlist
+simulation (`runs/fpga-top-sim.md`).
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 143.6 | 147.0 | 141.8 | 149.8 |
+| clk_core | 50 MHz | 91.1 | 91.9 | 90.3 | 91.4 |
+| clk_tx | 125 MHz | 136.8 | 155.9 | 145.8 | 158.6 |
+| clk_usb | 60 MHz | 73.8 | 85.6 | 75.8 | 69.6 |
+| clk_pix_l | 80 MHz | 163.9 | 155.0 | 161.5 | 152.9 |
+| clk_pix_r | 80 MHz | 171.3 | 138.4 | 164.5 | 186.7 |
+| clk_sdram_phase | 125 MHz | 1412.4 | 1418.4 | 1406.5 | 1412.4 |
+| clk_rx | 125 MHz | 147.8 | 165.6 | 176.2 | 151.4 |
+| oscillator | 25 MHz | 150.2 | 200.8 | 171.8 | 154.4 |
+| hold violations | | 0 | 0 | 0 | 0 |
+| reset synchronizer arrivals, ns | one destination period | 0.84 to 1.10 | 0.85 to 1.37 | 0.84 to 1.85 | 0.84 to 1.56 |
+| request registers, tiles from the synchronizer after the move | | 1 to 5 | 1 to 4 | 1 to 11 | 1 to 6 |
+| crossing check | | 0 failures | 0 failures | 0 failures | 0 failures |
+
+The worst ten paths of clk_sys, clk_tx and clk_core of every seed were
+read (`paths.txt`). The worst clk_sys paths are the capture FIFOs' block
+RAM outputs into the intake registers (0 LUTs, 6.7 to 7.0 ns) and, on
+seeds 2 and 3, the I2C_TIMING fields of the clk_sys register file through
+the I2C master's clamp to its shortest phase and the subtraction of one
+into the phase load registers (1 LUT and 33 carry cells, 6.78 and 7.05
+ns). The listing names these cells after neighbouring registers
+(`cfg_trace_events`, `u_sda_T`), and the `src` attributes of the netlist
+give regs_sys.sv and the load registers of i2c_master.sv. The
+worst clk_tx paths are the MAC's status hand-off into the framer (7 LUTs,
+7.31 ns on seed 1, 0.69 ns of slack) and the fan-out of the clk_tx reset
+synchronizer (1 LUT, 6.0 to 6.9 ns). clk_core is limited on every seed by
+the full-level row delay block RAM into the transform's line word (5 LUTs,
+10.9 to 11.1 ns). No path of the three clocks has more than 9 LUTs.
+
+```
+== $glbnet$clk_sys: 12154 endpoints   (seed 3)
+    7.05 ns   141.8 MHz   1 LUT 33 carry  u_regs_sys.cfg_trace_events -> u_sda_T.DI
+== $glbnet$clk_tx: 6007 endpoints     (seed 1)
+    7.31 ns   136.8 MHz   7 LUT  0 carry  u_net.u_mac.status_taken -> u_net.u_framer.go.DI
+    6.80 ns   147.1 MHz   1 LUT  0 carry  u_rst_ctrl.g_domain[4].u_sync.chain -> u_net.u_status.u_event.ack.LSR
+```
+
+In the power-on request of seed 3 the script left the register 11 tiles
+from its synchronizer at x 95, y 4, deep in the sys region, and moved it
+from x 93, y 16 to x 84, y 15 at nearly the same distance. The request still
+arrived in 1.85 ns against 8.00 ns. Run 24 leaves a register in place
+unless a free site is nearer.
+
+The utilisation of seed 1 is listed below.
+
+| Resource | Used | Device | Share |
+|---|---|---|---|
+| TRELLIS_COMB | 66,015 | 83,640 | 79% |
+| TRELLIS_FF | 41,346 | 83,640 | 49% |
+| TRELLIS_RAMW | 323 | 10,455 | 3% |
+| DP16KD | 126 | 208 | 60% |
+| TRELLIS_IO | 115 | 365 | 31% |
+| IOLOGIC and SIOLOGIC | 76 and 24 | 224 and 141 | |
+| DCCA | 9 | 56 | 16% |
+| EHXPLLL | 1 | 4 | 25% |
+
 The placement picture `runs/full-pnr-placement.png` is seed 1 of this run,
 coloured by unit with the floorplan regions outlined.
+
+## Run 24: Request Registers Left in Place
+
+In run 23 the script moved 16 of the 36 request registers to another
+tile, several of them sideways at the same distance from their
+synchronizer, and others to another site of their own tile, because the
+search never counted the register's own site. Since commit 53d8ef9 the search
+stops at the ring of the register's own distance, so a register moves only
+to a site that is nearer. Run 24 is `make full-pnr` on a clean clone of
+aa82249 (53d8ef9 and a wording change of the specification). Its netlist
+is that of run 23, byte for byte, so the placement up to the script is the
+same and only the moved registers and the routing after them differ. The
+table counts registers moved to another tile. On seed 1 both runs chose the
+same tiles, but run 23 also changed sites within a tile, so the routing
+differs there as well.
+
+| Seed | Moved, run 23 | Moved, run 24 | Reset synchronizer arrivals, run 23 | Run 24 | clk_sys, run 23 | Run 24 | clk_tx, run 23 | Run 24 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 3 | 3 | 0.84 to 1.10 ns | 0.84 to 1.10 ns | 143.6 | 138.9 | 136.8 | 140.1 |
+| 2 | 4 | 3 | 0.85 to 1.37 | 0.66 to 1.39 | 147.0 | 147.2 | 155.9 | 158.2 |
+| 3 | 5 | 3 | 0.84 to 1.85 | 0.66 to 1.85 | 141.8 | 141.8 | 145.8 | 142.9 |
+| 4 | 4 | 1 | 0.84 to 1.56 | 0.67 to 1.56 | 149.8 | 149.8 | 158.6 | 157.1 |
+
+Every seed met every clock with no hold violation (clk_core 88.6 to 94.5
+MHz, clk_usb 68.3 to 85.5, pixel clocks 128.3 to 182.1, clk_rx 148.0 to
+176.5), the crossing check passed on all four with 118 crossings, and
+`full-pnr` reported the release rule met in 2,243 s. The arrivals did not
+change by more than 0.2 ns, and the clock figures moved by up to 4.7 MHz
+either way with the routing, so the change removes needless moves and
+gains no timing. Distance is counted in tiles as the larger of the x and y
+offsets. The power-on request of seed 3 is still moved from x 93, y 16 to
+x 84, y 15, nine tiles sideways for one tile nearer its synchronizer at
+x 95, y 4, which a count of x plus y would not do.
 
 ## Floorplan
 
@@ -430,6 +544,8 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 15 to 20 | 360f88b, fec5f5f, 1f3ceb3, N = 64 and 70 | see section Runs After Release 1.0 | | seed 2 hang traced to a block RAM outside its region; block RAM boxes (1f3ceb3); reset synchronizer crossings over their bound on one seed of runs 17 to 20 |
 | 21 | 093348c with the reset controller, N = 64 | 130.6, 135.7, 117.4, 124.4 | all met, no hold violation | reset synchronizer arrivals at most 1.37 ns, crossing check passing on all four seeds; seeds 3 and 4 missed clk_sys on the I2C path (registered in 1114c97); seed 3 first stopped in place_resets, whose reach went from 6 to 20 tiles |
 | 22 | 384c520, N = 70, in `make full` | 146.7, 150.5, 145.7, 151.8 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 22) |
+| 23 | 5daa49c (release 2.0), N = 70, in `make full` | 143.6, 147.0, 141.8, 149.8 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 23) |
+| 24 | aa82249, the netlist of run 23, a request register moves only to a nearer site | 138.9, 147.2, 141.8, 149.8 | all met, no hold violation | 10 of 36 registers moved to another tile against 16, the same arrivals, crossing check passing on all four (section Run 24) |
 
 Run 7:
 

@@ -178,3 +178,20 @@ its PRESET, progress in the cycle model with presets, bad ends or
 overlapping frames (the message model checks progress with all of them),
 and the counters. The hold in the update cycle of TRIGGER is modelled as
 specified and was not yet in the slot table RTL at the time of these runs.
+
+## 6 Rerun for Release 2.0
+
+`make model` was run again on commit aa82249, whose `formal/` equals that of
+f6d2ad3, with rumur v2025.02.02 installed from the Debian package on a fresh
+machine. All six targets passed in 9 min 12 s with two runs at a time, and
+the 14 planted bugs were caught. Among them model-host, the register bus
+handshake model of the host port, explored 1,498,090 states for safety and
+251,055 for liveness with no error. The state counts of the full runs are
+listed below. The counts of the planted runs differ from those of section 4,
+because a run that stops at the first error depends on the order in which
+the two verifier threads reach it.
+
+    PASS  slot_messages: 216631 states in 24 s, no error
+    PASS  slot_pipeline: 643619 states in 248 s, no error
+    PASS  slot_pipeline_full: 980231 states in 118 s, no error
+    PASS  slot_pipeline_preset: 945574 states in 119 s, no error

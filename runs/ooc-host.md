@@ -94,6 +94,19 @@ input.
 Most of the carry cells belong to the 34 counters of 32 bits that the
 register map asks for. regs_sys alone accounts for about 40% of the total.
 
+## Release 2.0
+
+In `make full` on commit 5daa49c (release 2.0), which also carries the
+reset controller in clk_osc and the I2C master's registered step, seed 1 of
+`make ooc-host` met every clock, as listed below beside the same run on
+commit 384c520. The sys register file of 5daa49c decodes its counter and
+statistics ranges a cycle ahead.
+
+| Commit | clk_usb | clk_sys | clk_tx | clk_rx | clk_core | clk_osc | LUTs | FFs | EBR |
+|---|---|---|---|---|---|---|---|---|---|
+| 384c520 | 88.6 | 189.9 | 211.0 | 222.8 | 162.6 | 283.1 | 6,048 | 4,367 | 1 |
+| 5daa49c | 101.4 | 183.2 | 183.5 | 216.3 | 163.9 | 265.4 | 6,033 | 4,362 | 1 |
+
 ## Not met or not checked
 
 - 4,035 LUTs for the host port and the register files exceed the estimate of

@@ -762,3 +762,13 @@ test-reader-full fails when the capture holds no valid disparity of 256 or
 more. The same script at the short frame (N = 8, where none can occur) with
 `--min-high 1` failed with "0 valid disparities of 256 or more, at least 1
 required".
+
+In `make full` on commit 5daa49c (release 2.0, run 23 of the run record
+Whole Design on the LFE5U-85F) the same three runs passed with the same
+figures, as listed in the following table.
+
+| Run | Result |
+|---|---|
+| full-top, N = 70 | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, 5,120,000 words equal to the model, 523.1 Mb/s on the wire, 491.5 Mb/s of payload, SDRAM efficiency 78.9% of busy cycles, 1,440 s |
+| full-top-trace, N = 70 | 14 triggers, 7 frames, 7,168,000 words equal, trace writer 48.6 MB/s, all SDRAM clients 233.9 MB/s (66.8% of 350 MB/s), efficiency 79.9%, 399,200 trace words read back in 53.2 ms equal to the model, 1,831 s |
+| test-reader-full | 5 frames of 1280 x 800 rebuilt from the capture, bit for bit equal to the model, 445,829 valid disparities of 256 or more, 1,222 s |
