@@ -25,10 +25,9 @@ test-reader:
 # The scenes are rendered at the short frame of the testbench into a folder
 # of their own, so that these runs never race tb_top_main on its renders,
 # and under a lock, since run_suite starts both checks at once.
-reader_comma := ,
 reader_value  = $(patsubst $(1)=%,%,$(filter $(1)=%,$(TBTOP_SMALL)))
 reader_size   = $(call reader_value,WIDTH)x$(call reader_value,HEIGHT)
-reader_list   = $(subst $(subst x, ,x),$(reader_comma),$(strip $(READER_SCENES)))
+reader_list   = $(call tbtop_list,$(READER_SCENES))
 
 $(READER_DIR)/scenes/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
 	$(READER_PYTHON) scripts/scenes/render.py $< --out $(@D) --size $(reader_size)
@@ -76,6 +75,5 @@ test-reader-full:
 	$(reader_model)
 	$(call tbtop_lock,full)
 	$(READER_PYTHON) tests/host/end_to_end.py --binary $(TBTOP_DIR)/full/Vtb_top --model $(MODEL_TOOL) \
-	  --scenes $(subst $(subst x, ,x),$(reader_comma),$(strip $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%))) \
-	  --work $(READER_DIR)/full --triggers 10 --timeout 5400 --min-high 1 \
-	  --plusargs "+pclk_l_ps=12505 +pclk_r_ps=12495"
+	  --scenes $(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) \
+	  --work $(READER_DIR)/full --triggers 10 --timeout 5400 --min-high 1 --plusargs "$(TBTOP_FULL_PCLK)"

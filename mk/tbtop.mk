@@ -212,6 +212,9 @@ tb_top_checks:
 # Full-length run
 # ---------------------------------------------------------------------------
 
+# Pixel clock periods of both sensors, near 80 MHz
+TBTOP_FULL_PCLK := +pclk_l_ps=12505 +pclk_r_ps=12495
+
 # Replayed pairs at 1280 x 800 with both sensors near 80 MHz, and the
 # measured input, output and link rates
 # It took 1,660 s on an idle machine and over 1,800 s beside the other runs
@@ -220,7 +223,7 @@ full-top: TBTOP_LIMIT = 5400
 full-top: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)
-	@$(call tbtop_run,full,main,main,+triggers=10 +pclk_l_ps=12505 +pclk_r_ps=12495 \
+	@$(call tbtop_run,full,main,main,+triggers=10 $(TBTOP_FULL_PCLK) \
 	  +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)))
 
 # The same run with the trace writing stream 0 at 50 MB/s from the first
@@ -235,7 +238,7 @@ full-top-trace: $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)
 	@log=$(TBTOP_DIR)/full/trace_full.log; \
-	timeout 10800 $(TBTOP_DIR)/full/Vtb_top +scenario=trace_full +triggers=14 +pclk_l_ps=12505 +pclk_r_ps=12495 \
+	timeout 10800 $(TBTOP_DIR)/full/Vtb_top +scenario=trace_full +triggers=14 $(TBTOP_FULL_PCLK) \
 	  +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) > $$log 2>&1; code=$$?; \
 	grep -E "^(ERROR|configuration|scenario|compared|input|output|link|sdram|simulated|PASS|FAIL)|trace" \
 	  $$log | head -80; verdict=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
