@@ -49,7 +49,8 @@ top level                       main path, the design review scenarios, I2C, MDI
                                 I2C bus errors, a busy ARP crossing, other network addresses, a
                                 full ARP reply queue, trace captures across the ring, changing
                                 status packet counters and every read-write register field on
-                                short frames, and a per-unit line coverage check on bad data
+                                short frames, a per-unit line coverage check on bad data, and
+                                the link mode smoke test and write checks (section 11.4)
 host reader                     packet and trace decoding on crafted input, and the frames and
                                 trace readback of two scenarios against the model
 hand-off                        the file list of the hand-off document against the build
@@ -97,3 +98,110 @@ by the crossing block of section 2.4 that it enters, and fails on a crossing
 through no listed block, on a bundled path or Gray pointer bus whose routed
 delay is not below one period of the destination clock, and on a Gray
 pointer whose bits spread by more than the faster period.
+
+11.4 Link Mode of the Top-Level Testbench
+-----------------------------------------
+
+Scenario ``link`` of the top-level testbench lets a host program drive the
+simulated subsystem through its USB bridge. The testbench listens on a TCP
+socket on 127.0.0.1 and accepts one client. The sensors and triggers run as
+in scenario main at the frame size of the build, and every forwarded frame
+is still compared with the model. The USB host model takes the bytes that the
+client sends into its bridge buffer and hands them to the FPGA with its own
+FIFO handshake and stalls. The bytes that the FPGA writes go back to the
+client, and the testbench does not judge them. The pin checks of the FIFO
+handshake stay on. The socket is polled every 32 clk_usb cycles (0.53 us),
+which is also the resolution of a wait, and the simulation runs on while the
+client has nothing queued.
+
+The plusargs of the link mode are listed in the following table.
+
+======================  ==================================================================
+Plusarg                 Meaning
+======================  ==================================================================
++link_port=N            TCP port, 0 for any free port
++link_port_file=PATH    file that receives the port number, one line, once the socket
+                        listens
++link_udp=N             UDP port on 127.0.0.1 that receives the payload of every data,
+                        abort and status datagram that the checker parses, in order. It
+                        works in every scenario.
++link_udp_drop=LIST     comma-separated indexes, from 0 in forwarding order, of datagrams
+                        that are not sent, each printed as a ``link: dropped datagram``
+                        line. An index that the run never reaches is an error.
++link_stall=P           percent of clk_usb cycles with RXF# and TXE# held high
++limit_us=N             simulated time limit, as for the other scenarios
+======================  ==================================================================
+
+Both directions carry messages of one type byte, a 4-byte little-endian
+payload length and the payload, as the following table shows.
+
+=====  ================  ========  ===========================================================
+Type   Direction         Payload   Meaning
+=====  ================  ========  ===========================================================
+0x01   client to bench   bytes     bytes for the bridge to hand to the FPGA
+0x81   bench to client   bytes     bytes that the FPGA wrote to the bridge, possibly batched
+0x02   client to bench   u64 ps    wait, answered with 0x82 once the simulated time has
+                                   advanced by at least this much (0 answers at once)
+0x82   bench to client   u64 ps    simulated time at the end of the wait
+0x03   client to bench   none      end of the scenario
+0x83   bench to client   u32       error count of the run, after the final checks
+=====  ================  ========  ===========================================================
+
+Messages are taken in order, and a wait holds back the messages behind it.
+Every byte that the FPGA wrote before the end of a wait is sent ahead of its
+0x82. After 0x03 the requests already sent are answered, the final checks of
+scenario main run, and 0x83 is sent before the simulation exits. A request
+still unanswered after 8,192 clk_usb cycles without a byte on the bridge, a
+request left unfinished and a connection closed without 0x03 are errors.
+The client must release every domain that it holds in reset before it ends,
+because the final checks read registers of clk_sys and clk_tx.
+
+The testbench decodes the requests that it passes on and the responses. For
+each write answered ok it tells the checker what the scenarios tell it for
+the same change, as listed in the following table. The write takes effect
+between the request and its response, so a packet that starts, or a frame
+that the core starts, within that window may follow either value.
+
+================================  ==============================================================
+Write                             Checker
+================================  ==============================================================
+MAC_LOW to DEST_MAC_HIGH          addresses and ports of every later packet
+THRESHOLDS                        thresholds of every frame that the core starts later
+CONTROL.TRIGGER_PRESET            trigger count set to TRIGGER_PRESET, in a new image epoch
+TRIGGER_PERIOD, TRIGGER_ENABLE    period expected between triggers, unchecked across the write
+LATENCY_LIMIT                     value kept as the scenarios keep it
+SYS_RESET, clk_sys                count restart, reset values of the trigger registers, a cut
+                                  trigger pulse, SDRAM refresh lapse until the SDRAM has
+                                  initialized after the release, status packets excused until
+                                  three frame times after the release
+SYS_RESET, clk_sdram_phase        no SDRAM command while the domain is held
+SYS_RESET, clk_core               THRESHOLDS at their reset value
+SYS_RESET, clk_tx                 transmit reset, packets cut from the request on, addresses at
+                                  their reset values, status packets excused as for clk_sys,
+                                  transmit counters not compared at the end
+SYS_RESET, clk_usb                requests sent after it may be lost, and every domain is
+                                  released
+transmit CONTROL.CLEAR_COUNTERS   transmit counters not compared at the end
+================================  ==============================================================
+
+Writes to SCRATCH registers, sticky flags, the counter clears of the other
+domains, the I2C and MDIO masters and the trace settings change nothing that
+is compared. Any other write answered ok is printed as a note, because its
+effect is not modeled.
+
+``tests/top/link_run.py`` starts the simulation with a port file, waits for
+the port, and runs a client command with ``HUSSAR_LINK=127.0.0.1:PORT`` and
+``HUSSAR_UDP=PORT`` in its environment. It fails when the client fails, the
+simulation fails, or its final checks find errors. The make targets of the
+following table use the short-frame build.
+
+================  ==========================================================================
+Target            Run
+================  ==========================================================================
+test-link-smoke   reads ID, VERSION and RANGE, writes and reads SCRATCH of clk_sys, waits one
+                  trigger period of simulated time and receives a datagram on its UDP port
+test-link-checks  every kind of write of the table above with frames after each, which must
+                  pass, and planted fault ``link_write``, which leaves out the first call to
+                  the checker (here for THRESHOLDS) and must fail on the frames after it
+link-client       the command in LINK_COMMAND, with further plusargs in LINK_PLUSARGS
+================  ==========================================================================

@@ -5,6 +5,7 @@
 
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <set>
@@ -159,6 +160,15 @@ public:
     LinkConfig config;
     Thresholds thresholds;
 
+    // A change made while frames flow takes effect somewhere between the
+    // request and its response, so a packet or core frame that starts in
+    // that window may follow either side of it. A change without a window
+    // replaces the history.
+    void change_window(uint64_t from_ps, uint64_t to_ps);
+    void set_config(const LinkConfig &value);
+    void set_thresholds(const Thresholds &value);
+    void core_start(uint32_t count, uint64_t time_ps);
+
     // Byte stream from the PHY model
     void byte(uint8_t value);
     void end(uint64_t end_ps, int gap);
@@ -190,7 +200,21 @@ public:
     int open_row() const { return next_row_; }
     void finish(uint64_t time_ps);
 
+    // Called by the final checks with the error count, so that the link
+    // mode can answer its client's end message
+    std::function<void(int)> finish_hook;
+
 private:
+    template <typename T>
+    struct Change {
+        uint64_t from_ps = 0;
+        uint64_t to_ps = 0;
+        T value;
+    };
+
+    template <typename T>
+    std::vector<T> candidates(const std::vector<Change<T>> &changes, uint64_t time_ps, uint64_t margin_ps) const;
+    bool addresses_match(const uint8_t *frame, const LinkConfig &expected) const;
     bool parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &packet);
     void arp(std::vector<uint8_t> &bytes, uint64_t start_ps);
     void order(const Packet &packet);
@@ -217,6 +241,23 @@ private:
     int next_segment_ = 0;
     hussar::Plane<uint16_t> frame_;
     std::set<uint64_t> closed_keys_;
+
+    bool window_open_ = false;
+    uint64_t window_from_ps_ = 0;
+    uint64_t window_to_ps_ = 0;
+    std::vector<Change<LinkConfig>> config_changes_;
+    std::vector<Change<Thresholds>> threshold_changes_;
+    std::vector<std::pair<uint64_t, uint32_t>> core_starts_;
 };
+
+// ---------------------------------------------------------------------------
+// Link mode
+// ---------------------------------------------------------------------------
+
+Link &output_link();
+
+// Value of +name=value, or empty, and a decimal number
+std::string plusarg(const std::string &name);
+bool decimal(const std::string &text, unsigned long long &value);
 
 }  // namespace top

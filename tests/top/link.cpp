@@ -1,9 +1,18 @@
 // ===========================================================================
-// link.cpp : Ethernet packet checker and disparity scoreboard
+// link.cpp : Ethernet packet checker, scoreboard and UDP copy
 // ===========================================================================
 
+#include <arpa/inet.h>
+#include <netinet/in.h>
+#include <sys/socket.h>
+
+#include <cerrno>
 #include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <set>
 #include <string>
+#include <utility>
 
 #include "arp.hpp"
 #include "harness.hpp"
@@ -132,7 +141,121 @@ private:
 
 PcapFile pcap_file;
 
+// ---------------------------------------------------------------------------
+// UDP copy of the output stream
+// ---------------------------------------------------------------------------
+
+class Forwarder {
+public:
+    void datagram(const Packet &packet, const uint8_t *payload, size_t size)
+    {
+        if (!opened_)
+            open();
+        if (socket_ < 0)
+            return;
+        long index = next_++;
+        if (drops_.count(index)) {
+            dropped_++;
+            std::printf("link: dropped datagram %ld (%s, %u, %d, %d) at %.3f us\n", index, kind_name(packet.kind),
+                        packet.count, packet.row, packet.segment, now_us());
+            return;
+        }
+        ssize_t sent = ::sendto(socket_, payload, size, 0, reinterpret_cast<const sockaddr *>(&to_), sizeof to_);
+        if (sent != ssize_t(size)) {
+            error("link: datagram %ld not sent to 127.0.0.1:%d: %s", index, port_, std::strerror(errno));
+            return;
+        }
+        sent_++;
+    }
+
+    void report()
+    {
+        if (!opened_)
+            open();
+        if (socket_ < 0)
+            return;
+        std::printf("link: %ld datagrams sent to 127.0.0.1:%d, %ld dropped\n", sent_, port_, dropped_);
+        for (long index : drops_)
+            if (index >= next_)
+                error("link: datagram %ld of +link_udp_drop never came, %ld datagrams in all", index, next_);
+    }
+
+private:
+    void open()
+    {
+        opened_ = true;
+        std::string text = plusarg("link_udp");
+        unsigned long long number = 0;
+        if (text.empty())
+            return;
+        if (!decimal(text, number) || number > 65535) {
+            error("link: +link_udp=%s is not a port number", text.c_str());
+            return;
+        }
+        if (number == 0)
+            return;
+        port_ = int(number);
+
+        std::string list = plusarg("link_udp_drop");
+        size_t start = 0;
+        while (!list.empty() && start <= list.size()) {
+            size_t comma = list.find(',', start);
+            std::string entry = list.substr(start, comma == std::string::npos ? std::string::npos : comma - start);
+            if (!decimal(entry, number)) {
+                error("link: +link_udp_drop entry '%s' is not a datagram index", entry.c_str());
+                return;
+            }
+            drops_.insert(long(number));
+            if (comma == std::string::npos)
+                break;
+            start = comma + 1;
+        }
+
+        socket_ = ::socket(AF_INET, SOCK_DGRAM, 0);
+        if (socket_ < 0) {
+            error("link: no UDP socket: %s", std::strerror(errno));
+            return;
+        }
+        int buffer = 4 << 20;
+        ::setsockopt(socket_, SOL_SOCKET, SO_SNDBUF, &buffer, sizeof buffer);
+        to_.sin_family = AF_INET;
+        to_.sin_port = htons(uint16_t(port_));
+        to_.sin_addr.s_addr = htonl(INADDR_LOOPBACK);
+    }
+
+    bool opened_ = false;
+    int socket_ = -1;
+    int port_ = 0;
+    sockaddr_in to_{};
+    std::set<long> drops_;
+    long next_ = 0;
+    long sent_ = 0;
+    long dropped_ = 0;
+};
+
+Forwarder forwarder;
+
 }  // namespace
+
+// ---------------------------------------------------------------------------
+// Plusargs
+// ---------------------------------------------------------------------------
+
+std::string plusarg(const std::string &name)
+{
+    const char *match = Verilated::threadContextp()->commandArgsPlusMatch((name + "=").c_str());
+    std::string argument = match ? match : "";
+    std::string prefix = "+" + name + "=";
+    return argument.rfind(prefix, 0) == 0 ? argument.substr(prefix.size()) : "";
+}
+
+bool decimal(const std::string &text, unsigned long long &value)
+{
+    if (text.empty() || text.size() > 18 || text.find_first_not_of("0123456789") != std::string::npos)
+        return false;
+    value = std::strtoull(text.c_str(), nullptr, 10);
+    return true;
+}
 
 // ---------------------------------------------------------------------------
 // Setup and domain events
@@ -157,6 +280,71 @@ void Link::tx_reset(uint64_t time_ps)
 void Link::expect_cut(uint64_t until_ps) { cut_until_ps_ = until_ps; }
 
 void Link::byte(uint8_t value) { bytes_.push_back(value); }
+
+// ---------------------------------------------------------------------------
+// Changes while frames flow
+// ---------------------------------------------------------------------------
+
+void Link::change_window(uint64_t from_ps, uint64_t to_ps)
+{
+    window_open_ = true;
+    window_from_ps_ = from_ps;
+    window_to_ps_ = to_ps;
+}
+
+void Link::set_config(const LinkConfig &value)
+{
+    if (!window_open_) {
+        config_changes_.clear();
+    } else {
+        if (config_changes_.empty())
+            config_changes_.push_back({0, 0, config});
+        config_changes_.push_back({window_from_ps_, window_to_ps_, value});
+    }
+    window_open_ = false;
+    config = value;
+}
+
+void Link::set_thresholds(const Thresholds &value)
+{
+    if (!window_open_) {
+        threshold_changes_.clear();
+    } else {
+        if (threshold_changes_.empty())
+            threshold_changes_.push_back({0, 0, thresholds});
+        threshold_changes_.push_back({window_from_ps_, window_to_ps_, value});
+    }
+    window_open_ = false;
+    thresholds = value;
+}
+
+void Link::core_start(uint32_t count, uint64_t time_ps) { core_starts_.push_back({time_ps, count}); }
+
+// The value in force at the time first, then those of the changes whose
+// window holds it
+template <typename T>
+std::vector<T> Link::candidates(const std::vector<Change<T>> &changes, uint64_t time_ps, uint64_t margin_ps) const
+{
+    std::vector<T> list;
+    size_t definite = 0;
+    for (size_t i = 1; i < changes.size(); i++)
+        if (changes[i].to_ps + margin_ps <= time_ps)
+            definite = i;
+    list.push_back(changes[definite].value);
+    for (size_t i = 1; i < changes.size(); i++)
+        if (i != definite && changes[i].from_ps <= time_ps && time_ps < changes[i].to_ps + margin_ps)
+            list.push_back(changes[i].value);
+    return list;
+}
+
+bool Link::addresses_match(const uint8_t *frame, const LinkConfig &expected) const
+{
+    const uint8_t *ip = frame + 14;
+    const uint8_t *udp = ip + 20;
+    return big48(frame) == expected.dest_mac && big48(frame + 6) == expected.source_mac &&
+           big(ip + 12, 4) == expected.source_ip && big(ip + 16, 4) == expected.dest_ip &&
+           big(udp, 2) == expected.source_port && big(udp + 2, 2) == expected.dest_port;
+}
 
 // ---------------------------------------------------------------------------
 // One frame off the wire
@@ -186,6 +374,8 @@ void Link::end(uint64_t start_ps, int gap)
     Packet packet;
     if (!parse(bytes, start_ps, packet))
         return;
+    size_t total = size_t(big(bytes.data() + 8 + 16, 2));
+    forwarder.datagram(packet, bytes.data() + 8 + 14 + 28, total - 28);
     packets++;
     if (packet.kind == kStatus)
         status_packets.push_back(packet);
@@ -226,11 +416,22 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
         return false;
     }
 
-    // Ethernet and IPv4
+    // Ethernet and IPv4, against the addresses of the time or of a write
+    // still in flight then
+    LinkConfig expected = config;
+    if (!config_changes_.empty()) {
+        auto list = candidates(config_changes_, start_ps, 1000000ull);
+        expected = list.front();
+        for (const auto &entry : list)
+            if (addresses_match(frame, entry)) {
+                expected = entry;
+                break;
+            }
+    }
     int failures = error_count();
-    if (big48(frame) != config.dest_mac)
+    if (big48(frame) != expected.dest_mac)
         error("link: destination MAC %012llx", (unsigned long long)big48(frame));
-    if (big48(frame + 6) != config.source_mac)
+    if (big48(frame + 6) != expected.source_mac)
         error("link: source MAC %012llx", (unsigned long long)big48(frame + 6));
     if (big(frame + 12, 2) != 0x0800)
         error("link: EtherType 0x%04x", big(frame + 12, 2));
@@ -246,7 +447,7 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
         sum = (sum & 0xFFFF) + (sum >> 16);
     if (sum != 0xFFFF)
         error("link: IPv4 header checksum 0x%04x does not sum to 0xffff (sum 0x%04x)", big(ip + 10, 2), sum);
-    if (big(ip + 12, 4) != config.source_ip || big(ip + 16, 4) != config.dest_ip)
+    if (big(ip + 12, 4) != expected.source_ip || big(ip + 16, 4) != expected.dest_ip)
         error("link: IPv4 addresses %08x to %08x", big(ip + 12, 4), big(ip + 16, 4));
     packet.id = uint16_t(big(ip + 4, 2));
     if (perturb == "id" && packets == 1)
@@ -254,7 +455,7 @@ bool Link::parse(const std::vector<uint8_t> &bytes, uint64_t start_ps, Packet &p
 
     // UDP and padding
     const uint8_t *udp = ip + 20;
-    if (big(udp, 2) != config.source_port || big(udp + 2, 2) != config.dest_port)
+    if (big(udp, 2) != expected.source_port || big(udp + 2, 2) != expected.dest_port)
         error("link: UDP ports %u to %u", big(udp, 2), big(udp + 2, 2));
     if (big(udp + 4, 2) != total - 20)
         error("link: UDP length %u with IPv4 total length %u", big(udp + 4, 2), total);
@@ -499,14 +700,36 @@ void Link::compare(uint32_t count, uint64_t time_ps)
         error("link: frame %u forwarded, but the sensors did not send both eyes whole (%s, %s)", count,
               ledger_->outcome_name(key, 0), ledger_->outcome_name(key, 1));
 
+    // The thresholds that the core sampled at the frame's start, or either
+    // value of a write in flight then
+    std::vector<Thresholds> choices{thresholds};
+    if (!threshold_changes_.empty())
+        for (auto start = core_starts_.rbegin(); start != core_starts_.rend(); ++start)
+            if (start->second == count && start->first <= time_ps) {
+                choices = candidates(threshold_changes_, start->first, 0);
+                break;
+            }
+
     const Pair &pair = source_->pair(key);
-    hussar::Config config;
-    config.coarse_disp = coarse_disp_;
-    config.lr_threshold = thresholds.lr;
-    config.median_threshold = thresholds.median;
-    hussar::Result result = hussar::run(pair.left, pair.right, config);
-    if (perturb == "word" && closed.size() == 1)
-        result.out.at(width_ / 2 + 1, height_ / 2) ^= 1;
+    hussar::Result result;
+    for (size_t choice = 0; choice < choices.size(); choice++) {
+        hussar::Config config;
+        config.coarse_disp = coarse_disp_;
+        config.lr_threshold = choices[choice].lr;
+        config.median_threshold = choices[choice].median;
+        hussar::Result attempt = hussar::run(pair.left, pair.right, config);
+        if (perturb == "word" && closed.size() == 1)
+            attempt.out.at(width_ / 2 + 1, height_ / 2) ^= 1;
+        bool equal = attempt.out.data == frame_.data;
+        if (choice == 0 || equal)
+            result = std::move(attempt);
+        if (equal) {
+            if (choice > 0)
+                note("link: frame %u started in the core while THRESHOLDS changed, equal with LR %d and median %d",
+                     count, choices[choice].lr, choices[choice].median);
+            break;
+        }
+    }
     for (int y = 0; y < height_; y++)
         for (int x = 0; x < width_; x++) {
             uint16_t got = frame_.at(x, y), expected = result.out.at(x, y);
@@ -530,6 +753,7 @@ void Link::finish(uint64_t time_ps)
 {
     set_time(time_ps);
     pcap_file.flush();
+    forwarder.report();
     if (!bytes_.empty())
         note("link: %zu bytes of a packet still on the wire at the end", bytes_.size());
     if (open_)

@@ -154,6 +154,7 @@ void print_rates()
 }  // namespace
 
 uint32_t current_epoch() { return state.epoch; }
+Link &output_link() { return state.link; }
 
 }  // namespace top
 
@@ -187,9 +188,14 @@ void tb_setup(int width, int height, int coarse_disp, int seed, const char *patt
 
 void tb_thresholds(int lr, int median)
 {
-    state.link.thresholds.lr = lr;
-    state.link.thresholds.median = median;
+    Thresholds value;
+    value.lr = lr;
+    value.median = median;
+    state.link.set_thresholds(value);
 }
+
+// The core samples the thresholds as it starts a frame
+void tb_core_start(unsigned long long time_ps, unsigned int count) { state.link.core_start(count, time_ps); }
 
 // ---------------------------------------------------------------------------
 // DPI: sensors and triggers
@@ -340,13 +346,14 @@ void tb_arp_expect(unsigned long long mac, unsigned int ip) { state.link.arp_req
 void tb_link_addresses(unsigned long long mac, unsigned int ip, unsigned long long dest_mac, unsigned int dest_ip,
                        unsigned int ports)
 {
-    LinkConfig &config = state.link.config;
+    LinkConfig config;
     config.source_mac = mac & 0xFFFFFFFFFFFFull;
     config.source_ip = ip;
     config.dest_mac = dest_mac & 0xFFFFFFFFFFFFull;
     config.dest_ip = dest_ip;
     config.source_port = uint16_t(ports);
     config.dest_port = uint16_t(ports >> 16);
+    state.link.set_config(config);
 }
 
 int tb_arp_replies() { return int(state.link.arp_replies.size()); }
@@ -524,6 +531,8 @@ int tb_finish(unsigned long long time_ps, const char *scenario, int min_forwarde
     std::printf("compared %d words in %zu forwarded frames, %d frames with mismatches\n",
                 state.link.words_compared, list.size(), state.link.frames_mismatching);
     print_rates();
+    if (state.link.finish_hook)
+        state.link.finish_hook(error_count());
     return error_count();
 }
 

@@ -50,6 +50,7 @@ module tb_top #(
     import "DPI-C" function int tb_arp_replies();
     import "DPI-C" function longint tb_arp_answered(input int unsigned ip);
     import "DPI-C" function int tb_packets_between(input longint unsigned from_ps, input longint unsigned to_ps);
+    import "DPI-C" function void tb_core_start(input longint unsigned time_ps, input int unsigned count);
     import "DPI-C" function int tb_data_delay_check(input int unsigned reference_count, input longint unsigned from_ps,
                                                     input longint unsigned to_ps, input longint allowance_ps);
 
@@ -520,10 +521,21 @@ module tb_top #(
     end
 
     // -----------------------------------------------------------------------
+    // Core frame starts
+    // -----------------------------------------------------------------------
+
+    // The core takes THRESHOLDS as it starts a frame, which the checker
+    // needs when they change while frames flow
+    always @(posedge clk_core)
+        if (dut.replay_frame_start === 1'b1)
+            tb_core_start(longint'($time), dut.replay_frame_count);
+
+    // -----------------------------------------------------------------------
     // Scenarios
     // -----------------------------------------------------------------------
 
     `include "scenarios.svh"
     `include "scenarios_regs.svh"
+    `include "scenarios_link.svh"
 
 endmodule

@@ -56,6 +56,12 @@ module tb_usb_host (
     longint       bytes_in  = 0;
     longint       bytes_out = 0;
 
+    // In link mode the scenario fills to_fpga from the socket client and
+    // takes the bytes that the FPGA writes, with their times, back to it.
+    // Only the client judges them.
+    bit           link_on   = 1'b0;
+    longint       from_fpga_ps[$];
+
     initial begin
         rxf_n = 1'b1;
         txe_n = 1'b1;
@@ -78,7 +84,10 @@ module tb_usb_host (
         if (!wr_n && !txe_n) begin
             from_fpga.push_back(d_out);
             bytes_out++;
-            parse();
+            if (link_on)
+                from_fpga_ps.push_back(longint'($time));
+            else
+                parse();
         end
         oe_n_before = oe_n;
 
