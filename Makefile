@@ -60,7 +60,7 @@ model:
 # limits itself to four hours), the full-length run with the trace (three
 # hours) and the coverage build.
 FULL_FIRST  := full-pnr netlist-full full-top-trace tbtop-coverage full-top
-FULL_LIMITS := full-pnr=14400 netlist-full=14700 test-reader-full=7200 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200
+FULL_LIMITS := full-pnr=14400 netlist-full=14700 test-reader-full=7200 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200 full-receiver=7200
 FULL_JOBS   ?= 8
 
 full:

@@ -325,17 +325,17 @@ the ratio should be close to 0.37 without the trace.
 ~~~~~~~~~~~~~~~~~~~~~
 
 The lab host records the UDP stream to its destination port (5000 from
-reset) in a pcap file. The host reader ``python3 host/hussar_reader.py`` has
-two modes. In its frame mode it reads such a file and writes the disparity
-and validity image of every frame, the counters of the status packets and
-the number of lost and reordered packets. It is given the value read from
-RANGE (``--range-register 0x01170046``) or the coarse range
+reset) in a pcap file. ``python3 -m hussar frames`` reads such a file and
+writes the disparity and validity image of every frame, the counters of the
+status packets and the number of lost and reordered packets. It is given the
+value read from RANGE (``--range-register 0x01170046``) or the coarse range
 (``--coarse-range``, 70 by default) and counts every disparity above 4N - 1,
-which a correct stream never holds. In its trace mode it decodes a
-trace readback (section 1.5.6). A correct
-stream gives 30 frames a second of 800 rows, no lost or reordered packet, and
-no status packet with the restart or stale flag after the first one, as
-section 5 of the interface document states.
+which a correct stream never holds. ``python3 -m hussar receive`` takes the
+same stream live from the port and writes the same images, and
+``python3 -m hussar trace-decode`` decodes a trace readback (section 1.5.6).
+A correct stream gives 30 frames a second of 800 rows, no lost or
+reordered packet, and no status packet with the restart or stale flag after
+the first one, as section 5 of the interface document states.
 
 1.5.6 Trace
 ~~~~~~~~~~~
@@ -368,8 +368,8 @@ wrapping from 0x04000000 to 0x00600000, and starts at TRACE_END_ADDR instead
 when TRACE_STATUS.WRAPPED (bit 2) is set. Each block read takes up to 65,535
 words at up to 30 MB/s and is refused with status 06 (busy) while the
 capture runs. A trailer other than 00 means that the words after an early
-end are zero. The words, saved in ring order, are decoded by the trace mode
-of the host reader. A correct trace holds a row marker before
+end are zero. The words, saved in ring order, are decoded by
+``python3 -m hussar trace-decode``. A correct trace holds a row marker before
 every traced row, 498 data words after it, no gap marker with a non-zero
 count, and fill words only at its end.
 

@@ -69,11 +69,17 @@ FULL_RUNS += test-reader-full
 
 .PHONY: test-reader-full
 
+# The run holds a lock on its work folder, because full-receiver takes its
+# capture from there
+reader_full_scenes = $(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%))
+reader_full_run    = $(READER_PYTHON) tests/host/end_to_end.py --binary $(TBTOP_DIR)/full/Vtb_top --model $(MODEL_TOOL) \
+	--scenes $(reader_full_scenes) --work $(READER_DIR)/full --triggers 10 --timeout 5400 --min-high 1 \
+	--plusargs "$(TBTOP_FULL_PCLK)"
+
 test-reader-full:
 	@echo "coarse range $(COARSE_RANGE)"
 	@$(MAKE) --no-print-directory $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	$(reader_model)
 	$(call tbtop_lock,full)
-	$(READER_PYTHON) tests/host/end_to_end.py --binary $(TBTOP_DIR)/full/Vtb_top --model $(MODEL_TOOL) \
-	  --scenes $(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) \
-	  --work $(READER_DIR)/full --triggers 10 --timeout 5400 --min-high 1 --plusargs "$(TBTOP_FULL_PCLK)"
+	@mkdir -p $(READER_DIR)
+	flock $(READER_DIR)/full.lock env $(reader_full_run)

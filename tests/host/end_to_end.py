@@ -16,9 +16,10 @@ import numpy as np
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
+from hostcmd import command  # noqa: E402
 from packets import read_pgm  # noqa: E402
 
-READER = os.path.join(HERE, "..", "..", "host", "hussar_reader.py")
+FRAMES = command("reader", "frames")
 
 failures = 0
 
@@ -58,6 +59,67 @@ def differences(name, expected_words, images):
     return found
 
 
+def run_main(binary, folders, work, triggers, timeout, plusargs):
+    """Scenario main with a capture. Returns the capture, the frame size,
+    the coarse range, the forwarded counts and the scenario result line's
+    match, or None after a failure."""
+    capture = os.path.join(work, "main.pcap")
+    log_path = os.path.join(work, "main.log")
+    with open(log_path, "w") as log:
+        run = subprocess.run([binary, "+scenario=main", f"+triggers={triggers}", "+scenes=" + ",".join(folders),
+                              f"+pcap={capture}"] + plusargs.split(),
+                             stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    return main_results(work, run.returncode)
+
+
+def main_results(work, code=0):
+    capture = os.path.join(work, "main.pcap")
+    log_path = os.path.join(work, "main.log")
+    with open(log_path) as log:
+        lines = log.read().splitlines()
+    verdicts = [line for line in lines if re.match(r"^(PASS|FAIL)", line)]
+    print(f"testbench: exit {code}, {verdicts[-1] if verdicts else 'no verdict'}")
+    if code or not verdicts or verdicts[-1] != "PASS":
+        fail(f"testbench run did not pass, see {log_path}")
+        return None
+    configuration = next((re.match(r"configuration: (\d+)x(\d+), COARSE_DISP (\d+)", line) for line in lines
+                          if line.startswith("configuration:")), None)
+    result = next((re.search(r"(\d+) frames forwarded \(counts([\d ]*)\).* (\d+) status packets, (\d+) packets in all",
+                             line) for line in lines if line.startswith("scenario main:")), None)
+    if not configuration or not result:
+        fail(f"no configuration or scenario result line in {log_path}")
+        return None
+    width, height, coarse = (int(value) for value in configuration.groups())
+    forwarded = [int(count) for count in result.group(2).split()]
+    if any("trigger count set to" in line for line in lines):
+        fail("the run restarted the trigger count, so the pairs are not those of the first epoch")
+        return None
+    return capture, width, height, coarse, forwarded, result
+
+
+def model_words(model, folder, scenes, count, height, coarse):
+    """Output words of the model on the pair of a count, or None after a
+    failure."""
+    os.makedirs(folder, exist_ok=True)
+    left, right = scene_pair(scenes, count, height)
+    write_pgm(os.path.join(folder, "left.pgm"), left)
+    write_pgm(os.path.join(folder, "right.pgm"), right)
+    run = subprocess.run([model, "--left", os.path.join(folder, "left.pgm"), "--right",
+                          os.path.join(folder, "right.pgm"), "--out", folder, "--coarse-disp", str(coarse)],
+                         capture_output=True, text=True, timeout=600)
+    if run.returncode:
+        fail(f"model on pair {count}: {run.stderr.strip()}")
+        return None
+    return read_pgm(os.path.join(folder, "out.pgm"))[0]
+
+
+def read_scenes(text):
+    folders = [folder for folder in text.split(",") if folder]
+    scenes = [(read_pgm(os.path.join(folder, "left.pgm"))[0], read_pgm(os.path.join(folder, "right.pgm"))[0])
+              for folder in folders]
+    return folders, scenes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--binary", required=True, help="Vtb_top of the short-frame build")
@@ -77,43 +139,20 @@ def main():
             return 1
     shutil.rmtree(args.work, ignore_errors=True)
     os.makedirs(args.work)
-    folders = [folder for folder in args.scenes.split(",") if folder]
-    scenes = [(read_pgm(os.path.join(folder, "left.pgm"))[0], read_pgm(os.path.join(folder, "right.pgm"))[0])
-              for folder in folders]
+    folders, scenes = read_scenes(args.scenes)
     if not scenes:
         fail("no scene folders")
         return 1
 
     # Testbench run with the capture
-    capture = os.path.join(args.work, "main.pcap")
-    log_path = os.path.join(args.work, "main.log")
-    with open(log_path, "w") as log:
-        run = subprocess.run([args.binary, "+scenario=main", f"+triggers={args.triggers}",
-                              "+scenes=" + ",".join(folders), f"+pcap={capture}"] + args.plusargs.split(),
-                             stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    with open(log_path) as log:
-        lines = log.read().splitlines()
-    verdicts = [line for line in lines if re.match(r"^(PASS|FAIL)", line)]
-    print(f"testbench: exit {run.returncode}, {verdicts[-1] if verdicts else 'no verdict'}")
-    if run.returncode or not verdicts or verdicts[-1] != "PASS":
-        fail(f"testbench run did not pass, see {log_path}")
+    run = run_main(args.binary, folders, args.work, args.triggers, args.timeout, args.plusargs)
+    if run is None:
         return 1
-    configuration = next((re.match(r"configuration: (\d+)x(\d+), COARSE_DISP (\d+)", line) for line in lines
-                          if line.startswith("configuration:")), None)
-    result = next((re.search(r"(\d+) frames forwarded \(counts([\d ]*)\).* (\d+) status packets, (\d+) packets in all",
-                             line) for line in lines if line.startswith("scenario main:")), None)
-    if not configuration or not result:
-        fail(f"no configuration or scenario result line in {log_path}")
-        return 1
-    width, height, coarse = (int(value) for value in configuration.groups())
-    forwarded = [int(count) for count in result.group(2).split()]
-    if any("trigger count set to" in line for line in lines):
-        fail("the run restarted the trigger count, so the pairs are not those of the first epoch")
-        return 1
+    capture, width, height, coarse, forwarded, result = run
 
     # Reader
     out = os.path.join(args.work, "reader")
-    reader = subprocess.run([sys.executable, READER, "frames", capture, "--out", out, "--strict",
+    reader = subprocess.run([*FRAMES, capture, "--out", out, "--strict",
                              "--width", str(width), "--height", str(height), "--coarse-range", str(coarse)],
                             capture_output=True, text=True, timeout=600)
     print(reader.stdout, end="")
@@ -150,18 +189,9 @@ def main():
         if row["outcome"] != "complete":
             continue
         count = int(row["trigger_count"])
-        folder = os.path.join(args.work, f"model_{count}")
-        os.makedirs(folder)
-        left, right = scene_pair(scenes, count, height)
-        write_pgm(os.path.join(folder, "left.pgm"), left)
-        write_pgm(os.path.join(folder, "right.pgm"), right)
-        model = subprocess.run([args.model, "--left", os.path.join(folder, "left.pgm"), "--right",
-                                os.path.join(folder, "right.pgm"), "--out", folder, "--coarse-disp", str(coarse)],
-                               capture_output=True, text=True, timeout=600)
-        if model.returncode:
-            fail(f"model on pair {count}: {model.stderr.strip()}")
+        expected = model_words(args.model, os.path.join(args.work, f"model_{count}"), scenes, count, height, coarse)
+        if expected is None:
             continue
-        expected = read_pgm(os.path.join(folder, "out.pgm"))[0]
         base = os.path.join(out, row["files"])
         images = {field: read_pgm(f"{base}_{field}.pgm")[0] for field in ("disparity", "valid", "reason")}
         for text in differences(f"frame {count}", expected, images):

@@ -17,8 +17,9 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import packets as pk  # noqa: E402
+from hostcmd import command  # noqa: E402
 
-READER = os.path.join(HERE, "..", "..", "host", "hussar_reader.py")
+FRAMES = command("reader", "frames")
 SCRATCH = None
 
 WIDTH = 16
@@ -48,7 +49,7 @@ class ReaderCase(unittest.TestCase):
         capture = os.path.join(folder, "capture.pcap")
         pk.write_pcap(capture, frames, **pcap)
         out = os.path.join(folder, "out")
-        result = subprocess.run([sys.executable, READER, "frames", capture, "--out", out, *options],
+        result = subprocess.run([*FRAMES, capture, "--out", out, *options],
                                 capture_output=True, text=True, timeout=300)
         self.output = result.stdout + result.stderr
         summary = {}
@@ -409,7 +410,7 @@ class Malformed(ReaderCase):
         path = os.path.join(folder, "capture.pcap")
         with open(path, "wb") as out:
             out.write(b"\x0a\x0d\x0d\x0a" + bytes(40))
-        result = subprocess.run([sys.executable, READER, "frames", path, "--out", os.path.join(folder, "out")],
+        result = subprocess.run([*FRAMES, path, "--out", os.path.join(folder, "out")],
                                 capture_output=True, text=True, timeout=60)
         self.assertEqual(result.returncode, 1)
         self.assertIn("not that of a libpcap file", result.stderr)
@@ -421,7 +422,7 @@ class Malformed(ReaderCase):
         path = os.path.join(os.path.dirname(self.out), "capture.pcap")
         with open(path, "r+b") as capture:
             capture.truncate(os.path.getsize(path) - 10)
-        result = subprocess.run([sys.executable, READER, "frames", path, "--out", self.out],
+        result = subprocess.run([*FRAMES, path, "--out", self.out],
                                 capture_output=True, text=True, timeout=60)
         self.assertEqual(result.returncode, 1)
         self.assertIn("the file ends after", result.stderr)

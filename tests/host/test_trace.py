@@ -14,7 +14,10 @@ import sys
 import unittest
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-READER = os.path.join(HERE, "..", "..", "host", "hussar_reader.py")
+sys.path.insert(0, HERE)
+from hostcmd import command  # noqa: E402
+
+TRACE = command("reader", "trace-decode")
 SCRATCH = None
 
 
@@ -46,7 +49,7 @@ class TraceCase(unittest.TestCase):
         with open(path, "wb") as out:
             out.write(raw if raw is not None else struct.pack(f"<{len(words)}I", *words))
         summary_path = os.path.join(SCRATCH, name + ".json")
-        result = subprocess.run([sys.executable, READER, "trace", path, "--summary", summary_path, *options],
+        result = subprocess.run([*TRACE, path, "--summary", summary_path, *options],
                                 capture_output=True, text=True, timeout=60)
         self.messages = result.stderr
         records = list(csv.DictReader(io.StringIO(result.stdout)))

@@ -16,9 +16,10 @@ import numpy as np
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 from end_to_end import scene_pair, write_pgm  # noqa: E402
+from hostcmd import command  # noqa: E402
 from packets import read_pgm  # noqa: E402
 
-READER = os.path.join(HERE, "..", "..", "host", "hussar_reader.py")
+TRACE = command("reader", "trace-decode")
 TRACE_FRAME = 5
 
 failures = 0
@@ -164,7 +165,7 @@ def main():
         fail(f"{readback} holds {os.path.getsize(readback)} bytes, the testbench read {read_back.group(1)} words")
 
     # Traced frames in ring order, then the decode with one source each
-    first = subprocess.run([sys.executable, READER, "trace", readback], capture_output=True, text=True, timeout=300)
+    first = subprocess.run([*TRACE, readback], capture_output=True, text=True, timeout=300)
     counts = []
     for record in csv.DictReader(first.stdout.splitlines()):
         if record["type"] == "row_marker" and int(record["count"]) not in counts:
@@ -175,7 +176,7 @@ def main():
         return 1
     switches = [f"--switch={count}:{setting[0]}" for count, setting in zip(counts, plan)]
     table = os.path.join(args.work, "sources.csv")
-    reader = subprocess.run([sys.executable, READER, "trace", readback, "--out", table, *switches],
+    reader = subprocess.run([*TRACE, readback, "--out", table, *switches],
                             capture_output=True, text=True, timeout=300)
     print(reader.stdout, end="")
     if reader.returncode:

@@ -1,14 +1,6 @@
-#!/usr/bin/env python3
 # ===========================================================================
-# hussar_reader.py : host reader of output packets and trace readback
+# reader.py : pcap frame reader and trace readback decoder
 # ===========================================================================
-"""Host reader of the depth subsystem's output.
-
-"frames" rebuilds the disparity frames of a pcap capture of the UDP stream
-and reports lost, reordered and duplicated packets. "trace" decodes the
-words of a trace readback into one CSV line each. Run with --help for the
-options.
-"""
 
 import argparse
 import csv
@@ -20,19 +12,8 @@ import zlib
 
 import numpy as np
 
-MAGIC          = 0x4853
-VERSION        = 2
-HEADER_BYTES   = 16
-STATUS_BYTES   = 40
-FLAG_EOF       = 0x01
-FLAG_ABORT     = 0x02
-FLAG_STATUS    = 0x04
-LINK_RESTART   = 0x0001
-LINK_STALE     = 0x0002
-MAX_ROWS       = 800
-MAX_WIDTH      = 1280
-COARSE_RANGE   = 70
-COARSE_LIMITS  = (8, 128)
+from .decode import (COARSE_LIMITS, COARSE_RANGE, FLAG_EOF, MAX_ROWS, MAX_WIDTH, SOURCES, TRACE_COLUMNS, Malformed,
+                     Packet, big, decode_payload, decode_trace, frame_name, trace_summary, write_images)
 
 EXIT_MALFORMED = 1
 EXIT_STRICT    = 3
@@ -40,14 +21,6 @@ EXIT_STRICT    = 3
 
 class CaptureError(Exception):
     pass
-
-
-class Malformed(Exception):
-    pass
-
-
-def big(data, offset, size):
-    return int.from_bytes(data[offset:offset + size], "big")
 
 
 # ---------------------------------------------------------------------------
@@ -99,28 +72,6 @@ def fcs_good(frame):
 # Packets
 # ---------------------------------------------------------------------------
 
-class Packet:
-    def __init__(self, index, time):
-        self.index = index
-        self.time = time
-        self.ident = 0
-        self.kind = "data"
-        self.flags = 0
-        self.count = 0
-        self.row = 0
-        self.segment = 0
-        self.first = 0
-        self.pixels = 0
-        self.words = None
-        self.status = None
-
-    def describe(self):
-        text = f"record {self.index} (identification {self.ident}, {self.kind}, trigger count {self.count}"
-        if self.kind == "data":
-            text += f", row {self.row} segment {self.segment}"
-        return text + ")"
-
-
 def parse_udp(frame, index, time, port):
     """Packet of one Ethernet frame without FCS, or a string naming a frame
     that is not ours. Raises Malformed on a packet that does not parse."""
@@ -156,63 +107,7 @@ def parse_udp(frame, index, time, port):
 
     packet = Packet(index, time)
     packet.ident = big(ip, 4, 2)
-    header = udp[8:]
-    if len(header) < HEADER_BYTES:
-        raise Malformed(f"UDP payload of {len(header)} bytes, shorter than the packet header")
-    payload = header[HEADER_BYTES:]
-    magic, version, flags = big(header, 0, 2), header[2], header[3]
-    if magic != MAGIC or version != VERSION:
-        raise Malformed(f"packet header magic 0x{magic:04x} version {version}")
-    if flags & 0xF8 or (flags & FLAG_ABORT and flags & FLAG_STATUS) or header[11]:
-        raise Malformed(f"packet header flags 0x{flags:02x}, reserved byte {header[11]}")
-    packet.flags = flags
-    packet.count = big(header, 4, 4)
-    packet.row = big(header, 8, 2)
-    packet.segment = header[10]
-    packet.first = big(header, 12, 2)
-    packet.pixels = big(header, 14, 2)
-
-    # Abort and status
-    if flags & (FLAG_ABORT | FLAG_STATUS):
-        packet.kind = "status" if flags & FLAG_STATUS else "abort"
-        expected = STATUS_BYTES if packet.kind == "status" else 0
-        if flags & FLAG_EOF or packet.row or packet.segment or packet.first or packet.pixels:
-            raise Malformed(f"{packet.kind} packet with flags 0x{flags:02x}, row {packet.row}, segment "
-                            f"{packet.segment}, first column {packet.first}, {packet.pixels} pixels")
-        if len(payload) != expected:
-            raise Malformed(f"{packet.kind} packet with {len(payload)} payload bytes, expected {expected}")
-        if packet.kind == "status":
-            packet.status = status_fields(payload)
-        return packet
-
-    # Data
-    if packet.segment > 1 or packet.row >= MAX_ROWS or packet.pixels == 0 or 2 * packet.pixels > MAX_WIDTH:
-        raise Malformed(f"data packet row {packet.row} segment {packet.segment} with {packet.pixels} pixels")
-    if packet.first != packet.segment * packet.pixels:
-        raise Malformed(f"data packet segment {packet.segment} of {packet.pixels} pixels starts at column "
-                        f"{packet.first}")
-    if len(payload) != 2 * packet.pixels:
-        raise Malformed(f"data packet of {packet.pixels} pixels with {len(payload)} payload bytes")
-    if flags & FLAG_EOF and packet.segment != 1:
-        raise Malformed(f"end-of-frame flag in segment {packet.segment} of row {packet.row}")
-    packet.words = np.frombuffer(payload, dtype=">u2").astype(np.uint16)
-    return packet
-
-
-def status_fields(payload):
-    fields = {"status": payload[0], "sticky": payload[1]}
-    link = big(payload, 2, 2)
-    if link & ~(LINK_RESTART | LINK_STALE):
-        raise Malformed(f"status packet link flags 0x{link:04x}")
-    fields["restart"] = link & LINK_RESTART
-    fields["stale"] = (link & LINK_STALE) >> 1
-    names = ["losses_left", "losses_right", "drops_left", "drops_right", "untagged_left", "untagged_right",
-             "pairs_passed", "frames_forwarded"]
-    for number, name in enumerate(names):
-        fields[name] = big(payload, 4 + 4 * number, 4)
-    fields["frames_aborted"] = big(payload, 36, 2)
-    fields["rows_broken"] = big(payload, 38, 2)
-    return fields
+    return decode_payload(udp[8:], packet)
 
 
 STATUS_COLUMNS = ["record", "time_s", "identification", "trigger_count", "status", "sticky", "restart", "stale",
@@ -273,7 +168,7 @@ class Frame:
         self.missing = []
 
     def name(self):
-        return f"frame_{self.epoch}_{self.count:010d}" + (f"_{self.repeat}" if self.repeat else "")
+        return frame_name(self.epoch, self.count, self.repeat)
 
 
 class Reader:
@@ -515,43 +410,21 @@ class Reader:
 # Output files
 # ---------------------------------------------------------------------------
 
-def write_pgm(path, image, maxval):
-    dtype = ">u2" if maxval > 255 else np.uint8
-    with open(path, "wb") as out:
-        out.write(b"P5\n%d %d\n%d\n" % (image.shape[1], image.shape[0], maxval))
-        out.write(np.ascontiguousarray(image, dtype=dtype).tobytes())
-
-
-def split_words(words):
-    """Disparity, validity (0 or 255), reason code and reserved bits."""
-    disparity = (words & 0x1FF).astype(np.uint16)
-    valid = np.where(words >> 15, 255, 0).astype(np.uint8)
-    reason = ((words >> 12) & 7).astype(np.uint8)
-    reserved = (words >> 9) & 7
-    return disparity, valid, reason, reserved
-
-
 def write_frames(reader, out):
     os.makedirs(out, exist_ok=True)
     rows = []
     for frame in reader.frames:
         written = ""
         if frame.outcome == "complete":
-            words = reader.image(frame)
-            disparity, valid, reason, reserved = split_words(words)
-            inconsistent = int(np.count_nonzero((valid != 0) != (reason == 0)))
-            if np.any(reserved) or inconsistent:
-                reader.report("word", f"frame {frame.count}: {int(np.count_nonzero(reserved))} words with reserved "
-                                      f"bits set, {inconsistent} with a valid bit that disagrees with the reason")
-            above = int(np.count_nonzero(disparity > reader.disparity_top))
+            base = os.path.join(out, frame.name())
+            reserved, inconsistent, above = write_images(base, reader.image(frame), reader.disparity_top)
+            if reserved or inconsistent:
+                reader.report("word", f"frame {frame.count}: {reserved} words with reserved bits set, "
+                                      f"{inconsistent} with a valid bit that disagrees with the reason")
             if above:
                 reader.counts["above_range"] += above
                 reader.report("range", f"frame {frame.count}: {above} words with a disparity above "
                                        f"{reader.disparity_top}, the top of coarse range {reader.coarse_range}")
-            base = os.path.join(out, frame.name())
-            write_pgm(base + "_disparity.pgm", disparity, 511)
-            write_pgm(base + "_valid.pgm", valid, 255)
-            write_pgm(base + "_reason.pgm", reason, 7)
             written = frame.name()
         rows.append({"epoch": frame.epoch, "trigger_count": frame.count, "repeat": frame.repeat,
                      "outcome": frame.outcome,
@@ -570,11 +443,13 @@ def write_frames(reader, out):
 
 
 def frames_command(args):
+    if args.coarse_range is None:
+        args.coarse_range = COARSE_RANGE
     reader = Reader(args.width, args.height, args.port, args.fcs, args.coarse_range)
     try:
         packets = reader.read(args.capture)
     except (OSError, CaptureError) as problem:
-        print(f"hussar_reader: {problem}", file=sys.stderr)
+        print(f"hussar: {problem}", file=sys.stderr)
         return EXIT_MALFORMED
     packets = reader.geometry(packets)
     reader.assemble(packets)
@@ -629,117 +504,15 @@ def frames_command(args):
 # Trace readback
 # ---------------------------------------------------------------------------
 
-KIND_NAMES = ["data", "row_marker", "gap_marker", "event"]
-EVENT_NAMES = {1: "sensor loss left", 2: "sensor loss right", 3: "frame drop", 4: "underrun or abort"}
-GAP_LIMIT = (1 << 28) - 1
-SOURCES = {"pixels": 0, "coarse": 1, "half": 2, "full": 3, "output": 4}
-
-TRACE_COLUMNS = ["index", "word", "type", "source", "reference", "row", "position", "damaged", "frame_match", "count",
-                 "lost", "saturated", "code", "event", "timestamp_us", "left", "right", "tap", "no_candidate",
-                 "disparity", "reason", "valid", "value", "problem"]
-
-
-def decode_data(word, source, record):
-    """Fields of a data word of the traced source, and its reference."""
-    if source is None:
-        record["value"] = f"0x{word & 0x3FFFFFFF:08x}"
-        return (word >> 28) & 1
-    if source in (0, 4):
-        if word & 0x3FFF0000:
-            record["problem"] = "bits 29:16 set"
-        value = word & 0xFFFF
-        if source == 0:
-            record["left"] = value >> 8
-            record["right"] = value & 0xFF
-        else:
-            record["disparity"] = value & 0x1FF
-            record["reason"] = (value >> 12) & 7
-            record["valid"] = value >> 15
-            if value & 0x0E00:
-                record["problem"] = "reserved bits 11:9 set"
-        return 0
-    reference = (word >> 28) & 1
-    limit = 0x1FF if source == 1 else 0x3FF
-    if word & 0x2FFFFC00 or word & 0x3FF & ~limit:
-        record["problem"] = "reserved bits set"
-    record["tap"] = word & 0x1FF
-    if source != 1:
-        record["no_candidate"] = (word >> 9) & 1
-    return reference
-
-
-def decode_trace(words, source, switches=None):
-    """Records of the words. A row marker whose count is a key of switches
-    changes the source of the data words that follow."""
-    switches = switches or {}
-    records = []
-    rows = [None, None]
-    position = [0, 0]
-    damaged = [False, False]
-    for index, word in enumerate(words):
-        word = int(word)
-        kind = word >> 30
-        record = {"index": index, "word": f"0x{word:08x}", "type": KIND_NAMES[kind]}
-        if kind == 0:
-            record["source"] = "" if source is None else source
-            reference = decode_data(word, source, record)
-            record["reference"] = reference
-            if rows[reference] is not None:
-                record["row"] = rows[reference]
-            record["position"] = position[reference]
-            record["damaged"] = int(damaged[reference])
-            position[reference] += 1
-        elif kind == 1:
-            reference = (word >> 28) & 1
-            source = switches.get(word & 0xFFFF, source)
-            rows[reference] = (word >> 16) & 0x3FF
-            position[reference] = 0
-            damaged[reference] = False
-            record.update(reference=reference, row=rows[reference], frame_match=(word >> 29) & 1,
-                          count=word & 0xFFFF)
-            if word & 0x0C000000:
-                record["problem"] = "bits 27:26 set"
-        elif kind == 2:
-            reference = (word >> 28) & 1
-            lost = word & GAP_LIMIT
-            if lost == 0:
-                record["type"] = "fill"
-            else:
-                record.update(reference=reference, lost=lost, saturated=int(lost == GAP_LIMIT))
-                damaged[reference] = True
-            if word & 0x20000000:
-                record["problem"] = "bit 29 set"
-        else:
-            code = (word >> 24) & 0xF
-            record.update(code=code, event=EVENT_NAMES.get(code, "unknown"), timestamp_us=word & 0xFFFFFF)
-            if word & 0x30000000 or code not in EVENT_NAMES:
-                record["problem"] = "bits 29:28 set" if word & 0x30000000 else f"event code {code}"
-        records.append(record)
-    return records
-
-
-def trace_summary(records):
-    summary = {"words": len(records), "data": 0, "row_marker": 0, "gap_marker": 0, "fill": 0, "event": 0,
-               "lost_left": 0, "lost_right": 0, "saturated_gaps": 0, "damaged_words": 0, "problems": 0}
-    for record in records:
-        summary[record["type"]] += 1
-        if record["type"] == "gap_marker":
-            summary["lost_right" if record["reference"] else "lost_left"] += record["lost"]
-            summary["saturated_gaps"] += record["saturated"]
-        summary["damaged_words"] += record.get("damaged", 0)
-        summary["problems"] += "problem" in record
-    return summary
-
-
 def trace_command(args):
     try:
         with open(args.readback, "rb") as readback:
             data = readback.read()
     except OSError as problem:
-        print(f"hussar_reader: {problem}", file=sys.stderr)
+        print(f"hussar: {problem}", file=sys.stderr)
         return EXIT_MALFORMED
     if len(data) % 4:
-        print(f"hussar_reader: {args.readback}: {len(data)} bytes, not a whole number of 32-bit words",
+        print(f"hussar: {args.readback}: {len(data)} bytes, not a whole number of 32-bit words",
               file=sys.stderr)
         return EXIT_MALFORMED
     words = np.frombuffer(data, dtype="<u4")
@@ -812,29 +585,41 @@ def range_register(text):
     return count
 
 
-def main(argv=None):
-    parser = argparse.ArgumentParser(prog="hussar_reader.py", description="Host reader of the depth subsystem.")
-    commands = parser.add_subparsers(dest="command", required=True)
+def frame_size(name, limit):
+    def check(text):
+        value = int(text)
+        if value <= 0 or (name == "width" and value % 2) or value > limit:
+            raise argparse.ArgumentTypeError(f"--{name} {value} is outside the frame sizes of the subsystem")
+        return value
+    return check
 
-    frames = commands.add_parser("frames", help="disparity frames and status packets of a pcap capture")
+
+def add_range_options(parser):
+    ranges = parser.add_mutually_exclusive_group()
+    ranges.add_argument("--coarse-range", type=coarse_count, metavar="N",
+                        help=f"coarse range N of the build, disparities 0 to 4N - 1, default {COARSE_RANGE}")
+    ranges.add_argument("--range-register", type=range_register, dest="coarse_range", metavar="VALUE",
+                        help="the range as read from the RANGE register (0x0024), for example 0x01170046")
+
+
+def add_commands(subparsers):
+    frames = subparsers.add_parser("frames", help="disparity frames and status packets of a pcap capture")
     frames.add_argument("capture", help="libpcap file, Ethernet link type")
     frames.add_argument("--out", required=True, help="folder for the images, frames.csv, status.csv, summary.json")
-    frames.add_argument("--width", type=int, help="row width, default twice the pixel count of a data packet")
-    frames.add_argument("--height", type=int, help="rows, default the row of the end-of-frame packet plus one")
+    frames.add_argument("--width", type=frame_size("width", MAX_WIDTH),
+                        help="row width, default twice the pixel count of a data packet")
+    frames.add_argument("--height", type=frame_size("height", MAX_ROWS),
+                        help="rows, default the row of the end-of-frame packet plus one")
     frames.add_argument("--port", type=int, help="only UDP packets to this destination port")
     frames.add_argument("--fcs", choices=["auto", "yes", "no"], default="auto",
                         help="whether the records end with the FCS, default decided from the capture")
     frames.add_argument("--strict", action="store_true",
                         help="exit with 3 on lost, reordered, duplicated or bad-FCS packets, broken frames and "
                              "disparities above the range")
-    ranges = frames.add_mutually_exclusive_group()
-    ranges.add_argument("--coarse-range", type=coarse_count, metavar="N",
-                        help=f"coarse range N of the build, disparities 0 to 4N - 1, default {COARSE_RANGE}")
-    ranges.add_argument("--range-register", type=range_register, dest="coarse_range", metavar="VALUE",
-                        help="the range as read from the RANGE register (0x0024), for example 0x01170046")
+    add_range_options(frames)
     frames.set_defaults(run=frames_command)
 
-    trace = commands.add_parser("trace", help="trace words of a block-read payload")
+    trace = subparsers.add_parser("trace-decode", help="trace words of a block-read payload")
     trace.add_argument("readback", help="block-read payload bytes, 32-bit words little-endian")
     trace.add_argument("--out", default="-", help="CSV file, default standard output")
     trace.add_argument("--source", type=source_name,
@@ -844,15 +629,12 @@ def main(argv=None):
     trace.add_argument("--summary", help="JSON file for the counts")
     trace.set_defaults(run=trace_command)
 
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m hussar.reader", description="Reader of the depth subsystem's "
+                                     "pcap captures and trace readbacks.")
+    add_commands(parser.add_subparsers(dest="command", required=True))
     args = parser.parse_args(argv)
-    if args.command == "frames":
-        if args.coarse_range is None:
-            args.coarse_range = COARSE_RANGE
-        for name in ("width", "height"):
-            value = getattr(args, name)
-            if value is not None and (value <= 0 or (name == "width" and value % 2) or
-                                      value > (MAX_WIDTH if name == "width" else MAX_ROWS)):
-                parser.error(f"--{name} {value} is outside the frame sizes of the subsystem")
     return args.run(args)
 
 
