@@ -18,3 +18,4 @@ hussar-proto Depth Subsystem Specification
 .. include:: spec/10-sensor-loss.rst
 .. include:: spec/11-verification.rst
 .. include:: spec/12-floorplan.rst
+.. include:: spec/13-host-software.rst

@@ -37,27 +37,33 @@ its domain is reset. Unused bits read as zero.
 
 The registers of the host port are listed in the following table.
 
-======  ============  ======  ============  ==============================================================
-Addr    Name          Access  Reset         Fields
-======  ============  ======  ============  ==============================================================
-0x0000  ID            RO      0x48535052    identification
-0x0004  VERSION       RO      0x00030200    map revision in 31:16, design version in 15:0 with
-                                            the major number in 15:8 and the minor in 7:0 (2.0).
-                                            Map revision 3 adds RANGE
-0x0008  SCRATCH       RW      0             free for bus tests
-0x000C  SYS_RESET     RW      0             one bit per domain index, 1 holds the domain in reset.
-                                            Bit 0 (usb) resets the host port after the response and
-                                            reads as zero.
-0x0010  RESET_STATUS  RO      live          one bit per domain index, 1 when the domain is in reset
-0x0014  HOST_STICKY   W1C     0             TIMEOUT per domain in 7:0, REFUSED (domain in reset) per
-                                            domain in 15:8, BAD_COMMAND in 16, DISCARD (bytes dropped
-                                            before a sync byte) in 17
-0x0018  BUS_CLEAN     RO      live          one bit per domain index, 1 when the channel is clean
-0x001C  TIMEOUTS      RO      0             accesses that timed out
-0x0020  DISCARDS      RO      0             bytes dropped while searching for a sync byte
-0x0024  RANGE         RO      0x01170046    coarse range N (``COARSE_DISP``) in 7:0, the top of the
-                                            full-resolution range, 4N - 1, in 24:16
-======  ============  ======  ============  ==============================================================
+======  ===============  ======  ============  ==============================================================
+Addr    Name             Access  Reset         Fields
+======  ===============  ======  ============  ==============================================================
+0x0000  ID               RO      0x48535052    identification
+0x0004  VERSION          RO      0x00040300    map revision in 31:16, design version in 15:0 with
+                                               the major number in 15:8 and the minor in 7:0 (2.0).
+                                               Map revision 3 adds RANGE
+0x0008  SCRATCH          RW      0             free for bus tests
+0x000C  SYS_RESET        RW      0             one bit per domain index, 1 holds the domain in reset.
+                                               Bit 0 (usb) resets the host port after the response and
+                                               reads as zero.
+0x0010  RESET_STATUS     RO      live          one bit per domain index, 1 when the domain is in reset
+0x0014  HOST_STICKY      W1C     0             TIMEOUT per domain in 7:0, REFUSED (domain in reset) per
+                                               domain in 15:8, BAD_COMMAND in 16, DISCARD (bytes dropped
+                                               before a sync byte) in 17
+0x0018  BUS_CLEAN        RO      live          one bit per domain index, 1 when the channel is clean
+0x001C  TIMEOUTS         RO      0             accesses that timed out
+0x0020  DISCARDS         RO      0             bytes dropped while searching for a sync byte
+0x0024  RANGE            RO      0x01170046    coarse range N (``COARSE_DISP``) in 7:0, the top of the
+                                               full-resolution range, 4N - 1, in 24:16
+0x0028  TRACE_RING_BASE  RO      0x00600000    SDRAM byte address of the trace ring's first word
+0x002C  TRACE_RING_END   RO      0x04000000    byte address one past the ring's last word = BASE + 4 *
+                                               TRACE_RING_WORDS (short testbench ring of 65,536 words:
+                                               0x00640000)
+0x0030  REQUEST_GAP      RO      1,048,576     the host port's inter-byte gap limit in clk_usb cycles
+                                               (17.5 ms at 60 MHz)
+======  ===============  ======  ============  ==============================================================
 
 RANGE is fixed when the design is built. The reset value is that of the
 product build (N = 70, disparities 0 to 279), and a build with the range of

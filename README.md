@@ -15,10 +15,11 @@ synthesis pass that turns gated and divided clocks into clock enables.
 
 | Document | Content |
 |---|---|
-| doc/specification.rst | algorithm, row schedule, clocks and resets, units, verification |
+| doc/specification.rst | algorithm, row schedule, clocks and resets, units, verification, lab host software |
 | doc/interface.rst | pins and banks, SDRAM port, registers, host protocol, packets, interface timing budgets |
 | doc/design_review.rst | review findings on the plan, on the algorithm change and on the peripheral units, with their tests |
 | doc/handoff.rst | for the board and lab: build, files, programming, pins, clocks and resets, bring-up; for the chip team: RTL file list, cells, clocks, resets, crossings |
+| doc/user_guide.rst | for the lab: installing the host software, the bridge's EEPROM and driver, every command with an example, sensor setting files, the bring-up with the commands |
 | runs/ | one record per run that decided something |
 
 ## Layout
