@@ -101,9 +101,10 @@ When power-on, lock and board reset have all ended, the requests are
 released in the stages of the following table, 4 clk_osc cycles (160 ns)
 apart. The table counts from the clk_osc edge on which the last filter
 output changes (lock stable, or board pin released). Each domain leaves
-reset two of its own clock edges after its request register rises. The usb
-domain is released last, so that no register access reaches a domain that
-the power-on reset still holds.
+reset two of its own clock edges after its request register rises, the
+logic of clk_tx one edge later (section 2.2.3). The usb domain is released
+last, so that no register access reaches a domain that the power-on reset
+still holds.
 
 =====  ==========================  ==========================================
 Stage  Domains                     Request register rises, clk_osc cycles
@@ -122,6 +123,45 @@ the stage. A ninth request, power-on and lock only, resets
 the MDIO frame sequencer in clk_sys (section 9.4) and is released with
 stage 0. The board pin ``board_status`` is high while all eight domains are
 out of reset.
+
+2.2.3 Reset Distribution in clk_tx
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_tx logic has about a thousand reset pins in eight blocks, and a
+single net from the synchronizer to all of them is as long as the spread of
+those blocks. The clk_tx synchronizer therefore drives no logic. Its output
+is the asynchronous reset of one leaf register per block, and each block
+takes its reset from its own leaf, which the placer sets beside it. The
+leaves are listed in the following table.
+
+==================  ===========  ===============================================
+Leaf                Instance     Resets
+==================  ===========  ===============================================
+``fifo_rst_n``      net_top      read side of the output FIFO
+``framer_rst_n``    net_top      framer and packet queue
+``status_rst_n``    net_top      status copy and its event destination
+``arp_rst_n``       net_top      ARP reply queue and its event destination
+``presence_rst_n``  net_top      RXC presence and link status detector
+``mac_rst_n``       net_top      MAC
+``rgmii_rst_n``     net_top      RGMII output registers
+``regs_tx_rst_n``   subsystem    tx registers and their register bus target
+==================  ===========  ===============================================
+
+A leaf asserts with the synchronizer, without a clock, and is released on the
+first clk_tx edge after it. Every block therefore leaves reset on the same
+edge, three clk_tx edges after the request register of clk_tx rises. The
+extra edge (8 ns) is far within the 160 ns between two release stages, so
+the release order of section 2.2.2 holds. The blocks of clk_tx are in reset
+together, so no port of clk_tx accepts a transfer while the logic behind it
+is in reset. The read side of the output FIFO, the status and ARP event
+destinations and the register target each take the leaf of their own block.
+The host port and ``board_status`` see the leaf of the tx registers, so an
+access to clk_tx returns "in reset" until the tx registers have left reset.
+
+Registers that are always loaded before they are read take no reset. These
+are the MAC's packet kind and frame length, loaded when a packet starts, and
+its output byte, byte index and CRC, which the preamble loads before the first
+byte that uses them.
 
 2.3 Reset of One Domain
 -----------------------

@@ -67,7 +67,9 @@ as each packet ends.
 ==================  =====  ======  ====================================================
 Port                Dir    Width   Meaning
 ==================  =====  ======  ====================================================
-clk_tx, tx_rst_n    in     1       transmit clock, 125 MHz, and its reset
+clk_tx, tx_rst_n    in     1       transmit clock, 125 MHz, and its reset, which
+                                   reaches each block through a leaf register
+                                   (section 2.2.3)
 cfg_enable          in     1       frames may open and status packets may start
 cfg_mac             in     48      source MAC address
 cfg_ip              in     32      source IPv4 address
@@ -174,6 +176,13 @@ leaves reset. Status packets and ARP replies start only while cfg_enable is
 set. Data and abort packets are sent whatever cfg_enable is, because a frame
 opens only while it is set.
 
+The MAC pops the queue head through a register, one cycle after the packet
+that it holds has started, so that the packet choice and the framer's fill
+flags fall in separate cycles. The MAC has read the head by then, and its
+next choice comes a packet later. The framer therefore sees a freed entry one
+cycle after the packet starts, which delays it only while the queue is full,
+and the packets on the wire are unchanged.
+
 A packet is sent as the byte sequence of the interface document, section
 5.1 or 5.6, one byte a clk_tx cycle, with exactly 12 idle cycles between
 packets when packets are waiting. The identification field counts UDP
@@ -251,8 +260,8 @@ cycle. The held register then stays unchanged until the handshake has closed,
 and clk_tx copies it when the event arrives, at least two synchronizer stages
 after it changed.
 
-The clk_tx copy is cleared by tx_rst_n. When no snapshot has arrived for
-STATUS_TIMEOUT cycles (33.6 ms, just over two trigger periods), a status
+The clk_tx copy is cleared by the clk_tx reset. When no snapshot has arrived
+for STATUS_TIMEOUT cycles (33.6 ms, just over two trigger periods), a status
 packet is due with the stale flag, and again every STATUS_TIMEOUT cycles
 while no snapshot arrives. A flag set in clk_sys reaches the link within
 12 us, because its status packet waits for at most one data packet.

@@ -71,11 +71,13 @@ module net_framer
 
     wire [2:0] queue_used = queue_write - queue_read;
     wire       queue_take = queue_pop && queue_valid;
-    wire [2:0] used_next  = queue_write + {2'b00, pushed} - queue_read - {2'b00, queue_take};
+    wire [2:0] used_kept  = queue_write + {2'b00, pushed} - queue_read;
 
     // Entries are written a cycle after they are decided, and a slot is
     // kept for the one on its way. The two fill tests are registered from
-    // the next pointers, so the decision sees flops only.
+    // the next pointers, so the decision sees flops only. The pop arrives
+    // from the MAC, so the tests for either outcome are formed from local
+    // flops and the pop only selects one.
     wire queue_free = pushed ? room_three : room_four;
 
     assign queue_valid = queue_used != 3'd0;
@@ -90,8 +92,8 @@ module net_framer
             room_four   <= 1'b1;
         end else begin
             pushed     <= push;
-            room_three <= used_next < 3'd3;
-            room_four  <= used_next < 3'd4;
+            room_three <= queue_take ? (used_kept <= 3'd3) : (used_kept < 3'd3);
+            room_four  <= queue_take ? (used_kept <= 3'd4) : (used_kept < 3'd4);
             if (queue_take) queue_read  <= queue_read + 1'b1;
             if (pushed)     queue_write <= queue_write + 1'b1;
         end

@@ -116,18 +116,6 @@ module net_mac_tx
     logic want_queue;
     logic want_arp;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            want_status <= 1'b0;
-            want_queue  <= 1'b0;
-            want_arp    <= 1'b0;
-        end else begin
-            want_status <= status_due && cfg_enable && !status_taken;
-            want_queue  <= queue_valid && !queue_pop;
-            want_arp    <= reply_valid && cfg_enable && !reply_pop;
-        end
-    end
-
     wire pick_status = want_status;
     wire pick_queue  = !want_status && want_queue;
     wire pick_arp    = !want_status && !want_queue && want_arp;
@@ -142,8 +130,24 @@ module net_mac_tx
     wire take_abort  = take_queue && queue_head.abort_frame;
 
     assign status_taken = take_status;
-    assign queue_pop    = take_queue;
     assign reply_pop    = take_arp;
+
+    // The queue head is popped a cycle after it is taken, so that the
+    // choice and the framer's fill flags fall in separate cycles. The head
+    // has been read by then, and the next choice is a packet later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            want_status <= 1'b0;
+            want_queue  <= 1'b0;
+            want_arp    <= 1'b0;
+            queue_pop   <= 1'b0;
+        end else begin
+            want_status <= status_due && cfg_enable && !status_taken;
+            want_queue  <= queue_valid && !take_queue && !queue_pop;
+            want_arp    <= reply_valid && cfg_enable && !reply_pop;
+            queue_pop   <= take_queue;
+        end
+    end
 
     // The fields follow the packet that would be chosen in every idle
     // cycle, which leaves them the values of the cycle that starts the
@@ -206,17 +210,26 @@ module net_mac_tx
         endcase
     end
 
+    // The packet's kind and length are loaded when it starts and read only
+    // while it runs, so they need no reset.
+    always_ff @(posedge clk) begin
+        if (start) begin
+            is_data      <= take_data;
+            is_abort     <= take_abort;
+            is_status    <= take_status;
+            is_arp       <= take_arp;
+            end_of_frame <= take_data && queue_head.end_of_frame;
+            if (take_data)                   frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
+            else if (take_abort || take_arp) frame_second_last <= 11'(MIN_FRAME - 2);
+            else                             frame_second_last <= 11'(FIXED_BYTES - 2);
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             phase               <= PHASE_IDLE;
             count               <= '0;
             last                <= 1'b0;
-            frame_second_last   <= '0;
-            is_data             <= 1'b0;
-            is_abort            <= 1'b0;
-            is_status           <= 1'b0;
-            is_arp              <= 1'b0;
-            end_of_frame        <= 1'b0;
             next_identification <= '0;
             frames_forwarded    <= '0;
             frames_aborted      <= '0;
@@ -235,16 +248,8 @@ module net_mac_tx
             last  <= last_next;
             case (phase)
                 PHASE_IDLE: if (start) begin
-                    phase               <= PHASE_PREAMBLE;
-                    is_data             <= take_data;
-                    is_abort            <= take_abort;
-                    is_status           <= take_status;
-                    is_arp              <= take_arp;
-                    end_of_frame        <= take_data && queue_head.end_of_frame;
+                    phase <= PHASE_PREAMBLE;
                     if (!take_arp) next_identification <= next_identification + 1'b1;
-                    if (take_data)                   frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
-                    else if (take_abort || take_arp) frame_second_last <= 11'(MIN_FRAME - 2);
-                    else                             frame_second_last <= 11'(FIXED_BYTES - 2);
                 end
                 PHASE_PREAMBLE: if (last) phase <= PHASE_FRAME;
                 PHASE_FRAME:    if (last) phase <= PHASE_FCS;
@@ -474,30 +479,31 @@ module net_mac_tx
     logic [1:0]  b_index;
     logic [31:0] crc;
 
+    // The byte, its index and the CRC are read only after a preamble, which
+    // restarts the CRC, so only the kind and the outputs are reset.
+    always_ff @(posedge clk) begin
+        b_byte  <= a_byte;
+        b_index <= count[1:0];
+        case (b_kind)
+            OUT_PREAMBLE: crc <= '1;
+            OUT_FRAME:    crc <= crc32_byte(crc, b_byte);
+            default: ;
+        endcase
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             b_kind  <= OUT_IDLE;
-            b_byte  <= '0;
-            b_index <= '0;
-            crc     <= '1;
             tx_en   <= 1'b0;
             tx_data <= '0;
         end else begin
-            b_kind  <= a_kind;
-            b_byte  <= a_byte;
-            b_index <= count[1:0];
-            tx_en   <= b_kind != OUT_IDLE;
+            b_kind <= a_kind;
+            tx_en  <= b_kind != OUT_IDLE;
             case (b_kind)
-                OUT_PREAMBLE: begin
-                    tx_data <= b_byte;
-                    crc     <= '1;
-                end
-                OUT_FRAME: begin
-                    tx_data <= b_byte;
-                    crc     <= crc32_byte(crc, b_byte);
-                end
-                OUT_FCS: tx_data <= ~crc[8*b_index +: 8];
-                default: tx_data <= 8'h00;
+                OUT_PREAMBLE: tx_data <= b_byte;
+                OUT_FRAME:    tx_data <= b_byte;
+                OUT_FCS:      tx_data <= ~crc[8*b_index +: 8];
+                default:      tx_data <= 8'h00;
             endcase
         end
     end

@@ -74,6 +74,35 @@ module net_top
 );
 
     // ---------------------------------------------------------------------
+    // Transmit reset leaves
+    // ---------------------------------------------------------------------
+
+    // tx_rst_n drives one register per block and nothing else, and each
+    // block takes its reset from its own register, which the placer sets
+    // beside it. A leaf asserts with tx_rst_n without a clock and is
+    // released on the next edge, the same edge for every block. The
+    // registers are kept, as synthesis would otherwise merge them.
+    localparam int TX_LEAVES = 7;
+
+    logic [TX_LEAVES-1:0] tx_leaf_rst_n;
+    logic                 fifo_rst_n, framer_rst_n, status_rst_n, arp_rst_n;
+    logic                 presence_rst_n, mac_rst_n, rgmii_rst_n;
+
+    for (genvar i = 0; i < TX_LEAVES; i++) begin : g_tx_leaf
+        logic held_n;
+
+        (* keep *) always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+            if (!tx_rst_n) held_n <= 1'b0;
+            else           held_n <= 1'b1;
+        end
+
+        assign tx_leaf_rst_n[i] = held_n;
+    end
+
+    assign {rgmii_rst_n, mac_rst_n, presence_rst_n, arp_rst_n, status_rst_n, framer_rst_n, fifo_rst_n} =
+           tx_leaf_rst_n;
+
+    // ---------------------------------------------------------------------
     // Bridge and clock crossing
     // ---------------------------------------------------------------------
 
@@ -109,7 +138,7 @@ module net_top
         .w_ready (bridge_ready),
         .w_data  (bridge_data),
         .rclk    (clk_tx),
-        .rrst_n  (tx_rst_n),
+        .rrst_n  (fifo_rst_n),
         .r_valid (entry_valid),
         .r_ready (entry_ready),
         .r_data  (entry_data)
@@ -132,7 +161,7 @@ module net_top
 
     net_framer #(.WIDTH(WIDTH)) u_framer (
         .clk         (clk_tx),
-        .rst_n       (tx_rst_n),
+        .rst_n       (framer_rst_n),
         .cfg_enable  (cfg_enable),
         .fifo_valid  (entry_valid),
         .fifo_ready  (entry_ready),
@@ -181,7 +210,7 @@ module net_top
         .sys_untagged_right (sys_untagged_right),
         .sys_pairs_passed   (sys_pairs_passed),
         .clk_tx             (clk_tx),
-        .tx_rst_n           (tx_rst_n),
+        .tx_rst_n           (status_rst_n),
         .snapshot           (snapshot),
         .link_flags         (link_flags),
         .status_due         (status_due),
@@ -247,7 +276,7 @@ module net_top
         .request_busy  (request_busy),
         .request_lost  (request_lost),
         .clk_tx        (clk_tx),
-        .tx_rst_n      (tx_rst_n),
+        .tx_rst_n      (arp_rst_n),
         .reply_valid   (reply_valid),
         .reply_mac     (reply_mac),
         .reply_ip      (reply_ip),
@@ -260,7 +289,7 @@ module net_top
         .rx_rst_n (rx_rst_n),
         .rx_link  (rx_link),
         .clk_tx   (clk_tx),
-        .tx_rst_n (tx_rst_n),
+        .tx_rst_n (presence_rst_n),
         .rx_clock (rx_clock),
         .link_up  (link_up)
     );
@@ -274,7 +303,7 @@ module net_top
 
     net_mac_tx #(.WIDTH(WIDTH)) u_mac (
         .clk                (clk_tx),
-        .rst_n              (tx_rst_n),
+        .rst_n              (mac_rst_n),
         .cfg_enable         (cfg_enable),
         .cfg_mac            (cfg_mac),
         .cfg_ip             (cfg_ip),
@@ -308,7 +337,7 @@ module net_top
 
     net_rgmii_tx u_rgmii (
         .clk        (clk_tx),
-        .rst_n      (tx_rst_n),
+        .rst_n      (rgmii_rst_n),
         .tx_en      (tx_en),
         .tx_data    (tx_data),
         .txd_rise   (txd_rise),

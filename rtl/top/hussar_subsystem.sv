@@ -98,7 +98,10 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     logic [7:0] sw_reset;
+    // Bit 4 equals tx_rst_n, which reaches the logic through leaves only
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] domain_rst_n;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic       usb_rst_n, sys_rst_n, core_rst_n, tx_rst_n, rx_rst_n;
     logic       pix_l_rst_n, pix_r_rst_n;
     logic       sdram_rst_n;
@@ -130,9 +133,24 @@ module hussar_subsystem
         .sys_por_rst_n   (sys_por_rst_n)
     );
 
+    // The clk_tx reset reaches its logic through one register per block,
+    // for the tx registers here and for the blocks of the output bridge in
+    // net_top, so its synchronizer drives these leaves and nothing else.
+    // The host and the board pin see the leaf of the tx registers, which
+    // leaves reset on the same edge as every other leaf.
+    logic       regs_tx_rst_n;
+    logic [7:0] domain_leaf_rst_n;
+
+    (* keep *) always_ff @(posedge clk_tx or negedge tx_rst_n) begin
+        if (!tx_rst_n) regs_tx_rst_n <= 1'b0;
+        else           regs_tx_rst_n <= 1'b1;
+    end
+
+    assign domain_leaf_rst_n = {domain_rst_n[7:5], regs_tx_rst_n, domain_rst_n[3:0]};
+
     // A domain whose clock is missing stays in reset, so the pin shows that
     // every clock runs as well.
-    assign status = &domain_rst_n;
+    assign status = &domain_leaf_rst_n;
 
     // The PHY follows power-on and PHY_CONTROL.RESET only, so that no
     // domain reset drops the link.
@@ -171,7 +189,7 @@ module hussar_subsystem
         .usb_rd_n      (usb_rd_n),
         .usb_wr_n      (usb_wr_n),
         .usb_oe_n      (usb_oe_n),
-        .domain_rst_n  (domain_rst_n),
+        .domain_rst_n  (domain_leaf_rst_n),
         .sw_reset      (sw_reset),
         .sys_bus_req   (sys_req),
         .sys_bus_rsp   (sys_rsp),
@@ -793,7 +811,7 @@ module hussar_subsystem
 
     regs_tx u_regs_tx (
         .clk                (clk_tx),
-        .rst_n              (tx_rst_n),
+        .rst_n              (regs_tx_rst_n),
         .bus_req            (tx_req),
         .bus_rsp            (tx_rsp),
         .cfg_mac            (cfg_mac),

@@ -411,6 +411,125 @@ offsets. The power-on request of seed 3 is still moved from x 93, y 16 to
 x 84, y 15, nine tiles sideways for one tile nearer its synchronizer at
 x 95, y 4, which a count of x plus y would not do.
 
+## Run 25: clk_tx Reset Leaves and Registered Queue Pop
+
+Run 25 is `make full-pnr` on the working tree of the clk_tx change (commit
+to be filled in), N = 70. The netlist holds 66,018 LUTs, 41,355 flip-flops
+and 126 block RAMs, 3 LUTs and 9 flip-flops more than run 23 (eight reset
+leaves and the pop register). Apart from this change the design is that of
+run 23 and the reset placement script that of run 24.
+
+The worst clk_tx path of seeds 1, 2 and 4 of run 23 started at the MAC's
+registered packet requests, passed the packet choice into the queue pop,
+crossed into the framer and ran through its occupancy sum and compares into
+the fill flags `room_three` and `room_four`, 7 LUTs in all. The listing names
+it `status_taken -> go` after neighbouring nets, and nextpnr's critical path
+and the `src` attributes give the request registers of net_mac_tx.sv and the
+pointer registers of net_framer.sv. The MAC now pops the queue head through a
+register, a cycle after it takes the packet, and the framer forms the fill
+compares for both outcomes of the pop from its own pointers, so that the pop
+only selects one (section 8.4 of the specification). The latest arrival at
+the fill flags fell from 7.31, 6.41, 5.40 and 6.31 ns to 5.09, 3.80, 3.85
+and 5.25 ns, and no path into them is among the ten worst of any seed.
+
+The second cause was the clk_tx reset synchronizer, which drove 1,061 reset
+pins through one inverter, from the register target of the tx registers at
+x 12 to the status copy at x 124. The synchronizer sat at the left edge (x 12
+to 21 on seeds 1, 3 and 4), beside the host port that reads the domain
+resets, and on seed 3 the route from the inverter at x 27, y 12 to a register
+of the status copy at x 124, y 3 took 4.43 ns of the 6.86 ns path. Now the
+synchronizer drives eight leaf registers and nothing else, one for each block
+of the output bridge and one for the tx registers (section 2.2.3 of the
+specification). The host port and the board status pin see the leaf of the tx
+registers. The MAC's packet kind, frame length, output byte and CRC (58
+flip-flops) no longer take the reset, since they are loaded before they are
+read, which leaves 1,011 reset pins behind the leaves.
+
+Every seed met every clock with no hold violation, the crossing check passed
+on all four, and `full-pnr` reported "release rule met: every clock on seed 1
+and 3 other seeds, crossing check passing" in 2,225 s. The clocks of run 23
+and run 25 are compared in the following table, each cell giving run 23, then
+run 25.
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 143.6, 140.0 | 147.0, 147.0 | 141.8, 141.9 | 149.8, 143.9 |
+| clk_core | 50 MHz | 91.1, 97.0 | 91.9, 86.5 | 90.3, 99.4 | 91.4, 90.8 |
+| clk_tx | 125 MHz | 136.8, 154.0 | 155.9, 143.4 | 145.8, 160.0 | 158.6, 154.9 |
+| clk_usb | 60 MHz | 73.8, 77.0 | 85.6, 71.1 | 75.8, 76.5 | 69.6, 73.2 |
+| clk_pix_l | 80 MHz | 163.9, 141.6 | 155.0, 178.2 | 161.5, 165.3 | 152.9, 169.3 |
+| clk_pix_r | 80 MHz | 171.3, 165.8 | 138.4, 170.5 | 164.5, 176.1 | 186.7, 156.2 |
+| clk_sdram_phase | 125 MHz | 1412.4, 1416.4 | 1418.4, 1283.7 | 1406.5, 1406.5 | 1412.4, 1416.4 |
+| clk_rx | 125 MHz | 147.8, 152.7 | 165.6, 158.3 | 176.2, 175.7 | 151.4, 161.9 |
+| oscillator | 25 MHz | 150.2, 160.0 | 200.8, 167.4 | 171.8, 214.7 | 154.4, 205.2 |
+| hold violations | | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| reset synchronizer arrivals, ns | one destination period | 0.84 to 1.10, 0.84 to 1.36 | 0.85 to 1.37, 0.66 to 1.08 | 0.84 to 1.85, 0.67 to 1.14 | 0.84 to 1.56, 0.67 to 1.15 |
+| clk_tx synchronizer arrival, ns | 8.00 | 0.87, 0.84 | 0.86, 0.86 | 0.87, 0.67 | 1.09, 0.87 |
+| worst clk_tx reset path, ns | 8.00 | 6.80, 5.91 | 6.00, 6.09 | 6.86, 4.67 | 6.29, 5.28 |
+| crossing check | | 118, 117, 0 failures | 118, 117, 0 failures | 118, 117, 0 failures | 118, 117, 0 failures |
+
+The worst clk_tx seed rose from 136.8 to 143.4 MHz, a margin of 14.7%
+against 9.4%, and the mean of the four seeds from 149.3 to 153.1 MHz. The
+third of margin that the project aims at (167 MHz) is not reached, because
+other clk_tx paths now limit each seed at 6.25 to 6.97 ns. The other clocks
+moved with the placement, the pixel clocks by up to 32 MHz either way.
+clk_core's 86.5 MHz on seed 2 is 0.3 MHz below its lowest seed of runs 22 to
+24, and the worst clk_sys seed (140.0 MHz) lies between those of runs 23 and
+24. The crossing check counts one crossing fewer because synthesis named
+one flip-flop of the replay reader's line request after another net, so that
+its bit now joins the group `u_bridge.u_reader.line_req` (2 bits, against 1
+and 1 before). No crossing was added or removed.
+
+The reset tree was read from the routed netlists and the detailed timing
+report, with the 0.29 ns setup of a reset pin included as in `paths.txt`. The
+route from the synchronizer to the leaves takes 2.14 to 5.17 ns, since the
+synchronizer still sits on the left half (x 10 to 35), and the leaves of the
+output bridge reach their pins within 5.23 ns. The slowest reset path is now
+that of the tx registers' leaf (4.52 to 6.09 ns), whose 368 reset pins run
+from the register target's synchronizers beside the host port (x 6 to 27) to
+the registers beside the MAC (x 95 to 116). Its 6.09 ns on seed 2 is the one
+value above run 23, where that seed's reset fan-out was 6.00 ns.
+
+The worst ten clk_tx paths of every seed were read (`paths.txt`, with the
+`src` attributes for the named cells). They fall into four groups, each the
+worst of one seed.
+
+| Path | Logic | Seeds and delay |
+|---|---|---|
+| register target of the tx registers: request synchronizer into the access enable, commit synchronizer into the register enables | 1 to 2 LUTs | 6.97 ns on seed 2, 6.1 to 6.6 ns on seeds 1, 2 and 4 |
+| MAC packet start, from the registered requests into the clear of the header word selects and the offset counter | 5 LUTs | 6.29 to 6.49 ns on seed 1 |
+| read side of the output FIFO, read pointer and synchronized write pointer into the pop, the block RAM read enable and r_valid | 6 to 7 LUTs | 5.72 to 6.25 ns on seeds 2, 3 and 4 |
+| block RAM outputs of the packet buffer and the FIFO into their first registers | 0 LUTs | 5.99 to 6.46 ns on seed 4 |
+
+On seed 2 the request synchronizer of the register target sits at x 8, y 3,
+its LUT at x 77, y 13 and the access register at x 13, y 13, so the path
+crosses the device twice. The register target and the tx registers belong to
+the host unit, and the FIFO read side to the crossing blocks. The MAC's start
+decode was 5.88 ns on seed 2 of run 23. The listing names the leaf of the tx
+registers `u_host.u_reset_sync.d`, after the host port's synchronizer input
+that it also drives.
+
+```
+== $glbnet$clk_tx: 6010 endpoints   (seed 2)
+    6.97 ns   143.4 MHz   1 LUT  0 carry  u_regs_tx.u_target.req_sync -> u_regs_tx.u_target.acc_write.CE
+    6.08 ns   164.4 MHz   1 LUT  0 carry  u_host.u_reset_sync.d -> u_regs_tx.cfg_mac.LSR
+== $glbnet$clk_tx: 6010 endpoints   (seed 1)
+    6.49 ns   154.0 MHz   5 LUT  0 carry  u_net.u_mac.take_queue -> u_net.u_mac.word_hot.LSR
+== $glbnet$clk_tx: 6010 endpoints   (seed 3)
+    6.25 ns   160.0 MHz   6 LUT  0 carry  u_net.u_fifo.r_gray -> u_net.u_fifo.u_ram.g_512x36.u_macro.memory.0.0.CEB
+```
+
+After the move the request registers lay 1 to 7, 1 to 6, 1 to 7 and 1 to 4
+tiles from their synchronizers. On the same tree `test-net`,
+`test-net-full`, `xcheck-net`, `ooc-net`, the receive path tests and the
+twelve top-level scenarios that run clk_tx through resets, ARP traffic,
+address changes and stalls passed. Not checked are the rest of `make full`
+(the full-size netlist simulation and the other full-length runs), a clk_tx
+reset asserted while clk_tx is stopped, which no top-level scenario does since
+the clock comes from the PLL, and the board. The clk_rx reset has the same
+kind of fan-out (6.77 and 6.61 ns on seeds 1 and 4 of run 23, 6.32 ns on seed
+2 here) and was left as it is.
+
 ## Floorplan
 
 Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
