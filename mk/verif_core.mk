@@ -26,14 +26,21 @@ VC_FULL     := 1280 800 $(COARSE_RANGE) 2000
 VC_WIDE     := 384 48 70 800
 VC_XPROP    := 64 16 8 200
 
+# The first release's range, N = 64, in the wide configuration and at full
+# size
+VC_WIDE64   := 384 48 64 800
+VC_FULL64   := 1280 800 64 2000
+
 CI_TESTS  += test-core-front test-core-match test-core-frames test-core-edges test-core-abort \
              test-core-reset test-core-scenes test-core-xprop test-core-checks \
              test-core-wide-random test-core-wide-edges test-core-wide-abort test-core-wide-reset
-FULL_RUNS += full-core-scenes
+CI_TESTS  += test-core-wide64-random test-core-wide64-edges
+FULL_RUNS += full-core-scenes full-core-scenes-64
 
 .PHONY: test-core-front test-core-match test-core-frames test-core-edges test-core-abort \
         test-core-reset test-core-scenes test-core-xprop test-core-checks full-core-scenes \
-        test-core-wide-random test-core-wide-edges test-core-wide-abort test-core-wide-reset
+        test-core-wide-random test-core-wide-edges test-core-wide-abort test-core-wide-reset \
+        test-core-wide64-random test-core-wide64-edges full-core-scenes-64
 
 # ---------------------------------------------------------------------------
 # Verilator builds
@@ -64,6 +71,8 @@ $(eval $(call vc_build,core_scene,tb_core,$(VC_SCENE)))
 $(eval $(call vc_build,core_full,tb_core,$(VC_FULL)))
 $(VC_DIR)/core_full/Vtb_core: $(COARSE_STAMP)
 $(eval $(call vc_build,core_wide,tb_core,$(VC_WIDE)))
+$(eval $(call vc_build,core_wide64,tb_core,$(VC_WIDE64)))
+$(eval $(call vc_build,core_full64,tb_core,$(VC_FULL64)))
 
 # $(1) build folder, $(2) wrapper
 vc_lock = @mkdir -p $(VC_DIR) && flock $(VC_DIR)/model.lock $(MAKE) --no-print-directory $(MODEL_LIB) && \
@@ -128,6 +137,27 @@ $(VC_WIDE_SCENARIOS:%=test-core-wide-%): test-core-wide-%:
 	  status=$$?; grep "^output words of disparity" $(VC_DIR)/core_wide/$*.log; exit $$status
 
 # ---------------------------------------------------------------------------
+# The range of the first release
+# ---------------------------------------------------------------------------
+
+# A run at N = 64 must name that range in its configuration line and put no
+# output word above disparity 4N - 1 = 255. A build at 70 sees surfaces up
+# to 279 in these scenarios and fails, whether the model was built at 70 as
+# well or at 64. $(1) log
+vc_range64 = grep -q "^configuration .*, COARSE_DISP 64," $(1) && \
+	  high=$$(sed -n 's/^output words of disparity 256 or more \([0-9]*\), valid [0-9]*, largest disparity \([0-9]*\)$$/\1:\2/p' $(1)) && \
+	  test -n "$$high" && test $${high%%:*} -eq 0 && test $${high\#*:} -le 255 \
+	  || { echo "$(1): not a run of the range N = 64 (configuration and largest disparity above)"; false; }
+
+VC_WIDE64_SCENARIOS := random edges
+
+$(VC_WIDE64_SCENARIOS:%=test-core-wide64-%): test-core-wide64-%:
+	$(call vc_lock,core_wide64,tb_core)
+	@$(call vc_run,core_wide64,tb_core,$(word 4,$(VC_WIDE64)),$*,--scenario $*); \
+	  status=$$?; grep "^output words of disparity" $(VC_DIR)/core_wide64/$*.log; \
+	  $(call vc_range64,$(VC_DIR)/core_wide64/$*.log) || status=1; exit $$status
+
+# ---------------------------------------------------------------------------
 # The checks themselves
 # ---------------------------------------------------------------------------
 
@@ -176,27 +206,42 @@ test-core-scenes:
 	@$(call vc_run,core_scene,tb_core,$(word 4,$(VC_SCENE)),scenes,--scenario pairs \
 	  $(foreach name,$(VC_NAMES),--pair $(VC_DIR)/scenes_small/$(name)/left.pgm $(VC_DIR)/scenes_small/$(name)/right.pgm))
 
-# One run per scene at full size, three at a time, then a summary table
-full-core-scenes:
-	@echo "coarse range $(COARSE_RANGE)"
-	@test -n "$(VC_NAMES)" || { echo "full-core-scenes: no scene files"; exit 1; }
-	$(MAKE) --no-print-directory -j3 $(VC_NAMES:%=$(VC_DIR)/scenes_full/%/layers.pgm)
-	$(call vc_lock,core_full,tb_core)
-	@rm -f $(VC_DIR)/core_full/*.log $(VC_DIR)/core_full/summary.txt
+# One run per scene at full size, three at a time, then a summary table.
+# $(1) build folder, $(2) render folder, $(3) line cycles, $(4) name of a
+# further check of each log, or empty
+define vc_full_scenes
+	@test -n "$(VC_NAMES)" || { echo "$@: no scene files"; exit 1; }
+	$(MAKE) --no-print-directory -j3 $(VC_NAMES:%=$(VC_DIR)/$(2)/%/layers.pgm)
+	$(call vc_lock,$(1),tb_core)
+	@rm -f $(VC_DIR)/$(1)/*.log $(VC_DIR)/$(1)/summary.txt
 	@printf "%s\n" $(VC_NAMES) | xargs -P 3 -I {} sh -c \
-	  '$(VC_DIR)/core_full/Vtb_core --line-cycles $(word 4,$(VC_FULL)) --scenario pairs \
-	     --pair $(VC_DIR)/scenes_full/{}/left.pgm $(VC_DIR)/scenes_full/{}/right.pgm $(VC_PLUSARGS) \
-	     > $(VC_DIR)/core_full/{}.log 2>&1; echo "{} exit $$?"'
+	  '$(VC_DIR)/$(1)/Vtb_core --line-cycles $(3) --scenario pairs \
+	     --pair $(VC_DIR)/$(2)/{}/left.pgm $(VC_DIR)/$(2)/{}/right.pgm $(VC_PLUSARGS) \
+	     > $(VC_DIR)/$(1)/{}.log 2>&1; echo "{} exit $$?"'
 	@status=0; for name in $(VC_NAMES); do \
-	  log=$(VC_DIR)/core_full/$$name.log; \
+	  log=$(VC_DIR)/$(1)/$$name.log; \
 	  cycles=$$(sed -n 's/^simulated \([0-9]*\) cycles in \([0-9.]*\) s.*/\1/p' $$log); \
 	  seconds=$$(sed -n 's/^simulated \([0-9]*\) cycles in \([0-9.]*\) s.*/\2/p' $$log); \
 	  result=$$(grep -E "^(PASS|FAIL)" $$log | tail -1); \
-	  test -n "$$cycles" && grep -q "^PASS" $$log || status=1; \
+	  test -n "$$cycles" && grep -q "^PASS" $$log || status=1;$(if $(4), $(call $(4),$$log) || status=1;) \
 	  printf "%-16s %10s %8s  %s\n" $$name "$${cycles:-none}" "$${seconds:-none}" "$${result:-no result}" \
-	    >> $(VC_DIR)/core_full/summary.txt; \
-	  grep "^first mismatch" $$log >> $(VC_DIR)/core_full/summary.txt || true; \
-	done; cat $(VC_DIR)/core_full/summary.txt; exit $$status
+	    >> $(VC_DIR)/$(1)/summary.txt; \
+	  grep "^first mismatch" $$log >> $(VC_DIR)/$(1)/summary.txt || true; \
+	done; cat $(VC_DIR)/$(1)/summary.txt; exit $$status
+endef
+
+full-core-scenes:
+	@echo "coarse range $(COARSE_RANGE)"
+	$(call vc_full_scenes,core_full,scenes_full,$(word 4,$(VC_FULL)),)
+
+# The same at N = 64, with scenes rendered into a folder of its own so that
+# the two runs never race on the renders
+$(VC_DIR)/scenes_full64/%/layers.pgm: tests/cases/scenes/%.json scripts/scenes/render.py
+	OMP_NUM_THREADS=1 $(PYTHON) scripts/scenes/render.py $< --out $(@D)
+
+full-core-scenes-64:
+	@echo "coarse range 64"
+	$(call vc_full_scenes,core_full64,scenes_full64,$(word 4,$(VC_FULL64)),vc_range64)
 
 # ---------------------------------------------------------------------------
 # Four-state run after reset

@@ -82,6 +82,21 @@ more (test-reader-full), out-of-context
 timing of every unit, and place and route of the whole design with the
 bitstream pack.
 
+Four sensor losses run at full size with the time limits of the FPGA top
+and TRIGGER_PERIOD and LATENCY_LIMIT at their reset values: a pixel clock
+stopped in the middle of a frame for two frame times, a cable pulled in the
+middle of a frame and in vertical blanking, and a trigger that a sensor
+skips. Each loss must be flagged within the bounds of section 10.2 and reach
+a status packet within one frame time, while clk_core, the link and every
+domain keep running. Exactly the pairs of the outage must be missing,
+capture must resume at the first trigger after it, and LOSSES, DROPS,
+UNTAGGED, UNPAIRED and the status packet counts must follow sections 3.6.2
+and 10. The same scenarios run on short frames in CI.
+
+The core also runs at N = 64 on every scene at full size, and on the
+384-column frames in CI, and each run must show that its build has that
+range.
+
 The full-size runs take the coarse range of the build, N = 70 after the range
 change of section 4.9 (make variable ``COARSE_RANGE``), and each prints it
 at its start. The accuracy and the model's second reading on the scenes run

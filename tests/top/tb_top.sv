@@ -537,5 +537,6 @@ module tb_top #(
     `include "scenarios.svh"
     `include "scenarios_regs.svh"
     `include "scenarios_link.svh"
+    `include "scenarios_loss.svh"
 
 endmodule

@@ -772,3 +772,195 @@ figures, as listed in the following table.
 | full-top, N = 70 | 10 triggers at 60.00 pairs a second, 5 frames at 30.00 frames a second, 5,120,000 words equal to the model, 523.1 Mb/s on the wire, 491.5 Mb/s of payload, SDRAM efficiency 78.9% of busy cycles, 1,440 s |
 | full-top-trace, N = 70 | 14 triggers, 7 frames, 7,168,000 words equal, trace writer 48.6 MB/s, all SDRAM clients 233.9 MB/s (66.8% of 350 MB/s), efficiency 79.9%, 399,200 trace words read back in 53.2 ms equal to the model, 1,831 s |
 | test-reader-full | 5 frames of 1280 x 800 rebuilt from the capture, bit for bit equal to the model, 445,829 valid disparities of 256 or more, 1,222 s |
+
+## 14 Sensor Loss at the Product's Limits
+
+The loss scenarios of section 3 ran on short frames only, with every
+time limit scaled. Four scenarios in `tests/top/scenarios_loss.svh` now
+run the full-size build (1280 x 800, N = 70, pixel clocks at 79.97 and
+80.03 MHz) with the values of the FPGA top: CLOCK_TIMEOUT 8,000,
+LINE_TIMEOUT 6,400, PULSE_CYCLES 125 and STATUS_TIMEOUT 2^22. The scenario
+writes none of TRIGGER_PERIOD, LATENCY_LIMIT and TRIGGER_ENABLE. It reads
+them at their reset values (2,083,333, 1,500,000 and 1), so the triggers run
+from the clk_sys reset, and the trigger monitor checks every period against
+2,083,333 cycles. The make targets pass `+product`, which fails the run on a
+build with other values. On the short frame the same code programs the
+scaled period and limit, because the reset values are those of the product.
+
+Commands: `make full-loss-pclk-mid full-loss-cable-mid full-loss-cable-blank
+full-loss-trigger-skip` at full size, and the same names with `tb_top_loss_`
+and underscores on the short frame. In `make full` the four runs start with
+the other long runs, with a limit of 5,400 s each and 5,000 s for the
+simulation inside the target.
+
+### 14.1 Scenarios and checks
+
+Each scenario loses one eye in the frame of trigger 3 and takes no host
+action afterwards. The scenarios are listed in the following table.
+
+| Scenario | Loss | End of the fault | Pairs lost | Capture from |
+|---|---|---|---|---|
+| loss_pclk_mid | left PCLK held at line 400, pixel 640 | PCLK back two frame times later | 3, 4, 5 | trigger 6 |
+| loss_cable_mid | right cable pulled at line 400, pixel 640, PCLK running | put back one frame time later | 3, 4 | trigger 5 |
+| loss_cable_blank | left cable pulled when frame 2 ends | put back once the loss is seen | 3 | trigger 4 |
+| loss_trigger_skip | right sensor ignores trigger 3 | | 3 | trigger 4 |
+
+The PCLK stop is one long half period of the clock model, because a stopped
+`tb_clock` leaves a wait on its running flag that Verilator evaluates in
+every scheduling iteration. The sensor model continues its cut frame when
+the clock returns, as a sensor that only lost its clock output would.
+
+The times are taken inside the design, from `sensor_lost_l` and
+`sensor_lost_r` and from the STICKY register (`status_sticky`), as the reset
+scenarios already probe `domain_rst_n`. The status pin shows only resets.
+STICKY is also read over the USB host model every 2 us until the flag
+shows, and the first status packets with STICKY.LOSS and with SENSOR_LOST
+come from the link parser. Each run checks the following.
+
+* The flag comes within the bound of section 10.2 of the specification for
+  its kind of loss, counted from the stop or pull, or from TRIG of the
+  trigger whose window finds it. STICKY.LOSS follows within two cycles.
+* The USB read and both status packets come within one frame time of the
+  loss, and the packet within 12 us of STICKY.LOSS.
+* From the loss to the resuming trigger, clk_core and the divided clock in
+  the core keep their edge counts, the core finishes a frame, and a status
+  packet arrives for every trigger and for the loss. RESET_STATUS reads 0,
+  tx STATUS reads LINK_UP and RX_CLOCK, and SENSOR_LOST stays set.
+* `domain_rst_n` stays 0xFF and the status pin high from the first trigger to
+  the end, RESET_STATUS reads 0 at the end, and the counters of clk_sys,
+  clk_core and clk_tx count from power-on (FRAMES against the good frame
+  ends seen at the writers, PAIRS_FORWARDED, ABORTS_SENT and STATUS_PACKETS
+  against the link).
+* Every status packet while the triggers run has no link flag and no count
+  below the packet before, and the first packet with STICKY.LOSS counts the
+  loss.
+* Two triggers after capture resumes, LOSSES is 1 for the lost eye and 0 for
+  the other, DROPS, UNTAGGED and PAIRS_PASSED are 0, UNPAIRED of the other
+  eye equals the pairs lost (each retired by the third trigger after its
+  own), STICKY holds exactly LOSS of the lost eye and UNPAIRED of the other,
+  STATUS is 0, and the status packet of that trigger carries the same
+  values.
+* The first frame that the lost eye's writer starts after the loss has the
+  count of the first trigger after the fault, and SENSOR_LOST falls within a
+  frame time of that trigger.
+* A pair captured before the loss is forwarded, no pair of the outage is
+  forwarded, and the next two are the resuming pair and the pair two counts
+  on. The harness compares every word of each with the model and fails a
+  pair that the sensors did not send whole.
+
+### 14.2 Results at full size
+
+The four runs ran side by side at a machine load of 12 to 21. The times are
+listed in the following table against one frame time of 16,666.664 us.
+
+| Scenario | Flagged | Bound | STICKY.LOSS | Read over USB | Status packet |
+|---|---|---|---|---|---|
+| loss_pclk_mid | 62.808 us | 60.799 to 67.233 us | 62.816 us | 65.101 us | 62.904 us |
+| loss_cable_mid | 72.024 us | 63.974 to 80.008 us | 72.032 us | 73.146 us | 72.120 us |
+| loss_cable_blank | 12,160.776 us | 12,001.088 to 12,001.120 us after trigger 3 (flagged at 12,001.088) | 12,160.784 us | 12,163.171 us | 12,163.960 us |
+| loss_trigger_skip | 12,001.088 us | 12,001.088 to 12,001.120 us | 12,001.096 us | 12,003.483 us | 12,004.272 us |
+
+The window losses are flagged in the cycle that section 3.2.2 gives, 1,500,136
+cycles after TRIG. The pull in blanking came 0.160 ms before trigger 3,
+which leaves 4.5 ms of the frame time. The first status packet carried both
+STICKY.LOSS and SENSOR_LOST in every run. The counts and outcomes are listed
+in the following table.
+
+| Scenario | LOSSES L, R | UNPAIRED L, R | DROPS, UNTAGGED, PASSED | Forwarded | Status packets in the outage | Result |
+|---|---|---|---|---|---|---|
+| loss_pclk_mid | 1, 0 | 0, 3 | all 0 | 1, 6, 8 | 4 for 2 triggers | fail, section 14.3 |
+| loss_cable_mid | 0, 1 | 2, 0 | all 0 | 1, 5, 7 | 3 for 1 trigger | fail, section 14.3 |
+| loss_cable_blank | 1, 0 | 0, 1 | all 0 | 1, 4, 6 | 2 for 1 trigger | pass |
+| loss_trigger_skip | 0, 1 | 1, 0 | all 0 | 1, 4, 6 | 2 for 1 trigger | pass |
+
+Every other check passed in all four runs. clk_core gave its expected edge
+count over each outage (2,074,425 in 41.5 ms for the PCLK stop), the core
+finished one frame in each outage, no abort packet was sent, UNDERRUNS,
+ABORTS and the core STICKY stayed 0, and the 6 to 10 status packets that
+each run watched counted up only. The runs are listed in the following table.
+
+| Scenario | Triggers | Simulated | Wall | Words compared |
+|---|---|---|---|---|
+| loss_pclk_mid | 8 | 183.1 ms | 803 s | 3,072,000 in 3 frames, all equal |
+| loss_cable_mid | 7 | 166.4 ms | 748 s | 3,072,000 in 3 frames, all equal |
+| loss_cable_blank | 6 | 149.8 ms | 684 s | 3,072,000 in 3 frames, all equal |
+| loss_trigger_skip | 6 | 149.8 ms | 683 s | 3,072,000 in 3 frames, all equal |
+
+The lines of the PCLK run are shown below.
+
+    58587.622 us: loss: left PCLK stopped mid-frame for two frame times: flagged 62.808 us, STICKY.LOSS 62.816 us (probe), read over USB 65.101 us, status packet 62.904 us with STICKY.LOSS and 62.904 us with SENSOR_LOST after the loss, one frame time is 16666.664 us
+    100011.767 us: loss: left PCLK stopped mid-frame for two frame times: 41488.5 us from the loss to trigger 6, clk_core 2074425 edges (2074425 expected), clk_div in the core 1037231, core frames done 1, 4 status packets for 2 triggers
+    133392.051 us: loss: left PCLK stopped mid-frame for two frame times: LOSSES 1 0, DROPS 0 0, UNTAGGED 0 0, UNPAIRED 0 3, PAIRS_PASSED 0, FRAMES 4 7 (1 0 before the loss)
+    ERROR 133393.451 us: loss: the first status packet with STICKY.LOSS counts 0 left losses, expected 1
+    133393.451 us: loss: left PCLK stopped mid-frame for two frame times: flag fell 41988.568 us after the loss, frames started left 1 2 3 6 7, right 1 2 3 4 5 6 7
+    scenario loss_pclk_mid: 8 triggers, 5 pairs sent whole, 3 frames forwarded (counts 1 6 8), 0 closed without end of frame, 0 abort packets, 13 status packets, 4813 packets in all
+
+### 14.3 A loss reaches the status packet before its count
+
+In two runs the first status packet of the loss shows STICKY.LOSS and
+SENSOR_LOST of the lost eye with LOSSES still 0, and a second packet 0.98 us
+later carries the count. A capture of the PCLK run (`+pcap`, stopped at
+59 ms) shows the two packets.
+
+    58585.425 us  id  1212  status count 3 flags 0x0101 link 0 losses 0 0 drops 0 0 untagged 0 0
+    58586.401 us  id  1213  status count 3 flags 0x0101 link 0 losses 1 0 drops 0 0 untagged 0 0
+
+Counting the cycle in which `evt_loss` and `sensor_lost` rise as t, STICKY
+shows the loss from t + 1, but LOSSES only from t + 2, because
+`reg_counters` registers each event before it counts it. `net_status` sees
+the new flag in cycle t, requests a snapshot and latches the fields at the
+end of t + 1, when LOSSES still holds the old value. With the link idle the
+framer sends that snapshot at once. The rise of STICKY in t + 1 requests a
+second snapshot, which is sent next. When a data packet is on the wire, the
+second snapshot replaces the first before it leaves, and the one packet is
+consistent, which is what happened in the blanking and skip runs and in all
+four short runs.
+
+Section 5.4 of the interface document states that the fields of a status
+packet belong to one instant, and the register map that each sticky flag is
+set by the event that its counter counts, so a host reading packet 1212
+sees a loss that LOSSES does not count. The RTL was not changed. The check
+stays in, and full-loss-pclk-mid and full-loss-cable-mid fail and are listed
+in `tests/known_misses.txt`. The packet would be consistent if the snapshot
+request after a flag change waited one more cycle, or if the flags passed
+through the same register stage as the events of the counters. Otherwise
+section 5.4 has to say that the count of a flag can follow in the next
+packet.
+
+### 14.4 Short frames
+
+The same scenarios run in CI as `tb_top_loss_pclk_mid`,
+`tb_top_loss_cable_mid`, `tb_top_loss_cable_blank` and
+`tb_top_loss_trigger_skip`, each in 8 to 10 s on the short-frame build, and
+all four pass with the counts and forwarded pairs of the full-size runs.
+Their flags came 15.920 us (bound 11.4 to 20.6 us), 10.088 us (8.9 to
+11.2 us), 144.320 us after trigger 3 and 144.320 us after the loss, against
+a frame time of 200 us. They do not show the fault of section 14.3, because
+the link was busy when each loss was flagged.
+
+### 14.5 Checks of the checks
+
+Three copies of the RTL with one line changed each were built at the short
+frame and run on one scenario each. Each was rejected, as the following
+table lists. `+product` on the short-frame build failed with "+product
+given, but the build differs from the FPGA top's values". The check on the
+first status packet failed on the design itself (section 14.3).
+
+| Change | Scenario | Errors |
+|---|---|---|
+| sensor_watchdog counts a loss in every cycle of it | loss_pclk_mid | LOSSES 48570 and 0, one loss of the left eye expected |
+| sensor_watchdog without the line check | loss_cable_mid | flagged 245.376 us after the loss, outside 8.904 us to 11.170 us, and more than one frame time |
+| net_status takes no snapshot on a flag change | loss_cable_mid | status packet 91.024 us after STICKY.LOSS rose, within 12 us required, and 1 status packet for 1 trigger and the loss |
+
+### 14.6 Not covered
+
+Both eyes were never lost together, and no loss fell on a releasing
+trigger or on a frame whose FV rises within a few PCLK cycles of TRIG. The
+PCLK stop holds the clock at one level, and the returning clock finishes the
+cut frame, so a sensor that restarts its readout after its clock returns was
+not run. The cable pulls in blanking and at the skip were run on one eye
+each. The frames are the texture pattern rather than the rendered scenes.
+No pair was passed over, so PAIRS_PASSED was checked only at 0. The gated
+clocks of the core were not counted, only clk_core and clk_div. The status
+packet fields for frames forwarded, frames aborted and rows broken were
+checked only for never falling. The USB reads resolve a time to about 3 us.

@@ -218,3 +218,77 @@ The small configuration cannot reach 256, and its edges run with
 The coarse and half taps never carry bit 8, because their ranges end at 70
 and 139. `tb_front`, `tb_match` and the four-state run were not built at
 COARSE_DISP 70.
+
+## The range of the first release, N = 64
+
+The product build runs at N = 70, and N = 64 stays a supported build. Until
+now lint-top-64 only elaborated it, and full-core-scenes ran at the product's
+range only. The core is now simulated at N = 64 against the model by the
+checks of the following table.
+
+| Check | Set | Configuration | Content |
+|---|---|---|---|
+| test-core-wide64-random | CI | 384 x 48, N = 64, 800-cycle lines | the six frames of the random scenario |
+| test-core-wide64-edges | CI | 384 x 48, N = 64, 800-cycle lines | 4N - 1, 4N - 3 and 4N - 16 against both edges (R9) |
+| full-core-scenes-64 | full | 1280 x 800, N = 64, 2,000-cycle lines | every scene of `tests/cases/scenes`, one run each |
+
+Every word and tap must equal the model, as in the other runs. Each log must
+also name COARSE_DISP 64 in its configuration line and show no output word
+of disparity 256 or more. The 384-column frames put surfaces up to disparity
+279 in view, so a build at 70 emits words above 255 when the model is built
+at 70 as well, and mismatches the model when only the RTL is. The full-size
+run renders its scenes into a folder of its own, so that it never races
+full-core-scenes on the renders when both run in `make full`.
+
+The results are listed in the following table. The wide build took 54 s
+with two jobs on a machine load of about 15.
+
+| Run | Frames | Cycles | Wall | Words of 256 or more | Largest | Result |
+|---|---|---|---|---|---|---|
+| wide64 random | 6 | 392,013 | 3.2 s | 0 | 252 | pass |
+| wide64 edges | 3 | 197,613 | 1.9 s | 0 | 255 | pass |
+
+`make full-core-scenes-64` took 109 s in all, with the renders, the
+full-size build and three runs at a time. The results are listed in the
+following table.
+
+| Scene | Cycles | Wall | Valid | Left-right | Median | Largest | Result |
+|---|---|---|---|---|---|---|---|
+| fronto | 1,674,013 | 14.4 s | 964,453 | 55,835 | 3,712 | 242 | pass |
+| full_range | 1,674,013 | 14.3 s | 899,735 | 122,747 | 1,518 | 255 | pass |
+| high_range | 1,674,013 | 13.6 s | 330,834 | 663,138 | 30,028 | 255 | pass |
+| layers | 1,674,013 | 15.1 s | 897,592 | 124,385 | 2,023 | 255 | pass |
+| left_edge | 1,674,013 | 15.9 s | 886,996 | 134,947 | 2,057 | 252 | pass |
+| low_contrast | 1,674,013 | 14.5 s | 958,224 | 63,655 | 2,121 | 255 | pass |
+| slanted | 1,674,013 | 15.2 s | 959,207 | 63,609 | 1,184 | 242 | pass |
+| small_objects | 1,674,013 | 14.9 s | 953,769 | 67,664 | 2,567 | 240 | pass |
+
+The counts of the seven scenes that the section on full-size scenes lists
+are the same as there, which were taken at N = 64 before the range change.
+high_range places a wall at 279, a disc at 268 and a ramp from 256 to 279
+in front of a background at 30, so every surface but the background lies
+beyond the top of the range at N = 64, and 663,138 of its pixels fail the
+left-right check.
+
+The range check was seen to fail once. The edges run was built with
+`VC_WIDE64="384 48 70 800"` in a separate build folder, so that both the RTL
+and the model were at 70. Every word equalled the model, and the check
+failed on the range, as shown below.
+
+    output words of disparity 256 or more 13177, valid 11067, largest disparity 279
+    ../loss64-build/bad70/verif_core/core_wide64/edges.log: not a run of the range N = 64 (configuration and largest disparity above)
+    make: *** [mk/verif_core.mk:156: test-core-wide64-edges] Error 1
+
+full-core-scenes now shares its recipe with the N = 64 run, which passes it
+the range check as a further step. The commands of the run at 70 are the
+same apart from the joining of continued lines, and it was run again after
+the change. All eight scenes passed in 99 s, high_range with 447,277 valid
+words of 256 or more as before.
+
+Two limits of the core builds were met. `vc_build` links the model library
+as `$(CURDIR)/$(MODEL_LIB)`, so a BUILD path outside the checkout must be
+given relative to it (`BUILD=../loss64-build`). The builds carry no stamp of
+their configuration, so a configuration changed on the command line reuses an
+existing binary, which is why the bad case had a build folder of its own.
+The abort and reset scenarios, `tb_front`, `tb_match` and the four-state run
+were not run at N = 64.
