@@ -204,7 +204,7 @@ in the following table.
 Request                     Bytes or value         Expected
 ==========================  =====================  ==============================================
 read ID (0x0000)            A5 01 00 02 00 00      5A 01 00 00 04 52 50 53 48 (0x48535052)
-read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 00 02 03 00 (0x00030200)
+read VERSION (0x0004)       A5 01 01 02 04 00      5A 01 01 00 04 00 03 04 00 (0x00040300)
 read RANGE (0x0024)         A5 01 02 02 24 00      5A 01 02 00 04 46 00 17 01 (0x01170046),
                                                    coarse range 70, disparities 0 to 279
 write HOST_STICKY (0x0014)  0x0003FFFF             status ok, clears the flags raised while the

@@ -78,6 +78,9 @@ module hussar_fpga_top (
     parameter int STATUS_TIMEOUT = 1 << 22;
     parameter int POWER_ON_BITS  = 18;
 
+    // Host request gap limit in clk_usb cycles
+    parameter int REQUEST_GAP_CYCLES = 1 << 20;
+
     // -----------------------------------------------------------------------
     // Clocks
     // -----------------------------------------------------------------------
@@ -337,7 +340,9 @@ module hussar_fpga_top (
         .CLOCK_TIMEOUT  (CLOCK_TIMEOUT),
         .LINE_TIMEOUT   (LINE_TIMEOUT),
         .PULSE_CYCLES   (PULSE_CYCLES),
-        .STATUS_TIMEOUT (STATUS_TIMEOUT)
+        .STATUS_TIMEOUT (STATUS_TIMEOUT),
+
+        .REQUEST_GAP_CYCLES (REQUEST_GAP_CYCLES)
     ) u_subsystem (
         .clk_osc          (osc_clk),
         .clk_usb          (usb_clkout),

@@ -24,16 +24,18 @@ TBTOP_SCENES  := $(patsubst tests/cases/scenes/%.json,%,$(wildcard tests/cases/s
 # tb_top or of the FPGA top, so it reaches the instance as the macro
 # TB_TRACE_RING_WORDS.
 TBTOP_DUT_PARAMETERS := WIDTH HEIGHT COARSE_DISP LINE_CYCLES BLANK_LINES POWERUP_CYCLES CLOCK_TIMEOUT \
-                        LINE_TIMEOUT PULSE_CYCLES STATUS_TIMEOUT TRACE_RING_WORDS
+                        LINE_TIMEOUT PULSE_CYCLES STATUS_TIMEOUT REQUEST_GAP_CYCLES TRACE_RING_WORDS
 TBTOP_DUT_MACROS     := TRACE_RING_WORDS
 
 # Configurations, as tb_top parameters. The short frame keeps the line and
 # frame cadence of the sensors, and its frame time (one trigger period)
 # scales every time limit of the full frame.
 TBTOP_SMALL := WIDTH=128 HEIGHT=64 COARSE_DISP=8 LINE_CYCLES=200 BLANK_LINES=33 POWERUP_CYCLES=100 \
-               CLOCK_TIMEOUT=2000 LINE_TIMEOUT=640 PULSE_CYCLES=125 STATUS_TIMEOUT=50331 TRIGGER_PERIOD=25000
+               CLOCK_TIMEOUT=2000 LINE_TIMEOUT=640 PULSE_CYCLES=125 STATUS_TIMEOUT=50331 REQUEST_GAP_CYCLES=12583 \
+               TRIGGER_PERIOD=25000
 TBTOP_FULL  := WIDTH=1280 HEIGHT=800 COARSE_DISP=$(COARSE_RANGE) LINE_CYCLES=2000 BLANK_LINES=33 POWERUP_CYCLES=100 \
-               CLOCK_TIMEOUT=8000 LINE_TIMEOUT=6400 PULSE_CYCLES=125 STATUS_TIMEOUT=4194304 TRIGGER_PERIOD=2083333
+               CLOCK_TIMEOUT=8000 LINE_TIMEOUT=6400 PULSE_CYCLES=125 STATUS_TIMEOUT=4194304 REQUEST_GAP_CYCLES=1048576 \
+               TRIGGER_PERIOD=2083333
 
 # Trace ring in words. Stream 0 over the whole short frame writes 8,256
 # words a replayed frame, so the short ring wraps in about eight of them,

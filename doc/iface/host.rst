@@ -73,6 +73,37 @@ Bytes received while the host port waits for a request sync byte are dropped
 and counted (DISCARDS, HOST_STICKY.DISCARD). The payload of an unknown
 command is skipped by its length, so the next request is found again.
 
+The bytes of a request must follow each other closely. When the next byte of
+a request has not arrived within the gap limit of REQUEST_GAP_CYCLES clk_usb
+cycles, the host port drops the partial request. It is never executed and
+never answered, each of its bytes received so far is counted in DISCARDS,
+HOST_STICKY.DISCARD is set, and the port waits for a sync byte again. Only
+time in which the bridge has no byte for the FPGA (RXF# high) counts towards
+the limit. A pause that the FPGA causes itself, while its receive buffer is
+nearly full or a response is still being written, never counts. The count is
+defined to the cycle in section 9.1 of the specification. REQUEST_GAP reads
+the limit of the build, which is 17.5 ms in the product build (section 3.2).
+
+The limit is set by the USB scheduling of the bridge. The host sends
+bulk-out packets of up to 512 bytes, one per 125 us microframe, so a request
+of at most 259 bytes spans at most two packets and its bytes normally arrive
+within a few microframes. A host controller or driver can hold a transfer
+back for a few 1 ms frames, which the limit exceeds several times. A restart
+of the host program takes far longer than the limit, so the remains of a
+request that the previous client cut off have been dropped before the new
+client sends its first request.
+
+A client that has lost the frame boundaries, after its own restart or a
+response timeout, resynchronizes in three steps:
+
+1. It reads and discards whatever the bridge holds.
+2. It waits at least twice the gap limit, taken from REQUEST_GAP and the
+   60 MHz clk_usb, in the time of its transport. A partial request left in
+   the host port, including one that a stray 0xA5 in the discarded bytes has
+   started, has then been dropped.
+3. It sends a status request and reads until the response with sync 0x5A,
+   cmd 0x04 and the tag of that request.
+
 4.3 Commands
 ------------
 

@@ -42,8 +42,9 @@ Addr    Name             Access  Reset         Fields
 ======  ===============  ======  ============  ==============================================================
 0x0000  ID               RO      0x48535052    identification
 0x0004  VERSION          RO      0x00040300    map revision in 31:16, design version in 15:0 with
-                                               the major number in 15:8 and the minor in 7:0 (2.0).
-                                               Map revision 3 adds RANGE
+                                               the major number in 15:8 and the minor in 7:0 (3.0).
+                                               Map revision 4 adds TRACE_RING_BASE, TRACE_RING_END and
+                                               REQUEST_GAP, revision 3 added RANGE
 0x0008  SCRATCH          RW      0             free for bus tests
 0x000C  SYS_RESET        RW      0             one bit per domain index, 1 holds the domain in reset.
                                                Bit 0 (usb) resets the host port after the response and
@@ -51,24 +52,29 @@ Addr    Name             Access  Reset         Fields
 0x0010  RESET_STATUS     RO      live          one bit per domain index, 1 when the domain is in reset
 0x0014  HOST_STICKY      W1C     0             TIMEOUT per domain in 7:0, REFUSED (domain in reset) per
                                                domain in 15:8, BAD_COMMAND in 16, DISCARD (bytes dropped
-                                               before a sync byte) in 17
+                                               before a sync byte or at the gap limit) in 17
 0x0018  BUS_CLEAN        RO      live          one bit per domain index, 1 when the channel is clean
 0x001C  TIMEOUTS         RO      0             accesses that timed out
-0x0020  DISCARDS         RO      0             bytes dropped while searching for a sync byte
+0x0020  DISCARDS         RO      0             bytes dropped while searching for a sync byte, and the bytes
+                                               of partial requests dropped at the gap limit (section 4.2)
 0x0024  RANGE            RO      0x01170046    coarse range N (``COARSE_DISP``) in 7:0, the top of the
                                                full-resolution range, 4N - 1, in 24:16
 0x0028  TRACE_RING_BASE  RO      0x00600000    SDRAM byte address of the trace ring's first word
-0x002C  TRACE_RING_END   RO      0x04000000    byte address one past the ring's last word = BASE + 4 *
-                                               TRACE_RING_WORDS (short testbench ring of 65,536 words:
-                                               0x00640000)
-0x0030  REQUEST_GAP      RO      1,048,576     the host port's inter-byte gap limit in clk_usb cycles
-                                               (17.5 ms at 60 MHz)
+0x002C  TRACE_RING_END   RO      0x04000000    byte address one past the ring's last word,
+                                               TRACE_RING_BASE + 4 x ``TRACE_RING_WORDS``
+0x0030  REQUEST_GAP      RO      1,048,576     gap limit of the host port in clk_usb cycles
+                                               (``REQUEST_GAP_CYCLES``, section 4.2)
 ======  ===============  ======  ============  ==============================================================
 
-RANGE is fixed when the design is built. The reset value is that of the
-product build (N = 70, disparities 0 to 279), and a build with the range of
-the first release (N = 64) reads 0x00FF0040. The full-resolution range is
-defined in section 4.1 of the specification.
+RANGE, TRACE_RING_BASE, TRACE_RING_END and REQUEST_GAP are fixed when the
+design is built. The reset values are those of the product build (N = 70,
+disparities 0 to 279, the full ring of section 9.5 of the specification). A
+build with the range of the first release (N = 64) reads 0x00FF0040 in
+RANGE. The short-frame testbench build has a ring of 65,536 words, so
+TRACE_RING_END reads 0x00640000, and a gap limit of 12,583 cycles, which is
+the product limit scaled by the ratio of the trigger periods (25,000 to
+2,083,333 clk_sys cycles). The full-resolution range is defined in section
+4.1 of the specification.
 
 3.3 System Registers, clk_sys
 -----------------------------

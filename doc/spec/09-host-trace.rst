@@ -31,6 +31,36 @@ at 125 MHz, a remote read takes about 15 clk_usb cycles from the last request
 byte to the first response byte. The host port accepts the next request while
 the previous channel is still being released.
 
+Request Gap
+~~~~~~~~~~~
+
+A gap counter enforces the gap limit of section 4.2 of the interface
+document. A request is partial from the cycle after its sync byte is taken
+from the receive buffer until its last byte is taken. The counter advances in
+every cycle in which a request is partial, the receive buffer is empty and
+the bridge interface has no response byte left to write, and it returns to
+zero in every other cycle. When REQUEST_GAP_CYCLES such cycles have followed
+each other, the port drops the request at the end of the last one and returns
+to the sync search. DISCARDS then advances by the number of bytes taken of
+the request, sync byte included (1 to 258), and HOST_STICKY.DISCARD is set.
+REQUEST_GAP_CYCLES is a parameter of the subsystem, which only a testbench
+shortens, and the register file reports it in REQUEST_GAP.
+
+Once RXF# is high, the receive buffer runs empty, and it stays empty for the
+four cycles that the bridge interface takes to fetch a byte after RXF# falls,
+so the counter covers those cycles as well. A pause in which the FPGA has
+stopped reading, or still has response bytes to write, keeps the counter at
+zero. While TXE# holds back a response byte, the counter therefore stays at
+zero however long RXF# is high.
+
+Seen at the pins, the gap is the number N of consecutive CLKOUT edges at
+which RXF# is high, counted from the edge after the later of two edges: the
+one that moved the previous byte of the request, and the one that moved the
+last byte of the responses before it. The request is kept when N is at most
+REQUEST_GAP_CYCLES - 5 and dropped when N is at least REQUEST_GAP_CYCLES + 8.
+With every earlier response written and the bytes moving on consecutive
+edges, it is dropped exactly when N is at least REQUEST_GAP_CYCLES - 3.
+
 9.2 Register Files
 ------------------
 
@@ -43,7 +73,8 @@ given in section 3 of the interface document.
 ==========  =========  ==============  ====================================================
 Module      Domain     Address         Contents
 ==========  =========  ==============  ====================================================
-regs_usb    clk_usb    0x0000          identification, SYS_RESET, reset status, host errors
+regs_usb    clk_usb    0x0000          identification, SYS_RESET, reset status, host errors,
+                                       trace ring bounds and gap limit of the build
 regs_sys    clk_sys    0x1000          trigger, sensor loss, slot table and replay counters,
                                        SDRAM statistics, I2C, MDIO, trace writer
 regs_core   clk_core   0x3000          thresholds, underruns and aborts, trace capture
@@ -79,7 +110,7 @@ the command's NACK bit is set. A command with only START or only STOP is
 allowed, and a command with both WRITE and READ set is a write. The host
 builds a sensor register access from a sequence of commands, each written
 after BUSY has cleared. BUSY is set in the cycle after the command, and the
-master starts the bus sequence in that cycle from its own copy of the
+master starts the bus sequence one cycle later from its own copy of the
 command. Between commands the master holds SCL low, and I2C_STATUS.OWNED is
 set, from the first START or byte until a STOP or an error that releases the
 bus.
@@ -106,6 +137,15 @@ an SCL high phase of 2 x HIGH cycles, and SDA moves HIGH cycles into it
 (falling for START, rising for STOP). Before a START on a bus that it does
 not own, the master keeps both lines released for LOW cycles, so the bus is
 free for HIGH + LOW + HIGH cycles after its own STOP.
+
+The master copies I2C_TIMING in every cycle while BUSY is clear and holds the
+copy while BUSY is set. A command therefore runs, in all of its phases, with
+the value that I2C_TIMING holds in the cycle in which the command reaches the
+master, the cycle before BUSY is set. A write to I2C_TIMING takes effect with
+the next command that the master accepts and never changes a command in
+progress, so every I2C_TIMING write answered before the I2C_COMMAND write is
+issued applies to that command. The phase lengths are computed from the copy
+in the cycle before the bus sequence starts.
 
 The resulting bus timing at 125 MHz, without stretching and with rise times
 from zero up to 1,000 ns at 100 kHz and 300 ns at 400 kHz, is listed in the
@@ -367,8 +407,9 @@ therefore multiples of 128 bytes. TRACE_STATUS.WRAPPED
 is set when the capture has written a ring's worth of words since ARM.
 TRACE_POST_COUNT is clamped to the ring size less 32 on write. The ring size
 is the parameter TRACE_RING_WORDS of the subsystem, which only a testbench
-shortens, and the clamp follows it. A STOP, FORCE or trigger while no capture
-runs has no effect.
+shortens, and the clamp follows it. TRACE_RING_BASE and TRACE_RING_END of the
+host port registers give the bounds of the ring of the build. A STOP, FORCE
+or trigger while no capture runs has no effect.
 
 The valid data of the last capture runs from the oldest valid word to
 TRACE_END_ADDR, in ring order. The oldest valid word is at TRACE_START_ADDR

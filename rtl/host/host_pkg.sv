@@ -70,7 +70,11 @@ package host_pkg;
     localparam logic [7:0] ST_BUSY          = 8'h06;
 
     localparam logic [31:0] ID_VALUE      = 32'h4853_5052;
-    localparam logic [31:0] VERSION_VALUE = 32'h0003_0200;
+    localparam logic [31:0] VERSION_VALUE = 32'h0004_0300;
+
+    // SDRAM byte address of the trace ring's first word. The trace writer
+    // holds the same base as a word address of its own.
+    localparam logic [31:0] TRACE_RING_BASE = 32'h0060_0000;
 
     function automatic logic [TAG_BITS-1:0] gray_next(input logic [TAG_BITS-1:0] gray);
         logic [TAG_BITS-1:0] binary;

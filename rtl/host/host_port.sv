@@ -5,8 +5,10 @@
 module host_port
     import host_pkg::*;
 #(
-    parameter int TIMEOUT     = 1024,
-    parameter int COARSE_DISP = 70
+    parameter int TIMEOUT            = 1024,
+    parameter int COARSE_DISP        = 70,
+    parameter int TRACE_RING_WORDS   = 15_204_352,
+    parameter int REQUEST_GAP_CYCLES = 1 << 20
 ) (
     input  logic       clk,
     input  logic       rst_n,
@@ -105,6 +107,7 @@ module host_port
     logic [7:0]  evt_refused;
     logic        evt_bad_command;
     logic        evt_discard;
+    logic [8:0]  discard_bytes;
 
     logic [31:0] local_rdata;
     logic        local_bad;
@@ -121,6 +124,18 @@ module host_port
     wire        is_block    = command == CMD_BLOCK_READ && length == 8'd6;
     wire        is_status   = command == CMD_STATUS && length == 8'd0;
     wire        take        = rx_valid && rx_ready;
+
+    // Bytes received of a partial request, the sync byte included
+    logic [8:0] received;
+
+    always_comb begin
+        case (state)
+            P_CMD:   received = 9'd1;
+            P_TAG:   received = 9'd2;
+            P_LEN:   received = 9'd3;
+            default: received = 9'd4 + 9'(count);
+        endcase
+    end
 
     // Every response to a block read has the block read frame
     wire        block_frame = command == CMD_BLOCK_READ;
@@ -239,6 +254,32 @@ module host_port
     assign read_byte_ready = block_body && tx_ready;
 
     // ---------------------------------------------------------------------
+    // Request gap limit
+    // ---------------------------------------------------------------------
+
+    // The count runs while a request is partly received and the bridge
+    // interface has neither a byte for the parser nor a response byte to
+    // send, so a pause of the FPGA's own never counts.
+    localparam int GAP_BITS = $clog2(REQUEST_GAP_CYCLES);
+
+    initial begin
+        if (REQUEST_GAP_CYCLES < 2)
+            $fatal(1, "host_port: REQUEST_GAP_CYCLES %0d is below 2", REQUEST_GAP_CYCLES);
+    end
+
+    logic [GAP_BITS-1:0] gap_count;
+
+    wire partial   = state == P_CMD || state == P_TAG || state == P_LEN || state == P_BODY;
+    wire gap_cycle = partial && !rx_valid && tx_empty;
+    wire gap_over  = gap_cycle && gap_count == GAP_BITS'(REQUEST_GAP_CYCLES - 1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)                      gap_count <= '0;
+        else if (!gap_cycle || gap_over) gap_count <= '0;
+        else                             gap_count <= gap_count + 1'b1;
+    end
+
+    // ---------------------------------------------------------------------
     // Request parser and response builder
     // ---------------------------------------------------------------------
 
@@ -272,11 +313,13 @@ module host_port
             evt_refused     <= '0;
             evt_bad_command <= 1'b0;
             evt_discard     <= 1'b0;
+            discard_bytes   <= '0;
         end else begin
             evt_timeout     <= '0;
             evt_refused     <= '0;
             evt_bad_command <= 1'b0;
             evt_discard     <= 1'b0;
+            discard_bytes   <= 9'd1;
 
             case (state)
                 P_SYNC: if (take) begin
@@ -373,6 +416,13 @@ module host_port
 
                 default: state <= P_SYNC;
             endcase
+
+            // Drop a partial request whose next byte is late
+            if (gap_over) begin
+                state         <= P_SYNC;
+                evt_discard   <= 1'b1;
+                discard_bytes <= received;
+            end
         end
     end
 
@@ -398,7 +448,9 @@ module host_port
     // ---------------------------------------------------------------------
 
     regs_usb #(
-        .COARSE_DISP (COARSE_DISP)
+        .COARSE_DISP        (COARSE_DISP),
+        .TRACE_RING_WORDS   (TRACE_RING_WORDS),
+        .REQUEST_GAP_CYCLES (REQUEST_GAP_CYCLES)
     ) u_regs (
         .clk                (clk),
         .rst_n              (rst_n),
@@ -414,6 +466,7 @@ module host_port
         .evt_refused        (evt_refused),
         .evt_bad_command    (evt_bad_command),
         .evt_discard        (evt_discard),
+        .discard_bytes      (discard_bytes),
         .sw_hold            (sw_hold),
         .self_reset_request (self_reset_request),
         .sticky_any         (sticky_any)

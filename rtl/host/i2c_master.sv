@@ -57,16 +57,29 @@ module i2c_master (
     // Phase lengths
     // ---------------------------------------------------------------------
 
-    // A phase counts down from its length less one. The loads and the
-    // middle points are kept in registers, as I2C_TIMING changes only
-    // between commands.
+    // A phase counts down from its length less one. I2C_TIMING comes from
+    // the register file, which can be placed far from the master, so the
+    // clamped lengths are registered first, and the loads and middle points
+    // are computed from them a cycle later with one carry chain each. The
+    // lengths follow I2C_TIMING while BUSY is clear and hold while it is
+    // set, so a command runs with the timing of the cycle in which it was
+    // accepted. The clamp to MIN_PHASE tests bits 15:2, which takes no carry
+    // chain.
     logic [15:0] low_length, high_length;
     logic [16:0] low_load, high_load, condition_load;
     logic [16:0] low_middle, condition_middle;
 
-    assign low_length  = cfg_low  < MIN_PHASE ? MIN_PHASE : cfg_low;
-    assign high_length = cfg_high < MIN_PHASE ? MIN_PHASE : cfg_high;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_length  <= MIN_PHASE;
+            high_length <= MIN_PHASE;
+        end else if (!busy) begin
+            low_length  <= cfg_low[15:2]  == '0 ? MIN_PHASE : cfg_low;
+            high_length <= cfg_high[15:2] == '0 ? MIN_PHASE : cfg_high;
+        end
+    end
 
+    // The low phase's middle point, LOW - LOW / 2 + 1, is (LOW + 3) / 2
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             low_load         <= '0;
@@ -78,7 +91,7 @@ module i2c_master (
             low_load         <= 17'(low_length) - 1'b1;
             high_load        <= 17'(high_length) - 1'b1;
             condition_load   <= {high_length, 1'b0} - 1'b1;
-            low_middle       <= 17'(low_length) - 17'(low_length[15:1]) + 1'b1;
+            low_middle       <= 17'((18'(low_length) + 18'd3) >> 1);
             condition_middle <= 17'(high_length) + 1'b1;
         end
     end
@@ -132,17 +145,20 @@ module i2c_master (
     wire accept = cmd_valid && !busy;
 
     // The command is copied on accept, with the status, and the sequencer
-    // starts from the copy a cycle later, because the command comes from
-    // the register file, which can sit far from the pins.
-    logic launch, launch_start, launch_byte;
+    // starts from the copy two cycles later, because the command comes from
+    // the register file, which can sit far from the pins, and the phase
+    // loads of the new timing are ready only then.
+    logic accepted, launch, launch_start, launch_byte;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            accepted     <= 1'b0;
             launch       <= 1'b0;
             launch_start <= 1'b0;
             launch_byte  <= 1'b0;
         end else begin
-            launch <= accept;
+            accepted <= accept;
+            launch   <= accepted;
             if (accept) begin
                 launch_start <= cmd_start;
                 launch_byte  <= cmd_write || cmd_read;

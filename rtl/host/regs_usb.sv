@@ -3,9 +3,11 @@
 // ===========================================================================
 
 module regs_usb
-    import host_pkg::OFFSET_BITS, host_pkg::ID_VALUE, host_pkg::VERSION_VALUE;
+    import host_pkg::OFFSET_BITS, host_pkg::ID_VALUE, host_pkg::VERSION_VALUE, host_pkg::TRACE_RING_BASE;
 #(
-    parameter int COARSE_DISP = 70
+    parameter int COARSE_DISP        = 70,
+    parameter int TRACE_RING_WORDS   = 15_204_352,
+    parameter int REQUEST_GAP_CYCLES = 1 << 20
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -23,6 +25,7 @@ module regs_usb
     input  logic [7:0]             evt_refused,
     input  logic                   evt_bad_command,
     input  logic                   evt_discard,
+    input  logic [8:0]             discard_bytes,
 
     output logic [7:1]             sw_hold,
     output logic                   self_reset_request,
@@ -32,9 +35,15 @@ module regs_usb
     // Coarse range and the top of the full-resolution range, 4N - 1
     localparam logic [31:0] RANGE_VALUE = {7'd0, 9'(4 * COARSE_DISP - 1), 8'd0, 8'(COARSE_DISP)};
 
+    // Trace ring bounds and the request gap limit of this build
+    localparam logic [31:0] RING_END_VALUE = TRACE_RING_BASE + 32'(4 * longint'(TRACE_RING_WORDS));
+    localparam logic [31:0] GAP_VALUE      = 32'(REQUEST_GAP_CYCLES);
+
     logic [31:0] scratch;
     logic [17:0] sticky;
-    logic [31:0] count [2];
+    logic [31:0] timeouts [1];
+    logic [31:0] discards;
+    logic [8:0]  discard_seen;
     logic        counter_clear;
 
     wire wr_en = acc_valid && acc_write && !acc_bad;
@@ -77,12 +86,23 @@ module regs_usb
         else        counter_clear <= 1'b0;
     end
 
-    reg_counters #(.COUNT(2)) u_counters (
+    reg_counters #(.COUNT(1)) u_counters (
         .clk         (clk),
         .clear       (counter_clear),
-        .event_pulse ({evt_discard, |evt_timeout}),
-        .value       (count)
+        .event_pulse (|evt_timeout),
+        .value       (timeouts)
     );
+
+    // A dropped partial request adds all of its bytes at once
+    always_ff @(posedge clk) begin
+        if (counter_clear) begin
+            discard_seen <= '0;
+            discards     <= '0;
+        end else begin
+            discard_seen <= evt_discard ? discard_bytes : 9'd0;
+            discards     <= discards + 32'(discard_seen);
+        end
+    end
 
     // ---------------------------------------------------------------------
     // Reads
@@ -99,9 +119,12 @@ module regs_usb
             10'h004: begin acc_rdata = {24'd0, domain_in_reset}; acc_bad = acc_write; end
             10'h005: acc_rdata = {14'd0, sticky};
             10'h006: begin acc_rdata = {24'd0, channel_clean}; acc_bad = acc_write; end
-            10'h007: begin acc_rdata = count[0]; acc_bad = acc_write; end
-            10'h008: begin acc_rdata = count[1]; acc_bad = acc_write; end
-            10'h009: begin acc_rdata = RANGE_VALUE;   acc_bad = acc_write; end
+            10'h007: begin acc_rdata = timeouts[0];     acc_bad = acc_write; end
+            10'h008: begin acc_rdata = discards;        acc_bad = acc_write; end
+            10'h009: begin acc_rdata = RANGE_VALUE;     acc_bad = acc_write; end
+            10'h00A: begin acc_rdata = TRACE_RING_BASE; acc_bad = acc_write; end
+            10'h00B: begin acc_rdata = RING_END_VALUE;  acc_bad = acc_write; end
+            10'h00C: begin acc_rdata = GAP_VALUE;       acc_bad = acc_write; end
             default: acc_bad = 1'b1;
         endcase
     end

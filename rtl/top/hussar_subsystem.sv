@@ -16,6 +16,9 @@ module hussar_subsystem
     parameter int PULSE_CYCLES   = 125,
     parameter int STATUS_TIMEOUT = 1 << 22,
 
+    // Host request gap limit in clk_usb cycles
+    parameter int REQUEST_GAP_CYCLES = 1 << 20,
+
     // Trace ring in words, which only a testbench shortens
     parameter int TRACE_RING_WORDS = 15_204_352
 ) (
@@ -177,7 +180,9 @@ module hussar_subsystem
     /* verilator lint_on UNUSEDSIGNAL */
 
     host_port #(
-        .COARSE_DISP (COARSE_DISP)
+        .COARSE_DISP        (COARSE_DISP),
+        .TRACE_RING_WORDS   (TRACE_RING_WORDS),
+        .REQUEST_GAP_CYCLES (REQUEST_GAP_CYCLES)
     ) u_host (
         .clk           (clk_usb),
         .rst_n         (usb_rst_n),

@@ -24,6 +24,7 @@ module tb_fpga #(
     parameter int LINE_TIMEOUT   = 640,
     parameter int PULSE_CYCLES   = 125,
     parameter int STATUS_TIMEOUT = 50331,
+    parameter int REQUEST_GAP_CYCLES = 12583,
     parameter int TRIGGER_PERIOD = 25000,
     parameter int POWER_ON_BITS  = 7
 );
@@ -98,7 +99,9 @@ module tb_fpga #(
         .LINE_TIMEOUT   (LINE_TIMEOUT),
         .PULSE_CYCLES   (PULSE_CYCLES),
         .STATUS_TIMEOUT (STATUS_TIMEOUT),
-        .POWER_ON_BITS  (POWER_ON_BITS)
+        .POWER_ON_BITS  (POWER_ON_BITS),
+
+        .REQUEST_GAP_CYCLES (REQUEST_GAP_CYCLES)
     ) dut (
 `endif
         .osc_clk       (osc_clk),

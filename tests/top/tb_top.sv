@@ -17,6 +17,7 @@ module tb_top #(
     parameter int LINE_TIMEOUT   = 640,
     parameter int PULSE_CYCLES   = 125,
     parameter int STATUS_TIMEOUT = 50331,
+    parameter int REQUEST_GAP_CYCLES = 12583,
     parameter int TRIGGER_PERIOD = 25000
 );
 

@@ -15,6 +15,7 @@ module tb_fpga_x #(
     parameter int LINE_TIMEOUT   = 640,
     parameter int PULSE_CYCLES   = 125,
     parameter int STATUS_TIMEOUT = 50331,
+    parameter int REQUEST_GAP_CYCLES = 12583,
     parameter int POWER_ON_BITS  = 7,
     parameter int RUN_US         = 400
 );
@@ -33,7 +34,7 @@ module tb_fpga_x #(
     localparam logic [15:0] I2C_COMMAND   = 16'h10C4;
     localparam logic [15:0] I2C_STATUS    = 16'h10C8;
 
-    localparam logic [31:0] VERSION_VALUE = 32'h0003_0200;
+    localparam logic [31:0] VERSION_VALUE = 32'h0004_0300;
     localparam logic [31:0] SCRATCH_VALUE = 32'hC0DE_5A3C;
 
     localparam logic [47:0] OWN_MAC       = 48'h0200_0000_0001;
@@ -93,7 +94,9 @@ module tb_fpga_x #(
         .LINE_TIMEOUT   (LINE_TIMEOUT),
         .PULSE_CYCLES   (PULSE_CYCLES),
         .STATUS_TIMEOUT (STATUS_TIMEOUT),
-        .POWER_ON_BITS  (POWER_ON_BITS)
+        .POWER_ON_BITS  (POWER_ON_BITS),
+
+        .REQUEST_GAP_CYCLES (REQUEST_GAP_CYCLES)
     ) dut (
         .osc_clk       (osc_clk),
         .board_rst_n   (1'b1),

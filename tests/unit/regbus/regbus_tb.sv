@@ -790,7 +790,7 @@ module regbus_tb;
 
     // Identification and reset values
     expect_read(16'h0000, 32'h4853_5052, "ID");
-    expect_read(16'h0004, 32'h0003_0200, "VERSION");
+    expect_read(16'h0004, 32'h0004_0300, "VERSION");
     expect_read(16'h0008, 32'h0, "usb SCRATCH reset");
     for (int d = 1; d < 8; d++)
       if (d != SDRAM && d != RX) begin
