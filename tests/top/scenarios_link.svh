@@ -4,7 +4,8 @@
 
 import "DPI-C" function int tb_link_open();
 import "DPI-C" function int tb_link_accept(input longint unsigned time_ps, input longint unsigned frame_ps,
-                                          input int unsigned period, input int unsigned latency);
+                                          input int unsigned period, input int unsigned latency,
+                                          input longint unsigned gap_ps);
 import "DPI-C" function int tb_link_poll(input longint unsigned time_ps);
 import "DPI-C" function int tb_link_byte(output byte unsigned value);
 import "DPI-C" function int tb_link_action(output int kind, output int unsigned value);
@@ -132,7 +133,8 @@ task automatic run_link();
     bring_up();
     while (!u_usb.idle())
         @(posedge clk_usb);
-    if (tb_link_accept(longint'($time), FRAME_PS, TRIGGER_PERIOD, latency_limit) == 0) begin
+    if (tb_link_accept(longint'($time), FRAME_PS, TRIGGER_PERIOD, latency_limit,
+                       longint'(REQUEST_GAP_CYCLES) * 16667) == 0) begin
         finish_run(0, 0);
         return;
     end

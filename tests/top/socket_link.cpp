@@ -117,9 +117,10 @@ class Traffic {
 public:
     std::deque<std::pair<int, uint32_t>> actions;
 
-    void start(uint64_t frame_ps, uint32_t period, uint32_t latency)
+    void start(uint64_t frame_ps, uint32_t period, uint32_t latency, uint64_t gap_ps)
     {
         const LinkConfig &config = output_link().config;
+        gap_ps_ = gap_ps;
         frame_ps_ = frame_ps;
         period_ = period;
         latency_ = latency;
@@ -132,6 +133,17 @@ public:
 
     void requested(const uint8_t *data, size_t size, uint64_t time_ps)
     {
+        // The host port drops a request whose next byte comes later than its
+        // gap limit. The time here is when the bytes reach the bridge model,
+        // which is when the FPGA takes them unless bytes queue before them.
+        if (!partial_.empty() && gap_ps_ && time_ps > partial_ps_ + gap_ps_) {
+            set_time(time_ps);
+            note("link: request cut after %zu bytes by a gap of %.3f us, dropped as the host port drops it",
+                 partial_.size(), double(time_ps - partial_ps_) / 1e6);
+            partial_.clear();
+        }
+        if (size)
+            partial_ps_ = time_ps;
         for (size_t i = 0; i < size; i++) {
             if (partial_.empty() && data[i] != 0xA5)
                 continue;
@@ -444,6 +456,8 @@ private:
     }
 
     std::vector<uint8_t> partial_;
+    uint64_t partial_ps_ = 0;
+    uint64_t gap_ps_ = 0;
     std::deque<Request> pending_;
     uint8_t header_[6] = {};
     int header_size_ = 0;
@@ -733,10 +747,10 @@ int tb_link_open()
 }
 
 int tb_link_accept(unsigned long long time_ps, unsigned long long frame_ps, unsigned int period,
-                   unsigned int latency)
+                   unsigned int latency, unsigned long long gap_ps)
 {
     set_time(time_ps);
-    server.traffic.start(frame_ps, period, latency);
+    server.traffic.start(frame_ps, period, latency, gap_ps);
     return server.accept(60) ? 1 : 0;
 }
 
