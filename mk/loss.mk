@@ -7,15 +7,18 @@
 LOSS_SCENARIOS := loss_pclk_mid loss_cable_mid loss_cable_blank loss_trigger_skip
 LOSS_FULL      := $(subst _,-,$(LOSS_SCENARIOS:%=full-%))
 
+# Short frame: the four above and the left PCLK stopped with the link idle
+LOSS_SHORT := $(LOSS_SCENARIOS) loss_idle_link
+
 # Seconds of one run. The full-size runs took 11 to 14 minutes, four side
 # by side.
 LOSS_SMALL_LIMIT := 600
 LOSS_FULL_LIMIT  := 5000
 
-CI_TESTS  += $(LOSS_SCENARIOS:%=tb_top_%)
+CI_TESTS  += $(LOSS_SHORT:%=tb_top_%)
 FULL_RUNS += $(LOSS_FULL)
 
-.PHONY: $(LOSS_SCENARIOS:%=tb_top_%) $(LOSS_FULL)
+.PHONY: $(LOSS_SHORT:%=tb_top_%) $(LOSS_FULL)
 
 # $(1) configuration, $(2) scenario, $(3) plusargs, $(4) time limit. A run
 # passes only with exit code 0 and PASS as its last verdict.
@@ -29,7 +32,7 @@ loss_run = log=$(TBTOP_DIR)/$(1)/$(2).log; \
 # Short frame
 # ---------------------------------------------------------------------------
 
-$(LOSS_SCENARIOS:%=tb_top_%): tb_top_%:
+$(LOSS_SHORT:%=tb_top_%): tb_top_%:
 	$(call tbtop_lock,small)
 	@$(call loss_run,small,$*,,$(LOSS_SMALL_LIMIT))
 

@@ -40,7 +40,9 @@ core_frame_abort      in     1       out_frame_abort
 
 The status sources are listed in the following table. They are in clk_sys and
 are driven by the system registers of the interface document, section 3.3,
-each counter by its whole register.
+each counter by its whole register. The STATUS bits, the trigger pulse and
+its count reach the unit through registers that keep them in step with the
+counters (section 8.7).
 
 ====================  =====  ======  ==================================================
 Port                  Dir    Width   Meaning
@@ -259,6 +261,27 @@ the event handshake (``cdc_pulse``) is idle, and its event is sent in the same
 cycle. The held register then stays unchanged until the handshake has closed,
 and clk_tx copies it when the event arrives, at least two synchronizer stages
 after it changed.
+
+Every field of a snapshot shows the same events. Each counter registers its
+event pulse before it counts, so an event pulsed in cycle t shows in the
+counter from cycle t + 2. The STICKY flags are set from the same registered
+pulses and show from t + 2 as well. ``sensor_lost``, which rises with
+``evt_loss``, passes through two registers before it enters sys_status_flags,
+and the trigger pulse and TRIGGER_COUNT, which steps in the cycle after the
+pulse, pass through one. The delays are listed in the following table, in
+clk_sys cycles after the cycle of the event.
+
+=============================  ==========  =============================================
+Field                          Shows from  Snapshot taken, at the earliest
+=============================  ==========  =============================================
+counter and its STICKY flag    t + 2       t + 3, when the flag rises
+STATUS (SENSOR_LOST_L and _R)  t + 2       t + 3, together with LOSSES and STICKY.LOSS
+trigger count                  t + 2       t + 2, after the trigger pulse
+=============================  ==========  =============================================
+
+The snapshot of a loss is thus taken 24 ns after ``evt_loss`` at the
+earliest, and the register STATUS shows the loss 16 ns before the status
+fields do.
 
 The clk_tx copy is cleared by the clk_tx reset. When no snapshot has arrived
 for STATUS_TIMEOUT cycles (33.6 ms, just over two trigger periods), a status

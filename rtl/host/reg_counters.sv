@@ -16,7 +16,8 @@ module reg_counters #(
     // domain is in reset, which lasts at least two clock edges.
     // Events are registered first, so that the decode logic of the source
     // unit and the carry chain of the counter never share one cycle. A count
-    // therefore lags its event by one cycle.
+    // therefore lags its event by one cycle, and a flag that is reported
+    // together with the count must take the same register stage.
     logic [COUNT-1:0] event_seen;
 
     always_ff @(posedge clk) begin

@@ -246,13 +246,21 @@ module regs_sys
     // Sticky flags and counters
     // ---------------------------------------------------------------------
 
-    wire [7:0] sticky_set = {evt_unpaired_r, evt_unpaired_l, evt_untagged_r, evt_untagged_l,
-                             evt_drop_r, evt_drop_l, evt_loss_r, evt_loss_l};
+    // The sticky events are registered as the counters register theirs, so
+    // a flag and its count change on the same edge and every status
+    // snapshot that shows the flag also shows the count.
+    logic [7:0] sticky_set;
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)            sticky <= '0;
-        else if (write_sticky) sticky <= (sticky & ~wdata[7:0]) | sticky_set;
-        else                   sticky <= sticky | sticky_set;
+        if (!rst_n) begin
+            sticky_set <= '0;
+            sticky     <= '0;
+        end else begin
+            sticky_set <= {evt_unpaired_r, evt_unpaired_l, evt_untagged_r, evt_untagged_l,
+                           evt_drop_r, evt_drop_l, evt_loss_r, evt_loss_l};
+            if (write_sticky) sticky <= (sticky & ~wdata[7:0]) | sticky_set;
+            else              sticky <= sticky | sticky_set;
+        end
     end
 
     reg_counters #(.COUNT(12)) u_counters (

@@ -750,7 +750,30 @@ module hussar_subsystem
     // enabled.
     logic [15:0] status_flags;
 
-    assign status_flags = {6'd0, sensor_lost_r, sensor_lost_l, status_sticky};
+    // The snapshot inputs are delayed to keep step with the counters, which
+    // show an event from the second cycle after its pulse, as STICKY does.
+    // sensor_lost rises with evt_loss and takes two registers. The trigger
+    // count steps a cycle after its pulse, so both take one.
+    logic [1:0]  lost_seen;
+    logic [1:0]  snapshot_lost;
+    logic        snapshot_trigger;
+    logic [31:0] snapshot_trigger_count;
+
+    always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+        if (!sys_rst_n) begin
+            lost_seen              <= '0;
+            snapshot_lost          <= '0;
+            snapshot_trigger       <= 1'b0;
+            snapshot_trigger_count <= '0;
+        end else begin
+            lost_seen              <= {sensor_lost_r, sensor_lost_l};
+            snapshot_lost          <= lost_seen;
+            snapshot_trigger       <= trigger;
+            snapshot_trigger_count <= trigger_count;
+        end
+    end
+
+    assign status_flags = {6'd0, snapshot_lost, status_sticky};
 
     net_top #(
         .WIDTH          (WIDTH),
@@ -767,8 +790,8 @@ module hussar_subsystem
         .core_frame_abort   (core_frame_abort),
         .clk_sys            (clk_sys),
         .sys_rst_n          (sys_rst_n),
-        .sys_trigger        (trigger),
-        .sys_trigger_count  (trigger_count),
+        .sys_trigger        (snapshot_trigger),
+        .sys_trigger_count  (snapshot_trigger_count),
         .sys_status_flags   (status_flags),
         .sys_losses_left    (status_losses_l),
         .sys_losses_right   (status_losses_r),

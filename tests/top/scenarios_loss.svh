@@ -601,6 +601,113 @@ task automatic loss_run(input int kind, input int eye);
     $finish;
 endtask
 
+// ---------------------------------------------------------------------------
+// Loss with the link idle
+// ---------------------------------------------------------------------------
+
+// First status packet after the loss that shows either flag of the eye.
+// The watch polls every 0.5 us, as the status watch does.
+longint loss_idle_fields [13];
+bit     loss_idle_found = 1'b0;
+bit     loss_idle_done  = 1'b0;
+
+task automatic loss_idle_watch(input int eye, input longint deadline);
+    int seen;
+    int number;
+
+    seen = tb_status_packets();
+    while (!loss_idle_found && longint'($time) < deadline) begin
+        #(US / 2);
+        number = tb_status_packets();
+        if (number == seen)
+            continue;
+        if (number > seen + 1)
+            tb_fail(longint'($time), $sformatf("loss: %0d status packets arrived within 0.5 us, the watch missed one",
+                                               number - seen));
+        seen = number;
+        if ((tb_status_field(0) & ((1 << eye) | (1 << (8 + eye)))) != 0) begin
+            for (int f = 0; f < 13; f++)
+                loss_idle_fields[f] = tb_status_field(f);
+            loss_idle_found = 1'b1;
+        end
+    end
+    loss_idle_done = 1'b1;
+endtask
+
+// Short frame only. The triggers stop and the last pair leaves, then the
+// left PCLK stops, so that the snapshot of the loss finds the link idle and
+// is sent at once instead of being replaced by a later one. Its packet must
+// show SENSOR_LOST, STICKY.LOSS and the loss in LOSSES together.
+task automatic run_loss_idle_link();
+    string       what;
+    longint      since, first_ps, lost_ps, sticky_ps, deadline;
+    int unsigned resume;
+    int          preceding;
+    logic [31:0] losses [2];
+
+    what = "left PCLK stopped with the link idle";
+    loss_bring_up();
+    loss_wait_count(3);
+    loss_watching = 1'b0;
+    stop_triggers();
+    wait_frames(3.2);
+    reg_write(SYS_STICKY, 32'hFF);
+    loss_probes_clear();
+
+    // Loss
+    since = longint'($time);
+    fork
+        loss_pclk_hold(0, 4 * longint'(CLOCK_TIMEOUT) * 8000);
+        loss_idle_watch(0, since + FRAME_PS);
+    join_none
+    tb_note(longint'($time), $sformatf("loss: %s at trigger count %0d", what, tb_count()));
+    loss_measure(what, 0, since, since,
+                 longint'(CLOCK_TIMEOUT) * 8000 - longint'(256.0 * u_clk_pix_l.period_ps),
+                 longint'(256.0 * u_clk_pix_l.period_ps) + longint'(CLOCK_TIMEOUT + 4) * 8000);
+    while (!loss_idle_done)
+        #(US);
+
+    // The first packet that shows the loss
+    lost_ps   = tb_status_after(since, 1 << 8);
+    sticky_ps = tb_status_after(since, 1);
+    first_ps  = lost_ps;
+    if (first_ps < 0 || (sticky_ps >= 0 && sticky_ps < first_ps))
+        first_ps = sticky_ps;
+    preceding = first_ps < 0 ? 0 : tb_packets_between(first_ps - 3 * US, first_ps);
+    if (!loss_idle_found || first_ps < 0) begin
+        tb_fail(longint'($time), $sformatf("loss: %s, no status packet shows the loss within one frame time", what));
+    end else begin
+        tb_note(longint'($time), {$sformatf("loss: %s: first status packet with the loss %s after the flag, ", what,
+                                            loss_us(first_ps - loss_lost_rise_ps[0])),
+                                  $sformatf("%0d packets in the 3 us before it, flags 0x%04x, losses %0d %0d",
+                                            preceding, loss_idle_fields[0], loss_idle_fields[2], loss_idle_fields[3])});
+        if (preceding != 0)
+            tb_fail(longint'($time), $sformatf("loss: %s, the link was not idle before the first status packet", what));
+        if (loss_idle_fields[0] != 16'h0101 || loss_idle_fields[2] != 1 || loss_idle_fields[3] != 0)
+            tb_fail(longint'($time), $sformatf("loss: %s, the first status packet has flags 0x%04x and losses %0d %0d, %s",
+                                               what, loss_idle_fields[0], loss_idle_fields[2], loss_idle_fields[3],
+                                               "expected 0x0101 and 1 0"));
+    end
+
+    // Capture resumes with the triggers
+    loss_wait_until(since + 4 * longint'(CLOCK_TIMEOUT) * 8000 + US);
+    start_triggers();
+    resume = tb_count() + 1;
+    deadline = longint'($time) + 8 * FRAME_PS;
+    while (forwarded_after(resume - 1) == 0 && longint'($time) < deadline)
+        #(US);
+    if (forwarded_after(resume - 1) == 0)
+        tb_fail(longint'($time), $sformatf("loss: no pair from trigger %0d on forwarded within 8 frame times", resume));
+    reg_read(SYS_LOSSES_L, losses[0]);
+    reg_read(SYS_LOSSES_R, losses[1]);
+    if (losses[0] != 1 || losses[1] != 0)
+        tb_fail(longint'($time), $sformatf("loss: LOSSES %0d and %0d, one loss of the left eye expected", losses[0],
+                                           losses[1]));
+    reg_check(SYS_STATUS, 0, "STATUS after capture resumed");
+    loss_probing = 1'b0;
+    finish_run(3, 0);
+endtask
+
 task automatic run_loss_pclk_mid();
     loss_run(LOSS_CLOCK, 0);
 endtask
@@ -621,3 +728,4 @@ endtask
 `TB_SCENARIO(loss_cable_mid)
 `TB_SCENARIO(loss_cable_blank)
 `TB_SCENARIO(loss_trigger_skip)
+`TB_SCENARIO(loss_idle_link)

@@ -925,7 +925,7 @@ in `tests/known_misses.txt`. The packet would be consistent if the snapshot
 request after a flag change waited one more cycle, or if the flags passed
 through the same register stage as the events of the counters. Otherwise
 section 5.4 has to say that the count of a flag can follow in the next
-packet.
+packet. Section 14.7 gives the fix that followed.
 
 ### 14.4 Short frames
 
@@ -964,3 +964,64 @@ No pair was passed over, so PAIRS_PASSED was checked only at 0. The gated
 clocks of the core were not counted, only clk_core and clk_div. The status
 packet fields for frames forwarded, frames aborted and rows broken were
 checked only for never falling. The USB reads resolve a time to about 3 us.
+
+### 14.7 Flags in step with the counters
+
+The flags now take the same register stage as the counter events. `regs_sys`
+registers the eight sticky events before it sets STICKY, as `reg_counters`
+registers the events before it counts them, so a flag and its counter change
+on the same edge and both show an event pulsed in cycle t from t + 2.
+`hussar_subsystem` passes `sensor_lost_l` and `_r` through two registers
+before they enter the snapshot's flags, and the trigger pulse and
+TRIGGER_COUNT through one, because the count steps a cycle after its pulse.
+`net_status` is unchanged. A loss now rises in the snapshot's flags at
+t + 2, its snapshot is taken at t + 3 (24 ns after `evt_loss`), and the
+STATUS register still shows it at t. Section 8.7 of the specification lists
+these figures. The statements of section 5.4 of the interface document
+hold as written, so it was not changed.
+
+The other fields were checked for the same skew. DROPS and UNTAGGED share
+the path of LOSSES and their flags, and PAIRS_PASSED has no flag and counts
+through the same stage, so all of them are consistent with the fix. The
+trigger count was a cycle ahead of the counters, which a snapshot could show
+next to a preset's untagged count, and it is delayed with the trigger pulse.
+Frames forwarded and frames aborted step on the edge that ends the FCS,
+together with their events, rows broken steps on the edge that queues the
+abort entry, and the MAC takes all three in the cycle that starts the status
+packet, so none of them is skewed. A packet can show a broken row before the
+abort packet of its frame has been sent, which is the order on the wire.
+
+A short scenario, `tb_top_loss_idle_link`, was added to CI. It stops the
+triggers, waits 3.2 frame times until the last pair has left, and stops the
+left PCLK for 64 us, so the snapshot of the loss finds the link idle. It
+checks that no packet started in the 3 us before the first status packet
+that shows the loss, and that this packet carries flags 0x0101 with LOSSES
+1 and 0. On the RTL before the fix it failed with one error.
+
+    1273.042 us: loss: left PCLK stopped with the link idle: first status packet with the loss 0.096 us after the flag, 0 packets in the 3 us before it, flags 0x0101, losses 0 0
+    ERROR   1273.042 us: loss: left PCLK stopped with the link idle, the first status packet has flags 0x0101 and losses 0 0, expected 0x0101 and 1 0
+
+After the fix it passes in 14 s with "flags 0x0101, losses 1 0" and one
+status packet fewer (11 against 12). The four full-size runs were repeated
+side by side at a machine load of about 11 to 18, and all four pass. Their
+times after the loss are compared in the following table. The flag times are
+unchanged, and STICKY.LOSS comes two cycles after the flag.
+
+| Scenario | STICKY.LOSS before | after | Status packet before | after | Packets in the outage before | after | Result before | after |
+|---|---|---|---|---|---|---|---|---|
+| loss_pclk_mid | 62.816 us | 62.824 us | 62.904 us | 62.920 us | 4 for 2 triggers | 3 for 2 triggers | fail | pass |
+| loss_cable_mid | 72.032 us | 72.040 us | 72.120 us | 72.136 us | 3 for 1 trigger | 2 for 1 trigger | fail | pass |
+| loss_cable_blank | 12,160.784 us | 12,160.792 us | 12,163.960 us | 12,163.960 us | 2 for 1 trigger | 2 for 1 trigger | pass | pass |
+| loss_trigger_skip | 12,001.096 us | 12,001.104 us | 12,004.272 us | 12,004.272 us | 2 for 1 trigger | 2 for 1 trigger | pass | pass |
+
+The counts, forwarded pairs and compared words equal those of section 14.2.
+The runs took 914, 845, 782 and 774 s of wall time and watched 9, 8, 6 and 6
+status packets, none with a link flag or a falling count. The PCLK run sent
+12 status packets in all against 13. Both lines are removed from
+`tests/known_misses.txt`. The short loss scenarios, `tb_top_main`, the
+status, drop and PCLK stop scenarios, the other `tb_top` scenarios of CI and
+`tb_top_checks`, `test-net`, the host checks and their mutants and the lint
+targets pass. `test-faults` was not judged, because its baseline failed in
+`test-core-front`, which it builds under an absolute build folder and which
+passes under the relative one. The FPGA build was not run, so the timing of
+the 45 added clk_sys registers is not checked on the device.
