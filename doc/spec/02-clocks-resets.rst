@@ -102,9 +102,9 @@ released in the stages of the following table, 4 clk_osc cycles (160 ns)
 apart. The table counts from the clk_osc edge on which the last filter
 output changes (lock stable, or board pin released). Each domain leaves
 reset two of its own clock edges after its request register rises, the
-logic of clk_tx one edge later (section 2.2.3). The usb domain is released
-last, so that no register access reaches a domain that the power-on reset
-still holds.
+logic of clk_tx and clk_rx one edge later (section 2.2.3). The usb domain is
+released last, so that no register access reaches a domain that the power-on
+reset still holds.
 
 =====  ==========================  ==========================================
 Stage  Domains                     Request register rises, clk_osc cycles
@@ -124,8 +124,8 @@ the MDIO frame sequencer in clk_sys (section 9.4) and is released with
 stage 0. The board pin ``board_status`` is high while all eight domains are
 out of reset.
 
-2.2.3 Reset Distribution in clk_tx
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+2.2.3 Reset Distribution in clk_tx and clk_rx
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The clk_tx logic has about a thousand reset pins in eight blocks, and a
 single net from the synchronizer to all of them is as long as the spread of
@@ -148,7 +148,9 @@ Leaf                Instance     Resets
 ==================  ===========  ===============================================
 
 A leaf asserts with the synchronizer, without a clock, and is released on the
-first clk_tx edge after it. Every block therefore leaves reset on the same
+first clk_tx edge after it. It holds its reset high, so that synthesis folds
+the inversion into the reset pins behind it and no gate sits between a leaf
+and its pins. Every block therefore leaves reset on the same
 edge, three clk_tx edges after the request register of clk_tx rises. The
 extra edge (8 ns) is far within the 160 ns between two release stages, so
 the release order of section 2.2.2 holds. The blocks of clk_tx are in reset
@@ -162,6 +164,25 @@ Registers that are always loaded before they are read take no reset. These
 are the MAC's packet kind and frame length, loaded when a packet starts, and
 its output byte, byte index and CRC, which the preamble loads before the first
 byte that uses them.
+
+The clk_rx reset reaches its blocks in the same way, because the receive
+path, the ARP request source and the rx registers are spread as widely as
+the blocks of clk_tx. Its synchronizer drives the five leaves of the
+following table and nothing else.
+
+=======================  ===========  ==============================================
+Leaf                     Instance     Resets
+=======================  ===========  ==============================================
+``own_rst_n``            net_top      synchronizer of the own MAC and IP address
+``receive_rst_n``        net_top      receive path
+``request_rst_n``        net_top      held ARP request and its event source
+``rx_presence_rst_n``    net_top      RXC presence divider
+``regs_rx_rst_n``        subsystem    rx registers and their register bus target
+=======================  ===========  ==============================================
+
+Every clk_rx block leaves reset on the same edge, three clk_rx edges after
+the request register of clk_rx rises. The host port and ``board_status`` see
+the leaf of the rx registers.
 
 2.3 Reset of One Domain
 -----------------------
@@ -319,7 +340,7 @@ write port is a valid and ready pair. The read port is show-ahead: r_data
 holds the oldest word while r_valid is high and moves on in the cycle after
 r_valid and r_ready are both high. The FIFO holds DEPTH + 1 words, DEPTH in
 the macro and one in the show-ahead register, and a word
-written on one write edge is presented at the read port after the third read
+written on one write edge is presented at the read port after the fourth read
 edge that follows.
 
 The full flag is a register, and w_ready is decoded from registers only. On
@@ -332,6 +353,14 @@ write edge that follows (the fourth when a synchronizer resolves late). The
 cost is the places freed in one write cycle, at most two for a capture FIFO
 (read at 125 MHz, written at 80 MHz). The capture FIFOs never come near full
 (section 7.9), so their margin is unchanged.
+
+The empty flag is a register in the same way. On every read edge it compares
+the read pointer after that edge with the synchronized write pointer before
+it, so the read enable of the macro is decoded from registers and the
+consumer's ready only. The flag can fall one read cycle late, which is safe
+because the write pointer only advances while the read side runs. It is set
+when the read pointer is cleared and is recomputed in every cycle of the
+settle wait below.
 
 The pointers have no asynchronous reset, because a reset on one side must not
 move a pointer that the other side is still comparing. They are cleared by a
@@ -378,7 +407,9 @@ seen tag     to requester         last stable tag seen by the target
 ===========  ===================  ====================================================================
 
 The target treats a sample of req and tag as valid only when it repeats in two
-successive cycles, and takes bundled signals directly. An access runs in the
+successive cycles, and takes bundled signals directly. The target of the tx
+registers takes them through an enable delayed by two of its cycles (section
+9.2). An access runs in the
 following order.
 
 1. The requester waits until the channel is clean (below), advances the tag,

@@ -185,6 +185,14 @@ next choice comes a packet later. The framer therefore sees a freed entry one
 cycle after the packet starts, which delays it only while the queue is full,
 and the packets on the wire are unchanged.
 
+A packet starts in an idle cycle in which any packet is requested. The
+requests are registered one by one and also as one flag for any request, so
+the start is a single gate after the phase. The header word selects, the byte
+offset that runs ahead of them and the checksum step are held clear while the
+MAC is idle rather than cleared by the start, so that the start drives only
+the phase, the identification and the packet kind. The idle cycle that starts
+a packet leaves them as a clear on the start did.
+
 A packet is sent as the byte sequence of the interface document, section
 5.1 or 5.6, one byte a clk_tx cycle, with exactly 12 idle cycles between
 packets when packets are waiting. The identification field counts UDP
@@ -341,7 +349,9 @@ the domain of the port.
 ==================  =====  ======  =====  ==============================================
 Port                Dir    Width   Clock  Meaning
 ==================  =====  ======  =====  ==============================================
-clk_rx, rx_rst_n    in     1       rx     receive clock (RXC) and its reset
+clk_rx, rx_rst_n    in     1       rx     receive clock (RXC) and its reset, which
+                                          reaches each block through a leaf register
+                                          (section 2.2.3)
 rxd_rise            in     4       rx     RXD sampled on the rising RXC edge
 rxd_fall            in     4       rx     RXD sampled on the falling RXC edge
 rxctl_rise          in     1       rx     RX_CTL on the rising edge, RX_DV
@@ -435,8 +445,8 @@ A clock presence divider in clk_rx toggles a bit every 64 receive clocks,
 and clk_tx reports RX_CLOCK in its STATUS register while it has seen a toggle
 within 1,024 of its own cycles. LINK_UP in the same register is the in-band
 link bit taken through a ``cdc_bit_sync``, gated with RX_CLOCK. Transmit does
-not depend on either. The divider is cleared by rx_rst_n, so RX_CLOCK and
-LINK_UP read zero while clk_rx is held in reset, and both rise within about
+not depend on either. The divider is cleared by the clk_rx reset, so RX_CLOCK
+and LINK_UP read zero while clk_rx is held in reset, and both rise within about
 1 us after RXC runs again. A stopped RXC does not reset clk_rx. The receive path
 and the rx registers keep their state, register accesses to clk_rx return
 "timeout" (section 4.5 of the interface document), and the transmit side runs

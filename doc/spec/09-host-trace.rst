@@ -93,6 +93,26 @@ The register files of clk_sys, clk_tx and clk_rx take a read value through
 two register stages, so their target answers two of its own cycles later
 than it would with the value taken directly.
 
+The clk_tx register file sits beside the MAC, while its target sits beside
+the host port, so two measures keep a gate from sitting between two long
+routes. The target takes the bundled fields through an enable delayed by two
+registers, and the register file decodes the write enable of every register
+group into a register of its own, from an offset decode that is registered
+in every cycle. A committed write therefore lands one clk_tx cycle later than
+in the other register files, well before the requester can see the channel
+clean and start another access. A clk_tx reset in that cycle drops the write,
+and the reset also clears the register, as in the case of a reset between
+ack and commit (section 2.7).
+
+With the delayed enable the target keeps taking the bundled fields for two
+cycles after it accepts a request and resumes two cycles after it waits
+again. The requester holds the fields until the channel is clean, so the
+fields taken again are the same. A new request is seen only after two
+synchronizer stages and the stable check, at least three target cycles after
+the target reported the old one released, so the fields are taken again in
+time. A usb reset within the two cycles can leave other fields in the target,
+but its access is then neither answered nor committed.
+
 9.3 I2C Master
 --------------
 
@@ -499,6 +519,15 @@ port then sends the remaining words of the promised count as zero and
 reports the cause in the trailer byte of the response, as section 4.6 of the
 interface document states. A word is taken from the FIFO with its first byte,
 so an early end never cuts a word.
+
+The clk_usb side reads the FIFO into an output stage of two registers, a
+data register and a spare one, and takes the FIFO's next word only while the
+spare register is free. The response logic therefore reads registers only,
+and the read enable of the block RAM does not depend on it. The stage adds
+one clk_usb cycle to the first word of a read and two entries of storage
+outside the granted room. The start from the host port is registered before
+it loads the bundle, which moves the whole read one clk_usb cycle later and
+keeps the host port's range check off the engine's registers.
 
 The clk_usb side holds an active level, passed to clk_sys through
 ``cdc_bit_sync``, from the start of a read until its last word or its early

@@ -142,7 +142,9 @@ module cdc_fifo #(
     logic [1:0] r_settle;
     logic      ack_sync;
     logic      need_sync;
-    logic [AW:0] r_bin;
+    logic [AW-1:0] r_addr;
+    logic [AW:0] r_bin_ahead;
+    logic [AW:0] r_gray_ahead;
     logic [AW:0] w_gray_sync;
     logic      r_empty;
     logic      r_pop;
@@ -168,7 +170,6 @@ module cdc_fifo #(
         .q     (w_gray_sync)
     );
 
-    assign r_empty = r_gray == w_gray_sync;
     wire   r_run   = (r_state == R_RUN) && !need_sync;
     assign r_pop   = r_run && !r_empty && (!r_valid || r_ready);
     wire   r_clear = (r_state == R_REQ) && ack_sync;
@@ -212,13 +213,28 @@ module cdc_fifo #(
 
     always_ff @(posedge rclk) begin
         if (r_clear) begin
-            r_bin  <= '0;
-            r_gray <= '0;
+            r_addr       <= '0;
+            r_gray       <= '0;
+            r_bin_ahead  <= (AW + 1)'(1);
+            r_gray_ahead <= to_gray((AW + 1)'(1));
         end else if (r_pop) begin
-            r_bin  <= r_bin + 1'b1;
-            r_gray <= to_gray(r_bin + 1'b1);
+            r_addr       <= r_bin_ahead[AW-1:0];
+            r_gray       <= r_gray_ahead;
+            r_bin_ahead  <= r_bin_ahead + 1'b1;
+            r_gray_ahead <= to_gray(r_bin_ahead + 1'b1);
         end
     end
+
+    // The empty flag is registered like the full flag, from the read
+    // pointer after the edge and the synchronized write pointer before it.
+    // It can fall one read cycle late and never rises late, because the
+    // write pointer only advances while the read side runs. It is set on
+    // the pointer reset and recomputed in every cycle of the settle wait.
+    wire empty_held   = r_gray == w_gray_sync;
+    wire empty_popped = r_gray_ahead == w_gray_sync;
+
+    always_ff @(posedge rclk)
+        r_empty <= r_clear ? 1'b1 : r_pop ? empty_popped : empty_held;
 
     // RD holds the last word read, so it is the show-ahead output
     always_ff @(posedge rclk or negedge rrst_n) begin
@@ -242,7 +258,7 @@ module cdc_fifo #(
         .w_data  (w_data),
         .rclk    (rclk),
         .r_en    (r_pop),
-        .r_addr  (r_bin[AW-1:0]),
+        .r_addr  (r_addr),
         .r_data  (r_data)
     );
 

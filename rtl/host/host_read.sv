@@ -70,9 +70,9 @@ module host_read
     logic        w_valid;
     logic        w_ready;
     logic [35:0] w_data;
-    logic        r_valid;
-    logic        r_ready;
-    logic [35:0] r_data;
+    logic        fifo_valid;
+    logic        fifo_ready;
+    logic [35:0] fifo_data;
 
     cdc_pulse #(.TIMEOUT(TIMEOUT)) u_start (
         .src_clk   (clk),
@@ -100,10 +100,46 @@ module host_read
         .w_data  (w_data),
         .rclk    (clk),
         .rrst_n  (rst_n),
-        .r_valid (r_valid),
-        .r_ready (r_ready),
-        .r_data  (r_data)
+        .r_valid (fifo_valid),
+        .r_ready (fifo_ready),
+        .r_data  (fifo_data)
     );
+
+    // ---------------------------------------------------------------------
+    // FIFO output stage, clk_usb
+    // ---------------------------------------------------------------------
+
+    // The block RAM sits beside the SDRAM side and its output is slow, so
+    // its words pass a stage of two registers before any decision reads
+    // them. The FIFO is read while the spare register is free, which keeps
+    // the response logic off the RAM's read enable as well.
+    logic        r_valid;
+    logic        r_ready;
+    logic [35:0] r_data;
+    logic        spare_valid;
+    logic [35:0] spare_data;
+
+    wire stage_take = fifo_valid && !spare_valid;
+    wire stage_free = !r_valid || r_ready;
+
+    assign fifo_ready = !spare_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            r_valid     <= 1'b0;
+            spare_valid <= 1'b0;
+        end else if (stage_free) begin
+            r_valid     <= spare_valid || stage_take;
+            spare_valid <= 1'b0;
+        end else if (stage_take) begin
+            spare_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stage_free)      r_data     <= spare_valid ? spare_data : fifo_data;
+        else if (stage_take) spare_data <= fifo_data;
+    end
 
     // ---------------------------------------------------------------------
     // Response side, clk_usb
@@ -136,6 +172,16 @@ module host_read
     wire word_pop    = word_needed && collecting && entry_word && byte_ready;
     wire end_pop     = word_needed && collecting && entry_mine && entry_kind == K_END;
     wire [15:0] count_field = read_ok ? bundle_count : 16'd0;
+
+    // The host port's start comes out of its address range check, so it is
+    // registered before it loads the bundle. The address and count hold
+    // until the response has been sent.
+    logic start_held;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) start_held <= 1'b0;
+        else        start_held <= start;
+    end
 
     assign r_ready = !collecting || !entry_mine || word_pop || end_pop;
 
@@ -202,7 +248,7 @@ module host_read
             case (state)
                 // The bundle is loaded here and held until the next start,
                 // which comes only after the handshake has completed.
-                U_IDLE: if (start) begin
+                U_IDLE: if (start_held) begin
                     byte_index <= '0;
                     ended      <= 1'b0;
                     drained    <= 1'b0;

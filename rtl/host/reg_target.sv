@@ -5,7 +5,8 @@
 module reg_target
     import host_pkg::*;
 #(
-    parameter int READ_CYCLES = 1
+    parameter int READ_CYCLES   = 1,
+    parameter int CAPTURE_DELAY = 0
 ) (
     input  logic                   clk,
     input  logic                   rst_n,
@@ -104,12 +105,33 @@ module reg_target
     // The bundled fields are taken in every cycle that could accept, which
     // gives the same value as taking them on accept and keeps the accept
     // decision off their enables.
+    //
+    // A register file far from its target delays the enable by up to two
+    // registers, so that it reaches the fields as a plain route. The fields
+    // are then taken again in the cycles after the accept, from a request
+    // that is held until the channel is clean, and the taking resumes two
+    // cycles after the target waits again, before any new request can pass
+    // the synchronizer and the stable check.
+    logic [1:0] waited;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) waited <= '1;
+        else        waited <= {waited[0], waiting};
+    end
+
+    wire capture = CAPTURE_DELAY == 0 ? waiting : waited[CAPTURE_DELAY-1];
+
+    initial begin
+        if (CAPTURE_DELAY < 0 || CAPTURE_DELAY > 2)
+            $fatal(1, "reg_target: CAPTURE_DELAY %0d is not 0, 1 or 2", CAPTURE_DELAY);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_offset <= '0;
             acc_write  <= 1'b0;
             acc_wdata  <= '0;
-        end else if (waiting) begin
+        end else if (capture) begin
             acc_offset <= bus_req.offset;
             acc_write  <= bus_req.write;
             acc_wdata  <= bus_req.wdata;

@@ -40,7 +40,7 @@ module regs_tx
     logic        clear_counters;
     logic [31:0] count [7];
 
-    reg_target #(.READ_CYCLES(3)) u_target (
+    reg_target #(.READ_CYCLES(3), .CAPTURE_DELAY(2)) u_target (
         .clk        (clk),
         .rst_n      (rst_n),
         .bus_req    (bus_req),
@@ -52,6 +52,43 @@ module regs_tx
         .acc_bad    (bad),
         .wr_en      (wr_en)
     );
+
+    // ---------------------------------------------------------------------
+    // Write enables
+    // ---------------------------------------------------------------------
+
+    // The target sits beside the host port and the registers beside the
+    // MAC. Its access fields are taken through a delayed enable, and every
+    // write enable is decoded into a register of its own, so that no gate
+    // sits between two long routes. A write lands a cycle after it would
+    // with the decode in the enables, and the fields hold until then.
+    typedef enum int {
+        W_SCRATCH, W_CLEAR, W_STICKY, W_MAC_LOW, W_MAC_HIGH, W_IP,
+        W_PORTS, W_DEST_IP, W_DEST_MAC_LOW, W_DEST_MAC_HIGH, W_COUNT
+    } write_group_t;
+
+    // The offset is decoded in every cycle, as it holds from the accept
+    // to the write, which leaves one gate after the write enable.
+    logic [W_COUNT-1:0] offset_is;
+    logic [W_COUNT-1:0] write_to;
+
+    always_ff @(posedge clk) begin
+        offset_is[W_SCRATCH]       <= offset == 10'h000;
+        offset_is[W_CLEAR]         <= offset == 10'h001;
+        offset_is[W_STICKY]        <= offset == 10'h005;
+        offset_is[W_MAC_LOW]       <= offset == 10'h008;
+        offset_is[W_MAC_HIGH]      <= offset == 10'h009;
+        offset_is[W_IP]            <= offset == 10'h00A;
+        offset_is[W_PORTS]         <= offset == 10'h00B;
+        offset_is[W_DEST_IP]       <= offset == 10'h00C;
+        offset_is[W_DEST_MAC_LOW]  <= offset == 10'h00D;
+        offset_is[W_DEST_MAC_HIGH] <= offset == 10'h00E;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) write_to <= '0;
+        else        write_to <= {W_COUNT{wr_en}} & offset_is;
+    end
 
     // ---------------------------------------------------------------------
     // Writes
@@ -68,20 +105,15 @@ module regs_tx
             cfg_dest_mac   <= 48'hFF_FF_FF_FF_FF_FF;
             clear_counters <= 1'b1;
         end else begin
-            clear_counters <= wr_en && offset == 10'h001 && wdata[0];
-            if (wr_en) begin
-                case (offset)
-                    10'h000: scratch             <= wdata;
-                    10'h008: cfg_mac[31:0]       <= wdata;
-                    10'h009: cfg_mac[47:32]      <= wdata[15:0];
-                    10'h00A: cfg_ip              <= wdata;
-                    10'h00B: {cfg_udp_dest, cfg_udp_source} <= wdata;
-                    10'h00C: cfg_dest_ip         <= wdata;
-                    10'h00D: cfg_dest_mac[31:0]  <= wdata;
-                    10'h00E: cfg_dest_mac[47:32] <= wdata[15:0];
-                    default: ;
-                endcase
-            end
+            clear_counters <= write_to[W_CLEAR] && wdata[0];
+            if (write_to[W_SCRATCH])       scratch             <= wdata;
+            if (write_to[W_MAC_LOW])       cfg_mac[31:0]       <= wdata;
+            if (write_to[W_MAC_HIGH])      cfg_mac[47:32]      <= wdata[15:0];
+            if (write_to[W_IP])            cfg_ip              <= wdata;
+            if (write_to[W_PORTS])         {cfg_udp_dest, cfg_udp_source} <= wdata;
+            if (write_to[W_DEST_IP])       cfg_dest_ip         <= wdata;
+            if (write_to[W_DEST_MAC_LOW])  cfg_dest_mac[31:0]  <= wdata;
+            if (write_to[W_DEST_MAC_HIGH]) cfg_dest_mac[47:32] <= wdata[15:0];
         end
     end
 
@@ -89,13 +121,12 @@ module regs_tx
     // Sticky flags and counters
     // ---------------------------------------------------------------------
 
-    wire [1:0] sticky_set   = {evt_abort_sent, evt_overrun};
-    wire       write_sticky = wr_en && offset == 10'h005;
+    wire [1:0] sticky_set = {evt_abort_sent, evt_overrun};
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)            sticky <= '0;
-        else if (write_sticky) sticky <= (sticky & ~wdata[1:0]) | sticky_set;
-        else                   sticky <= sticky | sticky_set;
+        if (!rst_n)                  sticky <= '0;
+        else if (write_to[W_STICKY]) sticky <= (sticky & ~wdata[1:0]) | sticky_set;
+        else                         sticky <= sticky | sticky_set;
     end
 
     reg_counters #(.COUNT(7)) u_counters (

@@ -115,6 +115,7 @@ module net_mac_tx
     logic want_status;
     logic want_queue;
     logic want_arp;
+    logic wanted;
 
     wire pick_status = want_status;
     wire pick_queue  = !want_status && want_queue;
@@ -125,26 +126,32 @@ module net_mac_tx
     wire take_status = idle && pick_status;
     wire take_queue  = idle && pick_queue;
     wire take_arp    = idle && pick_arp;
-    wire start       = take_status || take_queue || take_arp;
-    wire take_data   = take_queue && !queue_head.abort_frame;
-    wire take_abort  = take_queue && queue_head.abort_frame;
+    wire start       = idle && wanted;
 
     assign status_taken = take_status;
     assign reply_pop    = take_arp;
 
     // The queue head is popped a cycle after it is taken, so that the
     // choice and the framer's fill flags fall in separate cycles. The head
-    // has been read by then, and the next choice is a packet later.
+    // has been read by then, and the next choice is a packet later. Any
+    // request is also registered as one flag, which leaves the start a
+    // single gate after the phase.
+    wire next_status = status_due && cfg_enable && !status_taken;
+    wire next_queue  = queue_valid && !take_queue && !queue_pop;
+    wire next_arp    = reply_valid && cfg_enable && !reply_pop;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             want_status <= 1'b0;
             want_queue  <= 1'b0;
             want_arp    <= 1'b0;
+            wanted      <= 1'b0;
             queue_pop   <= 1'b0;
         end else begin
-            want_status <= status_due && cfg_enable && !status_taken;
-            want_queue  <= queue_valid && !take_queue && !queue_pop;
-            want_arp    <= reply_valid && cfg_enable && !reply_pop;
+            want_status <= next_status;
+            want_queue  <= next_queue;
+            want_arp    <= next_arp;
+            wanted      <= next_status || next_queue || next_arp;
             queue_pop   <= take_queue;
         end
     end
@@ -211,16 +218,19 @@ module net_mac_tx
     end
 
     // The packet's kind and length are loaded when it starts and read only
-    // while it runs, so they need no reset.
+    // while it runs, so they need no reset. A start falls in an idle cycle,
+    // so the picks stand for the takes.
+    wire pick_abort = pick_queue && queue_head.abort_frame;
+
     always_ff @(posedge clk) begin
         if (start) begin
-            is_data      <= take_data;
-            is_abort     <= take_abort;
-            is_status    <= take_status;
-            is_arp       <= take_arp;
-            end_of_frame <= take_data && queue_head.end_of_frame;
-            if (take_data)                   frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
-            else if (take_abort || take_arp) frame_second_last <= 11'(MIN_FRAME - 2);
+            is_data      <= pick_data;
+            is_abort     <= pick_abort;
+            is_status    <= pick_status;
+            is_arp       <= pick_arp;
+            end_of_frame <= pick_data && queue_head.end_of_frame;
+            if (pick_data)                   frame_second_last <= 11'(HEADER_BYTES + DATA_BYTES - 2);
+            else if (pick_abort || pick_arp) frame_second_last <= 11'(MIN_FRAME - 2);
             else                             frame_second_last <= 11'(FIXED_BYTES - 2);
         end
     end
@@ -249,7 +259,7 @@ module net_mac_tx
             case (phase)
                 PHASE_IDLE: if (start) begin
                     phase <= PHASE_PREAMBLE;
-                    if (!take_arp) next_identification <= next_identification + 1'b1;
+                    if (!pick_arp) next_identification <= next_identification + 1'b1;
                 end
                 PHASE_PREAMBLE: if (last) phase <= PHASE_FRAME;
                 PHASE_FRAME:    if (last) phase <= PHASE_FCS;
@@ -297,11 +307,11 @@ module net_mac_tx
     end
 
     always_ff @(posedge clk) begin
-        if (start)                             step <= '0;
+        if (idle)                              step <= '0;
         else if (step != 4'd15)                step <= step + 1'b1;
 
         addend <= term;
-        if (start)                             sum <= '0;
+        if (idle)                              sum <= '0;
         else if (step != 4'd0 && step < 4'd8)  sum <= sum + 19'(addend);
 
         if (step == 4'd8)                      fold     <= 17'(sum[15:0]) + 17'(sum[18:16]);
@@ -413,13 +423,16 @@ module net_mac_tx
 
     // The word steps are decoded from the offset a cycle early, into
     // ahead_first (ahead is 0x7F) and ahead_lane (a word's last byte), so
-    // that the counter's carry chain stays off the word registers.
+    // that the counter's carry chain stays off the word registers. All of
+    // them are held clear while the MAC is idle rather than cleared by the
+    // start, which is the later signal, and the idle cycle that starts a
+    // packet leaves them as the start did.
     always_ff @(posedge clk) begin
-        ahead       <= start ? 7'(-6) : ahead + 1'b1;
-        ahead_first <= !start && ahead == 7'h7E;
-        ahead_lane  <= !start && ahead[2:0] == 3'd6;
+        ahead       <= idle ? 7'(-6) : ahead + 1'b1;
+        ahead_first <= !idle && ahead == 7'h7E;
+        ahead_lane  <= !idle && ahead[2:0] == 3'd6;
 
-        if (start) begin
+        if (idle) begin
             word_hot <= '0;
             arp_hot  <= '0;
         end else if (ahead_first) begin
@@ -436,7 +449,7 @@ module net_mac_tx
 
 `ifndef SYNTHESIS
     // The AND-OR above holds only while at most one word is selected. The
-    // selects have no reset and are cleared by the start of a packet. The
+    // selects have no reset and are held clear while the MAC is idle. The
     // check reads a named vector, because Icarus evaluates $onehot0 of a
     // concatenation wrongly.
     wire [FIXED_WORDS+ARP_WORDS-1:0] word_selects = {word_hot, arp_hot};

@@ -81,7 +81,9 @@ module net_top
     // block takes its reset from its own register, which the placer sets
     // beside it. A leaf asserts with tx_rst_n without a clock and is
     // released on the next edge, the same edge for every block. The
-    // registers are kept, as synthesis would otherwise merge them.
+    // registers are kept, as synthesis would otherwise merge them. Each
+    // leaf holds its reset high, so that synthesis folds the inversion into
+    // the reset pins behind it and no gate splits the route to them.
     localparam int TX_LEAVES = 7;
 
     logic [TX_LEAVES-1:0] tx_leaf_rst_n;
@@ -89,18 +91,41 @@ module net_top
     logic                 presence_rst_n, mac_rst_n, rgmii_rst_n;
 
     for (genvar i = 0; i < TX_LEAVES; i++) begin : g_tx_leaf
-        logic held_n;
+        logic held;
 
         (* keep *) always_ff @(posedge clk_tx or negedge tx_rst_n) begin
-            if (!tx_rst_n) held_n <= 1'b0;
-            else           held_n <= 1'b1;
+            if (!tx_rst_n) held <= 1'b1;
+            else           held <= 1'b0;
         end
 
-        assign tx_leaf_rst_n[i] = held_n;
+        assign tx_leaf_rst_n[i] = !held;
     end
 
     assign {rgmii_rst_n, mac_rst_n, presence_rst_n, arp_rst_n, status_rst_n, framer_rst_n, fifo_rst_n} =
            tx_leaf_rst_n;
+
+    // ---------------------------------------------------------------------
+    // Receive reset leaves
+    // ---------------------------------------------------------------------
+
+    // rx_rst_n is distributed in the same way, one kept leaf per block
+    localparam int RX_LEAVES = 4;
+
+    logic [RX_LEAVES-1:0] rx_leaf_rst_n;
+    logic                 own_rst_n, receive_rst_n, request_rst_n, rx_presence_rst_n;
+
+    for (genvar i = 0; i < RX_LEAVES; i++) begin : g_rx_leaf
+        logic held;
+
+        (* keep *) always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+            if (!rx_rst_n) held <= 1'b1;
+            else           held <= 1'b0;
+        end
+
+        assign rx_leaf_rst_n[i] = !held;
+    end
+
+    assign {rx_presence_rst_n, request_rst_n, receive_rst_n, own_rst_n} = rx_leaf_rst_n;
 
     // ---------------------------------------------------------------------
     // Bridge and clock crossing
@@ -228,7 +253,7 @@ module net_top
 
     cdc_bit_sync #(.WIDTH(80)) u_own_sync (
         .clk   (clk_rx),
-        .rst_n (rx_rst_n),
+        .rst_n (own_rst_n),
         .d     ({cfg_mac, cfg_ip}),
         .q     ({rx_own_mac, rx_own_ip})
     );
@@ -241,7 +266,7 @@ module net_top
 
     net_rx u_rx (
         .clk             (clk_rx),
-        .rst_n           (rx_rst_n),
+        .rst_n           (receive_rst_n),
         .rxd_rise        (rxd_rise),
         .rxd_fall        (rxd_fall),
         .rxctl_rise      (rxctl_rise),
@@ -269,7 +294,7 @@ module net_top
 
     net_arp_queue u_arp_queue (
         .clk_rx        (clk_rx),
-        .rx_rst_n      (rx_rst_n),
+        .rx_rst_n      (request_rst_n),
         .request_valid (request_valid),
         .request_mac   (request_mac),
         .request_ip    (request_ip),
@@ -286,7 +311,7 @@ module net_top
 
     net_rx_clock u_rx_clock (
         .clk_rx   (clk_rx),
-        .rx_rst_n (rx_rst_n),
+        .rx_rst_n (rx_presence_rst_n),
         .rx_link  (rx_link),
         .clk_tx   (clk_tx),
         .tx_rst_n (presence_rst_n),

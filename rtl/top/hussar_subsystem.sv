@@ -101,7 +101,8 @@ module hussar_subsystem
     // -----------------------------------------------------------------------
 
     logic [7:0] sw_reset;
-    // Bit 4 equals tx_rst_n, which reaches the logic through leaves only
+    // Bits 4 and 5 equal tx_rst_n and rx_rst_n, which reach the logic
+    // through leaves only
     /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0] domain_rst_n;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -141,15 +142,27 @@ module hussar_subsystem
     // net_top, so its synchronizer drives these leaves and nothing else.
     // The host and the board pin see the leaf of the tx registers, which
     // leaves reset on the same edge as every other leaf.
-    logic       regs_tx_rst_n;
+    // The clk_rx reset is distributed in the same way, with the leaf of
+    // the rx registers here and the others in net_top. Each leaf holds its
+    // reset high, so that synthesis folds the inversion into the reset pins.
+    logic       regs_tx_reset, regs_rx_reset;
+    logic       regs_tx_rst_n, regs_rx_rst_n;
     logic [7:0] domain_leaf_rst_n;
 
     (* keep *) always_ff @(posedge clk_tx or negedge tx_rst_n) begin
-        if (!tx_rst_n) regs_tx_rst_n <= 1'b0;
-        else           regs_tx_rst_n <= 1'b1;
+        if (!tx_rst_n) regs_tx_reset <= 1'b1;
+        else           regs_tx_reset <= 1'b0;
     end
 
-    assign domain_leaf_rst_n = {domain_rst_n[7:5], regs_tx_rst_n, domain_rst_n[3:0]};
+    (* keep *) always_ff @(posedge clk_rx or negedge rx_rst_n) begin
+        if (!rx_rst_n) regs_rx_reset <= 1'b1;
+        else           regs_rx_reset <= 1'b0;
+    end
+
+    assign regs_tx_rst_n = !regs_tx_reset;
+    assign regs_rx_rst_n = !regs_rx_reset;
+
+    assign domain_leaf_rst_n = {domain_rst_n[7:6], regs_rx_rst_n, regs_tx_rst_n, domain_rst_n[3:0]};
 
     // A domain whose clock is missing stays in reset, so the pin shows that
     // every clock runs as well.
@@ -861,7 +874,7 @@ module hussar_subsystem
 
     regs_rx u_regs_rx (
         .clk             (clk_rx),
-        .rst_n           (rx_rst_n),
+        .rst_n           (regs_rx_rst_n),
         .bus_req         (rx_req),
         .bus_rsp         (rx_rsp),
         .link            (rx_link),

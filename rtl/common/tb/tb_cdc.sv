@@ -90,9 +90,20 @@ module tb_cdc;
 
     always @(negedge rclk) r_ready = ($urandom % 100) < read_load;
 
-    // Ports refuse transfers during reset
-    always @(negedge wclk) if (!wrst_n && w_ready) fail("w_ready in write reset");
-    always @(negedge rclk) if (!rrst_n && r_valid) fail("r_valid in read reset");
+    // Ports refuse transfers during reset. A reset counts from the edge
+    // after it was seen low, since one asserted on the checking edge itself
+    // races with the check.
+    bit wrst_seen_n = 1'b1, rrst_seen_n = 1'b1;
+
+    always @(negedge wclk) begin
+        if (!wrst_seen_n && !wrst_n && w_ready) fail("w_ready in write reset");
+        wrst_seen_n = wrst_n;
+    end
+
+    always @(negedge rclk) begin
+        if (!rrst_seen_n && !rrst_n && r_valid) fail("r_valid in read reset");
+        rrst_seen_n = rrst_n;
+    end
 
     task automatic reset_side(input bit write_side, input real length);
         gaps_allowed++;

@@ -238,7 +238,7 @@ module cdc_fifo_tb;
     wait (r_valid);
     if (read_edges - start_edges < latency_min) latency_min = read_edges - start_edges;
     if (read_edges - start_edges > latency_max) latency_max = read_edges - start_edges;
-    if (read_edges - start_edges > 3)
+    if (read_edges - start_edges > 4)
       fail($sformatf("word presented %0d read edges after its write edge", read_edges - start_edges));
   endtask
 

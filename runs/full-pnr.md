@@ -530,6 +530,185 @@ the clock comes from the PLL, and the board. The clk_rx reset has the same
 kind of fan-out (6.77 and 6.61 ns on seeds 1 and 4 of run 23, 6.32 ns on seed
 2 here) and was left as it is.
 
+## Run 26: Register Target Fields, MAC Start, clk_rx Reset Leaves and Block Read Stage
+
+Run 26 is `make full-pnr` on the working tree of this change, N = 70. The
+netlist holds 66,133 LUTs, 41,558 flip-flops and 126 block RAMs, 115 LUTs and
+203 flip-flops more than run 25, most of them the registered empty flag and
+its pointer one ahead in each of the five asynchronous FIFOs and the output
+stage of the block read. Apart from this change the design is that of run 25.
+
+The worst clk_tx path of seed 2 of run 25 is named `req_sync -> acc_write.CE`
+in the listing, but the `src` attributes and the routed netlist give a one-hot
+state register of the tx register target as its start (x 8, beside the host
+port) and the enable of the target's access fields as its LUT (x 77). The
+enable drives 43 registers, and these lay at both ends of the device: the
+write flag beside the target, whose write decision reads it, and the offset
+and write data beside the register file and the MAC, whose registers they
+feed. Each placement of the LUT left a route across the device on one side of
+it. The paths named `u_commit_sync.chain -> cfg_* CE` are the target's write
+enable, at the left, decoded with the offset into the enables of the
+configuration registers at the right.
+
+A first run of this change (run 26a below) copied the access fields into
+registers of the register file. The placer then moved the offset and write
+data beside the copies (x 85 to 109) and put the enable at x 87, between the
+state at x 5 and the write flag at x 15, so that seed 3 missed clk_tx at 123.6
+MHz (8.09 ns, 4.45 and 3.07 ns of it routing). In run 26 the copies are gone.
+The target takes its fields through an enable delayed by two registers, so
+every long route of the enable ends at a register, and the register file
+registers an offset decode in every cycle and the write enable of each
+register group behind it (section 9.2 of the specification). A write lands one
+clk_tx cycle later than before. The fields are taken again in the two cycles
+after an accept, from a request that the requester holds until the channel is
+clean.
+
+The MAC's packet start ran from the registered requests through the packet
+choice into the clear of the header word selects and the byte offset, 5 LUTs.
+The requests are now also registered as one flag for any request, so the start
+is a single gate after the phase, and the word selects, the byte offset and
+the checksum step are held clear while the MAC is idle (section 8.4). The
+clk_rx synchronizer now drives five leaves and nothing else, as the clk_tx one
+does (section 2.2.3). Every leaf of both clocks holds its reset high, so that
+synthesis folds the inversion into the reset pins. In run 25 each leaf fed its
+pins through an inverter LUT that the placer set apart from both, as on seed 4
+of run 26a (`u_host.u_reset_sync.d -> cfg_mac.LSR`, 6.22 ns, the leaf of the
+tx registers). In run 26 the leaf of the tx registers drives its 380 reset
+pins directly on seed 1, and no reset path is among the ten worst of clk_tx or
+clk_rx on any seed.
+
+The worst clk_usb path of every seed of run 25 started at the block RAM of the
+block read FIFO (4.26 ns clock to output), placed beside clk_sys at x 100 to
+107, and ran through the response logic, the host port and the bridge's push
+decision at x 16, 10 LUTs in 13.0 to 14.1 ns. The block read now reads the
+FIFO into a data register and a spare register and takes a word only while the
+spare one is free, and it registers the host port's start, which came out of
+the 25-carry range check (section 9.6). No path from the block RAM is among
+the ten worst of any seed, and the range check now ends at the start register
+and the host port's own registers (8.4 to 9.4 ns) instead of the block read's
+state and bundle (11.2 to 12.5 ns on seed 1 of run 25). The read side of
+`cdc_fifo` registers its empty flag like the full flag, so the read enable of
+the macro is decoded from registers and the consumer's ready (section 2.6). A
+word reaches the read port one read edge later than before. The read side of
+the output FIFO, 5.72 to 6.25 ns on seeds 2, 3 and 4 of run 25 (`r_gray ->
+CEB`, `r_pop`), now appears among the ten worst of clk_tx only with its empty
+flag, 5.53 ns on seed 1 and 5.07 ns on seed 3, 5 LUTs.
+
+Every seed met every clock with no hold violation, the crossing check passed
+on all four, and `full-pnr` reported "release rule met: every clock on seed 1
+and 3 other seeds, crossing check passing" in 2,107 s. The bundled access
+fields of the tx target arrive within 3.67 to 5.20 ns of the 8.00 ns bound.
+The clocks of run 25 and run 26 are compared in the following table, each cell
+giving run 25, then run 26.
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 140.0, 142.2 | 147.0, 148.3 | 141.9, 148.8 | 143.9, 147.2 |
+| clk_core | 50 MHz | 97.0, 87.9 | 86.5, 98.0 | 99.4, 85.6 | 90.8, 93.8 |
+| clk_tx | 125 MHz | 154.0, 177.6 | 143.4, 180.1 | 160.0, 190.0 | 154.9, 176.0 |
+| clk_usb | 60 MHz | 77.0, 106.7 | 71.1, 113.5 | 76.5, 116.4 | 73.2, 96.2 |
+| clk_pix_l | 80 MHz | 141.6, 155.5 | 178.2, 157.0 | 165.3, 155.5 | 169.3, 163.5 |
+| clk_pix_r | 80 MHz | 165.8, 153.0 | 170.5, 165.3 | 176.1, 166.3 | 156.2, 164.9 |
+| clk_sdram_phase | 125 MHz | 1416.4, 1406.5 | 1283.7, 1406.5 | 1406.5, 1418.4 | 1416.4, 1406.5 |
+| clk_rx | 125 MHz | 152.7, 141.9 | 158.3, 174.0 | 175.7, 150.5 | 161.9, 172.1 |
+| oscillator | 25 MHz | 160.0, 180.5 | 167.4, 220.7 | 214.7, 210.6 | 205.2, 168.4 |
+| hold violations | | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| crossing check | | 117, 118, 0 failures | 117, 118, 0 failures | 117, 118, 0 failures | 117, 118, 0 failures |
+
+clk_tx rose from 143.4 to 176.0 MHz at the worst seed, a margin of 40.8%, and
+clk_usb from 71.1 to 96.2 MHz, 60.3%. Both now have the third of margin that
+the project aims at (167 and 80 MHz) on every seed. The worst clk_sys seed
+rose from 140.0 to 142.2 MHz and the worst clk_rx seed fell from 152.7 to
+141.9 MHz, both still short of 167 MHz. clk_core moved with the placement,
+from 86.5 to 85.6 MHz at the worst seed. The crossing check counts one
+crossing more than in run 25 because synthesis named a flip-flop of the replay
+reader after another net (`u_bridge.u_reader.req_ready`, bundled). No crossing
+was added or removed.
+
+Run 26a, the first run of this change, with the access fields copied in the
+register file, the write enables decoded from the copied offset and the leaves
+holding their reset low, missed clk_tx on seed 3.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sys | 149.6 | 140.5 | 149.0 | 149.7 |
+| clk_core | 88.9 | 79.7 | 86.5 | 95.4 |
+| clk_tx | 153.6 | 157.3 | 123.6 FAIL | 159.3 |
+| clk_usb | 112.1 | 99.2 | 90.1 | 110.9 |
+| clk_pix_l | 179.9 | 177.6 | 174.6 | 175.3 |
+| clk_pix_r | 168.1 | 164.2 | 159.5 | 175.1 |
+| clk_sdram_phase | 1406.5 | 1418.4 | 1406.5 | 901.7 |
+| clk_rx | 181.3 | 166.1 | 146.4 | 168.0 |
+| oscillator | 160.7 | 158.4 | 169.6 | 207.8 |
+
+The worst ten paths of clk_tx, clk_usb and clk_sys after the change are listed
+below for the seed on which each clock is lowest.
+
+```
+== $glbnet$clk_tx: 6105 endpoints   (seed 4)
+    5.68 ns   176.0 MHz   4 LUT  0 carry  u_net.u_mac.word_hot -> u_net.u_mac.fixed_word.DI
+    5.57 ns   179.7 MHz   5 LUT  0 carry  u_regs_tx.offset_is -> u_regs_tx.rdata.DI
+    5.42 ns   184.6 MHz   6 LUT  0 carry  u_net.u_framer.landing -> u_net.u_framer.entry_abort.DI
+    5.36 ns   186.6 MHz   0 LUT  0 carry  u_net.u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_net.u_framer.caught.M
+    5.31 ns   188.4 MHz   0 LUT  0 carry  u_net.u_buffer.memory.0.2 -> u_net.u_mac.fetched.M
+    5.27 ns   189.8 MHz   5 LUT  0 carry  u_net.u_framer.entry_pixels -> u_net.u_framer.row_number.CE
+    5.23 ns   191.1 MHz   0 LUT  0 carry  u_net.u_buffer.memory.0.0 -> u_net.u_mac.fetched.M
+    5.23 ns   191.1 MHz   5 LUT  0 carry  u_net.u_framer.entry_pixels -> u_net.u_framer.open_count.CE
+    5.17 ns   193.4 MHz   3 LUT  0 carry  u_net.u_framer.queue_read -> u_net.u_mac.row.LSR
+    5.16 ns   193.9 MHz   5 LUT  0 carry  u_net.u_framer.entry_pixels -> u_net.u_framer.head_count.CE
+== $glbnet$usb_clkout$TRELLIS_IO_IN: 2305 endpoints   (seed 4)
+   10.39 ns    96.2 MHz   7 LUT  0 carry  u_host.u_read.active -> u_rst_ctrl.sw_reset.DI
+    9.87 ns   101.3 MHz   9 LUT  0 carry  u_host.g_channel[1].g_remote.u_channel.clean_now -> u_host.u_bridge.tx_data.DI
+    9.78 ns   102.3 MHz   6 LUT  0 carry  u_host.u_read.active -> u_host.is_write.DI
+    9.55 ns   104.7 MHz  10 LUT  0 carry  u_host.u_read.read_id -> u_host.u_bridge.tx_push.DI
+    9.09 ns   110.0 MHz   5 LUT  0 carry  u_host.g_channel[1].g_remote.u_channel.clean_now -> u_host.g_channel[1].g_remote.u_channel.tag.CE
+    8.92 ns   112.1 MHz   4 LUT  0 carry  u_host.state -> u_host.u_bridge.tx_data.DI
+    8.85 ns   113.0 MHz   8 LUT  0 carry  u_host.g_channel[1].g_remote.u_channel.tag -> u_host.g_channel[1].g_remote.u_channel.req.DI
+    8.83 ns   113.3 MHz   4 LUT  0 carry  u_host.state -> u_host.is_write.DI
+    8.70 ns   115.0 MHz   9 LUT  0 carry  u_host.g_channel[1].g_remote.u_channel.tag -> u_host.g_channel[1].g_remote.u_channel.clean_now.DI
+    8.68 ns   115.2 MHz   7 LUT  0 carry  u_host.u_read.read_id -> u_host.u_bridge.tx_wptr.CE
+== $glbnet$clk_sys: 12331 endpoints   (seed 1)
+    7.03 ns   142.2 MHz   0 LUT  0 carry  u_bridge.g_eye[0].u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_bridge.g_eye[0].u_intake.take.M
+    7.00 ns   142.9 MHz   1 LUT 33 carry  u_trace.u_writer.evt_trace_word -> u_sda_T.DI
+    6.92 ns   144.4 MHz   0 LUT  0 carry  u_bridge.g_eye[0].u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_bridge.g_eye[0].u_intake.word.M
+    6.90 ns   144.9 MHz   1 LUT  0 carry  sdram_ctrl_rst_n -> g_sdram_dq[3].u_dq$IOL.LSR
+    6.81 ns   146.9 MHz   1 LUT  0 carry  sdram_ctrl_rst_n -> g_sdram_dq[1].u_dq$IOL.LSR
+    6.81 ns   146.9 MHz   1 LUT  0 carry  sdram_ctrl_rst_n -> g_sdram_dq[0].u_dq$IOL.LSR
+    6.80 ns   147.1 MHz   1 LUT  0 carry  sdram_ctrl_rst_n -> g_sdram_dq[2].u_dq$IOL.LSR
+    6.74 ns   148.3 MHz   6 LUT  0 carry  u_bridge.g_eye[1].u_intake.take -> u_bridge.g_eye[1].u_writer.stage_addr.CE
+    6.72 ns   148.7 MHz   0 LUT  0 carry  u_bridge.g_eye[0].u_intake.word -> u_bridge.g_eye[0].u_intake.word.M
+    6.68 ns   149.7 MHz   0 LUT  0 carry  u_bridge.g_eye[1].u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_bridge.g_eye[1].u_intake.word.M
+```
+
+The clk_tx paths are now the MAC's header word select, the register file's
+read select, the framer's entry decode and the block RAM outputs into their
+first registers, each at 5.2 to 5.7 ns. The clk_usb paths lie in the host port
+and its register channels, its request to SYS_RESET and the block read's
+response into the bridge's push, 4 to 10 LUTs and 8.7 to 10.4 ns. The clk_sys
+paths are untouched by this change: the capture FIFO outputs into the intake,
+as in run 25, the SDRAM controller's reset into the DQ pins, and a 33-carry
+path that the listing names after the trace writer and the I2C data pin. The
+worst clk_rx path of seeds 1 and 3 is the receive path's frame start, from its
+data register through 5 LUTs into the header enable (`u_net.u_rx.data ->
+u_net.u_rx.head.CE`, 7.05 and 6.64 ns), the cause of the lower clk_rx seed,
+which this change leaves as it is.
+
+On the same tree the 54 checks that touch these units passed, among them
+`test-host-regbus`, `test-host-port`, `test-host-mutants`, `test-regbus`,
+`test-cdc-fifo`, `test-net`, `xcheck-net`, `test-rx`, `test-place-resets`,
+`test-fpga-top`, `lint-top`, `lint-top-64`, `check-constraints`,
+`tb_top_checks` and the top-level scenarios of the register map, resets, block
+reads, receive path, ARP, stalls and trace. `ooc-net` met every clock on four
+seeds (clk_tx 169.7 to 182.0 MHz at 167, against 171.5 to 182.3 on the tree of
+run 25), `ooc-net-rx` met every clock, and `ooc-host` met every clock on seed
+1 (clk_usb 144.8 MHz at 80 and clk_tx 201.4 MHz at 167, against 101.4 and
+183.5 MHz on the tree of run 25). Not checked are the rest of `make full` (the
+full-size netlist simulation and the other full-length runs), a register bus
+testbench or model check with a target whose enable is delayed (the register
+bus testbench uses the pixel registers, the model leaves out the bundled data,
+and `model-host` was not run again, since the handshake is unchanged), a
+clk_tx or clk_rx reset while its clock is stopped, and the board.
+
 ## Floorplan
 
 Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
