@@ -348,3 +348,139 @@ in the following table.
        from the sensor pins to the packets at the RGMII pins, every word
        against the model.
      - netlist-full in ``make full``
+
+6 Review of the Lab Host Software Plan
+======================================
+
+The plan of the lab host software (specification section 13) was read before
+the package was written, against the landed host protocol, register map,
+packet format, bring-up sequence of the hand-off, testbench harness and pcap
+reader, in ordinary operation, at errors and mode changes, and against the
+budgets. Found sound: I2C polling with requests in flight, the budgets of
+491.5 Mb/s in 48,000 datagrams a second and of 2 s to read the 58 MiB ring at
+30 MB/s, and lost responses reported rather than retried. The findings are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The bring-up sequence expects the product's RANGE and GEOMETRY, which
+       the short-frame build of CI does not have, and TRIGGER_PERIOD resets
+       to 16.7 ms, about two minutes of simulation a trigger, so a window of
+       one second takes hours.
+     - high
+     - The client takes every expected figure from the device (RANGE,
+       GEOMETRY, TRIGGER_PERIOD, the ring bounds) or from its arguments,
+       counts its waits in trigger periods and, in link mode, writes the
+       short frame's period and latency limit first.
+     - test-host-bringup and test-host-bringup-range (fails with exit code
+       1 at identification when RANGE differs from the range given), CI;
+       full-host-bringup at 1280x800 in ``make full``
+   * - H2
+     - The harness learns of address, THRESHOLDS, SYS_RESET and trigger
+       preset changes only from the scenarios, so a host write makes every
+       later packet fail, or compares frames with the wrong pair or
+       thresholds.
+     - high
+     - In link mode the harness decodes the requests that it passes on and
+       makes the scenarios' calls for each write answered ok.
+     - test-link-checks (with the planted link_write fault caught) and
+       test-host-writes, CI
+   * - H3
+     - No register gives the ring's size, the testbench ring is 65,536
+       words, and a client that wraps at 0x04000000 reads 15 M words that
+       are not trace.
+     - high
+     - Read-only TRACE_RING_BASE and TRACE_RING_END (interface section 3.2),
+       and the client wraps there.
+     - test-host-trace-top (a capture across the ring's top read back equal
+       to the model), tb_top_register_map and full-register-map (both
+       rings against the built TRACE_RING_WORDS), full-host-trace
+   * - H4
+     - The stream's sequence number is the IPv4 identification, which a
+       UDP socket does not deliver, so the live receiver cannot see a lost
+       frame or abort packet.
+     - medium
+     - The receiver counts lost data packets from gaps in trigger count,
+       row and segment, and lost frames from the status packets' counts.
+     - test-receiver and test-host-receive-drops, CI; full-receiver with
+       datagrams dropped on purpose, each loss reported
+   * - H5
+     - The host port waits in its body state without limit, so after a
+       bridge purge the resynchronizing status request supplies the missing
+       value bytes of a half-received write (TRIGGER_PERIOD becoming
+       0x002204A5).
+     - high
+     - A request whose next byte does not arrive within REQUEST_GAP_CYCLES
+       clk_usb cycles is dropped and counted in DISCARDS (interface section
+       4.2), and the client waits 2.1 limits before it resynchronizes.
+     - test-host-gap-below and test-host-gap-above through the link,
+       tb_top_host_gap at the cycle, CI
+
+7 Review of Release 2.0
+=======================
+
+Release 2.0 (commit 5daa49c) and its run records were read against the
+board constraints of the requirements, the timing of its routed seeds and
+the builds that it calls supported. The findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A lost sensor clock or cable and a dropped frame ran only on short
+       frames with every limit scaled. The product's CLOCK_TIMEOUT,
+       LINE_TIMEOUT, TRIGGER_PERIOD and LATENCY_LIMIT never saw a loss at
+       1280x800, and at those values the first status packet of a loss,
+       with the link idle, showed STICKY.LOSS with LOSSES still 0.
+     - high
+     - Full-length scenarios at the FPGA top's values and the registers'
+       reset values. STICKY and the status snapshot take their events
+       through the counters' register stage (specification section 8.7).
+     - full-loss-pclk-mid, full-loss-cable-mid, full-loss-cable-blank and
+       full-loss-trigger-skip in ``make full``; their short versions and
+       tb_top_loss_idle_link in CI
+   * - G2
+     - clk_tx kept 9.4% on seed 1 of run 23. Its worst paths were the MAC's
+       queue pop into the framer's fill flags (7 LUTs, 7.31 ns) and one
+       reset synchronizer driving 1,061 reset pins across the device.
+     - medium
+     - A registered queue pop with the fill test precomputed for both
+       outcomes, and the clk_tx and clk_rx resets through one leaf register
+       per block (specification section 2.2.3). The tx register target's
+       enable reaches its fields through two registers.
+     - full-pnr runs 25 and 26 of the run record Whole Design on the
+       LFE5U-85F, and the crossing check on every seed
+   * - G3
+     - The worst clk_sys path of seeds 2 and 3 ran from the I2C_TIMING
+       fields through the I2C master's clamp and 17-bit subtraction, timed
+       as one cycle while the document only said that the fields change
+       between commands.
+     - medium
+     - The clamped and decremented phase lengths are registers, updated
+       while the master is idle, and a command runs with the value held as
+       it starts (specification section 9.3).
+     - test-periph-i2c; full-pnr (no I2C path over 17 carries among the
+       400 worst clk_sys paths)
+   * - G4
+     - N = 64 was called a supported build, but no simulation ran the RTL at
+       64 since release 2.0.
+     - medium
+     - The 384-column core configuration at 64 in CI and every scene at
+       1280x800 and 64 in ``make full``.
+     - test-core-wide64-random, test-core-wide64-edges (failing on a build
+       at 70), full-core-scenes-64

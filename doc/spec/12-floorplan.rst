@@ -76,8 +76,9 @@ drives anything other than reset pins, or finds no site. The placer does not tim
 nets, because they cross from clk_osc, and left alone it placed the request
 logic by wire length between the oscillator pin at the top right and the
 synchronizers on both sides of the device, up to 8.43 ns from some of them.
-The leaf registers of the clk_tx reset (section 2.2.3) stay where the placer
-puts them, because their paths lie within clk_tx and are timed.
+The leaf registers of the clk_tx and clk_rx resets (section 2.2.3) stay
+where the placer puts them, because their paths lie within their own clock
+and are timed.
 
 A region is kept only when four seeds with it beat four seeds without it
 on the same netlist. The comparison and the figures of each seed are in the

@@ -397,18 +397,28 @@ clk_tx
 ------------------
 
 The package is tested against the RTL subsystem through the link mode of
-the top-level testbench on the short-frame build, never against a mock of
-the subsystem. The bring-up command has run there end to end with the
-sensor models' setting file and the short frame's trigger period and
-latency limit, with every forwarded frame equal to the model, and it stops
-at identification with exit code 1 when it is given another range than the
-build's. Every device command has run against the link once. Trace
-captures have been read back across the ring's top with WRAPPED clear and
-with WRAPPED set, and the trace reader decoded them without a problem.
-``make check-registers`` runs in CI.
+the top-level testbench, never against a mock of the subsystem. In CI on the
+short-frame build the bring-up command runs end to end with the sensor
+models' setting file and the short frame's trigger period and latency
+limit, with every forwarded frame equal to the model, and stops at
+identification with exit code 1 when it is given another range than the
+build's. A trace capture that crosses the ring's top is read back with the
+trace commands and compared with the model, host writes of the addresses,
+THRESHOLDS and a clk_sys reset run with the frames compared, a write cut
+after its sixth byte is sent with a pause below and above REQUEST_GAP, the
+live receiver reads the forwarded datagrams with and without planted drops,
+and a sensor address that NACKs and a domain held in reset are reported by
+name. ``make check-registers`` runs in CI. ``make full`` runs the bring-up
+and a trace capture through the link at 1280x800 with the product's trigger
+period.
 
-The full-size sequence, with ``--periods 60`` on the full-frame build, has
-not run. The pyftdi path has not run on a bridge, because no FT232H has been
+The commands read, i2c-write, mdio-read, mdio-write, a standalone phy-setup
+and ``reset usb`` ran once against the link by hand, outside the tests, as
+did a readback with WRAPPED set. No test stops a clock during a link run, so
+the "timeout" answer of a domain without clock is reported by the same code
+path as "in reset" but was not seen on the link.
+
+The pyftdi path has not run on a bridge, because no FT232H has been
 connected. Its calls and its read timeout were checked only against a
 stand-in for the pyftdi device object, so the bit mode, the latency timer,
 the flow control and the timeouts of ``FtdiTransport`` are untried on

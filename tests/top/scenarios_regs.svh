@@ -716,6 +716,74 @@ task automatic run_register_fields();
     finish_run(3, 2);
 endtask
 
+// ---------------------------------------------------------------------------
+// Registers fixed by the build
+// ---------------------------------------------------------------------------
+
+localparam logic [15:0] USB_VERSION         = 16'h0004;
+localparam logic [15:0] USB_TRACE_RING_BASE = 16'h0028;
+localparam logic [15:0] USB_TRACE_RING_END  = 16'h002C;
+localparam logic [15:0] USB_REQUEST_GAP     = 16'h0030;
+
+// The checks share the access process with scenario register_map. reg_access
+// clears access_busy without a further access_done, so each check waits for
+// the bus by polling, and wakes a waiting process once more after its own
+// access, to avoid a process that sleeps on the event for good.
+task automatic build_turn();
+    while (access_busy)
+        @(posedge clk_usb);
+endtask
+
+task automatic build_check(input logic [15:0] address, input logic [31:0] expected, input string name);
+    build_turn();
+    reg_check(address, expected, name);
+    ->access_done;
+endtask
+
+task automatic build_refused(input bit write, input logic [15:0] address, input string what);
+    build_turn();
+    access_expect(write, address, BAD_ADDRESS, what);
+    ->access_done;
+endtask
+
+// VERSION, the trace ring's bounds and the request gap limit against the
+// ring size and gap limit that the build was given, all read-only. A
+// full-size build must also show the values of the FPGA top, where the
+// ring runs to the top of the 64 MiB SDRAM.
+task automatic build_registers_check();
+    logic [31:0] ring_end;
+
+    ring_end = 32'h0060_0000 + 32'(4 * `TB_TRACE_RING_WORDS);
+    if (perturb == "build_registers")
+        ring_end += 4;
+    build_check(USB_VERSION, 32'h0004_0300, "VERSION");
+    build_check(USB_TRACE_RING_BASE, 32'h0060_0000, "TRACE_RING_BASE");
+    build_check(USB_TRACE_RING_END, ring_end, "TRACE_RING_END");
+    build_check(USB_REQUEST_GAP, 32'(REQUEST_GAP_CYCLES), "REQUEST_GAP");
+    if (WIDTH == 1280 && HEIGHT == 800) begin
+        build_check(USB_TRACE_RING_END, 32'h0400_0000, "TRACE_RING_END of the product");
+        build_check(USB_REQUEST_GAP, 32'd1_048_576, "REQUEST_GAP of the product");
+    end
+    build_refused(1'b1, USB_VERSION, "VERSION is read-only");
+    build_refused(1'b1, USB_TRACE_RING_BASE, "TRACE_RING_BASE is read-only");
+    build_refused(1'b1, USB_TRACE_RING_END, "TRACE_RING_END is read-only");
+    build_refused(1'b1, USB_REQUEST_GAP, "REQUEST_GAP is read-only");
+    build_refused(1'b0, 16'h0034, "unmapped usb after REQUEST_GAP");
+    build_check(USB_TRACE_RING_END, ring_end, "TRACE_RING_END after a write");
+    tb_note(longint'($time), $sformatf("register map: VERSION, TRACE_RING_BASE, TRACE_RING_END 0x%08x and REQUEST_GAP %0d checked",
+                                       ring_end, REQUEST_GAP_CYCLES));
+endtask
+
+// Scenario register_map runs these beside its own checks from the end of
+// power-on
+initial begin
+    wait (dispatched);
+    if (scenario == "register_map") begin
+        wait (u_usb.checking);
+        build_registers_check();
+    end
+end
+
 `TB_SCENARIO(net_addresses)
 `TB_SCENARIO(arp_queue)
 `TB_SCENARIO(trace_addresses)

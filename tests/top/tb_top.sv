@@ -539,5 +539,6 @@ module tb_top #(
     `include "scenarios_regs.svh"
     `include "scenarios_link.svh"
     `include "scenarios_loss.svh"
+    `include "scenarios_host_gap.svh"
 
 endmodule

@@ -1025,3 +1025,205 @@ targets pass. `test-faults` was not judged, because its baseline failed in
 `test-core-front`, which it builds under an absolute build folder and which
 passes under the relative one. The FPGA build was not run, so the timing of
 the 45 added clk_sys registers is not checked on the device.
+
+## 15 Lab Host Software on the Link
+
+The host package runs against the short-frame build through the link mode
+of the testbench, one simulation for each case, as the Depth Subsystem
+Prototype Architecture asks in section 10 and the Design Review of the
+Architecture asks in section 4 (findings H1 to H5). `tests/host/link_tests.py`
+runs one case under `tests/top/link_run.py`. Every command of the package
+ends the scenario when it finishes, so a case of several commands reaches
+the testbench through a relay in the driver, which answers the end message
+of every command but the last with a count of 0 and passes the last one on.
+The driver's own waits and the in-process client of the gap cases use the
+package's `LinkTransport` through the same relay. `scenarios_host_gap.svh`
+adds scenario `host_gap`, and `scenarios_regs.svh` adds the checks of the
+registers fixed by the build to scenario `register_map`. The make targets
+are in `mk/hosttests.mk`.
+
+Commands: `make BUILD=/var/cache/hosttests-build` with each target of the
+table below, on commit f4409f5 with the files of this section added.
+
+### 15.1 Cases on short frames
+
+The CI cases are listed in the following table. Each time is one run at a
+machine load of 6 to 10.
+
+| Target | Case | Result | Wall time | Simulated |
+|---|---|---|---|---|
+| test-host-bringup | `bring-up --range 8` with the sensor models' file, period 25,000 and limit 18,000, 8 periods | pass | 46.9 s | 9,260 us |
+| test-host-bringup-range | the same with `--range 9` | pass, exit 1 at identification | 3.6 s | 702 us |
+| test-host-trace-top | two captures, the second across the ring's top, read back and compared | pass | 28.2 s | 5,685 us |
+| test-host-writes | THRESHOLDS, all network addresses, a clk_sys reset, then planted `link_write` | pass, fault caught | 24.0 + 19.3 s | 4,269 us |
+| test-host-gap-below | write cut after byte 6, rest after 0.5 x REQUEST_GAP | pass | 5.6 s | 1,178 us |
+| test-host-gap-above | write cut after byte 6, then `resynchronize()` | fail, section 15.5 | 8.1 s | 1,650 us |
+| tb_top_host_gap | the gap at the pins, REQUEST_GAP - 8 and + 8 cycles | pass | 10.7 s | 2,462 us |
+| tb_top_register_map | VERSION, ring bounds and REQUEST_GAP against the build | pass | 11.2 s | 2,319 us |
+| test-host-receive | `receive` on the forwarded datagrams, 12 periods | pass | 15.9 s | 3,064 us |
+| test-host-receive-drops | the same with datagrams 150, 333, 392, 520 and 700 dropped | pass, exit 1 | 18.5 s | 3,064 us |
+| test-host-errors | I2C address 0x50 without a device, core held in reset | pass | 10.1 s | 1,989 us |
+| test-ftdi-transport | `FtdiTransport` against a stand-in for pyftdi's `Ftdi` | pass, 36 checks | 2.8 s | none |
+
+Together the new cases take about 190 s of one core, and the longest, the
+bring-up, sets the time that they add to CI on 15 cores. The twelve targets
+ran together once more through `scripts/run_suite.py --jobs 3` on the final
+files, with 11 passed in 3 to 42 s each and test-host-gap-above counted as
+its known miss. The bring-up
+printed its steps as follows.
+
+```
+bring-up step 1 identification: ok, ID 0x48535052, VERSION 0x00040300 (map 4, design 3.0), RANGE 0x001F0008 (N = 8), ring 0x00600000 to 0x00640000 (65536 words), REQUEST_GAP 12583 cycles
+bring-up step 3 sensor setup: ok, 6 sensor registers written and read back, RESET_STATUS 0x00, GEOMETRY 0x00400080 (128 x 64)
+bring-up step 7 streaming: ok, 8 trigger periods of 25000 cycles (0.2 ms): 8 triggers, 4 pairs forwarded, 520 packets, status and sticky flags zero
+hussar: bring-up step 'identification' failed: RANGE 0x001F0008 gives coarse range 8, the host is set up for 9
+```
+
+The testbench compared every forwarded frame with the model in every case,
+for example 180,224 words in 22 frames in the bring-up and 57,344 words in
+7 frames of two image epochs in test-host-writes, where the frames after the
+THRESHOLDS write, after the address writes and after the clk_sys reset all
+matched. With `+perturb=link_write` the frames after the THRESHOLDS write
+failed (`link: frame 1 row 0 column 14 word 0x800d, model 0x300d`).
+
+The trace case ends its first capture 4,096 words below the top of the
+65,536-word ring with a forced trigger and a post-trigger count, then
+captures 8,192 words from there. `trace-read` read 0x0063C000 to 0x00640000
+and 0x00600000 to 0x00604200, 8,320 words with WRAPPED clear, and
+`trace-decode` gave 8,224 pixel words and 65 row markers. Every pixel word
+after the first row marker, 8,192 of them in frames 15 and 17, equals the
+sensor image of its frame and place, and a pixel flipped in the copy above
+the ring's base was found. `identify` showed the ring of the build
+(0x00600000 to 0x00640000, 65,536 words) and REQUEST_GAP 12,583.
+
+The receiver took 781 datagrams without a drop, rebuilt 6 complete frames
+and each equals the model in disparity, validity and reason. With the five
+drops (four data packets and the status packet of trigger 8, as the
+testbench's drop lines give) it reported each loss with its trigger count,
+and the data losses with their row, counted 4 data packets and 1 status
+packet lost, and exited with 1. A run that dropped the end-of-frame packet
+of frame 5 instead was reported as a lost frame as well. The I2C read and the setting file at 0x50 exited with 1 and named
+the NACK with device, register, command and, for the file, its name and
+line. `domains sys core tx` with core held through SYS_RESET exited with 1
+and showed `core: in reset` with RESET_STATUS 0x08 and BUS_CLEAN 0xF7.
+
+### 15.2 Request gap at the pins
+
+Scenario `host_gap` cuts writes after their sixth byte while frames run,
+holds the bridge empty for a counted number of clk_usb cycles from the
+cycle in which the FPGA took the sixth byte, and checks the outcome as
+listed in the following table. The margin of 8 cycles covers the
+registered RXF# of the bridge model and the OE# cycle ahead of RD#.
+
+| Cut write | Gap | Then | Seen |
+|---|---|---|---|
+| sys SCRATCH | 12,575 cycles | its 4 value bytes | answered ok, SCRATCH holds the value, DISCARDS unchanged |
+| TRIGGER_PERIOD | 12,591 cycles | a status request | word 0x00010000, TRIGGER_PERIOD 25,000, DISCARDS +6, DISCARD set |
+| TRIGGER_PERIOD | 12,591 cycles | its 4 value bytes, then a status request | TRIGGER_PERIOD 25,000, DISCARDS +10 |
+| sys SCRATCH | 6,291 cycles, RXF# stalled 30% | its 4 value bytes | answered ok, SCRATCH holds the value |
+
+Two copies of `host_port.sv` were built with one line changed each. With
+the gap limit removed the status request completed the cut write, as
+finding H5 of the Design Review of the Architecture, section 4, describes
+(`TRIGGER_PERIOD ... reads 2032805 (0x001f04a5)`), and
+with a limit 16 cycles too long the write cut for 12,591 cycles was
+completed in the same way. Both runs failed.
+
+### 15.3 Registers fixed by the build
+
+`register_map` reads VERSION (0x00040300), TRACE_RING_BASE, TRACE_RING_END
+and REQUEST_GAP, expects the ring end from the macro `TB_TRACE_RING_WORDS`
+and the gap from the parameter `REQUEST_GAP_CYCLES` of the build, and on the
+1280 x 800 build also the values of the FPGA top (0x04000000 and
+1,048,576). All four are read-only and 0x0034 is unmapped. The checks run
+beside the scenario's own from the end of power-on, take the bus by polling
+`access_busy`, and end with the note `register map: VERSION,
+TRACE_RING_BASE, TRACE_RING_END 0x00640000 and REQUEST_GAP 12583 checked`.
+With `+perturb=build_registers`, which adds 4 to the expected ring end, the
+run failed with `TRACE_RING_END (0x002c) reads 6553600 (0x00640000), expected
+6553604`.
+
+### 15.4 Full size
+
+The full-size runs use the 1280 x 800 build at N = 70 with both pixel
+clocks near 80 MHz, the plusargs of full-top, and the trigger registers at
+their reset values, so the bring-up leaves out step 0 and counts its waits
+in periods of 2,083,333 cycles. They are listed in the following table.
+
+| Target | Run | Result | Wall time | Simulated |
+|---|---|---|---|---|
+| full-host-bringup | `bring-up --range 70`, 2 settling and 6 counted periods | pass | 1,089 s | 196.0 ms |
+| full-host-trace | rows 100 to 103 of the pixel stream (5,124 words), forced, read back and compared | pass | 477 s | 91.7 ms |
+| full-register-map | `register_map` with the product's ring end 0x04000000 and REQUEST_GAP 1,048,576 | pass | 992 s | 186.7 ms |
+
+The register map run printed `register map: VERSION, TRACE_RING_BASE,
+TRACE_RING_END 0x04000000 and REQUEST_GAP 1048576 checked` with no error.
+The bring-up passed every step, with 6 triggers, 3 pairs forwarded and
+4,800 packets in its window, and the testbench compared 4,096,000 words in 4
+frames without a mismatch. The trace run compared all 5,120 pixel words of
+its four rows with the scene images of frame 1. Simulated time ran at 5.2 to
+5.6 s a millisecond at a machine load of 6 to 10, where 8.6 s is the figure
+of an idle full-top run. The bring-up needs about 200 ms (sensor setup 6 ms,
+8 trigger periods 133 ms, the final checks 3.2 frame times 53 ms), 18 to 29
+minutes between those rates, and the trace run about 95 ms (8 to 14
+minutes). Each target has a limit of 2,400 s. The end message waits
+for the final checks of 53 ms, which the package's default time scale of
+20,000 allows only 240 s, so the full runs give the commands and the driver
+`--time-scale 100000`. A capture across the top of the product's ring is not
+run, because it needs about 15 replayed frames (500 ms simulated, 45 to 75
+minutes).
+
+The first full-size runs went without the pixel clock plusargs. At the
+testbench's default clocks of 56 and 57.5 MHz a 1280 x 800 frame takes
+longer than the trigger period, and both eyes were lost in the streaming
+window (LOSSES_L and LOSSES_R +2, frame 5 differing from the model in
+1,018,702 of 1,024,000 words). The targets now pass the plusargs.
+
+### 15.5 Failures
+
+test-host-gap-above first failed in the testbench, not in the design. The
+host port dropped the cut write, SCRATCH kept 0x11111111, DISCARDS rose by
+6, HOST_STICKY.DISCARD was set and the status word of the resynchronization
+was 0x00010000. The request decoder of the link harness had no gap limit at
+f4409f5, so it took the first four bytes of the status request as the cut
+write's value, waited for an answer to it and matched no later response, as
+the following lines of the simulation log show. Since 446e717 the decoder
+drops a partial request whose next byte comes later than REQUEST_GAP_CYCLES
+after the one before, and the case passes (8.0 s on c6956d4 with this
+section's tests).
+
+```
+   463.276 us: link: response command 0x04 tag 0x04 answers no request of the client, ignored
+   464.526 us: link: response command 0x01 tag 0x05 answers no request of the client, ignored
+ERROR   1004.670 us: link: 6 requests of the client unanswered or unfinished at the end, 0 bytes left in the bridge
+```
+
+Each passing check was also seen to fail once on a bad input, as listed
+in the following table.
+
+| Check | Bad input | Seen |
+|---|---|---|
+| test-host-bringup | `--sensor tests/cases/host/sensor_absent.txt` | exit 1, `step 'sensor setup' failed ... NACK` |
+| test-host-trace-top | `--ring-words 65504` | `ring 0x00600000 to 0x00640000 (65536 words), the build's ring is ... (65504 words)` |
+| test-host-trace-top | one pixel flipped in a copy of the decoded words | found on every run |
+| test-host-writes | `+perturb=link_write` | caught on every run |
+| test-host-gap-below | `--request-gap 12582` | `REQUEST_GAP 12583, the build's limit is 12582` |
+| test-host-receive | `+link_udp_drop=150` without telling the case | exit 1 of the receiver, 1 packet lost |
+| test-host-receive-drops | drops named to the case but not made | `0 drop lines in the simulation log, 4 asked for`, receiver exit 0 |
+| test-host-errors | `--absent 0x10`, where a model answers | `i2c-read --device: exit 0, 1 expected` |
+| tb_top_host_gap | host port without the gap limit, and with it 16 cycles long | both runs failed |
+| tb_top_register_map | `+perturb=build_registers` | `TRACE_RING_END (0x002c) reads 6553600 (0x00640000), expected 6553604` |
+| test-ftdi-transport | transport copies with a latency timer of 16 ms, and without the idle sleep | `set_latency_timer (16,)`, `2388 read_data calls in 50 ms` |
+
+### 15.6 Not covered
+
+The link scenario has no plusarg that stops a pixel clock or RXC, so no
+domain answered "timeout" to the package, and the domain without an answer
+was core held in reset through SYS_RESET. No trace capture with WRAPPED set
+was read back over the link, and the trace compare covers the pixel stream
+only. The gap scenario keeps 8 cycles from the limit on either side, and
+the rule that a pause of the FPGA's own (a full request buffer, a response
+held by TXE#) never counts was not exercised. The bridge transport has not
+run on an FT232H. Its calls were bound to the signatures of pyftdi 0.57.2's
+`Ftdi`, and the FPGA top itself was not elaborated for its register values,
+which only the full tb_top build shows.
