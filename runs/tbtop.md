@@ -1189,8 +1189,8 @@ f4409f5, so it took the first four bytes of the status request as the cut
 write's value, waited for an answer to it and matched no later response, as
 the following lines of the simulation log show. Since 446e717 the decoder
 drops a partial request whose next byte comes later than REQUEST_GAP_CYCLES
-after the one before, and the case passes (8.0 s on c6956d4 with this
-section's tests).
+after the one before, and the case passes on d366a19 with the other
+cases of this section (12 of 12).
 
 ```
    463.276 us: link: response command 0x04 tag 0x04 answers no request of the client, ignored
