@@ -119,11 +119,11 @@ test-host-receive-drops:
 # Errors reported by name
 # ---------------------------------------------------------------------------
 
-# An I2C address without a device and a domain held in reset. The link
-# scenario has no plusarg that stops a clock, so "timeout" is not reached.
+# An I2C address without a device, a domain held in reset, and the right
+# pixel domain without clock from 1.5 ms on
 test-host-errors:
 	$(call tbtop_lock,small)
-	@$(call hosttests_run,errors,300,,)
+	@$(call hosttests_run,errors,300,+link_pclk_r_stop_us=1500,--stop-us 1500)
 
 # ---------------------------------------------------------------------------
 # Bridge transport

@@ -144,6 +144,8 @@ Plusarg                 Meaning
                         that are not sent, each printed as a ``link: dropped datagram``
                         line. An index that the run never reaches is an error.
 +link_stall=P           percent of clk_usb cycles with RXF# and TXE# held high
++link_pclk_r_stop_us=T  the right PCLK stops at T us of simulated time for the rest of
+                        the run, so that the client meets a domain without clock
 +limit_us=N             simulated time limit, as for the other scenarios
 ======================  ==================================================================
 

@@ -640,6 +640,16 @@ def case_errors(session):
           "the other domains are not reported ok")
     session.hussar("write", "usb.SYS_RESET", 0)
     session.wait_periods(4)
+    output = session.hussar("domains", "core")
+    check(re.search(r"^core: ok$", output, re.MULTILINE), "core is not ok after its release")
+
+    # A domain without clock, the right PCLK stopped by the testbench
+    if args.stop_us:
+        session.wait_periods(max(0, int(args.stop_us * 1e-6 / session.period_s) + 2))
+        output = session.hussar("domains", "pix_r", "sys", expect=1)
+        check(re.search(r"^pix_r: timeout, .*BUS_CLEAN", output, re.MULTILINE),
+              "the domain without clock is not named as timed out with BUS_CLEAN")
+        check(re.search(r"^sys: ok$", output, re.MULTILINE), "sys is not reported ok beside it")
     output = session.hussar("domains", "core", final=True)
     check("the testbench counted 0 errors" in output, "the testbench error count is not 0")
 
@@ -679,6 +689,7 @@ def main():
     parser.add_argument("--thresholds", type=lambda text: int(text, 0), default=0x0305)
     parser.add_argument("--absent", type=lambda text: int(text, 0), default=0x50, help="I2C address without device")
     parser.add_argument("--absent-file", default="tests/cases/host/sensor_absent.txt")
+    parser.add_argument("--stop-us", type=int, default=0, help="time of +link_pclk_r_stop_us, 0 for none")
     parser.add_argument("--scenes", default="", help="scene folders of +scenes, comma-separated")
     parser.add_argument("--model", help="hussar_model tool")
     parser.add_argument("--sim-log", help="log of the simulation, for its drop lines")

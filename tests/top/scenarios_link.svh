@@ -111,6 +111,14 @@ task automatic link_exchange(output int code);
         link_apply(kind, argument);
 endtask
 
+// The right PCLK stops for the rest of the run, so that the client meets a
+// domain without clock
+task automatic link_pclk_r_stop(input int stop_us);
+    #(longint'(stop_us) * 1000000);
+    u_clk_pix_r.running = 1'b0;
+    tb_note(longint'($time), "link: right PCLK stopped for the rest of the run");
+endtask
+
 // ---------------------------------------------------------------------------
 // Scenario
 // ---------------------------------------------------------------------------
@@ -119,7 +127,7 @@ endtask
 // bridge. After its end message, or a closed connection, the requests
 // already sent are answered and the usual final checks run.
 task automatic run_link();
-    int     code, stall, waited;
+    int     code, stall, waited, stop_us;
     longint moved;
 
     if (tb_link_open() == 0) begin
@@ -131,6 +139,10 @@ task automatic run_link();
         u_usb.stall_tx = stall;
     end
     bring_up();
+    if ($value$plusargs("link_pclk_r_stop_us=%d", stop_us))
+        fork
+            link_pclk_r_stop(stop_us);
+        join_none
     while (!u_usb.idle())
         @(posedge clk_usb);
     if (tb_link_accept(longint'($time), FRAME_PS, TRIGGER_PERIOD, latency_limit,

@@ -1062,7 +1062,7 @@ machine load of 6 to 10.
 | tb_top_register_map | VERSION, ring bounds and REQUEST_GAP against the build | pass | 11.2 s | 2,319 us |
 | test-host-receive | `receive` on the forwarded datagrams, 12 periods | pass | 15.9 s | 3,064 us |
 | test-host-receive-drops | the same with datagrams 150, 333, 392, 520 and 700 dropped | pass, exit 1 | 18.5 s | 3,064 us |
-| test-host-errors | I2C address 0x50 without a device, core held in reset | pass | 10.1 s | 1,989 us |
+| test-host-errors | I2C address 0x50 without a device, core held in reset (and, since the PCLK plusarg, the right pixel domain without clock) | pass | 10.1 s | 1,989 us |
 | test-ftdi-transport | `FtdiTransport` against a stand-in for pyftdi's `Ftdi` | pass, 36 checks | 2.8 s | none |
 
 Together the new cases take about 190 s of one core, and the longest, the
@@ -1217,9 +1217,13 @@ in the following table.
 
 ### 15.6 Not covered
 
-The link scenario has no plusarg that stops a pixel clock or RXC, so no
-domain answered "timeout" to the package, and the domain without an answer
-was core held in reset through SYS_RESET. No trace capture with WRAPPED set
+At the commit of these tests the link scenario had no plusarg that stops
+a clock, so the domain without an answer was core held in reset through
+SYS_RESET. The plusarg +link_pclk_r_stop_us was added after them, and
+test-host-errors now also stops the right PCLK at 1.5 ms and checks that
+the domain check names pix_r as timed out with BUS_CLEAN (0x7F) and sys as
+ok; without the plusarg the same case fails (`domains pix_r: exit 0, 1
+expected`). RXC is never stopped on the link. No trace capture with WRAPPED set
 was read back over the link, and the trace compare covers the pixel stream
 only. The gap scenario keeps 8 cycles from the limit on either side, and
 the rule that a pause of the FPGA's own (a full request buffer, a response
