@@ -407,16 +407,14 @@ trace commands and compared with the model, host writes of the addresses,
 THRESHOLDS and a clk_sys reset run with the frames compared, a write cut
 after its sixth byte is sent with a pause below and above REQUEST_GAP, the
 live receiver reads the forwarded datagrams with and without planted drops,
-and a sensor address that NACKs and a domain held in reset are reported by
-name. ``make check-registers`` runs in CI. ``make full`` runs the bring-up
+and a sensor address that NACKs, a domain held in reset and a pixel domain
+whose clock the testbench stops are reported by name. ``make check-registers`` runs in CI. ``make full`` runs the bring-up
 and a trace capture through the link at 1280x800 with the product's trigger
 period.
 
 The commands read, i2c-write, mdio-read, mdio-write, a standalone phy-setup
 and ``reset usb`` ran once against the link by hand, outside the tests, as
-did a readback with WRAPPED set. No test stops a clock during a link run, so
-the "timeout" answer of a domain without clock is reported by the same code
-path as "in reset" but was not seen on the link.
+did a readback with WRAPPED set.
 
 The pyftdi path has not run on a bridge, because no FT232H has been
 connected. Its calls and its read timeout were checked only against a
