@@ -63,7 +63,7 @@ FULL_FIRST  := full-pnr netlist-full full-top-trace tbtop-coverage full-top full
                full-loss-cable-blank full-loss-trigger-skip
 FULL_LIMITS := full-pnr=14400 netlist-full=14700 test-reader-full=7200 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200 \
                full-loss-pclk-mid=5400 full-loss-cable-mid=5400 full-loss-cable-blank=5400 full-loss-trigger-skip=5400 \
-               full-receiver=7200
+               full-receiver=7200 full-host-bringup=5400 full-host-trace=5400 full-register-map=5400
 FULL_JOBS   ?= 8
 
 full:

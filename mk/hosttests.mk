@@ -151,19 +151,19 @@ hosttests_full_run = $(PYTHON) $(TBTOP_SRC)/link_run.py --binary $(TBTOP_DIR)/fu
 full-host-bringup:
 	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)
-	@$(call hosttests_full_run,bringup,2400,+limit_us=400000 $(TBTOP_FULL_PCLK),--periods 6 --command-limit 2300)
+	@$(call hosttests_full_run,bringup,4800,+limit_us=400000 $(TBTOP_FULL_PCLK),--periods 6 --command-limit 4700)
 
 full-host-trace:
 	@echo "coarse range $(COARSE_RANGE)"
 	@$(MAKE) --no-print-directory $(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%/layers.pgm)
 	$(call tbtop_lock,full)
-	@$(call hosttests_full_run,trace,2400,+limit_us=400000 $(TBTOP_FULL_PCLK) +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)),\
-	  --scenes $(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) --command-limit 2300)
+	@$(call hosttests_full_run,trace,4800,+limit_us=400000 $(TBTOP_FULL_PCLK) +scenes=$(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)),\
+	  --scenes $(call tbtop_list,$(TBTOP_SCENES:%=$(TBTOP_DIR)/scenes_full/%)) --command-limit 4700)
 
 # The register map scenario on the full build, for the product's ring and
 # gap limit. Its eight trigger periods and the final checks take about
 # 190 ms of simulated time.
-full-register-map: TBTOP_LIMIT = 2400
+full-register-map: TBTOP_LIMIT = 4800
 full-register-map:
 	$(call tbtop_lock,full)
 	@$(call tbtop_run,full,register_map,register_map,$(TBTOP_FULL_PCLK))

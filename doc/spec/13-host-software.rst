@@ -408,9 +408,9 @@ THRESHOLDS and a clk_sys reset run with the frames compared, a write cut
 after its sixth byte is sent with a pause below and above REQUEST_GAP, the
 live receiver reads the forwarded datagrams with and without planted drops,
 and a sensor address that NACKs, a domain held in reset and a pixel domain
-whose clock the testbench stops are reported by name. ``make check-registers`` runs in CI. ``make full`` runs the bring-up
-and a trace capture through the link at 1280x800 with the product's trigger
-period.
+whose clock the testbench stops are reported by name. ``make
+check-registers`` runs in CI. ``make full`` runs the bring-up and a trace
+capture through the link at 1280x800 with the product's trigger period.
 
 The commands read, i2c-write, mdio-read, mdio-write, a standalone phy-setup
 and ``reset usb`` ran once against the link by hand, outside the tests, as
