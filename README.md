@@ -17,7 +17,7 @@ synthesis pass that turns gated and divided clocks into clock enables.
 |---|---|
 | doc/specification.rst | algorithm, row schedule, clocks and resets, units, verification, lab host software |
 | doc/interface.rst | pins and banks, SDRAM port, registers, host protocol, packets, interface timing budgets |
-| doc/design_review.rst | review findings on the plan, on the algorithm change and on the peripheral units, with their tests |
+| doc/design_review.rst | review findings on the plan, on the algorithm change, on the peripheral units, on the lab host software plan and on release 2.0, with their tests |
 | doc/handoff.rst | for the board and lab: build, files, programming, pins, clocks and resets, bring-up; for the chip team: RTL file list, cells, clocks, resets, crossings |
 | doc/user_guide.rst | for the lab: installing the host software, the bridge's EEPROM and driver, every command with an example, sensor setting files, the bring-up with the commands |
 | runs/ | one record per run that decided something |
@@ -38,14 +38,16 @@ synthesis pass that turns gated and divided clocks into clock enables.
 | syn, scripts | synthesis flow, clock conversion and checks, constraint check, fault planting |
 | tests | testbenches, device models (SDRAM, sensor I2C, PHY, RGMII source, FPGA cells), scene parameters, fault table, known misses |
 | formal | Murphi models of the slot table |
-| host | command-line reader of the UDP stream (pcap) and of the trace readback (Python, NumPy) |
+| host | lab host package `hussar` (Python, NumPy, pyftdi): transports for the FT232H bridge and the testbench link, protocol client, register map generated from the interface document, device operations, bring-up, command line, pcap and trace reader, live UDP receiver |
 
 ## Build and test
 
 The tools are those of the `chip` machine image: Yosys 0.69 with read_slang,
 nextpnr-ecp5 0.11 and ecppack, Verilator 5.046, Icarus Verilog 13, g++ 12 and
-Python 3 with NumPy. `.ci/run` installs the Debian and Python packages that
-are missing on a fresh machine and checks that the tools are present.
+Python 3 with NumPy and pyftdi. `.ci/run` installs the Debian and Python
+packages that are missing on a fresh machine and checks that the tools are
+present. The host package installs with `pip install ./host` and runs as
+`hussar` or `python3 -m hussar` (doc/user_guide.rst).
 
 Test command (CI):
 
@@ -57,7 +59,7 @@ Test command (CI):
 | `make test` | unit tests, testbenches against the model, planted faults |
 | `make synth` | unit and whole-design synthesis, packing, clock check |
 | `make model` | Murphi models of the slot table (rumur, outside CI) |
-| `make full` | full-size runs at the coarse range `COARSE_RANGE` (70 by default): accuracy at 64 and 70, core on every scene, full-length top level with and without the trace, the host reader on a full-size capture, line coverage, netlist smoke test, the full-size netlist of place and route through one frame pair, out-of-context timing, place and route of four seeds with the crossing check |
+| `make full` | full-size runs at the coarse range `COARSE_RANGE` (70 by default): accuracy at 64 and 70, core on every scene at 70 and at 64, full-length top level with and without the trace, sensor loss and a dropped frame at the product's limits, the host package's bring-up and a trace capture through the testbench link, the register map of the product build, the host reader on a full-size capture and the live receiver at 491.5 Mb/s, line coverage, netlist smoke test, the full-size netlist of place and route through one frame pair, out-of-context timing, place and route of four seeds with the crossing check |
 | `make ooc UNIT=<module> FREQ=<MHz>` | one unit out of context |
 
 The coarse range of the build is the make variable `COARSE_RANGE`, N = 70 by
@@ -74,6 +76,27 @@ The product is built at full size: 1280x800, 70 coarse disparities (0 to
 both eyes and both references, the trace unit, the sensor I2C master, the
 MDIO master and the RGMII receive path with ARP. Each figure names the run
 record in `runs/` and the commit of the sources it was made from.
+
+### Design 3.0
+
+Design 3.0 (VERSION 0x00040300, map revision 4) adds the lab host software
+and its link to the top-level testbench, the host port's request gap limit
+and the registers of the trace ring's bounds, full-size runs of sensor loss
+at the product's limits, the N = 64 core in simulation, and the timing work
+on clk_tx, clk_rx, clk_usb and the I2C master. `make full` of d39b06c on a
+clean clone (run 27) has been started and has no figures yet, so the table
+under Met still gives release 2.0, and the following table gives the
+figures of design 3.0 that runs of its parts have measured, each with its
+commit.
+
+| Target | Figure | Run, commit |
+|---|---|---|
+| every clock met on four seeds, crossing check passing | run 26 (make full-pnr before the host port and status changes were merged): clk_tx 177.6, 180.1, 190.0, 176.0 MHz and clk_usb 106.7, 113.5, 116.4, 96.2, a third above 125 and 60 MHz on every seed; clk_sys 142.2, 148.3, 148.8, 147.2; clk_rx 141.9, 174.0, 150.5, 172.1; clk_core 85.6 and more; 118 crossings, 0 failures; 66,133 LUTs | runs/full-pnr.md runs 25 and 26, c88aaeb and c6956d4 |
+| a lost sensor clock or cable flagged within one frame time at the product's limits, capture resumed, a dropped frame dropping its pair | PCLK stopped mid-frame flagged after 62.8 us, cable pulled mid-frame 72.0 us, cable pulled in blanking 12,160.8 us (12,001.1 us after its trigger), a skipped trigger 12,001.1 us, each against 16,666.7 us; status packets on every trigger, no domain reset, clk_core running, the lost pairs missing by trigger count, 3,072,000 words equal to the model in each run | full-loss-* at 1280x800, runs/tbtop.md section 14, 816daf7 |
+| the host package against the RTL subsystem | bring-up end to end, a wrong range refused at identification, a trace capture across the ring's top equal to the model, host writes of addresses, thresholds and a clk_sys reset with the frames compared, a write cut after six bytes below and above the gap limit, the live receiver with planted drops, a NACK, a domain in reset and one without clock named; 12 CI targets; the bring-up at 1280x800 compared 4,096,000 words | runs/tbtop.md section 15, d366a19 and e505d2d |
+| live receiver at the full rate | 300 frames of 1280x800 at 491.6 Mb/s on loopback, every frame equal to the model, no loss; drops planted and each reported | full-receiver, runs/receiver.md, bbca671 |
+| N = 64 in simulation | the 384x48 core at 64, random and edges, in CI; every scene at 1280x800 and 64 | test-core-wide64-*, full-core-scenes-64, runs/verif-core.md, 8f88496 |
+| CI | 154 checks passed, none failed, on c6956d4 (not a clean clone) | make ci |
 
 ### Met
 
@@ -122,7 +145,8 @@ the release and is kept in the same records.
 
 | Target | State | Reason, run |
 |---|---|---|
-| margin of a third on each clock in the whole design | the units keep a third out of context, and the whole device takes part of it back: clk_sys 13.4% to 19.8% above 125 MHz on the four seeds of run 23, clk_tx 9.4% on seed 1 (136.8 MHz), where the worst clk_tx paths are the MAC's status hand-off into the framer (7 LUTs, 7.31 ns) and the fan-out of the clk_tx reset synchronizer (1 LUT, up to 6.86 ns) | runs/full-pnr.md run 23 |
+| margin of a third on each clock in the whole design | after two passes on the worst paths (runs 25 and 26), clk_tx and clk_usb keep a third on every seed, but clk_sys keeps 13.8% to 19.0% above 125 MHz and clk_rx 13.5% on seed 1 (141.9 MHz). clk_sys is limited by the capture FIFO's block RAM outputs, the SDRAM DQ resets and a 33-carry path, clk_rx by the receive frame-start decode (5 LUTs, 7.05 ns). In run 23 clk_tx kept 9.4% | runs/full-pnr.md runs 23, 25 and 26 |
+| release 3.0 | `make full` of d39b06c on a clean clone (run 27) started, no figures yet | run 27 |
 
 ### Logic by unit
 
@@ -187,12 +211,23 @@ in run 22, on a netlist that differs only in the sys register file.
   still be far (11 tiles on seed 3 of runs 23 and 24, arriving in 1.85 ns),
   the run stops when no site lies within 20 tiles, and distance counts the
   larger of the x and y offsets, so that register moves nine tiles sideways
-  for one tile nearer. The fan-out of the clk_tx reset synchronizer is
-  among the worst clk_tx paths (1 LUT, up to 7.00 ns in run 24).
-- The worst clk_sys path of seed 3 of run 23 (7.05 ns) runs from the
-  I2C_TIMING fields through the I2C master's clamp and subtraction into its
-  phase load registers. The fields change only between commands, but the
-  path is timed as a single cycle and was left as it is.
+  for one tile nearer.
+- The trace ring's base address is a constant of the trace writer and a
+  second constant of the host package for TRACE_RING_BASE. Both give
+  0x00600000; nothing but the testbench's register check ties them.
+- The host package's bridge transport has never run on an FT232H. It is
+  tested only against a fake device object with pyftdi's signatures, and
+  the EEPROM setting of the user guide was not tried.
+- The host port counts the request gap also during the four clk_usb cycles
+  in which the bridge fetches a byte, so its exact limit is
+  REQUEST_GAP_CYCLES - 3 on an idle port. The gap scenario checks 8 cycles
+  on either side, and no test pauses the FPGA itself inside a request.
+- The live receiver kept up at 491.5 Mb/s on loopback, with less than 1.5
+  times headroom on a loaded machine (runs/receiver.md). The kernel granted
+  8 MiB of the 64 MiB receive buffer that it asks for.
+- The link harness decodes the client's requests by the time they reach the
+  bridge model, so a request cut by a gap is dropped by the harness only
+  when no bytes queue before it in the bridge.
 - With the controller's shortest host reset (one clk_osc cycle of 40 ns)
   the register bus testbench no longer produced a request raised across a
   target's release, so it adds a short target reset of its own beside the

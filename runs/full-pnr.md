@@ -413,8 +413,8 @@ x 95, y 4, which a count of x plus y would not do.
 
 ## Run 25: clk_tx Reset Leaves and Registered Queue Pop
 
-Run 25 is `make full-pnr` on the working tree of the clk_tx change (commit
-to be filled in), N = 70. The netlist holds 66,018 LUTs, 41,355 flip-flops
+Run 25 is `make full-pnr` on the working tree of the clk_tx change, which
+landed as commit c88aaeb, N = 70. The netlist holds 66,018 LUTs, 41,355 flip-flops
 and 126 block RAMs, 3 LUTs and 9 flip-flops more than run 23 (eight reset
 leaves and the pop register). Apart from this change the design is that of
 run 23 and the reset placement script that of run 24.
@@ -532,7 +532,9 @@ kind of fan-out (6.77 and 6.61 ns on seeds 1 and 4 of run 23, 6.32 ns on seed
 
 ## Run 26: Register Target Fields, MAC Start, clk_rx Reset Leaves and Block Read Stage
 
-Run 26 is `make full-pnr` on the working tree of this change, N = 70. The
+Run 26 is `make full-pnr` on the working tree of this change, which landed
+as commit c6956d4 on top of the host port, status snapshot and I2C changes
+that run 26 did not yet hold, N = 70. The
 netlist holds 66,133 LUTs, 41,558 flip-flops and 126 block RAMs, 115 LUTs and
 203 flip-flops more than run 25, most of them the registered empty flag and
 its pointer one ahead in each of the five asynchronous FIFOs and the output
