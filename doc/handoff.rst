@@ -170,6 +170,10 @@ sensors, and board_status stays low until all of them have run.
 
 The board is brought up over the USB bridge with the host protocol of
 section 4 of the interface document and the registers of its section 3.
+The lab host software runs the whole sequence with ``hussar bring-up`` and
+each step with a command of its own (user guide, sections 3 and 5). The
+frames below are the reference for those commands and for a host without
+the package.
 Multi-byte fields are little-endian, and the tag is any byte that the host
 chooses. The frames used in the steps below are shown in the following
 table in hexadecimal, for address A, value V, SDRAM byte address B, word
