@@ -96,7 +96,7 @@ commit.
 | the host package against the RTL subsystem | bring-up end to end, a wrong range refused at identification, a trace capture across the ring's top equal to the model, host writes of addresses, thresholds and a clk_sys reset with the frames compared, a write cut after six bytes below and above the gap limit, the live receiver with planted drops, a NACK, a domain in reset and one without clock named; 12 CI targets; the bring-up at 1280x800 compared 4,096,000 words | runs/tbtop.md section 15, d366a19 and e505d2d |
 | live receiver at the full rate | 300 frames of 1280x800 at 491.6 Mb/s on loopback, every frame equal to the model, no loss; drops planted and each reported | full-receiver, runs/receiver.md, bbca671 |
 | N = 64 in simulation | the 384x48 core at 64, random and edges, in CI; every scene at 1280x800 and 64 | test-core-wide64-*, full-core-scenes-64, runs/verif-core.md, 8f88496 |
-| CI | 154 checks passed, none failed, on c6956d4 (not a clean clone) | make ci |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 165 checks passed, none failed, in 21 min 48 s beside the eight jobs of run 27; the longest are the planted faults (1,026 s), whole-design synthesis (701 s) and tb_top_checks (675 s) | .ci/run, d39b06c |
 
 ### Met
 
