@@ -72,6 +72,7 @@ module slot_table
     //   qualify[s]   slot s qualifies under the selection rule
     //   last_next    last + 1
     //   next[s]      count[s][0] + 1
+    //   quad[s]      count[s][0][31:2] + 1
     logic [2:0]  same;
     logic [2:0]  newer [3];
     logic [2:0]  succ [3];
@@ -79,6 +80,7 @@ module slot_table
     logic [2:0]  qualify;
     logic [31:0] last_next;
     logic [31:0] next [3];
+    logic [29:0] quad [3];
 
     // Whether the count is less than four past last, registered in every
     // cycle both for last as it is and for the last that a select in the
@@ -203,11 +205,13 @@ module slot_table
     logic [1:0]  best_slot;
     logic [31:0] best_count;
     logic [31:0] best_next;
+    logic [29:0] best_quad;
     logic [1:0]  skipped;
 
     always_comb begin
         best_count = '0;
         best_next  = '0;
+        best_quad  = '0;
         for (int s = 0; s < 3; s++) begin
             best[s] = qualify[s];
             for (int t = 0; t < 3; t++)
@@ -218,6 +222,7 @@ module slot_table
         for (int s = 0; s < 3; s++) begin
             best_count = best_count | ({32{best[s]}} & count[s][0]);
             best_next  = best_next  | ({32{best[s]}} & next[s]);
+            best_quad  = best_quad  | ({30{best[s]}} & quad[s]);
         end
         best_slot = best[0] ? 2'd0 : best[1] ? 2'd1 : 2'd2;
         skipped   = 2'(qualify[0]) + 2'(qualify[1]) + 2'(qualify[2]) - 2'(|qualify);
@@ -244,6 +249,8 @@ module slot_table
     logic [2:0]  best_q;
     logic [31:0] best_count_q;
     logic [31:0] best_next_q;
+    logic [29:0] best_quad_q;
+    logic [29:0] writer_quad_q;
     logic [1:0]  skipped_q;
     logic [9:0]  line_q;
     logic        entry_write_q [3][2];
@@ -295,6 +302,7 @@ module slot_table
         writer_eye_q   <= eye;
         writer_count_q <= writer_count[eye];
         writer_next_q  <= writer_next[eye];
+        writer_quad_q  <= writer_count[eye][31:2] + 30'd1;
         near_q         <= near[eye];
         guarded_q      <= take_writer && near[eye] &&
                           (writer_op[eye] == OP_START || writer_op[eye] == OP_GUARD);
@@ -307,6 +315,7 @@ module slot_table
         best_q         <= best_slot == 2'd0 ? 3'b001 : best_slot == 2'd1 ? 3'b010 : 3'b100;
         best_count_q   <= best_count;
         best_next_q    <= best_next;
+        best_quad_q    <= best_quad;
         skipped_q      <= skipped;
         line_q         <= reader_line;
     end
@@ -401,7 +410,11 @@ module slot_table
         staged_succ_out    <= differ_stage_next == '0;
         staged_succ_in     <= differ_stage_prior == '0;
         current_near       <= trigger_count - last < 32'd4;
-        staged_near        <= trigger_count - best_count_q < 32'd4;
+        // trigger_count - best_count_q < 4 without a subtraction: bits 31:2
+        // are equal, or one apart when bits 1:0 borrow
+        staged_near        <= trigger_count[1:0] >= best_count_q[1:0] ?
+                              trigger_count[31:2] == best_count_q[31:2] :
+                              trigger_count[31:2] == best_quad_q;
         fresh_last         <= {differ_last[0] != '0, differ_last[1] != '0, sign_of(own, last)};
         fresh_best         <= {differ_best[0] != '0, differ_best[1] != '0, sign_of(own, best_count_q)};
         selected           <= select_q;
@@ -465,6 +478,7 @@ module slot_table
                 newer[s] <= '0;
                 succ[s]  <= '0;
                 next[s]  <= 32'd1;
+                quad[s]  <= 30'd1;
             end
             same          <= '1;
             fresh         <= '0;
@@ -489,6 +503,7 @@ module slot_table
                 if (count_write_q[s][0]) begin
                     count[s][0] <= writer_count_q;
                     next[s]     <= writer_next_q;
+                    quad[s]     <= writer_quad_q;
                     for (int t = 0; t < 3; t++)
                         if (t != s) begin
                             newer[s][t] <= differ[t] && !sign_up[t];

@@ -203,3 +203,37 @@ No intake path is the critical path on any seed. The whole design has not
 been placed and routed with this change, so the loop of run 6 is removed
 in the netlist but not yet timed in the full device. The paths into `held`
 from the intake and writer states are still five LUTs deep.
+
+## Slot Table Age Comparison
+
+In run 27 (`make full` on a clean clone of d39b06c) ooc-bridge failed on
+seed 1 with clk_sys at 165.18 MHz against 166.67 MHz. The critical path ran
+from `best_count_q` through the 32-bit subtraction and compare of
+`staged_near` (`trigger_count - best_count_q < 4`, slot_table.sv), 6.05 ns.
+The unit had kept only 0.9% above the target on that seed in run 23, and
+the registered empty flag of the crossing FIFOs (c6956d4) moved its
+placement.
+
+    ERROR: Max frequency for clock   'clk_sys': 165.18 MHz (FAIL at 166.67 MHz)
+
+The comparison now needs no subtraction. The difference is below four when
+bits 31:2 of the two counts are equal and bits 1:0 do not borrow, or when
+bits 31:2 of the trigger count are one more than those of the slot's count
+and they do. Each slot keeps `quad[s]`, bits 31:2 of its count plus one,
+written with the count from the writer's count as `next[s]` is, and the
+select merges it as it merges the count. A first version that added one to
+the merged `best_count` put the increment behind the select and fell to
+156.4 MHz. The identity was proved over all 2^64 inputs with the SAT solver
+of Yosys (`sat -prove`), and the same proof without the borrow term fails.
+It is not part of CI.
+
+| Seed | clk_sys, run 27 | clk_sys, after |
+|---|---|---|
+| 1 | 165.2 (missed) | 172.1 |
+| 2 | not run | 179.5 |
+| 3 | not run | 174.7 |
+| 4 | not run | 183.8 |
+
+test-slot-table (29 of 29), model-slot-planted, lint-bridge and the
+tb_top scenarios main, drops, trigger_retire, last_aging, guard_drop and
+count_wrap pass. The whole design has not been routed with this change.
