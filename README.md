@@ -84,16 +84,19 @@ and its link to the top-level testbench, the host port's request gap limit
 and the registers of the trace ring's bounds, full-size runs of sensor loss
 at the product's limits, the N = 64 core in simulation, and the timing work
 on clk_tx, clk_rx, clk_usb and the I2C master. `make full` of d39b06c on a
-clean clone (run 27) has been started and has no figures yet, so the table
-under Met still gives release 2.0, and the following table gives the
-figures of design 3.0 that runs of its parts have measured, each with its
-commit.
+clean clone (run 27) passed 33 of its 34 runs. ooc-bridge missed clk_sys by
+1.5 MHz (165.2 against 166.7 MHz) on the slot table's age comparison, which
+3b22d0a replaces (174.7 to 183.8 MHz out of context on four seeds), so
+release 3.0 waits for a run of `make full` on a commit that holds the fix.
+The table under Met still gives release 2.0, and the following table gives
+the figures of design 3.0, each with its run and commit.
 
 | Target | Figure | Run, commit |
 |---|---|---|
-| every clock met on four seeds, crossing check passing | run 26 (make full-pnr before the host port and status changes were merged): clk_tx 177.6, 180.1, 190.0, 176.0 MHz and clk_usb 106.7, 113.5, 116.4, 96.2, a third above 125 and 60 MHz on every seed; clk_sys 142.2, 148.3, 148.8, 147.2; clk_rx 141.9, 174.0, 150.5, 172.1; clk_core 85.6 and more; 118 crossings, 0 failures; 66,133 LUTs | runs/full-pnr.md runs 25 and 26, c88aaeb and c6956d4 |
-| a lost sensor clock or cable flagged within one frame time at the product's limits, capture resumed, a dropped frame dropping its pair | PCLK stopped mid-frame flagged after 62.8 us, cable pulled mid-frame 72.0 us, cable pulled in blanking 12,160.8 us (12,001.1 us after its trigger), a skipped trigger 12,001.1 us, each against 16,666.7 us; status packets on every trigger, no domain reset, clk_core running, the lost pairs missing by trigger count, 3,072,000 words equal to the model in each run | full-loss-* at 1280x800, runs/tbtop.md section 14, 816daf7 |
-| the host package against the RTL subsystem | bring-up end to end, a wrong range refused at identification, a trace capture across the ring's top equal to the model, host writes of addresses, thresholds and a clk_sys reset with the frames compared, a write cut after six bytes below and above the gap limit, the live receiver with planted drops, a NACK, a domain in reset and one without clock named; 12 CI targets; the bring-up at 1280x800 compared 4,096,000 words | runs/tbtop.md section 15, d366a19 and e505d2d |
+| every clock met on four seeds, crossing check passing | run 27: all four seeds met with no hold violation, clk_sys 153.9, 167.2, 147.2, 146.0 MHz; clk_tx 156.4, 173.3, 187.7, 179.9; clk_rx 173.0, 157.6, 198.7, 181.6; clk_usb 109.8, 104.1, 104.4, 115.6; clk_core 93.8 to 94.2; 118 crossings, 0 failures, reset synchronizers reached in 0.66 to 1.13 ns; 66,089 LUTs, 126 block RAMs | runs/full-pnr.md run 27, d39b06c |
+| full-length top level with and without the trace at N = 70 | 5 frames at 30.00 frames a second, 5,120,000 words equal to the model, 491.5 Mb/s of payload, SDRAM efficiency 78.9%; with the trace all clients 233.9 MB/s (66.8%) | full-top, full-top-trace, run 27, d39b06c |
+| a lost sensor clock or cable flagged within one frame time at the product's limits, capture resumed, a dropped frame dropping its pair | PCLK stopped mid-frame flagged after 62.8 us, cable pulled mid-frame 72.0 us, cable pulled in blanking 12,160.8 us (12,001.1 us after its trigger), a skipped trigger 12,001.1 us, each against 16,666.7 us; status packets on every trigger, no domain reset, clk_core running, the lost pairs missing by trigger count, 3,072,000 words equal to the model in each run | full-loss-* at 1280x800, runs/tbtop.md section 14, 816daf7; passed again in run 27 on d39b06c |
+| the host package against the RTL subsystem | bring-up end to end, a wrong range refused at identification, a trace capture across the ring's top equal to the model, host writes of addresses, thresholds and a clk_sys reset with the frames compared, a write cut after six bytes below and above the gap limit, the live receiver with planted drops, a NACK, a domain in reset and one without clock named; 12 CI targets; the bring-up at 1280x800 compared 4,096,000 words, the trace capture and the product's register map at 1280x800 passed | runs/tbtop.md section 15, d366a19 and e505d2d; full-host-* and full-register-map in run 27, d39b06c |
 | live receiver at the full rate | 300 frames of 1280x800 at 491.6 Mb/s on loopback, every frame equal to the model, no loss; drops planted and each reported | full-receiver, runs/receiver.md, bbca671 |
 | N = 64 in simulation | the 384x48 core at 64, random and edges, in CI; every scene at 1280x800 and 64 | test-core-wide64-*, full-core-scenes-64, runs/verif-core.md, 8f88496 |
 | CI on a clean checkout with an empty HOME, within about twenty minutes | 165 checks passed, none failed, in 21 min 48 s beside the eight jobs of run 27; the longest are the planted faults (1,026 s), whole-design synthesis (701 s) and tb_top_checks (675 s) | .ci/run, d39b06c |
@@ -145,8 +148,8 @@ the release and is kept in the same records.
 
 | Target | State | Reason, run |
 |---|---|---|
-| margin of a third on each clock in the whole design | after two passes on the worst paths (runs 25 and 26), clk_tx and clk_usb keep a third on every seed, but clk_sys keeps 13.8% to 19.0% above 125 MHz and clk_rx 13.5% on seed 1 (141.9 MHz). clk_sys is limited by the capture FIFO's block RAM outputs, the SDRAM DQ resets and a 33-carry path, clk_rx by the receive frame-start decode (5 LUTs, 7.05 ns). In run 23 clk_tx kept 9.4% | runs/full-pnr.md runs 23, 25 and 26 |
-| release 3.0 | `make full` of d39b06c on a clean clone (run 27) started, no figures yet | run 27 |
+| margin of a third on each clock in the whole design | after two passes on the worst paths (runs 25 and 26), clk_usb keeps a third on every seed of run 27, clk_tx on three (25.1% on seed 1, 156.4 MHz), clk_sys on one (16.8% to 33.8%), clk_rx on three (26.1% on seed 2). In run 26 clk_sys was limited by the capture FIFO's block RAM outputs, the SDRAM DQ resets and a 33-carry path, clk_rx by the receive frame-start decode (5 LUTs, 7.05 ns). In run 23 clk_tx kept 9.4% | runs/full-pnr.md runs 23, 25, 26 and 27 |
+| release 3.0 | run 27 (`make full` of d39b06c on a clean clone) failed ooc-bridge (clk_sys 165.2 against 166.7 MHz out of context); fixed in 3b22d0a, release run not yet repeated | runs/full-pnr.md run 27, runs/ooc-bridge.md |
 
 ### Logic by unit
 

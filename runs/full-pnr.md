@@ -711,6 +711,52 @@ bus testbench uses the pixel registers, the model leaves out the bundled data,
 and `model-host` was not run again, since the handshake is unchanged), a
 clk_tx or clk_rx reset while its clock is stopped, and the board.
 
+## Run 27: Release Candidate d39b06c
+
+Run 27 is `make full` on a clean clone of d39b06c (design 3.0, N = 70),
+started beside the clean CI run of the same commit. 33 of its 34 runs
+passed, and ooc-bridge failed, so d39b06c is not a release. The fix is
+3b22d0a (run record Input Bridge out of Context, section Slot Table Age
+Comparison), which changes the RTL of the slot table, so the release run
+must be repeated on a commit that holds it.
+
+    FAIL   ooc-bridge                                  63.8 s
+    ERROR: Max frequency for clock   'clk_sys': 165.18 MHz (FAIL at 166.67 MHz)
+
+full-pnr met every clock on all four seeds with no hold violation, and the
+crossing check found 118 crossings between 35 pairs of clocks with no
+failure on each seed, the reset synchronizers reached in 0.66 to 1.13 ns.
+The netlist holds 66,089 LUTs, 41,669 flip-flops and 126 block RAMs. The
+following table gives the seeds in MHz.
+
+| Clock, target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sys, 125 | 153.9 | 167.2 | 147.2 | 146.0 |
+| clk_tx, 125 | 156.4 | 173.3 | 187.7 | 179.9 |
+| clk_rx, 125 | 173.0 | 157.6 | 198.7 | 181.6 |
+| clk_usb, 60 | 109.8 | 104.1 | 104.4 | 115.6 |
+| clk_core, 50 | 93.9 | 94.2 | 93.8 | 94.1 |
+| pixel clocks, 80 | 161.4, 174.2 | 153.3, 156.0 | 166.1, 178.4 | 155.0, 170.1 |
+
+Against run 26, clk_tx lost 21 MHz on seed 1 and clk_rx gained 31 MHz on
+the same seed with the same RTL of both domains, so the placement of the
+added clk_sys registers (status snapshot, block read stage) moves them by
+that much. clk_usb keeps a third on every seed, clk_tx on seeds 2 to 4,
+clk_sys only on seed 2.
+
+The other full-size runs passed with these figures. In the four loss runs
+at the product's limits the loss was flagged 62.8 us after a PCLK stop and
+72.0 us after a cable pull in mid-frame, and 12,001.1 us after the trigger
+that found a cable pulled in blanking or a skipped trigger, all within one
+frame time of 16,666.7 us. The first status packet carried STICKY.LOSS
+with its count 0.1 to 3.2 us after the flag. full-top forwarded 5 frames at 30.00 frames a second, 5,120,000 words
+equal to the model, 491.5 Mb/s of payload, and full-top-trace 7 frames with
+all SDRAM clients at 233.9 MB/s (66.8%). full-host-bringup passed all eight
+steps at 1280x800 with 4,096,000 words compared, full-host-trace and
+full-register-map passed, and full-receiver passed. Line coverage was
+98.6% of 4,384 lines. netlist-full was still running when this record was
+written.
+
 ## Floorplan
 
 Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
