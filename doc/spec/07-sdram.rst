@@ -266,9 +266,14 @@ stops during the reset and the wait, so SDRAM contents are not relied on
 after a clk_sys reset.
 
 The controller takes ``sys_rst_n`` through a ``cdc_reset_sync`` of its own
-in the subsystem, so that the reset of its I/O cell registers starts close
-to them. It asserts with ``sys_rst_n`` and releases two clk_sys cycles
-after it, within the power-up wait.
+in the subsystem. It asserts with ``sys_rst_n`` and releases two clk_sys
+cycles after it, within the power-up wait. The pad registers take their
+reset from a leaf register of the controller, as the clk_tx blocks do
+(section 2.2.3), which holds it high and is placed near the I/O cells, so no
+gate lies between the leaf and their reset pins. The leaf releases the pads
+one cycle after the controller, in the cycle in which they would load the
+reset values of the sequencer registers, which equal their own, so the pads
+are unchanged.
 
 Because the reset arrives asynchronously, the device can sample a changing
 command in the cycle in which it asserts. The reset only raises the command

@@ -51,6 +51,8 @@ module net_rx
     logic [7:0] data;
     logic       valid;
     logic       error;
+    logic       preamble_byte;
+    logic       delimiter_byte;
 
     // RX_DV resets high, so the wait after a reset ends only on a sampled low
     always_ff @(posedge clk or negedge rst_n) begin
@@ -63,6 +65,14 @@ module net_rx
             valid <= rxctl_rise;
             error <= rxctl_rise ^ rxctl_fall;
         end
+    end
+
+    // The input registers sit beside the pins, far from the frame state, so
+    // the preamble and delimiter bytes are decoded before them. Each flag
+    // also requires RX_DV high and RX_ER low.
+    always_ff @(posedge clk) begin
+        preamble_byte  <= rxctl_rise && rxctl_fall && {rxd_fall, rxd_rise} == 8'h55;
+        delimiter_byte <= rxctl_rise && rxctl_fall && {rxd_fall, rxd_rise} == 8'hD5;
     end
 
     // ---------------------------------------------------------------------
@@ -106,18 +116,16 @@ module net_rx
             case (state)
                 STATE_WAIT: if (!valid) state <= STATE_IDLE;
                 STATE_IDLE: begin
-                    if (valid && data == 8'h55 && !error) state <= STATE_PREAMBLE;
-                    else if (valid)                       state <= STATE_DISCARD;
+                    if (preamble_byte) state <= STATE_PREAMBLE;
+                    else if (valid)    state <= STATE_DISCARD;
                 end
                 STATE_PREAMBLE: begin
                     if (!valid) begin
                         state     <= STATE_IDLE;
                         bad_start <= 1'b1;
-                    end else if (error) begin
-                        state <= STATE_DISCARD;
-                    end else if (data == 8'hD5) begin
+                    end else if (delimiter_byte) begin
                         state <= STATE_FRAME;
-                    end else if (data != 8'h55) begin
+                    end else if (!preamble_byte) begin
                         state <= STATE_DISCARD;
                     end
                 end
@@ -142,7 +150,7 @@ module net_rx
     // decoded into registers first, and the frame state takes it one cycle
     // later. Every decoded offset but the last is below 64, which 'head'
     // flags, so the decode reads only the low six bits of the count.
-    wire frame_start = state == STATE_PREAMBLE && valid && !error && data == 8'hD5;
+    wire frame_start = state == STATE_PREAMBLE && delimiter_byte;
     wire [5:0] low   = count[5:0];
     logic      head;
 
@@ -161,27 +169,40 @@ module net_rx
         endcase
     end
 
-    // EtherType, ARP header and operation, then the target IP
+    // EtherType, ARP header and operation, then the target IP. The field
+    // flag is decoded apart from the byte, from the offset bits alone, and
+    // the byte is left open outside the fields, since it is compared only
+    // with the flag set.
+    wire arp_header = low[5:2] == 4'd3 || low[5:2] == 4'd4 || low[5:1] == 5'd10;
+    wire arp_target = low[5:1] == 5'd19 || low[5:1] == 5'd20;
+
+    logic [7:0] own_ip_byte;
+
     always_comb begin
-        check    = head;
-        expected = 8'h00;
-        case (low)
-            6'd12:   expected = 8'h08;
-            6'd13:   expected = 8'h06;
-            6'd14:   expected = 8'h00;
-            6'd15:   expected = 8'h01;
-            6'd16:   expected = 8'h08;
-            6'd17:   expected = 8'h00;
-            6'd18:   expected = 8'h06;
-            6'd19:   expected = 8'h04;
-            6'd20:   expected = 8'h00;
-            6'd21:   expected = 8'h01;
-            6'd38:   expected = own_ip[31:24];
-            6'd39:   expected = own_ip[23:16];
-            6'd40:   expected = own_ip[15:8];
-            6'd41:   expected = own_ip[7:0];
-            default: check = 1'b0;
+        case ({low[3], low[0]})
+            2'b00:   own_ip_byte = own_ip[31:24];
+            2'b01:   own_ip_byte = own_ip[23:16];
+            2'b10:   own_ip_byte = own_ip[15:8];
+            default: own_ip_byte = own_ip[7:0];
         endcase
+    end
+
+    always_comb begin
+        check = head && (arp_header || arp_target);
+        if (low[5]) begin
+            expected = own_ip_byte;
+        end else begin
+            case (low)
+                6'd12:   expected = 8'h08;
+                6'd13:   expected = 8'h06;
+                6'd15:   expected = 8'h01;
+                6'd16:   expected = 8'h08;
+                6'd18:   expected = 8'h06;
+                6'd19:   expected = 8'h04;
+                6'd21:   expected = 8'h01;
+                default: expected = 8'h00;
+            endcase
+        end
     end
 
     logic        first;
@@ -206,13 +227,13 @@ module net_rx
         end else begin
             first <= frame_start;
             take  <= in_frame;
-            if (frame_start) begin
-                count <= '0;
-                head  <= 1'b1;
-            end else if (in_frame && count != '1) begin
-                count <= count + 1'b1;
-                if (low == 6'h3F) head <= 1'b0;
-            end
+            if (frame_start)                       count <= '0;
+            else if (in_frame && count != '1)      count <= count + 1'b1;
+
+            // The count passes 63 before it can saturate, so 'head' is
+            // already clear whenever the count holds.
+            if (frame_start)                       head <= 1'b1;
+            else if (in_frame && low == 6'h3F)     head <= 1'b0;
         end
     end
 

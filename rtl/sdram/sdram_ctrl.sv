@@ -380,8 +380,22 @@ module sdram_ctrl #(
   // enable or logic in front. The pads sit at the device edge, far from the
   // sequencer and the clients, and the copy leaves the whole cycle to the
   // route. Everything on the pads is one cycle later than in the sequencer.
-  always_ff @(posedge clk_sys or negedge sys_rst_n) begin
-    if (!sys_rst_n) begin
+  //
+  // The pads take their reset from a kept leaf that is held high, so that it
+  // drives their reset pins without an inverter and is placed near them. It
+  // releases one cycle after sys_rst_n, when the pads still copy the reset
+  // values of their fabric registers, which equal their own.
+  logic pad_held;
+
+  (* keep *) always_ff @(posedge clk_sys or negedge sys_rst_n) begin
+    if (!sys_rst_n) pad_held <= 1'b1;
+    else            pad_held <= 1'b0;
+  end
+
+  wire pad_rst_n = !pad_held;
+
+  always_ff @(posedge clk_sys or negedge pad_rst_n) begin
+    if (!pad_rst_n) begin
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_INHIBIT;
       sdram_ba     <= '0;
       sdram_a      <= '0;

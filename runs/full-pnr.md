@@ -756,6 +756,197 @@ steps at 1280x800 with 4,096,000 words compared, full-host-trace and
 full-register-map passed, and full-receiver passed. Line coverage was
 98.6% of 4,384 lines. netlist-full was still running when this record was
 written.
+## Run 28: Receive Frame Start, SDRAM Pad Reset Leaf and Capture Landing Register
+
+Run 28 is `make full-pnr` on the working tree of this change, N = 70, on top
+of commit 2631faf, which also holds the host port, status snapshot and I2C
+changes that run 26 did not hold. The netlist holds 66,136 LUTs, 41,746
+flip-flops and 126 block RAMs. Run 28a is the same run on the tree before the
+ARP field decode change described below.
+
+The worst twenty clk_sys and clk_rx paths of every seed of run 26 were traced
+through the routed netlist with the `src` attributes of each cell. The clk_rx
+path named `u_net.u_rx.data -> u_net.u_rx.head.CE` starts at the receive
+input register of `data`, which the placer sets beside the RXD pins (x 69),
+and runs through the preamble state and the compare of the byte with 0xD5
+into the enables of the count and `head`, whose registers lie at x 90 to 120
+(5 LUTs, 7.05 and 6.64 ns on seeds 1 and 3). The preamble and delimiter
+flags are now registered beside the input registers, decoded from the IDDR
+outputs, each including RX_DV high and RX_ER low, so the frame start is one
+gate after the state. `head` no longer tests the saturated count, since the
+count passes 63 before it can saturate. With the frame start registered
+(run 28a) the worst clk_rx path of every seed became the ARP field decode,
+from the count through 7 LUTs into the synchronous reset that synthesis had
+made of the field flag and the expected byte (6.01 to 6.17 ns). The field flag
+is now decoded from the offset bits alone, and the expected byte is the own
+IP byte when offset bit 5 is set and a header constant otherwise, since it is
+compared only with the flag set.
+
+The SDRAM DQ paths named `sdram_ctrl_rst_n -> g_sdram_dq[*].u_dq$IOL.LSR`
+(6.39 to 6.90 ns on seed 1) start at a register with the `src` of
+`reg_target.sv` at x 97, y 11, beside the host. Synthesis merged the
+controller's own reset synchronizer with the two-stage warm-up chain of the
+sys register target, which has the same clock, reset and inputs, so the
+synchronizer does not sit near the controller as section 7.10 of the
+specification intends. That reset then reached the 55 reset pins of the
+SDRAM I/O cells through one inverter at x 114, y 59. The pad registers now
+take their reset from a kept leaf in `sdram_ctrl`, held high, which the
+placer sets near the pads. It releases one cycle after the controller, when
+the pads would load the sequencer's reset values, which equal their own, so
+nothing changes at the pins. The merge itself is left as it is.
+
+The capture FIFO paths named `u_fifo.u_ram ... -> u_intake.take.M` and
+`u_intake.word.M` are the block RAM outputs (4.26 ns clock to output) into the
+intake's head register, 0 LUTs, 6.53 to 7.03 ns, with the RAM at x 55 to 78
+and the intake at x 94 to 101. Each word now lands in a register with no
+other load before the head register (section 3.3), which adds one cycle to
+the allowance of section 3.2.2 and leaves one cycle to spare. The placer set
+the landing registers beside the intake (x 94 to 107), not beside the RAM, on
+every seed examined in both runs, so this stage does not remove the cause.
+The 33-carry path named
+`evt_trace_word -> u_sda_T.DI` is the I2C_TIMING load of the I2C master,
+registered since commit f4409f5, and no I2C path is among the twenty worst of
+any seed of run 28.
+
+Every seed met every clock with no hold violation, the crossing check passed
+on all four, and `full-pnr` reported "release rule met: every clock on seed 1
+and 2 other seeds, crossing check passing". Seed 4 met every clock but
+returned status 2, because the path listing stopped on its own check
+("FAIL: $glbnet$usb_clkout$TRELLIS_IO_IN worst arrival 8.84 ns here, 9.35 ns
+in the report"), so seed 4 has no bitstream. The clocks of run 26 and run 28
+are compared in the following table, each cell giving run 26, then run 28.
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_sys | 125 MHz | 142.2, 140.2 | 148.3, 143.6 | 148.8, 153.0 | 147.2, 141.0 |
+| clk_core | 50 MHz | 87.9, 84.1 | 98.0, 98.4 | 85.6, 90.3 | 93.8, 95.6 |
+| clk_tx | 125 MHz | 177.6, 151.8 | 180.1, 182.2 | 190.0, 180.2 | 176.0, 175.9 |
+| clk_usb | 60 MHz | 106.7, 105.9 | 113.5, 102.8 | 116.4, 105.2 | 96.2, 106.9 |
+| clk_pix_l | 80 MHz | 155.5, 156.9 | 157.0, 184.5 | 155.5, 174.0 | 163.5, 168.4 |
+| clk_pix_r | 80 MHz | 153.0, 163.9 | 165.3, 174.6 | 166.3, 151.8 | 164.9, 154.5 |
+| clk_sdram_phase | 125 MHz | 1406.5, 1416.4 | 1406.5, 711.2 | 1418.4, 1416.4 | 1406.5, 1416.4 |
+| clk_rx | 125 MHz | 141.9, 173.7 | 174.0, 173.9 | 150.5, 170.0 | 172.1, 176.3 |
+| oscillator | 25 MHz | 180.5, 192.2 | 220.7, 222.3 | 210.6, 150.5 | 168.4, 143.2 |
+| hold violations | | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| crossing check | | 118, 117, 0 failures | 118, 117, 0 failures | 118, 117, 0 failures | 118, 117, 0 failures |
+
+clk_rx rose from 141.9 to 170.0 MHz at the worst seed, a margin of 36%, so it
+now keeps the third that the project aims at (167 MHz) on every seed. clk_sys
+fell from 142.2 to 140.2 MHz at the worst seed and stays short of 167 MHz.
+Run 28a, whose clk_sys logic is the same, reached 134.0, 155.6, 161.3 and
+158.9 MHz, so the clk_sys figures of this change move by up to 18 MHz with the
+placement alone. clk_tx on seed 1 fell to 151.8 MHz on a packet buffer block
+RAM output into the MAC (0 LUTs, 6.59 ns), which this change does not touch.
+The crossing check counts one row fewer because synthesis named the bundled
+source bits of the replay reader after other nets (one row `u_reader.line_req`
+in run 28, two rows in run 28a). No crossing was added or removed.
+
+The causes are measured directly in the following table, as the latest
+arrival at the named pins on seeds 1 to 4. In run 28 synthesis gave `head` no
+register of its own name, and no path from the receive input registers or
+the frame state is among the 25 worst clk_rx paths of any seed (the 25th is
+3.83 to 4.14 ns).
+
+| Arrival, ns | Run 26 | Run 28a | Run 28 |
+|---|---|---|---|
+| receive `head` enable | 7.05, 5.58, 6.64, 5.81 | 4.79, 4.13, 4.22, 3.83 | not among the 25 worst |
+| SDRAM I/O cell resets | 6.90, 4.41, 5.90, 5.81 | 3.33, 3.74, 2.85, 3.06 | 2.82, 3.02, 3.11, 2.79 |
+| capture RAM to its first register | 7.03, 6.74, 6.72, 6.53 | 6.27, 5.38, 6.05, 5.72 | 6.54, 6.96, 5.81, 5.91 |
+
+The clocks of run 28a are listed below.
+
+| Clock | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sys | 134.0 | 155.6 | 161.3 | 158.9 |
+| clk_core | 86.9 | 85.4 | 86.6 | 87.3 |
+| clk_tx | 177.7 | 173.9 | 179.6 | 171.3 |
+| clk_usb | 102.4 | 113.3 | 101.7 | 99.8 |
+| clk_pix_l | 151.9 | 152.6 | 154.0 | 146.2 |
+| clk_pix_r | 157.5 | 154.4 | 166.8 | 168.4 |
+| clk_sdram_phase | 1418.4 | 1416.4 | 1282.1 | 1416.4 |
+| clk_rx | 174.2 | 162.0 | 164.4 | 162.6 |
+| oscillator | 182.9 | 166.6 | 216.2 | 132.2 |
+
+The worst ten paths of clk_sys and clk_rx of run 28 are listed below for the
+seed on which each clock is lowest.
+
+```
+== $glbnet$clk_sys: 12662 endpoints   (seed 1)
+    7.13 ns   140.2 MHz   7 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.collect_next.DI
+    7.10 ns   140.8 MHz   8 LUT  0 carry  u_sdram.phase_hold -> u_sdram.address.CE
+    6.59 ns   151.7 MHz   6 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.triggered.DI
+    6.58 ns   152.0 MHz   7 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.fill_due_next.DI
+    6.54 ns   152.9 MHz   0 LUT  0 carry  u_bridge.g_eye[1].u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_bridge.g_eye[1].u_intake.landing.M
+    6.28 ns   159.2 MHz   6 LUT  0 carry  u_sdram.phase_hold -> u_sdram.take_refresh.CE
+    6.14 ns   162.9 MHz   0 LUT  0 carry  u_bridge.g_eye[1].u_intake.landing -> u_bridge.g_eye[1].u_intake.landing.M
+    6.10 ns   163.9 MHz   5 LUT  0 carry  u_bridge.g_eye[1].u_intake.held -> u_regs_sys.u_counters.event_seen.M
+    6.07 ns   164.7 MHz   1 LUT 34 carry  u_bridge.u_trigger.trigger_count -> u_bridge.u_table.staged_near.DI
+    6.00 ns   166.7 MHz   5 LUT  0 carry  u_bridge.g_eye[0].u_intake.held -> u_regs_sys.u_counters.event_seen.M
+== $glbnet$rgmii_rxc$TRELLIS_IO_IN: 1582 endpoints   (seed 3)
+    5.88 ns   170.0 MHz   6 LUT  0 carry  u_net.u_rx.byte_data -> u_net.u_rx.good.CE
+    5.13 ns   195.0 MHz   5 LUT  0 carry  u_regs_rx.u_target.u_commit_sync.chain -> u_regs_rx.register_value.CE
+    4.97 ns   201.1 MHz   7 LUT  0 carry  u_regs_rx.u_target.u_tag_sync.chain -> u_regs_rx.u_target.req_sync.CE
+    4.95 ns   202.1 MHz   5 LUT  0 carry  u_regs_rx.u_target.u_commit_sync.chain -> u_net.u_rx.error.CE
+    4.84 ns   206.5 MHz   7 LUT  0 carry  u_regs_rx.u_target.u_tag_sync.chain -> u_regs_rx.u_target.req_sync.DI
+    4.78 ns   209.1 MHz   5 LUT  0 carry  u_net.u_rx.in_frame -> u_net.u_rx.byte_mac.DI
+    4.75 ns   210.7 MHz   5 LUT  0 carry  u_regs_rx.u_target.u_commit_sync.chain -> u_net.u_rx.link.CE
+    4.75 ns   210.7 MHz   5 LUT  0 carry  u_regs_rx.u_target.u_commit_sync.chain -> u_net.u_rx.evt_drop.CE
+    4.73 ns   211.4 MHz   6 LUT  0 carry  u_regs_rx.u_target.u_tag_sync.chain -> u_regs_rx.u_target.ack.CE
+    4.70 ns   212.6 MHz   6 LUT  0 carry  u_regs_rx.u_target.u_tag_sync.chain -> u_regs_rx.u_target.seen_tag.CE
+```
+
+The worst clk_rx path of every seed is now the check stage, from the
+registered byte through its compare with the expected byte into the enables
+of the frame flags (`good.CE` is a listing name for registers of that stage),
+5.67 to 5.88 ns. The worst clk_sys paths of run 28 lie in the trace writer's
+collect decision (trace_writer.sv, 7 LUTs, 7.13 ns on seed 1), the SDRAM
+sequencer's enables of the address and bank registers (sdram_ctrl.sv, 7 to 8
+LUTs, 6.54 to 7.10 ns on every seed), the capture RAM outputs, the intake's
+events into the sys counters (5 LUTs, about 6.1 ns) and the slot table's
+34-carry compare of the trigger count (5.9 to 6.2 ns). In run 28a the worst
+clk_sys path of seed 1 was the intake's head register through the frame
+writer into the write stage's address enable (7 LUTs, 7.46 ns).
+
+On the tree of run 28a `test-rx`, `test-rx-mutants`, `test-rx-assert`,
+`lint-net-rx`, `test-net`, `xcheck-net`, `test-bridge`, `test-bridge-capture`
+(lag at most 13 cycles from the FV pin to the judgement, against 12 on the
+tree before), `test-bridge-mutants`, `test-sdram-ctrl`, `lint-bridge`,
+`lint-sdram`, `lint-top`, `lint-top-64`, `check-constraints`, `test-fpga-top`
+and 29 top-level scenarios passed, among them `tb_top_main`,
+`tb_top_stalls`, `tb_top_drops`, the receive and ARP scenarios,
+`tb_top_domain_resets`, `tb_top_reset_host_traffic`, `tb_top_block_read`,
+`tb_top_stalls_trace` and the latency, trigger and pixel clock scenarios. On
+the tree of run 28 the receive checks were run again: `test-rx`,
+`test-rx-mutants` (12 mutants rejected), `test-rx-assert`, `lint-net-rx`,
+`test-net`, `xcheck-net`, `lint-top`, `lint-top-64`, `test-fpga-top`,
+`tb_top_main` and the seven receive, ARP and address scenarios passed.
+`ooc-net-rx` for `net_rx` met 167 MHz on four seeds on the tree of run 28a
+(228.2 to 254.0 MHz, against 219.2 to 237.0 on the tree before) and on seed 1
+on the tree of run 28 (249.5 MHz). `ooc-bridge` met every clock on seeds 1
+and 2 (clk_sys 184.3 and 184.4 MHz at 167, against 165.2, a failure, and
+182.9 on the tree before), in both cases limited by the slot table.
+
+Not checked are the rest of `make full` (the full-size netlist simulation and
+the other full-length runs), `tb_top_checks`, the top-level scenarios not
+named above, the bridge, SDRAM and other top-level scenarios again on the tree
+of run 28 (the ARP field decode touches only `net_rx`), `ooc-sdram`, a formal
+check that the new decodes equal the old ones, seed 4's path listing and
+bitstream, and the board. The merged SDRAM reset synchronizer, the intake's
+hand-off into the frame writer and write stage, the SDRAM sequencer's enables
+and the trace writer's collect decision were left as they are.
+
+### What landed of run 28
+
+The receive frame start, the ARP field decode and the SDRAM pad reset leaf
+landed after run 27 was started. The capture landing register did not,
+because the placer set it beside the intake rather than beside the block
+RAM on every seed examined, so it moved the cost instead of removing it,
+and it used one cycle of the allowance of section 3.2.2 of the
+specification. The landed tree is therefore not the tree of run 28, and has
+not been placed and routed as a whole. Seed 4 of run 28 met every clock but
+stopped in the path listing, whose cross-check found a clk_usb arrival of
+8.84 ns against 9.35 ns in the nextpnr report, so that seed wrote no
+bitstream. The cause of that difference was not found.
 
 ## Floorplan
 
