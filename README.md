@@ -87,12 +87,14 @@ on clk_tx, clk_rx, clk_usb and the I2C master. `make full` of d39b06c on a
 clean clone (run 27) passed 33 of its 34 runs. ooc-bridge missed clk_sys by
 1.5 MHz (165.2 against 166.7 MHz) on the slot table's age comparison, which
 3b22d0a replaces (174.7 to 183.8 MHz out of context on four seeds), so
-release 3.0 waits for a run of `make full` on a commit that holds the fix.
+release 3.0 waits for a run of `make full` on a commit that holds the fix
+(run 29, started on 4354f36).
 The table under Met still gives release 2.0, and the following table gives
 the figures of design 3.0, each with its run and commit.
 
 | Target | Figure | Run, commit |
 |---|---|---|
+| clk_rx a third above its target | run 28 (make full-pnr of the receive and SDRAM pad changes with a capture register that was not landed): clk_rx 173.7, 173.9, 170.0, 176.3 MHz; clk_sys 140.2 to 153.0 | runs/full-pnr.md run 28, f8a6508 |
 | every clock met on four seeds, crossing check passing | run 27: all four seeds met with no hold violation, clk_sys 153.9, 167.2, 147.2, 146.0 MHz; clk_tx 156.4, 173.3, 187.7, 179.9; clk_rx 173.0, 157.6, 198.7, 181.6; clk_usb 109.8, 104.1, 104.4, 115.6; clk_core 93.8 to 94.2; 118 crossings, 0 failures, reset synchronizers reached in 0.66 to 1.13 ns; 66,089 LUTs, 126 block RAMs | runs/full-pnr.md run 27, d39b06c |
 | full-length top level with and without the trace at N = 70 | 5 frames at 30.00 frames a second, 5,120,000 words equal to the model, 491.5 Mb/s of payload, SDRAM efficiency 78.9%; with the trace all clients 233.9 MB/s (66.8%) | full-top, full-top-trace, run 27, d39b06c |
 | a lost sensor clock or cable flagged within one frame time at the product's limits, capture resumed, a dropped frame dropping its pair | PCLK stopped mid-frame flagged after 62.8 us, cable pulled mid-frame 72.0 us, cable pulled in blanking 12,160.8 us (12,001.1 us after its trigger), a skipped trigger 12,001.1 us, each against 16,666.7 us; status packets on every trigger, no domain reset, clk_core running, the lost pairs missing by trigger count, 3,072,000 words equal to the model in each run | full-loss-* at 1280x800, runs/tbtop.md section 14, 816daf7; passed again in run 27 on d39b06c |
@@ -149,7 +151,7 @@ the release and is kept in the same records.
 | Target | State | Reason, run |
 |---|---|---|
 | margin of a third on each clock in the whole design | after two passes on the worst paths (runs 25 and 26), clk_usb keeps a third on every seed of run 27, clk_tx on three (25.1% on seed 1, 156.4 MHz), clk_sys on one (16.8% to 33.8%), clk_rx on three (26.1% on seed 2). In run 26 clk_sys was limited by the capture FIFO's block RAM outputs, the SDRAM DQ resets and a 33-carry path, clk_rx by the receive frame-start decode (5 LUTs, 7.05 ns). In run 23 clk_tx kept 9.4% | runs/full-pnr.md runs 23, 25, 26 and 27 |
-| release 3.0 | run 27 (`make full` of d39b06c on a clean clone) failed ooc-bridge (clk_sys 165.2 against 166.7 MHz out of context); fixed in 3b22d0a, release run not yet repeated | runs/full-pnr.md run 27, runs/ooc-bridge.md |
+| release 3.0 | run 27 (`make full` of d39b06c on a clean clone) failed ooc-bridge (clk_sys 165.2 against 166.7 MHz out of context), fixed in 3b22d0a. Run 29, `make full` on a clean clone of 4354f36, which holds the fix, was started and has no result yet. f8a6508 (receive frame start, SDRAM pad reset) came after it | runs/full-pnr.md runs 27 and 28, runs/ooc-bridge.md |
 
 ### Logic by unit
 
