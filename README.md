@@ -87,8 +87,9 @@ on clk_tx, clk_rx, clk_usb and the I2C master. `make full` of d39b06c on a
 clean clone (run 27) passed 33 of its 34 runs. ooc-bridge missed clk_sys by
 1.5 MHz (165.2 against 166.7 MHz) on the slot table's age comparison, which
 3b22d0a replaces (174.7 to 183.8 MHz out of context on four seeds), so
-release 3.0 waits for a run of `make full` on a commit that holds the fix
-(run 29, started on 4354f36).
+release 3.0 waits for a run of `make full` on a clean clone of a commit that
+holds the fix. The netlist-full run of run 27 had not ended when these
+figures were written.
 The table under Met still gives release 2.0, and the following table gives
 the figures of design 3.0, each with its run and commit.
 
@@ -101,7 +102,7 @@ the figures of design 3.0, each with its run and commit.
 | the host package against the RTL subsystem | bring-up end to end, a wrong range refused at identification, a trace capture across the ring's top equal to the model, host writes of addresses, thresholds and a clk_sys reset with the frames compared, a write cut after six bytes below and above the gap limit, the live receiver with planted drops, a NACK, a domain in reset and one without clock named; 12 CI targets; the bring-up at 1280x800 compared 4,096,000 words, the trace capture and the product's register map at 1280x800 passed | runs/tbtop.md section 15, d366a19 and e505d2d; full-host-* and full-register-map in run 27, d39b06c |
 | live receiver at the full rate | 300 frames of 1280x800 at 491.6 Mb/s on loopback, every frame equal to the model, no loss; drops planted and each reported | full-receiver, runs/receiver.md, bbca671 |
 | N = 64 in simulation | the 384x48 core at 64, random and edges, in CI; every scene at 1280x800 and 64 | test-core-wide64-*, full-core-scenes-64, runs/verif-core.md, 8f88496 |
-| CI on a clean checkout with an empty HOME, within about twenty minutes | 165 checks passed, none failed, in 21 min 48 s beside the eight jobs of run 27; the longest are the planted faults (1,026 s), whole-design synthesis (701 s) and tb_top_checks (675 s) | .ci/run, d39b06c |
+| CI on a clean checkout with an empty HOME, within about twenty minutes | 165 checks passed, none failed, in 17 min 33 s on 0f9fcdf beside a full-size run; on d39b06c 165 passed in 21 min 48 s beside the eight jobs of run 27. The longest are the planted faults (905 s), tb_top_checks (543 s) and whole-design synthesis (480 s) | .ci/run, 0f9fcdf and d39b06c |
 
 ### Met
 
@@ -151,7 +152,7 @@ the release and is kept in the same records.
 | Target | State | Reason, run |
 |---|---|---|
 | margin of a third on each clock in the whole design | after two passes on the worst paths (runs 25 and 26), clk_usb keeps a third on every seed of run 27, clk_tx on three (25.1% on seed 1, 156.4 MHz), clk_sys on one (16.8% to 33.8%), clk_rx on three (26.1% on seed 2). In run 26 clk_sys was limited by the capture FIFO's block RAM outputs, the SDRAM DQ resets and a 33-carry path, clk_rx by the receive frame-start decode (5 LUTs, 7.05 ns). In run 23 clk_tx kept 9.4% | runs/full-pnr.md runs 23, 25, 26 and 27 |
-| release 3.0 | run 27 (`make full` of d39b06c on a clean clone) failed ooc-bridge (clk_sys 165.2 against 166.7 MHz out of context), fixed in 3b22d0a. Run 29, `make full` on a clean clone of 4354f36, which holds the fix, was started and has no result yet. f8a6508 (receive frame start, SDRAM pad reset) came after it | runs/full-pnr.md runs 27 and 28, runs/ooc-bridge.md |
+| release 3.0 | run 27 (`make full` of d39b06c on a clean clone) failed ooc-bridge (clk_sys 165.2 against 166.7 MHz out of context), fixed in 3b22d0a; f8a6508 (receive frame start, SDRAM pad reset) followed. `make full` on a clean clone of a commit holding both has not run | runs/full-pnr.md runs 27 and 28, runs/ooc-bridge.md |
 
 ### Logic by unit
 
