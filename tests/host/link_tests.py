@@ -296,6 +296,18 @@ def compare_pixels(records, scenes, width, height, fail=fail):
     return compared, whole, frames, leading
 
 
+# Pixel-stream records of a readback without fill words, or None after a
+# failed decode
+def decode_pixels(readback, table):
+    decode = subprocess.run([*command("reader", "trace-decode"), readback, "--source", "pixels", "--out", table],
+                            capture_output=True, text=True, timeout=300)
+    print(decode.stdout, end="")
+    if not check(decode.returncode == 0, f"trace-decode exit {decode.returncode}: {decode.stderr.strip()}"):
+        return None
+    with open(table) as listing:
+        return [record for record in csv.DictReader(listing) if record["type"] != "fill"]
+
+
 def case_trace_top(session):
     args = session.args
     width, height = args.width, args.height
@@ -342,14 +354,9 @@ def case_trace_top(session):
     session.end()
 
     # Decoded and compared with the sensor images of each frame
-    table = os.path.join(args.work, "trace_top.csv")
-    decode = subprocess.run([*command("reader", "trace-decode"), readback, "--source", "pixels", "--out", table],
-                            capture_output=True, text=True, timeout=300)
-    print(decode.stdout, end="")
-    if not check(decode.returncode == 0, f"trace-decode exit {decode.returncode}: {decode.stderr.strip()}"):
+    records = decode_pixels(readback, os.path.join(args.work, "trace_top.csv"))
+    if records is None:
         return
-    with open(table) as listing:
-        records = [record for record in csv.DictReader(listing) if record["type"] != "fill"]
     _, scenes = e2e.read_scenes(args.scenes)
     compared, whole, frames, leading = compare_pixels(records, scenes, width, height)
     top_index = (end_address - start) // 4
@@ -386,14 +393,9 @@ def case_trace(session):
     output = session.hussar("trace-read", "--out", readback)
     count = field(r"^(\d+) words written to", output, "word count of trace-read", int)
     session.end()
-    table = os.path.join(args.work, "trace.csv")
-    decode = subprocess.run([*command("reader", "trace-decode"), readback, "--source", "pixels", "--out", table],
-                            capture_output=True, text=True, timeout=300)
-    print(decode.stdout, end="")
-    if not check(decode.returncode == 0, f"trace-decode exit {decode.returncode}: {decode.stderr.strip()}"):
+    records = decode_pixels(readback, os.path.join(args.work, "trace.csv"))
+    if records is None:
         return
-    with open(table) as listing:
-        records = [record for record in csv.DictReader(listing) if record["type"] != "fill"]
     _, scenes = e2e.read_scenes(args.scenes)
     compared, whole, frames, leading = compare_pixels(records, scenes, width, height)
     print(f"compared: {compared} pixel words of {count} read back with the sensor images, {whole} whole rows, "
