@@ -92,7 +92,8 @@ Addr    Name               Access  Reset       Fields
 0x1014  STICKY             W1C     0           LOSS_L in 0, LOSS_R in 1, DROP_L in 2, DROP_R in 3,
                                                UNTAGGED_L in 4, UNTAGGED_R in 5, UNPAIRED_L in 6,
                                                UNPAIRED_R in 7
-0x1020  TRIGGER_PERIOD     RW      2,083,333   clk_sys cycles between triggers (cfg_trigger_period)
+0x1020  TRIGGER_PERIOD     RW      2,083,333   clk_sys cycles between triggers, none in the first 8,000 cycles
+                                               after a clk_sys reset (cfg_trigger_period)
 0x1024  LATENCY_LIMIT      RW      1,500,000   trigger-to-FV limit in clk_sys cycles, clamped to 1,950,000
                                                on write (cfg_latency_limit)
 0x1028  TRIGGER_ENABLE     RW      1           ENABLE in 0 (cfg_trigger_enable)

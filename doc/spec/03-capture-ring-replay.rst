@@ -112,6 +112,9 @@ frame start to the end of a good frame or the discovery of a malformed one.
 One trigger generator (``trigger_gen``) in clk_sys serves both eyes. While
 TRIGGER_ENABLE is set it raises ``trigger`` for one cycle every
 TRIGGER_PERIOD cycles, counted from the enable or from the previous trigger.
+No trigger is raised in the first CLOCK_TIMEOUT cycles after its reset, so
+that the captures have been released first (section 10.4). A period that
+ends within that time gives its trigger at its end.
 Both TRIG outputs are registers that rise together three cycles after
 ``trigger`` and stay high for PULSE_CYCLES cycles. The pulse is formed in one
 register and then passes two plain registers per pin, the last of them the
@@ -417,7 +420,7 @@ clk_pix_l, _r   capture, presence divider, line watch,     clk_sys sees ``alive`
                                                            frame start after a trigger that follows the reset.
 clk_sys         trigger generator, watchdogs, intakes,     The FIFO write sides refuse words until the flush is
                 writers, staging, slot table, reader       done, so the frame in progress is malformed. The
-                                                           captures are resynchronized as after power-on. The
+                                                           captures are resynchronized without a trigger. The
                                                            replay request falls, so clk_core aborts at its next
                                                            line. The first pair can be replayed a frame time
                                                            after the first trigger, long after clk_core has left

@@ -29,8 +29,8 @@ Loss        Condition                                                           
 clock       no presence toggle for ``CLOCK_TIMEOUT`` clk_sys cycles (8,000,         always
             64 us), or the pixel domain has gone into reset
 frame       no tagged frame start before the latency window of a trigger closes,    clock present
-            unless the trigger released a resynchronization (section 10.4) or
-            a count preset shut the window first
+            unless the trigger released the resynchronization of a loss
+            (section 10.4) or a count preset shut the window first
 line        ``stalled``: no LV rising edge for ``LINE_TIMEOUT`` PCLK cycles         clock present
             (6,400, four line times) between a frame start and line HEIGHT - 1
 ==========  ======================================================================  =============
@@ -77,7 +77,10 @@ trigger n+1 closes. The last line of frame n is seen at t_n + L + 16.0 ms and
 that window closes at t_n + 16.667 ms + L_lim + A. The 15.6 ms ceiling of
 LATENCY_LIMIT keeps this within one frame time (16.667 ms) for any latency.
 A cable pulled before the frame start is flagged when that window closes, at
-most L_lim + A after TRIG rises.
+most L_lim + A after TRIG rises. This holds after a clk_sys reset as well,
+because the window of the first trigger after the reset is checked (section
+10.4). A cable pulled between the reset and that trigger is flagged when its
+window closes, 12.0 ms after the trigger at the reset value of LATENCY_LIMIT.
 
 10.3 Reaction
 -------------
@@ -111,16 +114,18 @@ are listed below.
 2. The capture sees the request through a synchronizer. It ends a frame in
    progress with a bad end marker, ignores its input and raises the
    acknowledge, which is the synchronized request itself.
-3. At the first trigger at which the clock is present and the acknowledge is
-   seen high, the watchdog drops the request and the frame intake stops
-   discarding.
+3. After a loss, the watchdog drops the request at the first trigger at
+   which the clock is present and the acknowledge is seen high. After a
+   clk_sys reset it drops the request as soon as the clock is present and
+   the acknowledge is seen high, without a trigger. The frame intake stops
+   discarding in the same cycle.
 4. The capture sees the request low, waits for FV low, and takes the next FV
    rising edge as a frame start.
 
 While ``discard`` is high the frame intake drops every FIFO word, so words
 written before the loss, and words written while the request was still on
-its way, never reach the SDRAM. The first frame that the intake takes after
-the release is the first frame start that follows the releasing trigger, and
+its way, never reach the SDRAM. After a loss, the first frame that the
+intake takes is the first frame start that follows the releasing trigger, and
 it is tagged with that trigger's count like any other. The request falls one
 clk_sys cycle before TRIG rises, and the capture sees it low at the second,
 or after metastability the third, PCLK edge after that, where it samples FV
@@ -128,14 +133,23 @@ for step 4. A frame whose FV rises less than one PCLK cycle minus 8 ns after
 TRIG is therefore always lost, and one whose FV rises more than three PCLK
 cycles minus 8 ns after TRIG (29.5 ns at 80 MHz) is always taken. Between
 the two the outcome depends on the phase of PCLK. The frame check skips the
-window of the releasing trigger, or a sensor that lost that frame would be
-flagged lost again and lose the next frame as well. Pairing resumes on its
-own when both eyes carry the same count again.
+window of a trigger that releases the resynchronization of a loss, or a
+sensor that lost that frame would be flagged lost again and lose the next
+frame as well. Pairing resumes on its own when both eyes carry the same
+count again.
 
 The request synchronizer in the pixel domain resets high, so a capture
 leaving its own reset waits for a release. The watchdog's ``discard`` is high
-after a clk_sys reset, so capture starts after the first trigger that follows
-any reset.
+after a clk_sys reset. The handshake that follows the reset takes at most
+four PCLK edges for the acknowledge to fall, four for it to rise and eight
+clk_sys cycles in the synchronizers and registers, which is 2.1 us at the
+slowest clock seen present (4.0 MHz). At power-on the pixel domains leave
+reset 0.48 us after clk_sys (section 2.2.2). The trigger generator raises no
+trigger in the first CLOCK_TIMEOUT cycles (64 us) after a clk_sys reset
+(section 3.2), so at the first trigger each eye has been released, or has
+been flagged lost through the clock check. The window of that trigger is
+checked in either case, and the sensor's frame is taken whatever its
+latency. Frame starts before the first trigger are untagged.
 
 10.5 Resets
 -----------
@@ -149,8 +163,9 @@ reset's end. Words read from the FIFO between the reset and the flush are
 discarded. The other eye, the core and the link are not affected.
 
 A clk_sys reset clears the watchdogs. ``sensor_lost`` is low after it, and
-each eye is resynchronized as after power-on, which drops at most the frame
-in progress.
+each eye is resynchronized without a trigger, as after power-on, which drops
+at most the frame in progress. Every source of a clk_sys reset (power-on,
+PLL lock, board_rst_n and SYS_RESET bit 1) has the same effect.
 
 10.6 Errors
 -----------

@@ -90,17 +90,22 @@ module sensor_watchdog #(
 
     // Trigger, window end and frame start are taken a cycle late, all three
     // alike, so their order is kept. A frame tagged in the last cycle of its
-    // window satisfies that window. The window of the trigger that releases
-    // a resynchronization is not checked, because a sensor that raises FV
-    // within a few PCLK cycles of TRIG has started that frame before the
-    // capture sees the release, and would be flagged lost again.
+    // window satisfies that window. The window of a trigger that releases
+    // the resynchronization of a loss is not checked, because a sensor that
+    // raises FV within a few PCLK cycles of TRIG has started that frame
+    // before the capture sees the release, and would be flagged lost again.
+    // The resynchronization that follows a clk_sys reset is released without
+    // a trigger, well before the first one, so every window after the reset
+    // is checked.
     logic trigger_seen;
     logic close_seen;
     logic tagged_seen;
     logic awaiting;
     logic want_resync;
+    logic after_reset;
 
-    wire release_now  = trigger_seen && want_resync && resync_req && ack_sync && clock_ok;
+    wire handshake_done = want_resync && resync_req && ack_sync && clock_ok;
+    wire release_now    = handshake_done && (trigger_seen || after_reset);
     wire start_missed = close_seen && awaiting && !tagged_seen;
     wire line_missed  = stalled_sync && clock_ok;
     wire loss_now     = !clock_ok || start_missed || line_missed;
@@ -115,7 +120,7 @@ module sensor_watchdog #(
             trigger_seen <= trigger;
             close_seen   <= window_close;
             tagged_seen  <= frame_tagged;
-            if (trigger_seen)                     awaiting <= !want_resync;
+            if (trigger_seen)                     awaiting <= !want_resync || after_reset;
             else if (tagged_seen || start_missed) awaiting <= 1'b0;
         end
     end
@@ -124,12 +129,14 @@ module sensor_watchdog #(
     // Loss state and resynchronization
     // ---------------------------------------------------------------------
 
-    // Four-phase request: it rises only once the acknowledge is low and is
-    // released at a trigger, so the capture takes the next frame start.
+    // Four-phase request: it rises only once the acknowledge is low. After
+    // a loss it is released at a trigger, so the capture takes the next
+    // frame start.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sensor_lost <= 1'b0;
             want_resync <= 1'b1;
+            after_reset <= 1'b1;
             resync_req  <= 1'b0;
             evt_loss    <= 1'b0;
             abandon     <= 1'b0;
@@ -151,6 +158,8 @@ module sensor_watchdog #(
             if (loss_now && !sensor_lost) want_resync <= 1'b1;
             else if (!clock_ok)           want_resync <= 1'b1;
             else if (release_now)         want_resync <= 1'b0;
+
+            if (loss_now || release_now) after_reset <= 1'b0;
 
             resync_req <= want_resync && !release_now && (resync_req || !ack_sync);
         end

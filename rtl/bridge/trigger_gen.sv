@@ -43,8 +43,25 @@ module trigger_gen #(
     // one carry chain. A period of 0 acts as 1.
     logic [31:0] elapsed;
     logic [31:0] last_count;
+    logic        settled;
 
-    wire period_done = cfg_trigger_enable && elapsed >= last_count;
+    wire period_done = cfg_trigger_enable && settled && elapsed >= last_count;
+
+    // No trigger in the first CLOCK_TIMEOUT cycles after reset. By then the
+    // watchdogs have released the captures, or flagged a missing clock.
+    localparam int SW = $clog2(CLOCK_TIMEOUT + 1);
+
+    logic [SW-1:0] settle_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= '0;
+            settled      <= 1'b0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 1'b1;
+            settled      <= settle_count == SW'(CLOCK_TIMEOUT - 1);
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
