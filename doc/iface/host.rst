@@ -131,7 +131,8 @@ table.
 Bits     Field
 =======  ===============================================================
 7:0      domain in reset, one bit per domain index (as RESET_STATUS)
-15:8     channel not clean, one bit per domain index
+15:8     channel not clean, one bit per domain index. Domains 0 and 2 have
+         no channel and read clean.
 16       any HOST_STICKY flag set
 31:17    zero
 =======  ===============================================================

@@ -55,7 +55,8 @@ is stated once, in the section named.
      - specification section 8.9
    * - ARP reply queue
      - Four replies wait in request order. A request that finds the queue
-       full, or the crossing busy, is dropped and counted in RX_DROPS.
+       full is dropped and counted in ARP_DROPS, one that finds the crossing
+       busy in RX_DROPS.
      - specification section 8.9
    * - I2C master, command while busy
      - The command is discarded and I2C_STATUS.REJECTED is set. The command

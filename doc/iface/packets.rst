@@ -162,8 +162,8 @@ wire and are what a packet checker must verify.
 6. A status packet follows every trigger period, and another one follows
    within 12 us of a status flag being set in clk_sys. A status packet can be
    placed between any two other packets.
-7. No packet is sent while cfg_enable is clear, except the data and abort
-   packets of a frame opened before it was cleared.
+7. The subsystem ties the transmitter's cfg_enable high (specification
+   section 8.1), so no packet is held back.
 8. An ARP reply can be placed between any two other packets. It is sent only
    while no status, data or abort packet is waiting, so it delays a packet by
    at most its own 84 bytes on the wire.

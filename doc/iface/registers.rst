@@ -53,8 +53,9 @@ Addr    Name             Access  Reset         Fields
 0x0014  HOST_STICKY      W1C     0             TIMEOUT per domain in 7:0, REFUSED (domain in reset) per
                                                domain in 15:8, BAD_COMMAND in 16, DISCARD (bytes dropped
                                                before a sync byte or at the gap limit) in 17
-0x0018  BUS_CLEAN        RO      live          one bit per domain index, 1 when the channel is clean
-0x001C  TIMEOUTS         RO      0             accesses that timed out
+0x0018  BUS_CLEAN        RO      live          one bit per domain index, 1 when the channel is clean.
+                                               Domains 0 and 2 have no channel and read clean.
+0x001C  TIMEOUTS         RO      0             register accesses and block reads answered "timeout"
 0x0020  DISCARDS         RO      0             bytes dropped while searching for a sync byte, and the bytes
                                                of partial requests dropped at the gap limit (section 4.2)
 0x0024  RANGE            RO      0x01170046    coarse range N (``COARSE_DISP``) in 7:0, the top of the

@@ -61,7 +61,8 @@ sys_pairs_passed      in     32      PAIRS_PASSED
 ====================  =====  ======  ==================================================
 
 The transmit side is listed in the following table. The configuration inputs
-come from the clk_tx registers of the interface document, section 3.5, and
+other than cfg_enable come from the clk_tx registers of the interface
+document, section 3.5, and
 are sampled at the start of each packet, so a change never splits a packet.
 The events are one-cycle pulses for the counters of the same registers, given
 as each packet ends.
@@ -72,7 +73,8 @@ Port                Dir    Width   Meaning
 clk_tx, tx_rst_n    in     1       transmit clock, 125 MHz, and its reset, which
                                    reaches each block through a leaf register
                                    (section 2.2.3)
-cfg_enable          in     1       frames may open and status packets may start
+cfg_enable          in     1       frames may open and status packets may start,
+                                   tied high in the subsystem
 cfg_mac             in     48      source MAC address
 cfg_ip              in     32      source IPv4 address
 cfg_dest_mac        in     48      destination MAC address
@@ -139,8 +141,10 @@ or a segment with its frame count, row and flags.
 
 The framer keeps one open frame. The actions on each entry are listed in the
 following table, in which a break closes the open frame, if there is one,
-with an abort entry in the queue, counts a broken row and moves the write
-pointer back to the last committed word.
+with an abort entry in the queue and moves the write pointer back to the
+last committed word. A break while a frame is open counts a broken row
+(ROWS_BROKEN, STICKY.OVERRUN of clk_tx), except an ABORT or RESTART between
+records.
 
 =====================================================  ==============================================
 Entry                                                  Action
