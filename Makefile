@@ -60,9 +60,10 @@ model:
 # limits itself to four hours), the full-length run with the trace (three
 # hours) and the coverage build.
 FULL_FIRST  := full-pnr netlist-full full-top-trace tbtop-coverage full-top full-loss-pclk-mid full-loss-cable-mid \
-               full-loss-cable-blank full-loss-trigger-skip
+               full-loss-cable-blank full-loss-trigger-skip full-loss-reset
 FULL_LIMITS := full-pnr=14400 netlist-full=14700 test-reader-full=7200 full-top-trace=11400 tbtop-coverage=7200 full-top=7200 full-accuracy=7200 \
                full-loss-pclk-mid=5400 full-loss-cable-mid=5400 full-loss-cable-blank=5400 full-loss-trigger-skip=5400 \
+               full-loss-reset=5400 \
                full-receiver=7200 full-host-bringup=5400 full-host-trace=5400 full-register-map=5400
 FULL_JOBS   ?= 8
 

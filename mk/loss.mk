@@ -3,12 +3,14 @@
 # ===========================================================================
 
 # Left PCLK stopped mid-frame for two frame times, right cable pulled
-# mid-frame, left cable pulled in blanking, right sensor skipping a trigger
-LOSS_SCENARIOS := loss_pclk_mid loss_cable_mid loss_cable_blank loss_trigger_skip
+# mid-frame, left cable pulled in blanking, right sensor skipping a trigger,
+# left cable pulled right after a clk_sys reset by SYS_RESET
+LOSS_SCENARIOS := loss_pclk_mid loss_cable_mid loss_cable_blank loss_trigger_skip loss_reset
 LOSS_FULL      := $(subst _,-,$(LOSS_SCENARIOS:%=full-%))
 
-# Short frame: the four above and the left PCLK stopped with the link idle
-LOSS_SHORT := $(LOSS_SCENARIOS) loss_idle_link
+# Short frame: the five above, the left PCLK stopped with the link idle and
+# the cable pulled after a board reset
+LOSS_SHORT := $(LOSS_SCENARIOS) loss_idle_link loss_reset_board
 
 # Seconds of one run. The full-size runs took 11 to 14 minutes, four side
 # by side.
@@ -41,7 +43,8 @@ $(LOSS_SHORT:%=tb_top_%): tb_top_%:
 # ---------------------------------------------------------------------------
 
 # +product fails the run unless the build has the time limits of the FPGA
-# top. The scenario leaves every trigger register at its reset value.
+# top. The scenarios leave every trigger register at its reset value, but
+# loss_reset programs TRIGGER_PERIOD again after its clk_sys reset.
 $(LOSS_FULL): full-loss-%:
 	@echo "coarse range $(COARSE_RANGE)"
 	$(call tbtop_lock,full)

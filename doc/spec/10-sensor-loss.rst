@@ -141,7 +141,7 @@ count again.
 The request synchronizer in the pixel domain resets high, so a capture
 leaving its own reset waits for a release. The watchdog's ``discard`` is high
 after a clk_sys reset. The handshake that follows the reset takes at most
-four PCLK edges for the acknowledge to fall, four for it to rise and eight
+four PCLK edges for the acknowledge to fall, four for it to rise and ten
 clk_sys cycles in the synchronizers and registers, which is 2.1 us at the
 slowest clock seen present (4.0 MHz). At power-on the pixel domains leave
 reset 0.48 us after clk_sys (section 2.2.2). The trigger generator raises no

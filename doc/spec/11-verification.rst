@@ -91,7 +91,14 @@ a status packet within one frame time, while clk_core, the link and every
 domain keep running. Exactly the pairs of the outage must be missing,
 capture must resume at the first trigger after it, and LOSSES, DROPS,
 UNTAGGED, UNPAIRED and the status packet counts must follow sections 3.6.2
-and 10. The same scenarios run on short frames in CI.
+and 10. A fifth run resets clk_sys through SYS_RESET, pulls the left cable
+as soon as the reset ends and programs the first trigger about 0.2 ms later.
+Its right sensor raises FV within one PCLK cycle of TRIG throughout. The
+left eye must be flagged when the window of the first trigger after the
+reset closes, within one frame time of the pull, and the right eye must
+never be flagged lost and must have the frame of every trigger taken. The
+same scenarios run on short frames in CI, together with the fifth one after
+a board reset.
 
 The core also runs at N = 64 on every scene at full size, and on the
 384-column frames in CI, and each run must show that its build has that

@@ -38,6 +38,7 @@ module tb_sensor #(
     int  fv_tail    = 24;
     int  min_gap    = 16;
     int  latency    = 64;     // PCLK cycles from the trigger to FV
+    bit  direct_trigger = 1'b0;   // FV at the first PCLK edge with TRIG high
 
     // Faults
     bit  unplugged  = 1'b0;   // FV, LV and D low, triggers lost
@@ -89,10 +90,11 @@ module tb_sensor #(
     logic [7:0] data_out = '0;
     logic       lv_out = 1'b0;
     logic       fv_out = 1'b0;
+    logic       fv_early = 1'b0;
 
     assign data = unplugged ? 8'h00 : data_out;
     assign lv   = unplugged ? 1'b0 : lv_out;
-    assign fv   = unplugged ? 1'b0 : fv_out;
+    assign fv   = unplugged ? 1'b0 : fv_out || fv_early;
 
     function automatic int line_length(input int index);
         return index == frame_bad_line ? frame_bad_length : width;
@@ -131,7 +133,7 @@ module tb_sensor #(
                 skip = skip - 1;
                 tb_sensor_frame(EYE, trigger_key, SKIPPED, longint'($time));
             end else begin
-                queue.push_back('{start: cycle + latency, key: trigger_key});
+                queue.push_back('{start: direct_trigger ? cycle : cycle + latency, key: trigger_key});
             end
         end
 
@@ -201,9 +203,14 @@ module tb_sensor #(
             default: phase = IDLE;
         endcase
 
-        // Pins for the next cycle
-        fv_out <= phase != IDLE;
-        lv_out <= phase == ACTIVE;
+        // Pins for the next cycle. A direct trigger raises FV at the first
+        // edge that sees TRIG high, and its frame starts at the next edge,
+        // where the trigger is taken as usual. The testbench sets the key up
+        // to one clk_sys cycle after TRIG rises, which is known by then.
+        fv_out   <= phase != IDLE;
+        fv_early <= direct_trigger && trig_sync[0] && !trig_sync[1] && phase == IDLE && queue.size() == 0 &&
+                    gap + 1 >= min_gap && !unplugged && skip == 0;
+        lv_out   <= phase == ACTIVE;
         if (phase == ACTIVE)
             data_out <= x < width ? tb_pixel(EYE, key, x, line) : noise[7:0];
         else

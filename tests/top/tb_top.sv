@@ -539,6 +539,7 @@ module tb_top #(
     `include "scenarios_regs.svh"
     `include "scenarios_link.svh"
     `include "scenarios_loss.svh"
+    `include "scenarios_loss_reset.svh"
     `include "scenarios_host_gap.svh"
 
 endmodule

@@ -1231,3 +1231,62 @@ held by TXE#) never counts was not exercised. The bridge transport has not
 run on an FT232H. Its calls were bound to the signatures of pyftdi 0.57.2's
 `Ftdi`, and the FPGA top itself was not elaborated for its register values,
 which only the full tb_top build shows.
+
+## 16 Cable Loss Around a clk_sys Reset
+
+A cable pulled between a clk_sys reset and the first trigger after it was
+flagged one trigger period late. The watchdog reset `want_resync` high, so
+the first trigger after every clk_sys reset released a resynchronization,
+and the frame check skips the window of a releasing trigger. The eye was
+not flagged lost, so nothing else looked at that window, and the pull was
+found when the second window closed. Commit 649cd25 releases the
+resynchronization that follows a clk_sys reset as soon as the handshake
+completes, without a trigger, checks every window from the first trigger
+on, and holds the first trigger off for CLOCK_TIMEOUT cycles after the
+reset, which is longer than the handshake at the slowest clock seen present
+(specification section 10.4).
+
+`tests/top/scenarios_loss_reset.svh` holds two scenarios. Both run the
+right sensor with `direct_trigger`, a setting of the sensor model that
+raises FV at the first PCLK edge that sees TRIG high, from power-on on.
+After the frames of trigger 4 the host resets clk_sys, by SYS_RESET bit 1
+for 2 us in `loss_reset` and by the board pin in `loss_reset_board`, and
+the left cable is pulled as soon as the reset ends. Once the SDRAM of the
+FPGA top would have initialized (25,000 cycles, scaled on the short frame)
+the host writes TRIGGER_ENABLE 0, TRIGGER_PERIOD 2,000 and TRIGGER_ENABLE 1,
+and after the first trigger the frame period. The left eye must be flagged
+L_lim + A to L_lim + A + 4 cycles after that trigger and within one frame
+time of the pull, with one status packet, STICKY.LOSS_L and LOSSES_L 1. The
+right eye must never be flagged, before or after the reset, and its writer
+must take counts 1, 2 and 3 good. The testbench's POWERUP_CYCLES is 100,
+so the host waits the product's power-up time rather than the model's.
+
+Commands: `make tb_top_loss_reset tb_top_loss_reset_board` (CI) and
+`make full-loss-reset` (make full). The runs of the following table were
+made on a worktree of 649cd25, and the two bad designs were built from
+copies of sensor_watchdog.sv and trigger_gen.sv in a scratch folder.
+
+| Design | Run | Left flagged after the pull | After the first trigger | Right eye | Verdict |
+|---|---|---|---|---|---|
+| 649cd25 | tb_top_loss_reset | 172.2 us (frame 200.0 us) | 144.320 us | never flagged, counts 1 to 3 good | PASS, 10 s |
+| 649cd25 | tb_top_loss_reset_board | 171.6 us | 144.320 us | never flagged, counts 1 to 3 good | PASS, 7 s |
+| 649cd25 | full-loss-reset | 12,218.8 us (frame 16,666.7 us) | 12,001.088 us | never flagged, counts 1 to 3 good | PASS, 699 s |
+| b223f33 | both short | 372.2 and 371.6 us | 344.32 us, one period late | frame of count 1 not taken | FAIL |
+| b223f33 | full-loss-reset | 28,885.5 us | one period late | | FAIL, 752 s |
+| b223f33 with the skip only for a lost eye (`awaiting <= !want_resync \|\| !sensor_lost`) | both short | 144.320 us after the trigger | | flagged lost 172 us after the pull, counts 1 and 2 lost | FAIL |
+| the same | full-loss-reset | | | flagged lost 12,218.8 us after the pull | FAIL, 651 s |
+
+The right FV followed TRIG by at most 12.28 ns in the full build and by
+16.5 to 17.1 ns in the short one (PCLK 12.5 and 20.0 ns), which the
+scenario checks. On b223f33 the fast right sensor also lost its first frame
+after power-on (FRAMES_R 2 after three triggers), which the new design
+takes.
+
+The subsystem testbench drives the capture without the I/O register on D,
+LV and FV that the FPGA top adds (section 3.1 of the specification), so the
+capture sees FV one PCLK cycle earlier against the released request than on
+the device. The loss of a fast frame at a release that follows a loss
+therefore happens one cycle earlier in this testbench than section 10.4
+gives. This was read from the code and was not run on the FPGA top. The
+replay cut by the reset (one frame closed without its end, one abort
+packet) is not checked by these scenarios.
