@@ -948,6 +948,41 @@ stopped in the path listing, whose cross-check found a clk_usb arrival of
 8.84 ns against 9.35 ns in the nextpnr report, so that seed wrote no
 bitstream. The cause of that difference was not found.
 
+## Run 29: Slot Table, Receive Decode and Watchdog Release
+
+Run 29 is `make full-pnr ooc-bridge` on a clean clone of fc6379f, the first
+place and route of a tree that holds the slot table's age comparison
+(3b22d0a), the receive frame start and SDRAM pad reset (f8a6508) and the
+watchdog release after a clk_sys reset with the trigger hold-off (649cd25).
+It was run to see that the watchdog change costs no clock before the
+release run was started. Every clock met on all four seeds with no hold
+violation, the crossing check passed on each seed (117 crossings between
+35 pairs of clocks, reset synchronizers reached in 0.66 to 1.65 ns), and
+`full-pnr` reported "release rule met: every clock on seed 1 and 3 other
+seeds, crossing check passing". The path listing's cross-check that
+stopped seed 4 of run 28 passed on every seed. The netlist holds 66,216
+LUTs, 41,838 flip-flops and 126 block RAMs. ooc-bridge met clk_sys at
+184.8 MHz against 166.7. The seeds are given in MHz in the following table.
+
+| Clock, target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sys, 125 | 142.6 | 139.7 | 151.3 | 152.6 |
+| clk_tx, 125 | 174.6 | 174.3 | 174.1 | 168.2 |
+| clk_rx, 125 | 179.5 | 180.9 | 184.9 | 178.9 |
+| clk_usb, 60 | 92.7 | 104.4 | 102.2 | 108.9 |
+| clk_core, 50 | 99.5 | 88.3 | 90.9 | 98.0 |
+| pixel clocks, 80 | 167.1, 166.8 | 171.9, 164.3 | 175.9, 166.7 | 177.7, 166.8 |
+
+clk_tx, clk_rx, clk_usb and clk_core keep a third on every seed, clk_sys on
+none. Its worst paths on seed 2 are the left capture FIFO's block RAM
+outputs to the intake's word, take and held registers (7.16 ns, no LUT),
+the trace writer's collect decision (6.95 ns, 7 LUTs) and the trigger count
+to the slot table's staged_near (6.61 ns, 6 LUTs).
+
+    7.16 ns   139.7 MHz   0 LUT  0 carry  u_bridge.g_eye[0].u_fifo.u_ram.g_512x36.u_macro.memory.0.0 -> u_bridge.g_eye[0].u_intake.word.M
+    6.95 ns   143.8 MHz   7 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.triggered.DI
+    6.61 ns   151.3 MHz   6 LUT  0 carry  u_bridge.u_trigger.trigger_count -> u_bridge.u_table.staged_near.DI
+
 ## Floorplan
 
 Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
@@ -1083,6 +1118,11 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 22 | 384c520, N = 70, in `make full` | 146.7, 150.5, 145.7, 151.8 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 22) |
 | 23 | 5daa49c (release 2.0), N = 70, in `make full` | 143.6, 147.0, 141.8, 149.8 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 23) |
 | 24 | aa82249, the netlist of run 23, a request register moves only to a nearer site | 138.9, 147.2, 141.8, 149.8 | all met, no hold violation | 10 of 36 registers moved to another tile against 16, the same arrivals, crossing check passing on all four (section Run 24) |
+| 25 | c88aaeb, clk_tx queue pop and reset leaves | 140.0, 147.0, 141.9, 143.9 | all met, no hold violation | clk_tx worst 143.4 MHz (section Run 25) |
+| 26 | c6956d4, register target, MAC start, clk_rx leaves, block read stage | 142.2, 148.3, 148.8, 147.2 | all met, no hold violation | clk_tx 176.0 to 190.0, clk_usb 96.2 to 116.4 (section Run 26) |
+| 27 | d39b06c, in `make full` | 153.9, 167.2, 147.2, 146.0 | all met, no hold violation | crossing check passing on all four; ooc-bridge failed, fixed in 3b22d0a (section Run 27) |
+| 28 | f8a6508 with a capture landing register that was not landed | 140.2, 143.6, 153.0, 141.0 | all met, no hold violation | clk_rx 170.0 to 176.3; seed 4 stopped in the path listing's cross-check (section Run 28) |
+| 29 | fc6379f, slot table, receive decode, watchdog release | 142.6, 139.7, 151.3, 152.6 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 29) |
 
 Run 7:
 
