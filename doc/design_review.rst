@@ -464,7 +464,9 @@ following table.
        per block (specification section 2.2.3). The tx register target's
        enable reaches its fields through two registers.
      - full-pnr runs 25 and 26 of the run record Whole Design on the
-       LFE5U-85F, and the crossing check on every seed
+       LFE5U-85F, run 30 of the same record on the release 3.0 commit
+       (clk_tx 168.2 to 174.6 MHz on four seeds), and the crossing check on
+       every seed
    * - G3
      - The worst clk_sys path of seeds 2 and 3 ran from the I2C_TIMING
        fields through the I2C master's clamp and 17-bit subtraction, timed

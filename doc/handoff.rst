@@ -78,14 +78,15 @@ pnr/status.txt                    full-pnr   place and route and crossing status
 ``pnr-top`` fails when a clock misses its FREQUENCY or a hold check fails,
 and it writes the bitstream before it fails. Only a bitstream whose
 ``summary.txt`` shows every clock met and no hold violation, and whose
-``crossings.txt`` shows no failure, is loaded on a board. Release 2.0 is
-commit 5daa49c (N = 70). In run 23 of the run record Whole Design on the
-LFE5U-85F (``make full`` on that commit), all four seeds met every clock
-with no hold violation, the committed seed 1 with clk_sys at 143.6 MHz
-against 125 MHz, and the crossing check passed on each. The routed design
-of that run holds 66,015 LUTs (79% of the device) and 126 of the 208 block
-RAMs. Release 1.0 (commit 7bd8078, N = 64, run 14) met the same rule on
-seeds 1, 3 and 4.
+``crossings.txt`` shows no failure, is loaded on a board. Release 3.0 is
+commit 759707a (N = 70, VERSION 0x00040300). In run 30 of the run record
+Whole Design on the LFE5U-85F (``make full`` on that commit), all four
+seeds met every clock with no hold violation, the committed seed 1 with
+clk_sys at 142.6 MHz against 125 MHz, and the crossing check passed on
+each. The routed design of that run holds 66,216 LUTs (79% of the device)
+and 126 of the 208 block RAMs. Release 2.0 (commit 5daa49c, run 23) met
+the same rule on all four seeds, and release 1.0 (commit 7bd8078, N = 64,
+run 14) on seeds 1, 3 and 4.
 
 1.2 Programming
 ---------------

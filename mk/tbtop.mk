@@ -347,8 +347,8 @@ FULL_RUNS += tbtop-mutant-range-top
 
 # Every CI scenario on a build with line and toggle coverage, merged, and
 # reported per unit of rtl/ against the 90% of the release. rtl/top holds
-# only assignments and instances, which carry no line points, so it must
-# show toggle data instead.
+# mostly assignments and instances, which carry no line points, so it must
+# show toggle data as well.
 TBTOP_COVERAGE_UNITS := bridge common core host net sdram trace top
 TBTOP_COVERAGE_TREE  := $(TBTOP_DIR)/coverage/tree/Vhussar_subsystem.tree.json
 tbtop_coverage        = $(PYTHON) $(TBTOP_SRC)/coverage.py --units $(call tbtop_list,$(TBTOP_COVERAGE_UNITS)) \

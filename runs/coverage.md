@@ -331,7 +331,32 @@ so rtl/host holds 5 register bits fewer.
 | rtl/trace | 367 | 99.2% | 1,084 | 59.5% |
 | every unit | 4,285 | 98.7% | 25,131 | 83.4% |
 
-## 8 Not Checked
+## 8 Release 3.0
+
+tbtop-coverage of run 30 of the run record Whole Design on the LFE5U-85F
+(`make full` on commit 759707a, release 3.0) ran every CI scenario of that
+commit and passed in 1,515 s. The line figures are listed in the following
+table. `rtl/top` now holds 17 line points, the registers of the status
+snapshot and the reset leaves in `hussar_subsystem`, which the report
+counts like those of the other units, and its toggle data is still present.
+
+| Unit | Lines | Covered | Percent | Result |
+|---|---|---|---|---|
+| rtl/bridge | 874 | 861 | 98.5% | pass |
+| rtl/common | 183 | 180 | 98.4% | pass |
+| rtl/core | 872 | 866 | 99.3% | pass |
+| rtl/host | 1,236 | 1,216 | 98.4% | pass |
+| rtl/net | 635 | 626 | 98.6% | pass |
+| rtl/sdram | 220 | 215 | 97.7% | pass |
+| rtl/trace | 367 | 364 | 99.2% | pass |
+| rtl/top | 17 | 17 | 100.0% | pass |
+| total | 4,404 | 4,345 | 98.7% | |
+
+The subsystem ports toggled 174 of 175 bits both ways (sdram_cke never
+toggles), and the registers 21,420 of 25,638 bits (83.5%): bridge 88.4%,
+common 98.5%, core 90.5%, host 67.5%, net 70.1%, SDRAM 82.4%, trace 59.5%.
+
+## 9 Not Checked
 
 The line figure of `rtl/top` is not measured, because Verilator has no line
 points on continuous assignments, and the check for that unit is only that

@@ -14,10 +14,19 @@ FREQUENCY lines of `fpga/hussar.lpf`. The routed arrival at each capture pin
 is the worst arrival that the report's detailed net timing gives for it,
 clock-to-output, logic and routing included.
 
-The latest run checked is run 23 of the run record Whole Design on the
-LFE5U-85F (`make full` on commit 5daa49c, release 2.0, N = 70), with 118
+The latest run checked is run 30 of the run record Whole Design on the
+LFE5U-85F (`make full` on commit 759707a, release 3.0, N = 70), with 117
 crossings between 35 pairs of clocks and no failure on any of its four
-seeds. Its reset synchronizer arrivals were 0.84 to 1.85 ns, the host reset
+seeds. Its reset synchronizer arrivals were 0.66 to 1.65 ns against one
+destination period (8.00 ns and more), and run 29, on the same netlist,
+gave the same figures. The count is one lower than the 118 of runs 23 and
+27. Run 25 of the same record shows one such change, which came from the
+name that synthesis gave one flip-flop of the replay reader's line request
+and moved its bit into another group. The lists of runs 27 and 30 were not
+compared, because that of run 27 was not kept.
+
+Run 23 (`make full` on commit 5daa49c, release 2.0) had 118 crossings and
+no failure on its four seeds. Its reset synchronizer arrivals were 0.84 to 1.85 ns, the host reset
 bits into clk_osc 0.94 to 1.02 ns and the ARP request bundle 1.53 to 1.66
 ns. Run 22 (commit 384c520) gave the same count, also with no failure. The
 count fell from 125 because each domain's reset synchronizer now has one

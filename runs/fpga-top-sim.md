@@ -125,6 +125,13 @@ Verilator in 718 s. Frame 1 was forwarded at 83,561.201 us with all
 100,240.521 us after 6,893 s of simulation. The target took 8,061 s, the
 longest run of `make full`.
 
+In `make full` on commit 759707a (release 3.0, run 30) the netlist had
+91,879 cells (41,348 LUT4, 42,006 TRELLIS_FF, 126 DP16KD) and was built by
+Verilator in 724 s. Frame 1 was forwarded at 83,561.233 us with all
+1,024,000 words equal to the model, and the run ended at 100,240.521 us
+after 6,955 s of simulation. The target took 8,482 s, again the longest run
+of `make full`.
+
 ## Four-State Run
 
 The four-state run uses its own pin drivers in `tests/fpga/xcheck`, because

@@ -375,8 +375,9 @@ The utilisation of seed 1 is listed below.
 | DCCA | 9 | 56 | 16% |
 | EHXPLLL | 1 | 4 | 25% |
 
-The placement picture `runs/full-pnr-placement.png` is seed 1 of this run,
-coloured by unit with the floorplan regions outlined.
+The placement picture of seed 1 of this run, coloured by unit with the
+floorplan regions outlined, was committed with it and replaced by that of
+run 30.
 
 ## Run 24: Request Registers Left in Place
 
@@ -983,6 +984,37 @@ to the slot table's staged_near (6.61 ns, 6 LUTs).
     6.95 ns   143.8 MHz   7 LUT  0 carry  u_trace.u_writer.collect_next -> u_trace.u_writer.triggered.DI
     6.61 ns   151.3 MHz   6 LUT  0 carry  u_bridge.u_trigger.trigger_count -> u_bridge.u_table.staged_near.DI
 
+## Run 30: Release 3.0
+
+Run 30 is `make full` on a clean clone of 759707a, the commit that adds
+the loss scenarios after a clk_sys reset to the RTL of run 29, started
+beside the clean CI run of the same commit. All 35 runs passed in 8,478 s,
+so 759707a is release 3.0. Its netlist equals that of run 29, and every
+seed gave the same figures as there (section Run 29): every clock met on
+all four seeds with no hold violation, 117 crossings between 35 pairs of
+clocks with no failure on each seed, reset synchronizers reached in 0.66
+to 1.65 ns, and "release rule met: every clock on seed 1 and 3 other seeds,
+crossing check passing". The worst ten clk_sys and clk_tx paths of every
+seed have at most 7 LUTs, and no I2C path is among the worst ten of any
+clock. The placement picture `runs/full-pnr-placement.png` is seed 1 of
+this run, coloured by unit with the floorplan regions outlined, and the
+logic by unit of the README comes from the same seed.
+
+| Clock, target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_sys, 125 | 142.6 | 139.7 | 151.3 | 152.6 |
+| clk_tx, 125 | 174.6 | 174.3 | 174.1 | 168.2 |
+| clk_rx, 125 | 179.5 | 180.9 | 184.9 | 178.9 |
+| clk_usb, 60 | 92.7 | 104.4 | 102.2 | 108.9 |
+| clk_core, 50 | 99.5 | 88.3 | 90.9 | 98.0 |
+
+The other runs passed with the figures of the README's table Met. The five
+loss runs flagged a PCLK stop after 62.8 us, a cable pulled mid-frame after
+72.0 us, a cable pulled in blanking and a skipped trigger 12,001.1 us after
+the trigger that found them, and a cable pulled as a clk_sys reset ended
+12,218.8 us after the pull, 12,001.1 us after the first trigger after the
+reset, all within one frame time of 16,666.7 us.
+
 ## Floorplan
 
 Run 11 (commit baa3876, no regions) missed clk_sys on every seed. Run 12
@@ -1088,10 +1120,10 @@ the unit of their neighbours.
 | Top level, resets and I/O | 1 | 0 | 261 | 0 | 0 | 122 |
 | Total | | 51,600 | 64,968 | 132 | 126 | 40,588 |
 
-The placement of seed 1 of run 14 is shown in `full-pnr-placement.png`,
-one square per logic site, coloured by the unit that holds most of its
-cells, with the two floorplan regions outlined and named and a legend in
-text. 12,681 cells were bound to the sys region and 1,915 to the pixel
+The placement picture (`full-pnr-placement.png`, since replaced by that of
+run 30) showed seed 1 of run 14 with one square per logic site, coloured by
+the unit that holds most of its cells, with the two floorplan regions
+outlined and named and a legend in text. 12,681 cells were bound to the sys region and 1,915 to the pixel
 region. The seeded matchers fill the middle and lower part of the device,
 the coarse matcher the upper left, and the clk_sys units of the input
 bridge, the host port and the SDRAM controller the sys region at the
@@ -1123,6 +1155,7 @@ carried the trace, I2C, MDIO, receive and block-read units, 65,000 LUTs or
 | 27 | d39b06c, in `make full` | 153.9, 167.2, 147.2, 146.0 | all met, no hold violation | crossing check passing on all four; ooc-bridge failed, fixed in 3b22d0a (section Run 27) |
 | 28 | f8a6508 with a capture landing register that was not landed | 140.2, 143.6, 153.0, 141.0 | all met, no hold violation | clk_rx 170.0 to 176.3; seed 4 stopped in the path listing's cross-check (section Run 28) |
 | 29 | fc6379f, slot table, receive decode, watchdog release | 142.6, 139.7, 151.3, 152.6 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 29) |
+| 30 | 759707a (release 3.0), in `make full` | 142.6, 139.7, 151.3, 152.6 | all met, no hold violation | release rule met on all four seeds, crossing check passing on all four (section Run 30) |
 
 Run 7:
 
